@@ -1,0 +1,737 @@
+Moonbow-SLR specification
+=========================
+
+Moonbow-SLR is the sidelink carrier-phase ranging engine of the NR V2X modem.
+For each SL-PRS positioning occasion it takes the frequency-domain resource
+elements (REs) of two antennas from the OFDM demodulator, removes the Gold
+sequence, correlates the channel estimates against up to 128 delay
+hypotheses, finds the first path and its carrier phase, and updates a per-peer
+Kalman filter that resolves the carrier-cycle ambiguity and fuses the phase
+with the round-trip delay. One result record per occasion leaves on the
+fabric's AXI4-Stream port.
+
+The block is one flat ASAP7 level, ``moonbow_slr``, at 1.0 GHz, with about
+50,000 placed instances and 15 SRAM macros, on a 4.5:1 strip between the
+demodulator (south) and the L1 subsystem (north). Ports, registers and the
+outcome of every collision are in the interface specification
+(``interface.rst``). This page gives the data flow, the arithmetic to the bit,
+the clocking and reset rules, the floorplan and the main budgets.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+.. code-block:: text
+
+   re_*  --clk_smp-->  re_fifo  --clk_core-->  descrambler --> est_buffer (2 banks x 4 SRAM)
+                                                                   |
+   ring_in --> ring_node --> ring_out        correlator (LANES lanes) --> delay_profile
+                 | descriptors, config,                                        |
+                 | status (handshakes)                                   first_path (+ CORDIC)
+                 v                                                             |
+              core domain                    peer_context <--> kalman_unwrap <-+
+                                                 |  fab                 |
+                                   fab_ctx_* <---+                      +--> result_queue --> fab_res_*
+
+Occasions are pipelined three deep. While the correlator runs occasion n on
+one estimate bank, the descrambler fills occasion n+1 into the other, and the
+first-path detector and Kalman unit finish occasion n-1.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``re_fifo``
+     - smp to core
+     - 64 x 64 two-clock FIFO on the register file macro, Gray pointers,
+       two-stage synchronizers
+   * - ``descrambler``
+     - core
+     - occasion framing and descriptor pairing, Gold sequence, QPSK
+       conjugate multiply, estimate write
+   * - ``est_buffer``
+     - core
+     - two banks of four 256 x 64 SRAMs with ping-pong ownership
+   * - ``correlator``
+     - core
+     - pass schedule, estimate read and broadcast tree, ``LANES``
+       ``corr_lane`` instances, profile writes
+   * - ``delay_profile``
+     - core
+     - 256 x 32 SRAM and its port arbitration
+   * - ``first_path``
+     - core
+     - noise floor, threshold, earliest tap, parabolic interpolation,
+       16-stage CORDIC
+   * - ``kalman_unwrap``
+     - core
+     - prediction, two-cycle ambiguity resolution, fused update, write-back
+   * - ``peer_context``
+     - core, fab
+     - state and parameter SRAMs, fabric load and store, peer locks
+   * - ``result_queue``
+     - fab
+     - 256 x 128 queue on two 256 x 64 SRAMs, AXI4-Stream master
+   * - ``ring_node``
+     - ring
+     - ring forwarding, registers, descriptor queue, crossings to core
+   * - ``reset_ctrl``
+     - all
+     - reset synchronizers and the crossing isolation handshakes
+
+Number formats
+--------------
+
+All arithmetic is two's complement or unsigned integer arithmetic on the
+stated widths. ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity), ``[a:b]`` selects bits of the full-precision result, and "mod
+2^N" means the result keeps its N low bits. A phase in cycles with N
+fractional bits is written "2^-N cycle". Signed values are marked s, unsigned
+u, with their width (s16, u32).
+
+RE input and occasions
+----------------------
+
+One RE carries both antennas of one subcarrier position. ``re_data`` holds
+antenna 0 I in bits 11:0, antenna 0 Q in 23:12, antenna 1 I in 35:24 and
+antenna 1 Q in 47:36, each s12. ``re_index`` holds the position k (0 to 815)
+in bits 9:0, the PRS symbol s (0 to 3) in bits 11:10 and the occasion tag
+(0 to 15) in bits 15:12.
+
+An occasion is four comb-4 symbols of 204 REs, 816 REs in all, sent in this
+order:
+
+* symbols 0, 1, 2, 3 in turn;
+* in symbol s, the positions k = 4 m + comb(s) for m = 0 to 203 in
+  increasing order, with comb = (0, 2, 1, 3) for s = 0, 1, 2, 3.
+
+Every RE of an occasion carries the same tag. The occasion starts with the RE
+of symbol 0 at position 0 and ends with the RE of symbol 3 at position 815,
+so no separate start or end flag is needed. The descrambler keeps the
+expected next (symbol, position) and checks each RE against it.
+
+.. list-table:: Occasion framing
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RE seen
+     - Action
+   * - symbol 0, position 0
+     - Starts an occasion. An occasion still being filled is discarded and
+       counted in ``OCC_TRUNCATED``. The new one is then paired with a
+       descriptor (below).
+   * - the expected RE, same tag
+     - Descrambled and written; the expectation advances.
+   * - the last RE (symbol 3, position 815) as expected
+     - Completes the occasion; its bank becomes ready for the correlator.
+   * - any other RE inside an occasion
+     - The occasion is discarded and counted in ``OCC_TRUNCATED``. REs are
+       then dropped until the next start.
+   * - any RE outside an occasion, or while ``CONTROL.enable`` is 0
+     - Dropped and counted in ``RE_DROPPED``.
+
+Descriptor pairing
+~~~~~~~~~~~~~~~~~~
+
+Software posts one descriptor per occasion over the ring, in occasion order,
+at least 1 us before the occasion's first RE reaches ``re_``. The descriptor
+carries the same 4-bit tag as the occasion. Tags count modulo 16, so we can
+tell an old descriptor from a lost one as long as fewer than eight occasions
+go missing in a row. When an occasion starts with tag t and the head
+descriptor has tag d, the descrambler computes the distance
+``(t - d) mod 16``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Distance
+     - Action
+   * - 0
+     - Match. The descriptor is taken for this occasion and leaves the queue.
+   * - 1 to 7
+     - The head is older than the occasion, so its own occasion was lost. The
+       head is dropped and counted in ``DESC_DROPPED``, and the next head is
+       compared in the same way.
+   * - 8 to 15
+     - The occasion is older than the head, so its descriptor was lost. The
+       occasion is discarded and counted in ``OCC_TAG_MISMATCH``; the head
+       stays.
+   * - queue empty
+     - The occasion is discarded and counted in ``OCC_NO_DESC``.
+
+For example, with descriptors of tags 0 to 3 queued and occasion 0 lost
+upstream, occasion 1 drops descriptor 0 and takes descriptor 1, and every
+later occasion pairs correctly. A discarded occasion also discards the
+descriptor it had taken. A discarded occasion's bank is returned free and
+never reaches the correlator.
+
+Descrambler
+-----------
+
+For symbol s of an occasion with descriptor seed ``seed`` (u31), the Gold
+sequence c(n) of length-31 sequences x1 and x2 is that of the NR
+pseudo-random sequence:
+
+.. code-block:: text
+
+   x1(n+31) = x1(n+3) xor x1(n)
+   x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
+   c(n)     = x1(n+1600) xor x2(n+1600)
+   x1(0) = 1, x1(1..30) = 0
+   x2(i) = bit i of c_init,  c_init = seed xor (s << 24)
+
+The state after 1600 steps is formed in one step: the x1 state is a
+constant and the x2 state is a fixed 31 x 31 GF(2) matrix times the initial
+state. The sequence then advances two bits per RE. RE number m of the symbol
+uses c(2m) and c(2m+1).
+
+With a and b the I and Q of one antenna (s12), and x = 1 - 2 c(2m),
+y = 1 - 2 c(2m+1), the estimate is the RE times the conjugate QPSK symbol,
+without the 1/sqrt(2) scale:
+
+.. code-block:: text
+
+   est_i = a*x + b*y        (s16, range -4096 to 4096)
+   est_q = b*x - a*y
+
+The estimate of position k goes to word k of the filling bank: bits 15:0
+antenna 0 I, 31:16 antenna 0 Q, 47:32 antenna 1 I, 63:48 antenna 1 Q.
+
+Estimate buffer
+---------------
+
+Each bank is four 256 x 64 SRAMs. Word k is at SRAM k / 256, address
+k mod 256 (the fourth SRAM holds words 768 to 815). A bank is free, filling,
+ready or in correlation. The descrambler takes a free bank at an occasion's
+start and stalls (so the FIFO fills and ``re_ready`` falls) while none is
+free. The correlator takes ready banks in occasion order and frees each at the
+end of its last pass.
+
+Correlator
+----------
+
+For an occasion with H hypotheses (1 to 128) the correlator runs
+P = ceil(H / LANES) passes per antenna, 2P passes in all, each 816 cycles
+long, with no idle cycle between passes or between occasions while a ready
+bank is waiting. Passes 0 to P-1 are antenna 0, passes P to 2P-1 antenna 1.
+In pass j of an antenna, lane l evaluates hypothesis h = j LANES + l; lanes
+with h >= H compute but write nothing. An occasion therefore takes
+2 x 816 x ceil(H / LANES) cycles, 26,112 at 8 lanes and H = 128.
+
+In every cycle of a pass the correlator reads one estimate word (positions
+0 to 815 in order) and broadcasts it through a register tree to every lane.
+The broadcast is registered at the bank and again at each lane group, so no
+stage carries more than about 200 um of wire.
+
+Steering phase
+~~~~~~~~~~~~~~
+
+The phase step of hypothesis h is ``step = (HYP_BASE + h * HYP_STEP) mod
+2^20`` in 2^-20 cycle per position. The steering phase at position k is
+referred to the band centre, position 407.5, so that the measured carrier
+phase does not move when the first path moves by one tap:
+
+.. code-block:: text
+
+   theta(k) = ((2k - 815) * step) mod 2^21        (2^-21 cycle)
+
+Each lane starts its phase accumulator at ``(-815 * step) mod 2^21`` and adds
+``2 * step`` per position. Without the centre reference, a path that falls
+between two taps would show a half-cycle jump when noise moves the chosen tap
+by one, because the mean position of the sum is 407.5.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The table index is ``i = theta[20:11]`` (10 bits), and the angle is taken at
+the middle of its bin, 2 pi (i + 0.5) / 1024, so the quantization has no mean
+phase error. A quarter-wave table of 256 entries serves both functions:
+
+.. code-block:: text
+
+   T[j] = round(2047 * cos(2 pi (j + 0.5) / 1024)),  j = 0..255   (u11)
+   q = i[9:8], j = i[7:0], r = 255 - j
+   q = 0:  cos =  T[j],  sin =  T[r]
+   q = 1:  cos = -T[r],  sin =  T[j]
+   q = 2:  cos = -T[j],  sin = -T[r]
+   q = 3:  cos =  T[r],  sin = -T[j]
+
+``round`` is to the nearest integer; no entry lies near a tie. ``cos`` and
+``sin`` are s12. The table in the RTL is generated by
+``scripts/gen_sine_table.py``.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+With (ei, eq) the estimate of the pass's antenna at position k (s16):
+
+.. code-block:: text
+
+   pi = ei*cos - eq*sin                 (s29)
+   pq = ei*sin + eq*cos
+   acc_i = sum over k = 0..815 of pi    (s40, never overflows)
+   acc_q = sum over k = 0..815 of pq
+
+At the end of the pass each active lane gives its result, rounded and
+saturated with the shift ``sh = CORR_CONFIG.shift`` (0 to 31):
+
+.. code-block:: text
+
+   r = (acc + (sh > 0 ? 2^(sh-1) : 0)) >>> sh     (full precision)
+   out = r > 32767 ? 32767 : r < -32768 ? -32768 : r     (s16)
+
+Delay profile
+~~~~~~~~~~~~~
+
+Entry ``2h + a`` of the 256 x 32 profile SRAM holds hypothesis h, antenna a:
+I in bits 15:0, Q in bits 31:16. The lanes' results of a pass are held in
+output registers and written one per cycle during the first cycles of the
+next pass. Entries at or above 2H are not written and keep old contents.
+
+The first-path detector reads the profile of occasion n while the correlator
+runs the first pass of occasion n+1, and releases it when done. The first
+write of occasion n+1 (at the end of that pass) waits for the release; each
+such wait is counted in ``PROFILE_WAITS``. At 8 lanes and H = 128 the
+detector needs at most about 600 of the 816 cycles, so the sustained workload
+shows no wait. If no occasion follows, the detector runs as soon as the last
+pass's writes are done.
+
+First-path detector
+-------------------
+
+For each hypothesis h < H, with (I, Q) of antenna a from entry 2h + a:
+
+.. code-block:: text
+
+   P(h,a) = I^2 + Q^2                      (u31)
+   W(h)   = P(h,0) + P(h,1)                (u32)
+   S      = sum over h < H of W(h)         (u39)
+   F      = floor(S / H)                   (noise floor, u32)
+   T      = (F * factor) >> 4              (u40; factor = CORR_CONFIG.factor, u8, 4 fractional bits)
+
+The first path is the smallest h0 with W(h0) > T. If there is none, the
+occasion's result has ``path_found`` 0, all other result fields but peer and
+tag are 0, and the peer's context is neither read nor written.
+
+The fractional position comes from a parabola through the combined powers
+around h0. With Wm = W(h0 - 1) (0 when h0 = 0) and Wp = W(h0 + 1) (0 when
+h0 = H - 1):
+
+.. code-block:: text
+
+   N = Wp - Wm                   (s33)
+   D = 2*W(h0) - Wm - Wp         (s34)
+   if D <= 0 or |N| >= D:  frac = 128 * sign(N)      (sign(0) = 0)
+   else:                   frac = sign(N) * floor(128 * |N| / D)
+   delay = 256*h0 + frac         (s16, 1/256 hypothesis)
+
+The phase of each antenna at h0 comes from the CORDIC below, applied to that
+antenna's (I, Q). The antenna with the larger P(h0, a) (antenna 0 on a tie)
+gives the measured phase ``m`` for the Kalman unit.
+
+CORDIC
+~~~~~~
+
+A 16-stage pipelined CORDIC in vectoring mode turns (I, Q) (s16) into a phase
+in 2^-16 cycle (u16). x, y are s20 and z is u20 (2^-20 cycle, mod 2^20):
+
+.. code-block:: text
+
+   if I < 0:  x = -I, y = -Q, z = 2^19      else: x = I, y = Q, z = 0
+   for i = 0..15:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   phase = ((z + 8) >> 4) mod 2^16
+
+with A = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326,
+163, 81, 41, 20, 10, 5), which is round(atan(2^-i) / (2 pi) * 2^20). The
+phase of (0, 0) is 0.
+
+Kalman unwrapper
+----------------
+
+The filter is a steady-state Kalman filter of carrier phase and phase rate
+per peer, so its gains are fixed per peer and come from the parameter SRAM.
+Times are u32 counts of the modem timer. Phases are s32 in 2^-16 cycle, so
+the integer part counts whole carrier cycles. Rates are s32 in 2^-32 cycle
+per timer count.
+
+Peer state and parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Peer p is word p mod 64 of state SRAM p / 64 (256 bits) and word p of the
+parameter SRAM (64 bits). Neither memory is cleared by reset. Software loads
+a peer's context over the fabric before the peer's first occasion.
+
+.. list-table:: State record (256 bits)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Contents
+   * - 31:0
+     - ``phase``
+     - filtered unwrapped phase at ``last_time`` (s32, 2^-16 cycle)
+   * - 63:32
+     - ``rate``
+     - phase rate (s32, 2^-32 cycle per count)
+   * - 95:64
+     - ``last_time``
+     - RX time of the last update (u32)
+   * - 127:96
+     - ``rtt``
+     - last round-trip delay (u32, counts)
+   * - 143:128
+     - ``delay``
+     - last first-path delay (s16, 1/256 hypothesis)
+   * - 159:144
+     - ``meas``
+     - last measured phase (u16, 2^-16 cycle)
+   * - 175:160
+     - ``updates``
+     - occasions that updated this peer (u16, wraps)
+   * - 191:176
+     - ``slips``
+     - re-seeds of an initialized filter (u16, wraps)
+   * - 223:192
+     - ``innov``
+     - last innovation (s32, 2^-16 cycle)
+   * - 224
+     - ``init``
+     - the filter holds a valid phase
+   * - 255:225
+     - reserved
+     - written as 0 by an update; kept as loaded otherwise
+
+.. list-table:: Parameter record (64 bits)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Contents
+   * - 15:0
+     - ``alpha``
+     - phase gain (u16, 2^-16)
+   * - 31:16
+     - ``kb``
+     - rate gain (u16); rate step = (innov * kb) >>> 8
+   * - 47:32
+     - ``scale``
+     - carrier cycles per timer count (u16, 2^-12)
+   * - 55:48
+     - ``slip_limit``
+     - largest accepted distance between prediction and round-trip range
+       (u8, whole cycles)
+   * - 63:56
+     - reserved
+     - not used
+
+Update
+~~~~~~
+
+For an occasion of peer p with a found path, measured phase m (u16), delay,
+and the descriptor's ``rx_time``, ``tx_time`` and ``turnaround``:
+
+.. code-block:: text
+
+   dt    = rx_time - last_time                                 (u32)
+   pred  = phase + (rate * dt)[47:16]                          (rate s32 times dt u32, s65 product)
+   diff  = pred - m                                            (m zero-extended)
+   meas  = ((diff + 2^15) & ~(2^16 - 1)) + m                   (ambiguity resolution)
+   rtt   = rx_time - tx_time - turnaround                      (u32)
+   rng   = ((rtt * scale) << 3) mod 2^32                       (one-way range, 2^-16 cycle)
+   seed  = ((rng - m + 2^15) & ~(2^16 - 1)) + m
+   far   = |pred - rng| > slip_limit * 2^16                    (difference s32, magnitude u32)
+
+   if not init or far:                                         (re-seed)
+       phase' = seed
+       rate'  = init ? rate : 0
+       innov' = 0
+       slips' = slips + (init ? 1 : 0)
+   else:
+       innov' = meas - pred
+       phase' = pred + (innov' * alpha)[47:16]                 (s32 times u16, s49 product)
+       rate'  = rate + (innov' * kb)[39:8]
+       slips' = slips
+   init' = 1, last_time' = rx_time, rtt' = rtt, delay' = delay, meas' = m,
+   updates' = updates + 1, reserved bits' = 0
+
+All sums and differences are mod 2^32. The ambiguity resolution (``diff``
+to ``meas``) takes exactly two clk_core cycles once ``pred`` is known. The
+updated record is written back within 32 clk_core cycles of the context read,
+so two back-to-back occasions of one peer always see each other's update.
+Both latencies are RTL assertions.
+
+Result record
+~~~~~~~~~~~~~
+
+Each occasion that reaches the detector gives one 128-bit record, in occasion
+order, as one AXI4-Stream beat with ``tlast`` 1.
+
+.. list-table:: Result record
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Contents
+   * - 6:0
+     - ``peer``
+     - peer number
+   * - 10:7
+     - ``tag``
+     - occasion tag
+   * - 11
+     - ``path_found``
+     - a tap exceeded the threshold
+   * - 12
+     - ``reseeded``
+     - the update re-seeded the phase
+   * - 13
+     - ``antenna``
+     - antenna that gave ``m``
+   * - 15:14
+     - reserved
+     - 0
+   * - 31:16
+     - ``delay``
+     - first-path delay (s16, 1/256 hypothesis)
+   * - 63:32
+     - ``phase``
+     - ``phase'``
+   * - 95:64
+     - ``rate``
+     - ``rate'``
+   * - 111:96
+     - ``phase0``
+     - CORDIC phase of antenna 0 at h0
+   * - 127:112
+     - ``phase1``
+     - CORDIC phase of antenna 1 at h0
+
+Peer context and fabric access
+------------------------------
+
+``peer_context`` serializes the Kalman unit's read-modify-write and the
+fabric's context loads and stores. A fabric access covers one peer's three
+128-bit words: word 0 is state bits 127:0, word 1 state bits 255:128 and
+word 2 the parameter record in bits 63:0. The state SRAMs have no write mask,
+so a load is staged until all three words are in and then written in one
+access, and a store reads the whole record in one access. A peer is locked
+from the first word of a fabric access to its last. A Kalman context read of
+a locked peer waits before its 32-cycle window opens, and a fabric access to
+a peer whose update is in flight waits for the write-back. The protocol and
+the outcome of each collision are in the interface specification.
+
+Result queue
+------------
+
+The Kalman unit hands each record to the fabric domain, where two 256 x 64
+SRAMs hold 256 records. While the queue is full the Kalman unit waits, and
+the back pressure reaches the detector, the correlator, the descrambler and
+finally ``re_ready``.
+
+Ring node
+---------
+
+The ring node forwards every ring transfer with one register stage, answers
+those addressed to the block, keeps the configuration registers and the
+four-entry descriptor queue, and moves configuration, descriptors and status
+to and from clk_core by handshakes. The register map is in the interface
+specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 1.0 ns
+     - datapath, SRAMs but the result queue, read side of the RE FIFO
+   * - ``clk_fab``
+     - 2.0 ns
+     - fabric ports and result queue; from the same PLL as clk_core,
+       edge-aligned 1:2, so paths between them are timed as synchronous
+       paths with no exception
+   * - ``clk_smp``
+     - 8.138 ns
+     - RE input, write side of the RE FIFO; asynchronous
+   * - ``clk_ring``
+     - 10.0 ns
+     - register ring; asynchronous
+
+In scan shift the chip drives all four clock ports from one 100 MHz test
+clock, timed as ``scan_clk``.
+
+Crossings
+~~~~~~~~~
+
+Every signal that passes between asynchronous clocks, and every reset pin,
+enters through a two-stage synchronizer (``sync_bits``) or as data held
+stable under a synchronized qualifier. There are four kinds:
+
+* RE FIFO: Gray write and read pointers, each synchronized into the other
+  clock;
+* ring to core: the configuration bundle and the descriptor, each moved by a
+  four-phase request and acknowledge handshake whose data stay stable from
+  request to acknowledge;
+* core to ring: the status snapshot, by the same handshake;
+* resets and the isolation handshakes of the reset controller (below).
+
+Paths between clk_core and clk_fab need no synchronizer. A core register
+that the fabric side reads changes only on a core edge that is not a fabric
+edge, or is read with a qualifier that says so.
+
+Resets
+------
+
+Each of ``rst_core_n``, ``rst_fab_n``, ``rst_smp_n`` and ``rst_ring_n``
+requests the reset of its own clock domain. A pin is sampled only by a
+two-stage synchronizer in its own clock. Assertion is synchronized as well as
+release, because a reset that changes asynchronously inside a domain that is
+still running can upset its registers at any edge.
+
+Resetting a domain X while its neighbours run goes in three steps:
+
+1. X's synchronizer sees the request and X raises ``busy``.
+2. Each neighbour Y synchronizes ``busy``, closes its ports and handshakes
+   toward X and holds its own side of every crossing with X in reset. Y then
+   reports "closed", which X synchronizes.
+3. When every neighbour has closed, X's internal reset starts. It lasts
+   while the pin stays low. After release, X's internal reset ends two
+   X cycles after the synchronizer sees the pin high; ``busy`` falls with it,
+   and each neighbour reopens two of its own cycles after that.
+
+So no port accepts a transfer while the logic behind it, on either side of a
+crossing, is in reset, and no flop of a running domain sees another domain's
+reset except through a synchronizer. The neighbours are core for smp, fab and
+ring, and smp, fab and ring for core. Clocks must run while a reset is
+asserted, and a pin must stay low for at least 8 cycles of the slowest clock
+of its domain and neighbours (80 ns for any pin). The internal reset of core
+begins within about 3 ring cycles of its pin falling; the others within 3
+core cycles plus 3 of their own.
+
+Functional flops use synchronous resets, since ASAP7 has no scan flop with an
+asynchronous reset. Every clock gate's enable includes its domain's internal
+reset (and, for crossing logic, the neighbour's ``busy``), so a synchronous
+reset reaches registers behind a closed gate. In scan shift ``scan_mode``
+holds every internal reset and isolation inactive, and ``scan_en`` opens
+every clock gate.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - Effect
+   * - core
+     - The whole datapath, the core side of every crossing, and the status
+       counters are cleared; occasions in flight are lost without a count.
+       The smp side closes (``re_ready`` low) and empties the FIFO, the ring
+       side aborts a descriptor transfer in flight (the descriptor stays
+       queued) and resends the configuration after reopening, and the fabric
+       side drops any partial context access and its pending responses
+       (``fab_ctx_req_ready`` and ``fab_ctx_rsp_valid`` low). Records already
+       in the result queue still leave on ``fab_res_``.
+   * - fab
+     - The result queue, both fabric ports and the core side of the fabric
+       interface are cleared: queued records are lost, a partial context load
+       or store is dropped without writing the SRAMs and its peer lock is
+       released, and a record that the Kalman unit is handing over is lost.
+       The datapath runs on.
+   * - smp
+     - The FIFO's write side and ``re_ready`` are cleared, and the core side
+       empties the FIFO. An occasion being filled is discarded and counted in
+       ``OCC_RESET``; its descriptor is dropped with it.
+   * - ring
+     - Configuration registers return to their defaults, the descriptor
+       queue and the status shadow are cleared, and ``ring_out_valid`` is 0
+       during the reset (transfers are lost). On the core side the staged
+       descriptor and the configuration copy are cleared to defaults.
+       Occasions already paired run on.
+
+Floorplan
+---------
+
+The core is about 390 x 87 um at a starting utilization of 52% (cells and
+macros over core area), with about 6,500 um2 of cells and 11,081 um2 of
+macros. Two 42 um macros cannot share a column in 87 um, so the macros are
+staggered along the two long edges by data flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Contents
+   * - south edge, west half
+     - RE pins, the FIFO's register file, the eight estimate SRAMs in four
+       mirrored pairs with pin channels, the profile SRAM at the east end
+   * - north edge, east half
+     - parameter SRAM, the two state SRAMs (each with its own pin channel),
+       the two result-queue SRAMs, fabric pins above them
+   * - band above the south macros
+     - FIFO read side, descrambler, estimate bank control, lanes 0 to 3, ring
+       input
+   * - band below the north macros
+     - lanes 4 and up, first-path detector, CORDIC, Kalman unit, context
+       unit, result-queue write side, ring output
+   * - north edge, middle
+     - clock and reset pins
+
+Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps,
+and M8 and M9 straps that bring power to the block pins on M9.
+
+Clock trees
+~~~~~~~~~~~
+
+clk_core and clk_fab are balanced to the same insertion delay (about 300 ps,
+at most 350 ps) with at most 80 ps of skew each, because they cross about
+300 um of strip. SRAM clock pins hang on the register tree as early sinks
+about 40 ps ahead of the registers that drive them. The 1,525 clocked SRAM
+input pins need 50 ps of hold (55 ps derated), and clocking the SRAM early
+keeps their hold repair small; it is reported on its own line of the
+hold-buffer budget (10% of standard-cell area, per clock).
+
+Test
+~~~~
+
+All functional flops become scan flops (SDFH) in 16 chains, stitched by
+location after the first global placement, within 10% of each other in
+length. A chain that passes from one clock tree to another gets a DLLx1
+lockup latch there, and no chain ends on a synchronizer's first stage.
+
+Main budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - occasion at H = 128
+     - 2 x 816 x ceil(128 / LANES) clk_core cycles (26,112 at 8 lanes)
+   * - RE arrival for one occasion
+     - 816 REs at 122.88 MHz, 6.6 us, against 26.1 us of correlation
+   * - detector within the first pass
+     - 2H reads for the floor, up to 2H + 2 for the scan, a divide and the
+       CORDIC: about 600 of 816 cycles at H = 128
+   * - Kalman write-back
+     - 32 clk_core cycles from the context read
+   * - profile writes
+     - LANES writes per pass, one per cycle at the start of the next pass
