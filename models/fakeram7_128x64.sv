@@ -1,0 +1,22 @@
+// Simulation model of the fakeram7_128x64 macro
+module fakeram7_128x64 (
+  input  logic        clk,
+  output logic [63:0] rd_out,
+  input  logic        we_in,
+  input  logic        ce_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// Simulation model of the fakeram7_64x256 macro
+module fakeram7_64x256 (
+  input  logic         clk,
+  output logic [255:0] rd_out,
+  input  logic         we_in,
+  input  logic         ce_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in
+);
+
+  logic [255:0] mem [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
