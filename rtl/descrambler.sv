@@ -68,6 +68,7 @@ module descrambler (
   logic        fill_bank_q;
   logic [1:0]  bank_busy_q;
   logic        occ_valid_q;
+  logic        complete_q;
   logic [1:0]  symbol_q;
   logic [7:0]  group_q;
   logic [9:0]  desc_wait_q;
@@ -120,7 +121,7 @@ module descrambler (
   logic bank_available;
   logic free_bank;
 
-  assign bank_available = !occ_valid_q && !(bank_busy_q[0] && bank_busy_q[1]);
+  assign bank_available = !complete_q && !occ_valid_q && !(bank_busy_q[0] && bank_busy_q[1]);
   assign free_bank = bank_busy_q[0];
 
   // Descriptor pairing
@@ -234,11 +235,19 @@ module descrambler (
     end
   end
 
-  // Bank ownership and handoff
+  // Bank ownership and handoff, offered once the last estimate is written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_q <= 1'b0;
+    end else begin
+      complete_q <= re_process && re_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occ_valid_q <= 1'b0;
-    end else if (re_process && re_last) begin
+    end else if (complete_q) begin
       occ_valid_q <= 1'b1;
     end else if (occ_ready) begin
       occ_valid_q <= 1'b0;
@@ -404,7 +413,7 @@ module descrambler (
     occ_valid |-> !bank_busy_q[occ_bank]);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    filling_q |-> !bank_busy_q[fill_bank_q] && !occ_valid_q);
+    filling_q |-> !bank_busy_q[fill_bank_q] && !occ_valid_q && !complete_q);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     est_wr_en |-> !bank_busy_q[est_wr_bank]);

@@ -19,16 +19,20 @@ module est_buffer (
 
   logic [63:0] part_data [2][4];
 
-  // SRAM ports
+  // SRAM ports, one address per bank since a bank is never read and written together
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic       bank_write;
+    logic [7:0] address;
+
+    assign bank_write = est_wr_en && (est_wr_bank == 1'(bank));
+    assign address = bank_write ? est_wr_addr[7:0] : rd_addr[7:0];
+
     for (genvar part = 0; part < 4; part++) begin : g_part
       logic write_select;
       logic read_select;
-      logic [7:0] address;
 
-      assign write_select = est_wr_en && (est_wr_bank == 1'(bank)) && (est_wr_addr[9:8] == 2'(part));
+      assign write_select = bank_write && (est_wr_addr[9:8] == 2'(part));
       assign read_select = rd_en && (rd_bank == 1'(bank)) && (rd_addr[9:8] == 2'(part));
-      assign address = write_select ? est_wr_addr[7:0] : rd_addr[7:0];
 
       sram_256x64 u_ram (
         .clk   (clk),
@@ -38,11 +42,11 @@ module est_buffer (
         .wdata (est_wr_data),
         .rdata (part_data[bank][part])
       );
-
-      // The bank owner rules keep the write and read ports apart
-      assert property (@(posedge clk) disable iff (!rst_n)
-        !(write_select && read_select));
     end
+
+    // The descrambler fills only banks that the correlator does not own
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(bank_write && rd_en && rd_bank == 1'(bank)));
   end
 
   // Read select, one cycle behind the SRAM access
