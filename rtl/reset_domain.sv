@@ -36,10 +36,14 @@ module reset_domain #(
   assign all_closed = &closed_synced;
   assign none_closed = !(|closed_synced);
 
+  // Written so that a simulation from unknown state takes the branch that
+  // raises busy, which hardware may also start from.
   always_ff @(posedge clk) begin
     if (ending_q) begin
       busy <= 1'b0;
-    end else if (request && none_closed) begin
+    end else if (!request || !none_closed) begin
+      busy <= busy;
+    end else begin
       busy <= 1'b1;
     end
   end

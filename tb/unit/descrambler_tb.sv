@@ -398,6 +398,7 @@ module descrambler_tb;
     repeat (10) @(posedge clk);
     flush <= 1'b0;
     smp_rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
     expected.push_back(occasions[13]);
     send(occasions[13], 0, 816, -1);
     drain();
