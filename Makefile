@@ -1,0 +1,145 @@
+# Moonbow-SLR
+
+ROOT      := $(CURDIR)
+DESIGN    := moonbow_slr
+LANES     ?= 8
+NUM_CORES ?= 8
+BUILD     := $(ROOT)/build
+
+.PHONY: help
+help:
+	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | layout-picture"
+
+# ============================================================================
+# Flow: synthesis, floorplan, placement and their checks
+# ============================================================================
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# RTL files from design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+FUNC_SDC  := $(ROOT)/constraints/moonbow_slr_func.sdc
+SHIFT_SDC := $(ROOT)/constraints/moonbow_slr_shift.sdc
+FLOW_HOOKS := $(addprefix $(ROOT)/flow/,config.mk floorplan.tcl macro_place.tcl pin_place.tcl pdn.tcl scan_lib.tcl \
+  scan_replace.tcl scan_stitch.tcl report_clocks.tcl)
+
+# Slow-corner Liberty for synthesis: LVT ahead of SLVT, macros last (the first file sets the units)
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SRAM_NAMES := fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
+SYNTH_LIB_FILES := $(foreach vt,LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
+SYNTH_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# DFFHQx4 has no scan twin; SDF cells come only from the scan swap. The platform's own list is repeated here,
+# since a list given to the flow replaces it.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+include $(ROOT)/tools/tools.mk
+
+SYNTH_DIR     := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+ORFS_WORK     := $(FLOW_BUILD)
+ORFS_RESULTS  := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_REPORTS  := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+ORFS_LOGS     := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+PLACED_ODB    := $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+PLACED_DEF    := $(FLOW_BUILD)/$(DESIGN).placed.def
+PLACED_NETLIST := $(FLOW_BUILD)/$(DESIGN).placed.v
+FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) MOONBOW_ROOT=$(ROOT) \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_TOOL_VARS)
+
+export DESIGN_NAME := $(DESIGN)
+export LANES NUM_CORES SYNTH_LIB_FILES SYNTH_LEF_FILES DONT_USE_CELLS
+export SYNTH_OUT_DIR   := $(SYNTH_DIR)
+export SYNTH_RTL_FILES  = $(RTL_FILES)
+export SDC_FILE        := $(FUNC_SDC)
+export SET_RC_TCL      := $(PLATFORM_DIR)/setRC.tcl
+export SYNTH_EFFORT    ?= medium
+
+.PHONY: synth floorplan place flow-ci
+
+# CI: synthesis, floorplan and placement, then the checks on the placed design
+flow-ci: check-flow check-floorplan
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+	@test -n "$(RTL_FILES)" || (echo "design.json lists no RTL files"; exit 1)
+	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+
+floorplan: $(FLOORPLAN_ODB)
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_HOOKS) $(FUNC_SDC)
+	rm -rf $(ORFS_RESULTS) $(ORFS_REPORTS) $(ORFS_LOGS)
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(FLOORPLAN_ODB)
+	rm -f $(ORFS_REPORTS)/moonbow_clocks.txt
+	$(ORFS) do-place do-3_6_place_repair_timing
+	PLACED_ODB=$(PLACED_ODB) PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/write_placed.tcl \
+	  > $(ORFS_LOGS)/write_placed.log 2>&1 || (tail -20 $(ORFS_LOGS)/write_placed.log; exit 1)
+	cat $(ORFS_REPORTS)/moonbow_clocks.txt
+
+# Checks on the placed design: constraints, legality and supplies, then the floorplan and scan targets
+CHECK_DIR := $(FLOW_BUILD)/checks
+CHECK_ENV = MOONBOW_ROOT=$(ROOT) CHECK_LIB_FILES="$(SYNTH_LIB_FILES)" PLACED_ODB=$(PLACED_ODB) CHECK_DIR=$(CHECK_DIR)
+CHECK_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: check-flow check-floorplan check-cases
+check-flow: $(PLACED_DEF)
+	mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) CHECK_SDC=$(FUNC_SDC) $(CHECK_RUN) $(ROOT)/flow/check_flow.tcl > $(CHECK_DIR)/flow.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|CHECK|rror" $(CHECK_DIR)/flow.log; exit $$status
+	@$(CHECK_ENV) CHECK_SDC=$(FUNC_SDC) SIGNOFF_MODE=func CHECK_NAMES_ONLY=1 $(CHECK_RUN) $(ROOT)/flow/check_flow.tcl \
+	  > $(CHECK_DIR)/flow_func_signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|rror" $(CHECK_DIR)/flow_func_signoff.log; exit $$status
+	@$(CHECK_ENV) CHECK_SDC=$(SHIFT_SDC) SIGNOFF_MODE=shift CHECK_NAMES_ONLY=1 $(CHECK_RUN) $(ROOT)/flow/check_flow.tcl \
+	  > $(CHECK_DIR)/flow_shift.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|rror" $(CHECK_DIR)/flow_shift.log; exit $$status
+
+check-floorplan: $(PLACED_DEF)
+	mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_ODB=$(FLOORPLAN_ODB) $(CHECK_RUN) $(ROOT)/flow/check_floorplan.tcl \
+	  > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|CHECK|rror" $(CHECK_DIR)/floorplan.log; exit $$status
+	@$(CHECK_ENV) CHECK_STAGE=placed CHECK_ODB=$(PLACED_ODB) $(CHECK_RUN) $(ROOT)/flow/check_floorplan.tcl \
+	  > $(CHECK_DIR)/placed.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|CHECK|rror" $(CHECK_DIR)/placed.log; exit $$status
+
+# Each case in tests/cases damages the design in one way; its first line names the check and stage that must fail.
+CASES := $(sort $(wildcard $(ROOT)/tests/cases/*.tcl))
+check-cases: $(PLACED_DEF)
+	mkdir -p $(CHECK_DIR)/cases
+	@for case in $(CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  set -- $$(head -1 $$case | sed 's/^# *//'); \
+	  if [ "$$1" = check_flow ]; then \
+	    $(CHECK_ENV) CHECK_SDC=$(FUNC_SDC) CHECK_CASE=$$case $(CHECK_RUN) $(ROOT)/flow/check_flow.tcl \
+	      > $(CHECK_DIR)/cases/$$name.log 2>&1; status=$$?; \
+	  else \
+	    odb=$(PLACED_ODB); [ "$$2" = floorplan ] && odb=$(FLOORPLAN_ODB); \
+	    $(CHECK_ENV) CHECK_STAGE=$$2 CHECK_ODB=$$odb CHECK_CASE=$$case $(CHECK_RUN) $(ROOT)/flow/check_floorplan.tcl \
+	      > $(CHECK_DIR)/cases/$$name.log 2>&1; status=$$?; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then echo "$$name: passed, but must fail"; exit 1; fi; \
+	  echo "$$name: fails as it must"; grep "^FAIL" $(CHECK_DIR)/cases/$$name.log | sed 's/^/    /'; \
+	done
+
+# Picture of the placed design
+PICTURE := $(FLOW_BUILD)/$(DESIGN).placed.png
+PICTURE_LEFS := $(SYNTH_LEF_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+.PHONY: layout-picture
+layout-picture: $(PICTURE)
+$(PICTURE): $(PLACED_DEF) $(ROOT)/flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PLACED_DEF=$(PLACED_DEF) PICTURE_FILE=$(PICTURE) \
+	  $(VIEW_EXE) -no_init -exit $(ROOT)/flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
+	@test -s $(PICTURE) || (tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1)

@@ -1,0 +1,56 @@
+# Moonbow-SLR layout settings for OpenROAD-flow-scripts
+# MOONBOW_ROOT, SYNTH_NETLIST_FILES and DONT_USE_CELLS come from the Makefile.
+
+export DESIGN_NAME     = moonbow_slr
+export DESIGN_NICKNAME = moonbow_slr
+export PLATFORM        = asap7
+
+# Design inputs
+export SDC_FILE     = $(MOONBOW_ROOT)/constraints/moonbow_slr_func.sdc
+export MOONBOW_SDC  = $(SDC_FILE)
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Libraries: LVT first, so flops and clock buffers are LVT; slow and fast corners for repair
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+SRAM_NAMES = fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan: the core is sized from the netlist in flow/floorplan.tcl
+export MOONBOW_UTILIZATION  = 0.52
+export MOONBOW_ASPECT_RATIO = 4.5
+export MOONBOW_CORE_MARGIN  = 1.0
+export PRE_FLOORPLAN_TCL    = $(MOONBOW_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(MOONBOW_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(MOONBOW_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(MOONBOW_ROOT)/flow/pin_place.tcl
+export PDN_TCL              = $(MOONBOW_ROOT)/flow/pdn.tcl
+
+# Keep-out around macros: rows are cut this far from each macro edge
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Routing layers: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Scan: 16 chains stitched by location after global placement
+export MOONBOW_SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(MOONBOW_ROOT)/flow/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY     = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT   = 100
+export POST_RESIZE_TCL   = $(MOONBOW_ROOT)/flow/report_clocks.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MOONBOW_ROOT)/flow/report_clocks.tcl
+
+export SKIP_REPORT_METRICS = 1
