@@ -1,0 +1,266 @@
+# Floorplan and scan targets, held on the floorplan (CHECK_STAGE floorplan) and on the placed design (placed).
+# Exits 1 on any failure. CHECK_CASE, if set, is sourced after loading to damage the design on purpose.
+source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
+
+# Targets
+set utilization_target 0.52
+set utilization_tolerance 0.02
+set keep_out_min 1.0
+set channel_min 5.0
+set chain_count 16
+set chain_spread_max 0.10
+set signal_layers { M1 M2 M3 M4 M5 M6 M7 }
+set power_layers { M8 M9 }
+
+set failures 0
+proc verdict { check ok detail } {
+  puts [format "%-4s %-20s %s" [expr { $ok ? "PASS" : "FAIL" }] $check $detail]
+  if { !$ok } { incr ::failures }
+}
+proc um { dbu } { return [ord::dbu_to_microns $dbu] }
+proc overlaps { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr { $ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6 }]
+}
+proc box_um { box } { return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] }
+
+set stage $::env(CHECK_STAGE)
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+if { [info exists ::env(CHECK_CASE)] } { source $::env(CHECK_CASE) }
+
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set core_width [expr { $core_x1 - $core_x0 }]
+set macros [lmap inst [$block getInsts] { if { [[$inst getMaster] isBlock] } { set inst } else { continue } }]
+
+# Starting utilization: cells and macros over the core, taps and end caps aside
+if { $stage eq "floorplan" } {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] in { CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST } } { continue }
+    set area [expr { $area + [master_area $master] }]
+  }
+  set utilization [expr { $area / ($core_width * ($core_y1 - $core_y0)) }]
+  verdict "utilization" [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] \
+    [format "%.1f%% of %.1f x %.1f um (target %.0f +- %.0f)" [expr { 100 * $utilization }] $core_width \
+      [expr { $core_y1 - $core_y0 }] [expr { 100 * $utilization_target }] [expr { 100 * $utilization_tolerance }]]
+  set ratio [expr { $core_width / ($core_y1 - $core_y0) }]
+  verdict "aspect ratio" [expr { abs($ratio - 4.5) <= 0.1 }] [format "%.2f (target 4.5)" $ratio]
+}
+
+# Keep-outs: no row and no cell within the keep-out of a macro
+set intruders {}
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+  set halo [list [expr { $x0 - $keep_out_min }] [expr { $y0 - $keep_out_min }] [expr { $x1 + $keep_out_min }] [expr { $y1 + $keep_out_min }]]
+  foreach row [$block getRows] {
+    if { [overlaps $halo [box_um [$row getBBox]]] } { lappend intruders "row [$row getName] at [$macro getName]" }
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } { continue }
+    if { [overlaps $halo [box_um [$inst getBBox]]] } { lappend intruders "[$inst getName] at [$macro getName]" }
+  }
+}
+verdict "macro keep-outs" [expr { ![llength $intruders] }] "[llength $intruders] intrusions within $keep_out_min um [lrange $intruders 0 2]"
+
+# Macro rows and orientation: each macro flush with the south or north core edge, and its pin side (west in R0
+# and MX, east in MY and R180) facing a free channel inside the core
+set problems {}
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+  if { abs($y0 - $core_y0) > 0.01 && abs($y1 - $core_y1) > 0.01 } { lappend problems "[$macro getName] off the long edges" }
+  if { [$macro getOrient] in { R0 MX } } {
+    set channel [list [expr { $x0 - $channel_min }] $y0 $x0 $y1]
+  } else {
+    set channel [list $x1 $y0 [expr { $x1 + $channel_min }] $y1]
+  }
+  if { [lindex $channel 0] < $core_x0 - 0.01 || [lindex $channel 2] > $core_x1 + 0.01 } {
+    lappend problems "[$macro getName] faces the core edge"
+  }
+  foreach other $macros {
+    if { $other ne $macro && [overlaps $channel [box_um [$other getBBox]]] } {
+      lappend problems "[$macro getName] faces [$other getName]"
+    }
+  }
+  if { [$macro getOrient] ni { R0 MY } } { lappend problems "[$macro getName] turned [$macro getOrient]" }
+}
+verdict "macro orientation" [expr { ![llength $problems] && [llength $macros] == 15 }] \
+  "[llength $macros] macros, pin sides face $channel_min um channels [lrange $problems 0 2]"
+
+# Pin sides by interface
+proc pin_place { bterm } {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      return [list [expr { [um [$box xMin]] / 2 + [um [$box xMax]] / 2 }] [expr { [um [$box yMin]] / 2 + [um [$box yMax]] / 2 }] [[$box getTechLayer] getName]]
+    }
+  }
+  return {}
+}
+set north_macro_x0 $core_x1
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+  if { abs($y1 - $core_y1) <= 0.01 } { set north_macro_x0 [expr { min($north_macro_x0, $x0) }] }
+}
+set middle [expr { ($die_x0 + $die_x1) / 2 }]
+set rules [list \
+  {^re_}                         south [expr { $die_x0 }]   $middle \
+  {^fab_}                        north $north_macro_x0      $die_x1 \
+  {^ring_in_}                    west  {}                   {} \
+  {^scan_in}                     west  {}                   {} \
+  {^ring_out_}                   east  {}                   {} \
+  {^scan_out}                    east  {}                   {} \
+  {^(clk_|rst_|scan_en|scan_mode)} north [expr { $middle - 0.25 * $core_width }] [expr { $middle + 0.25 * $core_width }]]
+set wrong {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in { POWER GROUND } } { continue }
+  set name [$bterm getName]
+  lassign [pin_place $bterm] x y layer
+  if { $x eq "" } { lappend wrong "$name unplaced"; continue }
+  if { $layer ni $signal_layers } { lappend wrong "$name on $layer" }
+  set side [expr { $y <= $die_y0 + 0.5 ? "south" : $y >= $die_y1 - 0.5 ? "north" : $x <= $die_x0 + 0.5 ? "west" : $x >= $die_x1 - 0.5 ? "east" : "inside" }]
+  set matched 0
+  foreach { pattern edge from to } $rules {
+    if { ![regexp $pattern $name] } { continue }
+    set matched 1
+    if { $side ne $edge || ($from ne "" && ($x < $from || $x > $to)) } { lappend wrong "$name on $side at [format %.1f $x]" }
+    break
+  }
+  if { !$matched } { lappend wrong "$name has no rule" }
+  incr checked
+}
+verdict "pin sides" [expr { ![llength $wrong] }] "$checked pins, [llength $wrong] misplaced [lrange $wrong 0 3]"
+
+# Routing layers: signals within M1 to M7, supplies on M8 and M9 with their block pins on M9
+set min_layer [[[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]] getName]
+set max_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+verdict "signal layers" [expr { $min_layer in $signal_layers && $max_layer eq "M7" }] "routing from $min_layer to $max_layer"
+set missing {}
+foreach net_name { VDD VSS } {
+  set net [$block findNet $net_name]
+  set layers {}
+  if { $net ne "NULL" } {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { ![$wire isVia] } { lappend layers [[$wire getTechLayer] getName] }
+      }
+    }
+  }
+  foreach layer $power_layers {
+    if { $layer ni $layers } { lappend missing "$net_name has no $layer straps" }
+  }
+  set pin_layers {}
+  if { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] { lappend pin_layers [lindex [pin_place $bterm] 2] }
+  }
+  if { [lsort -unique $pin_layers] ne "M9" } { lappend missing "$net_name pins on [lsort -unique $pin_layers]" }
+}
+verdict "power layers" [expr { ![llength $missing] }] "straps on $power_layers, block pins on M9 [lrange $missing 0 3]"
+
+# Scan chains, traced from each scan_in to its scan_out through flops and lockup latches
+proc next_cells { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { [is_scan_flop $inst] && $pin eq "SI" } { lappend found [list flop $inst] }
+    if { [regexp {^DLL} [[$inst getMaster] getName]] && $pin eq "D" } { lappend found [list lockup $inst] }
+    if { [is_buffer_or_inverter $inst] } {
+      foreach entry [next_cells [[output_iterm $inst] getNet]] { lappend found $entry }
+    }
+  }
+  return $found
+}
+proc reaches_port { net name } {
+  foreach bterm [$net getBTerms] { if { [$bterm getName] eq $name } { return 1 } }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [is_buffer_or_inverter [$iterm getInst]] } {
+      if { [reaches_port [[output_iterm [$iterm getInst]] getNet] $name] } { return 1 } }
+  }
+  return 0
+}
+if { $stage eq "placed" } {
+  set lengths {}
+  set problems {}
+  set seen [dict create]
+  set lockups 0
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out "scan_out\[$chain\]"
+    if { $scan_in eq "NULL" || [$scan_in getNet] eq "NULL" } { lappend problems "chain $chain has no input"; continue }
+    set net [$scan_in getNet]
+    set length 0
+    set last_clock ""
+    set last_flop ""
+    set latch_clock ""
+    while { 1 } {
+      set next [next_cells $net]
+      if { [llength $next] != 1 } { break }
+      lassign [lindex $next 0] kind inst
+      if { $kind eq "lockup" } {
+        set latch_clock [clock_root [$inst findITerm CLK]]
+        if { $latch_clock ne $last_clock } { lappend problems "[$inst getName] clocked by $latch_clock after $last_clock" }
+        set net [[$inst findITerm Q] getNet]
+        incr lockups
+        continue
+      }
+      if { [dict exists $seen $inst] } { lappend problems "[$inst getName] twice"; break }
+      dict set seen $inst 1
+      set clock [clock_root [$inst findITerm CLK]]
+      if { $last_clock ne "" && $clock ne $last_clock && $latch_clock ne $last_clock } {
+        lappend problems "no lockup before [$inst getName] ($last_clock to $clock)"
+      }
+      set latch_clock ""
+      set last_clock $clock
+      set last_flop $inst
+      incr length
+      set net [flop_output_net $inst]
+    }
+    if { ![reaches_port $net $scan_out] } { lappend problems "chain $chain does not end at $scan_out" }
+    if { $last_flop ne "" && [regexp {stage1_q} [$last_flop getName]] } { lappend problems "chain $chain ends on [$last_flop getName]" }
+    lappend lengths $length
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if { [is_scan_flop $inst] } {
+      incr scan_flops
+      if { ![dict exists $seen $inst] } { lappend problems "[$inst getName] in no chain" }
+    }
+  }
+  if { ![llength $lengths] } { set lengths 0 }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr { $longest ? ($longest - $shortest) / double($longest) : 1 }]
+  verdict "scan chains" [expr { [llength $lengths] == $chain_count && $spread <= $chain_spread_max && ![llength $problems] }] \
+    [format "%d chains of %d to %d flops (%.1f%% apart), %d scan flops, %d lockups %s" [llength $lengths] $shortest \
+      $longest [expr { 100 * $spread }] $scan_flops $lockups [lrange $problems 0 2]]
+
+  # Every SE pin and clock gate test pin hangs on scan_en
+  set scan_en_loads [dict create]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      if { [is_buffer_or_inverter $inst] } { lappend nets [[output_iterm $inst] getNet]; continue }
+      dict set scan_en_loads $iterm 1
+    }
+  }
+  set loose 0
+  foreach inst [$block getInsts] {
+    if { ![is_scan_flop $inst] && ![regexp {^ICGx} [[$inst getMaster] getName]] } { continue }
+    if { ![dict exists $scan_en_loads [$inst findITerm SE]] } { incr loose }
+  }
+  verdict "scan enable" [expr { $loose == 0 }] "$loose SE pins not driven from scan_en"
+}
+
+if { $failures } {
+  puts "FLOORPLAN CHECK FAILED: $failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED ($stage)"
