@@ -8,7 +8,7 @@ BUILD     := $(ROOT)/build
 
 .PHONY: help
 help:
-	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | layout-picture"
+	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 
 # ============================================================================
 # Flow: synthesis, floorplan, placement and their checks
@@ -54,6 +54,7 @@ ORFS_LOGS     := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
 PLACED_ODB    := $(ORFS_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF    := $(FLOW_BUILD)/$(DESIGN).placed.def
 PLACED_NETLIST := $(FLOW_BUILD)/$(DESIGN).placed.v
+EQUIVALENCE_NETLIST := $(FLOW_BUILD)/$(DESIGN).placed_functional.v
 FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -70,8 +71,8 @@ export SYNTH_EFFORT    ?= medium
 
 .PHONY: synth floorplan place flow-ci
 
-# CI: synthesis, floorplan and placement, then the checks on the placed design
-flow-ci: check-flow check-floorplan
+# CI: synthesis, floorplan and placement, the checks on the placed design and its equivalence with the RTL
+flow-ci: check-flow check-floorplan equivalence
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
@@ -84,13 +85,16 @@ $(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_HOOKS) $(FUNC_SDC)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(FLOORPLAN_ODB)
+$(PLACED_ODB): $(FLOORPLAN_ODB)
 	rm -f $(ORFS_REPORTS)/moonbow_clocks.txt
 	$(ORFS) do-place do-3_6_place_repair_timing
+	cat $(ORFS_REPORTS)/moonbow_clocks.txt
+
+$(PLACED_DEF): $(PLACED_ODB) $(ROOT)/flow/write_placed.tcl
 	PLACED_ODB=$(PLACED_ODB) PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
+	  PLACED_EQUIVALENCE_NETLIST=$(EQUIVALENCE_NETLIST) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/write_placed.tcl \
 	  > $(ORFS_LOGS)/write_placed.log 2>&1 || (tail -20 $(ORFS_LOGS)/write_placed.log; exit 1)
-	cat $(ORFS_REPORTS)/moonbow_clocks.txt
 
 # Checks on the placed design: constraints, legality and supplies, then the floorplan and scan targets
 CHECK_DIR := $(FLOW_BUILD)/checks
@@ -132,6 +136,18 @@ check-cases: $(PLACED_DEF)
 	  if [ $$status -eq 0 ]; then echo "$$name: passed, but must fail"; exit 1; fi; \
 	  echo "$$name: fails as it must"; grep "^FAIL" $(CHECK_DIR)/cases/$$name.log | sed 's/^/    /'; \
 	done
+
+# Equivalence of the placed netlist with the RTL, in functional mode (scan_en held at 0, scan outputs left out)
+EQUIVALENCE_DIR := $(shell realpath -m $(FLOW_BUILD))/equivalence
+
+.PHONY: equivalence
+equivalence: $(PLACED_DEF)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call write_reference,$(EQUIVALENCE_DIR))
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/placed.v
+	$(call run_equivalence,$(EQUIVALENCE_DIR))
 
 # Picture of the placed design
 PICTURE := $(FLOW_BUILD)/$(DESIGN).placed.png
