@@ -1,0 +1,509 @@
+// First-path detector: noise floor, threshold, earliest tap, interpolation and phase
+//
+// A detection reads the profile twice: once to sum the powers for the noise
+// floor, and once to find the earliest hypothesis whose combined power
+// exceeds the threshold. The floor divide and the threshold product run
+// bit-serially between the two reads. The entries at the found tap and its
+// successor are then read again for the CORDIC and the parabola, the profile
+// is released, and the fraction is divided out while the CORDIC finishes.
+module first_path (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        prof_done_pulse,
+  input  logic [6:0]  prof_peer,
+  input  logic [3:0]  prof_tag,
+  input  logic [7:0]  prof_hyps,
+  input  logic [31:0] prof_rx_time,
+  input  logic [31:0] prof_tx_time,
+  input  logic [31:0] prof_turnaround,
+  output logic        prof_release_pulse,
+
+  output logic        prof_rd_en,
+  output logic [7:0]  prof_rd_addr,
+  input  logic [31:0] prof_rd_data,
+
+  input  logic [7:0]  cfg_factor,
+
+  output logic        det_valid,
+  input  logic        det_ready,
+  output logic [6:0]  det_peer,
+  output logic [3:0]  det_tag,
+  output logic [31:0] det_rx_time,
+  output logic [31:0] det_tx_time,
+  output logic [31:0] det_turnaround,
+  output logic        det_found,
+  output logic [15:0] det_delay,
+  output logic [15:0] det_phase0,
+  output logic [15:0] det_phase1,
+  output logic        det_antenna
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FLOOR,
+    DIVIDE,
+    SCALE,
+    SCAN,
+    NEAR,
+    INTERPOLATE,
+    REPORT
+  } state_t;
+
+  typedef enum logic [1:0] {
+    READ_FLOOR,
+    READ_SCAN,
+    READ_NEAR
+  } read_kind_t;
+
+  state_t     state_q;
+  logic       pending_q;
+  logic [7:0] hyps_q;
+  logic [7:0] factor_q;
+  logic [5:0] step_q;
+  logic       start;
+
+  assign start = (state_q == IDLE) && pending_q && !det_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+    end else if (prof_done_pulse) begin
+      pending_q <= 1'b1;
+    end else if (start) begin
+      pending_q <= 1'b0;
+    end
+  end
+
+  // Descriptor of the detection
+  logic descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    det_peer <= prof_peer;
+    det_tag <= prof_tag;
+    det_rx_time <= prof_rx_time;
+    det_tx_time <= prof_tx_time;
+    det_turnaround <= prof_turnaround;
+    hyps_q <= prof_hyps;
+  end
+
+  // Profile reads
+  // Data returns two cycles after the read; its power is ready one cycle later.
+  logic       pair_valid_q;
+  logic       read_issue;
+  logic [8:0] read_left_q;
+  logic [7:0] read_next_q;
+  logic       found_q;
+  logic [6:0] peak_hyp_q;
+  logic       read_drained;
+  logic       reads_done;
+
+  logic       read_valid_1_q;
+  logic       read_valid_2_q;
+  logic       read_valid_3_q;
+  read_kind_t read_kind_0_q;
+  read_kind_t read_kind_1_q;
+  read_kind_t read_kind_2_q;
+  read_kind_t read_kind_3_q;
+  logic       read_odd_0_q;
+  logic       read_odd_1_q;
+  logic       read_odd_2_q;
+  logic       read_odd_3_q;
+  logic       read_after_0_q;
+  logic       read_after_1_q;
+  logic       read_after_2_q;
+  logic       read_after_3_q;
+  read_kind_t issue_kind;
+
+  assign read_issue = (read_left_q != 9'd0) && !((state_q == SCAN) && found_q);
+  assign read_drained = !prof_rd_en && !read_valid_1_q && !read_valid_2_q && !read_valid_3_q && !pair_valid_q;
+  assign reads_done = ((read_left_q == 9'd0) || ((state_q == SCAN) && found_q)) && read_drained;
+
+  always_comb begin
+    case (state_q)
+      FLOOR: issue_kind = READ_FLOOR;
+      SCAN: issue_kind = READ_SCAN;
+      default: issue_kind = READ_NEAR;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prof_rd_en <= 1'b0;
+      read_valid_1_q <= 1'b0;
+      read_valid_2_q <= 1'b0;
+      read_valid_3_q <= 1'b0;
+    end else begin
+      prof_rd_en <= read_issue;
+      read_valid_1_q <= prof_rd_en;
+      read_valid_2_q <= read_valid_1_q;
+      read_valid_3_q <= read_valid_2_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      prof_rd_addr <= read_next_q;
+      read_kind_0_q <= issue_kind;
+      read_odd_0_q <= read_next_q[0];
+      read_after_0_q <= read_next_q[7:1] != peak_hyp_q;
+    end
+    read_kind_1_q <= read_kind_0_q;
+    read_kind_2_q <= read_kind_1_q;
+    read_kind_3_q <= read_kind_2_q;
+    read_odd_1_q <= read_odd_0_q;
+    read_odd_2_q <= read_odd_1_q;
+    read_odd_3_q <= read_odd_2_q;
+    read_after_1_q <= read_after_0_q;
+    read_after_2_q <= read_after_1_q;
+    read_after_3_q <= read_after_2_q;
+  end
+
+  // Entry power
+  logic signed [15:0] entry_i;
+  logic signed [15:0] entry_q;
+  logic [31:0]        power_q;
+
+  assign entry_i = prof_rd_data[15:0];
+  assign entry_q = prof_rd_data[31:16];
+
+  always_ff @(posedge clk) begin
+    if (read_valid_2_q) begin
+      power_q <= 32'(32'(entry_i) * 32'(entry_i)) + 32'(32'(entry_q) * 32'(entry_q));
+    end
+  end
+
+  // Sum of powers, then floor and threshold in place
+  logic [39:0] acc_q;
+  logic [32:0] floor_q;
+  logic [7:0]  floor_rem_q;
+  logic [8:0]  floor_partial;
+  logic        floor_bit;
+  logic [35:0] threshold;
+
+  assign floor_partial = {floor_rem_q, acc_q[39]};
+  assign floor_bit = floor_partial >= {1'b0, hyps_q};
+  assign threshold = acc_q[39:4];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      acc_q <= 40'd0;
+    end else if (read_valid_3_q && (read_kind_3_q == READ_FLOOR)) begin
+      acc_q <= acc_q + 40'(power_q);
+    end else if (state_q == DIVIDE) begin
+      acc_q <= acc_q << 1;
+    end else if (state_q == SCALE) begin
+      acc_q <= (acc_q << 1) + (factor_q[7] ? 40'(floor_q) : 40'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      factor_q <= cfg_factor;
+    end else if (state_q == SCALE) begin
+      factor_q <= factor_q << 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == FLOOR) begin
+      floor_rem_q <= 8'd0;
+    end else if (state_q == DIVIDE) begin
+      floor_rem_q <= floor_bit ? 8'(floor_partial - {1'b0, hyps_q}) : floor_partial[7:0];
+      floor_q <= {floor_q[31:0], floor_bit};
+    end
+  end
+
+  // Scan for the first tap above the threshold
+  // The pair power of an odd entry is registered before it is compared.
+  logic [31:0] power_even_q;
+  logic [32:0] pair_power_q;
+  read_kind_t  pair_kind_q;
+  logic        pair_after_q;
+  logic        antenna_next_q;
+  logic [6:0]  scan_hyp_q;
+  logic        antenna_q;
+  logic        pair_scan;
+  logic        pair_after;
+  logic        above;
+  logic        scan_setup;
+
+  always_ff @(posedge clk) begin
+    if (read_valid_3_q && !read_odd_3_q) begin
+      power_even_q <= power_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid_q <= 1'b0;
+    end else begin
+      pair_valid_q <= read_valid_3_q && read_odd_3_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid_3_q && read_odd_3_q) begin
+      pair_power_q <= 33'(power_even_q) + 33'(power_q);
+      pair_kind_q <= read_kind_3_q;
+      pair_after_q <= read_after_3_q;
+      antenna_next_q <= power_q > power_even_q;
+    end
+  end
+
+  assign pair_scan = pair_valid_q && (pair_kind_q == READ_SCAN) && !found_q;
+  assign pair_after = pair_valid_q && (pair_kind_q == READ_NEAR) && pair_after_q;
+  assign above = 36'(pair_power_q) > threshold;
+  assign scan_setup = (state_q == SCALE) && (step_q == 6'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_q <= 1'b0;
+    end else if (scan_setup) begin
+      found_q <= 1'b0;
+    end else if (pair_scan && above) begin
+      found_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_setup) begin
+      scan_hyp_q <= 7'd0;
+    end else if (pair_scan) begin
+      scan_hyp_q <= scan_hyp_q + 7'd1;
+      if (above) begin
+        peak_hyp_q <= scan_hyp_q;
+        antenna_q <= antenna_next_q;
+      end
+    end
+  end
+
+  // Parabola through the neighbours
+  // The divide runs in place: w_after_q turns into the remainder and
+  // w_peak_q into the divisor.
+  logic [32:0]        w_before_q;
+  logic [32:0]        w_after_q;
+  logic [33:0]        w_peak_q;
+  logic               interp_setup;
+  logic               interp_step;
+  logic signed [33:0] numerator;
+  logic signed [34:0] denominator;
+  logic [32:0]        numerator_magnitude;
+  logic [33:0]        interp_double;
+  logic               interp_bit;
+  logic               numerator_negative_q;
+  logic               numerator_zero_q;
+  logic               interp_clamp_q;
+  logic [6:0]         quotient_q;
+
+  assign interp_setup = (state_q == INTERPOLATE) && (step_q == 6'd8);
+  assign interp_step = (state_q == INTERPOLATE) && (step_q != 6'd8) && (step_q != 6'd0);
+  assign numerator = 34'(w_after_q) - 34'(w_before_q);
+  assign denominator = 35'({w_peak_q[32:0], 1'b0}) - 35'(w_before_q) - 35'(w_after_q);
+  assign numerator_magnitude = numerator[33] ? 33'(-numerator) : numerator[32:0];
+  assign interp_double = {w_after_q, 1'b0};
+  assign interp_bit = interp_double >= w_peak_q;
+
+  always_ff @(posedge clk) begin
+    if (scan_setup) begin
+      w_before_q <= 33'd0;
+      w_after_q <= 33'd0;
+    end else if (pair_scan && above) begin
+      w_peak_q <= 34'(pair_power_q);
+    end else if (pair_scan) begin
+      w_before_q <= pair_power_q;
+    end else if (pair_after) begin
+      w_after_q <= pair_power_q;
+    end else if (interp_setup) begin
+      w_after_q <= numerator_magnitude;
+      w_peak_q <= 34'(denominator);
+    end else if (interp_step) begin
+      w_after_q <= interp_bit ? 33'(interp_double - w_peak_q) : interp_double[32:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (interp_setup) begin
+      numerator_negative_q <= numerator[33];
+      numerator_zero_q <= numerator == 34'sd0;
+      interp_clamp_q <= (denominator <= 35'sd0) || (35'(numerator_magnitude) >= denominator);
+      quotient_q <= 7'd0;
+    end else if (interp_step) begin
+      quotient_q <= {quotient_q[5:0], interp_bit};
+    end
+  end
+
+  // Phase of both antennas at the tap
+  logic        cordic_valid;
+  logic        phase_valid;
+  logic [15:0] phase;
+  logic        phase_count_q;
+  logic        phases_done_q;
+
+  assign cordic_valid = read_valid_2_q && (read_kind_2_q == READ_NEAR) && !read_after_2_q;
+
+  cordic u_cordic (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (cordic_valid),
+    .in_i      (prof_rd_data[15:0]),
+    .in_q      (prof_rd_data[31:16]),
+    .out_valid (phase_valid),
+    .out_phase (phase)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_count_q <= 1'b0;
+      phases_done_q <= 1'b0;
+    end else if (start) begin
+      phase_count_q <= 1'b0;
+      phases_done_q <= 1'b0;
+    end else if (phase_valid) begin
+      phase_count_q <= 1'b1;
+      phases_done_q <= phase_count_q;
+    end
+  end
+
+  // Sequence
+  logic finish;
+  logic missed;
+
+  assign finish = (state_q == INTERPOLATE) && (step_q == 6'd0) && phases_done_q;
+  assign missed = (state_q == SCAN) && reads_done && !found_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      step_q <= 6'd0;
+      read_left_q <= 9'd0;
+      prof_release_pulse <= 1'b0;
+    end else begin
+      prof_release_pulse <= 1'b0;
+      if (read_issue) begin
+        read_left_q <= read_left_q - 9'd1;
+      end
+      if (step_q != 6'd0) begin
+        step_q <= step_q - 6'd1;
+      end
+      case (state_q)
+        IDLE: begin
+          if (start) begin
+            state_q <= FLOOR;
+            read_left_q <= {prof_hyps, 1'b0};
+          end
+        end
+        FLOOR: begin
+          if (reads_done) begin
+            state_q <= DIVIDE;
+            step_q <= 6'd40;
+          end
+        end
+        DIVIDE: begin
+          if (step_q == 6'd1) begin
+            state_q <= SCALE;
+            step_q <= 6'd8;
+          end
+        end
+        SCALE: begin
+          if (step_q == 6'd1) begin
+            state_q <= SCAN;
+            read_left_q <= {hyps_q, 1'b0};
+          end
+        end
+        SCAN: begin
+          if (reads_done && found_q) begin
+            state_q <= NEAR;
+            read_left_q <= (({1'b0, peak_hyp_q} + 8'd1) < hyps_q) ? 9'd4 : 9'd2;
+          end else if (reads_done) begin
+            prof_release_pulse <= 1'b1;
+            state_q <= REPORT;
+          end
+        end
+        NEAR: begin
+          if (reads_done) begin
+            prof_release_pulse <= 1'b1;
+            state_q <= INTERPOLATE;
+            step_q <= 6'd8;
+          end
+        end
+        INTERPOLATE: begin
+          if (finish) begin
+            state_q <= REPORT;
+          end
+        end
+        default: begin
+          if (det_ready) begin
+            state_q <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_next_q <= 8'd0;
+    end else if (scan_setup) begin
+      read_next_q <= 8'd0;
+    end else if ((state_q == SCAN) && reads_done) begin
+      read_next_q <= {peak_hyp_q, 1'b0};
+    end else if (read_issue) begin
+      read_next_q <= read_next_q + 8'd1;
+    end
+  end
+
+  // Detection
+  logic [7:0]  fraction;
+  logic [15:0] delay;
+
+  assign fraction = interp_clamp_q ? (numerator_zero_q ? 8'd0 : 8'd128) : {1'b0, quotient_q};
+  assign delay = {1'b0, peak_hyp_q, 8'd0} + (numerator_negative_q ? -16'(fraction) : 16'(fraction));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      det_valid <= 1'b0;
+    end else if (finish || missed) begin
+      det_valid <= 1'b1;
+    end else if (det_ready) begin
+      det_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish || missed) begin
+      det_found <= finish;
+      det_delay <= finish ? delay : 16'd0;
+      det_antenna <= finish && antenna_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (missed) begin
+      det_phase0 <= 16'd0;
+      det_phase1 <= 16'd0;
+    end else if (phase_valid && !phase_count_q) begin
+      det_phase0 <= phase;
+    end else if (phase_valid) begin
+      det_phase1 <= phase;
+    end
+  end
+
+  // A detection holds its fields until it is taken
+  assert property (@(posedge clk) disable iff (!rst_n)
+    det_valid && !det_ready |=> det_valid && $stable(det_delay) && $stable(det_phase0) && $stable(det_phase1) && $stable(det_found));
+
+  // No profile read after the release
+  assert property (@(posedge clk) disable iff (!rst_n)
+    prof_release_pulse |-> !prof_rd_en && read_left_q == 9'd0);
+
+endmodule
