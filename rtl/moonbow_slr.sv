@@ -311,15 +311,15 @@ module moonbow_slr #(
   logic [31:0] prof_rd_data;
 
   delay_profile u_delay_profile (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .prof_wr_en   (prof_wr_en),
-    .prof_wr_addr (prof_wr_addr),
-    .prof_wr_data (prof_wr_data),
-    .rd_en        (prof_rd_en),
-    .rd_addr      (prof_rd_addr),
-    .rd_data      (prof_rd_data)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .wr_en   (prof_wr_en),
+    .wr_addr (prof_wr_addr),
+    .wr_data (prof_wr_data),
+    .rd_en   (prof_rd_en),
+    .rd_addr (prof_rd_addr),
+    .rd_data (prof_rd_data)
   );
 
   // First-path detector
