@@ -21,15 +21,15 @@ module corr_lane (
   input  logic               product_valid,
   input  logic               acc_valid,
   input  logic               acc_first,
-  input  logic signed [15:0] est_i,
-  input  logic signed [15:0] est_q,
+  input  logic signed [13:0] est_i,
+  input  logic signed [13:0] est_q,
 
   input  logic               result_load,
   input  logic               result_shift,
-  input  logic [39:0]        result_i_in,
-  input  logic [39:0]        result_q_in,
-  output logic [39:0]        result_i,
-  output logic [39:0]        result_q
+  input  logic [35:0]        result_i_in,
+  input  logic [35:0]        result_q_in,
+  output logic [35:0]        result_i,
+  output logic [35:0]        result_q
 );
 
   // Clock gates
@@ -137,46 +137,47 @@ module corr_lane (
   // A negative factor is applied as the complement of the estimate plus one
   // more row of the magnitude, so the sign costs no carry chain of its own.
   logic               minus_sin;
-  logic signed [15:0] ei_cos;
-  logic signed [15:0] eq_sin;
-  logic signed [15:0] ei_sin;
-  logic signed [15:0] eq_cos;
+  logic signed [13:0] ei_cos;
+  logic signed [13:0] eq_sin;
+  logic signed [13:0] ei_sin;
+  logic signed [13:0] eq_cos;
   logic signed [11:0] cos_factor;
   logic signed [11:0] sin_factor;
-  logic signed [27:0] cos_fix;
-  logic signed [27:0] sin_fix;
-  logic signed [27:0] minus_sin_fix;
-  logic signed [27:0] product_i;
-  logic signed [27:0] product_q;
+  logic signed [25:0] cos_fix;
+  logic signed [25:0] sin_fix;
+  logic signed [25:0] minus_sin_fix;
+  logic signed [25:0] product_i;
+  logic signed [25:0] product_q;
 
   assign minus_sin = !sin_negative;
-  assign ei_cos = est_i ^ $signed({16{cos_negative}});
-  assign eq_sin = est_q ^ $signed({16{minus_sin}});
-  assign ei_sin = est_i ^ $signed({16{sin_negative}});
-  assign eq_cos = est_q ^ $signed({16{cos_negative}});
+  assign ei_cos = est_i ^ $signed({14{cos_negative}});
+  assign eq_sin = est_q ^ $signed({14{minus_sin}});
+  assign ei_sin = est_i ^ $signed({14{sin_negative}});
+  assign eq_cos = est_q ^ $signed({14{cos_negative}});
   assign cos_factor = $signed({1'b0, cos_magnitude});
   assign sin_factor = $signed({1'b0, sin_magnitude});
-  assign cos_fix = cos_negative ? 28'(cos_factor) : 28'sd0;
-  assign sin_fix = sin_negative ? 28'(sin_factor) : 28'sd0;
-  assign minus_sin_fix = minus_sin ? 28'(sin_factor) : 28'sd0;
+  assign cos_fix = cos_negative ? 26'(cos_factor) : 26'sd0;
+  assign sin_fix = sin_negative ? 26'(sin_factor) : 26'sd0;
+  assign minus_sin_fix = minus_sin ? 26'(sin_factor) : 26'sd0;
 
   always_ff @(posedge pipe_clk) begin
-    product_i <= 28'(ei_cos) * 28'(cos_factor) + 28'(eq_sin) * 28'(sin_factor) + cos_fix + minus_sin_fix;
-    product_q <= 28'(ei_sin) * 28'(sin_factor) + 28'(eq_cos) * 28'(cos_factor) + sin_fix + cos_fix;
+    product_i <= 26'(ei_cos) * 26'(cos_factor) + 26'(eq_sin) * 26'(sin_factor) + cos_fix + minus_sin_fix;
+    product_q <= 26'(ei_sin) * 26'(sin_factor) + 26'(eq_cos) * 26'(cos_factor) + sin_fix + cos_fix;
   end
 
   // Accumulators
-  logic signed [39:0] acc_i;
-  logic signed [39:0] acc_q;
-  logic signed [39:0] acc_i_base;
-  logic signed [39:0] acc_q_base;
+  // 816 products below 2^25 in size need 36 bits.
+  logic signed [35:0] acc_i;
+  logic signed [35:0] acc_q;
+  logic signed [35:0] acc_i_base;
+  logic signed [35:0] acc_q_base;
 
-  assign acc_i_base = acc_first ? 40'sd0 : acc_i;
-  assign acc_q_base = acc_first ? 40'sd0 : acc_q;
+  assign acc_i_base = acc_first ? 36'sd0 : acc_i;
+  assign acc_q_base = acc_first ? 36'sd0 : acc_q;
 
   always_ff @(posedge acc_clk) begin
-    acc_i <= acc_i_base + 40'(product_i);
-    acc_q <= acc_q_base + 40'(product_q);
+    acc_i <= acc_i_base + 36'(product_i);
+    acc_q <= acc_q_base + 36'(product_q);
   end
 
   // Result chain

@@ -290,12 +290,13 @@ module correlator #(
   end
 
   // Estimate broadcast, one register per lane group
+  // Estimates lie within -4096 to 4096, so the lanes take 14 bits of each.
   logic [31:0] est_word;
 
   assign est_word = antenna_2_q ? est_rd_data[63:32] : est_rd_data[31:0];
 
-  logic [1:0][15:0] group_est_i;
-  logic [1:0][15:0] group_est_q;
+  logic [1:0][13:0] group_est_i;
+  logic [1:0][13:0] group_est_q;
 
   for (genvar group = 0; group < 2; group++) begin : g_group
     logic group_clk;
@@ -308,8 +309,8 @@ module correlator #(
     );
 
     always_ff @(posedge group_clk) begin
-      group_est_i[group] <= est_word[15:0];
-      group_est_q[group] <= est_word[31:16];
+      group_est_i[group] <= est_word[13:0];
+      group_est_q[group] <= est_word[29:16];
     end
   end
 
@@ -425,13 +426,13 @@ module correlator #(
   logic [LANES:0][19:0] chain_step;
   logic [LANES:0][19:0] chain_start;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [LANES:0][39:0] chain_result_i;
-  logic [LANES:0][39:0] chain_result_q;
+  logic [LANES:0][35:0] chain_result_i;
+  logic [LANES:0][35:0] chain_result_q;
 
   assign chain_step[LANES] = param_step_q;
   assign chain_start[LANES] = param_start_phase;
-  assign chain_result_i[LANES] = 40'd0;
-  assign chain_result_q[LANES] = 40'd0;
+  assign chain_result_i[LANES] = 36'd0;
+  assign chain_result_q[LANES] = 36'd0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int GROUP = (lane < GROUP_LANES) ? 0 : 1;
@@ -462,23 +463,23 @@ module correlator #(
   end
 
   // Round and saturate the head of the chain
-  logic [1:0][39:0] head;
+  logic [1:0][35:0] head;
   logic [1:0][15:0] head_rounded;
-  logic signed [40:0] round_half;
+  logic signed [36:0] round_half;
 
   assign head[0] = chain_result_i[0];
   assign head[1] = chain_result_q[0];
-  assign round_half = (write_shift_q == 5'd0) ? 41'sd0 : 41'sd1 <<< (write_shift_q - 5'd1);
+  assign round_half = (write_shift_q == 5'd0) ? 37'sd0 : 37'sd1 <<< (write_shift_q - 5'd1);
 
   for (genvar part = 0; part < 2; part++) begin : g_round
-    logic signed [40:0] rounded;
+    logic signed [36:0] rounded;
 
-    assign rounded = (41'(signed'(head[part])) + round_half) >>> write_shift_q;
+    assign rounded = (37'(signed'(head[part])) + round_half) >>> write_shift_q;
 
     always_comb begin
-      if (rounded > 41'sd32767) begin
+      if (rounded > 37'sd32767) begin
         head_rounded[part] = 16'h7fff;
-      end else if (rounded < -41'sd32768) begin
+      end else if (rounded < -37'sd32768) begin
         head_rounded[part] = 16'h8000;
       end else begin
         head_rounded[part] = rounded[15:0];
@@ -586,6 +587,10 @@ module correlator #(
   // A finished accumulation is never overwritten before it reaches the chain
   assert property (@(posedge clk) disable iff (!rst_n)
     (last_5_q || acc_pending_q) && !final_load |-> !valid_4_q);
+
+  // Estimates fit the 14 bits that the lanes take
+  assert property (@(posedge clk) disable iff (!rst_n)
+    valid_2_q |-> (est_word[15:13] == {3{est_word[13]}}) && (est_word[31:29] == {3{est_word[29]}}));
 
   // The first write of an occasion follows the release of the previous profile
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -188,7 +188,7 @@ module correlator_tb #(
         int value;
         value = $urandom_range(2 * estimate_range) - estimate_range;
         if ($urandom_range(50) == 0) begin
-          value = ($urandom_range(1) == 0) ? -32768 : 32767;
+          value = ($urandom_range(1) == 0) ? -estimate_range : estimate_range;
         end
         bank_word[bank][k][16 * part +: 16] = 16'(value);
       end
@@ -385,8 +385,8 @@ module correlator_tb #(
       wait_done(11);
     end
 
-    // Full-scale estimates with small shifts saturate
-    estimate_range = 32767;
+    // Estimates at the limit of the lanes' 14 bits with small shifts saturate
+    estimate_range = 8191;
     for (int n = 0; n < 3; n++) begin
       offer(make(2 * LANES + 3, n * 5, tag++));
     end
