@@ -99,27 +99,34 @@ module corr_lane (
   end
 
   // Quarter-wave lookups
+  // T[j] and T[255 - j] are looked up as the entries below and above 128, so
+  // each table instance holds only half of the quarter wave.
   logic [1:0]  quadrant;
   logic [7:0]  fine;
-  logic [7:0]  cos_index;
-  logic [7:0]  sin_index;
+  logic [6:0]  octant_index;
+  logic        swap;
+  logic [10:0] near_value;
+  logic [10:0] far_value;
   logic [10:0] cos_value;
   logic [10:0] sin_value;
 
   assign quadrant = phase[19:18];
   assign fine = phase[17:10];
-  assign cos_index = quadrant[0] ? ~fine : fine;
-  assign sin_index = quadrant[0] ? fine : ~fine;
+  assign octant_index = fine[6:0] ^ {7{fine[7]}};
+  assign swap = quadrant[0] ^ fine[7];
 
-  sine_table u_cos_table (
-    .index (cos_index),
-    .value (cos_value)
+  sine_table u_near_table (
+    .index ({1'b0, octant_index}),
+    .value (near_value)
   );
 
-  sine_table u_sin_table (
-    .index (sin_index),
-    .value (sin_value)
+  sine_table u_far_table (
+    .index ({1'b1, ~octant_index}),
+    .value (far_value)
   );
+
+  assign cos_value = swap ? far_value : near_value;
+  assign sin_value = swap ? near_value : far_value;
 
   logic [10:0] cos_magnitude;
   logic [10:0] sin_magnitude;
