@@ -96,8 +96,14 @@ module first_path (
   end
 
   // Profile reads
-  // Data returns two cycles after the read; its power is ready one cycle later.
-  logic       pair_valid_q;
+  // Read data returns two cycles after the read and is registered here, so
+  // an entry's power is ready at stage 4 and its pair power at stage 5.
+  typedef struct packed {
+    read_kind_t kind;
+    logic       odd;
+    logic       after;
+  } read_tag_t;
+
   logic       read_issue;
   logic [8:0] read_left_q;
   logic [7:0] read_next_q;
@@ -105,111 +111,116 @@ module first_path (
   logic [6:0] peak_hyp_q;
   logic       read_drained;
   logic       reads_done;
-
-  logic       read_valid_1_q;
-  logic       read_valid_2_q;
-  logic       read_valid_3_q;
-  read_kind_t read_kind_0_q;
-  read_kind_t read_kind_1_q;
-  read_kind_t read_kind_2_q;
-  read_kind_t read_kind_3_q;
-  logic       read_odd_0_q;
-  logic       read_odd_1_q;
-  logic       read_odd_2_q;
-  logic       read_odd_3_q;
-  logic       read_after_0_q;
-  logic       read_after_1_q;
-  logic       read_after_2_q;
-  logic       read_after_3_q;
-  read_kind_t issue_kind;
+  logic [4:1] read_valid_q;
+  read_tag_t  read_tag_q [5];
+  read_tag_t  issue_tag;
+  logic       pair_valid_q;
 
   assign read_issue = (read_left_q != 9'd0) && !((state_q == SCAN) && found_q);
-  assign read_drained = !prof_rd_en && !read_valid_1_q && !read_valid_2_q && !read_valid_3_q && !pair_valid_q;
+  assign read_drained = !prof_rd_en && (read_valid_q == 4'd0) && !pair_valid_q;
   assign reads_done = ((read_left_q == 9'd0) || ((state_q == SCAN) && found_q)) && read_drained;
 
   always_comb begin
     case (state_q)
-      FLOOR: issue_kind = READ_FLOOR;
-      SCAN: issue_kind = READ_SCAN;
-      default: issue_kind = READ_NEAR;
+      FLOOR: issue_tag.kind = READ_FLOOR;
+      SCAN: issue_tag.kind = READ_SCAN;
+      default: issue_tag.kind = READ_NEAR;
     endcase
+    issue_tag.odd = read_next_q[0];
+    issue_tag.after = read_next_q[7:1] != peak_hyp_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prof_rd_en <= 1'b0;
-      read_valid_1_q <= 1'b0;
-      read_valid_2_q <= 1'b0;
-      read_valid_3_q <= 1'b0;
+      read_valid_q <= 4'd0;
     end else begin
       prof_rd_en <= read_issue;
-      read_valid_1_q <= prof_rd_en;
-      read_valid_2_q <= read_valid_1_q;
-      read_valid_3_q <= read_valid_2_q;
+      read_valid_q <= {read_valid_q[3:1], prof_rd_en};
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
       prof_rd_addr <= read_next_q;
-      read_kind_0_q <= issue_kind;
-      read_odd_0_q <= read_next_q[0];
-      read_after_0_q <= read_next_q[7:1] != peak_hyp_q;
+      read_tag_q[0] <= issue_tag;
     end
-    read_kind_1_q <= read_kind_0_q;
-    read_kind_2_q <= read_kind_1_q;
-    read_kind_3_q <= read_kind_2_q;
-    read_odd_1_q <= read_odd_0_q;
-    read_odd_2_q <= read_odd_1_q;
-    read_odd_3_q <= read_odd_2_q;
-    read_after_1_q <= read_after_0_q;
-    read_after_2_q <= read_after_1_q;
-    read_after_3_q <= read_after_2_q;
+    for (int stage = 1; stage < 5; stage++) begin
+      read_tag_q[stage] <= read_tag_q[stage-1];
+    end
   end
 
-  // Entry power
-  logic signed [15:0] entry_i;
-  logic signed [15:0] entry_q;
+  // Entry and its power
+  logic               entry_clk;
+  logic               power_clk;
+  logic [31:0]        entry_word_q;
+  logic signed [15:0] entry_inphase;
+  logic signed [15:0] entry_quadrature;
   logic [31:0]        power_q;
 
-  assign entry_i = prof_rd_data[15:0];
-  assign entry_q = prof_rd_data[31:16];
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_valid_q[2] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (read_valid_2_q) begin
-      power_q <= 32'(32'(entry_i) * 32'(entry_i)) + 32'(32'(entry_q) * 32'(entry_q));
-    end
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (read_valid_q[3] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_word_q <= prof_rd_data;
+  end
+
+  assign entry_inphase = entry_word_q[15:0];
+  assign entry_quadrature = entry_word_q[31:16];
+
+  always_ff @(posedge power_clk) begin
+    power_q <= 32'(32'(entry_inphase) * 32'(entry_inphase)) + 32'(32'(entry_quadrature) * 32'(entry_quadrature));
   end
 
   // Sum of powers, then floor and threshold in place
+  // The threshold product runs from the low factor bit up, so the sum keeps
+  // one adder with a choice of addend.
   logic [39:0] acc_q;
-  logic [32:0] floor_q;
+  logic [39:0] floor_q;
   logic [7:0]  floor_rem_q;
   logic [8:0]  floor_partial;
   logic        floor_bit;
+  logic        floor_add_q;
+  logic        scaling;
+  logic [39:0] addend;
   logic [35:0] threshold;
 
   assign floor_partial = {floor_rem_q, acc_q[39]};
   assign floor_bit = floor_partial >= {1'b0, hyps_q};
+  assign scaling = state_q == SCALE;
+  assign addend = scaling ? (factor_q[0] ? floor_q : 40'd0) : 40'(power_q);
   assign threshold = acc_q[39:4];
+
+  always_ff @(posedge clk) begin
+    floor_add_q <= read_valid_q[3] && (read_tag_q[3].kind == READ_FLOOR);
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       acc_q <= 40'd0;
-    end else if (read_valid_3_q && (read_kind_3_q == READ_FLOOR)) begin
-      acc_q <= acc_q + 40'(power_q);
+    end else if (floor_add_q || scaling) begin
+      acc_q <= acc_q + addend;
     end else if (state_q == DIVIDE) begin
       acc_q <= acc_q << 1;
-    end else if (state_q == SCALE) begin
-      acc_q <= (acc_q << 1) + (factor_q[7] ? 40'(floor_q) : 40'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       factor_q <= cfg_factor;
-    end else if (state_q == SCALE) begin
-      factor_q <= factor_q << 1;
+    end else if (scaling) begin
+      factor_q <= factor_q >> 1;
     end
   end
 
@@ -218,17 +229,19 @@ module first_path (
       floor_rem_q <= 8'd0;
     end else if (state_q == DIVIDE) begin
       floor_rem_q <= floor_bit ? 8'(floor_partial - {1'b0, hyps_q}) : floor_partial[7:0];
-      floor_q <= {floor_q[31:0], floor_bit};
+      floor_q <= {floor_q[38:0], floor_bit};
+    end else if (scaling) begin
+      floor_q <= floor_q << 1;
     end
   end
 
   // Scan for the first tap above the threshold
-  // The pair power of an odd entry is registered before it is compared.
+  // The pair power is registered before it is compared, and the antenna
+  // with the larger power is found as W(h) > 2 P(h, 0).
   logic [31:0] power_even_q;
   logic [32:0] pair_power_q;
   read_kind_t  pair_kind_q;
   logic        pair_after_q;
-  logic        antenna_next_q;
   logic [6:0]  scan_hyp_q;
   logic        antenna_q;
   logic        pair_scan;
@@ -237,25 +250,20 @@ module first_path (
   logic        scan_setup;
 
   always_ff @(posedge clk) begin
-    if (read_valid_3_q && !read_odd_3_q) begin
-      power_even_q <= power_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid_q <= 1'b0;
     end else begin
-      pair_valid_q <= read_valid_3_q && read_odd_3_q;
+      pair_valid_q <= read_valid_q[4] && read_tag_q[4].odd;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid_3_q && read_odd_3_q) begin
+    if (read_valid_q[4] && read_tag_q[4].odd) begin
       pair_power_q <= 33'(power_even_q) + 33'(power_q);
-      pair_kind_q <= read_kind_3_q;
-      pair_after_q <= read_after_3_q;
-      antenna_next_q <= power_q > power_even_q;
+      pair_kind_q <= read_tag_q[4].kind;
+      pair_after_q <= read_tag_q[4].after;
+    end else if (read_valid_q[4]) begin
+      power_even_q <= power_q;
     end
   end
 
@@ -281,7 +289,7 @@ module first_path (
       scan_hyp_q <= scan_hyp_q + 7'd1;
       if (above) begin
         peak_hyp_q <= scan_hyp_q;
-        antenna_q <= antenna_next_q;
+        antenna_q <= pair_power_q > {power_even_q, 1'b0};
       end
     end
   end
@@ -348,15 +356,15 @@ module first_path (
   logic        phase_count_q;
   logic        phases_done_q;
 
-  assign cordic_valid = read_valid_2_q && (read_kind_2_q == READ_NEAR) && !read_after_2_q;
+  assign cordic_valid = read_valid_q[3] && (read_tag_q[3].kind == READ_NEAR) && !read_tag_q[3].after;
 
   cordic u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (cordic_valid),
-    .in_i      (prof_rd_data[15:0]),
-    .in_q      (prof_rd_data[31:16]),
+    .in_i      (entry_word_q[15:0]),
+    .in_q      (entry_word_q[31:16]),
     .out_valid (phase_valid),
     .out_phase (phase)
   );
