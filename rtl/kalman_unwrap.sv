@@ -358,7 +358,9 @@ module kalman_unwrap (
   assign reseed = !init_q || far_q;
 
   always_ff @(posedge clk) begin
-    if (running && step_q == STEP_INNOV) begin
+    if (!rst_n) begin
+      reseed_q <= 1'b0;
+    end else if (running && step_q == STEP_INNOV) begin
       reseed_q <= reseed;
     end
   end
