@@ -18,6 +18,7 @@ module result_queue_tb;
   logic         fab_res_tlast;
 
   int           errors = 0;
+  int           reset_errors = 0;
   int           sent = 0;
   int           received = 0;
   int           last_number = -1;
@@ -105,7 +106,7 @@ module result_queue_tb;
   always @(posedge clk_core) begin
     if (!core_fab_rst_n && res_ready) begin
       $display("ERROR: res_ready during the reset of the crossing");
-      errors <= errors + 1;
+      reset_errors <= reset_errors + 1;
     end
   end
 
@@ -216,6 +217,7 @@ module result_queue_tb;
 
     repeat (10) @(negedge clk_fab);
     $display("%0d records sent, %0d received, %0d back to back from a full queue", sent, received, first_run);
+    errors += reset_errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
