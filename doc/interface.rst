@@ -174,8 +174,10 @@ RE input
 
 An RE is taken when ``re_valid`` and ``re_ready`` are both 1. The order of
 REs in an occasion, the pairing with descriptors and the counters are in the
-specification. ``re_ready`` is 0 while the smp domain or the core domain is
-in reset (including the isolation steps), and while the FIFO is full.
+specification. ``re_ready`` is 0 from the cycle in which smp's internal
+reset begins, from the cycle in which smp closes its side for a core reset,
+and while the FIFO is full. An RE taken between a reset pin falling and that
+cycle belongs to an occasion that the reset discards.
 
 Result stream
 -------------
@@ -190,8 +192,10 @@ Context port
 A load writes one peer's three words, in order 0, 1, 2, as three write
 requests. A store reads them, in order 0, 1, 2, as three read requests. Every
 request gets exactly one response, in request order. Requests and responses
-are independent channels, but no more than two responses wait at a time, so
-``fab_ctx_req_ready`` falls while two responses are pending.
+are independent channels. The block works on one request at a time, at
+about one request every two clk_fab cycles, and at most two responses wait;
+``fab_ctx_req_ready`` is 0 while a request is being worked on or two
+responses are pending.
 
 .. list-table:: Requests
    :header-rows: 1
@@ -217,15 +221,17 @@ are independent channels, but no more than two responses wait at a time, so
      - Response: state bits 255:128.
    * - read, word 2, same peer, after word 1
      - Response: parameters in bits 63:0, 0 above; the peer is unlocked.
-   * - any other request (word 3, a word out of order, another peer in the
-       middle of an access)
+   * - any other request (word 3, a word out of order, a word of the other
+       direction or of another peer in the middle of an access)
      - Ignored and counted in ``CTX_ERRORS``; the access in progress goes on.
        Response: data 0.
 
 Response data bit 0 of a write is 1 when the word was taken, and bit 1 when
-it completed a load. A fabric request that starts an access (word 0) to a
-peer whose Kalman update is in flight (context read done, write-back not yet)
-is held (``fab_ctx_req_ready`` 0) until the write-back.
+it completed a load. A word 0 to the peer of the access in progress restarts
+the access. A word 0 to a peer whose Kalman update is in flight (context read
+done, write-back not yet) is taken and waits inside the block until the
+write-back, with ``fab_ctx_req_ready`` 0 meanwhile; its response follows the
+write-back.
 
 Collisions and their outcome
 ----------------------------
@@ -265,7 +271,9 @@ Collisions and their outcome
    * - Occasion start with no bank free
      - The RE waits in the FIFO; ``re_ready`` falls when the FIFO is full.
    * - Result queue full
-     - The Kalman unit waits; back pressure reaches ``re_ready``.
+     - The queue holds 258 records (256 in the SRAMs, one at the output, one
+       in the core-side holding register). The Kalman unit then waits, and
+       back pressure reaches ``re_ready``.
    * - Configuration write during an occasion
      - The correlator takes ``HYP_STEP``, ``HYP_BASE`` and the shift at
        the start of each occasion, and the detector takes the factor when it

@@ -134,7 +134,9 @@ expected next (symbol, position) and checks each RE against it.
      - The occasion is discarded and counted in ``OCC_TRUNCATED``. REs are
        then dropped until the next start.
    * - any RE outside an occasion, or while ``CONTROL.enable`` is 0
-     - Dropped and counted in ``RE_DROPPED``.
+     - Dropped and counted in ``RE_DROPPED``. The REs that follow a
+       discarded occasion's last accepted RE count here too; the RE that
+       truncates an occasion counts only in ``OCC_TRUNCATED``.
 
 Descriptor pairing
 ~~~~~~~~~~~~~~~~~~
@@ -165,6 +167,15 @@ descriptor has tag d, the descrambler computes the distance
        stays.
    * - queue empty
      - The occasion is discarded and counted in ``OCC_NO_DESC``.
+
+The core domain holds the head descriptor in a staging register. When the
+register is empty at an occasion start, the descrambler waits up to 1,023
+cycles (the delivery bound of a posted descriptor) before it counts the
+occasion in ``OCC_NO_DESC``.
+
+While ``CONTROL.enable`` is 0 an occasion in progress keeps its state and its
+REs are dropped, so the first RE after re-enabling that is not the expected
+one truncates it.
 
 For example, with descriptors of tags 0 to 3 queued and occasion 0 lost
 upstream, occasion 1 drops descriptor 0 and takes descriptor 1, and every
@@ -621,9 +632,10 @@ crossing, is in reset, and no flop of a running domain sees another domain's
 reset except through a synchronizer. The neighbours are core for smp, fab and
 ring, and smp, fab and ring for core. Clocks must run while a reset is
 asserted, and a pin must stay low for at least 8 cycles of the slowest clock
-of its domain and neighbours (80 ns for any pin). The internal reset of core
-begins within about 3 ring cycles of its pin falling; the others within 3
-core cycles plus 3 of their own.
+of its domain and neighbours, and at least 100 ns for any pin. The
+internal reset begins within about 60 ns of the pin falling: about six
+cycles of the domain's own clock and three of each neighbour's (measured in
+the unit bench: core 29.5 ns, fab 13 ns, smp 46 ns, ring 57 ns).
 
 Functional flops use synchronous resets, since ASAP7 has no scan flop with an
 asynchronous reset. Every clock gate's enable includes its domain's internal
@@ -651,12 +663,16 @@ every clock gate.
      - The result queue, both fabric ports and the core side of the fabric
        interface are cleared: queued records are lost, a partial context load
        or store is dropped without writing the SRAMs and its peer lock is
-       released, and a record that the Kalman unit is handing over is lost.
+       released, and a record already in the core-side holding register is
+       lost. A record offered during the reset waits and is sent after it.
        The datapath runs on.
    * - smp
      - The FIFO's write side and ``re_ready`` are cleared, and the core side
-       empties the FIFO. An occasion being filled is discarded and counted in
-       ``OCC_RESET``; its descriptor is dropped with it.
+       empties the FIFO. An occasion being filled, or whose first RE waits
+       for a bank or a descriptor, is discarded and counted in
+       ``OCC_RESET``. A descriptor it had taken is dropped with it; one not
+       yet paired stays queued. REs taken before smp's internal reset began
+       belong to the discarded occasion.
    * - ring
      - Configuration registers return to their defaults, the descriptor
        queue and the status shadow are cleared, and ``ring_out_valid`` is 0

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second reading of the plan added S1 to S5. Each finding below was shown
+with a failing case, and the specification carries its fix. The last column
+names the test, assertion or run that covers it, and says so where that has
+not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The hypothesis count had to be a multiple of the lane count. At 6
+       lanes, 128 hypotheses took 132 slots and wrapped the 256-entry
+       profile onto hypotheses 0 to 3.
+     - high
+     - Any H from 1 to 128: ceil(H / LANES) passes per antenna, lanes past H
+       write nothing.
+     - bench run ``test=hyps`` (H of 1, 13, 127 and 128 against the model and
+       the cycle formula)
+   * - R2
+     - With one synchronizer per reset, ``rst_core_n`` alone left
+       ``re_ready`` high for up to 24 ns while the FIFO's read side was in
+       reset, so REs were taken and lost.
+     - high
+     - Each side of a crossing has its own reset, and the neighbour closes
+       its port before the domain's internal reset starts (see S2).
+     - bench runs ``test=reset_core``, ``reset_fab``, ``reset_smp``,
+       ``reset_ring``; unit bench ``reset_ctrl_tb``
+   * - R3
+     - Descriptors were paired with occasions by position, so one flushed
+       occasion shifted every later pairing by one.
+     - high
+     - A tag in ``re_index`` that the descriptor repeats; mismatched,
+       truncated, unpaired and interrupted occasions are discarded and
+       counted. Refined in S1.
+     - bench run ``test=pairing``
+   * - R4
+     - A Kalman read between two words of a fabric load used half-new state,
+       and its write-back was then half overwritten.
+     - medium
+     - Loads staged and written in one access, stores read in one access,
+       the peer locked for the whole access.
+     - bench run ``test=context``; RTL assertion on the 32-cycle write-back
+   * - R5
+     - A register behind a clock gate whose enable was reset to 0 never saw
+       its synchronous reset, so ``fab_res_tvalid`` stayed unknown.
+     - medium
+     - Every clock gate's enable includes its domain's internal reset.
+     - reset runs of the bench; four-state reset simulation (not run yet)
+   * - R6
+     - 1,525 SRAM input pins needed about 36 ps of hold delay each at FF,
+       half of the hold-buffer budget with the delay cells barred.
+     - medium
+     - SRAM clock pins are early sinks of the register tree, the hold-delay
+       cells are allowed, and SRAM input hold is reported on its own line.
+     - clock-tree run and hold-buffer script (not run yet)
+   * - R7
+     - The register file's pins are on its 28 um edge and the parameter
+       SRAM's on its 21.6 um edge, not on a 42 um edge.
+     - low
+     - Channels are sized from the real pin edges.
+     - floorplan script and its picture
+   * - S1
+     - With descriptors of tags 0 to 3 queued and occasion 0 lost, the head
+       descriptor either blocked three more occasions and then paired four
+       behind, or was dropped and every later occasion was discarded.
+     - high
+     - A 4-bit tag, with start and end taken from symbol and position. On a
+       mismatch the tag distance tells which side is older: a stale
+       descriptor is dropped, an occasion without its descriptor is
+       discarded.
+     - bench run ``test=pairing`` (occasion lost upstream with four
+       descriptors queued)
+   * - S2
+     - ``rst_ring_n`` asserted 10 ps before a clk_core edge cleared a
+       core-side synchronizer at once, inside the setup window of running
+       core registers. ``rst_core_n`` dropped ``re_ready`` at any point of
+       the clk_smp period.
+     - high
+     - Assertion is synchronized as well as release. A domain's internal
+       reset starts only after each running neighbour has synchronized the
+       request and closed its side.
+     - unit bench ``reset_ctrl_tb``; bench reset runs
+   * - S3
+     - With the steering phase started at position 0, a path at 10.5 taps
+       gave phases about half a cycle apart at taps 10 and 11, which the
+       Kalman unit took for half a cycle of motion.
+     - high
+     - The steering phase is referred to the band centre (position 407.5).
+     - not yet covered by a model-independent test
+   * - S4
+     - ``rst_fab_n`` during a context load left the peer locked, so the
+       next occasion of that peer waited for ever; a repeated load could
+       complete the old staged record.
+     - medium
+     - A fab reset clears the core side of the fabric interface: staging,
+       word count and lock, without writing the SRAMs.
+     - bench run ``test=reset_fab``
+   * - S5
+     - Every lane count in the allowed range but 8 misses the locked
+       throughput limit, because lanes idle in the last pass of each
+       antenna (6 lanes: 215,424 against 208,896).
+     - medium
+     - ``LANES`` is fixed at 8, the only count from 6 to 10 that divides 128.
+       Filling partial passes across antennas or occasions was not built.
+     - workload figure ``occasion_cycles`` times ``lanes`` in sign-off
