@@ -156,10 +156,22 @@ module correlator_tb #(
           quadrant = index >> 8;
           fine = index % 256;
           case (quadrant)
-            0: begin cos_value = table_value[fine]; sin_value = table_value[255 - fine]; end
-            1: begin cos_value = -table_value[255 - fine]; sin_value = table_value[fine]; end
-            2: begin cos_value = -table_value[fine]; sin_value = -table_value[255 - fine]; end
-            default: begin cos_value = table_value[255 - fine]; sin_value = -table_value[fine]; end
+            0: begin
+              cos_value = table_value[fine];
+              sin_value = table_value[255 - fine];
+            end
+            1: begin
+              cos_value = -table_value[255 - fine];
+              sin_value = table_value[fine];
+            end
+            2: begin
+              cos_value = -table_value[fine];
+              sin_value = -table_value[255 - fine];
+            end
+            default: begin
+              cos_value = table_value[255 - fine];
+              sin_value = -table_value[fine];
+            end
           endcase
           ei = longint'($signed(bank_word[bank][k][32 * antenna +: 16]));
           eq = longint'($signed(bank_word[bank][k][32 * antenna + 16 +: 16]));
@@ -300,11 +312,21 @@ module correlator_tb #(
   longint first_read = -1;
   longint last_read = 0;
   longint reads = 0;
+  int     pass_starts = 0;
+  longint late_last_read = 0;
+  longint late_first_read = 0;
 
   always @(posedge clk) begin
     if (est_rd_en) begin
       if (first_read < 0) begin
         first_read = cycle;
+      end
+      if (est_rd_addr == 10'd0) begin
+        pass_starts++;
+        if (cycle - last_read > 1) begin
+          late_first_read = cycle;
+          late_last_read = last_read;
+        end
       end
       last_read = cycle;
       reads++;
@@ -413,9 +435,49 @@ module correlator_tb #(
     wait_done(18);
     repeat (200) @(posedge clk);
 
+    // An occasion offered during the last reads of the previous one follows after a short gap
+    begin
+      int     starts;
+      longint gap;
+      starts = pass_starts;
+      offer(make(LANES, 12, tag++));
+      while (pass_starts < starts + 2 || est_rd_addr != 10'd808) begin
+        @(posedge clk);
+      end
+      offer(make(LANES + 1, 12, tag++));
+      wait_done(20);
+      gap = late_first_read - late_last_read - 1;
+      $display("late offer: %0d idle cycles between the occasions", gap);
+      if (gap <= 0 || gap > 2 * LANES + 8) begin
+        $display("ERROR: late offer left %0d idle cycles", gap);
+        errors++;
+      end
+    end
+
+    // A reset in mid-occasion drops it; the next occasions run as usual
+    offer(make(3 * LANES, 18, tag++));
+    repeat (2500) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    offered.delete();
+    expected.delete();
+    bank_busy[0] = 1'b0;
+    bank_busy[1] = 1'b0;
+    occ_valid = 1'b0;
+    for (int entry = 0; entry < 256; entry++) begin
+      written[entry] = 0;
+    end
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    offer(make(2 * LANES, 18, tag++));
+    offer(make(128, 18, tag++));
+    wait_done(22);
+    repeat (200) @(posedge clk);
+
     $display("occasions checked: %0d, entries checked: %0d", occasions_done, entries_checked);
-    if (occasions_done != 18) begin
-      $display("ERROR: %0d occasions done, expected 18", occasions_done);
+    if (occasions_done != 22) begin
+      $display("ERROR: %0d occasions done, expected 22", occasions_done);
       errors++;
     end
     if (errors == 0) begin

@@ -236,10 +236,22 @@ module delay_profile_tb #(
           index = int'(theta >> 11);
           fine = index % 256;
           case (index >> 8)
-            0: begin cos_value = table_value[fine]; sin_value = table_value[255 - fine]; end
-            1: begin cos_value = -table_value[255 - fine]; sin_value = table_value[fine]; end
-            2: begin cos_value = -table_value[fine]; sin_value = -table_value[255 - fine]; end
-            default: begin cos_value = table_value[255 - fine]; sin_value = -table_value[fine]; end
+            0: begin
+              cos_value = table_value[fine];
+              sin_value = table_value[255 - fine];
+            end
+            1: begin
+              cos_value = -table_value[255 - fine];
+              sin_value = table_value[fine];
+            end
+            2: begin
+              cos_value = -table_value[fine];
+              sin_value = -table_value[255 - fine];
+            end
+            default: begin
+              cos_value = table_value[255 - fine];
+              sin_value = -table_value[fine];
+            end
           endcase
           ei = longint'($signed(bank_word[bank][k][32 * antenna +: 16]));
           eq = longint'($signed(bank_word[bank][k][32 * antenna + 16 +: 16]));
