@@ -95,6 +95,16 @@ module first_path (
     hyps_q <= prof_hyps;
   end
 
+  // Detection registers, clocked only while a detection runs
+  logic work_clk;
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      ((state_q != IDLE) | start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
   // Profile reads
   // Read data returns two cycles after the read and is registered here, so
   // an entry's power is ready at stage 4 and its pair power at stage 5.
@@ -140,7 +150,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (read_issue) begin
       prof_rd_addr <= read_next_q;
       read_tag_q[0] <= issue_tag;
@@ -202,11 +212,11 @@ module first_path (
   assign addend = scaling ? (factor_q[0] ? floor_q : 40'd0) : 40'(power_q);
   assign threshold = acc_q[39:4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     floor_add_q <= read_valid_q[3] && (read_tag_q[3].kind == READ_FLOOR);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (start) begin
       acc_q <= 40'd0;
     end else if (floor_add_q || scaling) begin
@@ -216,7 +226,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (start) begin
       factor_q <= cfg_factor;
     end else if (scaling) begin
@@ -224,7 +234,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (state_q == FLOOR) begin
       floor_rem_q <= 8'd0;
     end else if (state_q == DIVIDE) begin
@@ -257,7 +267,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (read_valid_q[4] && read_tag_q[4].odd) begin
       pair_power_q <= 33'(power_even_q) + 33'(power_q);
       pair_kind_q <= read_tag_q[4].kind;
@@ -282,7 +292,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (scan_setup) begin
       scan_hyp_q <= 7'd0;
     end else if (pair_scan) begin
@@ -320,7 +330,7 @@ module first_path (
   assign interp_double = {w_after_q, 1'b0};
   assign interp_bit = interp_double >= w_peak_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (scan_setup) begin
       w_before_q <= 33'd0;
       w_after_q <= 33'd0;
@@ -338,7 +348,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (interp_setup) begin
       numerator_negative_q <= numerator[33];
       numerator_zero_q <= numerator == 34'sd0;
@@ -458,7 +468,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (start) begin
       read_next_q <= 8'd0;
     end else if (scan_setup) begin
@@ -487,7 +497,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (finish || missed) begin
       det_found <= finish;
       det_delay <= finish ? delay : 16'd0;
@@ -495,7 +505,7 @@ module first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (missed) begin
       det_phase0 <= 16'd0;
       det_phase1 <= 16'd0;
