@@ -198,7 +198,7 @@ module first_path (
   // one adder with a choice of addend.
   logic [39:0] acc_q;
   logic [39:0] floor_q;
-  logic [7:0]  floor_rem_q;
+  logic [7:0]  floor_remainder_q;
   logic [8:0]  floor_partial;
   logic        floor_bit;
   logic        floor_add_q;
@@ -206,7 +206,7 @@ module first_path (
   logic [39:0] addend;
   logic [35:0] threshold;
 
-  assign floor_partial = {floor_rem_q, acc_q[39]};
+  assign floor_partial = {floor_remainder_q, acc_q[39]};
   assign floor_bit = floor_partial >= {1'b0, hyps_q};
   assign scaling = state_q == SCALE;
   assign addend = scaling ? (factor_q[0] ? floor_q : 40'd0) : 40'(power_q);
@@ -236,9 +236,9 @@ module first_path (
 
   always_ff @(posedge work_clk) begin
     if (state_q == FLOOR) begin
-      floor_rem_q <= 8'd0;
+      floor_remainder_q <= 8'd0;
     end else if (state_q == DIVIDE) begin
-      floor_rem_q <= floor_bit ? 8'(floor_partial - {1'b0, hyps_q}) : floor_partial[7:0];
+      floor_remainder_q <= floor_bit ? 8'(floor_partial - {1'b0, hyps_q}) : floor_partial[7:0];
       floor_q <= {floor_q[38:0], floor_bit};
     end else if (scaling) begin
       floor_q <= floor_q << 1;
@@ -310,25 +310,25 @@ module first_path (
   logic [32:0]        w_before_q;
   logic [32:0]        w_after_q;
   logic [33:0]        w_peak_q;
-  logic               interp_setup;
-  logic               interp_step;
+  logic               fraction_setup;
+  logic               fraction_step;
   logic signed [33:0] numerator;
   logic signed [34:0] denominator;
   logic [32:0]        numerator_magnitude;
-  logic [33:0]        interp_double;
-  logic               interp_bit;
+  logic [33:0]        remainder_double;
+  logic               quotient_bit;
   logic               numerator_negative_q;
   logic               numerator_zero_q;
-  logic               interp_clamp_q;
+  logic               fraction_clamp_q;
   logic [6:0]         quotient_q;
 
-  assign interp_setup = (state_q == INTERPOLATE) && (step_q == 6'd8);
-  assign interp_step = (state_q == INTERPOLATE) && (step_q != 6'd8) && (step_q != 6'd0);
+  assign fraction_setup = (state_q == INTERPOLATE) && (step_q == 6'd8);
+  assign fraction_step = (state_q == INTERPOLATE) && (step_q != 6'd8) && (step_q != 6'd0);
   assign numerator = 34'(w_after_q) - 34'(w_before_q);
   assign denominator = 35'({w_peak_q[32:0], 1'b0}) - 35'(w_before_q) - 35'(w_after_q);
   assign numerator_magnitude = numerator[33] ? 33'(-numerator) : numerator[32:0];
-  assign interp_double = {w_after_q, 1'b0};
-  assign interp_bit = interp_double >= w_peak_q;
+  assign remainder_double = {w_after_q, 1'b0};
+  assign quotient_bit = remainder_double >= w_peak_q;
 
   always_ff @(posedge work_clk) begin
     if (scan_setup) begin
@@ -340,22 +340,22 @@ module first_path (
       w_before_q <= pair_power_q;
     end else if (pair_after) begin
       w_after_q <= pair_power_q;
-    end else if (interp_setup) begin
+    end else if (fraction_setup) begin
       w_after_q <= numerator_magnitude;
       w_peak_q <= 34'(denominator);
-    end else if (interp_step) begin
-      w_after_q <= interp_bit ? 33'(interp_double - w_peak_q) : interp_double[32:0];
+    end else if (fraction_step) begin
+      w_after_q <= quotient_bit ? 33'(remainder_double - w_peak_q) : remainder_double[32:0];
     end
   end
 
   always_ff @(posedge work_clk) begin
-    if (interp_setup) begin
+    if (fraction_setup) begin
       numerator_negative_q <= numerator[33];
       numerator_zero_q <= numerator == 34'sd0;
-      interp_clamp_q <= (denominator <= 35'sd0) || (35'(numerator_magnitude) >= denominator);
+      fraction_clamp_q <= (denominator <= 35'sd0) || (35'(numerator_magnitude) >= denominator);
       quotient_q <= 7'd0;
-    end else if (interp_step) begin
-      quotient_q <= {quotient_q[5:0], interp_bit};
+    end else if (fraction_step) begin
+      quotient_q <= {quotient_q[5:0], quotient_bit};
     end
   end
 
@@ -484,7 +484,7 @@ module first_path (
   logic [7:0]  fraction;
   logic [15:0] delay;
 
-  assign fraction = interp_clamp_q ? (numerator_zero_q ? 8'd0 : 8'd128) : {1'b0, quotient_q};
+  assign fraction = fraction_clamp_q ? (numerator_zero_q ? 8'd0 : 8'd128) : {1'b0, quotient_q};
   assign delay = {1'b0, peak_hyp_q, 8'd0} + (numerator_negative_q ? -16'(fraction) : 16'(fraction));
 
   always_ff @(posedge clk) begin
