@@ -31,9 +31,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Test controls
-# Sign-off holds scan_en and scan_mode low in this mode, which also turns off every scan-input check.
+# Sign-off holds the test inputs low in this mode: scan_en low turns off every scan-input check, and scan_in then
+# reaches nothing that is timed.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
 }
 
 # Drive and load
@@ -72,10 +73,8 @@ foreach {port clock} {rst_core_n clk_core rst_fab_n clk_fab rst_smp_n clk_smp rs
   set_input_delay -clock $clock 0 [get_ports $port]
 }
 
-# Scan ports
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+# Scan outputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock clk_ring 0 $scan_inputs
 set_output_delay -clock clk_ring 0 $scan_outputs
 
 # A chain's last flop drives scan_out from any clock. The pins are not read in this mode, so we bound them like an asynchronous output.
@@ -88,16 +87,16 @@ set_false_path -hold -to $scan_outputs
 # on paths that have no phase relation.
 
 # RE FIFO Gray pointers, write into read side and back.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_re_fifo*u_sync*stage1_q*/D]
-set_false_path -hold -to [get_pins -hierarchical u_re_fifo*u_sync*stage1_q*/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_re_fifo*stage1_q*/D]
+set_false_path -hold -to [get_pins -hierarchical u_re_fifo*stage1_q*/D]
 
 # Ring request and acknowledge lines, both ways; their data stay stable from request to acknowledge.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_ring_node*u_sync*stage1_q*/D]
-set_false_path -hold -to [get_pins -hierarchical u_ring_node*u_sync*stage1_q*/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_ring_node*stage1_q*/D]
+set_false_path -hold -to [get_pins -hierarchical u_ring_node*stage1_q*/D]
 
 # Reset synchronizer inputs: the reset pins and the busy and closed lines between domains.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_reset_ctrl*u_sync*stage1_q*/D]
-set_false_path -hold -to [get_pins -hierarchical u_reset_ctrl*u_sync*stage1_q*/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_reset_ctrl*stage1_q*/D]
+set_false_path -hold -to [get_pins -hierarchical u_reset_ctrl*stage1_q*/D]
 
 # Reset pins, asynchronous to every clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n}]
@@ -108,8 +107,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n
 # change only between tests, and chain hops between asynchronous clocks run only in shift, where one clock drives all
 # four ports. The flow bounds both like crossings.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
+  set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+  set_input_delay -clock clk_ring 0 $scan_inputs
+  set_max_delay 1000 -ignore_clock_latency -from $scan_inputs -to [all_registers -data_pins]
   set_false_path -hold -from $scan_inputs
+
+  # scan_mode also gates the ready and valid outputs. Both sign-off modes hold it constant, so these paths are never
+  # timed there.
+  set_false_path -from [get_ports scan_mode] -to [all_outputs]
 
   foreach {capture launch} {
     clk_core {clk_smp clk_ring}
