@@ -20,7 +20,7 @@ proc is_flop { inst } {
 }
 
 proc is_buffer_or_inverter { inst } {
-  return [regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINVDC)[^_]*_ASAP7} [[$inst getMaster] getName]]
 }
 
 proc output_iterm { inst } {

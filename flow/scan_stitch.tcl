@@ -187,9 +187,9 @@ while { [llength $nets] } {
     set inst [$iterm getInst]
     if { [is_buffer_or_inverter $inst] } {
       lappend old_buffers $inst
-      lappend nets [list [[output_iterm $inst] getNet] [expr { $inverted ^ [regexp {^INV} [[$inst getMaster] getName]] }]]
+      lappend nets [list [[output_iterm $inst] getNet] [expr { $inverted ^ [regexp {INV} [[$inst getMaster] getName]] }]]
     } elseif { $inverted } {
-      utl::error FLW 933 "[$inst getName] reads scan_en inverted"
+      utl::error FLW 933 "[$inst getName] ([[$inst getMaster] getName]) reads scan_en inverted"
     } else {
       lappend sinks $iterm
     }
