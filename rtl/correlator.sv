@@ -239,11 +239,9 @@ module correlator #(
   logic valid_1_q;
   logic valid_2_q;
   logic valid_3_q;
-  logic valid_4_q;
   logic first_1_q;
   logic first_2_q;
   logic first_3_q;
-  logic first_4_q;
   logic last_1_q;
   logic last_2_q;
   logic last_3_q;
@@ -257,11 +255,9 @@ module correlator #(
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
       valid_3_q <= 1'b0;
-      valid_4_q <= 1'b0;
       first_1_q <= 1'b0;
       first_2_q <= 1'b0;
       first_3_q <= 1'b0;
-      first_4_q <= 1'b0;
       last_1_q <= 1'b0;
       last_2_q <= 1'b0;
       last_3_q <= 1'b0;
@@ -271,11 +267,9 @@ module correlator #(
       valid_1_q <= reading_q;
       valid_2_q <= valid_1_q;
       valid_3_q <= valid_2_q;
-      valid_4_q <= valid_3_q;
       first_1_q <= read_first;
       first_2_q <= first_1_q;
       first_3_q <= first_2_q;
-      first_4_q <= first_3_q;
       last_1_q <= read_last;
       last_2_q <= last_1_q;
       last_3_q <= last_2_q;
@@ -289,7 +283,7 @@ module correlator #(
     antenna_2_q <= antenna_1_q;
   end
 
-  // Estimate broadcast, one register per lane group
+  // Estimate broadcast and lane controls, registered again at each lane group
   // Estimates lie within -4096 to 4096, so the lanes take 14 bits of each.
   logic [31:0] est_word;
 
@@ -297,6 +291,11 @@ module correlator #(
 
   logic [1:0][13:0] group_est_i;
   logic [1:0][13:0] group_est_q;
+  logic [1:0]       group_pass_load;
+  logic [1:0]       group_phase_valid;
+  logic [1:0]       group_product_valid;
+  logic [1:0]       group_acc_valid;
+  logic [1:0]       group_acc_first;
 
   for (genvar group = 0; group < 2; group++) begin : g_group
     logic group_clk;
@@ -311,6 +310,22 @@ module correlator #(
     always_ff @(posedge group_clk) begin
       group_est_i[group] <= est_word[13:0];
       group_est_q[group] <= est_word[29:16];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_pass_load[group] <= 1'b0;
+        group_phase_valid[group] <= 1'b0;
+        group_product_valid[group] <= 1'b0;
+        group_acc_valid[group] <= 1'b0;
+        group_acc_first[group] <= 1'b0;
+      end else begin
+        group_pass_load[group] <= read_first;
+        group_phase_valid[group] <= valid_1_q;
+        group_product_valid[group] <= valid_2_q;
+        group_acc_valid[group] <= valid_3_q;
+        group_acc_first[group] <= first_3_q;
+      end
     end
   end
 
@@ -446,11 +461,11 @@ module correlator #(
       .param_start_in (chain_start[lane+1]),
       .param_step     (chain_step[lane]),
       .param_start    (chain_start[lane]),
-      .pass_load      (first_1_q),
-      .phase_valid    (valid_2_q),
-      .product_valid  (valid_3_q),
-      .acc_valid      (valid_4_q),
-      .acc_first      (first_4_q),
+      .pass_load      (group_pass_load[GROUP]),
+      .phase_valid    (group_phase_valid[GROUP]),
+      .product_valid  (group_product_valid[GROUP]),
+      .acc_valid      (group_acc_valid[GROUP]),
+      .acc_first      (group_acc_first[GROUP]),
       .est_i          (group_est_i[GROUP]),
       .est_q          (group_est_q[GROUP]),
       .result_load    (final_load),
@@ -586,7 +601,7 @@ module correlator #(
 
   // A finished accumulation is never overwritten before it reaches the chain
   assert property (@(posedge clk) disable iff (!rst_n)
-    (last_5_q || acc_pending_q) && !final_load |-> !valid_4_q);
+    (last_5_q || acc_pending_q) && !final_load |-> !group_acc_valid[0]);
 
   // Estimates fit the 14 bits that the lanes take
   assert property (@(posedge clk) disable iff (!rst_n)
