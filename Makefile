@@ -95,6 +95,7 @@ $(PLACED_DEF): $(PLACED_ODB) $(ROOT)/flow/write_placed.tcl
 	  PLACED_EQUIVALENCE_NETLIST=$(EQUIVALENCE_NETLIST) \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/write_placed.tcl \
 	  > $(ORFS_LOGS)/write_placed.log 2>&1 || (tail -20 $(ORFS_LOGS)/write_placed.log; exit 1)
+	cp $(ORFS_RESULTS)/$(DESIGN).scan_chains.txt $(FLOW_BUILD)/$(DESIGN).scan_chains.txt
 
 # Checks on the placed design: constraints, legality and supplies, then the floorplan and scan targets
 CHECK_DIR := $(FLOW_BUILD)/checks

@@ -38,3 +38,7 @@ puts $table $header
 foreach line $lines { puts $table $line }
 puts $table ""
 close $table
+
+# Worst setup paths of the latest step
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $::env(REPORTS_DIR)/moonbow_worst_paths.txt

@@ -131,7 +131,7 @@ proc place_near { inst x y } {
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set chain_file [open $::env(RESULTS_DIR)/moonbow_slr.scan_chains.txt w]
-puts $chain_file "# chain, then one line per cell from scan_in to scan_out: position, instance, kind, clock, inverts"
+puts $chain_file "# chain, then one line per cell from scan_in to scan_out: position, instance (netlist name), kind, clock, inverts"
 set lockups 0
 set lengths {}
 set chain 0
@@ -165,7 +165,7 @@ foreach band $bands {
     if { [$si getNet] ne "NULL" } { $si disconnect }
     $si connect $net
     set net [flop_output_net $inst]
-    puts $chain_file "[incr position] [$inst getName] flop $clock 1"
+    puts $chain_file "[incr position] [string map {\\ {}} [$inst getName]] flop $clock 1"
     set previous $inst
   }
   drive_output $scan_out $net
