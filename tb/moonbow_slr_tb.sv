@@ -1,0 +1,2423 @@
+// Self-checking top-level testbench of moonbow_slr
+module moonbow_slr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import moonbow_model_pkg::*;
+  import moonbow_stimulus_pkg::*;
+
+  // register map
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_CORR_CONFIG = 8'h02;
+  localparam logic [7:0] ADDR_HYP_STEP = 8'h03;
+  localparam logic [7:0] ADDR_HYP_BASE = 8'h04;
+  localparam logic [7:0] ADDR_DESC_PEER = 8'h08;
+  localparam logic [7:0] ADDR_DESC_SEED = 8'h09;
+  localparam logic [7:0] ADDR_DESC_RX_TIME = 8'h0A;
+  localparam logic [7:0] ADDR_DESC_TX_TIME = 8'h0B;
+  localparam logic [7:0] ADDR_DESC_TURNAROUND = 8'h0C;
+  localparam logic [7:0] ADDR_DESC_POST = 8'h0D;
+  localparam logic [7:0] ADDR_QUEUE_LEVEL = 8'h10;
+  localparam logic [7:0] ADDR_OCC_DONE = 8'h11;
+  localparam logic [7:0] ADDR_OCC_NO_DESC = 8'h12;
+  localparam logic [7:0] ADDR_OCC_TAG_MISMATCH = 8'h13;
+  localparam logic [7:0] ADDR_OCC_TRUNCATED = 8'h14;
+  localparam logic [7:0] ADDR_OCC_RESET = 8'h15;
+  localparam logic [7:0] ADDR_DESC_DROPPED = 8'h16;
+  localparam logic [7:0] ADDR_PROFILE_WAITS = 8'h17;
+  localparam logic [7:0] ADDR_RE_DROPPED = 8'h18;
+  localparam logic [7:0] ADDR_CTX_ERRORS = 8'h19;
+  localparam logic [7:0] RING_WINDOW = 8'h5C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D01_0008;
+  localparam logic [31:0] CORR_CONFIG_DEFAULT = 32'h0000_4012;
+  localparam logic [31:0] HYP_STEP_DEFAULT = 32'h0000_0505;
+
+  // clocks and bench timing
+  localparam real SMP_PERIOD = 8.138;
+  localparam real RING_PERIOD = 10.0;
+  localparam real DRIVE_DELAY = 0.2;
+  localparam real SAMPLE_LEAD = 0.05;
+  localparam real CROSSING_NS = 1000.0;
+  localparam real RACE_MARGIN = 50.0;
+  localparam real NEVER = 1.0e15;
+  localparam real INITIAL_RESET_NS = 200.0;
+
+  localparam int DOMAIN_CORE = 0;
+  localparam int DOMAIN_FAB = 1;
+  localparam int DOMAIN_SMP = 2;
+  localparam int DOMAIN_RING = 3;
+
+  // ports
+  logic clk_core;
+  logic clk_fab;
+  logic clk_smp;
+  logic clk_ring;
+  logic rst_core_n;
+  logic rst_fab_n;
+  logic rst_smp_n;
+  logic rst_ring_n;
+  logic re_valid;
+  logic re_ready;
+  logic [47:0] re_data;
+  logic [15:0] re_index;
+  logic fab_res_tvalid;
+  logic fab_res_tready;
+  logic [127:0] fab_res_tdata;
+  logic fab_res_tlast;
+  logic fab_ctx_req_valid;
+  logic fab_ctx_req_ready;
+  logic fab_ctx_req_write;
+  logic [6:0] fab_ctx_req_peer;
+  logic [1:0] fab_ctx_req_word;
+  logic [127:0] fab_ctx_req_data;
+  logic fab_ctx_rsp_valid;
+  logic fab_ctx_rsp_ready;
+  logic [127:0] fab_ctx_rsp_data;
+  logic ring_in_valid;
+  logic ring_in_write;
+  logic ring_in_ack;
+  logic [15:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_write;
+  logic ring_out_ack;
+  logic [15:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  moonbow_slr dut (
+    .clk_core(clk_core),
+    .clk_fab(clk_fab),
+    .clk_smp(clk_smp),
+    .clk_ring(clk_ring),
+    .rst_core_n(rst_core_n),
+    .rst_fab_n(rst_fab_n),
+    .rst_smp_n(rst_smp_n),
+    .rst_ring_n(rst_ring_n),
+    .re_valid(re_valid),
+    .re_ready(re_ready),
+    .re_data(re_data),
+    .re_index(re_index),
+    .fab_res_tvalid(fab_res_tvalid),
+    .fab_res_tready(fab_res_tready),
+    .fab_res_tdata(fab_res_tdata),
+    .fab_res_tlast(fab_res_tlast),
+    .fab_ctx_req_valid(fab_ctx_req_valid),
+    .fab_ctx_req_ready(fab_ctx_req_ready),
+    .fab_ctx_req_write(fab_ctx_req_write),
+    .fab_ctx_req_peer(fab_ctx_req_peer),
+    .fab_ctx_req_word(fab_ctx_req_word),
+    .fab_ctx_req_data(fab_ctx_req_data),
+    .fab_ctx_rsp_valid(fab_ctx_rsp_valid),
+    .fab_ctx_rsp_ready(fab_ctx_rsp_ready),
+    .fab_ctx_rsp_data(fab_ctx_rsp_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed_value;
+  real core_period;
+  real fab_period;
+  int lanes;
+  int error_count;
+  int unsigned random_state;
+
+  // models
+  peer_model model;
+  framing_model framing;
+  occasion_builder builder;
+
+  function automatic void report_error(string message);
+    error_count++;
+    $display("[%0.0f ns] BENCH FAIL %s", $realtime, message);
+    $error("%s", message);
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic real random_real();
+    return real'(random_next() % 1000000) / 1000000.0;
+  endfunction
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // clocks
+
+  initial begin : core_fab_clock
+    real half;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.0;
+    end
+    fab_period = 2.0 * core_period;
+    half = core_period / 2.0;
+    clk_core = 1'b0;
+    clk_fab = 1'b0;
+    #(1.0);
+    // both rising edges in one process, so no delta separates them
+    forever begin
+      clk_core = 1'b1;
+      clk_fab = 1'b1;
+      #(half);
+      clk_core = 1'b0;
+      #(half);
+      clk_core = 1'b1;
+      clk_fab = 1'b0;
+      #(half);
+      clk_core = 1'b0;
+      #(half);
+    end
+  end
+
+  initial begin : smp_clock
+    int seed_argument;
+    if (!$value$plusargs("seed=%d", seed_argument)) begin
+      seed_argument = 1;
+    end
+    clk_smp = 1'b0;
+    #(1.37 + 0.731 * real'(seed_argument % 5));
+    forever begin
+      clk_smp = 1'b1;
+      #(SMP_PERIOD / 2.0);
+      clk_smp = 1'b0;
+      #(SMP_PERIOD / 2.0);
+    end
+  end
+
+  initial begin : ring_clock
+    int seed_argument;
+    if (!$value$plusargs("seed=%d", seed_argument)) begin
+      seed_argument = 1;
+    end
+    clk_ring = 1'b0;
+    #(3.71 + 1.13 * real'(seed_argument % 3));
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD / 2.0);
+      clk_ring = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  real smp_edge_time = 0.0;
+  real ring_edge_time = 0.0;
+
+  always @(posedge clk_smp) begin
+    smp_edge_time = $realtime;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_edge_time = $realtime;
+  end
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  real reset_fall[4];
+  real reset_rise[4];
+  // ports must be closed from this long after a pin falls until it rises: the
+  // synchronizer, busy, the neighbours' closing and its synchronizer back
+  real close_bound[4];
+  localparam real REOPEN_NS = 400.0;
+
+  initial begin : initial_reset
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    close_bound[DOMAIN_CORE] = 45.0;
+    close_bound[DOMAIN_FAB] = 20.0;
+    close_bound[DOMAIN_SMP] = 55.0;
+    close_bound[DOMAIN_RING] = 65.0;
+    for (int domain = 0; domain < 4; domain++) begin
+      reset_fall[domain] = 0.0;
+      reset_rise[domain] = INITIAL_RESET_NS;
+    end
+    #(INITIAL_RESET_NS);
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_ring_n = 1'b1;
+  end
+
+  function automatic logic must_be_closed(int domain, real at);
+    return at >= reset_fall[domain] + close_bound[domain] && at <= reset_rise[domain];
+  endfunction
+
+  function automatic logic may_be_closed(int domain, real at);
+    return at >= reset_fall[domain] && at <= reset_rise[domain] + REOPEN_NS;
+  endfunction
+
+  function automatic logic judged(real at);
+    return at > INITIAL_RESET_NS + REOPEN_NS;
+  endfunction
+
+  function automatic logic phase_clear(real last_edge, real period);
+    real since;
+    since = $realtime - last_edge;
+    return since > 0.3 && since < period - 0.3;
+  endfunction
+
+  // an instant away from every sampling point of the bench
+  task automatic wait_quiet_instant();
+    forever begin
+      @(posedge clk_fab);
+      #(0.5);
+      if (phase_clear(smp_edge_time, SMP_PERIOD) && phase_clear(ring_edge_time, RING_PERIOD)) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic assert_reset(int domain);
+    wait_quiet_instant();
+    reset_fall[domain] = $realtime;
+    reset_rise[domain] = NEVER;
+    case (domain)
+      DOMAIN_CORE: rst_core_n = 1'b0;
+      DOMAIN_FAB: rst_fab_n = 1'b0;
+      DOMAIN_SMP: rst_smp_n = 1'b0;
+      default: rst_ring_n = 1'b0;
+    endcase
+    $display("[%0.0f ns] reset of domain %0d asserted", $realtime, domain);
+  endtask
+
+  task automatic release_reset(int domain);
+    wait_quiet_instant();
+    reset_rise[domain] = $realtime;
+    case (domain)
+      DOMAIN_CORE: rst_core_n = 1'b1;
+      DOMAIN_FAB: rst_fab_n = 1'b1;
+      DOMAIN_SMP: rst_smp_n = 1'b1;
+      default: rst_ring_n = 1'b1;
+    endcase
+    $display("[%0.0f ns] reset of domain %0d released", $realtime, domain);
+  endtask
+
+  task automatic wait_ns(real duration);
+    #(duration);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ring register copy and configuration history
+
+  logic [31:0] reg_control;
+  logic [31:0] reg_corr_config;
+  logic [31:0] reg_hyp_step;
+  logic [31:0] reg_hyp_base;
+  logic [31:0] reg_desc_peer;
+  logic [31:0] reg_desc_seed;
+  logic [31:0] reg_desc_rx_time;
+  logic [31:0] reg_desc_tx_time;
+  logic [31:0] reg_desc_turnaround;
+
+  typedef struct {
+    real at;
+    logic [19:0] hyp_step;
+    logic [19:0] hyp_base;
+    logic [4:0] shift;
+    logic [7:0] factor;
+  } config_entry_t;
+
+  config_entry_t config_history[$];
+  real enable_change_time = -1.0e9;
+  int posts_done = 0;
+  real post_times[$];
+  int post_refusals = 0;
+
+  function automatic void ring_registers_default();
+    reg_control = 32'h1;
+    reg_corr_config = CORR_CONFIG_DEFAULT;
+    reg_hyp_step = HYP_STEP_DEFAULT;
+    reg_hyp_base = '0;
+    reg_desc_peer = '0;
+    reg_desc_seed = '0;
+    reg_desc_rx_time = '0;
+    reg_desc_tx_time = '0;
+    reg_desc_turnaround = '0;
+  endfunction
+
+  function automatic void push_config(real at);
+    config_entry_t entry;
+    entry.at = at;
+    entry.hyp_step = reg_hyp_step[19:0];
+    entry.hyp_base = reg_hyp_base[19:0];
+    entry.shift = reg_corr_config[4:0];
+    entry.factor = reg_corr_config[15:8];
+    config_history.push_back(entry);
+  endfunction
+
+  // unlisted bits read as 0
+  function automatic logic [31:0] register_mask(logic [7:0] offset);
+    case (offset)
+      ADDR_CONTROL: return 32'h0000_0001;
+      ADDR_CORR_CONFIG: return 32'h0000_FF1F;
+      ADDR_HYP_STEP: return 32'h000F_FFFF;
+      ADDR_HYP_BASE: return 32'h000F_FFFF;
+      ADDR_DESC_PEER: return 32'h00FF_0F7F;
+      ADDR_DESC_SEED: return 32'h7FFF_FFFF;
+      ADDR_DESC_RX_TIME: return 32'hFFFF_FFFF;
+      ADDR_DESC_TX_TIME: return 32'hFFFF_FFFF;
+      ADDR_DESC_TURNAROUND: return 32'hFFFF_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // register value for a read; known is 0 for status registers
+  function automatic logic [31:0] register_value(logic [7:0] offset, output logic known);
+    known = 1'b1;
+    case (offset)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CONTROL: return reg_control;
+      ADDR_CORR_CONFIG: return reg_corr_config;
+      ADDR_HYP_STEP: return reg_hyp_step;
+      ADDR_HYP_BASE: return reg_hyp_base;
+      ADDR_DESC_PEER: return reg_desc_peer;
+      ADDR_DESC_SEED: return reg_desc_seed;
+      ADDR_DESC_RX_TIME: return reg_desc_rx_time;
+      ADDR_DESC_TX_TIME: return reg_desc_tx_time;
+      ADDR_DESC_TURNAROUND: return reg_desc_turnaround;
+      default: begin
+        if (offset >= ADDR_QUEUE_LEVEL && offset <= ADDR_CTX_ERRORS) begin
+          known = 1'b0;
+        end
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  function automatic descriptor_t descriptor_registers();
+    descriptor_t desc;
+    desc.peer = reg_desc_peer[6:0];
+    desc.tag = reg_desc_peer[11:8];
+    desc.hyps = reg_desc_peer[23:16];
+    desc.seed = reg_desc_seed[30:0];
+    desc.rx_time = reg_desc_rx_time;
+    desc.tx_time = reg_desc_tx_time;
+    desc.turnaround = reg_desc_turnaround;
+    return desc;
+  endfunction
+
+  function automatic void register_write(logic [7:0] offset, logic [31:0] data, real at);
+    logic [31:0] value;
+    value = data & register_mask(offset);
+    case (offset)
+      ADDR_CONTROL: begin
+        if (value != reg_control) begin
+          enable_change_time = at;
+        end
+        reg_control = value;
+      end
+      ADDR_CORR_CONFIG: reg_corr_config = value;
+      ADDR_HYP_STEP: reg_hyp_step = value;
+      ADDR_HYP_BASE: reg_hyp_base = value;
+      ADDR_DESC_PEER: reg_desc_peer = value;
+      ADDR_DESC_SEED: reg_desc_seed = value;
+      ADDR_DESC_RX_TIME: reg_desc_rx_time = value;
+      ADDR_DESC_TX_TIME: reg_desc_tx_time = value;
+      ADDR_DESC_TURNAROUND: reg_desc_turnaround = value;
+      default: ;
+    endcase
+    if (offset == ADDR_CORR_CONFIG || offset == ADDR_HYP_STEP || offset == ADDR_HYP_BASE) begin
+      push_config(at);
+    end
+  endfunction
+
+  // value of a configuration field for an event somewhere in [low, high]
+  function automatic config_entry_t config_at(real low, real high, logic detector_fields, string what);
+    config_entry_t value;
+    config_entry_t entry;
+    logic differs;
+    value = config_history[0];
+    for (int i = 1; i < config_history.size(); i++) begin
+      entry = config_history[i];
+      if (detector_fields) begin
+        differs = entry.factor != value.factor;
+      end else begin
+        differs = entry.hyp_step != value.hyp_step || entry.hyp_base != value.hyp_base || entry.shift != value.shift;
+      end
+      if (entry.at + CROSSING_NS + RACE_MARGIN < low) begin
+        value = entry;
+      end else if (entry.at > high + RACE_MARGIN) begin
+        break;
+      end else if (differs) begin
+        report_error($sformatf("stimulus race: configuration written at %0.1f ns near the %s window %0.1f to %0.1f ns",
+                               entry.at, what, low, high));
+        value = entry;
+      end
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // ring master and checker
+
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic ack;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } ring_word_t;
+
+  ring_word_t ring_requests[$];
+  int ring_request_ids[$];
+  int ring_next_id = 0;
+  int ring_done_count = 0;
+  ring_word_t ring_results[int];
+  logic ring_results_lost[int];
+  int ring_background_percent = 0;
+  logic ring_driver_idle = 1'b1;
+
+  function automatic ring_word_t ring_background();
+    ring_word_t word;
+    int kind;
+    word = '0;
+    if (random_range(0, 99) >= ring_background_percent) begin
+      return word;
+    end
+    kind = random_range(0, 2);
+    word.write = random_next() % 2;
+    word.data = random_next();
+    case (kind)
+      0: begin
+        word.valid = 1'b1;
+        word.ack = random_next() % 2;
+        word.addr = 16'(random_next());
+        if (word.addr[15:8] == RING_WINDOW) begin
+          word.addr[15:8] = 8'h5D;
+        end
+      end
+      1: begin
+        word.valid = 1'b1;
+        word.ack = 1'b1;
+        word.addr = {RING_WINDOW, 8'(random_range(0, 31))};
+      end
+      default: begin
+        word.valid = 1'b0;
+        word.addr = {RING_WINDOW, 8'(random_range(0, 31))};
+      end
+    endcase
+    return word;
+  endfunction
+
+  // expected ring_out for a transfer taken at edge_time, with its side effects
+  function automatic void ring_check(ring_word_t sent, int id, real edge_time, ring_word_t seen);
+    ring_word_t expected;
+    logic known;
+    logic [31:0] value;
+    logic [7:0] offset;
+    logic to_block;
+    real at;
+    at = $realtime;
+    if (!judged(edge_time)) begin
+      if (id >= 0) begin
+        ring_results[id] = seen;
+        ring_results_lost[id] = 1'b1;
+        ring_done_count++;
+      end
+      return;
+    end
+    if (seen.valid === 1'b1 && must_be_closed(DOMAIN_RING, at)) begin
+      report_error("ring_out_valid high during a ring reset");
+    end
+    if (seen.valid !== 1'b1) begin
+      if (seen.valid !== 1'b0) begin
+        report_error("ring_out_valid unknown");
+      end
+      if (sent.valid && !may_be_closed(DOMAIN_RING, edge_time) && !may_be_closed(DOMAIN_RING, at)) begin
+        report_error($sformatf("ring transfer to %h lost outside a ring reset", sent.addr));
+      end
+      if (id >= 0) begin
+        ring_results[id] = seen;
+        ring_results_lost[id] = 1'b1;
+        ring_done_count++;
+      end
+      return;
+    end
+    if (!sent.valid) begin
+      report_error("ring_out_valid high for an idle ring cycle");
+      return;
+    end
+    expected = sent;
+    offset = sent.addr[7:0];
+    to_block = !sent.ack && sent.addr[15:8] == RING_WINDOW;
+    if (to_block) begin
+      if (sent.write) begin
+        if (offset == ADDR_DESC_POST) begin
+          // a refused post comes back unchanged
+          expected.ack = seen.ack;
+          if (seen.ack === 1'b1) begin
+            framing.post(descriptor_registers(), edge_time);
+            post_times.push_back(edge_time);
+            posts_done++;
+          end else begin
+            post_refusals++;
+          end
+        end else begin
+          expected.ack = 1'b1;
+          register_write(offset, sent.data, edge_time);
+        end
+      end else begin
+        expected.ack = 1'b1;
+        value = register_value(offset, known);
+        expected.data = known ? value : seen.data;
+      end
+    end
+    if (seen !== expected) begin
+      report_error($sformatf("ring_out %h differs from expected %h (in %h)", seen, expected, sent));
+    end
+    if (id >= 0) begin
+      ring_results[id] = seen;
+      ring_results_lost[id] = 1'b0;
+      ring_done_count++;
+    end
+  endfunction
+
+  initial begin : ring_driver
+    ring_word_t current;
+    ring_word_t previous;
+    ring_word_t seen;
+    int current_id;
+    int previous_id;
+    real previous_edge;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_ack = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    previous = '0;
+    previous_id = -1;
+    previous_edge = 0.0;
+    forever begin
+      @(posedge clk_ring);
+      #(DRIVE_DELAY);
+      if (ring_requests.size() > 0) begin
+        current = ring_requests.pop_front();
+        current_id = ring_request_ids.pop_front();
+        ring_driver_idle = 1'b0;
+      end else begin
+        current = ring_background();
+        current_id = -1;
+        ring_driver_idle = 1'b1;
+      end
+      ring_in_valid = current.valid;
+      ring_in_write = current.write;
+      ring_in_ack = current.ack;
+      ring_in_addr = current.addr;
+      ring_in_data = current.data;
+      #(RING_PERIOD - DRIVE_DELAY - SAMPLE_LEAD);
+      seen.valid = ring_out_valid;
+      seen.write = ring_out_write;
+      seen.ack = ring_out_ack;
+      seen.addr = ring_out_addr;
+      seen.data = ring_out_data;
+      ring_check(previous, previous_id, previous_edge, seen);
+      previous = current;
+      previous_id = current_id;
+      previous_edge = $realtime + SAMPLE_LEAD;
+    end
+  end
+
+  function automatic int ring_submit(ring_word_t word);
+    int id;
+    id = ring_next_id;
+    ring_next_id++;
+    ring_requests.push_back(word);
+    ring_request_ids.push_back(id);
+    return id;
+  endfunction
+
+  task automatic ring_wait(int id);
+    while (ring_done_count <= id) begin
+      @(posedge clk_ring);
+    end
+  endtask
+
+  task automatic ring_transact(ring_word_t word, output ring_word_t seen, output logic lost);
+    int id;
+    id = ring_submit(word);
+    ring_wait(id);
+    seen = ring_results[id];
+    lost = ring_results_lost[id];
+    ring_results.delete(id);
+    ring_results_lost.delete(id);
+  endtask
+
+  function automatic ring_word_t ring_word(logic write, logic [7:0] offset, logic [31:0] data);
+    ring_word_t word;
+    word.valid = 1'b1;
+    word.write = write;
+    word.ack = 1'b0;
+    word.addr = {RING_WINDOW, offset};
+    word.data = data;
+    return word;
+  endfunction
+
+  task automatic ring_write(logic [7:0] offset, logic [31:0] data, output logic acked);
+    ring_word_t seen;
+    logic lost;
+    ring_transact(ring_word(1'b1, offset, data), seen, lost);
+    acked = !lost && seen.ack === 1'b1;
+  endtask
+
+  task automatic ring_write_checked(logic [7:0] offset, logic [31:0] data);
+    logic acked;
+    ring_write(offset, data, acked);
+    if (!acked) begin
+      report_error($sformatf("ring write to %h not acknowledged", offset));
+    end
+  endtask
+
+  task automatic ring_read(logic [7:0] offset, output logic [31:0] data);
+    ring_word_t seen;
+    logic lost;
+    ring_transact(ring_word(1'b0, offset, 32'h0), seen, lost);
+    if (lost || seen.ack !== 1'b1) begin
+      report_error($sformatf("ring read of %h not acknowledged", offset));
+    end
+    data = seen.data;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // descriptor poster
+
+  descriptor_t post_requests[$];
+  int posts_requested = 0;
+
+  descriptor_t requested_descs[$];
+
+  function automatic int request_post(descriptor_t desc);
+    int number;
+    number = posts_requested;
+    posts_requested++;
+    post_requests.push_back(desc);
+    requested_descs.push_back(desc);
+    return number;
+  endfunction
+
+  initial begin : descriptor_poster
+    descriptor_t desc;
+    ring_word_t words[6];
+    int ids[6];
+    logic complete;
+    logic acked;
+    forever begin
+      while (post_requests.size() == 0) begin
+        @(posedge clk_ring);
+      end
+      desc = post_requests[0];
+      complete = 1'b0;
+      while (!complete) begin
+        words[0] = ring_word(1'b1, ADDR_DESC_PEER, {8'd0, desc.hyps, 4'd0, desc.tag, 1'b0, desc.peer});
+        words[1] = ring_word(1'b1, ADDR_DESC_SEED, {1'b0, desc.seed});
+        words[2] = ring_word(1'b1, ADDR_DESC_RX_TIME, desc.rx_time);
+        words[3] = ring_word(1'b1, ADDR_DESC_TX_TIME, desc.tx_time);
+        words[4] = ring_word(1'b1, ADDR_DESC_TURNAROUND, desc.turnaround);
+        for (int i = 0; i < 5; i++) begin
+          ids[i] = ring_submit(words[i]);
+        end
+        ring_wait(ids[4]);
+        complete = 1'b1;
+        for (int i = 0; i < 5; i++) begin
+          if (ring_results_lost[ids[i]] || ring_results[ids[i]].ack !== 1'b1) begin
+            complete = 1'b0;
+          end
+        end
+        if (!complete) begin
+          continue;
+        end
+        // retry a refused post
+        acked = 1'b0;
+        while (!acked) begin
+          ring_write(ADDR_DESC_POST, 32'h0, acked);
+          if (!acked) begin
+            #(300.0);
+          end
+        end
+      end
+      void'(post_requests.pop_front());
+    end
+  end
+
+  function automatic logic post_settled(int number);
+    return number < 0 || (posts_done > number && $realtime >= post_times[number] + CROSSING_NS + RACE_MARGIN);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // RE source
+
+
+  re_item_t re_queue[$];
+  int re_accepted = 0;
+  real re_last_accept = 0.0;
+  real occasion_start_time = 0.0;
+  occasion_record expected[$];
+  int occasion_serial = 0;
+  logic re_hold = 1'b0;
+  int intended_by_seed[int];
+  real re_stall_start = NEVER;
+  int re_mark = -1;
+  logic [15:0] re_marked_index;
+
+  function automatic void re_accept(logic [47:0] data, logic [15:0] index, real at);
+    occasion_record entry;
+    logic start;
+    logic exhausted;
+    real latest;
+    re_accepted++;
+    re_last_accept = at;
+    if (re_accepted == re_mark) begin
+      re_marked_index = index;
+    end
+    start = index[11:0] == 12'd0;
+    if (reg_control[0] != framing.enable) begin
+      if (at < enable_change_time + CROSSING_NS + RACE_MARGIN) begin
+        report_error("stimulus race: RE near a CONTROL.enable change");
+      end
+      framing.enable = reg_control[0];
+    end else if (at > enable_change_time - 200.0 && at < enable_change_time + CROSSING_NS + RACE_MARGIN) begin
+      report_error("stimulus race: RE near a CONTROL.enable change");
+    end
+    if (start && framing.enable) begin
+      latest = framing.pairing_post_time(index[15:12], exhausted);
+      if (exhausted && post_times.size() > 0 && post_times[post_times.size() - 1] > latest) begin
+        latest = post_times[post_times.size() - 1];
+      end
+      if (latest > at - CROSSING_NS) begin
+        report_error($sformatf("stimulus race: descriptor posted at %0.1f ns for an occasion start at %0.1f ns",
+                               latest, at));
+      end
+    end
+    if (framing.re_seen(data, index)) begin
+      entry = new();
+      entry.serial = occasion_serial;
+      occasion_serial++;
+      entry.desc = framing.done_desc;
+      entry.re_data = framing.done_data;
+      entry.first_time = occasion_start_time;
+      entry.last_time = at;
+      entry.lost = 1'b0;
+      entry.race_load = 1'b0;
+      entry.intended_tap = intended_by_seed.exists(int'(entry.desc.seed)) ? intended_by_seed[int'(entry.desc.seed)] : -1;
+      expected.push_back(entry);
+    end
+    if (start) begin
+      occasion_start_time = at;
+    end
+  endfunction
+
+  logic re_fire = 1'b0;
+
+  initial begin : re_driver
+    re_item_t item;
+    logic ready_seen;
+    re_valid = 1'b0;
+    re_data = '0;
+    re_index = '0;
+    forever begin
+      @(posedge clk_smp);
+      if (re_fire) begin
+        re_accept(re_data, re_index, $realtime);
+      end
+      #(DRIVE_DELAY);
+      if (re_fire) begin
+        re_valid = 1'b0;
+      end
+      if (!re_valid && !re_hold && re_queue.size() > 0 && post_settled(re_queue[0].wait_post)) begin
+        if (re_queue[0].gap > 0) begin
+          re_queue[0].gap--;
+        end else begin
+          item = re_queue.pop_front();
+          re_data = item.data;
+          re_index = item.index;
+          re_valid = 1'b1;
+        end
+      end
+      #(SMP_PERIOD - DRIVE_DELAY - SAMPLE_LEAD);
+      ready_seen = re_ready;
+      re_fire = re_valid && ready_seen === 1'b1;
+      if (!re_valid || ready_seen === 1'b1) begin
+        re_stall_start = NEVER;
+      end else if (re_stall_start == NEVER) begin
+        re_stall_start = $realtime;
+      end
+      if (judged($realtime)) begin
+        if (ready_seen !== 1'b0 && ready_seen !== 1'b1) begin
+          report_error("re_ready unknown");
+        end
+      end
+      if (ready_seen === 1'b1 && (must_be_closed(DOMAIN_SMP, $realtime) || must_be_closed(DOMAIN_CORE, $realtime))) begin
+        report_error("re_ready high during an smp or core reset");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // peers and descriptors
+
+  logic [31:0] peer_rx_time[PEERS];
+  logic [31:0] peer_rtt[PEERS];
+  logic [3:0] next_tag = 4'd0;
+
+  function automatic logic [63:0] make_params(int slip_limit);
+    logic [63:0] params;
+    params[15:0] = 16'(16'h2000 + random_range(0, 16'h3000));
+    params[31:16] = 16'(random_range(16, 200));
+    params[47:32] = 16'(random_range(16'h0080, 16'h0200));
+    params[55:48] = 8'(slip_limit);
+    params[63:56] = 8'(random_next());
+    return params;
+  endfunction
+
+  // a fresh peer holds junk with init 0; a running one is close to its range
+  function automatic logic [255:0] make_state(int peer, logic running, logic [63:0] params);
+    logic [255:0] state;
+    logic [31:0] rng;
+    for (int word = 0; word < 8; word++) begin
+      state[32 * word +: 32] = random_next();
+    end
+    state[224] = 1'b0;
+    if (running) begin
+      rng = 32'(((longint'(peer_rtt[peer]) * longint'(params[47:32])) << 3));
+      state[31:0] = rng + 32'(random_range(-40000, 40000));
+      state[63:32] = 32'(random_range(-3000, 3000));
+      state[95:64] = peer_rx_time[peer] - 32'(random_range(5000, 30000));
+      state[224] = 1'b1;
+    end
+    return state;
+  endfunction
+
+  function automatic descriptor_t make_descriptor(int peer, logic [3:0] tag, logic [7:0] hyps);
+    descriptor_t desc;
+    logic [31:0] turnaround;
+    desc.peer = 7'(peer);
+    desc.tag = tag;
+    desc.hyps = hyps;
+    desc.seed = 31'(random_next());
+    peer_rx_time[peer] = peer_rx_time[peer] + 32'(random_range(15000, 40000));
+    turnaround = 32'(random_range(1000, 90000));
+    desc.rx_time = peer_rx_time[peer];
+    desc.turnaround = turnaround;
+    desc.tx_time = desc.rx_time - turnaround - peer_rtt[peer] - 32'(random_range(0, 3));
+    return desc;
+  endfunction
+
+  // occasion with its descriptor; returns the post number, or -1
+  function automatic int queue_occasion(int peer, logic [3:0] tag, logic [7:0] hyps, channel_t channel,
+                                        logic post, int gap_percent, output descriptor_t desc);
+    int number;
+    desc = make_descriptor(peer, tag, hyps);
+    number = post ? request_post(desc) : -1;
+    builder.build(tag, desc.seed, channel, reg_hyp_step[19:0], reg_hyp_base[19:0], gap_percent);
+    builder.items[0].wait_post = number;
+    foreach (builder.items[i]) begin
+      re_queue.push_back(builder.items[i]);
+    end
+    return number;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // result sink and scoreboard
+
+  int tready_mode = 0;
+  int tready_percent = 70;
+  int records_received = 0;
+  int records_done = 0;
+  real record_times[$];
+  real previous_correlation_low = 0.0;
+  real previous_duration = 0.0;
+  logic res_fire = 1'b0;
+  logic [127:0] res_data_seen;
+
+  function automatic string record_fields(logic [127:0] record);
+    return $sformatf("peer %0d tag %0d found %0d reseeded %0d antenna %0d delay %0d phase %h rate %h phase0 %h phase1 %h",
+                     record[6:0], record[10:7], record[11], record[12], record[13], $signed(record[31:16]),
+                     record[63:32], record[95:64], record[111:96], record[127:112]);
+  endfunction
+
+  function automatic real occasion_duration(descriptor_t desc);
+    int passes;
+    passes = (hyps_count(desc.hyps) + lanes - 1) / lanes;
+    return real'(2 * POSITIONS * passes) * core_period;
+  endfunction
+
+  // expected record of one occasion; record_time is negative for a lost record
+  function automatic logic [127:0] evaluate(occasion_record entry, real record_time, logic [127:0] seen);
+    real duration;
+    real low;
+    real high;
+    config_entry_t correlator_config;
+    config_entry_t detector_config;
+    detection_t detection;
+    logic [127:0] record;
+    logic [127:0] record_race;
+    logic [255:0] next_state;
+    int peer;
+    duration = occasion_duration(entry.desc);
+    low = entry.last_time;
+    if (previous_correlation_low + previous_duration > low) begin
+      low = previous_correlation_low + previous_duration;
+    end
+    high = record_time >= 0.0 ? record_time - duration : low + 50000.0;
+    if (high < low) begin
+      report_error($sformatf("record of occasion %0d at %0.1f ns, sooner than its %0.0f ns of correlation allow",
+                             entry.serial, record_time, duration));
+      high = low;
+    end
+    previous_correlation_low = low;
+    previous_duration = duration;
+    correlator_config = config_at(low, high, 1'b0, "correlation start");
+    detector_config = config_at(low + duration, high + duration + 2000.0, 1'b1, "detector start");
+    detection = model.detection_of(entry.desc, entry.re_data, correlator_config.hyp_step, correlator_config.hyp_base,
+                                   correlator_config.shift, detector_config.factor);
+    if (entry.intended_tap >= 0 && (!detection.found || int'(detection.h0) != entry.intended_tap)) begin
+      $display("[%0.0f ns] note: occasion %0d first path at %0d, channel made for %0d", $realtime, entry.serial,
+               detection.found ? int'(detection.h0) : -1, entry.intended_tap);
+    end
+    records_done++;
+    peer = int'(entry.desc.peer);
+    if (!entry.race_load) begin
+      return model.process(entry.desc, detection);
+    end
+    // either the update or the load came first
+    record = model.record_from(entry.desc, detection, model.state[peer], model.params[peer], next_state);
+    if (seen === record) begin
+      model.state[peer] = entry.race_state;
+      model.params[peer] = entry.race_params;
+      $display("[%0.0f ns] occasion %0d of peer %0d updated before the racing load", $realtime, entry.serial, peer);
+      return record;
+    end
+    record_race = model.record_from(entry.desc, detection, entry.race_state, entry.race_params, next_state);
+    if (detection.found) begin
+      model.state_before[peer] = entry.race_state;
+      model.state[peer] = next_state;
+    end else begin
+      model.state[peer] = entry.race_state;
+    end
+    model.params[peer] = entry.race_params;
+    if (seen === record_race) begin
+      $display("[%0.0f ns] occasion %0d of peer %0d updated after the racing load", $realtime, entry.serial, peer);
+    end else begin
+      $display("  other order: %s", record_fields(record));
+    end
+    return record_race;
+  endfunction
+
+  function automatic void record_seen(logic [127:0] seen, real at);
+    occasion_record entry;
+    logic [127:0] wanted;
+    records_received++;
+    record_times.push_back(at);
+    while (expected.size() > 0 && expected[0].lost) begin
+      entry = expected.pop_front();
+      void'(evaluate(entry, -1.0, '0));
+    end
+    if (expected.size() == 0) begin
+      report_error($sformatf("unexpected result record %s", record_fields(seen)));
+      return;
+    end
+    entry = expected.pop_front();
+    wanted = evaluate(entry, at, seen);
+    if (seen !== wanted) begin
+      $display("  got      %s", record_fields(seen));
+      $display("  expected %s", record_fields(wanted));
+      report_error($sformatf("result record of occasion %0d differs: got %h expected %h", entry.serial, seen, wanted));
+    end else begin
+      $display("[%0.0f ns] record %0d ok: %s", $realtime, entry.serial, record_fields(seen));
+    end
+  endfunction
+
+  initial begin : result_sink
+    logic valid_seen;
+    logic last_seen;
+    logic waiting;
+    logic [127:0] waiting_data;
+    fab_res_tready = 1'b0;
+    waiting = 1'b0;
+    waiting_data = '0;
+    forever begin
+      @(posedge clk_fab);
+      if (res_fire) begin
+        record_seen(res_data_seen, $realtime);
+      end
+      #(DRIVE_DELAY);
+      case (tready_mode)
+        0: fab_res_tready = 1'b1;
+        1: fab_res_tready = random_range(0, 99) < tready_percent;
+        default: fab_res_tready = 1'b0;
+      endcase
+      #(fab_period - DRIVE_DELAY - SAMPLE_LEAD);
+      valid_seen = fab_res_tvalid;
+      last_seen = fab_res_tlast;
+      res_data_seen = fab_res_tdata;
+      res_fire = valid_seen === 1'b1 && fab_res_tready;
+      if (judged($realtime)) begin
+        if (valid_seen !== 1'b0 && valid_seen !== 1'b1) begin
+          report_error("fab_res_tvalid unknown");
+        end
+        if (valid_seen === 1'b1 && last_seen !== 1'b1) begin
+          report_error("fab_res_tlast not 1 with tvalid");
+        end
+        if (waiting && !may_be_closed(DOMAIN_FAB, $realtime) && (valid_seen !== 1'b1 || res_data_seen !== waiting_data)) begin
+          report_error("result record withdrawn or changed before it was taken");
+        end
+      end
+      if (valid_seen === 1'b1 && must_be_closed(DOMAIN_FAB, $realtime)) begin
+        report_error("fab_res_tvalid high during a fab reset");
+      end
+      waiting = valid_seen === 1'b1 && !res_fire;
+      waiting_data = res_data_seen;
+    end
+  end
+
+  task automatic wait_records(int count, real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (records_received < count) begin
+      if ($realtime > limit) begin
+        report_error($sformatf("only %0d of %0d result records arrived", records_received, count));
+        return;
+      end
+      @(posedge clk_fab);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // context master
+
+  typedef struct {
+    logic write;
+    logic [6:0] peer;
+    logic [1:0] word;
+    logic [127:0] data;
+    int gap;
+  } ctx_request_t;
+
+  typedef struct {
+    int serial;
+    logic [127:0] data;
+    logic checked;
+  } ctx_expectation_t;
+
+  ctx_request_t ctx_requests[$];
+  int ctx_requests_queued = 0;
+  int ctx_accepted = 0;
+  ctx_expectation_t ctx_expectations[$];
+  logic [127:0] ctx_responses[int];
+  int ctx_errors_model = 0;
+  int rsp_ready_mode = 0;
+  // fabric access in progress, as the interface defines it
+  logic ctx_active = 1'b0;
+  logic ctx_active_write;
+  logic [6:0] ctx_active_peer;
+  logic [1:0] ctx_next_word;
+  logic [127:0] ctx_staged[2];
+  logic [255:0] ctx_snapshot_state;
+  logic [63:0] ctx_snapshot_params;
+  // peers whose collisions the test judges itself
+  logic ctx_unchecked_peer[PEERS];
+  logic ctx_req_fire = 1'b0;
+  logic ctx_rsp_fire = 1'b0;
+  logic [127:0] ctx_rsp_seen;
+  ctx_request_t ctx_current;
+
+  function automatic void ctx_accept(ctx_request_t request);
+    ctx_expectation_t expectation;
+    logic continues;
+    int peer;
+    expectation.serial = ctx_accepted;
+    expectation.checked = 1'b1;
+    ctx_accepted++;
+    peer = int'(request.peer);
+    continues = ctx_active && request.write == ctx_active_write && request.peer == ctx_active_peer &&
+                request.word == ctx_next_word && request.word != 2'd3 && request.word != 2'd0;
+    if (request.word == 2'd0) begin
+      ctx_active = 1'b1;
+      ctx_active_write = request.write;
+      ctx_active_peer = request.peer;
+      ctx_next_word = 2'd1;
+      if (request.write) begin
+        ctx_staged[0] = request.data;
+        expectation.data = 128'd1;
+      end else begin
+        ctx_snapshot_state = model.state[peer];
+        ctx_snapshot_params = model.params[peer];
+        expectation.data = ctx_snapshot_state[127:0];
+        expectation.checked = !ctx_unchecked_peer[peer];
+      end
+    end else if (continues) begin
+      if (request.write) begin
+        if (request.word == 2'd1) begin
+          ctx_staged[1] = request.data;
+          expectation.data = 128'd1;
+          ctx_next_word = 2'd2;
+        end else begin
+          expectation.data = 128'd3;
+          ctx_active = 1'b0;
+          if (!ctx_unchecked_peer[peer]) begin
+            model.load(peer, {ctx_staged[1], ctx_staged[0]}, request.data[63:0]);
+          end
+        end
+      end else begin
+        expectation.checked = !ctx_unchecked_peer[peer];
+        if (request.word == 2'd1) begin
+          expectation.data = ctx_snapshot_state[255:128];
+          ctx_next_word = 2'd2;
+        end else begin
+          expectation.data = {64'd0, ctx_snapshot_params};
+          ctx_active = 1'b0;
+        end
+      end
+    end else begin
+      expectation.data = 128'd0;
+      ctx_errors_model++;
+    end
+    ctx_expectations.push_back(expectation);
+  endfunction
+
+  function automatic void ctx_response(logic [127:0] data);
+    ctx_expectation_t expectation;
+    if (ctx_expectations.size() == 0) begin
+      report_error("context response with no request outstanding");
+      return;
+    end
+    expectation = ctx_expectations.pop_front();
+    ctx_responses[expectation.serial] = data;
+    if (expectation.checked && data !== expectation.data) begin
+      report_error($sformatf("context response %0d is %h, expected %h", expectation.serial, data, expectation.data));
+    end
+  endfunction
+
+  // a core or fab reset drops the access and its responses
+  function automatic void ctx_reset_flush();
+    ctx_expectations.delete();
+    ctx_active = 1'b0;
+  endfunction
+
+  initial begin : context_master
+    logic ready_seen;
+    logic valid_seen;
+    logic waiting;
+    logic [127:0] waiting_data;
+    fab_ctx_req_valid = 1'b0;
+    fab_ctx_req_write = 1'b0;
+    fab_ctx_req_peer = '0;
+    fab_ctx_req_word = '0;
+    fab_ctx_req_data = '0;
+    fab_ctx_rsp_ready = 1'b0;
+    waiting = 1'b0;
+    waiting_data = '0;
+    forever begin
+      @(posedge clk_fab);
+      if (ctx_req_fire) begin
+        ctx_accept(ctx_current);
+      end
+      if (ctx_rsp_fire) begin
+        ctx_response(ctx_rsp_seen);
+      end
+      if (ctx_expectations.size() > 2) begin
+        report_error("more than two context responses outstanding");
+      end
+      #(DRIVE_DELAY);
+      if (ctx_req_fire) begin
+        fab_ctx_req_valid = 1'b0;
+      end
+      if (!fab_ctx_req_valid && ctx_requests.size() > 0) begin
+        if (ctx_requests[0].gap > 0) begin
+          ctx_requests[0].gap--;
+        end else begin
+          ctx_current = ctx_requests.pop_front();
+          fab_ctx_req_valid = 1'b1;
+          fab_ctx_req_write = ctx_current.write;
+          fab_ctx_req_peer = ctx_current.peer;
+          fab_ctx_req_word = ctx_current.word;
+          fab_ctx_req_data = ctx_current.data;
+        end
+      end
+      case (rsp_ready_mode)
+        0: fab_ctx_rsp_ready = 1'b1;
+        1: fab_ctx_rsp_ready = random_range(0, 99) < 60;
+        default: fab_ctx_rsp_ready = 1'b0;
+      endcase
+      #(fab_period - DRIVE_DELAY - SAMPLE_LEAD);
+      ready_seen = fab_ctx_req_ready;
+      valid_seen = fab_ctx_rsp_valid;
+      ctx_rsp_seen = fab_ctx_rsp_data;
+      ctx_req_fire = fab_ctx_req_valid && ready_seen === 1'b1;
+      ctx_rsp_fire = valid_seen === 1'b1 && fab_ctx_rsp_ready;
+      if (judged($realtime)) begin
+        if ((ready_seen !== 1'b0 && ready_seen !== 1'b1) || (valid_seen !== 1'b0 && valid_seen !== 1'b1)) begin
+          report_error("context port handshake unknown");
+        end
+        if (waiting && !may_be_closed(DOMAIN_FAB, $realtime) && !may_be_closed(DOMAIN_CORE, $realtime) &&
+            (valid_seen !== 1'b1 || ctx_rsp_seen !== waiting_data)) begin
+          report_error("context response withdrawn or changed before it was taken");
+        end
+      end
+      if ((ready_seen === 1'b1 || valid_seen === 1'b1) &&
+          (must_be_closed(DOMAIN_FAB, $realtime) || must_be_closed(DOMAIN_CORE, $realtime))) begin
+        report_error("context port open during a fab or core reset");
+      end
+      waiting = valid_seen === 1'b1 && !ctx_rsp_fire;
+      waiting_data = ctx_rsp_seen;
+    end
+  end
+
+  function automatic int ctx_submit(logic write, int peer, int word, logic [127:0] data, int gap);
+    ctx_request_t request;
+    int serial;
+    request.write = write;
+    request.peer = 7'(peer);
+    request.word = 2'(word);
+    request.data = data;
+    request.gap = gap;
+    ctx_requests.push_back(request);
+    serial = ctx_requests_queued;
+    ctx_requests_queued++;
+    return serial;
+  endfunction
+
+  task automatic ctx_wait(int serial, real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (!ctx_responses.exists(serial)) begin
+      if ($realtime > limit) begin
+        report_error($sformatf("no response to context request %0d", serial));
+        return;
+      end
+      @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic ctx_load(int peer, logic [255:0] state, logic [63:0] params);
+    int serial;
+    void'(ctx_submit(1'b1, peer, 0, state[127:0], 0));
+    void'(ctx_submit(1'b1, peer, 1, state[255:128], random_range(0, 2)));
+    serial = ctx_submit(1'b1, peer, 2, {64'(random_next()), params}, random_range(0, 2));
+    ctx_wait(serial, 5000.0);
+  endtask
+
+  task automatic ctx_store(int peer, output logic [255:0] state, output logic [63:0] params);
+    int serial;
+    serial = ctx_submit(1'b0, peer, 0, 128'(random_next()), 0);
+    void'(ctx_submit(1'b0, peer, 1, '0, random_range(0, 2)));
+    void'(ctx_submit(1'b0, peer, 2, '0, random_range(0, 2)));
+    ctx_wait(serial + 2, 5000.0);
+    state = {ctx_responses[serial + 1], ctx_responses[serial]};
+    params = ctx_responses[serial + 2][63:0];
+  endtask
+
+  task automatic setup_peer(int peer, logic running, int slip_limit);
+    logic [63:0] params;
+    peer_rx_time[peer] = random_next();
+    peer_rtt[peer] = 32'(random_range(500, 6000));
+    params = make_params(slip_limit);
+    ctx_load(peer, make_state(peer, running, params), params);
+  endtask
+
+  // every peer that the model tracks reads back as the model holds it
+  task automatic check_peer_store(int peer);
+    logic [255:0] state;
+    logic [63:0] params;
+    ctx_store(peer, state, params);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // status
+
+  int occ_done_model = 0;
+
+  task automatic read_status(logic [7:0] offset, int wanted, string name);
+    logic [31:0] value;
+    ring_read(offset, value);
+    if (wanted >= 0 && value !== 32'(wanted)) begin
+      report_error($sformatf("%s reads %0d, expected %0d", name, value, wanted));
+    end else begin
+      $display("[%0.0f ns] %s = %0d", $realtime, name, value);
+    end
+  endtask
+
+  // counters as the models predict, once a refresh has passed
+  task automatic check_status(int profile_waits);
+    logic [7:0] offsets[10];
+    int wanted[10];
+    string names[10];
+    wait_ns(1500.0);
+    offsets = '{ADDR_QUEUE_LEVEL, ADDR_OCC_DONE, ADDR_OCC_NO_DESC, ADDR_OCC_TAG_MISMATCH, ADDR_OCC_TRUNCATED,
+                ADDR_OCC_RESET, ADDR_DESC_DROPPED, ADDR_PROFILE_WAITS, ADDR_RE_DROPPED, ADDR_CTX_ERRORS};
+    names = '{"QUEUE_LEVEL", "OCC_DONE", "OCC_NO_DESC", "OCC_TAG_MISMATCH", "OCC_TRUNCATED", "OCC_RESET",
+              "DESC_DROPPED", "PROFILE_WAITS", "RE_DROPPED", "CTX_ERRORS"};
+    wanted[0] = framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
+    wanted[1] = occ_done_model + records_done;
+    wanted[2] = int'(framing.counts[COUNT_OCC_NO_DESC]);
+    wanted[3] = int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
+    wanted[4] = int'(framing.counts[COUNT_OCC_TRUNCATED]);
+    wanted[5] = int'(framing.counts[COUNT_OCC_RESET]);
+    wanted[6] = int'(framing.counts[COUNT_DESC_DROPPED]);
+    wanted[7] = profile_waits;
+    wanted[8] = int'(framing.counts[COUNT_RE_DROPPED]);
+    wanted[9] = ctx_errors_model;
+    for (int i = 0; i < 10; i++) begin
+      read_status(offsets[i], wanted[i], names[i]);
+    end
+  endtask
+
+  // every descriptor's occasion fed and every record back
+  task automatic wait_quiet(real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (re_queue.size() > 0 || re_valid || post_requests.size() > 0 || expected.size() > 0) begin
+      if ($realtime > limit) begin
+        report_error($sformatf("traffic did not finish: %0d REs, %0d posts and %0d records outstanding",
+                               re_queue.size(), post_requests.size(), expected.size()));
+        return;
+      end
+      @(posedge clk_fab);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run control
+
+  task automatic start_run();
+    logic [31:0] id;
+    model = new();
+    framing = new();
+    builder = new(random_next());
+    ring_registers_default();
+    push_config(0.0);
+    for (int peer = 0; peer < PEERS; peer++) begin
+      ctx_unchecked_peer[peer] = 1'b0;
+      peer_rx_time[peer] = '0;
+      peer_rtt[peer] = '0;
+    end
+    wait_ns(INITIAL_RESET_NS + REOPEN_NS + 100.0);
+    ring_read(ADDR_ID, id);
+    lanes = int'(id[15:0]);
+    if (id[31:16] != 16'h4D01 || lanes < 1) begin
+      report_error($sformatf("ID reads %h", id));
+      lanes = 8;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // helpers for the runs
+
+
+  task automatic wait_re_accepted(int count, real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (re_accepted < count) begin
+      if ($realtime > limit) begin
+        report_error($sformatf("only %0d of %0d REs taken", re_accepted, count));
+        return;
+      end
+      @(posedge clk_smp);
+    end
+  endtask
+
+  task automatic wait_re_idle(real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (re_queue.size() > 0 || re_valid) begin
+      if ($realtime > limit) begin
+        report_error("RE source did not finish");
+        return;
+      end
+      @(posedge clk_smp);
+    end
+  endtask
+
+  task automatic wait_posts(real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (post_requests.size() > 0) begin
+      if ($realtime > limit) begin
+        report_error("descriptor posts did not finish");
+        return;
+      end
+      @(posedge clk_ring);
+    end
+  endtask
+
+  function automatic occasion_record find_occasion(int serial);
+    foreach (expected[i]) begin
+      if (expected[i].serial == serial) begin
+        return expected[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // occasion with a channel whose first path sits at first_tap
+  function automatic int send_occasion(int peer, logic [3:0] tag, logic [7:0] hyps, real first_tap, int extra_paths,
+                                       int gap_percent);
+    channel_t channel;
+    descriptor_t desc;
+    int number;
+    channel = builder.make_channel(first_tap, extra_paths, 2.0);
+    number = queue_occasion(peer, tag, hyps, channel, 1'b1, gap_percent, desc);
+    intended_by_seed[int'(desc.seed)] = int'($floor(first_tap));
+    return number;
+  endfunction
+
+  // records made but lost in the result queue, oldest first
+  function automatic void records_lost(int count);
+    occasion_record entry;
+    for (int i = 0; i < count; i++) begin
+      if (expected.size() == 0) begin
+        report_error("fewer records in flight than lost");
+        return;
+      end
+      entry = expected.pop_front();
+      void'(evaluate(entry, -1.0, '0));
+      $display("[%0.0f ns] record of occasion %0d lost", $realtime, entry.serial);
+    end
+  endfunction
+
+  // core reset: occasions in flight never give a record and counters restart
+  function automatic void core_reset_effects(logic staged_lost);
+    while (expected.size() > 0) begin
+      $display("[%0.0f ns] occasion %0d lost in the core reset", $realtime, expected[0].serial);
+      void'(expected.pop_front());
+    end
+    framing.core_reset(staged_lost);
+    records_done = 0;
+    occ_done_model = 0;
+    ctx_errors_model = 0;
+    previous_correlation_low = 0.0;
+    previous_duration = 0.0;
+    ctx_reset_flush();
+  endfunction
+
+  task automatic check_stores(int first, int last);
+    for (int peer = first; peer <= last; peer++) begin
+      check_peer_store(peer);
+    end
+  endtask
+
+  task automatic configure(logic [4:0] shift, logic [7:0] factor, logic [19:0] hyp_step, logic [19:0] hyp_base);
+    ring_write_checked(ADDR_CORR_CONFIG, {16'd0, factor, 3'd0, shift});
+    ring_write_checked(ADDR_HYP_STEP, {12'd0, hyp_step});
+    ring_write_checked(ADDR_HYP_BASE, {12'd0, hyp_base});
+  endtask
+
+  // time from a pin falling to re_ready closing, for the log
+  task automatic report_closing(int domain);
+    fork
+      begin
+        real fallen;
+        fallen = reset_fall[domain];
+        while ($realtime < fallen + 200.0) begin
+          if (re_ready !== 1'b1) begin
+            break;
+          end
+          #(0.5);
+        end
+        $display("[%0.0f ns] port closed %0.1f ns after the pin fell", $realtime, $realtime - fallen);
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic test_workload();
+    int peers[4] = '{0, 17, 42, 0};
+    real spacing;
+    int cycles;
+    int expected_cycles;
+    ring_background_percent = 10;
+    setup_peer(0, 1'b0, 16);
+    setup_peer(17, 1'b1, 16);
+    setup_peer(42, 1'b0, 16);
+    // the detector stops its scan at the first path, so one first tap for all
+    // keeps the record spacing equal to the occasion time
+    for (int n = 0; n < 4; n++) begin
+      void'(send_occasion(peers[n], next_tag, 8'd128, 21.2, 2, 0));
+      next_tag++;
+    end
+    wait_records(4, 200000.0);
+    expected_cycles = 2 * POSITIONS * ((128 + lanes - 1) / lanes);
+    if (records_received >= 4) begin
+      spacing = (record_times[3] - record_times[0]) / 3.0;
+      cycles = int'(spacing / core_period);
+      $display("FIGURE occasion_cycles %0d", cycles);
+      if (cycles < expected_cycles - 2 || cycles > expected_cycles + 2) begin
+        report_error($sformatf("occasion takes %0d cycles, expected %0d", cycles, expected_cycles));
+      end
+    end
+    $display("FIGURE lanes %0d", lanes);
+    wait_quiet(20000.0);
+    check_status(0);
+    check_stores(0, 0);
+    check_peer_store(17);
+    check_peer_store(42);
+  endtask
+
+  task automatic test_reset_core();
+    int number;
+    int taken;
+    ring_background_percent = 20;
+    setup_peer(3, 1'b1, 16);
+    setup_peer(5, 1'b1, 16);
+    setup_peer(9, 1'b0, 16);
+    configure(5'd17, 8'h50, 20'd1290, 20'd100);
+    wait_ns(1200.0);
+    tready_mode = 2;
+    void'(send_occasion(3, 4'd1, 8'd8, 6.2, 1, 0));
+    void'(send_occasion(5, 4'd2, 8'd8, 3.1, 1, 0));
+    void'(send_occasion(9, 4'd3, 8'd64, 20.0, 2, 0));
+    void'(send_occasion(3, 4'd4, 8'd8, 5.0, 1, 0));
+    // descriptors 5 and 6 once 1 and 2 are paired
+    wait_re_accepted(POSITIONS + 10, 20000.0);
+    wait_ns(300.0);
+    number = request_post(make_descriptor(5, 4'd5, 8'd8));
+    number = request_post(make_descriptor(9, 4'd6, 8'd8));
+    wait_re_accepted(3 * POSITIONS + 400, 40000.0);
+
+    // two store words pending with rsp_ready low, a third request held
+    rsp_ready_mode = 2;
+    void'(ctx_submit(1'b0, 3, 0, '0, 0));
+    void'(ctx_submit(1'b0, 3, 1, '0, 0));
+    wait_ns(40.0);
+    number = ctx_submit(1'b0, 5, 0, '0, 0);
+    wait_ns(40.0);
+    if (ctx_accepted != number) begin
+      report_error("a third context request was taken with two responses pending");
+    end
+
+    assert_reset(DOMAIN_CORE);
+    report_closing(DOMAIN_CORE);
+    wait_ns(60.0);
+    tready_mode = 0;
+    wait_ns(240.0);
+    if (records_received != 2) begin
+      report_error($sformatf("%0d of 2 queued records left during the core reset", records_received));
+    end
+    release_reset(DOMAIN_CORE);
+    core_reset_effects(1'b1);
+    taken = re_accepted;
+    rsp_ready_mode = 0;
+    ctx_wait(number, 3000.0);
+    void'(ctx_submit(1'b0, 5, 1, '0, 0));
+    void'(ctx_submit(1'b0, 5, 2, '0, 0));
+
+    // the rest of occasion 4 is dropped, occasion 5 skipped, occasion 6 pairs
+    wait_re_idle(20000.0);
+    $display("[%0.0f ns] %0d REs taken after the core reset", $realtime, re_accepted - taken);
+    void'(send_occasion(9, 4'd6, 8'd8, 2.0, 1, 0));
+    wait_quiet(30000.0);
+    check_status(0);
+    check_peer_store(3);
+    check_peer_store(5);
+    check_peer_store(9);
+  endtask
+
+  task automatic test_reset_fab();
+    logic [255:0] state;
+    logic [63:0] params;
+    logic [31:0] done;
+    int number;
+    ring_background_percent = 20;
+    setup_peer(2, 1'b1, 16);
+    setup_peer(6, 1'b1, 16);
+    setup_peer(11, 1'b0, 16);
+    tready_mode = 2;
+    void'(send_occasion(2, 4'd1, 8'd8, 4.0, 1, 0));
+    void'(send_occasion(6, 4'd2, 8'd8, 6.3, 1, 0));
+    void'(send_occasion(11, 4'd3, 8'd64, 12.0, 2, 0));
+    void'(send_occasion(2, 4'd4, 8'd8, 3.2, 1, 0));
+    wait_re_accepted(3 * POSITIONS + 300, 40000.0);
+    ring_read(ADDR_OCC_DONE, done);
+    if (done != 2) begin
+      report_error($sformatf("OCC_DONE reads %0d before the fab reset, expected 2", done));
+    end
+
+    // partial load of peer 11 left pending, a load of peer 6 held behind it
+    rsp_ready_mode = 2;
+    for (int word = 0; word < 8; word++) begin
+      state[32 * word +: 32] = random_next();
+    end
+    void'(ctx_submit(1'b1, 11, 0, state[127:0], 0));
+    void'(ctx_submit(1'b1, 11, 1, state[255:128], 0));
+    wait_ns(40.0);
+    params = make_params(12);
+    state = make_state(6, 1'b1, params);
+    number = ctx_submit(1'b1, 6, 0, state[127:0], 0);
+    void'(ctx_submit(1'b1, 6, 1, state[255:128], 0));
+    void'(ctx_submit(1'b1, 6, 2, {64'd0, params}, 0));
+    wait_ns(40.0);
+
+    assert_reset(DOMAIN_FAB);
+    wait_ns(150.0);
+    tready_mode = 0;
+    release_reset(DOMAIN_FAB);
+    records_lost(2);
+    ctx_reset_flush();
+    rsp_ready_mode = 0;
+    ctx_wait(number + 2, 3000.0);
+    wait_quiet(40000.0);
+    if (records_received != 2) begin
+      report_error($sformatf("%0d records after the fab reset, expected 2", records_received));
+    end
+    check_status(0);
+    check_peer_store(2);
+    check_peer_store(6);
+    check_peer_store(11);
+  endtask
+
+  task automatic test_reset_smp();
+    int taken;
+    int number;
+    ring_background_percent = 20;
+    setup_peer(1, 1'b1, 16);
+    setup_peer(4, 1'b0, 16);
+    void'(send_occasion(1, 4'd7, 8'd32, 9.0, 2, 0));
+    void'(send_occasion(4, 4'd8, 8'd8, 2.0, 1, 0));
+    number = request_post(make_descriptor(1, 4'd9, 8'd8));
+    wait_re_accepted(POSITIONS + 400, 20000.0);
+
+    // pause the source so that the first RE after the reset starts occasion 9
+    re_hold = 1'b1;
+    wait_ns(30.0);
+    assert_reset(DOMAIN_SMP);
+    report_closing(DOMAIN_SMP);
+    wait_ns(close_bound[DOMAIN_SMP] + 10.0);
+    re_queue.delete();
+    send_for_post(number, 3.0, 1);
+    re_hold = 1'b0;
+    wait_ns(150.0);
+    taken = re_accepted;
+    re_mark = taken + 1;
+    release_reset(DOMAIN_SMP);
+    framing.smp_reset();
+    wait_re_accepted(taken + 1, 2000.0);
+    if (re_marked_index[11:0] != 12'd0) begin
+      report_error("the first RE taken after the smp reset is not the held occasion start");
+    end
+    wait_quiet(30000.0);
+    check_status(0);
+    check_peer_store(1);
+    check_peer_store(4);
+  endtask
+
+  task automatic test_reset_ring();
+    ring_word_t burst[$];
+    int ids[$];
+    logic [31:0] value;
+    real released;
+    ring_background_percent = 20;
+    setup_peer(7, 1'b1, 16);
+    setup_peer(8, 1'b1, 16);
+    configure(5'd17, 8'h30, 20'd1287, 20'd50);
+    wait_ns(1200.0);
+    void'(send_occasion(7, 4'd1, 8'd32, 10.0, 2, 0));
+    void'(send_occasion(8, 4'd2, 8'd8, 3.0, 1, 0));
+    void'(request_post(make_descriptor(7, 4'd3, 8'd8)));
+    void'(request_post(make_descriptor(8, 4'd4, 8'd8)));
+    wait_posts(20000.0);
+    wait_re_accepted(POSITIONS, 20000.0);
+    wait_ns(2000.0);
+
+    // every ring cycle carries a transfer through the reset
+    ring_background_percent = 100;
+    wait_ns(30.0);
+    assert_reset(DOMAIN_RING);
+    ring_registers_default();
+    push_config($realtime);
+    wait_ns(200.0);
+    release_reset(DOMAIN_RING);
+    released = $realtime;
+    framing.ring_reset();
+    burst.push_back(ring_word(1'b0, ADDR_CORR_CONFIG, 32'h0));
+    burst.push_back(ring_word(1'b0, ADDR_CONTROL, 32'h0));
+    burst.push_back(ring_word(1'b1, ADDR_HYP_BASE, 32'h0000_0123));
+    burst.push_back(ring_word(1'b0, ADDR_HYP_BASE, 32'h0));
+    burst.push_back(ring_word(1'b0, ADDR_HYP_STEP, 32'h0));
+    burst.push_back(ring_word(1'b0, ADDR_ID, 32'h0));
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+      foreach (burst[i]) begin
+        ids.push_back(ring_submit(burst[i]));
+      end
+    end
+    ring_wait(ids[ids.size() - 1]);
+    ring_background_percent = 20;
+    ring_read(ADDR_QUEUE_LEVEL, value);
+    if (value != 0) begin
+      report_error($sformatf("QUEUE_LEVEL reads %0d after the ring reset", value));
+    end
+    wait_re_idle(20000.0);
+    wait_ns(1500.0);
+    void'(send_occasion(7, 4'd5, 8'd8, 4.0, 1, 0));
+    wait_quiet(40000.0);
+    check_status(0);
+    check_peer_store(7);
+    check_peer_store(8);
+  endtask
+
+  task automatic test_backpressure();
+    int total;
+    int peer;
+    logic [31:0] done;
+    logic [31:0] waits;
+    total = 264;
+    ring_background_percent = 5;
+    for (peer = 0; peer < 6; peer++) begin
+      setup_peer(peer, peer % 2 == 1, 16);
+    end
+    // factor 0.5, so that one hypothesis can still find its path
+    configure(5'd18, 8'h08, 20'd1285, 20'd0);
+    wait_ns(1200.0);
+    tready_mode = 2;
+    for (int n = 0; n < total; n++) begin
+      void'(send_occasion(n % 6, next_tag, 8'(random_range(1, 8)), 0.0, 0, 1));
+      next_tag++;
+    end
+    while (!(re_valid && $realtime > re_stall_start + 10000.0)) begin
+      if ($realtime > 2200000.0) begin
+        report_error("re_ready never stalled with the result queue held");
+        break;
+      end
+      @(posedge clk_smp);
+    end
+    $display("[%0.0f ns] re_ready held low with %0d occasions complete", $realtime, occasion_serial);
+    ring_read(ADDR_OCC_DONE, done);
+    // the queue holds 256 records; the handover may hold a few more
+    if (done < 256 || done > 260) begin
+      report_error($sformatf("OCC_DONE reads %0d with the result queue full, expected 256 and a few in the handover",
+                             done));
+    end
+    if (occasion_serial < 257) begin
+      report_error($sformatf("pipeline stalled after only %0d occasions", occasion_serial));
+    end
+    tready_mode = 1;
+    wait_quiet(400000.0);
+    tready_mode = 0;
+    check_status(-1);
+    ring_read(ADDR_PROFILE_WAITS, waits);
+    if (waits == 0) begin
+      report_error("no profile wait counted while the result queue was full");
+    end
+    for (peer = 0; peer < 6; peer++) begin
+      check_peer_store(peer);
+    end
+  endtask
+
+  task automatic test_hyps();
+    logic [7:0] alone[3];
+    logic [7:0] chained[3];
+    real latency[3];
+    real gap;
+    int wanted;
+    int first;
+    int slack;
+    descriptor_t desc;
+    channel_t channel;
+    alone = '{8'd1, 8'd13, 8'd17};
+    chained = '{8'd127, 8'd0, 8'd129};
+    ring_background_percent = 10;
+    setup_peer(3, 1'b0, 16);
+    setup_peer(12, 1'b1, 16);
+
+    // alone, so that latencies compare: 17 takes one pass per antenna more than 13
+    channel = builder.make_channel(3.0, 1, 2.0);
+    for (int n = 0; n < 3; n++) begin
+      void'(queue_occasion(n % 2 == 0 ? 3 : 12, 4'(n), alone[n], channel, 1'b1, 0, desc));
+      wait_quiet(30000.0);
+      latency[n] = record_times[records_received - 1] - re_last_accept;
+    end
+    gap = latency[2] - latency[1];
+    wanted = 2 * POSITIONS * ((17 + lanes - 1) / lanes - (13 + lanes - 1) / lanes);
+    $display("[%0.0f ns] latency of H=17 minus H=13: %0.0f ns, expected about %0d cycles", $realtime, gap, wanted);
+    if (gap < real'(wanted - 48) * core_period || gap > real'(wanted + 48) * core_period) begin
+      report_error($sformatf("H=17 takes %0.0f ns longer than H=13, expected %0d cycles", gap, wanted));
+    end
+
+    // back to back with one channel, so that records are spaced by the occasion time
+    channel = builder.make_channel(40.0, 2, 2.0);
+    first = records_received;
+    for (int n = 0; n < 3; n++) begin
+      void'(queue_occasion(n % 2 == 0 ? 12 : 3, 4'(3 + n), chained[n], channel, 1'b1, 0, desc));
+    end
+    wait_quiet(150000.0);
+    for (int n = 1; n < 3; n++) begin
+      gap = record_times[first + n] - record_times[first + n - 1];
+      wanted = 2 * POSITIONS * ((hyps_count(chained[n]) + lanes - 1) / lanes);
+      // the detector reads 2H entries, so H=127 against 128 moves a record by a few cycles
+      slack = hyps_count(chained[n]) == hyps_count(chained[n - 1]) ? 2 : 8;
+      $display("[%0.0f ns] occasion with H field %0d: %0.0f ns after the one before", $realtime, chained[n], gap);
+      if (gap < real'(wanted - slack) * core_period || gap > real'(wanted + slack) * core_period) begin
+        report_error($sformatf("occasion with H field %0d takes %0.0f ns, expected %0d cycles", chained[n], gap,
+                               wanted));
+      end
+    end
+    check_status(0);
+    check_peer_store(3);
+    check_peer_store(12);
+  endtask
+
+  // part of an occasion, the first count REs, possibly altered
+  task automatic send_partial(logic [3:0] tag, int count, int number);
+    descriptor_t desc;
+    desc = make_descriptor(13, tag, 8'd16);
+    builder.build(tag, desc.seed, builder.make_channel(4.0, 0, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
+    builder.items[0].wait_post = number;
+    for (int i = 0; i < count; i++) begin
+      re_queue.push_back(builder.items[i]);
+    end
+  endtask
+
+  // an occasion for an earlier post
+  task automatic send_for_post(int number, real first_tap, int extra_paths);
+    descriptor_t desc;
+    desc = requested_descs[number];
+    builder.build(desc.tag, desc.seed, builder.make_channel(first_tap, extra_paths, 2.0), reg_hyp_step[19:0],
+                  reg_hyp_base[19:0], 0);
+    intended_by_seed[int'(desc.seed)] = int'($floor(first_tap));
+    builder.items[0].wait_post = number;
+    foreach (builder.items[i]) begin
+      re_queue.push_back(builder.items[i]);
+    end
+  endtask
+
+  // kind 0 drops the RE at where, 1 swaps it with the next, 2 changes its tag
+  task automatic send_altered(int number, int kind, int where);
+    re_item_t item;
+    descriptor_t desc;
+    logic [3:0] tag;
+    desc = requested_descs[number];
+    tag = desc.tag;
+    builder.build(tag, desc.seed, builder.make_channel(4.0, 0, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
+    builder.items[0].wait_post = number;
+    case (kind)
+      0: builder.items.delete(where);
+      1: begin
+        item = builder.items[where];
+        builder.items[where] = builder.items[where + 1];
+        builder.items[where + 1] = item;
+      end
+      default: builder.items[where].index[15:12] = tag + 4'd1;
+    endcase
+    for (int i = 0; i < where + 20; i++) begin
+      re_queue.push_back(builder.items[i]);
+    end
+  endtask
+
+  task automatic test_pairing();
+    re_item_t item;
+    int number;
+    ring_background_percent = 10;
+    setup_peer(13, 1'b1, 16);
+    setup_peer(14, 1'b0, 16);
+
+    // REs outside any occasion
+    for (int i = 0; i < 5; i++) begin
+      item.data = 48'(random_next());
+      item.index = make_index(4 * i + 2, 1, 4'd0);
+      item.gap = 0;
+      item.wait_post = -1;
+      re_queue.push_back(item);
+    end
+    void'(send_occasion(13, 4'd0, 8'd16, 4.0, 0, 5));
+
+    // descriptor 1 lost: occasion 1 is older than the head
+    void'(request_post(make_descriptor(14, 4'd2, 8'd16)));
+    wait_posts(5000.0);
+    wait_ns(1100.0);
+    send_partial(4'd1, 30, -1);
+    void'(send_occasion(14, 4'd2, 8'd16, 5.0, 0, 0));
+
+    // occasion 3 cut short by the start of occasion 4
+    number = request_post(make_descriptor(13, 4'd3, 8'd16));
+    send_partial(4'd3, 300, number);
+    void'(send_occasion(13, 4'd4, 8'd16, 6.0, 0, 0));
+
+    // a missing RE, two swapped REs, a tag changing inside
+    number = request_post(make_descriptor(13, 4'd5, 8'd16));
+    send_altered(number, 0, 500);
+    number = request_post(make_descriptor(13, 4'd6, 8'd16));
+    send_altered(number, 1, 100);
+    number = request_post(make_descriptor(13, 4'd7, 8'd16));
+    send_altered(number, 2, 200);
+    wait_quiet(60000.0);
+
+    // occasion 8 lost upstream with 8 to 11 queued
+    for (int tag = 8; tag < 12; tag++) begin
+      number = request_post(make_descriptor(tag % 2 == 0 ? 13 : 14, 4'(tag), 8'd16));
+    end
+    wait_posts(5000.0);
+    for (int tag = 9; tag < 12; tag++) begin
+      send_for_post(number - 11 + tag, 4.0 + real'(tag - 9), 0);
+    end
+    wait_quiet(60000.0);
+
+    // distance 7 drops the head, distance 8 keeps it
+    void'(request_post(make_descriptor(13, 4'd12, 8'd16)));
+    wait_posts(5000.0);
+    wait_ns(1100.0);
+    send_partial(4'd3, 30, -1);
+    wait_re_idle(5000.0);
+    wait_ns(500.0);
+    number = request_post(make_descriptor(14, 4'd13, 8'd16));
+    wait_posts(5000.0);
+    wait_ns(1100.0);
+    send_partial(4'd5, 30, -1);
+    send_for_post(number, 3.0, 0);
+    wait_quiet(30000.0);
+
+    // no descriptor at all
+    wait_ns(1100.0);
+    send_partial(4'd14, 30, -1);
+    wait_re_idle(5000.0);
+    wait_ns(500.0);
+
+    // disabled: every RE dropped, the descriptor kept
+    number = request_post(make_descriptor(14, 4'd15, 8'd16));
+    wait_posts(5000.0);
+    ring_write_checked(ADDR_CONTROL, 32'h0);
+    wait_ns(1200.0);
+    send_partial(4'd15, 40, number);
+    wait_re_idle(5000.0);
+    wait_ns(300.0);
+    ring_write_checked(ADDR_CONTROL, 32'h1);
+    wait_ns(1200.0);
+    send_for_post(number, 5.0, 0);
+
+    // tags wrap
+    void'(send_occasion(13, 4'd0, 8'd16, 7.0, 0, 0));
+    wait_quiet(40000.0);
+    check_status(0);
+    check_peer_store(13);
+    check_peer_store(14);
+  endtask
+
+  task automatic test_context();
+    logic [255:0] state;
+    logic [255:0] loaded;
+    logic [63:0] params;
+    logic [255:0] stored;
+    logic [63:0] stored_params;
+    real latency;
+    real target;
+    real offsets[6] = '{150.0, 90.0, 60.0, 40.0, 20.0, 0.0};
+    logic writes[18];
+    int peers[18];
+    int words[18];
+    logic [127:0] data;
+    occasion_record entry;
+    int serial;
+    int start_records;
+    int prior_serial;
+    ring_background_percent = 10;
+    rsp_ready_mode = 1;
+    for (int peer = 20; peer < 24; peer++) begin
+      setup_peer(peer, peer % 2 == 1, 16);
+    end
+    check_stores(20, 23);
+
+    // protocol errors, each answered with 0 while the access goes on; a load
+    // of 21 that survives three of them, a store of 22 that survives two, and
+    // a load of 23 abandoned by a store of 23
+    writes = '{1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0};
+    peers = '{20, 20, 21, 21, 22, 21, 21, 21, 22, 22, 22, 22, 22, 23, 23, 23, 23, 23};
+    words = '{1, 3, 0, 2, 1, 1, 3, 2, 0, 2, 1, 2, 1, 0, 1, 0, 1, 2};
+    for (int i = 0; i < 18; i++) begin
+      if (peers[i] == 21 && words[i] < 2 && writes[i] == 1) begin
+        data = state[128 * words[i] +: 128];
+      end else if (peers[i] == 21 && words[i] == 2) begin
+        data = {64'(random_next()), params};
+      end else begin
+        data = {4{random_next()}};
+      end
+      serial = ctx_submit(writes[i], peers[i], words[i], data, i % 3);
+    end
+    ctx_wait(serial, 5000.0);
+    $display("[%0.0f ns] %0d context requests ignored so far", $realtime, ctx_errors_model);
+
+    // peer 20 locked by a load while two of its occasions wait, then updated back to back
+    params = make_params(16);
+    loaded = make_state(20, 1'b1, params);
+    void'(ctx_submit(1'b1, 20, 0, loaded[127:0], 0));
+    serial = ctx_submit(1'b1, 20, 1, loaded[255:128], 0);
+    ctx_wait(serial, 5000.0);
+    start_records = records_received;
+    void'(send_occasion(20, 4'd0, 8'd8, 3.0, 1, 0));
+    void'(send_occasion(20, 4'd1, 8'd8, 5.0, 1, 0));
+    wait_re_idle(30000.0);
+    wait_ns(3000.0);
+    if (records_received != start_records) begin
+      report_error("an occasion of a locked peer gave its record before the load finished");
+    end
+    serial = ctx_submit(1'b1, 20, 2, {64'd0, params}, 0);
+    wait_quiet(20000.0);
+
+    // an abandoned load keeps peer 21 locked until the next access starts
+    void'(ctx_submit(1'b1, 21, 0, 128'(random_next()), 0));
+    start_records = records_received;
+    void'(send_occasion(21, 4'd2, 8'd8, 4.0, 1, 0));
+    wait_re_idle(30000.0);
+    wait_ns(3000.0);
+    if (records_received != start_records) begin
+      report_error("an occasion of a peer locked by an abandoned load gave its record");
+    end
+    void'(ctx_submit(1'b0, 22, 0, '0, 0));
+    void'(ctx_submit(1'b0, 22, 1, '0, 0));
+    void'(ctx_submit(1'b0, 22, 2, '0, 0));
+    wait_quiet(20000.0);
+
+    // loads and stores of peer 23 timed around its updates
+    void'(send_occasion(23, 4'd3, 8'd8, 4.0, 1, 0));
+    wait_quiet(20000.0);
+    latency = record_times[records_received - 1] - re_last_accept;
+    $display("[%0.0f ns] record latency %0.0f ns after the last RE", $realtime, latency);
+    ctx_unchecked_peer[23] = 1'b1;
+    for (int trial = 0; trial < 6; trial++) begin
+      prior_serial = occasion_serial;
+      void'(send_occasion(23, 4'(4 + trial), 8'd8, 4.0, 1, 0));
+      while (occasion_serial == prior_serial) begin
+        @(posedge clk_smp);
+      end
+      entry = find_occasion(prior_serial);
+      target = entry.last_time + latency - offsets[trial];
+      while ($realtime < target) begin
+        @(posedge clk_fab);
+      end
+      if (trial % 2 == 0) begin
+        params = make_params(16);
+        loaded = make_state(23, 1'b1, params);
+        entry.race_load = 1'b1;
+        entry.race_state = loaded;
+        entry.race_params = params;
+        void'(ctx_submit(1'b1, 23, 0, loaded[127:0], 0));
+        void'(ctx_submit(1'b1, 23, 1, loaded[255:128], 0));
+        serial = ctx_submit(1'b1, 23, 2, {64'd0, params}, 0);
+        ctx_wait(serial, 5000.0);
+        wait_quiet(20000.0);
+      end else begin
+        serial = ctx_submit(1'b0, 23, 0, '0, 0);
+        void'(ctx_submit(1'b0, 23, 1, '0, 0));
+        void'(ctx_submit(1'b0, 23, 2, '0, 0));
+        ctx_wait(serial + 2, 5000.0);
+        wait_quiet(20000.0);
+        stored = {ctx_responses[serial + 1], ctx_responses[serial]};
+        stored_params = ctx_responses[serial + 2][63:0];
+        if (stored_params !== model.params[23]) begin
+          report_error("store racing an update returned other parameters");
+        end
+        if (stored === model.state[23]) begin
+          $display("[%0.0f ns] store of peer 23 saw the update", $realtime);
+        end else if (stored === model.state_before[23]) begin
+          $display("[%0.0f ns] store of peer 23 came before the update", $realtime);
+        end else begin
+          report_error($sformatf("store racing an update returned %h, neither %h nor %h", stored,
+                                 model.state_before[23], model.state[23]));
+        end
+      end
+    end
+    ctx_unchecked_peer[23] = 1'b0;
+    check_status(0);
+    check_stores(20, 23);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic acked;
+    logic [7:0] writable[9];
+    logic [31:0] patterns[3];
+    ring_word_t word;
+    int ids[$];
+    int numbers[5];
+    int refusals;
+    descriptor_t sixth;
+    channel_t channel;
+    occasion_record entry;
+    writable = '{ADDR_CONTROL, ADDR_CORR_CONFIG, ADDR_HYP_STEP, ADDR_HYP_BASE, ADDR_DESC_PEER, ADDR_DESC_SEED,
+                 ADDR_DESC_RX_TIME, ADDR_DESC_TX_TIME, ADDR_DESC_TURNAROUND};
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A};
+    ring_background_percent = 0;
+
+    // reset values; the checker knows every register but the status ones
+    for (int offset = 0; offset < 32; offset++) begin
+      ring_read(8'(offset), value);
+      if (offset >= 16 && value != 0) begin
+        report_error($sformatf("register %h reads %h after reset", offset, value));
+      end
+    end
+    ring_read(8'h80, value);
+    ring_read(8'hFF, value);
+
+    // each writable register read back in the cycle after its write
+    foreach (patterns[p]) begin
+      foreach (writable[r]) begin
+        ids.push_back(ring_submit(ring_word(1'b1, writable[r], patterns[p] ^ 32'(r))));
+        ids.push_back(ring_submit(ring_word(1'b0, writable[r], 32'h0)));
+      end
+    end
+    ring_wait(ids[ids.size() - 1]);
+    ring_write_checked(ADDR_CONTROL, 32'h1);
+    ring_write_checked(ADDR_CORR_CONFIG, CORR_CONFIG_DEFAULT);
+    ring_write_checked(ADDR_HYP_STEP, HYP_STEP_DEFAULT);
+    ring_write_checked(ADDR_HYP_BASE, 32'h0);
+
+    // read-only and unused addresses take writes and ignore them
+    ring_write_checked(ADDR_ID, 32'hFFFF_FFFF);
+    ring_write_checked(ADDR_QUEUE_LEVEL, 32'h7);
+    ring_write_checked(ADDR_OCC_DONE, 32'h55);
+    ring_write_checked(ADDR_CTX_ERRORS, 32'h3);
+    ring_write_checked(8'h05, 32'h1234_5678);
+    ring_write_checked(8'h1A, 32'h1234_5678);
+    ring_write_checked(8'hC0, 32'h1234_5678);
+    ring_read(ADDR_ID, value);
+    ring_read(8'h05, value);
+    ring_read(8'h1A, value);
+    ring_read(8'hC0, value);
+    ring_read(ADDR_DESC_POST, value);
+    read_status(ADDR_QUEUE_LEVEL, 0, "QUEUE_LEVEL");
+    read_status(ADDR_OCC_DONE, 0, "OCC_DONE");
+    read_status(ADDR_CTX_ERRORS, 0, "CTX_ERRORS");
+
+    // foreign, acknowledged and idle transfers pass unchanged
+    ids.delete();
+    word = ring_word(1'b1, ADDR_HYP_STEP, 32'h0000_0777);
+    word.ack = 1'b1;
+    ids.push_back(ring_submit(word));
+    word = ring_word(1'b0, ADDR_HYP_STEP, 32'hDEAD_BEEF);
+    word.ack = 1'b1;
+    ids.push_back(ring_submit(word));
+    word = ring_word(1'b1, ADDR_HYP_BASE, 32'h0000_0999);
+    word.valid = 1'b0;
+    ids.push_back(ring_submit(word));
+    foreach (patterns[p]) begin
+      word = ring_word(p % 2 == 0, ADDR_HYP_STEP, patterns[p]);
+      word.addr[15:8] = p == 0 ? 8'h5D : p == 1 ? 8'h5B : 8'hDC;
+      ids.push_back(ring_submit(word));
+      word.addr[15:8] = 8'h1C;
+      word.ack = 1'b1;
+      ids.push_back(ring_submit(word));
+    end
+    ids.push_back(ring_submit(ring_word(1'b0, ADDR_HYP_STEP, 32'h0)));
+    ids.push_back(ring_submit(ring_word(1'b0, ADDR_HYP_BASE, 32'h0)));
+    ring_wait(ids[ids.size() - 1]);
+    ring_background_percent = 25;
+
+    // five descriptors outstanding: four in the ring queue, one staged
+    setup_peer(30, 1'b1, 16);
+    setup_peer(31, 1'b0, 16);
+    wait_ns(1200.0);
+    for (int tag = 0; tag < 5; tag++) begin
+      numbers[tag] = request_post(make_descriptor(tag % 2 == 0 ? 30 : 31, 4'(tag), tag == 2 || tag == 3 ? 8'd32 : 8'd8));
+      wait_posts(5000.0);
+      if (tag == 0) begin
+        wait_ns(1200.0);
+      end
+    end
+    wait_ns(1200.0);
+    read_status(ADDR_QUEUE_LEVEL, 4, "QUEUE_LEVEL");
+    sixth = make_descriptor(30, 4'd5, 8'd8);
+    ring_write_checked(ADDR_DESC_PEER, {8'd0, sixth.hyps, 4'd0, sixth.tag, 1'b0, sixth.peer});
+    ring_write_checked(ADDR_DESC_SEED, {1'b0, sixth.seed});
+    ring_write_checked(ADDR_DESC_RX_TIME, sixth.rx_time);
+    ring_write_checked(ADDR_DESC_TX_TIME, sixth.tx_time);
+    ring_write_checked(ADDR_DESC_TURNAROUND, sixth.turnaround);
+    refusals = post_refusals;
+    ring_write(ADDR_DESC_POST, 32'h0, acked);
+    if (acked || post_refusals != refusals + 1) begin
+      report_error("DESC_POST taken with four descriptors queued and one staged");
+    end
+    read_status(ADDR_QUEUE_LEVEL, 4, "QUEUE_LEVEL");
+
+    // the first occasion frees a place
+    send_for_post(numbers[0], 3.0, 0);
+    wait_re_idle(20000.0);
+    wait_ns(1500.0);
+    read_status(ADDR_QUEUE_LEVEL, 3, "QUEUE_LEVEL");
+    ring_write(ADDR_DESC_POST, 32'h0, acked);
+    if (!acked) begin
+      report_error("DESC_POST refused after a descriptor was taken");
+    end
+
+    // a configuration written during occasion 2 applies from occasion 3 on
+    for (int tag = 1; tag < 5; tag++) begin
+      if (tag == 2 || tag == 3) begin
+        channel.paths = 2;
+        channel.tap[0] = 4.0;
+        channel.tap[1] = 10.0;
+        channel.amplitude[0] = 600.0;
+        channel.amplitude[1] = 1200.0;
+        for (int path = 0; path < 2; path++) begin
+          channel.phase0[path] = 6.2831853 * random_real();
+          channel.phase1[path] = 6.2831853 * random_real();
+        end
+        channel.noise = 2.0;
+        builder.build(4'(tag), requested_descs[numbers[tag]].seed, channel, reg_hyp_step[19:0], reg_hyp_base[19:0],
+                      0);
+        builder.items[0].wait_post = numbers[tag];
+        foreach (builder.items[i]) begin
+          re_queue.push_back(builder.items[i]);
+        end
+      end else begin
+        send_for_post(numbers[tag], 2.0 + real'(tag), 0);
+      end
+    end
+    builder.build(4'd5, sixth.seed, builder.make_channel(6.0, 1, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
+    foreach (builder.items[i]) begin
+      re_queue.push_back(builder.items[i]);
+    end
+    while (occasion_serial < 3) begin
+      @(posedge clk_smp);
+    end
+    entry = find_occasion(2);
+    if (entry != null) begin
+      while ($realtime < entry.last_time + 1500.0) begin
+        @(posedge clk_fab);
+      end
+    end
+    // factor 9.0 moves the first path of occasions 2 and 3 to a later, stronger one
+    configure(5'd17, 8'h90, 20'd1300, 20'd200);
+    wait_quiet(60000.0);
+    check_status(0);
+    check_peer_store(30);
+    check_peer_store(31);
+  endtask
+
+  task automatic test_random();
+    int peers[4];
+    int choice;
+    int hyps;
+    int number;
+    int peer;
+    ring_background_percent = 30;
+    tready_mode = 1;
+    rsp_ready_mode = 1;
+    for (int i = 0; i < 4; i++) begin
+      peers[i] = random_range(0, 127);
+      for (int j = 0; j < i; j++) begin
+        if (peers[j] == peers[i]) begin
+          peers[i] = (peers[i] + 1) % 128;
+        end
+      end
+      setup_peer(peers[i], random_range(0, 1), random_range(4, 40));
+    end
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        configure(5'(random_range(16, 19)), 8'(random_range(8'h20, 8'h60)), 20'(random_range(1280, 1290)),
+                  20'(random_range(0, 300)));
+        wait_ns(1200.0);
+      end
+      for (int k = 0; k < 3; k++) begin
+        choice = random_range(0, 99);
+        hyps = random_range(1, 48);
+        peer = peers[random_range(0, 3)];
+        if (choice < 10) begin
+          // descriptor whose occasion never comes
+          void'(request_post(make_descriptor(peer, next_tag, 8'(hyps))));
+          next_tag++;
+        end else if (choice < 20) begin
+          number = request_post(make_descriptor(peer, next_tag, 8'(hyps)));
+          send_partial(next_tag, random_range(50, 800), number);
+          next_tag++;
+        end
+        void'(send_occasion(peer, next_tag, 8'(hyps), real'(random_range(0, hyps > 30 ? 29 : hyps - 1)) +
+                            0.3 * random_real(), random_range(0, 2), random_range(0, 10)));
+        next_tag++;
+      end
+      wait_quiet(80000.0);
+      check_peer_store(peers[random_range(0, 3)]);
+    end
+    check_status(0);
+    for (int i = 0; i < 4; i++) begin
+      check_peer_store(peers[i]);
+    end
+  endtask
+
+  initial begin : main
+    real watchdog_ns;
+    error_count = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    random_state = 32'h9E37_79B9 ^ (32'(seed_value) * 32'h0101_0101);
+    for (int i = 0; i < test_name.len(); i++) begin
+      random_state = random_state * 31 + 32'(test_name[i]);
+    end
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    watchdog_ns = 400000.0;
+    if (test_name == "backpressure") begin
+      watchdog_ns = 2500000.0;
+    end
+    fork
+      begin
+        #(watchdog_ns);
+        report_error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        $finish;
+      end
+    join_none
+    #(0.1);
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_smp": test_reset_smp();
+      "reset_ring": test_reset_ring();
+      "backpressure": test_backpressure();
+      "hyps": test_hyps();
+      "pairing": test_pairing();
+      "context": test_context();
+      "registers": test_registers();
+      "random": test_random();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
