@@ -321,11 +321,11 @@ For each hypothesis h < H, with (I, Q) of antenna a from entry 2h + a:
 
 .. code-block:: text
 
-   P(h,a) = I^2 + Q^2                      (u31)
-   W(h)   = P(h,0) + P(h,1)                (u32)
-   S      = sum over h < H of W(h)         (u39)
-   F      = floor(S / H)                   (noise floor, u32)
-   T      = (F * factor) >> 4              (u40; factor = CORR_CONFIG.factor, u8, 4 fractional bits)
+   P(h,a) = I^2 + Q^2                      (u32)
+   W(h)   = P(h,0) + P(h,1)                (u33)
+   S      = sum over h < H of W(h)         (u40)
+   F      = floor(S / H)                   (noise floor, u33)
+   T      = (F * factor) >> 4              (u37; factor = CORR_CONFIG.factor, u8, 4 fractional bits)
 
 The first path is the smallest h0 with W(h0) > T. If there is none, the
 occasion's result has ``path_found`` 0, all other result fields but peer and
@@ -337,8 +337,8 @@ h0 = H - 1):
 
 .. code-block:: text
 
-   N = Wp - Wm                   (s33)
-   D = 2*W(h0) - Wm - Wp         (s34)
+   N = Wp - Wm                   (s34)
+   D = 2*W(h0) - Wm - Wp         (s35)
    if D <= 0 or |N| >= D:  frac = 128 * sign(N)      (sign(0) = 0)
    else:                   frac = sign(N) * floor(128 * |N| / D)
    delay = 256*h0 + frac         (s16, 1/256 hypothesis)
