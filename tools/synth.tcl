@@ -20,7 +20,11 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer -none
 
 # Design
-read_rtl -top [need DESIGN_NAME] -parameter LANES=[need LANES] -ignore_assertions {*}[need SYNTH_RTL_FILES]
+set includes {}
+if { [info exists ::env(SYNTH_RTL_INCLUDES)] } {
+  foreach folder $::env(SYNTH_RTL_INCLUDES) { lappend includes -include $folder }
+}
+read_rtl -top [need DESIGN_NAME] -parameter LANES=[need LANES] -ignore_assertions {*}$includes {*}[need SYNTH_RTL_FILES]
 
 # Registers keep their names and polarity, so that equivalence and sign-off's RTL check pair them one to one.
 set_register_policy keep

@@ -27,7 +27,7 @@ space := $(subst ,, )
 
 # $(call write_reference,folder): the RTL as reference, without the scan outputs that the RTL ties low
 define write_reference
-	$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) \
+	$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) $(addprefix -I,$(RTL_INCLUDES)) \
 	  --remove-port scan_out --threads $(NUM_CORES) -o $(1)/in/ref.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
 	  || (tail -20 $(1)/reference.log; exit 1)
 endef
