@@ -18,8 +18,9 @@ FLOW_BUILD := $(BUILD)/flow
 FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# RTL files from design.json
+# RTL files and include folders from design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
 
 FUNC_SDC  := $(ROOT)/constraints/moonbow_slr_func.sdc
 SHIFT_SDC := $(ROOT)/constraints/moonbow_slr_shift.sdc
@@ -65,6 +66,7 @@ export DESIGN_NAME := $(DESIGN)
 export LANES NUM_CORES SYNTH_LIB_FILES SYNTH_LEF_FILES DONT_USE_CELLS
 export SYNTH_OUT_DIR   := $(SYNTH_DIR)
 export SYNTH_RTL_FILES  = $(RTL_FILES)
+export SYNTH_RTL_INCLUDES = $(RTL_INCLUDES)
 export SDC_FILE        := $(FUNC_SDC)
 export SET_RC_TCL      := $(PLATFORM_DIR)/setRC.tcl
 export SYNTH_EFFORT    ?= medium
@@ -160,3 +162,7 @@ $(PICTURE): $(PLACED_DEF) $(ROOT)/flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PLACED_DEF=$(PLACED_DEF) PICTURE_FILE=$(PICTURE) \
 	  $(VIEW_EXE) -no_init -exit $(ROOT)/flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
 	@test -s $(PICTURE) || (tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1)
+
+# ============================================================================
+# End of the flow section
+# ============================================================================

@@ -1,5 +1,4 @@
-# Floorplan and scan targets, held on the floorplan (CHECK_STAGE floorplan) and on the placed design (placed).
-# Exits 1 on any failure. CHECK_CASE, if set, is sourced after loading to damage the design on purpose.
+# Floorplan and scan targets, on the floorplan or the placed design (CHECK_STAGE)
 source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
 
 # Targets
@@ -9,6 +8,7 @@ set keep_out_min 1.0
 set channel_min 5.0
 set chain_count 16
 set chain_spread_max 0.10
+set slvt_share_max 0.35
 set signal_layers { M1 M2 M3 M4 M5 M6 M7 }
 set power_layers { M8 M9 }
 
@@ -28,6 +28,8 @@ proc box_um { box } { return [list [um [$box xMin]] [um [$box yMin]] [um [$box x
 set stage $::env(CHECK_STAGE)
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+
+# A case of tests/cases damages the design here on purpose.
 if { [info exists ::env(CHECK_CASE)] } { source $::env(CHECK_CASE) }
 
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -238,6 +240,19 @@ if { $stage eq "placed" } {
   verdict "scan chains" [expr { [llength $lengths] == $chain_count && $spread <= $chain_spread_max && ![llength $problems] }] \
     [format "%d chains of %d to %d flops (%.1f%% apart), %d scan flops, %d lockups %s" [llength $lengths] $shortest \
       $longest [expr { 100 * $spread }] $scan_flops $lockups [lrange $problems 0 2]]
+
+  # Threshold mix: SLVT instances among the logic cells, taps and macros aside
+  set logic 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] ne "CORE" } { continue }
+    incr logic
+    if { [regexp {_SL$} [$master getName]] } { incr slvt }
+  }
+  set share [expr { $logic ? $slvt / double($logic) : 1 }]
+  verdict "threshold mix" [expr { $share <= $slvt_share_max }] \
+    [format "%d of %d logic cells SLVT (%.1f%%, at most %.0f%%)" $slvt $logic [expr { 100 * $share }] [expr { 100 * $slvt_share_max }]]
 
   # Every SE pin and clock gate test pin hangs on scan_en
   set scan_en_loads [dict create]

@@ -1,5 +1,4 @@
-# Flow checks on the placed design: constraints, macro legality and supplies. Exits 1 on any failure.
-# CHECK_SDC is the constraint file to read; CHECK_CASE, if set, is sourced last to damage the design on purpose.
+# Constraints, macro and cell legality and supplies of the placed design
 
 set failures 0
 proc verdict { check ok detail } {
@@ -23,6 +22,8 @@ foreach command { get_ports get_pins get_cells get_nets get_clocks get_lib_cells
   } $command]
 }
 source $::env(CHECK_SDC)
+
+# A case of tests/cases damages the design or its constraints here on purpose.
 if { [info exists ::env(CHECK_CASE)] } { source $::env(CHECK_CASE) }
 verdict "constraint names" [expr { ![llength $missed] }] "[llength $missed] queries found nothing [lrange $missed 0 4]"
 

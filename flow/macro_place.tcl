@@ -1,7 +1,4 @@
 # Macro placement: two rows along the long edges, ordered by data flow
-#
-# The SRAM pins sit on one short side of each macro (the west side in R0, the east side in MY). Every pin side
-# faces a channel, and sides without pins abut with only the keep-out between them.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -10,7 +7,8 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-# Pin channel and gap between macro sides without pins, in microns
+# The SRAM pins sit on one side of each macro, west in R0 and east in MY. Every pin side faces a channel, and
+# sides without pins stand a small gap apart (microns).
 set channel 7.0
 set gap 2.0
 

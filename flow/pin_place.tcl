@@ -1,4 +1,4 @@
-# Pin placement by interface, after the macros (fixed pins, which the flow's pin placer leaves alone)
+# Pin placement by interface, after the macros
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -55,6 +55,8 @@ foreach inst [$block getInsts] {
   }
 }
 set die_middle [expr { ($die_x0 + $die_x1) / 2 }]
+
+# The pins are fixed, so the flow's own pin placer leaves them where they are.
 
 # RE input: south edge, west half, over the FIFO and the first estimate pair
 set re_pins [concat [ports_matching re_valid] [ports_matching re_ready] [ports_matching {re_index\[\d+\]}] \

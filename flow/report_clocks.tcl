@@ -1,4 +1,4 @@
-# Setup WNS and TNS per capturing clock, printed and appended to the flow's clock table
+# Setup WNS and TNS per capturing clock
 
 estimate_parasitics -placement
 

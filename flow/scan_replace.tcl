@@ -1,7 +1,4 @@
 # Scan flops: every functional flop becomes its SDFH twin, with SE on scan_en and SI left for the stitching
-#
-# The flow's scan_replace fails on this kit, so the swap is done on the database. The twin has two more pins, which
-# swapMaster refuses, so each flop is rebuilt under its own name.
 source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
 
 set block [ord::get_db_block]
@@ -19,6 +16,8 @@ if { $scan_en_net eq "NULL" } {
 set excluded [dict create]
 foreach inst [reset_sync_flops $block] { dict set excluded [$inst getName] 1 }
 
+# The flow's scan_replace fails on this kit, so the swap is done on the database. The twin has two more pins,
+# which swapMaster refuses, so each flop is rebuilt under its own name.
 set swapped 0
 foreach inst [$block getInsts] {
   set twin [scan_twin_name [[$inst getMaster] getName]]

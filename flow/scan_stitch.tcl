@@ -1,10 +1,4 @@
 # Scan chains by location, after the first global placement
-#
-# The flops are cut into as many bands of rows as there are chains, with equal counts, and each chain runs from
-# west to east through its band. Inside a band the flops are taken clock by clock, so a chain changes clock tree
-# at most three times, and a DLLx1 lockup latch on the launching clock sits at each change. A synchronizer's
-# first stage is followed by its own second stage, so no chain ends on a first stage. SDFH outputs QN, so every
-# flop inverts the shifted bit.
 source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
 
 set block [ord::get_db_block]
@@ -25,7 +19,8 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 
-# Units: a synchronizer's two stages, or a single flop
+# Units: a synchronizer's two stages, or a single flop. A first stage is always followed by its own second
+# stage, so no chain ends on a first stage and a first stage feeds no other flop.
 set partner [dict create]
 foreach inst $flops {
   if { ![regexp {stage1_q} [$inst getName]] } { continue }
@@ -44,7 +39,8 @@ foreach inst $flops {
   lappend units [list $y $x [dict get $clock_of $inst] $members]
 }
 
-# Bands of equal flop count, from south to north
+# Bands of equal flop count, from south to north; chain k runs west to east through band k, from scan_in[k] to
+# scan_out[k], which are placed in the same order along the short edges.
 set total [llength $flops]
 set bands {}
 set band {}
@@ -61,7 +57,8 @@ foreach unit [lsort -integer -index 0 $units] {
 }
 lappend bands $band
 
-# Order inside a band: clock by clock, by mean x, alternating direction
+# Order inside a band: clock by clock, by mean x, alternating direction, so a chain changes clock tree at most
+# three times
 proc band_order { band } {
   set by_clock [dict create]
   foreach unit $band { dict lappend by_clock [lindex $unit 2] $unit }
@@ -129,6 +126,8 @@ proc place_near { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+# A DLLx1 on the launching clock holds the bit through the high phase wherever the chain changes clock tree.
+# SDFH has only QN, so every flop inverts the shifted bit; the chain file says so for the shift simulation.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set chain_file [open $::env(RESULTS_DIR)/moonbow_slr.scan_chains.txt w]
 puts $chain_file "# chain, then one line per cell from scan_in to scan_out: position, instance (netlist name), kind, clock, inverts"
