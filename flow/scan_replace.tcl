@@ -43,7 +43,7 @@ set gates_moved 0
 foreach inst [$block getInsts] {
   if { ![regexp {^ICGx} [[$inst getMaster] getName]] } { continue }
   set se [$inst findITerm SE]
-  if { [$se getNet] ne $scan_en_net } {
+  if { [$se getNet] eq "NULL" || [[$se getNet] getId] != [$scan_en_net getId] } {
     $se disconnect
     $se connect $scan_en_net
     incr gates_moved
