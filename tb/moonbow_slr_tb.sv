@@ -289,26 +289,13 @@ module moonbow_slr_tb;
   peer_model model;
   framing_model framing;
   occasion_builder builder;
+  typedef class bench_steps;
+  bench_steps steps;
 
   function automatic void report_error(string message);
     error_count++;
     $display("[%0.0f ns] BENCH FAIL %s", $realtime, message);
     $error("%s", message);
-  endfunction
-
-  function automatic int unsigned random_next();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random_next() % (high - low + 1));
-  endfunction
-
-  function automatic real random_real();
-    return real'(random_next() % 1000000) / 1000000.0;
   endfunction
 
   function automatic real now_ns();
@@ -435,45 +422,9 @@ module moonbow_slr_tb;
     return since > 0.3 && since < period - 0.3;
   endfunction
 
-  // an instant away from every sampling point of the bench
-  task automatic wait_quiet_instant();
-    forever begin
-      @(posedge clk_fab);
-      #(0.5);
-      if (phase_clear(smp_edge_time, SMP_PERIOD) && phase_clear(ring_edge_time, RING_PERIOD)) begin
-        break;
-      end
-    end
-  endtask
 
-  task automatic assert_reset(int domain);
-    wait_quiet_instant();
-    reset_fall[domain] = $realtime;
-    reset_rise[domain] = NEVER;
-    case (domain)
-      DOMAIN_CORE: rst_core_n = 1'b0;
-      DOMAIN_FAB: rst_fab_n = 1'b0;
-      DOMAIN_SMP: rst_smp_n = 1'b0;
-      default: rst_ring_n = 1'b0;
-    endcase
-    $display("[%0.0f ns] reset of domain %0d asserted", $realtime, domain);
-  endtask
 
-  task automatic release_reset(int domain);
-    wait_quiet_instant();
-    reset_rise[domain] = $realtime;
-    case (domain)
-      DOMAIN_CORE: rst_core_n = 1'b1;
-      DOMAIN_FAB: rst_fab_n = 1'b1;
-      DOMAIN_SMP: rst_smp_n = 1'b1;
-      default: rst_ring_n = 1'b1;
-    endcase
-    $display("[%0.0f ns] reset of domain %0d released", $realtime, domain);
-  endtask
 
-  task automatic wait_ns(real duration);
-    #(duration);
-  endtask
 
   // ---------------------------------------------------------------------
   // ring register copy and configuration history
@@ -560,6 +511,21 @@ module moonbow_slr_tb;
         end
         return 32'h0;
       end
+    endcase
+  endfunction
+
+  function automatic string status_name(logic [7:0] offset);
+    case (offset)
+      ADDR_QUEUE_LEVEL: return "QUEUE_LEVEL";
+      ADDR_OCC_DONE: return "OCC_DONE";
+      ADDR_OCC_NO_DESC: return "OCC_NO_DESC";
+      ADDR_OCC_TAG_MISMATCH: return "OCC_TAG_MISMATCH";
+      ADDR_OCC_TRUNCATED: return "OCC_TRUNCATED";
+      ADDR_OCC_RESET: return "OCC_RESET";
+      ADDR_DESC_DROPPED: return "DESC_DROPPED";
+      ADDR_PROFILE_WAITS: return "PROFILE_WAITS";
+      ADDR_RE_DROPPED: return "RE_DROPPED";
+      default: return "CTX_ERRORS";
     endcase
   endfunction
 
@@ -650,17 +616,17 @@ module moonbow_slr_tb;
     ring_word_t word;
     int kind;
     word = '0;
-    if (random_range(0, 99) >= ring_background_percent) begin
+    if (builder.random_range(0, 99) >= ring_background_percent) begin
       return word;
     end
-    kind = random_range(0, 2);
-    word.write = random_next() % 2;
-    word.data = random_next();
+    kind = builder.random_range(0, 2);
+    word.write = builder.random_next() % 2;
+    word.data = builder.random_next();
     case (kind)
       0: begin
         word.valid = 1'b1;
-        word.ack = random_next() % 2;
-        word.addr = 16'(random_next());
+        word.ack = builder.random_next() % 2;
+        word.addr = 16'(builder.random_next());
         if (word.addr[15:8] == RING_WINDOW) begin
           word.addr[15:8] = 8'h5D;
         end
@@ -668,11 +634,11 @@ module moonbow_slr_tb;
       1: begin
         word.valid = 1'b1;
         word.ack = 1'b1;
-        word.addr = {RING_WINDOW, 8'(random_range(0, 31))};
+        word.addr = {RING_WINDOW, 8'(builder.random_range(0, 31))};
       end
       default: begin
         word.valid = 1'b0;
-        word.addr = {RING_WINDOW, 8'(random_range(0, 31))};
+        word.addr = {RING_WINDOW, 8'(builder.random_range(0, 31))};
       end
     endcase
     return word;
@@ -805,21 +771,7 @@ module moonbow_slr_tb;
     return id;
   endfunction
 
-  task automatic ring_wait(int id);
-    while (ring_done_count <= id) begin
-      @(posedge clk_ring);
-    end
-  endtask
 
-  task automatic ring_transact(ring_word_t word, output ring_word_t seen, output logic lost);
-    int id;
-    id = ring_submit(word);
-    ring_wait(id);
-    seen = ring_results[id];
-    lost = ring_results_lost[id];
-    ring_results.delete(id);
-    ring_results_lost.delete(id);
-  endtask
 
   function automatic ring_word_t ring_word(logic write, logic [7:0] offset, logic [31:0] data);
     ring_word_t word;
@@ -831,30 +783,8 @@ module moonbow_slr_tb;
     return word;
   endfunction
 
-  task automatic ring_write(logic [7:0] offset, logic [31:0] data, output logic acked);
-    ring_word_t seen;
-    logic lost;
-    ring_transact(ring_word(1'b1, offset, data), seen, lost);
-    acked = !lost && seen.ack === 1'b1;
-  endtask
 
-  task automatic ring_write_checked(logic [7:0] offset, logic [31:0] data);
-    logic acked;
-    ring_write(offset, data, acked);
-    if (!acked) begin
-      report_error($sformatf("ring write to %h not acknowledged", offset));
-    end
-  endtask
 
-  task automatic ring_read(logic [7:0] offset, output logic [31:0] data);
-    ring_word_t seen;
-    logic lost;
-    ring_transact(ring_word(1'b0, offset, 32'h0), seen, lost);
-    if (lost || seen.ack !== 1'b1) begin
-      report_error($sformatf("ring read of %h not acknowledged", offset));
-    end
-    data = seen.data;
-  endtask
 
   // ---------------------------------------------------------------------
   // descriptor poster
@@ -894,7 +824,7 @@ module moonbow_slr_tb;
         for (int i = 0; i < 5; i++) begin
           ids[i] = ring_submit(words[i]);
         end
-        ring_wait(ids[4]);
+        steps.ring_wait(ids[4]);
         complete = 1'b1;
         for (int i = 0; i < 5; i++) begin
           if (ring_results_lost[ids[i]] || ring_results[ids[i]].ack !== 1'b1) begin
@@ -907,7 +837,7 @@ module moonbow_slr_tb;
         // retry a refused post
         acked = 1'b0;
         while (!acked) begin
-          ring_write(ADDR_DESC_POST, 32'h0, acked);
+          steps.ring_write(ADDR_DESC_POST, 32'h0, acked);
           if (!acked) begin
             #(300.0);
           end
@@ -1013,7 +943,7 @@ module moonbow_slr_tb;
       end
       #(SMP_PERIOD - DRIVE_DELAY - SAMPLE_LEAD);
       ready_seen = re_ready;
-      re_fire = re_valid && ready_seen === 1'b1;
+      re_fire = re_valid && ready_seen === 1'b1 && judged($realtime);
       if (!re_valid || ready_seen === 1'b1) begin
         re_stall_start = NEVER;
       end else if (re_stall_start == NEVER) begin
@@ -1039,11 +969,11 @@ module moonbow_slr_tb;
 
   function automatic logic [63:0] make_params(int slip_limit);
     logic [63:0] params;
-    params[15:0] = 16'(16'h2000 + random_range(0, 16'h3000));
-    params[31:16] = 16'(random_range(16, 200));
-    params[47:32] = 16'(random_range(16'h0080, 16'h0200));
+    params[15:0] = 16'(16'h2000 + builder.random_range(0, 16'h3000));
+    params[31:16] = 16'(builder.random_range(16, 200));
+    params[47:32] = 16'(builder.random_range(16'h0080, 16'h0200));
     params[55:48] = 8'(slip_limit);
-    params[63:56] = 8'(random_next());
+    params[63:56] = 8'(builder.random_next());
     return params;
   endfunction
 
@@ -1052,14 +982,14 @@ module moonbow_slr_tb;
     logic [255:0] state;
     logic [31:0] rng;
     for (int word = 0; word < 8; word++) begin
-      state[32 * word +: 32] = random_next();
+      state[32 * word +: 32] = builder.random_next();
     end
     state[224] = 1'b0;
     if (running) begin
       rng = 32'(((longint'(peer_rtt[peer]) * longint'(params[47:32])) << 3));
-      state[31:0] = rng + 32'(random_range(-40000, 40000));
-      state[63:32] = 32'(random_range(-3000, 3000));
-      state[95:64] = peer_rx_time[peer] - 32'(random_range(5000, 30000));
+      state[31:0] = rng + 32'(builder.random_range(-40000, 40000));
+      state[63:32] = 32'(builder.random_range(-3000, 3000));
+      state[95:64] = peer_rx_time[peer] - 32'(builder.random_range(5000, 30000));
       state[224] = 1'b1;
     end
     return state;
@@ -1071,12 +1001,12 @@ module moonbow_slr_tb;
     desc.peer = 7'(peer);
     desc.tag = tag;
     desc.hyps = hyps;
-    desc.seed = 31'(random_next());
-    peer_rx_time[peer] = peer_rx_time[peer] + 32'(random_range(15000, 40000));
-    turnaround = 32'(random_range(1000, 90000));
+    desc.seed = 31'(builder.random_next());
+    peer_rx_time[peer] = peer_rx_time[peer] + 32'(builder.random_range(15000, 40000));
+    turnaround = 32'(builder.random_range(1000, 90000));
     desc.rx_time = peer_rx_time[peer];
     desc.turnaround = turnaround;
-    desc.tx_time = desc.rx_time - turnaround - peer_rtt[peer] - 32'(random_range(0, 3));
+    desc.tx_time = desc.rx_time - turnaround - peer_rtt[peer] - 32'(builder.random_range(0, 3));
     return desc;
   endfunction
 
@@ -1219,16 +1149,16 @@ module moonbow_slr_tb;
         record_seen(res_data_seen, $realtime);
       end
       #(DRIVE_DELAY);
-      case (tready_mode)
+      case (judged($realtime) ? tready_mode : 2)
         0: fab_res_tready = 1'b1;
-        1: fab_res_tready = random_range(0, 99) < tready_percent;
+        1: fab_res_tready = builder.random_range(0, 99) < tready_percent;
         default: fab_res_tready = 1'b0;
       endcase
       #(fab_period - DRIVE_DELAY - SAMPLE_LEAD);
       valid_seen = fab_res_tvalid;
       last_seen = fab_res_tlast;
       res_data_seen = fab_res_tdata;
-      res_fire = valid_seen === 1'b1 && fab_res_tready;
+      res_fire = valid_seen === 1'b1 && fab_res_tready && judged($realtime);
       if (judged($realtime)) begin
         if (valid_seen !== 1'b0 && valid_seen !== 1'b1) begin
           report_error("fab_res_tvalid unknown");
@@ -1248,17 +1178,6 @@ module moonbow_slr_tb;
     end
   end
 
-  task automatic wait_records(int count, real timeout);
-    real limit;
-    limit = $realtime + timeout;
-    while (records_received < count) begin
-      if ($realtime > limit) begin
-        report_error($sformatf("only %0d of %0d result records arrived", records_received, count));
-        return;
-      end
-      @(posedge clk_fab);
-    end
-  endtask
 
   // ---------------------------------------------------------------------
   // context master
@@ -1412,9 +1331,9 @@ module moonbow_slr_tb;
           fab_ctx_req_data = ctx_current.data;
         end
       end
-      case (rsp_ready_mode)
+      case (judged($realtime) ? rsp_ready_mode : 2)
         0: fab_ctx_rsp_ready = 1'b1;
-        1: fab_ctx_rsp_ready = random_range(0, 99) < 60;
+        1: fab_ctx_rsp_ready = builder.random_range(0, 99) < 60;
         default: fab_ctx_rsp_ready = 1'b0;
       endcase
       #(fab_period - DRIVE_DELAY - SAMPLE_LEAD);
@@ -1422,7 +1341,7 @@ module moonbow_slr_tb;
       valid_seen = fab_ctx_rsp_valid;
       ctx_rsp_seen = fab_ctx_rsp_data;
       ctx_req_fire = fab_ctx_req_valid && ready_seen === 1'b1;
-      ctx_rsp_fire = valid_seen === 1'b1 && fab_ctx_rsp_ready;
+      ctx_rsp_fire = valid_seen === 1'b1 && fab_ctx_rsp_ready && judged($realtime);
       if (judged($realtime)) begin
         if ((ready_seen !== 1'b0 && ready_seen !== 1'b1) || (valid_seen !== 1'b0 && valid_seen !== 1'b1)) begin
           report_error("context port handshake unknown");
@@ -1455,1074 +1374,1186 @@ module moonbow_slr_tb;
     return serial;
   endfunction
 
-  task automatic ctx_wait(int serial, real timeout);
-    real limit;
-    limit = $realtime + timeout;
-    while (!ctx_responses.exists(serial)) begin
-      if ($realtime > limit) begin
-        report_error($sformatf("no response to context request %0d", serial));
-        return;
-      end
-      @(posedge clk_fab);
-    end
-  endtask
 
-  task automatic ctx_load(int peer, logic [255:0] state, logic [63:0] params);
-    int serial;
-    void'(ctx_submit(1'b1, peer, 0, state[127:0], 0));
-    void'(ctx_submit(1'b1, peer, 1, state[255:128], random_range(0, 2)));
-    serial = ctx_submit(1'b1, peer, 2, {64'(random_next()), params}, random_range(0, 2));
-    ctx_wait(serial, 5000.0);
-  endtask
 
-  task automatic ctx_store(int peer, output logic [255:0] state, output logic [63:0] params);
-    int serial;
-    serial = ctx_submit(1'b0, peer, 0, 128'(random_next()), 0);
-    void'(ctx_submit(1'b0, peer, 1, '0, random_range(0, 2)));
-    void'(ctx_submit(1'b0, peer, 2, '0, random_range(0, 2)));
-    ctx_wait(serial + 2, 5000.0);
-    state = {ctx_responses[serial + 1], ctx_responses[serial]};
-    params = ctx_responses[serial + 2][63:0];
-  endtask
 
-  task automatic setup_peer(int peer, logic running, int slip_limit);
-    logic [63:0] params;
-    peer_rx_time[peer] = random_next();
-    peer_rtt[peer] = 32'(random_range(500, 6000));
-    params = make_params(slip_limit);
-    ctx_load(peer, make_state(peer, running, params), params);
-  endtask
 
-  // every peer that the model tracks reads back as the model holds it
-  task automatic check_peer_store(int peer);
-    logic [255:0] state;
-    logic [63:0] params;
-    ctx_store(peer, state, params);
-  endtask
 
   // ---------------------------------------------------------------------
   // status
 
   int occ_done_model = 0;
 
-  task automatic read_status(logic [7:0] offset, int wanted, string name);
-    logic [31:0] value;
-    ring_read(offset, value);
-    if (wanted >= 0 && value !== 32'(wanted)) begin
-      report_error($sformatf("%s reads %0d, expected %0d", name, value, wanted));
-    end else begin
-      $display("[%0.0f ns] %s = %0d", $realtime, name, value);
-    end
-  endtask
 
-  // counters as the models predict, once a refresh has passed
-  task automatic check_status(int profile_waits);
-    logic [7:0] offsets[10];
-    int wanted[10];
-    string names[10];
-    wait_ns(1500.0);
-    offsets = '{ADDR_QUEUE_LEVEL, ADDR_OCC_DONE, ADDR_OCC_NO_DESC, ADDR_OCC_TAG_MISMATCH, ADDR_OCC_TRUNCATED,
-                ADDR_OCC_RESET, ADDR_DESC_DROPPED, ADDR_PROFILE_WAITS, ADDR_RE_DROPPED, ADDR_CTX_ERRORS};
-    names = '{"QUEUE_LEVEL", "OCC_DONE", "OCC_NO_DESC", "OCC_TAG_MISMATCH", "OCC_TRUNCATED", "OCC_RESET",
-              "DESC_DROPPED", "PROFILE_WAITS", "RE_DROPPED", "CTX_ERRORS"};
-    wanted[0] = framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
-    wanted[1] = occ_done_model + records_done;
-    wanted[2] = int'(framing.counts[COUNT_OCC_NO_DESC]);
-    wanted[3] = int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
-    wanted[4] = int'(framing.counts[COUNT_OCC_TRUNCATED]);
-    wanted[5] = int'(framing.counts[COUNT_OCC_RESET]);
-    wanted[6] = int'(framing.counts[COUNT_DESC_DROPPED]);
-    wanted[7] = profile_waits;
-    wanted[8] = int'(framing.counts[COUNT_RE_DROPPED]);
-    wanted[9] = ctx_errors_model;
-    for (int i = 0; i < 10; i++) begin
-      read_status(offsets[i], wanted[i], names[i]);
-    end
-  endtask
 
-  // every descriptor's occasion fed and every record back
-  task automatic wait_quiet(real timeout);
-    real limit;
-    limit = $realtime + timeout;
-    while (re_queue.size() > 0 || re_valid || post_requests.size() > 0 || expected.size() > 0) begin
-      if ($realtime > limit) begin
-        report_error($sformatf("traffic did not finish: %0d REs, %0d posts and %0d records outstanding",
-                               re_queue.size(), post_requests.size(), expected.size()));
-        return;
-      end
-      @(posedge clk_fab);
-    end
-  endtask
 
   // ---------------------------------------------------------------------
   // run control
 
-  task automatic start_run();
-    logic [31:0] id;
-    model = new();
-    framing = new();
-    builder = new(random_next());
-    ring_registers_default();
-    push_config(0.0);
-    for (int peer = 0; peer < PEERS; peer++) begin
-      ctx_unchecked_peer[peer] = 1'b0;
-      peer_rx_time[peer] = '0;
-      peer_rtt[peer] = '0;
-    end
-    wait_ns(INITIAL_RESET_NS + REOPEN_NS + 100.0);
-    ring_read(ADDR_ID, id);
-    lanes = int'(id[15:0]);
-    if (id[31:16] != 16'h4D01 || lanes < 1) begin
-      report_error($sformatf("ID reads %h", id));
-      lanes = 8;
-    end
-  endtask
 
-  task automatic finish_run();
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", error_count);
-    end
-    $finish;
-  endtask
 
   // ---------------------------------------------------------------------
-  // helpers for the runs
+  // steps with waits, as methods so that each stays its own routine
 
-
-  task automatic wait_re_accepted(int count, real timeout);
-    real limit;
-    limit = $realtime + timeout;
-    while (re_accepted < count) begin
-      if ($realtime > limit) begin
-        report_error($sformatf("only %0d of %0d REs taken", re_accepted, count));
-        return;
-      end
-      @(posedge clk_smp);
-    end
-  endtask
-
-  task automatic wait_re_idle(real timeout);
-    real limit;
-    limit = $realtime + timeout;
-    while (re_queue.size() > 0 || re_valid) begin
-      if ($realtime > limit) begin
-        report_error("RE source did not finish");
-        return;
-      end
-      @(posedge clk_smp);
-    end
-  endtask
-
-  task automatic wait_posts(real timeout);
-    real limit;
-    limit = $realtime + timeout;
-    while (post_requests.size() > 0) begin
-      if ($realtime > limit) begin
-        report_error("descriptor posts did not finish");
-        return;
-      end
-      @(posedge clk_ring);
-    end
-  endtask
-
-  function automatic occasion_record find_occasion(int serial);
-    foreach (expected[i]) begin
-      if (expected[i].serial == serial) begin
-        return expected[i];
-      end
-    end
-    return null;
-  endfunction
-
-  // occasion with a channel whose first path sits at first_tap
-  function automatic int send_occasion(int peer, logic [3:0] tag, logic [7:0] hyps, real first_tap, int extra_paths,
-                                       int gap_percent);
-    channel_t channel;
-    descriptor_t desc;
-    int number;
-    channel = builder.make_channel(first_tap, extra_paths, 2.0);
-    number = queue_occasion(peer, tag, hyps, channel, 1'b1, gap_percent, desc);
-    intended_by_seed[int'(desc.seed)] = int'($floor(first_tap));
-    return number;
-  endfunction
-
-  // records made but lost in the result queue, oldest first
-  function automatic void records_lost(int count);
-    occasion_record entry;
-    for (int i = 0; i < count; i++) begin
-      if (expected.size() == 0) begin
-        report_error("fewer records in flight than lost");
-        return;
-      end
-      entry = expected.pop_front();
-      void'(evaluate(entry, -1.0, '0));
-      $display("[%0.0f ns] record of occasion %0d lost", $realtime, entry.serial);
-    end
-  endfunction
-
-  // core reset: occasions in flight never give a record and counters restart
-  function automatic void core_reset_effects(logic staged_lost);
-    while (expected.size() > 0) begin
-      $display("[%0.0f ns] occasion %0d lost in the core reset", $realtime, expected[0].serial);
-      void'(expected.pop_front());
-    end
-    framing.core_reset(staged_lost);
-    records_done = 0;
-    occ_done_model = 0;
-    ctx_errors_model = 0;
-    previous_correlation_low = 0.0;
-    previous_duration = 0.0;
-    ctx_reset_flush();
-  endfunction
-
-  task automatic check_stores(int first, int last);
-    for (int peer = first; peer <= last; peer++) begin
-      check_peer_store(peer);
-    end
-  endtask
-
-  task automatic configure(logic [4:0] shift, logic [7:0] factor, logic [19:0] hyp_step, logic [19:0] hyp_base);
-    ring_write_checked(ADDR_CORR_CONFIG, {16'd0, factor, 3'd0, shift});
-    ring_write_checked(ADDR_HYP_STEP, {12'd0, hyp_step});
-    ring_write_checked(ADDR_HYP_BASE, {12'd0, hyp_base});
-  endtask
-
-  // time from a pin falling to re_ready closing, for the log
-  task automatic report_closing(int domain);
-    fork
-      begin
-        real fallen;
-        fallen = reset_fall[domain];
-        while ($realtime < fallen + 200.0) begin
-          if (re_ready !== 1'b1) begin
-            break;
-          end
-          #(0.5);
+  class bench_steps;
+    // an instant away from every sampling point of the bench
+    task automatic wait_quiet_instant();
+      forever begin
+        @(posedge clk_fab);
+        #(0.5);
+        if (phase_clear(smp_edge_time, SMP_PERIOD) && phase_clear(ring_edge_time, RING_PERIOD)) begin
+          break;
         end
-        $display("[%0.0f ns] port closed %0.1f ns after the pin fell", $realtime, $realtime - fallen);
       end
-    join_none
-  endtask
+    endtask
 
-  // ---------------------------------------------------------------------
-  // runs
+    task automatic assert_reset(int domain);
+      wait_quiet_instant();
+      reset_fall[domain] = $realtime;
+      reset_rise[domain] = NEVER;
+      case (domain)
+        DOMAIN_CORE: rst_core_n = 1'b0;
+        DOMAIN_FAB: rst_fab_n = 1'b0;
+        DOMAIN_SMP: rst_smp_n = 1'b0;
+        default: rst_ring_n = 1'b0;
+      endcase
+      $display("[%0.0f ns] reset of domain %0d asserted", $realtime, domain);
+    endtask
 
-  task automatic test_workload();
-    int peers[4] = '{0, 17, 42, 0};
-    real spacing;
-    int cycles;
-    int expected_cycles;
-    ring_background_percent = 10;
-    setup_peer(0, 1'b0, 16);
-    setup_peer(17, 1'b1, 16);
-    setup_peer(42, 1'b0, 16);
-    // the detector stops its scan at the first path, so one first tap for all
-    // keeps the record spacing equal to the occasion time
-    for (int n = 0; n < 4; n++) begin
-      void'(send_occasion(peers[n], next_tag, 8'd128, 21.2, 2, 0));
-      next_tag++;
-    end
-    wait_records(4, 200000.0);
-    expected_cycles = 2 * POSITIONS * ((128 + lanes - 1) / lanes);
-    if (records_received >= 4) begin
-      spacing = (record_times[3] - record_times[0]) / 3.0;
-      cycles = int'(spacing / core_period);
-      $display("FIGURE occasion_cycles %0d", cycles);
-      if (cycles < expected_cycles - 2 || cycles > expected_cycles + 2) begin
-        report_error($sformatf("occasion takes %0d cycles, expected %0d", cycles, expected_cycles));
+    task automatic release_reset(int domain);
+      wait_quiet_instant();
+      reset_rise[domain] = $realtime;
+      case (domain)
+        DOMAIN_CORE: rst_core_n = 1'b1;
+        DOMAIN_FAB: rst_fab_n = 1'b1;
+        DOMAIN_SMP: rst_smp_n = 1'b1;
+        default: rst_ring_n = 1'b1;
+      endcase
+      $display("[%0.0f ns] reset of domain %0d released", $realtime, domain);
+    endtask
+
+    task automatic wait_ns(real duration);
+      #(duration);
+    endtask
+
+    task automatic ring_wait(int id);
+      while (ring_done_count <= id) begin
+        @(posedge clk_ring);
       end
-    end
-    $display("FIGURE lanes %0d", lanes);
-    wait_quiet(20000.0);
-    check_status(0);
-    check_stores(0, 0);
-    check_peer_store(17);
-    check_peer_store(42);
-  endtask
+    endtask
 
-  task automatic test_reset_core();
-    int number;
-    int taken;
-    ring_background_percent = 20;
-    setup_peer(3, 1'b1, 16);
-    setup_peer(5, 1'b1, 16);
-    setup_peer(9, 1'b0, 16);
-    configure(5'd17, 8'h50, 20'd1290, 20'd100);
-    wait_ns(1200.0);
-    tready_mode = 2;
-    void'(send_occasion(3, 4'd1, 8'd8, 6.2, 1, 0));
-    void'(send_occasion(5, 4'd2, 8'd8, 3.1, 1, 0));
-    void'(send_occasion(9, 4'd3, 8'd64, 20.0, 2, 0));
-    void'(send_occasion(3, 4'd4, 8'd8, 5.0, 1, 0));
-    // descriptors 5 and 6 once 1 and 2 are paired
-    wait_re_accepted(POSITIONS + 10, 20000.0);
-    wait_ns(300.0);
-    number = request_post(make_descriptor(5, 4'd5, 8'd8));
-    number = request_post(make_descriptor(9, 4'd6, 8'd8));
-    wait_re_accepted(3 * POSITIONS + 400, 40000.0);
+    task automatic ring_transact(ring_word_t word, output ring_word_t seen, output logic lost);
+      int id;
+      id = ring_submit(word);
+      ring_wait(id);
+      seen = ring_results[id];
+      lost = ring_results_lost[id];
+      ring_results.delete(id);
+      ring_results_lost.delete(id);
+    endtask
 
-    // two store words pending with rsp_ready low, a third request held
-    rsp_ready_mode = 2;
-    void'(ctx_submit(1'b0, 3, 0, '0, 0));
-    void'(ctx_submit(1'b0, 3, 1, '0, 0));
-    wait_ns(40.0);
-    number = ctx_submit(1'b0, 5, 0, '0, 0);
-    wait_ns(40.0);
-    if (ctx_accepted != number) begin
-      report_error("a third context request was taken with two responses pending");
-    end
+    task automatic ring_write(logic [7:0] offset, logic [31:0] data, output logic acked);
+      ring_word_t seen;
+      logic lost;
+      ring_transact(ring_word(1'b1, offset, data), seen, lost);
+      acked = !lost && seen.ack === 1'b1;
+    endtask
 
-    assert_reset(DOMAIN_CORE);
-    report_closing(DOMAIN_CORE);
-    wait_ns(60.0);
-    tready_mode = 0;
-    wait_ns(240.0);
-    if (records_received != 2) begin
-      report_error($sformatf("%0d of 2 queued records left during the core reset", records_received));
-    end
-    release_reset(DOMAIN_CORE);
-    core_reset_effects(1'b1);
-    taken = re_accepted;
-    rsp_ready_mode = 0;
-    ctx_wait(number, 3000.0);
-    void'(ctx_submit(1'b0, 5, 1, '0, 0));
-    void'(ctx_submit(1'b0, 5, 2, '0, 0));
-
-    // the rest of occasion 4 is dropped, occasion 5 skipped, occasion 6 pairs
-    wait_re_idle(20000.0);
-    $display("[%0.0f ns] %0d REs taken after the core reset", $realtime, re_accepted - taken);
-    void'(send_occasion(9, 4'd6, 8'd8, 2.0, 1, 0));
-    wait_quiet(30000.0);
-    check_status(0);
-    check_peer_store(3);
-    check_peer_store(5);
-    check_peer_store(9);
-  endtask
-
-  task automatic test_reset_fab();
-    logic [255:0] state;
-    logic [63:0] params;
-    logic [31:0] done;
-    int number;
-    ring_background_percent = 20;
-    setup_peer(2, 1'b1, 16);
-    setup_peer(6, 1'b1, 16);
-    setup_peer(11, 1'b0, 16);
-    tready_mode = 2;
-    void'(send_occasion(2, 4'd1, 8'd8, 4.0, 1, 0));
-    void'(send_occasion(6, 4'd2, 8'd8, 6.3, 1, 0));
-    void'(send_occasion(11, 4'd3, 8'd64, 12.0, 2, 0));
-    void'(send_occasion(2, 4'd4, 8'd8, 3.2, 1, 0));
-    wait_re_accepted(3 * POSITIONS + 300, 40000.0);
-    ring_read(ADDR_OCC_DONE, done);
-    if (done != 2) begin
-      report_error($sformatf("OCC_DONE reads %0d before the fab reset, expected 2", done));
-    end
-
-    // partial load of peer 11 left pending, a load of peer 6 held behind it
-    rsp_ready_mode = 2;
-    for (int word = 0; word < 8; word++) begin
-      state[32 * word +: 32] = random_next();
-    end
-    void'(ctx_submit(1'b1, 11, 0, state[127:0], 0));
-    void'(ctx_submit(1'b1, 11, 1, state[255:128], 0));
-    wait_ns(40.0);
-    params = make_params(12);
-    state = make_state(6, 1'b1, params);
-    number = ctx_submit(1'b1, 6, 0, state[127:0], 0);
-    void'(ctx_submit(1'b1, 6, 1, state[255:128], 0));
-    void'(ctx_submit(1'b1, 6, 2, {64'd0, params}, 0));
-    wait_ns(40.0);
-
-    // tready rises once the queue is closed, so that no record may leave
-    assert_reset(DOMAIN_FAB);
-    wait_ns(close_bound[DOMAIN_FAB] + 5.0);
-    tready_mode = 0;
-    wait_ns(150.0);
-    release_reset(DOMAIN_FAB);
-    records_lost(2);
-    ctx_reset_flush();
-    rsp_ready_mode = 0;
-    ctx_wait(number + 2, 3000.0);
-    wait_quiet(40000.0);
-    if (records_received != 2) begin
-      report_error($sformatf("%0d records after the fab reset, expected 2", records_received));
-    end
-    check_status(0);
-    check_peer_store(2);
-    check_peer_store(6);
-    check_peer_store(11);
-  endtask
-
-  task automatic test_reset_smp();
-    int taken;
-    int number;
-    ring_background_percent = 20;
-    setup_peer(1, 1'b1, 16);
-    setup_peer(4, 1'b0, 16);
-    void'(send_occasion(1, 4'd7, 8'd32, 9.0, 2, 0));
-    void'(send_occasion(4, 4'd8, 8'd8, 2.0, 1, 0));
-    number = request_post(make_descriptor(1, 4'd9, 8'd8));
-    wait_re_accepted(POSITIONS + 400, 20000.0);
-
-    // pause the source so that the first RE after the reset starts occasion 9
-    re_hold = 1'b1;
-    wait_ns(30.0);
-    assert_reset(DOMAIN_SMP);
-    report_closing(DOMAIN_SMP);
-    wait_ns(close_bound[DOMAIN_SMP] + 10.0);
-    re_queue.delete();
-    send_for_post(number, 3.0, 1);
-    re_hold = 1'b0;
-    wait_ns(150.0);
-    taken = re_accepted;
-    re_mark = taken + 1;
-    release_reset(DOMAIN_SMP);
-    framing.smp_reset();
-    wait_re_accepted(taken + 1, 2000.0);
-    if (re_marked_index[11:0] != 12'd0) begin
-      report_error("the first RE taken after the smp reset is not the held occasion start");
-    end
-    wait_quiet(30000.0);
-    check_status(0);
-    check_peer_store(1);
-    check_peer_store(4);
-  endtask
-
-  task automatic test_reset_ring();
-    ring_word_t burst[$];
-    int ids[$];
-    logic [31:0] value;
-    real released;
-    ring_background_percent = 20;
-    setup_peer(7, 1'b1, 16);
-    setup_peer(8, 1'b1, 16);
-    configure(5'd17, 8'h30, 20'd1287, 20'd50);
-    wait_ns(1200.0);
-    void'(send_occasion(7, 4'd1, 8'd32, 10.0, 2, 0));
-    void'(send_occasion(8, 4'd2, 8'd8, 3.0, 1, 0));
-    void'(request_post(make_descriptor(7, 4'd3, 8'd8)));
-    void'(request_post(make_descriptor(8, 4'd4, 8'd8)));
-    wait_posts(20000.0);
-    wait_re_accepted(POSITIONS, 20000.0);
-    wait_ns(2000.0);
-
-    // every ring cycle carries a transfer through the reset
-    ring_background_percent = 100;
-    wait_ns(30.0);
-    assert_reset(DOMAIN_RING);
-    ring_registers_default();
-    push_config($realtime);
-    wait_ns(200.0);
-    release_reset(DOMAIN_RING);
-    released = $realtime;
-    framing.ring_reset();
-    burst.push_back(ring_word(1'b0, ADDR_CORR_CONFIG, 32'h0));
-    burst.push_back(ring_word(1'b0, ADDR_CONTROL, 32'h0));
-    burst.push_back(ring_word(1'b1, ADDR_HYP_BASE, 32'h0000_0123));
-    burst.push_back(ring_word(1'b0, ADDR_HYP_BASE, 32'h0));
-    burst.push_back(ring_word(1'b0, ADDR_HYP_STEP, 32'h0));
-    burst.push_back(ring_word(1'b0, ADDR_ID, 32'h0));
-    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
-      foreach (burst[i]) begin
-        ids.push_back(ring_submit(burst[i]));
+    task automatic ring_write_checked(logic [7:0] offset, logic [31:0] data);
+      logic acked;
+      ring_write(offset, data, acked);
+      if (!acked) begin
+        report_error($sformatf("ring write to %h not acknowledged", offset));
       end
-    end
-    ring_wait(ids[ids.size() - 1]);
-    ring_background_percent = 20;
-    ring_read(ADDR_QUEUE_LEVEL, value);
-    if (value != 0) begin
-      report_error($sformatf("QUEUE_LEVEL reads %0d after the ring reset", value));
-    end
-    wait_re_idle(20000.0);
-    wait_ns(1500.0);
-    void'(send_occasion(7, 4'd5, 8'd8, 4.0, 1, 0));
-    wait_quiet(40000.0);
-    check_status(0);
-    check_peer_store(7);
-    check_peer_store(8);
-  endtask
+    endtask
 
-  task automatic test_backpressure();
-    int total;
-    int peer;
-    logic [31:0] done;
-    logic [31:0] waits;
-    total = 264;
-    ring_background_percent = 5;
-    for (peer = 0; peer < 6; peer++) begin
-      setup_peer(peer, peer % 2 == 1, 16);
-    end
-    // factor 0.5, so that one hypothesis can still find its path
-    configure(5'd18, 8'h08, 20'd1285, 20'd0);
-    wait_ns(1200.0);
-    tready_mode = 2;
-    for (int n = 0; n < total; n++) begin
-      void'(send_occasion(n % 6, next_tag, 8'(random_range(1, 8)), 0.0, 0, 1));
-      next_tag++;
-    end
-    while (!(re_valid && $realtime > re_stall_start + 10000.0)) begin
-      if ($realtime > 2200000.0) begin
-        report_error("re_ready never stalled with the result queue held");
-        break;
+    task automatic ring_read(logic [7:0] offset, output logic [31:0] data);
+      ring_word_t seen;
+      logic lost;
+      ring_transact(ring_word(1'b0, offset, 32'h0), seen, lost);
+      if (lost || seen.ack !== 1'b1) begin
+        report_error($sformatf("ring read of %h not acknowledged", offset));
       end
-      @(posedge clk_smp);
-    end
-    $display("[%0.0f ns] re_ready held low with %0d occasions complete", $realtime, occasion_serial);
-    ring_read(ADDR_OCC_DONE, done);
-    // the queue holds 256 records; the handover may hold a few more
-    if (done < 256 || done > 260) begin
-      report_error($sformatf("OCC_DONE reads %0d with the result queue full, expected 256 and a few in the handover",
-                             done));
-    end
-    if (occasion_serial < 257) begin
-      report_error($sformatf("pipeline stalled after only %0d occasions", occasion_serial));
-    end
-    tready_mode = 1;
-    wait_quiet(400000.0);
-    tready_mode = 0;
-    check_status(-1);
-    ring_read(ADDR_PROFILE_WAITS, waits);
-    if (waits == 0) begin
-      report_error("no profile wait counted while the result queue was full");
-    end
-    for (peer = 0; peer < 6; peer++) begin
-      check_peer_store(peer);
-    end
-  endtask
+      data = seen.data;
+    endtask
 
-  task automatic test_hyps();
-    logic [7:0] alone[3];
-    logic [7:0] chained[3];
-    real latency[3];
-    real gap;
-    int wanted;
-    int first;
-    int slack;
-    descriptor_t desc;
-    channel_t channel;
-    alone = '{8'd1, 8'd13, 8'd17};
-    chained = '{8'd127, 8'd0, 8'd129};
-    ring_background_percent = 10;
-    setup_peer(3, 1'b0, 16);
-    setup_peer(12, 1'b1, 16);
-
-    // alone, so that latencies compare: 17 takes one pass per antenna more than 13
-    channel = builder.make_channel(3.0, 1, 2.0);
-    for (int n = 0; n < 3; n++) begin
-      void'(queue_occasion(n % 2 == 0 ? 3 : 12, 4'(n), alone[n], channel, 1'b1, 0, desc));
-      wait_quiet(30000.0);
-      latency[n] = record_times[records_received - 1] - re_last_accept;
-    end
-    gap = latency[2] - latency[1];
-    wanted = 2 * POSITIONS * ((17 + lanes - 1) / lanes - (13 + lanes - 1) / lanes);
-    $display("[%0.0f ns] latency of H=17 minus H=13: %0.0f ns, expected about %0d cycles", $realtime, gap, wanted);
-    if (gap < real'(wanted - 48) * core_period || gap > real'(wanted + 48) * core_period) begin
-      report_error($sformatf("H=17 takes %0.0f ns longer than H=13, expected %0d cycles", gap, wanted));
-    end
-
-    // back to back with one channel, so that records are spaced by the occasion time
-    channel = builder.make_channel(40.0, 2, 2.0);
-    first = records_received;
-    for (int n = 0; n < 3; n++) begin
-      void'(queue_occasion(n % 2 == 0 ? 12 : 3, 4'(3 + n), chained[n], channel, 1'b1, 0, desc));
-    end
-    wait_quiet(150000.0);
-    for (int n = 1; n < 3; n++) begin
-      gap = record_times[first + n] - record_times[first + n - 1];
-      wanted = 2 * POSITIONS * ((hyps_count(chained[n]) + lanes - 1) / lanes);
-      // the detector reads 2H entries, so H=127 against 128 moves a record by a few cycles
-      slack = hyps_count(chained[n]) == hyps_count(chained[n - 1]) ? 2 : 8;
-      $display("[%0.0f ns] occasion with H field %0d: %0.0f ns after the one before", $realtime, chained[n], gap);
-      if (gap < real'(wanted - slack) * core_period || gap > real'(wanted + slack) * core_period) begin
-        report_error($sformatf("occasion with H field %0d takes %0.0f ns, expected %0d cycles", chained[n], gap,
-                               wanted));
+    task automatic wait_records(int count, real timeout);
+      real limit;
+      limit = $realtime + timeout;
+      while (records_received < count) begin
+        if ($realtime > limit) begin
+          report_error($sformatf("only %0d of %0d result records arrived", records_received, count));
+          return;
+        end
+        @(posedge clk_fab);
       end
-    end
-    check_status(0);
-    check_peer_store(3);
-    check_peer_store(12);
-  endtask
+    endtask
 
-  // part of an occasion, the first count REs, possibly altered
-  task automatic send_partial(logic [3:0] tag, int count, int number);
-    descriptor_t desc;
-    desc = make_descriptor(13, tag, 8'd16);
-    builder.build(tag, desc.seed, builder.make_channel(4.0, 0, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
-    builder.items[0].wait_post = number;
-    for (int i = 0; i < count; i++) begin
-      re_queue.push_back(builder.items[i]);
-    end
-  endtask
-
-  // an occasion for an earlier post
-  task automatic send_for_post(int number, real first_tap, int extra_paths);
-    descriptor_t desc;
-    desc = requested_descs[number];
-    builder.build(desc.tag, desc.seed, builder.make_channel(first_tap, extra_paths, 2.0), reg_hyp_step[19:0],
-                  reg_hyp_base[19:0], 0);
-    intended_by_seed[int'(desc.seed)] = int'($floor(first_tap));
-    builder.items[0].wait_post = number;
-    foreach (builder.items[i]) begin
-      re_queue.push_back(builder.items[i]);
-    end
-  endtask
-
-  // kind 0 drops the RE at where, 1 swaps it with the next, 2 changes its tag
-  task automatic send_altered(int number, int kind, int where);
-    re_item_t item;
-    descriptor_t desc;
-    logic [3:0] tag;
-    desc = requested_descs[number];
-    tag = desc.tag;
-    builder.build(tag, desc.seed, builder.make_channel(4.0, 0, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
-    builder.items[0].wait_post = number;
-    case (kind)
-      0: builder.items.delete(where);
-      1: begin
-        item = builder.items[where];
-        builder.items[where] = builder.items[where + 1];
-        builder.items[where + 1] = item;
+    task automatic ctx_wait(int serial, real timeout);
+      real limit;
+      limit = $realtime + timeout;
+      while (!ctx_responses.exists(serial)) begin
+        if ($realtime > limit) begin
+          report_error($sformatf("no response to context request %0d", serial));
+          return;
+        end
+        @(posedge clk_fab);
       end
-      default: builder.items[where].index[15:12] = tag + 4'd1;
-    endcase
-    for (int i = 0; i < where + 20; i++) begin
-      re_queue.push_back(builder.items[i]);
-    end
-  endtask
+    endtask
 
-  task automatic test_pairing();
-    re_item_t item;
-    int number;
-    ring_background_percent = 10;
-    setup_peer(13, 1'b1, 16);
-    setup_peer(14, 1'b0, 16);
+    task automatic ctx_load(int peer, logic [255:0] state, logic [63:0] params);
+      int serial;
+      void'(ctx_submit(1'b1, peer, 0, state[127:0], 0));
+      void'(ctx_submit(1'b1, peer, 1, state[255:128], builder.random_range(0, 2)));
+      serial = ctx_submit(1'b1, peer, 2, {64'(builder.random_next()), params}, builder.random_range(0, 2));
+      ctx_wait(serial, 5000.0);
+    endtask
 
-    // REs outside any occasion
-    for (int i = 0; i < 5; i++) begin
-      item.data = 48'(random_next());
-      item.index = make_index(4 * i + 2, 1, 4'd0);
-      item.gap = 0;
-      item.wait_post = -1;
-      re_queue.push_back(item);
-    end
-    void'(send_occasion(13, 4'd0, 8'd16, 4.0, 0, 5));
+    task automatic ctx_store(int peer, output logic [255:0] state, output logic [63:0] params);
+      int serial;
+      serial = ctx_submit(1'b0, peer, 0, 128'(builder.random_next()), 0);
+      void'(ctx_submit(1'b0, peer, 1, '0, builder.random_range(0, 2)));
+      void'(ctx_submit(1'b0, peer, 2, '0, builder.random_range(0, 2)));
+      ctx_wait(serial + 2, 5000.0);
+      state = {ctx_responses[serial + 1], ctx_responses[serial]};
+      params = ctx_responses[serial + 2][63:0];
+    endtask
 
-    // descriptor 1 lost: occasion 1 is older than the head
-    void'(request_post(make_descriptor(14, 4'd2, 8'd16)));
-    wait_posts(5000.0);
-    wait_ns(1100.0);
-    send_partial(4'd1, 30, -1);
-    void'(send_occasion(14, 4'd2, 8'd16, 5.0, 0, 0));
+    task automatic setup_peer(int peer, logic running, int slip_limit);
+      logic [63:0] params;
+      peer_rx_time[peer] = builder.random_next();
+      peer_rtt[peer] = 32'(builder.random_range(500, 6000));
+      params = make_params(slip_limit);
+      ctx_load(peer, make_state(peer, running, params), params);
+    endtask
 
-    // occasion 3 cut short by the start of occasion 4
-    number = request_post(make_descriptor(13, 4'd3, 8'd16));
-    send_partial(4'd3, 300, number);
-    void'(send_occasion(13, 4'd4, 8'd16, 6.0, 0, 0));
+    // every peer that the model tracks reads back as the model holds it
+    task automatic check_peer_store(int peer);
+      logic [255:0] state;
+      logic [63:0] params;
+      ctx_store(peer, state, params);
+    endtask
 
-    // a missing RE, two swapped REs, a tag changing inside
-    number = request_post(make_descriptor(13, 4'd5, 8'd16));
-    send_altered(number, 0, 500);
-    number = request_post(make_descriptor(13, 4'd6, 8'd16));
-    send_altered(number, 1, 100);
-    number = request_post(make_descriptor(13, 4'd7, 8'd16));
-    send_altered(number, 2, 200);
-    wait_quiet(60000.0);
-
-    // occasion 8 lost upstream with 8 to 11 queued
-    for (int tag = 8; tag < 12; tag++) begin
-      number = request_post(make_descriptor(tag % 2 == 0 ? 13 : 14, 4'(tag), 8'd16));
-    end
-    wait_posts(5000.0);
-    for (int tag = 9; tag < 12; tag++) begin
-      send_for_post(number - 11 + tag, 4.0 + real'(tag - 9), 0);
-    end
-    wait_quiet(60000.0);
-
-    // distance 7 drops the head, distance 8 keeps it
-    void'(request_post(make_descriptor(13, 4'd12, 8'd16)));
-    wait_posts(5000.0);
-    wait_ns(1100.0);
-    send_partial(4'd3, 30, -1);
-    wait_re_idle(5000.0);
-    wait_ns(500.0);
-    number = request_post(make_descriptor(14, 4'd13, 8'd16));
-    wait_posts(5000.0);
-    wait_ns(1100.0);
-    send_partial(4'd5, 30, -1);
-    send_for_post(number, 3.0, 0);
-    wait_quiet(30000.0);
-
-    // no descriptor at all
-    wait_ns(1100.0);
-    send_partial(4'd14, 30, -1);
-    wait_re_idle(5000.0);
-    wait_ns(500.0);
-
-    // disabled: every RE dropped, the descriptor kept
-    number = request_post(make_descriptor(14, 4'd15, 8'd16));
-    wait_posts(5000.0);
-    ring_write_checked(ADDR_CONTROL, 32'h0);
-    wait_ns(1200.0);
-    send_partial(4'd15, 40, number);
-    wait_re_idle(5000.0);
-    wait_ns(300.0);
-    ring_write_checked(ADDR_CONTROL, 32'h1);
-    wait_ns(1200.0);
-    send_for_post(number, 5.0, 0);
-
-    // tags wrap
-    void'(send_occasion(13, 4'd0, 8'd16, 7.0, 0, 0));
-    wait_quiet(40000.0);
-    check_status(0);
-    check_peer_store(13);
-    check_peer_store(14);
-  endtask
-
-  task automatic test_context();
-    logic [255:0] state;
-    logic [255:0] loaded;
-    logic [63:0] params;
-    logic [255:0] stored;
-    logic [63:0] stored_params;
-    real latency;
-    real target;
-    real offsets[6] = '{150.0, 90.0, 60.0, 40.0, 20.0, 0.0};
-    logic writes[18];
-    int peers[18];
-    int words[18];
-    logic [127:0] data;
-    occasion_record entry;
-    int serial;
-    int start_records;
-    int prior_serial;
-    ring_background_percent = 10;
-    rsp_ready_mode = 1;
-    for (int peer = 20; peer < 24; peer++) begin
-      setup_peer(peer, peer % 2 == 1, 16);
-    end
-    check_stores(20, 23);
-
-    // protocol errors, each answered with 0 while the access goes on; a load
-    // of 21 that survives three of them, a store of 22 that survives two, and
-    // a load of 23 abandoned by a store of 23
-    for (int word = 0; word < 8; word++) begin
-      state[32 * word +: 32] = random_next();
-    end
-    params = make_params(16);
-    writes = '{1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0};
-    peers = '{20, 20, 21, 21, 22, 21, 21, 21, 22, 22, 22, 22, 22, 23, 23, 23, 23, 23};
-    words = '{1, 3, 0, 2, 1, 1, 3, 2, 0, 2, 1, 2, 1, 0, 1, 0, 1, 2};
-    for (int i = 0; i < 18; i++) begin
-      if (peers[i] == 21 && words[i] < 2 && writes[i] == 1) begin
-        data = state[128 * words[i] +: 128];
-      end else if (peers[i] == 21 && words[i] == 2) begin
-        data = {64'(random_next()), params};
+    task automatic read_status(logic [7:0] offset, int wanted);
+      logic [31:0] value;
+      ring_read(offset, value);
+      if (wanted >= 0 && value !== 32'(wanted)) begin
+        report_error($sformatf("%s reads %0d, expected %0d", status_name(offset), value, wanted));
       end else begin
-        data = {4{random_next()}};
+        $display("[%0.0f ns] %s = %0d", $realtime, status_name(offset), value);
       end
-      serial = ctx_submit(writes[i], peers[i], words[i], data, i % 3);
-    end
-    ctx_wait(serial, 5000.0);
-    $display("[%0.0f ns] %0d context requests ignored so far", $realtime, ctx_errors_model);
+    endtask
 
-    // peer 20 locked by a load while two of its occasions wait, then updated back to back
-    params = make_params(16);
-    loaded = make_state(20, 1'b1, params);
-    void'(ctx_submit(1'b1, 20, 0, loaded[127:0], 0));
-    serial = ctx_submit(1'b1, 20, 1, loaded[255:128], 0);
-    ctx_wait(serial, 5000.0);
-    start_records = records_received;
-    void'(send_occasion(20, 4'd0, 8'd8, 3.0, 1, 0));
-    void'(send_occasion(20, 4'd1, 8'd8, 5.0, 1, 0));
-    wait_re_idle(30000.0);
-    wait_ns(3000.0);
-    if (records_received != start_records) begin
-      report_error("an occasion of a locked peer gave its record before the load finished");
-    end
-    serial = ctx_submit(1'b1, 20, 2, {64'd0, params}, 0);
-    wait_quiet(20000.0);
+    // counters as the models predict, once a refresh has passed
+    task automatic check_status(int profile_waits);
+      int wanted;
+      wait_ns(1500.0);
+      for (int offset = 16; offset <= 25; offset++) begin
+        case (offset)
+          16: wanted = framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
+          17: wanted = occ_done_model + records_done;
+          18: wanted = int'(framing.counts[COUNT_OCC_NO_DESC]);
+          19: wanted = int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
+          20: wanted = int'(framing.counts[COUNT_OCC_TRUNCATED]);
+          21: wanted = int'(framing.counts[COUNT_OCC_RESET]);
+          22: wanted = int'(framing.counts[COUNT_DESC_DROPPED]);
+          23: wanted = profile_waits;
+          24: wanted = int'(framing.counts[COUNT_RE_DROPPED]);
+          default: wanted = ctx_errors_model;
+        endcase
+        read_status(8'(offset), wanted);
+      end
+    endtask
 
-    // an abandoned load keeps peer 21 locked until the next access starts
-    void'(ctx_submit(1'b1, 21, 0, 128'(random_next()), 0));
-    start_records = records_received;
-    void'(send_occasion(21, 4'd2, 8'd8, 4.0, 1, 0));
-    wait_re_idle(30000.0);
-    wait_ns(3000.0);
-    if (records_received != start_records) begin
-      report_error("an occasion of a peer locked by an abandoned load gave its record");
-    end
-    void'(ctx_submit(1'b0, 22, 0, '0, 0));
-    void'(ctx_submit(1'b0, 22, 1, '0, 0));
-    void'(ctx_submit(1'b0, 22, 2, '0, 0));
-    wait_quiet(20000.0);
+    // every descriptor's occasion fed and every record back
+    task automatic wait_quiet(real timeout);
+      real limit;
+      limit = $realtime + timeout;
+      while (re_queue.size() > 0 || re_valid || post_requests.size() > 0 || expected.size() > 0) begin
+        if ($realtime > limit) begin
+          report_error($sformatf("traffic did not finish: %0d REs, %0d posts and %0d records outstanding%s",
+                                 re_queue.size(), post_requests.size(), expected.size(),
+                                 expected.size() == 0 ? "" :
+                                 $sformatf(", the first of occasion %0d, peer %0d tag %0d", expected[0].serial,
+                                           expected[0].desc.peer, expected[0].desc.tag)));
+          return;
+        end
+        @(posedge clk_fab);
+      end
+    endtask
 
-    // loads and stores of peer 23 timed around its updates
-    void'(send_occasion(23, 4'd3, 8'd8, 4.0, 1, 0));
-    wait_quiet(20000.0);
-    latency = record_times[records_received - 1] - re_last_accept;
-    $display("[%0.0f ns] record latency %0.0f ns after the last RE", $realtime, latency);
-    ctx_unchecked_peer[23] = 1'b1;
-    for (int trial = 0; trial < 6; trial++) begin
-      prior_serial = occasion_serial;
-      void'(send_occasion(23, 4'(4 + trial), 8'd8, 4.0, 1, 0));
-      while (occasion_serial == prior_serial) begin
+    task automatic start_run();
+      logic [31:0] id;
+      model = new();
+      framing = new();
+      ring_registers_default();
+      push_config(0.0);
+      for (int peer = 0; peer < PEERS; peer++) begin
+        ctx_unchecked_peer[peer] = 1'b0;
+        peer_rx_time[peer] = '0;
+        peer_rtt[peer] = '0;
+      end
+      wait_ns(INITIAL_RESET_NS + REOPEN_NS + 100.0);
+      ring_read(ADDR_ID, id);
+      lanes = int'(id[15:0]);
+      if (id[31:16] != 16'h4D01 || lanes < 1) begin
+        report_error($sformatf("ID reads %h", id));
+        lanes = 8;
+      end
+    endtask
+
+    task automatic finish_run();
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors", error_count);
+      end
+      $finish;
+    endtask
+
+    // ---------------------------------------------------------------------
+    // helpers for the runs
+
+
+    task automatic wait_re_accepted(int count, real timeout);
+      real limit;
+      limit = $realtime + timeout;
+      while (re_accepted < count) begin
+        if ($realtime > limit) begin
+          report_error($sformatf("only %0d of %0d REs taken", re_accepted, count));
+          return;
+        end
         @(posedge clk_smp);
       end
-      entry = find_occasion(prior_serial);
-      target = entry.last_time + latency - offsets[trial];
-      while ($realtime < target) begin
-        @(posedge clk_fab);
-      end
-      if (trial % 2 == 0) begin
-        params = make_params(16);
-        loaded = make_state(23, 1'b1, params);
-        entry.race_load = 1'b1;
-        entry.race_state = loaded;
-        entry.race_params = params;
-        void'(ctx_submit(1'b1, 23, 0, loaded[127:0], 0));
-        void'(ctx_submit(1'b1, 23, 1, loaded[255:128], 0));
-        serial = ctx_submit(1'b1, 23, 2, {64'd0, params}, 0);
-        ctx_wait(serial, 5000.0);
-        wait_quiet(20000.0);
-      end else begin
-        serial = ctx_submit(1'b0, 23, 0, '0, 0);
-        void'(ctx_submit(1'b0, 23, 1, '0, 0));
-        void'(ctx_submit(1'b0, 23, 2, '0, 0));
-        ctx_wait(serial + 2, 5000.0);
-        wait_quiet(20000.0);
-        stored = {ctx_responses[serial + 1], ctx_responses[serial]};
-        stored_params = ctx_responses[serial + 2][63:0];
-        if (stored_params !== model.params[23]) begin
-          report_error("store racing an update returned other parameters");
+    endtask
+
+    task automatic wait_re_idle(real timeout);
+      real limit;
+      limit = $realtime + timeout;
+      while (re_queue.size() > 0 || re_valid) begin
+        if ($realtime > limit) begin
+          report_error("RE source did not finish");
+          return;
         end
-        if (stored === model.state[23]) begin
-          $display("[%0.0f ns] store of peer 23 saw the update", $realtime);
-        end else if (stored === model.state_before[23]) begin
-          $display("[%0.0f ns] store of peer 23 came before the update", $realtime);
-        end else begin
-          report_error($sformatf("store racing an update returned %h, neither %h nor %h", stored,
-                                 model.state_before[23], model.state[23]));
+        @(posedge clk_smp);
+      end
+    endtask
+
+    task automatic wait_posts(real timeout);
+      real limit;
+      limit = $realtime + timeout;
+      while (post_requests.size() > 0) begin
+        if ($realtime > limit) begin
+          report_error("descriptor posts did not finish");
+          return;
+        end
+        @(posedge clk_ring);
+      end
+    endtask
+
+    function automatic occasion_record find_occasion(int serial);
+      foreach (expected[i]) begin
+        if (expected[i].serial == serial) begin
+          return expected[i];
         end
       end
-    end
-    ctx_unchecked_peer[23] = 1'b0;
-    check_status(0);
-    check_stores(20, 23);
-  endtask
+      return null;
+    endfunction
 
-  task automatic test_registers();
-    logic [31:0] value;
-    logic acked;
-    logic [7:0] writable[9];
-    logic [31:0] patterns[3];
-    ring_word_t word;
-    int ids[$];
-    int numbers[5];
-    int refusals;
-    descriptor_t sixth;
-    channel_t channel;
-    occasion_record entry;
-    writable = '{ADDR_CONTROL, ADDR_CORR_CONFIG, ADDR_HYP_STEP, ADDR_HYP_BASE, ADDR_DESC_PEER, ADDR_DESC_SEED,
-                 ADDR_DESC_RX_TIME, ADDR_DESC_TX_TIME, ADDR_DESC_TURNAROUND};
-    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A};
-    ring_background_percent = 0;
+    // occasion with a channel whose first path sits at first_tap
+    function automatic int send_occasion(int peer, logic [3:0] tag, logic [7:0] hyps, real first_tap, int extra_paths,
+                                         int gap_percent);
+      channel_t channel;
+      descriptor_t desc;
+      int number;
+      channel = builder.make_channel(first_tap, extra_paths, 2.0);
+      number = queue_occasion(peer, tag, hyps, channel, 1'b1, gap_percent, desc);
+      intended_by_seed[int'(desc.seed)] = int'($floor(first_tap));
+      return number;
+    endfunction
 
-    // reset values; the checker knows every register but the status ones
-    for (int offset = 0; offset < 32; offset++) begin
-      ring_read(8'(offset), value);
-      if (offset >= 16 && value != 0) begin
-        report_error($sformatf("register %h reads %h after reset", offset, value));
-      end
-    end
-    ring_read(8'h80, value);
-    ring_read(8'hFF, value);
-
-    // each writable register read back in the cycle after its write
-    foreach (patterns[p]) begin
-      foreach (writable[r]) begin
-        ids.push_back(ring_submit(ring_word(1'b1, writable[r], patterns[p] ^ 32'(r))));
-        ids.push_back(ring_submit(ring_word(1'b0, writable[r], 32'h0)));
-      end
-    end
-    ring_wait(ids[ids.size() - 1]);
-    ring_write_checked(ADDR_CONTROL, 32'h1);
-    ring_write_checked(ADDR_CORR_CONFIG, CORR_CONFIG_DEFAULT);
-    ring_write_checked(ADDR_HYP_STEP, HYP_STEP_DEFAULT);
-    ring_write_checked(ADDR_HYP_BASE, 32'h0);
-
-    // read-only and unused addresses take writes and ignore them
-    ring_write_checked(ADDR_ID, 32'hFFFF_FFFF);
-    ring_write_checked(ADDR_QUEUE_LEVEL, 32'h7);
-    ring_write_checked(ADDR_OCC_DONE, 32'h55);
-    ring_write_checked(ADDR_CTX_ERRORS, 32'h3);
-    ring_write_checked(8'h05, 32'h1234_5678);
-    ring_write_checked(8'h1A, 32'h1234_5678);
-    ring_write_checked(8'hC0, 32'h1234_5678);
-    ring_read(ADDR_ID, value);
-    ring_read(8'h05, value);
-    ring_read(8'h1A, value);
-    ring_read(8'hC0, value);
-    ring_read(ADDR_DESC_POST, value);
-    read_status(ADDR_QUEUE_LEVEL, 0, "QUEUE_LEVEL");
-    read_status(ADDR_OCC_DONE, 0, "OCC_DONE");
-    read_status(ADDR_CTX_ERRORS, 0, "CTX_ERRORS");
-
-    // foreign, acknowledged and idle transfers pass unchanged
-    ids.delete();
-    word = ring_word(1'b1, ADDR_HYP_STEP, 32'h0000_0777);
-    word.ack = 1'b1;
-    ids.push_back(ring_submit(word));
-    word = ring_word(1'b0, ADDR_HYP_STEP, 32'hDEAD_BEEF);
-    word.ack = 1'b1;
-    ids.push_back(ring_submit(word));
-    word = ring_word(1'b1, ADDR_HYP_BASE, 32'h0000_0999);
-    word.valid = 1'b0;
-    ids.push_back(ring_submit(word));
-    foreach (patterns[p]) begin
-      word = ring_word(p % 2 == 0, ADDR_HYP_STEP, patterns[p]);
-      word.addr[15:8] = p == 0 ? 8'h5D : p == 1 ? 8'h5B : 8'hDC;
-      ids.push_back(ring_submit(word));
-      word.addr[15:8] = 8'h1C;
-      word.ack = 1'b1;
-      ids.push_back(ring_submit(word));
-    end
-    ids.push_back(ring_submit(ring_word(1'b0, ADDR_HYP_STEP, 32'h0)));
-    ids.push_back(ring_submit(ring_word(1'b0, ADDR_HYP_BASE, 32'h0)));
-    ring_wait(ids[ids.size() - 1]);
-    ring_background_percent = 25;
-
-    // five descriptors outstanding: four in the ring queue, one staged
-    setup_peer(30, 1'b1, 16);
-    setup_peer(31, 1'b0, 16);
-    wait_ns(1200.0);
-    for (int tag = 0; tag < 5; tag++) begin
-      numbers[tag] = request_post(make_descriptor(tag % 2 == 0 ? 30 : 31, 4'(tag), tag == 2 || tag == 3 ? 8'd32 : 8'd8));
-      wait_posts(5000.0);
-      if (tag == 0) begin
-        wait_ns(1200.0);
-      end
-    end
-    wait_ns(1200.0);
-    read_status(ADDR_QUEUE_LEVEL, 4, "QUEUE_LEVEL");
-    sixth = make_descriptor(30, 4'd5, 8'd8);
-    ring_write_checked(ADDR_DESC_PEER, {8'd0, sixth.hyps, 4'd0, sixth.tag, 1'b0, sixth.peer});
-    ring_write_checked(ADDR_DESC_SEED, {1'b0, sixth.seed});
-    ring_write_checked(ADDR_DESC_RX_TIME, sixth.rx_time);
-    ring_write_checked(ADDR_DESC_TX_TIME, sixth.tx_time);
-    ring_write_checked(ADDR_DESC_TURNAROUND, sixth.turnaround);
-    refusals = post_refusals;
-    ring_write(ADDR_DESC_POST, 32'h0, acked);
-    if (acked || post_refusals != refusals + 1) begin
-      report_error("DESC_POST taken with four descriptors queued and one staged");
-    end
-    read_status(ADDR_QUEUE_LEVEL, 4, "QUEUE_LEVEL");
-
-    // the first occasion frees a place
-    send_for_post(numbers[0], 3.0, 0);
-    wait_re_idle(20000.0);
-    wait_ns(1500.0);
-    read_status(ADDR_QUEUE_LEVEL, 3, "QUEUE_LEVEL");
-    ring_write(ADDR_DESC_POST, 32'h0, acked);
-    if (!acked) begin
-      report_error("DESC_POST refused after a descriptor was taken");
-    end
-
-    // a configuration written during occasion 2 applies from occasion 3 on
-    for (int tag = 1; tag < 5; tag++) begin
-      if (tag == 2 || tag == 3) begin
-        channel.paths = 2;
-        channel.tap[0] = 4.0;
-        channel.tap[1] = 10.0;
-        channel.amplitude[0] = 600.0;
-        channel.amplitude[1] = 1200.0;
-        for (int path = 0; path < 2; path++) begin
-          channel.phase0[path] = 6.2831853 * random_real();
-          channel.phase1[path] = 6.2831853 * random_real();
+    // records made but lost in the result queue, oldest first
+    function automatic void records_lost(int count);
+      occasion_record entry;
+      for (int i = 0; i < count; i++) begin
+        if (expected.size() == 0) begin
+          report_error("fewer records in flight than lost");
+          return;
         end
-        channel.noise = 2.0;
-        builder.build(4'(tag), requested_descs[numbers[tag]].seed, channel, reg_hyp_step[19:0], reg_hyp_base[19:0],
-                      0);
-        builder.items[0].wait_post = numbers[tag];
-        foreach (builder.items[i]) begin
-          re_queue.push_back(builder.items[i]);
-        end
-      end else begin
-        send_for_post(numbers[tag], 2.0 + real'(tag), 0);
+        entry = expected.pop_front();
+        void'(evaluate(entry, -1.0, '0));
+        $display("[%0.0f ns] record of occasion %0d lost", $realtime, entry.serial);
       end
-    end
-    builder.build(4'd5, sixth.seed, builder.make_channel(6.0, 1, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
-    foreach (builder.items[i]) begin
-      re_queue.push_back(builder.items[i]);
-    end
-    while (occasion_serial < 3) begin
-      @(posedge clk_smp);
-    end
-    entry = find_occasion(2);
-    if (entry != null) begin
-      while ($realtime < entry.last_time + 1500.0) begin
-        @(posedge clk_fab);
-      end
-    end
-    // factor 9.0 moves the first path of occasions 2 and 3 to a later, stronger one
-    configure(5'd17, 8'h90, 20'd1300, 20'd200);
-    wait_quiet(60000.0);
-    check_status(0);
-    check_peer_store(30);
-    check_peer_store(31);
-  endtask
+    endfunction
 
-  task automatic test_random();
-    int peers[4];
-    int choice;
-    int hyps;
-    int number;
-    int peer;
-    ring_background_percent = 30;
-    tready_mode = 1;
-    rsp_ready_mode = 1;
-    for (int i = 0; i < 4; i++) begin
-      peers[i] = random_range(0, 127);
-      for (int j = 0; j < i; j++) begin
-        if (peers[j] == peers[i]) begin
-          peers[i] = (peers[i] + 1) % 128;
-        end
+    // core reset: occasions in flight never give a record and counters restart
+    function automatic void core_reset_effects(logic staged_lost);
+      while (expected.size() > 0) begin
+        $display("[%0.0f ns] occasion %0d lost in the core reset", $realtime, expected[0].serial);
+        void'(expected.pop_front());
       end
-      setup_peer(peers[i], random_range(0, 1), random_range(4, 40));
-    end
-    for (int round = 0; round < 3; round++) begin
-      if (round > 0) begin
-        configure(5'(random_range(16, 19)), 8'(random_range(8'h20, 8'h60)), 20'(random_range(1280, 1290)),
-                  20'(random_range(0, 300)));
-        wait_ns(1200.0);
+      framing.core_reset(staged_lost);
+      records_done = 0;
+      occ_done_model = 0;
+      ctx_errors_model = 0;
+      previous_correlation_low = 0.0;
+      previous_duration = 0.0;
+      ctx_reset_flush();
+    endfunction
+
+    task automatic check_stores(int first, int last);
+      for (int peer = first; peer <= last; peer++) begin
+        check_peer_store(peer);
       end
-      for (int k = 0; k < 3; k++) begin
-        choice = random_range(0, 99);
-        hyps = random_range(1, 48);
-        peer = peers[random_range(0, 3)];
-        if (choice < 10) begin
-          // descriptor whose occasion never comes
-          void'(request_post(make_descriptor(peer, next_tag, 8'(hyps))));
-          next_tag++;
-        end else if (choice < 20) begin
-          number = request_post(make_descriptor(peer, next_tag, 8'(hyps)));
-          send_partial(next_tag, random_range(50, 800), number);
-          next_tag++;
+    endtask
+
+    task automatic configure(logic [4:0] shift, logic [7:0] factor, logic [19:0] hyp_step, logic [19:0] hyp_base);
+      ring_write_checked(ADDR_CORR_CONFIG, {16'd0, factor, 3'd0, shift});
+      ring_write_checked(ADDR_HYP_STEP, {12'd0, hyp_step});
+      ring_write_checked(ADDR_HYP_BASE, {12'd0, hyp_base});
+    endtask
+
+    // time from a pin falling to re_ready closing, for the log
+    task automatic report_closing(int domain);
+      fork
+        begin
+          real fallen;
+          fallen = reset_fall[domain];
+          while ($realtime < fallen + 200.0) begin
+            if (re_ready !== 1'b1) begin
+              break;
+            end
+            #(0.5);
+          end
+          $display("[%0.0f ns] port closed %0.1f ns after the pin fell", $realtime, $realtime - fallen);
         end
-        void'(send_occasion(peer, next_tag, 8'(hyps), real'(random_range(0, hyps > 30 ? 29 : hyps - 1)) +
-                            0.3 * random_real(), random_range(0, 2), random_range(0, 10)));
+      join_none
+    endtask
+
+    // ---------------------------------------------------------------------
+    // runs
+
+    task automatic test_workload();
+      int peers[4] = '{0, 17, 42, 0};
+      real spacing;
+      int cycles;
+      int expected_cycles;
+      ring_background_percent = 10;
+      setup_peer(0, 1'b0, 16);
+      setup_peer(17, 1'b1, 16);
+      setup_peer(42, 1'b0, 16);
+      // the detector stops its scan at the first path, so one first tap for all
+      // keeps the record spacing equal to the occasion time
+      for (int n = 0; n < 4; n++) begin
+        void'(send_occasion(peers[n], next_tag, 8'd128, 21.2, 2, 0));
         next_tag++;
       end
-      wait_quiet(80000.0);
-      check_peer_store(peers[random_range(0, 3)]);
-    end
-    check_status(0);
-    for (int i = 0; i < 4; i++) begin
-      check_peer_store(peers[i]);
-    end
-  endtask
+      wait_records(4, 200000.0);
+      expected_cycles = 2 * POSITIONS * ((128 + lanes - 1) / lanes);
+      if (records_received >= 4) begin
+        spacing = (record_times[3] - record_times[0]) / 3.0;
+        cycles = int'(spacing / core_period);
+        $display("FIGURE occasion_cycles %0d", cycles);
+        // steady state for power, from the first record to the last
+        $display("FIGURE steady_from_ns %0d", int'(record_times[0]));
+        $display("FIGURE steady_to_ns %0d", int'(record_times[3]));
+        if (cycles < expected_cycles - 2 || cycles > expected_cycles + 2) begin
+          report_error($sformatf("occasion takes %0d cycles, expected %0d", cycles, expected_cycles));
+        end
+      end
+      $display("FIGURE lanes %0d", lanes);
+      wait_quiet(20000.0);
+      check_status(0);
+      check_stores(0, 0);
+      check_peer_store(17);
+      check_peer_store(42);
+    endtask
+
+    task automatic test_reset_core();
+      int number;
+      int taken;
+      ring_background_percent = 20;
+      setup_peer(3, 1'b1, 16);
+      setup_peer(5, 1'b1, 16);
+      setup_peer(9, 1'b0, 16);
+      configure(5'd17, 8'h50, 20'd1290, 20'd100);
+      wait_ns(1200.0);
+      tready_mode = 2;
+      void'(send_occasion(3, 4'd1, 8'd8, 6.2, 1, 0));
+      void'(send_occasion(5, 4'd2, 8'd8, 3.1, 1, 0));
+      void'(send_occasion(9, 4'd3, 8'd64, 20.0, 2, 0));
+      void'(send_occasion(3, 4'd4, 8'd8, 5.0, 1, 0));
+      // descriptors 5 and 6 once 1 and 2 are paired
+      wait_re_accepted(POSITIONS + 10, 20000.0);
+      wait_ns(300.0);
+      number = request_post(make_descriptor(5, 4'd5, 8'd8));
+      number = request_post(make_descriptor(9, 4'd6, 8'd8));
+      wait_re_accepted(3 * POSITIONS + 400, 40000.0);
+
+      // two store words pending with rsp_ready low, a third request held
+      rsp_ready_mode = 2;
+      void'(ctx_submit(1'b0, 3, 0, '0, 0));
+      void'(ctx_submit(1'b0, 3, 1, '0, 0));
+      wait_ns(40.0);
+      number = ctx_submit(1'b0, 5, 0, '0, 0);
+      wait_ns(40.0);
+      if (ctx_accepted != number) begin
+        report_error("a third context request was taken with two responses pending");
+      end
+
+      assert_reset(DOMAIN_CORE);
+      report_closing(DOMAIN_CORE);
+      wait_ns(60.0);
+      tready_mode = 0;
+      wait_ns(240.0);
+      if (records_received != 2) begin
+        report_error($sformatf("%0d of 2 queued records left during the core reset", records_received));
+      end
+      release_reset(DOMAIN_CORE);
+      core_reset_effects(1'b1);
+      taken = re_accepted;
+      rsp_ready_mode = 0;
+      ctx_wait(number, 3000.0);
+      void'(ctx_submit(1'b0, 5, 1, '0, 0));
+      void'(ctx_submit(1'b0, 5, 2, '0, 0));
+
+      // the rest of occasion 4 is dropped, occasion 5 skipped, occasion 6 pairs
+      wait_re_idle(20000.0);
+      $display("[%0.0f ns] %0d REs taken after the core reset", $realtime, re_accepted - taken);
+      void'(send_occasion(9, 4'd6, 8'd8, 2.0, 1, 0));
+      wait_quiet(30000.0);
+      check_status(0);
+      check_peer_store(3);
+      check_peer_store(5);
+      check_peer_store(9);
+    endtask
+
+    task automatic test_reset_fab();
+      logic [255:0] state;
+      logic [63:0] params;
+      logic [31:0] done;
+      int number;
+      ring_background_percent = 20;
+      setup_peer(2, 1'b1, 16);
+      setup_peer(6, 1'b1, 16);
+      setup_peer(11, 1'b0, 16);
+      tready_mode = 2;
+      void'(send_occasion(2, 4'd1, 8'd8, 4.0, 1, 0));
+      void'(send_occasion(6, 4'd2, 8'd8, 6.3, 1, 0));
+      void'(send_occasion(11, 4'd3, 8'd64, 12.0, 2, 0));
+      void'(send_occasion(2, 4'd4, 8'd8, 3.2, 1, 0));
+      wait_re_accepted(3 * POSITIONS + 300, 40000.0);
+      ring_read(ADDR_OCC_DONE, done);
+      if (done != 2) begin
+        report_error($sformatf("OCC_DONE reads %0d before the fab reset, expected 2", done));
+      end
+
+      // partial load of peer 11 left pending, a load of peer 6 held behind it
+      rsp_ready_mode = 2;
+      for (int word = 0; word < 8; word++) begin
+        state[32 * word +: 32] = builder.random_next();
+      end
+      void'(ctx_submit(1'b1, 11, 0, state[127:0], 0));
+      void'(ctx_submit(1'b1, 11, 1, state[255:128], 0));
+      wait_ns(40.0);
+      params = make_params(12);
+      state = make_state(6, 1'b1, params);
+      number = ctx_submit(1'b1, 6, 0, state[127:0], 0);
+      void'(ctx_submit(1'b1, 6, 1, state[255:128], 0));
+      void'(ctx_submit(1'b1, 6, 2, {64'd0, params}, 0));
+      wait_ns(40.0);
+
+      // tready rises once the queue is closed, so that no record may leave
+      assert_reset(DOMAIN_FAB);
+      wait_ns(close_bound[DOMAIN_FAB] + 5.0);
+      tready_mode = 0;
+      wait_ns(150.0);
+      release_reset(DOMAIN_FAB);
+      records_lost(2);
+      ctx_reset_flush();
+      rsp_ready_mode = 0;
+      ctx_wait(number + 2, 3000.0);
+      wait_quiet(40000.0);
+      if (records_received != 2) begin
+        report_error($sformatf("%0d records after the fab reset, expected 2", records_received));
+      end
+      check_status(0);
+      check_peer_store(2);
+      check_peer_store(6);
+      check_peer_store(11);
+    endtask
+
+    task automatic test_reset_smp();
+      int taken;
+      int number;
+      ring_background_percent = 20;
+      setup_peer(1, 1'b1, 16);
+      setup_peer(4, 1'b0, 16);
+      void'(send_occasion(1, 4'd7, 8'd32, 9.0, 2, 0));
+      void'(send_occasion(4, 4'd8, 8'd8, 2.0, 1, 0));
+      number = request_post(make_descriptor(1, 4'd9, 8'd8));
+      wait_re_accepted(POSITIONS + 400, 20000.0);
+
+      // pause the source so that the first RE after the reset starts occasion 9
+      re_hold = 1'b1;
+      wait_ns(30.0);
+      assert_reset(DOMAIN_SMP);
+      report_closing(DOMAIN_SMP);
+      wait_ns(close_bound[DOMAIN_SMP] + 10.0);
+      re_queue.delete();
+      send_for_post(number, 3.0, 1);
+      re_hold = 1'b0;
+      wait_ns(150.0);
+      taken = re_accepted;
+      re_mark = taken + 1;
+      release_reset(DOMAIN_SMP);
+      framing.smp_reset();
+      wait_re_accepted(taken + 1, 2000.0);
+      if (re_marked_index[11:0] != 12'd0) begin
+        report_error("the first RE taken after the smp reset is not the held occasion start");
+      end
+      wait_quiet(30000.0);
+      check_status(0);
+      check_peer_store(1);
+      check_peer_store(4);
+    endtask
+
+    task automatic test_reset_ring();
+      ring_word_t burst[$];
+      int ids[$];
+      logic [31:0] value;
+      real released;
+      ring_background_percent = 20;
+      setup_peer(7, 1'b1, 16);
+      setup_peer(8, 1'b1, 16);
+      configure(5'd17, 8'h30, 20'd1287, 20'd50);
+      wait_ns(1200.0);
+      void'(send_occasion(7, 4'd1, 8'd32, 10.0, 2, 0));
+      void'(send_occasion(8, 4'd2, 8'd8, 3.0, 1, 0));
+      void'(request_post(make_descriptor(7, 4'd3, 8'd8)));
+      void'(request_post(make_descriptor(8, 4'd4, 8'd8)));
+      wait_posts(20000.0);
+      wait_re_accepted(POSITIONS, 20000.0);
+      wait_ns(2000.0);
+
+      // every ring cycle carries a transfer through the reset
+      ring_background_percent = 100;
+      wait_ns(30.0);
+      assert_reset(DOMAIN_RING);
+      ring_registers_default();
+      push_config($realtime);
+      wait_ns(200.0);
+      release_reset(DOMAIN_RING);
+      released = $realtime;
+      framing.ring_reset();
+      burst.push_back(ring_word(1'b0, ADDR_CORR_CONFIG, 32'h0));
+      burst.push_back(ring_word(1'b0, ADDR_CONTROL, 32'h0));
+      burst.push_back(ring_word(1'b1, ADDR_HYP_BASE, 32'h0000_0123));
+      burst.push_back(ring_word(1'b0, ADDR_HYP_BASE, 32'h0));
+      burst.push_back(ring_word(1'b0, ADDR_HYP_STEP, 32'h0));
+      burst.push_back(ring_word(1'b0, ADDR_ID, 32'h0));
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        foreach (burst[i]) begin
+          ids.push_back(ring_submit(burst[i]));
+        end
+      end
+      ring_wait(ids[ids.size() - 1]);
+      ring_background_percent = 20;
+      ring_read(ADDR_QUEUE_LEVEL, value);
+      if (value != 0) begin
+        report_error($sformatf("QUEUE_LEVEL reads %0d after the ring reset", value));
+      end
+      wait_re_idle(20000.0);
+      wait_ns(1500.0);
+      void'(send_occasion(7, 4'd5, 8'd8, 4.0, 1, 0));
+      wait_quiet(40000.0);
+      check_status(0);
+      check_peer_store(7);
+      check_peer_store(8);
+    endtask
+
+    task automatic test_backpressure();
+      int total;
+      int peer;
+      logic [31:0] done;
+      logic [31:0] waits;
+      total = 264;
+      ring_background_percent = 5;
+      for (peer = 0; peer < 6; peer++) begin
+        setup_peer(peer, peer % 2 == 1, 16);
+      end
+      // factor 0.5, so that one hypothesis can still find its path
+      configure(5'd18, 8'h08, 20'd1285, 20'd0);
+      wait_ns(1200.0);
+      tready_mode = 2;
+      for (int n = 0; n < total; n++) begin
+        void'(send_occasion(n % 6, next_tag, 8'(builder.random_range(1, 8)), 0.0, 0, 1));
+        next_tag++;
+      end
+      while (!(re_valid && $realtime > re_stall_start + 10000.0)) begin
+        if ($realtime > 2200000.0) begin
+          report_error("re_ready never stalled with the result queue held");
+          break;
+        end
+        @(posedge clk_smp);
+      end
+      $display("[%0.0f ns] re_ready held low with %0d occasions complete", $realtime, occasion_serial);
+      ring_read(ADDR_OCC_DONE, done);
+      // the queue holds 256 records; the handover may hold a few more
+      if (done < 256 || done > 260) begin
+        report_error($sformatf("OCC_DONE reads %0d with the result queue full, expected 256 and a few in the handover",
+                               done));
+      end
+      if (occasion_serial < 257) begin
+        report_error($sformatf("pipeline stalled after only %0d occasions", occasion_serial));
+      end
+      tready_mode = 1;
+      wait_quiet(400000.0);
+      tready_mode = 0;
+      check_status(-1);
+      ring_read(ADDR_PROFILE_WAITS, waits);
+      if (waits == 0) begin
+        report_error("no profile wait counted while the result queue was full");
+      end
+      for (peer = 0; peer < 6; peer++) begin
+        check_peer_store(peer);
+      end
+    endtask
+
+    task automatic test_hyps();
+      logic [7:0] alone[3];
+      logic [7:0] chained[3];
+      real latency[3];
+      real gap;
+      int wanted;
+      int first;
+      int slack;
+      descriptor_t desc;
+      channel_t channel;
+      alone = '{8'd1, 8'd13, 8'd17};
+      chained = '{8'd127, 8'd0, 8'd129};
+      ring_background_percent = 10;
+      setup_peer(3, 1'b0, 16);
+      setup_peer(12, 1'b1, 16);
+
+      // alone, so that latencies compare: 17 takes one pass per antenna more than 13
+      channel = builder.make_channel(3.0, 1, 2.0);
+      for (int n = 0; n < 3; n++) begin
+        void'(queue_occasion(n % 2 == 0 ? 3 : 12, 4'(n), alone[n], channel, 1'b1, 0, desc));
+        wait_quiet(30000.0);
+        latency[n] = record_times[records_received - 1] - re_last_accept;
+      end
+      gap = latency[2] - latency[1];
+      wanted = 2 * POSITIONS * ((17 + lanes - 1) / lanes - (13 + lanes - 1) / lanes);
+      $display("[%0.0f ns] latency of H=17 minus H=13: %0.0f ns, expected about %0d cycles", $realtime, gap, wanted);
+      if (gap < real'(wanted - 48) * core_period || gap > real'(wanted + 48) * core_period) begin
+        report_error($sformatf("H=17 takes %0.0f ns longer than H=13, expected %0d cycles", gap, wanted));
+      end
+
+      // back to back with one channel, so that records are spaced by the occasion time
+      channel = builder.make_channel(40.0, 2, 2.0);
+      first = records_received;
+      for (int n = 0; n < 3; n++) begin
+        void'(queue_occasion(n % 2 == 0 ? 12 : 3, 4'(3 + n), chained[n], channel, 1'b1, 0, desc));
+      end
+      wait_quiet(150000.0);
+      for (int n = 1; n < 3; n++) begin
+        gap = record_times[first + n] - record_times[first + n - 1];
+        wanted = 2 * POSITIONS * ((hyps_count(chained[n]) + lanes - 1) / lanes);
+        // the detector reads 2H entries, so H=127 against 128 moves a record by a few cycles
+        slack = hyps_count(chained[n]) == hyps_count(chained[n - 1]) ? 2 : 8;
+        $display("[%0.0f ns] occasion with H field %0d: %0.0f ns after the one before", $realtime, chained[n], gap);
+        if (gap < real'(wanted - slack) * core_period || gap > real'(wanted + slack) * core_period) begin
+          report_error($sformatf("occasion with H field %0d takes %0.0f ns, expected %0d cycles", chained[n], gap,
+                                 wanted));
+        end
+      end
+      check_status(0);
+      check_peer_store(3);
+      check_peer_store(12);
+    endtask
+
+    // part of an occasion, the first count REs, possibly altered
+    task automatic send_partial(logic [3:0] tag, int count, int number);
+      descriptor_t desc;
+      desc = make_descriptor(13, tag, 8'd16);
+      builder.build(tag, desc.seed, builder.make_channel(4.0, 0, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
+      builder.items[0].wait_post = number;
+      for (int i = 0; i < count; i++) begin
+        re_queue.push_back(builder.items[i]);
+      end
+    endtask
+
+    // an occasion for an earlier post
+    task automatic send_for_post(int number, real first_tap, int extra_paths);
+      descriptor_t desc;
+      desc = requested_descs[number];
+      builder.build(desc.tag, desc.seed, builder.make_channel(first_tap, extra_paths, 2.0), reg_hyp_step[19:0],
+                    reg_hyp_base[19:0], 0);
+      intended_by_seed[int'(desc.seed)] = int'($floor(first_tap));
+      builder.items[0].wait_post = number;
+      foreach (builder.items[i]) begin
+        re_queue.push_back(builder.items[i]);
+      end
+    endtask
+
+    // kind 0 drops the RE at where, 1 swaps it with the next, 2 changes its tag
+    task automatic send_altered(int number, int kind, int where);
+      re_item_t item;
+      descriptor_t desc;
+      logic [3:0] tag;
+      desc = requested_descs[number];
+      tag = desc.tag;
+      builder.build(tag, desc.seed, builder.make_channel(4.0, 0, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
+      builder.items[0].wait_post = number;
+      case (kind)
+        0: builder.items.delete(where);
+        1: begin
+          item = builder.items[where];
+          builder.items[where] = builder.items[where + 1];
+          builder.items[where + 1] = item;
+        end
+        default: builder.items[where].index[15:12] = tag + 4'd1;
+      endcase
+      for (int i = 0; i < where + 20; i++) begin
+        re_queue.push_back(builder.items[i]);
+      end
+    endtask
+
+    task automatic test_pairing();
+      re_item_t item;
+      int number;
+      ring_background_percent = 10;
+      setup_peer(13, 1'b1, 16);
+      setup_peer(14, 1'b0, 16);
+
+      // REs outside any occasion
+      for (int i = 0; i < 5; i++) begin
+        item.data = 48'(builder.random_next());
+        item.index = make_index(4 * i + 2, 1, 4'd0);
+        item.gap = 0;
+        item.wait_post = -1;
+        re_queue.push_back(item);
+      end
+      void'(send_occasion(13, 4'd0, 8'd16, 4.0, 0, 5));
+
+      // descriptor 1 lost: occasion 1 is older than the head
+      void'(request_post(make_descriptor(14, 4'd2, 8'd16)));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_partial(4'd1, 30, -1);
+      void'(send_occasion(14, 4'd2, 8'd16, 5.0, 0, 0));
+
+      // occasion 3 cut short by the start of occasion 4
+      number = request_post(make_descriptor(13, 4'd3, 8'd16));
+      send_partial(4'd3, 300, number);
+      void'(send_occasion(13, 4'd4, 8'd16, 6.0, 0, 0));
+
+      // a missing RE, two swapped REs, a tag changing inside
+      number = request_post(make_descriptor(13, 4'd5, 8'd16));
+      send_altered(number, 0, 500);
+      number = request_post(make_descriptor(13, 4'd6, 8'd16));
+      send_altered(number, 1, 100);
+      number = request_post(make_descriptor(13, 4'd7, 8'd16));
+      send_altered(number, 2, 200);
+      wait_quiet(60000.0);
+
+      // occasion 8 lost upstream with 8 to 11 queued
+      for (int tag = 8; tag < 12; tag++) begin
+        number = request_post(make_descriptor(tag % 2 == 0 ? 13 : 14, 4'(tag), 8'd16));
+      end
+      wait_posts(5000.0);
+      for (int tag = 9; tag < 12; tag++) begin
+        send_for_post(number - 11 + tag, 4.0 + real'(tag - 9), 0);
+      end
+      wait_quiet(60000.0);
+
+      // no descriptor at all
+      wait_ns(1100.0);
+      send_partial(4'd14, 30, -1);
+      wait_re_idle(5000.0);
+      wait_ns(500.0);
+
+      // disabled: every RE dropped, the descriptor kept
+      number = request_post(make_descriptor(14, 4'd15, 8'd16));
+      wait_posts(5000.0);
+      ring_write_checked(ADDR_CONTROL, 32'h0);
+      wait_ns(1200.0);
+      send_partial(4'd15, 40, number);
+      wait_re_idle(5000.0);
+      wait_ns(300.0);
+      ring_write_checked(ADDR_CONTROL, 32'h1);
+      wait_ns(1200.0);
+      send_for_post(number, 5.0, 0);
+
+      // tags wrap
+      void'(send_occasion(13, 4'd0, 8'd16, 7.0, 0, 0));
+      wait_quiet(40000.0);
+
+      // distance 7 drops the head, distance 8 keeps it
+      void'(request_post(make_descriptor(13, 4'd0, 8'd16)));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_partial(4'd7, 30, -1);
+      wait_re_idle(5000.0);
+      wait_ns(500.0);
+      number = request_post(make_descriptor(14, 4'd1, 8'd16));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_partial(4'd9, 30, -1);
+      wait_re_idle(5000.0);
+      check_status(0);
+      send_for_post(number, 3.0, 0);
+      wait_quiet(30000.0);
+      check_status(0);
+      check_peer_store(13);
+      check_peer_store(14);
+    endtask
+
+    task automatic test_context();
+      logic [255:0] state;
+      logic [255:0] loaded;
+      logic [63:0] params;
+      logic [255:0] stored;
+      logic [63:0] stored_params;
+      real latency;
+      real target;
+      real offsets[6] = '{150.0, 90.0, 60.0, 40.0, 20.0, 0.0};
+      logic writes[18];
+      int peers[18];
+      int words[18];
+      logic [127:0] data;
+      occasion_record entry;
+      int serial;
+      int start_records;
+      int prior_serial;
+      ring_background_percent = 10;
+      rsp_ready_mode = 1;
+      for (int peer = 20; peer < 24; peer++) begin
+        setup_peer(peer, peer % 2 == 1, 16);
+      end
+      check_stores(20, 23);
+
+      // protocol errors, each answered with 0 while the access goes on; a load
+      // of 21 that survives three of them, a store of 22 that survives two, and
+      // a load of 23 abandoned by a store of 23
+      for (int word = 0; word < 8; word++) begin
+        state[32 * word +: 32] = builder.random_next();
+      end
+      params = make_params(16);
+      writes = '{1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0};
+      peers = '{20, 20, 21, 21, 22, 21, 21, 21, 22, 22, 22, 22, 22, 23, 23, 23, 23, 23};
+      words = '{1, 3, 0, 2, 1, 1, 3, 2, 0, 2, 1, 2, 1, 0, 1, 0, 1, 2};
+      for (int i = 0; i < 18; i++) begin
+        if (peers[i] == 21 && words[i] < 2 && writes[i] == 1) begin
+          data = state[128 * words[i] +: 128];
+        end else if (peers[i] == 21 && words[i] == 2) begin
+          data = {64'(builder.random_next()), params};
+        end else begin
+          data = {4{builder.random_next()}};
+        end
+        serial = ctx_submit(writes[i], peers[i], words[i], data, i % 3);
+      end
+      ctx_wait(serial, 5000.0);
+      $display("[%0.0f ns] %0d context requests ignored so far", $realtime, ctx_errors_model);
+
+      // peer 20 locked by a load while two of its occasions wait, then updated back to back
+      params = make_params(16);
+      loaded = make_state(20, 1'b1, params);
+      void'(ctx_submit(1'b1, 20, 0, loaded[127:0], 0));
+      serial = ctx_submit(1'b1, 20, 1, loaded[255:128], 0);
+      ctx_wait(serial, 5000.0);
+      start_records = records_received;
+      void'(send_occasion(20, 4'd0, 8'd8, 3.0, 1, 0));
+      void'(send_occasion(20, 4'd1, 8'd8, 5.0, 1, 0));
+      wait_re_idle(30000.0);
+      wait_ns(3000.0);
+      if (records_received != start_records) begin
+        report_error("an occasion of a locked peer gave its record before the load finished");
+      end
+      serial = ctx_submit(1'b1, 20, 2, {64'd0, params}, 0);
+      wait_quiet(20000.0);
+
+      // an abandoned load keeps peer 21 locked until the next access starts
+      void'(ctx_submit(1'b1, 21, 0, 128'(builder.random_next()), 0));
+      start_records = records_received;
+      void'(send_occasion(21, 4'd2, 8'd8, 4.0, 1, 0));
+      wait_re_idle(30000.0);
+      wait_ns(3000.0);
+      if (records_received != start_records) begin
+        report_error("an occasion of a peer locked by an abandoned load gave its record");
+      end
+      void'(ctx_submit(1'b0, 22, 0, '0, 0));
+      void'(ctx_submit(1'b0, 22, 1, '0, 0));
+      void'(ctx_submit(1'b0, 22, 2, '0, 0));
+      wait_quiet(20000.0);
+
+      // loads and stores of peer 23 timed around its updates
+      void'(send_occasion(23, 4'd3, 8'd8, 4.0, 1, 0));
+      wait_quiet(20000.0);
+      latency = record_times[records_received - 1] - re_last_accept;
+      $display("[%0.0f ns] record latency %0.0f ns after the last RE", $realtime, latency);
+      ctx_unchecked_peer[23] = 1'b1;
+      for (int trial = 0; trial < 6; trial++) begin
+        prior_serial = occasion_serial;
+        void'(send_occasion(23, 4'(4 + trial), 8'd8, 4.0, 1, 0));
+        while (occasion_serial == prior_serial) begin
+          @(posedge clk_smp);
+        end
+        entry = find_occasion(prior_serial);
+        target = entry.last_time + latency - offsets[trial];
+        while ($realtime < target) begin
+          @(posedge clk_fab);
+        end
+        if (trial % 2 == 0) begin
+          params = make_params(16);
+          loaded = make_state(23, 1'b1, params);
+          entry.race_load = 1'b1;
+          entry.race_state = loaded;
+          entry.race_params = params;
+          void'(ctx_submit(1'b1, 23, 0, loaded[127:0], 0));
+          void'(ctx_submit(1'b1, 23, 1, loaded[255:128], 0));
+          serial = ctx_submit(1'b1, 23, 2, {64'd0, params}, 0);
+          ctx_wait(serial, 5000.0);
+          wait_quiet(20000.0);
+        end else begin
+          serial = ctx_submit(1'b0, 23, 0, '0, 0);
+          void'(ctx_submit(1'b0, 23, 1, '0, 0));
+          void'(ctx_submit(1'b0, 23, 2, '0, 0));
+          ctx_wait(serial + 2, 5000.0);
+          wait_quiet(20000.0);
+          stored = {ctx_responses[serial + 1], ctx_responses[serial]};
+          stored_params = ctx_responses[serial + 2][63:0];
+          if (stored_params !== model.params[23]) begin
+            report_error("store racing an update returned other parameters");
+          end
+          if (stored === model.state[23]) begin
+            $display("[%0.0f ns] store of peer 23 saw the update", $realtime);
+          end else if (stored === model.state_before[23]) begin
+            $display("[%0.0f ns] store of peer 23 came before the update", $realtime);
+          end else begin
+            report_error($sformatf("store racing an update returned %h, neither %h nor %h", stored,
+                                   model.state_before[23], model.state[23]));
+          end
+        end
+      end
+      ctx_unchecked_peer[23] = 1'b0;
+      check_status(0);
+      check_stores(20, 23);
+    endtask
+
+    task automatic test_registers();
+      logic [31:0] value;
+      logic acked;
+      logic [7:0] writable[9];
+      logic [31:0] patterns[3];
+      ring_word_t word;
+      int ids[$];
+      int numbers[5];
+      int refusals;
+      descriptor_t sixth;
+      channel_t channel;
+      occasion_record entry;
+      writable = '{ADDR_CONTROL, ADDR_CORR_CONFIG, ADDR_HYP_STEP, ADDR_HYP_BASE, ADDR_DESC_PEER, ADDR_DESC_SEED,
+                   ADDR_DESC_RX_TIME, ADDR_DESC_TX_TIME, ADDR_DESC_TURNAROUND};
+      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A};
+      ring_background_percent = 0;
+
+      // reset values; the checker knows every register but the status ones
+      for (int offset = 0; offset < 32; offset++) begin
+        ring_read(8'(offset), value);
+        if (offset >= 16 && value != 0) begin
+          report_error($sformatf("register %h reads %h after reset", offset, value));
+        end
+      end
+      ring_read(8'h80, value);
+      ring_read(8'hFF, value);
+
+      // each writable register read back in the cycle after its write
+      foreach (patterns[p]) begin
+        foreach (writable[r]) begin
+          ids.push_back(ring_submit(ring_word(1'b1, writable[r], patterns[p] ^ 32'(r))));
+          ids.push_back(ring_submit(ring_word(1'b0, writable[r], 32'h0)));
+        end
+      end
+      ring_wait(ids[ids.size() - 1]);
+      ring_write_checked(ADDR_CONTROL, 32'h1);
+      ring_write_checked(ADDR_CORR_CONFIG, CORR_CONFIG_DEFAULT);
+      ring_write_checked(ADDR_HYP_STEP, HYP_STEP_DEFAULT);
+      ring_write_checked(ADDR_HYP_BASE, 32'h0);
+
+      // read-only and unused addresses take writes and ignore them
+      ring_write_checked(ADDR_ID, 32'hFFFF_FFFF);
+      ring_write_checked(ADDR_QUEUE_LEVEL, 32'h7);
+      ring_write_checked(ADDR_OCC_DONE, 32'h55);
+      ring_write_checked(ADDR_CTX_ERRORS, 32'h3);
+      ring_write_checked(8'h05, 32'h1234_5678);
+      ring_write_checked(8'h1A, 32'h1234_5678);
+      ring_write_checked(8'hC0, 32'h1234_5678);
+      ring_read(ADDR_ID, value);
+      ring_read(8'h05, value);
+      ring_read(8'h1A, value);
+      ring_read(8'hC0, value);
+      ring_read(ADDR_DESC_POST, value);
+      read_status(ADDR_QUEUE_LEVEL, 0);
+      read_status(ADDR_OCC_DONE, 0);
+      read_status(ADDR_CTX_ERRORS, 0);
+
+      // foreign, acknowledged and idle transfers pass unchanged
+      ids.delete();
+      word = ring_word(1'b1, ADDR_HYP_STEP, 32'h0000_0777);
+      word.ack = 1'b1;
+      ids.push_back(ring_submit(word));
+      word = ring_word(1'b0, ADDR_HYP_STEP, 32'hDEAD_BEEF);
+      word.ack = 1'b1;
+      ids.push_back(ring_submit(word));
+      word = ring_word(1'b1, ADDR_HYP_BASE, 32'h0000_0999);
+      word.valid = 1'b0;
+      ids.push_back(ring_submit(word));
+      foreach (patterns[p]) begin
+        word = ring_word(p % 2 == 0, ADDR_HYP_STEP, patterns[p]);
+        word.addr[15:8] = p == 0 ? 8'h5D : p == 1 ? 8'h5B : 8'hDC;
+        ids.push_back(ring_submit(word));
+        word.addr[15:8] = 8'h1C;
+        word.ack = 1'b1;
+        ids.push_back(ring_submit(word));
+      end
+      ids.push_back(ring_submit(ring_word(1'b0, ADDR_HYP_STEP, 32'h0)));
+      ids.push_back(ring_submit(ring_word(1'b0, ADDR_HYP_BASE, 32'h0)));
+      ring_wait(ids[ids.size() - 1]);
+      ring_background_percent = 25;
+
+      // five descriptors outstanding: four in the ring queue, one staged
+      setup_peer(30, 1'b1, 16);
+      setup_peer(31, 1'b0, 16);
+      wait_ns(1200.0);
+      for (int tag = 0; tag < 5; tag++) begin
+        numbers[tag] = request_post(make_descriptor(tag % 2 == 0 ? 30 : 31, 4'(tag), tag == 2 || tag == 3 ? 8'd32 : 8'd8));
+        wait_posts(5000.0);
+        if (tag == 0) begin
+          wait_ns(1200.0);
+        end
+      end
+      wait_ns(1200.0);
+      read_status(ADDR_QUEUE_LEVEL, 4);
+      sixth = make_descriptor(30, 4'd5, 8'd8);
+      ring_write_checked(ADDR_DESC_PEER, {8'd0, sixth.hyps, 4'd0, sixth.tag, 1'b0, sixth.peer});
+      ring_write_checked(ADDR_DESC_SEED, {1'b0, sixth.seed});
+      ring_write_checked(ADDR_DESC_RX_TIME, sixth.rx_time);
+      ring_write_checked(ADDR_DESC_TX_TIME, sixth.tx_time);
+      ring_write_checked(ADDR_DESC_TURNAROUND, sixth.turnaround);
+      refusals = post_refusals;
+      ring_write(ADDR_DESC_POST, 32'h0, acked);
+      if (acked || post_refusals != refusals + 1) begin
+        report_error("DESC_POST taken with four descriptors queued and one staged");
+      end
+      read_status(ADDR_QUEUE_LEVEL, 4);
+
+      // the first occasion frees a place
+      send_for_post(numbers[0], 3.0, 0);
+      wait_re_idle(20000.0);
+      wait_ns(1500.0);
+      read_status(ADDR_QUEUE_LEVEL, 3);
+      ring_write(ADDR_DESC_POST, 32'h0, acked);
+      if (!acked) begin
+        report_error("DESC_POST refused after a descriptor was taken");
+      end
+
+      // a configuration written during occasion 2 applies from occasion 3 on
+      for (int tag = 1; tag < 5; tag++) begin
+        if (tag == 2 || tag == 3) begin
+          channel.paths = 2;
+          channel.tap[0] = 4.0;
+          channel.tap[1] = 10.0;
+          channel.amplitude[0] = 600.0;
+          channel.amplitude[1] = 1200.0;
+          for (int path = 0; path < 2; path++) begin
+            channel.phase0[path] = 6.2831853 * builder.random_real();
+            channel.phase1[path] = 6.2831853 * builder.random_real();
+          end
+          channel.noise = 2.0;
+          builder.build(4'(tag), requested_descs[numbers[tag]].seed, channel, reg_hyp_step[19:0], reg_hyp_base[19:0],
+                        0);
+          builder.items[0].wait_post = numbers[tag];
+          foreach (builder.items[i]) begin
+            re_queue.push_back(builder.items[i]);
+          end
+        end else begin
+          send_for_post(numbers[tag], 2.0 + real'(tag), 0);
+        end
+      end
+      builder.build(4'd5, sixth.seed, builder.make_channel(6.0, 1, 2.0), reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
+      foreach (builder.items[i]) begin
+        re_queue.push_back(builder.items[i]);
+      end
+      while (occasion_serial < 3) begin
+        @(posedge clk_smp);
+      end
+      entry = find_occasion(2);
+      if (entry != null) begin
+        while ($realtime < entry.last_time + 1500.0) begin
+          @(posedge clk_fab);
+        end
+      end
+      // factor 9.0 moves the first path of occasions 2 and 3 to a later, stronger one
+      configure(5'd17, 8'h90, 20'd1300, 20'd200);
+      wait_quiet(60000.0);
+      check_status(0);
+      check_peer_store(30);
+      check_peer_store(31);
+    endtask
+
+    task automatic test_random();
+      int peers[4];
+      int choice;
+      int hyps;
+      int number;
+      int peer;
+      ring_background_percent = 30;
+      tready_mode = 1;
+      rsp_ready_mode = 1;
+      for (int i = 0; i < 4; i++) begin
+        peers[i] = builder.random_range(0, 127);
+        for (int j = 0; j < i; j++) begin
+          if (peers[j] == peers[i]) begin
+            peers[i] = (peers[i] + 1) % 128;
+          end
+        end
+        setup_peer(peers[i], builder.random_range(0, 1), builder.random_range(4, 40));
+      end
+      for (int round = 0; round < 3; round++) begin
+        if (round > 0) begin
+          configure(5'(builder.random_range(16, 19)), 8'(builder.random_range(8'h20, 8'h60)), 20'(builder.random_range(1280, 1290)),
+                    20'(builder.random_range(0, 300)));
+          wait_ns(1200.0);
+        end
+        for (int k = 0; k < 3; k++) begin
+          choice = builder.random_range(0, 99);
+          hyps = builder.random_range(1, 48);
+          peer = peers[builder.random_range(0, 3)];
+          if (choice < 10) begin
+            // descriptor whose occasion never comes
+            void'(request_post(make_descriptor(peer, next_tag, 8'(hyps))));
+            next_tag++;
+          end else if (choice < 20) begin
+            number = request_post(make_descriptor(peer, next_tag, 8'(hyps)));
+            send_partial(next_tag, builder.random_range(50, 800), number);
+            next_tag++;
+          end
+          void'(send_occasion(peer, next_tag, 8'(hyps), real'(builder.random_range(0, hyps > 30 ? 29 : hyps - 1)) +
+                              0.3 * builder.random_real(), builder.random_range(0, 2), builder.random_range(0, 10)));
+          next_tag++;
+        end
+        wait_quiet(80000.0);
+        check_peer_store(peers[builder.random_range(0, 3)]);
+      end
+      check_status(0);
+      for (int i = 0; i < 4; i++) begin
+        check_peer_store(peers[i]);
+      end
+    endtask
+  endclass
+
 
   initial begin : main
     real watchdog_ns;
@@ -2537,9 +2568,7 @@ module moonbow_slr_tb;
     for (int i = 0; i < test_name.len(); i++) begin
       random_state = random_state * 31 + 32'(test_name[i]);
     end
-    if (random_state == 0) begin
-      random_state = 1;
-    end
+    builder = new(random_state);
     watchdog_ns = 400000.0;
     if (test_name == "backpressure") begin
       watchdog_ns = 2500000.0;
@@ -2551,23 +2580,24 @@ module moonbow_slr_tb;
         $finish;
       end
     join_none
+    steps = new();
     #(0.1);
-    start_run();
+    steps.start_run();
     case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_fab": test_reset_fab();
-      "reset_smp": test_reset_smp();
-      "reset_ring": test_reset_ring();
-      "backpressure": test_backpressure();
-      "hyps": test_hyps();
-      "pairing": test_pairing();
-      "context": test_context();
-      "registers": test_registers();
-      "random": test_random();
+      "workload": steps.test_workload();
+      "reset_core": steps.test_reset_core();
+      "reset_fab": steps.test_reset_fab();
+      "reset_smp": steps.test_reset_smp();
+      "reset_ring": steps.test_reset_ring();
+      "backpressure": steps.test_backpressure();
+      "hyps": steps.test_hyps();
+      "pairing": steps.test_pairing();
+      "context": steps.test_context();
+      "registers": steps.test_registers();
+      "random": steps.test_random();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+    steps.finish_run();
   end
 
 endmodule
