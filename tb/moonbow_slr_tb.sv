@@ -668,6 +668,10 @@ module moonbow_slr_tb;
       if (seen.valid !== 1'b0) begin
         report_error("ring_out_valid unknown");
       end
+      // an idle cycle passes its fields on too
+      if (!sent.valid && seen !== sent && !may_be_closed(DOMAIN_RING, edge_time) && !may_be_closed(DOMAIN_RING, at)) begin
+        report_error($sformatf("ring_out %h differs from the idle ring_in %h of the cycle before", seen, sent));
+      end
       if (sent.valid && !may_be_closed(DOMAIN_RING, edge_time) && !may_be_closed(DOMAIN_RING, at)) begin
         report_error($sformatf("ring transfer to %h lost outside a ring reset", sent.addr));
       end
@@ -1085,7 +1089,7 @@ module moonbow_slr_tb;
     records_done++;
     peer = int'(entry.desc.peer);
     if (!entry.race_load) begin
-      return model.process(entry.desc, detection);
+      return model.update_occasion(entry.desc, detection);
     end
     // either the update or the load came first
     record = model.record_from(entry.desc, detection, model.state[peer], model.params[peer], next_state);
@@ -2068,6 +2072,16 @@ module moonbow_slr_tb;
                                  wanted));
         end
       end
+      // shift 12 saturates both antennas to (-32768, -32768) at the first path,
+      // the largest power that the detector can see
+      wait_ns(2000.0);
+      configure(5'd12, 8'h40, 20'd1285, 20'd0);
+      wait_ns(1200.0);
+      channel = builder.make_channel(6.0, 0, 2.0);
+      channel.phase0[0] = 3.92699;
+      channel.phase1[0] = 3.92699;
+      void'(queue_occasion(3, 4'd6, 8'd16, channel, 1'b1, 0, desc));
+      wait_quiet(30000.0);
       check_status(0);
       check_peer_store(3);
       check_peer_store(12);
