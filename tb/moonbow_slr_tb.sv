@@ -970,6 +970,7 @@ module moonbow_slr_tb;
   logic [31:0] peer_rx_time[PEERS];
   logic [31:0] peer_rtt[PEERS];
   logic [3:0] next_tag = 4'd0;
+  int rtt_jump_percent = 0;
 
   function automatic logic [63:0] make_params(int slip_limit);
     logic [63:0] params;
@@ -1007,6 +1008,10 @@ module moonbow_slr_tb;
     desc.hyps = hyps;
     desc.seed = 31'(builder.random_next());
     peer_rx_time[peer] = peer_rx_time[peer] + 32'(builder.random_range(15000, 40000));
+    // a jump of the range beyond the slip limit makes a running filter re-seed
+    if (builder.random_range(0, 99) < rtt_jump_percent) begin
+      peer_rtt[peer] = peer_rtt[peer] + 32'(builder.random_range(20000, 60000));
+    end
     turnaround = 32'(builder.random_range(1000, 90000));
     desc.rx_time = peer_rx_time[peer];
     desc.turnaround = turnaround;
@@ -2072,6 +2077,15 @@ module moonbow_slr_tb;
                                  wanted));
         end
       end
+      // the first path on the last hypothesis reads Wp as 0, whatever the
+      // entries above 2H hold from the occasion before
+      channel = builder.make_channel(41.0, 0, 2.0);
+      channel.amplitude[0] = 1500.0;
+      void'(queue_occasion(12, 4'd6, 8'd64, channel, 1'b1, 0, desc));
+      channel = builder.make_channel(40.5, 0, 2.0);
+      void'(queue_occasion(12, 4'd7, 8'd41, channel, 1'b1, 0, desc));
+      wait_quiet(60000.0);
+
       // shift 12 saturates both antennas to (-32768, -32768) at the first path,
       // the largest power that the detector can see
       wait_ns(2000.0);
@@ -2080,7 +2094,7 @@ module moonbow_slr_tb;
       channel = builder.make_channel(6.0, 0, 2.0);
       channel.phase0[0] = 3.92699;
       channel.phase1[0] = 3.92699;
-      void'(queue_occasion(3, 4'd6, 8'd16, channel, 1'b1, 0, desc));
+      void'(queue_occasion(3, 4'd8, 8'd16, channel, 1'b1, 0, desc));
       wait_quiet(30000.0);
       check_status(0);
       check_peer_store(3);
@@ -2526,6 +2540,7 @@ module moonbow_slr_tb;
       ring_background_percent = 30;
       tready_mode = 1;
       rsp_ready_mode = 1;
+      rtt_jump_percent = 25;
       for (int i = 0; i < 4; i++) begin
         peers[i] = builder.random_range(0, 127);
         for (int j = 0; j < i; j++) begin
