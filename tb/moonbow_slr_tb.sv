@@ -22,6 +22,7 @@ package moonbow_stimulus_pkg;
     real amplitude[4];
     real phase0[4];
     real phase1[4];
+    real antenna1_gain;
     real noise;
   } channel_t;
 
@@ -88,6 +89,7 @@ package moonbow_stimulus_pkg;
         channel.phase0[path] = 6.2831853 * random_real();
         channel.phase1[path] = 6.2831853 * random_real();
       end
+      channel.antenna1_gain = 1.0;
       channel.noise = noise;
       return channel;
     endfunction
@@ -101,6 +103,7 @@ package moonbow_stimulus_pkg;
       int position;
       real slope;
       real angle;
+      real gain;
       real channel_i[2];
       real channel_q[2];
       real x;
@@ -118,8 +121,9 @@ package moonbow_stimulus_pkg;
               slope = real'(hyp_base) + channel.tap[path] * real'(hyp_step);
               angle = (antenna == 0 ? channel.phase0[path] : channel.phase1[path])
                       - 2.0 * 3.14159265358979 * (real'(position) - 407.5) * slope / 1048576.0;
-              channel_i[antenna] += channel.amplitude[path] * $cos(angle);
-              channel_q[antenna] += channel.amplitude[path] * $sin(angle);
+              gain = antenna == 0 ? 1.0 : channel.antenna1_gain;
+              channel_i[antenna] += channel.amplitude[path] * gain * $cos(angle);
+              channel_q[antenna] += channel.amplitude[path] * gain * $sin(angle);
             end
           end
           x = bits[2 * m] ? -1.0 : 1.0;
@@ -2077,6 +2081,12 @@ module moonbow_slr_tb;
                                  wanted));
         end
       end
+      // antenna 1 silent: its (0, 0) at the first path has phase 0
+      channel = builder.make_channel(2.0, 0, 0.0);
+      channel.antenna1_gain = 0.0;
+      void'(queue_occasion(3, 4'd9, 8'd8, channel, 1'b1, 0, desc));
+      wait_quiet(30000.0);
+
       // the first path on the last hypothesis reads Wp as 0, whatever the
       // entries above 2H hold from the occasion before
       channel = builder.make_channel(41.0, 0, 2.0);
@@ -2499,6 +2509,7 @@ module moonbow_slr_tb;
             channel.phase0[path] = 6.2831853 * builder.random_real();
             channel.phase1[path] = 6.2831853 * builder.random_real();
           end
+          channel.antenna1_gain = 1.0;
           channel.noise = 2.0;
           builder.build(4'(tag), requested_descs[numbers[tag]].seed, channel, reg_hyp_step[19:0], reg_hyp_base[19:0],
                         0);
