@@ -302,10 +302,6 @@ module moonbow_slr_tb;
     $error("%s", message);
   endfunction
 
-  function automatic real now_ns();
-    return $realtime;
-  endfunction
-
   // ---------------------------------------------------------------------
   // clocks
 
@@ -614,7 +610,6 @@ module moonbow_slr_tb;
   ring_word_t ring_results[int];
   logic ring_results_lost[int];
   int ring_background_percent = 0;
-  logic ring_driver_idle = 1'b1;
 
   function automatic ring_word_t ring_background();
     ring_word_t word;
@@ -746,11 +741,9 @@ module moonbow_slr_tb;
       if (ring_requests.size() > 0) begin
         current = ring_requests.pop_front();
         current_id = ring_request_ids.pop_front();
-        ring_driver_idle = 1'b0;
       end else begin
         current = ring_background();
         current_id = -1;
-        ring_driver_idle = 1'b1;
       end
       ring_in_valid = current.valid;
       ring_in_write = current.write;
@@ -1395,8 +1388,6 @@ module moonbow_slr_tb;
   // ---------------------------------------------------------------------
   // status
 
-  int occ_done_model = 0;
-
 
 
 
@@ -1564,7 +1555,7 @@ module moonbow_slr_tb;
       for (int offset = 16; offset <= 25; offset++) begin
         case (offset)
           16: wanted = framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
-          17: wanted = occ_done_model + records_done;
+          17: wanted = records_done;
           18: wanted = int'(framing.counts[COUNT_OCC_NO_DESC]);
           19: wanted = int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
           20: wanted = int'(framing.counts[COUNT_OCC_TRUNCATED]);
@@ -1707,7 +1698,6 @@ module moonbow_slr_tb;
       end
       framing.core_reset(staged_lost);
       records_done = 0;
-      occ_done_model = 0;
       ctx_errors_model = 0;
       previous_correlation_low = 0.0;
       previous_duration = 0.0;
@@ -1784,6 +1774,7 @@ module moonbow_slr_tb;
 
     task automatic test_reset_core();
       int number;
+      int sixth;
       int taken;
       ring_background_percent = 20;
       setup_peer(3, 1'b1, 16);
@@ -1799,8 +1790,8 @@ module moonbow_slr_tb;
       // descriptors 5 and 6 once 1 and 2 are paired
       wait_re_accepted(POSITIONS + 10, 20000.0);
       wait_ns(300.0);
-      number = request_post(make_descriptor(5, 4'd5, 8'd8));
-      number = request_post(make_descriptor(9, 4'd6, 8'd8));
+      void'(request_post(make_descriptor(5, 4'd5, 8'd8)));
+      sixth = request_post(make_descriptor(9, 4'd6, 8'd8));
       wait_re_accepted(3 * POSITIONS + 400, 40000.0);
 
       // two store words pending with rsp_ready low, a third request held
@@ -1833,7 +1824,7 @@ module moonbow_slr_tb;
       // the rest of occasion 4 is dropped, occasion 5 skipped, occasion 6 pairs
       wait_re_idle(20000.0);
       $display("[%0.0f ns] %0d REs taken after the core reset", $realtime, re_accepted - taken);
-      void'(send_occasion(9, 4'd6, 8'd8, 2.0, 1, 0));
+      send_for_post(sixth, 2.0, 0);
       wait_quiet(30000.0);
       check_status(0);
       check_peer_store(3);
@@ -2176,11 +2167,11 @@ module moonbow_slr_tb;
       void'(send_occasion(13, 4'd0, 8'd16, 4.0, 0, 5));
 
       // descriptor 1 lost: occasion 1 is older than the head
-      void'(request_post(make_descriptor(14, 4'd2, 8'd16)));
+      number = request_post(make_descriptor(14, 4'd2, 8'd16));
       wait_posts(5000.0);
       wait_ns(1100.0);
       send_partial(4'd1, 30, -1);
-      void'(send_occasion(14, 4'd2, 8'd16, 5.0, 0, 0));
+      send_for_post(number, 5.0, 0);
 
       // occasion 3 cut short by the start of occasion 4
       number = request_post(make_descriptor(13, 4'd3, 8'd16));
