@@ -1548,10 +1548,11 @@ module moonbow_slr_tb;
       end
     endtask
 
-    // counters as the models predict, once a refresh has passed
+    // counters as the models predict; a read may return a value 1 us old,
+    // and the ring read itself takes a few ring cycles
     task automatic check_status(int profile_waits);
       int wanted;
-      wait_ns(1500.0);
+      wait_ns(1050.0);
       for (int offset = 16; offset <= 25; offset++) begin
         case (offset)
           16: wanted = framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
