@@ -610,6 +610,7 @@ module moonbow_slr_tb;
   ring_word_t ring_results[int];
   logic ring_results_lost[int];
   int ring_background_percent = 0;
+  logic ring_reopened = 1'b0;
 
   function automatic ring_word_t ring_background();
     ring_word_t word;
@@ -671,7 +672,8 @@ module moonbow_slr_tb;
       if (!sent.valid && seen !== sent && !may_be_closed(DOMAIN_RING, edge_time) && !may_be_closed(DOMAIN_RING, at)) begin
         report_error($sformatf("ring_out %h differs from the idle ring_in %h of the cycle before", seen, sent));
       end
-      if (sent.valid && !may_be_closed(DOMAIN_RING, edge_time) && !may_be_closed(DOMAIN_RING, at)) begin
+      if (sent.valid && ((!may_be_closed(DOMAIN_RING, edge_time) && !may_be_closed(DOMAIN_RING, at)) ||
+                         ring_reopened)) begin
         report_error($sformatf("ring transfer to %h lost outside a ring reset", sent.addr));
       end
       if (id >= 0) begin
@@ -684,6 +686,10 @@ module moonbow_slr_tb;
     if (!sent.valid) begin
       report_error("ring_out_valid high for an idle ring cycle");
       return;
+    end
+    // once a transfer has passed after a reset, none may be lost
+    if (at > reset_rise[DOMAIN_RING]) begin
+      ring_reopened = 1'b1;
     end
     expected = sent;
     offset = sent.addr[7:0];
@@ -1415,6 +1421,9 @@ module moonbow_slr_tb;
       wait_quiet_instant();
       reset_fall[domain] = $realtime;
       reset_rise[domain] = NEVER;
+      if (domain == DOMAIN_RING) begin
+        ring_reopened = 1'b0;
+      end
       case (domain)
         DOMAIN_CORE: rst_core_n = 1'b0;
         DOMAIN_FAB: rst_fab_n = 1'b0;
