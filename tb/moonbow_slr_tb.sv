@@ -422,10 +422,6 @@ module moonbow_slr_tb;
     return since > 0.3 && since < period - 0.3;
   endfunction
 
-
-
-
-
   // ---------------------------------------------------------------------
   // ring register copy and configuration history
 
@@ -778,8 +774,6 @@ module moonbow_slr_tb;
     return id;
   endfunction
 
-
-
   function automatic ring_word_t ring_word(logic write, logic [7:0] offset, logic [31:0] data);
     ring_word_t word;
     word.valid = 1'b1;
@@ -789,9 +783,6 @@ module moonbow_slr_tb;
     word.data = data;
     return word;
   endfunction
-
-
-
 
   // ---------------------------------------------------------------------
   // descriptor poster
@@ -860,7 +851,6 @@ module moonbow_slr_tb;
 
   // ---------------------------------------------------------------------
   // RE source
-
 
   re_item_t re_queue[$];
   int re_accepted = 0;
@@ -1190,7 +1180,6 @@ module moonbow_slr_tb;
     end
   end
 
-
   // ---------------------------------------------------------------------
   // context master
 
@@ -1385,22 +1374,6 @@ module moonbow_slr_tb;
     ctx_requests_queued++;
     return serial;
   endfunction
-
-
-
-
-
-
-  // ---------------------------------------------------------------------
-  // status
-
-
-
-
-  // ---------------------------------------------------------------------
-  // run control
-
-
 
   // ---------------------------------------------------------------------
   // steps with waits, as methods so that each stays its own routine
@@ -1628,7 +1601,6 @@ module moonbow_slr_tb;
     // ---------------------------------------------------------------------
     // helpers for the runs
 
-
     task automatic wait_re_accepted(int count, real timeout);
       real limit;
       limit = $realtime + timeout;
@@ -1835,6 +1807,31 @@ module moonbow_slr_tb;
       wait_re_idle(20000.0);
       $display("[%0.0f ns] %0d REs taken after the core reset", $realtime, re_accepted - taken);
       send_for_post(sixth, 2.0, 0);
+      wait_quiet(30000.0);
+      check_status(0);
+
+      // a second reset with descriptor 7 staged and 8 queued on the ring side,
+      // and the start of occasion 8 held at re_ for the first cycle after it
+      void'(request_post(make_descriptor(5, 4'd7, 8'd8)));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      number = request_post(make_descriptor(3, 4'd8, 8'd8));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      re_hold = 1'b1;
+      send_for_post(number, 4.0, 0);
+      assert_reset(DOMAIN_CORE);
+      wait_ns(close_bound[DOMAIN_CORE] + 10.0);
+      re_hold = 1'b0;
+      wait_ns(150.0);
+      taken = re_accepted;
+      re_mark = taken + 1;
+      release_reset(DOMAIN_CORE);
+      core_reset_effects(1'b1);
+      wait_re_accepted(taken + 1, 2000.0);
+      if (re_marked_index[11:0] != 12'd0) begin
+        report_error("the first RE taken after the core reset is not the held occasion start");
+      end
       wait_quiet(30000.0);
       check_status(0);
       check_peer_store(3);
@@ -2594,7 +2591,6 @@ module moonbow_slr_tb;
       end
     endtask
   endclass
-
 
   initial begin : main
     real watchdog_ns;
