@@ -42,7 +42,6 @@ package moonbow_model_pkg;
   } count_kind_t;
 
   function automatic int comb_offset(int symbol);
-    /* verilator no_inline_task */
     case (symbol)
       0: return 0;
       1: return 2;
@@ -52,7 +51,6 @@ package moonbow_model_pkg;
   endfunction
 
   function automatic int hyps_count(logic [7:0] raw);
-    /* verilator no_inline_task */
     if (raw == 0 || raw > 128) begin
       return 128;
     end
@@ -60,7 +58,6 @@ package moonbow_model_pkg;
   endfunction
 
   function automatic logic [15:0] make_index(int position, int symbol, logic [3:0] tag);
-    /* verilator no_inline_task */
     logic [15:0] index;
     index[9:0] = position[9:0];
     index[11:10] = symbol[1:0];
@@ -70,7 +67,6 @@ package moonbow_model_pkg;
 
   // Gold sequence c(0) to c(407) of one symbol
   function automatic logic [407:0] gold_bits(logic [30:0] c_init);
-    /* verilator no_inline_task */
     logic [30:0] x1;
     logic [30:0] x2;
     logic [407:0] bits;
@@ -91,7 +87,6 @@ package moonbow_model_pkg;
   endfunction
 
   function automatic logic [30:0] symbol_c_init(logic [30:0] seed, int symbol);
-    /* verilator no_inline_task */
     logic [30:0] offset;
     offset = 31'(symbol) << 24;
     return seed ^ offset;
@@ -99,7 +94,6 @@ package moonbow_model_pkg;
 
   // one antenna: est = (a + jb)(x - jy)
   function automatic logic [31:0] descramble_antenna(logic [11:0] a, logic [11:0] b, logic cx, logic cy);
-    /* verilator no_inline_task */
     int ai;
     int bi;
     int x;
@@ -116,7 +110,6 @@ package moonbow_model_pkg;
   endfunction
 
   function automatic logic [63:0] estimate_word(logic [47:0] re_data, logic cx, logic cy);
-    /* verilator no_inline_task */
     logic [31:0] antenna0;
     logic [31:0] antenna1;
     antenna0 = descramble_antenna(re_data[11:0], re_data[23:12], cx, cy);
@@ -126,7 +119,6 @@ package moonbow_model_pkg;
 
   // quarter-wave table entry, round(2047 cos(2 pi (j + 0.5) / 1024))
   function automatic int sine_table_entry(int j);
-    /* verilator no_inline_task */
     real angle;
     angle = 2.0 * 3.14159265358979323846 * (real'(j) + 0.5) / 1024.0;
     return int'(2047.0 * $cos(angle));
@@ -134,7 +126,6 @@ package moonbow_model_pkg;
 
   function automatic void sin_cos_lookup(input int table_values[256], input logic [9:0] index,
                                          output int cosine, output int sine);
-    /* verilator no_inline_task */
     logic [1:0] quadrant;
     int j;
     int r;
@@ -162,7 +153,6 @@ package moonbow_model_pkg;
   endfunction
 
   function automatic logic [15:0] round_saturate(longint acc, int shift);
-    /* verilator no_inline_task */
     longint rounded;
     if (shift > 0) begin
       rounded = (acc + (longint'(1) <<< (shift - 1))) >>> shift;
@@ -179,7 +169,6 @@ package moonbow_model_pkg;
   endfunction
 
   function automatic logic [15:0] cordic_phase(logic [15:0] i_value, logic [15:0] q_value);
-    /* verilator no_inline_task */
     int angles[16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
                        652, 326, 163, 81, 41, 20, 10, 5};
     logic signed [19:0] x;
@@ -218,22 +207,10 @@ package moonbow_model_pkg;
     return rounded[19:4];
   endfunction
 
-  // state record fields
-  function automatic logic [31:0] state_phase(logic [255:0] state);
-    /* verilator no_inline_task */
-    return state[31:0];
-  endfunction
-
-  function automatic logic [31:0] state_rate(logic [255:0] state);
-    /* verilator no_inline_task */
-    return state[63:32];
-  endfunction
-
   // Kalman update of one peer; returns the new state
   function automatic logic [255:0] kalman_update(input logic [255:0] state, input logic [63:0] params,
                                                  input descriptor_t desc, input logic [15:0] m,
                                                  input logic [15:0] delay, output logic reseeded);
-    /* verilator no_inline_task */
     logic [31:0] phase;
     logic [31:0] rate;
     logic [31:0] last_time;
@@ -327,7 +304,6 @@ package moonbow_model_pkg;
 
   function automatic logic [127:0] result_record(descriptor_t desc, detection_t detection,
                                                  logic reseeded, logic [255:0] new_state);
-    /* verilator no_inline_task */
     logic [127:0] record;
     record = '0;
     record[6:0] = desc.peer;
@@ -363,7 +339,6 @@ package moonbow_model_pkg;
 
     // re_data is indexed by position
     function void descramble(logic [30:0] seed, logic [47:0] re_data[POSITIONS]);
-      /* verilator no_inline_task */
       logic [407:0] bits;
       int position;
       for (int symbol = 0; symbol < 4; symbol++) begin
@@ -376,7 +351,6 @@ package moonbow_model_pkg;
     endfunction
 
     function void correlate(int hyps, logic [19:0] hyp_step, logic [19:0] hyp_base, logic [4:0] shift);
-      /* verilator no_inline_task */
       logic [19:0] step;
       logic [20:0] theta;
       logic [20:0] theta_step;
@@ -411,7 +385,6 @@ package moonbow_model_pkg;
     endfunction
 
     function longint entry_power(int entry);
-      /* verilator no_inline_task */
       longint i_value;
       longint q_value;
       i_value = longint'($signed(profile[entry][15:0]));
@@ -420,7 +393,6 @@ package moonbow_model_pkg;
     endfunction
 
     function detection_t detect(int hyps, logic [7:0] factor);
-      /* verilator no_inline_task */
       detection_t detection;
       longint total;
       longint floor_value;
@@ -520,32 +492,27 @@ package moonbow_model_pkg;
     endfunction
 
     function void clear_counts();
-      /* verilator no_inline_task */
       for (int kind = 0; kind < COUNT_KINDS; kind++) begin
         counts[kind] = '0;
       end
     endfunction
 
     function void count(count_kind_t kind);
-      /* verilator no_inline_task */
       counts[kind] = counts[kind] + 16'd1;
     endfunction
 
     function void post(descriptor_t posted, real time_posted);
-      /* verilator no_inline_task */
       queue.push_back(posted);
       queue_time.push_back(time_posted);
     endfunction
 
     function void pop_head();
-      /* verilator no_inline_task */
       void'(queue.pop_front());
       void'(queue_time.pop_front());
     endfunction
 
     // latest post time among the descriptors that pairing would look at
     function real pairing_post_time(logic [3:0] occasion_tag, output logic exhausted);
-      /* verilator no_inline_task */
       logic [3:0] distance;
       real latest;
       latest = -1.0;
@@ -565,7 +532,6 @@ package moonbow_model_pkg;
 
     // pairing at an occasion start; returns 1 when a descriptor was taken
     function logic pair(logic [3:0] occasion_tag);
-      /* verilator no_inline_task */
       logic [3:0] distance;
       forever begin
         if (queue.size() == 0) begin
@@ -590,7 +556,6 @@ package moonbow_model_pkg;
 
     // one accepted RE; returns 1 when it completes an occasion
     function logic re_seen(logic [47:0] data, logic [15:0] index);
-      /* verilator no_inline_task */
       int position;
       int symbol;
       logic [3:0] re_tag;
@@ -641,7 +606,6 @@ package moonbow_model_pkg;
 
     // smp reset: the occasion being filled is lost with its descriptor
     function void smp_reset();
-      /* verilator no_inline_task */
       if (filling) begin
         count(COUNT_OCC_RESET);
         filling = 1'b0;
@@ -650,7 +614,6 @@ package moonbow_model_pkg;
 
     // core reset: counters cleared, the staged head lost when there was one
     function void core_reset(logic staged_lost);
-      /* verilator no_inline_task */
       filling = 1'b0;
       clear_counts();
       if (staged_lost && queue.size() > 0) begin
@@ -660,7 +623,6 @@ package moonbow_model_pkg;
 
     // ring reset: every queued descriptor is lost, a paired occasion goes on
     function void ring_reset();
-      /* verilator no_inline_task */
       queue.delete();
       queue_time.delete();
     endfunction
@@ -685,7 +647,6 @@ package moonbow_model_pkg;
     endfunction
 
     function void load(int peer, logic [255:0] new_state, logic [63:0] new_params);
-      /* verilator no_inline_task */
       state[peer] = new_state;
       params[peer] = new_params;
     endfunction
@@ -694,7 +655,6 @@ package moonbow_model_pkg;
     function detection_t detection_of(descriptor_t desc, logic [47:0] re_data[POSITIONS],
                                       logic [19:0] hyp_step, logic [19:0] hyp_base,
                                       logic [4:0] shift, logic [7:0] factor);
-      /* verilator no_inline_task */
       int hyps;
       hyps = hyps_count(desc.hyps);
       occasion.descramble(desc.seed, re_data);
@@ -705,7 +665,6 @@ package moonbow_model_pkg;
     // record of a detection with the given starting state; no state change
     function logic [127:0] record_from(descriptor_t desc, detection_t detection, logic [255:0] start_state,
                                        logic [63:0] start_params, output logic [255:0] next_state);
-      /* verilator no_inline_task */
       logic reseeded;
       if (!detection.found) begin
         next_state = start_state;
@@ -717,7 +676,6 @@ package moonbow_model_pkg;
 
     // full occasion with the model's own peer state, which it updates
     function logic [127:0] update_occasion(descriptor_t desc, detection_t detection);
-      /* verilator no_inline_task */
       logic [255:0] next_state;
       logic [127:0] record;
       int peer;

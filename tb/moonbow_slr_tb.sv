@@ -31,12 +31,10 @@ package moonbow_stimulus_pkg;
     re_item_t items[$];
 
     function new(int unsigned seed);
-      /* verilator no_inline_task */
       random_state = seed == 0 ? 32'h1234_5679 : seed;
     endfunction
 
     function int unsigned random_next();
-      /* verilator no_inline_task */
       random_state ^= random_state << 13;
       random_state ^= random_state >> 17;
       random_state ^= random_state << 5;
@@ -44,17 +42,14 @@ package moonbow_stimulus_pkg;
     endfunction
 
     function int random_range(int low, int high);
-      /* verilator no_inline_task */
       return low + int'(random_next() % (high - low + 1));
     endfunction
 
     function real random_real();
-      /* verilator no_inline_task */
       return real'(random_next() % 1000000) / 1000000.0;
     endfunction
 
     function int quantize_s12(real value);
-      /* verilator no_inline_task */
       int rounded;
       rounded = int'(value);
       if (rounded > 2047) begin
@@ -67,7 +62,6 @@ package moonbow_stimulus_pkg;
     endfunction
 
     function real noise_sample(real noise);
-      /* verilator no_inline_task */
       if (noise <= 0.0) begin
         return 0.0;
       end
@@ -76,7 +70,6 @@ package moonbow_stimulus_pkg;
 
     // a first path and later, stronger ones
     function channel_t make_channel(real first_tap, int extra_paths, real noise);
-      /* verilator no_inline_task */
       channel_t channel;
       channel.paths = 1 + extra_paths;
       channel.tap[0] = first_tap;
@@ -97,7 +90,6 @@ package moonbow_stimulus_pkg;
     // the REs of one occasion in sending order
     function void build(logic [3:0] tag, logic [30:0] seed, channel_t channel, logic [19:0] hyp_step,
                         logic [19:0] hyp_base, int gap_percent);
-      /* verilator no_inline_task */
       logic [407:0] bits;
       re_item_t item;
       int position;
