@@ -6,9 +6,57 @@ LANES     ?= 8
 NUM_CORES ?= 8
 BUILD     := $(ROOT)/build
 
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
 .PHONY: help
 help:
+	@echo "Tests: make test | bench | mutants | unit | sim TEST=name"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
+
+# ============================================================================
+# Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
+# ============================================================================
+
+# CI: bench and mutants, the flow through placement with its checks and equivalence, the bad cases, early sign-off
+# The machine's tools that the targets call; none is packaged, so a missing one stops CI at once
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_EXE) $(VIEW_EXE) $(EQCHECK) signoff verilator; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools found"
+
+.PHONY: test bench mutants early unit sim
+test:
+	@python3 scripts/run_steps.py \
+	  "sign-off bench and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci" \
+	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
+	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
+	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early"
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+# Unit benches in tb/unit, each with the RTL it needs
+UNIT_BUILD := $(BUILD)/unit
+MODELS := $(wildcard models/*.sv)
+unit:
+	@python3 scripts/run_unit_benches.py $(UNIT_BUILD)
+
+# One run of the top-level bench in the simulator of the sign-off bench, e.g. make sim TEST=hyps SEED=3
+TEST ?= workload
+SEED ?= 1
+BENCH_FILES = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+sim:
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing --assert -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module moonbow_slr_tb \
+	  -Mdir $(BUILD)/sim $(RTL_FILES) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1 || (tail -20 $(BUILD)/sim/build.log; exit 1)
+	$(BUILD)/sim/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) +period_ns=1.0
 
 # ============================================================================
 # Flow: synthesis, floorplan, placement and their checks

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/moonbow_slr/base/1_synth.v"
+synth = "build/flow/synth/moonbow_slr.v"
 def = "build/flow/results/asap7/moonbow_slr/base/6_final.def"
 gds = "build/flow/results/asap7/moonbow_slr/base/6_final.gds"
 
