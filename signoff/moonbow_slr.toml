@@ -3,10 +3,16 @@ include = "signoff/moonbow_slr.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_fab comes from the same PLL as clk_core, edge-aligned 1:2
+related_clocks = [["clk_core", "clk_fab"]]
+
+[vars]
+layout = "build/flow/results/asap7/moonbow_slr/base/6_final"
+
 [files]
 synth = "build/flow/synth/moonbow_slr.v"
-def = "build/flow/results/asap7/moonbow_slr/base/6_final.def"
-gds = "build/flow/results/asap7/moonbow_slr/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +49,49 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after the first global placement; functional mode holds scan_en and scan_mode low"
+
+# Allowed structures
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another; transparent only in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_res_tlast"]
+reason = "every record is one AXI4-Stream beat, so tlast is 1 with every beat"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_smp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin enters only a two-stage synchronizer in its own clock; assertion and release are both synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_re_fifo.read_gray_q", "u_re_fifo.write_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.u_core.busy", "u_reset_ctrl.u_ring.busy", "u_reset_ctrl.u_smp.busy", "u_reset_ctrl.core_closed_ring_q", "u_reset_ctrl.core_closed_smp_q", "u_reset_ctrl.ring_closed_q", "u_reset_ctrl.smp_closed_q"]
+reason = "reset isolation handshake: single-bit busy and closed levels, each held until the other side answers (core and fab are related and timed)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_config_tx.req", "u_ring_node.u_config_rx.ack", "u_ring_node.u_desc_tx.req", "u_ring_node.u_desc_rx.ack", "u_ring_node.u_status_tx.req", "u_ring_node.u_status_rx.ack"]
+reason = "four-phase request and acknowledge levels of the ring handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_hold_*", "u_ring_node.u_queue.*", "u_ring_node.status_hold"]
+reason = "handshake data, held stable from request to acknowledge and taken only under the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain's last flop drives scan_out from its own clock; the pins carry data only in shift, where one clock drives every register"
