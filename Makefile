@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 help:
 	@echo "Tests: make test | bench | mutants | unit | sim TEST=name"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
+	@echo "       make cts | grt | route | final | eco | signoff"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
@@ -210,6 +211,57 @@ $(PICTURE): $(PLACED_DEF) $(ROOT)/flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PLACED_DEF=$(PLACED_DEF) PICTURE_FILE=$(PICTURE) \
 	  $(VIEW_EXE) -no_init -exit $(ROOT)/flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
 	@test -s $(PICTURE) || (tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1)
+
+# ============================================================================
+# Layout: clock trees, routing, final views, ECO and the whole sign-off
+# ============================================================================
+
+# From the clock tree on, the LVT hold-delay cells (HB*xp67) are free for hold repair; every other xp cell stays
+# barred, as in DONT_USE_CELLS.
+XP_PREFIXES := A2O1A1 AOI HA INV MAJI NAND NOR O2A1O1 OAI XNOR XOR
+LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* $(foreach prefix,$(XP_PREFIXES),$(prefix)*xp*_ASAP7*) HB*_ASAP7_75t_SL \
+  SDF* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
+
+CTS_ODB    := $(ORFS_RESULTS)/4_cts.odb
+GRT_ODB    := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(ORFS_RESULTS)/5_route.odb
+FINAL_GDS  := $(ORFS_RESULTS)/6_final.gds
+LAYOUT_HOOKS := $(addprefix $(ROOT)/flow/,config.mk clock_lib.tcl cts.tcl cts_finish.tcl)
+
+.PHONY: cts grt route final eco signoff
+cts: $(CTS_ODB)
+$(CTS_ODB): $(PLACED_ODB) $(LAYOUT_HOOKS)
+	$(ORFS_LAYOUT) do-cts
+	@sed -n '/^Clock trees, after repair/,/^Hold buffers/p;/^Hold buffers/,/^$$/p' $(ORFS_LOGS)/4_1_cts.log
+
+grt: $(GRT_ODB)
+$(GRT_ODB): $(CTS_ODB)
+	$(ORFS_LAYOUT) do-5_1_grt
+
+route: $(ROUTED_ODB)
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(FINAL_GDS)
+$(FINAL_GDS): $(ROUTED_ODB) $(ROOT)/flow/final_report.tcl $(ROOT)/flow/final_setup.tcl
+	$(ORFS_LAYOUT) do-finish do-gds
+
+# ECO: repairs on the final database in a variant of its own, then its final views
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
+ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_GDS)
+$(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_LAYOUT) FLOW_VARIANT=eco MOONBOW_ECO_SOURCE=../base run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_LAYOUT) FLOW_VARIANT=eco do-finish do-gds
+
+# The whole sign-off, from a clean flow folder to the ECO's GDS
+signoff:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory eco
+	signoff run $(SIGNOFF_CONFIG)
 
 # ============================================================================
 # End of the flow section

@@ -1,0 +1,196 @@
+# Clock arrivals, tree walks and hold-buffer counts, shared by the tree, final and ECO stages
+source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
+
+# Mean of the early and late rising arrival at a pin, in the given scene (ps); empty where no clock rises
+proc rise_arrival { pin scene } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if { [regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  return ""
+}
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_macro { inst } {
+  return [[$inst getMaster] isBlock]
+}
+
+# Clock pins of the registers of a clock, macros aside
+proc register_clock_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if { $inst ne "NULL" && ![is_macro $inst] } { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return NULL
+}
+
+proc mean_arrival { clock scene } {
+  set arrivals {}
+  foreach pin [register_clock_pins [get_clocks $clock]] {
+    set arrival [rise_arrival $pin $scene]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# Nets of a clock's buffer tree, below its port and above any clock gate, that carry the clock upright:
+# {net arrival-at-its-driver}
+proc buffer_tree_nets { root_net scene } {
+  set found {}
+  set nets [list $root_net]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    set driver [driver_iterm $net]
+    set arrival [expr { $driver eq "NULL" ? 0.0 : [rise_arrival [sta_pin $driver] $scene] }]
+    if { $arrival ne "" } { lappend found [list $net $arrival] }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [is_buffer_or_inverter [$iterm getInst]] } {
+        lappend nets [[output_iterm [$iterm getInst]] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Manhattan distance (dbu) from a point to the nearest instance on a net
+proc distance_to_net { net x y } {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set distance [expr { abs($ix - $x) + abs($iy - $y) }]
+    if { $best eq "" || $distance < $best } { set best $distance }
+  }
+  return $best
+}
+
+# The nets from a clock pin up to the clock port: {net arrival-at-its-driver} from the leaf upwards
+proc tree_nets_above { iterm scene } {
+  set found {}
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+    if { [llength [$net getBTerms]] } {
+      lappend found [list $net 0.0]
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } { set driver $candidate }
+    }
+    if { $driver eq "NULL" } { break }
+    lappend found [list $net [rise_arrival [sta_pin $driver] $scene]]
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input eq "NULL" } { set input [$inst findITerm A] }
+    if { $input eq "NULL" } { break }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# Skew and insertion of each clock at the register clock pins (ps), one line a clock and scene
+proc report_tree { title } {
+  puts "Clock trees, $title:"
+  puts [format "%-10s %-6s %6s %9s %9s %9s %7s" clock scene pins "min (ps)" "mean" "max" skew]
+  foreach clock [all_clocks] {
+    set pins [register_clock_pins $clock]
+    foreach scene { slow fast } {
+      set arrivals {}
+      foreach pin $pins {
+        set arrival [rise_arrival $pin $scene]
+        if { $arrival ne "" } { lappend arrivals $arrival }
+      }
+      if { ![llength $arrivals] } { continue }
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+      puts [format "%-10s %-6s %6d %9.1f %9.1f %9.1f %7.1f" [get_name $clock] $scene [llength $arrivals] $low $mean \
+        $high [expr { $high - $low }]]
+    }
+  }
+}
+
+# Hold buffers: buffers and delay cells named by hold repair. Each counts against the clock that captures behind
+# it, and apart when it feeds an SRAM input.
+proc report_hold_buffers { title } {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] ne "CORE" } { continue }
+    set cell_area [expr { $cell_area + [master_area $master] }]
+  }
+  set count [dict create]
+  set area [dict create]
+  foreach inst [$block getInsts] {
+    if { ![regexp {^hold} [$inst getName]] } { continue }
+    set output [output_iterm $inst]
+    set clocks {}
+    set to_sram 0
+    foreach end [get_fanout -from [sta_pin $output] -endpoints_only -flat] {
+      set end_inst [$block findInst [get_full_name [$end instance]]]
+      if { $end_inst eq "NULL" } { continue }
+      if { [is_macro $end_inst] } { set to_sram 1 }
+      set clock_pin [$end_inst findITerm CLK]
+      if { $clock_pin eq "NULL" } { set clock_pin [$end_inst findITerm clk] }
+      if { $clock_pin eq "NULL" } { set clock_pin [$end_inst findITerm rclk] }
+      if { $clock_pin eq "NULL" } { continue }
+      lappend clocks [clock_root $clock_pin]
+    }
+    set key [lindex [lsort -unique $clocks] 0]
+    if { $key eq "" } { set key unknown }
+    set cell [master_area [$inst getMaster]]
+    foreach group [concat [list $key] [expr { $to_sram ? "SRAM_inputs" : "" }]] {
+      dict incr count $group
+      dict set area $group [expr { [dict exists $area $group] ? [dict get $area $group] + $cell : $cell }]
+    }
+  }
+  puts "Hold buffers, $title (standard-cell area [format %.1f $cell_area] um2, budget 10% per clock):"
+  puts [format "%-12s %7s %10s %8s" group buffers "area (um2)" share]
+  foreach group [lsort [dict keys $count]] {
+    puts [format "%-12s %7d %10.1f %7.2f%%" $group [dict get $count $group] [dict get $area $group] \
+      [expr { 100.0 * [dict get $area $group] / $cell_area }]]
+  }
+}
+
+# Worst slack and total negative slack by capturing clock, setup and hold, over all scenes (ps)
+proc report_slack_by_clock { title } {
+  puts "Slack by capturing clock, $title:"
+  puts [format "%-10s %-6s %10s %12s %8s" clock check "WNS (ps)" "TNS (ps)" failing]
+  foreach clock [all_clocks] {
+    foreach { check delay } { setup max hold min } {
+      set worst [find_timing_paths -path_delay $delay -to $clock -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if { ![llength $worst] } { continue }
+      set wns [sta::time_sta_ui [[lindex $worst 0] slack]]
+      set tns 0.0
+      set failing [find_timing_paths -path_delay $delay -to $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      foreach path $failing { set tns [expr { $tns + [sta::time_sta_ui [$path slack]] }] }
+      puts [format "%-10s %-6s %10.1f %12.1f %8d" [get_name $clock] $check $wns $tns [llength $failing]]
+    }
+  }
+}
+
+# Logic cells (taps, fill and macros aside), their area and the SLVT share
+proc report_cells { title } {
+  set count 0
+  set slvt 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] ne "CORE" } { continue }
+    incr count
+    if { [regexp {_SL$} [$master getName]] } { incr slvt }
+    set area [expr { $area + [master_area $master] }]
+  }
+  puts [format "Cells, %s: %d logic cells, %.1f um2, %.1f%% SLVT" $title $count $area [expr { 100.0 * $slvt / $count }]]
+}
