@@ -848,6 +848,8 @@ module moonbow_slr_tb;
   int re_accepted = 0;
   real re_last_accept = 0.0;
   real occasion_start_time = 0.0;
+  int occasion_start_count = 0;
+  logic stall_measured = 1'b0;
   occasion_record expected[$];
   int occasion_serial = 0;
   logic re_hold = 1'b0;
@@ -900,6 +902,21 @@ module moonbow_slr_tb;
     end
     if (start) begin
       occasion_start_time = at;
+      occasion_start_count = re_accepted;
+    end
+  endfunction
+
+  // a long stall at an occasion start waits for a bank with the FIFO full
+  function automatic void check_stall_fill();
+    int fill;
+    if (stall_measured || re_stall_start == NEVER || $realtime < re_stall_start + 2000.0) begin
+      return;
+    end
+    stall_measured = 1'b1;
+    fill = re_accepted - occasion_start_count + 1;
+    $display("[%0.0f ns] re_ready held low with %0d REs of the occasion taken", $realtime, fill);
+    if (fill < 64 || fill > 72) begin
+      report_error($sformatf("re_ready held low after %0d REs of an occasion, expected the 64-entry FIFO full", fill));
     end
   endfunction
 
@@ -935,9 +952,11 @@ module moonbow_slr_tb;
       re_fire = re_valid && ready_seen === 1'b1 && judged($realtime);
       if (!re_valid || ready_seen === 1'b1) begin
         re_stall_start = NEVER;
+        stall_measured = 1'b0;
       end else if (re_stall_start == NEVER) begin
         re_stall_start = $realtime;
       end
+      check_stall_fill();
       if (judged($realtime)) begin
         if (ready_seen !== 1'b0 && ready_seen !== 1'b1) begin
           report_error("re_ready unknown");
