@@ -438,6 +438,7 @@ module moonbow_slr_tb;
   config_entry_t config_history[$];
   real enable_change_time = -1.0e9;
   int posts_done = 0;
+  real waiting_start_time = -1.0e9;
   real post_times[$];
   int post_refusals = 0;
 
@@ -688,6 +689,9 @@ module moonbow_slr_tb;
           // a refused post comes back unchanged
           expected.ack = seen.ack;
           if (seen.ack === 1'b1) begin
+            if (edge_time < waiting_start_time + 1023.0 * core_period + CROSSING_NS + RACE_MARGIN) begin
+              report_error("stimulus race: descriptor posted while an occasion start may still wait for one");
+            end
             framing.post(descriptor_registers(), edge_time);
             post_times.push_back(edge_time);
             posts_done++;
@@ -881,6 +885,10 @@ module moonbow_slr_tb;
       latest = framing.pairing_post_time(index[15:12], exhausted);
       if (exhausted && post_times.size() > 0 && post_times[post_times.size() - 1] > latest) begin
         latest = post_times[post_times.size() - 1];
+      end
+      // an empty staging register makes the start wait up to 1023 cycles
+      if (exhausted) begin
+        waiting_start_time = at;
       end
       if (latest > at - CROSSING_NS) begin
         report_error($sformatf("stimulus race: descriptor posted at %0.1f ns for an occasion start at %0.1f ns",
@@ -2021,10 +2029,9 @@ module moonbow_slr_tb;
       end
       $display("[%0.0f ns] re_ready held low with %0d occasions complete", $realtime, occasion_serial);
       ring_read(ADDR_OCC_DONE, done);
-      // the queue holds 256 records; the handover may hold a few more
-      if (done < 256 || done > 260) begin
-        report_error($sformatf("OCC_DONE reads %0d with the result queue full, expected 256 and a few in the handover",
-                               done));
+      // 256 records in the SRAMs, one at the output and one in the holding register
+      if (done != 258) begin
+        report_error($sformatf("OCC_DONE reads %0d with the result queue full, expected 258", done));
       end
       if (occasion_serial < 257) begin
         report_error($sformatf("pipeline stalled after only %0d occasions", occasion_serial));
@@ -2219,7 +2226,7 @@ module moonbow_slr_tb;
       wait_ns(1100.0);
       send_partial(4'd14, 30, -1);
       wait_re_idle(5000.0);
-      wait_ns(500.0);
+      wait_ns(2200.0);
 
       // disabled: every RE dropped, the descriptor kept
       number = request_post(make_descriptor(14, 4'd15, 8'd16));
@@ -2243,7 +2250,7 @@ module moonbow_slr_tb;
       wait_ns(1100.0);
       send_partial(4'd7, 30, -1);
       wait_re_idle(5000.0);
-      wait_ns(500.0);
+      wait_ns(2200.0);
       number = request_post(make_descriptor(14, 4'd1, 8'd16));
       wait_posts(5000.0);
       wait_ns(1100.0);
