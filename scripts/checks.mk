@@ -46,16 +46,18 @@ scan-chains:
 	@python3 scripts/scan_chains.py --netlist $(NETLIST) --chains $(CHAINS) > $(OWN_DIR)/scan_chains.log 2>&1; \
 	  status=$$?; $(call judge,$(OWN_DIR)/scan_chains.log,SCAN CHAINS PASSED,scan-chains)
 
-# Shift through all 16 chains of the netlist, one test clock on all four clock ports
+# Shift through all 16 chains of the netlist, one test clock on all four clock ports. The chain trace's verdict
+# belongs to scan-chains; here it gives the chain lengths and the missing cell models.
 SHIFT_DIR = $(OWN_DIR)/scan_shift
 scan-shift:
 	@rm -rf $(SHIFT_DIR)
 	@mkdir -p $(SHIFT_DIR)
-	$(call write_cell_models,$(SS_LIB_FILES),$(SHIFT_DIR)/cells.v)
+	@$(call write_cell_models,$(SS_LIB_FILES),$(SHIFT_DIR)/cells.v)
 	@python3 scripts/scan_chains.py --netlist $(NETLIST) --chains $(CHAINS) --models $(SHIFT_DIR)/cells.v $(MODELS) \
-	  --plusargs $(SHIFT_DIR)/plusargs.f --stubs $(SHIFT_DIR)/stubs.v > $(SHIFT_DIR)/chains.log 2>&1 || true
+	  --plusargs $(SHIFT_DIR)/plusargs.f --extra-models $(SHIFT_DIR)/extra_models.v > $(SHIFT_DIR)/chains.log 2>&1 || true
+	@grep "no simulation model" $(SHIFT_DIR)/chains.log || true
 	@test -s $(SHIFT_DIR)/plusargs.f || (tail -5 $(SHIFT_DIR)/chains.log; echo "FAIL scan-shift: no chain lengths"; exit 1)
-	@printf "%s\n" $(SHIFT_DIR)/cells.v $(MODELS) $(SHIFT_DIR)/stubs.v $(NETLIST) tb/scan_shift_tb.sv > $(SHIFT_DIR)/files.f
+	@printf "%s\n" $(SHIFT_DIR)/cells.v $(MODELS) $(SHIFT_DIR)/extra_models.v $(NETLIST) tb/scan_shift_tb.sv > $(SHIFT_DIR)/files.f
 	@$(call run_four_state_sim,$(SHIFT_DIR)/files.f,scan_shift_tb,$(SHIFT_DIR)/sim.log,-f $(SHIFT_DIR)/plusargs.f); \
 	  status=$$?; $(call judge,$(SHIFT_DIR)/sim.log,SCAN SHIFT PASS,scan-shift)
 

@@ -12,9 +12,25 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 LOCKUP = re.compile(r"^DLL")
 BUFFER = re.compile(r"^(BUF|HB)[^_]*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)[^_]*_ASAP7_75t_")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
+
+# Every size and threshold of the clock gate: the enable is latched while the clock is low.
+CLOCK_GATE_MODEL = """module {name} (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+"""
 
 
 def plain(name):
@@ -136,7 +152,7 @@ def main():
     parser.add_argument("--top", default="moonbow_slr")
     parser.add_argument("--models", nargs="*", default=[], help="simulation models, to find cells without one")
     parser.add_argument("--plusargs", help="write the shift bench's chain lengths and inversions here")
-    parser.add_argument("--stubs", help="write empty modules for cells without pins here")
+    parser.add_argument("--extra-models", help="write models of the clock gates and empty cells that lack one here")
     arguments = parser.parse_args()
 
     instances, aliases = read_netlist(arguments.netlist, arguments.top)
@@ -193,11 +209,12 @@ def main():
           f"in no chain {outside[:2]}, {len(missing)} listed but absent {missing[:2]}")
     failures += not ok
 
-    # Simulation inputs: plusargs, and empty modules for cells that only take room (taps, fill)
+    # Simulation inputs: plusargs, the sizes of the clock gate that repair chose, and empty modules for cells that
+    # only take room (taps, fill)
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as handle:
             handle.write("\n".join(plusargs) + "\n")
-    if arguments.stubs:
+    if arguments.extra_models:
         modelled = set()
         for path in arguments.models:
             with open(path) as handle:
@@ -205,14 +222,17 @@ def main():
         masters = defaultdict(lambda: True)
         for master, pins, empty in instances.values():
             masters[master] &= empty
-        unmodelled = sorted(master for master, empty in masters.items() if master not in modelled and not empty)
-        if unmodelled:
-            print(f"FAIL no simulation model for {', '.join(unmodelled[:5])}")
-            failures += 1
-        with open(arguments.stubs, "w") as handle:
+        with open(arguments.extra_models, "w") as handle:
             for master, empty in sorted(masters.items()):
-                if empty and master not in modelled:
+                if master in modelled:
+                    continue
+                if CLOCK_GATE.match(master):
+                    handle.write(CLOCK_GATE_MODEL.format(name=master))
+                elif empty:
                     handle.write(f"module {master}();\nendmodule\n")
+                else:
+                    print(f"FAIL no simulation model for {master}")
+                    failures += 1
 
     print("SCAN CHAINS " + ("FAILED" if failures else "PASSED"))
     sys.exit(1 if failures else 0)
