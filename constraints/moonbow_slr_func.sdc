@@ -31,8 +31,8 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Test controls
-# Sign-off holds the test inputs low in this mode: scan_en low turns off every scan-input check, and scan_in then
-# reaches nothing that is timed.
+# Sign-off holds the test inputs low in this mode, and scan_in then reaches nothing that is timed. The scan flops keep
+# some of their SI checks whatever SE is, so the chain hops are still timed (see the end of this file).
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
 }
@@ -104,8 +104,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n
 
 # Test controls in the flow
 # The flow times this file with scan_en and scan_mode free, so that chain paths are placed and repaired. Test inputs
-# change only between tests, and chain hops between asynchronous clocks run only in shift, where one clock drives all
-# four ports. The flow bounds both like crossings.
+# change only between tests, and the flow bounds them like crossings.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
   set_input_delay -clock clk_ring 0 $scan_inputs
@@ -115,22 +114,24 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # scan_mode also gates the ready and valid outputs. Both sign-off modes hold it constant, so these paths are never
   # timed there.
   set_false_path -from [get_ports scan_mode] -to [all_outputs]
+}
 
-  foreach {capture launch} {
-    clk_core {clk_smp clk_ring}
-    clk_fab  {clk_smp clk_ring}
-    clk_smp  {clk_core clk_fab clk_ring}
-    clk_ring {clk_core clk_fab clk_smp}
-  } {
-    set chain_inputs {}
-    foreach register [all_registers -cells -clock $capture] {
-      foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] eq "SI"} { lappend chain_inputs $pin }
-      }
+# Chain hops between asynchronous clocks run only in shift, where one clock drives all four ports. The flow and
+# sign-off's functional mode both time the SI pins, so the hops are bounded like crossings in both.
+foreach {capture launch} {
+  clk_core {clk_smp clk_ring}
+  clk_fab  {clk_smp clk_ring}
+  clk_smp  {clk_core clk_fab clk_ring}
+  clk_ring {clk_core clk_fab clk_smp}
+} {
+  set chain_inputs {}
+  foreach register [all_registers -cells -clock $capture] {
+    foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "SI"} { lappend chain_inputs $pin }
     }
-    if {[llength $chain_inputs]} {
-      set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $chain_inputs
-      set_false_path -hold -from [get_clocks $launch] -to $chain_inputs
-    }
+  }
+  if {[llength $chain_inputs]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $chain_inputs
+    set_false_path -hold -from [get_clocks $launch] -to $chain_inputs
   }
 }
