@@ -236,7 +236,7 @@ $(CTS_ODB): $(PLACED_ODB) $(LAYOUT_HOOKS)
 	@sed -n '/^Clock trees, after repair/,/^Hold buffers/p;/^Hold buffers/,/^$$/p' $(ORFS_LOGS)/4_1_cts.log
 
 grt: $(GRT_ODB)
-$(GRT_ODB): $(CTS_ODB)
+$(GRT_ODB): $(CTS_ODB) $(ROOT)/flow/global_route.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
 
 route: $(ROUTED_ODB)
@@ -247,15 +247,20 @@ final: $(FINAL_GDS)
 $(FINAL_GDS): $(ROUTED_ODB) $(ROOT)/flow/final_report.tcl $(ROOT)/flow/final_setup.tcl
 	$(ORFS_LAYOUT) do-finish do-gds
 
-# ECO: repairs on the final database in a variant of its own, then its final views
+# ECO: one round in each sign-off mode on the final database, in a variant of its own, then its final views. Shift
+# goes first, since its hold repair touches only the chains.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+ORFS_ECO     = $(ORFS_LAYOUT) FLOW_VARIANT=eco
 eco: $(ECO_GDS)
-$(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS_LAYOUT) FLOW_VARIANT=eco MOONBOW_ECO_SOURCE=../base run RUN_SCRIPT=$(ROOT)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_LAYOUT) FLOW_VARIANT=eco do-finish do-gds
+$(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco $(ORFS_WORK)/reports/asap7/$(DESIGN)/eco
+	$(ORFS_ECO) MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=../base/6_final MOONBOW_ECO_TARGET=5_4_eco_shift \
+	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(ORFS_ECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift MOONBOW_ECO_TARGET=5_route \
+	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) do-finish do-gds
 
 # The whole sign-off, from a clean flow folder to the ECO's GDS
 signoff:

@@ -68,6 +68,7 @@ export HOLD_SLACK_MARGIN      = 5
 
 
 # Routing: signals on M2 to M7 (set above), clocks from M4; repair again on the global routes
+export PRE_GLOBAL_ROUTE_TCL    = $(MOONBOW_ROOT)/flow/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final report: supply straps' resistance, and timing at each corner from the extracted wires

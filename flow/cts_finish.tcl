@@ -58,7 +58,7 @@ foreach entry $::sram_clock_pins {
   set target [expr { $mean - $lead }]
 
   # Each try takes the nearest net whose arrival, plus the delay down to the pin that the last try measured,
-  # comes within 12 ps of the target; up to four tries, and the best stays.
+  # comes within 12 ps of the target; up to six tries, and the best stays.
   if { ![dict exists $tree_nets $root_name] } { dict set tree_nets $root_name [buffer_tree_nets $root_net slow] }
   lassign [$clock_pin getAvgXY] ok pin_x pin_y
   set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]_$pin_name
@@ -71,7 +71,7 @@ foreach entry $::sram_clock_pins {
   set best ""
   set tried {}
   set offset 20.0
-  for { set try 0 } { $try < 4 } { incr try } {
+  for { set try 0 } { $try < 6 } { incr try } {
     set candidates {}
     foreach candidate [dict get $tree_nets $root_name] {
       lassign $candidate net arrival
@@ -89,7 +89,7 @@ foreach entry $::sram_clock_pins {
     set arrival [rise_arrival [sta_pin $clock_pin] slow]
     set offset [expr { $arrival - $net_arrival }]
     if { $best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target) } { set best [list $net $arrival] }
-    if { abs($arrival - $target) <= 10.0 } { break }
+    if { abs($arrival - $target) <= 8.0 } { break }
   }
   set input [$buffer findITerm A]
   $input disconnect
@@ -114,6 +114,22 @@ foreach clock [all_clocks] {
         -buffer_name [get_name $clock]_root_buffer -net_name [get_name $clock]_root
       utl::info FLW 943 "[get_name $clock]: buffer under the port, which drove $direct sinks"
     }
+  }
+}
+
+# Scan inputs
+# The chains were stitched after the port buffers were placed, so some scan_in ports reach a flop directly.
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_in\[} [$bterm getName]] || [$bterm getNet] eq "NULL" } { continue }
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![is_buffer_or_inverter [$iterm getInst]] } { incr direct }
+  }
+  if { $direct } {
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}buffer \
+      -net_name ${name}buffered
   }
 }
 

@@ -1,31 +1,43 @@
-# ECO on the final database: setup, hold and slew misses that remain on the extracted wires, repaired in place
+# ECO round on a routed database, in one sign-off mode: the setup, hold and slew misses that remain on the extracted
+# wires are repaired in place, and the nets that changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MOONBOW_ROOT)/flow/clock_lib.tcl
 
-load_design $::env(MOONBOW_ECO_SOURCE)/6_final.odb $::env(MOONBOW_ECO_SOURCE)/6_final.sdc
+# The database of the last round, with the constraints of this mode as sign-off reads them
+set mode $::env(MOONBOW_ECO_MODE)
+set source $::env(RESULTS_DIR)/$::env(MOONBOW_ECO_SOURCE)
+set target $::env(RESULTS_DIR)/$::env(MOONBOW_ECO_TARGET)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source.odb
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(MOONBOW_ROOT)/constraints/moonbow_slr_$mode.sdc
 set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Parasitics of the final report, read for each corner. Extraction here would drop the router's patches from the
-# database that this stage writes.
+# Parasitics of the last extraction, read for each corner. Extraction here would drop the router's patches from the
+# database that this round writes.
 foreach scene { slow fast } {
-  read_spef -corner $scene $::env(RESULTS_DIR)/$::env(MOONBOW_ECO_SOURCE)/6_final.spef
+  read_spef -corner $scene $source.spef
 }
-report_slack_by_clock "before the ECO"
+report_slack_by_clock "$mode mode, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
-# Cells as they stand, to find what the repair touched
+# Cells as they stand, to find what the repair touches
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repairs: slew and load first, then setup, then hold with the flow's margin
+# Slew and load first, then setup, then hold. Hold repair pads only the ends that miss the flow's margin, not those
+# that meet it narrowly, so that the round adds no more cells than its misses need.
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 detailed_placement
 global_route -end_incremental
 
@@ -45,22 +57,19 @@ foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
 }
-utl::info FLW 950 "ECO: [dict size $touched] nets routed again"
+utl::info FLW 950 "ECO in $mode mode: [dict size $touched] nets routed again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+orfs_write_db $target.odb
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# Timing of the patched database
+# Timing of the patched database, and its parasitics for the next round
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
+write_spef $target.spef
 foreach scene { slow fast } {
-  read_spef -corner $scene $spef
+  read_spef -corner $scene $target.spef
 }
-report_slack_by_clock "after the ECO"
-report_hold_buffers "after the ECO"
+report_slack_by_clock "$mode mode, after the ECO"
+report_hold_buffers "$mode mode, after the ECO"
