@@ -1053,6 +1053,7 @@ module moonbow_slr_tb;
   int records_received = 0;
   int records_done = 0;
   real record_times[$];
+  logic [127:0] record_values[$];
   real previous_correlation_low = 0.0;
   real previous_duration = 0.0;
   logic res_fire = 1'b0;
@@ -1137,6 +1138,7 @@ module moonbow_slr_tb;
     logic [127:0] wanted;
     records_received++;
     record_times.push_back(at);
+    record_values.push_back(seen);
     while (expected.size() > 0 && expected[0].lost) begin
       entry = expected.pop_front();
       void'(evaluate(entry, -1.0, '0));
@@ -1863,6 +1865,9 @@ module moonbow_slr_tb;
       logic [63:0] params;
       logic [31:0] done;
       int number;
+      int prior_serial;
+      int start_records;
+      real latency;
       ring_background_percent = 20;
       setup_peer(2, 1'b1, 16);
       setup_peer(6, 1'b1, 16);
@@ -1908,9 +1913,71 @@ module moonbow_slr_tb;
         report_error($sformatf("%0d records after the fab reset, expected 2", records_received));
       end
       check_status(0);
+
+      // a fab reset after word 0 and after word 1 of a load, then of a store
+      for (int kind = 0; kind < 4; kind++) begin
+        fab_reset_in_access(11, kind < 2, kind % 2 + 1, 4'(5 + kind));
+      end
+      latency = record_times[records_received - 1] - re_last_accept;
+
+      // a record offered while the fab domain is in reset waits for it to end
+      prior_serial = occasion_serial;
+      void'(send_occasion(6, 4'd9, 8'd8, 4.0, 1, 0));
+      while (occasion_serial == prior_serial) begin
+        @(posedge clk_smp);
+      end
+      start_records = records_received;
+      wait_ns(latency - 1000.0);
+      assert_reset(DOMAIN_FAB);
+      wait_ns(2000.0);
+      if (records_received != start_records) begin
+        report_error("a record left during the fab reset");
+      end
+      release_reset(DOMAIN_FAB);
+      ctx_reset_flush();
+      wait_quiet(10000.0);
+      if (records_received != start_records + 1 || record_times[records_received - 1] < reset_rise[DOMAIN_FAB]) begin
+        report_error("the record offered during the fab reset did not follow it");
+      end
+      check_status(0);
       check_peer_store(2);
       check_peer_store(6);
       check_peer_store(11);
+    endtask
+
+    // fab reset with the first words of a context access taken; the peer is
+    // unlocked, nothing was written, and the next word of the access is refused
+    task automatic fab_reset_in_access(int peer, logic write, int words, logic [3:0] tag);
+      logic [255:0] junk;
+      logic [63:0] params;
+      int serial;
+      int start_records;
+      for (int word = 0; word < 8; word++) begin
+        junk[32 * word +: 32] = builder.random_next();
+      end
+      for (int word = 0; word < words; word++) begin
+        serial = ctx_submit(write, peer, word, write ? junk[128 * word +: 128] : '0, 0);
+      end
+      ctx_wait(serial, 3000.0);
+      assert_reset(DOMAIN_FAB);
+      wait_ns(150.0);
+      release_reset(DOMAIN_FAB);
+      ctx_reset_flush();
+      wait_ns(100.0);
+      serial = ctx_submit(write, peer, words, write ? junk[128 * words +: 128] : '0, 0);
+      ctx_wait(serial, 3000.0);
+
+      // no access has started since, so only the reset can have unlocked the peer
+      start_records = records_received;
+      void'(send_occasion(peer, tag, 8'd8, 4.0, 1, 0));
+      wait_quiet(30000.0);
+      if (records_received == start_records) begin
+        report_error($sformatf("peer %0d stays locked after a fab reset in its %s", peer, write ? "load" : "store"));
+      end
+      check_peer_store(peer);
+      params = make_params(16);
+      ctx_load(peer, make_state(peer, 1'b1, params), params);
+      check_peer_store(peer);
     endtask
 
     task automatic test_reset_smp();
@@ -2049,6 +2116,49 @@ module moonbow_slr_tb;
       end
     endtask
 
+    // phase of a record field against the channel, in 2^-16 cycle
+    function automatic int phase_error(logic [15:0] measured, real radians);
+      logic [15:0] wanted;
+      logic [15:0] error;
+      wanted = 16'(longint'($floor(radians / 6.2831853 * 65536.0 + 0.5)));
+      error = measured - wanted;
+      return int'($signed(error));
+    endfunction
+
+    // the two records of the path between taps 10 and 11
+    task automatic check_straddle(logic [127:0] records[2], channel_t channel);
+      int delay[2];
+      int error;
+      logic [15:0] step;
+      for (int n = 0; n < 2; n++) begin
+        delay[n] = int'($signed(records[n][31:16]));
+      end
+      if (records[0][11] !== 1'b1 || records[1][11] !== 1'b1 || delay[0] < 2432 || delay[0] > 2688 ||
+          delay[1] <= 2688 || delay[1] > 2944) begin
+        report_error($sformatf("path at 10.6 taps found at delays %0d and %0d, wanted tap 10 and then tap 11",
+                               delay[0], delay[1]));
+        return;
+      end
+      // a steering phase referred to position 0 would put them half a cycle apart
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        step = records[1][96 + 16 * antenna +: 16] - records[0][96 + 16 * antenna +: 16];
+        $display("[%0.0f ns] antenna %0d phase at tap 10 %h, at tap 11 %h", $realtime, antenna,
+                 records[0][96 + 16 * antenna +: 16], records[1][96 + 16 * antenna +: 16]);
+        if ($signed(step) > 1024 || $signed(step) < -1024) begin
+          report_error($sformatf("antenna %0d phase moves by %0d / 65536 cycle from tap 10 to tap 11", antenna,
+                                 $signed(step)));
+        end
+        for (int n = 0; n < 2; n++) begin
+          error = phase_error(records[n][96 + 16 * antenna +: 16],
+                              antenna == 0 ? channel.phase0[0] : channel.phase1[0]);
+          if (error > 1024 || error < -1024) begin
+            report_error($sformatf("antenna %0d phase at tap %0d is %0d / 65536 cycle off the channel", antenna,
+                                   10 + n, error));
+          end
+        end
+      end
+    endtask
+
     task automatic test_hyps();
       logic [7:0] alone[3];
       logic [7:0] chained[3];
@@ -2059,6 +2169,7 @@ module moonbow_slr_tb;
       int slack;
       descriptor_t desc;
       channel_t channel;
+      logic [127:0] straddle[2];
       alone = '{8'd1, 8'd13, 8'd17};
       chained = '{8'd127, 8'd0, 8'd129};
       ring_background_percent = 10;
@@ -2111,6 +2222,24 @@ module moonbow_slr_tb;
       channel = builder.make_channel(40.5, 0, 2.0);
       void'(queue_occasion(12, 4'd7, 8'd41, channel, 1'b1, 0, desc));
       wait_quiet(60000.0);
+
+      // one path at 10.6 taps, taken at tap 10 with factor 4 and at tap 11
+      // with factor 12; steered from the band centre, both taps give the
+      // carrier phase that the channel was made with
+      wait_ns(2000.0);
+      channel = builder.make_channel(10.6, 0, 2.0);
+      channel.amplitude[0] = 800.0;
+      for (int n = 0; n < 2; n++) begin
+        if (n == 1) begin
+          wait_ns(2000.0);
+          configure(5'd18, 8'hC0, 20'd1285, 20'd0);
+          wait_ns(1200.0);
+        end
+        void'(queue_occasion(12, 4'(10 + n), 8'd32, channel, 1'b1, 0, desc));
+        wait_quiet(30000.0);
+        straddle[n] = record_values[records_received - 1];
+      end
+      check_straddle(straddle, channel);
 
       // shift 12 saturates both antennas to (-32768, -32768) at the first path,
       // the largest power that the detector can see
