@@ -322,18 +322,27 @@ module moonbow_slr_tb;
     end
   end
 
+  // The backpressure run needs about 270 occasions of 816 REs. The FIFO and
+  // the descrambler take one RE per clk_core cycle, so there the source runs
+  // at 500 MHz to shorten the run; every other run uses the real clock.
+  real smp_period = SMP_PERIOD;
+
   initial begin : smp_clock
     int seed_argument;
+    string test_argument;
     if (!$value$plusargs("seed=%d", seed_argument)) begin
       seed_argument = 1;
+    end
+    if ($value$plusargs("test=%s", test_argument) && test_argument == "backpressure") begin
+      smp_period = 2.0;
     end
     clk_smp = 1'b0;
     #(1.37 + 0.731 * real'(seed_argument % 5));
     forever begin
       clk_smp = 1'b1;
-      #(SMP_PERIOD / 2.0);
+      #(smp_period / 2.0);
       clk_smp = 1'b0;
-      #(SMP_PERIOD / 2.0);
+      #(smp_period / 2.0);
     end
   end
 
@@ -955,7 +964,7 @@ module moonbow_slr_tb;
           re_valid = 1'b1;
         end
       end
-      #(SMP_PERIOD - DRIVE_DELAY - SAMPLE_LEAD);
+      #(smp_period - DRIVE_DELAY - SAMPLE_LEAD);
       ready_seen = re_ready;
       re_fire = re_valid && ready_seen === 1'b1 && judged($realtime);
       if (!re_valid || ready_seen === 1'b1) begin
@@ -1405,7 +1414,7 @@ module moonbow_slr_tb;
       forever begin
         @(posedge clk_fab);
         #(0.5);
-        if (phase_clear(smp_edge_time, SMP_PERIOD) && phase_clear(ring_edge_time, RING_PERIOD)) begin
+        if (phase_clear(smp_edge_time, smp_period) && phase_clear(ring_edge_time, RING_PERIOD)) begin
           break;
         end
       end
@@ -2072,6 +2081,7 @@ module moonbow_slr_tb;
     task automatic test_backpressure();
       int total;
       int peer;
+      re_item_t item;
       logic [31:0] done;
       logic [31:0] waits;
       total = 264;
@@ -2082,9 +2092,19 @@ module moonbow_slr_tb;
       // factor 0.5, so that one hypothesis can still find its path
       configure(5'd18, 8'h08, 20'd1285, 20'd0);
       wait_ns(1200.0);
+
+      // RE_DROPPED passes 65535 and wraps
+      for (int i = 0; i < 65536 + 37; i++) begin
+        item.data = 48'(builder.random_next());
+        item.index = make_index(4 * (i % 204) + 2, 1, 4'(i));
+        item.gap = 0;
+        item.wait_post = -1;
+        re_queue.push_back(item);
+      end
+
       tready_mode = 2;
       for (int n = 0; n < total; n++) begin
-        void'(send_occasion(n % 6, next_tag, 8'(builder.random_range(1, 8)), 0.0, 0, 1));
+        void'(send_occasion(n % 6, next_tag, 8'(builder.random_range(1, 8)), 0.0, 0, 0));
         next_tag++;
       end
       while (!(re_valid && $realtime > re_stall_start + 10000.0)) begin
@@ -2440,7 +2460,9 @@ module moonbow_slr_tb;
       ctx_wait(serial, 5000.0);
       $display("[%0.0f ns] %0d context requests ignored so far", $realtime, ctx_errors_model);
 
-      // peer 20 locked by a load while two of its occasions wait, then updated back to back
+      // peer 20 locked by a load while two of its occasions wait, then updated
+      // back to back; behind them the detector holds its second profile, so the
+      // first write of the fourth occasion waits with the path on the last lane
       params = make_params(16);
       loaded = make_state(20, 1'b1, params);
       void'(ctx_submit(1'b1, 20, 0, loaded[127:0], 0));
@@ -2449,6 +2471,8 @@ module moonbow_slr_tb;
       start_records = records_received;
       void'(send_occasion(20, 4'd0, 8'd8, 3.0, 1, 0));
       void'(send_occasion(20, 4'd1, 8'd8, 5.0, 1, 0));
+      void'(send_occasion(22, 4'd2, 8'd8, 6.0, 1, 0));
+      void'(send_occasion(22, 4'd3, 8'd8, 7.0, 0, 0));
       wait_re_idle(30000.0);
       wait_ns(3000.0);
       if (records_received != start_records) begin
@@ -2460,7 +2484,7 @@ module moonbow_slr_tb;
       // an abandoned load keeps peer 21 locked until the next access starts
       void'(ctx_submit(1'b1, 21, 0, 128'(builder.random_next()), 0));
       start_records = records_received;
-      void'(send_occasion(21, 4'd2, 8'd8, 4.0, 1, 0));
+      void'(send_occasion(21, 4'd4, 8'd8, 4.0, 1, 0));
       wait_re_idle(30000.0);
       wait_ns(3000.0);
       if (records_received != start_records) begin
@@ -2472,14 +2496,14 @@ module moonbow_slr_tb;
       wait_quiet(20000.0);
 
       // loads and stores of peer 23 timed around its updates
-      void'(send_occasion(23, 4'd3, 8'd8, 4.0, 1, 0));
+      void'(send_occasion(23, 4'd5, 8'd8, 4.0, 1, 0));
       wait_quiet(20000.0);
       latency = record_times[records_received - 1] - re_last_accept;
       $display("[%0.0f ns] record latency %0.0f ns after the last RE", $realtime, latency);
       ctx_unchecked_peer[23] = 1'b1;
       for (int trial = 0; trial < 6; trial++) begin
         prior_serial = occasion_serial;
-        void'(send_occasion(23, 4'(4 + trial), 8'd8, 4.0, 1, 0));
+        void'(send_occasion(23, 4'(6 + trial), 8'd8, 4.0, 1, 0));
         while (occasion_serial == prior_serial) begin
           @(posedge clk_smp);
         end
@@ -2521,7 +2545,7 @@ module moonbow_slr_tb;
         end
       end
       ctx_unchecked_peer[23] = 1'b0;
-      check_status(0);
+      check_status(1);
       check_stores(20, 23);
     endtask
 
@@ -2682,6 +2706,24 @@ module moonbow_slr_tb;
       // factor 9.0 moves the first path of occasions 2 and 3 to a later, stronger one
       configure(5'd17, 8'h90, 20'd1300, 20'd200);
       wait_quiet(60000.0);
+
+      // a second configuration write while the first still crosses to clk_core
+      // reaches clk_core too
+      ids.delete();
+      ids.push_back(ring_submit(ring_word(1'b1, ADDR_CORR_CONFIG, 32'h0000_4011)));
+      word = ring_word(1'b1, ADDR_HYP_BASE, 32'h0);
+      word.valid = 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        ids.push_back(ring_submit(word));
+      end
+      ids.push_back(ring_submit(ring_word(1'b1, ADDR_HYP_BASE, 32'd900)));
+      ring_wait(ids[ids.size() - 1]);
+      wait_ns(1200.0);
+      numbers[0] = request_post(make_descriptor(31, 4'd6, 8'd16));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_for_post(numbers[0], 5.0, 0);
+      wait_quiet(30000.0);
       check_status(0);
       check_peer_store(30);
       check_peer_store(31);
