@@ -484,6 +484,10 @@ package moonbow_model_pkg;
     // the occasion that the last call completed
     descriptor_t done_desc;
     logic [47:0] done_data[POSITIONS];
+    // queue and counts before the last start was paired
+    descriptor_t start_queue[$];
+    real start_queue_time[$];
+    logic [15:0] start_counts[COUNT_KINDS];
 
     function new();
       enable = 1'b1;
@@ -571,6 +575,9 @@ package moonbow_model_pkg;
           count(COUNT_OCC_TRUNCATED);
           filling = 1'b0;
         end
+        start_queue = queue;
+        start_queue_time = queue_time;
+        start_counts = counts;
         if (pair(re_tag)) begin
           filling = 1'b1;
           tag = re_tag;
@@ -610,6 +617,16 @@ package moonbow_model_pkg;
         count(COUNT_OCC_RESET);
         filling = 1'b0;
       end
+    endfunction
+
+    // smp reset while the last start still waits for a bank or a descriptor:
+    // it never paired, and the REs behind it never left the FIFO
+    function void smp_reset_waiting();
+      queue = start_queue;
+      queue_time = start_queue_time;
+      counts = start_counts;
+      filling = 1'b0;
+      count(COUNT_OCC_RESET);
     endfunction
 
     // core reset: counters cleared, the staged head lost when there was one

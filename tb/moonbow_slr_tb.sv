@@ -1864,6 +1864,26 @@ module moonbow_slr_tb;
       end
       wait_quiet(30000.0);
       check_status(0);
+
+      // a core reset while a descriptor crosses from the ring queue to the
+      // empty staging register: the transfer is abandoned, the descriptor
+      // stays queued and pairs after the reset
+      ring_background_percent = 0;
+      wait_ns(1100.0);
+      number = request_post(make_descriptor(9, 4'd9, 8'd8));
+      while (!(ring_in_valid === 1'b1 && ring_in_write === 1'b1 && ring_in_ack === 1'b0 &&
+               ring_in_addr === {RING_WINDOW, ADDR_DESC_POST})) begin
+        #(1.0);
+      end
+      wait_ns(14.0);
+      assert_reset(DOMAIN_CORE);
+      wait_ns(200.0);
+      release_reset(DOMAIN_CORE);
+      core_reset_effects(1'b0);
+      ring_background_percent = 20;
+      send_for_post(number, 5.0, 0);
+      wait_quiet(30000.0);
+      check_status(0);
       check_peer_store(3);
       check_peer_store(5);
       check_peer_store(9);
@@ -2020,8 +2040,38 @@ module moonbow_slr_tb;
       end
       wait_quiet(30000.0);
       check_status(0);
+
+      // both banks hold occasions of 64 hypotheses, so the third start waits
+      // for a bank when the reset comes; its descriptor stays queued
+      void'(send_occasion(1, 4'd10, 8'd64, 6.0, 1, 0));
+      void'(send_occasion(4, 4'd11, 8'd64, 8.0, 1, 0));
+      number = request_post(make_descriptor(1, 4'd12, 8'd8));
+      send_partial(4'd12, 40, number);
+      smp_reset_at_waiting_start();
+      send_for_post(number, 4.0, 0);
+      wait_quiet(60000.0);
+      check_status(0);
+
+      // the start of tag 14 truncates occasion 13 and waits for a descriptor
+      number = request_post(make_descriptor(4, 4'd13, 8'd8));
+      send_partial(4'd13, 30, number);
+      send_partial(4'd14, 20, -1);
+      smp_reset_at_waiting_start();
+      check_status(0);
       check_peer_store(1);
       check_peer_store(4);
+    endtask
+
+    // smp reset shortly after the REs queued so far were taken, while the
+    // last occasion start in them still waits
+    task automatic smp_reset_at_waiting_start();
+      wait_re_idle(30000.0);
+      wait_ns(100.0);
+      assert_reset(DOMAIN_SMP);
+      wait_ns(150.0);
+      release_reset(DOMAIN_SMP);
+      framing.smp_reset_waiting();
+      wait_ns(2500.0);
     endtask
 
     task automatic test_reset_ring();
@@ -2271,6 +2321,12 @@ module moonbow_slr_tb;
       channel.phase1[0] = 3.92699;
       void'(queue_occasion(3, 4'd8, 8'd16, channel, 1'b1, 0, desc));
       wait_quiet(30000.0);
+
+      // and at an eighth of a cycle to (32767, 32767)
+      channel.phase0[0] = 0.785398;
+      channel.phase1[0] = 0.785398;
+      void'(queue_occasion(3, 4'd12, 8'd16, channel, 1'b1, 0, desc));
+      wait_quiet(30000.0);
       check_status(0);
       check_peer_store(3);
       check_peer_store(12);
@@ -2409,8 +2465,49 @@ module moonbow_slr_tb;
       send_for_post(number, 3.0, 0);
       wait_quiet(30000.0);
       check_status(0);
+
+      // disabled inside an occasion: the REs meanwhile are dropped and the
+      // occasion goes on from its next RE once enabled again
+      send_interrupted(13, 4'd2, 300, 340, 300);
+      wait_quiet(30000.0);
+
+      // the first RE after re-enabling is not the expected one: truncated
+      send_interrupted(14, 4'd3, 100, 120, 121);
+      wait_re_idle(10000.0);
+      check_status(0);
       check_peer_store(13);
       check_peer_store(14);
+    endtask
+
+    // an occasion whose REs from stop on are sent while CONTROL.enable is 0,
+    // up to drop_end; from resume on they follow once it is 1 again
+    task automatic send_interrupted(int peer, logic [3:0] tag, int stop, int drop_end, int resume);
+      re_item_t items[$];
+      int number;
+      number = request_post(make_descriptor(peer, tag, 8'd16));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      builder.build(tag, requested_descs[number].seed, builder.make_channel(5.0, 0, 2.0), reg_hyp_step[19:0],
+                    reg_hyp_base[19:0], 0);
+      builder.items[0].wait_post = number;
+      items = builder.items;
+      for (int i = 0; i < stop; i++) begin
+        re_queue.push_back(items[i]);
+      end
+      wait_re_idle(10000.0);
+      wait_ns(300.0);
+      ring_write_checked(ADDR_CONTROL, 32'h0);
+      wait_ns(1200.0);
+      for (int i = stop; i < drop_end; i++) begin
+        re_queue.push_back(items[i]);
+      end
+      wait_re_idle(10000.0);
+      wait_ns(300.0);
+      ring_write_checked(ADDR_CONTROL, 32'h1);
+      wait_ns(1200.0);
+      for (int i = resume; i < POSITIONS; i++) begin
+        re_queue.push_back(items[i]);
+      end
     endtask
 
     task automatic test_context();
