@@ -95,3 +95,14 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a chain's last flop drives scan_out from its own clock; the pins carry data only in shift, where one clock drives every register"
+
+# Coverage
+[[coverage.exclude]]
+module = "first_path"
+text = ["numerator_zero_q ? 8'd0 : 8'd128"]
+reason = "a zero numerator never comes with a clamped fraction: W(h0-1) is at or below the threshold and W(h0) above it, so with W(h0+1) = W(h0-1) the denominator is 2 (W(h0) - W(h0-1)) > 0"
+
+[[coverage.exclude]]
+module = "kalman_unwrap"
+text = ["if (ctx_data_valid) begin"]
+reason = "the context read is granted in READ and its data is valid in the next cycle, which is always DATA (assertion context_after_read), so DATA never waits"
