@@ -116,22 +116,11 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -from [get_ports scan_mode] -to [all_outputs]
 }
 
-# Chain hops between asynchronous clocks run only in shift, where one clock drives all four ports. The flow and
-# sign-off's functional mode both time the SI pins, so the hops are bounded like crossings in both.
-foreach {capture launch} {
-  clk_core {clk_smp clk_ring}
-  clk_fab  {clk_smp clk_ring}
-  clk_smp  {clk_core clk_fab clk_ring}
-  clk_ring {clk_core clk_fab clk_smp}
-} {
-  set chain_inputs {}
-  foreach register [all_registers -cells -clock $capture] {
-    foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] eq "SI"} { lappend chain_inputs $pin }
-    }
-  }
-  if {[llength $chain_inputs]} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $chain_inputs
-    set_false_path -hold -from [get_clocks $launch] -to $chain_inputs
-  }
+# Chain hops between clocks run only in shift, where one clock drives all four ports. Each hop starts at a lockup
+# latch, and the scan flops keep some of their SI checks whatever SE is, so the flow and sign-off's functional mode
+# both bound the hops like crossings.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_max_delay 1000 -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
 }
