@@ -208,7 +208,7 @@ PICTURE_LEFS := $(SYNTH_LEF_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/
 .PHONY: layout-picture
 layout-picture: $(PICTURE)
 $(PICTURE): $(PLACED_DEF) $(ROOT)/flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PLACED_DEF=$(PLACED_DEF) PICTURE_FILE=$(PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PICTURE) \
 	  $(VIEW_EXE) -no_init -exit $(ROOT)/flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
 	@test -s $(PICTURE) || (tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1)
 
@@ -247,26 +247,40 @@ final: $(FINAL_GDS)
 $(FINAL_GDS): $(ROUTED_ODB) $(ROOT)/flow/final_report.tcl $(ROOT)/flow/final_setup.tcl
 	$(ORFS_LAYOUT) do-finish do-gds
 
-# ECO: one round in each sign-off mode on the final database, in a variant of its own, then its final views. Shift
-# goes first, since its hold repair touches only the chains.
+# ECO: rounds on the final database in a variant of its own, then its final views. Shift goes first, since its hold
+# repair touches only the chains and the ports, one corner a session: with both corners loaded, the layout tool
+# measures an input's delay from another arrival of its reference pin than sign-off does.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
 ORFS_ECO     = $(ORFS_LAYOUT) FLOW_VARIANT=eco
+ECO_ROUND    = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 eco: $(ECO_GDS)
 $(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco $(ORFS_WORK)/reports/asap7/$(DESIGN)/eco
-	$(ORFS_ECO) MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=../base/6_final MOONBOW_ECO_TARGET=5_4_eco_shift \
-	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(ORFS_ECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift MOONBOW_ECO_TARGET=5_route \
-	  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
+	$(ORFS_ECO) CORNERS=fast MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=../base/6_final \
+	  MOONBOW_ECO_TARGET=5_4_eco_shift_fast $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_fast
+	$(ORFS_ECO) CORNERS=slow MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_4_eco_shift_fast \
+	  MOONBOW_ECO_TARGET=5_4_eco_shift_slow $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_slow
+	$(ORFS_ECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift_slow MOONBOW_ECO_TARGET=5_route \
+	  $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_func
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-finish do-gds
+
+# Picture of the routed design, after the ECO
+ROUTED_PICTURE := $(FLOW_BUILD)/$(DESIGN).routed.png
+.PHONY: routed-picture
+routed-picture: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(ECO_GDS) $(ROOT)/flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_WIRES=1 \
+	  PICTURE_RESOLUTION=0.5 PICTURE_FILE=$(ROUTED_PICTURE) $(VIEW_EXE) -no_init -exit $(ROOT)/flow/layout_picture.tcl \
+	  > $(FLOW_BUILD)/routed_picture.log 2>&1
+	@test -s $(ROUTED_PICTURE) || (tail -5 $(FLOW_BUILD)/routed_picture.log; exit 1)
 
 # The whole sign-off, from a clean flow folder to the ECO's GDS
 signoff:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory eco
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D layout=build/flow/results/asap7/$(DESIGN)/eco/6_final
 
 # ============================================================================
 # End of the flow section

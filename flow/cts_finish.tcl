@@ -117,20 +117,23 @@ foreach clock [all_clocks] {
   }
 }
 
-# Scan inputs
-# The chains were stitched after the port buffers were placed, so some scan_in ports reach a flop directly.
+# Port buffers
+# The chains were stitched after the port buffers were placed, so some scan ports meet a flop directly. They get a
+# buffer each, kept from the repairs that would take it out again.
 foreach bterm [$block getBTerms] {
-  if { ![regexp {^scan_in\[} [$bterm getName]] || [$bterm getNet] eq "NULL" } { continue }
   set net [$bterm getNet]
+  if { $net eq "NULL" || [$bterm getSigType] in { POWER GROUND CLOCK } || [regexp {^clk_} [$bterm getName]] } { continue }
   set direct 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![is_buffer_or_inverter [$iterm getInst]] } { incr direct }
+    if { [regexp {^TIE} [[[$iterm getInst] getMaster] getName]] } { set direct 0; break }
+    if { ![is_buffer_or_inverter [$iterm getInst]] } { incr direct }
   }
-  if { $direct } {
-    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}buffer \
-      -net_name ${name}buffered
-  }
+  if { !$direct } { continue }
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name ${name}buffer -net_name ${name}buffered]
+  set_dont_touch $buffer
+  utl::info FLW 945 "[$bterm getName]: port buffer added"
 }
 
 # Constraints on the built tree: port delays now count from the registers' mean clock arrival.

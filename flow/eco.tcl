@@ -1,5 +1,5 @@
-# ECO round on a routed database, in one sign-off mode: the setup, hold and slew misses that remain on the extracted
-# wires are repaired in place, and the nets that changed are routed again.
+# ECO round on a routed database, in one sign-off mode and the corners that CORNERS names: the setup, hold and slew
+# misses that remain on the extracted wires are repaired in place, and the nets that changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MOONBOW_ROOT)/flow/clock_lib.tcl
 
@@ -19,10 +19,32 @@ set block [ord::get_db_block]
 
 # Parasitics of the last extraction, read for each corner. Extraction here would drop the router's patches from the
 # database that this round writes.
-foreach scene { slow fast } {
+set scenes [lmap scene [sta::scenes] { $scene name }]
+foreach scene $scenes {
   read_spef -corner $scene $source.spef
 }
-report_slack_by_clock "$mode mode, before the ECO"
+
+# Inputs timed against the mean clock arrival: the layout tool takes the reference pin's late arrival for their
+# minimum delay as the constraints set it, where sign-off takes the early one, which read 19 ps earlier at FF and
+# left shift-mode hold 13 ps short. Setting the minimum again on its own, once the parasitics are read and in a
+# session of one corner, gives the early arrival.
+if { $mode eq "shift" } {
+  set inputs {}
+  foreach port [all_inputs] {
+    if { ![regexp {^clk_} [get_name $port]] } { lappend inputs $port }
+  }
+  set mean_timed [list scan_clk $inputs]
+} else {
+  set mean_timed [list \
+    clk_smp [get_ports {re_valid re_data[*] re_index[*]}] \
+    clk_fab [get_ports {fab_res_tready fab_ctx_req_valid fab_ctx_req_write fab_ctx_req_peer[*] fab_ctx_req_word[*] fab_ctx_req_data[*] fab_ctx_rsp_ready}] \
+    clk_ring [get_ports {ring_in_valid ring_in_write ring_in_ack ring_in_addr[*] ring_in_data[*]}]]
+}
+foreach { clock ports } $mean_timed {
+  set_input_delay -min 0 {*}[at_mean_arrival $clock] $ports
+}
+
+report_slack_by_clock "$mode mode at $scenes, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
 # Cells as they stand, to find what the repair touches
@@ -57,7 +79,7 @@ foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
 }
-utl::info FLW 950 "ECO in $mode mode: [dict size $touched] nets routed again"
+utl::info FLW 950 "ECO in $mode mode at $scenes: [dict size $touched] nets routed again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
@@ -68,8 +90,8 @@ orfs_write_db $target.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $target.spef
-foreach scene { slow fast } {
+foreach scene $scenes {
   read_spef -corner $scene $target.spef
 }
-report_slack_by_clock "$mode mode, after the ECO"
-report_hold_buffers "$mode mode, after the ECO"
+report_slack_by_clock "$mode mode at $scenes, after the ECO"
+report_hold_buffers "$mode mode at $scenes, after the ECO"
