@@ -2240,6 +2240,8 @@ module moonbow_slr_tb;
       descriptor_t desc;
       channel_t channel;
       logic [127:0] straddle[2];
+      logic [19:0] edge_base;
+      int position;
       alone = '{8'd1, 8'd13, 8'd17};
       chained = '{8'd127, 8'd0, 8'd129};
       ring_background_percent = 10;
@@ -2327,9 +2329,72 @@ module moonbow_slr_tb;
       channel.phase1[0] = 0.785398;
       void'(queue_occasion(3, 4'd12, 8'd16, channel, 1'b1, 0, desc));
       wait_quiet(30000.0);
+
+      // one estimate, with hypothesis 0 steered to a table bin edge there:
+      // the start phase on an edge and the estimate one step below the next,
+      // then the start one step below an edge and the estimate on one
+      for (int n = 0; n < 2; n++) begin
+        edge_base = bin_edge_base(n == 0 ? 0 : 1023, n == 0 ? 1023 : 0, position);
+        wait_ns(2000.0);
+        configure(5'd0, 8'h08, 20'd1285, edge_base);
+        wait_ns(1200.0);
+        send_single_estimate(12, 4'(13 + n), position);
+        wait_quiet(30000.0);
+      end
       check_status(0);
       check_peer_store(3);
       check_peer_store(12);
+    endtask
+
+    // HYP_BASE whose start phase theta(0)[20:1] has start_bits in its low ten
+    // bits and whose phase at the returned position has end_bits there
+    function automatic logic [19:0] bin_edge_base(int start_bits, int end_bits, output int position);
+      logic [20:0] theta;
+      logic [19:0] phase;
+      for (int base = 1; base < 65536; base += 2) begin
+        theta = 21'(-815 * base);
+        phase = theta[20:1];
+        if (int'(phase[9:0]) != start_bits) begin
+          continue;
+        end
+        for (position = 1; position < POSITIONS; position++) begin
+          phase = theta[20:1] + 20'(position * base);
+          if (int'(phase[9:0]) == end_bits) begin
+            return 20'(base);
+          end
+        end
+      end
+      report_error("no HYP_BASE puts the steering phase on a bin edge");
+      position = 0;
+      return 20'd0;
+    endfunction
+
+    // occasion of one hypothesis whose estimates are 0 but (16, 0) at position
+    task automatic send_single_estimate(int peer, logic [3:0] tag, int position);
+      descriptor_t desc;
+      channel_t channel;
+      logic [407:0] bits;
+      int symbol;
+      int m;
+      logic [11:0] x;
+      logic [11:0] y;
+      desc = make_descriptor(peer, tag, 8'd1);
+      channel = builder.make_channel(0.0, 0, 0.0);
+      channel.amplitude[0] = 0.0;
+      builder.build(tag, desc.seed, channel, reg_hyp_step[19:0], reg_hyp_base[19:0], 0);
+      builder.items[0].wait_post = request_post(desc);
+      // RE = 8 (x + jy) on both antennas, so that the estimate is 16
+      symbol = position % 4 == 0 ? 0 : position % 4 == 2 ? 1 : position % 4 == 1 ? 2 : 3;
+      m = position / 4;
+      bits = gold_bits(symbol_c_init(desc.seed, symbol));
+      x = bits[2 * m] ? -12'sd8 : 12'sd8;
+      y = bits[2 * m + 1] ? -12'sd8 : 12'sd8;
+      foreach (builder.items[i]) begin
+        if (int'(builder.items[i].index[9:0]) == position) begin
+          builder.items[i].data = {y, x, y, x};
+        end
+        re_queue.push_back(builder.items[i]);
+      end
     endtask
 
     // part of an occasion, the first count REs, possibly altered
@@ -2474,6 +2539,20 @@ module moonbow_slr_tb;
       // the first RE after re-enabling is not the expected one: truncated
       send_interrupted(14, 4'd3, 100, 120, 121);
       wait_re_idle(10000.0);
+      check_status(0);
+
+      // five stale descriptors at a time, dropped by one occasion start, so
+      // that DESC_DROPPED passes 16
+      for (int round = 0; round < 4; round++) begin
+        for (int tag = 0; tag < 5; tag++) begin
+          void'(request_post(make_descriptor(13, 4'(4 + 6 * round + tag), 8'd16)));
+        end
+        wait_posts(10000.0);
+        wait_ns(1100.0);
+        send_partial(4'(9 + 6 * round), 1, -1);
+        wait_re_idle(5000.0);
+        wait_ns(2200.0);
+      end
       check_status(0);
       check_peer_store(13);
       check_peer_store(14);
@@ -2642,8 +2721,40 @@ module moonbow_slr_tb;
         end
       end
       ctx_unchecked_peer[23] = 1'b0;
-      check_status(1);
+
+      // the same wait with the first path around lanes 3 to 5 and 0 to 2
+      locked_profile_wait(22, 4'd12, 4.3);
+      locked_profile_wait(21, 4'd0, 1.3);
+      check_status(3);
       check_stores(20, 23);
+    endtask
+
+    // a load of peer held after word 1 while an occasion of the peer and three
+    // more arrive: the Kalman unit waits for the peer, the detector holds the
+    // third profile, and the fourth occasion's first profile write waits with
+    // the lanes holding their results
+    task automatic locked_profile_wait(int peer, logic [3:0] first_tag, real waiting_tap);
+      logic [255:0] loaded;
+      logic [63:0] params;
+      int serial;
+      int start_records;
+      params = make_params(16);
+      loaded = make_state(peer, 1'b1, params);
+      void'(ctx_submit(1'b1, peer, 0, loaded[127:0], 0));
+      serial = ctx_submit(1'b1, peer, 1, loaded[255:128], 0);
+      ctx_wait(serial, 5000.0);
+      start_records = records_received;
+      void'(send_occasion(peer, first_tag, 8'd8, 3.0, 1, 0));
+      void'(send_occasion(20, first_tag + 4'd1, 8'd8, 5.0, 1, 0));
+      void'(send_occasion(20, first_tag + 4'd2, 8'd8, 6.0, 1, 0));
+      void'(send_occasion(20, first_tag + 4'd3, 8'd8, waiting_tap, 0, 0));
+      wait_re_idle(40000.0);
+      wait_ns(3000.0);
+      if (records_received != start_records) begin
+        report_error("an occasion of a locked peer gave its record before the load finished");
+      end
+      void'(ctx_submit(1'b1, peer, 2, {64'd0, params}, 0));
+      wait_quiet(20000.0);
     endtask
 
     task automatic test_registers();
