@@ -32,6 +32,8 @@ test:
 	  "sign-off bench and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci" \
 	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
+	  "unit benches=$(MAKE) --no-print-directory unit" \
+	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
 	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early"
 
 bench:
@@ -285,3 +287,7 @@ signoff:
 # ============================================================================
 # End of the flow section
 # ============================================================================
+
+# Own checks of what sign-off does not measure (scan shift, four-state reset, hold-buffer budget, clock trees,
+# shift hold per chain), with the bad cases that each must reject
+include $(ROOT)/scripts/checks.mk
