@@ -194,3 +194,46 @@ proc report_cells { title } {
   }
   puts [format "Cells, %s: %d logic cells, %.1f um2, %.1f%% SLVT" $title $count $area [expr { 100.0 * $slvt / $count }]]
 }
+
+# Rising arrivals at the clock pins of the registers that launch into a macro's inputs, on the macro pin's own
+# clock port
+proc launch_arrivals { inst root_port scene } {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![regexp {clk$} [[$iterm getMTerm] getName]] } {
+      lappend inputs [sta_pin $iterm]
+    }
+  }
+  set arrivals {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if { ![regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> register_name register_pin] } { continue }
+    set register [$block findInst $register_name]
+    if { $register eq "NULL" || [is_macro $register] } { continue }
+    if { [clock_root [$register findITerm $register_pin]] ne $root_port } { continue }
+    set arrival [rise_arrival $pin $scene]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  return $arrivals
+}
+
+# Each SRAM clock pin against the mean of its launching registers (ps)
+proc report_sram_clocks { title } {
+  puts "SRAM clocks, $title:"
+  puts [format "%-52s %-6s %8s %14s %6s" pin scene "arrival" "launch mean" lead]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_macro $inst] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } { continue }
+      set root_port [clock_root $iterm]
+      foreach scene { slow fast } {
+        set arrivals [launch_arrivals $inst $root_port $scene]
+        if { ![llength $arrivals] } { continue }
+        set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+        set arrival [rise_arrival [sta_pin $iterm] $scene]
+        puts [format "%-52s %-6s %8.1f %14.1f %6.1f" [$inst getName]/[[$iterm getMTerm] getName] $scene $arrival $mean \
+          [expr { $mean - $arrival }]]
+      }
+    }
+  }
+}

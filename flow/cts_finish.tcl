@@ -34,21 +34,7 @@ foreach entry $::sram_clock_pins {
   set root_net [$block findNet $root_name]
   set root_port [[lindex [$root_net getBTerms] 0] getName]
 
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![regexp {clk$} [[$iterm getMTerm] getName]] } {
-      lappend inputs [sta_pin $iterm]
-    }
-  }
-  set arrivals {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if { ![regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> register_name register_pin] } { continue }
-    set register [$block findInst $register_name]
-    if { $register eq "NULL" || [is_macro $register] } { continue }
-    if { [clock_root [$register findITerm $register_pin]] ne $root_port } { continue }
-    set arrival [rise_arrival $pin slow]
-    if { $arrival ne "" } { lappend arrivals $arrival }
-  }
+  set arrivals [launch_arrivals $inst $root_port slow]
   if { ![llength $arrivals] } {
     $clock_pin connect $root_net
     utl::warn FLW 941 "$inst_name/$pin_name: no register of $root_port launches into it, left on the port"
@@ -142,11 +128,7 @@ read_sdc $::env(MOONBOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree "after the tree"
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  puts [format "SRAM clock %s/%s at %.1f ps (slow), %.1f ps (fast)" $inst_name $pin_name \
-    [rise_arrival [get_pins $inst_name/$pin_name] slow] [rise_arrival [get_pins $inst_name/$pin_name] fast]]
-}
+report_sram_clocks "after the tree"
 report_slack_by_clock "after the tree"
 
 # Setup first, then hold, whose buffers are counted apart

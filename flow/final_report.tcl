@@ -7,6 +7,7 @@ foreach scene { slow fast } {
 }
 
 report_tree "final"
+report_sram_clocks "final"
 report_slack_by_clock "final"
 report_hold_buffers "final"
 report_cells "final"
