@@ -36,3 +36,39 @@ a record beside this file.
      - not routed
      - see record
      - 48,320
+   * - `r03 <r03-first-route.rst>`_
+     - GDS
+     - +22.7
+     - 0
+     - +1.9
+     - 426 edges
+     - 0
+     - 7,098
+     - see record
+   * - `r04 <r04-scan-timing-and-eco.rst>`_
+     - GDS after ECO
+     - +27.8
+     - 0
+     - +5.2
+     - 3 edges, free tracks
+     - 0
+     - 7,097
+     - 52,885
+   * - `r05 <r05-lockup-bounds-and-port-buffers.rst>`_
+     - GDS after ECO
+     - +41.0 (sign-off)
+     - 0
+     - -14.2 (sign-off, shift)
+     - 3 edges, free tracks
+     - 0
+     - 7,082
+     - 52,676
+   * - `r06 <r06-shift-eco-per-corner.rst>`_
+     - GDS after ECO
+     - +43.3 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 3 edges, free tracks
+     - 0
+     - 7,108
+     - 53,053
