@@ -2060,6 +2060,12 @@ module moonbow_slr_tb;
       check_status(0);
       check_peer_store(1);
       check_peer_store(4);
+
+      // a start that finds the staging register empty long after the last
+      // pairing waits for a descriptor all the same
+      send_partial(4'd15, 20, -1);
+      smp_reset_at_waiting_start();
+      check_status(0);
     endtask
 
     // smp reset shortly after the REs queued so far were taken, while the
