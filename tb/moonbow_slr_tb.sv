@@ -322,7 +322,7 @@ module moonbow_slr_tb;
     end
   end
 
-  // The backpressure run needs about 270 occasions of 816 REs. The FIFO and
+  // The backpressure run sends 264 occasions of 816 REs. The FIFO and
   // the descrambler take one RE per clk_core cycle, so there the source runs
   // at 500 MHz to shorten the run; every other run uses the real clock.
   real smp_period = SMP_PERIOD;
