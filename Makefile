@@ -29,7 +29,7 @@ check-tools:
 .PHONY: test bench mutants early unit sim
 test:
 	@python3 scripts/run_steps.py \
-	  "sign-off bench and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci" \
+	  "sign-off bench, coverage and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci" \
 	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
 	  "unit benches=$(MAKE) --no-print-directory unit" \

@@ -228,9 +228,9 @@ module descrambler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_wait_q <= DESC_WAIT;
-    end else if (desc_pop) begin
+    end else if (desc_pop || !pairing) begin
       desc_wait_q <= DESC_WAIT;
-    end else if (desc_wait_q != 10'd0) begin
+    end else if (!desc_valid && desc_wait_q != 10'd0) begin
       desc_wait_q <= desc_wait_q - 10'd1;
     end
   end
