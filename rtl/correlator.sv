@@ -592,23 +592,23 @@ module correlator #(
   end
 
   // A pass is 816 reads in a row
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reading_q && !read_last |=> reading_q && (position_q == $past(position_q) + 10'd1));
 
   // The lanes take their parameters only after the generator has finished
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     first_1_q |-> !param_shift);
 
   // A finished accumulation is never overwritten before it reaches the chain
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (last_5_q || acc_pending_q) && !final_load |-> !group_acc_valid[0]);
 
   // Estimates fit the 14 bits that the lanes take
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     valid_2_q |-> (est_word[15:13] == {3{est_word[13]}}) && (est_word[31:29] == {3{est_word[29]}}));
 
   // The first write of an occasion follows the release of the previous profile
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     writing && write_first_q |-> !profile_busy_q);
 
 endmodule

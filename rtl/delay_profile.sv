@@ -48,7 +48,7 @@ module delay_profile (
   end
 
   // The profile handoff keeps the correlator's writes and the detector's reads apart
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(wr_en && rd_en));
 
 endmodule

@@ -55,8 +55,8 @@ module desc_queue #(
 
   assign head = entries[read_ptr];
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
-  level_at_most_four: assert property (@(posedge clk) disable iff (!rst_n) level <= 3'd4);
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !full);
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
+  level_at_most_four: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) level <= 3'd4);
 
 endmodule

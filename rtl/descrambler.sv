@@ -405,26 +405,26 @@ module descrambler (
   end
 
   // Handoff fields hold until taken
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     occ_valid && !occ_ready |=> occ_valid && $stable(occ_bank) && $stable(occ_tag) && $stable(occ_peer) && $stable(occ_rx_time));
 
   // Never more than one occasion per bank
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     occ_valid |-> !bank_busy_q[occ_bank]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     filling_q |-> !bank_busy_q[fill_bank_q] && !occ_valid_q && !complete_q);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     est_wr_en |-> !bank_busy_q[est_wr_bank]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bank_release_pulse |-> bank_busy_q[bank_release_id]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     desc_pop |-> desc_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({ev_occ_no_desc, ev_occ_tag_mismatch, ev_occ_truncated, ev_occ_reset, ev_desc_dropped, ev_re_dropped}));
 
 endmodule

@@ -45,7 +45,7 @@ module est_buffer (
     end
 
     // The descrambler fills only banks that the correlator does not own
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(bank_write && rd_en && rd_bank == 1'(bank)));
   end
 
@@ -84,10 +84,10 @@ module est_buffer (
     rd_data <= part_data[read_bank_q][read_part_q];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     est_wr_en |-> est_wr_addr < 10'(WORDS));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_en |-> rd_addr < 10'(WORDS));
 
 endmodule

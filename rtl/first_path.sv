@@ -517,15 +517,15 @@ module first_path (
   end
 
   // A detection holds its fields until it is taken
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     det_valid && !det_ready |=> det_valid && $stable(det_delay) && $stable(det_phase0) && $stable(det_phase1) && $stable(det_found));
 
   // A profile is never done while the previous one waits for its detection
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     prof_done_pulse |-> !pending_q);
 
   // No profile read after the release
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     prof_release_pulse |-> !prof_rd_en && read_left_q == 9'd0);
 
 endmodule

@@ -36,6 +36,6 @@ module handshake_tx (
   assign idle = !armed & !req & !ack_sync;
   assign done = req & ack_sync;
 
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> idle);
+  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> idle);
 
 endmodule

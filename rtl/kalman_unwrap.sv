@@ -411,10 +411,10 @@ module kalman_unwrap (
 
   // The write-back lands 27 cycles after the read, inside the 32-cycle window.
   /* verilator lint_off TICKCOUNT */
-  write_back_in_window: assert property (@(posedge clk) disable iff (!rst_n) $past(ctx_rd_valid && ctx_rd_ready, WRITE_LATENCY) |-> ctx_wr_valid);
+  write_back_in_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(ctx_rd_valid && ctx_rd_ready, WRITE_LATENCY) |-> ctx_wr_valid);
   /* verilator lint_on TICKCOUNT */
-  context_after_read: assert property (@(posedge clk) disable iff (!rst_n) ctx_rd_valid && ctx_rd_ready |=> ctx_data_valid);
-  resolve_in_two_cycles: assert property (@(posedge clk) disable iff (!rst_n) $past(running && step_q == STEP_PREDICT, 2) |-> running && step_q == STEP_RESOLVE);
-  innovation_within_half_cycle: assert property (@(posedge clk) disable iff (!rst_n) running && step_q == STEP_INNOV |-> $signed(innov) > -32'sd32768 && $signed(innov) <= 32'sd32768);
+  context_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctx_rd_valid && ctx_rd_ready |=> ctx_data_valid);
+  resolve_in_two_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(running && step_q == STEP_PREDICT, 2) |-> running && step_q == STEP_RESOLVE);
+  innovation_within_half_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) running && step_q == STEP_INNOV |-> $signed(innov) > -32'sd32768 && $signed(innov) <= 32'sd32768);
 
 endmodule

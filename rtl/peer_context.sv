@@ -358,10 +358,10 @@ module peer_context (
 
   assign state_rdata = select_q ? state_rdata_1 : state_rdata_0;
 
-  kalman_read_unlocked: assert property (@(posedge clk_core) disable iff (!rst_n || !core_fab_rst_n) kalman_read |-> !(access_active_q && access_peer_q == ctx_rd_peer));
-  write_back_in_flight: assert property (@(posedge clk_core) disable iff (!rst_n) ctx_wr_valid |-> inflight_q);
-  access_not_in_flight: assert property (@(posedge clk_core) disable iff (!rst_n || !core_fab_rst_n) (stage_low || fetch) |-> !(inflight_q && inflight_peer_q == slot_peer_q));
-  one_sram_user: assert property (@(posedge clk_core) disable iff (!rst_n || !core_fab_rst_n) $onehot0({ctx_wr_valid, kalman_read, fabric_sram}));
-  answer_for_request: assert property (@(posedge clk_core) disable iff (!core_fab_rst_n) answer |-> request_new);
+  kalman_read_unlocked: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || core_fab_rst_n !== 1'b1) kalman_read |-> !(access_active_q && access_peer_q == ctx_rd_peer));
+  write_back_in_flight: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) ctx_wr_valid |-> inflight_q);
+  access_not_in_flight: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || core_fab_rst_n !== 1'b1) (stage_low || fetch) |-> !(inflight_q && inflight_peer_q == slot_peer_q));
+  one_sram_user: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || core_fab_rst_n !== 1'b1) $onehot0({ctx_wr_valid, kalman_read, fabric_sram}));
+  answer_for_request: assert property (@(posedge clk_core) disable iff (core_fab_rst_n !== 1'b1) answer |-> request_new);
 
 endmodule

@@ -97,10 +97,10 @@ module re_fifo (
   );
 
   // Output holds until taken
-  assert property (@(posedge clk_core) disable iff (!rd_rst_n)
+  assert property (@(posedge clk_core) disable iff (rd_rst_n !== 1'b1)
     out_valid && !out_ready |=> out_valid && $stable(out_data));
 
-  assert property (@(posedge clk_smp) disable iff (!wr_rst_n)
+  assert property (@(posedge clk_smp) disable iff (wr_rst_n !== 1'b1)
     push |-> write_gray_q != {~read_gray_smp[6:5], read_gray_smp[4:0]});
 
 endmodule

@@ -136,7 +136,7 @@ module result_queue (
   assign fab_res_tvalid = out_valid_q & fab_rst_n;
   assign fab_res_tlast = 1'b1;
 
-  stored_in_range: assert property (@(posedge clk_fab) disable iff (!fab_rst_n) stored_q <= 9'd256);
-  record_held_until_taken: assert property (@(posedge clk_fab) disable iff (!fab_rst_n) fab_res_tvalid && !fab_res_tready |=> fab_res_tvalid && $stable(fab_res_tdata));
+  stored_in_range: assert property (@(posedge clk_fab) disable iff (fab_rst_n !== 1'b1) stored_q <= 9'd256);
+  record_held_until_taken: assert property (@(posedge clk_fab) disable iff (fab_rst_n !== 1'b1) fab_res_tvalid && !fab_res_tready |=> fab_res_tvalid && $stable(fab_res_tdata));
 
 endmodule

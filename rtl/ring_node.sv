@@ -330,18 +330,18 @@ module ring_node #(
   );
 
   // Crossing data held while the request is up
-  desc_head_stable: assert property (@(posedge clk_ring) disable iff (!ring_core_rst_n)
+  desc_head_stable: assert property (@(posedge clk_ring) disable iff (ring_core_rst_n !== 1'b1)
     desc_req |=> !desc_req || $stable(queue_head));
-  config_hold_stable: assert property (@(posedge clk_ring) disable iff (!ring_core_rst_n)
+  config_hold_stable: assert property (@(posedge clk_ring) disable iff (ring_core_rst_n !== 1'b1)
     config_req |=> !config_req || $stable({config_hold_enable, config_hold_shift, config_hold_factor,
                                             config_hold_hyp_step, config_hold_hyp_base}));
-  status_hold_stable: assert property (@(posedge clk_core) disable iff (!core_ring_rst_n)
+  status_hold_stable: assert property (@(posedge clk_core) disable iff (core_ring_rst_n !== 1'b1)
     status_req |=> !status_req || $stable(status_hold));
 
   // Staged descriptor held until popped
-  desc_pop_when_valid: assert property (@(posedge clk_core) disable iff (!core_ring_rst_n)
+  desc_pop_when_valid: assert property (@(posedge clk_core) disable iff (core_ring_rst_n !== 1'b1)
     desc_pop |-> desc_valid);
-  desc_staging_stable: assert property (@(posedge clk_core) disable iff (!core_ring_rst_n)
+  desc_staging_stable: assert property (@(posedge clk_core) disable iff (core_ring_rst_n !== 1'b1)
     desc_valid && !desc_pop |=> desc_valid && $stable({desc_peer, desc_tag, desc_hyps, desc_seed,
                                                        desc_rx_time, desc_tx_time, desc_turnaround}));
 

@@ -301,6 +301,6 @@ module ring_regs #(
   assign desc_data = {desc_peer, desc_tag, desc_hyps_mapped, desc_seed, desc_rx_time, desc_tx_time, desc_turnaround};
 
   out_valid_in_reset: assert property (@(posedge clk) !rst_n |-> !ring_out_valid);
-  post_refused_when_full: assert property (@(posedge clk) disable iff (!rst_n) post_refused |=> !ring_out_ack);
+  post_refused_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) post_refused |=> !ring_out_ack);
 
 endmodule
