@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 straps with the block pins on M9
+# Power grid: M1 and M2 rails, M5 and M6 straps, M7, M8 and M9 straps with the block pins on M9
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -12,16 +12,18 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -fol
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 2.656 -pitch 16.2 -offset 3.728
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 3.2
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 3.2
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
-# M6 and M8 run the same way, so M6 reaches the M9 straps by stacks through M7 and M8 (a stack from M5 to M8
-# left VDD unconnected). pdngen's default cut arrays break the deck's spacing above M6 and between M8 and M9, so
-# both connections get a wider cut pitch.
-add_pdn_connect -grid core_grid -layers {M6 M9} -cut_pitch 0.114
+# M6 reaches the M9 straps through M7 straps under them (M7 is at most 0.64 um wide), and M8. pdngen's default cut
+# arrays break the deck's V6 spacing (45 nm between 32 nm cuts) and its rules between M8 and M9, so each connection
+# above M6 gets a wider cut pitch.
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their supply pins run on M4, under the core's M5 straps
