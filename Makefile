@@ -10,7 +10,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: help
 help:
-	@echo "Tests: make test | bench | mutants | unit | sim TEST=name"
+	@echo "Tests: make test | bench | mutants | unit | sim TEST=name | own-checks | own-check-cases"
+	@echo "Views: make handoff"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | signoff"
 
@@ -291,3 +292,6 @@ signoff:
 # Own checks of what sign-off does not measure (scan shift, four-state reset, hold-buffer budget, clock trees,
 # shift hold per chain), with the bad cases that each must reject
 include $(ROOT)/scripts/checks.mk
+
+# Hand-off views from the final database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, hold report
+include $(ROOT)/scripts/handoff.mk

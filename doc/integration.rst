@@ -15,22 +15,33 @@ Hand-off views
 
    * - View
      - Made by
-   * - GDS, LEF
-     - the layout flow (``make final``), from the routed database
-   * - scan-inserted netlist
-     - the layout flow, written from the final database
+   * - GDS
+     - a copy of the final (ECO) GDS; the five SRAM cells are empty, since
+       these SRAMs have no layout
+   * - LEF
+     - an abstract of the final database, pins on M4 and M5, supplies on M9
    * - Liberty (slow and fast)
-     - the layout flow, one session per corner
+     - one session per corner, each with its own libraries and extraction,
+       from the functional SDC without its driving cell; functional mode
+       only, so the scan inputs have no arcs
+   * - scan-inserted netlist
+     - written from the final database, with the chain order traced from it
    * - SPEF
-     - extraction of the final database, one file per corner
+     - extraction of the final database per corner
    * - SDC
      - ``constraints/moonbow_slr_func.sdc`` and
-       ``constraints/moonbow_slr_shift.sdc``
+       ``constraints/moonbow_slr_shift.sdc``; both source the sign-off
+       helper ``/opt/signoff/sdc.tcl`` for the port budgets
+   * - pin order
+     - a table generated from the final DEF: edge, index, pin, direction,
+       layer and position
    * - hold report
      - the hold-buffer script, per clock, with SRAM inputs on their own line
 
-None of these files is kept in the repository; ``make`` rebuilds them from
-the sources.
+``make handoff`` writes them all into ``build/handoff/`` with a checksum
+manifest. None is kept in the repository; ``make`` rebuilds them from the
+sources. The Liberty models include the 5% derate but not the clock
+uncertainty, and must be timed with propagated clocks.
 
 Outline and pins
 ----------------
@@ -41,7 +52,8 @@ as block pins on M9; M8 and M9 must not be routed over the block by the chip
 top.
 
 The pin order is fixed by ``flow/pin_place.tcl``, which places every pin
-before placement and marks it fixed:
+before placement and marks it fixed. The exact positions are in the pin
+order table of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +66,9 @@ before placement and marks it fixed:
        ``re_valid``, ``re_ready``, ``re_index[0..15]``, ``re_data[0..47]``,
        on M5
    * - north
-     - just west of the north macro row: ``rst_core_n``, ``clk_core``,
-       ``clk_fab``, ``rst_fab_n``, ``rst_smp_n``, ``clk_smp``, ``clk_ring``,
-       ``rst_ring_n``, ``scan_en``, ``scan_mode``; then, over the north
+     - just west of the north macro row: ``clk_core``, ``clk_fab``,
+       ``rst_core_n``, ``rst_fab_n``, ``clk_ring``, ``clk_smp``,
+       ``rst_ring_n``, ``rst_smp_n``, ``scan_en``, ``scan_mode``; then, over the north
        macros from west to east, the context port (request controls, peer,
        word, request data, response controls, response data) and the result
        stream (``tvalid``, ``tready``, ``tlast``, ``tdata[0..127]``), on M5
