@@ -12,9 +12,13 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -fol
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 2.656 -pitch 16.2 -offset 3.728
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 3.2
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 3.2
+
+# M8 and M9 carry nothing else, and M9 has 0.4 ohm a square: they are as wide as the deck allows (2 um) and as
+# close as its 1 um spacing for wide metal, with margin, so that the drop between bumps stays small. M7 straps
+# run under every second M9 pair.
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 2.656 -pitch 12.8 -offset 3.728
+add_pdn_stripe -grid core_grid -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 3.2
+add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 3.2
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
