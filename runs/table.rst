@@ -72,3 +72,21 @@ a record beside this file.
      - 0
      - 7,108
      - 53,053
+   * - `r07 <r07-full-signoff-and-grid-vias.rst>`_
+     - GDS after ECO, sign-off
+     - +18.7 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 7,102
+     - 53,331
+   * - `r08 <r08-dense-top-straps.rst>`_
+     - GDS after ECO, sign-off
+     - +33.7 (flow)
+     - 0
+     - +6.0 (flow)
+     - 2 edges, free tracks
+     - 0
+     - 7,136
+     - 53,416
