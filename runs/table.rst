@@ -90,3 +90,12 @@ a record beside this file.
      - 0
      - 7,136
      - 53,416
+   * - `r09 <r09-whole-signoff.rst>`_
+     - whole sign-off, 28 of 29
+     - +44.2 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 2 edges, free tracks
+     - 0
+     - 7,139
+     - 53,416
