@@ -91,7 +91,7 @@ a record beside this file.
      - 7,136
      - 53,416
    * - `r09 <r09-whole-signoff.rst>`_
-     - whole sign-off, 28 of 29
+     - SIGNOFF PASS (with --record)
      - +44.2 (sign-off)
      - 0
      - +3.8 (sign-off)
