@@ -283,7 +283,9 @@ $(ROUTED_PICTURE): $(ECO_GDS) $(ROOT)/flow/layout_picture.tcl
 signoff:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory eco
-	signoff run $(SIGNOFF_CONFIG) -D layout=build/flow/results/asap7/$(DESIGN)/eco/6_final
+	signoff run $(SIGNOFF_CONFIG) -D layout=build/flow/results/asap7/$(DESIGN)/eco/6_final; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks DEF=$(ECO_RESULTS)/6_final.def NETLIST=$(ECO_RESULTS)/6_final.v \
+	    SPEF=$(ECO_RESULTS)/6_final.spef CHAINS=$(ORFS_RESULTS)/$(DESIGN).scan_chains.txt || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section

@@ -21,6 +21,12 @@ the clocking and reset rules, the floorplan and the main budgets.
    :local:
    :depth: 1
 
+Status
+------
+
+The RTL is frozen at commit b690fe1. After freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
 Data flow
 ---------
 

@@ -6,30 +6,47 @@ demodulator, correlates the channel estimates against up to 128 delay
 hypotheses in eight lanes, finds the first path and its phase, and updates a
 per-peer Kalman filter that resolves the carrier-cycle ambiguity and fuses the
 phase with the round-trip delay. It is one flat ASAP7 block at 1.0 GHz with
-about 48,000 placed instances and 15 SRAM macros, on a 4.5:1 strip.
+about 48,000 placed cells and 15 SRAM macros, on a 4.5:1 strip.
 
-![Placed layout](doc/layout.png)
+![Routed layout after the ECO (run r09, drawn by make routed-picture)](doc/layout.png)
 
-The block is **not signed off**. The design is built at full size through
-placement; the clock trees, routing and the full sign-off are the next stage.
-What is open stands in `signoff/pending` and `tb/pending`.
+The routed, full-size layout passes the machine's sign-off command: run r09
+gave SIGNOFF PASS on every check in both modes at SS, TT and FF (the first
+whole run failed only for want of a recorded figure row; the second, with
+`--record`, passed). One target of the specification that sign-off does not
+measure is still missed and stands in `signoff/pending`: clk_core's skew at
+SS is 98 ps when the SRAM clock pins, hung on the register tree as early
+sinks, are counted (50.5 ps between registers alone). The block is therefore
+not fully signed off against the specification.
+
+The RTL is frozen at commit b690fe1 (see the specification, "Status"). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | clk_core 1.0 ns at SS 0.63 V 100 C, 5% OCV | placed, scan in: clk_core WNS +47.0 ps, TNS 0 | r02 |
-| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896 | bench workload |
-| Size | about 50,000 placed instances | 48,320 placed (40,554 synthesized cells) | r02, r01 |
-| Outline | 4.5:1, starting utilization 52% | 4.52:1, 52.1% (core 390.6 x 86.4 um) | r02 |
-| Vt mix | SLVT at most 35% of instances | 16.6% of logic cells | r02 |
-| Scan | 16 chains within 10% | 474 to 475 flops (0.2% apart) | r02 |
-| Hold | SS and FF, hold buffers under 10% of cell area per clock | not yet routed | |
-| Clock trees | clk_core, clk_fab skew 80 ps, insertion 350 ps | not yet built | |
-| Static IR | 3% per rail, 3 mW per SRAM | not yet run | |
-| DRC, LVS | no class of error beyond a stock block's | not yet run | |
+| Setup | clk_core 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +44.2 ps worst (clk_core); clk_fab +381, clk_smp +3,594, clk_ring +487 ps; TNS 0 | r09 sign-off |
+| Hold | SS and FF, both modes | func FF +3.8 ps, func SS +18.8 ps, shift FF +3.8 ps | r09 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +5.8 ps over 16 chains | own checks on r09 |
+| Hold buffers | under 10% of cell area, per clock | 4.97% in all: clk_core 3.26%, clk_fab 0.62%, clk_ring 0.44%, clk_smp 0.00%; SRAM inputs 0.23%, 0.23%, 0.19% | own checks on r09 |
+| Clock trees | clk_core, clk_fab skew 80 ps, insertion 350 ps | clk_core 282.5 ps, skew 98.0 ps with SRAM sinks (50.5 ps registers) at SS: **missed**; clk_fab 275.5 ps, 44.8 ps | own checks on r09 |
+| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896 | r09 bench workload |
+| Size | about 50,000 placed instances | 53,416 placed with taps and macros (48,404 cells); 40,627 synthesized | r09 |
+| Outline | 4.5:1, starting utilization 52% | die 392.9 x 90.7 um, core 390.8 x 86.4 um, 52.0% at floorplan (54.4% final) | r09 |
+| Vt mix | SLVT at most 35% of instances | 15.3% | own checks on r09 |
+| Scan | 16 chains within 10% | 474 to 475 flops (0.2% apart), all 16 shifted in simulation | own checks on r09 |
+| Static IR | 3% per rail, 3 mW per SRAM | 2.73% from the proposed bump array (r08); 1.63% fed over all M9 pins (r09) | r08, r09 |
+| Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r09 sign-off |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r09 sign-off |
+| Power | | 99.2 mW at TT on the workload, 85.0 mW of it the SRAMs at 3 mW each (estimate: typical-only SRAM views) | r09 sign-off |
+| Coverage, mutants | 90% lines and branches; mutant bars | 100% and 100%; 27 of 30 and 20 of 20 caught | r09 sign-off |
 
-Runs are described in [runs/](runs/table.rst).
+The SRAM macros have typical-only timing views, so every figure that rests
+on their paths carries the 10% derate and is an estimate. Runs are described
+in [runs/](runs/table.rst); the verification plan and its results are in
+[doc/verification.rst](doc/verification.rst).
 
 ## Building and testing
 
@@ -42,7 +59,11 @@ placement with its own checks and the equivalence proof of the placed netlist
 against the RTL, the bad inputs that each own check must reject, and the
 early sign-off of the placed design. It closes with a pass/fail count. Other
 targets: `make bench`, `make unit` (unit benches), `make sim TEST=name`,
-`make place`, `make layout-picture`.
+`make place`, `make eco` (routed layout with its ECO), `make own-checks`
+(the project's own checks, on the placed design or a layout given by `DEF`,
+`NETLIST`, `SPEF` and `CHAINS`), `make handoff` (GDS, LEF, Liberty, netlist,
+SPEF, SDC, pin order, hold report) and `make signoff`, which rebuilds every
+result from a clean flow folder to the ECO's GDS and runs the whole sign-off.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also needs Verilator,
