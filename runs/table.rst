@@ -99,3 +99,12 @@ a record beside this file.
      - 0
      - 7,139
      - 53,416
+   * - `r10 <r10-closing-signoff.rst>`_
+     - whole sign-off, SIGNOFF PASS
+     - +44.2 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 2 edges, free tracks
+     - 0
+     - 7,139
+     - 53,416

@@ -10,7 +10,7 @@ about 48,000 placed cells and 15 SRAM macros, on a 4.5:1 strip.
 
 ![Routed layout after the ECO (run r09, drawn by make routed-picture)](doc/layout.png)
 
-The routed, full-size layout passes the machine's sign-off command: run r09
+The routed, full-size layout passes the machine's sign-off command: runs r09 and r10
 gave SIGNOFF PASS on every check in both modes at SS, TT and FF (the first
 whole run failed only for want of a recorded figure row; the second, with
 `--record`, passed). One target of the specification that sign-off does not
@@ -37,7 +37,7 @@ test, written in its commit.
 | Outline | 4.5:1, starting utilization 52% | die 392.9 x 90.7 um, core 390.8 x 86.4 um, 52.0% at floorplan (54.4% final) | r09 |
 | Vt mix | SLVT at most 35% of instances | 15.3% | own checks on r09 |
 | Scan | 16 chains within 10% | 474 to 475 flops (0.2% apart), all 16 shifted in simulation | own checks on r09 |
-| Static IR | 3% per rail, 3 mW per SRAM | 2.73% from the proposed bump array (r08); 1.63% fed over all M9 pins (r09) | r08, r09 |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 2.20%, VSS 2.73% from the proposed bump array | r10 sign-off |
 | Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r09 sign-off |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r09 sign-off |
 | Power | | 99.2 mW at TT on the workload, 85.0 mW of it the SRAMs at 3 mW each (estimate: typical-only SRAM views) | r09 sign-off |
