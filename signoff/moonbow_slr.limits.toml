@@ -88,3 +88,8 @@ load_ff = 10
 figure = "occasion_lane_cycles"
 value = "bench_occasion_cycles * bench_lanes"
 max = 208896
+
+# outline: 4.5:1 core at 52% starting utilization, from the netlist frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 35700
