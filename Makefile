@@ -13,7 +13,7 @@ help:
 	@echo "Tests: make test | bench | mutants | unit | sim TEST=name | own-checks | own-check-cases"
 	@echo "Views: make handoff"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
-	@echo "       make cts | grt | route | final | eco | signoff"
+	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
@@ -239,7 +239,7 @@ $(CTS_ODB): $(PLACED_ODB) $(LAYOUT_HOOKS)
 	@sed -n '/^Clock trees, after repair/,/^Hold buffers/p;/^Hold buffers/,/^$$/p' $(ORFS_LOGS)/4_1_cts.log
 
 grt: $(GRT_ODB)
-$(GRT_ODB): $(CTS_ODB) $(ROOT)/flow/global_route.tcl
+$(GRT_ODB): $(CTS_ODB) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/clock_lib.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
 
 route: $(ROUTED_ODB)
@@ -278,6 +278,17 @@ $(ROUTED_PICTURE): $(ECO_GDS) $(ROOT)/flow/layout_picture.tcl
 	  PICTURE_RESOLUTION=0.5 PICTURE_FILE=$(ROUTED_PICTURE) $(VIEW_EXE) -no_init -exit $(ROOT)/flow/layout_picture.tcl \
 	  > $(FLOW_BUILD)/routed_picture.log 2>&1
 	@test -s $(ROUTED_PICTURE) || (tail -5 $(FLOW_BUILD)/routed_picture.log; exit 1)
+
+# Pictures of the final layout by unit and of the clock trees over the floorplan, from the ECO's DEF. The DEF is
+# a plain prerequisite, so a missing one stops here without starting the flow.
+PYTHON_EXE ?= /opt/eda/bin/python
+PICTURES := $(addprefix $(FLOW_BUILD)/$(DESIGN).,layout.png layout_small.png clock_trees.png)
+.PHONY: pictures
+pictures: $(PICTURES)
+$(PICTURES) &: $(ECO_RESULTS)/6_final.def $(ROOT)/scripts/draw_layout.py
+	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(ECO_RESULTS)/6_final.def --lef $(PICTURE_LEFS) \
+	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN), routed, after the ECO" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
+	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
 # The whole sign-off, from a clean flow folder to the ECO's GDS
 signoff:

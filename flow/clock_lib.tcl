@@ -237,3 +237,132 @@ proc report_sram_clocks { title } {
     }
   }
 }
+
+# SRAM tree of a clock: a root buffer beside the first buffer on the port's net, a spine to one buffer for each
+# group of drivers within the given span along x (a group of one hangs on the spine), and the drivers
+proc sram_tree { port_net name drivers span } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set first ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] } { set first [$iterm getInst] }
+  }
+  set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] ${name}_root]
+  set spine [odb::dbNet_create $block ${name}_spine]
+  if { $first eq "" } {
+    lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] ok x y
+  } else {
+    lassign [$first getLocation] x y
+  }
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $spine
+
+  # Groups along the strip
+  set sorted [lsort -command { apply { { a b } { expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] } } } } $drivers]
+  set groups {}
+  set group {}
+  foreach driver $sorted {
+    set driver_x [lindex [$driver getLocation] 0]
+    if { [llength $group] && [ord::dbu_to_microns [expr { $driver_x - [lindex [[lindex $group 0] getLocation] 0] }]] > $span } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $driver
+  }
+  lappend groups $group
+
+  set index 0
+  foreach group $groups {
+    if { [llength $group] == 1 } {
+      [[lindex $group 0] findITerm A] connect $spine
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach driver $group {
+      lassign [$driver getLocation] driver_x driver_y
+      incr sum_x $driver_x
+      incr sum_y $driver_y
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${name}_group_$index]
+    set group_net [odb::dbNet_create $block ${name}_group_$index]
+    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $spine
+    [$buffer findITerm Y] connect $group_net
+    foreach driver $group { [$driver findITerm A] connect $group_net }
+    incr index
+  }
+  utl::info FLW 950 "$name: root on [$port_net getName], $index groups for [llength $drivers] SRAM clock pins"
+}
+
+# Delay buffers ahead of an SRAM clock driver while the pin comes early, out again while it comes late, then the
+# driver's size nearest the aim: {delay buffers added, arrival}. parasitics is the command that estimates wires.
+proc tune_branch { driver clock_pin target tolerance name parasitics } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set arrival [rise_arrival [sta_pin $clock_pin] slow]
+  set delays 0
+  while { $arrival < $target - $tolerance && $delays < 16 } {
+    lassign [$driver getLocation] driver_x driver_y
+    insert_buffer -load_pins [sta_pin [$driver findITerm A]] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    {*}$parasitics
+    set arrival [rise_arrival [sta_pin $clock_pin] slow]
+    incr delays
+  }
+  while { $arrival > $target + $tolerance } {
+    set input [$driver findITerm A]
+    set delay_net [$input getNet]
+    set upstream [driver_iterm $delay_net]
+    if { $upstream eq "NULL" || ![string match ${name}_clock_delay* [[$upstream getInst] getName]] } { break }
+    set delay_buffer [$upstream getInst]
+    set feed [[$delay_buffer findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $delay_net
+    $input connect $feed
+    {*}$parasitics
+    set arrival [rise_arrival [sta_pin $clock_pin] slow]
+    incr delays -1
+  }
+  set sized [list [expr { abs($arrival - $target) }] [[$driver getMaster] getName]]
+  foreach size { BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L } {
+    $driver swapMaster [$db findMaster $size]
+    {*}$parasitics
+    set try [rise_arrival [sta_pin $clock_pin] slow]
+    if { abs($try - $target) < [lindex $sized 0] } { set sized [list [expr { abs($try - $target) }] $size] }
+  }
+  $driver swapMaster [$db findMaster [lindex $sized 1]]
+  {*}$parasitics
+  return [list $delays [rise_arrival [sta_pin $clock_pin] slow]]
+}
+
+# SRAM clock pins of the balanced clocks set again, each the lead ahead of the mean arrival of the registers that
+# launch into it: {pin arrival aim} for each
+proc tune_sram_clocks { clocks lead tolerance parasitics } {
+  set block [ord::get_db_block]
+  set result {}
+  foreach inst [$block getInsts] {
+    if { ![is_macro $inst] } { continue }
+    foreach clock_pin [$inst getITerms] {
+      if { ![regexp {clk$} [[$clock_pin getMTerm] getName]] || [$clock_pin getNet] eq "NULL" } { continue }
+      set root_port [clock_root $clock_pin]
+      if { $root_port ni $clocks } { continue }
+      set driver [[driver_iterm [$clock_pin getNet]] getInst]
+      set name [regsub {_clock_buffer$} [$driver getName] {}]
+      set arrivals [launch_arrivals $inst $root_port slow]
+      if { ![llength $arrivals] } { continue }
+      set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead }]
+      lassign [tune_branch $driver $clock_pin $target $tolerance $name $parasitics] delays arrival
+      set label [$inst getName]/[[$clock_pin getMTerm] getName]
+      utl::info FLW 951 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f" $label $delays \
+        [[$driver getMaster] getName] $arrival $target]
+      lappend result [list $label $arrival $target]
+    }
+  }
+  return $result
+}

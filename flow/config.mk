@@ -54,13 +54,15 @@ export POST_RESIZE_TCL   = $(MOONBOW_ROOT)/flow/report_clocks.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MOONBOW_ROOT)/flow/report_clocks.tcl
 
 
-# Clock trees: LVT buffers on M5 wire values, SRAM clock pins off the tree and back on it as early sinks, about
-# 40 ps ahead of the registers that drive them. Sign-off holds clock pins to 60 ps of slew at the typical corner.
+# Clock trees: LVT buffers on M5 wire values for the registers; the SRAM clock pins get trees of their own from
+# each clock port, set 35 +/- 10 ps ahead of the registers that drive them (specification, clock-tree budget).
+# Sign-off holds clock pins to 60 ps of slew at the typical corner.
 export PRE_CTS_TCL  = $(MOONBOW_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(MOONBOW_ROOT)/flow/cts_finish.tcl
 export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -max_skew 50 -max_slew 70
-export MOONBOW_SRAM_CLOCK_LEAD = 40
+export MOONBOW_SRAM_CLOCK_LEAD = 35
+export MOONBOW_SRAM_CLOCK_TOLERANCE = 10
 
 # Port delays follow the built tree, so the constraints are read again before repair (cts_finish.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1

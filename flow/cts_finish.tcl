@@ -3,6 +3,7 @@ source $::env(MOONBOW_ROOT)/flow/clock_lib.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
+report_tree "from the tree builder"
 
 # clk_fab follows clk_core
 # Both come edge-aligned from one PLL, and the smaller tree comes out earlier: buffers at its root delay it until
@@ -19,70 +20,92 @@ utl::info FLW 944 [format "clk_fab: %d buffers at the root, mean arrival %.1f ps
   $delay_buffers [mean_arrival clk_fab slow] [mean_arrival clk_core slow]]
 
 # SRAM clock pins
-# Each pin gets a buffer of its own beside it, fed from the net of the clock's buffer tree (never behind a clock
-# gate) that brings the pin nearest to the mean arrival of the registers that launch into the SRAM, less the lead.
-# The SRAM then samples its inputs later than those registers change them, which is the hold that its inputs need,
-# and still reads the data of the same edge. Nets near the pin are tried first, so that the wire to the buffer is
-# short and the tree above is not slowed.
+# The SRAMs of a clock get a tree of their own from the clock port. A root buffer beside the port's first buffer
+# drives a spine to one buffer for each group of SRAMs within 80 um along the strip, and that buffer drives
+# delay buffers and a driver at each SRAM's clock pin of the group. A stage takes 30 to 45 ps at SS, so the tree
+# has three, and the delay buffers make up the rest. It adds one input to the port's net, so the registers keep
+# their balance. The delay buffers and the driver's size set each pin the lead ahead of the mean arrival of the
+# registers that launch into the SRAM.
 set lead $::env(MOONBOW_SRAM_CLOCK_LEAD)
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set tree_nets [dict create]
+set tolerance $::env(MOONBOW_SRAM_CLOCK_TOLERANCE)
+set balanced_clocks { clk_core clk_fab }
+set db [ord::get_db]
+set driver_master [$db findMaster BUFx8_ASAP7_75t_L]
+
+# Drivers
+set branches {}
+set drivers_by_port [dict create]
+set root_nets [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   set inst [$block findInst $inst_name]
   set clock_pin [$inst findITerm $pin_name]
   set root_net [$block findNet $root_name]
   set root_port [[lindex [$root_net getBTerms] 0] getName]
+  dict set root_nets $root_port $root_net
 
+  lassign [$clock_pin getAvgXY] ok pin_x pin_y
+  set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]_$pin_name
+  set driver [odb::dbInst_create $block $driver_master ${name}_clock_buffer]
+  set branch_net [odb::dbNet_create $block ${name}_clock]
+  $driver setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm Y] connect $branch_net
+  $clock_pin connect $branch_net
+  # clk_smp has no skew limit: the FIFO's write clock hangs on the tree net nearest to it, and hold repair pays
+  # for the few picoseconds it comes late.
+  if { $root_port ni $balanced_clocks } {
+    set nearest ""
+    foreach candidate [buffer_tree_nets $root_net slow] {
+      set net [lindex $candidate 0]
+      set distance [distance_to_net $net $pin_x $pin_y]
+      if { $nearest eq "" || $distance < [lindex $nearest 0] } { set nearest [list $distance $net] }
+    }
+    [$driver findITerm A] connect [lindex $nearest 1]
+  } else {
+    dict lappend drivers_by_port $root_port $driver
+  }
+  lappend branches [list $inst $clock_pin $root_port $driver $name]
+}
+
+# Spines
+dict for { root_port drivers } $drivers_by_port {
+  sram_tree [dict get $root_nets $root_port] ${root_port}_sram $drivers 80.0
+}
+estimate_parasitics -placement
+
+# Delay buffers ahead of each driver, then the driver's size for the last picoseconds
+foreach branch $branches {
+  lassign $branch inst clock_pin root_port driver name
+  set pin_label [$inst getName]/[[$clock_pin getMTerm] getName]
   set arrivals [launch_arrivals $inst $root_port slow]
   if { ![llength $arrivals] } {
-    $clock_pin connect $root_net
-    utl::warn FLW 941 "$inst_name/$pin_name: no register of $root_port launches into it, left on the port"
+    utl::warn FLW 941 "$pin_label: no register of $root_port launches into it"
     continue
   }
   set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   set target [expr { $mean - $lead }]
+  lassign [tune_branch $driver $clock_pin $target $tolerance $name {estimate_parasitics -placement}] delays arrival
 
-  # Each try takes the nearest net whose arrival, plus the delay down to the pin that the last try measured,
-  # comes within 12 ps of the target; up to six tries, and the best stays.
-  if { ![dict exists $tree_nets $root_name] } { dict set tree_nets $root_name [buffer_tree_nets $root_net slow] }
-  lassign [$clock_pin getAvgXY] ok pin_x pin_y
-  set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]_$pin_name
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-  set buffer_net [odb::dbNet_create $block ${name}_clock]
-  $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $buffer_net
-  $clock_pin connect $buffer_net
-  set best ""
-  set tried {}
-  set offset 20.0
-  for { set try 0 } { $try < 6 } { incr try } {
-    set candidates {}
-    foreach candidate [dict get $tree_nets $root_name] {
-      lassign $candidate net arrival
-      if { [$net getName] in $tried } { continue }
-      set miss [expr { abs($arrival + $offset - $target) }]
-      lappend candidates [list [expr { $miss <= 12.0 ? 0 : 1 }] [distance_to_net $net $pin_x $pin_y] $miss $net $arrival]
-    }
-    set candidates [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $candidates]]]
-    lassign [lindex $candidates 0] bucket distance miss net net_arrival
-    lappend tried [$net getName]
-    set input [$buffer findITerm A]
-    if { [$input getNet] ne "NULL" } { $input disconnect }
-    $input connect $net
+  # A pin at the far end of its group can come late through the group's buffer, with no delay buffer to take
+  # out: it moves to the spine.
+  set spine [$block findNet ${root_port}_sram_spine]
+  set input [$driver findITerm A]
+  if { $arrival > $target + $tolerance && $spine ne "NULL" && [[$input getNet] getName] ne [$spine getName] } {
+    $input disconnect
+    $input connect $spine
     estimate_parasitics -placement
-    set arrival [rise_arrival [sta_pin $clock_pin] slow]
-    set offset [expr { $arrival - $net_arrival }]
-    if { $best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target) } { set best [list $net $arrival] }
-    if { abs($arrival - $target) <= 8.0 } { break }
+    lassign [tune_branch $driver $clock_pin $target $tolerance $name {estimate_parasitics -placement}] more_delays arrival
+    incr delays $more_delays
   }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $best 0]
-  utl::info FLW 942 [format "%s/%s from %s at %.0f ps, %d launching registers at %.0f to %.0f ps, mean %.0f" \
-    $inst_name $pin_name [[lindex $best 0] getName] [lindex $best 1] [llength $arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+  utl::info FLW 942 [format "%s: %d delay buffers, %s driver, %.1f ps against an aim of %.1f (%d launching registers, mean %.1f)" \
+    $pin_label $delays [[$driver getMaster] getName] $arrival $target [llength $arrivals] $mean]
+
+  if { abs($arrival - $target) > $tolerance } {
+    set message [format "%s clocked %.1f ps off its aim" $pin_label [expr { $arrival - $target }]]
+    if { $root_port in $balanced_clocks } { utl::error FLW 947 $message }
+    utl::warn FLW 947 $message
+  }
 }
 global_connect
 

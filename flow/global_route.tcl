@@ -3,3 +3,17 @@
 # crosses them. It has no cell pins to reach there, so it keeps back less than the layers below.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# SRAM clocks on routed wires
+# The tree step estimates the SRAM trees' long spine wires about 30 ps slower than they route. A first global
+# route gives their real layers, and the SRAM clock pins are set again on its parasitics before the flow routes
+# and repairs for good.
+source $::env(MOONBOW_ROOT)/flow/clock_lib.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_sram_clocks "on the first global route"
+tune_sram_clocks { clk_core clk_fab } $::env(MOONBOW_SRAM_CLOCK_LEAD) $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) \
+  { estimate_parasitics -global_routing }
+detailed_placement
+report_sram_clocks "after setting them again"
