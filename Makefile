@@ -52,15 +52,20 @@ MODELS := $(wildcard models/*.sv)
 unit:
 	@python3 scripts/run_unit_benches.py $(UNIT_BUILD)
 
-# One run of the top-level bench in the simulator of the sign-off bench, e.g. make sim TEST=hyps SEED=3
+# One run of the top-level bench in the simulator of the sign-off bench, e.g. make sim TEST=hyps SEED=3. ACTIVITY=1
+# runs it as the extra bench of the sign-off configuration does: with the activity monitors bound and judged.
 TEST ?= workload
 SEED ?= 1
+ACTIVITY ?=
 BENCH_FILES = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+ACTIVITY_FILES = $(if $(ACTIVITY),tb/moonbow_activity_monitors.sv)
+SIM_DIR = $(BUILD)/sim$(if $(ACTIVITY),_activity)
 sim:
-	mkdir -p $(BUILD)/sim
+	mkdir -p $(SIM_DIR)
 	verilator --binary --timing --assert -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module moonbow_slr_tb \
-	  -Mdir $(BUILD)/sim $(RTL_FILES) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1 || (tail -20 $(BUILD)/sim/build.log; exit 1)
-	$(BUILD)/sim/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) +period_ns=1.0
+	  -Mdir $(SIM_DIR) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	  || (tail -20 $(SIM_DIR)/build.log; exit 1)
+	$(SIM_DIR)/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) $(if $(ACTIVITY),+activity) +period_ns=1.0
 
 # ============================================================================
 # Flow: synthesis, floorplan, placement and their checks
@@ -296,7 +301,9 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	signoff run $(SIGNOFF_CONFIG) -D layout=build/flow/results/asap7/$(DESIGN)/eco/6_final; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks DEF=$(ECO_RESULTS)/6_final.def NETLIST=$(ECO_RESULTS)/6_final.v \
-	    SPEF=$(ECO_RESULTS)/6_final.spef CHAINS=$(ORFS_RESULTS)/$(DESIGN).scan_chains.txt || status=1; exit $$status
+	    SPEF=$(ECO_RESULTS)/6_final.spef CHAINS=$(ORFS_RESULTS)/$(DESIGN).scan_chains.txt || status=1; \
+	  $(MAKE) --no-print-directory own-check-cases-routed DEF=$(ECO_RESULTS)/6_final.def \
+	    SPEF=$(ECO_RESULTS)/6_final.spef || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section

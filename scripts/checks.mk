@@ -108,8 +108,19 @@ shift-hold:
 
 # Each case in tests/cases/checks damages the layout (Tcl) or the RTL (patch) in one way. Its first line names the
 # check that must fail, an "expect:" line what the failure must say, and a "layout: placed" line pins the placed design.
-OWN_CASES := $(sort $(wildcard $(ROOT)/tests/cases/checks/*.tcl $(ROOT)/tests/cases/checks/*.patch))
+# A case with a "layout: routed" line needs the clock trees of the final layout, so own-check-cases-routed runs it on
+# the DEF and SPEF given (make signoff does), and own-check-cases, which CI runs on the placed design, leaves it out.
+ALL_OWN_CASES := $(sort $(wildcard $(ROOT)/tests/cases/checks/*.tcl $(ROOT)/tests/cases/checks/*.patch))
+ROUTED_CASES := $(shell grep -l '^\# layout: routed' $(ALL_OWN_CASES) /dev/null)
+OWN_CASES ?= $(filter-out $(ROUTED_CASES),$(ALL_OWN_CASES))
+
+.PHONY: own-check-cases-routed
+own-check-cases-routed:
+	@test -n "$(SPEF)" && test -s "$(DEF)" || { echo "FAIL own-check-cases-routed: give the final DEF and SPEF"; exit 1; }
+	@$(OWN_MAKE) own-check-cases OWN_CASES="$(ROUTED_CASES)" DEF=$(DEF) SPEF=$(SPEF)
+
 own-check-cases:
+	@test -n "$(OWN_CASES)" || { echo "FAIL own-check-cases: no case"; exit 1; }
 	@for case in $(OWN_CASES); do \
 	  name=$$(basename $$case); name=$${name%.*}; \
 	  target=$$(head -1 $$case | sed -E 's/^# *([a-z-]+) .*/\1/'); \

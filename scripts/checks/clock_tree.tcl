@@ -9,6 +9,7 @@ set limits {
   clk_ring {}
 }
 set corner $::env(CHECK_CORNER)
+set figures [dict create]
 
 read_layout
 
@@ -30,37 +31,46 @@ if { ![tree_built $networks] } {
 
 set timing [read_timing]
 puts "Clock arrival at the sinks at $corner ($timing), ps"
-puts [format "  %-9s %6s %8s %8s %8s %8s %16s" clock sinks earliest latest mean skew "registers' skew"]
+puts [format "  %-9s %-10s %6s %8s %8s %8s %8s" clock sinks count earliest latest mean skew]
 
+# Registers and SRAM clock pins apart, then together; each figure is held to the clock's limit.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set arrivals {}
-  set register_arrivals {}
+  set groups [dict create registers {} "SRAM pins" {}]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if { ![string is double -strict $arrival] } { continue }
-    lappend arrivals $arrival
-    if { ![get_property [get_cells -of_objects $pin] is_memory] } { lappend register_arrivals $arrival }
+    set group [expr { [get_property [get_cells -of_objects $pin] is_memory] ? "SRAM pins" : "registers" }]
+    dict lappend groups $group $arrival
   }
-  if { ![llength $arrivals] } {
+  dict set groups "all sinks" [concat [dict get $groups registers] [dict get $groups "SRAM pins"]]
+  if { ![llength [dict get $groups "all sinks"]] } {
     verdict "$name arrival" 0 "no sink with a clock arrival"
     continue
   }
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  set skew [expr { $latest - $earliest }]
-  set register_skew [expr { [tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals] }]
-  puts [format "  %-9s %6d %8.1f %8.1f %8.1f %8.1f %16.1f" $name [llength $arrivals] $earliest $latest $mean $skew \
-    $register_skew]
-
-  # The SRAMs hang early on the register tree on purpose, and still count into the skew.
-  if { [dict exists $limits $name] && [llength [dict get $limits $name]] } {
-    lassign [dict get $limits $name] insertion_max skew_max
-    verdict "$name insertion" [expr { $latest <= $insertion_max }] \
-      [format "%.1f ps latest arrival at %s (at most %d)" $latest $corner $insertion_max]
-    verdict "$name skew" [expr { $skew <= $skew_max }] \
-      [format "%.1f ps between earliest and latest sink at %s (at most %d)" $skew $corner $skew_max]
+  set limited [expr { [dict exists $limits $name] && [llength [dict get $limits $name]] }]
+  if { $limited } { lassign [dict get $limits $name] insertion_max skew_max }
+  dict for { group arrivals } $groups {
+    if { ![llength $arrivals] } { continue }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set skew [expr { $latest - $earliest }]
+    puts [format "  %-9s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $name $group [llength $arrivals] $earliest $latest $mean $skew]
+    dict set figures $name $group [list $earliest $latest $mean $skew]
+  }
+  if { [llength [dict get $groups "SRAM pins"]] } {
+    set lead [expr { [lindex [dict get $figures $name registers] 2] - [lindex [dict get $figures $name "SRAM pins"] 2] }]
+    puts [format "  %-9s SRAM pins' mean lead on the registers' mean: %.1f ps" $name $lead]
+  }
+  if { !$limited } { continue }
+  verdict "$name insertion" [expr { [lindex [dict get $figures $name "all sinks"] 1] <= $insertion_max }] \
+    [format "%.1f ps latest arrival at %s (at most %d)" [lindex [dict get $figures $name "all sinks"] 1] $corner $insertion_max]
+  foreach group { registers "SRAM pins" "all sinks" } {
+    if { ![dict exists $figures $name $group] } { continue }
+    set skew [lindex [dict get $figures $name $group] 3]
+    verdict "$name skew, [lindex $group 0]" [expr { $skew <= $skew_max }] \
+      [format "%.1f ps from earliest to latest, %s, at %s (at most %d)" $skew $group $corner $skew_max]
   }
 }
 
