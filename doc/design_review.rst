@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-a second reading of the plan added S1 to S5. Each finding below was shown
+a second reading of the plan added S1 to S5. When the clock trees were
+rebuilt with SRAM trees of their own, the changed clock-tree section was
+reviewed again in the same way, against the requirements alone (C1 to C6). Each finding below was shown
 with a failing case, and the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
 not run yet.
@@ -54,14 +56,16 @@ not run yet.
        its synchronous reset, so ``fab_res_tvalid`` stayed unknown.
      - medium
      - Every clock gate's enable includes its domain's internal reset.
-     - reset runs of the bench; four-state reset simulation (not run yet)
+     - reset runs of the bench; four-state reset simulation (own checks)
    * - R6
      - 1,525 SRAM input pins needed about 36 ps of hold delay each at FF,
        half of the hold-buffer budget with the delay cells barred.
      - medium
-     - SRAM clock pins are early sinks of the register tree, the hold-delay
+     - SRAM clock pins are clocked ahead of their registers, the hold-delay
        cells are allowed, and SRAM input hold is reported on its own line.
-     - clock-tree run and hold-buffer script (not run yet)
+       The early sinks on the register tree were later replaced by SRAM
+       trees of their own (C1 to C6).
+     - own hold-buffer check, run r11 (SRAM inputs 0.31%, 0.30% and 0.27%)
    * - R7
      - The register file's pins are on its 28 um edge and the parameter
        SRAM's on its 21.6 um edge, not on a 42 um edge.
@@ -112,3 +116,54 @@ not run yet.
      - ``LANES`` is fixed at 8, the only count from 6 to 10 that divides 128.
        Filling partial passes across antennas or occasions was not built.
      - workload figure ``occasion_cycles`` times ``lanes`` in sign-off
+   * - C1
+     - The SRAM and register trees part at the port, so 5% OCV applies to
+       both branches in full (about 20 ps at FF), and hold fails on the
+       earliest launching register, up to 24 ps before the mean that the
+       lead is set against. The smallest FF lead of 11 ps then gives no
+       saving, and the SRAM input hold cells were understated.
+     - high
+     - The budget text counts OCV and the earliest launcher, and claims
+       only part of the saving. SRAM input hold is repaired on the data
+       inputs and measured on its own lines.
+     - own hold-buffer check (SRAM input lines per clock) and sign-off hold
+       at FF, run r11
+   * - C2
+     - The lead moves hold onto the SRAM outputs: 1,216 read data outputs
+       lose L plus OCV at FF.
+     - low
+     - None needed: the SRAM's clock-to-output delay is 218 ps, far above
+       any lead, so its outputs meet hold without cells. Stated in the
+       section.
+     - sign-off hold at FF, run r11
+   * - C3
+     - Scan shift was not covered. With one test clock on all four ports, a
+       chain from a clk_smp flop into a clk_core flop misses hold by about
+       135 ps at FF.
+     - high
+     - The section points to the lockup latches at every change of tree in
+       a chain, and to the shift-hold check per chain.
+     - own shift-hold check per chain at FF, sign-off shift hold, run r11
+   * - C4
+     - clk_fab had no budget, and clk_core and clk_fab were matched only by
+       their mean arrivals, with no tolerance at either corner.
+     - medium
+     - The budget table has a clk_fab column, and the section gives the
+       mean match at the tree step and after routing at SS and FF.
+     - own clock-tree check (both clocks, both corners), run r11
+   * - C5
+     - A FIFO built of 4,096 flops hung on one distant clk_smp leaf net
+       would break the slew limit.
+     - low
+     - None needed: the FIFO is the 64 x 64 register-file macro with its own
+       write clock pin, one sink on its own driver.
+     - sign-off electrical (clock slew), run r11
+   * - C6
+     - The lead tolerance is not shown after routing: the leads are set on
+       the first global route, while the register spread grows by 11 ps
+       and the spine wires change by about 30 ps from estimate to route.
+     - medium
+     - The clock-tree check prints each clock's range of SRAM leads at SS
+       and FF. The leads are not set again after routing, since the skew
+       keeps 21 ps of margin; the section says so.
+     - own clock-tree check, run r11 (leads 21 to 42 ps at SS)

@@ -594,6 +594,32 @@ Clocks
 In scan shift the chip drives all four clock ports from one 100 MHz test
 clock, timed as ``scan_clk``.
 
+Clock gating and SRAM enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register group that does not load on every cycle sits behind a clock
+gate (an ICG cell behind the ``clock_gate`` wrapper). A gate is open only in
+the cycles in which its group loads, and during its domain's internal reset.
+Likewise every SRAM is enabled only in a cycle in which it is written, or
+read for data that the unit then uses. Power estimates rest on these rules,
+so they are part of the function:
+
+* While the block is idle, every clock gate is closed and every SRAM's
+  enable is low, with one exception. Idle means that the descriptor queue is
+  empty, no occasion is being received, correlated, detected or updated, the
+  result queue is empty, no fabric or ring transfer is in progress and no
+  reset is asserted. The exception is the status snapshot: its handshake
+  from clk_core to clk_ring runs without pause, so that a register read
+  returns counters at most 1 us old, and the snapshot registers on both sides
+  load once per handshake.
+* The first-path detector's working registers are clocked from the cycle in
+  which a detection starts until the detector is idle again, which is at
+  most 816 cycles per occasion, and in no other cycle.
+* The parameter SRAM is enabled in exactly the cycles of a Kalman context
+  read, the read of a fabric store and the write of a fabric load, so over a
+  run it is enabled once per Kalman update, once per completed store and
+  once per completed load.
+
 Crossings
 ~~~~~~~~~
 
@@ -721,13 +747,103 @@ and M8 and M9 straps that bring power to the block pins on M9.
 Clock trees
 ~~~~~~~~~~~
 
-clk_core and clk_fab are balanced to the same insertion delay (about 300 ps,
-at most 350 ps) with at most 80 ps of skew each, because they cross about
-300 um of strip. SRAM clock pins hang on the register tree as early sinks
-about 40 ps ahead of the registers that drive them. The 1,525 clocked SRAM
-input pins need 50 ps of hold (55 ps derated), and clocking the SRAM early
-keeps their hold repair small; it is reported on its own line of the
-hold-buffer budget (10% of standard-cell area, per clock).
+clk_core and clk_fab come edge-aligned from one PLL, so their trees are
+balanced to the same insertion delay, at most 350 ps, and each has at most
+80 ps of skew at SS and at FF. Every clock pin of a tree is a sink, the SRAM
+clock pins included. The trees cross about 300 um of strip.
+
+Each clock has two trees from its port. The register tree is built by the
+tree builder (LVT buffers BUFx4 to BUFx16f, a BUFx24 root) with the SRAM
+clock pins taken off, and reaches every register and clock gate. clk_fab's
+tree is smaller and comes out earlier, so buffers at its root delay it until
+the mean register arrivals of the two clocks meet. The SRAM tree starts at a
+BUFx24 beside the first buffer on the port's net, runs a spine to one BUFx16f
+for each group of SRAMs within 80 um along the strip, and ends in a driver
+beside each SRAM clock pin with BUFx2 delay buffers ahead of it. The SRAM tree
+adds a single input to the port's net, so it leaves the register tree's
+balance as it is. The delay buffers and the driver's size set each SRAM clock
+pin a lead L ahead of the mean arrival of the registers that launch into that
+SRAM. The pins are set once on placement estimates and again on the wires of a
+first global route, because the estimates make the spine's long wires about
+30 ps slower than they route.
+
+clk_smp has no skew limit, and its small tree lies far from the FIFO, so the
+FIFO's write clock hangs on the nearest clk_smp tree net and comes about
+50 ps after its launching registers at SS. Hold repair pays for it.
+
+Skew budget
+^^^^^^^^^^^
+
+The SRAM lead is set by the SRAM input hold. Each of the 1,525 clocked SRAM
+input pins needs 50 ps of hold in the typical-only view, 55 ps with the 10%
+derate on the macro, and the hold uncertainty adds 10 ps. A register launches
+its data one clock-to-output delay (about 25 ps at FF) after its own clock, so
+with the SRAM clocked at the same time as its registers each input would need
+about 40 ps of hold delay at FF. The SRAM and register trees part at the port,
+so the 5% OCV derate applies to both branches in full and takes about 15 ps
+of any lead at FF, and hold is met against the earliest launching register,
+not their mean. The lead therefore saves only part of the 40 ps. The rest is
+repaired with delay cells on the SRAM data inputs and reported on their own
+lines of the hold-buffer budget (10% of standard-cell area, per clock). The
+SRAM outputs need no such repair, because the SRAM's clock-to-output delay is
+218 ps.
+
+The skew limit bounds the lead. With a register spread S, a lead L and a
+tolerance T on the lead, the earliest SRAM pin lies at most L + T before the
+mean of its launching registers, and that mean lies at most S before the
+latest register, so the skew over all sinks is at most S + L + T. The table
+gives the budget at SS, where every delay is largest, and the figures of
+run r11.
+
+.. list-table:: Skew budget at SS
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Item
+     - Budget
+     - clk_core (ps)
+     - clk_fab (ps)
+   * - register spread S, routed
+     - 35 ps
+     - 21 at the tree step, 32 routed
+     - 7 at the tree step, 15 routed
+   * - SRAM lead L on the registers' mean
+     - 35 ps
+     - 33 on average
+     - 18
+   * - tolerance T on each pin's lead
+     - 10 ps
+     - leads 21 to 42
+     - leads 17 to 18
+   * - all sinks, at most S + L + T
+     - 80 ps
+     - 59
+     - 26
+
+The leads are set to 35 +/- 10 ps on the first global route, and detailed
+routing moves them by up to 15 ps more, mostly earlier. They are not set
+again on the routed wires, since the skew keeps 21 ps of margin at SS.
+
+At FF the cell delays shrink to about 0.6 of their SS values and the wires
+less. In run r11 the clk_core registers spread over 24 ps, the SRAM leads
+are 16 to 33 ps and all sinks lie within 46 ps, and clk_fab's are 11 ps, 11
+ps and 18 ps. clk_fab's mean register arrival follows clk_core's within 8 ps
+at SS when the tree is built, and lies 17 ps after it at SS and 15 ps at FF
+once routed. Paths between the two clocks are timed with both trees as
+built.
+
+In scan shift one test clock drives all four clock ports, whose trees differ
+by up to 80 ps in insertion. A chain that passes from one tree to another
+has a lockup latch there (see Test below), and the own shift-hold check
+reports the FF hold of every chain.
+
+.. figure:: clock_trees.png
+   :width: 100%
+
+   The clk_core (blue) and clk_fab (red) trees over the floorplan, as driver
+   to load lines, drawn by ``scripts/draw_layout.py`` (``make pictures``)
+   from the final layout. The SRAM trees are the long lines from the north
+   middle to the macro rows.
 
 Test
 ~~~~

@@ -59,9 +59,11 @@ foreach clock [all_clocks] {
     puts [format "  %-9s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $name $group [llength $arrivals] $earliest $latest $mean $skew]
     dict set figures $name $group [list $earliest $latest $mean $skew]
   }
-  if { [llength [dict get $groups "SRAM pins"]] } {
-    set lead [expr { [lindex [dict get $figures $name registers] 2] - [lindex [dict get $figures $name "SRAM pins"] 2] }]
-    puts [format "  %-9s SRAM pins' mean lead on the registers' mean: %.1f ps" $name $lead]
+  if { [llength [dict get $groups "SRAM pins"]] && [llength [dict get $groups registers]] } {
+    lassign [dict get $figures $name registers] - - register_mean
+    lassign [dict get $figures $name "SRAM pins"] sram_earliest sram_latest sram_mean
+    puts [format "  %-9s SRAM pins' lead on the registers' mean: %.1f ps on average, %.1f to %.1f ps" $name \
+      [expr { $register_mean - $sram_mean }] [expr { $register_mean - $sram_latest }] [expr { $register_mean - $sram_earliest }]]
   }
   if { !$limited } { continue }
   verdict "$name insertion" [expr { [lindex [dict get $figures $name "all sinks"] 1] <= $insertion_max }] \
