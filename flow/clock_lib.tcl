@@ -287,7 +287,7 @@ proc sram_tree { port_net name drivers span } {
       incr sum_y $driver_y
     }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${name}_group_$index]
-    set group_net [odb::dbNet_create $block ${name}_group_$index]
+    set group_net [odb::dbNet_create $block ${name}_group_${index}_clock]
     $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $spine
@@ -309,7 +309,7 @@ proc tune_branch { driver clock_pin target tolerance name parasitics } {
     lassign [$driver getLocation] driver_x driver_y
     insert_buffer -load_pins [sta_pin [$driver findITerm A]] -buffer_cell BUFx2_ASAP7_75t_L \
       -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
     {*}$parasitics
     set arrival [rise_arrival [sta_pin $clock_pin] slow]
     incr delays
