@@ -86,6 +86,7 @@
    "models/fakeregfile_64x64.sv",
    "models/ICGx1_ASAP7_75t_L.sv",
    "tb/moonbow_model_pkg.sv",
+   "tb/moonbow_activity_pkg.sv",
    "tb/moonbow_slr_tb.sv"
   ],
   "inc": [],

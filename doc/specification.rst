@@ -613,8 +613,13 @@ so they are part of the function:
   returns counters at most 1 us old, and the snapshot registers on both sides
   load once per handshake.
 * The first-path detector's working registers are clocked from the cycle in
-  which a detection starts until the detector is idle again, which is at
-  most 816 cycles per occasion, and in no other cycle.
+  which a detection starts until the Kalman unit takes its result, and in
+  no other cycle. The detection itself takes at most 816 cycles. The result
+  then waits while the Kalman unit cannot take it, which happens only while
+  a fabric context access holds a peer lock or the result queue is full, so
+  over a run the gate is open for at most 816 cycles per detection plus the
+  cycles in which a context access is in progress on the fabric port or
+  ``fab_res_tvalid`` is high with ``fab_res_tready`` low.
 * The parameter SRAM is enabled in exactly the cycles of a Kalman context
   read, the read of a fabric store and the write of a fabric load, so over a
   run it is enabled once per Kalman update, once per completed store and

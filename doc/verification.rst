@@ -18,6 +18,14 @@ Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The
 twelve runs take about 16 s together in Verilator, and each also passes in
 the four-state simulator.
 
+The sign-off configuration runs the twelve runs a second time as an extra
+bench, with ``+activity`` and with ``tb/moonbow_activity_monitors.sv``,
+which binds a monitor into the clock-gate cell of every ``clock_gate``
+wrapper and the macro of every SRAM wrapper and names the wrapper in its
+messages. The design's own bench may not reach inside the design, so these
+runs count for coverage and mutants, not for the bench check or gate-level
+simulation. ``make sim TEST=name ACTIVITY=1`` repeats one of them.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -61,23 +69,53 @@ the four-state simulator.
        second configuration write while the first is crossing
    * - ``random`` (seeds 1 and 2)
      - a light mix of the above
+   * - any run with ``+activity``
+     - the rules of "Clock gating and SRAM enables". Idle: once the bench's
+       own state shows the block idle (no descriptor, occasion, record,
+       fabric or ring transfer, or reset) and 1 us has passed for the last
+       ring transfer to cross, no gated clock edge and no SRAM enable for
+       2 us. The status snapshot is the stated exception: its two gates,
+       ``u_ring_node.u_status_hold_gate`` (clk_core) and
+       ``u_ring_node.u_status_shadow_gate`` (clk_ring), are exempt by name
+       and open about 33 times each in the window. Work gate:
+       ``u_first_path.u_work_gate`` clocked, outside core resets, in at most
+       816 cycles per occasion that reached the detector, plus the clk_core
+       cycles in which a context access is in progress or
+       ``fab_res_tvalid`` is high with ``fab_res_tready`` low, both seen at
+       the ports. An access counts from its word 0 taken to the response to
+       its word 2 taken; one left without word 2 keeps its peer locked, so
+       it counts until the next word 0 or a core or fab reset. Parameter
+       SRAM: ``ce`` of ``u_peer_context.u_param_ram`` high in exactly as
+       many cycles as the model counts Kalman updates (records with a path
+       found), store reads (word 0 of a store) and completed loads
 
 Sign-off results
 ----------------
 
 ``signoff run signoff/moonbow_slr.toml --only lock,design,bench,coverage,mutants``
 passes: all runs, 100% of lines and branches (862 points, 6 excluded with
-reasons in the sign-off configuration), and the mutant bars. Three mutants of
-the first draw survive. Each changes no output that the specification fixes:
+reasons in the sign-off configuration), 29 of 30 mutants caught and 20 of
+20 in control logic. The design's own runs alone catch 27 and 20; the
+activity runs catch the two that change only power:
+
+* the enable of ``u_first_path.u_work_gate`` stuck at 1 (mutant 19): the
+  gate opens in the idle window;
+* ``ce`` of ``u_peer_context.u_param_ram`` stuck at 1 (mutant 27): the SRAM
+  is enabled in the idle window.
+
+In that sign-off run, ``test=reset_ring,activity`` caught both. On patched
+copies of the RTL each also fails all twelve activity runs, in Verilator
+and in the four-state simulator, while the design's own runs pass. The
+first also breaks the work-gate bound in every run but ``backpressure``,
+whose long result waits allow it; the second breaks the parameter SRAM
+count in every run.
+
+One mutant of the first draw survives, and changes no output that the
+specification fixes:
 
 * ``first_path.sv`` line 325, ``state_q == INTERPOLATE`` stuck at 1 in
   ``fraction_setup``: the extra set-ups in the divide and scale states are
   overwritten before use.
-* the enable of ``u_first_path.u_work_gate`` stuck at 1: no register behind
-  the gate changes while the detector is idle, so only power differs.
-* ``ce`` of ``u_peer_context.u_param_ram`` stuck at 1: the extra reads are
-  never used, because each reader captures the data in the cycle after its
-  own read.
 
 A second draw (``--seed 2``) left three more of the same kind: the reset
 value of ``read_pending_q``, which only reloads read data that nothing reads
@@ -126,3 +164,5 @@ Not checked
   assertions, not bench checks.
 * Scan mode in the RTL bench; the chains are tested by the own shift
   simulation on the scan-inserted netlist.
+* Clock-gate and SRAM activity on the netlists: gate-level simulation runs
+  the design's own bench, which binds no monitor.

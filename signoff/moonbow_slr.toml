@@ -96,6 +96,13 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "a chain's last flop drives scan_out from its own clock; the pins carry data only in shift, where one clock drives every register"
 
+# Clock-gate and SRAM-enable activity: the design's bench with monitors bound into the clock_gate and SRAM wrappers,
+# which the design's own bench may not reach; it counts for coverage and mutants
+[[extra_bench]]
+top = "moonbow_slr_tb"
+files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_activity_pkg.sv", "tb/moonbow_slr_tb.sv", "tb/moonbow_activity_monitors.sv"]
+plusargs = ["+test=workload +activity", "+test=reset_core +activity", "+test=reset_fab +activity", "+test=reset_smp +activity", "+test=reset_ring +activity", "+test=backpressure +activity", "+test=hyps +activity", "+test=pairing +activity", "+test=context +activity", "+test=registers +activity", "+test=random +seed=1 +activity", "+test=random +seed=2 +activity"]
+
 # Coverage
 [[coverage.exclude]]
 module = "first_path"

@@ -145,6 +145,7 @@ module moonbow_slr_tb;
 
   import moonbow_model_pkg::*;
   import moonbow_stimulus_pkg::*;
+  import moonbow_activity_pkg::*;
 
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -416,6 +417,128 @@ module moonbow_slr_tb;
   function automatic logic judged(real at);
     return at > INITIAL_RESET_NS + REOPEN_NS;
   endfunction
+
+  // ---------------------------------------------------------------------
+  // clock-gate and SRAM activity, judged with +activity where the monitors of
+  // tb/moonbow_activity_monitors.sv are bound
+
+  localparam int WORK_CYCLES_PER_OCCASION = 816;
+  localparam real IDLE_NS = 2000.0;
+
+  // the bench's own counts for the detector's work gate and the parameter SRAM
+  logic activity_judged = 1'b0;
+  int detections = 0;
+  int kalman_updates = 0;
+  int store_reads = 0;
+  int loads_written = 0;
+
+  function automatic logic in_reset_window(real at);
+    for (int domain = 0; domain < 4; domain++) begin
+      if (may_be_closed(domain, at)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a gate opens during its domain's reset, so the work gate is not counted
+  // from a core pin falling until clk_core has reopened
+  task automatic end_core_reset_window();
+    fork
+      begin
+        #(REOPEN_NS + 0.1);
+        core_reset_window = may_be_closed(DOMAIN_CORE, $realtime);
+      end
+    join_none
+  endtask
+
+  initial begin : first_core_reset_window
+    #(INITIAL_RESET_NS);
+    end_core_reset_window();
+  end
+
+  // the work gate's allowed waits, in clk_core cycles (two per clk_fab cycle)
+  // seen at the ports: a context access in progress, or fab_res_tvalid high
+  // with fab_res_tready low. An access runs from its word 0 taken to the
+  // response to its word 2 taken, and longer where its lock lasts longer: left
+  // without word 2, until the next word 0 or a core or fab reset; dropped by a
+  // reset, until the pin rises
+  longint access_cycles = 0;
+  longint result_wait_cycles = 0;
+  longint work_wait_cycles = 0;
+
+  initial begin : work_wait_count
+    logic locked;
+    logic lock_write;
+    logic [6:0] lock_peer;
+    logic [1:0] lock_next;
+    // per request taken and not yet answered: its response ends the access
+    logic ends_access[$];
+    int ending;
+    logic req_fire;
+    logic rsp_fire;
+    logic in_progress;
+    logic result_wait;
+    logic dropped;
+    locked = 1'b0;
+    dropped = 1'b0;
+    forever begin
+      @(posedge clk_fab);
+      #(fab_period - SAMPLE_LEAD);
+      req_fire = fab_ctx_req_valid === 1'b1 && fab_ctx_req_ready === 1'b1;
+      rsp_fire = fab_ctx_rsp_valid === 1'b1 && fab_ctx_rsp_ready === 1'b1;
+      ending = 0;
+      foreach (ends_access[i]) begin
+        if (ends_access[i]) begin
+          ending++;
+        end
+      end
+      in_progress = locked || ending > 0 || (req_fire && fab_ctx_req_word == 2'd0);
+      result_wait = fab_res_tvalid === 1'b1 && fab_res_tready !== 1'b1;
+      if (in_progress) begin
+        access_cycles += 2;
+      end
+      if (result_wait) begin
+        result_wait_cycles += 2;
+      end
+      if (in_progress || result_wait) begin
+        work_wait_cycles += 2;
+      end
+      // this cycle's handshakes
+      if (rsp_fire && ends_access.size() > 0) begin
+        void'(ends_access.pop_front());
+      end
+      if (req_fire) begin
+        if (fab_ctx_req_word == 2'd0) begin
+          locked = 1'b1;
+          lock_write = fab_ctx_req_write;
+          lock_peer = fab_ctx_req_peer;
+          lock_next = 2'd1;
+          ends_access.push_back(1'b0);
+        end else if (locked && fab_ctx_req_write == lock_write && fab_ctx_req_peer == lock_peer &&
+                     fab_ctx_req_word == lock_next) begin
+          if (lock_next == 2'd2) begin
+            locked = 1'b0;
+            ends_access.push_back(1'b1);
+          end else begin
+            lock_next = 2'd2;
+            ends_access.push_back(1'b0);
+          end
+        end else begin
+          // ignored request: the access in progress goes on
+          ends_access.push_back(1'b0);
+        end
+      end
+      // a core or fab reset drops the access and its responses
+      if (rst_core_n !== 1'b1 || rst_fab_n !== 1'b1) begin
+        dropped = 1'b1;
+      end else if (dropped) begin
+        dropped = 1'b0;
+        locked = 1'b0;
+        ends_access.delete();
+      end
+    end
+  end
 
   function automatic logic phase_clear(real last_edge, real period);
     real since;
@@ -1114,6 +1237,10 @@ module moonbow_slr_tb;
                detection.found ? int'(detection.h0) : -1, entry.intended_tap);
     end
     records_done++;
+    detections++;
+    if (detection.found) begin
+      kalman_updates++;
+    end
     peer = int'(entry.desc.peer);
     if (!entry.race_load) begin
       return model.update_occasion(entry.desc, detection);
@@ -1268,6 +1395,7 @@ module moonbow_slr_tb;
         ctx_staged[0] = request.data;
         expectation.data = 128'd1;
       end else begin
+        store_reads++;
         ctx_snapshot_state = model.state[peer];
         ctx_snapshot_params = model.params[peer];
         expectation.data = ctx_snapshot_state[127:0];
@@ -1282,6 +1410,7 @@ module moonbow_slr_tb;
         end else begin
           expectation.data = 128'd3;
           ctx_active = 1'b0;
+          loads_written++;
           if (!ctx_unchecked_peer[peer]) begin
             model.load(peer, {ctx_staged[1], ctx_staged[0]}, request.data[63:0]);
           end
@@ -1427,6 +1556,9 @@ module moonbow_slr_tb;
       if (domain == DOMAIN_RING) begin
         ring_reopened = 1'b0;
       end
+      if (domain == DOMAIN_CORE) begin
+        core_reset_window = 1'b1;
+      end
       case (domain)
         DOMAIN_CORE: rst_core_n = 1'b0;
         DOMAIN_FAB: rst_fab_n = 1'b0;
@@ -1445,6 +1577,9 @@ module moonbow_slr_tb;
         DOMAIN_SMP: rst_smp_n = 1'b1;
         default: rst_ring_n = 1'b1;
       endcase
+      if (domain == DOMAIN_CORE) begin
+        end_core_reset_window();
+      end
       $display("[%0.0f ns] reset of domain %0d released", $realtime, domain);
     endtask
 
@@ -1599,6 +1734,87 @@ module moonbow_slr_tb;
       end
     endtask
 
+    // idle as the specification defines it, from the bench's own state: no
+    // descriptor queued or staged, no occasion in the pipeline or waiting
+    // for a descriptor, no record in the result queue, no fabric or ring
+    // transfer and no reset
+    function automatic logic block_idle();
+      return re_queue.size() == 0 && !re_valid && !framing.filling && framing.queue.size() == 0 &&
+             post_requests.size() == 0 && expected.size() == 0 && ring_requests.size() == 0 &&
+             ctx_requests.size() == 0 && ctx_expectations.size() == 0 && !ctx_active && !fab_ctx_req_valid &&
+             $realtime > waiting_start_time + 1023.0 * core_period && !in_reset_window($realtime);
+    endfunction
+
+    // while the block is idle, no clock gate opens, the status snapshot's two aside, and no SRAM is enabled
+    task automatic check_idle();
+      int background;
+      real limit;
+      background = ring_background_percent;
+      ring_background_percent = 0;
+      limit = $realtime + 20000.0;
+      while (!block_idle()) begin
+        if ($realtime > limit) begin
+          report_error("the block did not become idle for the activity window");
+          ring_background_percent = background;
+          return;
+        end
+        @(posedge clk_fab);
+      end
+
+      // the last ring transfer has crossed to clk_core
+      wait_ns(CROSSING_NS + RACE_MARGIN);
+      if (!block_idle()) begin
+        report_error("the block left its idle state before the activity window");
+      end
+      wait_quiet_instant();
+      $display("[%0.0f ns] idle window of %0.0f ns", $realtime, IDLE_NS);
+      idle_window = 1'b1;
+      wait_ns(IDLE_NS);
+      wait_quiet_instant();
+      idle_window = 1'b0;
+      ring_background_percent = background;
+    endtask
+
+    // the work gate's cycles and the parameter SRAM's enables over the run
+    function automatic void check_activity();
+      longint bound;
+      longint wanted;
+      if (!activity_judged) begin
+        return;
+      end
+      if (monitors == 0 || work_gates != 1 || param_rams != 1 || status_gates != 2) begin
+        report_error($sformatf(
+            "activity monitors: %0d bound, %0d work gate, %0d parameter SRAM and %0d status gates, expected 1, 1 and 2",
+            monitors, work_gates, param_rams, status_gates));
+        return;
+      end
+      // at most 816 cycles per detection, plus the cycles of context access or result wait
+      bound = longint'(WORK_CYCLES_PER_OCCASION) * longint'(detections) + work_wait_cycles;
+      $display("activity: work gate clocked in %0d cycles out of core reset, at most %0d for %0d detections and %0d %s",
+               work_cycles, bound, detections, work_wait_cycles, "cycles of context access or result wait");
+      $display("activity: %0d cycles of context access, %0d of result wait", access_cycles, result_wait_cycles);
+
+      // once per Kalman update, store read and load write
+      wanted = longint'(kalman_updates) + longint'(store_reads) + longint'(loads_written);
+      $display("activity: parameter SRAM enabled in %0d cycles for %0d updates, %0d stores and %0d loads", param_enables,
+               kalman_updates, store_reads, loads_written);
+      $display("activity: %0d gated clock edges and SRAM enables while the block was idle, %0d of %s", idle_faults,
+               status_idle_edges, "the status snapshot's gates besides");
+
+      if (idle_faults > 0) begin
+        report_error($sformatf("%0d gated clock edges or SRAM enables while the block was idle", idle_faults));
+      end
+      if (work_cycles > bound) begin
+        report_error($sformatf("work gate of the first-path detector clocked in %0d cycles, over %0d (%0d %s, %0d %s)",
+                               work_cycles, bound, detections, "detections", work_wait_cycles,
+                               "cycles of context access or result wait"));
+      end
+      if (param_enables != wanted) begin
+        report_error($sformatf("parameter SRAM enabled in %0d cycles, expected %0d (%0d updates, %0d stores, %0d loads)",
+                               param_enables, wanted, kalman_updates, store_reads, loads_written));
+      end
+    endfunction
+
     task automatic start_run();
       logic [31:0] id;
       model = new();
@@ -1620,6 +1836,7 @@ module moonbow_slr_tb;
     endtask
 
     task automatic finish_run();
+      check_activity();
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -1707,6 +1924,8 @@ module moonbow_slr_tb;
       while (expected.size() > 0) begin
         $display("[%0.0f ns] occasion %0d lost in the core reset", $realtime, expected[0].serial);
         void'(expected.pop_front());
+        // it may have reached the detector
+        detections++;
       end
       framing.core_reset(staged_lost);
       records_done = 0;
@@ -3009,6 +3228,7 @@ module moonbow_slr_tb;
       random_state = random_state * 31 + 32'(test_name[i]);
     end
     builder = new(random_state);
+    activity_judged = $test$plusargs("activity");
     watchdog_ns = 400000.0;
     if (test_name == "backpressure") begin
       watchdog_ns = 2500000.0;
@@ -3037,6 +3257,9 @@ module moonbow_slr_tb;
       "random": steps.test_random();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
+    if (activity_judged) begin
+      steps.check_idle();
+    end
     steps.finish_run();
   end
 

@@ -1,0 +1,99 @@
+// Activity monitors of the clock gates and SRAMs (specification, "Clock gating and SRAM enables"). A gated clock
+// edge or an SRAM enable inside an idle window that the bench opens is a fault, except at the two gates of the
+// status snapshot, which the rule exempts; the work gate of the first-path detector and the parameter SRAM are
+// counted for the bench's checks at the end of a run.
+//
+// Each clock_gate wrapper holds one ICG cell, whose GCLK is the wrapper's gated_clk, and each SRAM wrapper one
+// macro, whose enables are the wrapper's ce (we and re for the register file). The monitors are bound into the cell
+// and the macros, which stay when sign-off flattens the design for its mutants, and name the wrapper they sit in.
+// Only the extra bench of signoff/moonbow_slr.toml reads this file, since the design's own bench may not reach
+// inside the design.
+
+// rising edges of a gated clock
+module gate_activity (
+  input logic gated_clk
+);
+  import moonbow_activity_pkg::*;
+
+  string wrapper;
+  bit work_gate;
+  bit status_gate;
+  bit reported = 1'b0;
+
+  initial begin
+    wrapper = wrapper_of($sformatf("%m"));
+    work_gate = is_instance(wrapper, WORK_GATE);
+    status_gate = is_instance(wrapper, STATUS_HOLD_GATE) || is_instance(wrapper, STATUS_SHADOW_GATE);
+    monitors++;
+    if (work_gate) begin
+      work_gates++;
+    end
+    if (status_gate) begin
+      status_gates++;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    // idle exception: the status snapshot loads once per handshake
+    if (idle_window && status_gate) begin
+      status_idle_edges++;
+    end else if (idle_window) begin
+      idle_faults++;
+      // the first edge of each window
+      if (!reported) begin
+        $display("[%0.0f ns] BENCH FAIL clock gate %s open while the block is idle", $realtime, wrapper);
+      end
+      reported = 1'b1;
+    end else begin
+      reported = 1'b0;
+    end
+    if (work_gate && !core_reset_window) begin
+      work_cycles++;
+    end
+  end
+endmodule
+
+// cycles with an SRAM's enable high
+module enable_activity (
+  input logic clk,
+  input logic enable
+);
+  import moonbow_activity_pkg::*;
+
+  string wrapper;
+  bit param_ram;
+  bit reported = 1'b0;
+
+  initial begin
+    wrapper = wrapper_of($sformatf("%m"));
+    param_ram = is_instance(wrapper, PARAM_RAM);
+    monitors++;
+    if (param_ram) begin
+      param_rams++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (idle_window && enable !== 1'b0) begin
+      idle_faults++;
+      // the first enable of each window
+      if (!reported) begin
+        $display("[%0.0f ns] BENCH FAIL SRAM %s enabled while the block is idle", $realtime, wrapper);
+      end
+      reported = 1'b1;
+    end else if (!idle_window) begin
+      reported = 1'b0;
+    end
+    if (param_ram && enable === 1'b1) begin
+      param_enables++;
+    end
+  end
+endmodule
+
+bind ICGx1_ASAP7_75t_L gate_activity u_activity (.gated_clk(GCLK));
+bind fakeram_256x64 enable_activity u_activity (.clk(clk), .enable(ce_in));
+bind fakeram7_256x32 enable_activity u_activity (.clk(clk), .enable(ce_in));
+bind fakeram7_64x256 enable_activity u_activity (.clk(clk), .enable(ce_in));
+bind fakeram7_128x64 enable_activity u_activity (.clk(clk), .enable(ce_in));
+bind fakeregfile_64x64 enable_activity u_write_activity (.clk(wclk), .enable(wen_in));
+bind fakeregfile_64x64 enable_activity u_read_activity (.clk(rclk), .enable(ren_in));
