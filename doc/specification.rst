@@ -749,6 +749,14 @@ staggered along the two long edges by data flow:
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps,
 and M8 and M9 straps that bring power to the block pins on M9.
 
+.. figure:: layout.png
+   :width: 100%
+
+   The final layout of run r11: SRAM macros labeled by function, standard
+   cells colored by unit (logic cells take the unit of their nearest named
+   registers), routing left out. Drawn by ``scripts/draw_layout.py``
+   (``make pictures``) from the final DEF.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -845,10 +853,12 @@ reports the FF hold of every chain.
 .. figure:: clock_trees.png
    :width: 100%
 
-   The clk_core (blue) and clk_fab (red) trees over the floorplan, as driver
-   to load lines, drawn by ``scripts/draw_layout.py`` (``make pictures``)
-   from the final layout. The SRAM trees are the long lines from the north
-   middle to the macro rows.
+   The clk_core (blue) and clk_fab (red) trees of run r11 over the
+   floorplan, as lines from each driver to its loads, darker nearer the
+   port. Drawn by ``scripts/draw_layout.py`` (``make pictures``) from the
+   final DEF. clk_core's register tree fans out from its root near the
+   middle of the strip, and its SRAM tree runs from the port to one buffer
+   for each group of SRAMs along the macro rows.
 
 Test
 ~~~~
