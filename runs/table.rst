@@ -108,3 +108,12 @@ a record beside this file.
      - 0
      - 7,139
      - 53,416
+   * - `r11 <r11-sram-clock-trees.rst>`_
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +44.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 9 edges, free tracks
+     - 0
+     - 7,200
+     - 54,282
