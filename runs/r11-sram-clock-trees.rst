@@ -17,6 +17,15 @@ empty.
   PASS  mutants      29 of 30 and 20 of 20 caught; 90.0% by the design's own bench alone
   own checks: 7 passed, 0 failed; clock_tree_sram_late: clock-tree fails as it must
 
+``signoff run signoff/moonbow_slr.toml --release`` on the same layout, with
+the release bars (nothing open, coverage and mutants by the design's own
+runs alone), took 15 min 36 s and gave the same verdict::
+
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        2 of 2 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS moonbow_slr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Cause
 -----
 
