@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: help
 help:
 	@echo "Tests: make test | bench | mutants | unit | sim TEST=name | own-checks | own-check-cases"
-	@echo "Views: make handoff"
+	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
 
@@ -295,15 +295,30 @@ $(PICTURES) &: $(ECO_RESULTS)/6_final.def $(ROOT)/scripts/draw_layout.py
 	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN), routed, after the ECO" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
 	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
-# The whole sign-off, from a clean flow folder to the ECO's GDS
+# Parasitics of the ECO's DEF extracted as sign-off extracts them, for the own checks. The layout tool's own
+# extraction, which the flow's reports use, gives about 8% more capacitance.
+EXTRACTED_DIR  := $(FLOW_BUILD)/extracted
+EXTRACTED_SPEF := $(EXTRACTED_DIR)/$(DESIGN)_slow.spef
+.PHONY: extracted-spef
+extracted-spef: $(EXTRACTED_SPEF)
+$(EXTRACTED_SPEF): $(ECO_RESULTS)/6_final.def $(ROOT)/flow/handoff_spef.tcl
+	mkdir -p $(EXTRACTED_DIR)
+	MOONBOW_ROOT=$(ROOT) HANDOFF_DIR=$(EXTRACTED_DIR) HANDOFF_CORNERS=slow HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+	  HANDOFF_LEF_FILES="$(PICTURE_LEFS)" HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_RC_TCL=$(SET_RC_TCL) \
+	  $(VIEW_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/handoff_spef.tcl > $(EXTRACTED_DIR)/spef.log 2>&1 \
+	  || (tail -5 $(EXTRACTED_DIR)/spef.log; exit 1)
+	@test -s $(EXTRACTED_SPEF) || (echo "FAIL no SPEF in $(EXTRACTED_DIR)"; exit 1)
+
+# The whole sign-off, from a clean flow folder to the ECO's GDS, then the own checks on its layout
+OWN_LAYOUT = DEF=$(ECO_RESULTS)/6_final.def SPEF=$(EXTRACTED_SPEF)
 signoff:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory extracted-spef
 	signoff run $(SIGNOFF_CONFIG) -D layout=build/flow/results/asap7/$(DESIGN)/eco/6_final; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks DEF=$(ECO_RESULTS)/6_final.def NETLIST=$(ECO_RESULTS)/6_final.v \
-	    SPEF=$(ECO_RESULTS)/6_final.spef CHAINS=$(ORFS_RESULTS)/$(DESIGN).scan_chains.txt || status=1; \
-	  $(MAKE) --no-print-directory own-check-cases-routed DEF=$(ECO_RESULTS)/6_final.def \
-	    SPEF=$(ECO_RESULTS)/6_final.spef || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(ECO_RESULTS)/6_final.v \
+	    CHAINS=$(ORFS_RESULTS)/$(DESIGN).scan_chains.txt || status=1; \
+	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section

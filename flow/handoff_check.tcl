@@ -1,14 +1,15 @@
-# Abstract LEF and corner models read back against the final DEF
+# Abstract LEF and the models of each mode and corner read back against the final DEF
 source $::env(MOONBOW_ROOT)/flow/handoff_lib.tcl
 
 set out [need_env HANDOFF_DIR]
 set clock_ports [need_env HANDOFF_CLOCKS]
 set corners [need_env HANDOFF_CORNERS]
+set modes [need_env HANDOFF_MODES]
 
-# The functional constraints hold these inputs by case analysis, so the models give them no arcs. The reset inputs
-# have no hold check, since their hold paths are false.
-set held_ports {^(scan_en|scan_mode|scan_in\[\d+\])$}
-set reset_ports {^rst_\w+_n$}
+# Each mode holds some test inputs by case analysis, so its models give them no arcs. In functional mode the reset
+# inputs have no hold check, since their hold paths are false.
+set held_ports [dict create func {^(scan_en|scan_mode|scan_in\[\d+\])$} shift {^(scan_en|scan_mode)$}]
+set reset_ports [dict create func {^rst_\w+_n$} shift {^$}]
 
 foreach lef [need_files HANDOFF_LEF_FILES] { read_lef $lef }
 set def [need_file HANDOFF_DEF]
@@ -25,16 +26,20 @@ if { $master eq "NULL" } {
 # Ports of the DEF: signal pins with their direction and shapes, relative to the die's corner
 set die [$block getDieArea]
 set ports [dict create]
+set supplies [dict create]
 set constant_outputs {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { [$bterm getSigType] in { POWER GROUND } } { continue }
   set shapes {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       lappend shapes [list [[$box getTechLayer] getName] [expr { [$box xMin] - [$die xMin] }] \
         [expr { [$box yMin] - [$die yMin] }] [expr { [$box xMax] - [$die xMin] }] [expr { [$box yMax] - [$die yMin] }]]
     }
+  }
+  if { [$bterm getSigType] in { POWER GROUND } } {
+    dict set supplies $name [dict create direction [string tolower [$bterm getIoType]] shapes $shapes]
+    continue
   }
   dict set ports $name [dict create direction [string tolower [$bterm getIoType]] shapes $shapes]
   set net [$bterm getNet]
@@ -46,7 +51,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "DEF [file tail $def]: [dict size $ports] signal ports, [llength $constant_outputs] tied to a constant ($constant_outputs)"
+puts "DEF [file tail $def]: [dict size $ports] signal ports, [llength $constant_outputs] tied to a constant ($constant_outputs), supply ports [dict keys $supplies]"
 
 # Abstract: outline, obstructions and pins
 verdict "LEF outline" [expr { [$master getWidth] == [$die dx] && [$master getHeight] == [$die dy] && [$master getType] eq "BLOCK" }] \
@@ -108,11 +113,25 @@ dict for { name port } $ports {
   }
 }
 set extra [lmap name [dict keys $lef_pins] {
-  if { [dict exists $ports $name] || [[$master findMTerm $name] getSigType] in { POWER GROUND } } { continue }
+  if { [dict exists $ports $name] || [dict exists $supplies $name] } { continue }
   set name
 }]
 verdict "LEF pins against DEF" [expr { ![llength $missing] && ![llength $moved] && ![llength $extra] }] \
   "[expr { [dict size $ports] - [llength $missing] }] of [dict size $ports] ports with the DEF's layer and shape ([join [lmap {layer count} $layers { string cat $layer " " $count }] {, }]); missing: [few $missing], other shape or direction: [few $moved], extra: [few $extra]"
+
+# Supply pins: the DEF's shapes, each in the LEF
+set unmatched {}
+set counts {}
+dict for { name port } $supplies {
+  if { ![dict exists $lef_pins $name] } { lappend unmatched "$name missing"; continue }
+  set lef_shapes [dict get $lef_pins $name shapes]
+  foreach shape [dict get $port shapes] {
+    if { [lsearch -exact $lef_shapes $shape] < 0 } { lappend unmatched "$name $shape" }
+  }
+  lappend counts "$name [llength [dict get $port shapes]] of [llength $lef_shapes]"
+}
+verdict "LEF supplies against DEF" [expr { [dict size $supplies] && ![llength $unmatched] }] \
+  "DEF shapes in the LEF: [join $counts {, }]; not in the LEF: [few $unmatched]"
 
 # Models: one Liberty cell a corner, with the DEF's ports and arcs on every clock and data pin
 proc leaf_ports { cell } {
@@ -133,81 +152,85 @@ proc leaf_ports { cell } {
   return $found
 }
 
-foreach corner $corners {
-  set lib_file $out/${design}_$corner.lib
-  if { ![file readable $lib_file] } {
-    verdict "model $corner" 0 "$lib_file is missing"
-    continue
-  }
-  read_liberty $lib_file
-  set cell [lindex [get_lib_cells -quiet ${design}_$corner/$design] 0]
-  if { $cell eq "" } {
-    verdict "model $corner" 0 "no cell $design in library ${design}_$corner"
-    continue
-  }
-
-  # Pins and directions
-  set lib_ports [dict create]
-  foreach port [leaf_ports $cell] {
-    set direction [get_property [get_lib_pins ${design}_$corner/$design/[$port name]] direction]
-    dict set lib_ports [$port name] $direction
-  }
-  set missing [lmap name [dict keys $ports] { if { [dict exists $lib_ports $name] } { continue } ; set name }]
-  set extra [lmap name [dict keys $lib_ports] { if { [dict exists $ports $name] } { continue } ; set name }]
-  set turned [lmap name [dict keys $ports] {
-    if { ![dict exists $lib_ports $name] || [dict get $lib_ports $name] eq [dict get $ports $name direction] } { continue }
-    set name
-  }]
-  verdict "model $corner pins" [expr { ![llength $missing] && ![llength $extra] && ![llength $turned] }] \
-    "[dict size $lib_ports] pins; missing: [few $missing], extra: [few $extra], other direction: [few $turned]"
-
-  # Arcs by pin: checks on inputs, clock-to-output on outputs, period, width and tree delay on clocks
-  set arcs [dict create]
-  foreach arc_set [$cell timing_arc_sets] {
-    set role [$arc_set role]
-    set to [[$arc_set to] name]
-    switch -- $role {
-      setup - hold { dict lappend arcs $to $role }
-      "Reg Clk to Q" { dict lappend arcs $to output }
-      combinational { dict lappend arcs $to through }
-      default { dict lappend arcs $to clock }
-    }
-  }
-  set bare {}
-  set checked [dict create]
-  set exempt [dict create]
-  dict for { name port } $ports {
-    set kinds [expr { [dict exists $arcs $name] ? [lsort -unique [dict get $arcs $name]] : {} }]
-    if { [regexp $held_ports $name] } {
-      dict incr exempt "held test inputs"
+foreach mode $modes {
+  foreach corner $corners {
+    set library ${design}_${mode}_$corner
+    set view "model $mode $corner"
+    set lib_file $out/$library.lib
+    if { ![file readable $lib_file] } {
+      verdict $view 0 "$lib_file is missing"
       continue
     }
-    if { $name in $constant_outputs } {
-      dict incr exempt "constant outputs"
+    read_liberty $lib_file
+    set cell [lindex [get_lib_cells -quiet $library/$design] 0]
+    if { $cell eq "" } {
+      verdict $view 0 "no cell $design in library $library"
       continue
     }
-    if { $name in $clock_ports } {
-      set needed { clock }
-      set kind clocks
-    } elseif { [dict get $port direction] eq "output" } {
-      set needed { output }
-      set kind outputs
-    } elseif { [regexp $reset_ports $name] } {
-      set needed { setup }
-      set kind resets
-    } else {
-      set needed { setup hold }
-      set kind inputs
+
+    # Pins and directions
+    set lib_ports [dict create]
+    foreach port [leaf_ports $cell] {
+      set direction [get_property [get_lib_pins $library/$design/[$port name]] direction]
+      dict set lib_ports [$port name] $direction
     }
-    set lacking [lmap need $needed { if { $need in $kinds } { continue } ; set need }]
-    if { [llength $lacking] && "through" ni $kinds } {
-      lappend bare "$name (no $lacking)"
-    } else {
-      dict incr checked $kind
+    set missing [lmap name [dict keys $ports] { if { [dict exists $lib_ports $name] } { continue } ; set name }]
+    set extra [lmap name [dict keys $lib_ports] { if { [dict exists $ports $name] } { continue } ; set name }]
+    set turned [lmap name [dict keys $ports] {
+      if { ![dict exists $lib_ports $name] || [dict get $lib_ports $name] eq [dict get $ports $name direction] } { continue }
+      set name
+    }]
+    verdict "$view pins" [expr { ![llength $missing] && ![llength $extra] && ![llength $turned] }] \
+      "[dict size $lib_ports] pins; missing: [few $missing], extra: [few $extra], other direction: [few $turned]"
+
+    # Arcs by pin: checks on inputs, clock-to-output on outputs, period, width and tree delay on clocks
+    set arcs [dict create]
+    foreach arc_set [$cell timing_arc_sets] {
+      set role [$arc_set role]
+      set to [[$arc_set to] name]
+      switch -- $role {
+        setup - hold { dict lappend arcs $to $role }
+        "Reg Clk to Q" { dict lappend arcs $to output }
+        combinational { dict lappend arcs $to through }
+        default { dict lappend arcs $to clock }
+      }
     }
+    set bare {}
+    set checked [dict create]
+    set exempt [dict create]
+    dict for { name port } $ports {
+      set kinds [expr { [dict exists $arcs $name] ? [lsort -unique [dict get $arcs $name]] : {} }]
+      if { [regexp [dict get $held_ports $mode] $name] } {
+        dict incr exempt "held test inputs"
+        continue
+      }
+      if { $name in $constant_outputs } {
+        dict incr exempt "constant outputs"
+        continue
+      }
+      if { $name in $clock_ports } {
+        set needed { clock }
+        set kind clocks
+      } elseif { [dict get $port direction] eq "output" } {
+        set needed { output }
+        set kind outputs
+      } elseif { [regexp [dict get $reset_ports $mode] $name] } {
+        set needed { setup }
+        set kind resets
+      } else {
+        set needed { setup hold }
+        set kind inputs
+      }
+      set lacking [lmap need $needed { if { $need in $kinds } { continue } ; set need }]
+      if { [llength $lacking] && "through" ni $kinds } {
+        lappend bare "$name (no $lacking)"
+      } else {
+        dict incr checked $kind
+      }
+    }
+    verdict "$view arcs" [expr { ![llength $bare] }] \
+      "[llength [$cell timing_arc_sets]] arc sets; arcs on [join [lmap {kind count} $checked { string cat $count " " $kind }] {, }]; without arcs as expected: [join [lmap {kind count} $exempt { string cat $count " " $kind }] {, }]; lacking: [few $bare]"
   }
-  verdict "model $corner arcs" [expr { ![llength $bare] }] \
-    "[llength [$cell timing_arc_sets]] arc sets; arcs on [join [lmap {kind count} $checked { string cat $count " " $kind }] {, }]; without arcs as expected: [join [lmap {kind count} $exempt { string cat $count " " $kind }] {, }]; lacking: [few $bare]"
 }
 
 if { $failures } {

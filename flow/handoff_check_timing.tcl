@@ -1,29 +1,30 @@
-# Corner models in use at a top, against each other
+# Port budgets of one mode at one corner, read from the block's timing model in a top with one instance of it
 source $::env(MOONBOW_ROOT)/flow/handoff_lib.tcl
 
-set out [need_env HANDOFF_DIR]
-set logs [need_env HANDOFF_LOGS]
 set design [need_env HANDOFF_DESIGN]
-set clock_ports [need_env HANDOFF_CLOCKS]
-set corners [need_env HANDOFF_CORNERS]
-set period 10000
+set mode [need_env HANDOFF_MODE]
+set corner [need_env HANDOFF_CORNER]
+set logs [need_env HANDOFF_LOGS]
+set model [need_file HANDOFF_MODEL]
+set netlist_facts [need_file HANDOFF_NETLIST_FACTS]
+set tolerance [need_env HANDOFF_MODEL_TOLERANCE]
+set tolerance_share [need_env HANDOFF_MODEL_TOLERANCE_SHARE]
+set facts_file [need_env HANDOFF_FACTS]
 
-# The top links the block as the integration does: its abstract for the layout, a model a corner for timing.
+# The top links the block as the integration does: its abstract for the layout, the model for timing, and the
+# corner's cells for the SDC's driving cells.
 foreach lef [need_files HANDOFF_LEF_FILES] { read_lef $lef }
 read_lef [need_file HANDOFF_BLOCK_LEF]
-define_corners {*}$corners
-foreach corner $corners {
-  set lib_file $out/${design}_$corner.lib
-  if { ![file readable $lib_file] } {
-    puts "FAIL missing input: $lib_file"
-    exit 1
-  }
-  read_liberty -corner $corner $lib_file
+foreach lib [need_files HANDOFF_LIB_FILES] { read_liberty $lib }
+read_liberty $model
+set library ${design}_${mode}_$corner
+set cell [lindex [get_lib_cells -quiet $library/$design] 0]
+if { $cell eq "" } {
+  puts "FAIL $model has no cell $design in a library $library"
+  exit 1
 }
 
-# A top with one instance of the block, written from the first corner's ports
-set library ${design}_[lindex $corners 0]
-set cell [lindex [get_lib_cells $library/$design] 0]
+# A top with one instance of the block, written from the model's ports
 set names {}
 set declarations {}
 set connections {}
@@ -50,7 +51,7 @@ while { [$iterator has_next] } {
 }
 $iterator finish
 set top ${design}_model_top
-set wrapper $logs/$top.v
+set wrapper $logs/${top}_${mode}_$corner.v
 set file [open $wrapper w]
 puts $file "module $top ([join $names {, }]);"
 puts $file [join $declarations "\n"]
@@ -60,83 +61,149 @@ close $file
 read_verilog $wrapper
 link_design $top
 
-# Constraints: all clocks at one period and phase, and zero port delays, so that a path's slack gives its delay
-foreach clock $clock_ports {
-  create_clock -name $clock -period $period [get_ports $clock]
+# The reference registers of the budgets and the block's slack at each port, from the netlist's read-back
+set references [dict create]
+set flat [dict create]
+set in [open $netlist_facts]
+while { [gets $in line] >= 0 } {
+  set fields [split $line "\t"]
+  switch -- [lindex $fields 0] {
+    reference { dict set references [lindex $fields 1] [lrange $fields 3 4] }
+    port { dict set flat [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] [lindex $fields 4] }
+  }
 }
-set reference [lindex $clock_ports 0]
-set data_inputs [lmap port [all_inputs] { if { [get_name $port] in $clock_ports } { continue } ; set port }]
-set_input_delay 0 -clock $reference $data_inputs
-set_output_delay 0 -clock $reference [all_outputs]
+close $in
+if { ![dict size $references] || ![dict size $flat] } {
+  puts "FAIL $netlist_facts holds no reference register or no port slack"
+  exit 1
+}
 
-# The clocks are propagated, as at a top with its tree built: with ideal clocks the timer takes the block's own
-# insertion delay off its clock-to-output arcs.
-set_propagated_clock [all_clocks]
+# The block's SDC at the top. Its derates are inside the model's arcs, and its internal pins are inside the black
+# box. A budget counts from the mean arrival of the block's clock, which the model does not hold: the registers
+# outside take a virtual clock whose latency is the early and late arrival at the block's reference register.
+set in [open [need_file HANDOFF_SDC]]
+set lines [split [read $in] "\n"]
+close $in
+set dropped [dict create]
+set kept {}
+foreach line $lines {
+  if { [regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line] } {
+    dict incr dropped "helper"
+  } elseif { [regexp {^\s*set_timing_derate\M} $line] } {
+    dict incr dropped "derate"
+  } elseif { [regexp {\mget_pins\M} $line] } {
+    dict incr dropped "internal pins"
+  } else {
+    lappend kept $line
+  }
+}
+set top_sdc $logs/${top}_${mode}_$corner.sdc
+set sdc_out [open $top_sdc w]
+puts $sdc_out [join $kept "\n"]
+close $sdc_out
+puts "Top constraints: [file tail $::env(HANDOFF_SDC)] without [join [lmap {kind count} $dropped { string cat "$count $kind" }] {, }] lines"
 
-# Clock-to-output at each output, and setup and hold at each input pin of the block
-proc delays_by_pin { corner } {
-  set found [dict create]
-  foreach side { max min } {
-    foreach end [find_timing_paths -scenes $corner -path_delay $side -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-      set slack [get_property $end slack]
-      set delay [expr { $side eq "max" ? $::period - $slack : $slack }]
-      dict set found output [get_full_name [get_property $end endpoint]] $side [list $delay [get_name [get_property $end startpoint_clock]]]
+proc at_mean_arrival { clock } {
+  set outside ${clock}_outside
+  if { ![llength [get_clocks -quiet $outside]] } {
+    if { ![dict exists $::references $clock] } {
+      puts "FAIL the netlist's read-back gives no reference register for $clock"
+      exit 1
     }
-    foreach end [find_timing_paths -scenes $corner -path_delay $side -from $::data_inputs -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $end endpoint]
-      if { ![string match u_block/* [get_full_name $pin]] } { continue }
+    lassign [dict get $::references $clock] early late
+    set master [get_clocks $clock]
+    create_clock -name $outside -period [get_property $master period] \
+      -waveform [lmap edge [$master waveform] { sta::time_sta_ui $edge }]
+    set_clock_latency -source -early $early [get_clocks $outside]
+    set_clock_latency -source -late $late [get_clocks $outside]
+    lappend ::outside_clocks $clock
+  }
+  return [list -clock $outside]
+}
+proc mean_clock_arrival { args } {
+  puts "FAIL the SDC asks for mean_clock_arrival, which the top does not give"
+  exit 1
+}
+set outside_clocks {}
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+source $top_sdc
+foreach clock [all_clocks] { if { ![$clock is_virtual] } { set_propagated_clock $clock } }
+
+# The outside clocks take the uncertainty of their clock, as the timer holds it.
+set written $logs/${top}_${mode}_${corner}_written.sdc
+write_sdc -no_timestamp $written
+set in [open $written]
+set text [read $in]
+close $in
+foreach clock $outside_clocks {
+  foreach side { setup hold } {
+    set pattern [format {^set_clock_uncertainty -%s (\S+) (?:\[get_clocks \{?)?%s(?:\}?\])?\s*$} $side $clock]
+    if { ![regexp -line $pattern $text -> value] } {
+      puts "FAIL no $side uncertainty of $clock in the written constraints"
+      exit 1
+    }
+    set_clock_uncertainty -$side $value [get_clocks ${clock}_outside]
+  }
+}
+
+# Slack at each port whose delay counts from an outside clock: its budget (ps)
+set facts [open $facts_file w]
+set groups [dict create]
+foreach { side check } { max setup min hold } {
+  foreach { kind ports } [list in [all_inputs] out [all_outputs]] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      set ends [find_timing_paths -path_delay $side [expr { $kind eq "in" ? "-from" : "-to" }] $port \
+        -group_path_count 1 -endpoint_path_count 1]
+      if { ![llength $ends] } { continue }
+      set end [lindex $ends 0]
+      set clock [get_property $end [expr { $kind eq "in" ? "startpoint_clock" : "endpoint_clock" }]]
+      if { $clock eq "" || ![regexp {^(\S+)_outside$} [get_name $clock] -> clock] } { continue }
       set slack [get_property $end slack]
-      set check [expr { $side eq "max" ? $::period - $slack : -$slack }]
-      dict set found input [get_full_name $pin] $side [list $check [get_name [get_property $end endpoint_clock]]]
+      set block_slack [expr { [dict exists $flat $kind $check $name] ? [dict get $flat $kind $check $name] : "" }]
+      puts $facts [join [list port $kind $check $name $clock $slack $block_slack] "\t"]
+      dict lappend groups "$clock $kind $check" [list $name $slack $block_slack]
     }
   }
-  return $found
 }
 
-proc range_by_clock { entries side } {
-  set ranges [dict create]
-  dict for { pin sides } $entries {
-    if { ![dict exists $sides $side] } { continue }
-    lassign [dict get $sides $side] value clock
-    dict lappend ranges $clock $value
+puts [format "%-24s %6s %10s %10s %10s %10s  %s" "budget ports, ps" ports "worst" "block" "optimism" "pessimism" "worst port"]
+foreach group [lsort [dict keys $groups]] {
+  lassign $group clock kind check
+  set entries [dict get $groups $group]
+  set worst ""
+  set optimism -1e9
+  set pessimism -1e9
+  set unmatched {}
+  set optimistic {}
+  set block_worst ""
+  foreach entry $entries {
+    lassign $entry name slack block_slack
+    if { $worst eq "" || $slack < [lindex $worst 1] } { set worst $entry }
+    if { $block_slack eq "" } { lappend unmatched $name; continue }
+    if { $block_worst eq "" || $block_slack < $block_worst } { set block_worst $block_slack }
+    set optimism [expr { max($optimism, $slack - $block_slack) }]
+    set pessimism [expr { max($pessimism, $block_slack - $slack) }]
+    if { $slack - $block_slack > $tolerance + $tolerance_share * max($block_slack, 0) } {
+      lappend optimistic [format "%s %+.2f of %.2f" $name [expr { $slack - $block_slack }] $block_slack]
+    }
   }
-  return [join [lmap {clock values} $ranges {
-    format "%s %.0f..%.0f" $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
-  }] {, }]
+  lassign $worst worst_port worst_slack
+  puts [format "%-24s %6d %10.2f %10s %10.2f %10.2f  %s" "$clock $kind $check" [llength $entries] $worst_slack \
+    [expr { $block_worst eq "" ? "-" : [format %.2f $block_worst] }] $optimism $pessimism $worst_port]
+  puts $facts [join [list group $clock $kind $check [llength $entries] $worst_slack $worst_port $block_worst $optimism $pessimism] "\t"]
+  verdict "budget $clock $kind $check" [expr { $worst_slack >= 0 }] [format "worst %.2f ps at %s" $worst_slack $worst_port]
+  verdict "model $clock $kind $check" [expr { ![llength $unmatched] && ![llength $optimistic] }] \
+    [format "against the netlist: at most %.2f ps more slack, %.2f ps less; more than %s ps and %s of the slack: %s; ports the netlist does not time: %s" \
+      $optimism $pessimism $tolerance $tolerance_share [few $optimistic] [few $unmatched]]
 }
+close $facts
 
-set results [dict create]
-foreach corner $corners {
-  set found [delays_by_pin $corner]
-  dict set results $corner $found
-  set outputs [expr { [dict exists $found output] ? [dict get $found output] : {} }]
-  set inputs [expr { [dict exists $found input] ? [dict get $found input] : {} }]
-  puts "$corner corner, ps:"
-  puts "  clock to output, late:  [range_by_clock $outputs max]"
-  puts "  clock to output, early: [range_by_clock $outputs min]"
-  puts "  input setup:            [range_by_clock $inputs max]"
-  puts "  input hold:             [range_by_clock $inputs min]"
-  verdict "timed at $corner" [expr { [dict size $outputs] > 0 && [dict size $inputs] > 0 }] \
-    "[dict size $outputs] outputs and [dict size $inputs] input pins of the block on timed paths"
-}
-
-# The same ports are timed at every corner, and each output is slower at the first corner than at the last.
-set first [dict get $results [lindex $corners 0]]
-set last [dict get $results [lindex $corners end]]
-foreach kind { output input } {
-  set first_pins [lsort [dict keys [dict get $first $kind]]]
-  set last_pins [lsort [dict keys [dict get $last $kind]]]
-  verdict "same ${kind}s at each corner" [expr { $first_pins eq $last_pins }] "[llength $first_pins] and [llength $last_pins]"
-}
-set not_slower {}
-dict for { pin sides } [dict get $first output] {
-  if { ![dict exists $last output $pin max] } { continue }
-  set slow [lindex [dict get $sides max] 0]
-  set fast [lindex [dict get $last output $pin max] 0]
-  if { $slow <= $fast } { lappend not_slower "$pin ($slow <= $fast)" }
-}
-verdict "[lindex $corners 0] slower than [lindex $corners end]" [expr { ![llength $not_slower] }] \
-  "late clock to output at [dict size [dict get $first output]] outputs; not slower: [few $not_slower]"
+# Every budget clock of the SDC gives ports at this corner.
+set timed [lsort -unique [lmap group [dict keys $groups] { lindex $group 0 }]]
+verdict "budgets timed" [expr { [llength $outside_clocks] && [lsort $outside_clocks] eq $timed }] \
+  "clocks with budgets in the SDC: [lsort $outside_clocks]; with timed ports: $timed"
 
 if { $failures } {
   puts "HANDOFF TIMING FAILED: $failures"

@@ -27,6 +27,7 @@ puts "Shift hold at the fast corner ($timing), ps"
 puts [format "  %5s %7s %9s %8s  %s" chain cells "worst" failing "worst endpoint (position in chain)"]
 set total_worst ""
 set total_failing 0
+set untimed {}
 dict for { chain pins } $endpoints {
   set worst ""
   set worst_at ""
@@ -34,7 +35,10 @@ dict for { chain pins } $endpoints {
   foreach entry $pins {
     lassign $entry position pin
     set slack [get_property $pin slack_min]
-    if { ![string is double -strict $slack] } { continue }
+    if { ![string is double -strict $slack] } {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
     if { $slack < 0 } { incr failing }
     if { $worst eq "" || $slack < $worst } {
       set worst $slack
@@ -52,6 +56,7 @@ dict for { chain pins } $endpoints {
     verdict "chain $chain hold" 0 [format "worst %.1f ps at %s, %d endpoints failing" $worst $worst_at $failing]
   }
 }
+verdict "chain endpoints timed" [expr { ![llength $untimed] }] "without a hold check: [llength $untimed] [lrange $untimed 0 2]"
 if { $total_worst ne "" } {
   verdict "shift hold" [expr { $total_worst >= 0 }] \
     [format "worst %.1f ps over %d chains, %d chain endpoints failing" $total_worst [dict size $endpoints] $total_failing]

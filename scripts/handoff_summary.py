@@ -1,0 +1,219 @@
+#!/usr/bin/env python3
+"""Summary of a hand-off: the read-backs' figures in tables, the netlist's worst slack against sign-off's, the
+models' clock-to-output slow against fast, and the manifest: each view with the tool that wrote it, the tools that
+read it back and their verdicts, the views left unchecked with the reason, and the files' checksums."""
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import sys
+
+# view (a glob under the hand-off folder): writer, read-back steps with what they check
+VIEWS = [
+    ("{design}.gds", "the flow's KLayout (copied)",
+     [("gds", "own GDSII reader (python): top cell, outline, pins and labels, obstructions against the LEF and DEF")]),
+    ("{design}.lef", "laypnr write_abstract_lef",
+     [("views", "openroad: size, pins, supplies and obstructions against the DEF"),
+      ("gds", "python: size, pins and obstructions against the GDS")]),
+    ("{design}_*_*.lib", "laypnr write_timing_model, a session a mode and corner, from the SDC without set_driving_cell",
+     [("views", "openroad: pins and arcs against the DEF's ports"),
+      ("budgets", "openroad: port budgets in a one-instance top, slack against the netlist's")]),
+    ("{design}_*.spef", "openroad extract_parasitics, as sign-off extracts",
+     [("netlist", "OpenSTA: annotation, worst setup and hold, against sign-off's")]),
+    ("{design}.v", "laypnr write_verilog",
+     [("netlist", "OpenSTA: every cell with Liberty, timed with the SPEF"),
+      ("chains", "python: scan chains traced against the chain file")]),
+    ("{design}.scan_chains.txt", "laypnr, traced in the final database",
+     [("chains", "python: against the netlist and the flow's chain file"),
+      ("hold", "laypnr: shift hold per chain")]),
+    ("{design}.pin_order.txt", "scripts/pin_order.py from the DEF",
+     [("gds", "python: each pin's centre on its GDS pin shape")]),
+    ("{design}_func.sdc", "the repository (copied)", [("netlist", "OpenSTA"), ("budgets", "openroad, at the top")]),
+    ("{design}_shift.sdc", "the repository (copied)", [("netlist", "OpenSTA"), ("budgets", "openroad, at the top")]),
+    ("{design}.hold.rpt", "scripts/hold_report.py from the read-backs", [("hold", "its own verdicts")]),
+]
+
+# Parts of views that no read-back judges, with the reason
+UNCHECKED = [
+    ("SDC", "both SDCs source /opt/signoff/sdc.tcl for their port budgets, which the hand-off does not carry: the "
+            "integration needs sign-off's helper, or the reference latencies of the summary"),
+    ("Liberty, func", "the reset inputs and scan_out are bounded by set_max_delay -ignore_clock_latency, which a "
+                      "timing model cannot hold: their arcs are not compared with the netlist"),
+    ("Liberty", "pulse-width and period arcs of the clock pins are read but not compared with the netlist"),
+    ("Liberty, SPEF", "typical corner: sign-off judges TT as well; the hand-off has slow and fast views only"),
+    ("GDS", "shapes inside the outline (DRC, LVS, antennas) are sign-off's; the hand-off checks extents, pins and "
+            "labels only"),
+]
+
+
+def fail(message):
+    print(f"FAIL summary: {message}")
+    sys.exit(1)
+
+
+def facts(path):
+    try:
+        with open(path) as handle:
+            return [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def step_verdicts(path):
+    """Verdict of each read-back step from the step runner's closing lines"""
+    verdicts = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^(PASS|FAIL)  (\S+)$", line.rstrip())
+            if match:
+                verdicts[match.group(2)] = match.group(1)
+    if not verdicts:
+        fail(f"{path}: no step verdict")
+    return verdicts
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--signoff-corners", nargs="+", required=True, metavar="CORNER=SIGNOFF_CORNER")
+    parser.add_argument("--signoff-report", help="sign-off's report.json of the same layout")
+    parser.add_argument("--signoff-tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--checks", required=True, help="log of the read-back steps")
+    arguments = parser.parse_args()
+
+    logs = os.path.join(arguments.dir, "logs")
+    names = dict(entry.split("=", 1) for entry in arguments.signoff_corners)
+    verdicts = step_verdicts(arguments.checks)
+    failures = []
+    lines = []
+
+    def say(text=""):
+        lines.append(text)
+
+    # Netlist and SPEF in OpenSTA against sign-off
+    report = None
+    if arguments.signoff_report:
+        with open(arguments.signoff_report) as handle:
+            report = json.load(handle).get("figures", {})
+    say("Netlist and SPEF read back in OpenSTA: worst slack, ps" +
+        (f" (sign-off: {arguments.signoff_report}, within {arguments.signoff_tolerance:g} ps)" if report is not None else ""))
+    say(f"  {'mode':<6} {'corner':<7} {'setup':>9} {'sign-off':>9} {'hold':>9} {'sign-off':>9}  verdict")
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            path = os.path.join(logs, f"netlist_{mode}_{corner}.tsv")
+            worst = {fields[1]: float(fields[2]) for fields in facts(path) if fields[0] == "worst"}
+            if set(worst) != {"setup", "hold"}:
+                fail(f"{path}: no worst setup and hold")
+            row = f"  {mode:<6} {corner:<7} {worst['setup']:>9.2f}"
+            verdict = "-"
+            if report is not None:
+                theirs = {}
+                for check in ("setup", "hold"):
+                    key = f"{check}_slack_{mode}_{names[corner]}_ns"
+                    if key not in report:
+                        fail(f"{arguments.signoff_report} has no figure {key}")
+                    theirs[check] = 1000 * report[key]
+                off = max(abs(worst[check] - theirs[check]) for check in theirs)
+                verdict = f"{'PASS' if off <= arguments.signoff_tolerance else 'FAIL'} {off:.2f} ps apart"
+                if off > arguments.signoff_tolerance:
+                    failures.append(f"netlist {mode} {corner} against sign-off")
+                row += f" {theirs['setup']:>9.2f} {worst['hold']:>9.2f} {theirs['hold']:>9.2f}  {verdict}"
+            else:
+                row += f" {'-':>9} {worst['hold']:>9.2f} {'-':>9}  unchecked: no sign-off report given"
+            say(row)
+    say()
+
+    # Port budgets from the models, and the clock-to-output of the slow model against the fast one
+    say("Port budgets from the Liberty models in a one-instance top: worst slack, ps (block: the netlist's)")
+    say(f"  {'mode':<6} {'corner':<7} {'clock':<10} {'ports':<4} {'check':<6} {'count':>5} {'slack':>9} {'block':>9} "
+        f"{'optimism':>9}  worst port")
+    outputs = {}
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            path = os.path.join(logs, f"timing_{mode}_{corner}.tsv")
+            for fields in facts(path):
+                if fields[0] == "group":
+                    clock, kind, check, count, slack, port, block, optimism = fields[1:9]
+                    block = f"{float(block):.2f}" if block else "-"
+                    say(f"  {mode:<6} {corner:<7} {clock:<10} {kind:<4} {check:<6} {count:>5} {float(slack):>9.2f} "
+                        f"{block:>9} {float(optimism):>9.2f}  {port}")
+                elif fields[0] == "port" and fields[1] == "out" and fields[2] == "setup":
+                    outputs.setdefault(mode, {}).setdefault(corner, {})[fields[3]] = float(fields[5])
+    say()
+    if len(arguments.corners) >= 2:
+        slow, fast = arguments.corners[0], arguments.corners[-1]
+        for mode in arguments.modes:
+            by_corner = outputs.get(mode, {})
+            ports = sorted(set(by_corner.get(slow, {})) & set(by_corner.get(fast, {})))
+            same = sorted(set(by_corner.get(slow, {})) ^ set(by_corner.get(fast, {})))
+            not_slower = [port for port in ports if by_corner[slow][port] >= by_corner[fast][port]]
+            ok = ports and not not_slower and not same
+            say(f"{'PASS' if ok else 'FAIL'} models {mode}: setup slack at {len(ports)} budget outputs lower at {slow} "
+                f"than at {fast}; not lower: {len(not_slower)} {not_slower[:3]}; timed at one corner only: {same[:3]}")
+            if not ok:
+                failures.append(f"models {mode} {slow} against {fast}")
+    say()
+
+    # Reference registers of the budgets, for the integration
+    say("Reference registers of the port budgets (early and late clock arrival, ps), from the netlist's read-back")
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            for fields in facts(os.path.join(logs, f"netlist_{mode}_{corner}.tsv")):
+                if fields[0] == "reference":
+                    say(f"  {mode:<6} {corner:<7} {fields[1]:<10} {float(fields[3]):>8.2f} {float(fields[4]):>8.2f}  {fields[2]}")
+    say()
+
+    # Manifest
+    manifest = [f"# {arguments.design} hand-off views of {arguments.source}, repository at {arguments.revision}", "#",
+                "# view: written by; read back by (step verdict)"]
+    for pattern, writer, readers in VIEWS:
+        found = sorted(glob.glob(os.path.join(arguments.dir, pattern.format(design=arguments.design))))
+        if not found:
+            failures.append(f"view {pattern.format(design=arguments.design)} missing")
+            manifest.append(f"# {pattern.format(design=arguments.design)}: MISSING")
+            continue
+        for path in found:
+            checks = "; ".join(f"{reader} ({verdicts.get(step, 'NOT RUN')})" for step, reader in readers)
+            manifest.append(f"# {os.path.basename(path)}: {writer}; {checks}")
+    manifest.append("#")
+    manifest.append("# unchecked, with the reason:")
+    manifest.extend(f"#   {what}: {reason}" for what, reason in UNCHECKED)
+    if report is None:
+        manifest.append("#   netlist and SPEF against sign-off: no sign-off report was given (HANDOFF_SIGNOFF_REPORT)")
+    manifest.append("#")
+    problems = [f"step {step}" for step, verdict in verdicts.items() if verdict != "PASS"] + failures
+    manifest.append("# read-back steps: " + ", ".join(f"{step} {verdict}" for step, verdict in verdicts.items()))
+    manifest.append("# verdict: " + ("HANDOFF FAILED: " + "; ".join(problems) if problems else "HANDOFF PASSED"))
+
+    say("Unchecked:")
+    say("\n".join(line[4:] for line in manifest if line.startswith("#   ")))
+    say("HANDOFF " + ("FAILED: " + "; ".join(problems) if problems else "PASSED"))
+    with open(os.path.join(arguments.dir, f"{arguments.design}.handoff_summary.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Checksums of every view, the summary among them
+    for path in sorted(glob.glob(os.path.join(arguments.dir, f"{arguments.design}*"))):
+        manifest.append(f"{sha256(path)}  {os.path.basename(path)}")
+    with open(os.path.join(arguments.dir, "MANIFEST.txt"), "w") as handle:
+        handle.write("\n".join(manifest) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -53,13 +53,15 @@ placement with its own checks and the equivalence proof of the placed netlist
 against the RTL, the bad inputs that each own check must reject, and the
 early sign-off of the placed design. It closes with a pass/fail count. Other
 targets: `make bench`, `make unit` (unit benches), `make sim TEST=name`,
-`make place`, `make eco` (routed layout with its ECO), `make own-checks`
+`make place`, `make eco` (routed layout with its ECO), `make pictures`
+(the layout by unit and the clock trees, from the final DEF), `make own-checks`
 (the project's own checks, on the placed design or a layout given by `DEF`,
 `NETLIST`, `SPEF` and `CHAINS`), `make handoff` (GDS, LEF, Liberty, netlist,
 SPEF, SDC, pin order, hold report, each read back by a tool other than its
 writer; `make handoff-cases` shows each read-back failing on a damaged copy)
 and `make signoff`, which rebuilds every result from a clean flow folder to the
-ECO's GDS and runs the whole sign-off.
+ECO's GDS, runs the whole sign-off and the own checks on the result, and shows
+that the own checks that need a routed layout reject their bad cases.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also needs Verilator,
