@@ -99,7 +99,8 @@ not run yet.
        Kalman unit took for half a cycle of motion.
      - high
      - The steering phase is referred to the band centre (position 407.5).
-     - not yet covered by a model-independent test
+     - bench run ``test=hyps`` (a path at 10.6 taps, found at taps 10 and 11,
+       judged against the channel's phase and not against the model)
    * - S4
      - ``rst_fab_n`` during a context load left the peer locked, so the
        next occasion of that peer waited for ever; a repeated load could
@@ -165,5 +166,5 @@ not run yet.
      - medium
      - The clock-tree check prints each clock's range of SRAM leads at SS
        and FF. The leads are not set again after routing, since the skew
-       keeps 21 ps of margin; the section says so.
-     - own clock-tree check, run r11 (leads 21 to 42 ps at SS)
+       keeps 19 ps of margin at SS; the section says so.
+     - own clock-tree check, runs r11 and r12 (leads 21 to 43 ps at SS)

@@ -3,8 +3,8 @@ Moonbow-SLR integration notes
 
 These notes are for the chip team that places ``moonbow_slr`` between the OFDM
 demodulator and the L1 subsystem. Port behaviour is in the interface
-specification; this page covers what the chip top must provide and what it
-receives.
+specification. This page covers the views, the pins, the clocks, the resets,
+test and power, with the figures of the release run, r12.
 
 Hand-off views
 --------------
@@ -20,14 +20,19 @@ Hand-off views
        these SRAMs have no layout
    * - LEF
      - an abstract of the final database, pins on M4 and M5, supplies on M9
-   * - Liberty (slow and fast)
-     - one session per corner, each with its own libraries and extraction,
-       from the functional SDC without its driving cell; functional mode
-       only, so the scan inputs have no arcs
+   * - Liberty (func and shift, slow and fast)
+     - ``moonbow_slr_<mode>_<corner>.lib``, one layout-tool session per mode
+       and corner with that corner's libraries only, from the mode's SDC
+       without its driving cell and from the hand-off's SPEF. In shift mode
+       each clock port takes a clock of its own, so every arc relates to its
+       own pin; the chip top gives all four pins the test clock. Functional
+       models have no arcs on the scan inputs, which that mode holds
    * - scan-inserted netlist
      - written from the final database, with the chain order traced from it
-   * - SPEF
-     - extraction of the final database per corner
+   * - SPEF (slow and fast)
+     - extracted from the final DEF as sign-off extracts it (OpenROAD's
+       extractor, the platform's rules and cut resistances); the rules hold
+       one RC model, so both files carry the same wires
    * - SDC
      - ``constraints/moonbow_slr_func.sdc`` and
        ``constraints/moonbow_slr_shift.sdc``; both source the sign-off
@@ -36,85 +41,161 @@ Hand-off views
      - a table generated from the final DEF: edge, index, pin, direction,
        layer and position
    * - hold report
-     - the hold-buffer script, per clock, with SRAM inputs on their own line
+     - ``moonbow_slr.hold.rpt``: hold-buffer area per clock against the 10%
+       budget (SRAM inputs apart), hold WNS per clock in both modes at both
+       corners, and shift hold at the fast corner per scan chain with each
+       chain's length
 
-``make handoff`` writes them all into ``build/handoff/`` with a checksum
-manifest. None is kept in the repository; ``make`` rebuilds them from the
-sources. The Liberty models include the 5% derate but not the clock
-uncertainty, and must be timed with propagated clocks.
+``make handoff`` writes them all into ``build/handoff/`` and reads each back
+with a tool other than the one that wrote it: the GDS with a GDSII reader of
+the project's own against the LEF, the DEF and the pin order; the LEF in
+OpenROAD against the DEF; the netlist and SPEF in OpenSTA, as sign-off times
+the layout (``HANDOFF_SIGNOFF_REPORT`` names sign-off's ``report.json`` to
+compare the worst slacks with); each Liberty model in OpenROAD as the one
+instance of a top, where every port budget of its mode must be met and no
+port may show much more slack than in the netlist. ``MANIFEST.txt`` lists
+each view with its writer, its read-backs and their verdicts, what stays
+unchecked and why, and the checksums; ``moonbow_slr.handoff_summary.txt``
+holds the figures, among them the reference registers of the port budgets.
+None is kept in the repository; ``make`` rebuilds them from the sources.
+``make handoff-cases`` damages a copy of a finished hand-off one way at a
+time and shows each read-back failing. The Liberty models include the 5%
+derate but not the clock uncertainty, and must be timed with propagated
+clocks. The port budgets count from the block's mean clock arrival, which
+a model does not carry: a top gives its outside registers the reference
+register's arrival of the summary.
+
+Figures that rest on SRAM paths are estimates, because the SRAM views are
+typical only and carry a 10% derate at every corner. This holds for the SRAM
+setup and hold slacks, the power and the IR drop.
 
 Outline and pins
 ----------------
 
-The block is a strip of about 392 x 88 um (core 390.6 x 86.4 um) with 15 SRAM
-macros along its long edges. Signals use M2 to M7. Power and ground come in
-as block pins on M9; M8 and M9 must not be routed over the block by the chip
-top.
+The die is 392.85 x 90.72 um (core 390.8 x 86.4 um) with 15 SRAM macros
+along its long edges. Signals use M2 to M7. Power and ground come in as block
+pins on M9, and the chip top must not route M8 or M9 over the block.
 
-The pin order is fixed by ``flow/pin_place.tcl``, which places every pin
-before placement and marks it fixed. The exact positions are in the pin
-order table of the hand-off views.
+``flow/pin_place.tcl`` places every pin before placement and fixes it. The
+exact positions are in the pin order table. North and south edges run west
+to east, west and east edges south to north.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 10 78
 
    * - Edge
-     - Pins, in order along the edge
+     - Pins
+     - Order along the edge
    * - south
+     - 66
      - from the west corner over the first 35% of the west half:
        ``re_valid``, ``re_ready``, ``re_index[0..15]``, ``re_data[0..47]``,
        on M5
    * - north
+     - 411
      - just west of the north macro row: ``clk_core``, ``clk_fab``,
        ``rst_core_n``, ``rst_fab_n``, ``clk_ring``, ``clk_smp``,
-       ``rst_ring_n``, ``rst_smp_n``, ``scan_en``, ``scan_mode``; then, over the north
-       macros from west to east, the context port (request controls, peer,
-       word, request data, response controls, response data) and the result
-       stream (``tvalid``, ``tready``, ``tlast``, ``tdata[0..127]``), on M5
+       ``rst_ring_n``, ``rst_smp_n``, ``scan_en``, ``scan_mode``; then over
+       the north macros from west to east the context port (request
+       controls, peer, word, request data, response controls, response
+       data) and the result stream (``tvalid``, ``tready``, ``tlast``,
+       ``tdata[0..127]``), on M5
    * - west
+     - 67
      - from south to north, ``scan_in[i]`` followed by its share of
        ``ring_in_*`` (valid, write, ack, address, data), on M4
    * - east
+     - 67
      - the same order for ``scan_out[i]`` and ``ring_out_*``, on M4
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk_core`` and ``clk_fab`` must come from one PLL with rising edges
 aligned, since every path between them is timed as a synchronous path.
-``clk_smp`` and ``clk_ring`` are free. Each reset pin resets its own domain
-only, after the isolation steps of the specification, and must be held low
-for at least 100 ns with the clocks running. All four may be asserted
-together at power-up.
+``clk_smp`` and ``clk_ring`` are free. The chip top balances its own clock
+tree against the block's insertion delay below, measured from the clock pin
+to the clock pins of the registers and SRAMs with the 5% derate (own
+clock-tree check on sign-off's extraction, run r12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Mean at SS (ps)
+     - Latest at SS
+     - Skew at SS
+     - Mean at FF (ps)
+     - Latest at FF
+     - Skew at FF
+   * - clk_core
+     - 254.8
+     - 272.8
+     - 61.2
+     - 155.0
+     - 168.4
+     - 47.7
+   * - clk_fab
+     - 271.9
+     - 280.5
+     - 19.9
+     - 170.0
+     - 178.0
+     - 13.6
+   * - clk_smp
+     - 148.3
+     - 154.4
+     - 18.3
+     - 97.0
+     - 101.1
+     - 12.9
+   * - clk_ring
+     - 203.4
+     - 206.2
+     - 12.8
+     - 123.8
+     - 127.2
+     - 11.0
+
+The skew counts every sink, SRAM clock pins included. The SRAM clock pins of
+clk_core and clk_fab are clocked 5 to 43 ps ahead of the registers' mean
+arrival (see the specification, "Clock trees").
 
 Port timing
 -----------
 
 Each budget counts from the mean clock arrival at the block's registers, so
-the chip top sees the block's insertion delay in its own clock tree balance.
+a port's delay inside the block is what is left of the period after the
+budget. Minimum delays are 0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 20 20
+   :widths: 25 15 15 20 20
 
    * - Ports
+     - Mode
      - Clock
      - Input delay (ns)
      - Output delay (ns)
    * - ``re_*``
+     - func
      - clk_smp
      - 3.3 of 8.138
      - 3.3 of 8.138
    * - ``fab_*``
+     - func
      - clk_fab
      - 1.0 of 2.0
      - 0.9 of 2.0
    * - ``ring_*``
+     - func
      - clk_ring
      - 4.5 of 10.0
      - 4.5 of 10.0
-   * - every port in scan shift
+   * - every port
+     - shift
      - scan_clk
      - 4.5 of 10.0
      - 4.5 of 10.0
@@ -122,19 +203,72 @@ the chip top sees the block's insertion delay in its own clock tree balance.
 Inputs are driven as by ``BUFx2_ASAP7_75t_L``, and each output drives
 10 fF.
 
+Resets
+------
+
+Each of ``rst_core_n``, ``rst_fab_n``, ``rst_smp_n`` and ``rst_ring_n``
+resets its own clock domain only, and all four may be asserted together at
+power-up. A pin must stay low for at least 100 ns and for 8 cycles of the
+slowest clock of its domain and its neighbours, with the clocks running.
+Assertion and release are both synchronized in the domain's own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - Sequence and effect
+   * - core
+     - The neighbours (smp, fab and ring) close their ports toward core, then
+       the datapath, the status counters and the core side of every crossing
+       are cleared. ``re_ready`` and ``fab_ctx_req_ready`` are low
+       meanwhile. Records already in the result queue still leave.
+   * - fab
+     - Core closes its side of the fabric interface, then the result queue
+       and both fabric ports are cleared. Queued records and a partial
+       context access are lost, without writing the SRAMs. The datapath runs
+       on.
+   * - smp
+     - Core closes the FIFO's read side, then the FIFO's write side and
+       ``re_ready`` are cleared. An occasion being received is discarded and
+       counted in ``OCC_RESET``.
+   * - ring
+     - Core closes its side of the handshakes, then the configuration
+       registers return to their defaults and the descriptor queue is
+       cleared. ``ring_out_valid`` is 0 during the reset. Occasions already
+       paired run on.
+
+The internal reset of a domain begins within about 60 ns of its pin falling
+and ends two of its own cycles after the synchronizer sees the pin high. The
+neighbours reopen two of their cycles later.
+
 Test
 ----
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0. In scan shift
 the chip drives all four clock ports from its 100 MHz test clock and holds
-``scan_mode`` and ``scan_en`` at 1. There are 16 chains between
-``scan_in[i]`` and ``scan_out[i]``. Every scan flop inverts the shifted bit,
-since ASAP7's scan flop has only an inverted output, and lockup latches keep
-their input's polarity. The chain order comes with the netlist.
+``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds every internal reset
+inactive and ``scan_en`` opens every clock gate.
+
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 474 or 475
+scan flops each (0.2% apart), 7,589 flops in all. Every scan flop
+(``SDFHx1``) inverts the shifted bit, since ASAP7's scan flop has only an
+inverted output, so a chain of n flops inverts its data when n is odd (the
+chain file marks each). 28 lockup latches (``DLLx1``) sit where a chain
+passes from one clock tree to another; they keep their input's polarity. The
+reset synchronizers' flops are not in the chains. The chain order comes with
+the netlist. Shift-mode hold at FF is met on every chain, with +4.3 ps on the
+worst (run r12).
 
 Power
 -----
 
-Each SRAM is counted at 3 mW in the static IR analysis, and the block's own
-drop is held within 3% per rail. The chip's drop above the block's M9 pins
-comes on top of that, so the chip budget must leave room for it.
+Power and ground enter on M9 block pins. The static IR drop within the block
+is at most 3% per rail, counting every SRAM at 3 mW when active, with the
+supplies fed at a proposed bump array of 45 points per rail: 2.20% on VDD and
+2.73% on VSS (run r12). The chip's drop above the M9 pins adds to this, so
+the chip's budget must keep the block's 3% apart from its own share. Power on
+the workload at TT is 99.4 mW, of which 85.0 mW is the SRAMs (45 mW from the
+3 mW each that the specification states, and 40 mW from the SRAM views'
+internal power and leakage); both parts rest on typical-only SRAM views and
+are estimates.

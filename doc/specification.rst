@@ -806,7 +806,7 @@ tolerance T on the lead, the earliest SRAM pin lies at most L + T before the
 mean of its launching registers, and that mean lies at most S before the
 latest register, so the skew over all sinks is at most S + L + T. The table
 gives the budget at SS, where every delay is largest, and the figures of
-run r11.
+run r12 (own clock-tree check on sign-off's extraction).
 
 .. list-table:: Skew budget at SS
    :header-rows: 1
@@ -818,29 +818,29 @@ run r11.
      - clk_fab (ps)
    * - register spread S, routed
      - 35 ps
-     - 21 at the tree step, 32 routed
-     - 7 at the tree step, 15 routed
+     - 21 at the tree step, 33 routed
+     - 7 at the tree step, 17 routed
    * - SRAM lead L on the registers' mean
      - 35 ps
      - 33 on average
-     - 18
+     - 11
    * - tolerance T on each pin's lead
      - 10 ps
-     - leads 21 to 42
-     - leads 17 to 18
+     - leads 21 to 43
+     - leads 10 to 11
    * - all sinks, at most S + L + T
      - 80 ps
-     - 59
-     - 26
+     - 61
+     - 20
 
 The leads are set to 35 +/- 10 ps on the first global route, and detailed
-routing moves them by up to 15 ps more, mostly earlier. They are not set
-again on the routed wires, since the skew keeps 21 ps of margin at SS.
+routing moves them by up to 25 ps more, mostly earlier. They are not set
+again on the routed wires, since the skew keeps 19 ps of margin at SS.
 
 At FF the cell delays shrink to about 0.6 of their SS values and the wires
-less. In run r11 the clk_core registers spread over 24 ps, the SRAM leads
-are 16 to 33 ps and all sinks lie within 46 ps, and clk_fab's are 11 ps, 11
-ps and 18 ps. clk_fab's mean register arrival follows clk_core's within 8 ps
+less. In run r12 the clk_core registers spread over 25 ps, the SRAM leads
+are 16 to 34 ps and all sinks lie within 48 ps, and clk_fab's are 13 ps,
+5 ps and 14 ps. clk_fab's mean register arrival follows clk_core's within 8 ps
 at SS when the tree is built, and lies 17 ps after it at SS and 15 ps at FF
 once routed. Paths between the two clocks are timed with both trees as
 built.

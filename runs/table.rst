@@ -117,3 +117,13 @@ a record beside this file.
      - 0
      - 7,200
      - 54,282
+   * - `r12 <r12-release.rst>`_
+     - release run from a clean clone: CI, whole sign-off, release bars,
+       hand-off; all pass
+     - +44.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 9 edges, free tracks
+     - 0
+     - 7,200
+     - 54,282
