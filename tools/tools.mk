@@ -39,3 +39,6 @@ define run_equivalence
 	  $(ROOT)/tools/eqcheck.job.in > $(1)/job.yaml
 	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -i "verdict" run.log | tail -1; exit $$status
 endef
+
+# Small edits on a routed database (the functional ECO): the layout tool's own incremental placement and routing
+ECO_EDITS_TCL := $(ROOT)/tools/eco_edits.tcl
