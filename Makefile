@@ -14,12 +14,14 @@ help:
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
+	@echo "ECO:   make release-1.0 | release-1.1-tree | release-1.1 | eco-equivalence | idle-power | release-1.1-scratch"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
 # ============================================================================
 
-# CI: bench and mutants, the flow through placement with its checks and equivalence, the bad cases, early sign-off
+# CI on release 1.1's sources (this tree with the patches of eco/): bench and mutants, the idle-gate mutants, the
+# flow through placement with its checks and equivalence, the bad cases, unit benches, early sign-off
 # The machine's tools that the targets call; none is packaged, so a missing one stops CI at once
 .PHONY: check-tools
 check-tools:
@@ -28,14 +30,15 @@ check-tools:
 	@echo "tools found"
 
 .PHONY: test bench mutants early unit sim
-test:
+test: release-1.1-tree
 	@python3 scripts/run_steps.py \
 	  "sign-off bench, coverage and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci" \
-	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
-	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
-	  "unit benches=$(MAKE) --no-print-directory unit" \
-	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
-	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early"
+	  "idle-gate mutants caught by the activity runs=$(MAKE) --no-print-directory gate-mutants GATE_MUTANT_TREE=$(TREE_1_1)" \
+	  "flow through placement with checks and equivalence=$(TREE_MAKE) flow-ci" \
+	  "bad cases fail their checks=$(TREE_MAKE) check-cases" \
+	  "unit benches=$(TREE_MAKE) unit" \
+	  "own checks reject their bad cases=$(TREE_MAKE) own-check-cases" \
+	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(TREE_1_1_PLACED_DEF) --out build/signoff_early"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -231,6 +234,10 @@ LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* $(foreach prefix,$(XP_PREFIXES),$(prefix)*
   SDF* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
 
+# Release 1.1: the functional ECO on release 1.0's layout, whose final views are the ones signed off and handed over
+include $(ROOT)/eco/eco.mk
+FINAL_LAYOUT ?= $(ECO11_FINAL)
+
 CTS_ODB    := $(ORFS_RESULTS)/4_cts.odb
 GRT_ODB    := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_ODB := $(ORFS_RESULTS)/5_route.odb
@@ -278,8 +285,8 @@ $(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTED_PICTURE := $(FLOW_BUILD)/$(DESIGN).routed.png
 .PHONY: routed-picture
 routed-picture: $(ROUTED_PICTURE)
-$(ROUTED_PICTURE): $(ECO_GDS) $(ROOT)/flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_WIRES=1 \
+$(ROUTED_PICTURE): $(FINAL_LAYOUT).def $(ROOT)/flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FINAL_LAYOUT).def PICTURE_WIRES=1 \
 	  PICTURE_RESOLUTION=0.5 PICTURE_FILE=$(ROUTED_PICTURE) $(VIEW_EXE) -no_init -exit $(ROOT)/flow/layout_picture.tcl \
 	  > $(FLOW_BUILD)/routed_picture.log 2>&1
 	@test -s $(ROUTED_PICTURE) || (tail -5 $(FLOW_BUILD)/routed_picture.log; exit 1)
@@ -290,35 +297,38 @@ PYTHON_EXE ?= /opt/eda/bin/python
 PICTURES := $(addprefix $(FLOW_BUILD)/$(DESIGN).,layout.png layout_small.png clock_trees.png)
 .PHONY: pictures
 pictures: $(PICTURES)
-$(PICTURES) &: $(ECO_RESULTS)/6_final.def $(ROOT)/scripts/draw_layout.py
-	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(ECO_RESULTS)/6_final.def --lef $(PICTURE_LEFS) \
-	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN), routed, after the ECO" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
+$(PICTURES) &: $(FINAL_LAYOUT).def $(ROOT)/scripts/draw_layout.py
+	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(FINAL_LAYOUT).def --lef $(PICTURE_LEFS) \
+	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.1, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
 	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
-# Parasitics of the ECO's DEF extracted as sign-off extracts them, for the own checks. The layout tool's own
+# Parasitics of the final DEF extracted as sign-off extracts them, for the own checks. The layout tool's own
 # extraction, which the flow's reports use, gives about 8% more capacitance.
 EXTRACTED_DIR  := $(FLOW_BUILD)/extracted
 EXTRACTED_SPEF := $(EXTRACTED_DIR)/$(DESIGN)_slow.spef
 .PHONY: extracted-spef
 extracted-spef: $(EXTRACTED_SPEF)
-$(EXTRACTED_SPEF): $(ECO_RESULTS)/6_final.def $(ROOT)/flow/handoff_spef.tcl
+$(EXTRACTED_SPEF): $(FINAL_LAYOUT).def $(ROOT)/flow/handoff_spef.tcl
 	mkdir -p $(EXTRACTED_DIR)
-	MOONBOW_ROOT=$(ROOT) HANDOFF_DIR=$(EXTRACTED_DIR) HANDOFF_CORNERS=slow HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+	MOONBOW_ROOT=$(ROOT) HANDOFF_DIR=$(EXTRACTED_DIR) HANDOFF_CORNERS=slow HANDOFF_DEF=$(FINAL_LAYOUT).def \
 	  HANDOFF_LEF_FILES="$(PICTURE_LEFS)" HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_RC_TCL=$(SET_RC_TCL) \
 	  $(VIEW_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/handoff_spef.tcl > $(EXTRACTED_DIR)/spef.log 2>&1 \
 	  || (tail -5 $(EXTRACTED_DIR)/spef.log; exit 1)
 	@test -s $(EXTRACTED_SPEF) || (echo "FAIL no SPEF in $(EXTRACTED_DIR)"; exit 1)
 
-# The whole sign-off, from a clean flow folder to the ECO's GDS, then the own checks on its layout
-OWN_LAYOUT = DEF=$(ECO_RESULTS)/6_final.def SPEF=$(EXTRACTED_SPEF)
+# The whole sign-off of release 1.1 from a clean flow folder: release 1.0 rebuilt from its commit (kept while that
+# commit's build is there), the functional ECO and its repair rounds, sign-off, then the own checks on the ECO's
+# layout with the new RTL, and the equivalence of its netlist with the new RTL
+OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
 signoff:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory extracted-spef
-	signoff run $(SIGNOFF_CONFIG) -D layout=build/flow/results/asap7/$(DESIGN)/eco/6_final; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(ECO_RESULTS)/6_final.v \
-	    CHAINS=$(ORFS_RESULTS)/$(DESIGN).scan_chains.txt || status=1; \
-	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)); status=$$?; \
+	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(ECO11_CHAINS) \
+	    RTL_FILES="$(ECO11_RTL_FILES)" || status=1; \
+	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \
+	  $(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section
