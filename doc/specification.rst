@@ -24,8 +24,13 @@ the clocking and reset rules, the floorplan and the main budgets.
 Status
 ------
 
-The RTL is frozen at commit b690fe1. After freeze an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL of release 1.0 was frozen at commit b690fe1. After freeze an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit. Release 1.1 changes two rules under "Clock gating and SRAM
+enables" and the RTL behind them. The status snapshot is now taken only after
+a status counter changes, and the first-path detector's work gate is closed
+while a result waits for the Kalman unit, so the idle rule has no exception
+left.
 
 Data flow
 ---------
@@ -566,6 +571,29 @@ four-entry descriptor queue, and moves configuration, descriptors and status
 to and from clk_core by handshakes. The register map is in the interface
 specification.
 
+The nine status counters count in clk_core, and a register read returns a
+shadow copy in clk_ring. The copy is refreshed by a snapshot, which is taken
+only after a change. A flag in the core domain is set in every cycle in which
+a counter counts or the counters are reset, and it is held set while the core
+side of the crossing is in reset. A ring reset clears the shadow but not the
+counters, so the flag makes a snapshot follow every reset of either domain.
+When the flag is set and the status handshake is idle, the counters are
+loaded into a hold register and the handshake starts. Starting clears the
+flag unless a counter changes in that same cycle, in which case another
+snapshot follows.
+
+A snapshot reaches the shadow at most 31 ns after it starts. That is one
+clk_core cycle until the request rises and three clk_ring cycles for the
+request's two-stage synchronizer and the load. The next snapshot can start at
+most 64 ns after the previous one started, which adds three clk_ring cycles
+for the acknowledge to fall and three clk_core cycles to see it. A change in
+the cycle in which a snapshot starts misses that snapshot and waits for the
+next, so a read returns counters at most 64 + 31 = 95 ns old, and the exact
+counters once none has changed for that long. For example, a single event in
+a quiet block reaches the shadow within 32 ns, one clk_core cycle to set the
+flag and at most 31 ns for the snapshot. After that no register of the
+snapshot is clocked until the next event.
+
 Clocks
 ------
 
@@ -605,21 +633,17 @@ read for data that the unit then uses. Power estimates rest on these rules,
 so they are part of the function:
 
 * While the block is idle, every clock gate is closed and every SRAM's
-  enable is low, with one exception. Idle means that the descriptor queue is
-  empty, no occasion is being received, correlated, detected or updated, the
-  result queue is empty, no fabric or ring transfer is in progress and no
-  reset is asserted. The exception is the status snapshot: its handshake
-  from clk_core to clk_ring runs without pause, so that a register read
-  returns counters at most 1 us old, and the snapshot registers on both sides
-  load once per handshake.
-* The first-path detector's working registers are clocked from the cycle in
-  which a detection starts until the Kalman unit takes its result, and in
-  no other cycle. The detection itself takes at most 816 cycles. The result
-  then waits while the Kalman unit cannot take it, which happens only while
-  a fabric context access holds a peer lock or the result queue is full, so
-  over a run the gate is open for at most 816 cycles per detection plus the
-  cycles in which a context access is in progress on the fabric port or
-  ``fab_res_tvalid`` is high with ``fab_res_tready`` low.
+  enable is low. Idle means that the descriptor queue is empty, no occasion
+  is being received, correlated, detected or updated, the result queue is
+  empty, no fabric or ring transfer is in progress and no reset is asserted.
+  The status snapshot follows this rule, since it is taken only after a
+  counter changes (see "Ring node").
+* The first-path detector's working registers are clocked only while a
+  detection runs, from the cycle in which it starts until its result is
+  ready, and in no other cycle. That is at most 816 cycles per detection. A
+  result that waits for the Kalman unit, while a fabric context access holds
+  a peer lock or the result queue is full, waits in registers whose gate is
+  closed.
 * The parameter SRAM is enabled in exactly the cycles of a Kalman context
   read, the read of a fabric store and the write of a fabric load, so over a
   run it is enabled once per Kalman update, once per completed store and
@@ -637,7 +661,8 @@ stable under a synchronized qualifier. There are four kinds:
 * ring to core: the configuration bundle and the descriptor, each moved by a
   four-phase request and acknowledge handshake whose data stay stable from
   request to acknowledge;
-* core to ring: the status snapshot, by the same handshake;
+* core to ring: the status snapshot, by the same handshake, started only
+  after a status counter changes (see "Ring node");
 * resets and the isolation handshakes of the reset controller (below).
 
 Paths between clk_core and clk_fab need no synchronizer. A core register
@@ -713,7 +738,8 @@ every clock gate.
    * - ring
      - Configuration registers return to their defaults, the descriptor
        queue and the status shadow are cleared, and ``ring_out_valid`` is 0
-       during the reset (transfers are lost). On the core side the staged
+       during the reset (transfers are lost). A status snapshot refills the
+       shadow once the crossing reopens. On the core side the staged
        descriptor and the configuration copy are cleared to defaults.
        Occasions already paired run on.
 
