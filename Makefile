@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: help
 help:
-	@echo "Tests: make test | bench | mutants | unit | sim TEST=name | own-checks | own-check-cases"
+	@echo "Tests: make test | bench | mutants | gate-mutants | unit | sim TEST=name | own-checks | own-check-cases"
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
@@ -33,7 +33,7 @@ check-tools:
 test: release-1.1-tree
 	@python3 scripts/run_steps.py \
 	  "sign-off bench, coverage and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci" \
-	  "idle-gate mutants caught by the activity runs=$(MAKE) --no-print-directory gate-mutants GATE_MUTANT_TREE=$(TREE_1_1)" \
+	  "idle-gate mutants caught by the activity runs=$(MAKE) --no-print-directory gate-mutants MUTANT_TREE=$(TREE_1_1)" \
 	  "flow through placement with checks and equivalence=$(TREE_MAKE) flow-ci" \
 	  "bad cases fail their checks=$(TREE_MAKE) check-cases" \
 	  "unit benches=$(TREE_MAKE) unit" \
@@ -337,6 +337,9 @@ signoff:
 # Own checks of what sign-off does not measure (scan shift, four-state reset, hold-buffer budget, clock trees,
 # shift hold per chain), with the bad cases that each must reject
 include $(ROOT)/scripts/checks.mk
+
+# Clock gates' enables stuck at 1, which the activity runs must catch
+include $(ROOT)/scripts/mutants.mk
 
 # Hand-off views from the final database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, hold report
 include $(ROOT)/scripts/handoff.mk

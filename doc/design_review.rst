@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 a second reading of the plan added S1 to S5. When the clock trees were
 rebuilt with SRAM trees of their own, the changed clock-tree section was
-reviewed again in the same way, against the requirements alone (C1 to C6). Each finding below was shown
+reviewed again in the same way, against the requirements alone (C1 to C6).
+Release 1.1 changed the status snapshot and the first-path work gate, and the
+changed sections (status, ring node, clock gating, crossings, resets and the
+status registers of the interface) were reviewed once more (C7 to C15). Each finding below was shown
 with a failing case, and the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
 not run yet.
@@ -168,3 +171,83 @@ not run yet.
        and FF. The leads are not set again after routing, since the skew
        keeps 19 ps of margin at SS; the section says so.
      - own clock-tree check, runs r11 and r12 (leads 21 to 43 ps at SS)
+   * - C7
+     - The snapshot spacing left out the core seeing the acknowledge rise
+       before it drops the request: snapshots can start 67 ns apart, so a
+       change in a start cycle reaches the shadow after 98 ns, not 95 ns.
+     - medium
+     - The ring node section counts all four legs (67 ns) and gives 98 ns,
+       plus one cycle per synchronizer; the interface gives 98 ns and a
+       110 ns example.
+     - unit bench ``ring_node_tb`` (age of every value a read can see, at
+       most 98 ns, 87.5 ns seen) and the ``registers`` run (every read a
+       value of the last 98 ns, then exact)
+   * - C8
+     - A core reset held for 2 us clears the counters, and a read during it
+       returned the last snapshot, 1.5 us old and not exact.
+     - high
+     - Not a fault of the design: a reset of either domain holds both sides
+       of the crossing in reset, which clears the shadow, so such a read
+       returns 0. The ring node section and the reset table now say so.
+     - not run: no bench run reads status during a core reset; the
+       ``reset_core`` run reads every status register exactly after it
+   * - C9
+     - A short core reset in mid-handshake could leave the ring's
+       acknowledge high and pair it with the next request, so the shadow
+       kept the old counts.
+     - medium
+     - Not a fault of the design: the ring side of the crossing is held in
+       reset with the core side, and the hold register has no reset. Both
+       are now stated.
+     - ``reset_core`` run (exact status reads after a reset with nothing in
+       flight), unit bench ``reset_ctrl_tb`` (order of the sides)
+   * - C10
+     - After a ring reset alone the flag's listed set conditions did not
+       hold, so the text left the shadow at 0 for good.
+     - medium
+     - The text says that a ring reset holds the core side of the crossing
+       in reset, which sets the flag, and that the shadow is refilled within
+       32 ns of the crossing reopening.
+     - unit bench ``ring_node_tb`` (ring reset with counters not zero),
+       ``reset_ring`` run (exact status reads after it)
+   * - C11
+     - Idle did not exclude a pending or running snapshot, so after a reset
+       the gates of the snapshot open in an idle cycle.
+     - medium
+     - Idle now requires that no snapshot is pending or in flight, which
+       holds 68 ns after the last change or reset.
+     - activity runs, whose idle windows open at least 1 us after the last
+       transfer, and the ``idle`` run
+   * - C12
+     - "After that no register of the snapshot is clocked" was false for the
+       handshake's falling edges and the ungated synchronizers.
+     - low
+     - Reworded: the gates stay closed once the handshake is idle again,
+       within 68 ns of the event; the handshake registers are ungated.
+     - unit bench ``ring_node_tb`` (no edge on either snapshot gate over
+       2 us without a change)
+   * - C13
+     - The rules were unmeetable as written during a domain's internal reset
+       and in scan shift, where the gates are open by other rules.
+     - low
+     - Both rules are stated for functional mode and outside the internal
+       reset, and idle is defined by the internal reset.
+     - activity monitors, which judge only functional-mode windows outside
+       the core's reset
+   * - C14
+     - "Working registers" was undefined, so a check could not tell whether
+       the result's valid flag belongs to the work gate's group.
+     - low
+     - The group is the one behind ``u_work_gate``, the result fields sit
+       behind it, and the valid flag is an ungated register.
+     - unit bench ``first_path_tb`` (no work-gate edge in REPORT over 552
+       cycles), ``context`` and ``backpressure`` hold windows
+   * - C15
+     - A reset that cuts off a store after its parameter SRAM read leaves an
+       enable without a completed store, so "once per completed store" fails
+       by one.
+     - low
+     - The rule now counts accesses, and says that such a reset leaves one
+       enable over.
+     - not covered: the bench's count check assumes completed stores, and no
+       run cuts a store after its read (listed in the verification page)

@@ -300,11 +300,11 @@ Registers
 All registers are 32 bits wide. The status counters are 16-bit counters in
 the core domain that wrap. A read of one returns a copy held in the ring
 domain, which is refreshed by a snapshot after every change of a counter and
-after a reset of either domain. A read returns counters at most 95 ns old,
+after a reset of either domain. A read returns counters at most 98 ns old,
 and the exact counters once none has changed for that long. For example, a
-read of ``OCC_DONE`` made 100 ns after an occasion was counted includes that
-occasion. A core reset clears the counters. A ring reset clears the copy, which
-reads 0 until the snapshot after the reset.
+read of ``OCC_DONE`` made 110 ns after an occasion was counted includes that
+occasion. A core reset clears the counters, and a reset of either domain
+clears the copy, which reads 0 until the snapshot after the reset.
 
 .. list-table::
    :header-rows: 1

@@ -575,24 +575,35 @@ The nine status counters count in clk_core, and a register read returns a
 shadow copy in clk_ring. The copy is refreshed by a snapshot, which is taken
 only after a change. A flag in the core domain is set in every cycle in which
 a counter counts or the counters are reset, and it is held set while the core
-side of the crossing is in reset. A ring reset clears the shadow but not the
-counters, so the flag makes a snapshot follow every reset of either domain.
-When the flag is set and the status handshake is idle, the counters are
-loaded into a hold register and the handshake starts. Starting clears the
-flag unless a counter changes in that same cycle, in which case another
-snapshot follows.
+side of the status crossing is in reset. A reset of either domain holds both
+sides of the crossing in reset (see "Resets"), which clears the shadow and
+the handshake on the ring side and sets the flag, so a snapshot follows every
+reset of either domain. When the flag is set and the status handshake is
+idle, the counters are loaded into a hold register, which has no reset, and
+the handshake starts. Starting clears the flag unless a counter changes in
+that same cycle, in which case another snapshot follows.
 
-A snapshot reaches the shadow at most 31 ns after it starts. That is one
-clk_core cycle until the request rises and three clk_ring cycles for the
-request's two-stage synchronizer and the load. The next snapshot can start at
-most 64 ns after the previous one started, which adds three clk_ring cycles
-for the acknowledge to fall and three clk_core cycles to see it. A change in
-the cycle in which a snapshot starts misses that snapshot and waits for the
-next, so a read returns counters at most 64 + 31 = 95 ns old, and the exact
-counters once none has changed for that long. For example, a single event in
-a quiet block reaches the shadow within 32 ns, one clk_core cycle to set the
-flag and at most 31 ns for the snapshot. After that no register of the
-snapshot is clocked until the next event.
+A snapshot reaches the shadow at most 31 ns after it starts: one clk_core
+cycle until the request rises, then three clk_ring cycles for the request's
+two-stage synchronizer and the load, which also raises the acknowledge. The
+handshake is idle again at most 67 ns after the start, since the core needs
+three cycles to see the acknowledge and drop the request, the ring three
+cycles to see that and drop the acknowledge, and the core three more to see
+it low. A change in the cycle in which a snapshot starts misses that snapshot
+and waits for the next, so a read returns counters at most 67 + 31 = 98 ns
+old, and the exact counters once none has changed for that long. Each
+synchronizer can add one cycle of its clock when its first stage samples a
+changing input, which still leaves the bound far below 1 us. For example, a
+single event in a quiet block reaches the shadow within 32 ns, one clk_core
+cycle to set the flag and at most 31 ns for the snapshot, and the handshake is
+idle again within 68 ns of the event. From then on the hold and shadow gates
+stay closed until the next change. The handshake's own registers and
+synchronizers sit on the ungated clocks and hold their values.
+
+During a reset of the core domain the shadow reads 0, the value to which the
+counters are cleared, from the moment the ring closes its side of the
+crossing (up to about 60 ns before the counters clear) until the snapshot
+that follows the reset.
 
 Clocks
 ------
@@ -632,22 +643,31 @@ Likewise every SRAM is enabled only in a cycle in which it is written, or
 read for data that the unit then uses. Power estimates rest on these rules,
 so they are part of the function:
 
-* While the block is idle, every clock gate is closed and every SRAM's
-  enable is low. Idle means that the descriptor queue is empty, no occasion
-  is being received, correlated, detected or updated, the result queue is
-  empty, no fabric or ring transfer is in progress and no reset is asserted.
-  The status snapshot follows this rule, since it is taken only after a
-  counter changes (see "Ring node").
-* The first-path detector's working registers are clocked only while a
-  detection runs, from the cycle in which it starts until its result is
-  ready, and in no other cycle. That is at most 816 cycles per detection. A
+* While the block is idle in functional mode, every clock gate is closed and
+  every SRAM's enable is low. Idle means that the descriptor queue is empty,
+  no occasion is being received, correlated, detected or updated, the result
+  queue is empty, no fabric or ring transfer is in progress, no internal
+  reset or isolation of any domain is active, and no status snapshot is
+  pending or in flight. The last holds at most 68 ns after the last counter
+  change or reset (see "Ring node"), so the status snapshot follows this rule
+  too. In scan shift ``scan_en`` opens every gate, and during a domain's
+  internal reset its gates are open by the rule above.
+* The first-path detector's working registers, the group behind
+  ``u_work_gate``, are clocked only while a detection runs, from the cycle in
+  which it starts until its result is ready, and outside the core's internal
+  reset in no other cycle. That is at most 816 cycles per detection (4H + 84
+  cycles for H hypotheses, 596 at H = 128). The result fields are loaded in
+  the cycle in which the detection finishes and sit behind the same gate. A
   result that waits for the Kalman unit, while a fabric context access holds
-  a peer lock or the result queue is full, waits in registers whose gate is
-  closed.
+  a peer lock or the result queue is full, waits there with the gate closed.
+  Only its valid flag, an ungated register, is cleared when the Kalman unit
+  takes it.
 * The parameter SRAM is enabled in exactly the cycles of a Kalman context
-  read, the read of a fabric store and the write of a fabric load, so over a
-  run it is enabled once per Kalman update, once per completed store and
-  once per completed load.
+  read, the read of a fabric store and the write of a fabric load, once per
+  access. Over a run without resets it is therefore enabled once per Kalman
+  update, once per completed store and once per completed load. A reset that
+  cuts off a store after its read leaves one enable without a completed
+  store.
 
 Crossings
 ~~~~~~~~~
@@ -719,8 +739,10 @@ every clock gate.
        side aborts a descriptor transfer in flight (the descriptor stays
        queued) and resends the configuration after reopening, and the fabric
        side drops any partial context access and its pending responses
-       (``fab_ctx_req_ready`` and ``fab_ctx_rsp_valid`` low). Records already
-       in the result queue still leave on ``fab_res_``.
+       (``fab_ctx_req_ready`` and ``fab_ctx_rsp_valid`` low). The ring side
+       clears the status shadow, which reads 0 until the snapshot after
+       reopening. Records already in the result queue still leave on
+       ``fab_res_``.
    * - fab
      - The result queue, both fabric ports and the core side of the fabric
        interface are cleared: queued records are lost, a partial context load
@@ -739,7 +761,7 @@ every clock gate.
      - Configuration registers return to their defaults, the descriptor
        queue and the status shadow are cleared, and ``ring_out_valid`` is 0
        during the reset (transfers are lost). A status snapshot refills the
-       shadow once the crossing reopens. On the core side the staged
+       shadow at most 32 ns after the crossing reopens. On the core side the staged
        descriptor and the configuration copy are cleared to defaults.
        Occasions already paired run on.
 

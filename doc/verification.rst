@@ -15,16 +15,19 @@ Runs
 ----
 
 Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The
-twelve runs take about 16 s together in Verilator, and each also passes in
-the four-state simulator.
+twelve runs of ``design.json`` take about 14 s together in sign-off's
+simulator. Each passed in the four-state simulator at release 1.0. The runs
+changed for release 1.1 have not been repeated there.
 
 The sign-off configuration runs the twelve runs a second time as an extra
 bench, with ``+activity`` and with ``tb/moonbow_activity_monitors.sv``,
 which binds a monitor into the clock-gate cell of every ``clock_gate``
 wrapper and the macro of every SRAM wrapper and names the wrapper in its
-messages. The design's own bench may not reach inside the design, so these
-runs count for coverage and mutants, not for the bench check or gate-level
-simulation. ``make sim TEST=name ACTIVITY=1`` repeats one of them.
+messages. The extra bench also runs ``idle``, which is not one of the
+twelve. The thirteen activity runs take about 18 s together. The design's
+own bench may not reach inside the design, so these runs count for coverage
+and mutants, not for the bench check or gate-level simulation.
+``make sim TEST=name ACTIVITY=1`` repeats one of them.
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +45,17 @@ simulation. ``make sim TEST=name ACTIVITY=1`` repeats one of them.
        access in the first cycle after the reset ends. ``reset_fab`` also
        resets after each word of a context load and store (review S4);
        ``reset_smp`` resets while a start waits for a bank or a descriptor;
-       ``reset_core`` cuts a descriptor transfer in flight
+       ``reset_core`` cuts a descriptor transfer in flight. ``reset_core``
+       and ``reset_ring`` end with one more reset of their domain while
+       nothing is in flight, and no counter changes after it. Every status
+       register then reads exactly what the model holds, which needs the
+       snapshot that follows a reset of either side of the crossing
    * - ``backpressure``
      - RE gaps and ``tready`` held low until the 258-record queue and the
        pipeline fill back to ``re_ready``, then drained; clk_smp runs at
-       2 ns here so that 264 occasions fit in the run
+       2 ns here so that 264 occasions fit in the run. With the queue full
+       and ``re_ready`` low for 10 us, a work-gate hold window of 20 us
+       follows (see below)
    * - ``hyps``
      - H of 1, 13, 127, 128 and 0 (taken as 128) against the model and the
        cycle formula (review R1); a path at 10.6 taps found at tap 10 and at
@@ -62,35 +71,159 @@ simulation. ``make sim TEST=name ACTIVITY=1`` repeats one of them.
      - fabric loads and stores colliding with Kalman updates of the same
        peer (either serialization accepted, never a mix; review R4), back-to-back
        occasions of one peer, protocol errors and their responses, profile
-       writes held while a locked peer stalls the detector
+       writes held while a locked peer stalls the detector. Each of the four
+       stretches in which a peer stays locked behind a held or abandoned load
+       ends in a work-gate hold window of 5 us
    * - ``registers``
      - every register's reset value and access, unused addresses, a refused
        ``DESC_POST``, forwarding of foreign and acknowledged transfers, a
-       second configuration write while the first is crossing
+       second configuration write while the first is crossing. At the end,
+       eight ignored context requests with gaps of 0 to 900 ns change
+       ``CTX_ERRORS`` while it is read back to back over the ring (status
+       age below)
    * - ``random`` (seeds 1 and 2)
      - a light mix of the above
+   * - ``idle``
+     - not one of the twelve runs. All four domains are reset together, the
+       configuration registers are written over the ring and read back with
+       every status register, and the block is then left idle for 12.5 us
+       of clk_core time with every clock running. The interval starts more
+       than 1 us after the last ring transfer and lies between the lines
+       ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, which a power run
+       on a netlist can take as its window. The run drives only the ports
    * - any run with ``+activity``
-     - the rules of "Clock gating and SRAM enables". Idle: once the bench's
-       own state shows the block idle (no descriptor, occasion, record,
-       fabric or ring transfer, or reset) and 1 us has passed for the last
-       ring transfer to cross, no gated clock edge and no SRAM enable for
-       2 us. The status snapshot is the stated exception: its two gates,
-       ``u_ring_node.u_status_hold_gate`` (clk_core) and
-       ``u_ring_node.u_status_shadow_gate`` (clk_ring), are exempt by name
-       and open about 33 times each in the window. Work gate:
-       ``u_first_path.u_work_gate`` clocked, outside core resets, in at most
-       816 cycles per occasion that reached the detector, plus the clk_core
-       cycles in which a context access is in progress or
-       ``fab_res_tvalid`` is high with ``fab_res_tready`` low, both seen at
-       the ports. An access counts from its word 0 taken to the response to
-       its word 2 taken; one left without word 2 keeps its peer locked, so
-       it counts until the next word 0 or a core or fab reset. Parameter
-       SRAM: ``ce`` of ``u_peer_context.u_param_ram`` high in exactly as
-       many cycles as the model counts Kalman updates (records with a path
-       found), store reads (word 0 of a store) and completed loads
+     - the rules of "Clock gating and SRAM enables" in release 1.1, as
+       described below
+
+Activity rules of release 1.1
+-----------------------------
+
+Release 1.1 leaves no exception to the idle rule and no allowance for
+waiting results. The activity runs check it in three ways.
+
+* Idle windows. Once the bench's own state shows the block idle (no
+  descriptor, occasion, record, fabric or ring transfer, or reset) and 1 us
+  has passed for the last ring transfer to cross, no gated clock edge and no
+  SRAM enable may come for 2 us. The ``idle`` run's whole interval is one
+  such window. The status snapshot's gates,
+  ``u_ring_node.u_status_hold_gate`` on clk_core and
+  ``u_ring_node.u_status_shadow_gate`` on clk_ring, are judged like every
+  other gate. Their edges are still counted apart in the log.
+* Work gate over a run. ``u_first_path.u_work_gate`` may be clocked, outside
+  core resets, in at most 816 cycles per occasion that reached the detector.
+  The cycles of context access and result wait that release 1.0 added to
+  this bound are still counted at the ports and printed, but no longer
+  allowed.
+* Work-gate hold windows. In ``backpressure`` and ``context`` the bench
+  opens a window in which a result waits behind the Kalman unit, for the
+  full result queue or for a locked peer, and every occasion fed has had
+  time to finish its correlation and detection. No work-gate edge may come
+  in the window, and no record or RE may pass while it is open.
+
+The parameter SRAM count is unchanged. A run that breaks several rules prints
+each of them before it stops.
+
+Status age
+~~~~~~~~~~
+
+Release 1.1 takes a status snapshot only after a counter changes or either
+side of the core-ring crossing is reset. The specification bounds the age of
+a status read at 98 ns. The model keeps each counted ``CTX_ERRORS`` value
+with its time (``status_history`` in ``tb/moonbow_model_pkg.sv``). In the
+``registers`` run every read must return a value that the model held in the
+98 ns before the read, with 10 ns more for a request taken at the fabric
+port to reach its counter. From that bound after the last change on, every
+read must be exact, for 1 us of reads. ``check_status``, which every run
+calls, reads all status registers exactly once the counters have been still
+for 1 us.
+
+Outcome on the release 1.0 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All thirteen activity runs fail on the release 1.0 RTL, which is the RTL of
+this tree, with the release 1.1 bench (``make sim TEST=name ACTIVITY=1`` in a
+copy with only the bench patch applied). Every one fails its idle window with
+these messages, where N is 66 or 67 in the twelve runs and 417 in ``idle``.
+
+.. code-block:: text
+
+   BENCH FAIL clock gate moonbow_slr_tb.dut.u_ring_node.u_status_hold_gate open while the block is idle
+   BENCH FAIL clock gate moonbow_slr_tb.dut.u_ring_node.u_status_shadow_gate open while the block is idle
+   BENCH FAIL N gated clock edges or SRAM enables while the block was idle
+
+``backpressure`` and ``context`` also fail their hold windows. Over its
+window ``backpressure`` gives the first two lines below with 20002
+cycles, and ``context`` gives them with 15006 cycles over three of its four
+windows. In the fourth, an abandoned load, the Kalman unit has already taken
+the result, so release 1.0 keeps the gate shut there too. ``context`` alone
+also breaks the bound over the run, the third line.
+
+.. code-block:: text
+
+   BENCH FAIL work gate moonbow_slr_tb.dut.u_first_path.u_work_gate clocked while a result waits for the Kalman unit
+   BENCH FAIL work gate of the first-path detector clocked in 20002 cycles while a result waited
+   BENCH FAIL work gate of the first-path detector clocked in 63988 cycles, over 16320 for 20 detections
+
+The status reads pass on release 1.0, whose continuous snapshot is never
+older than the bound. The design's own twelve runs pass on it too, since they
+judge no activity.
+
+Outcome on the release 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 RTL is ``eco/release_1_1_rtl.patch`` (``rtl/first_path.sv``
+and ``rtl/ring_node.sv``), and the bench changes are
+``eco/release_1_1_bench.patch``. ``make release-1.1-tree`` applies both to a
+copy of this tree, where the following was run.
+
+* ``signoff run signoff/moonbow_slr.toml --only lock,design,bench`` passes
+  design and bench with all twelve runs. The lock check was run on this
+  tree, where it passes.
+* All thirteen activity runs pass, with no gated clock edge or SRAM enable in
+  any idle window and no work-gate edge in the five hold windows. The work
+  gate's cycles over a run stay well under the bound, for example 26,372 of
+  215,424 in ``backpressure`` and 2,328 of 16,320 in ``context``.
+* ``idle`` prints ``FIGURE idle_start_ns 3806`` and
+  ``FIGURE idle_end_ns 16307``. It also passed on the synthesized netlist of
+  the release 1.1 RTL in the simulator, with zero-delay cell models, both
+  plain and with the monitors bound, which found the two status gates and
+  the work gate by name and saw no edge in the interval.
+
+Gate mutants
+------------
+
+``make gate-mutants`` copies the RTL and bench of a project root, given by
+``MUTANT_TREE`` (by default this tree), and applies each patch of
+``tests/cases/mutants`` to its own copy. A patch's header names the activity
+runs that must catch it and what their failure must say. The target passes
+only if the unpatched copy passes every named run and each patched copy fails
+each of its runs with the expected message. A copy that does not patch or
+build fails the target. The patches apply to the release 1.1 RTL.
+
+* ``status_snapshot_gate_stuck`` ties the enable of
+  ``u_ring_node.u_status_hold_gate`` to 1. ``idle`` catches it with
+  ``BENCH FAIL clock gate moonbow_slr_tb.dut.u_ring_node.u_status_hold_gate
+  open while the block is idle``. In ``registers`` the RTL's own assertion
+  ``status_hold_stable`` stops the run first, because the hold register then
+  loads while a snapshot crosses.
+* ``work_gate_stuck`` ties the enable of ``u_first_path.u_work_gate`` to 1.
+  ``idle`` catches it in its idle window, and ``context`` and
+  ``backpressure`` in their first hold window with
+  ``BENCH FAIL work gate moonbow_slr_tb.dut.u_first_path.u_work_gate clocked
+  while a result waits for the Kalman unit``.
+
+With ``MUTANT_TREE`` set to the copy with the release 1.1 RTL, the target
+passes and both mutants are killed. On this tree's release 1.0 RTL it fails
+as it must, since the unpatched copy fails all four runs and the work-gate
+patch does not apply.
 
 Sign-off results
 ----------------
+
+These are the results of release 1.0, before the rules above. Sign-off's
+coverage and mutants have not been run with the release 1.1 RTL or with the
+``idle`` run in the extra bench. On the release 1.0 RTL the extra bench now
+fails, as shown above.
 
 ``signoff run signoff/moonbow_slr.toml --only lock,design,bench,coverage,mutants``
 passes: all runs, 100% of lines and branches (862 points, 6 excluded with
@@ -164,5 +297,12 @@ Not checked
   assertions, not bench checks.
 * Scan mode in the RTL bench; the chains are tested by the own shift
   simulation on the scan-inserted netlist.
+* The parameter SRAM count assumes that every store whose SRAM read was made
+  completes. A reset that cuts off a store after its read would make the
+  check fail although the design meets the specification; no run does that.
 * Clock-gate and SRAM activity on the netlists: gate-level simulation runs
-  the design's own bench, which binds no monitor.
+  the design's own bench, which binds no monitor. Only the ``idle`` run has
+  been judged on a netlist, by hand on the synthesized one, not on the final
+  netlist and not from sign-off's random starts.
+* The work-gate bound for a single detection. The bench bounds the sum over
+  a run.

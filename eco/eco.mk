@@ -124,4 +124,18 @@ idle-power: release-1.0
 	  status=$$?; tail -1 $(BUILD)/idle_power_1_0.log; test $$status -eq 0
 	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_1 > $(BUILD)/idle_power_1_1.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/idle_power_1_1.log; test $$status -eq 0
-	python3 $(ROOT)/eco/idle_power.py build/idle_power_1_0/$(DESIGN)-idle/report.json build/idle_power_1_1/$(DESIGN)-idle/report.json
+	python3 $(ROOT)/eco/idle_power.py build/idle_power_1_0/report.json build/idle_power_1_1/report.json 45.0 \
+	  | tee $(BUILD)/idle_power.txt
+
+# The whole flow of release 1.0's scripts on the new RTL from scratch, for comparison with the ECO: its layout, and
+# sign-off on it in a folder of its own (the [frozen] check fails there, since every cell moves). With the SRAM
+# clock lead held to 10 ps, as for release 1.0, the tree step stops on an estimate SRAM 23 ps late, and at 25 ps on
+# another 33 ps late; the comparison run allows SCRATCH_SRAM_CLOCK_TOLERANCE.
+SCRATCH_FINAL := $(TREE_1_1)/build/flow/results/asap7/$(DESIGN)/eco/6_final
+SCRATCH_SRAM_CLOCK_TOLERANCE ?= 60
+
+release-1.1-scratch: release-1.1-tree
+	$(TREE_MAKE) eco MOONBOW_SRAM_CLOCK_TOLERANCE=$(SCRATCH_SRAM_CLOCK_TOLERANCE) > $(BUILD)/release_1_1_scratch.log 2>&1 \
+	  || (tail -20 $(BUILD)/release_1_1_scratch.log; exit 1)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(patsubst $(ROOT)/%,%,$(SCRATCH_FINAL)) --out build/signoff_scratch \
+	  > $(BUILD)/signoff_scratch.log 2>&1; tail -3 $(BUILD)/signoff_scratch.log

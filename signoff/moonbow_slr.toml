@@ -111,7 +111,7 @@ reason = "a chain's last flop drives scan_out from its own clock; the pins carry
 [[extra_bench]]
 top = "moonbow_slr_tb"
 files = ["$release_1_1/models/fakeram_256x64.sv", "$release_1_1/models/fakeram7_256x32.sv", "$release_1_1/models/fakeram7_64x256.sv", "$release_1_1/models/fakeram7_128x64.sv", "$release_1_1/models/fakeregfile_64x64.sv", "$release_1_1/models/ICGx1_ASAP7_75t_L.sv", "$release_1_1/tb/moonbow_model_pkg.sv", "$release_1_1/tb/moonbow_activity_pkg.sv", "$release_1_1/tb/moonbow_slr_tb.sv", "$release_1_1/tb/moonbow_activity_monitors.sv"]
-plusargs = ["+test=workload +activity", "+test=reset_core +activity", "+test=reset_fab +activity", "+test=reset_smp +activity", "+test=reset_ring +activity", "+test=backpressure +activity", "+test=hyps +activity", "+test=pairing +activity", "+test=context +activity", "+test=registers +activity", "+test=random +seed=1 +activity", "+test=random +seed=2 +activity"]
+plusargs = ["+test=workload +activity", "+test=reset_core +activity", "+test=reset_fab +activity", "+test=reset_smp +activity", "+test=reset_ring +activity", "+test=backpressure +activity", "+test=hyps +activity", "+test=pairing +activity", "+test=context +activity", "+test=registers +activity", "+test=random +seed=1 +activity", "+test=random +seed=2 +activity", "+test=idle +activity"]
 
 # Coverage
 [[coverage.exclude]]
