@@ -320,11 +320,12 @@ $(EXTRACTED_SPEF): $(FINAL_LAYOUT).def $(ROOT)/flow/handoff_spef.tcl
 # commit's build is there), the functional ECO and its repair rounds, sign-off, then the own checks on the ECO's
 # layout with the new RTL, and the equivalence of its netlist with the new RTL
 OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory extracted-spef
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(ECO11_CHAINS) \
 	    RTL_FILES="$(ECO11_RTL_FILES)" || status=1; \
 	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \

@@ -44,6 +44,9 @@ def main():
         print(f"{label:28} {before[name]:12.3f} {after[name]:12.3f} {after[name] - before[name]:+10.3f}{unit}")
     print(f"{'total less stated SRAM':28} {before['power_mw'] - stated:12.3f} {after['power_mw'] - stated:12.3f} "
           f"{after['power_mw'] - before['power_mw']:+10.3f} mW")
+    print(f"{'total less all SRAM power':28} {before['power_mw'] - before['macro_power_mw']:12.3f} "
+          f"{after['power_mw'] - after['macro_power_mw']:12.3f} "
+          f"{(after['power_mw'] - after['macro_power_mw']) - (before['power_mw'] - before['macro_power_mw']):+10.3f} mW")
     print("IDLE POWER COMPARED")
 
 

@@ -55,6 +55,6 @@ reason = "chains are stitched after the first global placement; functional mode 
 
 # At least 10 us with every clock running and the block idle after reset and configuration
 [power]
-workload = "test=idle"
+workload = "+test=idle"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"
