@@ -327,7 +327,7 @@ signoff:
 	$(MAKE) --no-print-directory extracted-spef
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(ECO11_CHAINS) \
-	    RTL_FILES="$(ECO11_RTL_FILES)" || status=1; \
+	    RTL_FILES="$(ECO11_RTL_FILES)" FLOORPLAN=$(BASE_RESULTS)/base/2_floorplan.odb || status=1; \
 	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \
 	  $(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
 
