@@ -127,3 +127,14 @@ a record beside this file.
      - 0
      - 7,200
      - 54,282
+   * - `r13 <r13-functional-eco.rst>`_
+     - release 1.1 functional ECO on r12's layout, whole sign-off, SIGNOFF
+       PASS, own checks pass; from-scratch comparison fails skew and
+       crossings
+     - +44.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0 (incremental)
+     - 0
+     - 7,202
+     - 54,306
