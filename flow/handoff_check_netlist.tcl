@@ -33,11 +33,6 @@ set clashing [lmap net [get_nets *] {
 verdict "net and cell names apart" [expr { ![llength $clashing] }] "nets named like a cell: [few $clashing]"
 
 # Parasitics: every driver with a load must be annotated in full.
-proc read_parasitics { spef } {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  read_spef $spef
-  sta::set_path_divider /
-}
 proc loaded { name } {
   set pin [sta::find_pin $name]
   if { $pin eq "NULL" } {
