@@ -6,7 +6,7 @@ set mode [need_env HANDOFF_MODE]
 set corner [need_env HANDOFF_CORNER]
 set logs [need_env HANDOFF_LOGS]
 set model [need_file HANDOFF_MODEL]
-set netlist_facts [need_file HANDOFF_NETLIST_FACTS]
+set block_facts [need_file HANDOFF_BLOCK_FACTS]
 set tolerance [need_env HANDOFF_MODEL_TOLERANCE]
 set tolerance_share [need_env HANDOFF_MODEL_TOLERANCE_SHARE]
 set facts_file [need_env HANDOFF_FACTS]
@@ -61,56 +61,76 @@ close $file
 read_verilog $wrapper
 link_design $top
 
-# The reference registers of the budgets and the block's slack at each port, from the netlist's read-back
+# The reference registers of the budgets and the block's slack at each port, from the netlist's read-back with the
+# hand-off's SDC
 set references [dict create]
 set flat [dict create]
-set in [open $netlist_facts]
+set in [open $block_facts]
 while { [gets $in line] >= 0 } {
   set fields [split $line "\t"]
   switch -- [lindex $fields 0] {
-    reference { dict set references [lindex $fields 1] [lrange $fields 3 4] }
+    reference { dict lappend references [lindex $fields 1] [lrange $fields 2 4] }
     port { dict set flat [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] [lindex $fields 4] }
   }
 }
 close $in
 if { ![dict size $references] || ![dict size $flat] } {
-  puts "FAIL $netlist_facts holds no reference register or no port slack"
+  puts "FAIL $block_facts holds no reference register or no port slack"
   exit 1
 }
 
 # The block's SDC at the top. Its derates are inside the model's arcs, and its internal pins are inside the black
-# box. A budget counts from the mean arrival of the block's clock, which the model does not hold: the registers
-# outside take a virtual clock whose latency is the early and late arrival at the block's reference register.
+# box. A budget counts from the clock's arrival at a register of the block, which the model does not hold: the
+# registers outside take a virtual clock whose latency is the early and late arrival at that reference register.
 set in [open [need_file HANDOFF_SDC]]
 set lines [split [read $in] "\n"]
 close $in
-set dropped [dict create]
-set kept {}
+set commands {}
+set pending ""
 foreach line $lines {
-  if { [regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line] } {
-    dict incr dropped "helper"
-  } elseif { [regexp {^\s*set_timing_derate\M} $line] } {
+  append pending $line
+  if { [info complete $pending] } {
+    lappend commands $pending
+    set pending ""
+  } else {
+    append pending "\n"
+  }
+}
+set dropped [dict create]
+set referenced 0
+set kept {}
+set reference {-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+(\{[^\}]*\}|\S+)\]}
+foreach command $commands {
+  if { [regexp {^\s*set_(input|output)_delay\M} $command] && [regexp -- $reference $command -> clock pin] } {
+    incr referenced
+    set side [expr { [regexp {\s-max\M} $command] ? "late" : "" }][expr { [regexp {\s-min\M} $command] ? "early" : "" }]
+    if { $side ni { late early } } { set side "early late" }
+    regsub -- $reference $command "-clock \[at_reference $clock $pin [list $side]\]" command
+  }
+  if { [regexp {^\s*set_timing_derate\M} $command] } {
     dict incr dropped "derate"
-  } elseif { [regexp {\mget_pins\M} $line] } {
+  } elseif { [regexp {\mget_pins\M} $command] } {
     dict incr dropped "internal pins"
   } else {
-    lappend kept $line
+    lappend kept $command
   }
 }
 set top_sdc $logs/${top}_${mode}_$corner.sdc
 set sdc_out [open $top_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
-puts "Top constraints: [file tail $::env(HANDOFF_SDC)] without [join [lmap {kind count} $dropped { string cat "$count $kind" }] {, }] lines"
+puts "Top constraints: [file tail $::env(HANDOFF_SDC)] without [join [lmap {kind count} $dropped { string cat "$count $kind" }] {, }] commands, $referenced port delays from an outside clock"
 
-proc at_mean_arrival { clock } {
+# The outside clock's early latency comes from the register of the -min delays, its late one from that of the -max.
+proc at_reference { clock pin sides } {
   set outside ${clock}_outside
+  set found [expr { [dict exists $::references $clock] ? [lsearch -inline -index 0 -exact [dict get $::references $clock] $pin] : "" }]
+  if { $found eq "" } {
+    puts "FAIL the netlist's read-back with the hand-off SDC gives no arrival of $clock at $pin"
+    exit 1
+  }
+  lassign $found label early late
   if { ![llength [get_clocks -quiet $outside]] } {
-    if { ![dict exists $::references $clock] } {
-      puts "FAIL the netlist's read-back gives no reference register for $clock"
-      exit 1
-    }
-    lassign [dict get $::references $clock] early late
     set master [get_clocks $clock]
     create_clock -name $outside -period [get_property $master period] \
       -waveform [lmap edge [$master waveform] { sta::time_sta_ui $edge }]
@@ -118,15 +138,10 @@ proc at_mean_arrival { clock } {
     set_clock_latency -source -late $late [get_clocks $outside]
     lappend ::outside_clocks $clock
   }
-  return [list -clock $outside]
-}
-proc mean_clock_arrival { args } {
-  puts "FAIL the SDC asks for mean_clock_arrival, which the top does not give"
-  exit 1
+  foreach side $sides { set_clock_latency -source -$side [set $side] [get_clocks $outside] }
+  return $outside
 }
 set outside_clocks {}
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
 source $top_sdc
 foreach clock [all_clocks] { if { ![$clock is_virtual] } { set_propagated_clock $clock } }
 

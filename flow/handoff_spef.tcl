@@ -41,7 +41,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 puts "Cut resistances, ohms: [join $cuts {, }]"
 
-# The rules hold one RC model, so every corner takes model 0 and gets the same wires.
+# The rules hold one RC model and name no corner, so sign-off extracts once with model 0 for slow, typical and fast
+# alike, and every corner here gets the same wires. Rules with more models would need each corner's own.
+set in [open $rules]
+set models [regexp -all -inline -line {^DensityModel\s+\d+} [read $in]]
+close $in
+if { [llength $models] != 1 } {
+  puts "FAIL $rules holds [llength $models] RC models: name the model of each corner"
+  exit 1
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 foreach corner $corners {

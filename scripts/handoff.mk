@@ -14,24 +14,36 @@ HANDOFF_THREADS ?= 4
 # HANDOFF_SIGNOFF_TOLERANCE ps. Left empty, that comparison stands in the summary as unchecked.
 HANDOFF_SIGNOFF_REPORT    ?=
 HANDOFF_SIGNOFF_TOLERANCE ?= 2
+# Corners whose figures the report may lack: they then stand in the summary as unchecked, not passed
+HANDOFF_SIGNOFF_OPTIONAL  ?= typical
 # How much more slack than the netlist the timing model may give a budget port: ps, and a share of the netlist's
 # slack, since the model's error grows with the path and matters only where little slack is left
 HANDOFF_MODEL_TOLERANCE       ?= 10
 HANDOFF_MODEL_TOLERANCE_SHARE ?= 0.1
+# How far a port group's slack under the stand-alone SDC may lie from the project's SDC with the helper (ps). The
+# helper picks its reference register at each corner apart, and a plain SDC names one for all: on the release 1.0
+# layout the nearest register lay up to 1.05 ps from the helper's at one corner.
+HANDOFF_SDC_TOLERANCE ?= 1.5
 
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
-HANDOFF_SIGNOFF_CORNERS := slow=SS fast=FF
+HANDOFF_SIGNOFF_CORNERS := slow=SS typical=TT fast=FF
 HANDOFF_SDC_func  := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
+HANDOFF_PORT_GROUPS := re=^re_ fab=^fab_ ring=^ring_ scan=^scan_ resets=^rst_
 
 # Liberty as sign-off times the block: run-time copies of the sequential libraries, whose clock gates pass the clock
 # whatever their enables hold (scripts/liberty_clock_gates.py)
 HANDOFF_LIBERTY := $(HANDOFF_LOGS)/liberty
-HANDOFF_SEQ_LIBS := $(foreach lib,$(SYNTH_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib) $(subst _SS_,_FF_,$(lib))))
+HANDOFF_SEQ_LIBS := $(foreach lib,$(SYNTH_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib) $(subst _SS_,_TT_,$(lib)) $(subst _SS_,_FF_,$(lib))))
 HANDOFF_LIBS_slow := $(foreach lib,$(SYNTH_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
+HANDOFF_LIBS_typical := $(subst _SS_,_TT_,$(HANDOFF_LIBS_slow))
 HANDOFF_LIBS_fast := $(subst _SS_,_FF_,$(HANDOFF_LIBS_slow))
-HANDOFF_SOURCE_LIBS := $(SYNTH_LIB_FILES) $(subst _SS_,_FF_,$(SYNTH_LIB_FILES))
+HANDOFF_SOURCE_LIBS := $(SYNTH_LIB_FILES) $(subst _SS_,_TT_,$(SYNTH_LIB_FILES)) $(subst _SS_,_FF_,$(SYNTH_LIB_FILES))
+# Shell: the libraries of the corner in $$corner
+rparen := )
+HANDOFF_CORNER_LIBS = case $$corner in $(foreach corner,slow typical fast,$(corner)$(rparen) libs="$(HANDOFF_LIBS_$(corner))";;) \
+  *$(rparen) libs="";; esac
 HANDOFF_LEFS := $(SYNTH_LEF_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 HANDOFF_CLOCKS := clk_core clk_fab clk_smp clk_ring
 HANDOFF_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -51,7 +63,7 @@ handoff_session = $(2) > $(1) 2>&1 || { grep -E "^FAIL" $(1) || tail -20 $(1); e
 # Views are written one step after another, each session on at most HANDOFF_THREADS threads, also under make -j.
 # The read-backs then all run, and the summary fails the target if any of them failed.
 .PHONY: handoff handoff-inputs handoff-liberty handoff-layout handoff-spef handoff-models handoff-write-models \
-  handoff-files handoff-check handoff-netlist handoff-hold-report handoff-timing handoff-scan-chains handoff-gds \
+  handoff-sdc handoff-write-sdc handoff-sdc-check handoff-files handoff-check handoff-netlist handoff-hold-report handoff-timing handoff-scan-chains handoff-gds \
   handoff-views handoff-summary handoff-cases
 
 handoff: handoff-check
@@ -95,7 +107,7 @@ handoff-models: handoff-spef
 
 handoff-write-models:
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-	  libs="$(HANDOFF_LIBS_slow)"; [ $$corner = fast ] && libs="$(HANDOFF_LIBS_fast)"; \
+	  $(HANDOFF_CORNER_LIBS); \
 	  sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
 	  log=$(HANDOFF_LOGS)/model_$${mode}_$$corner.log; \
 	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LIB_FILES="$$libs" HANDOFF_SDC=$$sdc \
@@ -105,27 +117,62 @@ handoff-write-models:
 	  grep -E "^(Model constraints|worst slack|Corner view)" $$log | sed "s/^/  $$mode $$corner: /"; \
 	done; done
 
-# GDS and constraints as they are, and the pin order from the DEF
-handoff-files: handoff-models
+# Stand-alone SDC per mode: the project's SDC evaluated on the netlist with the SPEF of every corner in one OpenSTA
+# session a mode, written out as plain SDC with the helper's reference registers spelled out
+HANDOFF_SDC_RUN = $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_SOURCE_SDC=$$1 HANDOFF_OUT_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$0.sdc \
+  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_MACROS="$(SRAM_NAMES)" HANDOFF_PORT_GROUPS="$(HANDOFF_PORT_GROUPS)" \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIB_FILES_$(corner)="$(HANDOFF_LIBS_$(corner))") \
+  $(HANDOFF_STA_RUN) $(ROOT)/flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_write_$$0.log 2>&1
+handoff-sdc: handoff-models
+	@$(HANDOFF_MAKE) handoff-write-sdc
+
+handoff-write-sdc:
+	@for mode in $(HANDOFF_MODES); do sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
+	  printf '%s\0' $$mode $$sdc; done | xargs -0 -n 2 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_SDC_RUN)'; status=$$?; \
+	for mode in $(HANDOFF_MODES); do log=$(HANDOFF_LOGS)/sdc_write_$$mode.log; \
+	  grep -E "^(FAIL|Constraints of|Stand-alone SDC|\S+: |  early:late)" $$log || tail -5 $$log; \
+	  test -s $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc || { echo "FAIL no stand-alone SDC of $$mode (log $$log)"; status=1; }; \
+	done; exit $$status
+
+# GDS as it is, and the pin order from the DEF
+handoff-files: handoff-sdc
 	cp $(HANDOFF_SOURCE).gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	@python3 $(ROOT)/scripts/pin_order.py --def $(HANDOFF_SOURCE).def --out $(HANDOFF_DIR)/$(DESIGN).pin_order.txt
 
-# Netlist and SPEF read back in OpenSTA, one session a mode and corner, at most HANDOFF_THREADS at once
+# Netlist and SPEF read back in OpenSTA with the project's SDC and the helper, as sign-off times the layout, one
+# session a mode and corner, at most HANDOFF_THREADS at once
 HANDOFF_NETLIST_RUN = $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$1.spef HANDOFF_SDC=$(HANDOFF_DIR)/$$(basename $$2) \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$1.spef HANDOFF_SDC=$$2 \
   HANDOFF_LIB_FILES="$$3" HANDOFF_MACROS="$(SRAM_NAMES)" HANDOFF_FACTS=$(HANDOFF_LOGS)/netlist_$$0_$$1.tsv \
   $(HANDOFF_STA_RUN) $(ROOT)/flow/handoff_check_netlist.tcl > $(HANDOFF_LOGS)/netlist_$$0_$$1.log 2>&1
 handoff-netlist:
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
-	  libs="$(HANDOFF_LIBS_slow)"; [ $$corner = fast ] && libs="$(HANDOFF_LIBS_fast)"; \
+	  $(HANDOFF_CORNER_LIBS); \
 	  printf '%s\0' $$mode $$corner $$sdc "$$libs"; done; done \
 	  | xargs -0 -n 4 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_NETLIST_RUN)'; status=$$?; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_LOGS)/netlist_$${mode}_$$corner.log; \
 	  grep -E "^(PASS|FAIL|Netlist|Reference)|^  \S" $$log || tail -5 $$log; \
 	  grep -q "^HANDOFF NETLIST TIMING PASSED" $$log || { echo "FAIL netlist read-back $$mode $$corner (log $$log)"; status=1; }; \
+	done; done; exit $$status
+
+# The stand-alone SDC read back in OpenSTA without the helper, one session a mode and corner: plain SDC, every object
+# found, and each port group's worst setup and hold slack within HANDOFF_SDC_TOLERANCE of the netlist's read-back
+HANDOFF_SDC_CHECK_RUN = $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$1.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$0.sdc HANDOFF_LIB_FILES="$$2" \
+  HANDOFF_REFERENCE_FACTS=$(HANDOFF_LOGS)/netlist_$$0_$$1.tsv HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+  HANDOFF_PORT_GROUPS="$(HANDOFF_PORT_GROUPS)" HANDOFF_FACTS=$(HANDOFF_LOGS)/sdc_$$0_$$1.tsv \
+  $(HANDOFF_STA_RUN) $(ROOT)/flow/handoff_check_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$0_$$1.log 2>&1
+handoff-sdc-check:
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_CORNER_LIBS); printf '%s\0' $$mode $$corner "$$libs"; done; done \
+	  | xargs -0 -n 3 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_SDC_CHECK_RUN)'; status=$$?; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; echo "  $$mode $$corner:"; \
+	  grep -E "^(FAIL|PASS (plain|objects|worst|setup by|hold by)|port group|Reference)|^\w+ (in|out) (setup|hold) " $$log \
+	    | sed 's/^/    /' || tail -5 $$log; \
+	  grep -q "^HANDOFF SDC PASSED" $$log || { echo "FAIL stand-alone SDC $$mode $$corner (log $$log)"; status=1; }; \
 	done; done; exit $$status
 
 # Hold report: hold buffers per clock, hold by clock per mode and corner, shift hold per chain at the fast corner
@@ -144,11 +191,11 @@ handoff-hold-report:
 handoff-timing:
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
-	  libs="$(HANDOFF_LIBS_slow)"; [ $$corner = fast ] && libs="$(HANDOFF_LIBS_fast)"; \
+	  $(HANDOFF_CORNER_LIBS); \
 	  log=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log; \
 	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIB_FILES="$$libs" \
 	    HANDOFF_SDC=$(HANDOFF_DIR)/$$(basename $$sdc) HANDOFF_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.lib \
-	    HANDOFF_BLOCK_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_NETLIST_FACTS=$(HANDOFF_LOGS)/netlist_$${mode}_$$corner.tsv \
+	    HANDOFF_BLOCK_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_BLOCK_FACTS=$(HANDOFF_LOGS)/sdc_$${mode}_$$corner.tsv \
 	    HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) HANDOFF_MODEL_TOLERANCE_SHARE=$(HANDOFF_MODEL_TOLERANCE_SHARE) \
 	    HANDOFF_FACTS=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.tsv \
 	    $(HANDOFF_VIEW_RUN) $(ROOT)/flow/handoff_check_timing.tcl > $$log 2>&1 || status=1; \
@@ -182,7 +229,8 @@ handoff-views:
 
 # Read-backs: every one runs, and the summary writes the manifest with their verdicts and fails if any failed.
 handoff_step = "$(1)=$(HANDOFF_MAKE) $(2)"
-HANDOFF_STEPS = $(call handoff_step,netlist,handoff-netlist) $(call handoff_step,hold,handoff-hold-report) \
+HANDOFF_STEPS = $(call handoff_step,netlist,handoff-netlist) $(call handoff_step,sdc,handoff-sdc-check) \
+  $(call handoff_step,hold,handoff-hold-report) \
   $(call handoff_step,chains,handoff-scan-chains) $(call handoff_step,gds,handoff-gds) \
   $(call handoff_step,views,handoff-views) $(call handoff_step,budgets,handoff-timing)
 
@@ -196,6 +244,7 @@ handoff-summary:
 	@python3 $(ROOT)/scripts/handoff_summary.py --design $(DESIGN) --dir $(HANDOFF_DIR) --source $(abspath $(HANDOFF_SOURCE)) \
 	  --revision $$(git -C $(ROOT) rev-parse --short HEAD) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --signoff-corners $(HANDOFF_SIGNOFF_CORNERS) --signoff-tolerance $(HANDOFF_SIGNOFF_TOLERANCE) \
+	  --signoff-optional $(HANDOFF_SIGNOFF_OPTIONAL) --sdc-tolerance $(HANDOFF_SDC_TOLERANCE) \
 	  $(if $(HANDOFF_SIGNOFF_REPORT),--signoff-report $(HANDOFF_SIGNOFF_REPORT)) --checks $(HANDOFF_LOGS)/checks.log
 
 # Bad cases: each damages a copy of the hand-off in HANDOFF_DIR in one way, and its read-back must fail. HANDOFF_CASE

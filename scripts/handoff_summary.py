@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Summary of a hand-off: the read-backs' figures in tables, the netlist's worst slack against sign-off's, the
-models' clock-to-output slow against fast, and the manifest: each view with the tool that wrote it, the tools that
-read it back and their verdicts, the views left unchecked with the reason, and the files' checksums."""
+stand-alone SDC's port slack against the project's SDC and sign-off's, the models' clock-to-output from corner to
+corner, and the manifest: each view with the tool that wrote it, the tools that read it back and their verdicts, the
+views left unchecked with the reason, and the files' checksums."""
 import argparse
 import glob
 import hashlib
@@ -11,38 +12,48 @@ import re
 import sys
 
 # view (a glob under the hand-off folder): writer, read-back steps with what they check
+SDC_VIEW = ("flow/handoff_sdc.tcl in OpenSTA: the project's SDC evaluated on the netlist with the SPEF of every "
+            "corner, plain SDC with the helper's reference registers written out")
+SDC_READERS = [("sdc", "OpenSTA without the helper: plain SDC, every object found, worst slack per clock and per port "
+                       "group at each corner against the project's SDC with the helper"),
+               ("budgets", "openroad, at the top")]
 VIEWS = [
     ("{design}.gds", "the flow's KLayout (copied)",
      [("gds", "own GDSII reader (python): top cell, outline, pins and labels, obstructions against the LEF and DEF")]),
-    ("{design}.lef", "laypnr write_abstract_lef",
+    ("{design}.lef", "the layout tool's write_abstract_lef",
      [("views", "openroad: size, pins, supplies and obstructions against the DEF"),
       ("gds", "python: size, pins and obstructions against the GDS")]),
-    ("{design}_*_*.lib", "laypnr write_timing_model, a session a mode and corner, from the SDC without set_driving_cell",
+    ("{design}_*_*.lib", "the layout tool's write_timing_model, a session a mode and corner with that corner's "
+                         "Liberty only, from the project's SDC without set_driving_cell",
      [("views", "openroad: pins and arcs against the DEF's ports"),
-      ("budgets", "openroad: port budgets in a one-instance top, slack against the netlist's")]),
-    ("{design}_*.spef", "openroad extract_parasitics, as sign-off extracts",
-     [("netlist", "OpenSTA: annotation, worst setup and hold, against sign-off's")]),
-    ("{design}.v", "laypnr write_verilog",
+      ("budgets", "openroad: the stand-alone SDC's port budgets in a one-instance top, slack against the netlist's")]),
+    ("{design}_*.spef", "openroad extract_parasitics, as sign-off extracts (the rules' one RC model at every corner)",
+     [("netlist", "OpenSTA: annotation, worst setup and hold, against sign-off's"),
+      ("sdc", "OpenSTA: timed with the stand-alone SDC")]),
+    ("{design}.v", "the layout tool's write_verilog",
      [("netlist", "OpenSTA: every cell with Liberty, timed with the SPEF"),
       ("chains", "python: scan chains traced against the chain file")]),
-    ("{design}.scan_chains.txt", "laypnr, traced in the final database",
+    ("{design}.scan_chains.txt", "the layout tool, traced in the final database",
      [("chains", "python: against the netlist and the flow's chain file"),
-      ("hold", "laypnr: shift hold per chain")]),
+      ("hold", "the layout tool: shift hold per chain")]),
     ("{design}.pin_order.txt", "scripts/pin_order.py from the DEF",
      [("gds", "python: each pin's centre on its GDS pin shape")]),
-    ("{design}_func.sdc", "the repository (copied)", [("netlist", "OpenSTA"), ("budgets", "openroad, at the top")]),
-    ("{design}_shift.sdc", "the repository (copied)", [("netlist", "OpenSTA"), ("budgets", "openroad, at the top")]),
+    ("{design}_func.sdc", SDC_VIEW, SDC_READERS),
+    ("{design}_shift.sdc", SDC_VIEW, SDC_READERS),
     ("{design}.hold.rpt", "scripts/hold_report.py from the read-backs", [("hold", "its own verdicts")]),
 ]
 
 # Parts of views that no read-back judges, with the reason
 UNCHECKED = [
-    ("SDC", "both SDCs source /opt/signoff/sdc.tcl for their port budgets, which the hand-off does not carry: the "
-            "integration needs sign-off's helper, or the reference latencies of the summary"),
+    ("SDC", "a plain SDC names one reference register a clock for every corner, where sign-off's helper picks one at "
+            "each corner: port slacks are held within the stated tolerance of the helper's, not to equality"),
+    ("SDC", "exceptions are judged by the objects they name and by worst slacks, not path by path"),
+    ("SDC against sign-off", "sign-off's report gives the worst slack over all outputs only: the input port groups "
+                             "are compared with the project's SDC in the same OpenSTA session set-up, not with "
+                             "sign-off"),
     ("Liberty, func", "the reset inputs and scan_out are bounded by set_max_delay -ignore_clock_latency, which a "
                       "timing model cannot hold: their arcs are not compared with the netlist"),
     ("Liberty", "pulse-width and period arcs of the clock pins are read but not compared with the netlist"),
-    ("Liberty, SPEF", "typical corner: sign-off judges TT as well; the hand-off has slow and fast views only"),
     ("GDS", "shapes inside the outline (DRC, LVS, antennas) are sign-off's; the hand-off checks extents, pins and "
             "labels only"),
 ]
@@ -92,7 +103,10 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--signoff-corners", nargs="+", required=True, metavar="CORNER=SIGNOFF_CORNER")
     parser.add_argument("--signoff-report", help="sign-off's report.json of the same layout")
+    parser.add_argument("--signoff-optional", nargs="*", default=[], metavar="CORNER",
+                        help="corners whose figures the report may lack: then unchecked")
     parser.add_argument("--signoff-tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--sdc-tolerance", type=float, required=True, help="ps")
     parser.add_argument("--checks", required=True, help="log of the read-back steps")
     arguments = parser.parse_args()
 
@@ -107,9 +121,14 @@ def main():
 
     # Netlist and SPEF in OpenSTA against sign-off
     report = None
+    items = {}
+    unchecked = []
     if arguments.signoff_report:
         with open(arguments.signoff_report) as handle:
-            report = json.load(handle).get("figures", {})
+            content = json.load(handle)
+        report = content.get("figures", {})
+        for item in content.get("checks", {}).get("slack", {}).get("items", []):
+            items[item.get("name")] = item.get("text", "")
     say("Netlist and SPEF read back in OpenSTA: worst slack, ps" +
         (f" (sign-off: {arguments.signoff_report}, within {arguments.signoff_tolerance:g} ps)" if report is not None else ""))
     say(f"  {'mode':<6} {'corner':<7} {'setup':>9} {'sign-off':>9} {'hold':>9} {'sign-off':>9}  verdict")
@@ -121,10 +140,13 @@ def main():
                 fail(f"{path}: no worst setup and hold")
             row = f"  {mode:<6} {corner:<7} {worst['setup']:>9.2f}"
             verdict = "-"
-            if report is not None:
+            keys = {check: f"{check}_slack_{mode}_{names[corner]}_ns" for check in ("setup", "hold")}
+            if report is not None and corner in arguments.signoff_optional and not all(key in report for key in keys.values()):
+                row += f" {'-':>9} {worst['hold']:>9.2f} {'-':>9}  unchecked: the report has no {names[corner]} figures"
+                unchecked.append(f"netlist {mode} at {corner}: {arguments.signoff_report} has no {names[corner]} figures")
+            elif report is not None:
                 theirs = {}
-                for check in ("setup", "hold"):
-                    key = f"{check}_slack_{mode}_{names[corner]}_ns"
+                for check, key in keys.items():
                     if key not in report:
                         fail(f"{arguments.signoff_report} has no figure {key}")
                     theirs[check] = 1000 * report[key]
@@ -138,7 +160,57 @@ def main():
             say(row)
     say()
 
-    # Port budgets from the models, and the clock-to-output of the slow model against the fast one
+    # Stand-alone SDC: port groups against the project's SDC with the helper, outputs against sign-off
+    say(f"Stand-alone SDC read back in OpenSTA without the helper: worst slack per port group, ps (project: its SDC "
+        f"with the helper, within {arguments.sdc_tolerance:g} ps)")
+    say(f"  {'mode':<6} {'corner':<7} {'group':<7} {'ports':<4} {'check':<6} {'count':>5} {'hand-off':>9} "
+        f"{'project':>9} {'apart':>6}  worst port")
+    outputs_seen = {}
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            path = os.path.join(logs, f"sdc_{mode}_{corner}.tsv")
+            for fields in facts(path):
+                if fields[0] == "group":
+                    group, kind, check, count, ours, port, project = fields[1:8]
+                    ours_text = f"{float(ours):.2f}" if ours else "-"
+                    project_text = f"{float(project):.2f}" if project else "-"
+                    apart = f"{float(ours) - float(project):.2f}" if ours and project else "-"
+                    say(f"  {mode:<6} {corner:<7} {group:<7} {kind:<4} {check:<6} {count:>5} {ours_text:>9} "
+                        f"{project_text:>9} {apart:>6}  {port}")
+                elif fields[0] == "port" and fields[1] == "out":
+                    check, slack = fields[2], float(fields[4])
+                    key = (mode, corner, check)
+                    if key not in outputs_seen or slack < outputs_seen[key][0]:
+                        outputs_seen[key] = (slack, fields[3])
+    say()
+    if report is not None:
+        say(f"Stand-alone SDC against sign-off: worst slack over all outputs, ps (within {arguments.signoff_tolerance:g} ps)")
+        say(f"  {'mode':<6} {'corner':<7} {'check':<6} {'hand-off':>9} {'sign-off':>9}  verdict")
+        for mode in arguments.modes:
+            for corner in arguments.corners:
+                for check in ("setup", "hold"):
+                    name = f"output_{check}/{mode}/{names[corner]}"
+                    text = items.get(name)
+                    ours = outputs_seen.get((mode, corner, check))
+                    label = f"  {mode:<6} {corner:<7} {check:<6}"
+                    if text is None and corner in arguments.signoff_optional:
+                        say(f"{label} {'-':>9} {'-':>9}  unchecked: the report has no {name}")
+                        unchecked.append(f"stand-alone SDC {mode} at {corner}: the report has no {name}")
+                        continue
+                    match = re.match(r"\s*(-?[\d.]+) ns", text or "")
+                    if not match or ours is None:
+                        say(f"{label} {'-':>9} {'-':>9}  FAIL: no {name} in the report, or no output timed")
+                        failures.append(f"stand-alone SDC {mode} {corner} {check} outputs against sign-off")
+                        continue
+                    theirs = 1000 * float(match.group(1))
+                    off = abs(ours[0] - theirs)
+                    verdict = "PASS" if off <= arguments.signoff_tolerance else "FAIL"
+                    say(f"{label} {ours[0]:>9.2f} {theirs:>9.2f}  {verdict} {off:.2f} ps apart at {ours[1]}")
+                    if verdict == "FAIL":
+                        failures.append(f"stand-alone SDC {mode} {corner} {check} outputs against sign-off")
+        say()
+
+    # Port budgets from the models, and the clock-to-output from each corner to the next faster one
     say("Port budgets from the Liberty models in a one-instance top: worst slack, ps (block: the netlist's)")
     say(f"  {'mode':<6} {'corner':<7} {'clock':<10} {'ports':<4} {'check':<6} {'count':>5} {'slack':>9} {'block':>9} "
         f"{'optimism':>9}  worst port")
@@ -155,8 +227,7 @@ def main():
                 elif fields[0] == "port" and fields[1] == "out" and fields[2] == "setup":
                     outputs.setdefault(mode, {}).setdefault(corner, {})[fields[3]] = float(fields[5])
     say()
-    if len(arguments.corners) >= 2:
-        slow, fast = arguments.corners[0], arguments.corners[-1]
+    for slow, fast in zip(arguments.corners, arguments.corners[1:]):
         for mode in arguments.modes:
             by_corner = outputs.get(mode, {})
             ports = sorted(set(by_corner.get(slow, {})) & set(by_corner.get(fast, {})))
@@ -170,13 +241,24 @@ def main():
     say()
 
     # Reference registers of the budgets, for the integration
-    say("Reference registers of the port budgets (early and late clock arrival, ps), from the netlist's read-back")
+    say("Reference registers of the port budgets (early and late clock arrival, ps): the stand-alone SDC's, and the "
+        "helper's own pick at each corner")
     for mode in arguments.modes:
         for corner in arguments.corners:
-            for fields in facts(os.path.join(logs, f"netlist_{mode}_{corner}.tsv")):
-                if fields[0] == "reference":
-                    say(f"  {mode:<6} {corner:<7} {fields[1]:<10} {float(fields[3]):>8.2f} {float(fields[4]):>8.2f}  {fields[2]}")
+            for source, label in (("sdc", "hand-off"), ("netlist", "helper")):
+                for fields in facts(os.path.join(logs, f"{source}_{mode}_{corner}.tsv")):
+                    if fields[0] == "reference":
+                        say(f"  {mode:<6} {corner:<7} {fields[1]:<10} {label:<8} {float(fields[3]):>8.2f} "
+                            f"{float(fields[4]):>8.2f}  {fields[2]}")
     say()
+
+    # Every view of every mode and corner
+    expected = [f"{arguments.design}_{corner}.spef" for corner in arguments.corners]
+    expected += [f"{arguments.design}_{mode}_{corner}.lib" for mode in arguments.modes for corner in arguments.corners]
+    expected += [f"{arguments.design}_{mode}.sdc" for mode in arguments.modes]
+    for name in expected:
+        if not os.path.isfile(os.path.join(arguments.dir, name)):
+            failures.append(f"view {name} missing")
 
     # Manifest
     manifest = [f"# {arguments.design} hand-off views of {arguments.source}, repository at {arguments.revision}", "#",
@@ -194,7 +276,9 @@ def main():
     manifest.append("# unchecked, with the reason:")
     manifest.extend(f"#   {what}: {reason}" for what, reason in UNCHECKED)
     if report is None:
-        manifest.append("#   netlist and SPEF against sign-off: no sign-off report was given (HANDOFF_SIGNOFF_REPORT)")
+        manifest.append("#   netlist, SPEF and stand-alone SDC against sign-off: no sign-off report was given "
+                        "(HANDOFF_SIGNOFF_REPORT)")
+    manifest.extend(f"#   {entry}" for entry in unchecked)
     manifest.append("#")
     problems = [f"step {step}" for step, verdict in verdicts.items() if verdict != "PASS"] + failures
     manifest.append("# read-back steps: " + ", ".join(f"{step} {verdict}" for step, verdict in verdicts.items()))
