@@ -20,30 +20,36 @@ Hand-off views
        these SRAMs have no layout
    * - LEF
      - an abstract of the final database, pins on M4 and M5, supplies on M9
-   * - Liberty (func and shift, slow and fast)
+   * - Liberty (func and shift, slow, typical and fast)
      - ``moonbow_slr_<mode>_<corner>.lib``, one layout-tool session per mode
-       and corner with that corner's libraries only, from the mode's SDC
-       without its driving cell and from the hand-off's SPEF. In shift mode
-       each clock port takes a clock of its own, so every arc relates to its
-       own pin; the chip top gives all four pins the test clock. Functional
-       models have no arcs on the scan inputs, which that mode holds
+       and corner with that corner's libraries only (the kit's SS, TT and FF
+       views), from the mode's SDC without its driving cell and from the
+       hand-off's SPEF of that corner. In shift mode each clock port takes a
+       clock of its own, so every arc relates to its own pin; the chip top
+       gives all four pins the test clock. Functional models have no arcs on
+       the scan inputs, which that mode holds
    * - scan-inserted netlist
      - written from the final database, with the chain order traced from it
-   * - SPEF (slow and fast)
+   * - SPEF (slow, typical and fast)
      - extracted from the final DEF as sign-off extracts it (OpenROAD's
        extractor, the platform's rules and cut resistances); the rules hold
-       one RC model, so both files carry the same wires
-   * - SDC
-     - ``constraints/moonbow_slr_func.sdc`` and
-       ``constraints/moonbow_slr_shift.sdc``; both source the sign-off
-       helper ``/opt/signoff/sdc.tcl`` for the port budgets
+       one RC model and name no corner, so sign-off and the hand-off give all
+       three corners the same wires
+   * - SDC (func and shift)
+     - ``moonbow_slr_func.sdc`` and ``moonbow_slr_shift.sdc``, which stand
+       alone: plain SDC that sources nothing and reads no environment
+       variable. ``flow/handoff_sdc.tcl`` writes them from the project's
+       constraints as sign-off reads them, evaluated on the hand-off netlist
+       with the SPEF of every corner. Each port budget names its clock and a
+       reference register of that clock, and the file's header gives the
+       registers' arrival at each corner
    * - pin order
      - a table generated from the final DEF: edge, index, pin, direction,
        layer and position
    * - hold report
      - ``moonbow_slr.hold.rpt``: hold-buffer area per clock against the 10%
-       budget (SRAM inputs apart), hold WNS per clock in both modes at both
-       corners, and shift hold at the fast corner per scan chain with each
+       budget (SRAM inputs apart), hold WNS per clock in both modes at every
+       corner, and shift hold at the fast corner per scan chain with each
        chain's length
 
 ``make handoff`` writes them all into ``build/handoff/`` and reads each back
@@ -51,19 +57,33 @@ with a tool other than the one that wrote it: the GDS with a GDSII reader of
 the project's own against the LEF, the DEF and the pin order; the LEF in
 OpenROAD against the DEF; the netlist and SPEF in OpenSTA, as sign-off times
 the layout (``HANDOFF_SIGNOFF_REPORT`` names sign-off's ``report.json`` to
-compare the worst slacks with); each Liberty model in OpenROAD as the one
-instance of a top, where every port budget of its mode must be met and no
-port may show much more slack than in the netlist. ``MANIFEST.txt`` lists
-each view with its writer, its read-backs and their verdicts, what stays
-unchecked and why, and the checksums; ``moonbow_slr.handoff_summary.txt``
-holds the figures, among them the reference registers of the port budgets.
-None is kept in the repository; ``make`` rebuilds them from the sources.
-``make handoff-cases`` damages a copy of a finished hand-off one way at a
-time and shows each read-back failing. The Liberty models include the 5%
-derate but not the clock uncertainty, and must be timed with propagated
-clocks. The port budgets count from the block's mean clock arrival, which
-a model does not carry: a top gives its outside registers the reference
-register's arrival of the summary.
+compare the worst slacks with); the SDCs in OpenSTA without the sign-off
+helper, where every object they name must exist and the worst setup and hold
+slack of each clock and of each port group (``re_``, ``fab_``, ``ring_``,
+``scan_`` and the resets) must lie within 1.5 ps (``HANDOFF_SDC_TOLERANCE``)
+of the project's SDC with the helper at every corner; each Liberty model in
+OpenROAD as the one instance of a top, where every port budget of the SDC
+must be met and no port may show much more slack than in the netlist.
+``MANIFEST.txt`` lists each view with its writer, its read-backs and their
+verdicts, what stays unchecked and why, and the checksums;
+``moonbow_slr.handoff_summary.txt`` holds the figures, among them the
+reference registers of the port budgets. None is kept in the repository;
+``make`` rebuilds them from the sources. ``make handoff-cases`` damages a
+copy of a finished hand-off one way at a time and shows each read-back
+failing. The Liberty models include the 5% derate but not the clock
+uncertainty, and must be timed with propagated clocks.
+
+The port budgets count from the clock's arrival at a reference register of
+the block, which the SDC names. A model does not carry that arrival: a top
+gives its outside registers the register's arrival, which the SDC's header
+and the summary list per corner. Sign-off's helper picks the reference
+register at each corner on its own, the one nearest the clock's mean arrival
+there, and the picks differ from corner to corner. A plain SDC names one
+register a clock for all corners (the timer keeps one reference pin per port
+and clock, for ``-max`` and ``-min`` delays alike), so the hand-off names the
+register whose early and late arrivals lie nearest those of each corner's own
+pick. Port slacks can differ from sign-off's by that gap, which the SDC's
+header states for each clock and the read-back holds to the tolerance above.
 
 Figures that rest on SRAM paths are estimates, because the SRAM views are
 typical only and carry a 10% derate at every corner. This holds for the SRAM

@@ -80,9 +80,10 @@ targets: `make bench`, `make unit` (unit benches), `make sim TEST=name`,
 `make place`, `make eco` (routed layout with its ECO), `make pictures`
 (the layout by unit and the clock trees, from the final DEF), `make own-checks`
 (the project's own checks, on the placed design or a layout given by `DEF`,
-`NETLIST`, `SPEF` and `CHAINS`), `make handoff` (GDS, LEF, Liberty, netlist,
-SPEF, SDC, pin order, hold report, each read back by a tool other than its
-writer; `make handoff-cases` shows each read-back failing on a damaged copy)
+`NETLIST`, `SPEF` and `CHAINS`), `make handoff` (GDS, LEF, Liberty and SPEF
+at the slow, typical and fast corners, netlist, stand-alone SDC, pin order,
+hold report, each read back by a tool other than its writer;
+`make handoff-cases` shows each read-back failing on a damaged copy)
 and `make signoff`, which rebuilds every result from a clean flow folder to the
 ECO's GDS, runs the whole sign-off and the own checks on the result, and shows
 that the own checks that need a routed layout reject their bad cases.
