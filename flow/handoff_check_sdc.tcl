@@ -78,14 +78,20 @@ foreach command $sdc_queries {
   if { [info commands ::$command] ne "" } { interp alias $reader $command {} handoff_check::query $command }
 }
 set in [open $sdc]
-set text [read $in]
+set lines [split [read $in] "\n"]
 close $in
-if { [catch { $reader eval $text } message] } {
-  set line ""
-  regexp {line (\d+)\)[^\n]*$} $::errorInfo -> line
-  verdict "plain SDC" 0 "[file tail $sdc]: $message (line $line)"
-  puts "HANDOFF SDC FAILED: $failures"
-  exit 1
+set command ""
+set first 0
+for { set at 0 } { $at < [llength $lines] } { incr at } {
+  if { $command eq "" } { set first [expr { $at + 1 }] }
+  append command [lindex $lines $at] "\n"
+  if { ![info complete $command] } { continue }
+  if { [catch { $reader eval $command } message] } {
+    verdict "plain SDC" 0 "[file tail $sdc] line $first: $message"
+    puts "HANDOFF SDC FAILED: $failures"
+    exit 1
+  }
+  set command ""
 }
 interp delete $reader
 set helper [expr { [info commands ::at_mean_arrival] ne "" || [namespace exists ::clock_arrival] }]

@@ -63,8 +63,8 @@ handoff_session = $(2) > $(1) 2>&1 || { grep -E "^FAIL" $(1) || tail -20 $(1); e
 # Views are written one step after another, each session on at most HANDOFF_THREADS threads, also under make -j.
 # The read-backs then all run, and the summary fails the target if any of them failed.
 .PHONY: handoff handoff-inputs handoff-liberty handoff-layout handoff-spef handoff-models handoff-write-models \
-  handoff-sdc handoff-write-sdc handoff-sdc-check handoff-files handoff-check handoff-netlist handoff-hold-report handoff-timing handoff-scan-chains handoff-gds \
-  handoff-views handoff-summary handoff-cases
+  handoff-sdc handoff-write-sdc handoff-files handoff-check handoff-netlist handoff-sdc-check handoff-hold-report \
+  handoff-timing handoff-scan-chains handoff-gds handoff-views handoff-summary handoff-cases
 
 handoff: handoff-check
 	@echo "Hand-off views of $(HANDOFF_SOURCE) in $(HANDOFF_DIR):"
