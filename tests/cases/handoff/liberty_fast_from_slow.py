@@ -2,7 +2,7 @@
 
 RUNS = [
     ("handoff-timing", "", {}),
-    ("handoff-summary", r"^FAIL models func: setup slack at \d+ budget outputs lower at slow than at fast; not lower: [1-9]", {}),
+    ("handoff-summary", r"^FAIL models func: setup slack at \d+ budget outputs lower at typical than at fast; not lower: [1-9]", {}),
 ]
 
 
