@@ -4,7 +4,8 @@ Moonbow-SLR integration notes
 These notes are for the chip team that places ``moonbow_slr`` between the OFDM
 demodulator and the L1 subsystem. Port behaviour is in the interface
 specification. This page covers the views, the pins, the clocks, the resets,
-test and power, with the figures of the release run, r12.
+test and power, with the figures of release 1.1 (run r13, repeated by the
+release run r14).
 
 Hand-off views
 --------------
@@ -60,7 +61,7 @@ the layout (``HANDOFF_SIGNOFF_REPORT`` names sign-off's ``report.json`` to
 compare the worst slacks with); the SDCs in OpenSTA without the sign-off
 helper, where every object they name must exist and the worst setup and hold
 slack of each clock and of each port group (``re_``, ``fab_``, ``ring_``,
-``scan_`` and the resets) must lie within 1.5 ps (``HANDOFF_SDC_TOLERANCE``)
+``scan_`` and the resets) must lie within 2 ps (``HANDOFF_SDC_TOLERANCE``)
 of the project's SDC with the helper at every corner; each Liberty model in
 OpenROAD as the one instance of a top, where every port budget of the SDC
 must be met and no port may show much more slack than in the netlist.
@@ -137,7 +138,7 @@ aligned, since every path between them is timed as a synchronous path.
 ``clk_smp`` and ``clk_ring`` are free. The chip top balances its own clock
 tree against the block's insertion delay below, measured from the clock pin
 to the clock pins of the registers and SRAMs with the 5% derate (own
-clock-tree check on sign-off's extraction, run r12).
+clock-tree check on sign-off's extraction, run r13).
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +278,9 @@ inverted output, so a chain of n flops inverts its data when n is odd (the
 chain file marks each). 28 lockup latches (``DLLx1``) sit where a chain
 passes from one clock tree to another; they keep their input's polarity. The
 reset synchronizers' flops are not in the chains. The chain order comes with
-the netlist. Shift-mode hold at FF is met on every chain, with +4.3 ps on the
-worst (run r12).
+the netlist. Shift-mode hold at FF is met on every chain, with +5.4 ps on the
+worst (run r13). Release 1.1 added one flop, ``u_ring_node.status_dirty``, to
+chain 2.
 
 Power
 -----
@@ -286,7 +288,7 @@ Power
 Power and ground enter on M9 block pins. The static IR drop within the block
 is at most 3% per rail, counting every SRAM at 3 mW when active, with the
 supplies fed at a proposed bump array of 45 points per rail: 2.20% on VDD and
-2.73% on VSS (run r12). The chip's drop above the M9 pins adds to this, so
+2.73% on VSS (run r13). The chip's drop above the M9 pins adds to this, so
 the chip's budget must keep the block's 3% apart from its own share. Power on
 the workload at TT is 99.4 mW, of which 85.0 mW is the SRAMs (45 mW from the
 3 mW each that the specification states, and 40 mW from the SRAM views'

@@ -1,5 +1,5 @@
-Moonbow-SLR release 1.0
-=======================
+Moonbow-SLR release notes
+=========================
 
 Moonbow-SLR is the sidelink carrier-phase ranging engine of the NR V2X modem.
 It takes the SL-PRS resource elements of one positioning occasion on two
@@ -7,13 +7,95 @@ antennas, correlates them against up to 128 delay hypotheses in eight lanes,
 finds the first path and its phase, and updates a per-peer Kalman filter
 that resolves the carrier-cycle ambiguity and fuses the phase with the
 round-trip delay. It is one flat ASAP7 block at 1.0 GHz, a 392.85 x 90.72 um
-strip with 49,202 placed cells and 15 SRAM macros.
+strip with about 49,200 placed cells and 15 SRAM macros.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL for idle power and nothing else, and was made as
+a functional ECO on release 1.0's signed-off layout (run r13, repeated from a
+clean clone by the release run r14).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The ranging engine is idle most of the time, so its idle power is what the
+modem pays for it, and the requirements ask for clock gating throughout.
+Release 1.0 broke its own idle rule in two places, which the specification
+listed as exceptions. Both are gone:
+
+* The status snapshot from clk_core to clk_ring is taken only after a status
+  counter changes or a reset of either side, where release 1.0 repeated it
+  without pause. A status read is at most 98 ns old, and exact once nothing
+  has changed for that long.
+* The first-path detector's working registers are clocked only while a
+  detection runs (at most 816 cycles), and a result that waits for the
+  Kalman unit waits behind a closed gate.
+
+The specification states the idle rule without exceptions, and a review of
+the changed sections found C7 to C15, which it now answers. The activity
+runs judge the rule in full, fail on release 1.0's RTL and pass on release
+1.1's, and catch both gates' enables stuck at 1.
+
+The ECO
+~~~~~~~
+
+The RTL change is ``eco/release_1_1_rtl.patch``. ``make signoff`` rebuilds
+release 1.0 from its commit, copies the changed logic into its routed layout
+and places and routes only that. The ECO added 27 cells (one of them the new
+scan flop, on chain 2), removed 3, moved one by 0.27 um and routed 65 of
+55,179 nets again. Ports, pins, outline, the clock trees and every other
+cell are unchanged, as sign-off's frozen check confirms. The equivalence
+check proves the ECO's netlist equal to the new RTL. A flow from scratch on
+the new RTL changed the outline and pins and missed the clk_core skew target,
+so the ECO's layout is released.
+
+Figures
+~~~~~~~
+
+SIGNOFF PASS with and without the release bars, ``signoff/pending`` empty,
+every own check passing. Every figure of release 1.0 is kept: setup +44.0 ps
+at SS, hold +6.2 ps (functional) and +5.9 ps (shift) at FF, clk_core skew
+61.2 ps at SS and 47.7 ps at FF over all sinks, hold buffers 5.22%, IR 2.20%
+and 2.73%, die 35,639 um2. The README gives every target against its figure.
+
+On the bench's idle run (12.5 us with every clock running), sign-off's power
+check gives the logic 1.910 mW against 1.918 mW on release 1.0's layout, and
+the clock network 1.341 mW against 1.344 mW. The saving is small because
+release 1.0's snapshot loaded its two 144-bit groups only every 67 ns or so.
+The SRAMs add 84.9 mW in both, from their stated power and typical views, an
+estimate.
+
+The hand-off SDCs no longer source sign-off's helper: the reference register
+of each port group is written out in plain SDC, and a timing run without the
+helper reproduces the project's port slacks within 2 ps. Typical Liberty and
+SPEF join the slow and fast views, with the same read-backs.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The SRAM views are typical only, so SRAM slacks, power and IR are
+  estimates.
+* The SRAM clock leads are not set again after routing (19 ps of skew
+  margin).
+* One mutant (``fraction_setup``) survives, since it changes no output that
+  the specification fixes.
+* The bench's parameter SRAM count would misjudge a reset that cuts off a
+  fabric store after its SRAM read. No run does that.
+* No bench run reads the status registers during a core reset; the
+  specification says they read 0 then.
+* A stand-alone SDC names one reference register per clock, where sign-off's
+  helper may pick another at each corner, so port slacks differ from
+  sign-off's by up to 1.9 ps.
+
+Release 1.0
+-----------
 
 Release 1.0 is the layout of run r12, built from a clean clone by
 ``make signoff``. The RTL is the one frozen at commit b690fe1.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Run r12 gave SIGNOFF PASS in the machine's sign-off command, both as built by
 ``make signoff`` and with the release bars (``--release``), at SS, TT and FF
@@ -37,7 +119,7 @@ are built by ``make handoff`` and each is read back by a tool other than its
 writer. The integration notes describe them.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAM macros have typical-only timing views. Every slack on an SRAM
   path carries a 10% derate and is an estimate, as are the power and the IR

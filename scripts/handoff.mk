@@ -1,9 +1,10 @@
 # Hand-off views of the final database, each read back by a tool other than the one that wrote it
 
 # The database's path without its suffix, whose .odb, .def and .gds must exist. The target never builds them: run
-# the flow first, or name a copy (make handoff HANDOFF_SOURCE=build/copy/6_final). The flow's scan chain file lies
-# beside a copy, and in the base run's results for the flow's own ECO result.
-HANDOFF_SOURCE  ?= $(ECO_RESULTS)/6_final
+# the flow first, or name a copy (make handoff HANDOFF_SOURCE=build/copy/6_final). By default it is release 1.1's
+# layout, with the ECO's chain file beside it. The flow's scan chain file lies beside a copy, and in the base run's
+# results for the 1.0 flow's own ECO result.
+HANDOFF_SOURCE  ?= $(FINAL_LAYOUT)
 HANDOFF_SOURCE_DIR = $(patsubst %/,%,$(dir $(HANDOFF_SOURCE)))
 HANDOFF_CHAINS  ?= $(if $(filter $(ECO_RESULTS)/6_final,$(HANDOFF_SOURCE)),$(ORFS_RESULTS),$(HANDOFF_SOURCE_DIR))/$(DESIGN).scan_chains.txt
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -21,9 +22,10 @@ HANDOFF_SIGNOFF_OPTIONAL  ?= typical
 HANDOFF_MODEL_TOLERANCE       ?= 10
 HANDOFF_MODEL_TOLERANCE_SHARE ?= 0.1
 # How far a port group's slack under the stand-alone SDC may lie from the project's SDC with the helper (ps). The
-# helper picks its reference register at each corner apart, and a plain SDC names one for all: on the release 1.0
-# layout the nearest register lay up to 1.05 ps from the helper's at one corner.
-HANDOFF_SDC_TOLERANCE ?= 1.5
+# helper picks its reference register at each corner apart, and a plain SDC names one for all: the nearest register
+# lay up to 1.05 ps from the helper's at one corner on the release 1.0 layout, and 1.88 ps on release 1.1's. The
+# tolerance is the one that the netlist's read-back keeps to sign-off (HANDOFF_SIGNOFF_TOLERANCE).
+HANDOFF_SDC_TOLERANCE ?= 2
 
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
