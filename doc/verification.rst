@@ -220,13 +220,17 @@ patch does not apply.
 Sign-off results
 ----------------
 
-These are the results of release 1.0, before the rules above. Sign-off's
-coverage and mutants have not been run with the release 1.1 RTL or with the
-``idle`` run in the extra bench. On the release 1.0 RTL the extra bench now
-fails, as shown above.
+With the release 1.1 RTL and bench (runs r13 and r14, and every CI run),
+sign-off's bench, coverage and mutants pass with the thirteen activity runs
+as the extra bench: 100% of lines (1,294) and branches (724), with the same
+6 points excluded, 29 of 30 mutants caught (one more proved equivalent and
+replaced) and 20 of 20 in control logic, 27 of 30 by the design's own runs.
+The one survivor is ``fraction_setup``, below. On the release 1.0 RTL the
+extra bench now fails, as shown above.
 
-``signoff run signoff/moonbow_slr.toml --only lock,design,bench,coverage,mutants``
-passes: all runs, 100% of lines and branches (862 points, 6 excluded with
+The rest of this section gives release 1.0's results, before the rules
+above. There ``signoff run signoff/moonbow_slr.toml --only lock,design,bench,coverage,mutants``
+passed: all runs, 100% of lines and branches (862 points, 6 excluded with
 reasons in the sign-off configuration), 29 of 30 mutants caught and 20 of
 20 in control logic. The design's own runs alone catch 27 and 20; the
 activity runs catch the two that change only power:

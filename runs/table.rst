@@ -138,3 +138,13 @@ a record beside this file.
      - 0
      - 7,202
      - 54,306
+   * - `r14 <r14-release.rst>`_
+     - release 1.1 run from a clean clone: CI, whole sign-off with the ECO,
+       release bars, hand-off; all pass
+     - +44.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0 (incremental)
+     - 0
+     - 7,202
+     - 54,306
