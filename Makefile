@@ -14,14 +14,15 @@ help:
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
-	@echo "ECO:   make release-1.0 | release-1.1-tree | release-1.1 | eco-equivalence | idle-power | release-1.1-scratch"
+	@echo "       make final-equivalence | idle-power | footprint | footprint-check"
+	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
 # ============================================================================
 
-# CI on release 1.1's sources (this tree with the patches of eco/): bench and mutants, the idle-gate mutants, the
-# flow through placement with its checks and equivalence, the bad cases, unit benches, early sign-off
+# CI: the bench and mutants under sign-off, the idle-gate mutants, the flow through placement with its checks and
+# equivalence, the bad cases, unit benches and early sign-off
 # The machine's tools that the targets call; none is packaged, so a missing one stops CI at once
 .PHONY: check-tools
 check-tools:
@@ -30,15 +31,15 @@ check-tools:
 	@echo "tools found"
 
 .PHONY: test bench mutants early unit sim
-test: release-1.1-tree
+test:
 	@python3 scripts/run_steps.py \
 	  "sign-off bench, coverage and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci" \
-	  "idle-gate mutants caught by the activity runs=$(MAKE) --no-print-directory gate-mutants MUTANT_TREE=$(TREE_1_1)" \
-	  "flow through placement with checks and equivalence=$(TREE_MAKE) flow-ci" \
-	  "bad cases fail their checks=$(TREE_MAKE) check-cases" \
-	  "unit benches=$(TREE_MAKE) unit" \
-	  "own checks reject their bad cases=$(TREE_MAKE) own-check-cases" \
-	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(TREE_1_1_PLACED_DEF) --out build/signoff_early"
+	  "idle-gate mutants caught by the activity runs=$(MAKE) --no-print-directory gate-mutants" \
+	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
+	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
+	  "unit benches=$(MAKE) --no-print-directory unit" \
+	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
+	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -84,7 +85,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 FUNC_SDC  := $(ROOT)/constraints/moonbow_slr_func.sdc
 SHIFT_SDC := $(ROOT)/constraints/moonbow_slr_shift.sdc
-FLOW_HOOKS := $(addprefix $(ROOT)/flow/,config.mk floorplan.tcl macro_place.tcl pin_place.tcl pdn.tcl scan_lib.tcl \
+FLOW_HOOKS := $(addprefix $(ROOT)/flow/,config.mk footprint.def floorplan.tcl macro_place.tcl pin_place.tcl pdn.tcl scan_lib.tcl \
   scan_replace.tcl scan_stitch.tcl report_clocks.tcl)
 
 # Slow-corner Liberty for synthesis: LVT ahead of SLVT, macros last (the first file sets the units)
@@ -234,9 +235,8 @@ LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* $(foreach prefix,$(XP_PREFIXES),$(prefix)*
   SDF* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
 
-# Release 1.1: the functional ECO on release 1.0's layout, whose final views are the ones signed off and handed over
+# The functional ECO stage, and release 1.1's layout made by it
 include $(ROOT)/eco/eco.mk
-FINAL_LAYOUT ?= $(ECO11_FINAL)
 
 CTS_ODB    := $(ORFS_RESULTS)/4_cts.odb
 GRT_ODB    := $(ORFS_RESULTS)/5_1_grt.odb
@@ -267,6 +267,8 @@ $(FINAL_GDS): $(ROUTED_ODB) $(ROOT)/flow/final_report.tcl $(ROOT)/flow/final_set
 # measures an input's delay from another arrival of its reference pin than sign-off does.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+FINAL_LAYOUT ?= $(ECO_RESULTS)/6_final
+FINAL_CHAINS := $(ORFS_RESULTS)/$(DESIGN).scan_chains.txt
 ORFS_ECO     = $(ORFS_LAYOUT) FLOW_VARIANT=eco
 ECO_ROUND    = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 eco: $(ECO_GDS)
@@ -299,7 +301,7 @@ PICTURES := $(addprefix $(FLOW_BUILD)/$(DESIGN).,layout.png layout_small.png clo
 pictures: $(PICTURES)
 $(PICTURES) &: $(FINAL_LAYOUT).def $(ROOT)/scripts/draw_layout.py
 	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(FINAL_LAYOUT).def --lef $(PICTURE_LEFS) \
-	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.1, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
+	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.2, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
 	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
 # Parasitics of the final DEF extracted as sign-off extracts them, for the own checks. The layout tool's own
@@ -316,20 +318,49 @@ $(EXTRACTED_SPEF): $(FINAL_LAYOUT).def $(ROOT)/flow/handoff_spef.tcl
 	  || (tail -5 $(EXTRACTED_DIR)/spef.log; exit 1)
 	@test -s $(EXTRACTED_SPEF) || (echo "FAIL no SPEF in $(EXTRACTED_DIR)"; exit 1)
 
-# The whole sign-off of release 1.1 from a clean flow folder: release 1.0 rebuilt from its commit (kept while that
-# commit's build is there), the functional ECO and its repair rounds, sign-off, then the own checks on the ECO's
-# layout with the new RTL, and the equivalence of its netlist with the new RTL
+# Footprint: die area, rows and signal pins of release 1.1's layout, which the floorplan reads. footprint writes it
+# again from that layout (make release-1.1 builds it), and footprint-check shows that it still equals the committed one.
+FOOTPRINT := $(ROOT)/flow/footprint.def
+FOOTPRINT_NAME := release 1.1's final layout (run r14)
+
+.PHONY: footprint footprint-check
+footprint: release-1.1
+	python3 $(ROOT)/scripts/footprint_def.py --def $(RELEASE_1_1_FINAL).def --out $(FOOTPRINT) --from-name "$(FOOTPRINT_NAME)"
+
+footprint-check: release-1.1
+	@python3 $(ROOT)/scripts/footprint_def.py --def $(RELEASE_1_1_FINAL).def --out $(BUILD)/footprint_check.def \
+	  --from-name "$(FOOTPRINT_NAME)"
+	@cmp $(FOOTPRINT) $(BUILD)/footprint_check.def && echo "PASS footprint: flow/footprint.def equals the one written from release 1.1's layout" \
+	  || { echo "FAIL footprint: flow/footprint.def differs from the one written from release 1.1's layout"; exit 1; }
+
+# Equivalence of the final netlist with the RTL, in functional mode as for the placed design
+FINAL_EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/final_equivalence
+.PHONY: final-equivalence
+final-equivalence:
+	rm -rf $(FINAL_EQUIVALENCE_DIR)
+	mkdir -p $(FINAL_EQUIVALENCE_DIR)/in
+	$(call write_reference,$(FINAL_EQUIVALENCE_DIR))
+	cp -r $(SYNTH_DIR)/stages $(FINAL_EQUIVALENCE_DIR)/in/stages
+	ECO_ODB=$(FINAL_LAYOUT).odb ECO_NETLIST=$(FINAL_EQUIVALENCE_DIR)/in/placed.v \
+	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/eco/functional_netlist.tcl \
+	  > $(FINAL_EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail -20 $(FINAL_EQUIVALENCE_DIR)/netlist.log; exit 1)
+	$(call run_equivalence,$(FINAL_EQUIVALENCE_DIR))
+
+# The whole sign-off from a clean flow folder: the layout from scratch, release 1.1's layout rebuilt from its commit
+# as the start of the [frozen] check, sign-off, the own checks with their bad cases, the footprint, and the
+# equivalence of the final netlist with the RTL
 OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory extracted-spef
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)); status=$$?; \
-	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(ECO11_CHAINS) \
-	    RTL_FILES="$(ECO11_RTL_FILES)" FLOORPLAN=$(BASE_RESULTS)/base/2_floorplan.odb || status=1; \
+	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(FINAL_CHAINS) || status=1; \
 	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \
-	  $(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
+	  $(MAKE) --no-print-directory footprint-check || status=1; \
+	  $(MAKE) --no-print-directory final-equivalence || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section

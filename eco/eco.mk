@@ -1,141 +1,114 @@
-# Release 1.1: the functional ECO on release 1.0's routed layout
+# Functional ECO: this tree's RTL put into the routed layout of a released commit
 #
-# Release 1.0 is rebuilt from its own commit in a folder of its own, with its own flow. The RTL and bench changes of
-# release 1.1 are patches in eco/, which are applied to a copy of this tree. The copy's synthesized netlist gives
-# the new logic, which eco/functional_eco.tcl puts into the routed 1.0 database. The 1.0 repair rounds then run on
-# the result, and its final views are written as the 1.0 flow writes them.
+# The base release is rebuilt from its commit in a folder of its own, with its own flow. This tree's synthesized
+# netlist gives the new logic, which eco/functional_eco.tcl copies into the base's routed database. The repair rounds
+# of flow/eco.tcl then run on the result, and the final views are written as the flow writes them. By default the
+# base is release 1.0 and the change is release 1.1's RTL, which is how release 1.1 was made; another base is named
+# by its commit, the make target that builds its layout there, and the paths of that layout and its chain file.
 
 RELEASE_1_0 := e66db1cda4084e7f33f1e777324000b01c73c93f
-ECO_RTL_PATCH   := $(ROOT)/eco/release_1_1_rtl.patch
-ECO_BENCH_PATCH := $(ROOT)/eco/release_1_1_bench.patch
-ECO_PATCHES     := $(wildcard $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
+RELEASE_1_1 := a9cfc22565a098bd498c3fc725f19bcf121a5bed
 
-# Release 1.0, from its commit
-BASE_DIR     := $(BUILD)/release_1_0
-BASE_RESULTS := $(BASE_DIR)/build/flow/results/asap7/$(DESIGN)
-BASE_FINAL   := $(BASE_RESULTS)/eco/6_final
-BASE_CHAINS  := $(BASE_RESULTS)/base/$(DESIGN).scan_chains.txt
+ECO_BASE_COMMIT ?= $(RELEASE_1_0)
+ECO_BASE_TARGET ?= eco
+ECO_BASE_LAYOUT ?= build/flow/results/asap7/$(DESIGN)/eco/6_final
+ECO_BASE_CHAINS ?= build/flow/results/asap7/$(DESIGN)/base/$(DESIGN).scan_chains.txt
+ECO_NAME        ?= release_1_1
+ECO_PREFIX      ?= eco11_
+
+# The base, from its commit
+BASE_DIR     := $(BUILD)/eco_base
+BASE_FINAL   := $(BASE_DIR)/$(ECO_BASE_LAYOUT)
+BASE_CHAINS  := $(BASE_DIR)/$(ECO_BASE_CHAINS)
 BASE_SYNTH   := $(BASE_DIR)/build/flow/synth/$(DESIGN).v
 
-# This tree with the patches applied; files whose content is unchanged keep their dates
-TREE_1_1       := $(BUILD)/release_1_1
-TREE_1_1_SYNTH := $(TREE_1_1)/build/flow/synth/$(DESIGN).v
-ECO11_DESIGN_JSON := $(BUILD)/release_1_1.design.json
-TREE_1_1_PLACED_DEF := $(TREE_1_1)/build/flow/$(DESIGN).placed.def
-TREE_MAKE = $(MAKE) --no-print-directory -C $(TREE_1_1) NUM_CORES=$(NUM_CORES)
-
 # Endpoints whose logic the new RTL changes, by comparing the two synthesized netlists by function
-ECO11_CHANGES := $(BUILD)/release_1_1.changes.txt
+ECO_CHANGES := $(BUILD)/$(ECO_NAME).changes.txt
 
 # Functional ECO and repair rounds in a flow variant of the main flow folder
-ECO11_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/release_1_1
-ECO11_LOGS    := $(ORFS_WORK)/logs/asap7/$(DESIGN)/release_1_1
-ECO11_FINAL   := $(ECO11_RESULTS)/6_final
-ECO11_CHAINS  := $(ECO11_RESULTS)/$(DESIGN).scan_chains.txt
-ORFS_ECO11     = $(ORFS_LAYOUT) FLOW_VARIANT=release_1_1
+FECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_NAME)
+FECO_LOGS    := $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(ECO_NAME)
+FECO_FINAL   := $(FECO_RESULTS)/6_final
+FECO_CHAINS  := $(FECO_RESULTS)/$(DESIGN).scan_chains.txt
+ORFS_FECO     = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_NAME)
 
-.PHONY: release-1.0 release-1.1-tree release-1.1-synth functional-eco release-1.1 release-1.1-scratch
+.PHONY: eco-base functional-eco functional-eco-final eco-equivalence
 
-release-1.0: $(BASE_FINAL).odb
+eco-base: $(BASE_FINAL).odb
 $(BASE_FINAL).odb:
 	rm -rf $(BASE_DIR)
 	mkdir -p $(BASE_DIR)
-	git -C $(ROOT) archive $(RELEASE_1_0) | tar -x -C $(BASE_DIR)
-	$(MAKE) --no-print-directory -C $(BASE_DIR) eco NUM_CORES=$(NUM_CORES) > $(BASE_DIR).log 2>&1 \
+	git -C $(ROOT) archive $(ECO_BASE_COMMIT) | tar -x -C $(BASE_DIR)
+	$(MAKE) --no-print-directory -C $(BASE_DIR) $(ECO_BASE_TARGET) NUM_CORES=$(NUM_CORES) > $(BASE_DIR).log 2>&1 \
 	  || (tail -20 $(BASE_DIR).log; exit 1)
-	@test -s $@ && echo "release 1.0 rebuilt from $(RELEASE_1_0) in $(BASE_DIR)"
+	@test -s $@ && echo "base layout rebuilt from $(ECO_BASE_COMMIT) in $(BASE_DIR)"
 
-# $(call patched_tree,folder,patches): a copy of this tree's files with the patches applied, then synchronized into
-# the folder by content, so that files whose content is unchanged keep their dates
-define patched_tree
-	rm -rf $(1).new
-	mkdir -p $(1).new $(1)
-	cd $(ROOT) && git ls-files -z --cached --others --exclude-standard | grep -zv '^build' \
-	  | xargs -0 tar -c --no-recursion | tar -x -C $(1).new
-	@for patch in $(2); do \
-	  echo "applying $$(basename $$patch) to $(1)"; \
-	  patch -s -p1 -d $(1).new < $$patch || exit 1; \
-	done
-	rsync -rc --delete --exclude /build $(1).new/ $(1)/
-	rm -rf $(1).new
-endef
+$(ECO_CHANGES): $(BASE_FINAL).odb $(SYNTH_NETLIST) $(ROOT)/eco/changed_points.py
+	python3 $(ROOT)/eco/changed_points.py --frozen $(BASE_SYNTH) --new $(SYNTH_NETLIST) --lib $(SYNTH_LIB_FILES) --out $@
 
-release-1.1-tree:
-	$(call patched_tree,$(TREE_1_1),$(ECO_PATCHES))
-	python3 $(ROOT)/eco/design_json.py $(TREE_1_1) $(ECO11_DESIGN_JSON)
-
-release-1.1-synth: release-1.1-tree
-	$(MAKE) --no-print-directory -C $(TREE_1_1) synth NUM_CORES=$(NUM_CORES)
-
-$(ECO11_CHANGES): $(BASE_FINAL).odb $(TREE_1_1_SYNTH) $(ROOT)/eco/changed_points.py
-	python3 $(ROOT)/eco/changed_points.py --frozen $(BASE_SYNTH) --new $(TREE_1_1_SYNTH) --lib $(SYNTH_LIB_FILES) --out $@
-
-# The functional change, then the repair rounds of release 1.0 in both modes, then the final views
-functional-eco: release-1.0 release-1.1-synth
-	$(MAKE) --no-print-directory $(ECO11_CHANGES)
-	mkdir -p $(ECO11_RESULTS) $(ECO11_LOGS) $(ORFS_WORK)/reports/asap7/$(DESIGN)/release_1_1
-	cp $(BASE_FINAL).odb $(ECO11_RESULTS)/5_0_release_1_0.odb
-	cp $(BASE_FINAL).spef $(ECO11_RESULTS)/5_0_release_1_0.spef
-	$(ORFS_ECO11) MOONBOW_ECO_SOURCE=5_0_release_1_0 MOONBOW_ECO_TARGET=5_1_functional \
-	  MOONBOW_ECO_FROZEN_NETLIST=$(BASE_SYNTH) MOONBOW_ECO_NETLIST=$(TREE_1_1_SYNTH) MOONBOW_ECO_CHAINS=$(BASE_CHAINS) \
-	  MOONBOW_ECO_CHANGES=$(ECO11_CHANGES) MOONBOW_ECO_EDITS_TCL=$(ECO_EDITS_TCL) \
+# The functional change on the base's routed database
+functional-eco: eco-base $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(ECO_CHANGES)
+	mkdir -p $(FECO_RESULTS) $(FECO_LOGS) $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_NAME)
+	cp $(BASE_FINAL).odb $(FECO_RESULTS)/5_0_base.odb
+	cp $(BASE_FINAL).spef $(FECO_RESULTS)/5_0_base.spef
+	$(ORFS_FECO) MOONBOW_ECO_SOURCE=5_0_base MOONBOW_ECO_TARGET=5_1_functional \
+	  MOONBOW_ECO_FROZEN_NETLIST=$(BASE_SYNTH) MOONBOW_ECO_NETLIST=$(SYNTH_NETLIST) MOONBOW_ECO_CHAINS=$(BASE_CHAINS) \
+	  MOONBOW_ECO_CHANGES=$(ECO_CHANGES) MOONBOW_ECO_EDITS_TCL=$(ECO_EDITS_TCL) MOONBOW_ECO_PREFIX=$(ECO_PREFIX) \
 	  run RUN_SCRIPT=$(ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_1_functional
-	cp $(ECO11_RESULTS)/5_1_functional.scan_chains.txt $(ECO11_CHAINS)
+	cp $(FECO_RESULTS)/5_1_functional.scan_chains.txt $(FECO_CHAINS)
 
-release-1.1: functional-eco
-	$(ORFS_ECO11) CORNERS=fast MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_1_functional \
+# Then the repair rounds in both modes and the final views
+functional-eco-final: functional-eco
+	$(ORFS_FECO) CORNERS=fast MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_1_functional \
 	  MOONBOW_ECO_TARGET=5_4_eco_shift_fast $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_fast
-	$(ORFS_ECO11) CORNERS=slow MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_4_eco_shift_fast \
+	$(ORFS_FECO) CORNERS=slow MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_4_eco_shift_fast \
 	  MOONBOW_ECO_TARGET=5_4_eco_shift_slow $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_slow
-	$(ORFS_ECO11) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift_slow MOONBOW_ECO_TARGET=5_route \
+	$(ORFS_FECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift_slow MOONBOW_ECO_TARGET=5_route \
 	  $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_func
-	cp $(BASE_FINAL).sdc $(ECO11_RESULTS)/5_route.sdc
-	$(ORFS_ECO11) do-finish do-gds
+	cp $(BASE_FINAL).sdc $(FECO_RESULTS)/5_route.sdc
+	$(ORFS_FECO) do-finish do-gds
 
-# Equivalence of the ECO's netlist with the new RTL, in functional mode as for the placed design, with the stages
-# of the new RTL's synthesis as hints
-ECO11_EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/release_1_1_equivalence
-ECO11_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO11_DESIGN_JSON)"))["files"]))')
+# Equivalence of the ECO's netlist with this tree's RTL, in functional mode as for the placed design, with the stages
+# of its synthesis as hints
+FECO_EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/$(ECO_NAME)_equivalence
 
-.PHONY: eco-equivalence
-eco-equivalence: RTL_FILES = $(ECO11_RTL_FILES)
 eco-equivalence:
-	rm -rf $(ECO11_EQUIVALENCE_DIR)
-	mkdir -p $(ECO11_EQUIVALENCE_DIR)/in
-	$(call write_reference,$(ECO11_EQUIVALENCE_DIR))
-	cp -r $(TREE_1_1)/build/flow/synth/stages $(ECO11_EQUIVALENCE_DIR)/in/stages
-	ECO_ODB=$(ECO11_FINAL).odb ECO_NETLIST=$(ECO11_EQUIVALENCE_DIR)/in/placed.v \
+	rm -rf $(FECO_EQUIVALENCE_DIR)
+	mkdir -p $(FECO_EQUIVALENCE_DIR)/in
+	$(call write_reference,$(FECO_EQUIVALENCE_DIR))
+	cp -r $(SYNTH_DIR)/stages $(FECO_EQUIVALENCE_DIR)/in/stages
+	ECO_ODB=$(FECO_FINAL).odb ECO_NETLIST=$(FECO_EQUIVALENCE_DIR)/in/placed.v \
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/eco/functional_netlist.tcl \
-	  > $(ECO11_EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail -20 $(ECO11_EQUIVALENCE_DIR)/netlist.log; exit 1)
-	$(call run_equivalence,$(ECO11_EQUIVALENCE_DIR))
+	  > $(FECO_EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail -20 $(FECO_EQUIVALENCE_DIR)/netlist.log; exit 1)
+	$(call run_equivalence,$(FECO_EQUIVALENCE_DIR))
 
-# Idle power of both layouts with sign-off's power check on the bench's idle run. Release 1.0's RTL runs with the
-# bench of release 1.1, which has that run.
-TREE_1_0_BENCH := $(BUILD)/release_1_0_bench
-IDLE_CONFIG    := signoff/moonbow_slr_idle.toml
+# Release 1.1's layout, made at its own commit by its own make target (release 1.0 rebuilt there from its commit, then
+# the functional ECO). Its DEF is the start of sign-off's [frozen] check and the source of flow/footprint.def.
+RELEASE_1_1_DIR   := $(BUILD)/release_1_1
+RELEASE_1_1_FINAL := $(RELEASE_1_1_DIR)/build/flow/results/asap7/$(DESIGN)/release_1_1/6_final
 
-.PHONY: idle-power
-idle-power: release-1.0
-	$(call patched_tree,$(TREE_1_0_BENCH),$(wildcard $(ECO_BENCH_PATCH)))
-	python3 $(ROOT)/eco/design_json.py $(TREE_1_0_BENCH) $(TREE_1_0_BENCH).design.json
-	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_0 -D design=build/release_1_0_bench.design.json \
-	  -D layout=build/release_1_0/build/flow/results/asap7/$(DESIGN)/eco/6_final \
-	  -D synth=build/release_1_0/build/flow/synth/$(DESIGN).v > $(BUILD)/idle_power_1_0.log 2>&1; \
-	  status=$$?; tail -1 $(BUILD)/idle_power_1_0.log; test $$status -eq 0
-	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_1 > $(BUILD)/idle_power_1_1.log 2>&1; \
-	  status=$$?; tail -1 $(BUILD)/idle_power_1_1.log; test $$status -eq 0
-	python3 $(ROOT)/eco/idle_power.py build/idle_power_1_0/report.json build/idle_power_1_1/report.json 45.0 \
-	  | tee $(BUILD)/idle_power.txt
+.PHONY: release-1.1
+release-1.1: $(RELEASE_1_1_FINAL).def
+$(RELEASE_1_1_FINAL).def:
+	rm -rf $(RELEASE_1_1_DIR)
+	git clone -q --shared --no-checkout $(ROOT) $(RELEASE_1_1_DIR)
+	git -C $(RELEASE_1_1_DIR) checkout -q $(RELEASE_1_1)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) release-1.1 NUM_CORES=$(NUM_CORES) > $(RELEASE_1_1_DIR).log 2>&1 \
+	  || (tail -20 $(RELEASE_1_1_DIR).log; exit 1)
+	@test -s $@ && echo "release 1.1 rebuilt from $(RELEASE_1_1) in $(RELEASE_1_1_DIR)"
 
-# The whole flow of release 1.0's scripts on the new RTL from scratch, for comparison with the ECO: its layout, and
-# sign-off on it in a folder of its own (the [frozen] check fails there, since every cell moves). With the SRAM
-# clock lead held to 10 ps, as for release 1.0, the tree step stops on an estimate SRAM 23 ps late, and at 25 ps on
-# another 33 ps late; the comparison run allows SCRATCH_SRAM_CLOCK_TOLERANCE.
-SCRATCH_FINAL := $(TREE_1_1)/build/flow/results/asap7/$(DESIGN)/eco/6_final
-SCRATCH_SRAM_CLOCK_TOLERANCE ?= 60
+# Release 1.0's RTL in a copy of this tree: its two changed modules taken from its commit, everything else this
+# tree's, for the flow run that shows the flow is not fitted to one netlist
+TREE_1_0_RTL := $(BUILD)/release_1_0_rtl
+RELEASE_1_1_MODULES := rtl/first_path.sv rtl/ring_node.sv
 
-release-1.1-scratch: release-1.1-tree
-	$(TREE_MAKE) eco MOONBOW_SRAM_CLOCK_TOLERANCE=$(SCRATCH_SRAM_CLOCK_TOLERANCE) > $(BUILD)/release_1_1_scratch.log 2>&1 \
-	  || (tail -20 $(BUILD)/release_1_1_scratch.log; exit 1)
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(patsubst $(ROOT)/%,%,$(SCRATCH_FINAL)) --out build/signoff_scratch \
-	  > $(BUILD)/signoff_scratch.log 2>&1; tail -3 $(BUILD)/signoff_scratch.log
+.PHONY: release-1.0-rtl-tree
+release-1.0-rtl-tree:
+	rm -rf $(TREE_1_0_RTL).new
+	mkdir -p $(TREE_1_0_RTL).new $(TREE_1_0_RTL)
+	cd $(ROOT) && git ls-files -z --cached --others --exclude-standard | grep -zv '^build' \
+	  | xargs -0 tar -c --no-recursion | tar -x -C $(TREE_1_0_RTL).new
+	for file in $(RELEASE_1_1_MODULES); do git -C $(ROOT) show $(RELEASE_1_0):$$file > $(TREE_1_0_RTL).new/$$file; done
+	rsync -rc --delete --exclude /build $(TREE_1_0_RTL).new/ $(TREE_1_0_RTL)/
+	rm -rf $(TREE_1_0_RTL).new

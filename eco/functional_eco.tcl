@@ -9,7 +9,7 @@ source $::env(MOONBOW_ECO_EDITS_TCL)
 
 set source $::env(RESULTS_DIR)/$::env(MOONBOW_ECO_SOURCE)
 set target $::env(RESULTS_DIR)/$::env(MOONBOW_ECO_TARGET)
-set prefix eco11_
+set prefix $::env(MOONBOW_ECO_PREFIX)
 
 # ---------------------------------------------------------------------------------------------------------------
 # Netlists as data

@@ -96,11 +96,13 @@ module first_path (
   end
 
   // Detection registers, clocked only while a detection runs
+  // The result waits in REPORT with the gate closed. The reads have drained
+  // by then, and the result fields were loaded on the way in.
   logic work_clk;
 
   clock_gate u_work_gate (
     .clk         (clk),
-    .enable      ((state_q != IDLE) | start | !rst_n),
+    .enable      (((state_q != IDLE) & (state_q != REPORT)) | start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );

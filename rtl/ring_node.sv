@@ -2,7 +2,7 @@
 // to clk_core. Configuration and descriptors go to the core domain, and the
 // status snapshot comes back, each by a four-phase request and acknowledge
 // handshake whose data registers stay still while the request is up. The
-// status counters run in the core domain and are snapshotted continuously.
+// status counters run in the core domain and are snapshotted after a change.
 module ring_node #(
   parameter int LANES = 8
 ) (
@@ -288,6 +288,8 @@ module ring_node #(
 
   // Status counters and snapshot, core side
   logic [8:0][15:0] counts;
+  logic             status_changed;
+  logic             status_dirty;
   logic             status_start;
   logic             status_idle;
   logic             status_hold_clk;
@@ -303,8 +305,21 @@ module ring_node #(
     .counts  (counts)
   );
 
-  // A new snapshot starts as soon as the previous handshake has closed.
-  assign status_start = status_idle;
+  // Dirty starts at 1 so that a snapshot follows every reset of either
+  // side, since a ring reset clears the shadow but not the counters.
+  assign status_changed = ev_occ_done | ev_occ_no_desc | ev_occ_tag_mismatch | ev_occ_truncated | ev_occ_reset |
+                          ev_desc_dropped | ev_profile_wait | ev_re_dropped | ev_ctx_error | !core_rst_n;
+  assign status_start = status_dirty & status_idle;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_ring_rst_n) begin
+      status_dirty <= 1'b1;
+    end else if (status_changed) begin
+      status_dirty <= 1'b1;
+    end else if (status_start) begin
+      status_dirty <= 1'b0;
+    end
+  end
 
   clock_gate u_status_hold_gate (
     .clk         (clk_core),
@@ -337,6 +352,10 @@ module ring_node #(
                                             config_hold_hyp_step, config_hold_hyp_base}));
   status_hold_stable: assert property (@(posedge clk_core) disable iff (core_ring_rst_n !== 1'b1)
     status_req |=> !status_req || $stable(status_hold));
+
+  // A clean snapshot equals the counters
+  status_clean_exact: assert property (@(posedge clk_core) disable iff (core_ring_rst_n !== 1'b1)
+    !status_dirty |-> status_hold == counts);
 
   // Staged descriptor held until popped
   desc_pop_when_valid: assert property (@(posedge clk_core) disable iff (core_ring_rst_n !== 1'b1)

@@ -1,18 +1,16 @@
-# Moonbow-SLR sign-off configuration, release 1.1: the functional ECO on release 1.0's layout. The sources are
-# this tree with the patches of eco/ applied (make release-1.1-tree), and the layout is the ECO's (make release-1.1).
+# Moonbow-SLR sign-off configuration: this tree's sources and the layout that the flow builds from them (make eco)
 include = "signoff/moonbow_slr.limits.toml"
-design = "build/release_1_1.design.json"
+design = "design.json"
 patience = 4
 
 # clk_fab comes from the same PLL as clk_core, edge-aligned 1:2
 related_clocks = [["clk_core", "clk_fab"]]
 
 [vars]
-layout = "build/flow/results/asap7/moonbow_slr/release_1_1/6_final"
-release_1_1 = "build/release_1_1"
+layout = "build/flow/results/asap7/moonbow_slr/eco/6_final"
 
 [files]
-synth = "$release_1_1/build/flow/synth/moonbow_slr.v"
+synth = "build/flow/synth/moonbow_slr.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -24,13 +22,11 @@ sdc = ["constraints/moonbow_slr_func.sdc"]
 name = "shift"
 sdc = ["constraints/moonbow_slr_shift.sdc"]
 
-# The ECO starts from release 1.0's routed layout, rebuilt from its commit (make release-1.0). Ports, pins, outline
-# and every placed cell stay; the cells that the ECO removes or that the legalizer moves to make room are listed.
+# The footprint of release 1.1, which the chip has planned around: ports, pin shapes, pin order and outline. The start
+# is release 1.1's layout rebuilt from its commits (make release-1.1), from which flow/footprint.def was generated.
 [frozen]
-start = "build/release_1_0/build/flow/results/asap7/moonbow_slr/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_47696_", "_47734_", "_78691_", "_76179_", "u_ring_node.status_dirty$_DFFE_PP_"]
-reason = "release 1.1 is a functional ECO on release 1.0's signed-off layout: three gates of the old snapshot start drive nothing after it and are removed, the placer moves _76179_ by 0.27 um to make room for the new cells, and status_dirty is a new flop on the clk_core tree"
+start = "build/release_1_1/build/flow/results/asap7/moonbow_slr/release_1_1/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # macros, with our own simulation models
 [[macro]]
@@ -110,7 +106,7 @@ reason = "a chain's last flop drives scan_out from its own clock; the pins carry
 # which the design's own bench may not reach; it counts for coverage and mutants
 [[extra_bench]]
 top = "moonbow_slr_tb"
-files = ["$release_1_1/models/fakeram_256x64.sv", "$release_1_1/models/fakeram7_256x32.sv", "$release_1_1/models/fakeram7_64x256.sv", "$release_1_1/models/fakeram7_128x64.sv", "$release_1_1/models/fakeregfile_64x64.sv", "$release_1_1/models/ICGx1_ASAP7_75t_L.sv", "$release_1_1/tb/moonbow_model_pkg.sv", "$release_1_1/tb/moonbow_activity_pkg.sv", "$release_1_1/tb/moonbow_slr_tb.sv", "$release_1_1/tb/moonbow_activity_monitors.sv"]
+files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_activity_pkg.sv", "tb/moonbow_slr_tb.sv", "tb/moonbow_activity_monitors.sv"]
 plusargs = ["+test=workload +activity", "+test=reset_core +activity", "+test=reset_fab +activity", "+test=reset_smp +activity", "+test=reset_ring +activity", "+test=backpressure +activity", "+test=hyps +activity", "+test=pairing +activity", "+test=context +activity", "+test=registers +activity", "+test=random +seed=1 +activity", "+test=random +seed=2 +activity", "+test=idle +activity"]
 
 # Coverage

@@ -8,9 +8,9 @@ patience = 4
 related_clocks = [["clk_core", "clk_fab"]]
 
 [vars]
-design = "build/release_1_1.design.json"
-layout = "build/flow/results/asap7/moonbow_slr/release_1_1/6_final"
-synth = "build/release_1_1/build/flow/synth/moonbow_slr.v"
+design = "design.json"
+layout = "build/flow/results/asap7/moonbow_slr/eco/6_final"
+synth = "build/flow/synth/moonbow_slr.v"
 
 [files]
 synth = "$synth"

@@ -1,7 +1,7 @@
 // Activity monitors of the clock gates and SRAMs (specification, "Clock gating and SRAM enables"). A gated clock
-// edge or an SRAM enable inside an idle window that the bench opens is a fault, except at the two gates of the
-// status snapshot, which the rule exempts; the work gate of the first-path detector and the parameter SRAM are
-// counted for the bench's checks at the end of a run.
+// edge or an SRAM enable inside an idle window that the bench opens is a fault, and so is an edge of the
+// first-path detector's work gate inside a window in which a result waits for the Kalman unit. The work gate and
+// the parameter SRAM are also counted for the bench's checks at the end of a run.
 //
 // Each clock_gate wrapper holds one ICG cell, whose GCLK is the wrapper's gated_clk, and each SRAM wrapper one
 // macro, whose enables are the wrapper's ce (we and re for the register file). The monitors are bound into the cell
@@ -19,6 +19,7 @@ module gate_activity (
   bit work_gate;
   bit status_gate;
   bit reported = 1'b0;
+  bit hold_reported = 1'b0;
 
   initial begin
     wrapper = wrapper_of($sformatf("%m"));
@@ -34,11 +35,11 @@ module gate_activity (
   end
 
   always @(posedge gated_clk) begin
-    // idle exception: the status snapshot loads once per handshake
-    if (idle_window && status_gate) begin
-      status_idle_edges++;
-    end else if (idle_window) begin
+    if (idle_window) begin
       idle_faults++;
+      if (status_gate) begin
+        status_idle_edges++;
+      end
       // the first edge of each window
       if (!reported) begin
         $display("[%0.0f ns] BENCH FAIL clock gate %s open while the block is idle", $realtime, wrapper);
@@ -46,6 +47,16 @@ module gate_activity (
       reported = 1'b1;
     end else begin
       reported = 1'b0;
+    end
+    if (work_gate && work_hold_window) begin
+      work_hold_edges++;
+      if (!hold_reported) begin
+        $display("[%0.0f ns] BENCH FAIL work gate %s clocked while a result waits for the Kalman unit", $realtime,
+                 wrapper);
+      end
+      hold_reported = 1'b1;
+    end else if (work_gate) begin
+      hold_reported = 1'b0;
     end
     if (work_gate && !core_reset_window) begin
       work_cycles++;

@@ -4,13 +4,15 @@ package moonbow_activity_pkg;
   // the wrapper instances that the specification's counts name
   localparam string WORK_GATE = "u_first_path.u_work_gate";
   localparam string PARAM_RAM = "u_peer_context.u_param_ram";
-  // the status snapshot's gates, clk_core and clk_ring: the idle rule's one exception
+  // the status snapshot's gates, clk_core and clk_ring
   localparam string STATUS_HOLD_GATE = "u_ring_node.u_status_hold_gate";
   localparam string STATUS_SHADOW_GATE = "u_ring_node.u_status_shadow_gate";
 
   // set by the bench
   bit idle_window = 1'b0;
   bit core_reset_window = 1'b1;
+  // a detection result waits for the Kalman unit and no detection can run
+  bit work_hold_window = 1'b0;
 
   // counted by the monitors
   int monitors = 0;
@@ -20,6 +22,7 @@ package moonbow_activity_pkg;
   int idle_faults = 0;
   longint status_idle_edges = 0;
   longint work_cycles = 0;
+  longint work_hold_edges = 0;
   longint param_enables = 0;
 
   // the wrapper instance of a monitor bound into the cell or macro inside it: the path less its last two names,

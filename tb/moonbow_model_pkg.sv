@@ -645,6 +645,53 @@ package moonbow_model_pkg;
     endfunction
   endclass
 
+  // One status counter as a ring read sees it. The ring side holds a snapshot
+  // taken after each change of the counter, so a read returns a value that the
+  // counter held at some time in a bound before the read (95 ns), and the exact
+  // value once the bound has passed since the last change.
+  class status_history;
+    real times[$];
+    logic [15:0] values[$];
+
+    function new();
+      times.push_back(0.0);
+      values.push_back(16'd0);
+    endfunction
+
+    function void set(logic [15:0] value, real at);
+      times.push_back(at);
+      values.push_back(value);
+    endfunction
+
+    function logic [15:0] value_at(real at);
+      logic [15:0] value;
+      value = values[0];
+      foreach (times[i]) begin
+        if (times[i] <= at) begin
+          value = values[i];
+        end
+      end
+      return value;
+    endfunction
+
+    function real last_change();
+      return times[times.size() - 1];
+    endfunction
+
+    // held at some time in [at - bound, at]
+    function logic readable(logic [15:0] value, real at, real bound);
+      if (value_at(at - bound) == value) begin
+        return 1'b1;
+      end
+      foreach (times[i]) begin
+        if (times[i] > at - bound && times[i] <= at && values[i] == value) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+  endclass
+
   // peer contexts and the per-occasion result
   class peer_model;
     logic [255:0] state[PEERS];

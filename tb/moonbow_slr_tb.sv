@@ -181,6 +181,10 @@ module moonbow_slr_tb;
   localparam real DRIVE_DELAY = 0.2;
   localparam real SAMPLE_LEAD = 0.05;
   localparam real CROSSING_NS = 1000.0;
+  // a status read is at most 98 ns old; a counted context request reaches its
+  // counter within a few clk_fab cycles
+  localparam real STATUS_AGE_NS = 98.0;
+  localparam real STATUS_EVENT_NS = 10.0;
   localparam real RACE_MARGIN = 50.0;
   localparam real NEVER = 1.0e15;
   localparam real INITIAL_RESET_NS = 200.0;
@@ -424,6 +428,7 @@ module moonbow_slr_tb;
 
   localparam int WORK_CYCLES_PER_OCCASION = 816;
   localparam real IDLE_NS = 2000.0;
+  localparam real IDLE_TEST_NS = 12500.0;
 
   // the bench's own counts for the detector's work gate and the parameter SRAM
   logic activity_judged = 1'b0;
@@ -431,6 +436,7 @@ module moonbow_slr_tb;
   int kalman_updates = 0;
   int store_reads = 0;
   int loads_written = 0;
+  int work_hold_windows = 0;
 
   function automatic logic in_reset_window(real at);
     for (int domain = 0; domain < 4; domain++) begin
@@ -457,15 +463,14 @@ module moonbow_slr_tb;
     end_core_reset_window();
   end
 
-  // the work gate's allowed waits, in clk_core cycles (two per clk_fab cycle)
-  // seen at the ports: a context access in progress, or fab_res_tvalid high
-  // with fab_res_tready low. An access runs from its word 0 taken to the
-  // response to its word 2 taken, and longer where its lock lasts longer: left
-  // without word 2, until the next word 0 or a core or fab reset; dropped by a
-  // reset, until the pin rises
+  // the result waits of release 1.0's work-gate allowance, in clk_core cycles
+  // (two per clk_fab cycle) seen at the ports, for the log only: a context
+  // access in progress, or fab_res_tvalid high with fab_res_tready low. An
+  // access runs from its word 0 taken to the response to its word 2 taken, and
+  // longer where its lock lasts longer: left without word 2, until the next
+  // word 0 or a core or fab reset; dropped by a reset, until the pin rises
   longint access_cycles = 0;
   longint result_wait_cycles = 0;
-  longint work_wait_cycles = 0;
 
   initial begin : work_wait_count
     logic locked;
@@ -500,9 +505,6 @@ module moonbow_slr_tb;
       end
       if (result_wait) begin
         result_wait_cycles += 2;
-      end
-      if (in_progress || result_wait) begin
-        work_wait_cycles += 2;
       end
       // this cycle's handshakes
       if (rsp_fire && ends_access.size() > 0) begin
@@ -730,6 +732,7 @@ module moonbow_slr_tb;
   int ring_done_count = 0;
   ring_word_t ring_results[int];
   logic ring_results_lost[int];
+  real ring_results_edge[int];
   int ring_background_percent = 0;
   logic ring_reopened = 1'b0;
 
@@ -846,6 +849,7 @@ module moonbow_slr_tb;
     if (id >= 0) begin
       ring_results[id] = seen;
       ring_results_lost[id] = 1'b0;
+      ring_results_edge[id] = edge_time;
       ring_done_count++;
     end
   endfunction
@@ -1360,6 +1364,7 @@ module moonbow_slr_tb;
   ctx_expectation_t ctx_expectations[$];
   logic [127:0] ctx_responses[int];
   int ctx_errors_model = 0;
+  status_history ctx_error_history;
   int rsp_ready_mode = 0;
   // fabric access in progress, as the interface defines it
   logic ctx_active = 1'b0;
@@ -1428,6 +1433,7 @@ module moonbow_slr_tb;
     end else begin
       expectation.data = 128'd0;
       ctx_errors_model++;
+      ctx_error_history.set(16'(ctx_errors_model), $realtime);
     end
     ctx_expectations.push_back(expectation);
   endfunction
@@ -1601,6 +1607,7 @@ module moonbow_slr_tb;
       lost = ring_results_lost[id];
       ring_results.delete(id);
       ring_results_lost.delete(id);
+      ring_results_edge.delete(id);
     endtask
 
     task automatic ring_write(logic [7:0] offset, logic [31:0] data, output logic acked);
@@ -1616,6 +1623,21 @@ module moonbow_slr_tb;
       if (!acked) begin
         report_error($sformatf("ring write to %h not acknowledged", offset));
       end
+    endtask
+
+    // a read with the clk_ring edge at which the block took it
+    task automatic ring_read_timed(logic [7:0] offset, output logic [31:0] data, output real at);
+      int id;
+      id = ring_submit(ring_word(1'b0, offset, 32'h0));
+      ring_wait(id);
+      if (ring_results_lost[id] || ring_results[id].ack !== 1'b1) begin
+        report_error($sformatf("ring read of %h not acknowledged", offset));
+      end
+      data = ring_results[id].data;
+      at = ring_results_edge.exists(id) ? ring_results_edge[id] : $realtime;
+      ring_results.delete(id);
+      ring_results_lost.delete(id);
+      ring_results_edge.delete(id);
     endtask
 
     task automatic ring_read(logic [7:0] offset, output logic [31:0] data);
@@ -1695,8 +1717,8 @@ module moonbow_slr_tb;
       end
     endtask
 
-    // counters as the models predict; a read may return a value 1 us old,
-    // and the ring read itself takes a few ring cycles
+    // counters as the models predict, read once they have been still for far
+    // longer than a snapshot takes
     task automatic check_status(int profile_waits);
       int wanted;
       wait_ns(1050.0);
@@ -1715,6 +1737,55 @@ module moonbow_slr_tb;
         endcase
         read_status(8'(offset), wanted);
       end
+    endtask
+
+    // CTX_ERRORS counted by protocol errors in bursts and read back to back
+    // over the ring: every read returns a value of the last 98 ns, and from
+    // 98 ns after the last change every read is exact, for 1 us
+    task automatic check_status_freshness(int peer);
+      int gaps[8] = '{0, 0, 6, 20, 60, 150, 400, 900};
+      logic sent;
+      logic [31:0] value;
+      real at;
+      real bound;
+      int reads;
+      int exact_reads;
+      sent = 1'b0;
+      bound = STATUS_AGE_NS + STATUS_EVENT_NS;
+      fork
+        begin
+          foreach (gaps[i]) begin
+            wait_ns(real'(gaps[i]));
+            void'(ctx_submit(1'b1, peer, 3, 128'(builder.random_next()), 0));
+          end
+          while (ctx_requests.size() > 0 || ctx_expectations.size() > 0 || fab_ctx_req_valid) begin
+            @(posedge clk_fab);
+          end
+          sent = 1'b1;
+        end
+      join_none
+      reads = 0;
+      exact_reads = 0;
+      forever begin
+        ring_read_timed(ADDR_CTX_ERRORS, value, at);
+        reads++;
+        if (value[31:16] != 16'd0 || !ctx_error_history.readable(value[15:0], at, bound)) begin
+          report_error($sformatf("CTX_ERRORS reads %0d at %0.0f ns, not a value of the last %0.0f ns (%0d then, %0d now)",
+                                 value, at, bound, ctx_error_history.value_at(at - bound), ctx_errors_model));
+        end
+        if (sent && at > ctx_error_history.last_change() + bound) begin
+          exact_reads++;
+          if (value !== 32'(ctx_errors_model)) begin
+            report_error($sformatf("CTX_ERRORS reads %0d %0.0f ns after its last change, expected %0d", value,
+                                   at - ctx_error_history.last_change(), ctx_errors_model));
+          end
+          if (at > ctx_error_history.last_change() + bound + CROSSING_NS) begin
+            break;
+          end
+        end
+      end
+      $display("[%0.0f ns] CTX_ERRORS = %0d, %0d reads, the last %0d exact", $realtime, ctx_errors_model, reads,
+               exact_reads);
     endtask
 
     // every descriptor's occasion fed and every record back
@@ -1745,7 +1816,7 @@ module moonbow_slr_tb;
              $realtime > waiting_start_time + 1023.0 * core_period && !in_reset_window($realtime);
     endfunction
 
-    // while the block is idle, no clock gate opens, the status snapshot's two aside, and no SRAM is enabled
+    // while the block is idle, no clock gate opens and no SRAM is enabled
     task automatic check_idle();
       int background;
       real limit;
@@ -1775,10 +1846,33 @@ module moonbow_slr_tb;
       ring_background_percent = background;
     endtask
 
+    // A result waits behind the Kalman unit, for a locked peer or the full
+    // result queue, and every occasion fed has had the time to finish its
+    // correlation and detection, so no detection runs and the work gate stays
+    // shut. Nothing may leave the pipeline meanwhile.
+    task automatic check_work_hold(real duration);
+      int records;
+      int taken;
+      records = records_received;
+      taken = re_accepted;
+      wait_quiet_instant();
+      $display("[%0.0f ns] work-gate hold window of %0.0f ns", $realtime, duration);
+      work_hold_window = 1'b1;
+      wait_ns(duration);
+      wait_quiet_instant();
+      work_hold_window = 1'b0;
+      work_hold_windows++;
+      if (records_received != records || re_accepted != taken) begin
+        report_error($sformatf("stimulus: %0d records and %0d REs passed in the work-gate hold window",
+                               records_received - records, re_accepted - taken));
+      end
+    endtask
+
     // the work gate's cycles and the parameter SRAM's enables over the run
     function automatic void check_activity();
       longint bound;
       longint wanted;
+      string faults[$];
       if (!activity_judged) begin
         return;
       end
@@ -1788,30 +1882,45 @@ module moonbow_slr_tb;
             monitors, work_gates, param_rams, status_gates));
         return;
       end
-      // at most 816 cycles per detection, plus the cycles of context access or result wait
-      bound = longint'(WORK_CYCLES_PER_OCCASION) * longint'(detections) + work_wait_cycles;
-      $display("activity: work gate clocked in %0d cycles out of core reset, at most %0d for %0d detections and %0d %s",
-               work_cycles, bound, detections, work_wait_cycles, "cycles of context access or result wait");
-      $display("activity: %0d cycles of context access, %0d of result wait", access_cycles, result_wait_cycles);
+      // at most 816 cycles per detection, with nothing for the cycles in which a result waits
+      bound = longint'(WORK_CYCLES_PER_OCCASION) * longint'(detections);
+      $display("activity: work gate clocked in %0d cycles out of core reset, at most %0d for %0d detections",
+               work_cycles, bound, detections);
+      $display("activity: %0d cycles of context access and %0d of result wait, which release 1.0 allowed besides",
+               access_cycles, result_wait_cycles);
+      $display("activity: work gate clocked in %0d cycles of %0d windows in which a result waited", work_hold_edges,
+               work_hold_windows);
 
       // once per Kalman update, store read and load write
       wanted = longint'(kalman_updates) + longint'(store_reads) + longint'(loads_written);
       $display("activity: parameter SRAM enabled in %0d cycles for %0d updates, %0d stores and %0d loads", param_enables,
                kalman_updates, store_reads, loads_written);
-      $display("activity: %0d gated clock edges and SRAM enables while the block was idle, %0d of %s", idle_faults,
-               status_idle_edges, "the status snapshot's gates besides");
+      $display("activity: %0d gated clock edges and SRAM enables while the block was idle, %0d of them %s", idle_faults,
+               status_idle_edges, "at the status snapshot's gates");
 
+      // every rule's verdict is printed before the run stops
       if (idle_faults > 0) begin
-        report_error($sformatf("%0d gated clock edges or SRAM enables while the block was idle", idle_faults));
+        faults.push_back($sformatf("%0d gated clock edges or SRAM enables while the block was idle", idle_faults));
       end
       if (work_cycles > bound) begin
-        report_error($sformatf("work gate of the first-path detector clocked in %0d cycles, over %0d (%0d %s, %0d %s)",
-                               work_cycles, bound, detections, "detections", work_wait_cycles,
-                               "cycles of context access or result wait"));
+        faults.push_back($sformatf("work gate of the first-path detector clocked in %0d cycles, over %0d for %0d %s",
+                                   work_cycles, bound, detections, "detections"));
+      end
+      if (work_hold_edges > 0) begin
+        faults.push_back($sformatf("work gate of the first-path detector clocked in %0d cycles while a result waited",
+                                   work_hold_edges));
       end
       if (param_enables != wanted) begin
-        report_error($sformatf("parameter SRAM enabled in %0d cycles, expected %0d (%0d updates, %0d stores, %0d loads)",
-                               param_enables, wanted, kalman_updates, store_reads, loads_written));
+        faults.push_back($sformatf("parameter SRAM enabled in %0d cycles, expected %0d (%0d updates, %0d stores, %0d %s)",
+                                   param_enables, wanted, kalman_updates, store_reads, loads_written, "loads"));
+      end
+      foreach (faults[i]) begin
+        if (i < faults.size() - 1) begin
+          error_count++;
+          $display("[%0.0f ns] BENCH FAIL %s", $realtime, faults[i]);
+        end else begin
+          report_error(faults[i]);
+        end
       end
     endfunction
 
@@ -1819,6 +1928,7 @@ module moonbow_slr_tb;
       logic [31:0] id;
       model = new();
       framing = new();
+      ctx_error_history = new();
       ring_registers_default();
       push_config(0.0);
       for (int peer = 0; peer < PEERS; peer++) begin
@@ -1930,6 +2040,7 @@ module moonbow_slr_tb;
       framing.core_reset(staged_lost);
       records_done = 0;
       ctx_errors_model = 0;
+      ctx_error_history.set(16'd0, $realtime);
       previous_correlation_low = 0.0;
       previous_duration = 0.0;
       ctx_reset_flush();
@@ -2106,6 +2217,16 @@ module moonbow_slr_tb;
       check_peer_store(3);
       check_peer_store(5);
       check_peer_store(9);
+
+      // a core reset with nothing in flight clears the counters, which read 0
+      // from 1 us after the crossing reopens
+      wait_ns(CROSSING_NS);
+      assert_reset(DOMAIN_CORE);
+      wait_ns(200.0);
+      release_reset(DOMAIN_CORE);
+      core_reset_effects(1'b0);
+      wait_ns(REOPEN_NS);
+      check_status(0);
     endtask
 
     task automatic test_reset_fab();
@@ -2351,6 +2472,19 @@ module moonbow_slr_tb;
       check_status(0);
       check_peer_store(7);
       check_peer_store(8);
+
+      // a ring reset with nothing in flight: no counter changes, and the
+      // status reads as before from 1 us after the crossing reopens
+      ring_background_percent = 0;
+      wait_ns(CROSSING_NS);
+      assert_reset(DOMAIN_RING);
+      ring_registers_default();
+      push_config($realtime);
+      wait_ns(200.0);
+      release_reset(DOMAIN_RING);
+      framing.ring_reset();
+      wait_ns(REOPEN_NS);
+      check_status(0);
     endtask
 
     task automatic test_backpressure();
@@ -2398,6 +2532,8 @@ module moonbow_slr_tb;
       if (occasion_serial < 257) begin
         report_error($sformatf("pipeline stalled after only %0d occasions", occasion_serial));
       end
+      // results wait behind the full queue
+      check_work_hold(20000.0);
       tready_mode = 1;
       wait_quiet(400000.0);
       tready_mode = 0;
@@ -2879,6 +3015,8 @@ module moonbow_slr_tb;
       if (records_received != start_records) begin
         report_error("an occasion of a locked peer gave its record before the load finished");
       end
+      wait_ns(1000.0);
+      check_work_hold(5000.0);
       serial = ctx_submit(1'b1, 20, 2, {64'd0, params}, 0);
       wait_quiet(20000.0);
 
@@ -2891,6 +3029,8 @@ module moonbow_slr_tb;
       if (records_received != start_records) begin
         report_error("an occasion of a peer locked by an abandoned load gave its record");
       end
+      wait_ns(1000.0);
+      check_work_hold(5000.0);
       void'(ctx_submit(1'b0, 22, 0, '0, 0));
       void'(ctx_submit(1'b0, 22, 1, '0, 0));
       void'(ctx_submit(1'b0, 22, 2, '0, 0));
@@ -2978,6 +3118,8 @@ module moonbow_slr_tb;
       if (records_received != start_records) begin
         report_error("an occasion of a locked peer gave its record before the load finished");
       end
+      wait_ns(1000.0);
+      check_work_hold(5000.0);
       void'(ctx_submit(1'b1, peer, 2, {64'd0, params}, 0));
       wait_quiet(20000.0);
     endtask
@@ -3157,9 +3299,59 @@ module moonbow_slr_tb;
       wait_ns(1100.0);
       send_for_post(numbers[0], 5.0, 0);
       wait_quiet(30000.0);
+      check_status_freshness(30);
       check_status(0);
       check_peer_store(30);
       check_peer_store(31);
+    endtask
+
+    // configured over the ring, then idle with every clock running: the
+    // interval between the two figures gives the idle power of a netlist, and
+    // with +activity it is one idle window
+    task automatic test_idle();
+      logic [31:0] value;
+      real idle_start;
+      real idle_end;
+      ring_background_percent = 0;
+      for (int domain = 0; domain < 4; domain++) begin
+        assert_reset(domain);
+      end
+      wait_ns(200.0);
+      for (int domain = 0; domain < 4; domain++) begin
+        release_reset(domain);
+      end
+      ring_registers_default();
+      push_config($realtime);
+      framing.ring_reset();
+      core_reset_effects(1'b0);
+      wait_ns(REOPEN_NS);
+      ring_write_checked(ADDR_CONTROL, 32'h1);
+      configure(5'd17, 8'h30, 20'd1287, 20'd40);
+      ring_read(ADDR_CONTROL, value);
+      ring_read(ADDR_CORR_CONFIG, value);
+      ring_read(ADDR_HYP_STEP, value);
+      ring_read(ADDR_HYP_BASE, value);
+      check_status(0);
+
+      // the last ring transfer has crossed to clk_core
+      wait_ns(CROSSING_NS + RACE_MARGIN);
+      if (!block_idle()) begin
+        report_error("the block is not idle after its configuration");
+      end
+      wait_quiet_instant();
+      idle_start = $realtime;
+      $display("[%0.0f ns] idle interval of %0.0f ns", idle_start, IDLE_TEST_NS);
+      idle_window = 1'b1;
+      wait_ns(IDLE_TEST_NS);
+      wait_quiet_instant();
+      idle_window = 1'b0;
+      idle_end = $realtime;
+      if (!block_idle()) begin
+        report_error("the block left its idle state in the idle interval");
+      end
+      $display("FIGURE idle_start_ns %0d", longint'($ceil(idle_start)));
+      $display("FIGURE idle_end_ns %0d", longint'($floor(idle_end)));
+      check_status(0);
     endtask
 
     task automatic test_random();
@@ -3255,9 +3447,11 @@ module moonbow_slr_tb;
       "context": steps.test_context();
       "registers": steps.test_registers();
       "random": steps.test_random();
+      "idle": steps.test_idle();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
-    if (activity_judged) begin
+    // the idle run's interval is its idle window
+    if (activity_judged && test_name != "idle") begin
       steps.check_idle();
     end
     steps.finish_run();

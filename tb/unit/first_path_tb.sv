@@ -404,6 +404,41 @@ module first_path_tb;
     end
   end
 
+  // Work gate closed while a result waits in REPORT, and open for at most 816 cycles per detection
+  int     work_edges = 0;
+  int     edges_before = 0;
+  bit     was_report = 1'b0;
+  int     report_edges = 0;
+  int     waiting_cycles = 0;
+  int     start_edges = 0;
+  int     worst_detect = 0;
+  bit     detecting = 1'b0;
+
+  always @(posedge dut.work_clk) begin
+    work_edges++;
+  end
+
+  always @(negedge clk) begin
+    if (was_report && work_edges != edges_before) begin
+      report_edges++;
+    end
+    if (dut.state_q == dut.REPORT && !det_ready) begin
+      waiting_cycles++;
+    end
+    was_report = dut.state_q == dut.REPORT;
+    edges_before = work_edges;
+    if (dut.start) begin
+      detecting = 1'b1;
+      start_edges = work_edges;
+    end
+    if (detecting && dut.state_q == dut.REPORT) begin
+      detecting = 1'b0;
+      if (work_edges - start_edges > worst_detect) begin
+        worst_detect = work_edges - start_edges;
+      end
+    end
+  end
+
   // CORDIC sweep against the formula
   int sweep_expected [$];
   int sweep_checked = 0;
@@ -500,6 +535,10 @@ module first_path_tb;
       run(hyps, int'($urandom_range(255)), tag++, int'($urandom_range(1)) * 5);
     end
 
+    // Longest detection: a tap found at 126 of 128 is read with both neighbours
+    make_profile(128, 2, 126);
+    run(128, 64, tag++, 20);
+
     // A second profile is done while the first detection still waits to be taken
     begin
       detection_t first;
@@ -549,6 +588,16 @@ module first_path_tb;
 
     $display("CORDIC vectors checked: %0d, detections checked: %0d", sweep_checked, detections);
     $display("worst cycles from done to release: %0d, to detection: %0d", worst_release, worst_result);
+    $display("work gate open for at most %0d cycles per detection, %0d cycles waiting in REPORT with det_ready low",
+             worst_detect, waiting_cycles);
+    if (report_edges != 0 || waiting_cycles == 0) begin
+      $display("ERROR: work clock edges in REPORT: %0d, waiting cycles: %0d", report_edges, waiting_cycles);
+      errors++;
+    end
+    if (worst_detect > 816) begin
+      $display("ERROR: work gate open for %0d cycles in one detection", worst_detect);
+      errors++;
+    end
     if (sweep_checked != 5098) begin
       $display("ERROR: %0d CORDIC results", sweep_checked);
       errors++;

@@ -197,19 +197,68 @@ module ring_node_tb;
     end
   endtask
 
-  // Longest gap between status snapshots taken in the ring domain
-  int gap = 0;
-  int longest_gap = 0;
+  // Age of the status that a read sees at each ring edge
+  // A value's age is the time since the counters last held it, 0 while they
+  // still do. Values the counters held in the last 1 us are kept for this.
+  localparam realtime STALE_NS = 98.0;
+  localparam realtime SINGLE_NS = 32.0;
+
+  logic [8:0][15:0] past_counts [$];
+  realtime          past_until [$];
+  logic [8:0][15:0] current_counts = '0;
+  realtime          oldest_status = 0.0;
+  bit               status_settled = 1'b0;
+
+  always @(dut.counts) begin
+    past_counts.push_back(current_counts);
+    past_until.push_back($realtime);
+    current_counts = dut.counts;
+    while (past_until.size() > 0 && past_until[0] < $realtime - 1000.0) begin
+      void'(past_counts.pop_front());
+      void'(past_until.pop_front());
+    end
+  end
 
   always @(posedge clk_ring) begin
-    if (!ring_core_rst_n || dut.status_take) begin
-      gap <= 0;
-    end else begin
-      gap <= gap + 1;
+    if (status_settled && ring_core_rst_n && core_ring_rst_n && dut.status_shadow != dut.counts) begin
+      int match;
+      match = -1;
+      for (int i = past_counts.size() - 1; i >= 0 && match < 0; i--) begin
+        if (past_counts[i] == dut.status_shadow) begin
+          match = i;
+        end
+      end
+      if (match < 0) begin
+        check(1'b0, "status shadow holds no value of the counters in the last 1 us");
+      end else if ($realtime - past_until[match] > oldest_status) begin
+        oldest_status = $realtime - past_until[match];
+      end
     end
-    if (gap > longest_gap) begin
-      longest_gap <= gap;
+    // The shadow holds counters once the first snapshot after a reset is in
+    if (!ring_core_rst_n || !core_ring_rst_n) begin
+      status_settled = 1'b0;
+    end else if (dut.status_take) begin
+      status_settled = 1'b1;
     end
+  end
+
+  // Snapshots and the edges of their gated clocks
+  int snapshots = 0;
+  int hold_edges = 0;
+  int shadow_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (dut.status_start) begin
+      snapshots++;
+    end
+  end
+
+  always @(posedge dut.status_hold_clk) begin
+    hold_edges++;
+  end
+
+  always @(posedge dut.status_shadow_clk) begin
+    shadow_edges++;
   end
 
   // Core reset as the reset controller sequences it: ring side closes first
@@ -250,6 +299,10 @@ module ring_node_tb;
   bit          ack;
   int          counts [9];
   int          waited;
+  int          snapshots_before;
+  int          hold_before;
+  int          shadow_before;
+  realtime     changed_at;
 
   initial begin
     // Power-up reset
@@ -381,7 +434,7 @@ module ring_node_tb;
       waited++;
     end
     check(waited < 100, "status refreshed within 1 us");
-    $display("status refreshed after %0d reads, longest snapshot gap %0d ring cycles", waited, longest_gap);
+    $display("status refreshed after %0d reads", waited);
 
     // Counter wraps at 16 bits
     for (int k = 0; k < 65536; k++) begin
@@ -392,6 +445,37 @@ module ring_node_tb;
     events[0] = 1'b0;
     wait_ring(12);
     expect_read(8'h11, 32'd1);
+
+    // Snapshot only after a change: none while the counters are still
+    wait_ring(20);
+    snapshots_before = snapshots;
+    hold_before = hold_edges;
+    shadow_before = shadow_edges;
+    wait_ring(200);
+    check(snapshots == snapshots_before, "no snapshot while the counters are still");
+    check(hold_edges == hold_before && shadow_edges == shadow_before, "snapshot clocks still while the counters are");
+    check(!dut.status_req && !dut.status_ack, "status handshake idle while the counters are still");
+    check(dut.status_shadow == dut.counts, "status shadow equals the still counters");
+
+    // One event, one snapshot, and the ring side equal to the counters
+    @(negedge clk_core);
+    events[5] = 1'b1;
+    @(dut.counts);
+    changed_at = $realtime;
+    @(negedge clk_core);
+    events[5] = 1'b0;
+    while (dut.status_shadow != dut.counts && $realtime - changed_at < 1000.0) begin
+      #0.25;
+    end
+    check(dut.status_shadow == dut.counts, "status shadow equals the counters after one event");
+    check($realtime - changed_at <= SINGLE_NS, $sformatf("single change reached the ring after %0.1f ns", $realtime - changed_at));
+    $display("a single change reached the ring side after %0.1f ns", $realtime - changed_at);
+    wait_ring(20);
+    check(snapshots == snapshots_before + 1, $sformatf("%0d snapshots after one event, expected 1", snapshots - snapshots_before));
+    check(hold_edges == hold_before + 1 && shadow_edges == shadow_before + 1, "snapshot registers loaded once");
+    expect_read(8'h16, 32'd7);
+    expect_read(8'h11, 32'd1);
+    expect_read(8'h18, 32'd9);
 
     // Core reset: counters and staging cleared, configuration and queued descriptors sent again
     post_numbered(6, ack);
@@ -415,6 +499,8 @@ module ring_node_tb;
     end
 
     // Ring reset: registers, queue and core copy back to defaults
+    counts = '{2, 0, 1, 0, 0, 3, 0, 0, 1};
+    pulse_events(counts);
     post_numbered(8, ack);
     wait_ring(12);
     expect_read(8'h10, 32'd1);
@@ -431,7 +517,13 @@ module ring_node_tb;
     wait_ring(12);
     expect_staged(9);
 
-    check(longest_gap < 100, $sformatf("longest snapshot gap %0d ring cycles", longest_gap));
+    // The ring reset cleared the shadow but not the counters, so a snapshot followed it
+    for (int i = 0; i < 9; i++) begin
+      expect_read(8'(8'h11 + i), 32'(counts[i]));
+    end
+
+    check(oldest_status <= STALE_NS, $sformatf("a read saw status %0.1f ns old", oldest_status));
+    $display("oldest status seen by a read: %0.1f ns", oldest_status);
 
     if (errors == 0) begin
       $display("BENCH PASS");
