@@ -22,10 +22,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: the core is sized from the netlist in flow/floorplan.tcl
-export MOONBOW_UTILIZATION  = 0.52
-export MOONBOW_ASPECT_RATIO = 4.5
-export MOONBOW_CORE_MARGIN  = 1.0
+# Floorplan: outline, rows and pins from the footprint, and the utilization window of the specification
+export MOONBOW_FOOTPRINT          = $(MOONBOW_ROOT)/flow/footprint.def
+export MOONBOW_UTILIZATION_WINDOW = 0.50 0.54
 export PRE_FLOORPLAN_TCL    = $(MOONBOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(MOONBOW_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(MOONBOW_ROOT)/flow/macro_place.tcl

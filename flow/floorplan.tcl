@@ -1,4 +1,5 @@
-# Core size from the synthesized netlist (runs before the floorplan is made)
+# Floorplan from the footprint, and the utilization that the synthesized netlist gives in it (runs before the
+# floorplan is made)
 source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
 
 # Flops are counted at the size of their scan twins, which they become right after the floorplan.
@@ -16,39 +17,33 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr { $cell_area + [master_area $master] }]
 }
 
-# The core holds cells and macros at the starting utilization, in the strip's aspect ratio, on whole rows and sites.
-set site NULL
-foreach lib [$db getLibs] {
-  foreach candidate [$lib getSites] {
-    if { [$candidate getName] eq $::env(PLACE_SITE) } { set site $candidate }
-  }
+# The outline, rows and pins are the block's footprint, which the chip has planned around: the floorplan reads them
+# from the footprint DEF and gives the utilization that results. It stops outside the window that the specification
+# gives (Floorplan), since the netlist then no longer fits the footprint as planned.
+set footprint $::env(MOONBOW_FOOTPRINT)
+set file [open $footprint]
+set text [read $file]
+close $file
+if { ![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] } { utl::error FLW 901 "$footprint: no units" }
+set rows [regexp -all -inline -line {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;$} $text]
+if { [llength $rows] < 10 } { utl::error FLW 902 "$footprint: too few rows" }
+set xs {}
+set ys {}
+foreach { - x y count step } $rows {
+  lappend xs $x [expr { $x + $count * $step }]
+  lappend ys $y
 }
-if { $site eq "NULL" } { utl::error FLW 900 "no site $::env(PLACE_SITE)" }
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set site_width [ord::dbu_to_microns [$site getWidth]]
+set ys [lsort -integer -unique $ys]
+set row_height [expr { ([lindex $ys end] - [lindex $ys 0]) / ([llength $ys] - 1) }]
+set core_width [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $units }]
+set core_height [expr { double([lindex $ys end] + $row_height - [lindex $ys 0]) / $units }]
+set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
+set ::env(FLOORPLAN_DEF) $footprint
 
-# Macros are placed with their origins on the 48 nm M4 track grid, so the core's south and north edges lie on
-# that grid as well as on whole rows (every 8 rows, 2.16 um); the macros then sit flush with them.
-set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
-set row_dbu [$site getHeight]
-set track_dbu [ord::microns_to_dbu $track_pitch]
-set step_dbu $row_dbu
-while { $step_dbu % $track_dbu } { incr step_dbu $row_dbu }
-set edge_step [ord::dbu_to_microns $step_dbu]
-
-set core_area [expr { ($cell_area + $macro_area) / $::env(MOONBOW_UTILIZATION) }]
-set core_height [expr { round(sqrt($core_area / $::env(MOONBOW_ASPECT_RATIO)) / $edge_step) * $edge_step }]
-set core_width [expr { round($core_area / $core_height / $site_width) * $site_width }]
-
-set margin_x [expr { round($::env(MOONBOW_CORE_MARGIN) / $site_width) * $site_width }]
-set margin_y [expr { max(1, round($::env(MOONBOW_CORE_MARGIN) / $edge_step)) * $edge_step }]
-set die_width [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
-
-puts [format "Floorplan: cells %.0f um2 (scan flops counted), macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+puts [format "Floorplan: footprint %s, cells %.0f um2 (scan flops counted), macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  [file tail $footprint] $cell_area $macro_area $core_width $core_height [expr { 100.0 * $utilization }]]
+lassign $::env(MOONBOW_UTILIZATION_WINDOW) low high
+if { $utilization < $low || $utilization > $high } {
+  utl::error FLW 903 [format "utilization %.1f%% lies outside %.0f%% to %.0f%%: the netlist does not fit the footprint as planned" \
+    [expr { 100.0 * $utilization }] [expr { 100.0 * $low }] [expr { 100.0 * $high }]]
+}
