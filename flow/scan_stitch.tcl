@@ -79,6 +79,41 @@ proc band_order { band } {
   return $order
 }
 
+# A chain's last flop drives its scan output, which sign-off's crossing check follows in functional mode. A flop
+# whose output reaches a register of another clock launches a crossing, and a synchronizer's source may reach only
+# the synchronizer, so no chain ends on such a flop or on a synchronizer stage. Where the band order puts one last,
+# the nearest flop before it of the same clock that launches no crossing takes its place at the end.
+proc launches_crossing { inst clock } {
+  set block [ord::get_db_block]
+  foreach end [get_fanout -from [get_pins "[$inst getName]/QN"] -endpoints_only -flat] {
+    if { [regexp {/(SI|SE)$} [get_full_name $end]] } { continue }
+    set end_inst [$block findInst [get_full_name [$end instance]]]
+    if { $end_inst eq "NULL" } { continue }
+    foreach iterm [$end_inst getITerms] {
+      if { ![regexp {^(CLK|clk|rclk|wclk)$} [[$iterm getMTerm] getName]] } { continue }
+      set end_clock [clock_root $iterm]
+      if { $end_clock ne "" && $end_clock ne $clock } { return 1 }
+    }
+  }
+  return 0
+}
+
+proc safe_chain_end { order clock_of } {
+  set last [lindex $order end]
+  set clock [dict get $clock_of $last]
+  for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
+    set inst [lindex $order $index]
+    if { [dict get $clock_of $inst] ne $clock } { break }
+    if { [regexp {stage[12]_q} [$inst getName]] || [launches_crossing $inst $clock] } { continue }
+    if { $index < [llength $order] - 1 } {
+      utl::info FLW 934 "chain end [$last getName] launches a crossing or is a synchronizer stage: [$inst getName] ends the chain"
+      set order [concat [lreplace $order $index $index] [list $inst]]
+    }
+    return $order
+  }
+  utl::error FLW 935 "no flop of [$last getName]'s clock can end its chain without launching a crossing"
+}
+
 # Net that a port's signal reaches inside the block, past a port buffer
 proc inner_net_of_input { bterm } {
   set net [$bterm getNet]
@@ -135,7 +170,7 @@ set lockups 0
 set lengths {}
 set chain 0
 foreach band $bands {
-  set order [band_order $band]
+  set order [safe_chain_end [band_order $band] $clock_of]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if { $scan_in eq "NULL" || $scan_out eq "NULL" } { utl::error FLW 931 "no scan port for chain $chain" }
