@@ -4,7 +4,7 @@ ROOT      := $(CURDIR)
 DESIGN    := moonbow_slr
 LANES     ?= 8
 NUM_CORES ?= 8
-BUILD     := $(ROOT)/build
+BUILD     ?= $(ROOT)/build
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -251,7 +251,7 @@ $(CTS_ODB): $(PLACED_ODB) $(LAYOUT_HOOKS)
 	@sed -n '/^Clock trees, after repair/,/^Hold buffers/p;/^Hold buffers/,/^$$/p' $(ORFS_LOGS)/4_1_cts.log
 
 grt: $(GRT_ODB)
-$(GRT_ODB): $(CTS_ODB) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/clock_lib.tcl
+$(GRT_ODB): $(CTS_ODB) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/clock_lib.tcl $(ROOT)/flow/config.mk
 	$(ORFS_LAYOUT) do-5_1_grt
 
 route: $(ROUTED_ODB)
@@ -262,23 +262,45 @@ final: $(FINAL_GDS)
 $(FINAL_GDS): $(ROUTED_ODB) $(ROOT)/flow/final_report.tcl $(ROOT)/flow/final_setup.tcl
 	$(ORFS_LAYOUT) do-finish do-gds
 
-# ECO: rounds on the final database in a variant of its own, then its final views. Shift goes first, since its hold
-# repair touches only the chains and the ports, one corner a session: with both corners loaded, the layout tool
-# measures an input's delay from another arrival of its reference pin than sign-off does.
+# ECO: rounds on the final database in a variant of its own, then its final views. The clock round comes first: it
+# sets the insertion delay and the SRAM clock pins again on parasitics extracted from the routed DEF as sign-off
+# extracts them. Shift goes next, since its hold repair touches only the chains and the ports, one corner a session:
+# with both corners loaded, the layout tool measures an input's delay from another arrival of its reference pin than
+# sign-off does.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
 FINAL_LAYOUT ?= $(ECO_RESULTS)/6_final
 FINAL_CHAINS := $(ORFS_RESULTS)/$(DESIGN).scan_chains.txt
 ORFS_ECO     = $(ORFS_LAYOUT) FLOW_VARIANT=eco
 ECO_ROUND    = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+
+# $(call extract_def,def): parasitics of a DEF as sign-off extracts them, into a folder beside it named after it,
+# for the round that follows
+define extract_def
+	mkdir -p $(basename $(1))_extracted
+	MOONBOW_ROOT=$(ROOT) HANDOFF_DIR=$(basename $(1))_extracted HANDOFF_CORNERS=slow HANDOFF_DEF=$(1) \
+	  HANDOFF_LEF_FILES="$(PICTURE_LEFS)" HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_RC_TCL=$(SET_RC_TCL) \
+	  $(VIEW_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/handoff_spef.tcl > $(basename $(1))_extracted/spef.log 2>&1 \
+	  || (tail -5 $(basename $(1))_extracted/spef.log; exit 1)
+endef
+extracted_spef = $(basename $(1))_extracted/$(DESIGN)_slow.spef
+
 eco: $(ECO_GDS)
-$(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco $(ORFS_WORK)/reports/asap7/$(DESIGN)/eco
-	$(ORFS_ECO) CORNERS=fast MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=../base/6_final \
+	$(call extract_def,$(ORFS_RESULTS)/6_final.def)
+	$(ORFS_ECO) MOONBOW_ECO_SOURCE=../base/6_final MOONBOW_ECO_TARGET=5_4_clock \
+	  MOONBOW_ECO_SPEF=$(call extracted_spef,$(ORFS_RESULTS)/6_final.def) run RUN_SCRIPT=$(ROOT)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock
+	$(call extract_def,$(ECO_RESULTS)/5_4_clock.def)
+	$(ORFS_ECO) CORNERS=fast MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_4_clock MOONBOW_ECO_SPEF=$(call extracted_spef,$(ECO_RESULTS)/5_4_clock.def) \
 	  MOONBOW_ECO_TARGET=5_4_eco_shift_fast $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_fast
+	$(call extract_def,$(ECO_RESULTS)/5_4_eco_shift_fast.def)
 	$(ORFS_ECO) CORNERS=slow MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_4_eco_shift_fast \
+	  MOONBOW_ECO_SPEF=$(call extracted_spef,$(ECO_RESULTS)/5_4_eco_shift_fast.def) \
 	  MOONBOW_ECO_TARGET=5_4_eco_shift_slow $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_slow
-	$(ORFS_ECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift_slow MOONBOW_ECO_TARGET=5_route \
+	$(call extract_def,$(ECO_RESULTS)/5_4_eco_shift_slow.def)
+	$(ORFS_ECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift_slow \
+	  MOONBOW_ECO_SPEF=$(call extracted_spef,$(ECO_RESULTS)/5_4_eco_shift_slow.def) MOONBOW_ECO_TARGET=5_route \
 	  $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_func
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-finish do-gds
@@ -345,6 +367,19 @@ final-equivalence:
 	  $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/eco/functional_netlist.tcl \
 	  > $(FINAL_EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail -20 $(FINAL_EQUIVALENCE_DIR)/netlist.log; exit 1)
 	$(call run_equivalence,$(FINAL_EQUIVALENCE_DIR))
+
+# Idle power of release 1.1's layout and of this one, with sign-off's power check on the bench's idle run and the same
+# configuration
+IDLE_CONFIG := signoff/moonbow_slr_idle.toml
+.PHONY: idle-power
+idle-power: release-1.1
+	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_1 \
+	  -D layout=$(patsubst $(ROOT)/%,%,$(RELEASE_1_1_FINAL)) > $(BUILD)/idle_power_1_1.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/idle_power_1_1.log; test $$status -eq 0
+	signoff run $(IDLE_CONFIG) --only power --out build/idle_power -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)) \
+	  > $(BUILD)/idle_power.log 2>&1; status=$$?; tail -1 $(BUILD)/idle_power.log; test $$status -eq 0
+	python3 $(ROOT)/scripts/idle_power.py "release 1.1" build/idle_power_1_1/report.json "this layout" \
+	  build/idle_power/report.json 45.0 | tee $(BUILD)/idle_power.txt
 
 # The whole sign-off from a clean flow folder: the layout from scratch, release 1.1's layout rebuilt from its commit
 # as the start of the [frozen] check, sign-off, the own checks with their bad cases, the footprint, and the

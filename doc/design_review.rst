@@ -7,8 +7,12 @@ rebuilt with SRAM trees of their own, the changed clock-tree section was
 reviewed again in the same way, against the requirements alone (C1 to C6).
 Release 1.1 changed the status snapshot and the first-path work gate, and the
 changed sections (status, ring node, clock gating, crossings, resets and the
-status registers of the interface) were reviewed once more (C7 to C15). Each finding below was shown
-with a failing case, and the specification carries its fix. The last column
+status registers of the interface) were reviewed once more (C7 to C15).
+The plan for release 1.2 (the released RTL in the tree, the block rebuilt from
+scratch at release 1.1's outline and pins, and spare cells) was reviewed
+before work began (E1 to E5), and its changed sections of the specification
+once written (F rows). Each finding below was shown with a failing case, and
+the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
 not run yet.
 
@@ -251,3 +255,56 @@ not run yet.
        enable over.
      - not covered: the bench's count check assumes completed stores, and no
        run cuts a store after its read (listed in the verification page)
+   * - E1
+     - Spare flops inserted after global placement meet the scan stitch in
+       the same step. A spare with a tied clock on a chain breaks the shift
+       simulation, and a spare left off every chain fails the placed-stage
+       chain check and the chain-membership check.
+     - high
+     - Spares go in after the stitch, in a step of their own, with the name
+       prefix ``spare_``. Spare flops are on no chain, and the stitch, the
+       chain checks and the shift simulation leave the prefix out by a
+       written rule.
+     - placed-stage chain check (CI), own chain-membership check and shift
+       simulation on the release layout (run r17)
+   * - E2
+     - The bench has twelve runs, the most that sign-off allows, so a new
+       run for the status read during a core reset would fail the bench
+       check on every landing.
+     - high
+     - Both new cases go into existing runs: the status read in
+       ``reset_core``, the cut store in ``reset_fab`` or ``context``.
+     - those runs under sign-off's bench check (CI and run r17)
+   * - E3
+     - ``[frozen]`` needs a layout as its start, and release 1.1's final
+       layout exists only after release 1.0 and the functional ECO are
+       rebuilt, which a from-scratch sign-off no longer does.
+     - high
+     - The footprint is committed as a DEF with only the die, the rows and
+       the pins, written from release 1.1's layout by a committed script,
+       and the floorplan reads it. Sign-off refuses a start that holds no
+       cell, so ``make signoff`` also rebuilds release 1.1's layout at its
+       commit as the start, and ``make footprint-check`` shows that the
+       committed footprint is still the one written from it.
+     - ``[frozen]`` (ports, pins, pin order, outline) and the footprint
+       check in the release run r17
+   * - E4
+     - The chip balances its tree against the block's insertion delays. The
+       r13 scratch run moved clk_fab's latest arrival by 43 ps at SS, within
+       the 350 ps limit, which can break the chip's hold at the boundary.
+     - high
+     - A delay chain at the root of each balanced clock's register tree
+       holds the mean insertion at SS and FF on release 1.1's figures, set
+       again on the routed wires, within 10 ps derived from the fabric
+       ports' margins (specification, "Insertion delay"). clk_smp's and
+       clk_ring's changes are stated.
+     - own clock-tree check against release 1.1's figures, run r17
+   * - E5
+     - A target missed from scratch could not be released with a pending
+       row, since ``--release`` allows nothing open, and the chip would
+       trade a signed-off layout for a worse one.
+     - medium
+     - Release 1.2 is released only if it meets everything that release 1.1
+       met. Otherwise release 1.1 stays released and buildable from its
+       commit.
+     - the release run's verdict lines (run r17)

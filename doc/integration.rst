@@ -294,3 +294,42 @@ the workload at TT is 99.4 mW, of which 85.0 mW is the SRAMs (45 mW from the
 3 mW each that the specification states, and 40 mW from the SRAM views'
 internal power and leakage); both parts rest on typical-only SRAM views and
 are estimates.
+
+Changes after tape-out
+----------------------
+
+The layout carries spare cells (see the specification, "Spare cells"), so a
+small logic change can be made in metal only. Such a change keeps every cell
+and fill in its place and may touch only the signal layers above the cells:
+M2 to M7 and the vias V1 to V6. M1, V0 and the layers below belong to the
+cells, and M8 and M9 to the power grid. Sign-off's ``[frozen]`` table checks
+this with ``keep = ["base_layers", ...]`` against the released DEF.
+
+The functional ECO stage (``eco/eco.mk``) makes such a change from an RTL
+change. It rebuilds the released layout at its own commit, synthesizes the
+changed RTL of the tree, compares the two netlists by function
+(``eco/changed_points.py``) to find the changed register, clock-gate and
+macro inputs, copies their fan-in cones into the routed database
+(``eco/functional_eco.tcl``), removes logic that drives nothing any more,
+routes the changed nets again and runs the repair rounds. Its base is given
+by variables, for example for a change on release 1.2::
+
+  make functional-eco-final ECO_BASE_COMMIT=<release 1.2 commit> \
+    ECO_BASE_TARGET=eco ECO_NAME=release_1_3 ECO_PREFIX=eco13_ \
+    ECO_BASE_LAYOUT=build/flow/results/asap7/moonbow_slr/eco/6_final \
+    ECO_BASE_CHAINS=build/flow/results/asap7/moonbow_slr/base/moonbow_slr.scan_chains.txt
+  make eco-equivalence ECO_NAME=release_1_3
+
+Today the stage places the copied cells as new cells, which needs every
+mask; that is how release 1.1 was made on release 1.0's layout. For a
+metal-only change it would map each copied gate onto the nearest free spare
+of the same function (or build it from a NAND2, NOR2, inverter, AOI or OAI
+spare), nearest to the centre of the cone's inputs and outputs, cut the
+spare's inputs from their tie cells and route the new nets, and leave every
+other spare as it is. A new flop takes the nearest free spare flop of the
+same clock: its clock pin is already a sink of that clock's tree, its scan
+enable joins the nearest ``scan_en`` leaf net, and it is spliced into the
+nearest chain beside a flop of the same clock, with the chain file written
+again, as ``functional_eco.tcl`` does for a new flop today. Sign-off then runs
+with a ``[frozen]`` table that keeps ``base_layers`` and lists the spares
+taken under ``except``.

@@ -26,11 +26,17 @@ Status
 
 The RTL of release 1.0 was frozen at commit b690fe1. After freeze an RTL
 change needs a reason from a report, a review or a failing test, written in
-its commit. Release 1.1 changes two rules under "Clock gating and SRAM
+its commit. Release 1.1 changed two rules under "Clock gating and SRAM
 enables" and the RTL behind them. The status snapshot is now taken only after
 a status counter changes, and the first-path detector's work gate is closed
 while a result waits for the Kalman unit, so the idle rule has no exception
 left.
+
+Release 1.2 keeps release 1.1's function and rebuilds the layout from
+scratch. The outline, rows and pins are release 1.1's footprint (see
+"Floorplan"), the clock trees are held to release 1.1's insertion delays (see
+"Clock trees"), and the layout carries spare cells for a later metal-only
+change.
 
 Data flow
 ---------
@@ -768,10 +774,23 @@ every clock gate.
 Floorplan
 ---------
 
-The core is about 390 x 87 um at a starting utilization of 52% (cells and
-macros over core area), with about 6,500 um2 of cells and 11,081 um2 of
-macros. Two 42 um macros cannot share a column in 87 um, so the macros are
-staggered along the two long edges by data flow:
+The outline, the core rows and every signal pin are the block's footprint,
+which the chip has planned around. They are release 1.1's, and the floorplan
+reads them from ``flow/footprint.def`` (die area, rows and pins only, written
+from release 1.1's final layout by ``scripts/footprint_def.py``). The die is
+392.85 x 90.72 um and the core 390.8 x 86.4 um, a 4.5:1 strip. The core is
+no longer sized from the synthesized area, so the utilization is what the
+netlist gives in it: cells (flops counted as their scan twins) and macros over
+the core area. The requirements ask for a starting utilization of 52%. The
+own utilization check allows 2 points either way, so the floorplan stops with
+a message outside 50 to 54%. At 50% a netlist would be about 630 um2 (10%)
+smaller than release 1.1's (6,432 um2 of cells), and at 54% about 720 um2
+larger, which no change without new function comes near. Release 1.1's netlist gives 51.9% and
+release 1.0's 52.0%.
+
+The macros and the power grid are placed from the data flow inside that
+outline, as in release 1.1. Two 42 um macros cannot share a column in 87 um,
+so the macros are staggered along the two long edges by data flow:
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +814,8 @@ staggered along the two long edges by data flow:
      - clock and reset pins
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps,
-and M8 and M9 straps that bring power to the block pins on M9.
+and M8 and M9 straps that bring power to the block pins on M9, whose shapes
+the power grid makes; the footprint holds only the signal pins.
 
 .. figure:: layout.png
    :width: 100%
@@ -815,22 +835,67 @@ clock pins included. The trees cross about 300 um of strip.
 
 Each clock has two trees from its port. The register tree is built by the
 tree builder (LVT buffers BUFx4 to BUFx16f, a BUFx24 root) with the SRAM
-clock pins taken off, and reaches every register and clock gate. clk_fab's
-tree is smaller and comes out earlier, so buffers at its root delay it until
-the mean register arrivals of the two clocks meet. The SRAM tree starts at a
-BUFx24 beside the first buffer on the port's net, runs a spine to one BUFx16f
-for each group of SRAMs within 80 um along the strip, and ends in a driver
-beside each SRAM clock pin with BUFx2 delay buffers ahead of it. The SRAM tree
-adds a single input to the port's net, so it leaves the register tree's
-balance as it is. The delay buffers and the driver's size set each SRAM clock
-pin a lead L ahead of the mean arrival of the registers that launch into that
-SRAM. The pins are set once on placement estimates and again on the wires of a
-first global route, because the estimates make the spine's long wires about
-30 ps slower than they route.
+clock pins taken off, and reaches every register and clock gate. The SRAM
+tree starts at a BUFx24 beside the first buffer on the port's net, runs a
+spine to one BUFx16f for each group of SRAMs within 80 um along the strip,
+and ends in a driver beside each SRAM clock pin with BUFx2 delay buffers
+ahead of it. It adds a single input to the port's net, so it leaves the
+register tree's balance as it is.
+
+Insertion delay
+^^^^^^^^^^^^^^^
+
+The chip balances its own tree against the mean arrival at the block's
+registers that the integration notes give (release 1.1: clk_core 254.9 ps at
+SS and 155.0 ps at FF, clk_fab 271.9 ps and 170.0 ps, late arrivals with the
+derate). A layout with the same LEF is a drop-in only if these stay put, and
+the tree builder's own result moves by 25 ps or more from one netlist or
+placement to the next. A chain of delay buffers between each balanced clock's
+port and its register tree therefore brings the registers' mean onto those
+figures: whole BUFx12f stages first, then the sizes of the last two stages,
+for the least error over SS and FF together. The SRAM tree taps the port's
+net ahead of the chain.
+
+The tolerance on each mean follows from the ports. A move of a clock's mean
+insertion reaches the chip as the same move of every port on that clock: an
+input captured later loses that much hold, an output launched later that much
+setup downstream. clk_core has no port in functional mode. Of the ports timed
+against clk_fab, the input hold at FF has the least margin in release 1.1,
+25.8 ps (``fab_ctx_rsp_ready``, hand-off read-back of run r14). We let the
+block take at most half of it and cap the tolerance at 10 ps, so each mean
+must stay within 10 ps of release 1.1's figure at SS and at FF. In shift mode
+every port is timed against the one test clock, whose reference register is
+on clk_core, and the scan inputs' hold at FF has 5.5 ps there (run r14). The
+chains are timed again at the chip with the new views, but to keep that move
+small the flow aims every mean at the figure itself rather than at the edge
+of the tolerance. clk_smp and clk_ring have no such chain, and their change
+is stated in the integration notes.
+
+SRAM clock leads
+^^^^^^^^^^^^^^^^
+
+The delay buffers and the driver's size set each SRAM clock pin a lead
+L = 35 ps ahead of the mean arrival of the registers that launch into that
+SRAM, for the SRAM input hold (see the budget below). The skew limit bounds
+the lead from the built register tree: no SRAM pin may come earlier than the
+latest register of its clock less 80 ps and less the tolerance T, so the aim
+of each pin is the later of the two. Both follow from the registers as the
+tree builder placed them, and no figure is fitted to one netlist.
+
+The pins are set three times. On placement estimates the spine's long wires
+read about 30 ps slower than they route, so the tree step only warns on a
+miss. The first global route sets them again on its own wires, and detailed
+routing then moves them by up to 25 ps once more. The routed stage sets the
+insertion delay and the pins a last time on parasitics extracted from the
+routed DEF as sign-off extracts them, and stops the flow when a pin ends more
+than T from its aim. That stage judges each edit by its effect on the
+placement estimate and holds the difference between estimate and extraction
+of every figure as an offset, which predicted the extracted figures after it
+to within about 1 ps. The repair rounds that follow do not touch a clock net.
 
 clk_smp has no skew limit, and its small tree lies far from the FIFO, so the
-FIFO's write clock hangs on the nearest clk_smp tree net and comes about
-50 ps after its launching registers at SS. Hold repair pays for it.
+FIFO's write clock hangs on the nearest clk_smp tree net and comes after its
+launching registers at SS. Hold repair pays for it.
 
 Skew budget
 ^^^^^^^^^^^
@@ -914,7 +979,17 @@ Test
 All functional flops become scan flops (SDFH) in 16 chains, stitched by
 location after the first global placement, within 10% of each other in
 length. A chain that passes from one clock tree to another gets a DLLx1
-lockup latch there, and no chain ends on a synchronizer's first stage.
+lockup latch there.
+
+A chain's last flop drives its scan output, and sign-off's crossing check
+follows that path in functional mode. A flop whose output reaches a register
+of another clock launches a crossing, and a synchronizer's source may reach
+nothing but the synchronizer, so no chain ends on such a flop or on a
+synchronizer stage. Where the order by location puts one last, the nearest
+flop before it of the same clock that launches no crossing is moved to the
+end of the chain, which changes neither the chain's length nor its clock
+changes. In the release 1.2 layout this moved the end of seven chains, among
+them one that the location order ended on a FIFO pointer register.
 
 Main budgets
 ------------

@@ -61,11 +61,13 @@ functional-eco: eco-base $(SYNTH_NETLIST)
 # Then the repair rounds in both modes and the final views
 functional-eco-final: functional-eco
 	$(ORFS_FECO) CORNERS=fast MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_1_functional \
+	  MOONBOW_ECO_SPEF=$(FECO_RESULTS)/5_1_functional.spef \
 	  MOONBOW_ECO_TARGET=5_4_eco_shift_fast $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_fast
 	$(ORFS_FECO) CORNERS=slow MOONBOW_ECO_MODE=shift MOONBOW_ECO_SOURCE=5_4_eco_shift_fast \
+	  MOONBOW_ECO_SPEF=$(FECO_RESULTS)/5_4_eco_shift_fast.spef \
 	  MOONBOW_ECO_TARGET=5_4_eco_shift_slow $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_shift_slow
-	$(ORFS_FECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift_slow MOONBOW_ECO_TARGET=5_route \
-	  $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_func
+	$(ORFS_FECO) MOONBOW_ECO_MODE=func MOONBOW_ECO_SOURCE=5_4_eco_shift_slow MOONBOW_ECO_SPEF=$(FECO_RESULTS)/5_4_eco_shift_slow.spef \
+	  MOONBOW_ECO_TARGET=5_route $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco_func
 	cp $(BASE_FINAL).sdc $(FECO_RESULTS)/5_route.sdc
 	$(ORFS_FECO) do-finish do-gds
 

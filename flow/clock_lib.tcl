@@ -10,6 +10,15 @@ proc rise_arrival { pin scene } {
   return ""
 }
 
+# Late rising arrival at a pin, in the given scene (ps), with the derate: the figure that the integration notes give
+proc late_arrival { pin scene } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if { [regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return $late
+  }
+  return ""
+}
+
 proc sta_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -42,6 +51,26 @@ proc mean_arrival { clock scene } {
     if { $arrival ne "" } { lappend arrivals $arrival }
   }
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# Mean late arrival at a clock's registers, in the given scene (ps)
+proc late_mean_arrival { clock scene } {
+  set arrivals {}
+  foreach pin [register_clock_pins [get_clocks $clock]] {
+    set arrival [late_arrival $pin $scene]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# Latest arrival at a clock's registers, in the given scene (ps)
+proc latest_arrival { clock scene } {
+  set latest ""
+  foreach pin [register_clock_pins [get_clocks $clock]] {
+    set arrival [late_arrival $pin $scene]
+    if { $arrival ne "" && ($latest eq "" || $arrival > $latest) } { set latest $arrival }
+  }
+  return $latest
 }
 
 # Nets of a clock's buffer tree, below its port and above any clock gate, that carry the clock upright:
@@ -211,7 +240,7 @@ proc launch_arrivals { inst root_port scene } {
     set register [$block findInst $register_name]
     if { $register eq "NULL" || [is_macro $register] } { continue }
     if { [clock_root [$register findITerm $register_pin]] ne $root_port } { continue }
-    set arrival [rise_arrival $pin $scene]
+    set arrival [late_arrival $pin $scene]
     if { $arrival ne "" } { lappend arrivals $arrival }
   }
   return $arrivals
@@ -230,7 +259,7 @@ proc report_sram_clocks { title } {
         set arrivals [launch_arrivals $inst $root_port $scene]
         if { ![llength $arrivals] } { continue }
         set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-        set arrival [rise_arrival [sta_pin $iterm] $scene]
+        set arrival [late_arrival [sta_pin $iterm] $scene]
         puts [format "%-52s %-6s %8.1f %14.1f %6.1f" [$inst getName]/[[$iterm getMTerm] getName] $scene $arrival $mean \
           [expr { $mean - $arrival }]]
       }
@@ -298,52 +327,101 @@ proc sram_tree { port_net name drivers span } {
   utl::info FLW 950 "$name: root on [$port_net getName], $index groups for [llength $drivers] SRAM clock pins"
 }
 
-# Delay buffers ahead of an SRAM clock driver while the pin comes early, out again while it comes late, then the
-# driver's size nearest the aim: {delay buffers added, arrival}. parasitics is the command that estimates wires.
-proc tune_branch { driver clock_pin target tolerance name parasitics } {
+# Delay buffers ahead of an SRAM clock driver, then the driver's size nearest the aim. The count that brings the pin
+# within the tolerance and the count one further are both sized, and the nearer stays: {delay buffers added,
+# arrival}. parasitics is the command that estimates wires.
+proc add_branch_delay { driver name parasitics } {
+  lassign [$driver getLocation] driver_x driver_y
+  insert_buffer -load_pins [sta_pin [$driver findITerm A]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
+  {*}$parasitics
+}
+
+# Takes out the delay buffer next to the driver; 0 where there is none
+proc remove_branch_delay { driver name parasitics } {
+  set input [$driver findITerm A]
+  set delay_net [$input getNet]
+  set upstream [driver_iterm $delay_net]
+  if { $upstream eq "NULL" || ![string match ${name}_clock_delay* [[$upstream getInst] getName]] } { return 0 }
+  set delay_buffer [$upstream getInst]
+  set feed [[$delay_buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $delay_net
+  $input connect $feed
+  {*}$parasitics
+  return 1
+}
+
+# The driver's size nearest the aim: {error size}
+proc size_branch_driver { driver clock_pin target parasitics } {
   set db [ord::get_db]
-  set block [ord::get_db_block]
-  set arrival [rise_arrival [sta_pin $clock_pin] slow]
-  set delays 0
-  while { $arrival < $target - $tolerance && $delays < 16 } {
-    lassign [$driver getLocation] driver_x driver_y
-    insert_buffer -load_pins [sta_pin [$driver findITerm A]] -buffer_cell BUFx2_ASAP7_75t_L \
-      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
-    {*}$parasitics
-    set arrival [rise_arrival [sta_pin $clock_pin] slow]
-    incr delays
-  }
-  while { $arrival > $target + $tolerance } {
-    set input [$driver findITerm A]
-    set delay_net [$input getNet]
-    set upstream [driver_iterm $delay_net]
-    if { $upstream eq "NULL" || ![string match ${name}_clock_delay* [[$upstream getInst] getName]] } { break }
-    set delay_buffer [$upstream getInst]
-    set feed [[$delay_buffer findITerm A] getNet]
-    $input disconnect
-    odb::dbInst_destroy $delay_buffer
-    odb::dbNet_destroy $delay_net
-    $input connect $feed
-    {*}$parasitics
-    set arrival [rise_arrival [sta_pin $clock_pin] slow]
-    incr delays -1
-  }
-  set sized [list [expr { abs($arrival - $target) }] [[$driver getMaster] getName]]
+  set sized [list [expr { abs([late_arrival [sta_pin $clock_pin] slow] - $target) }] [[$driver getMaster] getName]]
   foreach size { BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L } {
     $driver swapMaster [$db findMaster $size]
     {*}$parasitics
-    set try [rise_arrival [sta_pin $clock_pin] slow]
+    set try [late_arrival [sta_pin $clock_pin] slow]
     if { abs($try - $target) < [lindex $sized 0] } { set sized [list [expr { abs($try - $target) }] $size] }
   }
   $driver swapMaster [$db findMaster [lindex $sized 1]]
   {*}$parasitics
-  return [list $delays [rise_arrival [sta_pin $clock_pin] slow]]
+  return $sized
 }
 
-# SRAM clock pins of the balanced clocks set again, each the lead ahead of the mean arrival of the registers that
-# launch into it: {pin arrival aim} for each
-proc tune_sram_clocks { clocks lead tolerance parasitics } {
+proc tune_branch { driver clock_pin target tolerance name parasitics } {
+  set db [ord::get_db]
+  set arrival [late_arrival [sta_pin $clock_pin] slow]
+  set delays 0
+  while { $arrival < $target - $tolerance && $delays < 16 } {
+    add_branch_delay $driver $name $parasitics
+    set arrival [late_arrival [sta_pin $clock_pin] slow]
+    incr delays
+  }
+  while { $arrival > $target + $tolerance && [remove_branch_delay $driver $name $parasitics] } {
+    set arrival [late_arrival [sta_pin $clock_pin] slow]
+    incr delays -1
+  }
+  set first [size_branch_driver $driver $clock_pin $target $parasitics]
+
+  # One delay buffer more where the pin is early, one fewer where it is late
+  set arrival [late_arrival [sta_pin $clock_pin] slow]
+  set step 0
+  if { $arrival < $target && $delays < 16 } {
+    add_branch_delay $driver $name $parasitics
+    set step 1
+  } elseif { $arrival > $target && [remove_branch_delay $driver $name $parasitics] } {
+    set step -1
+  }
+  if { $step } {
+    set second [size_branch_driver $driver $clock_pin $target $parasitics]
+    if { [lindex $second 0] < [lindex $first 0] } {
+      incr delays $step
+    } elseif { $step > 0 } {
+      remove_branch_delay $driver $name $parasitics
+      $driver swapMaster [$db findMaster [lindex $first 1]]
+      {*}$parasitics
+    } else {
+      add_branch_delay $driver $name $parasitics
+      $driver swapMaster [$db findMaster [lindex $first 1]]
+      {*}$parasitics
+    }
+  }
+  return [list $delays [late_arrival [sta_pin $clock_pin] slow]]
+}
+
+# Aim of an SRAM clock pin: the lead ahead of the mean arrival of the registers that launch into it, but no earlier
+# than the skew limit, less the tolerance, before the latest register of its clock (specification, "Skew budget")
+proc sram_clock_aim { inst root_port lead skew_limit tolerance } {
+  set arrivals [launch_arrivals $inst $root_port slow]
+  if { ![llength $arrivals] } { return "" }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set floor [expr { [latest_arrival $root_port slow] - ($skew_limit - $tolerance) }]
+  return [list [expr { max($mean - $lead, $floor) }] $mean [llength $arrivals]]
+}
+
+# SRAM clock pins of the balanced clocks set again on their aims: {pin arrival aim} for each
+proc tune_sram_clocks { clocks lead skew_limit tolerance parasitics } {
   set block [ord::get_db_block]
   set result {}
   foreach inst [$block getInsts] {
@@ -354,15 +432,224 @@ proc tune_sram_clocks { clocks lead tolerance parasitics } {
       if { $root_port ni $clocks } { continue }
       set driver [[driver_iterm [$clock_pin getNet]] getInst]
       set name [regsub {_clock_buffer$} [$driver getName] {}]
-      set arrivals [launch_arrivals $inst $root_port slow]
-      if { ![llength $arrivals] } { continue }
-      set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead }]
+      set aim [sram_clock_aim $inst $root_port $lead $skew_limit $tolerance]
+      if { $aim eq "" } { continue }
+      set target [lindex $aim 0]
       lassign [tune_branch $driver $clock_pin $target $tolerance $name $parasitics] delays arrival
       set label [$inst getName]/[[$clock_pin getMTerm] getName]
-      utl::info FLW 951 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f" $label $delays \
-        [[$driver getMaster] getName] $arrival $target]
+      utl::info FLW 951 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f (launch mean %.1f)" \
+        $label $delays [[$driver getMaster] getName] $arrival $target [lindex $aim 1]]
       lappend result [list $label $arrival $target]
     }
   }
   return $result
+}
+
+# The SRAM lead check: a pin off its aim by more than the tolerance stops the flow where stop is 1
+proc check_sram_clocks { results tolerance stop } {
+  foreach entry $results {
+    lassign $entry label arrival target
+    if { abs($arrival - $target) <= $tolerance } { continue }
+    set message [format "%s clocked %.1f ps off its aim (tolerance %.0f)" $label [expr { $arrival - $target }] $tolerance]
+    if { $stop } { utl::error FLW 947 $message }
+    utl::warn FLW 947 $message
+  }
+}
+
+# Clock pins far from their leaf
+# The tree builder can cluster a register with a leaf whose other sinks lie tens of microns away, and its clock
+# slew then breaks sign-off's limit (60 ps at TT, about 1.15 times less than at SS here). Each register clock pin
+# whose slew exceeds the limit at the slow scene moves to the nearest leaf net below the same clock gate or port.
+# Returns the nets that changed.
+proc clock_node_net { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" || ![is_buffer_or_inverter [$driver getInst]] } { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc leaf_nets_below { node } {
+  set leaves {}
+  set nets [list $node]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      if { [is_buffer_or_inverter [$iterm getInst]] } {
+        lappend nets [[output_iterm [$iterm getInst]] getNet]
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+        set leaf 1
+      }
+    }
+    if { $leaf } { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc rehang_far_clock_pins { limit } {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach pin [register_clock_pins [all_clocks]] {
+    set slew [get_property $pin slew_max_rise]
+    if { ![string is double -strict $slew] || $slew <= $limit } { continue }
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach candidate [leaf_nets_below [clock_node_net $leaf]] {
+      if { $candidate eq $leaf } { continue }
+      set distance [distance_to_net $candidate $x $y]
+      if { $nearest eq "" || $distance < [lindex $nearest 0] } { set nearest [list $distance $candidate] }
+    }
+    if { $nearest eq "" } {
+      utl::warn FLW 956 [format "%s: clock slew %.1f ps, and no other leaf below its clock node" [$inst getName] $slew]
+      continue
+    }
+    set target [lindex $nearest 1]
+    $iterm disconnect
+    $iterm connect $target
+    lappend changed $leaf $target
+    utl::info FLW 955 [format "%s: clock slew %.1f ps on %s, moved to %s (%.1f um away)" [$inst getName] $slew \
+      [$leaf getName] [$target getName] [ord::dbu_to_microns [lindex $nearest 0]]]
+  }
+  return $changed
+}
+
+# Insertion delay of a balanced clock
+# A chain of delay buffers between the clock's port and its register tree sets the registers' mean late arrival on
+# the aims that the chip balances against (integration notes, "Clocks"). The SRAM tree keeps its own input on the
+# port's net. aims is {scene ps ...}; offsets {scene ps ...} is what the parasitics in use read short of the final
+# extraction.
+
+# The chain's buffers from the port, in order, and the net at its end
+proc insertion_chain { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set chain {}
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match ${port}_insertion_delay* [[$iterm getInst] getName]] } {
+        set next [$iterm getInst]
+      }
+    }
+    if { $next eq "" } { break }
+    lappend chain $next
+    set net [[output_iterm $next] getNet]
+  }
+  return [list $chain $net]
+}
+
+proc insertion_errors { port aims offsets } {
+  set errors {}
+  foreach { scene aim } $aims {
+    lappend errors $scene [expr { [late_mean_arrival $port $scene] + [dict get $offsets $scene] - $aim }]
+  }
+  return $errors
+}
+
+proc worst_error { errors } {
+  return [tcl::mathfunc::max {*}[lmap { scene error } $errors { expr { abs($error) } }]]
+}
+
+proc add_insertion_buffer { port } {
+  lassign [insertion_chain $port] chain net
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match *_sram_root [[$iterm getInst] getName]] } { lappend loads [sta_pin $iterm] }
+  }
+  set driver [driver_iterm $net]
+  if { $driver ne "NULL" } {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] ok x y
+  }
+  insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${port}_insertion_delay -net_name ${port}_insertion_delayed
+}
+
+proc remove_insertion_buffer { port } {
+  lassign [insertion_chain $port] chain net
+  if { ![llength $chain] } { return 0 }
+  set buffer [lindex $chain end]
+  set feed [[$buffer findITerm A] getNet]
+  set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# Sizes of the chain's last two buffers, one at a time, for the least error over both scenes: {error sizes}
+proc size_insertion_chain { port aims offsets parasitics } {
+  set db [ord::get_db]
+  set chain [lindex [insertion_chain $port] 0]
+  set errors [insertion_errors $port $aims $offsets]
+  set best [worst_error $errors]
+  foreach index { end end-1 end } {
+    set buffer [lindex $chain $index]
+    if { $buffer eq "" } { continue }
+    set chosen [[$buffer getMaster] getName]
+    foreach size { BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                   BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L } {
+      $buffer swapMaster [$db findMaster $size]
+      {*}$parasitics
+      set try [worst_error [insertion_errors $port $aims $offsets]]
+      if { $try < $best } { lassign [list $try $size] best chosen }
+    }
+    $buffer swapMaster [$db findMaster $chosen]
+    {*}$parasitics
+  }
+  return [list $best [lmap buffer $chain { [$buffer getMaster] getName }]]
+}
+
+proc tune_insertion { port aims offsets parasitics } {
+  set db [ord::get_db]
+  set errors [insertion_errors $port $aims $offsets]
+  set first_scene [lindex $aims 0]
+
+  # Whole buffers until the registers are no longer early at the first scene, or out while they are late
+  while { [dict get $errors $first_scene] < 0 && [llength [lindex [insertion_chain $port] 0]] < 16 } {
+    add_insertion_buffer $port
+    {*}$parasitics
+    set errors [insertion_errors $port $aims $offsets]
+  }
+  while { [dict get $errors $first_scene] > 0 && [llength [lindex [insertion_chain $port] 0]] } {
+    remove_insertion_buffer $port
+    {*}$parasitics
+    set errors [insertion_errors $port $aims $offsets]
+    if { [dict get $errors $first_scene] < 0 } {
+      add_insertion_buffer $port
+      {*}$parasitics
+      break
+    }
+  }
+
+  # The chain that ends just late and the one a buffer shorter, each with its best sizes; the better one stays.
+  set longer [size_insertion_chain $port $aims $offsets $parasitics]
+  set count [llength [lindex $longer 1]]
+  if { $count } {
+    remove_insertion_buffer $port
+    {*}$parasitics
+    set shorter [size_insertion_chain $port $aims $offsets $parasitics]
+    if { [lindex $longer 0] < [lindex $shorter 0] } {
+      add_insertion_buffer $port
+      foreach buffer [lindex [insertion_chain $port] 0] size [lindex $longer 1] {
+        $buffer swapMaster [$db findMaster $size]
+      }
+      {*}$parasitics
+    }
+  }
+  set chain [lindex [insertion_chain $port] 0]
+  set errors [insertion_errors $port $aims $offsets]
+  set text [join [lmap { scene error } $errors { format "%s %+.1f ps" $scene $error }] ", "]
+  utl::info FLW 952 "$port: [llength $chain] insertion delay buffers, mean arrival off its aim by $text"
+  return [list [llength $chain] $errors]
 }

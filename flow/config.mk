@@ -54,14 +54,22 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MOONBOW_ROOT)/flow/report_clocks.tc
 
 
 # Clock trees: LVT buffers on M5 wire values for the registers; the SRAM clock pins get trees of their own from
-# each clock port, set 35 +/- 10 ps ahead of the registers that drive them (specification, clock-tree budget).
-# Sign-off holds clock pins to 60 ps of slew at the typical corner.
+# each clock port, set 35 +/- 10 ps ahead of the registers that drive them and within the skew limit (specification,
+# "Skew budget"). Sign-off holds clock pins to 60 ps of slew at the typical corner.
 export PRE_CTS_TCL  = $(MOONBOW_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(MOONBOW_ROOT)/flow/cts_finish.tcl
 export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -max_skew 50 -max_slew 70
 export MOONBOW_SRAM_CLOCK_LEAD = 35
 export MOONBOW_SRAM_CLOCK_TOLERANCE = 10
+export MOONBOW_CLOCK_SKEW_LIMIT = 80
+# Clock pin slew at SS above which a register moves to a nearer leaf: sign-off's 60 ps at TT reads about 1.15 times
+# more at SS here, so 65 ps at SS keeps about 3 ps of margin at TT
+export MOONBOW_CLOCK_PIN_SLEW = 65
+
+# Mean late arrival at the registers (ps) that the chip balances its tree against, at SS and FF: release 1.1's
+# figures in the integration notes ("Clocks")
+export MOONBOW_INSERTION_AIMS = clk_core {slow 254.9 fast 155.0} clk_fab {slow 271.9 fast 170.0}
 
 # Port delays follow the built tree, so the constraints are read again before repair (cts_finish.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -5,19 +5,14 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 report_tree "from the tree builder"
 
-# clk_fab follows clk_core
-# Both come edge-aligned from one PLL, and the smaller tree comes out earlier: buffers at its root delay it until
-# the mean arrivals at the registers meet.
-set fab_root [[$block findBTerm clk_fab] getNet]
-set delay_buffers 0
-while { $delay_buffers < 12 && [mean_arrival clk_core slow] - [mean_arrival clk_fab slow] > 8.0 } {
-  insert_buffer -net [get_nets [$fab_root getName]] -buffer_cell BUFx12f_ASAP7_75t_L \
-    -buffer_name clk_fab_delay -net_name clk_fab_delay
-  estimate_parasitics -placement
-  incr delay_buffers
+# Insertion delay
+# The chip balances its clock tree against the mean arrival at the block's registers that the integration notes
+# give, so a delay chain at the root of each balanced clock's register tree brings the tree builder's result onto
+# those figures. The tree's own spread stays as built.
+set insertion_aims $::env(MOONBOW_INSERTION_AIMS)
+foreach { clock aims } $insertion_aims {
+  tune_insertion $clock $aims {slow 0.0 fast 0.0} {estimate_parasitics -placement}
 }
-utl::info FLW 944 [format "clk_fab: %d buffers at the root, mean arrival %.1f ps against %.1f ps on clk_core" \
-  $delay_buffers [mean_arrival clk_fab slow] [mean_arrival clk_core slow]]
 
 # SRAM clock pins
 # The SRAMs of a clock get a tree of their own from the clock port. A root buffer beside the port's first buffer
@@ -28,6 +23,8 @@ utl::info FLW 944 [format "clk_fab: %d buffers at the root, mean arrival %.1f ps
 # registers that launch into the SRAM.
 set lead $::env(MOONBOW_SRAM_CLOCK_LEAD)
 set tolerance $::env(MOONBOW_SRAM_CLOCK_TOLERANCE)
+set skew_limit $::env(MOONBOW_CLOCK_SKEW_LIMIT)
+set sram_results {}
 set balanced_clocks { clk_core clk_fab }
 set db [ord::get_db]
 set driver_master [$db findMaster BUFx8_ASAP7_75t_L]
@@ -78,13 +75,12 @@ estimate_parasitics -placement
 foreach branch $branches {
   lassign $branch inst clock_pin root_port driver name
   set pin_label [$inst getName]/[[$clock_pin getMTerm] getName]
-  set arrivals [launch_arrivals $inst $root_port slow]
-  if { ![llength $arrivals] } {
+  set aim [sram_clock_aim $inst $root_port $lead $skew_limit $tolerance]
+  if { $aim eq "" } {
     utl::warn FLW 941 "$pin_label: no register of $root_port launches into it"
     continue
   }
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  set target [expr { $mean - $lead }]
+  lassign $aim target mean launching
   lassign [tune_branch $driver $clock_pin $target $tolerance $name {estimate_parasitics -placement}] delays arrival
 
   # A pin at the far end of its group can come late through the group's buffer, with no delay buffer to take
@@ -99,14 +95,13 @@ foreach branch $branches {
     incr delays $more_delays
   }
   utl::info FLW 942 [format "%s: %d delay buffers, %s driver, %.1f ps against an aim of %.1f (%d launching registers, mean %.1f)" \
-    $pin_label $delays [[$driver getMaster] getName] $arrival $target [llength $arrivals] $mean]
-
-  if { abs($arrival - $target) > $tolerance } {
-    set message [format "%s clocked %.1f ps off its aim" $pin_label [expr { $arrival - $target }]]
-    if { $root_port in $balanced_clocks } { utl::error FLW 947 $message }
-    utl::warn FLW 947 $message
-  }
+    $pin_label $delays [[$driver getMaster] getName] $arrival $target $launching $mean]
+  if { $root_port in $balanced_clocks } { lappend sram_results [list $pin_label $arrival $target] }
 }
+
+# On placement estimates the spine's long wires read about 30 ps slower than they route, so a miss here only warns;
+# the global-route and routed stages set the pins again and stop on a miss.
+check_sram_clocks $sram_results $tolerance 0
 global_connect
 
 # Clock ports

@@ -17,11 +17,12 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Parasitics of the last extraction, read for each corner. Extraction here would drop the router's patches from the
+# Parasitics of the last round's DEF, extracted as sign-off extracts them (MOONBOW_ECO_SPEF), read for each corner,
+# so that the round repairs what sign-off would see. Extraction here would drop the router's patches from the
 # database that this round writes.
 set scenes [lmap scene [sta::scenes] { $scene name }]
 foreach scene $scenes {
-  read_spef -corner $scene $source.spef
+  read_spef -corner $scene $::env(MOONBOW_ECO_SPEF)
 }
 
 # Inputs timed against the mean clock arrival: the layout tool takes the reference pin's late arrival for their
@@ -85,6 +86,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $target.odb
+write_def $target.def
 
 # Timing of the patched database, and its parasitics for the next round
 define_process_corner -ext_model_index 0 X

@@ -4,16 +4,21 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# SRAM clocks on routed wires
+# Clocks on routed wires
 # The tree step estimates the SRAM trees' long spine wires about 30 ps slower than they route. A first global
-# route gives their real layers, and the SRAM clock pins are set again on its parasitics before the flow routes
-# and repairs for good.
+# route gives their real layers, and the insertion delay and the SRAM clock pins are set again on its parasitics
+# before the flow routes and repairs for good. Detailed routing moves them again, so the routed stage sets them
+# once more and stops there on a miss.
 source $::env(MOONBOW_ROOT)/flow/clock_lib.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_sram_clocks "on the first global route"
-tune_sram_clocks { clk_core clk_fab } $::env(MOONBOW_SRAM_CLOCK_LEAD) $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) \
-  { estimate_parasitics -global_routing }
+foreach { clock aims } $::env(MOONBOW_INSERTION_AIMS) {
+  tune_insertion $clock $aims {slow 0.0 fast 0.0} {estimate_parasitics -global_routing}
+}
+set results [tune_sram_clocks { clk_core clk_fab } $::env(MOONBOW_SRAM_CLOCK_LEAD) $::env(MOONBOW_CLOCK_SKEW_LIMIT) \
+  $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) { estimate_parasitics -global_routing }]
+check_sram_clocks $results $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) 0
 detailed_placement
 report_sram_clocks "after setting them again"

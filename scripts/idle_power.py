@@ -34,11 +34,12 @@ def figures(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: idle_power.py REPORT_1_0 REPORT_1_1 STATED_SRAM_MW")
-    before, after = figures(sys.argv[1]), figures(sys.argv[2])
-    stated = float(sys.argv[3])
-    print(f"{'idle interval':28} {'release 1.0':>12} {'release 1.1':>12} {'change':>10}")
+    if len(sys.argv) != 6:
+        sys.exit("usage: idle_power.py LABEL_BEFORE REPORT_BEFORE LABEL_AFTER REPORT_AFTER STATED_SRAM_MW")
+    before_label, after_label = sys.argv[1], sys.argv[3]
+    before, after = figures(sys.argv[2]), figures(sys.argv[4])
+    stated = float(sys.argv[5])
+    print(f"{'idle interval':28} {before_label:>12} {after_label:>12} {'change':>10}")
     for name, label in FIGURES:
         unit = "" if name == "workload_ns" else " mW"
         print(f"{label:28} {before[name]:12.3f} {after[name]:12.3f} {after[name] - before[name]:+10.3f}{unit}")

@@ -11,6 +11,14 @@ set limits {
 set corner $::env(CHECK_CORNER)
 set figures [dict create]
 
+# Mean arrival at the registers that the chip balances its tree against (release 1.1, integration notes "Clocks"),
+# and how far a layout may move it (specification, "Insertion delay")
+set insertion_aims {
+  clk_core {SS 254.9 FF 155.0}
+  clk_fab  {SS 271.9 FF 170.0}
+}
+set insertion_tolerance 10.0
+
 read_layout
 
 # Without a tree the clocks are ideal, and no latency or skew can be measured: that is a failure, not a pass.
@@ -64,6 +72,13 @@ foreach clock [all_clocks] {
     lassign [dict get $figures $name "SRAM pins"] sram_earliest sram_latest sram_mean
     puts [format "  %-9s SRAM pins' lead on the registers' mean: %.1f ps on average, %.1f to %.1f ps" $name \
       [expr { $register_mean - $sram_mean }] [expr { $register_mean - $sram_latest }] [expr { $register_mean - $sram_earliest }]]
+  }
+  if { [dict exists $insertion_aims $name $corner] && [dict exists $figures $name registers] } {
+    set aim [dict get $insertion_aims $name $corner]
+    set mean [lindex [dict get $figures $name registers] 2]
+    verdict "$name mean insertion" [expr { abs($mean - $aim) <= $insertion_tolerance }] \
+      [format "%.1f ps mean at the registers at %s, %+.1f ps from release 1.1's %.1f (at most %.0f apart)" $mean $corner \
+        [expr { $mean - $aim }] $aim $insertion_tolerance]
   }
   if { !$limited } { continue }
   verdict "$name insertion" [expr { [lindex [dict get $figures $name "all sinks"] 1] <= $insertion_max }] \

@@ -1,0 +1,148 @@
+# Clock trees set again on the routed wires: the insertion delay of the balanced clocks and the SRAM clock leads are
+# measured on parasitics extracted from the routed DEF as sign-off extracts them, moved onto their aims, and the nets
+# that change are routed again. The SRAM lead check stops the flow here on a miss.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(MOONBOW_ROOT)/flow/clock_lib.tcl
+
+set source $::env(RESULTS_DIR)/$::env(MOONBOW_ECO_SOURCE)
+set target $::env(RESULTS_DIR)/$::env(MOONBOW_ECO_TARGET)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source.odb
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(MOONBOW_ROOT)/constraints/moonbow_slr_func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set scenes [lmap scene [sta::scenes] { $scene name }]
+
+set lead $::env(MOONBOW_SRAM_CLOCK_LEAD)
+set tolerance $::env(MOONBOW_SRAM_CLOCK_TOLERANCE)
+set skew_limit $::env(MOONBOW_CLOCK_SKEW_LIMIT)
+set insertion_aims $::env(MOONBOW_INSERTION_AIMS)
+set balanced_clocks [dict keys $insertion_aims]
+
+# SRAM clock pins of the balanced clocks: {instance clock-pin port}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if { ![is_macro $inst] } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } { continue }
+    set port [clock_root $iterm]
+    if { $port in $balanced_clocks } { lappend sram_pins [list $inst $iterm $port] }
+  }
+}
+
+# What the edits move: each clock's mean and latest register arrival, and each SRAM pin's arrival and launch mean
+proc clock_figures {} {
+  global insertion_aims sram_pins
+  set figures [dict create]
+  dict for { port aims } $insertion_aims {
+    foreach { scene aim } $aims { dict set figures mean $port $scene [late_mean_arrival $port $scene] }
+    dict set figures latest $port [latest_arrival $port slow]
+  }
+  foreach entry $sram_pins {
+    lassign $entry inst iterm port
+    set label [$inst getName]/[[$iterm getMTerm] getName]
+    dict set figures pin $label [late_arrival [sta_pin $iterm] slow]
+    set arrivals [launch_arrivals $inst $port slow]
+    dict set figures launch $label [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  return $figures
+}
+
+# The extracted wires, then the placement estimate that the edits are judged by. Each figure's difference between
+# the two is held as an offset, so that an edit moves the extracted figure by what it moves the estimate.
+foreach scene $scenes {
+  read_spef -corner $scene $::env(MOONBOW_ECO_SPEF)
+}
+report_tree "routed, before the clock round"
+report_sram_clocks "routed, before the clock round"
+
+# Clock pins far from their leaf, on the extracted slews
+set rehung [rehang_far_clock_pins $::env(MOONBOW_CLOCK_PIN_SLEW)]
+set extracted [clock_figures]
+estimate_parasitics -placement
+set estimated [clock_figures]
+
+proc offset { args } {
+  global extracted estimated
+  return [expr { [dict get $extracted {*}$args] - [dict get $estimated {*}$args] }]
+}
+
+# Cells as they stand, to find what the edits touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Insertion delay of each balanced clock on its aims
+dict for { port aims } $insertion_aims {
+  set offsets [dict create]
+  foreach { scene aim } $aims { dict set offsets $scene [offset mean $port $scene] }
+  tune_insertion $port $aims $offsets {estimate_parasitics -placement}
+}
+
+# SRAM clock pins on their aims, from the registers as they now stand
+set results {}
+foreach entry $sram_pins {
+  lassign $entry inst iterm port
+  set label [$inst getName]/[[$iterm getMTerm] getName]
+  set launches [launch_arrivals $inst $port slow]
+  set launch_mean [expr { [tcl::mathop::+ {*}$launches] / [llength $launches] + [offset launch $label] }]
+  set latest [expr { [latest_arrival $port slow] + [offset latest $port] }]
+  set aim [expr { max($launch_mean - $lead, $latest - ($skew_limit - $tolerance)) }]
+  set pin_offset [offset pin $label]
+  set driver [[driver_iterm [$iterm getNet]] getInst]
+  set name [regsub {_clock_buffer$} [$driver getName] {}]
+  lassign [tune_branch $driver $iterm [expr { $aim - $pin_offset }] $tolerance $name {estimate_parasitics -placement}] \
+    delays arrival
+  set arrival [expr { $arrival + $pin_offset }]
+  utl::info FLW 953 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f (launch mean %.1f)" \
+    $label $delays [[$driver getMaster] getName] $arrival $aim $launch_mean]
+  lappend results [list $label $arrival $aim]
+}
+check_sram_clocks $results $tolerance 1
+
+detailed_placement
+global_route -end_incremental
+
+# Every net on a new, resized or moved cell is routed again, and every clock leaf that a pin left or joined.
+set touched [dict create]
+foreach net $rehung { dict set touched [$net getName] $net }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+}
+utl::info FLW 954 "clock round: [dict size $touched] nets routed again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_clock_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $target.odb
+write_def $target.def
+
+# The layout tool's extraction, for its report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $target.spef
+foreach scene $scenes {
+  read_spef -corner $scene $target.spef
+}
+report_tree "after the clock round"
+report_sram_clocks "after the clock round"
+report_slack_by_clock "after the clock round"
