@@ -226,20 +226,26 @@ if { $stage eq "placed" } {
     if { $last_flop ne "" && [regexp {stage1_q} [$last_flop getName]] } { lappend problems "chain $chain ends on [$last_flop getName]" }
     lappend lengths $length
   }
+  # Spare flops (prefix spare_) stand on no chain by rule: one found on a chain is a fault, one in none is not.
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if { [is_scan_flop $inst] } {
-      incr scan_flops
-      if { ![dict exists $seen $inst] } { lappend problems "[$inst getName] in no chain" }
+    if { ![is_scan_flop $inst] } { continue }
+    if { [is_spare $inst] } {
+      incr spare_flops
+      if { [dict exists $seen $inst] } { lappend problems "spare [$inst getName] in a chain" }
+      continue
     }
+    incr scan_flops
+    if { ![dict exists $seen $inst] } { lappend problems "[$inst getName] in no chain" }
   }
   if { ![llength $lengths] } { set lengths 0 }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   set spread [expr { $longest ? ($longest - $shortest) / double($longest) : 1 }]
   verdict "scan chains" [expr { [llength $lengths] == $chain_count && $spread <= $chain_spread_max && ![llength $problems] }] \
-    [format "%d chains of %d to %d flops (%.1f%% apart), %d scan flops, %d lockups %s" [llength $lengths] $shortest \
-      $longest [expr { 100 * $spread }] $scan_flops $lockups [lrange $problems 0 2]]
+    [format "%d chains of %d to %d flops (%.1f%% apart), %d scan flops, %d lockups, %d spare flops left out %s" \
+      [llength $lengths] $shortest $longest [expr { 100 * $spread }] $scan_flops $lockups $spare_flops [lrange $problems 0 2]]
 
   # Threshold mix: SLVT instances among the logic cells, taps and macros aside
   set logic 0
@@ -266,9 +272,11 @@ if { $stage eq "placed" } {
       dict set scan_en_loads $iterm 1
     }
   }
+  # Spare flops keep SE tied low until an ECO uses them, so the spare_ prefix is left out here too.
   set loose 0
   foreach inst [$block getInsts] {
     if { ![is_scan_flop $inst] && ![regexp {^ICGx} [[$inst getMaster] getName]] } { continue }
+    if { [is_spare $inst] } { continue }
     if { ![dict exists $scan_en_loads [$inst findITerm SE]] } { incr loose }
   }
   verdict "scan enable" [expr { $loose == 0 }] "$loose SE pins not driven from scan_en"

@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [dict keys $physical_only] $out/$design.v
 
-# Scan chains, traced from each scan_in port to its scan_out port
+# Scan chains, traced from each scan_in port to its scan_out port. Spare flops (prefix spare_) stand on no chain
+# by rule, so the trace never meets them and the chain file leaves them out.
 proc chain_loads { net } {
   set found {}
   set nets [list [list $net 0]]

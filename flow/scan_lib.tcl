@@ -15,6 +15,12 @@ proc is_scan_flop { inst } {
   return [regexp {^SDF[HL]x[1-4]_} [[$inst getMaster] getName]]
 }
 
+# Spare cells carry the prefix spare_. By rule their flops stand on no chain, and the chain checks, the shift
+# simulation and the chain read-backs leave out that prefix and nothing else.
+proc is_spare { inst } {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_flop { inst } {
   return [expr { [scan_twin_name [[$inst getMaster] getName]] ne "" || [is_scan_flop $inst] }]
 }

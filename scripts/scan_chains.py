@@ -13,6 +13,9 @@ LOCKUP = re.compile(r"^DLL")
 BUFFER = re.compile(r"^(BUF|HB)[^_]*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)[^_]*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
+# Spare cells carry this prefix. By rule their flops stand on no chain: the membership check and the shift
+# simulation's chain lengths leave them out, and nothing else.
+SPARE_PREFIX = "spare_"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
@@ -197,16 +200,20 @@ def main():
               f"{longest} flops, {100 * spread:.1f}% apart (at most {100 * SPREAD_MAX:.0f}% of the shortest)")
         failures += not ok
 
-    # Every scan flop in exactly one chain
+    # Every scan flop in exactly one chain, the spare flops in none
     chained = set()
     for chain in chains.values():
         chained.update(cell["name"] for cell in chain["cells"] if cell["kind"] == "flop")
-    scan_flops = {name for name, (master, _, _) in instances.items() if SCAN_FLOP.match(master)}
+    all_flops = {name for name, (master, _, _) in instances.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in all_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops = all_flops - spares
     outside = sorted(scan_flops - chained)
-    missing = sorted(chained - scan_flops)
-    ok = not outside and not missing
+    missing = sorted(chained - all_flops)
+    spares_chained = sorted(spares & chained)
+    ok = not outside and not missing and not spares_chained
     print(f"{'PASS' if ok else 'FAIL'} chain membership: {len(scan_flops)} scan flops in the netlist, {len(outside)} "
-          f"in no chain {outside[:2]}, {len(missing)} listed but absent {missing[:2]}")
+          f"in no chain {outside[:2]}, {len(missing)} listed but absent {missing[:2]}; {len(spares)} spare flops "
+          f"left out, {len(spares_chained)} of them in a chain {spares_chained[:2]}")
     failures += not ok
 
     # Simulation inputs: plusargs, the sizes of the clock gate that repair chose, and empty modules for cells that

@@ -71,7 +71,8 @@ module scan_shift_tb;
 
   always #(PERIOD_NS / 2) test_clock = ~test_clock;
 
-  // Chain lengths in flops and the polarity from scan_in to scan_out, from the chain file
+  // Chain lengths in flops and the polarity from scan_in to scan_out, from the chain file. Spare flops (prefix
+  // spare_) stand on no chain by rule, so the lengths leave them out; they hold their tied-low inputs in shift.
   int length [CHAINS];
   int invert [CHAINS];
   int longest;
