@@ -86,7 +86,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 FUNC_SDC  := $(ROOT)/constraints/moonbow_slr_func.sdc
 SHIFT_SDC := $(ROOT)/constraints/moonbow_slr_shift.sdc
 FLOW_HOOKS := $(addprefix $(ROOT)/flow/,config.mk footprint.def floorplan.tcl macro_place.tcl pin_place.tcl pdn.tcl scan_lib.tcl \
-  scan_replace.tcl scan_stitch.tcl report_clocks.tcl)
+  scan_replace.tcl scan_stitch.tcl post_global_place.tcl spare_cells.tcl report_clocks.tcl)
 
 # Slow-corner Liberty for synthesis: LVT ahead of SLVT, macros last (the first file sets the units)
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -151,7 +151,7 @@ place: $(PLACED_DEF)
 $(PLACED_ODB): $(FLOORPLAN_ODB)
 	rm -f $(ORFS_REPORTS)/moonbow_clocks.txt
 	$(ORFS) do-place do-3_6_place_repair_timing
-	cat $(ORFS_REPORTS)/moonbow_clocks.txt
+	cat $(ORFS_REPORTS)/moonbow_clocks.txt $(ORFS_REPORTS)/moonbow_spares.txt
 
 $(PLACED_DEF): $(PLACED_ODB) $(ROOT)/flow/write_placed.tcl
 	PLACED_ODB=$(PLACED_ODB) PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \

@@ -34,15 +34,19 @@ export PDN_TCL              = $(MOONBOW_ROOT)/flow/pdn.tcl
 # Keep-out around macros: rows are cut this far from each macro edge
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+# The same keep-out for the spare cells, under a name that the placement steps keep
+export MOONBOW_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 # Routing layers: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# Scan: 16 chains stitched by location after global placement
+# Scan: 16 chains stitched by location after global placement. Spare cells follow the stitch, 1.5% of the
+# standard-cell area in islands over every unit (specification, Floorplan, Spare cells).
 export MOONBOW_SCAN_CHAINS = 16
-export POST_GLOBAL_PLACE_TCL = $(MOONBOW_ROOT)/flow/scan_stitch.tcl
+export MOONBOW_SPARE_SHARE = 0.015
+export POST_GLOBAL_PLACE_TCL = $(MOONBOW_ROOT)/flow/post_global_place.tcl
 
 # Placement
 export PLACE_DENSITY     = 0.55

@@ -1,4 +1,5 @@
-# Scan chains by location, after the first global placement
+# Scan chains by location, after the first global placement. The spare cells are placed after the stitch
+# (flow/post_global_place.tcl), so it never sees them and their flops stay on no chain.
 source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
 
 set block [ord::get_db_block]
