@@ -121,12 +121,18 @@ proc report_tree { title } {
 }
 
 # Hold buffers: buffers and delay cells named by hold repair. Each counts against the clock that captures behind
-# it, and apart when it feeds an SRAM input.
+# it, and apart when it feeds an SRAM input. Shares are given against the standard-cell area without the spare
+# cells, which the budget uses as the stricter, and with them.
 proc report_hold_buffers { title } {
   set block [ord::get_db_block]
   set cell_area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if { [is_spare $inst] } {
+      set spare_area [expr { $spare_area + [master_area $master] }]
+      continue
+    }
     if { [$master isBlock] || [$master getType] ne "CORE" } { continue }
     set cell_area [expr { $cell_area + [master_area $master] }]
   }
@@ -155,11 +161,13 @@ proc report_hold_buffers { title } {
       dict set area $group [expr { [dict exists $area $group] ? [dict get $area $group] + $cell : $cell }]
     }
   }
-  puts "Hold buffers, $title (standard-cell area [format %.1f $cell_area] um2, budget 10% per clock):"
-  puts [format "%-12s %7s %10s %8s" group buffers "area (um2)" share]
+  puts [format "Hold buffers, %s (standard-cell area %.1f um2 without the spares, %.1f um2 with them; budget 10%%\
+ per clock, against the area without spares):" $title $cell_area [expr { $cell_area + $spare_area }]]
+  puts [format "%-12s %7s %10s %8s %12s" group buffers "area (um2)" share "with spares"]
   foreach group [lsort [dict keys $count]] {
-    puts [format "%-12s %7d %10.1f %7.2f%%" $group [dict get $count $group] [dict get $area $group] \
-      [expr { 100.0 * [dict get $area $group] / $cell_area }]]
+    puts [format "%-12s %7d %10.1f %7.2f%% %11.2f%%" $group [dict get $count $group] [dict get $area $group] \
+      [expr { 100.0 * [dict get $area $group] / $cell_area }] \
+      [expr { 100.0 * [dict get $area $group] / ($cell_area + $spare_area) }]]
   }
 }
 

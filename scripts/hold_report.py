@@ -24,7 +24,8 @@ def read(path):
 
 
 def hold_buffers(path):
-    """Rows of the own check's table (group, buffers, area) and the standard-cell area"""
+    """Rows of the own check's table (group, buffers, area) and the standard-cell area without the spare cells, which
+    the budget uses; a fifth column, the share with the spares, is read past"""
     lines = read(path)
     if not any(line.startswith("HOLD BUFFER CHECK PASSED") for line in lines):
         fail(f"{path}: the hold-buffer check did not pass")
@@ -33,7 +34,7 @@ def hold_buffers(path):
         fail(f"{path}: no hold-buffer table")
     rows = []
     for line in lines[start + 2:]:
-        match = re.match(r"^  (\S.*?)\s+(\d+)\s+([\d.]+)\s+([\d.]+)$", line)
+        match = re.match(r"^  (\S.*?)\s+(\d+)\s+([\d.]+)\s+([\d.]+)(?:\s+([\d.]+))?$", line)
         if not match:
             break
         rows.append((match.group(1), int(match.group(2)), float(match.group(3))))
@@ -113,7 +114,7 @@ def main():
 
     # Hold buffers by the clock of the endpoint that each feeds, SRAM inputs on lines of their own
     out.append(f"Hold buffers on the final netlist, fast corner, functional mode (budget: under "
-               f"{100 * BUDGET_SHARE:.0f}% of the {cell_area:.2f} um2 standard-cell area)")
+               f"{100 * BUDGET_SHARE:.0f}% of the {cell_area:.2f} um2 standard-cell area without the spare cells)")
     out.append(f"  {'clock':<12} {'logic':>16} {'SRAM inputs':>16} {'other':>16} {'all':>16} {'% cells':>8}")
     clocks = {}
     for group, count, area in groups:

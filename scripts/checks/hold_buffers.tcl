@@ -13,8 +13,11 @@ read_layout
 set block [ord::get_db_block]
 set timing [read_timing]
 
-# Standard cells, hold buffers and the SLVT share
+# Standard cells, hold buffers and the SLVT share. The spare cells (prefix spare_) are counted apart: the budget
+# holds the hold buffers against the standard-cell area without them, the stricter denominator.
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set cells 0
 set slvt 0
 set hold_buffers {}
@@ -24,7 +27,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![is_standard_cell $master] } { continue }
   set area [master_area $master]
-  set cell_area [expr { $cell_area + $area }]
+  if { [string match spare_* [$inst getName]] } {
+    set spare_area [expr { $spare_area + $area }]
+    incr spares
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
   incr cells
   if { [regexp {_SL$} [$master getName]] } { incr slvt }
   set by_name [regexp $hold_name_pattern [$inst getName]]
@@ -102,23 +110,29 @@ foreach entry $hold_buffers {
   dict set groups $group [list [incr count] [expr { $sum + $area }]]
 }
 
+set all_area [expr { $cell_area + $spare_area }]
 puts "Hold buffers by the clock of the endpoint that they feed ([llength $hold_buffers] cells, $timing)"
-puts [format "  %-28s %8s %10s %8s" group buffers "area um2" "% cells"]
+puts [format "  %-28s %8s %10s %8s %8s" group buffers "area um2" "% cells" "% spares"]
 set total_area 0.0
 foreach group [lsort [dict keys $groups]] {
   lassign [dict get $groups $group] count area
   set total_area [expr { $total_area + $area }]
-  puts [format "  %-28s %8d %10.2f %8.2f" $group $count $area [expr { 100 * $area / $cell_area }]]
+  puts [format "  %-28s %8d %10.2f %8.2f %8.2f" $group $count $area [expr { 100 * $area / $cell_area }] \
+    [expr { 100 * $area / $all_area }]]
 }
-puts [format "  %-28s %8d %10.2f %8.2f" total [llength $hold_buffers] $total_area [expr { 100 * $total_area / $cell_area }]]
+puts [format "  %-28s %8d %10.2f %8.2f %8.2f" total [llength $hold_buffers] $total_area [expr { 100 * $total_area / $cell_area }] \
+  [expr { 100 * $total_area / $all_area }]]
+puts [format "  %% cells: of the %.2f um2 standard-cell area without the %d spare cells, which the budget uses (the\
+  stricter); %% spares: of the %.2f um2 with their %.2f um2" $cell_area $spares $all_area $spare_area]
 puts "  $named named by hold repair ($hold_name_pattern), $delay_cells delay cells under other names, $mixed that feed\
   endpoints of several clocks"
 if { [llength $no_endpoint] } { puts "  without an endpoint: [lrange $no_endpoint 0 5]" }
 
 verdict "hold buffers resolved" [expr { ![llength $unresolved] }] "[llength $unresolved] not found in the timer [lrange $unresolved 0 2]"
 verdict "hold-buffer area" [expr { $total_area < $budget_share * $cell_area }] \
-  [format "%.2f um2 of %.2f um2 standard-cell area (%.2f%%, budget under %.0f%%)" $total_area $cell_area \
-    [expr { 100 * $total_area / $cell_area }] [expr { 100 * $budget_share }]]
+  [format "%.2f um2 of %.2f um2 standard-cell area without spares (%.2f%%, budget under %.0f%%; %.2f%% with spares)" \
+    $total_area $cell_area [expr { 100 * $total_area / $cell_area }] [expr { 100 * $budget_share }] \
+    [expr { 100 * $total_area / $all_area }]]
 
 set share [expr { $cells ? $slvt / double($cells) : 1 }]
 verdict "SLVT share" [expr { $share <= $slvt_share_max }] \
