@@ -69,7 +69,7 @@ first-path detector and Kalman unit finish occasion n-1.
    * - ``est_buffer``
      - core
      - two banks of four 256 x 64 SRAMs with ping-pong ownership
-   * - ``correlator``
+   * - ``correlator`` outside the lanes
      - core
      - pass schedule, estimate read and broadcast tree, ``LANES``
        ``corr_lane`` instances, profile writes
@@ -914,7 +914,266 @@ Test
 All functional flops become scan flops (SDFH) in 16 chains, stitched by
 location after the first global placement, within 10% of each other in
 length. A chain that passes from one clock tree to another gets a DLLx1
-lockup latch there, and no chain ends on a synchronizer's first stage.
+lockup latch there, and no chain ends on a synchronizer's first stage. The
+stitch runs before the spare cells are placed, so it never sees them, and the
+spare flops stand on no chain (see Spare cells below).
+
+Spare cells
+~~~~~~~~~~~
+
+So that a logic change after tape-out can be made in the metal layers alone,
+the block carries islands of spare gates and flops among its logic. Each
+island holds 17 LVT cells of 2.17 um2 in all: two INVx1 and one INVx4, one
+BUFx2 and one BUFx4, two NAND2x1 and one NAND2x2, two NOR2x1, one each of
+AOI21x1, AOI22x1, OAI21x1 and XOR2x1, two SDFHx1 scan flops and one TIELOx1.
+The x1 gates serve most edits, and the x2 and x4 cells drive a net with more
+loads or a longer wire. The XOR and the AOI and OAI gates build a multiplexer
+or a compare in one or two cells. No cell of the island is on the flow's
+dont-use list. SDFH is kept from synthesis and repair only, and is placed on
+purpose by the scan swap and here.
+
+We spend 1.5% of the standard-cell area that global placement gives, which
+makes 46 islands. A unit whose share rounds to none still gets one island, so
+every unit and every clock domain has spares at hand, and the run below has
+51 islands with 867 cells and 110.8 um2. That is 1.66% of the area at global
+placement and 1.56% of the final standard-cell area, since the tree and the
+repairs add cells later. We chose the figure for three reasons. The islands
+lie about 20 um apart in the logic, so an edit's gates are seldom farther
+than that from a spare and its new wires cost a few picoseconds. In the run's
+final layout half the logic cells lie within 9 um of an island, 90% within
+19 um and 99% within 36 um. Release 1.1's functional ECO added 27 cells, one
+of them a flop, and the three islands of a correlator lane hold 42 gates and
+6 flops, so even a unit of a lane's size could take such a change in its own
+islands. And the spares take 0.33% of the core, so the final utilization rises
+by a third of a point and routing does not notice them. At 1% the lanes would
+keep about two islands each, and at 2% the area would grow without bringing
+the spares much nearer.
+
+The units are the RTL's top-level units, with each correlator lane counted as
+a unit of its own. A cell named by the RTL, a register or clock gate, belongs
+to its unit. Other logic takes the unit that most of its neighbours have,
+round by round through nets of at most 32 cells with clock, scan input and
+scan enable pins left aside. The layout pictures color the units by the same
+rule. Port buffers, the scan-enable tree and the lockup latches belong to no
+unit (91 um2). The islands are shared among the units in proportion to their
+cell area, by largest remainders.
+
+Within a unit we split its cells into as many clusters as it has islands,
+starting from equal-area slices along the strip and refining them by ten
+rounds of area-weighted k-means. Each island goes to the cell of its cluster
+nearest the cluster's centre that lies outside the keep-outs and at least
+6 um from every other island. An island's cells reach about 1.5 um from its
+point, and the keep-outs are these.
+
+* 1.5 um beyond each SRAM keep-out, the macro and its 1 um halo.
+* 5 um around the line through each macro row's SRAM clock pins. The pins sit
+  at the macros' top corners on their pin sides, and the SRAM clock tree's
+  spine, drivers, delay buffers and group buffers stand beside them.
+* 20 um either side of the clock pins' span, from the north edge down to the
+  strip's middle line, where the tree roots and their trunks go.
+
+Islands may stand in the pin channels between SRAMs, where several units keep
+their SRAM interface logic. The script sets an island's cells in three short
+rows around its point, and the detailed placer legalizes them. In the run
+below every spare cell ended within 4 um of its island's tie cell.
+
+Every input of a spare gate, and D, SI and SE of each spare flop, hangs on the
+island's TIELOx1, and every output is left open. Gates, tie cells and tie nets
+are dont_touch, so repair neither sizes nor removes them. The resizer notes
+that it cannot split the 51 tie nets and leaves them as they are (RSZ-9918, a
+warning). The spare flops are not dont_touch, because the tree builder stops
+on a dont_touch sink (ODB-0370).
+
+Each spare flop's clock pin is connected to its clock's port net before the
+tree is built, so the tree builder balances it like any register. An ECO then
+needs no clock wire, which would be the longest and most delicate net of a
+metal-only change, and the flop is clocked within the tree's skew. The first
+flop of an island takes the clock of most registers in its cluster, and the
+second the clock of the next most where that clocks a tenth of them or more,
+else the first again. Units of mixed clocks thus get flops of each. In the run
+below 91 spare flops are on clk_core, 5 on clk_fab, 5 on clk_ring and 1 on
+clk_smp.
+
+When an ECO uses a spare flop, its clock is already in place. Its SE moves
+from the tie net to the nearest scan_en leaf net, and its D to the new logic.
+Its SI and QN are spliced into the nearest chain beside a neighbour of the same
+clock, as release 1.1's ECO did for its new flop. SI takes the net that the
+neighbour's QN drives, the cell after the neighbour takes the spare's QN, and
+the chain file gets the new line with its positions and length counted again.
+The ECO also renames the flop after the register that it becomes, since the
+functional ECO and sign-off's register checks know registers by their RTL
+names. The prefix thus marks unused spares only. A spare gate keeps its name, and the ECO lifts its dont_touch and its
+tie.
+
+Every spare instance carries the prefix ``spare_``. By rule the spare flops
+stand on no chain, so the chain checks (the chain and scan-enable checks of
+the placed design and the chain membership of the own scan-chain check), the
+shift simulation's chain lengths and the hand-off's chain read-back leave out
+the ``spare_`` prefix and nothing else. A ``spare_`` flop found on a chain
+fails the chain checks. The hold-buffer budget counts against the
+standard-cell area without the spares, the stricter of the two, and the
+reports give each clock's share with the spares as well.
+
+The table gives the units from the placement run of the flow (``make
+flow-ci``), whose placement step writes it to its reports. The release run
+renews the figures.
+
+.. list-table:: Spare cells by unit, placement run of the flow
+   :header-rows: 1
+   :widths: 22 14 10 10 10 14 20
+
+   * - Unit
+     - Cell area (um2)
+     - Share
+     - Islands
+     - Cells
+     - Spare area (um2)
+     - Spare flops by clock
+   * - ``first_path``
+     - 1,028.8
+     - 15.7%
+     - 7
+     - 119
+     - 15.21
+     - clk_core 14
+   * - ``ring_node``
+     - 754.6
+     - 11.5%
+     - 5
+     - 85
+     - 10.86
+     - clk_core 5, clk_ring 5
+   * - correlator lane 0
+     - 444.8
+     - 6.8%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - ``kalman_unwrap``
+     - 427.2
+     - 6.5%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - correlator lane 7
+     - 403.3
+     - 6.1%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - ``peer_context``
+     - 394.2
+     - 6.0%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 3, clk_fab 3
+   * - correlator lane 6
+     - 393.0
+     - 6.0%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - correlator lane 1
+     - 390.7
+     - 6.0%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - correlator lane 5
+     - 390.5
+     - 5.9%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - correlator lane 2
+     - 389.9
+     - 5.9%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - correlator lane 3
+     - 389.2
+     - 5.9%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - correlator lane 4
+     - 382.5
+     - 5.8%
+     - 3
+     - 51
+     - 6.52
+     - clk_core 6
+   * - ``correlator``
+     - 308.4
+     - 4.7%
+     - 2
+     - 34
+     - 4.34
+     - clk_core 4
+   * - ``descrambler``
+     - 240.6
+     - 3.7%
+     - 2
+     - 34
+     - 4.34
+     - clk_core 4
+   * - ``result_queue``
+     - 92.0
+     - 1.4%
+     - 1
+     - 17
+     - 2.17
+     - clk_core 1, clk_fab 1
+   * - ``est_buffer``
+     - 62.3
+     - 0.9%
+     - 1
+     - 17
+     - 2.17
+     - clk_core 2
+   * - ``re_fifo``
+     - 36.7
+     - 0.6%
+     - 1
+     - 17
+     - 2.17
+     - clk_core 1, clk_smp 1
+   * - ``reset_ctrl``
+     - 23.4
+     - 0.4%
+     - 1
+     - 17
+     - 2.17
+     - clk_core 1, clk_fab 1
+   * - ``delay_profile``
+     - 12.4
+     - 0.2%
+     - 1
+     - 17
+     - 2.17
+     - clk_core 2
+   * - total
+     - 6,564.5
+     - 100.0%
+     - 51
+     - 867
+     - 110.79
+     - clk_core 91, clk_ring 5, clk_fab 5, clk_smp 1
+
+The shares are of the 6,564.5 um2 of cells that belong to a unit. The spares'
+110.8 um2 are 1.66% of the 6,655.1 um2 of standard cells at global placement,
+1.64% with the spares counted in. The starting utilization is measured at the
+floorplan, before the spares exist.
 
 Main budgets
 ------------
