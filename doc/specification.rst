@@ -994,25 +994,29 @@ else the first again. Units of mixed clocks thus get flops of each. In the run
 below 91 spare flops are on clk_core, 5 on clk_fab, 5 on clk_ring and 1 on
 clk_smp.
 
-When an ECO uses a spare flop, its clock is already in place. Its SE moves
-from the tie net to the nearest scan_en leaf net, and its D to the new logic.
-Its SI and QN are spliced into the nearest chain beside a neighbour of the same
-clock, as release 1.1's ECO did for its new flop. SI takes the net that the
-neighbour's QN drives, the cell after the neighbour takes the spare's QN, and
-the chain file gets the new line with its positions and length counted again.
-The ECO also renames the flop after the register that it becomes, since the
-functional ECO and sign-off's register checks know registers by their RTL
-names. The prefix thus marks unused spares only. A spare gate keeps its name, and the ECO lifts its dont_touch and its
-tie.
+When an ECO uses a spare flop, its clock is already in place. The ECO first
+lifts the dont_touch of the island's tie net, which otherwise refuses the
+change. The flop's SE then moves from the tie net to the nearest scan_en leaf
+net, and its D to the new logic. Its SI and QN are spliced into the nearest
+chain beside a neighbour of the same clock, as release 1.1's ECO did for its
+new flop. SI takes the net that the neighbour's QN drives, the cell after the
+neighbour takes the spare's QN, and the chain file gets the new line with its
+positions and length counted again. The ECO also renames the flop after the
+register that it becomes, since the functional ECO and sign-off's register
+checks know registers by their RTL names. The prefix thus marks unused spares
+only. A spare gate keeps its name, and the ECO lifts its dont_touch before it
+takes the gate's inputs off the tie net.
 
 Every spare instance carries the prefix ``spare_``. By rule the spare flops
 stand on no chain, so the chain checks (the chain and scan-enable checks of
 the placed design and the chain membership of the own scan-chain check), the
 shift simulation's chain lengths and the hand-off's chain read-back leave out
 the ``spare_`` prefix and nothing else. A ``spare_`` flop found on a chain
-fails the chain checks. The hold-buffer budget counts against the
-standard-cell area without the spares, the stricter of the two, and the
-reports give each clock's share with the spares as well.
+fails the chain checks, as a bad case of the placed design's checks shows. The
+hold-buffer budget counts against the standard-cell area without the spares,
+the stricter of the two, and the reports give each clock's share with the
+spares as well. A bad case of the own hold-buffer check, whose delay cells
+pass only with the spares counted in, must fail it.
 
 The table gives the units from the placement run of the flow (``make
 flow-ci``), whose placement step writes it to its reports. The release run
