@@ -185,6 +185,9 @@ module moonbow_slr_tb;
   // counter within a few clk_fab cycles
   localparam real STATUS_AGE_NS = 98.0;
   localparam real STATUS_EVENT_NS = 10.0;
+  // a core reset's internal reset begins within about 60 ns of the pin
+  // falling, and the ring has closed its side of the status crossing before
+  localparam real STATUS_CLEAR_NS = 60.0;
   localparam real RACE_MARGIN = 50.0;
   localparam real NEVER = 1.0e15;
   localparam real INITIAL_RESET_NS = 200.0;
@@ -1544,6 +1547,10 @@ module moonbow_slr_tb;
   // steps with waits, as methods so that each stays its own routine
 
   class bench_steps;
+    // status reads over a core reset
+    logic status_reading;
+    logic status_reads_done;
+
     // an instant away from every sampling point of the bench
     task automatic wait_quiet_instant();
       forever begin
@@ -1717,25 +1724,28 @@ module moonbow_slr_tb;
       end
     endtask
 
+    // a status register as the models predict it
+    function automatic int status_wanted(int offset, int profile_waits);
+      case (offset)
+        16: return framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
+        17: return records_done;
+        18: return int'(framing.counts[COUNT_OCC_NO_DESC]);
+        19: return int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
+        20: return int'(framing.counts[COUNT_OCC_TRUNCATED]);
+        21: return int'(framing.counts[COUNT_OCC_RESET]);
+        22: return int'(framing.counts[COUNT_DESC_DROPPED]);
+        23: return profile_waits;
+        24: return int'(framing.counts[COUNT_RE_DROPPED]);
+        default: return ctx_errors_model;
+      endcase
+    endfunction
+
     // counters as the models predict, read once they have been still for far
     // longer than a snapshot takes
     task automatic check_status(int profile_waits);
-      int wanted;
       wait_ns(1050.0);
       for (int offset = 16; offset <= 25; offset++) begin
-        case (offset)
-          16: wanted = framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
-          17: wanted = records_done;
-          18: wanted = int'(framing.counts[COUNT_OCC_NO_DESC]);
-          19: wanted = int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
-          20: wanted = int'(framing.counts[COUNT_OCC_TRUNCATED]);
-          21: wanted = int'(framing.counts[COUNT_OCC_RESET]);
-          22: wanted = int'(framing.counts[COUNT_DESC_DROPPED]);
-          23: wanted = profile_waits;
-          24: wanted = int'(framing.counts[COUNT_RE_DROPPED]);
-          default: wanted = ctx_errors_model;
-        endcase
-        read_status(8'(offset), wanted);
+        read_status(8'(offset), status_wanted(offset, profile_waits));
       end
     endtask
 
@@ -1786,6 +1796,115 @@ module moonbow_slr_tb;
       end
       $display("[%0.0f ns] CTX_ERRORS = %0d, %0d reads, the last %0d exact", $realtime, ctx_errors_model, reads,
                exact_reads);
+    endtask
+
+    // The nine status counters read over the ring in bursts of nine, from
+    // before a core reset held for hold_ns until 1 us after it. Before
+    // the pin falls each reads exactly; until the ring closes its side of the
+    // crossing a read may still return that value, and once it has read 0 it
+    // stays 0. From STATUS_CLEAR_NS after the fall every read is 0, through
+    // the release and the snapshot that follows it, since nothing counts
+    // after the reset ("Ring node").
+    task automatic check_status_over_core_reset(real hold_ns);
+      int held[9];
+      logic zero_seen[9];
+      int reads[4];
+      int nonzero;
+      int ids[9];
+      real fall;
+      real rise;
+      real first_zero;
+      wait_ns(1050.0);
+      nonzero = 0;
+      for (int r = 0; r < 9; r++) begin
+        held[r] = status_wanted(17 + r, 0);
+        zero_seen[r] = held[r] == 0;
+        if (held[r] != 0) begin
+          nonzero++;
+        end
+      end
+      reads = '{0, 0, 0, 0};
+      fall = NEVER;
+      rise = NEVER;
+      first_zero = NEVER;
+      status_reading = 1'b1;
+      status_reads_done = 1'b0;
+      fork
+        begin
+          logic [31:0] value;
+          logic [7:0] offset;
+          real at;
+          while (status_reading) begin
+            for (int r = 0; r < 9; r++) begin
+              ids[r] = ring_submit(ring_word(1'b0, 8'(17 + r), 32'h0));
+            end
+            ring_wait(ids[8]);
+            for (int r = 0; r < 9; r++) begin
+              offset = 8'(17 + r);
+              if (ring_results_lost[ids[r]] || ring_results[ids[r]].ack !== 1'b1) begin
+                report_error($sformatf("ring read of %s not acknowledged during the core reset", status_name(offset)));
+              end else begin
+                value = ring_results[ids[r]].data;
+                at = ring_results_edge[ids[r]];
+                if (at < fall) begin
+                  // pin still high
+                  reads[0]++;
+                  if (value !== 32'(held[r])) begin
+                    report_error($sformatf("%s reads %0d at %0.0f ns before the core reset, expected %0d",
+                                           status_name(offset), value, at, held[r]));
+                  end
+                end else if (at < fall + STATUS_CLEAR_NS) begin
+                  // the ring may not have closed yet
+                  reads[1]++;
+                  if ((value !== 32'(held[r]) && value !== 32'h0) || (zero_seen[r] && value !== 32'h0)) begin
+                    report_error($sformatf("%s reads %0d %0.1f ns after the core reset pin fell, expected %s0",
+                                           status_name(offset), value, at - fall,
+                                           zero_seen[r] ? "" : $sformatf("%0d or ", held[r])));
+                  end
+                  if (value === 32'h0 && !zero_seen[r] && at < first_zero) begin
+                    first_zero = at;
+                  end
+                  zero_seen[r] = zero_seen[r] || value === 32'h0;
+                end else begin
+                  reads[at <= rise ? 2 : 3]++;
+                  if (value !== 32'h0) begin
+                    report_error($sformatf("%s reads %0d at %0.0f ns, %0.1f ns after the core reset pin fell%s, %s",
+                                           status_name(offset), value, at, at - fall,
+                                           at <= rise ? "" : $sformatf(" and %0.1f ns after it rose", at - rise),
+                                           "expected 0"));
+                  end
+                end
+              end
+              ring_results.delete(ids[r]);
+              ring_results_lost.delete(ids[r]);
+              ring_results_edge.delete(ids[r]);
+            end
+          end
+          status_reads_done = 1'b1;
+        end
+      join_none
+      wait_ns(200.0);
+      assert_reset(DOMAIN_CORE);
+      fall = reset_fall[DOMAIN_CORE];
+      wait_ns(hold_ns);
+      release_reset(DOMAIN_CORE);
+      rise = reset_rise[DOMAIN_CORE];
+      core_reset_effects(1'b0);
+      wait_ns(CROSSING_NS);
+      status_reading = 1'b0;
+      while (!status_reads_done) begin
+        @(posedge clk_ring);
+      end
+      $display("[%0.0f ns] status over a core reset of %0.0f ns: %0d counters not 0 before it, %0d reads %s",
+               $realtime, hold_ns, nonzero, reads[0],
+               $sformatf("before the fall, %0d in the first %0.0f ns, %0d later in the reset and %0d after it", reads[1],
+                         STATUS_CLEAR_NS, reads[2], reads[3]));
+      if (first_zero < NEVER) begin
+        $display("[%0.0f ns] first status read of 0 %0.1f ns after the pin fell", $realtime, first_zero - fall);
+      end
+      if (reads[0] < 9 || reads[1] < 1 || reads[2] < 9 * 10 || reads[3] < 9 * 10) begin
+        report_error("stimulus: too few status reads around the core reset");
+      end
     endtask
 
     // every descriptor's occasion fed and every record back
@@ -2218,14 +2337,31 @@ module moonbow_slr_tb;
       check_peer_store(5);
       check_peer_store(9);
 
-      // a core reset with nothing in flight clears the counters, which read 0
-      // from 1 us after the crossing reopens
-      wait_ns(CROSSING_NS);
-      assert_reset(DOMAIN_CORE);
-      wait_ns(200.0);
-      release_reset(DOMAIN_CORE);
-      core_reset_effects(1'b0);
-      wait_ns(REOPEN_NS);
+      // seven of the nine counters away from 0: an occasion older than the
+      // head descriptor, a truncated one, a start at distance 7 that drops the
+      // head and finds no descriptor, REs outside occasions, ignored requests
+      number = request_post(make_descriptor(9, 4'd11, 8'd8));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_partial(4'd10, 30, -1);
+      send_altered(number, 0, 300);
+      wait_re_idle(20000.0);
+      number = request_post(make_descriptor(5, 4'd12, 8'd8));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_partial(4'd3, 30, -1);
+      wait_re_idle(5000.0);
+      wait_ns(2200.0);
+      for (int i = 0; i < 3; i++) begin
+        void'(ctx_submit(1'b1, 9, 3, 128'(builder.random_next()), 0));
+      end
+      wait_quiet(30000.0);
+      check_status(0);
+
+      // a core reset of 2 us with nothing in flight (review C8): the status
+      // reads 0 from the ring's closing until the snapshot after the reset
+      // and, with the counters cleared, 0 after it
+      check_status_over_core_reset(2000.0);
       check_status(0);
     endtask
 
