@@ -433,7 +433,9 @@ module moonbow_slr_tb;
   localparam real IDLE_NS = 2000.0;
   localparam real IDLE_TEST_NS = 12500.0;
 
-  // the bench's own counts for the detector's work gate and the parameter SRAM
+  // the bench's own counts for the detector's work gate and the parameter SRAM;
+  // a store's read counts once its word 0 response is offered at the port,
+  // which carries the data read, and a load's write once its word 2 is taken
   logic activity_judged = 1'b0;
   int detections = 0;
   int kalman_updates = 0;
@@ -1359,6 +1361,9 @@ module moonbow_slr_tb;
     int serial;
     logic [127:0] data;
     logic checked;
+    // the parameter SRAM access that this word's response proves
+    logic store_read;
+    logic load_write;
   } ctx_expectation_t;
 
   ctx_request_t ctx_requests[$];
@@ -1390,6 +1395,8 @@ module moonbow_slr_tb;
     int peer;
     expectation.serial = ctx_accepted;
     expectation.checked = 1'b1;
+    expectation.store_read = 1'b0;
+    expectation.load_write = 1'b0;
     ctx_accepted++;
     peer = int'(request.peer);
     continues = ctx_active && request.write == ctx_active_write && request.peer == ctx_active_peer &&
@@ -1403,7 +1410,7 @@ module moonbow_slr_tb;
         ctx_staged[0] = request.data;
         expectation.data = 128'd1;
       end else begin
-        store_reads++;
+        expectation.store_read = 1'b1;
         ctx_snapshot_state = model.state[peer];
         ctx_snapshot_params = model.params[peer];
         expectation.data = ctx_snapshot_state[127:0];
@@ -1419,6 +1426,7 @@ module moonbow_slr_tb;
           expectation.data = 128'd3;
           ctx_active = 1'b0;
           loads_written++;
+          expectation.load_write = 1'b1;
           if (!ctx_unchecked_peer[peer]) begin
             model.load(peer, {ctx_staged[1], ctx_staged[0]}, request.data[63:0]);
           end
@@ -1454,8 +1462,29 @@ module moonbow_slr_tb;
     end
   endfunction
 
-  // a core or fab reset drops the access and its responses
+  // the response at the head of the queue is offered at the port
+  function automatic void ctx_offered();
+    if (ctx_expectations.size() == 0) begin
+      return;
+    end
+    if (ctx_expectations[0].store_read) begin
+      store_reads++;
+    end
+    ctx_expectations[0].store_read = 1'b0;
+    ctx_expectations[0].load_write = 1'b0;
+  endfunction
+
+  // a core or fab reset drops the access and its responses; a store's word 0
+  // or a load's word 2 dropped before its response was offered leaves its
+  // SRAM access unknown at the ports
   function automatic void ctx_reset_flush();
+    foreach (ctx_expectations[i]) begin
+      if (ctx_expectations[i].store_read || ctx_expectations[i].load_write) begin
+        report_error($sformatf("stimulus race: context request %0d, %s, dropped by a reset before its response",
+                               ctx_expectations[i].serial,
+                               ctx_expectations[i].store_read ? "word 0 of a store" : "word 2 of a load"));
+      end
+    end
     ctx_expectations.delete();
     ctx_active = 1'b0;
   endfunction
@@ -1509,6 +1538,9 @@ module moonbow_slr_tb;
       ready_seen = fab_ctx_req_ready;
       valid_seen = fab_ctx_rsp_valid;
       ctx_rsp_seen = fab_ctx_rsp_data;
+      if (valid_seen === 1'b1) begin
+        ctx_offered();
+      end
       ctx_req_fire = fab_ctx_req_valid && ready_seen === 1'b1;
       ctx_rsp_fire = valid_seen === 1'b1 && fab_ctx_rsp_ready && judged($realtime);
       if (judged($realtime)) begin
@@ -1987,6 +2019,23 @@ module moonbow_slr_tb;
       end
     endtask
 
+    // the parameter SRAM's enables since a mark, against the Kalman updates,
+    // store reads and load writes counted since
+    function automatic void check_param_window(longint enables, int counted, string what);
+      longint seen;
+      int wanted;
+      if (!activity_judged) begin
+        return;
+      end
+      seen = param_enables - enables;
+      wanted = store_reads + loads_written + kalman_updates - counted;
+      if (seen != longint'(wanted)) begin
+        report_error($sformatf("parameter SRAM enabled in %0d cycles over %s, expected %0d", seen, what, wanted));
+      end else begin
+        $display("[%0.0f ns] activity: parameter SRAM enabled in %0d cycles over %s", $realtime, seen, what);
+      end
+    endfunction
+
     // the work gate's cycles and the parameter SRAM's enables over the run
     function automatic void check_activity();
       longint bound;
@@ -2419,9 +2468,10 @@ module moonbow_slr_tb;
       end
       check_status(0);
 
-      // a fab reset after word 0 and after word 1 of a load, then of a store
-      for (int kind = 0; kind < 4; kind++) begin
-        fab_reset_in_access(11, kind < 2, kind % 2 + 1, 4'(5 + kind));
+      // a fab reset after word 0 and after word 1 of a load, then of a store,
+      // and after word 1 of a store whose two responses wait at the port
+      for (int kind = 0; kind < 5; kind++) begin
+        fab_reset_in_access(11, kind < 2, kind == 4 ? 2 : kind % 2 + 1, kind == 4, 4'(5 + kind));
       end
       latency = record_times[records_received - 1] - re_last_accept;
 
@@ -2451,24 +2501,66 @@ module moonbow_slr_tb;
     endtask
 
     // fab reset with the first words of a context access taken; the peer is
-    // unlocked, nothing was written, and the next word of the access is refused
-    task automatic fab_reset_in_access(int peer, logic write, int words, logic [3:0] tag);
+    // unlocked, nothing was written, and the next word of the access is refused.
+    // With held the responses are not taken: the reset comes once the word 0
+    // response of a store is offered, which proves the parameter SRAM read.
+    // Over the access and its reset the parameter SRAM is enabled once for a
+    // store and never for a load.
+    task automatic fab_reset_in_access(int peer, logic write, int words, logic held, logic [3:0] tag);
       logic [255:0] junk;
       logic [63:0] params;
       int serial;
       int start_records;
+      int reads;
+      int counted;
+      longint enables;
+      real limit;
+      string access;
+      int ready_mode;
       for (int word = 0; word < 8; word++) begin
         junk[32 * word +: 32] = builder.random_next();
+      end
+      if (write) begin
+        access = "a load";
+      end else begin
+        access = "a store";
+      end
+      enables = param_enables;
+      counted = store_reads + loads_written + kalman_updates;
+      reads = store_reads;
+      ready_mode = rsp_ready_mode;
+      if (held) begin
+        rsp_ready_mode = 2;
       end
       for (int word = 0; word < words; word++) begin
         serial = ctx_submit(write, peer, word, write ? junk[128 * word +: 128] : '0, 0);
       end
-      ctx_wait(serial, 3000.0);
+      if (held) begin
+        // every word taken and the first response offered
+        limit = $realtime + 3000.0;
+        while (ctx_accepted <= serial || (!write && store_reads == reads)) begin
+          if ($realtime > limit) begin
+            report_error("context words not taken, or no response offered, before the fab reset");
+            break;
+          end
+          @(posedge clk_fab);
+        end
+      end else begin
+        ctx_wait(serial, 3000.0);
+      end
       assert_reset(DOMAIN_FAB);
       wait_ns(150.0);
       release_reset(DOMAIN_FAB);
+      if (held && ctx_expectations.size() != words) begin
+        report_error($sformatf("%0d of %0d context responses waited at the fab reset", ctx_expectations.size(), words));
+      end
       ctx_reset_flush();
+      rsp_ready_mode = ready_mode;
       wait_ns(100.0);
+      check_param_window(enables, counted, $sformatf("%s cut by a fab reset after word %0d", access, words - 1));
+      if (!write && store_reads != reads + 1) begin
+        report_error("a store cut by a fab reset counted other than one read");
+      end
       serial = ctx_submit(write, peer, words, write ? junk[128 * words +: 128] : '0, 0);
       ctx_wait(serial, 3000.0);
 
