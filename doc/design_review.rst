@@ -189,8 +189,10 @@ not run yet.
      - Not a fault of the design: a reset of either domain holds both sides
        of the crossing in reset, which clears the shadow, so such a read
        returns 0. The ring node section and the reset table now say so.
-     - not run: no bench run reads status during a core reset; the
-       ``reset_core`` run reads every status register exactly after it
+     - ``reset_core`` run: the nine counters, seven of them not 0, read
+       through a core reset held for 2 us, each 0 from 60 ns after the pin
+       falls until 1 us after it rises (first 0 seen 39.3 ns after the
+       fall), then exactly
    * - C9
      - A short core reset in mid-handshake could leave the ring's
        acknowledge high and pair it with the next request, so the shadow
@@ -249,5 +251,7 @@ not run yet.
      - low
      - The rule now counts accesses, and says that such a reset leaves one
        enable over.
-     - not covered: the bench's count check assumes completed stores, and no
-       run cuts a store after its read (listed in the verification page)
+     - ``reset_fab`` run with ``+activity``: one enable over each store cut by
+       a fab reset after word 0 or 1, also with its responses waiting at the
+       port, none over a cut load; a store's read counts from its offered
+       word 0 response

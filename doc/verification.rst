@@ -15,9 +15,9 @@ Runs
 ----
 
 Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The
-twelve runs of ``design.json`` take about 14 s together in sign-off's
-simulator. Each passed in the four-state simulator at release 1.0. The runs
-changed for release 1.1 have not been repeated there.
+twelve runs of ``design.json`` take about 16 s together in sign-off's
+simulator, run one after another. Each passed in the four-state simulator at
+release 1.0. The runs changed for release 1.1 have not been repeated there.
 
 The sign-off configuration runs the twelve runs a second time as an extra
 bench, with ``+activity`` and with ``tb/moonbow_activity_monitors.sv``,
@@ -49,7 +49,13 @@ and mutants, not for the bench check or gate-level simulation.
        and ``reset_ring`` end with one more reset of their domain while
        nothing is in flight, and no counter changes after it. Every status
        register then reads exactly what the model holds, which needs the
-       snapshot that follows a reset of either side of the crossing
+       snapshot that follows a reset of either side of the crossing.
+       ``reset_core`` holds that last reset for 2 us and reads the status
+       registers through it (review C8, see "Status through a core reset").
+       ``reset_fab`` also cuts a store whose two responses still wait at
+       the port, and with ``+activity`` counts the parameter SRAM's enables
+       over each access that a fab reset cuts (review C15, see "Parameter
+       SRAM count")
    * - ``backpressure``
      - RE gaps and ``tready`` held low until the 258-record queue and the
        pipeline fill back to ``re_ready``, then drained; clk_smp runs at
@@ -120,8 +126,8 @@ waiting results. The activity runs check it in three ways.
   time to finish its correlation and detection. No work-gate edge may come
   in the window, and no record or RE may pass while it is open.
 
-The parameter SRAM count is unchanged. A run that breaks several rules prints
-each of them before it stops.
+The parameter SRAM count is described below. A run that breaks several rules
+prints each of them before it stops.
 
 Status age
 ~~~~~~~~~~
@@ -136,6 +142,108 @@ port to reach its counter. From that bound after the last change on, every
 read must be exact, for 1 us of reads. ``check_status``, which every run
 calls, reads all status registers exactly once the counters have been still
 for 1 us.
+
+Status through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+"Ring node" in the specification says that during a core reset the status
+shadow reads 0 from the moment the ring closes its side of the crossing
+until the snapshot that follows the reset. The ring's closing is not seen at
+the ports. It comes before the core's internal reset, which "Resets" places
+within about 60 ns of the pin falling. Before its last core reset
+``reset_core`` makes seven of the nine counters non-zero: an occasion older
+than the head descriptor, a truncated occasion, a start at tag distance 7
+that drops the head and then finds no descriptor, the REs that these leave
+outside an occasion, and three ignored context requests. It reads them
+exactly, then holds ``rst_core_n`` low for 2 us with nothing in flight and
+reads the nine counters over the ring in bursts of nine, from 200 ns before
+the fall until 1 us after the rise, about 300 reads in all. The rules are:
+
+* before the fall, the value the model holds;
+* up to 60 ns after the fall, that value or 0, and 0 once that register has
+  read 0;
+* from 60 ns after the fall, 0, through the release, the snapshot that
+  follows it and up to 1 us later. The counters are cleared and nothing
+  counts after the reset, so the shadow must read 0 before that snapshot,
+  since it was cleared, and after it, since the snapshot carries the
+  cleared counters.
+
+On this RTL the first read of 0 came 39.3 ns after the fall, and all later
+reads were 0. The check leaves out the following. ``PROFILE_WAITS`` and
+``OCC_RESET`` are 0 before the reset, so their reads cannot tell a cleared
+shadow from a stale one. The ring's closing is bounded only by the 60 ns.
+Since the counters stay 0 after the reset, the time at which the first
+snapshot lands is not seen. Only this quiet reset is read through, not the
+resets in mid-traffic, and the age of a counter change right after a reset
+is not judged.
+
+Seen to fail, each on a copy of the tree under ``build/`` with the change
+named (``+verilator+error+limit+1000`` lets a run print every failure):
+
+* The shadow cleared only by the ring's own internal reset, not by the
+  ring side of the crossing with the core (``rtl/ring_node.sv``, the reset
+  and gate enable of ``status_shadow``). ``reset_core`` fails with
+  ``BENCH FAIL RE_DROPPED reads 77 at 74315 ns, 79.3 ns after the core reset
+  pin fell, expected 0``. In all, 135 reads fail in the reset and three
+  after the rise, before the first snapshot (``OCC_DONE reads 1 ... 7.3 ns
+  after it rose``). The previous bench passes ``reset_core`` and
+  ``reset_ring`` on this change.
+* The first snapshot after a reopening sent without reloading the hold
+  register. The reads before that snapshot are 0, and from 37.3 ns after the
+  rise the pre-reset values come back, for example ``OCC_TRUNCATED reads 1
+  ... 37.3 ns after it rose, expected 0``. The RTL assertion
+  ``status_clean_exact`` stops the run earlier, at the first core reset.
+* For the rule of the first 60 ns no small RTL change gave another value
+  there, so it was shown on bad expectations in the bench: the model's
+  values raised by one give ``OCC_DONE reads 1 9.3 ns after the core reset
+  pin fell, expected 2 or 0`` (and fail every read before the fall), and a
+  register taken as already read at 0 gives ``OCC_DONE reads 1 9.3 ns after
+  the core reset pin fell, expected 0``.
+
+Parameter SRAM count
+~~~~~~~~~~~~~~~~~~~~
+
+"Clock gating and SRAM enables" makes the parameter SRAM enabled once per
+Kalman context read, store read and load write, so a reset that cuts off a
+store after its read leaves one enable without a completed store. With
+``+activity`` the bench counts the enables at the macro and compares them at
+the end of each run with its own count of Kalman updates, store reads and
+load writes. A store's read counts once the response to its word 0 is
+offered at the port, since that response carries the data read, and a
+load's write once its word 2 is taken. A reset that drops a store's word 0
+or a load's word 2 before its response is offered leaves the access unknown
+at the ports, and the bench reports it as ``stimulus race``. Before, a
+store's read counted when its word 0 was taken, which gives a false failure
+in that case.
+
+``reset_fab`` cuts five accesses with a fab reset and checks the enables
+over each, from its first word to 100 ns after the reset, against the
+accesses counted over it: none for a load cut after word 0 and after word 1,
+one for a store cut after word 0 and after word 1 with the responses taken,
+and one for a store cut after word 1 while both responses still wait at the
+port (``fab_ctx_rsp_ready`` low), where only the offered response shows the
+read. ``reset_core`` cuts a store the same way with a core reset, judged by
+the count over the run. The count does not cover a core reset inside a
+Kalman update's 32 cycles, which would leave an enable for an occasion that
+the bench counts as lost.
+
+Seen to fail, on copies of the tree under ``build/``:
+
+* A fab or core reset that cuts a store spending a second read, with
+  ``param_ce`` in ``rtl/peer_context.sv`` also high in the first cycle in
+  which the core side of the fabric crossing is in reset with a store's lock
+  held. ``reset_fab`` with ``+activity`` fails with ``BENCH FAIL parameter
+  SRAM enabled in 2 cycles over a store cut by a fab reset after word 0,
+  expected 1``, and the same for the other two cut stores, then ``parameter
+  SRAM enabled in 38 cycles, expected 35``. ``reset_core`` with
+  ``+activity`` fails its count over the run, 14 cycles for 13. The
+  design's own runs pass, since they judge no activity.
+* A store's word 0 taken just after the fab reset pin falls (the request
+  submitted 5 ns after the fall, at the end of ``reset_fab``), which the
+  block drops before reading. This bench reports ``BENCH FAIL stimulus race:
+  context request 72, word 0 of a store, dropped by a reset before its
+  response``. The previous bench gives a false failure, ``parameter SRAM
+  enabled in 30 cycles, expected 31``.
 
 Outcome on the release 1.0 RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,9 +409,14 @@ Not checked
   assertions, not bench checks.
 * Scan mode in the RTL bench; the chains are tested by the own shift
   simulation on the scan-inserted netlist.
-* The parameter SRAM count assumes that every store whose SRAM read was made
-  completes. A reset that cuts off a store after its read would make the
-  check fail although the design meets the specification; no run does that.
+* The parameter SRAM count for a reset that drops a store's word 0 or a
+  load's word 2 before its response is offered. The access is unknown at the
+  ports, so the bench reports a stimulus race, and no run does it. Nor does
+  the count cover a core reset inside a Kalman update (see "Parameter SRAM
+  count").
+* Status reads through a core reset in mid-traffic, the time at which the
+  first snapshot after a core reset lands, and the age of a counter change
+  right after it (see "Status through a core reset").
 * Clock-gate and SRAM activity on the netlists: gate-level simulation runs
   the design's own bench, which binds no monitor. Only the ``idle`` run has
   been judged on a netlist, by hand on the synthesized one, not on the final
