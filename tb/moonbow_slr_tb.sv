@@ -185,6 +185,9 @@ module moonbow_slr_tb;
   // counter within a few clk_fab cycles
   localparam real STATUS_AGE_NS = 98.0;
   localparam real STATUS_EVENT_NS = 10.0;
+  // a core reset's internal reset begins within about 60 ns of the pin
+  // falling, and the ring has closed its side of the status crossing before
+  localparam real STATUS_CLEAR_NS = 60.0;
   localparam real RACE_MARGIN = 50.0;
   localparam real NEVER = 1.0e15;
   localparam real INITIAL_RESET_NS = 200.0;
@@ -430,7 +433,9 @@ module moonbow_slr_tb;
   localparam real IDLE_NS = 2000.0;
   localparam real IDLE_TEST_NS = 12500.0;
 
-  // the bench's own counts for the detector's work gate and the parameter SRAM
+  // the bench's own counts for the detector's work gate and the parameter SRAM;
+  // a store's read counts once its word 0 response is offered at the port,
+  // which carries the data read, and a load's write once its word 2 is taken
   logic activity_judged = 1'b0;
   int detections = 0;
   int kalman_updates = 0;
@@ -1356,6 +1361,9 @@ module moonbow_slr_tb;
     int serial;
     logic [127:0] data;
     logic checked;
+    // the parameter SRAM access that this word's response proves
+    logic store_read;
+    logic load_write;
   } ctx_expectation_t;
 
   ctx_request_t ctx_requests[$];
@@ -1387,6 +1395,8 @@ module moonbow_slr_tb;
     int peer;
     expectation.serial = ctx_accepted;
     expectation.checked = 1'b1;
+    expectation.store_read = 1'b0;
+    expectation.load_write = 1'b0;
     ctx_accepted++;
     peer = int'(request.peer);
     continues = ctx_active && request.write == ctx_active_write && request.peer == ctx_active_peer &&
@@ -1400,7 +1410,7 @@ module moonbow_slr_tb;
         ctx_staged[0] = request.data;
         expectation.data = 128'd1;
       end else begin
-        store_reads++;
+        expectation.store_read = 1'b1;
         ctx_snapshot_state = model.state[peer];
         ctx_snapshot_params = model.params[peer];
         expectation.data = ctx_snapshot_state[127:0];
@@ -1416,6 +1426,7 @@ module moonbow_slr_tb;
           expectation.data = 128'd3;
           ctx_active = 1'b0;
           loads_written++;
+          expectation.load_write = 1'b1;
           if (!ctx_unchecked_peer[peer]) begin
             model.load(peer, {ctx_staged[1], ctx_staged[0]}, request.data[63:0]);
           end
@@ -1451,8 +1462,29 @@ module moonbow_slr_tb;
     end
   endfunction
 
-  // a core or fab reset drops the access and its responses
+  // the response at the head of the queue is offered at the port
+  function automatic void ctx_offered();
+    if (ctx_expectations.size() == 0) begin
+      return;
+    end
+    if (ctx_expectations[0].store_read) begin
+      store_reads++;
+    end
+    ctx_expectations[0].store_read = 1'b0;
+    ctx_expectations[0].load_write = 1'b0;
+  endfunction
+
+  // a core or fab reset drops the access and its responses; a store's word 0
+  // or a load's word 2 dropped before its response was offered leaves its
+  // SRAM access unknown at the ports
   function automatic void ctx_reset_flush();
+    foreach (ctx_expectations[i]) begin
+      if (ctx_expectations[i].store_read || ctx_expectations[i].load_write) begin
+        report_error($sformatf("stimulus race: context request %0d, %s, dropped by a reset before its response",
+                               ctx_expectations[i].serial,
+                               ctx_expectations[i].store_read ? "word 0 of a store" : "word 2 of a load"));
+      end
+    end
     ctx_expectations.delete();
     ctx_active = 1'b0;
   endfunction
@@ -1506,6 +1538,9 @@ module moonbow_slr_tb;
       ready_seen = fab_ctx_req_ready;
       valid_seen = fab_ctx_rsp_valid;
       ctx_rsp_seen = fab_ctx_rsp_data;
+      if (valid_seen === 1'b1) begin
+        ctx_offered();
+      end
       ctx_req_fire = fab_ctx_req_valid && ready_seen === 1'b1;
       ctx_rsp_fire = valid_seen === 1'b1 && fab_ctx_rsp_ready && judged($realtime);
       if (judged($realtime)) begin
@@ -1544,6 +1579,10 @@ module moonbow_slr_tb;
   // steps with waits, as methods so that each stays its own routine
 
   class bench_steps;
+    // status reads over a core reset
+    logic status_reading;
+    logic status_reads_done;
+
     // an instant away from every sampling point of the bench
     task automatic wait_quiet_instant();
       forever begin
@@ -1717,25 +1756,28 @@ module moonbow_slr_tb;
       end
     endtask
 
+    // a status register as the models predict it
+    function automatic int status_wanted(int offset, int profile_waits);
+      case (offset)
+        16: return framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
+        17: return records_done;
+        18: return int'(framing.counts[COUNT_OCC_NO_DESC]);
+        19: return int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
+        20: return int'(framing.counts[COUNT_OCC_TRUNCATED]);
+        21: return int'(framing.counts[COUNT_OCC_RESET]);
+        22: return int'(framing.counts[COUNT_DESC_DROPPED]);
+        23: return profile_waits;
+        24: return int'(framing.counts[COUNT_RE_DROPPED]);
+        default: return ctx_errors_model;
+      endcase
+    endfunction
+
     // counters as the models predict, read once they have been still for far
     // longer than a snapshot takes
     task automatic check_status(int profile_waits);
-      int wanted;
       wait_ns(1050.0);
       for (int offset = 16; offset <= 25; offset++) begin
-        case (offset)
-          16: wanted = framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
-          17: wanted = records_done;
-          18: wanted = int'(framing.counts[COUNT_OCC_NO_DESC]);
-          19: wanted = int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
-          20: wanted = int'(framing.counts[COUNT_OCC_TRUNCATED]);
-          21: wanted = int'(framing.counts[COUNT_OCC_RESET]);
-          22: wanted = int'(framing.counts[COUNT_DESC_DROPPED]);
-          23: wanted = profile_waits;
-          24: wanted = int'(framing.counts[COUNT_RE_DROPPED]);
-          default: wanted = ctx_errors_model;
-        endcase
-        read_status(8'(offset), wanted);
+        read_status(8'(offset), status_wanted(offset, profile_waits));
       end
     endtask
 
@@ -1786,6 +1828,115 @@ module moonbow_slr_tb;
       end
       $display("[%0.0f ns] CTX_ERRORS = %0d, %0d reads, the last %0d exact", $realtime, ctx_errors_model, reads,
                exact_reads);
+    endtask
+
+    // The nine status counters read over the ring in bursts of nine, from
+    // before a core reset held for hold_ns until 1 us after it. Before
+    // the pin falls each reads exactly; until the ring closes its side of the
+    // crossing a read may still return that value, and once it has read 0 it
+    // stays 0. From STATUS_CLEAR_NS after the fall every read is 0, through
+    // the release and the snapshot that follows it, since nothing counts
+    // after the reset ("Ring node").
+    task automatic check_status_over_core_reset(real hold_ns);
+      int held[9];
+      logic zero_seen[9];
+      int reads[4];
+      int nonzero;
+      int ids[9];
+      real fall;
+      real rise;
+      real first_zero;
+      wait_ns(1050.0);
+      nonzero = 0;
+      for (int r = 0; r < 9; r++) begin
+        held[r] = status_wanted(17 + r, 0);
+        zero_seen[r] = held[r] == 0;
+        if (held[r] != 0) begin
+          nonzero++;
+        end
+      end
+      reads = '{0, 0, 0, 0};
+      fall = NEVER;
+      rise = NEVER;
+      first_zero = NEVER;
+      status_reading = 1'b1;
+      status_reads_done = 1'b0;
+      fork
+        begin
+          logic [31:0] value;
+          logic [7:0] offset;
+          real at;
+          while (status_reading) begin
+            for (int r = 0; r < 9; r++) begin
+              ids[r] = ring_submit(ring_word(1'b0, 8'(17 + r), 32'h0));
+            end
+            ring_wait(ids[8]);
+            for (int r = 0; r < 9; r++) begin
+              offset = 8'(17 + r);
+              if (ring_results_lost[ids[r]] || ring_results[ids[r]].ack !== 1'b1) begin
+                report_error($sformatf("ring read of %s not acknowledged during the core reset", status_name(offset)));
+              end else begin
+                value = ring_results[ids[r]].data;
+                at = ring_results_edge[ids[r]];
+                if (at < fall) begin
+                  // pin still high
+                  reads[0]++;
+                  if (value !== 32'(held[r])) begin
+                    report_error($sformatf("%s reads %0d at %0.0f ns before the core reset, expected %0d",
+                                           status_name(offset), value, at, held[r]));
+                  end
+                end else if (at < fall + STATUS_CLEAR_NS) begin
+                  // the ring may not have closed yet
+                  reads[1]++;
+                  if ((value !== 32'(held[r]) && value !== 32'h0) || (zero_seen[r] && value !== 32'h0)) begin
+                    report_error($sformatf("%s reads %0d %0.1f ns after the core reset pin fell, expected %s0",
+                                           status_name(offset), value, at - fall,
+                                           zero_seen[r] ? "" : $sformatf("%0d or ", held[r])));
+                  end
+                  if (value === 32'h0 && !zero_seen[r] && at < first_zero) begin
+                    first_zero = at;
+                  end
+                  zero_seen[r] = zero_seen[r] || value === 32'h0;
+                end else begin
+                  reads[at <= rise ? 2 : 3]++;
+                  if (value !== 32'h0) begin
+                    report_error($sformatf("%s reads %0d at %0.0f ns, %0.1f ns after the core reset pin fell%s, %s",
+                                           status_name(offset), value, at, at - fall,
+                                           at <= rise ? "" : $sformatf(" and %0.1f ns after it rose", at - rise),
+                                           "expected 0"));
+                  end
+                end
+              end
+              ring_results.delete(ids[r]);
+              ring_results_lost.delete(ids[r]);
+              ring_results_edge.delete(ids[r]);
+            end
+          end
+          status_reads_done = 1'b1;
+        end
+      join_none
+      wait_ns(200.0);
+      assert_reset(DOMAIN_CORE);
+      fall = reset_fall[DOMAIN_CORE];
+      wait_ns(hold_ns);
+      release_reset(DOMAIN_CORE);
+      rise = reset_rise[DOMAIN_CORE];
+      core_reset_effects(1'b0);
+      wait_ns(CROSSING_NS);
+      status_reading = 1'b0;
+      while (!status_reads_done) begin
+        @(posedge clk_ring);
+      end
+      $display("[%0.0f ns] status over a core reset of %0.0f ns: %0d counters not 0 before it, %0d reads %s",
+               $realtime, hold_ns, nonzero, reads[0],
+               $sformatf("before the fall, %0d in the first %0.0f ns, %0d later in the reset and %0d after it", reads[1],
+                         STATUS_CLEAR_NS, reads[2], reads[3]));
+      if (first_zero < NEVER) begin
+        $display("[%0.0f ns] first status read of 0 %0.1f ns after the pin fell", $realtime, first_zero - fall);
+      end
+      if (reads[0] < 9 || reads[1] < 1 || reads[2] < 9 * 10 || reads[3] < 9 * 10) begin
+        report_error("stimulus: too few status reads around the core reset");
+      end
     endtask
 
     // every descriptor's occasion fed and every record back
@@ -1867,6 +2018,23 @@ module moonbow_slr_tb;
                                records_received - records, re_accepted - taken));
       end
     endtask
+
+    // the parameter SRAM's enables since a mark, against the Kalman updates,
+    // store reads and load writes counted since
+    function automatic void check_param_window(longint enables, int counted, string what);
+      longint seen;
+      int wanted;
+      if (!activity_judged) begin
+        return;
+      end
+      seen = param_enables - enables;
+      wanted = store_reads + loads_written + kalman_updates - counted;
+      if (seen != longint'(wanted)) begin
+        report_error($sformatf("parameter SRAM enabled in %0d cycles over %s, expected %0d", seen, what, wanted));
+      end else begin
+        $display("[%0.0f ns] activity: parameter SRAM enabled in %0d cycles over %s", $realtime, seen, what);
+      end
+    endfunction
 
     // the work gate's cycles and the parameter SRAM's enables over the run
     function automatic void check_activity();
@@ -2218,14 +2386,31 @@ module moonbow_slr_tb;
       check_peer_store(5);
       check_peer_store(9);
 
-      // a core reset with nothing in flight clears the counters, which read 0
-      // from 1 us after the crossing reopens
-      wait_ns(CROSSING_NS);
-      assert_reset(DOMAIN_CORE);
-      wait_ns(200.0);
-      release_reset(DOMAIN_CORE);
-      core_reset_effects(1'b0);
-      wait_ns(REOPEN_NS);
+      // seven of the nine counters away from 0: an occasion older than the
+      // head descriptor, a truncated one, a start at distance 7 that drops the
+      // head and finds no descriptor, REs outside occasions, ignored requests
+      number = request_post(make_descriptor(9, 4'd11, 8'd8));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_partial(4'd10, 30, -1);
+      send_altered(number, 0, 300);
+      wait_re_idle(20000.0);
+      number = request_post(make_descriptor(5, 4'd12, 8'd8));
+      wait_posts(5000.0);
+      wait_ns(1100.0);
+      send_partial(4'd3, 30, -1);
+      wait_re_idle(5000.0);
+      wait_ns(2200.0);
+      for (int i = 0; i < 3; i++) begin
+        void'(ctx_submit(1'b1, 9, 3, 128'(builder.random_next()), 0));
+      end
+      wait_quiet(30000.0);
+      check_status(0);
+
+      // a core reset of 2 us with nothing in flight (review C8): the status
+      // reads 0 from the ring's closing until the snapshot after the reset
+      // and, with the counters cleared, 0 after it
+      check_status_over_core_reset(2000.0);
       check_status(0);
     endtask
 
@@ -2283,9 +2468,10 @@ module moonbow_slr_tb;
       end
       check_status(0);
 
-      // a fab reset after word 0 and after word 1 of a load, then of a store
-      for (int kind = 0; kind < 4; kind++) begin
-        fab_reset_in_access(11, kind < 2, kind % 2 + 1, 4'(5 + kind));
+      // a fab reset after word 0 and after word 1 of a load, then of a store,
+      // and after word 1 of a store whose two responses wait at the port
+      for (int kind = 0; kind < 5; kind++) begin
+        fab_reset_in_access(11, kind < 2, kind == 4 ? 2 : kind % 2 + 1, kind == 4, 4'(5 + kind));
       end
       latency = record_times[records_received - 1] - re_last_accept;
 
@@ -2315,24 +2501,66 @@ module moonbow_slr_tb;
     endtask
 
     // fab reset with the first words of a context access taken; the peer is
-    // unlocked, nothing was written, and the next word of the access is refused
-    task automatic fab_reset_in_access(int peer, logic write, int words, logic [3:0] tag);
+    // unlocked, nothing was written, and the next word of the access is refused.
+    // With held the responses are not taken: the reset comes once the word 0
+    // response of a store is offered, which proves the parameter SRAM read.
+    // Over the access and its reset the parameter SRAM is enabled once for a
+    // store and never for a load.
+    task automatic fab_reset_in_access(int peer, logic write, int words, logic held, logic [3:0] tag);
       logic [255:0] junk;
       logic [63:0] params;
       int serial;
       int start_records;
+      int reads;
+      int counted;
+      longint enables;
+      real limit;
+      string access;
+      int ready_mode;
       for (int word = 0; word < 8; word++) begin
         junk[32 * word +: 32] = builder.random_next();
+      end
+      if (write) begin
+        access = "a load";
+      end else begin
+        access = "a store";
+      end
+      enables = param_enables;
+      counted = store_reads + loads_written + kalman_updates;
+      reads = store_reads;
+      ready_mode = rsp_ready_mode;
+      if (held) begin
+        rsp_ready_mode = 2;
       end
       for (int word = 0; word < words; word++) begin
         serial = ctx_submit(write, peer, word, write ? junk[128 * word +: 128] : '0, 0);
       end
-      ctx_wait(serial, 3000.0);
+      if (held) begin
+        // every word taken and the first response offered
+        limit = $realtime + 3000.0;
+        while (ctx_accepted <= serial || (!write && store_reads == reads)) begin
+          if ($realtime > limit) begin
+            report_error("context words not taken, or no response offered, before the fab reset");
+            break;
+          end
+          @(posedge clk_fab);
+        end
+      end else begin
+        ctx_wait(serial, 3000.0);
+      end
       assert_reset(DOMAIN_FAB);
       wait_ns(150.0);
       release_reset(DOMAIN_FAB);
+      if (held && ctx_expectations.size() != words) begin
+        report_error($sformatf("%0d of %0d context responses waited at the fab reset", ctx_expectations.size(), words));
+      end
       ctx_reset_flush();
+      rsp_ready_mode = ready_mode;
       wait_ns(100.0);
+      check_param_window(enables, counted, $sformatf("%s cut by a fab reset after word %0d", access, words - 1));
+      if (!write && store_reads != reads + 1) begin
+        report_error("a store cut by a fab reset counted other than one read");
+      end
       serial = ctx_submit(write, peer, words, write ? junk[128 * words +: 128] : '0, 0);
       ctx_wait(serial, 3000.0);
 
