@@ -247,12 +247,12 @@ if { $stage eq "placed" } {
     [format "%d chains of %d to %d flops (%.1f%% apart), %d scan flops, %d lockups, %d spare flops left out %s" \
       [llength $lengths] $shortest $longest [expr { 100 * $spread }] $scan_flops $lockups $spare_flops [lrange $problems 0 2]]
 
-  # Threshold mix: SLVT instances among the logic cells, taps and macros aside
+  # Threshold mix: SLVT instances among the logic cells, taps, macros and the all-LVT spares aside
   set logic 0
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [$master getType] ne "CORE" } { continue }
+    if { [$master isBlock] || [$master getType] ne "CORE" || [is_spare $inst] } { continue }
     incr logic
     if { [regexp {_SL$} [$master getName]] } { incr slvt }
   }

@@ -30,7 +30,10 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if { ![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } { continue }
     set port [clock_root $iterm]
-    if { $port in $balanced_clocks } { lappend sram_pins [list $inst $iterm $port] }
+    if { $port ni $balanced_clocks } { continue }
+    # A pin that no register of its clock launches into has no aim, as in the earlier stages.
+    if { ![llength [launch_arrivals $inst $port slow]] } { continue }
+    lappend sram_pins [list $inst $iterm $port]
   }
 }
 
@@ -84,7 +87,8 @@ global_route -start_incremental
 dict for { port aims } $insertion_aims {
   set offsets [dict create]
   foreach { scene aim } $aims { dict set offsets $scene [offset mean $port $scene] }
-  tune_insertion $port $aims $offsets {estimate_parasitics -placement}
+  lassign [tune_insertion $port $aims $offsets {estimate_parasitics -placement}] stages errors
+  check_insertion $port $errors $::env(MOONBOW_INSERTION_TOLERANCE) 1
 }
 
 # SRAM clock pins on their aims, from the registers as they now stand
@@ -108,7 +112,18 @@ foreach entry $sram_pins {
 }
 check_sram_clocks $results $tolerance 1
 
+# Cells that the round did not add or resize keep their places, the clock trees among them: only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } { continue }
+  if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 global_route -end_incremental
 
 # Every net on a new, resized or moved cell is routed again, and every clock leaf that a pin left or joined.

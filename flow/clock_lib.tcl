@@ -176,8 +176,10 @@ proc report_hold_buffers { title } {
       set end_inst [$block findInst [get_full_name [$end instance]]]
       if { $end_inst eq "NULL" } { continue }
       if { [is_macro $end_inst] } { set to_sram 1 }
+      # The register file has a write and a read clock: its write pins (w*) are timed on wclk.
       set clock_pin [$end_inst findITerm CLK]
       if { $clock_pin eq "NULL" } { set clock_pin [$end_inst findITerm clk] }
+      if { $clock_pin eq "NULL" && [regexp {/w[^/]*$} [get_full_name $end]] } { set clock_pin [$end_inst findITerm wclk] }
       if { $clock_pin eq "NULL" } { set clock_pin [$end_inst findITerm rclk] }
       if { $clock_pin eq "NULL" } { continue }
       lappend clocks [clock_root $clock_pin]
@@ -217,14 +219,14 @@ proc report_slack_by_clock { title } {
   }
 }
 
-# Logic cells (taps, fill and macros aside), their area and the SLVT share
+# Logic cells (taps, fill, macros and spares aside), their area and the SLVT share
 proc report_cells { title } {
   set count 0
   set slvt 0
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [$master getType] ne "CORE" } { continue }
+    if { [$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]] } { continue }
     incr count
     if { [regexp {_SL$} [$master getName]] } { incr slvt }
     set area [expr { $area + [master_area $master] }]
@@ -432,8 +434,9 @@ proc sram_clock_aim { inst root_port lead skew_limit tolerance } {
 proc tune_sram_clocks { clocks lead skew_limit tolerance parasitics } {
   set block [ord::get_db_block]
   set result {}
-  foreach inst [$block getInsts] {
-    if { ![is_macro $inst] } { continue }
+  # The macros first, since tuning destroys delay buffers
+  set macros [lmap inst [$block getInsts] { if { [is_macro $inst] } { set inst } else { continue } }]
+  foreach inst $macros {
     foreach clock_pin [$inst getITerms] {
       if { ![regexp {clk$} [[$clock_pin getMTerm] getName]] || [$clock_pin getNet] eq "NULL" } { continue }
       set root_port [clock_root $clock_pin]
@@ -660,4 +663,15 @@ proc tune_insertion { port aims offsets parasitics } {
   set text [join [lmap { scene error } $errors { format "%s %+.1f ps" $scene $error }] ", "]
   utl::info FLW 952 "$port: [llength $chain] insertion delay buffers, mean arrival off its aim by $text"
   return [list [llength $chain] $errors]
+}
+
+# The insertion check: a mean that the chain cannot bring within the tolerance of its aim (a tree built later than
+# the aim has no stage to take out) stops the flow where stop is 1, and warns before routing, where the estimates
+# read the trees up to 25 ps late
+proc check_insertion { port errors tolerance stop } {
+  if { [worst_error $errors] <= $tolerance } { return }
+  set text [join [lmap { scene error } $errors { format "%s %+.1f ps" $scene $error }] ", "]
+  set message "$port: mean arrival off its aim by $text, beyond $tolerance ps"
+  if { $stop } { utl::error FLW 957 $message }
+  utl::warn FLW 957 $message
 }

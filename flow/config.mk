@@ -74,6 +74,7 @@ export MOONBOW_CLOCK_PIN_SLEW = 65
 # Mean late arrival at the registers (ps) that the chip balances its tree against, at SS and FF: release 1.1's
 # figures in the integration notes ("Clocks")
 export MOONBOW_INSERTION_AIMS = clk_core {slow 254.9 fast 155.0} clk_fab {slow 271.9 fast 170.0}
+export MOONBOW_INSERTION_TOLERANCE = 10
 
 # Port delays follow the built tree, so the constraints are read again before repair (cts_finish.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1

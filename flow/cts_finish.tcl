@@ -11,7 +11,8 @@ report_tree "from the tree builder"
 # those figures. The tree's own spread stays as built.
 set insertion_aims $::env(MOONBOW_INSERTION_AIMS)
 foreach { clock aims } $insertion_aims {
-  tune_insertion $clock $aims {slow 0.0 fast 0.0} {estimate_parasitics -placement}
+  lassign [tune_insertion $clock $aims {slow 0.0 fast 0.0} {estimate_parasitics -placement}] stages errors
+  check_insertion $clock $errors $::env(MOONBOW_INSERTION_TOLERANCE) 0
 }
 
 # SRAM clock pins

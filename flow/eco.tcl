@@ -61,7 +61,18 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+# Cells that the round did not add or resize keep their places, the clock trees among them: only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } { continue }
+  if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 global_route -end_incremental
 
 # Every net on a new, resized or moved cell is routed again.

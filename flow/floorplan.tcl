@@ -18,8 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The outline, rows and pins are the block's footprint, which the chip has planned around: the floorplan reads them
-# from the footprint DEF and gives the utilization that results. It stops outside the window that the specification
-# gives (Floorplan), since the netlist then no longer fits the footprint as planned.
+# from the footprint DEF. The utilization that results is judged after the scan swap (flow/pin_place.tcl).
 set footprint $::env(MOONBOW_FOOTPRINT)
 set file [open $footprint]
 set text [read $file]
@@ -40,10 +39,5 @@ set core_height [expr { double([lindex $ys end] + $row_height - [lindex $ys 0]) 
 set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
 set ::env(FLOORPLAN_DEF) $footprint
 
-puts [format "Floorplan: footprint %s, cells %.0f um2 (scan flops counted), macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "Floorplan: footprint %s, cells %.0f um2 (scan flops counted), macros %.0f um2, core %.3f x %.3f um, utilization %.1f%% (estimate before the netlist is cleaned)" \
   [file tail $footprint] $cell_area $macro_area $core_width $core_height [expr { 100.0 * $utilization }]]
-lassign $::env(MOONBOW_UTILIZATION_WINDOW) low high
-if { $utilization < $low || $utilization > $high } {
-  utl::error FLW 903 [format "utilization %.1f%% lies outside %.0f%% to %.0f%%: the netlist does not fit the footprint as planned" \
-    [expr { 100.0 * $utilization }] [expr { 100.0 * $low }] [expr { 100.0 * $high }]]
-}

@@ -15,7 +15,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_sram_clocks "on the first global route"
 foreach { clock aims } $::env(MOONBOW_INSERTION_AIMS) {
-  tune_insertion $clock $aims {slow 0.0 fast 0.0} {estimate_parasitics -global_routing}
+  lassign [tune_insertion $clock $aims {slow 0.0 fast 0.0} {estimate_parasitics -global_routing}] stages errors
+  check_insertion $clock $errors $::env(MOONBOW_INSERTION_TOLERANCE) 0
 }
 set results [tune_sram_clocks { clk_core clk_fab } $::env(MOONBOW_SRAM_CLOCK_LEAD) $::env(MOONBOW_CLOCK_SKEW_LIMIT) \
   $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) { estimate_parasitics -global_routing }]

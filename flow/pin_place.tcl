@@ -45,3 +45,22 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 913 "$moved tie cells in macro keep-outs left to the placer"
+
+# Starting utilization
+# Cells (scan flops as swapped) and macros over the core, measured as the own utilization check measures it. Outside
+# the specification's window (Floorplan) the netlist no longer fits the footprint as planned, and the flow stops.
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] in { CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST } } { continue }
+  set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+}
+set core [$block getCoreArea]
+set utilization [expr { $area / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]) }]
+lassign $::env(MOONBOW_UTILIZATION_WINDOW) low high
+utl::info FLW 914 [format "starting utilization %.1f%% of the footprint's core (window %.0f%% to %.0f%%)" \
+  [expr { 100.0 * $utilization }] [expr { 100.0 * $low }] [expr { 100.0 * $high }]]
+if { $utilization < $low || $utilization > $high } {
+  utl::error FLW 903 [format "utilization %.1f%% lies outside %.0f%% to %.0f%%: the netlist does not fit the footprint as planned" \
+    [expr { 100.0 * $utilization }] [expr { 100.0 * $low }] [expr { 100.0 * $high }]]
+}

@@ -27,12 +27,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![is_standard_cell $master] } { continue }
   set area [master_area $master]
+  # The SLVT share leaves the spares out too, since they are all LVT and would dilute it.
   if { [string match spare_* [$inst getName]] } {
     set spare_area [expr { $spare_area + $area }]
     incr spares
-  } else {
-    set cell_area [expr { $cell_area + $area }]
+    continue
   }
+  set cell_area [expr { $cell_area + $area }]
   incr cells
   if { [regexp {_SL$} [$master getName]] } { incr slvt }
   set by_name [regexp $hold_name_pattern [$inst getName]]
@@ -136,7 +137,7 @@ verdict "hold-buffer area" [expr { $total_area < $budget_share * $cell_area }] \
 
 set share [expr { $cells ? $slvt / double($cells) : 1 }]
 verdict "SLVT share" [expr { $share <= $slvt_share_max }] \
-  [format "%d of %d standard cells (%.1f%%, at most %.0f%%)" $slvt $cells [expr { 100 * $share }] [expr { 100 * $slvt_share_max }]]
+  [format "%d of %d standard cells without spares (%.1f%%, at most %.0f%%)" $slvt $cells [expr { 100 * $share }] [expr { 100 * $slvt_share_max }]]
 
 lassign [utilization] reached
 puts [format "Utilization of the layout: %.1f%% (for the record; the target binds at the floorplan)" [expr { 100 * $reached }]]
