@@ -45,6 +45,8 @@ export MAX_ROUTING_LAYER     = M7
 # Scan: 16 chains stitched by location after global placement. Spare cells follow the stitch, 1.5% of the
 # standard-cell area in islands over every unit (specification, Floorplan, Spare cells).
 export MOONBOW_SCAN_CHAINS = 16
+# Clocks timed together, between which a path is no crossing (the sign-off configuration's related_clocks)
+export MOONBOW_RELATED_CLOCKS = clk_core clk_fab
 export MOONBOW_SPARE_SHARE = 0.015
 export POST_GLOBAL_PLACE_TCL = $(MOONBOW_ROOT)/flow/post_global_place.tcl
 

@@ -81,20 +81,31 @@ proc band_order { band } {
 }
 
 # A chain's last flop drives its scan output, which sign-off's crossing check follows in functional mode. A flop
-# whose output reaches a register of another clock launches a crossing, and a synchronizer's source may reach only
-# the synchronizer, so no chain ends on such a flop or on a synchronizer stage. Where the band order puts one last,
-# the nearest flop before it of the same clock that launches no crossing takes its place at the end.
+# whose output reaches a register of an unrelated clock launches a crossing, and a synchronizer's source may reach
+# only the synchronizer, so no chain ends on such a flop or on a synchronizer stage. clk_core and clk_fab come from
+# one PLL and are timed together, so a path between them is no crossing. Where the band order puts such a flop
+# last, the nearest flop before it of the same clock that launches no crossing takes its place at the end, or
+# failing that the nearest of any clock, which adds a lockup latch.
+set ::related_clocks $::env(MOONBOW_RELATED_CLOCKS)
+
+proc same_domain { a b } {
+  return [expr { $a eq $b || ($a in $::related_clocks && $b in $::related_clocks) }]
+}
+
 proc launches_crossing { inst clock } {
   set block [ord::get_db_block]
   foreach end [get_fanout -from [get_pins "[$inst getName]/QN"] -endpoints_only -flat] {
     if { [regexp {/(SI|SE)$} [get_full_name $end]] } { continue }
     set end_inst [$block findInst [get_full_name [$end instance]]]
     if { $end_inst eq "NULL" } { continue }
-    foreach iterm [$end_inst getITerms] {
-      if { ![regexp {^(CLK|clk|rclk|wclk)$} [[$iterm getMTerm] getName]] } { continue }
-      set end_clock [clock_root $iterm]
-      if { $end_clock ne "" && $end_clock ne $clock } { return 1 }
-    }
+    # The register file's write pins (w*) are timed on wclk, its read pins on rclk.
+    set pin_name [lindex [split [get_full_name $end] /] end]
+    set clock_pin [$end_inst findITerm CLK]
+    if { $clock_pin eq "NULL" } { set clock_pin [$end_inst findITerm clk] }
+    if { $clock_pin eq "NULL" } { set clock_pin [$end_inst findITerm [expr { [string match w* $pin_name] ? "wclk" : "rclk" }]] }
+    if { $clock_pin eq "NULL" } { continue }
+    set end_clock [clock_root $clock_pin]
+    if { $end_clock ne "" && ![same_domain $end_clock $clock] } { return 1 }
   }
   return 0
 }
@@ -102,17 +113,20 @@ proc launches_crossing { inst clock } {
 proc safe_chain_end { order clock_of } {
   set last [lindex $order end]
   set clock [dict get $clock_of $last]
-  for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
-    set inst [lindex $order $index]
-    if { [dict get $clock_of $inst] ne $clock } { break }
-    if { [regexp {stage[12]_q} [$inst getName]] || [launches_crossing $inst $clock] } { continue }
-    if { $index < [llength $order] - 1 } {
-      utl::info FLW 934 "chain end [$last getName] launches a crossing or is a synchronizer stage: [$inst getName] ends the chain"
-      set order [concat [lreplace $order $index $index] [list $inst]]
+  foreach same_clock_only { 1 0 } {
+    for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
+      set inst [lindex $order $index]
+      set inst_clock [dict get $clock_of $inst]
+      if { $same_clock_only && $inst_clock ne $clock } { break }
+      if { [regexp {stage[12]_q} [$inst getName]] || [launches_crossing $inst $inst_clock] } { continue }
+      if { $index < [llength $order] - 1 } {
+        utl::info FLW 934 "chain end [$last getName] launches a crossing or is a synchronizer stage: [$inst getName] ends the chain"
+        set order [concat [lreplace $order $index $index] [list $inst]]
+      }
+      return $order
     }
-    return $order
   }
-  utl::error FLW 935 "no flop of [$last getName]'s clock can end its chain without launching a crossing"
+  utl::error FLW 935 "no flop of [$last getName]'s band can end its chain without launching a crossing"
 }
 
 # Net that a port's signal reaches inside the block, past a port buffer
