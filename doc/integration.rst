@@ -303,7 +303,9 @@ small logic change can be made in metal only. Such a change keeps every cell
 and fill in its place and may touch only the signal layers above the cells:
 M2 to M7 and the vias V1 to V6. M1, V0 and the layers below belong to the
 cells, and M8 and M9 to the power grid. Sign-off's ``[frozen]`` table checks
-this with ``keep = ["base_layers", ...]`` against the released DEF.
+the cells with ``keep = ["base_layers", ...]`` against the released DEF, and
+the held wiring with ``layers = ["M1", "V7", "M8", "V8", "M9"]``, since
+base_layers alone compares cells and fill, not wires.
 
 The functional ECO stage (``eco/eco.mk``) makes such a change from an RTL
 change. It rebuilds the released layout at its own commit, synthesizes the
@@ -329,7 +331,8 @@ spare's inputs from their tie cells and route the new nets, and leave every
 other spare as it is. A new flop takes the nearest free spare flop of the
 same clock: its clock pin is already a sink of that clock's tree, its scan
 enable joins the nearest ``scan_en`` leaf net, and it is spliced into the
-nearest chain beside a flop of the same clock, with the chain file written
-again, as ``functional_eco.tcl`` does for a new flop today. Sign-off then runs
+nearest chain after a flop of the same clock that is not the chain's last,
+with the chain file written again, as ``functional_eco.tcl`` does for a new
+flop today. Sign-off then runs
 with a ``[frozen]`` table that keeps ``base_layers`` and lists the spares
 taken under ``except``.

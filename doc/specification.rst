@@ -34,9 +34,9 @@ left.
 
 Release 1.2 keeps release 1.1's function and rebuilds the layout from
 scratch. The outline, rows and pins are release 1.1's footprint (see
-"Floorplan"), the clock trees are held to release 1.1's insertion delays (see
-"Clock trees"), and the layout carries spare cells for a later metal-only
-change.
+"Floorplan"), the mean insertion delays of clk_core and clk_fab are held to
+release 1.1's (see "Clock trees"), and the layout carries spare cells for a
+later metal-only change.
 
 Data flow
 ---------
@@ -828,9 +828,11 @@ the power grid makes; the footprint holds only the signal pins.
 Clock trees
 ~~~~~~~~~~~
 
-clk_core and clk_fab come edge-aligned from one PLL, so their trees are
-balanced to the same insertion delay, at most 350 ps, and each has at most
-80 ps of skew at SS and at FF. Every clock pin of a tree is a sink, the SRAM
+clk_core and clk_fab come edge-aligned from one PLL, and paths between them
+are timed with both trees as built. Each tree has at most 350 ps of insertion
+delay and at most 80 ps of skew at SS and at FF, and each holds its mean
+insertion on the figure that the chip balances against (below), clk_fab's
+17 ps at SS and 15 ps at FF after clk_core's. Every clock pin of a tree is a sink, the SRAM
 clock pins included. The trees cross about 300 um of strip.
 
 Each clock has two trees from its port. The register tree is built by the
@@ -865,11 +867,13 @@ against clk_fab, the input hold at FF has the least margin in release 1.1,
 block take at most half of it and cap the tolerance at 10 ps, so each mean
 must stay within 10 ps of release 1.1's figure at SS and at FF. In shift mode
 every port is timed against the one test clock, whose reference register is
-on clk_core, and the scan inputs' hold at FF has 5.5 ps there (run r14). The
-chains are timed again at the chip with the new views, but to keep that move
-small the flow aims every mean at the figure itself rather than at the edge
-of the tolerance. clk_smp and clk_ring have no such chain, and their change
-is stated in the integration notes.
+on clk_core, and the scan inputs' hold at FF had 5.5 ps there in release 1.1
+(run r14). By the same rule that would allow a move of only 2.75 ps, so the
+tolerance does not make shift mode a drop-in: the chip must time the scan
+ports again with release 1.2's views, as the integration notes say. To keep
+that move small the flow aims every mean at the figure itself, not at the
+edge of the tolerance. clk_smp and clk_ring have no chain and no aim, and the
+integration notes give their figures for both releases.
 
 SRAM clock leads
 ^^^^^^^^^^^^^^^^
@@ -877,9 +881,10 @@ SRAM clock leads
 The delay buffers and the driver's size set each SRAM clock pin a lead
 L = 35 ps ahead of the mean arrival of the registers that launch into that
 SRAM, for the SRAM input hold (see the budget below). The skew limit bounds
-the lead from the built register tree: no SRAM pin may come earlier than the
-latest register of its clock less 80 ps and less the tolerance T, so the aim
-of each pin is the later of the two. Both follow from the registers as the
+the lead from the built register tree: the aim of a pin is no earlier than
+the latest register of its clock less (80 ps - T), where T = 10 ps is the
+tolerance on each pin, so that a pin at the edge of its tolerance still keeps
+the skew within 80 ps. The aim of each pin is the later of the two. Both follow from the registers as the
 tree builder placed them, and no figure is fitted to one netlist.
 
 The pins are set three times. On placement estimates the spine's long wires
@@ -891,7 +896,9 @@ routed DEF as sign-off extracts them, and stops the flow when a pin ends more
 than T from its aim. That stage judges each edit by its effect on the
 placement estimate and holds the difference between estimate and extraction
 of every figure as an offset, which predicted the extracted figures after it
-to within about 1 ps. The repair rounds that follow do not touch a clock net.
+to within about 1 ps. The repair rounds that follow lock every cell that they do not add or
+resize around detailed placement, so the trees keep their places and wires,
+and the own clock-tree check measures the final layout once more.
 
 clk_smp has no skew limit, and its small tree lies far from the FIFO, so the
 FIFO's write clock hangs on the nearest clk_smp tree net and comes after its
@@ -1076,11 +1083,21 @@ net, and its D to the new logic. Its SI and QN are spliced into the nearest
 chain beside a neighbour of the same clock, as release 1.1's ECO did for its
 new flop. SI takes the net that the neighbour's QN drives, the cell after the
 neighbour takes the spare's QN, and the chain file gets the new line with its
-positions and length counted again. The ECO also renames the flop after the
+positions and length counted again. The neighbour is never a chain's last
+flop, so a new register cannot end a chain and break the chain-end rule under
+"Test". The ECO also renames the flop after the
 register that it becomes, since the functional ECO and sign-off's register
 checks know registers by their RTL names. The prefix thus marks unused spares
 only. A spare gate keeps its name, and the ECO lifts its dont_touch before it
-takes the gate's inputs off the tie net.
+takes the gate's inputs off the tie net. A spare buffer used for a hold fix is
+renamed as a hold buffer (``hold`` and a number), so that the hold-buffer
+budget counts it.
+
+The spare flops hang on the ungated clocks and are clocked in every cycle,
+also while the block is idle. The idle rule under "Clock gating and SRAM
+enables" is about the design's clock gates and SRAM enables, which the spares
+do not have, and the 102 flops' clock pins add about 0.05 mW at TT on the
+workload (power check of the release run against the run without spares).
 
 Every spare instance carries the prefix ``spare_``. By rule the spare flops
 stand on no chain, so the chain checks (the chain and scan-enable checks of
