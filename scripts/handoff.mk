@@ -229,12 +229,18 @@ handoff-views:
 	  $(HANDOFF_VIEW_RUN) $(ROOT)/flow/handoff_check.tcl)
 	@grep -E "^(DEF |PASS|FAIL)" $(HANDOFF_LOGS)/views.log
 
+# LEF pins and pin order against the footprint that the chip planned around
+handoff-footprint:
+	@python3 $(ROOT)/scripts/footprint_views.py --footprint $(FOOTPRINT) --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --pin-order $(HANDOFF_DIR)/$(DESIGN).pin_order.txt --pin-order-script $(ROOT)/scripts/pin_order.py
+
 # Read-backs: every one runs, and the summary writes the manifest with their verdicts and fails if any failed.
 handoff_step = "$(1)=$(HANDOFF_MAKE) $(2)"
 HANDOFF_STEPS = $(call handoff_step,netlist,handoff-netlist) $(call handoff_step,sdc,handoff-sdc-check) \
   $(call handoff_step,hold,handoff-hold-report) \
   $(call handoff_step,chains,handoff-scan-chains) $(call handoff_step,gds,handoff-gds) \
-  $(call handoff_step,views,handoff-views) $(call handoff_step,budgets,handoff-timing)
+  $(call handoff_step,views,handoff-views) $(call handoff_step,budgets,handoff-timing) \
+  $(call handoff_step,footprint,handoff-footprint)
 
 handoff-check: handoff-files
 	@python3 $(ROOT)/scripts/run_steps.py $(HANDOFF_STEPS) > $(HANDOFF_LOGS)/checks.log 2>&1; steps=$$?; \

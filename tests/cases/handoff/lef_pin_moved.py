@@ -1,7 +1,8 @@
-"""handoff-views, handoff-gds: the abstract LEF's pin re_ready moved 0.5 um along the south edge"""
+"""handoff-footprint, handoff-views, handoff-gds: the abstract LEF's pin re_ready moved 0.5 um along the south edge"""
 import re
 
 RUNS = [
+    ("handoff-footprint", r"^FAIL footprint LEF pins: .*other layer or shape 1 ", {}),
     ("handoff-views", r"^FAIL LEF pins against DEF .*other shape or direction: 1 ", {}),
     ("handoff-gds", r"^FAIL GDS pins against LEF: .*LEF shapes not in the GDS 1 ", {}),
 ]
