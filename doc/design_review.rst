@@ -11,7 +11,7 @@ status registers of the interface) were reviewed once more (C7 to C15).
 The plan for release 1.2 (the released RTL in the tree, the block rebuilt from
 scratch at release 1.1's outline and pins, and spare cells) was reviewed
 before work began (E1 to E5), and its changed sections of the specification
-once written (F rows). Each finding below was shown with a failing case, and
+once written (F1 to F14). Each finding below was shown with a failing case, and
 the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
 not run yet.
@@ -312,3 +312,113 @@ not run yet.
        met. Otherwise release 1.1 stays released and buildable from its
        commit.
      - the release run's verdict lines (run r17)
+   * - F1
+     - The insertion chain can only add delay. A register tree built 15 ps
+       later than its aim keeps an empty chain and misses by 15 ps, and the
+       miss showed only in the final check.
+     - high
+     - The routed stage stops the flow when a mean ends more than 10 ps
+       from its aim (FLW-0957); the earlier stages warn, since their
+       estimates read the trees up to 25 ps late.
+     - clock round of run r17; seen to stop with clk_core's aim lowered by
+       40 ps (run r15)
+   * - F2
+     - The 10 ps tolerance exceeds half the scan inputs' 5.5 ps hold margin
+       at FF in shift mode, so a move within it can break shift hold at the
+       chip; clk_smp and clk_ring are not held at all.
+     - medium
+     - The tolerance is stated for the functional ports only. The
+       specification and the integration notes say that the chip must time
+       the scan ports again with release 1.2's views, and the notes give
+       all four clocks' figures of both releases.
+     - integration notes, "Clocks" (run r17)
+   * - F3
+     - The specification pointed to integration notes that did not give
+       clk_smp's and clk_ring's change, and said that the trees were held
+       to release 1.1's insertion, where only two of the four are.
+     - medium
+     - The notes give both releases' figures; the status sentence names
+       clk_core and clk_fab.
+     - integration notes, "Clocks" (run r17)
+   * - F4
+     - The skew budget still described release 1.1: its leads would now
+       stop the routed stage, it said the leads are not set again after
+       routing, and its S + L + T budget is not the rule any more.
+     - medium
+     - Rewritten on the floor rule, with release 1.2's figures and the
+       shift-mode spread between the trees.
+     - own clock-tree check, run r17
+   * - F5
+     - The floor was stated as the latest register less 80 ps and less T,
+       which allows 90 ps of skew.
+     - medium
+     - Reworded: the aim is no earlier than the latest register less
+       (80 ps - T), as the scripts do.
+     - own clock-tree check, run r17
+   * - F6
+     - The repair rounds after the clock round placed and routed again
+       every cell near a new hold buffer, clock cells included, so the
+       leads and means could move after they were set.
+     - medium
+     - Every round locks the cells that it does not add or resize around
+       detailed placement.
+     - own clock-tree check on the final layout, run r17
+   * - F7
+     - The flow's hold-buffer report booked the register file's write pins
+       (clk_smp) to rclk (clk_core).
+     - medium
+     - Write pins go to wclk. The own hold-buffer check already took the
+       capturing clock from the timing path.
+     - flow's final report and own hold-buffer check, run r17
+   * - F8
+     - An ECO flop spliced after a chain's last flop ends the chain, and a
+       new register that launches a crossing would then break the
+       chain-end rule.
+     - medium
+     - A spare flop is spliced after a flop of its clock that is not the
+       chain's last (specification, "Spare cells"; integration notes).
+     - not run: no ECO has used a spare yet
+   * - F9
+     - The SRAM hold need was overstated: the cell-delay derate does not
+       change the 50 ps check, and the clock-to-output at FF is about
+       37 ps, so the need is about 23 ps, not 40 ps.
+     - low
+     - The skew budget gives the corrected figures.
+     - own hold-buffer check (SRAM input lines), run r17
+   * - F10
+     - A spare buffer used for a hold fix keeps its name and escapes the
+       hold-buffer count, and the all-LVT spares dilute the SLVT share.
+     - low
+     - Such a buffer is renamed as a hold buffer, and the SLVT share leaves
+       the spares out in every check.
+     - own hold-buffer check and the placed-design threshold check, run r17
+   * - F11
+     - ``keep = ["base_layers"]`` compares cells, not wires, so a metal-only
+       ECO that changed M1 or the power straps would pass.
+     - low
+     - The integration notes add ``layers`` with M1, V7, M8, V8 and M9 to
+       such an ECO's ``[frozen]`` table.
+     - not run: no metal-only ECO yet
+   * - F12
+     - The clock round divided by the count of launching registers, which is
+       0 for an SRAM pin that no register of its clock drives.
+     - low
+     - Such a pin is skipped, as in the earlier stages.
+     - clock round of run r17 (no such pin in this netlist)
+   * - F13
+     - The published release 1.1 figures disagreed (254.9 ps over the
+       registers, 254.8 ps over all sinks), and "balanced to the same
+       insertion" no longer held.
+     - low
+     - The aims are the register means, which the notes now name; clk_fab
+       is stated to lie 17 ps (SS) and 15 ps (FF) after clk_core.
+     - own clock-tree check, run r17
+   * - F14
+     - The floorplan judged the utilization window before the netlist was
+       cleaned and the flops swapped, the own check after, so the two could
+       disagree near the edge.
+     - low
+     - The window is judged once, after the scan swap, the way the own
+       check measures it.
+     - floorplan of run r17 (51.9%); seen to stop with a window of 53% to
+       54% (run r15)

@@ -393,12 +393,32 @@ or on a layout given by ``DEF``, ``NETLIST``, ``CHAINS`` and ``SPEF``:
 * hold-buffer area per clock against 10% of standard-cell area, SRAM inputs
   on their own line, and the SLVT share of instances;
 * the starting utilization;
-* insertion delay and skew per clock at SS and FF;
+* insertion delay and skew per clock at SS and FF, and the mean insertion of
+  clk_core and clk_fab against release 1.1's figures, within 10 ps;
 * shift-mode hold at FF per chain.
 
 ``make own-check-cases`` shows each of these failing on a bad input from
-``tests/cases/checks``. Flat timing across a hierarchy does not apply, since
-the block is one flat level.
+``tests/cases/checks``. The mean insertion fails on
+``clock_tree_insertion_moved``, which puts two buffers under clk_core's port
+(+34.4 ps at SS, +23.6 ps at FF). Flat timing across a hierarchy does not
+apply, since the block is one flat level.
+
+The spare cells (prefix ``spare_``) stand on no chain by rule, so the chain
+checks and the shift simulation leave them out, and the hold-buffer budget and
+the SLVT share count the standard cells without them. Bad cases show a spare
+flop put on a chain failing the placed design's chain check, and delay cells
+that meet the budget only with the spares counted in failing the hold-buffer
+check.
+
+The flow's own stops were each seen to stop once on a bad input (run r15):
+the floorplan's utilization window with a window of 53% to 54% (FLW-0903 at
+51.9%), the routed stage's insertion check with clk_core's aims lowered by
+40 ps (FLW-0957, +32.7 ps at SS), and the SRAM lead check at the tree step in
+the first attempt at the footprint (FLW-0947, 19.2 ps). ``make
+footprint-check`` compares the committed footprint with one written again
+from release 1.1's rebuilt layout, and the hand-off's footprint read-back
+holds the LEF pins and the pin order to it; the ``lef_pin_moved`` hand-off
+case fails that read-back.
 
 Not checked
 -----------
