@@ -15,7 +15,7 @@ help:
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
 	@echo "       make final-equivalence | idle-power | footprint | footprint-check"
-	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl"
+	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl-tree"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence

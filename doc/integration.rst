@@ -4,8 +4,10 @@ Moonbow-SLR integration notes
 These notes are for the chip team that places ``moonbow_slr`` between the OFDM
 demodulator and the L1 subsystem. Port behaviour is in the interface
 specification. This page covers the views, the pins, the clocks, the resets,
-test and power, with the figures of release 1.1 (run r13, repeated by the
-release run r14).
+test and power, with the figures of release 1.2 (release run r17). Release
+1.2 keeps release 1.1's outline, pins and pin order exactly, so its LEF is a
+drop-in for release 1.1's, and holds the mean insertion of clk_core and
+clk_fab on release 1.1's figures.
 
 Hand-off views
 --------------
@@ -97,8 +99,11 @@ The die is 392.85 x 90.72 um (core 390.8 x 86.4 um) with 15 SRAM macros
 along its long edges. Signals use M2 to M7. Power and ground come in as block
 pins on M9, and the chip top must not route M8 or M9 over the block.
 
-``flow/pin_place.tcl`` places every pin before placement and fixes it. The
-exact positions are in the pin order table. North and south edges run west
+Every signal pin comes from the block's footprint, ``flow/footprint.def``,
+which holds release 1.1's die, rows and pins and which the floorplan reads;
+the pins are fixed before placement. The hand-off's read-back holds the LEF
+pins and the pin order table to it. The exact positions are in the pin order
+table. North and south edges run west
 to east, west and east edges south to north.
 
 .. list-table::
@@ -136,53 +141,87 @@ Clocks
 ``clk_core`` and ``clk_fab`` must come from one PLL with rising edges
 aligned, since every path between them is timed as a synchronous path.
 ``clk_smp`` and ``clk_ring`` are free. The chip top balances its own clock
-tree against the block's insertion delay below, measured from the clock pin
-to the clock pins of the registers and SRAMs with the 5% derate (own
-clock-tree check on sign-off's extraction, run r13).
+tree against the block's insertion delay below: the late arrival at the
+registers, from the clock pin with the 5% derate, on sign-off's extraction
+(own clock-tree check). The mean over the registers is the reference. Release
+1.2 holds it for clk_core and clk_fab within 10 ps of release 1.1's (see the
+specification, "Insertion delay"); clk_smp and clk_ring are not held, and
+their change is given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 14 14 18 18 18 18
 
    * - Clock
+     - Release
      - Mean at SS (ps)
-     - Latest at SS
-     - Skew at SS
+     - Latest / skew at SS
      - Mean at FF (ps)
-     - Latest at FF
-     - Skew at FF
+     - Latest / skew at FF
    * - clk_core
-     - 254.8
-     - 272.8
-     - 61.2
+     - 1.1 (r13)
+     - 254.9
+     - 272.8 / 61.2
      - 155.0
-     - 168.4
-     - 47.7
+     - 168.4 / 47.7
+   * - clk_core
+     - 1.2 (r17)
+     - 256.7 (+1.8)
+     - 286.1 / 73.4
+     - 158.2 (+3.2)
+     - 181.2 / 50.7
    * - clk_fab
+     - 1.1 (r13)
      - 271.9
-     - 280.5
-     - 19.9
+     - 280.5 / 19.9
      - 170.0
-     - 178.0
-     - 13.6
+     - 178.0 / 13.6
+   * - clk_fab
+     - 1.2 (r17)
+     - 271.7 (-0.2)
+     - 282.9 / 50.8
+     - 169.8 (-0.2)
+     - 176.4 / 33.8
    * - clk_smp
+     - 1.1 (r13)
      - 148.3
-     - 154.4
-     - 18.3
+     - 154.4 / 18.3
      - 97.0
-     - 101.1
-     - 12.9
+     - 101.1 / 12.9
+   * - clk_smp
+     - 1.2 (r17)
+     - 141.4 (-6.9)
+     - 146.7 / 10.9
+     - 91.7 (-5.3)
+     - 94.9 / 7.2
    * - clk_ring
+     - 1.1 (r13)
      - 203.4
-     - 206.2
-     - 12.8
+     - 206.2 / 12.8
      - 123.8
-     - 127.2
-     - 11.0
+     - 127.2 / 11.0
+   * - clk_ring
+     - 1.2 (r17)
+     - 219.5 (+16.1)
+     - 224.0 / 18.1
+     - 133.0 (+9.2)
+     - 136.9 / 13.6
 
 The skew counts every sink, SRAM clock pins included. The SRAM clock pins of
-clk_core and clk_fab are clocked 5 to 43 ps ahead of the registers' mean
-arrival (see the specification, "Clock trees").
+clk_core and clk_fab are clocked 26 to 44 ps ahead of the registers' mean
+arrival at SS in release 1.2 (see the specification, "Skew budget"). The
+port budgets count from a reference register's arrival, which the hand-off
+SDC names, so the block's own port timing does not move with its insertion.
+At the chip, a port on a clock whose insertion moved by some picoseconds
+gains or loses that much: an input captured later loses hold, an output
+launched later loses setup downstream. In functional mode each move stays
+within half the least margin of the ports that it shrinks: clk_ring's
++9.2 ps at FF against the ring inputs' 40.3 ps of hold (release 1.1,
+hand-off read-back of run r14), and clk_smp moved earlier, which shrinks only
+the RE inputs' setup (over 4 ns). In shift mode the scan inputs have only a few
+picoseconds of hold at FF, and clk_ring moved by 9.2 ps at FF, so the chip
+must time the scan and ring ports again with release 1.2's views rather
+than take the LEF as a drop-in there.
 
 Port timing
 -----------
@@ -272,25 +311,25 @@ the chip drives all four clock ports from its 100 MHz test clock and holds
 inactive and ``scan_en`` opens every clock gate.
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 474 or 475
-scan flops each (0.2% apart), 7,589 flops in all. Every scan flop
+scan flops each (0.2% apart), 7,590 flops in all. Every scan flop
 (``SDFHx1``) inverts the shifted bit, since ASAP7's scan flop has only an
 inverted output, so a chain of n flops inverts its data when n is odd (the
 chain file marks each). 28 lockup latches (``DLLx1``) sit where a chain
 passes from one clock tree to another; they keep their input's polarity. The
 reset synchronizers' flops are not in the chains. The chain order comes with
-the netlist. Shift-mode hold at FF is met on every chain, with +5.4 ps on the
-worst (run r13). Release 1.1 added one flop, ``u_ring_node.status_dirty``, to
-chain 2.
+the netlist. Shift-mode hold at FF is met on every chain, with +6.0 ps on the
+worst (run r17). The 102 spare flops (``spare_*``) are on no chain; an ECO
+that uses one splices it into a chain and writes the chain file again.
 
 Power
 -----
 
 Power and ground enter on M9 block pins. The static IR drop within the block
 is at most 3% per rail, counting every SRAM at 3 mW when active, with the
-supplies fed at a proposed bump array of 45 points per rail: 2.20% on VDD and
-2.73% on VSS (run r13). The chip's drop above the M9 pins adds to this, so
+supplies fed at a proposed bump array of 45 points per rail: 2.21% on VDD and
+2.73% on VSS (run r17). The chip's drop above the M9 pins adds to this, so
 the chip's budget must keep the block's 3% apart from its own share. Power on
-the workload at TT is 99.4 mW, of which 85.0 mW is the SRAMs (45 mW from the
+the workload at TT is 99.2 mW, of which 85.0 mW is the SRAMs (45 mW from the
 3 mW each that the specification states, and 40 mW from the SRAM views'
 internal power and leakage); both parts rest on typical-only SRAM views and
 are estimates.

@@ -7,7 +7,83 @@ antennas, correlates them against up to 128 delay hypotheses in eight lanes,
 finds the first path and its phase, and updates a per-peer Kalman filter
 that resolves the carrier-cycle ambiguity and fuses the phase with the
 round-trip delay. It is one flat ASAP7 block at 1.0 GHz, a 392.85 x 90.72 um
-strip with about 49,200 placed cells and 15 SRAM macros.
+strip with about 49,700 placed cells and 15 SRAM macros.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function and rebuilds the layout from
+scratch at release 1.1's footprint, with spare cells (release run r17).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 existed only as a functional ECO on release 1.0's layout, with
+its RTL as patches, and the flow could close only the one netlist it was
+tuned on: run from scratch on release 1.1's RTL, it moved the outline and
+every pin, stopped at its own SRAM clock lead check and missed the clk_core
+skew and the crossings check. The layout had no spare cells, so any change
+after tape-out needed every mask. Release 1.2 fixes all three:
+
+* The tree holds release 1.1's RTL and bench, equal file for file to the
+  patched copy that release 1.1 built, and ``make test`` runs on it.
+* The floorplan reads release 1.1's die, rows and pins from
+  ``flow/footprint.def``. Sign-off's ``[frozen]`` check finds no change in
+  the ports, pins, pin order or outline against release 1.1's layout, and
+  the hand-off LEF's pins and pin order equal the footprint.
+* The mean insertion of clk_core and clk_fab is held on release 1.1's
+  figures, which the chip balances against, within 10 ps at SS and FF: a
+  delay chain at each register tree's root, set at the tree step, on the
+  first global route and, on sign-off's extraction, after routing. The SRAM
+  clock leads are set again after routing too, aimed no earlier than the
+  skew limit allows, and the flow stops on a miss.
+* No scan chain ends on a flop that launches a crossing.
+* 51 islands of spare gates and scan flops (867 cells, 110.8 um2) stand over
+  the logic of every unit; the spare flops are clocked by the trees and on no
+  chain.
+
+The bench now reads the status registers through a core reset and judges
+the parameter SRAM count for stores cut by a fabric reset; the RTL passed
+both unchanged. A review of the plan (E1 to E5) and of the changed sections
+(F1 to F14) is entered in the design review page.
+
+The same flow run on release 1.0's RTL at the footprint (run r16) also met
+every target that it judges, after a fix that it called for in the chain-end
+rule.
+
+Figures
+~~~~~~~
+
+SIGNOFF PASS with and without the release bars, ``signoff/pending`` empty,
+every own check passing (run r17). Setup +28.3 ps at SS (release 1.1:
++44.0), hold +6.0 ps (functional) and +5.1 ps (shift) at FF (+6.2 and
++5.9); clk_core skew 73.4 ps at SS and 50.7 ps at FF over all sinks (61.2
+and 47.7), clk_core's mean insertion 256.7 and 158.2 ps against release
+1.1's 254.9 and 155.0, clk_fab's 271.7 and 169.8 ps against 271.9 and 170.0;
+hold buffers 5.94% (5.22%); IR 2.21% and 2.73%; die 35,639 um2; power on the
+workload 99.2 mW (99.4). The idle logic draws 2.07 mW against 1.91 mW,
+because the spare flops are clocked. The README gives every target against
+its figure, and r17 sets every figure of both releases side by side.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The SRAM views are typical only, so SRAM slacks, power and IR are
+  estimates.
+* One mutant (``fraction_setup``) survives, since it changes no output that
+  the specification fixes.
+* No ECO has used a spare cell yet. The functional ECO stage still places
+  new cells; its mapping onto spares is described in the integration notes.
+* The 102 spare flops are clocked while the block is idle (0.16 mW).
+* clk_ring's insertion moved by 16 ps at SS and 9 ps at FF, and the scan
+  inputs' hold margin in shift mode is a few picoseconds, so the chip must
+  time the ring and scan ports again with release 1.2's views.
+* clk_core's registers spread over 54 ps at SS, since the tree builder
+  balances gated branches coarsely, which leaves 6.6 ps of the 80 ps skew
+  limit.
+* A stand-alone SDC names one reference register per clock, where sign-off's
+  helper may pick another at each corner, so port slacks differ from
+  sign-off's by up to 2 ps.
 
 Release 1.1
 -----------

@@ -820,7 +820,7 @@ the power grid makes; the footprint holds only the signal pins.
 .. figure:: layout.png
    :width: 100%
 
-   The final layout of run r11: SRAM macros labeled by function, standard
+   The final layout of run r17: SRAM macros labeled by function, standard
    cells colored by unit (logic cells take the unit of their nearest named
    registers), routing left out. Drawn by ``scripts/draw_layout.py``
    (``make pictures``) from the final DEF.
@@ -908,72 +908,75 @@ Skew budget
 ^^^^^^^^^^^
 
 The SRAM lead is set by the SRAM input hold. Each of the 1,525 clocked SRAM
-input pins needs 50 ps of hold in the typical-only view, 55 ps with the 10%
-derate on the macro, and the hold uncertainty adds 10 ps. A register launches
-its data one clock-to-output delay (about 25 ps at FF) after its own clock, so
-with the SRAM clocked at the same time as its registers each input would need
-about 40 ps of hold delay at FF. The SRAM and register trees part at the port,
-so the 5% OCV derate applies to both branches in full and takes about 15 ps
-of any lead at FF, and hold is met against the earliest launching register,
-not their mean. The lead therefore saves only part of the 40 ps. The rest is
-repaired with delay cells on the SRAM data inputs and reported on their own
-lines of the hold-buffer budget (10% of standard-cell area, per clock). The
-SRAM outputs need no such repair, because the SRAM's clock-to-output delay is
-218 ps.
+input pins needs 50 ps of hold in the typical-only view (the SDC derates the
+macro's cell delays by 10%, which leaves the check itself at 50 ps), and the
+hold uncertainty adds 10 ps. A register launches its data one clock-to-output
+delay after its own clock, about 37 ps at FF with the early derate, so with
+the SRAM clocked at the same time as its registers each input would need
+about 23 ps of hold delay at FF. The SRAM and register trees part at the
+port, so the 5% OCV derate applies to both branches in full and takes about
+15 ps of any lead at FF, and hold is met against the earliest launching
+register, not their mean. The lead therefore saves only part of the 23 ps.
+The rest is repaired with delay cells on the SRAM data inputs and reported on
+their own lines of the hold-buffer budget (10% of standard-cell area, per
+clock). The SRAM outputs need no such repair, because the SRAM's
+clock-to-output delay is 218 ps.
 
-The skew limit bounds the lead. With a register spread S, a lead L and a
-tolerance T on the lead, the earliest SRAM pin lies at most L + T before the
-mean of its launching registers, and that mean lies at most S before the
-latest register, so the skew over all sinks is at most S + L + T. The table
-gives the budget at SS, where every delay is largest, and the figures of
-run r12 (own clock-tree check on sign-off's extraction).
+The skew limit bounds the lead. The aim of an SRAM pin is the later of the
+mean of its launching registers less L and the latest register of its clock
+less (80 ps - T). A pin within T of its aim thus lies no more than 80 ps
+before the latest register, whatever the registers' own spread, and where
+that spread above the mean exceeds 80 ps - T - L (35 ps), the lead shrinks
+below L and hold repair on the SRAM inputs pays for the rest. The table
+gives the figures of the release 1.2 layout at SS, where every delay is
+largest (own clock-tree check on sign-off's extraction, run r17).
 
-.. list-table:: Skew budget at SS
+.. list-table:: Skew at SS, release 1.2
    :header-rows: 1
    :widths: 46 14 20 20
 
    * - Item
-     - Budget
+     - Limit
      - clk_core (ps)
      - clk_fab (ps)
-   * - register spread S, routed
-     - 35 ps
-     - 21 at the tree step, 33 routed
-     - 7 at the tree step, 17 routed
-   * - SRAM lead L on the registers' mean
-     - 35 ps
-     - 33 on average
-     - 11
-   * - tolerance T on each pin's lead
-     - 10 ps
-     - leads 21 to 43
-     - leads 10 to 11
-   * - all sinks, at most S + L + T
+   * - register spread, routed
+     - none of its own
+     - 53.9 (232.2 to 286.1)
+     - 23.0 (259.9 to 282.9)
+   * - latest register less the SRAM pins' floor
+     - 70 ps
+     - floor 216.1
+     - floor 212.9
+   * - SRAM lead on the registers' mean
+     - 35 ps, or less at the floor
+     - 25.8 to 44.0, 35.7 on average
+     - 38.8 to 39.6
+   * - all sinks
      - 80 ps
-     - 61
-     - 20
+     - 73.4
+     - 50.8
 
-The leads are set to 35 +/- 10 ps on the first global route, and detailed
-routing moves them by up to 25 ps more, mostly earlier. They are not set
-again on the routed wires, since the skew keeps 19 ps of margin at SS.
-
+clk_core's registers spread over 53.9 ps, more than release 1.1's 33 ps,
+because the tree builder balances gated branches against the free ones
+coarsely: the latest registers are the result queue's 32-bit hold register
+behind its own gate, at 281 to 286 ps, 10 to 15 ps after the next group (the
+Kalman unit's and the peer context's gated registers, up to 271 ps). Its SRAM
+pins therefore sit at the floor, and the lead is 25.8 ps at the earliest.
 At FF the cell delays shrink to about 0.6 of their SS values and the wires
-less. In run r12 the clk_core registers spread over 25 ps, the SRAM leads
-are 16 to 34 ps and all sinks lie within 48 ps, and clk_fab's are 13 ps,
-5 ps and 14 ps. clk_fab's mean register arrival follows clk_core's within 8 ps
-at SS when the tree is built, and lies 17 ps after it at SS and 15 ps at FF
-once routed. Paths between the two clocks are timed with both trees as
-built.
+less: clk_core's registers spread over 40.4 ps, its SRAM leads are 14.1 to
+27.8 ps and all sinks lie within 50.7 ps; clk_fab's are 16.6 ps, 27 ps and
+33.8 ps.
 
-In scan shift one test clock drives all four clock ports, whose trees differ
-by up to 80 ps in insertion. A chain that passes from one tree to another
-has a lockup latch there (see Test below), and the own shift-hold check
-reports the FF hold of every chain.
+In scan shift one test clock drives all four clock ports, and the trees'
+mean insertions differ by up to 130 ps at SS (clk_smp 141 ps, clk_fab
+272 ps). A chain that passes from one tree to another has a lockup latch
+there (see Test below), and the own shift-hold check reports the FF hold of
+every chain.
 
 .. figure:: clock_trees.png
    :width: 100%
 
-   The clk_core (blue) and clk_fab (red) trees of run r11 over the
+   The clk_core (blue) and clk_fab (red) trees of run r17 over the
    floorplan, as lines from each driver to its loads, darker nearer the
    port. Drawn by ``scripts/draw_layout.py`` (``make pictures``) from the
    final DEF. clk_core's register tree fans out from its root near the
@@ -990,13 +993,18 @@ lockup latch there.
 
 A chain's last flop drives its scan output, and sign-off's crossing check
 follows that path in functional mode. A flop whose output reaches a register
-of another clock launches a crossing, and a synchronizer's source may reach
+of an unrelated clock launches a crossing (clk_core and clk_fab are timed
+together and count as one domain), and a synchronizer's source may reach
 nothing but the synchronizer, so no chain ends on such a flop or on a
 synchronizer stage. Where the order by location puts one last, the nearest
 flop before it of the same clock that launches no crossing is moved to the
 end of the chain, which changes neither the chain's length nor its clock
-changes. In the release 1.2 layout this moved the end of seven chains, among
-them one that the location order ended on a FIFO pointer register. The stitch runs before the spare cells are
+changes; where no flop of that clock qualifies, the nearest of any clock is
+taken, with the lockup latch that the change of clock needs. In the release
+1.2 layout the rule moved the end of two chains (a ring descriptor entry and
+a reset synchronizer's last stage). Release 1.1's flow run from scratch had
+ended a chain on the FIFO's Gray read pointer, which sign-off's crossing
+check rejects. The stitch runs before the spare cells are
 placed, so it never sees them, and the spare flops stand on no chain (see
 "Spare cells" below).
 
@@ -1096,8 +1104,15 @@ budget counts it.
 The spare flops hang on the ungated clocks and are clocked in every cycle,
 also while the block is idle. The idle rule under "Clock gating and SRAM
 enables" is about the design's clock gates and SRAM enables, which the spares
-do not have, and the 102 flops' clock pins add about 0.05 mW at TT on the
-workload (power check of the release run against the run without spares).
+do not have, but their clocking costs idle power. On the bench's idle run the
+logic of release 1.2 draws 2.072 mW against release 1.1's 1.910 mW: 0.128 mW
+more in the registers and 0.055 mW more in the clock network, which the 102
+always-clocked spare flops (about 1.2 uW each at 1 GHz) account for. That is
+0.2% of the block's idle power with the SRAMs' stated power, and we accept it
+so that a spare flop needs no clock wire in a metal-only change. A spare flop
+with its clock pin tied off would cost nothing while unused, but would need
+the longest wire of such a change (sign-off's power check at TT, ``make
+idle-power``, run r17; the SRAM figures are estimates).
 
 Every spare instance carries the prefix ``spare_``. By rule the spare flops
 stand on no chain, so the chain checks (the chain and scan-enable checks of
@@ -1110,11 +1125,10 @@ the stricter of the two, and the reports give each clock's share with the
 spares as well. A bad case of the own hold-buffer check, whose delay cells
 pass only with the spares counted in, must fail it.
 
-The table gives the units from the placement run of the flow (``make
-flow-ci``), whose placement step writes it to its reports. The release run
-renews the figures.
+The table gives the units of the release layout (run r17), whose placement
+step writes it to its reports.
 
-.. list-table:: Spare cells by unit, placement run of the flow
+.. list-table:: Spare cells by unit, release 1.2 (run r17)
    :header-rows: 1
    :widths: 22 14 10 10 10 14 20
 

@@ -328,7 +328,8 @@ patch does not apply.
 Sign-off results
 ----------------
 
-With the release 1.1 RTL and bench (runs r13 and r14, and every CI run),
+With the release 1.1 RTL and bench, which the tree holds since release 1.2
+(runs r13, r14 and r17, and every CI run),
 sign-off's bench, coverage and mutants pass with the thirteen activity runs
 as the extra bench: 100% of lines (1,294) and branches (724), with the same
 6 points excluded, 29 of 30 mutants caught (one more proved equivalent and

@@ -1,5 +1,5 @@
 r15: the flow from scratch at release 1.1's footprint
-====================================================
+=====================================================
 
 Release 1.2 builds the block from scratch, with the outline, rows and pins of
 release 1.1 read from ``flow/footprint.def``. This record follows the runs
@@ -97,3 +97,26 @@ SLVT share leaves out the spares. The first global route of this attempt
 stopped on a delay buffer that the SRAM tuning had destroyed while the
 macro list still held it (``dbInst_getMaster: the object was destroyed``);
 the tuning now collects the macros first.
+
+The flow on release 1.0's RTL (r16) then stopped at the scan stitch, which
+led to the chain-end rule's last change: clk_core and clk_fab count as one
+domain, and any clock may end a chain where none of the last clock's flops
+qualifies. With that, ``make signoff`` from a clean flow folder gave SIGNOFF
+PASS (29 passed, record written) with every own check passing, and the
+release run r17 built the same DEF byte for byte; its record gives the
+figures.
+
+The flow's own stops were each made to stop once on purpose:
+
+::
+
+  make floorplan MOONBOW_UTILIZATION_WINDOW="0.53 0.54"
+  [ERROR FLW-0903] utilization 51.9% lies outside 53% to 54%: the netlist does not fit the footprint as planned
+
+  make eco MOONBOW_INSERTION_AIMS="clk_core {slow 214.9 fast 115.0} clk_fab {slow 271.9 fast 170.0}"
+  [WARNING FLW-0957] clk_core: mean arrival off its aim by slow +42.7 ps, fast +43.9 ps, beyond 10 ps   (tree step)
+  [ERROR FLW-0957] clk_core: mean arrival off its aim by slow +32.7 ps, fast +36.8 ps, beyond 10 ps     (routed stage)
+
+What was not checked: the development runs before attempt D were not taken
+through the hand-off, and the idle power was measured only on the final
+layout.

@@ -38,57 +38,58 @@ step and the global route only warn for that reason.
      - Release 1.2 (run r17)
      - Release 1.0 RTL (this run)
    * - setup WNS, func SS / TT / FF (ps)
-     - see r17
+     - +28.3 / +290.6 / +378.2
      - +45.8 / +310.6 / +368.5
    * - hold WNS, func SS / TT / FF (ps)
-     - see r17
+     - +14.8 / +11.5 / +6.0
      - +20.7 / +11.3 / +5.5
    * - setup WNS, shift SS (ps)
-     - see r17
+     - +4,199
      - +4,183
    * - hold WNS, shift SS / TT / FF (ps)
-     - see r17
+     - +9.7 / +8.2 / +5.1
      - +20.7 / +11.3 / +5.4
    * - clk_core mean insertion, SS / FF (ps; aims 254.9 / 155.0)
-     - see r17
+     - 256.7 / 158.2
      - 254.7 / 159.5
    * - clk_fab mean insertion, SS / FF (ps; aims 271.9 / 170.0)
-     - see r17
+     - 271.7 / 169.8
      - 272.8 / 169.4
    * - clk_core skew over all sinks, SS / FF (ps)
-     - see r17
+     - 73.4 / 50.7
      - 77.4 / 54.5
    * - clk_core registers / SRAM pins at SS (ps)
-     - see r17
+     - 53.9 / 18.1
      - 48.6 / 37.5
    * - clk_fab skew over all sinks, SS / FF (ps)
-     - see r17
+     - 50.8 / 33.8
      - 42.9 / 32.8
    * - latest sink, clk_core / clk_fab at SS (ps)
-     - see r17
+     - 286.1 / 282.9
      - 281.9 / 284.2
    * - clk_smp and clk_ring mean at SS (ps)
-     - see r17
+     - 141.4 and 219.5
      - 138.5 and 199.9
    * - hold buffers per clock (% of cell area without spares): clk_core,
        its SRAM inputs, clk_fab, its SRAM inputs, clk_ring, clk_smp SRAM
        inputs
-     - see r17
+     - 3.31, 0.81, 0.53, 0.32, 0.62, 0.34
      - 3.28, 0.82, 0.54, 0.39, 0.41, 0.37
    * - hold buffers, total
-     - see r17
+     - 5.94% (5.85% with spares)
      - 5.81% (5.72% with spares)
    * - clock slew at TT, worst clock pin (ps)
-     - see r17
+     - 47.6
      - 48.8
    * - shift hold per chain at FF, worst (ps)
-     - see r17
+     - +6.0
      - +5.6
    * - SLVT share, without spares
-     - see r17
+     - 13.0%
      - 14.8%
 
-The release 1.2 column is filled in r17's record, which puts the two side by
-side. What was not run on this layout: the rest of sign-off (bench,
+The release 1.2 column is the release run r17's. Both layouts meet every
+target that these figures judge, with the insertion aims met to within 4.5 ps
+at both corners. What was not run on this layout: the rest of sign-off (bench,
 equivalence, crossings, power, IR, DRC and the rest), the hand-off and the
 frozen footprint check.

@@ -148,3 +148,33 @@ a record beside this file.
      - 0
      - 7,202
      - 54,306
+   * - `r15 <r15-scratch-at-footprint.rst>`_
+     - release 1.2's flow from scratch at release 1.1's footprint: tree
+       step stop, insertion aims, clock round, spares; GDS
+     - +28.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 7,263
+     - 54,741
+   * - `r16 <r16-release-1-0-rtl-at-footprint.rst>`_
+     - the same flow on release 1.0's RTL at the footprint; GDS, not signed
+       off
+     - +45.8 (sign-off slack only)
+     - 0
+     - +5.4 (sign-off slack only)
+     - 0
+     - not run
+     - 7,295
+     - see record
+   * - `r17 <r17-release.rst>`_
+     - release 1.2 run from a clean clone: CI, whole sign-off from scratch,
+       release bars, hand-off
+     - +28.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 7,263
+     - 54,741

@@ -6,40 +6,44 @@ demodulator, correlates the channel estimates against up to 128 delay
 hypotheses in eight lanes, finds the first path and its phase, and updates a
 per-peer Kalman filter that resolves the carrier-cycle ambiguity and fuses the
 phase with the round-trip delay. It is one flat ASAP7 block at 1.0 GHz with
-about 49,000 placed cells and 15 SRAM macros, on a 4.5:1 strip.
+about 49,700 placed cells and 15 SRAM macros, on a 4.5:1 strip.
 
-![Final layout by unit, SRAMs labeled (release 1.1, run r13; drawn by make pictures)](doc/layout_small.png)
+![Final layout by unit, SRAMs labeled (release 1.2, run r17; drawn by make pictures)](doc/layout_small.png)
 
-The block is signed off at release 1.1. Release 1.1 is a functional ECO on
-the signed-off layout of release 1.0: the status snapshot is taken only after
-a counter changes, and the first-path detector's work gate is closed while a
-result waits, so that every clock gate is closed and every SRAM enable low
-while the block is idle. `make signoff` in a clean clone rebuilds release
-1.0's layout from its commit, puts the change into it, and gave SIGNOFF PASS
-in the machine's sign-off command at SS, TT and FF in both modes, also with
-the release bars, with `signoff/pending` empty, and every own check passed
-on the same layout (runs r13 and r14). The own checks time the layout on
+The block is signed off at release 1.2. Release 1.2 keeps release 1.1's
+function and rebuilds the layout from scratch at release 1.1's footprint:
+the same outline, rows, pins and pin order, and the same mean insertion delay
+of clk_core and clk_fab within 10 ps, so the chip can take it in release
+1.1's place. It adds spare cells for a metal-only change. `make signoff` in
+a clean clone builds it from the RTL to GDS and gave SIGNOFF PASS in the
+machine's sign-off command at SS, TT and FF in both modes, with the
+`[frozen]` footprint check against release 1.1's layout, also with the
+release bars, with `signoff/pending` empty, and every own check passed on
+the same layout (release run r17). The own checks time the layout on
 parasitics extracted as sign-off extracts them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | clk_core 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | func SS +44.0 ps worst (clk_core), TT +308.5, FF +375.0; shift SS +4,270 ps; TNS 0 | r13 sign-off |
-| Hold | SS and FF, both modes | func SS +22.8 ps, FF +6.2 ps; shift SS +20.4 ps, FF +5.9 ps | r13 sign-off |
-| Shift hold per chain | met at FF on every chain | worst +5.4 ps over 16 chains | r13 own checks |
-| Hold buffers | under 10% of cell area, per clock | 5.22% in all: clk_core 3.44%, clk_fab 0.48%, clk_ring 0.41%; SRAM inputs on clk_core 0.31%, clk_fab 0.31%, clk_smp 0.27% | r13 own checks |
-| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 61.2 ps at SS and 47.7 ps at FF over all sinks (registers 32.9 and 25.0, SRAM pins 21.9 and 17.8), latest sink 272.8 and 168.4 ps; clk_fab 19.9 and 13.6 ps, latest 280.5 and 178.0 ps | r13 own checks |
-| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896 | r13 sign-off (bench workload) |
-| Size | about 50,000 placed instances, 15 SRAMs | 54,306 placed with taps and macros (49,226 cells); 40,109 synthesized from the release 1.1 RTL | r13 sign-off |
-| Outline | 4.5:1, starting utilization 52%; die at most 35,700 um2 | die 392.85 x 90.72 um (35,639 um2), core 390.8 x 86.4 um, 52.0% at the floorplan (54.6% final) | r13 sign-off, own checks |
-| Vt mix | SLVT at most 35% of instances | 15.1% (7,439 of 49,226) | r13 own checks |
-| Scan | 16 chains within 10% | 474 to 475 flops (0.2% apart), 28 lockup latches, all 16 shifted in simulation | r13 own checks |
-| Static IR | 3% per rail, 3 mW per SRAM | VDD 2.20%, VSS 2.73% from the proposed bump array (estimate) | r13 sign-off |
-| Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r13 sign-off |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r13 sign-off |
-| Power | | 99.4 mW at TT on the workload: SRAMs 85.0 mW (45.0 stated at 3 mW each, 40.0 from their views), combinational 8.9, sequential 3.2, clock 2.3 mW (estimate); idle, the logic draws 1.91 mW | r13 sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 caught (27 of 30 by the design's own runs), and both idle-gate enables stuck at 1 caught by the activity runs | r13 sign-off, gate mutants |
+| Setup | clk_core 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | func SS +28.3 ps worst (clk_core), TT +290.6, FF +378.2; shift SS +4,199 ps; TNS 0 | r17 sign-off |
+| Hold | SS and FF, both modes | func SS +14.8 ps, FF +6.0 ps; shift SS +9.7 ps, FF +5.1 ps | r17 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +6.0 ps over 16 chains | r17 own checks |
+| Hold buffers | under 10% of cell area, per clock | 5.94% in all: clk_core 3.31%, clk_fab 0.53%, clk_ring 0.62%; SRAM inputs on clk_core 0.81%, clk_fab 0.32%, clk_smp 0.34% (of the cell area without spares; 5.85% with them) | r17 own checks |
+| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 73.4 ps at SS and 50.7 ps at FF over all sinks (registers 53.9 and 40.4, SRAM pins 18.1 and 13.7), latest sink 286.1 and 181.2 ps; clk_fab 50.8 and 33.8 ps, latest 282.9 and 176.4 ps | r17 own checks |
+| Insertion held for the chip | mean within 10 ps of release 1.1's (specification) | clk_core 256.7 / 158.2 ps at SS / FF (+1.8 / +3.2), clk_fab 271.7 / 169.8 ps (-0.2 / -0.2) | r17 own checks |
+| Footprint | release 1.1's outline, pins and pin order | 0 changes in ports, pins, pin order and outline; hand-off LEF pins and pin order equal to the footprint | r17 sign-off, hand-off |
+| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896 | r17 sign-off (bench workload) |
+| Size | about 50,000 placed instances, 15 SRAMs | 54,741 placed with taps and macros (49,661 cells, 867 of them spares); 40,109 synthesized | r17 sign-off |
+| Outline | 4.5:1, starting utilization 52%; die at most 35,700 um2 | die 392.85 x 90.72 um (35,639 um2), core 390.8 x 86.4 um, 51.9% at the floorplan (54.8% final) | r17 sign-off, own checks |
+| Vt mix | SLVT at most 35% of instances | 13.0% (6,356 of 48,794, spares aside) | r17 own checks |
+| Scan | 16 chains within 10% | 474 to 475 flops (0.2% apart), 28 lockup latches, all 16 shifted in simulation | r17 own checks |
+| Spare cells | for a metal-only change | 51 islands, 867 cells, 110.8 um2 (1.56% of cell area), 102 spare flops on the clock trees | r17 flow report |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 2.21%, VSS 2.73% from the proposed bump array (estimate) | r17 sign-off |
+| Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r17 sign-off |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r17 sign-off |
+| Power | | 99.2 mW at TT on the workload: SRAMs 85.0 mW (45.0 stated at 3 mW each, 40.0 from their views), combinational 8.5, sequential 3.4, clock 2.3 mW (estimate); idle, the logic draws 2.07 mW | r17 sign-off, idle power |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 caught (27 of 30 by the design's own runs), and both idle-gate enables stuck at 1 caught by the activity runs | r17 sign-off, gate mutants |
 
 The SRAM macros have typical-only timing views, so every figure that rests
 on their paths carries the 10% derate and is an estimate, as are the power
@@ -47,56 +51,46 @@ and IR figures. Runs are described in [runs/](runs/table.rst), the
 verification plan and its results in [doc/verification.rst](doc/verification.rst),
 and the hand-off views in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit whose message says so. It changes the RTL in two
-places and nothing else, for idle power: the status snapshot to the ring
-runs only after a status counter changes (a read is at most 98 ns old, and
-exact once nothing has changed for that long), and the first-path detector's
-working registers are not clocked while a result waits for the Kalman unit.
-The specification's idle rule now has no exception, and the activity runs
-hold it in full.
+Release 1.2 is the commit whose message says so. The tree holds release
+1.1's RTL and bench (the two patches of release 1.1 folded in), and the
+flow builds the block from them at the footprint in `flow/footprint.def`,
+which holds release 1.1's die, rows and pins and which
+`scripts/footprint_def.py` wrote from release 1.1's final layout. What
+changed in the flow:
 
-The change was made as an ECO on release 1.0's routed layout, so every
-figure of release 1.0 stays. The frozen RTL, bench and scripts stay in the
-tree as they were, and the change is two patches in `eco/`. `make signoff`
-builds the released layout in three steps:
+- The floorplan reads the footprint and no longer sizes the core from the
+  synthesized area; the utilization must fall between 50% and 54%.
+- A delay chain at the root of clk_core's and clk_fab's register trees holds
+  their mean insertion on release 1.1's figures, and a clock round after
+  routing sets it and the SRAM clock leads again on parasitics extracted as
+  sign-off extracts them, and stops the flow on a miss.
+- No scan chain ends on a flop that launches a crossing.
+- Spare cells go in after the scan stitch, on no chain.
 
-1. `make release-1.0` takes release 1.0's sources from its commit (named in
-   `eco/eco.mk`) into `build/release_1_0` and runs its own flow there to
-   its final layout.
-2. `make release-1.1-tree` applies the patches to a copy of this tree in
-   `build/release_1_1`, which is synthesized; `eco/changed_points.py` finds
-   the endpoints whose logic differs by simulating both synthesized netlists.
-3. `make release-1.1` copies the changed cones into the routed layout, makes
-   the new flop a scan flop on its neighbour's chain, places and routes the
-   edit, and runs release 1.0's repair rounds and final views
-   (`eco/functional_eco.tcl`).
-
-Sign-off then runs with a `[frozen]` table against release 1.0's layout, the
-own checks run on the result, and `make eco-equivalence` proves its netlist
-equal to the new RTL. The ECO added 27 cells, removed 3, moved one by
-0.27 um and routed 65 of 55,179 nets again. While idle, the logic draws
-1.910 mW against 1.918 mW in release 1.0 (sign-off's power check on the
-`idle` run of both layouts, `make idle-power`; the SRAMs add 84.9 mW by
-their stated and typical power, an estimate). The flow run from scratch on
-the new RTL moved the outline and pins and missed the skew target, so the ECO
-is released ([runs/r13-functional-eco.rst](runs/r13-functional-eco.rst)).
-The release run r14 repeated all of it from a clean clone
-([runs/r14-release.rst](runs/r14-release.rst)), and the release note is in
+Two runs from scratch show the flow working on more than one netlist: the
+release layout (runs r15 and r17) and the same flow on release 1.0's RTL
+(run r16), both within every target. The release note is in
 [doc/release_notes.rst](doc/release_notes.rst).
 
-The hand-off SDCs now stand alone, with the port budgets' reference
-registers written out, and the hand-off has typical views beside the slow
-and fast ones.
+Earlier releases stay reproducible from their commits: check out release
+1.0's or release 1.1's commit (named in `eco/eco.mk`) and run `make signoff`
+there. `make release-1.1` does that for release 1.1 in `build/release_1_1`,
+whose DEF is the start of sign-off's `[frozen]` check, because sign-off
+refuses a start that holds no cell, such as the footprint DEF itself; `make
+footprint-check` shows that the footprint is still the one written from it.
+The functional ECO stage (`eco/`) stays as the means for a change after
+tape-out, with its base commit and layout as variables (integration notes,
+"Changes after tape-out").
 
 Open, with the reason: the SRAM views are typical only, so SRAM path slacks,
-power and IR are estimates; the SRAM clock leads are not set again after
-routing (the skew keeps 19 ps of margin); one mutant (`fraction_setup`)
-survives, since it changes no output that the specification fixes; the
-bench's parameter SRAM count would misjudge a reset that cuts off a store
-after its SRAM read, which no run does. The hand-off summary lists the checks
-that no tool can make on its views.
+power and IR are estimates; one mutant (`fraction_setup`) survives, since it
+changes no output that the specification fixes; no ECO has used a spare cell
+yet; the spare flops are clocked while idle (0.16 mW of logic power); the
+chip must time the scan and ring ports again with release 1.2's views, since
+clk_ring's insertion moved and the scan inputs' hold margin in shift mode is
+a few picoseconds. The verification page lists what the bench leaves out.
 
 ## Building and testing
 
@@ -104,25 +98,26 @@ The test command, which CI runs on every landing, is
 
     make test
 
-It builds release 1.1's sources (this tree with the patches of `eco/`) and
-runs on them the bench and its mutants under sign-off, the idle-gate mutants
-(`make gate-mutants`), the flow through placement with its own checks and the
-equivalence proof of the placed netlist against the RTL, the bad inputs that
-each own check must reject, the unit benches, and the early sign-off of the
-placed design. It closes with a pass/fail count. Other
+It runs on this tree the bench and its mutants under sign-off, the idle-gate
+mutants (`make gate-mutants`), the flow through placement with its own checks
+and the equivalence proof of the placed netlist against the RTL, the bad
+inputs that each own check must reject, the unit benches, and the early
+sign-off of the placed design. It closes with a pass/fail count. Other
 targets: `make bench`, `make unit` (unit benches), `make sim TEST=name`,
-`make place`, `make eco` (release 1.0's flow to its routed layout on this tree), `make pictures`
+`make place`, `make eco` (the layout to its final views), `make pictures`
 (the layout by unit and the clock trees, from the final DEF), `make own-checks`
 (the project's own checks, on the placed design or a layout given by `DEF`,
 `NETLIST`, `SPEF` and `CHAINS`), `make handoff` (GDS, LEF, Liberty and SPEF
 at the slow, typical and fast corners, netlist, stand-alone SDC, pin order,
-hold report, each read back by a tool other than its writer;
-`make handoff-cases` shows each read-back failing on a damaged copy),
-`make idle-power` (idle power of both releases' layouts), and `make signoff`,
-which rebuilds release 1.1's layout as described above, runs the whole
-sign-off and the own checks on the result, shows that the own checks that need
-a routed layout reject their bad cases, and proves the ECO's netlist equal to
-the new RTL.
+hold report, each read back by a tool other than its writer, and the LEF
+pins and pin order held to the footprint; `make handoff-cases` shows each
+read-back failing on a damaged copy), `make idle-power` (idle power of
+release 1.1's layout and this one), `make release-1.0-rtl-tree` (the tree
+with release 1.0's RTL, for the flow run of r16), and `make signoff`, which
+builds the layout from scratch, rebuilds release 1.1's layout at its commit
+for the `[frozen]` check, runs the whole sign-off and the own checks on the
+result, shows that the own checks that need a routed layout reject their bad
+cases, checks the footprint and proves the final netlist equal to the RTL.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also needs Verilator,
@@ -138,10 +133,10 @@ simulation and equivalence tools listed in [tools/README.rst](tools/README.rst).
 | `models/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/` | the top-level bench and reference model; `tb/unit/` unit benches |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, scan, placement and check scripts |
+| `flow/` | the footprint, floorplan, power grid, scan, spare-cell, placement, clock-tree, routing, ECO and check scripts |
 | `tools/` | tool bindings, the synthesis script and tool notes |
 | `scripts/` | table generators and test runners |
-| `eco/` | release 1.1's RTL and bench patches and the functional ECO's scripts |
-| `signoff/` | sign-off configurations (release 1.1, and the idle power of a layout), locked limits and open items |
+| `eco/` | the functional ECO stage for a change after tape-out |
+| `signoff/` | sign-off configurations (the block, and the idle power of a layout), locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the own checks must reject, and the idle-gate mutants |
