@@ -16,6 +16,8 @@ help:
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
 	@echo "       make final-equivalence | idle-power | footprint | footprint-check"
 	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl-tree"
+	@echo "       make release-1.3-tree | release-1.2-base | metal-points | metal-eco | metal-timing | metal-equivalence"
+	@echo "       make metal-layers | metal-layers-case | release-1.3-scratch"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
@@ -39,7 +41,9 @@ test:
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
 	  "unit benches=$(MAKE) --no-print-directory unit" \
 	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
-	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early"
+	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
+	  "release 1.3 sources: bench, coverage and mutants=$(MAKE) --no-print-directory release-1.3-tree && signoff run $(RELEASE_1_3_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1_3" \
+	  "release 1.3 sources: unit benches=$(MAKE) --no-print-directory -C $(TREE_1_3) unit"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -269,7 +273,9 @@ $(FINAL_GDS): $(ROUTED_ODB) $(ROOT)/flow/final_report.tcl $(ROOT)/flow/final_set
 # sign-off does.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
-FINAL_LAYOUT ?= $(ECO_RESULTS)/6_final
+# The released layout is release 1.3's, the metal-only change on the flow's layout (eco/metal_eco.mk). Its chains
+# are the flow's, since the change joins no flop to a chain.
+FINAL_LAYOUT ?= $(ORFS_WORK)/results/asap7/$(DESIGN)/release_1_3/6_final
 FINAL_CHAINS := $(ORFS_RESULTS)/$(DESIGN).scan_chains.txt
 ORFS_ECO     = $(ORFS_LAYOUT) FLOW_VARIANT=eco
 ECO_ROUND    = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
@@ -305,6 +311,9 @@ $(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_eco.tcl $(FUNC_
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-finish do-gds
 
+# Release 1.3, the metal-only change on release 1.2's layout
+include $(ROOT)/eco/metal_eco.mk
+
 # Picture of the routed design, after the ECO
 ROUTED_PICTURE := $(FLOW_BUILD)/$(DESIGN).routed.png
 .PHONY: routed-picture
@@ -323,7 +332,7 @@ PICTURES := $(addprefix $(FLOW_BUILD)/$(DESIGN).,layout.png layout_small.png clo
 pictures: $(PICTURES)
 $(PICTURES) &: $(FINAL_LAYOUT).def $(ROOT)/scripts/draw_layout.py
 	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(FINAL_LAYOUT).def --lef $(PICTURE_LEFS) \
-	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.2, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
+	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.3, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
 	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
 # Parasitics of the final DEF extracted as sign-off extracts them, for the own checks. The layout tool's own
@@ -368,34 +377,38 @@ final-equivalence:
 	  > $(FINAL_EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail -20 $(FINAL_EQUIVALENCE_DIR)/netlist.log; exit 1)
 	$(call run_equivalence,$(FINAL_EQUIVALENCE_DIR))
 
-# Idle power of release 1.1's layout and of this one, with sign-off's power check on the bench's idle run and the same
-# configuration
+# Idle power of release 1.2's layout and of release 1.3's, with sign-off's power check on the bench's idle run and the
+# same configuration, each with its own sources
 IDLE_CONFIG := signoff/moonbow_slr_idle.toml
 .PHONY: idle-power
-idle-power: release-1.1
-	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_1 \
-	  -D layout=$(patsubst $(ROOT)/%,%,$(RELEASE_1_1_FINAL)) > $(BUILD)/idle_power_1_1.log 2>&1; \
-	  status=$$?; tail -1 $(BUILD)/idle_power_1_1.log; test $$status -eq 0
+idle-power:
+	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_2 -D layout=$(patsubst $(ROOT)/%,%,$(METAL_BASE)) \
+	  > $(BUILD)/idle_power_1_2.log 2>&1; status=$$?; tail -1 $(BUILD)/idle_power_1_2.log; test $$status -eq 0
 	signoff run $(IDLE_CONFIG) --only power --out build/idle_power -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)) \
+	  -D design=$(patsubst $(ROOT)/%,%,$(RELEASE_1_3_DESIGN_JSON)) -D synth=$(patsubst $(ROOT)/%,%,$(TREE_1_3_SYNTH)) \
 	  > $(BUILD)/idle_power.log 2>&1; status=$$?; tail -1 $(BUILD)/idle_power.log; test $$status -eq 0
-	python3 $(ROOT)/scripts/idle_power.py "release 1.1" build/idle_power_1_1/report.json "this layout" \
-	  build/idle_power/report.json 45.0 | tee $(BUILD)/idle_power.txt
+	python3 $(ROOT)/scripts/idle_power.py "release 1.2" build/idle_power_1_2/report.json "release 1.3" \
+	  build/idle_power/report.json 45.0 > $(BUILD)/idle_power.txt; status=$$?; cat $(BUILD)/idle_power.txt; exit $$status
 
-# The whole sign-off from a clean flow folder: the layout from scratch, release 1.1's layout rebuilt from its commit
-# as the start of the [frozen] check, sign-off, the own checks with their bad cases, the footprint, and the
-# equivalence of the final netlist with the RTL
+# The whole sign-off from a clean flow folder: release 1.2's layout from scratch, checked against the released DEF,
+# the metal-only change of release 1.3 on it, release 1.1's layout rebuilt from its commit for the footprint check,
+# sign-off on the change's configuration, the own checks with their bad cases, the footprint, the equivalence of the
+# final netlist with the patched RTL, and the layers that the change touched
 OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory metal-eco
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory extracted-spef
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)); status=$$?; \
+	signoff run $(RELEASE_1_3_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(FINAL_CHAINS) || status=1; \
 	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \
 	  $(MAKE) --no-print-directory footprint-check || status=1; \
-	  $(MAKE) --no-print-directory final-equivalence || status=1; exit $$status
+	  $(MAKE) --no-print-directory metal-report || status=1; \
+	  $(MAKE) --no-print-directory metal-equivalence || status=1; \
+	  $(MAKE) --no-print-directory metal-layers || status=1; \
+	  $(MAKE) --no-print-directory metal-layers-case || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section
