@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 9c30cc6..b926732 100644
+index 9c30cc6..756d7f3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -297,14 +297,17 @@ the core domain within 1 us.
+@@ -297,14 +297,19 @@ the core domain within 1 us.
  Registers
  ---------
  
@@ -15,20 +15,22 @@ index 9c30cc6..b926732 100644
 -occasion. A core reset clears the counters, and a reset of either domain
 -clears the copy, which reads 0 until the snapshot after the reset.
 +All registers are 32 bits wide. The status counters are 16-bit counters in the
-+core domain. ``OCC_DONE`` wraps from 0xFFFF to 0. The other eight saturate: at
-+0xFFFF they stop and hold until a core reset, and an event that finds its
-+counter at 0xFFFF is not counted and starts no snapshot. Software reads 0xFFFF
-+as "at least 65,535". A read of one returns a copy held in the ring domain,
-+which is refreshed by a snapshot after every change of a counter and after a
-+reset of either domain. A read returns counters at most 98 ns old, and the
-+exact counters once none has changed for that long. For example, a read of
-+``OCC_DONE`` made 110 ns after an occasion was counted includes that occasion.
-+A core reset clears the counters, and a reset of either domain clears the
-+copy, which reads 0 until the snapshot after the reset.
++core domain. ``OCC_DONE`` wraps from 0xFFFF to 0, after 0.44 s at the fastest
++occasion rate, so software that takes its differences reads it at least every
++0.4 s. The other eight saturate: at 0xFFFF they stop and hold until a core
++reset, and an event that finds its counter at 0xFFFF is not counted and starts
++no snapshot. Software reads 0xFFFF as "at least 65,535". A read of one returns
++a copy held in the ring domain, which is refreshed by a snapshot after every
++change of a counter and after a reset of either domain. A read returns
++counters at most 98 ns old, and the exact counters once none has changed for
++that long. For example, a read of ``OCC_DONE`` made 110 ns after an occasion
++was counted includes that occasion. A core reset clears the counters, and a
++reset of either domain clears the copy, which reads 0 until the snapshot after
++the reset.
  
  .. list-table::
     :header-rows: 1
-@@ -318,8 +321,8 @@ clears the copy, which reads 0 until the snapshot after the reset.
+@@ -318,8 +323,8 @@ clears the copy, which reads 0 until the snapshot after the reset.
     * - 0x00
       - ``ID``
       - RO
@@ -40,7 +42,7 @@ index 9c30cc6..b926732 100644
       - ``CONTROL``
       - RW
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 3585495..25e27c3 100644
+index 3585495..7abc3b5 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -38,6 +38,15 @@ scratch. The outline, rows and pins are release 1.1's footprint (see
@@ -59,7 +61,7 @@ index 3585495..25e27c3 100644
  Data flow
  ---------
  
-@@ -578,9 +587,20 @@ to and from clk_core by handshakes. The register map is in the interface
+@@ -578,9 +587,24 @@ to and from clk_core by handshakes. The register map is in the interface
  specification.
  
  The nine status counters count in clk_core, and a register read returns a
@@ -68,14 +70,18 @@ index 3585495..25e27c3 100644
 -a counter counts or the counters are reset, and it is held set while the core
 +shadow copy in clk_ring. ``OCC_DONE`` wraps, because software follows
 +progress by differences of it, and at full rate it would reach 0xFFFF after
-+65,535 occasions (1.7 s). The eight drop and error counters saturate: at
++65,535 occasions: 1.7 s at 128 hypotheses, and 0.44 s at 32 hypotheses or
++fewer, where the RE input sets the rate (816 REs of 8.138 ns, 6.64 us an
++occasion). Software that takes differences must therefore read it at least
++every 0.4 s. The eight drop and error counters saturate: at
 +0xFFFF a counter counts no more and holds its value until the core reset
 +clears it. The hold term is on the counter's clock gate enable, so a full
 +counter's gate stays closed when its event comes. The event also changes
 +nothing, so it starts no snapshot, as the rules below and under "Clock gating
-+and SRAM enables" require. For example, with the block disabled and REs
-+arriving every 8 ns, ``RE_DROPPED`` reaches 0xFFFF about 0.53 ms after the
-+core reset, and from then on its gate and the status crossing stay quiet.
++and SRAM enables" require. For example, with the block disabled and one RE
++arriving in every clk_smp cycle (8.138 ns), ``RE_DROPPED`` reaches 0xFFFF
++about 0.53 ms after the core reset, and from then on its gate and the status
++crossing stay quiet.
 +
 +The copy is refreshed by a snapshot, which is taken only after a change. A
 +flag in the core domain is set in every cycle in which a counter changes or
@@ -83,6 +89,27 @@ index 3585495..25e27c3 100644
  side of the status crossing is in reset. A reset of either domain holds both
  sides of the crossing in reset (see "Resets"), which clears the shadow and
  the handshake on the ring side and sets the flag, so a snapshot follows every
+@@ -1095,11 +1119,15 @@ positions and length counted again. The neighbour is never a chain's last
+ flop, so a new register cannot end a chain and break the chain-end rule under
+ "Test". The ECO also renames the flop after the
+ register that it becomes, since the functional ECO and sign-off's register
+-checks know registers by their RTL names. The prefix thus marks unused spares
+-only. A spare gate keeps its name, and the ECO lifts its dont_touch before it
+-takes the gate's inputs off the tie net. A spare buffer used for a hold fix is
+-renamed as a hold buffer (``hold`` and a number), so that the hold-buffer
+-budget counts it.
++checks know registers by their RTL names. A spare gate keeps its name, and
++the ECO lifts its dont_touch before it takes the gate's inputs off the tie
++net. A used gate is therefore told from a free one by its connections: a
++spare is free while every input is on its island's tie net and its output
++drives nothing. Release 1.3 uses 19 spare gates in this way.
++A metal-only change renames no cell either, because its layout must keep
++every cell as it was. The hold-buffer check counts hold buffers by name, so a
++spare buffer used for hold in a metal-only change would not be counted; such
++a change must first extend the check. Release 1.3 needs none.
+ 
+ The spare flops hang on the ungated clocks and are clocked in every cycle,
+ also while the block is idle. The idle rule under "Clock gating and SRAM
 diff --git a/rtl/ring_node.sv b/rtl/ring_node.sv
 index 84791ff..52a779d 100644
 --- a/rtl/ring_node.sv
