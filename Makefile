@@ -17,7 +17,7 @@ help:
 	@echo "       make final-equivalence | idle-power | footprint | footprint-check"
 	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl-tree"
 	@echo "       make release-1.3-tree | release-1.2-base | metal-points | metal-eco | metal-timing | metal-equivalence"
-	@echo "       make metal-layers | metal-layers-case | release-1.3-scratch"
+	@echo "       make metal-report | metal-layers | metal-layers-case | metal-cases | release-1.3-scratch"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
@@ -408,7 +408,8 @@ signoff:
 	  $(MAKE) --no-print-directory metal-report || status=1; \
 	  $(MAKE) --no-print-directory metal-equivalence || status=1; \
 	  $(MAKE) --no-print-directory metal-layers || status=1; \
-	  $(MAKE) --no-print-directory metal-layers-case || status=1; exit $$status
+	  $(MAKE) --no-print-directory metal-layers-case || status=1; \
+	  $(MAKE) --no-print-directory metal-cases || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section

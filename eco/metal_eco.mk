@@ -50,7 +50,7 @@ define patched_tree
 endef
 
 .PHONY: release-1.3-tree release-1.3-synth release-1.2-base metal-points metal-eco metal-report metal-timing metal-equivalence \
-  metal-layers metal-layers-case release-1.3-scratch
+  metal-layers metal-layers-case metal-cases release-1.3-scratch
 
 release-1.3-tree:
 	$(call patched_tree,$(TREE_1_3),$(METAL_PATCHES))
@@ -155,12 +155,40 @@ METAL_LAYERS_CASE := $(BUILD)/release_1_3_layers_case
 metal-layers-case:
 	rm -rf $(METAL_LAYERS_CASE)
 	$(PYTHON_EXE) $(ROOT)/tests/cases/gds/move_one_cell.py $(METAL_BASE).gds $(METAL_LAYERS_CASE)
-	@$(PYTHON_EXE) $(ROOT)/scripts/gds_layers.py --before $(METAL_BASE).gds --after $(METAL_LAYERS_CASE)/$(DESIGN).gds \
+	@$(PYTHON_EXE) $(ROOT)/scripts/gds_layers.py --before $(METAL_BASE).gds --after $(METAL_LAYERS_CASE)/$(notdir $(METAL_BASE)).gds \
 	  --expect-only $(subst $(space),$(comma),$(METAL_WIRING_LAYERS)) --out $(METAL_LAYERS_CASE)/layers.txt \
 	  > $(METAL_LAYERS_CASE)/layers.log 2>&1; status=$$?; grep -E "^(LAYERS CHANGED|FAIL|PASS)" $(METAL_LAYERS_CASE)/layers.log; \
 	  if [ $$status -eq 0 ]; then echo "FAIL metal-layers-case: a moved cell passed the layer comparison"; exit 1; fi; \
 	  if ! grep -q "^FAIL layers changed outside" $(METAL_LAYERS_CASE)/layers.log; then echo "FAIL metal-layers-case: no verdict on the layers"; exit 1; fi; \
 	  echo "PASS metal-layers-case: the moved cell fails the layer comparison as it must"
+
+# Each check of the stage fails on a bad input from tests/cases/metal: an expected list that lacks an endpoint, a plan
+# judged against the unchanged RTL, a DEF with one cell moved, and a timing view whose uncertainty no path meets
+METAL_CASES_DIR := $(BUILD)/release_1_3_metal_cases
+METAL_CASE_FAILS = if [ $$status -eq 0 ]; then echo "FAIL $(1): passed, but must fail"; exit 1; fi; \
+  grep -q "$(2)" $(METAL_CASES_DIR)/$(1).log || { echo "FAIL $(1): no \"$(2)\" in its log"; exit 1; }; \
+  echo "$(1): fails as it must"; grep -m2 "$(2)" $(METAL_CASES_DIR)/$(1).log | sed 's/^/    /'
+metal-cases:
+	rm -rf $(METAL_CASES_DIR)
+	mkdir -p $(METAL_CASES_DIR)
+	@python3 $(ROOT)/eco/changed_points.py --frozen $(SYNTH_NETLIST) --new $(TREE_1_3_SYNTH) --lib $(SYNTH_LIB_FILES) \
+	  $(METAL_DIRECTED) --expect $(ROOT)/tests/cases/metal/endpoints_missing_one.txt --out $(METAL_CASES_DIR)/changes.txt \
+	  > $(METAL_CASES_DIR)/endpoints_missing_one.log 2>&1; status=$$?; \
+	  $(call METAL_CASE_FAILS,endpoints_missing_one,^FAIL changed$(comma) but not expected)
+	@cd $(ROOT)/eco && python3 metal_edits.py --base $(METAL_BASE).v --def $(METAL_BASE).def --new $(SYNTH_NETLIST) \
+	  --changes $(METAL_CHANGES) --lib $(SYNTH_LIB_FILES) --prefix $(METAL_PREFIX) $(METAL_DIRECTED) \
+	  --edits $(METAL_CASES_DIR)/edits.tsv --tcl $(METAL_CASES_DIR)/edits.tcl > $(METAL_CASES_DIR)/plan_unchanged_rtl.log 2>&1; \
+	  status=$$?; $(call METAL_CASE_FAILS,plan_unchanged_rtl,differs from the new netlist)
+	@test ! -e $(METAL_CASES_DIR)/edits.tcl || { echo "FAIL plan_unchanged_rtl: a failed plan wrote its edits"; exit 1; }
+	@python3 $(ROOT)/tests/cases/metal/move_component.py $(METAL_FINAL).def $(METAL_CASES_DIR)/moved.def \
+	  > $(METAL_CASES_DIR)/move.log && python3 $(ROOT)/eco/metal_report.py --base $(METAL_BASE).def \
+	  --final $(METAL_CASES_DIR)/moved.def --nets $(METAL_WORK)/edit.nets > $(METAL_CASES_DIR)/cell_moved.log 2>&1; \
+	  status=$$?; $(call METAL_CASE_FAILS,cell_moved,^FAIL 1 cells changed)
+	@MOONBOW_ROOT=$(ROOT) CHECK_LIB_FILES="$(METAL_CORNER_LIBS_SS)" CHECK_LEF_FILES="$(METAL_LEFS)" CHECK_DEF=$(METAL_FINAL).def \
+	  CHECK_SPEF=$(call extracted_spef,$(METAL_FINAL).def) CHECK_SDC=$(ROOT)/constraints/$(DESIGN)_func.sdc \
+	  SIGNOFF_MODE=func CHECK_CORNER=SS METAL_PREFIX=$(METAL_PREFIX) CHECK_CASE=$(ROOT)/tests/cases/metal/timing_miss.tcl \
+	  $(METAL_RUN) $(ROOT)/eco/metal_timing.tcl > $(METAL_CASES_DIR)/timing_miss.log 2>&1; status=$$?; \
+	  $(call METAL_CASE_FAILS,timing_miss,^FAIL setup SS)
 
 # The tree's flow from scratch on the patched copy, at the footprint: the next full-layer release's starting point,
 # neither signed off nor released
