@@ -144,10 +144,12 @@ metal-equivalence:
 
 # The masks that the change remakes: the two releases' GDS compared layer by layer, with each layer's shapes merged.
 # The hand-off GDS is a copy of the final GDS (make handoff).
-METAL_LAYERS_REPORT := $(BUILD)/release_1_3.layers.txt
+METAL_LAYERS_REPORT ?= $(BUILD)/release_1_3.layers.txt
+METAL_LAYERS_BEFORE ?= $(METAL_BASE).gds
+METAL_LAYERS_AFTER  ?= $(METAL_FINAL).gds
 METAL_WIRING_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 metal-layers:
-	$(PYTHON_EXE) $(ROOT)/scripts/gds_layers.py --before $(METAL_BASE).gds --after $(METAL_FINAL).gds \
+	$(PYTHON_EXE) $(ROOT)/scripts/gds_layers.py --before $(METAL_LAYERS_BEFORE) --after $(METAL_LAYERS_AFTER) \
 	  --expect-only $(subst $(space),$(comma),$(METAL_WIRING_LAYERS)) --out $(METAL_LAYERS_REPORT)
 
 # The comparison must fail on a copy of the base GDS with one cell moved
