@@ -11,7 +11,11 @@ status registers of the interface) were reviewed once more (C7 to C15).
 The plan for release 1.2 (the released RTL in the tree, the block rebuilt from
 scratch at release 1.1's outline and pins, and spare cells) was reviewed
 before work began (E1 to E5), and its changed sections of the specification
-once written (F1 to F14). Each finding below was shown with a failing case, and
+once written (F1 to F14). The plan for release 1.3 (a metal-only change on
+release 1.2's layout: eight status counters that saturate, and ``ID`` version
+2) was reviewed before work began (G1 to G7), and its changed sections (status
+counters, the register table and the metal-only procedure with its scripts)
+once written (H1 to H7). Each finding below was shown with a failing case, and
 the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
 not run yet.
@@ -398,7 +402,8 @@ not run yet.
      - low
      - The integration notes add ``layers`` with M1, V7, M8, V8 and M9 to
        such an ECO's ``[frozen]`` table.
-     - not run: no metal-only ECO yet
+     - replaced by G4 and H2 (release 1.3): M1 cannot be held, and the grid
+       below V7 is held by the DEF comparison
    * - F12
      - The clock round divided by the count of launching registers, which is
        0 for an SRAM pin that no register of its clock drives.
@@ -422,3 +427,139 @@ not run yet.
        check measures it.
      - floorplan of run r17 (51.9%); seen to stop with a window of 53% to
        54% (run r15)
+   * - G1
+     - The plan edited ``rtl/`` and ``tb/`` in the tree and reused the main
+       sign-off configuration, where an ECO keeps the frozen design's sources
+       and has a configuration of its own.
+     - high
+     - The tree stays at release 1.2. The RTL, document and bench changes
+       are patches in ``eco/`` that ``make release-1.3-tree`` applies to a
+       copy. The change has its own configuration with the locked limits, a
+       ``[frozen]`` table and goals of zero cells added, removed, resized and
+       moved.
+     - ``make release-1.2-base`` (the tree rebuilds release 1.2's DEF byte for
+       byte); sign-off on the change's configuration, runs r18 and r20
+   * - G2
+     - Saturation in the D path changes every counter D pin, beyond the ring
+       node's spares. A counter at 0xFFFF would still open its gate, and
+       ``RE_DROPPED`` held full would start a snapshot about every 67 ns with
+       no change.
+     - high
+     - The held term goes on each counter gate's enable, and the snapshot
+       request is built from those enables: an AOI gate and an inverter per
+       counter, with the all-ones detect from the incrementer's carry.
+     - the ring node's unit bench (gates closed, no flag or snapshot at full
+       counters); the ``backpressure`` run with ``+activity`` (gates quiet
+       while ``RE_DROPPED`` is full); the edit list of run r18
+   * - G3
+     - Saturating all nine counters stops ``OCC_DONE`` after 65,535
+       occasions, and software that follows progress by its differences would
+       stop too.
+     - high
+     - ``OCC_DONE`` keeps wrapping; the eight drop and error counters
+       saturate.
+     - the ring node's unit bench (``OCC_DONE`` through its wrap); the
+       register table
+   * - G4
+     - Held ``M1`` fails on the first spare used, since sign-off counts each
+       new V1 via as a change of M1, and an ``except`` entry for a used spare
+       names no change, since ``base_layers`` compares masters and places.
+     - high
+     - ``layers = ["V7", "M8", "V8", "M9"]``, no spare under ``except``, and
+       M1 reported from the merged per-layer GDS comparison. The integration
+       notes are corrected.
+     - sign-off's ``frozen`` check on the change (9 items passed, run r18);
+       ``make metal-layers`` and its bad case ``make metal-layers-case``
+   * - G5
+     - The endpoint comparison on 2,048 random patterns would miss both
+       changes: saturation shows only with sixteen counter bits at 1, and the
+       ID only on a read of one address.
+     - high
+     - The expected endpoints are listed from the RTL change
+       (``eco/release_1_3_endpoints.txt``) and confirmed on directed
+       patterns: every ring address with every valid, write and acknowledge,
+       and each counter at all ones in half the patterns. The stage stops if
+       the list differs.
+     - ``make metal-points``: random patterns alone found 0 changed
+       endpoints, the directed ones exactly the 11 listed; a list missing one
+       fails (run r18)
+   * - G6
+     - The flow's repair rounds and clock round change cells, which breaks
+       ``base_layers``, and with them off nothing repairs a miss, with FF hold
+       at +6.0 ps (functional) and +5.1 ps (shift) in release 1.2.
+     - medium
+     - The stage runs neither. It times the change on sign-off's extraction
+       at SS, TT and FF in both modes and stops on a miss or a changed cell;
+       a miss would get a named edit. The other nets' wiring is held.
+     - ``make metal-timing`` and sign-off's slack and ``frozen`` checks (run
+       r18: no miss, no edit needed)
+   * - G7
+     - Only ``RE_DROPPED`` can reach 0xFFFF in a top-level run, so a drawn
+       mutant in another counter's saturation survives the bench.
+     - medium
+     - A survivor gets a better test, and the release bar is checked on the
+       release run's draw. A survivor that no top-level run can reach, if it
+       took the count below the bar, would be listed with the unit bench that
+       catches it.
+     - sign-off's mutant check: the draw of runs r18 and r20 holds no mutant
+       in the saturation logic (29 of 30 caught, 26 of 30 by the design's own
+       runs against a bar of 85%); the ring node's unit bench drives all nine
+       counters past 0xFFFF
+   * - H1
+     - The stage piped the edit planner and the DEF comparison into ``tee``,
+       so their failures did not stop it, and the planner wrote its edits
+       before it judged them. A plan whose endpoint differed from the new
+       netlist would have been routed and passed.
+     - high
+     - No step's status is masked; the planner writes its edits only when
+       the plan passes; the DEF comparison is a target of its own that
+       ``make signoff`` runs again.
+     - ``make metal-eco`` of run r18 (each step's status is the recipe's)
+   * - H2
+     - The power grid also has M1 and M2 rails, M5 to M7 straps and V1 to V6
+       vias, which the ``[frozen]`` layers do not hold, while the notes said
+       V7 to M9 were the grid.
+     - medium
+     - The DEF comparison fails on any change of the special wiring on any
+       layer, and ``make signoff`` runs it; the notes and the configuration
+       say which check holds which layers.
+     - ``make metal-report`` (grid and pins unchanged, run r18)
+   * - H3
+     - The directed patterns try each ring address once, with one random
+       register state, so a wrong edit in a read path passed the planner's
+       judgement in about three seeds of four in a trial.
+     - medium
+     - The stage proves the final netlist equivalent to the patched RTL
+       before it times the layout, and stops otherwise.
+     - ``make metal-equivalence`` inside ``make metal-eco`` (EQUIVALENT, run
+       r18)
+   * - H4
+     - The database built from the DEF lost the spares' dont_touch marks
+       (765 spare cells and 51 tie nets), and a used spare, which keeps its
+       name, would be taken again as free by a later change.
+     - medium
+     - The marks are copied from the base database; a spare is free only
+       while its inputs are on its tie net and its output drives nothing; the
+       specification says so.
+     - ``make metal-eco`` (774 cells and 51 nets marked again, run r18)
+   * - H5
+     - ``OCC_DONE`` wraps after 0.44 s at 32 hypotheses or fewer, where the
+       RE input sets the rate, not only after 1.7 s at 128.
+     - medium
+     - The specification and the register notes give both times and a read
+       interval under 0.4 s.
+     - the specification, "Ring node"
+   * - H6
+     - The saturation example assumed an RE every 8 ns, faster than
+       clk_smp's 8.138 ns.
+     - low
+     - One RE per clk_smp cycle, 0.53 ms to 0xFFFF.
+     - the specification, "Ring node"
+   * - H7
+     - The notes offered a spare buffer for a hold miss, which the rules
+       would rename as a hold buffer, a change of cell in a metal-only layout,
+       and the hold-buffer check counts hold buffers by name.
+     - low
+     - A metal-only change renames no cell; a spare buffer for hold needs the
+       hold-buffer check extended first. Release 1.3 needs none.
+     - the specification, "Spare cells"; no spare buffer is used

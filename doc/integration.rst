@@ -338,40 +338,83 @@ Changes after tape-out
 ----------------------
 
 The layout carries spare cells (see the specification, "Spare cells"), so a
-small logic change can be made in metal only. Such a change keeps every cell
-and fill in its place and may touch only the signal layers above the cells:
-M2 to M7 and the vias V1 to V6. M1, V0 and the layers below belong to the
-cells, and M8 and M9 to the power grid. Sign-off's ``[frozen]`` table checks
-the cells with ``keep = ["base_layers", ...]`` against the released DEF, and
-the held wiring with ``layers = ["M1", "V7", "M8", "V8", "M9"]``, since
-base_layers alone compares cells and fill, not wires.
+small logic change can be made in metal only. Such a change keeps every cell,
+tap and decap with its master and in its place, and changes only the signal
+wiring: M2 to M7, the vias V1 to V6, and the M1 landing under each new V1 via.
+V0 and the layers below belong to the cells alone. The power grid has the M1
+and M2 rails, the straps on M5 to M9 and the vias between them, and it must
+keep every shape. V7 to M9 carry nothing but the grid. Release 1.3 is such a
+change on release 1.2's layout.
 
-The functional ECO stage (``eco/eco.mk``) makes such a change from an RTL
-change. It rebuilds the released layout at its own commit, synthesizes the
-changed RTL of the tree, compares the two netlists by function
-(``eco/changed_points.py``) to find the changed register, clock-gate and
-macro inputs, copies their fan-in cones into the routed database
-(``eco/functional_eco.tcl``), removes logic that drives nothing any more,
-routes the changed nets again and runs the repair rounds. Its base is given
-by variables, for example for a change on release 1.2::
+A metal-only change is made by its own stage on the released layout
+(``eco/metal_eco.mk``), in these steps:
 
-  make functional-eco-final ECO_BASE_COMMIT=<release 1.2 commit> \
-    ECO_BASE_TARGET=eco ECO_NAME=release_1_3 ECO_PREFIX=eco13_ \
-    ECO_BASE_LAYOUT=build/flow/results/asap7/moonbow_slr/eco/6_final \
-    ECO_BASE_CHAINS=build/flow/results/asap7/moonbow_slr/base/moonbow_slr.scan_chains.txt
-  make eco-equivalence ECO_NAME=release_1_3
+1. The tree rebuilds the released layout (``make eco``), and the stage checks
+   that its DEF equals the released one byte for byte.
+2. The endpoints that the RTL change alters are listed by hand from the
+   change, for release 1.3 in ``eco/release_1_3_endpoints.txt``. The two
+   synthesized netlists are then compared on directed patterns
+   (``eco/changed_points.py``): every address of the register ring with
+   every valid, write and acknowledge, and each status counter at all ones
+   in half the patterns. The stage stops unless the changed endpoints are
+   exactly the listed ones. Random patterns alone would miss both changes of
+   release 1.3, since saturation shows only with sixteen counter bits at 1
+   and the ID only on a read of one address.
+3. ``eco/metal_edits.py`` plans the edits on the routed netlist. A spare is
+   free while every input is on its island's tie net and its output drives
+   nothing, since a used spare keeps its name. Each edit
+   builds its function from nets that the layout already has (the counter's
+   carry into bit 15, its top bit, the event flop's output) on a spare of
+   the island nearest to the cells it joins, with the spare's inputs cut from
+   the island's tie cell. Spares that stay unused keep their inputs tied. The
+   plan is judged by simulating the edited netlist and the new synthesized
+   netlist on the same directed patterns: the listed endpoints must match,
+   and no other endpoint that an edit reaches may change.
+4. The edits are made on the base DEF, and the nets whose pins changed lose
+   their wires (``eco/metal_edit.tcl``). In a scratch session every other
+   net becomes a special net with its wires as fixed shapes, so that the
+   router cannot move neighbours or clock trunks, and the changed nets are
+   routed on M2 to M7 (``eco/metal_route.tcl``). Only their wiring is taken
+   back into the DEF (``eco/metal_splice.py``). The dont_touch marks of the
+   spares and their tie nets, which a DEF does not carry, are set again from
+   the base database.
+5. The stage runs no repair round and no clock round, since these repair
+   only by adding, resizing or swapping cells. It compares the final DEF with
+   the base (``eco/metal_report.py``: every cell's master, place and
+   orientation, the grid and the pins), checks again on the final netlists
+   that only the listed endpoints changed, proves the final netlist
+   equivalent to the patched RTL, and times the layout on
+   parasitics extracted as sign-off extracts them, at SS, TT and FF in both
+   modes, one session each (``eco/metal_timing.tcl``). It stops on any
+   failed step, negative slack or changed cell. A miss that the change
+   causes would get a named edit of its own (an inverter pair, another
+   spare, or another route; a spare buffer for hold would first need the
+   hold-buffer check to count it, see the specification, "Spare cells").
 
-Today the stage places the copied cells as new cells, which needs every
-mask; that is how release 1.1 was made on release 1.0's layout. For a
-metal-only change it would map each copied gate onto the nearest free spare
-of the same function (or build it from a NAND2, NOR2, inverter, AOI or OAI
-spare), nearest to the centre of the cone's inputs and outputs, cut the
-spare's inputs from their tie cells and route the new nets, and leave every
-other spare as it is. A new flop takes the nearest free spare flop of the
+The stage's comparison of the DEFs also fails if the special wiring of the
+grid changed on any layer (``make metal-report``, which ``make signoff`` runs
+again), since sign-off's ``[frozen]`` table cannot hold the grid below V7
+without holding the signal wiring there too. The change has its own sign-off
+configuration with the same limits. Its ``[frozen]`` table takes the released
+DEF as its start, keeps ``base_layers``, ports, pins, pin order and outline,
+and holds every shape of V7, M8, V8 and M9. M1 cannot be held there: sign-off
+counts a via on each layer it joins, so every new V1 via shows as a change of
+M1. No spare is
+listed under ``except`` either, because ``base_layers`` compares masters and
+places, not connections, so a used spare is no change. The change's own
+targets are zero cells added, removed, resized and moved. The masks to remake
+are read from the two releases' GDS, compared layer by layer with each
+layer's shapes merged (``make metal-layers``).
+
+A change that needs a new flop would take the nearest free spare flop of the
 same clock: its clock pin is already a sink of that clock's tree, its scan
 enable joins the nearest ``scan_en`` leaf net, and it is spliced into the
 nearest chain after a flop of the same clock that is not the chain's last,
-with the chain file written again, as ``functional_eco.tcl`` does for a new
-flop today. Sign-off then runs
-with a ``[frozen]`` table that keeps ``base_layers`` and lists the spares
-taken under ``except``.
+with the chain file written again. The chains must then stay within 10% of
+each other, with shift hold met at FF on every chain. Release 1.3 needs no
+spare flop.
+
+A change too large for the spares is made by the functional ECO stage
+(``eco/eco.mk``), which copies the changed cones into the routed database as
+new cells and runs the repair rounds. That needs every mask, and is how
+release 1.1 was made on release 1.0's layout.

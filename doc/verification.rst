@@ -370,6 +370,55 @@ and ``param_window`` inverted, which moves the configuration sample of the
 next occasion about 800 cycles earlier, inside the 1 us that the interface
 allows a configuration write to reach clk_core.
 
+Release 1.3
+-----------
+
+Release 1.3's bench changes are a patch (``eco/release_1_3_bench.patch``)
+that ``make release-1.3-tree`` applies with the RTL patch to a copy of the
+tree, and ``make test`` runs that copy's bench, coverage, mutants and unit
+benches under the change's sign-off configuration. They were written from the
+changed specification by an author who did not write the RTL change:
+
+* The model's eight drop and error counters saturate at 0xFFFF, and
+  ``OCC_DONE`` wraps. ``ID`` is 0x4D02_0008, checked on every read.
+* ``backpressure`` reads ``RE_DROPPED`` over the ring after its 65,573 REs
+  outside an occasion and expects 0xFFFF. It then disables the block, drops
+  1,024 more REs and reads 0xFFFF again. With ``+activity`` any edge of
+  ``RE_DROPPED``'s gate or of the two status snapshot gates in that window
+  is a failure.
+* The ring node's unit bench drives all nine counters to 0xFFFF, sends
+  events to the eight full ones alone and together for 200 cycles (no gate
+  edge, no flag, request or snapshot, values held), then all nine in one
+  cycle (``OCC_DONE`` wraps to 0 with one gate edge and one snapshot, the
+  eight stay), and clears them all with a core reset.
+
+Each new check fails on release 1.2's RTL, with the bench built against it:
+``ID reads 4d010008, expected 4d020008``, ``RE_DROPPED reads 37, expected
+65535``, 1,096 gate edges in the full-counter window under ``+activity``,
+and 45 failures in the unit bench (for example ``gate of counter 1 opened
+201 times at 0xFFFF``). On release 1.3's RTL all twelve runs pass in 16 to
+19 s of simulation, the thirteen activity runs pass, and the ten unit
+benches pass. Sign-off's coverage stays at 100% of lines and branches. Its
+mutants (run r18): 29 of 30 caught, 26 of 30 by the design's own runs
+against a release bar of 85%, and 20 of 20 in control logic. The survivor
+is ``fraction_setup`` again. The draw holds no mutant in the saturation
+logic. Only ``RE_DROPPED`` reaches 0xFFFF in a top-level run, so a mutant
+in another counter's saturation would survive the top-level bench and be
+caught only by the ring node's unit bench, which sign-off does not run.
+
+The metal-only stage judges its own steps (see the integration notes,
+"Changes after tape-out"), and ``make metal-cases`` shows each of its checks
+failing on a bad input from ``tests/cases/metal``: an expected endpoint list
+that lacks ``ring_out_data[17]``, a plan judged against the unchanged RTL
+(which also writes no edits), a DEF with one cell moved by one site, and the
+timing check with a setup uncertainty that no path meets. ``make
+metal-layers-case`` moves one cell in a copy of the base GDS, and the layer
+comparison fails on the cell's own layers (well, fin, gate, active, the
+local interconnect, V0, M1, the threshold layer and the cell boundary), while
+M2 to M7 are unchanged. With 2,048 random
+patterns alone the endpoint comparison finds no changed endpoint of this
+change, and with the directed patterns exactly the eleven listed.
+
 Unit benches
 ------------
 
@@ -444,3 +493,10 @@ Not checked
   netlist and not from sign-off's random starts.
 * The work-gate bound for a single detection. The bench bounds the sum over
   a run.
+* Saturation of the seven counters other than ``RE_DROPPED`` in a top-level
+  run. No run of the bench's length fills them; the ring node's unit bench
+  covers them.
+* The metal-only stage's endpoint and plan comparisons on patterns alone.
+  They try each ring address once, with one random state of the registers, so
+  the stage proves the final netlist equivalent to the patched RTL before it
+  times the layout, and that proof decides.
