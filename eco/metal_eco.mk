@@ -50,7 +50,7 @@ define patched_tree
 endef
 
 .PHONY: release-1.3-tree release-1.3-synth release-1.2-base metal-points metal-eco metal-report metal-timing metal-equivalence \
-  metal-layers metal-layers-case metal-cases release-1.3-scratch
+  metal-layers metal-layers-case metal-cases metal-picture release-1.3-scratch
 
 release-1.3-tree:
 	$(call patched_tree,$(TREE_1_3),$(METAL_PATCHES))
@@ -151,6 +151,13 @@ METAL_WIRING_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 metal-layers:
 	$(PYTHON_EXE) $(ROOT)/scripts/gds_layers.py --before $(METAL_LAYERS_BEFORE) --after $(METAL_LAYERS_AFTER) \
 	  --expect-only $(subst $(space),$(comma),$(METAL_WIRING_LAYERS)) --out $(METAL_LAYERS_REPORT)
+
+# Picture of the change: its region of the final layout, the spares used and the routed nets' wiring by layer
+METAL_PICTURE := $(FLOW_BUILD)/$(DESIGN).metal_eco.png
+metal-picture:
+	$(PYTHON_EXE) $(ROOT)/scripts/draw_metal_eco.py --def $(METAL_FINAL).def --lef $(PICTURE_LEFS) \
+	  --edits $(METAL_WORK)/edits.tsv --nets $(METAL_WORK)/edit.nets --out $(METAL_PICTURE) \
+	  --title "$(DESIGN) release 1.3: the metal-only change on release 1.2's layout"
 
 # The comparison must fail on a copy of the base GDS with one cell moved
 METAL_LAYERS_CASE := $(BUILD)/release_1_3_layers_case
