@@ -178,3 +178,34 @@ a record beside this file.
      - 0
      - 7,263
      - 54,741
+   * - `r18 <r18-metal-only-change.rst>`_
+     - release 1.3's metal-only change on release 1.2's layout: endpoints,
+       edits on 19 spares, held routing, sign-off on the change's
+       configuration; review fixes
+     - +28.3 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0 (51 nets, held routing)
+     - 0
+     - 7,263
+     - 54,741
+   * - `r19 <r19-release-1-3-rtl-from-scratch.rst>`_
+     - the tree's flow on release 1.3's RTL from scratch at the footprint;
+       GDS, not signed off
+     - +40.0 (sign-off slack only)
+     - 0
+     - +5.4 (sign-off slack only)
+     - 0
+     - not run
+     - 7,344
+     - see record
+   * - `r20 <r20-release.rst>`_
+     - release 1.3 run from a clean clone: CI, whole sign-off with the
+       metal-only change, release bars, hand-off; all pass
+     - +28.3 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0 (51 nets, held routing)
+     - 0
+     - 7,263
+     - 54,741
