@@ -557,8 +557,10 @@ not run yet.
      - the specification, "Ring node"
    * - H7
      - The notes offered a spare buffer for a hold miss, which the rules
-       would rename as a hold buffer, a change of cell in a metal-only layout,
-       and the hold-buffer check counts hold buffers by name.
+       would rename as a hold buffer, a change of cell in a metal-only layout.
+       The hold-buffer check counts the repair's buffers by name and delay
+       cells by master, so a spare BUFx2 kept under its name would go
+       uncounted.
      - low
      - A metal-only change renames no cell; a spare buffer for hold needs the
        hold-buffer check extended first. Release 1.3 needs none.

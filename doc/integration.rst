@@ -4,10 +4,36 @@ Moonbow-SLR integration notes
 These notes are for the chip team that places ``moonbow_slr`` between the OFDM
 demodulator and the L1 subsystem. Port behaviour is in the interface
 specification. This page covers the views, the pins, the clocks, the resets,
-test and power, with the figures of release 1.2 (release run r17). Release
-1.2 keeps release 1.1's outline, pins and pin order exactly, so its LEF is a
-drop-in for release 1.1's, and holds the mean insertion of clk_core and
-clk_fab on release 1.1's figures.
+test and power, with the figures of release 1.3 (release run r20). Release
+1.3 is a metal-only change on release 1.2's layout, which kept release 1.1's
+outline, pins and pin order exactly and held the mean insertion of clk_core
+and clk_fab on release 1.1's figures.
+
+Release 1.3 for the chip
+------------------------
+
+* ``ID`` reads 0x4D02_0008 (version 2, was 1).
+* The eight drop and error counters saturate at 0xFFFF until a core reset,
+  and ``OCC_DONE`` keeps wrapping; software that follows ``OCC_DONE`` by
+  differences must read it at least every 0.4 s (interface specification,
+  "Registers").
+* Masks: M2 to M6 and V1 to V5 changed, ten masks in all. M1, M7, V6 and
+  every layer of the cells (V0 and below) and of the grid above M7 are
+  unchanged, from the hand-off GDS of both releases compared layer by layer
+  with each layer's shapes merged (``make metal-layers``, run r20).
+* Every cell keeps its master and place, so the clock trees are release
+  1.2's: the insertion delays below did not move, beyond the coupling of the
+  new wires to their neighbours (under 0.1 ps at the registers' means).
+* The outline, LEF pins and pin order equal release 1.2's (hand-off
+  read-back, run r20). The LEF has the same pins, shapes and obstructions as
+  release 1.2's; only the order of its pin blocks changed.
+* Port timing is release 1.2's but for one figure: the worst shift-mode
+  input hold at FF, at ``fab_ctx_req_data[83]``, is +4.6 ps against +5.1 ps.
+  Sign-off counts the input delay from the register nearest the mean clock
+  arrival, and the new wires' coupling moved that choice from lane 1's
+  ``result_q[23]`` (132.0 ps) to lane 6's ``acc_q[26]`` (131.5 ps); no wire
+  of that path changed. The chip should take the new Liberty views, which
+  carry it.
 
 Hand-off views
 --------------
@@ -165,7 +191,7 @@ their change is given.
      - 155.0
      - 168.4 / 47.7
    * - clk_core
-     - 1.2 (r17)
+     - 1.2, 1.3 (r17, r20)
      - 256.7 (+1.8)
      - 286.1 / 73.4
      - 158.2 (+3.2)
@@ -177,7 +203,7 @@ their change is given.
      - 170.0
      - 178.0 / 13.6
    * - clk_fab
-     - 1.2 (r17)
+     - 1.2, 1.3 (r17, r20)
      - 271.7 (-0.2)
      - 282.9 / 50.8
      - 169.8 (-0.2)
@@ -189,7 +215,7 @@ their change is given.
      - 97.0
      - 101.1 / 12.9
    * - clk_smp
-     - 1.2 (r17)
+     - 1.2, 1.3 (r17, r20)
      - 141.4 (-6.9)
      - 146.7 / 10.9
      - 91.7 (-5.3)
@@ -201,7 +227,7 @@ their change is given.
      - 123.8
      - 127.2 / 11.0
    * - clk_ring
-     - 1.2 (r17)
+     - 1.2, 1.3 (r17, r20)
      - 219.5 (+16.1)
      - 224.0 / 18.1
      - 133.0 (+9.2)
@@ -318,7 +344,7 @@ chain file marks each). 28 lockup latches (``DLLx1``) sit where a chain
 passes from one clock tree to another; they keep their input's polarity. The
 reset synchronizers' flops are not in the chains. The chain order comes with
 the netlist. Shift-mode hold at FF is met on every chain, with +6.0 ps on the
-worst (run r17). The 102 spare flops (``spare_*``) are on no chain; an ECO
+worst (runs r17 and r20). The 102 spare flops (``spare_*``) are on no chain; an ECO
 that uses one splices it into a chain and writes the chain file again.
 
 Power
@@ -327,7 +353,7 @@ Power
 Power and ground enter on M9 block pins. The static IR drop within the block
 is at most 3% per rail, counting every SRAM at 3 mW when active, with the
 supplies fed at a proposed bump array of 45 points per rail: 2.21% on VDD and
-2.73% on VSS (run r17). The chip's drop above the M9 pins adds to this, so
+2.73% on VSS (runs r17 and r20). The chip's drop above the M9 pins adds to this, so
 the chip's budget must keep the block's 3% apart from its own share. Power on
 the workload at TT is 99.2 mW, of which 85.0 mW is the SRAMs (45 mW from the
 3 mW each that the specification states, and 40 mW from the SRAM views'

@@ -9,6 +9,72 @@ that resolves the carrier-cycle ambiguity and fuses the phase with the
 round-trip delay. It is one flat ASAP7 block at 1.0 GHz, a 392.85 x 90.72 um
 strip with about 49,700 placed cells and 15 SRAM macros.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change on release 1.2's layout (release run
+r20). Every cell, tap and decap keeps its master and place, and only the
+signal wiring changes.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The status counters were 16 bits wide and wrapped. ``RE_DROPPED`` counts every
+RE that arrives while the block is disabled, so it wrapped after 65,536 REs,
+about half a millisecond, and a read then showed a small count. This was a
+review finding on the register map. Release 1.3 makes the eight drop and
+error counters (``OCC_NO_DESC``, ``OCC_TAG_MISMATCH``, ``OCC_TRUNCATED``,
+``OCC_RESET``, ``DESC_DROPPED``, ``PROFILE_WAITS``, ``RE_DROPPED``,
+``CTX_ERRORS``) saturate at 0xFFFF until the core reset clears them.
+``OCC_DONE`` keeps wrapping, because software follows progress by its
+differences; it must be read at least every 0.4 s. A full counter keeps its
+clock gate closed and starts no status snapshot. ``ID`` reads 0x4D02_0008
+(version 2), so software can tell the revision.
+
+* The tree keeps release 1.2's sources. The RTL, specification and interface
+  changes and the bench changes are patches in ``eco/``, applied to a copy.
+* The metal-only stage confirms the eleven changed endpoints on directed
+  patterns, maps the change onto 19 spare gates in six islands (AOI21,
+  AOI22, OAI21, NAND2, NOR2 and inverters), routes the 51 changed nets with
+  every other wire held, and proves the result equivalent to the new RTL.
+* The masks to remake are M2 to M6 and V1 to V5. M1, M7, every layer of the
+  cells and the grid's layers above M7 are unchanged.
+
+The bench reads ``RE_DROPPED`` at 0xFFFF over the ring, with its gate and the
+snapshot gates quiet while it stays full, and checks ``ID`` on every read;
+the ring node's unit bench drives every counter past 0xFFFF and ``OCC_DONE``
+through its wrap. Each new check failed on release 1.2's RTL. A review of the
+plan (G1 to G7) and of the changed sections (H1 to H7) is entered in the
+design review page. The tree's flow run once from scratch on the new RTL
+(run r19) met every target that it judged.
+
+Figures
+~~~~~~~
+
+SIGNOFF PASS on the change's configuration with and without the release
+bars, ``signoff/pending`` empty, every own check passing, 0 cells added,
+removed, resized or moved, and the final netlist equivalent to the patched
+RTL (run r20). Setup +28.3 ps at SS and hold +6.0 ps (functional) and +4.6
+ps (shift) at FF, against release 1.2's +28.3, +6.0 and +5.1: the worst
+shift-mode hold, at a fabric input, moved with the reference register from
+which sign-off counts its input delay. The clock trees, hold buffers, SLVT
+share, IR and workload power are release 1.2's. 345.9 um of wire were added.
+The README gives every target against its figure, and r20 sets both releases
+side by side.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The SRAM views are typical only, so SRAM slacks, power and IR are
+  estimates.
+* One mutant (``fraction_setup``) survives, since it changes no output that
+  the specification fixes.
+* Only ``RE_DROPPED`` reaches 0xFFFF in a top-level run; the other seven
+  counters' saturation is covered by the ring node's unit bench alone.
+* The 102 spare flops are clocked while the block is idle.
+* A spare buffer used for hold in a later metal-only change would not be
+  counted by the hold-buffer check until the check is extended.
+
 Release 1.2
 -----------
 

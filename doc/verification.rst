@@ -399,10 +399,14 @@ and 45 failures in the unit bench (for example ``gate of counter 1 opened
 201 times at 0xFFFF``). On release 1.3's RTL all twelve runs pass in 16 to
 19 s of simulation, the thirteen activity runs pass, and the ten unit
 benches pass. Sign-off's coverage stays at 100% of lines and branches. Its
-mutants (run r18): 29 of 30 caught, 26 of 30 by the design's own runs
-against a release bar of 85%, and 20 of 20 in control logic. The survivor
-is ``fraction_setup`` again. The draw holds no mutant in the saturation
-logic. Only ``RE_DROPPED`` reaches 0xFFFF in a top-level run, so a mutant
+mutants (runs r18 and r20): 29 of 30 caught, 26 of 30 by the design's own
+runs against a release bar of 85%, and 20 of 20 in control logic. The
+survivor is ``fraction_setup`` again. Three more survive the design's own
+runs because they change only power, and the activity runs catch them: the
+work gate's and the parameter SRAM's enables stuck at 1, as before, and
+``!core_rst_n`` stuck at 1 in the new snapshot request, which keeps the
+snapshot running with every read still exact. The draw holds no mutant in
+the saturation logic. Only ``RE_DROPPED`` reaches 0xFFFF in a top-level run, so a mutant
 in another counter's saturation would survive the top-level bench and be
 caught only by the ring node's unit bench, which sign-off does not run.
 
