@@ -170,6 +170,11 @@ at FF runs from the descrambler's ``ev_occ_no_desc`` flop through the AOI21,
 the inverter and the enable NAND2 into counter 1's gate enable (+56.0 ps),
 limited by that short path, which the change made longer.
 
+After the run, ``signoff run signoff/moonbow_slr_release_1_3.toml --record``
+on the same layout gave SIGNOFF PASS (29 passed, the record written, not
+compared) and renewed ``runs/signoff.csv``: hold 5.105 to 4.568 ps,
+synthesized cells 40,109 to 40,791, wire 378,528 to 378,874 um.
+
 The hand-off LEF has the same 613 pins, shapes and obstructions as release
 1.2's (r17), with only the order of the pin blocks in the file changed, and
 the pin order equals release 1.2's line for line. Release 1.2's hand-off GDS
