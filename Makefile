@@ -16,8 +16,7 @@ help:
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
 	@echo "       make final-equivalence | idle-power | footprint | footprint-check"
 	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl-tree"
-	@echo "       make release-1.3-tree | release-1.2-base | metal-points | metal-eco | metal-timing | metal-equivalence"
-	@echo "       make metal-report | metal-layers | metal-layers-case | metal-cases | release-1.3-scratch"
+	@echo "       make release-1.3"
 
 # ============================================================================
 # Tests: the bench and mutants under sign-off, unit benches, and the CI sequence
@@ -41,9 +40,7 @@ test:
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
 	  "unit benches=$(MAKE) --no-print-directory unit" \
 	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
-	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
-	  "release 1.3 sources: bench, coverage and mutants=$(MAKE) --no-print-directory release-1.3-tree && signoff run $(RELEASE_1_3_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1_3" \
-	  "release 1.3 sources: unit benches=$(MAKE) --no-print-directory -C $(TREE_1_3) unit"
+	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -273,9 +270,7 @@ $(FINAL_GDS): $(ROUTED_ODB) $(ROOT)/flow/final_report.tcl $(ROOT)/flow/final_set
 # sign-off does.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
-# The released layout is release 1.3's, the metal-only change on the flow's layout (eco/metal_eco.mk). Its chains
-# are the flow's, since the change joins no flop to a chain.
-FINAL_LAYOUT ?= $(ORFS_WORK)/results/asap7/$(DESIGN)/release_1_3/6_final
+FINAL_LAYOUT ?= $(ECO_RESULTS)/6_final
 FINAL_CHAINS := $(ORFS_RESULTS)/$(DESIGN).scan_chains.txt
 ORFS_ECO     = $(ORFS_LAYOUT) FLOW_VARIANT=eco
 ECO_ROUND    = run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
@@ -311,8 +306,8 @@ $(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_eco.tcl $(FUNC_
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-finish do-gds
 
-# Release 1.3, the metal-only change on release 1.2's layout
-include $(ROOT)/eco/metal_eco.mk
+# Release 1.3's layout, rebuilt at its commit
+include $(ROOT)/eco/release_1_3.mk
 
 # Picture of the routed design, after the ECO
 ROUTED_PICTURE := $(FLOW_BUILD)/$(DESIGN).routed.png
@@ -332,7 +327,7 @@ PICTURES := $(addprefix $(FLOW_BUILD)/$(DESIGN).,layout.png layout_small.png clo
 pictures: $(PICTURES)
 $(PICTURES) &: $(FINAL_LAYOUT).def $(ROOT)/scripts/draw_layout.py
 	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(FINAL_LAYOUT).def --lef $(PICTURE_LEFS) \
-	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.3, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
+	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.4, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
 	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
 # Parasitics of the final DEF extracted as sign-off extracts them, for the own checks. The layout tool's own
@@ -349,20 +344,20 @@ $(EXTRACTED_SPEF): $(FINAL_LAYOUT).def $(ROOT)/flow/handoff_spef.tcl
 	  || (tail -5 $(EXTRACTED_DIR)/spef.log; exit 1)
 	@test -s $(EXTRACTED_SPEF) || (echo "FAIL no SPEF in $(EXTRACTED_DIR)"; exit 1)
 
-# Footprint: die area, rows and signal pins of release 1.1's layout, which the floorplan reads. footprint writes it
-# again from that layout (make release-1.1 builds it), and footprint-check shows that it still equals the committed one.
+# Footprint: die area, rows and signal pins of release 1.3's layout, which the floorplan reads. footprint writes it
+# again from that layout (make release-1.3 builds it), and footprint-check shows that it still equals the committed one.
 FOOTPRINT := $(ROOT)/flow/footprint.def
-FOOTPRINT_NAME := release 1.1's final layout (run r14)
+FOOTPRINT_NAME := release 1.3's final layout (run r20)
 
 .PHONY: footprint footprint-check
-footprint: release-1.1
-	python3 $(ROOT)/scripts/footprint_def.py --def $(RELEASE_1_1_FINAL).def --out $(FOOTPRINT) --from-name "$(FOOTPRINT_NAME)"
+footprint: release-1.3
+	python3 $(ROOT)/scripts/footprint_def.py --def $(RELEASE_1_3_FINAL).def --out $(FOOTPRINT) --from-name "$(FOOTPRINT_NAME)"
 
-footprint-check: release-1.1
-	@python3 $(ROOT)/scripts/footprint_def.py --def $(RELEASE_1_1_FINAL).def --out $(BUILD)/footprint_check.def \
+footprint-check: release-1.3
+	@python3 $(ROOT)/scripts/footprint_def.py --def $(RELEASE_1_3_FINAL).def --out $(BUILD)/footprint_check.def \
 	  --from-name "$(FOOTPRINT_NAME)"
-	@cmp $(FOOTPRINT) $(BUILD)/footprint_check.def && echo "PASS footprint: flow/footprint.def equals the one written from release 1.1's layout" \
-	  || { echo "FAIL footprint: flow/footprint.def differs from the one written from release 1.1's layout"; exit 1; }
+	@cmp $(FOOTPRINT) $(BUILD)/footprint_check.def && echo "PASS footprint: flow/footprint.def equals the one written from release 1.3's layout" \
+	  || { echo "FAIL footprint: flow/footprint.def differs from the one written from release 1.3's layout"; exit 1; }
 
 # Equivalence of the final netlist with the RTL, in functional mode as for the placed design
 FINAL_EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/final_equivalence
@@ -390,26 +385,23 @@ idle-power:
 	python3 $(ROOT)/scripts/idle_power.py "release 1.2" build/idle_power_1_2/report.json "release 1.3" \
 	  build/idle_power/report.json 45.0 > $(BUILD)/idle_power.txt; status=$$?; cat $(BUILD)/idle_power.txt; exit $$status
 
-# The whole sign-off from a clean flow folder: release 1.2's layout from scratch, checked against the released DEF,
-# the metal-only change of release 1.3 on it, release 1.1's layout rebuilt from its commit for the footprint check,
-# sign-off on the change's configuration, the own checks with their bad cases, the footprint, the equivalence of the
-# final netlist with the patched RTL, and the layers that the change touched
+# The whole sign-off from a clean flow folder: the layout from scratch, release 1.3's layout rebuilt at its commit
+# for the [frozen] and footprint checks, sign-off at the grade's clocks and at the requirements' clocks, the own
+# checks with their bad cases, the footprint and the equivalence of the final netlist with the RTL
+SIGNOFF_1G_CONFIG := signoff/$(DESIGN)_1g.toml
 OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory metal-eco
-	$(MAKE) --no-print-directory release-1.1
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory extracted-spef
-	signoff run $(RELEASE_1_3_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	  signoff run $(SIGNOFF_1G_CONFIG) --out build/signoff_1g $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(FINAL_CHAINS) || status=1; \
 	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \
 	  $(MAKE) --no-print-directory footprint-check || status=1; \
-	  $(MAKE) --no-print-directory metal-report || status=1; \
-	  $(MAKE) --no-print-directory metal-equivalence || status=1; \
-	  $(MAKE) --no-print-directory metal-layers || status=1; \
-	  $(MAKE) --no-print-directory metal-layers-case || status=1; \
-	  $(MAKE) --no-print-directory metal-cases || status=1; exit $$status
+	  $(MAKE) --no-print-directory final-equivalence || status=1; exit $$status
 
 # ============================================================================
 # End of the flow section

@@ -297,14 +297,19 @@ the core domain within 1 us.
 Registers
 ---------
 
-All registers are 32 bits wide. The status counters are 16-bit counters in
-the core domain that wrap. A read of one returns a copy held in the ring
-domain, which is refreshed by a snapshot after every change of a counter and
-after a reset of either domain. A read returns counters at most 98 ns old,
-and the exact counters once none has changed for that long. For example, a
-read of ``OCC_DONE`` made 110 ns after an occasion was counted includes that
-occasion. A core reset clears the counters, and a reset of either domain
-clears the copy, which reads 0 until the snapshot after the reset.
+All registers are 32 bits wide. The status counters are 16-bit counters in the
+core domain. ``OCC_DONE`` wraps from 0xFFFF to 0, after 0.44 s at the fastest
+occasion rate, so software that takes its differences reads it at least every
+0.4 s. The other eight saturate: at 0xFFFF they stop and hold until a core
+reset, and an event that finds its counter at 0xFFFF is not counted and starts
+no snapshot. Software reads 0xFFFF as "at least 65,535". A read of one returns
+a copy held in the ring domain, which is refreshed by a snapshot after every
+change of a counter and after a reset of either domain. A read returns
+counters at most 98 ns old, and the exact counters once none has changed for
+that long. For example, a read of ``OCC_DONE`` made 110 ns after an occasion
+was counted includes that occasion. A core reset clears the counters, and a
+reset of either domain clears the copy, which reads 0 until the snapshot after
+the reset.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +323,8 @@ clears the copy, which reads 0 until the snapshot after the reset.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D01_0008
-     - 15:0 lane count (``LANES``, 8), 23:16 version 1, 31:24 0x4D
+     - 0x4D02_0008
+     - 15:0 lane count (``LANES``, 8), 23:16 version 2, 31:24 0x4D
    * - 0x01
      - ``CONTROL``
      - RW

@@ -38,6 +38,15 @@ scratch. The outline, rows and pins are release 1.1's footprint (see
 release 1.1's (see "Clock trees"), and the layout carries spare cells for a
 later metal-only change.
 
+Release 1.3 is a metal-only change on release 1.2's layout. The eight drop
+and error counters saturate at 0xFFFF in place of wrapping, ``OCC_DONE``
+still wraps, and the version field of ``ID`` reads 2 (see "Ring node"). The
+reason is a review finding on the register map: ``RE_DROPPED`` counts every
+RE that arrives while the block is disabled, so it wrapped after 65,536 REs,
+about half a millisecond at the sample rate, and a read then showed a small
+count. The change is built from spare cells and signal wiring alone (see
+"Spare cells").
+
 Data flow
 ---------
 
@@ -578,9 +587,24 @@ to and from clk_core by handshakes. The register map is in the interface
 specification.
 
 The nine status counters count in clk_core, and a register read returns a
-shadow copy in clk_ring. The copy is refreshed by a snapshot, which is taken
-only after a change. A flag in the core domain is set in every cycle in which
-a counter counts or the counters are reset, and it is held set while the core
+shadow copy in clk_ring. ``OCC_DONE`` wraps, because software follows
+progress by differences of it, and at full rate it would reach 0xFFFF after
+65,535 occasions: 1.7 s at 128 hypotheses, and 0.44 s at 32 hypotheses or
+fewer, where the RE input sets the rate (816 REs of 8.138 ns, 6.64 us an
+occasion). Software that takes differences must therefore read it at least
+every 0.4 s. The eight drop and error counters saturate: at
+0xFFFF a counter counts no more and holds its value until the core reset
+clears it. The hold term is on the counter's clock gate enable, so a full
+counter's gate stays closed when its event comes. The event also changes
+nothing, so it starts no snapshot, as the rules below and under "Clock gating
+and SRAM enables" require. For example, with the block disabled and one RE
+arriving in every clk_smp cycle (8.138 ns), ``RE_DROPPED`` reaches 0xFFFF
+about 0.53 ms after the core reset, and from then on its gate and the status
+crossing stay quiet.
+
+The copy is refreshed by a snapshot, which is taken only after a change. A
+flag in the core domain is set in every cycle in which a counter changes or
+the counters are reset, and it is held set while the core
 side of the status crossing is in reset. A reset of either domain holds both
 sides of the crossing in reset (see "Resets"), which clears the shadow and
 the handshake on the ring side and sets the flag, so a snapshot follows every
@@ -1095,11 +1119,15 @@ positions and length counted again. The neighbour is never a chain's last
 flop, so a new register cannot end a chain and break the chain-end rule under
 "Test". The ECO also renames the flop after the
 register that it becomes, since the functional ECO and sign-off's register
-checks know registers by their RTL names. The prefix thus marks unused spares
-only. A spare gate keeps its name, and the ECO lifts its dont_touch before it
-takes the gate's inputs off the tie net. A spare buffer used for a hold fix is
-renamed as a hold buffer (``hold`` and a number), so that the hold-buffer
-budget counts it.
+checks know registers by their RTL names. A spare gate keeps its name, and
+the ECO lifts its dont_touch before it takes the gate's inputs off the tie
+net. A used gate is therefore told from a free one by its connections: a
+spare is free while every input is on its island's tie net and its output
+drives nothing. Release 1.3 uses 19 spare gates in this way.
+A metal-only change renames no cell either, because its layout must keep
+every cell as it was. The hold-buffer check counts hold buffers by name, so a
+spare buffer used for hold in a metal-only change would not be counted; such
+a change must first extend the check. Release 1.3 needs none.
 
 The spare flops hang on the ungated clocks and are clocked in every cycle,
 also while the block is idle. The idle rule under "Clock gating and SRAM

@@ -288,27 +288,32 @@ module ring_node #(
 
   // Status counters and snapshot, core side
   logic [8:0][15:0] counts;
+  logic [8:0]       counting;
   logic             status_changed;
   logic             status_dirty;
   logic             status_start;
   logic             status_idle;
   logic             status_hold_clk;
 
+  // OCC_DONE wraps, since software follows progress by its differences; the
+  // drop and error counters saturate.
   status_counters #(
-    .COUNT (9)
+    .COUNT    (9),
+    .SATURATE (9'b1_1111_1110)
   ) u_counters (
-    .clk     (clk_core),
-    .rst_n   (core_rst_n),
-    .scan_en (scan_en),
-    .events  ({ev_ctx_error, ev_re_dropped, ev_profile_wait, ev_desc_dropped, ev_occ_reset,
-               ev_occ_truncated, ev_occ_tag_mismatch, ev_occ_no_desc, ev_occ_done}),
-    .counts  (counts)
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
+    .events   ({ev_ctx_error, ev_re_dropped, ev_profile_wait, ev_desc_dropped, ev_occ_reset,
+                ev_occ_truncated, ev_occ_tag_mismatch, ev_occ_no_desc, ev_occ_done}),
+    .counting (counting),
+    .counts   (counts)
   );
 
   // Dirty starts at 1 so that a snapshot follows every reset of either
   // side, since a ring reset clears the shadow but not the counters.
-  assign status_changed = ev_occ_done | ev_occ_no_desc | ev_occ_tag_mismatch | ev_occ_truncated | ev_occ_reset |
-                          ev_desc_dropped | ev_profile_wait | ev_re_dropped | ev_ctx_error | !core_rst_n;
+  // An event at a full counter changes nothing, so it starts no snapshot.
+  assign status_changed = (|counting) | !core_rst_n;
   assign status_start = status_dirty & status_idle;
 
   always_ff @(posedge clk_core) begin

@@ -60,7 +60,7 @@ module ring_regs #(
   localparam logic [7:0] REG_RE_DROPPED = 8'h18;
   localparam logic [7:0] REG_CTX_ERRORS = 8'h19;
 
-  localparam logic [31:0] ID_VALUE = {8'h4D, 8'h01, 16'(LANES)};
+  localparam logic [31:0] ID_VALUE = {8'h4D, 8'h02, 16'(LANES)};
 
   logic        hit;
   logic        hit_write;

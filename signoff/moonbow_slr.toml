@@ -1,4 +1,5 @@
-# Moonbow-SLR sign-off configuration: this tree's sources and the layout that the flow builds from them (make eco)
+# Moonbow-SLR sign-off configuration at the speed grade's clocks: this tree's sources and the layout that the flow
+# builds from them (make eco)
 include = "signoff/moonbow_slr.limits.toml"
 design = "design.json"
 patience = 4
@@ -22,10 +23,10 @@ sdc = ["constraints/moonbow_slr_func.sdc"]
 name = "shift"
 sdc = ["constraints/moonbow_slr_shift.sdc"]
 
-# The footprint of release 1.1, which the chip has planned around: ports, pin shapes, pin order and outline. The start
-# is release 1.1's layout rebuilt from its commits (make release-1.1), from which flow/footprint.def was generated.
+# The footprint of release 1.3, which the chip has planned around: ports, pin shapes, pin order and outline. The start
+# is release 1.3's layout rebuilt at its commit (make release-1.3), from which flow/footprint.def was generated.
 [frozen]
-start = "build/release_1_1/build/flow/results/asap7/moonbow_slr/release_1_1/6_final.def"
+start = "build/release_1_3/build/flow/results/asap7/moonbow_slr/release_1_3/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # macros, with our own simulation models

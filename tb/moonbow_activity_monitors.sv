@@ -1,7 +1,8 @@
 // Activity monitors of the clock gates and SRAMs (specification, "Clock gating and SRAM enables"). A gated clock
 // edge or an SRAM enable inside an idle window that the bench opens is a fault, and so is an edge of the
-// first-path detector's work gate inside a window in which a result waits for the Kalman unit. The work gate and
-// the parameter SRAM are also counted for the bench's checks at the end of a run.
+// first-path detector's work gate inside a window in which a result waits for the Kalman unit, and so is an edge
+// of RE_DROPPED's gate or of a status snapshot's gate inside a window in which RE_DROPPED is full and REs are
+// dropped. The work gate and the parameter SRAM are also counted for the bench's checks at the end of a run.
 //
 // Each clock_gate wrapper holds one ICG cell, whose GCLK is the wrapper's gated_clk, and each SRAM wrapper one
 // macro, whose enables are the wrapper's ce (we and re for the register file). The monitors are bound into the cell
@@ -18,19 +19,25 @@ module gate_activity (
   string wrapper;
   bit work_gate;
   bit status_gate;
+  bit re_dropped_gate;
   bit reported = 1'b0;
   bit hold_reported = 1'b0;
+  bit full_reported = 1'b0;
 
   initial begin
     wrapper = wrapper_of($sformatf("%m"));
     work_gate = is_instance(wrapper, WORK_GATE);
     status_gate = is_instance(wrapper, STATUS_HOLD_GATE) || is_instance(wrapper, STATUS_SHADOW_GATE);
+    re_dropped_gate = is_instance(wrapper, RE_DROPPED_GATE);
     monitors++;
     if (work_gate) begin
       work_gates++;
     end
     if (status_gate) begin
       status_gates++;
+    end
+    if (re_dropped_gate) begin
+      re_dropped_gates++;
     end
   end
 
@@ -57,6 +64,16 @@ module gate_activity (
       hold_reported = 1'b1;
     end else if (work_gate) begin
       hold_reported = 1'b0;
+    end
+    if ((re_dropped_gate || status_gate) && full_counter_window) begin
+      full_counter_edges++;
+      if (!full_reported) begin
+        $display("[%0.0f ns] BENCH FAIL clock gate %s open while RE_DROPPED is full and REs are dropped", $realtime,
+                 wrapper);
+      end
+      full_reported = 1'b1;
+    end else if (re_dropped_gate || status_gate) begin
+      full_reported = 1'b0;
     end
     if (work_gate && !core_reset_window) begin
       work_cycles++;

@@ -7,23 +7,29 @@ package moonbow_activity_pkg;
   // the status snapshot's gates, clk_core and clk_ring
   localparam string STATUS_HOLD_GATE = "u_ring_node.u_status_hold_gate";
   localparam string STATUS_SHADOW_GATE = "u_ring_node.u_status_shadow_gate";
+  // the RE_DROPPED counter's gate, clk_core
+  localparam string RE_DROPPED_GATE = "u_ring_node.u_counters.g_counter[7].u_gate";
 
   // set by the bench
   bit idle_window = 1'b0;
   bit core_reset_window = 1'b1;
   // a detection result waits for the Kalman unit and no detection can run
   bit work_hold_window = 1'b0;
+  // RE_DROPPED is full and no other counter changes
+  bit full_counter_window = 1'b0;
 
   // counted by the monitors
   int monitors = 0;
   int work_gates = 0;
   int param_rams = 0;
   int status_gates = 0;
+  int re_dropped_gates = 0;
   int idle_faults = 0;
   longint status_idle_edges = 0;
   longint work_cycles = 0;
   longint work_hold_edges = 0;
   longint param_enables = 0;
+  longint full_counter_edges = 0;
 
   // the wrapper instance of a monitor bound into the cell or macro inside it: the path less its last two names,
   // written the same whether the design keeps its hierarchy or is flattened with escaped names

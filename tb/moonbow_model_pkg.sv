@@ -30,6 +30,24 @@ package moonbow_model_pkg;
     logic [15:0] m;
   } detection_t;
 
+  // ID register: 0x4D, version 2, lane count 8
+  localparam logic [31:0] ID_VALUE = 32'h4D02_0008;
+
+  // status counters: OCC_DONE wraps, the other eight hold at 0xFFFF
+  localparam logic [15:0] COUNT_FULL = 16'hFFFF;
+
+  function automatic logic [15:0] count_saturating(logic [15:0] value);
+    return value == COUNT_FULL ? value : value + 16'd1;
+  endfunction
+
+  // a status register after a number of events
+  function automatic logic [15:0] status_of_events(longint events, logic saturates);
+    if (saturates && events >= longint'(COUNT_FULL)) begin
+      return COUNT_FULL;
+    end
+    return 16'(events);
+  endfunction
+
   // indices into the status counter array
   typedef enum int {
     COUNT_OCC_NO_DESC,
@@ -501,8 +519,9 @@ package moonbow_model_pkg;
       end
     endfunction
 
+    // the six kept here all saturate
     function void count(count_kind_t kind);
-      counts[kind] = counts[kind] + 16'd1;
+      counts[kind] = count_saturating(counts[kind]);
     endfunction
 
     function void post(descriptor_t posted, real time_posted);

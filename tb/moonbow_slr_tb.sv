@@ -171,7 +171,6 @@ module moonbow_slr_tb;
   localparam logic [7:0] ADDR_CTX_ERRORS = 8'h19;
   localparam logic [7:0] RING_WINDOW = 8'h5C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D01_0008;
   localparam logic [31:0] CORR_CONFIG_DEFAULT = 32'h0000_4012;
   localparam logic [31:0] HYP_STEP_DEFAULT = 32'h0000_0505;
 
@@ -1444,7 +1443,7 @@ module moonbow_slr_tb;
     end else begin
       expectation.data = 128'd0;
       ctx_errors_model++;
-      ctx_error_history.set(16'(ctx_errors_model), $realtime);
+      ctx_error_history.set(status_of_events(ctx_errors_model, 1'b1), $realtime);
     end
     ctx_expectations.push_back(expectation);
   endfunction
@@ -1760,15 +1759,15 @@ module moonbow_slr_tb;
     function automatic int status_wanted(int offset, int profile_waits);
       case (offset)
         16: return framing.queue.size() > 0 ? framing.queue.size() - 1 : 0;
-        17: return records_done;
+        17: return int'(status_of_events(records_done, 1'b0));
         18: return int'(framing.counts[COUNT_OCC_NO_DESC]);
         19: return int'(framing.counts[COUNT_OCC_TAG_MISMATCH]);
         20: return int'(framing.counts[COUNT_OCC_TRUNCATED]);
         21: return int'(framing.counts[COUNT_OCC_RESET]);
         22: return int'(framing.counts[COUNT_DESC_DROPPED]);
-        23: return profile_waits;
+        23: return profile_waits < 0 ? -1 : int'(status_of_events(profile_waits, 1'b1));
         24: return int'(framing.counts[COUNT_RE_DROPPED]);
-        default: return ctx_errors_model;
+        default: return int'(status_of_events(ctx_errors_model, 1'b1));
       endcase
     endfunction
 
@@ -1817,9 +1816,9 @@ module moonbow_slr_tb;
         end
         if (sent && at > ctx_error_history.last_change() + bound) begin
           exact_reads++;
-          if (value !== 32'(ctx_errors_model)) begin
+          if (value !== 32'(status_of_events(ctx_errors_model, 1'b1))) begin
             report_error($sformatf("CTX_ERRORS reads %0d %0.0f ns after its last change, expected %0d", value,
-                                   at - ctx_error_history.last_change(), ctx_errors_model));
+                                   at - ctx_error_history.last_change(), status_of_events(ctx_errors_model, 1'b1)));
           end
           if (at > ctx_error_history.last_change() + bound + CROSSING_NS) begin
             break;
@@ -2019,6 +2018,47 @@ module moonbow_slr_tb;
       end
     endtask
 
+    // RE_DROPPED at 0xFFFF and every other counter still: REs dropped with the
+    // block disabled count no more, so its gate stays closed and no status
+    // snapshot starts ("Ring node")
+    task automatic check_full_counter(int count);
+      re_item_t item;
+      longint edges;
+      read_status(ADDR_RE_DROPPED, int'(COUNT_FULL));
+      if (activity_judged && re_dropped_gates != 1) begin
+        report_error($sformatf("activity monitors: %0d RE_DROPPED gates, expected 1", re_dropped_gates));
+      end
+      ring_write_checked(ADDR_CONTROL, 32'h0);
+      wait_ns(CROSSING_NS + RACE_MARGIN);
+      edges = full_counter_edges;
+      wait_quiet_instant();
+      $display("[%0.0f ns] full-counter window for %0d dropped REs", $realtime, count);
+      full_counter_window = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        item.data = 48'(builder.random_next());
+        item.index = make_index(4 * (i % 204) + 2, 1, 4'(i));
+        item.gap = 0;
+        item.wait_post = -1;
+        re_queue.push_back(item);
+      end
+      wait_re_idle(20000.0);
+      // the last REs through the FIFO and the descrambler
+      wait_ns(500.0);
+      wait_quiet_instant();
+      full_counter_window = 1'b0;
+      if (activity_judged) begin
+        $display("[%0.0f ns] activity: %0d edges of RE_DROPPED's and the status gates in the full-counter window",
+                 $realtime, full_counter_edges - edges);
+        if (full_counter_edges != edges) begin
+          report_error($sformatf("%0d edges of RE_DROPPED's or a status snapshot's gate while RE_DROPPED was full",
+                                 full_counter_edges - edges));
+        end
+      end
+      read_status(ADDR_RE_DROPPED, int'(COUNT_FULL));
+      ring_write_checked(ADDR_CONTROL, 32'h1);
+      wait_ns(CROSSING_NS + RACE_MARGIN);
+    endtask
+
     // the parameter SRAM's enables since a mark, against the Kalman updates,
     // store reads and load writes counted since
     function automatic void check_param_window(longint enables, int counted, string what);
@@ -2107,9 +2147,9 @@ module moonbow_slr_tb;
       wait_ns(INITIAL_RESET_NS + REOPEN_NS + 100.0);
       ring_read(ADDR_ID, id);
       lanes = int'(id[15:0]);
-      if (id[31:16] != 16'h4D01 || lanes < 1) begin
-        report_error($sformatf("ID reads %h", id));
-        lanes = 8;
+      if (id !== ID_VALUE) begin
+        report_error($sformatf("ID reads %h, expected %h", id, ID_VALUE));
+        lanes = int'(ID_VALUE[15:0]);
       end
     endtask
 
@@ -2730,7 +2770,7 @@ module moonbow_slr_tb;
       configure(5'd18, 8'h08, 20'd1285, 20'd0);
       wait_ns(1200.0);
 
-      // RE_DROPPED passes 65535 and wraps
+      // RE_DROPPED passes 65535 and holds
       for (int i = 0; i < 65536 + 37; i++) begin
         item.data = 48'(builder.random_next());
         item.index = make_index(4 * (i % 204) + 2, 1, 4'(i));
@@ -2738,6 +2778,9 @@ module moonbow_slr_tb;
         item.wait_post = -1;
         re_queue.push_back(item);
       end
+      wait_re_idle(200000.0);
+      wait_ns(CROSSING_NS + RACE_MARGIN);
+      check_full_counter(1024);
 
       tready_mode = 2;
       for (int n = 0; n < total; n++) begin

@@ -261,6 +261,25 @@ module ring_node_tb;
     shadow_edges++;
   end
 
+  // Edges of each counter's gated clock
+  int counter_edges [9] = '{default: 0};
+
+  for (genvar i = 0; i < 9; i++) begin : g_counter_edges
+    always @(posedge dut.u_counters.g_counter[i].counter_clk) begin
+      counter_edges[i]++;
+    end
+  end
+
+  // Snapshot flag while only full counters see events
+  bit full_window = 1'b0;
+  int flag_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (full_window && (dut.status_changed || dut.status_dirty || dut.status_start || dut.status_req)) begin
+      flag_cycles++;
+    end
+  end
+
   // Core reset as the reset controller sequences it: ring side closes first
   task automatic core_reset;
     @(negedge clk_ring);
@@ -303,6 +322,7 @@ module ring_node_tb;
   int          hold_before;
   int          shadow_before;
   realtime     changed_at;
+  int          edges_before [9];
 
   initial begin
     // Power-up reset
@@ -314,7 +334,7 @@ module ring_node_tb;
     wait_ring(20);
 
     // Reset values and unused addresses
-    expect_read(8'h00, 32'h4D01_0008);
+    expect_read(8'h00, 32'h4D02_0008);
     expect_read(8'h01, 32'h0000_0001);
     expect_read(8'h02, 32'h0000_4012);
     expect_read(8'h03, 32'h0000_0505);
@@ -372,7 +392,7 @@ module ring_node_tb;
 
     // Read-only and unused addresses: acknowledged and ignored
     write_acked(8'h00, 32'h0);
-    expect_read(8'h00, 32'h4D01_0008);
+    expect_read(8'h00, 32'h4D02_0008);
     write_acked(8'h10, 32'h7);
     expect_read(8'h10, 32'h0);
     write_acked(8'h11, 32'h55);
@@ -518,6 +538,96 @@ module ring_node_tb;
     expect_staged(9);
 
     // The ring reset cleared the shadow but not the counters, so a snapshot followed it
+    for (int i = 0; i < 9; i++) begin
+      expect_read(8'(8'h11 + i), 32'(counts[i]));
+    end
+
+    // Saturation: every counter to 0xFFFF from a core reset
+    core_reset();
+    wait_ring(12);
+    for (int k = 0; k < 65535; k++) begin
+      @(negedge clk_core);
+      events = '1;
+    end
+    @(negedge clk_core);
+    events = '0;
+    wait_ring(12);
+    for (int i = 0; i < 9; i++) begin
+      expect_read(8'(8'h11 + i), 32'hFFFF);
+    end
+
+    // Events at the eight full counters: gates closed, no flag, no snapshot
+    wait_ring(20);
+    snapshots_before = snapshots;
+    hold_before = hold_edges;
+    shadow_before = shadow_edges;
+    edges_before = counter_edges;
+    flag_cycles = 0;
+    full_window = 1'b1;
+    for (int i = 1; i < 9; i++) begin
+      @(negedge clk_core);
+      events[i] = 1'b1;
+      @(negedge clk_core);
+      events[i] = 1'b0;
+    end
+    repeat (200) begin
+      @(negedge clk_core);
+      events = 9'h1FE;
+    end
+    @(negedge clk_core);
+    events = '0;
+    wait_ring(20);
+    full_window = 1'b0;
+    for (int i = 1; i < 9; i++) begin
+      check(counter_edges[i] == edges_before[i],
+            $sformatf("gate of counter %0d opened %0d times at 0xFFFF", i, counter_edges[i] - edges_before[i]));
+      check(dut.counts[i] == 16'hFFFF, $sformatf("counter %0d left 0xFFFF: %h", i, dut.counts[i]));
+    end
+    check(flag_cycles == 0,
+          $sformatf("snapshot flag or request up in %0d cycles of events at full counters", flag_cycles));
+    check(snapshots == snapshots_before,
+          $sformatf("%0d snapshots from events at full counters", snapshots - snapshots_before));
+    check(hold_edges == hold_before && shadow_edges == shadow_before, "snapshot clocks still at full counters");
+    for (int i = 0; i < 9; i++) begin
+      expect_read(8'(8'h11 + i), 32'hFFFF);
+    end
+
+    // OCC_DONE wraps to 0 and counts on, with the others full in the same cycle
+    snapshots_before = snapshots;
+    edges_before = counter_edges;
+    @(negedge clk_core);
+    events = '1;
+    @(negedge clk_core);
+    events = '0;
+    wait_ring(12);
+    check(snapshots == snapshots_before + 1,
+          $sformatf("%0d snapshots after OCC_DONE wrapped, expected 1", snapshots - snapshots_before));
+    check(counter_edges[0] == edges_before[0] + 1, "gate of OCC_DONE opened once to wrap");
+    for (int i = 1; i < 9; i++) begin
+      check(counter_edges[i] == edges_before[i], $sformatf("gate of counter %0d opened at 0xFFFF with OCC_DONE", i));
+    end
+    expect_read(8'h11, 32'd0);
+    for (int i = 1; i < 9; i++) begin
+      expect_read(8'(8'h11 + i), 32'hFFFF);
+    end
+    for (int k = 0; k < 3; k++) begin
+      @(negedge clk_core);
+      events[0] = 1'b1;
+      @(negedge clk_core);
+      events[0] = 1'b0;
+    end
+    wait_ring(12);
+    expect_read(8'h11, 32'd3);
+
+    // Core reset clears the full counters, which count again
+    core_reset();
+    wait_ring(12);
+    for (int i = 0; i < 9; i++) begin
+      expect_read(8'(8'h11 + i), 32'd0);
+    end
+    counts = '{1, 2, 3, 4, 5, 6, 7, 8, 9};
+    pulse_events(counts);
+    wait_ring(12);
     for (int i = 0; i < 9; i++) begin
       expect_read(8'(8'h11 + i), 32'(counts[i]));
     end
