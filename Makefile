@@ -65,12 +65,13 @@ ACTIVITY ?=
 BENCH_FILES = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 ACTIVITY_FILES = $(if $(ACTIVITY),tb/moonbow_activity_monitors.sv)
 SIM_DIR = $(BUILD)/sim$(if $(ACTIVITY),_activity)
+PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 sim:
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing --assert -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module moonbow_slr_tb \
 	  -Mdir $(SIM_DIR) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_FILES) > $(SIM_DIR)/build.log 2>&1 \
 	  || (tail -20 $(SIM_DIR)/build.log; exit 1)
-	$(SIM_DIR)/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) $(if $(ACTIVITY),+activity) +period_ns=1.0
+	$(SIM_DIR)/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) $(if $(ACTIVITY),+activity) +period_ns=$(PERIOD_NS)
 
 # ============================================================================
 # Flow: synthesis, floorplan, placement and their checks
@@ -389,13 +390,19 @@ idle-power:
 # for the [frozen] and footprint checks, sign-off at the grade's clocks and at the requirements' clocks, the own
 # checks with their bad cases, the footprint and the equivalence of the final netlist with the RTL
 SIGNOFF_1G_CONFIG := signoff/$(DESIGN)_1g.toml
+DESIGN_1G := $(BUILD)/design_1g.json
+.PHONY: design-1g
+design-1g:
+	mkdir -p $(BUILD)
+	python3 $(ROOT)/scripts/design_periods.py design.json $(DESIGN_1G) 1.0
+
 OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory release-1.3
-	$(MAKE) --no-print-directory extracted-spef
+	$(MAKE) --no-print-directory extracted-spef design-1g
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  signoff run $(SIGNOFF_1G_CONFIG) --out build/signoff_1g $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(FINAL_CHAINS) || status=1; \

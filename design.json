@@ -35,13 +35,13 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 1.0,
-   "target_ns": 1.0
+   "period_ns": 0.832,
+   "target_ns": 0.832
   },
   {
    "port": "clk_fab",
-   "period_ns": 2.0,
-   "target_ns": 2.0
+   "period_ns": 1.664,
+   "target_ns": 1.664
   },
   {
    "port": "clk_smp",

@@ -3,11 +3,19 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The speed grade's periods, 0.832 ns and 1.664 ns. MOONBOW_CORE_PERIOD gives another clk_core period (the
+# requirements' own 1000 ps); clk_fab is always twice clk_core's, from the same PLL.
+set core_period 832
+if {[info exists ::env(MOONBOW_CORE_PERIOD)]} {
+  set core_period $::env(MOONBOW_CORE_PERIOD)
+}
+set fab_period [expr {2 * $core_period}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
-create_clock -name clk_fab -period 2000 [get_ports clk_fab]
+create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
 set_clock_uncertainty -setup 60 [get_clocks clk_fab]
 set_clock_uncertainty -hold 10 [get_clocks clk_fab]
 
@@ -84,22 +92,32 @@ set_false_path -hold -to $scan_outputs
 # Crossings
 # Each asynchronous signal is sampled by a sync_bits first stage (stage1_q). We bound the delay into it to one clk_core
 # period without clock latency, so that bits of one word arrive within a cycle of each other, and hold is not checked
-# on paths that have no phase relation.
+# on paths that have no phase relation. The bound follows clk_core's period: the FIFO's read pointer can step in
+# every clk_core cycle, so its Gray code holds only while its bits' skew into clk_smp stays within one period.
 
 # RE FIFO Gray pointers, write into read side and back.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_re_fifo*stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins -hierarchical u_re_fifo*stage1_q*/D]
 set_false_path -hold -to [get_pins -hierarchical u_re_fifo*stage1_q*/D]
 
 # Ring request and acknowledge lines, both ways; their data stay stable from request to acknowledge.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_ring_node*stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins -hierarchical u_ring_node*stage1_q*/D]
 set_false_path -hold -to [get_pins -hierarchical u_ring_node*stage1_q*/D]
 
+# Ring handshake data, held stable from request to acknowledge and taken under the synchronized request. Bounded like
+# the request lines, into the other clock only, so that paths inside each clock keep their checks.
+set ring_held [get_cells {u_ring_node.config_hold_* u_ring_node.u_queue.*}]
+set_max_delay $core_period -ignore_clock_latency -from $ring_held -to [get_clocks clk_core]
+set_false_path -hold -from $ring_held -to [get_clocks clk_core]
+set status_held [get_cells {u_ring_node.status_hold*}]
+set_max_delay $core_period -ignore_clock_latency -from $status_held -to [get_clocks clk_ring]
+set_false_path -hold -from $status_held -to [get_clocks clk_ring]
+
 # Reset synchronizer inputs: the reset pins and the busy and closed lines between domains.
-set_max_delay 1000 -ignore_clock_latency -to [get_pins -hierarchical u_reset_ctrl*stage1_q*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins -hierarchical u_reset_ctrl*stage1_q*/D]
 set_false_path -hold -to [get_pins -hierarchical u_reset_ctrl*stage1_q*/D]
 
 # Reset pins, asynchronous to every clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n}]
 
 # Test controls in the flow
@@ -108,7 +126,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
   set_input_delay -clock clk_ring 0 $scan_inputs
-  set_max_delay 1000 -ignore_clock_latency -from $scan_inputs -to [all_registers -data_pins]
+  set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
   set_false_path -hold -from $scan_inputs
 
   # scan_mode also gates the ready and valid outputs. Both sign-off modes hold it constant, so these paths are never
@@ -121,6 +139,6 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # both bound the hops like crossings.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_max_delay 1000 -ignore_clock_latency -from $lockups
+  set_max_delay $core_period -ignore_clock_latency -from $lockups
   set_false_path -hold -from $lockups
 }

@@ -1,0 +1,118 @@
+# Moonbow-SLR sign-off settings shared by the configurations at the speed grade's clocks and at the requirements' own:
+# the layout that the flow builds (make eco), macros, scan, crossings, the activity bench, coverage and power sources
+patience = 4
+
+# clk_fab comes from the same PLL as clk_core, edge-aligned 1:2
+related_clocks = [["clk_core", "clk_fab"]]
+
+[vars]
+layout = "build/flow/results/asap7/moonbow_slr/eco/6_final"
+
+[files]
+synth = "build/flow/synth/moonbow_slr.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# The footprint of release 1.3, which the chip has planned around: ports, pin shapes, pin order and outline. The start
+# is release 1.3's layout rebuilt at its commit (make release-1.3), from which flow/footprint.def was generated.
+[frozen]
+start = "build/release_1_3/build/flow/results/asap7/moonbow_slr/release_1_3/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# macros, with our own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after the first global placement; functional mode holds scan_en and scan_mode low"
+
+# Allowed structures
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another; transparent only in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_res_tlast"]
+reason = "every record is one AXI4-Stream beat, so tlast is 1 with every beat"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_smp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin enters only a two-stage synchronizer in its own clock; assertion and release are both synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_re_fifo.read_gray_q", "u_re_fifo.write_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.u_core.busy", "u_reset_ctrl.u_ring.busy", "u_reset_ctrl.u_smp.busy", "u_reset_ctrl.core_closed_ring_q", "u_reset_ctrl.core_closed_smp_q", "u_reset_ctrl.ring_closed_q", "u_reset_ctrl.smp_closed_q"]
+reason = "reset isolation handshake: single-bit busy and closed levels, each held until the other side answers (core and fab are related and timed)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_config_tx.req", "u_ring_node.u_config_rx.ack", "u_ring_node.u_desc_tx.req", "u_ring_node.u_desc_rx.ack", "u_ring_node.u_status_tx.req", "u_ring_node.u_status_rx.ack"]
+reason = "four-phase request and acknowledge levels of the ring handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_hold_*", "u_ring_node.u_queue.*", "u_ring_node.status_hold"]
+reason = "handshake data, held stable from request to acknowledge and taken only under the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain's last flop drives scan_out from its own clock; the pins carry data only in shift, where one clock drives every register"
+
+# Clock-gate and SRAM-enable activity: the design's bench with monitors bound into the clock_gate and SRAM wrappers,
+# which the design's own bench may not reach; it counts for coverage and mutants
+[[extra_bench]]
+top = "moonbow_slr_tb"
+files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_activity_pkg.sv", "tb/moonbow_slr_tb.sv", "tb/moonbow_activity_monitors.sv"]
+plusargs = ["+test=workload +activity", "+test=reset_core +activity", "+test=reset_fab +activity", "+test=reset_smp +activity", "+test=reset_ring +activity", "+test=backpressure +activity", "+test=hyps +activity", "+test=pairing +activity", "+test=context +activity", "+test=registers +activity", "+test=random +seed=1 +activity", "+test=random +seed=2 +activity", "+test=idle +activity"]
+
+# Coverage
+[[coverage.exclude]]
+module = "first_path"
+text = ["numerator_zero_q ? 8'd0 : 8'd128"]
+reason = "a zero numerator never comes with a clamped fraction: W(h0-1) is at or below the threshold and W(h0) above it, so with W(h0+1) = W(h0-1) the denominator is 2 (W(h0) - W(h0-1)) > 0"
+
+[[coverage.exclude]]
+module = "kalman_unwrap"
+text = ["if (ctx_data_valid) begin"]
+reason = "the context read is granted in READ and its data is valid in the next cycle, which is always DATA (assertion context_after_read), so DATA never waits"
+
+# Static IR fed from a bump array proposed to the chip: one bump per rail every 51.2 um in two staggered rows
+# (y 22 and 66 um), three feed points along the M9 strap under each bump
+[power]
+sources.VDD = [["M9", 20.226, 16.0], ["M9", 20.226, 22.0], ["M9", 20.226, 28.0], ["M9", 71.426, 16.0], ["M9", 71.426, 22.0], ["M9", 71.426, 28.0], ["M9", 122.626, 16.0], ["M9", 122.626, 22.0], ["M9", 122.626, 28.0], ["M9", 173.826, 16.0], ["M9", 173.826, 22.0], ["M9", 173.826, 28.0], ["M9", 225.026, 16.0], ["M9", 225.026, 22.0], ["M9", 225.026, 28.0], ["M9", 276.226, 16.0], ["M9", 276.226, 22.0], ["M9", 276.226, 28.0], ["M9", 327.426, 16.0], ["M9", 327.426, 22.0], ["M9", 327.426, 28.0], ["M9", 378.626, 16.0], ["M9", 378.626, 22.0], ["M9", 378.626, 28.0], ["M9", 45.826, 60.0], ["M9", 45.826, 66.0], ["M9", 45.826, 72.0], ["M9", 97.026, 60.0], ["M9", 97.026, 66.0], ["M9", 97.026, 72.0], ["M9", 148.226, 60.0], ["M9", 148.226, 66.0], ["M9", 148.226, 72.0], ["M9", 199.426, 60.0], ["M9", 199.426, 66.0], ["M9", 199.426, 72.0], ["M9", 250.626, 60.0], ["M9", 250.626, 66.0], ["M9", 250.626, 72.0], ["M9", 301.826, 60.0], ["M9", 301.826, 66.0], ["M9", 301.826, 72.0], ["M9", 353.026, 60.0], ["M9", 353.026, 66.0], ["M9", 353.026, 72.0]]
+sources.VSS = [["M9", 42.626, 16.0], ["M9", 42.626, 22.0], ["M9", 42.626, 28.0], ["M9", 93.826, 16.0], ["M9", 93.826, 22.0], ["M9", 93.826, 28.0], ["M9", 145.026, 16.0], ["M9", 145.026, 22.0], ["M9", 145.026, 28.0], ["M9", 196.226, 16.0], ["M9", 196.226, 22.0], ["M9", 196.226, 28.0], ["M9", 247.426, 16.0], ["M9", 247.426, 22.0], ["M9", 247.426, 28.0], ["M9", 298.626, 16.0], ["M9", 298.626, 22.0], ["M9", 298.626, 28.0], ["M9", 349.826, 16.0], ["M9", 349.826, 22.0], ["M9", 349.826, 28.0], ["M9", 17.026, 60.0], ["M9", 17.026, 66.0], ["M9", 17.026, 72.0], ["M9", 68.226, 60.0], ["M9", 68.226, 66.0], ["M9", 68.226, 72.0], ["M9", 119.426, 60.0], ["M9", 119.426, 66.0], ["M9", 119.426, 72.0], ["M9", 170.626, 60.0], ["M9", 170.626, 66.0], ["M9", 170.626, 72.0], ["M9", 221.826, 60.0], ["M9", 221.826, 66.0], ["M9", 221.826, 72.0], ["M9", 273.026, 60.0], ["M9", 273.026, 66.0], ["M9", 273.026, 72.0], ["M9", 324.226, 60.0], ["M9", 324.226, 66.0], ["M9", 324.226, 72.0], ["M9", 375.426, 60.0], ["M9", 375.426, 66.0], ["M9", 375.426, 72.0]]
