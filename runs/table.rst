@@ -209,3 +209,13 @@ a record beside this file.
      - 0
      - 7,263
      - 54,741
+   * - `r21 <r21-grade-paths.rst>`_
+     - release 1.3's RTL at 0.832 ns, to the final layout; sign-off's slack,
+       clocks, power and IR only
+     - -93.5 placed, +21.8 (sign-off)
+     - 0 (sign-off)
+     - +4.4 (sign-off)
+     - 3
+     - not run
+     - 7,297
+     - not counted
