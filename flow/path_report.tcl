@@ -17,7 +17,10 @@ if { $::env(PATH_STAGE) eq "routed" } {
   estimate_parasitics -placement
 }
 
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+# PATH_SLACK_MAX lists near-failing paths too, after a repair has closed the failing ones
+set slack_max 0
+if { [info exists ::env(PATH_SLACK_MAX)] } { set slack_max $::env(PATH_SLACK_MAX) }
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
   -fields {input_pin cap fanout} -format full_clock_expanded -digits 1 > $::env(PATH_REPORT)
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1 \
   > $::env(PATH_REPORT).ends

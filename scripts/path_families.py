@@ -75,7 +75,9 @@ def parse_paths(text):
                 uncertainty = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock uncertainty", capture, re.M)
                 before = float(uncertainty.group(2)) - float(uncertainty.group(1)) if uncertainty else (times[-1] if times else edge_time)
                 capture_latency = before - edge_time
-            skew = capture_latency - (launch_latency - launch_edge)
+            crpr = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism", capture, re.M)
+            # capture minus launch arrival, with the derates and the pessimism credit: what the clocks cost the path
+            skew = capture_latency - (launch_latency - launch_edge) + (float(crpr.group(1)) if crpr else 0.0)
         paths.append(dict(start=start, end=end, clocks=clocks, slack=float(slack.group(1)), cells=cells, wires=wires,
                           depth=depth, srams=srams, skew=skew))
     return paths
@@ -93,7 +95,7 @@ def main():
     for path in paths:
         families[(family_name(path["start"]), family_name(path["end"]))].append(path)
     rows = sorted(families.items(), key=lambda item: min(p["slack"] for p in item[1]))
-    print(f"Failing endpoints at SS: {len(paths)} in {len(families)} families")
+    print(f"Endpoints at SS in the path report: {len(paths)} in {len(families)} families")
     print()
     print(f"{'unit':<20} {'start':<44} {'end':<44} {'n':>4} {'worst':>7} {'depth':>5} {'cell':>6} {'wire':>5} {'skew':>6}  sram")
     for (start, end), group in rows[:args.top]:
