@@ -14,14 +14,21 @@ module delay_profile (
 );
 
   logic [31:0] ram_data;
+  logic        access;
+
+  // Both requests are registers, so the access also opens the macro's clock gate
+  assign access = wr_en | rd_en;
 
   sram_256x32 u_ram (
-    .clk   (clk),
-    .ce    (wr_en | rd_en),
-    .we    (wr_en),
-    .addr  (wr_en ? wr_addr : rd_addr),
-    .wdata (wr_data),
-    .rdata (ram_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (access),
+    .ce           (access),
+    .we           (wr_en),
+    .addr         (wr_en ? wr_addr : rd_addr),
+    .wdata        (wr_data),
+    .rdata        (ram_data)
   );
 
   // Output register, loaded one cycle after a read

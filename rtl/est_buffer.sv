@@ -30,17 +30,23 @@ module est_buffer (
     for (genvar part = 0; part < 4; part++) begin : g_part
       logic write_select;
       logic read_select;
+      logic access;
 
       assign write_select = bank_write && (est_wr_addr[9:8] == 2'(part));
       assign read_select = rd_en && (rd_bank == 1'(bank)) && (rd_addr[9:8] == 2'(part));
+      assign access = write_select | read_select;
 
+      // The access comes from registers, so it also opens the macro's clock gate
       sram_256x64 u_ram (
-        .clk   (clk),
-        .ce    (write_select | read_select),
-        .we    (write_select),
-        .addr  (address),
-        .wdata (est_wr_data),
-        .rdata (part_data[bank][part])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clock_enable (access),
+        .ce           (access),
+        .we           (write_select),
+        .addr         (address),
+        .wdata        (est_wr_data),
+        .rdata        (part_data[bank][part])
       );
     end
 

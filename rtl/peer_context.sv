@@ -111,6 +111,11 @@ module peer_context (
   logic         param_ce;
   logic [63:0]  param_rdata;
 
+  // SRAM clock gates
+  logic         fabric_access;
+  logic [1:0]   state_clock_enable;
+  logic         param_clock_enable;
+
   // Request slot (clk_fab)
   assign fab_ctx_req_ready = fab_core_rst_n & (request_toggle_q == response_toggle_q);
   assign request_take = fab_ctx_req_valid & fab_ctx_req_ready;
@@ -325,35 +330,54 @@ module peer_context (
 
   assign state_we = ctx_wr_valid || commit;
   assign state_wdata = ctx_wr_valid ? ctx_wr_state : {state_high_q, state_low_q};
-  assign state_ce[0] = (ctx_wr_valid || kalman_read || fabric_sram) && !sram_peer[6];
-  assign state_ce[1] = (ctx_wr_valid || kalman_read || fabric_sram) && sram_peer[6];
+  // Each user's own peer selects the state SRAM, not the peer mux
+  assign state_ce[0] = (ctx_wr_valid && !inflight_peer_q[6]) || (kalman_read && !ctx_rd_peer[6]) || (fabric_sram && !slot_peer_q[6]);
+  assign state_ce[1] = (ctx_wr_valid && inflight_peer_q[6]) || (kalman_read && ctx_rd_peer[6]) || (fabric_sram && slot_peer_q[6]);
   assign param_ce = kalman_read || fabric_sram;
 
+  // The enables settle late, behind the Kalman port's priority, so the gates
+  // open on the requests, decoded from registers: a Kalman read, a write-back,
+  // or a fabric fetch or commit that may go ahead. A request that waits keeps
+  // its macro clocked until it is served.
+  assign fabric_access = core_fab_rst_n && request_new && !fetch_pending_q && ((!slot_write_q && slot_word_q == 2'd0 && !peer_inflight) || (slot_write_q && slot_word_q == 2'd2 && continues));
+  assign state_clock_enable[0] = (ctx_wr_valid && !inflight_peer_q[6]) || (ctx_rd_valid && !ctx_rd_peer[6]) || (fabric_access && !slot_peer_q[6]);
+  assign state_clock_enable[1] = (ctx_wr_valid && inflight_peer_q[6]) || (ctx_rd_valid && ctx_rd_peer[6]) || (fabric_access && slot_peer_q[6]);
+  assign param_clock_enable = ctx_rd_valid || fabric_access;
+
   sram_64x256 u_state_ram_0 (
-    .clk   (clk_core),
-    .ce    (state_ce[0]),
-    .we    (state_we),
-    .addr  (sram_peer[5:0]),
-    .wdata (state_wdata),
-    .rdata (state_rdata_0)
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (state_clock_enable[0]),
+    .ce           (state_ce[0]),
+    .we           (state_we),
+    .addr         (sram_peer[5:0]),
+    .wdata        (state_wdata),
+    .rdata        (state_rdata_0)
   );
 
   sram_64x256 u_state_ram_1 (
-    .clk   (clk_core),
-    .ce    (state_ce[1]),
-    .we    (state_we),
-    .addr  (sram_peer[5:0]),
-    .wdata (state_wdata),
-    .rdata (state_rdata_1)
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (state_clock_enable[1]),
+    .ce           (state_ce[1]),
+    .we           (state_we),
+    .addr         (sram_peer[5:0]),
+    .wdata        (state_wdata),
+    .rdata        (state_rdata_1)
   );
 
   sram_128x64 u_param_ram (
-    .clk   (clk_core),
-    .ce    (param_ce),
-    .we    (commit),
-    .addr  (sram_peer),
-    .wdata (slot_data_q[63:0]),
-    .rdata (param_rdata)
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (param_clock_enable),
+    .ce           (param_ce),
+    .we           (commit),
+    .addr         (sram_peer),
+    .wdata        (slot_data_q[63:0]),
+    .rdata        (param_rdata)
   );
 
   assign state_rdata = select_q ? state_rdata_1 : state_rdata_0;

@@ -111,26 +111,34 @@ module result_queue (
     end
   end
 
-  // Records, low and high halves
+  // Records, low and high halves. The access opens the macros' clock gates;
+  // its latest term is fab_res_tready, which the port bounds well inside the
+  // clk_fab cycle.
   assign ram_ce = read | write;
   assign ram_addr = read ? read_pointer_q : write_pointer_q;
 
   sram_256x64 u_ram_low (
-    .clk   (clk_fab),
-    .ce    (ram_ce),
-    .we    (write),
-    .addr  (ram_addr),
-    .wdata (hold_data_q[63:0]),
-    .rdata (fab_res_tdata[63:0])
+    .clk          (clk_fab),
+    .rst_n        (fab_rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (ram_ce),
+    .ce           (ram_ce),
+    .we           (write),
+    .addr         (ram_addr),
+    .wdata        (hold_data_q[63:0]),
+    .rdata        (fab_res_tdata[63:0])
   );
 
   sram_256x64 u_ram_high (
-    .clk   (clk_fab),
-    .ce    (ram_ce),
-    .we    (write),
-    .addr  (ram_addr),
-    .wdata (hold_data_q[127:64]),
-    .rdata (fab_res_tdata[127:64])
+    .clk          (clk_fab),
+    .rst_n        (fab_rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (ram_ce),
+    .ce           (ram_ce),
+    .we           (write),
+    .addr         (ram_addr),
+    .wdata        (hold_data_q[127:64]),
+    .rdata        (fab_res_tdata[127:64])
   );
 
   assign fab_res_tvalid = out_valid_q & fab_rst_n;
