@@ -241,6 +241,12 @@ without the 1/sqrt(2) scale:
 The estimate of position k goes to word k of the filling bank: bits 15:0
 antenna 0 I, 31:16 antenna 0 Q, 47:32 antenna 1 I, 63:48 antenna 1 Q.
 
+The estimate is formed in two register stages: first a + b and b - a with
+the two sequence bits, then the choice and the signs. Its write
+(``est_wr_en``) comes 2 cycles after the cycle in which the RE is taken (1
+before), and ``occ_valid`` rises 3 cycles after the last RE (2 before), the
+cycle after the last write.
+
 Estimate buffer
 ---------------
 

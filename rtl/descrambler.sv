@@ -68,6 +68,7 @@ module descrambler (
   logic        fill_bank_q;
   logic [1:0]  bank_busy_q;
   logic        occ_valid_q;
+  logic        last_pending_q;
   logic        complete_q;
   logic [1:0]  symbol_q;
   logic [7:0]  group_q;
@@ -235,12 +236,17 @@ module descrambler (
     end
   end
 
-  // Bank ownership and handoff, offered once the last estimate is written
+  // Bank ownership and handoff, offered once the last estimate is written.
+  // That write comes two cycles after its RE, behind the two estimate
+  // stages, so complete_q waits a cycle for it. No occasion can pair in the
+  // cycle between, since a processed RE leaves the state at RUN.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      last_pending_q <= 1'b0;
       complete_q <= 1'b0;
     end else begin
-      complete_q <= re_process && re_last;
+      last_pending_q <= re_process && re_last;
+      complete_q <= last_pending_q;
     end
   end
 
@@ -332,35 +338,15 @@ module descrambler (
     end
   end
 
-  // Multiply by the conjugate QPSK symbol
-  logic        gold_even;
-  logic        gold_odd;
-  logic [63:0] estimate;
-
-  assign gold_even = x1_q[0] ^ x2_q[0];
-  assign gold_odd = x1_q[1] ^ x2_q[1];
-
-  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-    logic signed [15:0] re_i;
-    logic signed [15:0] re_q;
-    logic signed [15:0] i_even;
-    logic signed [15:0] q_odd;
-    logic signed [15:0] q_even;
-    logic signed [15:0] i_odd;
-
-    assign re_i = 16'(signed'(input_data_q[24 * antenna +: 12]));
-    assign re_q = 16'(signed'(input_data_q[24 * antenna + 12 +: 12]));
-    assign i_even = gold_even ? -re_i : re_i;
-    assign q_odd = gold_odd ? -re_q : re_q;
-    assign q_even = gold_even ? -re_q : re_q;
-    assign i_odd = gold_odd ? -re_i : re_i;
-    assign estimate[32 * antenna +: 16] = i_even + q_odd;
-    assign estimate[32 * antenna + 16 +: 16] = q_even - i_odd;
-  end
-
-  // Estimate write
-  logic estimate_gate_enable;
-  logic estimate_clk;
+  // Estimate stage: the sum and difference of I and Q for each antenna, and
+  // the QPSK bits of the RE
+  logic       estimate_gate_enable;
+  logic       estimate_clk;
+  logic       estimate_pending_q;
+  logic       estimate_bank_q;
+  logic [9:0] estimate_position_q;
+  logic       estimate_even_q;
+  logic       estimate_odd_q;
 
   assign estimate_gate_enable = re_process | !rst_n;
 
@@ -372,8 +358,67 @@ module descrambler (
   );
 
   always_ff @(posedge estimate_clk) begin
-    est_wr_bank <= fill_bank_q;
-    est_wr_addr <= re_position;
+    estimate_bank_q <= fill_bank_q;
+    estimate_position_q <= re_position;
+    estimate_even_q <= x1_q[0] ^ x2_q[0];
+    estimate_odd_q <= x1_q[1] ^ x2_q[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_pending_q <= 1'b0;
+    end else begin
+      estimate_pending_q <= re_process;
+    end
+  end
+
+  // Multiply by the conjugate QPSK symbol. With S = a + b and D = b - a, the
+  // estimate is (S, D) for bits 00, (D, -S) for 10, (-D, S) for 01 and
+  // (-S, -D) for 11 (even bit first).
+  logic        estimate_cross;
+  logic [63:0] estimate;
+
+  assign estimate_cross = estimate_even_q ^ estimate_odd_q;
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
+    logic signed [12:0] re_i;
+    logic signed [12:0] re_q;
+    logic signed [12:0] sum_q;
+    logic signed [12:0] difference_q;
+    logic signed [15:0] first;
+    logic signed [15:0] second;
+
+    assign re_i = 13'(signed'(input_data_q[24 * antenna +: 12]));
+    assign re_q = 13'(signed'(input_data_q[24 * antenna + 12 +: 12]));
+
+    always_ff @(posedge estimate_clk) begin
+      sum_q <= re_i + re_q;
+      difference_q <= re_q - re_i;
+    end
+
+    // 16 bits before the negation, since -(-4096) needs 14
+    assign first = 16'(estimate_cross ? difference_q : sum_q);
+    assign second = 16'(estimate_cross ? sum_q : difference_q);
+    assign estimate[32 * antenna +: 16] = estimate_odd_q ? -first : first;
+    assign estimate[32 * antenna + 16 +: 16] = estimate_even_q ? -second : second;
+  end
+
+  // Estimate write
+  logic write_gate_enable;
+  logic write_clk;
+
+  assign write_gate_enable = estimate_pending_q | !rst_n;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    est_wr_bank <= estimate_bank_q;
+    est_wr_addr <= estimate_position_q;
     est_wr_data <= estimate;
   end
 
@@ -381,7 +426,7 @@ module descrambler (
     if (!rst_n) begin
       est_wr_en <= 1'b0;
     end else begin
-      est_wr_en <= re_process;
+      est_wr_en <= estimate_pending_q;
     end
   end
 
