@@ -704,6 +704,17 @@ so they are part of the function:
   update, once per completed store and once per completed load. A reset that
   cuts off a store after its read leaves one enable without a completed
   store.
+* Each SRAM's clock passes through a gate of its own, ``u_clock_gate`` in its
+  wrapper, open in the cycles of its accesses and during its domain's
+  internal reset (``core_rst_n``, for the result queue ``fab_rst_n``). The
+  estimate banks, the delay profile and the result queue gate on the enable
+  itself, which comes from registers; in an estimate bank one of the four
+  SRAMs is clocked per read. The peer context's enables settle late, so its
+  gates open on the requests, decoded from registers: a Kalman read, a
+  write-back, or a fabric fetch or commit that may go ahead. These contain
+  every access, and a request that waits, for a locked peer or for the
+  Kalman port, keeps its macro clocked. The RE FIFO's register file runs on
+  ungated clocks.
 
 Crossings
 ~~~~~~~~~

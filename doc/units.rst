@@ -36,21 +36,25 @@ Wrappers
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``. One
        ``ICGx1_ASAP7_75t_L`` (pins CLK, ENA, SE, GCLK) named ``u_icg``.
    * - ``sram_256x64``
-     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
-       ``rdata[63:0]``; ``fakeram_256x64`` named ``u_macro``. A read
-       (``ce`` 1, ``we`` 0) gives ``rdata`` after the next rising edge;
-       ``rdata`` holds otherwise.
+     - ``clk``, ``rst_n``, ``scan_en``, ``clock_enable``, ``ce``, ``we``,
+       ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``; ``fakeram_256x64``
+       named ``u_macro``, clocked through a ``clock_gate`` named
+       ``u_clock_gate`` that is open on ``clock_enable`` or ``!rst_n``
+       (``scan_en`` its test enable). ``clock_enable`` must be high in every
+       cycle with ``ce`` high (an assertion checks it); it may be ``ce``
+       itself. A read (``ce`` 1, ``we`` 0) gives ``rdata`` after the next
+       rising edge; ``rdata`` holds otherwise.
    * - ``sram_256x32``
      - the same with 32-bit data; ``fakeram7_256x32``.
    * - ``sram_64x256``
-     - ``addr[5:0]``, 256-bit data; ``fakeram7_64x256``.
+     - the same with ``addr[5:0]``, 256-bit data; ``fakeram7_64x256``.
    * - ``sram_128x64``
-     - ``addr[6:0]``, 64-bit data; ``fakeram7_128x64``.
+     - the same with ``addr[6:0]``, 64-bit data; ``fakeram7_128x64``.
    * - ``regfile_64x64``
      - ``wclk``, ``we``, ``waddr[5:0]``, ``wdata[63:0]``, ``rclk``, ``re``,
        ``raddr[5:0]``, ``rdata[63:0]``; ``fakeregfile_64x64`` with the
-       write mask all ones. A read gives ``rdata`` after the next ``rclk``
-       edge.
+       write mask all ones, on ungated clocks. A read gives ``rdata`` after
+       the next ``rclk`` edge.
 
 The simulation models of the macros are in ``models/``: a read registers
 the addressed word, a write changes only the addressed word, and ``rdata``
