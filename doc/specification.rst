@@ -713,8 +713,10 @@ so they are part of the function:
   gates open on the requests, decoded from registers: a Kalman read, a
   write-back, or a fabric fetch or commit that may go ahead. These contain
   every access, and a request that waits, for a locked peer or for the
-  Kalman port, keeps its macro clocked. The RE FIFO's register file runs on
-  ungated clocks.
+  Kalman port, keeps its macro clocked. The RE FIFO's register file has a
+  gate on its read clock, open while the FIFO holds a word (from the
+  pointers' registers) and during the read side's reset. Its write clock is
+  ungated, since clk_smp runs at an eighth of clk_core's rate.
 
 Crossings
 ~~~~~~~~~

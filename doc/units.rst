@@ -51,10 +51,13 @@ Wrappers
    * - ``sram_128x64``
      - the same with ``addr[6:0]``, 64-bit data; ``fakeram7_128x64``.
    * - ``regfile_64x64``
-     - ``wclk``, ``we``, ``waddr[5:0]``, ``wdata[63:0]``, ``rclk``, ``re``,
-       ``raddr[5:0]``, ``rdata[63:0]``; ``fakeregfile_64x64`` with the
-       write mask all ones, on ungated clocks. A read gives ``rdata`` after
-       the next ``rclk`` edge.
+     - ``wclk``, ``we``, ``waddr[5:0]``, ``wdata[63:0]``, ``rclk``,
+       ``rst_n``, ``scan_en``, ``read_clock_enable``, ``re``, ``raddr[5:0]``,
+       ``rdata[63:0]``; ``fakeregfile_64x64`` with the write mask all ones.
+       Its ``rclk`` passes through ``u_clock_gate``, open on
+       ``read_clock_enable`` or ``!rst_n``, which must be high in every cycle
+       with ``re`` high; ``wclk`` is ungated. A read gives ``rdata`` after the
+       next ``rclk`` edge.
 
 The simulation models of the macros are in ``models/``: a read registers
 the addressed word, a write changes only the addressed word, and ``rdata``

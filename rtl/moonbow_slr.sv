@@ -101,6 +101,7 @@ module moonbow_slr #(
     .re_index  (re_index),
     .clk_core  (clk_core),
     .rd_rst_n  (core_smp_rst_n),
+    .scan_en   (scan_en),
     .out_valid (fifo_valid),
     .out_ready (fifo_ready),
     .out_data  (fifo_data)

@@ -13,6 +13,7 @@ module re_fifo (
 
   input  logic        clk_core,
   input  logic        rd_rst_n,
+  input  logic        scan_en,
   output logic        out_valid,
   input  logic        out_ready,
   output logic [63:0] out_data
@@ -58,20 +59,23 @@ module re_fifo (
 
   // Storage
   logic issue;
+  logic empty;
 
   regfile_64x64 u_storage (
-    .wclk  (clk_smp),
-    .we    (push),
-    .waddr (write_binary_q[5:0]),
-    .wdata ({re_index, re_data}),
-    .rclk  (clk_core),
-    .re    (issue),
-    .raddr (read_binary_q[5:0]),
-    .rdata (out_data)
+    .wclk              (clk_smp),
+    .we                (push),
+    .waddr             (write_binary_q[5:0]),
+    .wdata             ({re_index, re_data}),
+    .rclk              (clk_core),
+    .rst_n             (rd_rst_n),
+    .scan_en           (scan_en),
+    .read_clock_enable (!empty),
+    .re                (issue),
+    .raddr             (read_binary_q[5:0]),
+    .rdata             (out_data)
   );
 
   // Read side
-  logic       empty;
   logic [6:0] read_binary_next;
 
   assign empty = read_gray_q == write_gray_core;

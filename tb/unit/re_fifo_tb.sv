@@ -57,6 +57,7 @@ module re_fifo_tb;
     .re_index  (re_index),
     .clk_core  (clk_core),
     .rd_rst_n  (core_smp_rst_n),
+    .scan_en   (1'b0),
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_data  (out_data)
