@@ -271,7 +271,14 @@ with h >= H compute but write nothing. An occasion therefore takes
 In every cycle of a pass the correlator reads one estimate word (positions
 0 to 815 in order) and broadcasts it through a register tree to every lane.
 The broadcast is registered at the bank and again at each lane group, so no
-stage carries more than about 200 um of wire.
+stage carries more than about 200 um of wire. The group registers hold each
+estimate as seven radix-4 digits.
+
+The step generator takes the next occasion at position 816 - LANES - 6 of a
+pass (802 at 8 lanes), steps through the LANES hypotheses of the next pass in
+as many cycles, and its values reach the lanes two cycles later. An occasion
+that arrives while the correlator is idle starts reading LANES + 4 cycles (12)
+after it is taken.
 
 Steering phase
 ~~~~~~~~~~~~~~
@@ -289,6 +296,11 @@ Each lane starts its phase accumulator at ``(-815 * step) mod 2^21`` and adds
 ``2 * step`` per position. Without the centre reference, a path that falls
 between two taps would show a half-cycle jump when noise moves the chosen tap
 by one, because the mean position of the sum is 407.5.
+
+The accumulator adds in two halves of 10 bits (bits 20:1 are kept): the high
+half follows the low half one cycle later and takes its carry from a
+register, so the low half is loaded one cycle before the high half. The
+generator sends the start phase as its two halves and the carry between them.
 
 Sine and cosine
 ~~~~~~~~~~~~~~~
@@ -322,6 +334,15 @@ With (ei, eq) the estimate of the pass's antenna at position k (s16):
    acc_i = sum over k = 0..815 of pi    (s40, never overflows)
    acc_q = sum over k = 0..815 of pq
 
+A lane multiplies and accumulates in one stage (the third of its pipeline,
+after the phase and the table lookup) and keeps each accumulator as a sum and
+a carry word. Every radix-4 digit of the estimate gives one row per product,
+offset to be positive; a tree of full adders reduces the 28 rows of a part
+and the two accumulator words to two words. The accumulator starts each pass
+at the value that removes the offsets of the 816 rows and adds the rounding
+half below. When the pass ends, the two words are added in three parts of
+12 bits as they enter the result chain.
+
 At the end of the pass each active lane gives its result, rounded and
 saturated with the shift ``sh = CORR_CONFIG.shift`` (0 to 31):
 
@@ -336,7 +357,10 @@ Delay profile
 Entry ``2h + a`` of the 256 x 32 profile SRAM holds hypothesis h, antenna a:
 I in bits 15:0, Q in bits 31:16. The lanes' results of a pass are held in
 output registers and written one per cycle during the first cycles of the
-next pass. Entries at or above 2H are not written and keep old contents.
+next pass, in its cycles 6 to 5 + LANES. The head of the result chain takes
+two stages: the carries between the three parts of a result, then the shift
+and the saturation. Entries at or above 2H are not written and keep old
+contents.
 
 The first-path detector reads the profile of occasion n while the correlator
 runs the first pass of occasion n+1, and releases it when done. The first

@@ -12,24 +12,29 @@ module corr_lane (
 
   input  logic               param_shift,
   input  logic [19:0]        param_step_in,
-  input  logic [19:0]        param_start_in,
+  input  logic [20:0]        param_start_in,
   output logic [19:0]        param_step,
-  output logic [19:0]        param_start,
+  output logic [20:0]        param_start,
 
+  input  logic               phase_start,
   input  logic               pass_load,
   input  logic               phase_valid,
-  input  logic               product_valid,
   input  logic               acc_valid,
   input  logic               acc_first,
-  input  logic signed [13:0] est_i,
-  input  logic signed [13:0] est_q,
+  input  logic [6:0]         est_i_neg,
+  input  logic [6:0]         est_i_one,
+  input  logic [6:0]         est_i_two,
+  input  logic [6:0]         est_q_neg,
+  input  logic [6:0]         est_q_one,
+  input  logic [6:0]         est_q_two,
+  input  logic [30:0]        round_half,
 
   input  logic               result_load,
   input  logic               result_shift,
-  input  logic [35:0]        result_i_in,
-  input  logic [35:0]        result_q_in,
-  output logic [35:0]        result_i,
-  output logic [35:0]        result_q
+  input  logic [37:0]        result_i_in,
+  input  logic [37:0]        result_q_in,
+  output logic [37:0]        result_i,
+  output logic [37:0]        result_q
 );
 
   // Clock gates
@@ -48,14 +53,14 @@ module corr_lane (
 
   clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (pass_load | !rst_n),
+    .enable      (phase_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (pass_load | phase_valid | product_valid | !rst_n),
+    .enable      (phase_start | pass_load | phase_valid | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
@@ -83,19 +88,38 @@ module corr_lane (
   // Phase accumulator
   // Bit 0 of the 21-bit phase never changes within a pass and never reaches
   // the table index, so only bits 20:1 are kept and the step is added as is.
+  // The phase is added in two halves of 10 bits. The low half runs one cycle
+  // ahead of the high half and hands its carry over in a register, so the
+  // low half is loaded one cycle before the high half. The start phase comes
+  // as two halves and the carry from the low half into the high half.
   logic [19:0] step;
-  logic [19:0] phase;
+  logic [9:0]  phase_low;
+  logic        phase_carry;
+  logic [9:0]  phase_high;
+  logic [10:0] phase_low_sum;
+  logic [9:0]  phase_high_sum;
 
   always_ff @(posedge step_clk) begin
     step <= param_step;
   end
 
+  logic [9:0]  phase_high_base;
+  logic [9:0]  phase_high_step;
+
+  assign phase_low_sum = 11'(phase_low) + 11'(step[9:0]);
+  assign phase_high_base = pass_load ? param_start[20:11] : phase_high;
+  assign phase_high_step = pass_load ? 10'd0 : step[19:10];
+  assign phase_high_sum = phase_high_base + phase_high_step + 10'(phase_carry);
+
   always_ff @(posedge pipe_clk) begin
-    if (pass_load) begin
-      phase <= param_start;
+    if (phase_start) begin
+      phase_low <= param_start[9:0];
+      phase_carry <= param_start[10];
     end else begin
-      phase <= phase + step;
+      phase_low <= phase_low_sum[9:0];
+      phase_carry <= phase_low_sum[10];
     end
+    phase_high <= phase_high_sum;
   end
 
   // Quarter-wave lookups
@@ -110,8 +134,8 @@ module corr_lane (
   logic [10:0] cos_value;
   logic [10:0] sin_value;
 
-  assign quadrant = phase[19:18];
-  assign fine = phase[17:10];
+  assign quadrant = phase_high[9:8];
+  assign fine = phase_high[7:0];
   assign octant_index = fine[6:0] ^ {7{fine[7]}};
   assign swap = quadrant[0] ^ fine[7];
 
@@ -132,66 +156,165 @@ module corr_lane (
   logic [10:0] sin_magnitude;
   logic        cos_negative;
   logic        sin_negative;
+  logic        acc_first_q;
 
   always_ff @(posedge pipe_clk) begin
     cos_magnitude <= cos_value;
     sin_magnitude <= sin_value;
     cos_negative <= quadrant[1] ^ quadrant[0];
     sin_negative <= quadrant[1];
+    acc_first_q <= acc_first;
   end
 
-  // Complex multiply
-  // A negative factor is applied as the complement of the estimate plus one
-  // more row of the magnitude, so the sign costs no carry chain of its own.
-  logic               minus_sin;
-  logic signed [13:0] ei_cos;
-  logic signed [13:0] eq_sin;
-  logic signed [13:0] ei_sin;
-  logic signed [13:0] eq_cos;
-  logic signed [11:0] cos_factor;
-  logic signed [11:0] sin_factor;
-  logic signed [25:0] cos_fix;
-  logic signed [25:0] sin_fix;
-  logic signed [25:0] minus_sin_fix;
-  logic signed [25:0] product_i;
-  logic signed [25:0] product_q;
+  // Complex multiply-accumulate in carry-save form
+  // The estimates arrive as radix-4 digits. Digit j of a product with the
+  // magnitude M and the sign n gives a row of 13 bits at bit 2j,
+  // {!n, (|digit| * M) ^ n}, and the bit n at bit 2j, whose sum is the signed
+  // row plus 2^(12 + 2j). Every row is thus positive; the start value of the
+  // accumulator takes out the offsets of the 816 estimates of a pass and adds
+  // the rounding half of the profile write. The accumulator keeps a sum and a
+  // carry word, so no carry runs through a cycle.
+  // Offsets of one estimate: 2 x 2^12 x (1 + 4 + ... + 4^6)
+  localparam logic [35:0] ROW_OFFSET = 36'd44736512;
+  localparam logic [35:0] ACC_START = 36'd0 - 36'd816 * ROW_OFFSET;
+
+  function automatic logic [35:0] row_word(input logic [10:0] magnitude, input logic one, input logic two,
+                                           input logic negative, input int digit);
+    logic [11:0] multiple;
+    multiple = ({12{one}} & {1'b0, magnitude}) | ({12{two}} & {magnitude, 1'b0});
+    return 36'({!negative, multiple ^ {12{negative}}}) << (2 * digit);
+  endfunction
+
+  function automatic logic [35:0] save_sum(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [35:0] save_carry(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic        minus_sin;
+  logic [35:0] acc_i_sum;
+  logic [35:0] acc_i_carry;
+  logic [35:0] acc_q_sum;
+  logic [35:0] acc_q_carry;
+  logic [35:0] start_sum;
+  logic [35:0] start_carry;
 
   assign minus_sin = !sin_negative;
-  assign ei_cos = est_i ^ $signed({14{cos_negative}});
-  assign eq_sin = est_q ^ $signed({14{minus_sin}});
-  assign ei_sin = est_i ^ $signed({14{sin_negative}});
-  assign eq_cos = est_q ^ $signed({14{cos_negative}});
-  assign cos_factor = $signed({1'b0, cos_magnitude});
-  assign sin_factor = $signed({1'b0, sin_magnitude});
-  assign cos_fix = cos_negative ? 26'(cos_factor) : 26'sd0;
-  assign sin_fix = sin_negative ? 26'(sin_factor) : 26'sd0;
-  assign minus_sin_fix = minus_sin ? 26'(sin_factor) : 26'sd0;
+  assign start_sum = ACC_START;
+  assign start_carry = 36'(round_half);
 
-  always_ff @(posedge pipe_clk) begin
-    product_i <= 26'(ei_cos) * 26'(cos_factor) + 26'(eq_sin) * 26'(sin_factor) + cos_fix + minus_sin_fix;
-    product_q <= 26'(ei_sin) * 26'(sin_factor) + 26'(eq_cos) * 26'(cos_factor) + sin_fix + cos_fix;
+  // Rows of both parts: 0 to 6 estimate I digits, 7 to 13 estimate Q digits,
+  // then the two words of sign bits
+  logic [15:0][35:0] rows_i;
+  logic [15:0][35:0] rows_q;
+  logic [35:0]       signs_i_first;
+  logic [35:0]       signs_i_second;
+  logic [35:0]       signs_q_first;
+  logic [35:0]       signs_q_second;
+
+  always_comb begin
+    signs_i_first = 36'd0;
+    signs_i_second = 36'd0;
+    signs_q_first = 36'd0;
+    signs_q_second = 36'd0;
+    for (int digit = 0; digit < 7; digit++) begin
+      rows_i[digit] = row_word(cos_magnitude, est_i_one[digit], est_i_two[digit], est_i_neg[digit] ^ cos_negative, digit);
+      rows_i[digit + 7] = row_word(sin_magnitude, est_q_one[digit], est_q_two[digit], est_q_neg[digit] ^ minus_sin, digit);
+      rows_q[digit] = row_word(sin_magnitude, est_i_one[digit], est_i_two[digit], est_i_neg[digit] ^ sin_negative, digit);
+      rows_q[digit + 7] = row_word(cos_magnitude, est_q_one[digit], est_q_two[digit], est_q_neg[digit] ^ cos_negative, digit);
+      signs_i_first[2 * digit] = est_i_neg[digit] ^ cos_negative;
+      signs_i_second[2 * digit] = est_q_neg[digit] ^ minus_sin;
+      signs_q_first[2 * digit] = est_i_neg[digit] ^ sin_negative;
+      signs_q_second[2 * digit] = est_q_neg[digit] ^ cos_negative;
+    end
+    rows_i[14] = signs_i_first;
+    rows_i[15] = signs_i_second;
+    rows_q[14] = signs_q_first;
+    rows_q[15] = signs_q_second;
   end
 
-  // Accumulators
-  // 816 products below 2^25 in size need 36 bits.
-  logic signed [35:0] acc_i;
-  logic signed [35:0] acc_q;
-  logic signed [35:0] acc_i_base;
-  logic signed [35:0] acc_q_base;
+  // Carry-save tree, 18 words to 2 in six levels; the accumulator words join
+  // at the second level
+  logic [1:0][35:0] acc_base_sum;
+  logic [1:0][35:0] acc_base_carry;
+  logic [1:0][35:0] acc_next_sum;
+  logic [1:0][35:0] acc_next_carry;
 
-  assign acc_i_base = acc_first ? 36'sd0 : acc_i;
-  assign acc_q_base = acc_first ? 36'sd0 : acc_q;
+  assign acc_base_sum[0] = acc_first_q ? start_sum : acc_i_sum;
+  assign acc_base_carry[0] = acc_first_q ? start_carry : acc_i_carry;
+  assign acc_base_sum[1] = acc_first_q ? start_sum : acc_q_sum;
+  assign acc_base_carry[1] = acc_first_q ? start_carry : acc_q_carry;
+
+  for (genvar part = 0; part < 2; part++) begin : g_tree
+    logic [15:0][35:0] rows;
+    logic [10:0][35:0] level_1;
+    logic [12:0][35:0] level_2_in;
+    logic [8:0][35:0]  level_2;
+    logic [5:0][35:0]  level_3;
+    logic [3:0][35:0]  level_4;
+    logic [2:0][35:0]  level_5;
+
+    assign rows = (part == 0) ? rows_i : rows_q;
+
+    for (genvar n = 0; n < 5; n++) begin : g_level_1
+      assign level_1[2 * n] = save_sum(rows[3 * n], rows[3 * n + 1], rows[3 * n + 2]);
+      assign level_1[2 * n + 1] = save_carry(rows[3 * n], rows[3 * n + 1], rows[3 * n + 2]);
+    end
+    assign level_1[10] = rows[15];
+
+    assign level_2_in = {acc_base_carry[part], acc_base_sum[part], level_1};
+
+    for (genvar n = 0; n < 4; n++) begin : g_level_2
+      assign level_2[2 * n] = save_sum(level_2_in[3 * n], level_2_in[3 * n + 1], level_2_in[3 * n + 2]);
+      assign level_2[2 * n + 1] = save_carry(level_2_in[3 * n], level_2_in[3 * n + 1], level_2_in[3 * n + 2]);
+    end
+    assign level_2[8] = level_2_in[12];
+
+    for (genvar n = 0; n < 3; n++) begin : g_level_3
+      assign level_3[2 * n] = save_sum(level_2[3 * n], level_2[3 * n + 1], level_2[3 * n + 2]);
+      assign level_3[2 * n + 1] = save_carry(level_2[3 * n], level_2[3 * n + 1], level_2[3 * n + 2]);
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_level_4
+      assign level_4[2 * n] = save_sum(level_3[3 * n], level_3[3 * n + 1], level_3[3 * n + 2]);
+      assign level_4[2 * n + 1] = save_carry(level_3[3 * n], level_3[3 * n + 1], level_3[3 * n + 2]);
+    end
+
+    assign level_5[0] = save_sum(level_4[0], level_4[1], level_4[2]);
+    assign level_5[1] = save_carry(level_4[0], level_4[1], level_4[2]);
+    assign level_5[2] = level_4[3];
+
+    assign acc_next_sum[part] = save_sum(level_5[0], level_5[1], level_5[2]);
+    assign acc_next_carry[part] = save_carry(level_5[0], level_5[1], level_5[2]);
+  end
 
   always_ff @(posedge acc_clk) begin
-    acc_i <= acc_i_base + 36'(product_i);
-    acc_q <= acc_q_base + 36'(product_q);
+    acc_i_sum <= acc_next_sum[0];
+    acc_i_carry <= acc_next_carry[0];
+    acc_q_sum <= acc_next_sum[1];
+    acc_q_carry <= acc_next_carry[1];
   end
 
   // Result chain
+  // A loaded result adds the two accumulator words in three parts of 12 bits,
+  // each with its own carry out, and the head of the chain passes the carries
+  // on. The carry out of the top part falls outside the 36 bits.
+  function automatic logic [37:0] part_sums(input logic [35:0] sum, input logic [35:0] carry);
+    logic [12:0] low;
+    logic [12:0] middle;
+    logic [11:0] high;
+    low = 13'(sum[11:0]) + 13'(carry[11:0]);
+    middle = 13'(sum[23:12]) + 13'(carry[23:12]);
+    high = sum[35:24] + carry[35:24];
+    return {high, middle, low};
+  endfunction
+
   always_ff @(posedge result_clk) begin
     if (result_load) begin
-      result_i <= acc_i;
-      result_q <= acc_q;
+      result_i <= part_sums(acc_i_sum, acc_i_carry);
+      result_q <= part_sums(acc_q_sum, acc_q_carry);
     end else begin
       result_i <= result_i_in;
       result_q <= result_q_in;

@@ -52,7 +52,7 @@ module correlator #(
 );
 
   localparam logic [9:0] LAST_POSITION = 10'd815;
-  localparam logic [9:0] PARAM_POSITION = 10'(816 - LANES - 4);
+  localparam logic [9:0] PARAM_POSITION = 10'(816 - LANES - 6);
   localparam logic [7:0] LANE_COUNT = 8'(LANES);
   localparam int GROUP_LANES = 4;
 
@@ -88,7 +88,8 @@ module correlator #(
   // Committed occasion and step generator
   // The generator runs in the last reads of a pass and takes the next
   // occasion, with its configuration, when it begins. An occasion offered
-  // later than that starts after a gap of a few cycles.
+  // later than that starts after a gap of a few cycles. The generator steps
+  // in LANES cycles; the lanes take its values two cycles later.
   logic        commit_bank_q;
   logic [7:0]  commit_hyps_q;
   logic [4:0]  commit_shift_q;
@@ -96,17 +97,23 @@ module correlator #(
   logic [19:0] hyp_base_q;
   logic        port_started_q;
   logic [3:0]  param_count_q;
-  logic [19:0] param_step_q;
+  logic        param_high_load_q;
+  logic        param_run_1_q;
+  logic        param_run_2_q;
 
   logic        param_window;
+  logic        param_busy;
   logic        param_begin;
   logic        commit;
+  logic        param_run;
   logic        param_shift;
 
   assign param_window = !reading_q || (position_q >= PARAM_POSITION);
-  assign param_begin = !prepared_q && (param_count_q == 4'd0) && param_window && (!next_occasion || (occ_valid && !port_started_q));
+  assign param_busy = (param_count_q != 4'd0) || param_run_1_q || param_run_2_q;
+  assign param_begin = !prepared_q && !param_busy && param_window && (!next_occasion || (occ_valid && !port_started_q));
   assign commit = param_begin && next_occasion;
-  assign param_shift = param_count_q != 4'd0;
+  assign param_run = param_count_q != 4'd0;
+  assign param_shift = param_run_2_q;
 
   logic commit_clk;
 
@@ -125,48 +132,118 @@ module correlator #(
     hyp_base_q <= cfg_hyp_base;
   end
 
-  logic param_clk;
+  // Steps of the hypotheses in two halves of 10 bits; the high half follows
+  // the low half one cycle later with its carry
+  logic        param_clk;
+  logic [9:0]  param_step_low_q;
+  logic        param_step_carry_q;
+  logic [9:0]  param_step_high_q;
+  logic [9:0]  param_step_aligned_q;
+  logic [10:0] param_step_low_sum;
 
   clock_gate u_param_gate (
     .clk         (clk),
-    .enable      (param_begin | param_shift | !rst_n),
+    .enable      (param_begin | param_busy | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (param_clk)
   );
 
+  assign param_step_low_sum = 11'(param_step_low_q) + 11'(hyp_step_q[9:0]);
+
   always_ff @(posedge param_clk) begin
     if (commit) begin
-      param_step_q <= cfg_hyp_base;
+      param_step_low_q <= cfg_hyp_base[9:0];
+      param_step_carry_q <= 1'b0;
     end else if (param_begin && next_antenna) begin
-      param_step_q <= hyp_base_q;
-    end else if (param_shift) begin
-      param_step_q <= param_step_q + hyp_step_q;
+      param_step_low_q <= hyp_base_q[9:0];
+      param_step_carry_q <= 1'b0;
+    end else if (param_run) begin
+      param_step_low_q <= param_step_low_sum[9:0];
+      param_step_carry_q <= param_step_low_sum[10];
+    end
+
+    if (param_high_load_q) begin
+      param_step_high_q <= hyp_base_q[19:10];
+    end else if (param_run_1_q) begin
+      param_step_high_q <= param_step_high_q + hyp_step_q[19:10] + 10'(param_step_carry_q);
+    end
+
+    if (param_run) begin
+      param_step_aligned_q <= param_step_low_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       param_count_q <= 4'd0;
+      param_high_load_q <= 1'b0;
+      param_run_1_q <= 1'b0;
+      param_run_2_q <= 1'b0;
       prepared_q <= 1'b0;
     end else begin
       if (param_begin) begin
         param_count_q <= 4'(LANES);
-      end else if (param_shift) begin
+      end else if (param_run) begin
         param_count_q <= param_count_q - 4'd1;
       end
 
+      param_high_load_q <= param_begin && (next_occasion || next_antenna);
+      param_run_1_q <= param_run;
+      param_run_2_q <= param_run_1_q;
+
       if (start_pass) begin
         prepared_q <= 1'b0;
-      end else if (param_count_q == 4'd1) begin
+      end else if (param_run_2_q && !param_run_1_q) begin
         prepared_q <= 1'b1;
       end
     end
   end
 
   // Start phase (-815 * step) mod 2^21 without its bit 0
-  logic [19:0] param_start_phase;
+  // The five multiples of the step are reduced to two words, and these are
+  // added in two halves; the carry between the halves goes to the lane with
+  // them, which adds it when it loads the high half of its phase.
+  logic [19:0] param_step_word;
+  logic [20:0] step_word;
+  logic [20:0] step_sum_1;
+  logic [20:0] step_carry_1;
+  logic [20:0] step_sum_2;
+  logic [20:0] step_carry_2;
+  logic [20:0] step_sum_3;
+  logic [20:0] step_carry_3;
+  logic [10:0] start_low_sum;
+  logic [9:0]  start_high_sum;
+  logic [19:0] param_step_out_q;
+  logic [20:0] param_start_out_q;
 
-  assign param_start_phase = 20'((21'd0 - 21'(param_step_q) * 21'd815) >> 1);
+  // -815 x = x + (x << 8) - (x << 4) - (x << 5) - (x << 10); each negative
+  // multiple is its complement plus one, the three ones enter as the value 3
+  assign param_step_word = {param_step_high_q, param_step_aligned_q};
+  assign step_word = 21'(param_step_word);
+  assign step_sum_1 = step_word ^ (step_word << 8) ^ ~(step_word << 4);
+  assign step_carry_1 = ((step_word & (step_word << 8)) | (step_word & ~(step_word << 4)) | ((step_word << 8) & ~(step_word << 4))) << 1;
+  assign step_sum_2 = ~(step_word << 5) ^ ~(step_word << 10) ^ 21'd3;
+  assign step_carry_2 = ((~(step_word << 5) & ~(step_word << 10)) | (~(step_word << 5) & 21'd3) | (~(step_word << 10) & 21'd3)) << 1;
+  assign step_sum_3 = step_sum_1 ^ step_carry_1 ^ step_sum_2;
+  assign step_carry_3 = ((step_sum_1 & step_carry_1) | (step_sum_1 & step_sum_2) | (step_carry_1 & step_sum_2)) << 1;
+
+  // The last two words, step_sum_3 + step_carry_3 + step_carry_2, meet in one
+  // more level; bit 0 of its carry word is zero, so bit 0 of the sum carries
+  // nothing into the bits that are kept.
+  logic [20:0] start_sum;
+  logic [20:0] start_carry;
+
+  assign start_sum = step_sum_3 ^ step_carry_3 ^ step_carry_2;
+  assign start_carry = ((step_sum_3 & step_carry_3) | (step_sum_3 & step_carry_2) | (step_carry_3 & step_carry_2)) << 1;
+  assign start_low_sum = 11'(start_sum[10:1]) + 11'(start_carry[10:1]);
+  assign start_high_sum = start_sum[20:11] + start_carry[20:11];
+
+  always_ff @(posedge param_clk) begin
+    if (param_run_1_q) begin
+      param_step_out_q <= param_step_word;
+      param_start_out_q <= {start_high_sum, start_low_sum};
+    end
+  end
 
   // Pass sequence
   logic       final_pending_q;
@@ -235,18 +312,14 @@ module correlator #(
 
   // Control pipeline
   // Stage 1 loads the lane phases, stage 2 looks up the tables and takes the
-  // estimate into the group registers, stage 3 multiplies, stage 4 accumulates.
+  // estimate into the group registers, stage 3 multiplies and accumulates.
   logic valid_1_q;
   logic valid_2_q;
-  logic valid_3_q;
   logic first_1_q;
-  logic first_2_q;
-  logic first_3_q;
   logic last_1_q;
   logic last_2_q;
   logic last_3_q;
   logic last_4_q;
-  logic last_5_q;
   logic antenna_1_q;
   logic antenna_2_q;
 
@@ -254,27 +327,19 @@ module correlator #(
     if (!rst_n) begin
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
-      valid_3_q <= 1'b0;
       first_1_q <= 1'b0;
-      first_2_q <= 1'b0;
-      first_3_q <= 1'b0;
       last_1_q <= 1'b0;
       last_2_q <= 1'b0;
       last_3_q <= 1'b0;
       last_4_q <= 1'b0;
-      last_5_q <= 1'b0;
     end else begin
       valid_1_q <= reading_q;
       valid_2_q <= valid_1_q;
-      valid_3_q <= valid_2_q;
       first_1_q <= read_first;
-      first_2_q <= first_1_q;
-      first_3_q <= first_2_q;
       last_1_q <= read_last;
       last_2_q <= last_1_q;
       last_3_q <= last_2_q;
       last_4_q <= last_3_q;
-      last_5_q <= last_4_q;
     end
   end
 
@@ -284,16 +349,39 @@ module correlator #(
   end
 
   // Estimate broadcast and lane controls, registered again at each lane group
-  // Estimates lie within -4096 to 4096, so the lanes take 14 bits of each.
+  // Estimates lie within -4096 to 4096, so the lanes take 14 bits of each, as
+  // seven radix-4 digits: digit j is -2 b[2j+1] + b[2j] + b[2j-1], given by
+  // its sign and whether its size is one or two.
   logic [31:0] est_word;
 
   assign est_word = antenna_2_q ? est_rd_data[63:32] : est_rd_data[31:0];
 
-  logic [1:0][13:0] group_est_i;
-  logic [1:0][13:0] group_est_q;
+  function automatic logic [20:0] radix4_digits(input logic [13:0] value);
+    logic [14:0] bits;
+    logic [6:0]  negative;
+    logic [6:0]  one;
+    logic [6:0]  two;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 7; digit++) begin
+      negative[digit] = bits[2 * digit + 2];
+      one[digit] = bits[2 * digit + 1] ^ bits[2 * digit];
+      two[digit] = (bits[2 * digit + 2] & !bits[2 * digit + 1] & !bits[2 * digit]) | (!bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
+    end
+    return {two, one, negative};
+  endfunction
+
+  // Rounding half of the pass's shift, which the lanes add at the start of
+  // their accumulation
+  logic [30:0] round_half;
+
+  assign round_half = (pass_shift_q == 5'd0) ? 31'd0 : 31'd1 << (pass_shift_q - 5'd1);
+
+  logic [1:0][20:0] group_est_i;
+  logic [1:0][20:0] group_est_q;
+  logic [1:0][30:0] group_round_half;
+  logic [1:0]       group_phase_start;
   logic [1:0]       group_pass_load;
   logic [1:0]       group_phase_valid;
-  logic [1:0]       group_product_valid;
   logic [1:0]       group_acc_valid;
   logic [1:0]       group_acc_first;
 
@@ -308,23 +396,24 @@ module correlator #(
     );
 
     always_ff @(posedge group_clk) begin
-      group_est_i[group] <= est_word[13:0];
-      group_est_q[group] <= est_word[29:16];
+      group_est_i[group] <= radix4_digits(est_word[13:0]);
+      group_est_q[group] <= radix4_digits(est_word[29:16]);
+      group_round_half[group] <= round_half;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        group_phase_start[group] <= 1'b0;
         group_pass_load[group] <= 1'b0;
         group_phase_valid[group] <= 1'b0;
-        group_product_valid[group] <= 1'b0;
         group_acc_valid[group] <= 1'b0;
         group_acc_first[group] <= 1'b0;
       end else begin
+        group_phase_start[group] <= start_pass;
         group_pass_load[group] <= read_first;
         group_phase_valid[group] <= valid_1_q;
-        group_product_valid[group] <= valid_2_q;
-        group_acc_valid[group] <= valid_3_q;
-        group_acc_first[group] <= first_3_q;
+        group_acc_valid[group] <= valid_2_q;
+        group_acc_first[group] <= first_1_q;
       end
     end
   end
@@ -340,7 +429,7 @@ module correlator #(
   logic [7:0] remaining_hyps;
 
   assign remaining_hyps = pass_hyps_q - pass_base_q;
-  assign final_load = (last_5_q || acc_pending_q) && (write_count_q == 4'd0);
+  assign final_load = (last_4_q || acc_pending_q) && (write_count_q == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +444,7 @@ module correlator #(
 
       if (final_load) begin
         acc_pending_q <= 1'b0;
-      end else if (last_5_q) begin
+      end else if (last_4_q) begin
         acc_pending_q <= 1'b1;
       end
     end
@@ -381,6 +470,8 @@ module correlator #(
   logic       writing;
   logic       write_wait;
   logic       done_event;
+  logic       head_valid_q;
+  logic       head_done_q;
   logic       done_stage_q;
 
   assign writing = (write_count_q != 4'd0) && !(write_first_q && profile_busy_q);
@@ -394,6 +485,8 @@ module correlator #(
       write_last_q <= 1'b0;
       wait_noted_q <= 1'b0;
       profile_busy_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      head_done_q <= 1'b0;
       done_stage_q <= 1'b0;
       prof_done_pulse <= 1'b0;
       ev_profile_wait <= 1'b0;
@@ -419,7 +512,9 @@ module correlator #(
         profile_busy_q <= 1'b0;
       end
 
-      done_stage_q <= done_event;
+      head_valid_q <= writing;
+      head_done_q <= done_event;
+      done_stage_q <= head_done_q;
       prof_done_pulse <= done_stage_q;
       ev_profile_wait <= write_wait;
     end
@@ -439,15 +534,15 @@ module correlator #(
   // registers have no reader.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES:0][19:0] chain_step;
-  logic [LANES:0][19:0] chain_start;
+  logic [LANES:0][20:0] chain_start;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [LANES:0][35:0] chain_result_i;
-  logic [LANES:0][35:0] chain_result_q;
+  logic [LANES:0][37:0] chain_result_i;
+  logic [LANES:0][37:0] chain_result_q;
 
-  assign chain_step[LANES] = param_step_q;
-  assign chain_start[LANES] = param_start_phase;
-  assign chain_result_i[LANES] = 36'd0;
-  assign chain_result_q[LANES] = 36'd0;
+  assign chain_step[LANES] = param_step_out_q;
+  assign chain_start[LANES] = param_start_out_q;
+  assign chain_result_i[LANES] = 38'd0;
+  assign chain_result_q[LANES] = 38'd0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int GROUP = (lane < GROUP_LANES) ? 0 : 1;
@@ -461,13 +556,18 @@ module correlator #(
       .param_start_in (chain_start[lane+1]),
       .param_step     (chain_step[lane]),
       .param_start    (chain_start[lane]),
+      .phase_start    (group_phase_start[GROUP]),
       .pass_load      (group_pass_load[GROUP]),
       .phase_valid    (group_phase_valid[GROUP]),
-      .product_valid  (group_product_valid[GROUP]),
       .acc_valid      (group_acc_valid[GROUP]),
       .acc_first      (group_acc_first[GROUP]),
-      .est_i          (group_est_i[GROUP]),
-      .est_q          (group_est_q[GROUP]),
+      .est_i_neg      (group_est_i[GROUP][6:0]),
+      .est_i_one      (group_est_i[GROUP][13:7]),
+      .est_i_two      (group_est_i[GROUP][20:14]),
+      .est_q_neg      (group_est_q[GROUP][6:0]),
+      .est_q_one      (group_est_q[GROUP][13:7]),
+      .est_q_two      (group_est_q[GROUP][20:14]),
+      .round_half     (group_round_half[GROUP]),
       .result_load    (final_load),
       .result_shift   (writing),
       .result_i_in    (chain_result_i[lane+1]),
@@ -477,27 +577,52 @@ module correlator #(
     );
   end
 
-  // Round and saturate the head of the chain
-  logic [1:0][35:0] head;
-  logic [1:0][15:0] head_rounded;
-  logic signed [36:0] round_half;
+  // Head of the chain: the carries between the three parts of a result are
+  // passed on, then the result is shifted and saturated a cycle later. The
+  // rounding half is already in the result.
+  logic             head_clk;
+  logic [1:0][35:0] head_value;
+  logic [1:0][35:0] head_value_q;
+  logic [7:0]       head_addr_q;
 
-  assign head[0] = chain_result_i[0];
-  assign head[1] = chain_result_q[0];
-  assign round_half = (write_shift_q == 5'd0) ? 37'sd0 : 37'sd1 <<< (write_shift_q - 5'd1);
+  for (genvar part = 0; part < 2; part++) begin : g_head
+    logic [37:0] parts;
+    logic        middle_carry;
+    logic        high_carry;
+
+    assign parts = (part == 0) ? chain_result_i[0] : chain_result_q[0];
+    assign middle_carry = parts[12];
+    assign high_carry = parts[25] | (middle_carry & (&parts[24:13]));
+    assign head_value[part] = {parts[37:26] + 12'(high_carry), parts[24:13] + 12'(middle_carry), parts[11:0]};
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (writing | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_value_q <= head_value;
+    head_addr_q <= write_addr_q;
+  end
+
+  // Shift and saturate
+  logic [1:0][15:0] head_rounded;
 
   for (genvar part = 0; part < 2; part++) begin : g_round
-    logic signed [36:0] rounded;
+    logic signed [35:0] shifted;
 
-    assign rounded = (37'(signed'(head[part])) + round_half) >>> write_shift_q;
+    assign shifted = signed'(head_value_q[part]) >>> write_shift_q;
 
     always_comb begin
-      if (rounded > 37'sd32767) begin
+      if (shifted > 36'sd32767) begin
         head_rounded[part] = 16'h7fff;
-      end else if (rounded < -37'sd32768) begin
+      end else if (shifted < -36'sd32768) begin
         head_rounded[part] = 16'h8000;
       end else begin
-        head_rounded[part] = rounded[15:0];
+        head_rounded[part] = shifted[15:0];
       end
     end
   end
@@ -506,13 +631,13 @@ module correlator #(
 
   clock_gate u_write_data_gate (
     .clk         (clk),
-    .enable      (writing | !rst_n),
+    .enable      (head_valid_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
 
   always_ff @(posedge write_data_clk) begin
-    prof_wr_addr <= write_addr_q;
+    prof_wr_addr <= head_addr_q;
     prof_wr_data <= {head_rounded[1], head_rounded[0]};
   end
 
@@ -520,7 +645,7 @@ module correlator #(
     if (!rst_n) begin
       prof_wr_en <= 1'b0;
     end else begin
-      prof_wr_en <= writing;
+      prof_wr_en <= head_valid_q;
     end
   end
 
@@ -597,11 +722,11 @@ module correlator #(
 
   // The lanes take their parameters only after the generator has finished
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    first_1_q |-> !param_shift);
+    read_first || first_1_q |-> !param_shift);
 
   // A finished accumulation is never overwritten before it reaches the chain
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (last_5_q || acc_pending_q) && !final_load |-> !group_acc_valid[0]);
+    (last_4_q || acc_pending_q) && !final_load |-> !group_acc_valid[0]);
 
   // Estimates fit the 14 bits that the lanes take
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
