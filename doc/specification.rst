@@ -272,7 +272,8 @@ In every cycle of a pass the correlator reads one estimate word (positions
 0 to 815 in order) and broadcasts it through a register tree to every lane.
 The broadcast is registered at the bank and again at each lane group, so no
 stage carries more than about 200 um of wire. The group registers hold each
-estimate as seven radix-4 digits.
+estimate as seven radix-4 digits, digits 0 to 5 in -1 to 2 and the top digit
+in -2 to 2.
 
 The step generator takes the next occasion at position 816 - LANES - 6 of a
 pass (802 at 8 lanes), steps through the LANES hypotheses of the next pass in
@@ -300,7 +301,8 @@ by one, because the mean position of the sum is 407.5.
 The accumulator adds in two halves of 10 bits (bits 20:1 are kept): the high
 half follows the low half one cycle later and takes its carry from a
 register, so the low half is loaded one cycle before the high half. The
-generator sends the start phase as its two halves and the carry between them.
+generator sends the start phase as its two halves with the carries into bits
+0 and 5 of the high half, which the lane adds as it loads the high half.
 
 Sine and cosine
 ~~~~~~~~~~~~~~~
@@ -339,8 +341,8 @@ after the phase and the table lookup) and keeps each accumulator as a sum and
 a carry word. Every radix-4 digit of the estimate gives one row per product,
 offset to be positive; a tree of full adders reduces the 28 rows of a part
 and the two accumulator words to two words. The accumulator starts each pass
-at the value that removes the offsets of the 816 rows and adds the rounding
-half below. When the pass ends, the two words are added in three parts of
+at the value that removes the offsets of the pass's 816 estimates and adds
+the rounding half below. When the pass ends, the two words are added in three parts of
 12 bits as they enter the result chain.
 
 At the end of the pass each active lane gives its result, rounded and

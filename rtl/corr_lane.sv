@@ -12,21 +12,17 @@ module corr_lane (
 
   input  logic               param_shift,
   input  logic [19:0]        param_step_in,
-  input  logic [20:0]        param_start_in,
+  input  logic [21:0]        param_start_in,
   output logic [19:0]        param_step,
-  output logic [20:0]        param_start,
+  output logic [21:0]        param_start,
 
   input  logic               phase_start,
   input  logic               pass_load,
   input  logic               phase_valid,
   input  logic               acc_valid,
   input  logic               acc_first,
-  input  logic [6:0]         est_i_neg,
-  input  logic [6:0]         est_i_one,
-  input  logic [6:0]         est_i_two,
-  input  logic [6:0]         est_q_neg,
-  input  logic [6:0]         est_q_one,
-  input  logic [6:0]         est_q_two,
+  input  logic [21:0]        est_i_digits,
+  input  logic [21:0]        est_q_digits,
   input  logic [30:0]        round_half,
 
   input  logic               result_load,
@@ -91,24 +87,24 @@ module corr_lane (
   // The phase is added in two halves of 10 bits. The low half runs one cycle
   // ahead of the high half and hands its carry over in a register, so the
   // low half is loaded one cycle before the high half. The start phase comes
-  // as two halves and the carry from the low half into the high half.
+  // as two halves with two carries: bit 10 from the low half into the high
+  // half, bit 11 into bit 5 of the high half.
   logic [19:0] step;
   logic [9:0]  phase_low;
   logic        phase_carry;
   logic [9:0]  phase_high;
   logic [10:0] phase_low_sum;
+  logic [9:0]  phase_high_base;
+  logic [9:0]  phase_high_step;
   logic [9:0]  phase_high_sum;
 
   always_ff @(posedge step_clk) begin
     step <= param_step;
   end
 
-  logic [9:0]  phase_high_base;
-  logic [9:0]  phase_high_step;
-
   assign phase_low_sum = 11'(phase_low) + 11'(step[9:0]);
-  assign phase_high_base = pass_load ? param_start[20:11] : phase_high;
-  assign phase_high_step = pass_load ? 10'd0 : step[19:10];
+  assign phase_high_base = pass_load ? param_start[21:12] : phase_high;
+  assign phase_high_step = pass_load ? 10'(param_start[11]) << 5 : step[19:10];
   assign phase_high_sum = phase_high_base + phase_high_step + 10'(phase_carry);
 
   always_ff @(posedge pipe_clk) begin
@@ -152,37 +148,57 @@ module corr_lane (
   assign cos_value = swap ? far_value : near_value;
   assign sin_value = swap ? near_value : far_value;
 
-  logic [10:0] cos_magnitude;
-  logic [10:0] sin_magnitude;
+  // The magnitudes are kept with their sign applied to every bit, as the
+  // complement of the magnitude when the sign is negative
+  logic        cos_sign;
+  logic        sin_sign;
+  logic [10:0] cos_word;
+  logic [10:0] sin_word;
   logic        cos_negative;
   logic        sin_negative;
   logic        acc_first_q;
 
+  assign cos_sign = quadrant[1] ^ quadrant[0];
+  assign sin_sign = quadrant[1];
+
   always_ff @(posedge pipe_clk) begin
-    cos_magnitude <= cos_value;
-    sin_magnitude <= sin_value;
-    cos_negative <= quadrant[1] ^ quadrant[0];
-    sin_negative <= quadrant[1];
+    cos_word <= cos_value ^ {11{cos_sign}};
+    sin_word <= sin_value ^ {11{sin_sign}};
+    cos_negative <= cos_sign;
+    sin_negative <= sin_sign;
     acc_first_q <= acc_first;
   end
 
   // Complex multiply-accumulate in carry-save form
-  // The estimates arrive as radix-4 digits. Digit j of a product with the
-  // magnitude M and the sign n gives a row of 13 bits at bit 2j,
-  // {!n, (|digit| * M) ^ n}, and the bit n at bit 2j, whose sum is the signed
-  // row plus 2^(12 + 2j). Every row is thus positive; the start value of the
-  // accumulator takes out the offsets of the 816 estimates of a pass and adds
-  // the rounding half of the profile write. The accumulator keeps a sum and a
+  // The estimates arrive as radix-4 digits, one bit per value: plus one,
+  // minus one, plus two and, for the top digit only, minus two. Digit j of a
+  // product gives a row of 13 bits at bit 2j, {!n, multiple}, and the bit n
+  // at bit 2j, where n tells a negative row, whose multiple is the complement
+  // of the magnitude or of its double. Their sum is the signed row plus
+  // 2^(12 + 2j), so every row is positive; the start value of the accumulator
+  // takes out the offsets of the 816 estimates of a pass and adds the
+  // rounding half of the profile write. The accumulator keeps a sum and a
   // carry word, so no carry runs through a cycle.
   // Offsets of one estimate: 2 x 2^12 x (1 + 4 + ... + 4^6)
   localparam logic [35:0] ROW_OFFSET = 36'd44736512;
   localparam logic [35:0] ACC_START = 36'd0 - 36'd816 * ROW_OFFSET;
 
-  function automatic logic [35:0] row_word(input logic [10:0] magnitude, input logic one, input logic two,
-                                           input logic negative, input int digit);
+  // The magnitude words carry the product's sign already, so a digit only
+  // picks one of them or its complement.
+  function automatic logic row_negative(input logic [21:0] digits, input logic sign, input int digit);
+    logic minus_double;
+    minus_double = (digit == 6) ? digits[21] : 1'b0;
+    return ((digits[7 + digit] | minus_double) & !sign) | ((digits[digit] | digits[14 + digit]) & sign);
+  endfunction
+
+  function automatic logic [35:0] row_word(input logic [11:0] single, input logic [11:0] double,
+                                           input logic [21:0] digits, input logic sign, input int digit);
     logic [11:0] multiple;
-    multiple = ({12{one}} & {1'b0, magnitude}) | ({12{two}} & {magnitude, 1'b0});
-    return 36'({!negative, multiple ^ {12{negative}}}) << (2 * digit);
+    logic        minus_double;
+    minus_double = (digit == 6) ? digits[21] : 1'b0;
+    multiple = ({12{digits[digit]}} & single) | ({12{digits[7 + digit]}} & ~single)
+             | ({12{digits[14 + digit]}} & double) | ({12{minus_double}} & ~double);
+    return 36'({!row_negative(digits, sign, digit), multiple}) << (2 * digit);
   endfunction
 
   function automatic logic [35:0] save_sum(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
@@ -193,15 +209,28 @@ module corr_lane (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // Magnitude words with the sign of each product: the cosine goes with the
+  // same sign into both parts, the sine with opposite signs
   logic        minus_sin;
+  logic [11:0] cos_single;
+  logic [11:0] cos_double;
+  logic [11:0] sin_single;
+  logic [11:0] sin_double;
+
+  assign minus_sin = !sin_negative;
+  assign cos_single = {cos_negative, cos_word};
+  assign cos_double = {cos_word, cos_negative};
+  assign sin_single = {sin_negative, sin_word};
+  assign sin_double = {sin_word, sin_negative};
+
+  // The carry word's bit 0 is always zero and is not kept
   logic [35:0] acc_i_sum;
-  logic [35:0] acc_i_carry;
+  logic [35:1] acc_i_carry;
   logic [35:0] acc_q_sum;
-  logic [35:0] acc_q_carry;
+  logic [35:1] acc_q_carry;
   logic [35:0] start_sum;
   logic [35:0] start_carry;
 
-  assign minus_sin = !sin_negative;
   assign start_sum = ACC_START;
   assign start_carry = 36'(round_half);
 
@@ -220,14 +249,14 @@ module corr_lane (
     signs_q_first = 36'd0;
     signs_q_second = 36'd0;
     for (int digit = 0; digit < 7; digit++) begin
-      rows_i[digit] = row_word(cos_magnitude, est_i_one[digit], est_i_two[digit], est_i_neg[digit] ^ cos_negative, digit);
-      rows_i[digit + 7] = row_word(sin_magnitude, est_q_one[digit], est_q_two[digit], est_q_neg[digit] ^ minus_sin, digit);
-      rows_q[digit] = row_word(sin_magnitude, est_i_one[digit], est_i_two[digit], est_i_neg[digit] ^ sin_negative, digit);
-      rows_q[digit + 7] = row_word(cos_magnitude, est_q_one[digit], est_q_two[digit], est_q_neg[digit] ^ cos_negative, digit);
-      signs_i_first[2 * digit] = est_i_neg[digit] ^ cos_negative;
-      signs_i_second[2 * digit] = est_q_neg[digit] ^ minus_sin;
-      signs_q_first[2 * digit] = est_i_neg[digit] ^ sin_negative;
-      signs_q_second[2 * digit] = est_q_neg[digit] ^ cos_negative;
+      rows_i[digit] = row_word(cos_single, cos_double, est_i_digits, cos_negative, digit);
+      rows_i[digit + 7] = row_word(~sin_single, ~sin_double, est_q_digits, minus_sin, digit);
+      rows_q[digit] = row_word(sin_single, sin_double, est_i_digits, sin_negative, digit);
+      rows_q[digit + 7] = row_word(cos_single, cos_double, est_q_digits, cos_negative, digit);
+      signs_i_first[2 * digit] = row_negative(est_i_digits, cos_negative, digit);
+      signs_i_second[2 * digit] = row_negative(est_q_digits, minus_sin, digit);
+      signs_q_first[2 * digit] = row_negative(est_i_digits, sin_negative, digit);
+      signs_q_second[2 * digit] = row_negative(est_q_digits, cos_negative, digit);
     end
     rows_i[14] = signs_i_first;
     rows_i[15] = signs_i_second;
@@ -236,21 +265,22 @@ module corr_lane (
   end
 
   // Carry-save tree, 18 words to 2 in six levels; the accumulator words join
-  // at the second level
+  // at the second level. Above bit 24 only the accumulator words and the
+  // carries from below have bits, so the two words travel in separate
+  // groups and meet only at the last level.
   logic [1:0][35:0] acc_base_sum;
   logic [1:0][35:0] acc_base_carry;
   logic [1:0][35:0] acc_next_sum;
   logic [1:0][35:0] acc_next_carry;
 
   assign acc_base_sum[0] = acc_first_q ? start_sum : acc_i_sum;
-  assign acc_base_carry[0] = acc_first_q ? start_carry : acc_i_carry;
+  assign acc_base_carry[0] = acc_first_q ? start_carry : {acc_i_carry, 1'b0};
   assign acc_base_sum[1] = acc_first_q ? start_sum : acc_q_sum;
-  assign acc_base_carry[1] = acc_first_q ? start_carry : acc_q_carry;
+  assign acc_base_carry[1] = acc_first_q ? start_carry : {acc_q_carry, 1'b0};
 
   for (genvar part = 0; part < 2; part++) begin : g_tree
     logic [15:0][35:0] rows;
     logic [10:0][35:0] level_1;
-    logic [12:0][35:0] level_2_in;
     logic [8:0][35:0]  level_2;
     logic [5:0][35:0]  level_3;
     logic [3:0][35:0]  level_4;
@@ -264,27 +294,31 @@ module corr_lane (
     end
     assign level_1[10] = rows[15];
 
-    assign level_2_in = {acc_base_carry[part], acc_base_sum[part], level_1};
+    assign level_2[0] = save_sum(level_1[0], level_1[1], acc_base_sum[part]);
+    assign level_2[1] = save_carry(level_1[0], level_1[1], acc_base_sum[part]);
+    assign level_2[2] = save_sum(level_1[2], level_1[3], acc_base_carry[part]);
+    assign level_2[3] = save_carry(level_1[2], level_1[3], acc_base_carry[part]);
+    assign level_2[4] = save_sum(level_1[4], level_1[5], level_1[6]);
+    assign level_2[5] = save_carry(level_1[4], level_1[5], level_1[6]);
+    assign level_2[6] = save_sum(level_1[7], level_1[8], level_1[9]);
+    assign level_2[7] = save_carry(level_1[7], level_1[8], level_1[9]);
+    assign level_2[8] = level_1[10];
 
-    for (genvar n = 0; n < 4; n++) begin : g_level_2
-      assign level_2[2 * n] = save_sum(level_2_in[3 * n], level_2_in[3 * n + 1], level_2_in[3 * n + 2]);
-      assign level_2[2 * n + 1] = save_carry(level_2_in[3 * n], level_2_in[3 * n + 1], level_2_in[3 * n + 2]);
-    end
-    assign level_2[8] = level_2_in[12];
+    assign level_3[0] = save_sum(level_2[0], level_2[4], level_2[5]);
+    assign level_3[1] = save_carry(level_2[0], level_2[4], level_2[5]);
+    assign level_3[2] = save_sum(level_2[2], level_2[6], level_2[7]);
+    assign level_3[3] = save_carry(level_2[2], level_2[6], level_2[7]);
+    assign level_3[4] = save_sum(level_2[1], level_2[3], level_2[8]);
+    assign level_3[5] = save_carry(level_2[1], level_2[3], level_2[8]);
 
-    for (genvar n = 0; n < 3; n++) begin : g_level_3
-      assign level_3[2 * n] = save_sum(level_2[3 * n], level_2[3 * n + 1], level_2[3 * n + 2]);
-      assign level_3[2 * n + 1] = save_carry(level_2[3 * n], level_2[3 * n + 1], level_2[3 * n + 2]);
-    end
+    assign level_4[0] = save_sum(level_3[0], level_3[4], level_3[5]);
+    assign level_4[1] = save_carry(level_3[0], level_3[4], level_3[5]);
+    assign level_4[2] = save_sum(level_3[2], level_3[1], level_3[3]);
+    assign level_4[3] = save_carry(level_3[2], level_3[1], level_3[3]);
 
-    for (genvar n = 0; n < 2; n++) begin : g_level_4
-      assign level_4[2 * n] = save_sum(level_3[3 * n], level_3[3 * n + 1], level_3[3 * n + 2]);
-      assign level_4[2 * n + 1] = save_carry(level_3[3 * n], level_3[3 * n + 1], level_3[3 * n + 2]);
-    end
-
-    assign level_5[0] = save_sum(level_4[0], level_4[1], level_4[2]);
-    assign level_5[1] = save_carry(level_4[0], level_4[1], level_4[2]);
-    assign level_5[2] = level_4[3];
+    assign level_5[0] = save_sum(level_4[0], level_4[1], level_4[3]);
+    assign level_5[1] = save_carry(level_4[0], level_4[1], level_4[3]);
+    assign level_5[2] = level_4[2];
 
     assign acc_next_sum[part] = save_sum(level_5[0], level_5[1], level_5[2]);
     assign acc_next_carry[part] = save_carry(level_5[0], level_5[1], level_5[2]);
@@ -292,9 +326,9 @@ module corr_lane (
 
   always_ff @(posedge acc_clk) begin
     acc_i_sum <= acc_next_sum[0];
-    acc_i_carry <= acc_next_carry[0];
+    acc_i_carry <= acc_next_carry[0][35:1];
     acc_q_sum <= acc_next_sum[1];
-    acc_q_carry <= acc_next_carry[1];
+    acc_q_carry <= acc_next_carry[1][35:1];
   end
 
   // Result chain
@@ -313,8 +347,8 @@ module corr_lane (
 
   always_ff @(posedge result_clk) begin
     if (result_load) begin
-      result_i <= part_sums(acc_i_sum, acc_i_carry);
-      result_q <= part_sums(acc_q_sum, acc_q_carry);
+      result_i <= part_sums(acc_i_sum, {acc_i_carry, 1'b0});
+      result_q <= part_sums(acc_q_sum, {acc_q_carry, 1'b0});
     end else begin
       result_i <= result_i_in;
       result_q <= result_q_in;

@@ -201,8 +201,9 @@ module correlator #(
 
   // Start phase (-815 * step) mod 2^21 without its bit 0
   // The five multiples of the step are reduced to two words, and these are
-  // added in two halves; the carry between the halves goes to the lane with
-  // them, which adds it when it loads the high half of its phase.
+  // added in parts of 10, 5 and 5 bits; the carries out of the first two parts
+  // go to the lane with them, which adds them when it loads the high half of
+  // its phase.
   logic [19:0] param_step_word;
   logic [20:0] step_word;
   logic [20:0] step_sum_1;
@@ -212,9 +213,10 @@ module correlator #(
   logic [20:0] step_sum_3;
   logic [20:0] step_carry_3;
   logic [10:0] start_low_sum;
-  logic [9:0]  start_high_sum;
+  logic [5:0]  start_middle_sum;
+  logic [4:0]  start_high_sum;
   logic [19:0] param_step_out_q;
-  logic [20:0] param_start_out_q;
+  logic [21:0] param_start_out_q;
 
   // -815 x = x + (x << 8) - (x << 4) - (x << 5) - (x << 10); each negative
   // multiple is its complement plus one, the three ones enter as the value 3
@@ -227,21 +229,21 @@ module correlator #(
   assign step_sum_3 = step_sum_1 ^ step_carry_1 ^ step_sum_2;
   assign step_carry_3 = ((step_sum_1 & step_carry_1) | (step_sum_1 & step_sum_2) | (step_carry_1 & step_sum_2)) << 1;
 
-  // The last two words, step_sum_3 + step_carry_3 + step_carry_2, meet in one
-  // more level; bit 0 of its carry word is zero, so bit 0 of the sum carries
-  // nothing into the bits that are kept.
-  logic [20:0] start_sum;
-  logic [20:0] start_carry;
+  // The last three words meet in one more level. Bit 0 of its carry word is
+  // zero, so bit 0 of its sum word carries nothing into the kept bits 20:1.
+  logic [20:1] start_sum;
+  logic [20:1] start_carry;
 
-  assign start_sum = step_sum_3 ^ step_carry_3 ^ step_carry_2;
-  assign start_carry = ((step_sum_3 & step_carry_3) | (step_sum_3 & step_carry_2) | (step_carry_3 & step_carry_2)) << 1;
+  assign start_sum = step_sum_3[20:1] ^ step_carry_3[20:1] ^ step_carry_2[20:1];
+  assign start_carry = ((step_sum_3[19:0] & step_carry_3[19:0]) | (step_sum_3[19:0] & step_carry_2[19:0]) | (step_carry_3[19:0] & step_carry_2[19:0]));
   assign start_low_sum = 11'(start_sum[10:1]) + 11'(start_carry[10:1]);
-  assign start_high_sum = start_sum[20:11] + start_carry[20:11];
+  assign start_middle_sum = 6'(start_sum[15:11]) + 6'(start_carry[15:11]);
+  assign start_high_sum = start_sum[20:16] + start_carry[20:16];
 
   always_ff @(posedge param_clk) begin
     if (param_run_1_q) begin
       param_step_out_q <= param_step_word;
-      param_start_out_q <= {start_high_sum, start_low_sum};
+      param_start_out_q <= {start_high_sum, start_middle_sum[4:0], start_middle_sum[5], start_low_sum};
     end
   end
 
@@ -350,24 +352,38 @@ module correlator #(
 
   // Estimate broadcast and lane controls, registered again at each lane group
   // Estimates lie within -4096 to 4096, so the lanes take 14 bits of each, as
-  // seven radix-4 digits: digit j is -2 b[2j+1] + b[2j] + b[2j-1], given by
-  // its sign and whether its size is one or two.
+  // seven radix-4 digits. Digits 0 to 5 lie in -1 to 2: a pair of bits plus
+  // the carry from below that is 3 or 4 gives -1 or 0 and carries one. The
+  // top digit, from the sign pair, lies in -2 to 2. Each digit comes as one
+  // bit per value it can take.
   logic [31:0] est_word;
 
   assign est_word = antenna_2_q ? est_rd_data[63:32] : est_rd_data[31:0];
 
-  function automatic logic [20:0] radix4_digits(input logic [13:0] value);
-    logic [14:0] bits;
-    logic [6:0]  negative;
-    logic [6:0]  one;
-    logic [6:0]  two;
-    bits = {value, 1'b0};
-    for (int digit = 0; digit < 7; digit++) begin
-      negative[digit] = bits[2 * digit + 2];
-      one[digit] = bits[2 * digit + 1] ^ bits[2 * digit];
-      two[digit] = (bits[2 * digit + 2] & !bits[2 * digit + 1] & !bits[2 * digit]) | (!bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
+  function automatic logic [21:0] radix4_digits(input logic [13:0] value);
+    logic [6:0] carry;
+    logic [6:0] plus;
+    logic [6:0] minus;
+    logic [6:0] double;
+    logic       minus_double;
+    logic       high;
+    logic       low;
+    carry[0] = 1'b0;
+    for (int digit = 0; digit < 6; digit++) begin
+      high = value[2 * digit + 1];
+      low = value[2 * digit];
+      plus[digit] = !high & (low ^ carry[digit]);
+      minus[digit] = high & (low ^ carry[digit]);
+      double[digit] = (high & !low & !carry[digit]) | (!high & low & carry[digit]);
+      carry[digit + 1] = high & (low | carry[digit]);
     end
-    return {two, one, negative};
+    high = value[13];
+    low = value[12];
+    plus[6] = !high & (low ^ carry[6]);
+    minus[6] = high & (low ^ carry[6]);
+    double[6] = !high & low & carry[6];
+    minus_double = high & !low & !carry[6];
+    return {minus_double, double, minus, plus};
   endfunction
 
   // Rounding half of the pass's shift, which the lanes add at the start of
@@ -376,8 +392,8 @@ module correlator #(
 
   assign round_half = (pass_shift_q == 5'd0) ? 31'd0 : 31'd1 << (pass_shift_q - 5'd1);
 
-  logic [1:0][20:0] group_est_i;
-  logic [1:0][20:0] group_est_q;
+  logic [1:0][21:0] group_est_i;
+  logic [1:0][21:0] group_est_q;
   logic [1:0][30:0] group_round_half;
   logic [1:0]       group_phase_start;
   logic [1:0]       group_pass_load;
@@ -534,7 +550,7 @@ module correlator #(
   // registers have no reader.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES:0][19:0] chain_step;
-  logic [LANES:0][20:0] chain_start;
+  logic [LANES:0][21:0] chain_start;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES:0][37:0] chain_result_i;
   logic [LANES:0][37:0] chain_result_q;
@@ -561,12 +577,8 @@ module correlator #(
       .phase_valid    (group_phase_valid[GROUP]),
       .acc_valid      (group_acc_valid[GROUP]),
       .acc_first      (group_acc_first[GROUP]),
-      .est_i_neg      (group_est_i[GROUP][6:0]),
-      .est_i_one      (group_est_i[GROUP][13:7]),
-      .est_i_two      (group_est_i[GROUP][20:14]),
-      .est_q_neg      (group_est_q[GROUP][6:0]),
-      .est_q_one      (group_est_q[GROUP][13:7]),
-      .est_q_two      (group_est_q[GROUP][20:14]),
+      .est_i_digits   (group_est_i[GROUP]),
+      .est_q_digits   (group_est_q[GROUP]),
       .round_half     (group_round_half[GROUP]),
       .result_load    (final_load),
       .result_shift   (writing),
