@@ -57,6 +57,40 @@ module first_path (
     READ_NEAR
   } read_kind_t;
 
+  // Sum with the carries by parallel prefix
+  // Synthesis builds a plain sum as a ripple chain wherever its own estimate
+  // allows it, and the placed wires then exceed the period; the prefix keeps
+  // every carry at six levels. Bit 40 is the carry out.
+  function automatic logic [40:0] prefix_sum(input logic [39:0] a, input logic [39:0] b, input logic carry);
+    logic [39:0] generate_bits;
+    logic [39:0] propagate_bits;
+    logic [39:0] group_generate;
+    logic [39:0] group_propagate;
+    int          low;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry);
+    for (int level = 0; level < 6; level++) begin
+      for (int position = 0; position < 40; position++) begin
+        if (((position >> level) & 1) == 1) begin
+          low = ((position >> level) << level) - 1;
+          group_generate[position] = group_generate[position] | (group_propagate[position] & group_generate[low]);
+          group_propagate[position] = group_propagate[position] & group_propagate[low];
+        end
+      end
+    end
+    return {group_generate[39], propagate_bits ^ {group_generate[38:0], carry}};
+  endfunction
+
+  // a >= b, unsigned
+  function automatic logic at_least(input logic [39:0] a, input logic [39:0] b);
+    logic [40:0] difference;
+    difference = prefix_sum(a, ~b, 1'b1);
+    return difference[40];
+  endfunction
+
   state_t     state_q;
   logic       pending_q;
   logic [7:0] hyps_q;
@@ -109,7 +143,8 @@ module first_path (
 
   // Profile reads
   // Read data returns two cycles after the read and is registered here, so
-  // an entry's power is ready at stage 4 and its pair power at stage 5.
+  // an entry's power is ready in carry-save form at stage 4, summed at stage
+  // 5, and its pair power is ready at stage 6.
   typedef struct packed {
     read_kind_t kind;
     logic       odd;
@@ -123,13 +158,13 @@ module first_path (
   logic [6:0] peak_hyp_q;
   logic       read_drained;
   logic       reads_done;
-  logic [4:1] read_valid_q;
-  read_tag_t  read_tag_q [5];
+  logic [5:1] read_valid_q;
+  read_tag_t  read_tag_q [6];
   read_tag_t  issue_tag;
   logic       pair_valid_q;
 
   assign read_issue = (read_left_q != 9'd0) && !((state_q == SCAN) && found_q);
-  assign read_drained = !prof_rd_en && (read_valid_q == 4'd0) && !pair_valid_q;
+  assign read_drained = !prof_rd_en && (read_valid_q == 5'd0) && !pair_valid_q;
   assign reads_done = ((read_left_q == 9'd0) || ((state_q == SCAN) && found_q)) && read_drained;
 
   always_comb begin
@@ -145,10 +180,10 @@ module first_path (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prof_rd_en <= 1'b0;
-      read_valid_q <= 4'd0;
+      read_valid_q <= 5'd0;
     end else begin
       prof_rd_en <= read_issue;
-      read_valid_q <= {read_valid_q[3:1], prof_rd_en};
+      read_valid_q <= {read_valid_q[4:1], prof_rd_en};
     end
   end
 
@@ -157,17 +192,28 @@ module first_path (
       prof_rd_addr <= read_next_q;
       read_tag_q[0] <= issue_tag;
     end
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       read_tag_q[stage] <= read_tag_q[stage-1];
     end
   end
 
   // Entry and its power
+  // Each square is reduced to a sum and a carry word at stage 4, and both
+  // pairs are summed at stage 5. With c the ones' complement of a negative
+  // component, its square is c^2 + 2c + 1, so the rows need no negation.
   logic               entry_clk;
+  logic               square_clk;
   logic               power_clk;
   logic [31:0]        entry_word_q;
   logic signed [15:0] entry_inphase;
   logic signed [15:0] entry_quadrature;
+  logic [31:0]        square_sum_q [2];
+  logic [31:0]        square_carry_q [2];
+  logic [31:0]        merge_sum;
+  logic [31:0]        merge_carry;
+  logic [31:0]        power_sum;
+  logic [31:0]        power_carry;
+  logic [40:0]        power_total;
   logic [31:0]        power_q;
 
   clock_gate u_entry_gate (
@@ -177,9 +223,16 @@ module first_path (
     .gated_clk   (entry_clk)
   );
 
-  clock_gate u_power_gate (
+  clock_gate u_square_gate (
     .clk         (clk),
     .enable      (read_valid_q[3] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (read_valid_q[4] | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
   );
@@ -191,8 +244,70 @@ module first_path (
   assign entry_inphase = entry_word_q[15:0];
   assign entry_quadrature = entry_word_q[31:16];
 
+  // Squares of I and Q, 9 rows to 2 in 4 levels
+  // Row r holds c[r] at 2r and c[r] c[k] at r + k + 1 for k > r, which is
+  // c^2 with each cross product counted once at twice its weight. Rows r
+  // and r + 8 share no column and are merged.
+  localparam int TREE_ROWS [5] = '{9, 6, 4, 3, 2};
+
+  for (genvar component = 0; component < 2; component++) begin : g_square
+    logic        negative;
+    logic [14:0] magnitude;
+
+    assign negative = entry_word_q[16 * component + 15];
+    assign magnitude = negative ? ~entry_word_q[16 * component +: 15] : entry_word_q[16 * component +: 15];
+
+    for (genvar level = 0; level < 5; level++) begin : g_tree
+      logic [31:0] rows [TREE_ROWS[level]];
+
+      if (level == 0) begin : g_rows
+        for (genvar row = 0; row < 8; row++) begin : g_row
+          logic [31:0] low_part;
+          logic [31:0] high_part;
+
+          assign low_part = magnitude[row] ? (((32'(magnitude) >> (row + 1)) << (2 * row + 2)) | (32'd1 << (2 * row))) : 32'd0;
+          if (row < 7) begin : g_merged
+            assign high_part = magnitude[row + 8] ? (((32'(magnitude) >> (row + 9)) << (2 * row + 18)) | (32'd1 << (2 * row + 16))) : 32'd0;
+          end else begin : g_single
+            assign high_part = 32'd0;
+          end
+          assign rows[row] = low_part | high_part;
+        end
+        assign rows[8] = negative ? {16'd0, magnitude, 1'b1} : 32'd0;
+      end else begin : g_reduce
+        for (genvar group = 0; group < TREE_ROWS[level - 1] / 3; group++) begin : g_group
+          logic [31:0] row_a;
+          logic [31:0] row_b;
+          logic [31:0] row_c;
+
+          assign row_a = g_tree[level - 1].rows[3 * group];
+          assign row_b = g_tree[level - 1].rows[3 * group + 1];
+          assign row_c = g_tree[level - 1].rows[3 * group + 2];
+          assign rows[2 * group] = row_a ^ row_b ^ row_c;
+          assign rows[2 * group + 1] = ((row_a & row_b) | (row_a & row_c) | (row_b & row_c)) << 1;
+        end
+        for (genvar left = 0; left < TREE_ROWS[level - 1] % 3; left++) begin : g_left
+          assign rows[2 * (TREE_ROWS[level - 1] / 3) + left] = g_tree[level - 1].rows[3 * (TREE_ROWS[level - 1] / 3) + left];
+        end
+      end
+    end
+
+    always_ff @(posedge square_clk) begin
+      square_sum_q[component] <= g_tree[4].rows[0];
+      square_carry_q[component] <= g_tree[4].rows[1];
+    end
+  end
+
+  // Both squares, 4 words to 2, then the sum
+  assign merge_sum = square_sum_q[0] ^ square_carry_q[0] ^ square_sum_q[1];
+  assign merge_carry = ((square_sum_q[0] & square_carry_q[0]) | (square_sum_q[0] & square_sum_q[1]) |
+                        (square_carry_q[0] & square_sum_q[1])) << 1;
+  assign power_sum = merge_sum ^ merge_carry ^ square_carry_q[1];
+  assign power_carry = ((merge_sum & merge_carry) | (merge_sum & square_carry_q[1]) | (merge_carry & square_carry_q[1])) << 1;
+  assign power_total = prefix_sum(40'(power_sum), 40'(power_carry), 1'b0);
+
   always_ff @(posedge power_clk) begin
-    power_q <= 32'(32'(entry_inphase) * 32'(entry_inphase)) + 32'(32'(entry_quadrature) * 32'(entry_quadrature));
+    power_q <= power_total[31:0];
   end
 
   // Sum of powers, then floor and threshold in place
@@ -215,7 +330,7 @@ module first_path (
   assign threshold = acc_q[39:4];
 
   always_ff @(posedge work_clk) begin
-    floor_add_q <= read_valid_q[3] && (read_tag_q[3].kind == READ_FLOOR);
+    floor_add_q <= read_valid_q[4] && (read_tag_q[4].kind == READ_FLOOR);
   end
 
   always_ff @(posedge work_clk) begin
@@ -248,10 +363,12 @@ module first_path (
   end
 
   // Scan for the first tap above the threshold
-  // The pair power is registered before it is compared, and the antenna
-  // with the larger power is found as W(h) > 2 P(h, 0).
+  // The pair power is registered before it is compared, and so is the
+  // choice of the antenna with the larger power, P(h, 1) > P(h, 0).
   logic [31:0] power_even_q;
+  logic [40:0] pair_sum;
   logic [32:0] pair_power_q;
+  logic        pair_odd_larger_q;
   read_kind_t  pair_kind_q;
   logic        pair_after_q;
   logic [6:0]  scan_hyp_q;
@@ -265,23 +382,26 @@ module first_path (
     if (!rst_n) begin
       pair_valid_q <= 1'b0;
     end else begin
-      pair_valid_q <= read_valid_q[4] && read_tag_q[4].odd;
+      pair_valid_q <= read_valid_q[5] && read_tag_q[5].odd;
     end
   end
 
+  assign pair_sum = prefix_sum(40'(power_even_q), 40'(power_q), 1'b0);
+
   always_ff @(posedge work_clk) begin
-    if (read_valid_q[4] && read_tag_q[4].odd) begin
-      pair_power_q <= 33'(power_even_q) + 33'(power_q);
-      pair_kind_q <= read_tag_q[4].kind;
-      pair_after_q <= read_tag_q[4].after;
-    end else if (read_valid_q[4]) begin
+    if (read_valid_q[5] && read_tag_q[5].odd) begin
+      pair_power_q <= pair_sum[32:0];
+      pair_odd_larger_q <= !at_least(40'(power_even_q), 40'(power_q));
+      pair_kind_q <= read_tag_q[5].kind;
+      pair_after_q <= read_tag_q[5].after;
+    end else if (read_valid_q[5]) begin
       power_even_q <= power_q;
     end
   end
 
   assign pair_scan = pair_valid_q && (pair_kind_q == READ_SCAN) && !found_q;
   assign pair_after = pair_valid_q && (pair_kind_q == READ_NEAR) && pair_after_q;
-  assign above = 36'(pair_power_q) > threshold;
+  assign above = !at_least(40'(threshold), 40'(pair_power_q));
   assign scan_setup = (state_q == SCALE) && (step_q == 6'd1);
 
   always_ff @(posedge clk) begin
@@ -301,7 +421,7 @@ module first_path (
       scan_hyp_q <= scan_hyp_q + 7'd1;
       if (above) begin
         peak_hyp_q <= scan_hyp_q;
-        antenna_q <= pair_power_q > {power_even_q, 1'b0};
+        antenna_q <= pair_odd_larger_q;
       end
     end
   end
