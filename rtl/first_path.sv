@@ -428,53 +428,71 @@ module first_path (
 
   // Parabola through the neighbours
   // The divide runs in place: w_after_q turns into the remainder and
-  // w_peak_q into the divisor.
-  logic [32:0]        w_before_q;
-  logic [32:0]        w_after_q;
-  logic [33:0]        w_peak_q;
-  logic               fraction_setup;
-  logic               fraction_step;
-  logic signed [33:0] numerator;
-  logic signed [34:0] denominator;
-  logic [32:0]        numerator_magnitude;
-  logic [33:0]        remainder_double;
-  logic               quotient_bit;
-  logic               numerator_negative_q;
-  logic               numerator_zero_q;
-  logic               fraction_clamp_q;
-  logic [6:0]         quotient_q;
+  // w_peak_q into the divisor. |N| >= D holds exactly when the larger
+  // neighbour reaches W(h0), which also covers D <= 0, so the clamp needs
+  // no chained sums. D takes two steps, 2 W(h0) - Wm and then less Wp.
+  logic [32:0] w_before_q;
+  logic [34:0] w_after_q;
+  logic [33:0] w_peak_q;
+  logic        peak_setup;
+  logic        fraction_setup;
+  logic        fraction_step;
+  logic        after_larger;
+  logic [40:0] after_less_before;
+  logic [40:0] before_less_after;
+  logic [32:0] numerator_magnitude;
+  logic [40:0] peak_less_before;
+  logic [40:0] denominator;
+  logic [39:0] divisor_term;
+  logic [40:0] remainder_next;
+  logic        quotient_bit;
+  logic        numerator_negative_q;
+  logic        numerator_zero_q;
+  logic        fraction_clamp_q;
+  logic [6:0]  quotient_q;
 
+  assign peak_setup = (state_q == INTERPOLATE) && (step_q == 6'd9);
   assign fraction_setup = (state_q == INTERPOLATE) && (step_q == 6'd8);
-  assign fraction_step = (state_q == INTERPOLATE) && (step_q != 6'd8) && (step_q != 6'd0);
-  assign numerator = 34'(w_after_q) - 34'(w_before_q);
-  assign denominator = 35'({w_peak_q[32:0], 1'b0}) - 35'(w_before_q) - 35'(w_after_q);
-  assign numerator_magnitude = numerator[33] ? 33'(-numerator) : numerator[32:0];
-  assign remainder_double = {w_after_q, 1'b0};
-  assign quotient_bit = remainder_double >= w_peak_q;
+  assign fraction_step = (state_q == INTERPOLATE) && (step_q < 6'd8) && (step_q != 6'd0);
+  assign after_larger = at_least(40'(w_after_q), 40'(w_before_q));
+  assign after_less_before = prefix_sum(40'(w_after_q), ~40'(w_before_q), 1'b1);
+  assign before_less_after = prefix_sum(40'(w_before_q), ~40'(w_after_q), 1'b1);
+  assign numerator_magnitude = after_larger ? after_less_before[32:0] : before_less_after[32:0];
+  assign peak_less_before = prefix_sum({6'd0, w_peak_q[32:0], 1'b0}, ~40'(w_before_q), 1'b1);
+  assign denominator = prefix_sum(40'(w_peak_q), ~40'(w_after_q), 1'b1);
+
+  // Non-restoring steps: the remainder r turns into 2r - D while r >= 0 and
+  // into 2r + D otherwise, so no step waits for a compare. Its sign after
+  // each step is the inverse of the restoring quotient bit.
+  assign divisor_term = w_after_q[34] ? 40'(w_peak_q) : ~40'(w_peak_q);
+  assign remainder_next = prefix_sum(40'(signed'({w_after_q, 1'b0})), divisor_term, !w_after_q[34]);
+  assign quotient_bit = !remainder_next[39];
 
   always_ff @(posedge work_clk) begin
     if (scan_setup) begin
       w_before_q <= 33'd0;
-      w_after_q <= 33'd0;
+      w_after_q <= 35'd0;
     end else if (pair_scan && above) begin
       w_peak_q <= 34'(pair_power_q);
     end else if (pair_scan) begin
       w_before_q <= pair_power_q;
     end else if (pair_after) begin
-      w_after_q <= pair_power_q;
+      w_after_q <= 35'(pair_power_q);
+    end else if (peak_setup) begin
+      w_peak_q <= peak_less_before[33:0];
     end else if (fraction_setup) begin
-      w_after_q <= numerator_magnitude;
-      w_peak_q <= 34'(denominator);
+      w_after_q <= 35'(numerator_magnitude);
+      w_peak_q <= denominator[33:0];
     end else if (fraction_step) begin
-      w_after_q <= quotient_bit ? 33'(remainder_double - w_peak_q) : remainder_double[32:0];
+      w_after_q <= remainder_next[34:0];
     end
   end
 
   always_ff @(posedge work_clk) begin
-    if (fraction_setup) begin
-      numerator_negative_q <= numerator[33];
-      numerator_zero_q <= numerator == 34'sd0;
-      fraction_clamp_q <= (denominator <= 35'sd0) || (35'(numerator_magnitude) >= denominator);
+    if (peak_setup) begin
+      numerator_negative_q <= !after_larger;
+      numerator_zero_q <= w_after_q == 35'(w_before_q);
+      fraction_clamp_q <= after_larger ? at_least(40'(w_after_q), 40'(w_peak_q)) : at_least(40'(w_before_q), 40'(w_peak_q));
       quotient_q <= 7'd0;
     end else if (fraction_step) begin
       quotient_q <= {quotient_q[5:0], quotient_bit};
@@ -573,7 +591,7 @@ module first_path (
           if (reads_done) begin
             prof_release_pulse <= 1'b1;
             state_q <= INTERPOLATE;
-            step_q <= 6'd8;
+            step_q <= 6'd9;
           end
         end
         INTERPOLATE: begin
