@@ -319,25 +319,35 @@ module first_path (
   logic [8:0]  floor_partial;
   logic        floor_bit;
   logic        floor_add_q;
-  logic        scaling;
+  logic        scaling_q;
   logic [39:0] addend;
+  logic [40:0] acc_sum;
   logic [35:0] threshold;
 
   assign floor_partial = {floor_remainder_q, acc_q[39]};
   assign floor_bit = floor_partial >= {1'b0, hyps_q};
-  assign scaling = state_q == SCALE;
-  assign addend = scaling ? (factor_q[0] ? floor_q : 40'd0) : 40'(power_q);
+  assign addend = scaling_q ? (factor_q[0] ? floor_q : 40'd0) : 40'(power_q);
+  assign acc_sum = prefix_sum(acc_q, addend, 1'b0);
   assign threshold = acc_q[39:4];
 
   always_ff @(posedge work_clk) begin
     floor_add_q <= read_valid_q[4] && (read_tag_q[4].kind == READ_FLOOR);
   end
 
+  // SCALE as a flag of its own, which selects the addend without a decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scaling_q <= 1'b0;
+    end else begin
+      scaling_q <= ((state_q == DIVIDE) && (step_q == 6'd1)) || ((state_q == SCALE) && (step_q != 6'd1));
+    end
+  end
+
   always_ff @(posedge work_clk) begin
     if (start) begin
       acc_q <= 40'd0;
-    end else if (floor_add_q || scaling) begin
-      acc_q <= acc_q + addend;
+    end else if (floor_add_q || scaling_q) begin
+      acc_q <= acc_sum[39:0];
     end else if (state_q == DIVIDE) begin
       acc_q <= acc_q << 1;
     end
@@ -346,7 +356,7 @@ module first_path (
   always_ff @(posedge work_clk) begin
     if (start) begin
       factor_q <= cfg_factor;
-    end else if (scaling) begin
+    end else if (scaling_q) begin
       factor_q <= factor_q >> 1;
     end
   end
@@ -357,7 +367,7 @@ module first_path (
     end else if (state_q == DIVIDE) begin
       floor_remainder_q <= floor_bit ? 8'(floor_partial - {1'b0, hyps_q}) : floor_partial[7:0];
       floor_q <= {floor_q[38:0], floor_bit};
-    end else if (scaling) begin
+    end else if (scaling_q) begin
       floor_q <= floor_q << 1;
     end
   end
@@ -667,5 +677,9 @@ module first_path (
   // No profile read after the release
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     prof_release_pulse |-> !prof_rd_en && read_left_q == 9'd0);
+
+  // The SCALE flag follows the state
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    scaling_q == (state_q == SCALE));
 
 endmodule
