@@ -143,8 +143,9 @@ module first_path (
 
   // Profile reads
   // Read data returns two cycles after the read and is registered here, so
-  // an entry's power is ready in carry-save form at stage 4, summed at stage
-  // 5, and its pair power is ready at stage 6.
+  // an entry's squares are ready in carry-save form at stage 4, merged to
+  // one sum and carry at stage 5 and summed at stage 6, and its pair power is
+  // ready at stage 7.
   typedef struct packed {
     read_kind_t kind;
     logic       odd;
@@ -158,13 +159,13 @@ module first_path (
   logic [6:0] peak_hyp_q;
   logic       read_drained;
   logic       reads_done;
-  logic [5:1] read_valid_q;
-  read_tag_t  read_tag_q [6];
+  logic [6:1] read_valid_q;
+  read_tag_t  read_tag_q [7];
   read_tag_t  issue_tag;
   logic       pair_valid_q;
 
   assign read_issue = (read_left_q != 9'd0) && !((state_q == SCAN) && found_q);
-  assign read_drained = !prof_rd_en && (read_valid_q == 5'd0) && !pair_valid_q;
+  assign read_drained = !prof_rd_en && (read_valid_q == 6'd0) && !pair_valid_q;
   assign reads_done = ((read_left_q == 9'd0) || ((state_q == SCAN) && found_q)) && read_drained;
 
   always_comb begin
@@ -180,10 +181,10 @@ module first_path (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prof_rd_en <= 1'b0;
-      read_valid_q <= 5'd0;
+      read_valid_q <= 6'd0;
     end else begin
       prof_rd_en <= read_issue;
-      read_valid_q <= {read_valid_q[4:1], prof_rd_en};
+      read_valid_q <= {read_valid_q[5:1], prof_rd_en};
     end
   end
 
@@ -192,17 +193,19 @@ module first_path (
       prof_rd_addr <= read_next_q;
       read_tag_q[0] <= issue_tag;
     end
-    for (int stage = 1; stage < 6; stage++) begin
+    for (int stage = 1; stage < 7; stage++) begin
       read_tag_q[stage] <= read_tag_q[stage-1];
     end
   end
 
   // Entry and its power
-  // Each square is reduced to a sum and a carry word at stage 4, and both
-  // pairs are summed at stage 5. With c the ones' complement of a negative
-  // component, its square is c^2 + 2c + 1, so the rows need no negation.
+  // Each square is reduced to a sum and a carry word at stage 4, both pairs
+  // are merged into one at stage 5 and summed at stage 6. With c the ones'
+  // complement of a negative component, its square is c^2 + 2c + 1, so the
+  // rows need no negation.
   logic               entry_clk;
   logic               square_clk;
+  logic               merge_clk;
   logic               power_clk;
   logic [31:0]        entry_word_q;
   logic signed [15:0] entry_inphase;
@@ -211,8 +214,8 @@ module first_path (
   logic [31:0]        square_carry_q [2];
   logic [31:0]        merge_sum;
   logic [31:0]        merge_carry;
-  logic [31:0]        power_sum;
-  logic [31:0]        power_carry;
+  logic [31:0]        power_sum_q;
+  logic [31:0]        power_carry_q;
   logic [40:0]        power_total;
   logic [31:0]        power_q;
 
@@ -230,9 +233,16 @@ module first_path (
     .gated_clk   (square_clk)
   );
 
-  clock_gate u_power_gate (
+  clock_gate u_merge_gate (
     .clk         (clk),
     .enable      (read_valid_q[4] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (read_valid_q[5] | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
   );
@@ -302,9 +312,13 @@ module first_path (
   assign merge_sum = square_sum_q[0] ^ square_carry_q[0] ^ square_sum_q[1];
   assign merge_carry = ((square_sum_q[0] & square_carry_q[0]) | (square_sum_q[0] & square_sum_q[1]) |
                         (square_carry_q[0] & square_sum_q[1])) << 1;
-  assign power_sum = merge_sum ^ merge_carry ^ square_carry_q[1];
-  assign power_carry = ((merge_sum & merge_carry) | (merge_sum & square_carry_q[1]) | (merge_carry & square_carry_q[1])) << 1;
-  assign power_total = prefix_sum(40'(power_sum), 40'(power_carry), 1'b0);
+
+  always_ff @(posedge merge_clk) begin
+    power_sum_q <= merge_sum ^ merge_carry ^ square_carry_q[1];
+    power_carry_q <= ((merge_sum & merge_carry) | (merge_sum & square_carry_q[1]) | (merge_carry & square_carry_q[1])) << 1;
+  end
+
+  assign power_total = prefix_sum(40'(power_sum_q), 40'(power_carry_q), 1'b0);
 
   always_ff @(posedge power_clk) begin
     power_q <= power_total[31:0];
@@ -331,7 +345,7 @@ module first_path (
   assign threshold = acc_q[39:4];
 
   always_ff @(posedge work_clk) begin
-    floor_add_q <= read_valid_q[4] && (read_tag_q[4].kind == READ_FLOOR);
+    floor_add_q <= read_valid_q[5] && (read_tag_q[5].kind == READ_FLOOR);
   end
 
   // SCALE as a flag of its own, which selects the addend without a decode
@@ -392,19 +406,19 @@ module first_path (
     if (!rst_n) begin
       pair_valid_q <= 1'b0;
     end else begin
-      pair_valid_q <= read_valid_q[5] && read_tag_q[5].odd;
+      pair_valid_q <= read_valid_q[6] && read_tag_q[6].odd;
     end
   end
 
   assign pair_sum = prefix_sum(40'(power_even_q), 40'(power_q), 1'b0);
 
   always_ff @(posedge work_clk) begin
-    if (read_valid_q[5] && read_tag_q[5].odd) begin
+    if (read_valid_q[6] && read_tag_q[6].odd) begin
       pair_power_q <= pair_sum[32:0];
       pair_odd_larger_q <= !at_least(40'(power_even_q), 40'(power_q));
-      pair_kind_q <= read_tag_q[5].kind;
-      pair_after_q <= read_tag_q[5].after;
-    end else if (read_valid_q[5]) begin
+      pair_kind_q <= read_tag_q[6].kind;
+      pair_after_q <= read_tag_q[6].after;
+    end else if (read_valid_q[6]) begin
       power_even_q <= power_q;
     end
   end
