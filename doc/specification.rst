@@ -405,11 +405,22 @@ The phase of each antenna at h0 comes from the CORDIC below, applied to that
 antenna's (I, Q). The antenna with the larger P(h0, a) (antenna 0 on a tie)
 gives the measured phase ``m`` for the Kalman unit.
 
+An entry's power is ready 6 cycles after its read: the entry is registered,
+each square is reduced to a sum and a carry word, the two pairs are merged,
+and the power is summed, one stage each. The floor, scan and neighbour reads
+each drain through this pipeline. The clamp uses the equivalent test
+max(Wm, Wp) >= W(h0). After the release, the parabola takes 9 cycles: the
+flags and 2*W(h0) - Wm, then |N| and D, then 7 non-restoring divide steps.
+At H = 128 a detection takes at most 603 cycles from the profile's done to
+its result, and releases the profile after 593.
+
 CORDIC
 ~~~~~~
 
-A 16-stage pipelined CORDIC in vectoring mode turns (I, Q) (s16) into a phase
-in 2^-16 cycle (u16). x, y are s20 and z is u20 (2^-20 cycle, mod 2^20):
+A pipelined CORDIC in vectoring mode turns (I, Q) (s16) into a phase in 2^-16
+cycle (u16), 16 cycles after its input: a fold stage and 16 iterations, one
+per stage, the last feeding the detector's result register. z is carried
+through the stages. x, y are s20 and z is u20 (2^-20 cycle, mod 2^20):
 
 .. code-block:: text
 
