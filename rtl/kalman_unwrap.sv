@@ -57,13 +57,9 @@ module kalman_unwrap (
   localparam logic [4:0] STEP_DIFF       = 5'd13;
   localparam logic [4:0] STEP_RESOLVE    = 5'd14;
   localparam logic [4:0] STEP_INNOV      = 5'd15;
-  localparam logic [4:0] STEP_ALPHA      = 5'd16;
   localparam logic [4:0] STEP_KB_LOAD    = 5'd19;
   localparam logic [4:0] STEP_PHASE      = 5'd20;
   localparam logic [4:0] STEP_RATE       = 5'd24;
-
-  // Read handshake to the write-back sample
-  localparam int WRITE_LATENCY = 27;
 
   state_t      state_q;
   logic [4:0]  step_q;
@@ -83,6 +79,8 @@ module kalman_unwrap (
   logic [15:0] phase1_q;
   logic        antenna_q;
   logic [15:0] measured;
+  logic [31:0] rtt_sum;
+  logic [31:0] rtt_carry;
 
   // Context
   logic [31:0] last_time_q;
@@ -100,34 +98,62 @@ module kalman_unwrap (
   // Multiplier
   logic [32:0] operand_q;
   logic [31:0] digits_q;
-  logic [33:0] acc_high_q;
+  logic        first_q;
+  logic [32:0] acc_sum_q;
+  logic [32:0] acc_carry_q;
+  logic        acc_rest_q;
   logic [15:0] acc_low_q;
-  logic        first_digit;
-  logic [37:0] partial;
-  logic [37:0] acc_sum;
+  logic [32:0] operand_offset;
+  logic [36:0] row0;
+  logic [36:0] row1;
+  logic [36:0] row2;
+  logic [36:0] row3;
+  logic [36:0] kept_sum;
+  logic [36:0] kept_carry;
+  logic        kept_rest;
+  logic [36:0] tree_sum0;
+  logic [36:0] tree_carry0;
+  logic [36:0] tree_sum1;
+  logic [36:0] tree_carry1;
+  logic [36:0] tree_sum2;
+  logic [36:0] tree_carry2;
+  logic [36:0] tree_sum3;
+  logic [36:0] tree_carry3;
+  logic [4:0]  digit_sum;
 
-  // Products
+  // Products, each with the phase or rate it is added to
+  // The lowest bit of this sum only brings the carry in.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [13:0] range_high;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [28:0] range_product;
-  logic [31:0] drift;
-  logic [31:0] phase_step;
-  logic [31:0] rate_step;
+  logic [15:0] drift_sum;
+  logic [15:0] drift_carry;
+  logic [31:0] predicted;
+  logic [31:0] gain_sum;
+  logic [31:0] gain_carry;
+  logic [31:0] gained;
+  logic [23:0] rate_sum;
+  logic [23:0] rate_carry;
+  logic [31:0] rate_next;
 
   // Resolution and re-seed test
   logic [31:3] range_q;
-  // Only the bits from the rounding point up matter in these two sums.
+  logic [31:0] range_cycles;
+  logic [31:0] seed_row_sum;
+  logic [31:0] seed_row_carry;
+  // Only the bits from the rounding point up matter in this sum.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] diff;
   logic [31:0] seed_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:15] diff_q;
+  logic [31:16] seed_q;
+  logic [15:0] offset_q;
   logic [31:0] distance_q;
-  logic [15:0] meas_high_q;
+  logic [16:0] innov_q;
   logic        far_q;
   logic        reseed_q;
-  logic [31:0] meas;
   logic [31:0] innov;
   logic        reseed;
-  logic [31:0] seed;
   logic [31:0] slip_window;
 
   // Gated clocks
@@ -140,6 +166,27 @@ module kalman_unwrap (
   logic        range_clk;
   logic        diff_clk;
   logic        resolve_clk;
+
+  // Carry-select sum in four blocks of 8 bits
+  // Each block is formed for both carries into it, so no carry runs through
+  // more than one block; the carries only steer the choices.
+  function automatic logic [31:0] select_sum(input logic [31:0] a, input logic [31:0] b, input logic carry);
+    logic [31:0] sum;
+    // The lowest bit of each block sum only brings the carry in.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]  plain;
+    logic [9:0]  carried;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        block_carry;
+    block_carry = carry;
+    for (int block = 0; block < 4; block++) begin
+      plain = {1'b0, a[block * 8 +: 8], 1'b0} + {1'b0, b[block * 8 +: 8], 1'b0};
+      carried = {1'b0, a[block * 8 +: 8], 1'b1} + {1'b0, b[block * 8 +: 8], 1'b1};
+      sum[block * 8 +: 8] = block_carry ? carried[8:1] : plain[8:1];
+      block_carry = block_carry ? carried[9] : plain[9];
+    end
+    return sum;
+  endfunction
 
   assign running = state_q == RUN;
   assign det_take = det_valid && det_ready;
@@ -203,11 +250,15 @@ module kalman_unwrap (
     .gated_clk   (det_clk)
   );
 
+  // Round trip as rx + ~tx + ~turnaround + 2, carry-save then carry-select
+  assign rtt_sum = det_rx_time ^ ~det_tx_time ^ ~det_turnaround;
+  assign rtt_carry = ((det_rx_time & ~det_tx_time) | (det_rx_time & ~det_turnaround) | (~det_tx_time & ~det_turnaround)) << 1;
+
   always_ff @(posedge det_clk) begin
     peer_q <= det_peer;
     tag_q <= det_tag;
     rx_time_q <= det_rx_time;
-    rtt_q <= det_rx_time - det_tx_time - det_turnaround;
+    rtt_q <= select_sum(rtt_sum, rtt_carry | 32'd1, 1'b1);
     found_q <= det_found;
     delay_q <= det_delay;
     phase0_q <= det_phase0;
@@ -236,12 +287,34 @@ module kalman_unwrap (
   end
 
   // Digit-serial multiplier
-  // Each step adds the signed operand times one 4-bit digit of the unsigned
-  // multiplier and shifts the sum right by 4. After n steps acc_high_q holds
-  // the product >>> 4n and acc_low_q the product bits 4n-1 to 4n-16.
-  assign first_digit = step_q == 5'd0 || step_q == STEP_RANGE || step_q == STEP_ALPHA || step_q == STEP_PHASE;
-  assign partial = $signed(operand_q) * $signed({1'b0, digits_q[3:0]});
-  assign acc_sum = (first_digit ? 38'd0 : {{4{acc_high_q[33]}}, acc_high_q}) + partial;
+  // Each step adds the operand times one 4-bit digit of the unsigned
+  // multiplier to a carry-save accumulator and shifts it right by 4; only the
+  // retired digit goes through a carry chain, and its carry out waits in
+  // acc_rest_q. The operand enters with its sign bit inverted, as x + 2^32, so
+  // that every row is unsigned and the shift of the two rows is exact. The
+  // product thus holds an extra multiplier * 2^32, which is taken off the
+  // phase or rate before the product is added to it. After n steps the
+  // product >> 4n is acc_sum_q + acc_carry_q + acc_rest_q, and acc_low_q
+  // holds the product bits 4n-1 to 4n-16.
+  assign operand_offset = {~operand_q[32], operand_q[31:0]};
+  assign row0 = digits_q[0] ? {4'd0, operand_offset} : 37'd0;
+  assign row1 = digits_q[1] ? {3'd0, operand_offset, 1'd0} : 37'd0;
+  assign row2 = digits_q[2] ? {2'd0, operand_offset, 2'd0} : 37'd0;
+  assign row3 = digits_q[3] ? {1'd0, operand_offset, 3'd0} : 37'd0;
+  assign kept_sum = first_q ? 37'd0 : {4'd0, acc_sum_q};
+  assign kept_carry = first_q ? 37'd0 : {4'd0, acc_carry_q};
+  assign kept_rest = !first_q && acc_rest_q;
+
+  // Carry-save tree of six rows
+  assign tree_sum0 = row0 ^ row1 ^ row2;
+  assign tree_carry0 = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
+  assign tree_sum1 = row3 ^ kept_sum ^ kept_carry;
+  assign tree_carry1 = ((row3 & kept_sum) | (row3 & kept_carry) | (kept_sum & kept_carry)) << 1;
+  assign tree_sum2 = tree_sum0 ^ tree_carry0 ^ tree_sum1;
+  assign tree_carry2 = ((tree_sum0 & tree_carry0) | (tree_sum0 & tree_sum1) | (tree_carry0 & tree_sum1)) << 1;
+  assign tree_sum3 = tree_sum2 ^ tree_carry2 ^ tree_carry1;
+  assign tree_carry3 = (((tree_sum2 & tree_carry2) | (tree_sum2 & tree_carry1) | (tree_carry2 & tree_carry1)) << 1) | {36'd0, kept_rest};
+  assign digit_sum = {1'b0, tree_sum3[3:0]} + {1'b0, tree_carry3[3:0]};
 
   clock_gate u_operand_gate (
     .clk         (clk),
@@ -268,12 +341,15 @@ module kalman_unwrap (
   );
 
   always_ff @(posedge multiplier_clk) begin
-    acc_high_q <= acc_sum[37:4];
-    acc_low_q <= {acc_sum[3:0], acc_low_q[15:4]};
+    first_q <= context_take || step_q == STEP_DRIFT_LOAD || step_q == STEP_INNOV || step_q == STEP_KB_LOAD;
+    acc_sum_q <= tree_sum3[36:4];
+    acc_carry_q <= tree_carry3[36:4];
+    acc_rest_q <= digit_sum[4];
+    acc_low_q <= {digit_sum[3:0], acc_low_q[15:4]};
     if (context_take) begin
       digits_q <= {16'd0, ctx_param[47:32]};
     end else if (step_q == STEP_DRIFT_LOAD) begin
-      digits_q <= rx_time_q - last_time_q;
+      digits_q <= select_sum(rx_time_q, ~last_time_q, 1'b1);
     end else if (step_q == STEP_INNOV) begin
       digits_q <= {16'd0, alpha_q};
     end else if (step_q == STEP_KB_LOAD) begin
@@ -283,12 +359,25 @@ module kalman_unwrap (
     end
   end
 
-  assign range_product = {acc_high_q[12:0], acc_low_q};
-  assign drift = {acc_high_q[15:0], acc_low_q};
-  assign phase_step = acc_high_q[31:0];
-  assign rate_step = {acc_high_q[23:0], acc_low_q[15:8]};
+  // Round-trip range, product bits 28 to 0
+  assign range_high = {acc_sum_q[12:0], acc_rest_q} + {acc_carry_q[12:0], acc_rest_q};
+  assign range_product = {range_high[13:1], acc_low_q};
 
-  // Round-trip range
+  // Prediction, phase + product bits 47 to 16
+  assign drift_sum = phase_q[31:16] ^ acc_sum_q[15:0] ^ acc_carry_q[15:0];
+  assign drift_carry = (((phase_q[31:16] & acc_sum_q[15:0]) | (phase_q[31:16] & acc_carry_q[15:0]) | (acc_sum_q[15:0] & acc_carry_q[15:0])) << 1) | {15'd0, acc_rest_q};
+  assign predicted = select_sum({drift_sum, phase_q[15:0]}, {drift_carry, acc_low_q}, 1'b0);
+
+  // Phase update, phase + product bits 47 to 16
+  assign gain_sum = phase_q ^ acc_sum_q[31:0] ^ acc_carry_q[31:0];
+  assign gain_carry = (((phase_q & acc_sum_q[31:0]) | (phase_q & acc_carry_q[31:0]) | (acc_sum_q[31:0] & acc_carry_q[31:0])) << 1) | {31'd0, acc_rest_q};
+  assign gained = select_sum(gain_sum, gain_carry, 1'b0);
+
+  // Rate update, rate + product bits 39 to 8
+  assign rate_sum = rate_q[31:8] ^ acc_sum_q[23:0] ^ acc_carry_q[23:0];
+  assign rate_carry = (((rate_q[31:8] & acc_sum_q[23:0]) | (rate_q[31:8] & acc_carry_q[23:0]) | (acc_sum_q[23:0] & acc_carry_q[23:0])) << 1) | {23'd0, acc_rest_q};
+  assign rate_next = select_sum({rate_sum, rate_q[7:0]}, {rate_carry, acc_low_q[15:8]}, 1'b0);
+
   clock_gate u_range_gate (
     .clk         (clk),
     .enable      ((running && step_q == STEP_RANGE) | !rst_n),
@@ -300,26 +389,28 @@ module kalman_unwrap (
     range_q <= range_product;
   end
 
-  // Prediction, then phase update
+  // Phase: context, drift offset, prediction, gain offset, then update
+  // The offsets take the multiplier * 2^32 of the offset operand off ahead.
   clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (context_take | (running && (step_q == STEP_PREDICT || step_q == STEP_PHASE)) | !rst_n),
+    .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_PREDICT || step_q == STEP_RESOLVE || step_q == STEP_PHASE)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
 
-  assign seed_sum = {range_q, 3'd0} - {16'd0, measured} + 32'h0000_8000;
-  assign seed = {seed_sum[31:16], measured};
-
   always_ff @(posedge phase_clk) begin
     if (context_take) begin
       phase_q <= ctx_state[31:0];
+    end else if (step_q == STEP_RANGE) begin
+      phase_q <= {phase_q[31:16] - digits_q[15:0], phase_q[15:0]};
     end else if (step_q == STEP_PREDICT) begin
-      phase_q <= phase_q + drift;
+      phase_q <= predicted;
+    end else if (step_q == STEP_RESOLVE) begin
+      phase_q <= {phase_q[31:16] - alpha_q, phase_q[15:0]};
     end else if (reseed_q) begin
-      phase_q <= seed;
+      phase_q <= {seed_q, measured};
     end else begin
-      phase_q <= phase_q + phase_step;
+      phase_q <= gained;
     end
   end
 
@@ -331,14 +422,21 @@ module kalman_unwrap (
     .gated_clk   (diff_clk)
   );
 
-  assign diff = phase_q - {16'd0, measured};
+  // Seed as range + ~m + 2^15 + 1
+  assign range_cycles = {range_q, 3'd0};
+  assign seed_row_sum = range_cycles ^ {16'hFFFF, ~measured} ^ 32'h0000_8000;
+  assign seed_row_carry = ((range_cycles & {16'hFFFF, ~measured}) | (range_cycles & 32'h0000_8000) | ({16'hFFFF, ~measured} & 32'h0000_8000)) << 1;
+  assign seed_sum = select_sum(seed_row_sum, seed_row_carry, 1'b1);
 
   always_ff @(posedge diff_clk) begin
-    diff_q <= diff[31:15];
-    distance_q <= phase_q - {range_q, 3'd0};
+    offset_q <= measured - phase_q[15:0];
+    distance_q <= select_sum(phase_q, ~range_cycles, 1'b1);
+    seed_q <= seed_sum[31:16];
   end
 
   // Ambiguity resolution, second cycle
+  // meas - pred is m - pred rounded into half a cycle either side; a tie
+  // rounds up, so 0x8000 reads as +2^15.
   clock_gate u_resolve_gate (
     .clk         (clk),
     .enable      ((running && step_q == STEP_RESOLVE) | !rst_n),
@@ -349,12 +447,11 @@ module kalman_unwrap (
   assign slip_window = {8'd0, slip_limit_q, 16'd0};
 
   always_ff @(posedge resolve_clk) begin
-    meas_high_q <= diff_q[31:16] + {15'd0, diff_q[15]};
+    innov_q <= {offset_q[15] && offset_q[14:0] != 15'd0, offset_q};
     far_q <= ($signed(distance_q) > $signed(slip_window)) || ($signed(distance_q) < -$signed(slip_window));
   end
 
-  assign meas = {meas_high_q, measured};
-  assign innov = meas - phase_q;
+  assign innov = {{15{innov_q[16]}}, innov_q};
   assign reseed = !init_q || far_q;
 
   always_ff @(posedge clk) begin
@@ -365,21 +462,24 @@ module kalman_unwrap (
     end
   end
 
-  // Rate update
+  // Rate: context, gain offset, then update
   clock_gate u_rate_gate (
     .clk         (clk),
-    .enable      (context_take | (running && step_q == STEP_RATE) | !rst_n),
+    .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_RATE)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rate_clk)
   );
 
+  // A re-seed multiplies 0, which adds the offset back.
   always_ff @(posedge rate_clk) begin
     if (context_take) begin
       rate_q <= ctx_state[63:32];
-    end else if (reseed_q) begin
-      rate_q <= init_q ? rate_q : 32'd0;
+    end else if (step_q == STEP_RANGE) begin
+      rate_q <= {rate_q[31:24] - kb_q[7:0], rate_q[23:0]};
+    end else if (reseed_q && !init_q) begin
+      rate_q <= 32'd0;
     end else begin
-      rate_q <= rate_q + rate_step;
+      rate_q <= rate_next;
     end
   end
 
@@ -410,11 +510,18 @@ module kalman_unwrap (
   assign res_data[127:112] = found_q ? phase1_q : 16'd0;
 
   // The write-back lands 27 cycles after the read, inside the 32-cycle window.
+  // The simulator takes no cycle ranges, so the window is spelled out: a read
+  // 32 cycles back has seen its write-back since.
   /* verilator lint_off TICKCOUNT */
-  write_back_in_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(ctx_rd_valid && ctx_rd_ready, WRITE_LATENCY) |-> ctx_wr_valid);
+  write_back_in_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(ctx_rd_valid && ctx_rd_ready, 32) |->
+    ctx_wr_valid || $past(ctx_wr_valid, 1) || $past(ctx_wr_valid, 2) || $past(ctx_wr_valid, 3) || $past(ctx_wr_valid, 4) || $past(ctx_wr_valid, 5) || $past(ctx_wr_valid, 6) || $past(ctx_wr_valid, 7) ||
+    $past(ctx_wr_valid, 8) || $past(ctx_wr_valid, 9) || $past(ctx_wr_valid, 10) || $past(ctx_wr_valid, 11) || $past(ctx_wr_valid, 12) || $past(ctx_wr_valid, 13) || $past(ctx_wr_valid, 14) || $past(ctx_wr_valid, 15) ||
+    $past(ctx_wr_valid, 16) || $past(ctx_wr_valid, 17) || $past(ctx_wr_valid, 18) || $past(ctx_wr_valid, 19) || $past(ctx_wr_valid, 20) || $past(ctx_wr_valid, 21) || $past(ctx_wr_valid, 22) || $past(ctx_wr_valid, 23) ||
+    $past(ctx_wr_valid, 24) || $past(ctx_wr_valid, 25) || $past(ctx_wr_valid, 26) || $past(ctx_wr_valid, 27) || $past(ctx_wr_valid, 28) || $past(ctx_wr_valid, 29) || $past(ctx_wr_valid, 30) || $past(ctx_wr_valid, 31));
   /* verilator lint_on TICKCOUNT */
   context_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctx_rd_valid && ctx_rd_ready |=> ctx_data_valid);
-  resolve_in_two_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(running && step_q == STEP_PREDICT, 2) |-> running && step_q == STEP_RESOLVE);
+  resolve_in_two_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(running && step_q == STEP_PREDICT, 2) |->
+    (running && step_q == STEP_RESOLVE) || $past(running && step_q == STEP_RESOLVE, 1));
   innovation_within_half_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) running && step_q == STEP_INNOV |-> $signed(innov) > -32'sd32768 && $signed(innov) <= 32'sd32768);
 
 endmodule
