@@ -53,12 +53,15 @@ module kalman_unwrap (
   // Step schedule of the RUN state
   localparam logic [4:0] STEP_DRIFT_LOAD = 5'd3;
   localparam logic [4:0] STEP_RANGE      = 5'd4;
+  localparam logic [4:0] STEP_DRIFT_ADD  = 5'd8;
   localparam logic [4:0] STEP_PREDICT    = 5'd12;
   localparam logic [4:0] STEP_DIFF       = 5'd13;
   localparam logic [4:0] STEP_RESOLVE    = 5'd14;
   localparam logic [4:0] STEP_INNOV      = 5'd15;
+  localparam logic [4:0] STEP_GAIN_ADD   = 5'd19;
   localparam logic [4:0] STEP_KB_LOAD    = 5'd19;
   localparam logic [4:0] STEP_PHASE      = 5'd20;
+  localparam logic [4:0] STEP_RATE_ADD   = 5'd22;
   localparam logic [4:0] STEP_RATE       = 5'd24;
 
   state_t      state_q;
@@ -78,7 +81,7 @@ module kalman_unwrap (
   logic [15:0] phase0_q;
   logic [15:0] phase1_q;
   logic        antenna_q;
-  logic [15:0] measured;
+  logic [15:0] measured_q;
   logic [31:0] rtt_sum;
   logic [31:0] rtt_carry;
 
@@ -99,42 +102,41 @@ module kalman_unwrap (
   logic [32:0] operand_q;
   logic [31:0] digits_q;
   logic        first_q;
-  logic [32:0] acc_sum_q;
-  logic [32:0] acc_carry_q;
+  logic [33:0] acc_sum_q;
+  logic [33:0] acc_carry_q;
   logic        acc_rest_q;
   logic [15:0] acc_low_q;
   logic [32:0] operand_offset;
-  logic [36:0] row0;
-  logic [36:0] row1;
-  logic [36:0] row2;
-  logic [36:0] row3;
-  logic [36:0] kept_sum;
-  logic [36:0] kept_carry;
+  logic [37:0] row0;
+  logic [37:0] row1;
+  logic [37:0] row2;
+  logic [37:0] row3;
+  logic [37:0] kept_sum;
+  logic [37:0] kept_carry;
   logic        kept_rest;
-  logic [36:0] tree_sum0;
-  logic [36:0] tree_carry0;
-  logic [36:0] tree_sum1;
-  logic [36:0] tree_carry1;
-  logic [36:0] tree_sum2;
-  logic [36:0] tree_carry2;
-  logic [36:0] tree_sum3;
-  logic [36:0] tree_carry3;
+  logic [37:0] addend;
+  logic [37:0] tree_sum0;
+  logic [37:0] tree_carry0;
+  logic [37:0] tree_sum1;
+  logic [37:0] tree_carry1;
+  logic [37:0] tree_sum2;
+  logic [37:0] tree_carry2;
+  logic [37:0] tree_sum3;
+  logic [37:0] tree_carry3;
+  logic [37:0] tree_sum4;
+  logic [37:0] tree_carry4;
   logic [4:0]  digit_sum;
 
-  // Products, each with the phase or rate it is added to
+  // Products, with the phase or rate that they carry
   // The lowest bit of this sum only brings the carry in.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [13:0] range_high;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [28:0] range_product;
-  logic [15:0] drift_sum;
-  logic [15:0] drift_carry;
-  logic [31:0] predicted;
-  logic [31:0] gain_sum;
-  logic [31:0] gain_carry;
-  logic [31:0] gained;
-  logic [23:0] rate_sum;
-  logic [23:0] rate_carry;
+  logic        predicting;
+  logic [31:0] phase_sum;
+  logic [15:0] offset_operand;
+  logic [31:0] phase_offset;
   logic [31:0] rate_next;
 
   // Resolution and re-seed test
@@ -167,25 +169,22 @@ module kalman_unwrap (
   logic        diff_clk;
   logic        resolve_clk;
 
-  // Carry-select sum in four blocks of 8 bits
-  // Each block is formed for both carries into it, so no carry runs through
-  // more than one block; the carries only steer the choices.
-  function automatic logic [31:0] select_sum(input logic [31:0] a, input logic [31:0] b, input logic carry);
-    logic [31:0] sum;
-    // The lowest bit of each block sum only brings the carry in.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [9:0]  plain;
-    logic [9:0]  carried;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic        block_carry;
-    block_carry = carry;
-    for (int block = 0; block < 4; block++) begin
-      plain = {1'b0, a[block * 8 +: 8], 1'b0} + {1'b0, b[block * 8 +: 8], 1'b0};
-      carried = {1'b0, a[block * 8 +: 8], 1'b1} + {1'b0, b[block * 8 +: 8], 1'b1};
-      sum[block * 8 +: 8] = block_carry ? carried[8:1] : plain[8:1];
-      block_carry = block_carry ? carried[9] : plain[9];
+  // Prefix sum
+  // Generate and propagate pairs combine over distances of 1 to 16 bits, so
+  // the carry into every bit takes five levels of logic.
+  function automatic logic [31:0] prefix_sum(input logic [31:0] a, input logic [31:0] b, input logic carry);
+    logic [31:0] generated;
+    logic [31:0] propagated;
+    generated = a & b;
+    propagated = a ^ b;
+    generated[0] = generated[0] | (propagated[0] & carry);
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int position = 31; position >= distance; position--) begin
+        generated[position] = generated[position] | (propagated[position] & generated[position - distance]);
+        propagated[position] = propagated[position] & propagated[position - distance];
+      end
     end
-    return sum;
+    return a ^ b ^ {generated[30:0], carry};
   endfunction
 
   assign running = state_q == RUN;
@@ -258,15 +257,14 @@ module kalman_unwrap (
     peer_q <= det_peer;
     tag_q <= det_tag;
     rx_time_q <= det_rx_time;
-    rtt_q <= select_sum(rtt_sum, rtt_carry | 32'd1, 1'b1);
+    rtt_q <= prefix_sum(rtt_sum, rtt_carry | 32'd1, 1'b1);
     found_q <= det_found;
     delay_q <= det_delay;
     phase0_q <= det_phase0;
     phase1_q <= det_phase1;
     antenna_q <= det_antenna;
+    measured_q <= det_antenna ? det_phase1 : det_phase0;
   end
-
-  assign measured = antenna_q ? phase1_q : phase0_q;
 
   // Context capture
   clock_gate u_context_gate (
@@ -292,29 +290,47 @@ module kalman_unwrap (
   // retired digit goes through a carry chain, and its carry out waits in
   // acc_rest_q. The operand enters with its sign bit inverted, as x + 2^32, so
   // that every row is unsigned and the shift of the two rows is exact. The
-  // product thus holds an extra multiplier * 2^32, which is taken off the
-  // phase or rate before the product is added to it. After n steps the
-  // product >> 4n is acc_sum_q + acc_carry_q + acc_rest_q, and acc_low_q
-  // holds the product bits 4n-1 to 4n-16.
+  // product thus holds an extra multiplier * 2^32. After n steps the product
+  // >> 4n is acc_sum_q + acc_carry_q + acc_rest_q, and acc_low_q holds the
+  // product bits 4n-1 to 4n-16.
+  // The phase or rate that a product is added to enters the tree as a
+  // seventh row, in the step whose weight puts it at the product bits that it
+  // meets, so the product comes out with it added. It enters with the extra
+  // multiplier * 2^32 taken off beforehand, in place.
   assign operand_offset = {~operand_q[32], operand_q[31:0]};
-  assign row0 = digits_q[0] ? {4'd0, operand_offset} : 37'd0;
-  assign row1 = digits_q[1] ? {3'd0, operand_offset, 1'd0} : 37'd0;
-  assign row2 = digits_q[2] ? {2'd0, operand_offset, 2'd0} : 37'd0;
-  assign row3 = digits_q[3] ? {1'd0, operand_offset, 3'd0} : 37'd0;
-  assign kept_sum = first_q ? 37'd0 : {4'd0, acc_sum_q};
-  assign kept_carry = first_q ? 37'd0 : {4'd0, acc_carry_q};
+  assign row0 = digits_q[0] ? {5'd0, operand_offset} : 38'd0;
+  assign row1 = digits_q[1] ? {4'd0, operand_offset, 1'd0} : 38'd0;
+  assign row2 = digits_q[2] ? {3'd0, operand_offset, 2'd0} : 38'd0;
+  assign row3 = digits_q[3] ? {2'd0, operand_offset, 3'd0} : 38'd0;
+  assign kept_sum = first_q ? 38'd0 : {4'd0, acc_sum_q};
+  assign kept_carry = first_q ? 38'd0 : {4'd0, acc_carry_q};
   assign kept_rest = !first_q && acc_rest_q;
 
-  // Carry-save tree of six rows
+  // Phase at product bit 16 in the drift and the gain, rate at bit 8
+  always_comb begin
+    if (step_q == STEP_DRIFT_ADD) begin
+      addend = {6'd0, phase_q};
+    end else if (step_q == STEP_GAIN_ADD) begin
+      addend = {2'd0, phase_q, 4'd0};
+    end else if (step_q == STEP_RATE_ADD) begin
+      addend = {6'd0, rate_q};
+    end else begin
+      addend = 38'd0;
+    end
+  end
+
+  // Carry-save tree of seven rows
   assign tree_sum0 = row0 ^ row1 ^ row2;
   assign tree_carry0 = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
   assign tree_sum1 = row3 ^ kept_sum ^ kept_carry;
   assign tree_carry1 = ((row3 & kept_sum) | (row3 & kept_carry) | (kept_sum & kept_carry)) << 1;
   assign tree_sum2 = tree_sum0 ^ tree_carry0 ^ tree_sum1;
   assign tree_carry2 = ((tree_sum0 & tree_carry0) | (tree_sum0 & tree_sum1) | (tree_carry0 & tree_sum1)) << 1;
-  assign tree_sum3 = tree_sum2 ^ tree_carry2 ^ tree_carry1;
-  assign tree_carry3 = (((tree_sum2 & tree_carry2) | (tree_sum2 & tree_carry1) | (tree_carry2 & tree_carry1)) << 1) | {36'd0, kept_rest};
-  assign digit_sum = {1'b0, tree_sum3[3:0]} + {1'b0, tree_carry3[3:0]};
+  assign tree_sum3 = tree_carry1 ^ addend ^ tree_sum2;
+  assign tree_carry3 = ((tree_carry1 & addend) | (tree_carry1 & tree_sum2) | (addend & tree_sum2)) << 1;
+  assign tree_sum4 = tree_sum3 ^ tree_carry3 ^ tree_carry2;
+  assign tree_carry4 = (((tree_sum3 & tree_carry3) | (tree_sum3 & tree_carry2) | (tree_carry3 & tree_carry2)) << 1) | {37'd0, kept_rest};
+  assign digit_sum = {1'b0, tree_sum4[3:0]} + {1'b0, tree_carry4[3:0]};
 
   clock_gate u_operand_gate (
     .clk         (clk),
@@ -342,14 +358,14 @@ module kalman_unwrap (
 
   always_ff @(posedge multiplier_clk) begin
     first_q <= context_take || step_q == STEP_DRIFT_LOAD || step_q == STEP_INNOV || step_q == STEP_KB_LOAD;
-    acc_sum_q <= tree_sum3[36:4];
-    acc_carry_q <= tree_carry3[36:4];
+    acc_sum_q <= tree_sum4[37:4];
+    acc_carry_q <= tree_carry4[37:4];
     acc_rest_q <= digit_sum[4];
     acc_low_q <= {digit_sum[3:0], acc_low_q[15:4]};
     if (context_take) begin
       digits_q <= {16'd0, ctx_param[47:32]};
     end else if (step_q == STEP_DRIFT_LOAD) begin
-      digits_q <= select_sum(rx_time_q, ~last_time_q, 1'b1);
+      digits_q <= prefix_sum(rx_time_q, ~last_time_q, 1'b1);
     end else if (step_q == STEP_INNOV) begin
       digits_q <= {16'd0, alpha_q};
     end else if (step_q == STEP_KB_LOAD) begin
@@ -363,20 +379,18 @@ module kalman_unwrap (
   assign range_high = {acc_sum_q[12:0], acc_rest_q} + {acc_carry_q[12:0], acc_rest_q};
   assign range_product = {range_high[13:1], acc_low_q};
 
-  // Prediction, phase + product bits 47 to 16
-  assign drift_sum = phase_q[31:16] ^ acc_sum_q[15:0] ^ acc_carry_q[15:0];
-  assign drift_carry = (((phase_q[31:16] & acc_sum_q[15:0]) | (phase_q[31:16] & acc_carry_q[15:0]) | (acc_sum_q[15:0] & acc_carry_q[15:0])) << 1) | {15'd0, acc_rest_q};
-  assign predicted = select_sum({drift_sum, phase_q[15:0]}, {drift_carry, acc_low_q}, 1'b0);
+  // Prediction and phase update, product bits 47 to 16 with the phase
+  // The carry into the product's bit 16 or 8 fills the empty low bits of the
+  // carry row and comes in as the carry: 2^k = (2^k - 1) + 1.
+  assign predicting = step_q == STEP_PREDICT;
+  assign phase_sum = prefix_sum(predicting ? {acc_sum_q[15:0], acc_low_q} : acc_sum_q[31:0], predicting ? {acc_carry_q[15:0], {16{acc_rest_q}}} : acc_carry_q[31:0], acc_rest_q);
 
-  // Phase update, phase + product bits 47 to 16
-  assign gain_sum = phase_q ^ acc_sum_q[31:0] ^ acc_carry_q[31:0];
-  assign gain_carry = (((phase_q & acc_sum_q[31:0]) | (phase_q & acc_carry_q[31:0]) | (acc_sum_q[31:0] & acc_carry_q[31:0])) << 1) | {31'd0, acc_rest_q};
-  assign gained = select_sum(gain_sum, gain_carry, 1'b0);
+  // Rate update, product bits 39 to 8 with the rate
+  assign rate_next = prefix_sum({acc_sum_q[23:0], acc_low_q[15:8]}, {acc_carry_q[23:0], {8{acc_rest_q}}}, acc_rest_q);
 
-  // Rate update, rate + product bits 39 to 8
-  assign rate_sum = rate_q[31:8] ^ acc_sum_q[23:0] ^ acc_carry_q[23:0];
-  assign rate_carry = (((rate_q[31:8] & acc_sum_q[23:0]) | (rate_q[31:8] & acc_carry_q[23:0]) | (acc_sum_q[23:0] & acc_carry_q[23:0])) << 1) | {23'd0, acc_rest_q};
-  assign rate_next = select_sum({rate_sum, rate_q[7:0]}, {rate_carry, acc_low_q[15:8]}, 1'b0);
+  // Offsets of the drift and the gain
+  assign offset_operand = step_q == STEP_RANGE ? digits_q[15:0] : alpha_q;
+  assign phase_offset = {phase_q[31:16] - offset_operand, phase_q[15:0]};
 
   clock_gate u_range_gate (
     .clk         (clk),
@@ -401,16 +415,12 @@ module kalman_unwrap (
   always_ff @(posedge phase_clk) begin
     if (context_take) begin
       phase_q <= ctx_state[31:0];
-    end else if (step_q == STEP_RANGE) begin
-      phase_q <= {phase_q[31:16] - digits_q[15:0], phase_q[15:0]};
-    end else if (step_q == STEP_PREDICT) begin
-      phase_q <= predicted;
-    end else if (step_q == STEP_RESOLVE) begin
-      phase_q <= {phase_q[31:16] - alpha_q, phase_q[15:0]};
-    end else if (reseed_q) begin
-      phase_q <= {seed_q, measured};
+    end else if (step_q == STEP_RANGE || step_q == STEP_RESOLVE) begin
+      phase_q <= phase_offset;
+    end else if (step_q == STEP_PHASE && reseed_q) begin
+      phase_q <= {seed_q, measured_q};
     end else begin
-      phase_q <= gained;
+      phase_q <= phase_sum;
     end
   end
 
@@ -424,13 +434,13 @@ module kalman_unwrap (
 
   // Seed as range + ~m + 2^15 + 1
   assign range_cycles = {range_q, 3'd0};
-  assign seed_row_sum = range_cycles ^ {16'hFFFF, ~measured} ^ 32'h0000_8000;
-  assign seed_row_carry = ((range_cycles & {16'hFFFF, ~measured}) | (range_cycles & 32'h0000_8000) | ({16'hFFFF, ~measured} & 32'h0000_8000)) << 1;
-  assign seed_sum = select_sum(seed_row_sum, seed_row_carry, 1'b1);
+  assign seed_row_sum = range_cycles ^ {16'hFFFF, ~measured_q} ^ 32'h0000_8000;
+  assign seed_row_carry = ((range_cycles & {16'hFFFF, ~measured_q}) | (range_cycles & 32'h0000_8000) | ({16'hFFFF, ~measured_q} & 32'h0000_8000)) << 1;
+  assign seed_sum = prefix_sum(seed_row_sum, seed_row_carry, 1'b1);
 
   always_ff @(posedge diff_clk) begin
-    offset_q <= measured - phase_q[15:0];
-    distance_q <= select_sum(phase_q, ~range_cycles, 1'b1);
+    offset_q <= measured_q - phase_q[15:0];
+    distance_q <= prefix_sum(phase_q, ~range_cycles, 1'b1);
     seed_q <= seed_sum[31:16];
   end
 
@@ -489,7 +499,7 @@ module kalman_unwrap (
   assign ctx_wr_state[95:64] = rx_time_q;
   assign ctx_wr_state[127:96] = rtt_q;
   assign ctx_wr_state[143:128] = delay_q;
-  assign ctx_wr_state[159:144] = measured;
+  assign ctx_wr_state[159:144] = measured_q;
   assign ctx_wr_state[175:160] = updates_q + 16'd1;
   assign ctx_wr_state[191:176] = slips_q + {15'd0, reseed_q & init_q};
   assign ctx_wr_state[223:192] = operand_q[31:0];
