@@ -249,7 +249,7 @@ module kalman_unwrap (
     .gated_clk   (det_clk)
   );
 
-  // Round trip as rx + ~tx + ~turnaround + 2, carry-save then carry-select
+  // Round trip as rx + ~tx + ~turnaround + 2, carry-save then a prefix sum
   assign rtt_sum = det_rx_time ^ ~det_tx_time ^ ~det_turnaround;
   assign rtt_carry = ((det_rx_time & ~det_tx_time) | (det_rx_time & ~det_turnaround) | (~det_tx_time & ~det_turnaround)) << 1;
 
@@ -404,7 +404,7 @@ module kalman_unwrap (
   end
 
   // Phase: context, drift offset, prediction, gain offset, then update
-  // The offsets take the multiplier * 2^32 of the offset operand off ahead.
+  // The offsets take off ahead the extra multiplier * 2^32 of the product.
   clock_gate u_phase_gate (
     .clk         (clk),
     .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_PREDICT || step_q == STEP_RESOLVE || step_q == STEP_PHASE)) | !rst_n),
@@ -472,7 +472,7 @@ module kalman_unwrap (
     end
   end
 
-  // Rate: context, gain offset, then update
+  // Rate: context, kb offset, then update
   clock_gate u_rate_gate (
     .clk         (clk),
     .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_RATE)) | !rst_n),
