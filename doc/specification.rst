@@ -728,8 +728,8 @@ so they are part of the function:
 * The first-path detector's working registers, the group behind
   ``u_work_gate``, are clocked only while a detection runs, from the cycle in
   which it starts until its result is ready, and outside the core's internal
-  reset in no other cycle. That is at most 816 cycles per detection (4H + 84
-  cycles for H hypotheses, 596 at H = 128). The result fields are loaded in
+  reset in no other cycle. That is at most 816 cycles per detection (4H + 89
+  cycles for H hypotheses, 601 at H = 128). The result fields are loaded in
   the cycle in which the detection finishes and sit behind the same gate. A
   result that waits for the Kalman unit, while a fabric context access holds
   a peer lock or the result queue is full, waits there with the gate closed.
@@ -861,12 +861,13 @@ from release 1.1's final layout by ``scripts/footprint_def.py``). The die is
 392.85 x 90.72 um and the core 390.8 x 86.4 um, a 4.5:1 strip. The core is
 no longer sized from the synthesized area, so the utilization is what the
 netlist gives in it: cells (flops counted as their scan twins) and macros over
-the core area. The requirements ask for a starting utilization of 52%. The
-own utilization check allows 2 points either way, so the floorplan stops with
-a message outside 50 to 54%. At 50% a netlist would be about 630 um2 (10%)
-smaller than release 1.1's (6,432 um2 of cells), and at 54% about 720 um2
-larger, which no change without new function comes near. Release 1.1's netlist gives 51.9% and
-release 1.0's 52.0%.
+the core area. The requirements ask for a starting utilization of 52%, which release 1.3's
+netlist met (52.1% at 1.0 ns). The speed grade's retiming adds registers and
+faster adders in the same outline, so its budget is 12% more standard-cell
+area at the floorplan than the grade's first synthesis (6,590 um2, 52.3%),
+that is 7,381 um2 or 55%. The own utilization check and the floorplan
+therefore stop outside 50 to 55%. At 50% a netlist would be about 630 um2
+smaller than release 1.3's, which no change without lost function comes near.
 
 The macros and the power grid are placed from the data flow inside that
 outline, as in release 1.1. Two 42 um macros cannot share a column in 87 um,

@@ -2,8 +2,11 @@
 source $::env(MOONBOW_ROOT)/flow/scan_lib.tcl
 
 # Targets
-set utilization_target 0.52
-set utilization_tolerance 0.02
+# The requirements start at 52%. The speed grade's retiming adds cells in a fixed outline, so the window's top is
+# the grade's budget: 12% more standard-cell area than its first synthesis (6,590 um2, 52.3%), or 55% (specification,
+# "Floorplan").
+set utilization_low 0.50
+set utilization_high 0.55
 set keep_out_min 1.0
 set channel_min 5.0
 set chain_count 16
@@ -46,9 +49,9 @@ if { $stage eq "floorplan" } {
     set area [expr { $area + [master_area $master] }]
   }
   set utilization [expr { $area / ($core_width * ($core_y1 - $core_y0)) }]
-  verdict "utilization" [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] \
-    [format "%.1f%% of %.1f x %.1f um (target %.0f +- %.0f)" [expr { 100 * $utilization }] $core_width \
-      [expr { $core_y1 - $core_y0 }] [expr { 100 * $utilization_target }] [expr { 100 * $utilization_tolerance }]]
+  verdict "utilization" [expr { $utilization >= $utilization_low && $utilization <= $utilization_high }] \
+    [format "%.1f%% of %.1f x %.1f um (window %.0f to %.0f)" [expr { 100 * $utilization }] $core_width \
+      [expr { $core_y1 - $core_y0 }] [expr { 100 * $utilization_low }] [expr { 100 * $utilization_high }]]
   set ratio [expr { $core_width / ($core_y1 - $core_y0) }]
   verdict "aspect ratio" [expr { abs($ratio - 4.5) <= 0.1 }] [format "%.2f (target 4.5)" $ratio]
 }

@@ -22,9 +22,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: outline, rows and pins from the footprint, and the utilization window of the specification
+# Floorplan: outline, rows and pins from the footprint, and the utilization window of the specification, whose top
+# is the speed grade's budget for retiming
 export MOONBOW_FOOTPRINT          = $(MOONBOW_ROOT)/flow/footprint.def
-export MOONBOW_UTILIZATION_WINDOW = 0.50 0.54
+export MOONBOW_UTILIZATION_WINDOW = 0.50 0.55
 export PRE_FLOORPLAN_TCL    = $(MOONBOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(MOONBOW_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(MOONBOW_ROOT)/flow/macro_place.tcl

@@ -1,8 +1,9 @@
 # Starting utilization of the floorplan
 source [file dirname [info script]]/layout.tcl
 
-set target 0.52
-set tolerance 0.02
+# 52% in the requirements, with the speed grade's budget for retiming on top (specification, "Floorplan")
+set low 0.50
+set high 0.55
 
 # The floorplan comes as the flow's database or as DEF.
 set floorplan [need_file CHECK_FLOORPLAN]
@@ -17,8 +18,8 @@ if { [file extension $floorplan] eq ".odb" } {
 if { [info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne "" } { source $::env(CHECK_CASE) }
 
 lassign [utilization] start width height
-verdict "starting utilization" [expr { abs($start - $target) <= $tolerance }] \
-  [format "%.1f%% of a %.1f x %.1f um core at the floorplan (target %.0f +- %.0f)" [expr { 100 * $start }] $width $height \
-    [expr { 100 * $target }] [expr { 100 * $tolerance }]]
+verdict "starting utilization" [expr { $start >= $low && $start <= $high }] \
+  [format "%.1f%% of a %.1f x %.1f um core at the floorplan (window %.0f to %.0f)" [expr { 100 * $start }] $width $height \
+    [expr { 100 * $low }] [expr { 100 * $high }]]
 
 finish "UTILIZATION CHECK"
