@@ -88,7 +88,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 FUNC_SDC  := $(ROOT)/constraints/moonbow_slr_func.sdc
 SHIFT_SDC := $(ROOT)/constraints/moonbow_slr_shift.sdc
 FLOW_HOOKS := $(addprefix $(ROOT)/flow/,config.mk footprint.def floorplan.tcl macro_place.tcl pin_place.tcl pdn.tcl scan_lib.tcl \
-  scan_replace.tcl scan_stitch.tcl post_global_place.tcl spare_cells.tcl report_clocks.tcl)
+  scan_replace.tcl scan_stitch.tcl post_global_place.tcl spare_cells.tcl report_clocks.tcl read_constraints.tcl)
 
 # Slow-corner Liberty for synthesis: LVT ahead of SLVT, macros last (the first file sets the units)
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

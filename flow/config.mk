@@ -56,7 +56,9 @@ export PLACE_DENSITY     = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT   = 100
+export PRE_RESIZE_TCL    = $(MOONBOW_ROOT)/flow/read_constraints.tcl
 export POST_RESIZE_TCL   = $(MOONBOW_ROOT)/flow/report_clocks.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MOONBOW_ROOT)/flow/read_constraints.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MOONBOW_ROOT)/flow/report_clocks.tcl
 
 

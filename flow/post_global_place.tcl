@@ -3,7 +3,3 @@
 apply { {} { source $::env(MOONBOW_ROOT)/flow/scan_stitch.tcl } }
 apply { {} { source $::env(MOONBOW_ROOT)/flow/spare_cells.tcl } }
 
-# The constraints bound the hops from lockup latches like crossings, but were read before the stitch made the latches.
-# Without the bound a hop into clk_core counts against the nearest edges of the two clocks (16 ps apart at 0.832 ns
-# against 10 ns), and placement repair spends itself on it.
-read_sdc $::env(MOONBOW_SDC)
