@@ -10,7 +10,8 @@ Kalman filter that resolves the carrier-cycle ambiguity and fuses the phase
 with the round-trip delay. One result record per occasion leaves on the
 fabric's AXI4-Stream port.
 
-The block is one flat ASAP7 level, ``moonbow_slr``, at 1.0 GHz, with about
+The block is one flat ASAP7 level, ``moonbow_slr``, with clk_core at
+1.2 GHz (0.832 ns) in its speed grade and signed off at 1.0 GHz too, with about
 50,000 placed instances and 15 SRAM macros, on a 4.5:1 strip between the
 demodulator (south) and the L1 subsystem (north). Ports, registers and the
 outcome of every collision are in the interface specification
@@ -46,6 +47,17 @@ RE that arrives while the block is disabled, so it wrapped after 65,536 REs,
 about half a millisecond at the sample rate, and a read then showed a small
 count. The change is built from spare cells and signal wiring alone (see
 "Spare cells").
+
+Release 1.4 is a speed grade of release 1.3: clk_core at 0.832 ns
+(1.202 GHz) and clk_fab at 1.664 ns, in the same footprint and with the same
+function at every port. Its tree holds release 1.3's RTL with the paths that
+failed at the new period retimed in their own units (correlator lanes,
+first-path detector and CORDIC, Kalman unit, descrambler), a clock gate for
+every SRAM, and a new layout from scratch. Throughput in cycles, the two
+fixed latencies (ambiguity resolution within 2 cycles of ``pred``, write-back
+within 32 cycles of the context read) and every other target of release 1.3
+hold. The same layout is signed off at 1.0 ns and 2.0 ns as well. The unit
+latencies that changed are listed under "Main budgets".
 
 Data flow
 ---------
@@ -689,10 +701,10 @@ Clocks
      - Period
      - Use
    * - ``clk_core``
-     - 1.0 ns
+     - 0.832 ns (1.0 ns)
      - datapath, SRAMs but the result queue, read side of the RE FIFO
    * - ``clk_fab``
-     - 2.0 ns
+     - 1.664 ns (2.0 ns)
      - fabric ports and result queue; from the same PLL as clk_core,
        edge-aligned 1:2, so paths between them are timed as synchronous
        paths with no exception
@@ -702,6 +714,14 @@ Clocks
    * - ``clk_ring``
      - 10.0 ns
      - register ring; asynchronous
+
+The first period is the speed grade's, and the one in parentheses the
+requirements' own, at which the same layout is also signed off. The grade's
+0.832 ns is chosen so that each half period is a whole picosecond: the
+testbench's time precision is 1 ps, and at 0.833 ns its clock would run at
+0.834 ns. The port budgets keep their values in nanoseconds at either
+period, since the chip's wiring does not get faster with the clock. Every
+crossing bound in the SDC is one clk_core period.
 
 In scan shift the chip drives all four clock ports from one 100 MHz test
 clock, timed as ``scan_clk``.
@@ -1382,11 +1402,69 @@ Main budgets
    * - occasion at H = 128
      - 2 x 816 x ceil(128 / LANES) clk_core cycles (26,112 at 8 lanes)
    * - RE arrival for one occasion
-     - 816 REs at 122.88 MHz, 6.6 us, against 26.1 us of correlation
+     - 816 REs at 122.88 MHz, 6.6 us, against 21.7 us of correlation at
+       0.832 ns (26.1 us at 1.0 ns)
    * - detector within the first pass
      - 2H reads for the floor, up to 2H + 2 for the scan, a divide and the
-       CORDIC: about 600 of 816 cycles at H = 128
+       CORDIC: 603 of 816 cycles at H = 128
    * - Kalman write-back
-     - 32 clk_core cycles from the context read
+     - within 32 clk_core cycles of the context read (27 in the RTL)
+   * - ambiguity resolution
+     - within 2 clk_core cycles of ``pred`` (exactly 2 in the RTL)
    * - profile writes
-     - LANES writes per pass, one per cycle at the start of the next pass
+     - LANES writes per pass, one per cycle, in cycles 6 to 13 of the next
+       pass
+
+The speed grade's retiming changed these unit latencies, all in clk_core
+cycles. None of them is seen at a port beyond the time of a result record,
+which the interface leaves free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Latency
+     - Release 1.3
+     - Release 1.4
+   * - descrambler: RE taken to its estimate write (``est_wr_en``)
+     - 1
+     - 2
+   * - descrambler: last RE to ``occ_valid``
+     - 2
+     - 3
+   * - correlator lane: estimate read to the accumulator
+     - 4
+     - 3
+   * - correlator: pass's last read to the result in the lane's chain
+     - 5
+     - 4
+   * - correlator: result chain head stages
+     - 1
+     - 2
+   * - correlator: next occasion taken at position
+     - 804
+     - 802
+   * - correlator: occasion committed while idle to its first read
+     - 10
+     - 12
+   * - detector: profile read to the word's power
+     - 4
+     - 6
+   * - detector: CORDIC input to phase
+     - 15
+     - 16
+   * - detector: release to the parabola's result
+     - 8
+     - 9
+   * - detector: profile done to the result at H = 128
+     - 598
+     - 603
+   * - detector: work gate open per detection, at most
+     - 4H + 84
+     - 4H + 89
+   * - Kalman unit: context read to write-back
+     - 27
+     - 27
+   * - Kalman unit: ``pred`` to resolution
+     - 2
+     - 2
