@@ -219,3 +219,12 @@ a record beside this file.
      - not run
      - 7,297
      - not counted
+   * - `r22 <r22-grade-retiming.rst>`_
+     - the grade's RTL, placement
+     - +15.2 placed
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 7,147 (floorplan)
+     - 44,332 (synthesis)
