@@ -66,8 +66,23 @@ report_sram_clocks "routed, before the clock round"
 # Clock pins far from their leaf, on the extracted slews
 set rehung [rehang_far_clock_pins $::env(MOONBOW_CLOCK_PIN_SLEW)]
 set extracted [clock_figures]
+
+# Gated and free branches: each clock gate's and leaf's mean on the extracted wires, and the clock's mean
+set unit_aims [dict create]
+set unit_extracted [dict create]
+foreach port $balanced_clocks {
+  set units [clock_units $port]
+  dict set unit_aims $port [pins_mean_arrival [lindex $units end 2]]
+  dict set unit_extracted $port [unit_means $units]
+}
 estimate_parasitics -placement
 set estimated [clock_figures]
+set unit_offsets [dict create]
+foreach port $balanced_clocks {
+  dict for { name mean } [unit_means [clock_units $port]] {
+    dict set unit_offsets $port $name [expr { [dict get $unit_extracted $port $name] - $mean }]
+  }
+}
 
 proc offset { args } {
   global extracted estimated
@@ -82,6 +97,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Gated and free branches balanced again on the extracted wires, before the insertion delay moves them together
+foreach port $balanced_clocks {
+  lassign [balance_clock_units $port $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
+    {estimate_parasitics -placement} [dict get $unit_aims $port] [dict get $unit_offsets $port]] sized delayed aim
+  utl::info FLW 962 [format "%s: %d gates and leaves sized, %d gates delayed, against a mean of %.1f ps" $port $sized \
+    $delayed $aim]
+}
 
 # Insertion delay of each balanced clock on its aims
 dict for { port aims } $insertion_aims {

@@ -675,3 +675,204 @@ proc check_insertion { port errors tolerance stop } {
   if { $stop } { utl::error FLW 957 $message }
   utl::warn FLW 957 $message
 }
+
+# Gated and free branches balanced
+# The tree builder balances the branches behind clock gates against the free ones in whole buffer stages, about
+# 30 ps at SS, so a gate's registers can come 15 to 20 ps early or late. Each gate, then each leaf buffer, takes the
+# size that brings the mean late arrival of the registers below it nearest the clock's mean, within a slew limit at
+# those registers; a gate still early at its smallest size gets a delay buffer ahead of it. A delay buffer alone
+# would move a branch by 27 to 35 ps at SS, more than the errors, so sizes set the picoseconds.
+
+proc is_clock_gate { inst } {
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+# Sizes that a cell may take: its function's masters in the LVT and SLVT libraries that the flow does not bar
+proc clock_cell_sizes { inst } {
+  set name [[$inst getMaster] getName]
+  if { [regexp {^ICG} $name] } {
+    set stems { ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC }
+    set flavors { L SL }
+  } elseif { [regexp {^BUF} $name] } {
+    set stems { BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24 }
+    set flavors { L }
+  } else {
+    return {}
+  }
+  set db [ord::get_db]
+  set sizes {}
+  foreach stem $stems {
+    foreach flavor $flavors {
+      set size ${stem}_ASAP7_75t_$flavor
+      if { [$db findMaster $size] eq "NULL" } { continue }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $size] } { set barred 1 }
+      }
+      if { !$barred } { lappend sizes $size }
+    }
+  }
+  return $sizes
+}
+
+# Units of a clock's tree from its port: {gate instance {register clock pins}} for each clock gate, the pins at
+# any depth below it, {leaf instance {pins}} for each buffer that drives register clock pins, and last
+# {clock port {pins}} with every register clock pin
+proc clock_units { port } {
+  set all {}
+  set gates [dict create]
+  set leaves [dict create]
+  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] ""]]
+  while { [llength $queue] } {
+    set queue [lassign $queue entry]
+    lassign $entry net gate
+    set driver [driver_iterm $net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      if { [is_macro $inst] } { continue }
+      if { [is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
+        dict set gates $inst {}
+        lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
+      } elseif { [is_buffer_or_inverter $inst] } {
+        lappend queue [list [[output_iterm $inst] getNet] $gate]
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+        set pin [sta_pin $iterm]
+        lappend all $pin
+        if { $gate ne "" } { dict lappend gates $gate $pin }
+        if { $driver ne "NULL" && [is_buffer_or_inverter [$driver getInst]] } {
+          dict lappend leaves [$driver getInst] $pin
+        }
+      }
+    }
+  }
+  set units {}
+  dict for { inst pins } $gates {
+    if { [llength $pins] } { lappend units [list gate $inst $pins] }
+  }
+  dict for { inst pins } $leaves { lappend units [list leaf $inst $pins] }
+  lappend units [list clock $port $all]
+  return $units
+}
+
+proc pins_mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins { set sum [expr { $sum + [get_property $pin arrival_max_rise] }] }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Mean late arrival of each unit's registers: {instance-name ps}
+proc unit_means { units } {
+  set means [dict create]
+  foreach unit $units {
+    lassign $unit kind inst pins
+    if { $kind ne "clock" } { dict set means [$inst getName] [pins_mean_arrival $pins] }
+  }
+  return $means
+}
+
+proc pins_worst_slew { pins } {
+  set worst 0.0
+  foreach pin $pins { set worst [expr { max($worst, [get_property $pin slew_max_rise]) }] }
+  return $worst
+}
+
+# Capacitance of a cell's clock input (fF)
+proc clock_input_capacitance { size } {
+  set pin [lindex [get_lib_pins -quiet */$size/CLK] 0]
+  if { $pin eq "" } { set pin [lindex [get_lib_pins -quiet */$size/A] 0] }
+  return [get_property $pin capacitance]
+}
+
+# The size of a unit's cell nearest the aim whose slew at its pins stays within the limit, or no worse than it was:
+# {error size}. A size whose clock input differs from the present one's by more than a third of a femtofarad is
+# left out: it would move every branch beside it on the same net.
+proc size_clock_unit { inst pins target slew_limit parasitics } {
+  set db [ord::get_db]
+  set start [[$inst getMaster] getName]
+  set start_capacitance [clock_input_capacitance $start]
+  set limit [expr { max($slew_limit, [pins_worst_slew $pins]) }]
+  set best [list [expr { [pins_mean_arrival $pins] - $target }] $start]
+  foreach size [clock_cell_sizes $inst] {
+    if { $size eq $start || abs([clock_input_capacitance $size] - $start_capacitance) > 0.35 } { continue }
+    $inst swapMaster [$db findMaster $size]
+    {*}$parasitics
+    set error [expr { [pins_mean_arrival $pins] - $target }]
+    if { abs($error) < abs([lindex $best 0]) && [pins_worst_slew $pins] <= $limit } { set best [list $error $size] }
+  }
+  $inst swapMaster [$db findMaster [lindex $best 1]]
+  {*}$parasitics
+  return $best
+}
+
+proc gate_delay_buffer { gate } {
+  set upstream [driver_iterm [[$gate findITerm CLK] getNet]]
+  if { $upstream eq "NULL" || ![string match *_gate_delay* [[$upstream getInst] getName]] } { return NULL }
+  return [$upstream getInst]
+}
+
+proc add_gate_delay { gate parasitics } {
+  lassign [$gate getLocation] x y
+  set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  insert_buffer -load_pins [sta_pin [$gate findITerm CLK]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${name}_gate_delay -net_name ${name}_gate_delayed
+  {*}$parasitics
+}
+
+proc remove_gate_delay { gate parasitics } {
+  set buffer [gate_delay_buffer $gate]
+  if { $buffer eq "NULL" } { return }
+  set input [$gate findITerm CLK]
+  set delayed [$input getNet]
+  set feed [[$buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+  $input connect $feed
+  {*}$parasitics
+}
+
+# Gates first, then leaves twice, since a leaf's new size moves its neighbours a little; each against the clock's
+# mean at the start, or against the aim given. offsets {instance-name ps} are what the parasitics in use read each
+# unit short of the extracted wires. Returns {sized delayed aim}: the cells that took another size, the gates
+# that took a delay buffer, and the aim (ps).
+proc balance_clock_units { port tolerance slew_limit parasitics { aim "" } { offsets {} } } {
+  set units [clock_units $port]
+  if { $aim eq "" } { set aim [pins_mean_arrival [lindex $units end 2]] }
+  set starts [dict create]
+  set delayed 0
+  foreach kind { gate leaf leaf } {
+    foreach unit $units {
+      lassign $unit unit_kind inst pins
+      if { $unit_kind ne $kind } { continue }
+      set name [$inst getName]
+      set offset [expr { [dict exists $offsets $name] ? [dict get $offsets $name] : 0.0 }]
+      set target [expr { $aim - $offset }]
+      set before [expr { [pins_mean_arrival $pins] - $target }]
+      if { abs($before) <= $tolerance } { continue }
+      if { ![dict exists $starts $name] } { dict set starts $name [[$inst getMaster] getName] }
+      lassign [size_clock_unit $inst $pins $target $slew_limit $parasitics] error size
+      # A gate still early at its smallest size: a delay buffer ahead, sized again, stays if it comes nearer.
+      if { $kind eq "gate" && $error < -$tolerance && [gate_delay_buffer $inst] eq "NULL" } {
+        add_gate_delay $inst $parasitics
+        lassign [size_clock_unit $inst $pins $target $slew_limit $parasitics] delayed_error delayed_size
+        if { abs($delayed_error) < abs($error) } {
+          lassign [list $delayed_error $delayed_size] error size
+          incr delayed
+        } else {
+          remove_gate_delay $inst $parasitics
+          $inst swapMaster [[ord::get_db] findMaster $size]
+          {*}$parasitics
+        }
+      }
+      utl::info FLW 960 [format "%s %s: %d registers %+.1f ps from the aim, now %+.1f ps, %s" $kind $name \
+        [llength $pins] $before $error $size]
+    }
+  }
+  set sized 0
+  dict for { name start } $starts {
+    if { [[[[ord::get_db_block] findInst $name] getMaster] getName] ne $start } { incr sized }
+  }
+  return [list $sized $delayed $aim]
+}

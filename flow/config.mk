@@ -75,6 +75,10 @@ export MOONBOW_CLOCK_SKEW_LIMIT = 80
 # Clock pin slew at SS above which a register moves to a nearer leaf: sign-off's 60 ps at TT reads about 1.15 times
 # more at SS here, so 65 ps at SS keeps about 3 ps of margin at TT
 export MOONBOW_CLOCK_PIN_SLEW = 65
+# Gated and free branches: a clock gate or leaf buffer whose registers' mean lies further than this from the clock's
+# mean is sized again, up to a clock slew at its registers 5 ps inside the limit above
+export MOONBOW_CLOCK_BALANCE_TOLERANCE = 3
+export MOONBOW_CLOCK_BALANCE_SLEW = 60
 
 # Mean late arrival at the registers (ps) that the chip balances its tree against, at SS and FF: release 1.1's
 # figures in the integration notes ("Clocks")

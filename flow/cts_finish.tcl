@@ -5,6 +5,17 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 report_tree "from the tree builder"
 
+# Gated and free branches
+# Each clock gate and leaf buffer of the balanced clocks is sized for the mean of its registers nearest the clock's
+# mean (clock_lib.tcl); the insertion delay below then moves the whole tree onto its aims.
+foreach clock { clk_core clk_fab } {
+  lassign [balance_clock_units $clock $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
+    {estimate_parasitics -placement}] sized delayed aim
+  utl::info FLW 961 [format "%s: %d gates and leaves sized, %d gates delayed, against a mean of %.1f ps" $clock $sized \
+    $delayed $aim]
+}
+report_tree "with the branches balanced"
+
 # Insertion delay
 # The chip balances its clock tree against the mean arrival at the block's registers that the integration notes
 # give, so a delay chain at the root of each balanced clock's register tree brings the tree builder's result onto
