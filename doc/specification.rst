@@ -942,8 +942,10 @@ clock pins taken off, and reaches every register and clock gate. The SRAM
 tree starts at a BUFx24 beside the first buffer on the port's net, runs a
 spine to one BUFx16f for each group of SRAMs within 80 um along the strip,
 and ends in a driver beside each SRAM clock pin with BUFx2 delay buffers
-ahead of it. It adds a single input to the port's net, so it leaves the
-register tree's balance as it is.
+ahead of it. An SRAM behind a clock gate of its own keeps its clock pin on
+the gate, and the driver stands beside the gate and drives the gate's clock
+pin instead. The SRAM tree adds a single input to the port's net, so it
+leaves the register tree's balance as it is.
 
 Insertion delay
 ^^^^^^^^^^^^^^^
@@ -987,6 +989,11 @@ the latest register of its clock less (80 ps - T), where T = 10 ps is the
 tolerance on each pin, so that a pin at the edge of its tolerance still keeps
 the skew within 80 ps. The aim of each pin is the later of the two. Both follow from the registers as the
 tree builder placed them, and no figure is fitted to one netlist.
+
+Where an SRAM has a clock gate of its own, the aim is still the SRAM pin's,
+the gate's delay included. The gate first takes the fastest size that keeps
+the clock slew at the SRAM pin within 60 ps at SS, the delay buffers and the
+driver then set the pin, and the gate's size trims the last picoseconds.
 
 The pins are set three times. On placement estimates the spine's long wires
 read about 30 ps slower than they route, so the tree step only warns on a

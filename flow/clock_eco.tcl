@@ -124,7 +124,7 @@ foreach entry $sram_pins {
   set latest [expr { [latest_arrival $port slow] + [offset latest $port] }]
   set aim [expr { max($launch_mean - $lead, $latest - ($skew_limit - $tolerance)) }]
   set pin_offset [offset pin $label]
-  set driver [[driver_iterm [$iterm getNet]] getInst]
+  set driver [sram_branch_driver $iterm]
   set name [regsub {_clock_buffer$} [$driver getName] {}]
   lassign [tune_branch $driver $iterm [expr { $aim - $pin_offset }] $tolerance $name {estimate_parasitics -placement}] \
     delays arrival

@@ -381,6 +381,7 @@ proc size_branch_driver { driver clock_pin target parasitics } {
 
 proc tune_branch { driver clock_pin target tolerance name parasitics } {
   set db [ord::get_db]
+  size_sram_gate $clock_pin "" $parasitics
   set arrival [late_arrival [sta_pin $clock_pin] slow]
   set delays 0
   while { $arrival < $target - $tolerance && $delays < 16 } {
@@ -417,7 +418,38 @@ proc tune_branch { driver clock_pin target tolerance name parasitics } {
       {*}$parasitics
     }
   }
+  # An SRAM behind a clock gate of its own: the gate's size for the last picoseconds
+  size_sram_gate $clock_pin $target $parasitics
   return [list $delays [late_arrival [sta_pin $clock_pin] slow]]
+}
+
+# The size of an SRAM's own clock gate: of the sizes that keep the clock slew at the SRAM pin within the clock
+# slew limit, the fastest where target is empty, else the one nearest the target; the least slew where none does.
+# Nothing where the pin has no gate.
+proc size_sram_gate { clock_pin target parasitics } {
+  set gate [[driver_iterm [$clock_pin getNet]] getInst]
+  if { ![regexp {^ICG} [[$gate getMaster] getName]] } { return }
+  set db [ord::get_db]
+  set pin [sta_pin $clock_pin]
+  set tries {}
+  foreach size [clock_cell_sizes $gate] {
+    $gate swapMaster [$db findMaster $size]
+    {*}$parasitics
+    lappend tries [list $size [late_arrival $pin slow] [get_property $pin slew_max_rise]]
+  }
+  set fitting [lmap try $tries { if { [lindex $try 2] <= $::env(MOONBOW_CLOCK_BALANCE_SLEW) } { set try } else { continue } }]
+  if { ![llength $fitting] } {
+    set chosen [lindex [lsort -real -index 2 $tries] 0]
+  } elseif { $target eq "" } {
+    set chosen [lindex [lsort -real -index 1 $fitting] 0]
+  } else {
+    set chosen [lindex $fitting 0]
+    foreach try $fitting {
+      if { abs([lindex $try 1] - $target) < abs([lindex $chosen 1] - $target) } { set chosen $try }
+    }
+  }
+  $gate swapMaster [$db findMaster [lindex $chosen 0]]
+  {*}$parasitics
 }
 
 # Aim of an SRAM clock pin: the lead ahead of the mean arrival of the registers that launch into it, but no earlier
@@ -428,6 +460,15 @@ proc sram_clock_aim { inst root_port lead skew_limit tolerance } {
   set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   set floor [expr { [latest_arrival $root_port slow] - ($skew_limit - $tolerance) }]
   return [list [expr { max($mean - $lead, $floor) }] $mean [llength $arrivals]]
+}
+
+# The SRAM tree's driver of an SRAM clock pin: the buffer at the pin, or at the SRAM's clock gate
+proc sram_branch_driver { clock_pin } {
+  set driver [[driver_iterm [$clock_pin getNet]] getInst]
+  if { [regexp {^ICG} [[$driver getMaster] getName]] } {
+    set driver [[driver_iterm [[$driver findITerm CLK] getNet]] getInst]
+  }
+  return $driver
 }
 
 # SRAM clock pins of the balanced clocks set again on their aims: {pin arrival aim} for each
@@ -441,7 +482,7 @@ proc tune_sram_clocks { clocks lead skew_limit tolerance parasitics } {
       if { ![regexp {clk$} [[$clock_pin getMTerm] getName]] || [$clock_pin getNet] eq "NULL" } { continue }
       set root_port [clock_root $clock_pin]
       if { $root_port ni $clocks } { continue }
-      set driver [[driver_iterm [$clock_pin getNet]] getInst]
+      set driver [sram_branch_driver $clock_pin]
       set name [regsub {_clock_buffer$} [$driver getName] {}]
       set aim [sram_clock_aim $inst $root_port $lead $skew_limit $tolerance]
       if { $aim eq "" } { continue }

@@ -76,7 +76,8 @@ export MOONBOW_CLOCK_SKEW_LIMIT = 80
 # more at SS here, so 65 ps at SS keeps about 3 ps of margin at TT
 export MOONBOW_CLOCK_PIN_SLEW = 65
 # Gated and free branches: a clock gate or leaf buffer whose registers' mean lies further than this from the clock's
-# mean is sized again, up to a clock slew at its registers 5 ps inside the limit above
+# mean is sized again, up to a clock slew at its registers 5 ps inside the limit above; an SRAM's own clock gate
+# is held to the same slew at the SRAM pin
 export MOONBOW_CLOCK_BALANCE_TOLERANCE = 3
 export MOONBOW_CLOCK_BALANCE_SLEW = 60
 

@@ -46,21 +46,25 @@ set branches {}
 set drivers_by_port [dict create]
 set root_nets [dict create]
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name root_name
+  lassign $entry inst_name pin_name root_name gate_name
   set inst [$block findInst $inst_name]
   set clock_pin [$inst findITerm $pin_name]
   set root_net [$block findNet $root_name]
   set root_port [[lindex [$root_net getBTerms] 0] getName]
   dict set root_nets $root_port $root_net
 
-  lassign [$clock_pin getAvgXY] ok pin_x pin_y
+  # The branch drives the SRAM's clock gate where it has one, and the SRAM pin stays on the gate's output; the
+  # aims below are still the SRAM pin's, the gate's delay included.
+  set sink $clock_pin
+  if { $gate_name ne "" } { set sink [[$block findInst $gate_name] findITerm CLK] }
+  lassign [$sink getAvgXY] ok pin_x pin_y
   set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]_$pin_name
   set driver [odb::dbInst_create $block $driver_master ${name}_clock_buffer]
   set branch_net [odb::dbNet_create $block ${name}_clock]
   $driver setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
   $driver setPlacementStatus PLACED
   [$driver findITerm Y] connect $branch_net
-  $clock_pin connect $branch_net
+  $sink connect $branch_net
   # clk_smp has no skew limit: the FIFO's write clock hangs on the tree net nearest to it, and hold repair pays
   # for the few picoseconds it comes late.
   if { $root_port ni $balanced_clocks } {
