@@ -947,6 +947,23 @@ the gate, and the driver stands beside the gate and drives the gate's clock
 pin instead. The SRAM tree adds a single input to the port's net, so it
 leaves the register tree's balance as it is.
 
+Gated and free branches
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder balances the branches behind clock gates against the free
+ones in whole buffer stages, about 30 ps at SS, so the registers behind a
+gate can come 15 to 20 ps early or late, and a delay buffer moves a branch
+by 27 to 35 ps, more than that. After the tree, and again in the routed stage
+on the extracted wires, each clock gate of clk_core and clk_fab and then each
+tree buffer from the port down takes the size that brings the mean arrival
+of the registers below it nearest the clock's mean at SS and FF together.
+A gate or buffer within 3 ps of the mean at both corners keeps its size. A
+new size keeps the clock slew at its registers within 60 ps at SS and its
+clock input within 0.35 fF of the old one's, so that the branches beside it
+on the same net stay where they are. A gate still early at its smallest size
+may take a delay buffer ahead of it. The insertion delay below then moves
+the whole tree onto its aims.
+
 Insertion delay
 ^^^^^^^^^^^^^^^
 
@@ -1070,6 +1087,11 @@ coarsely: the latest registers are the result queue's 32-bit hold register
 behind its own gate, at 281 to 286 ps, 10 to 15 ps after the next group (the
 Kalman unit's and the peer context's gated registers, up to 271 ps). Its SRAM
 pins therefore sit at the floor, and the lead is 25.8 ps at the earliest.
+With the gated and free branches balanced (above), the layout at the grade's
+clocks (clk_core 0.832 ns, SRAM clock gates in) spreads clk_core's registers
+over 19.2 ps at SS and 27.1 ps at FF, its SRAM pins lead by 32.1 to 46.8 ps
+at SS, and all its sinks lie within 57.4 ps; clk_fab's registers spread over
+17.5 and 17.2 ps (own clock-tree check on the final layout).
 At FF the cell delays shrink to about 0.6 of their SS values and the wires
 less: clk_core's registers spread over 40.4 ps, its SRAM leads are 14.1 to
 27.8 ps and all sinks lie within 50.7 ps; clk_fab's are 16.6 ps, 27 ps and

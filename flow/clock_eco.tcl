@@ -67,20 +67,22 @@ report_sram_clocks "routed, before the clock round"
 set rehung [rehang_far_clock_pins $::env(MOONBOW_CLOCK_PIN_SLEW)]
 set extracted [clock_figures]
 
-# Gated and free branches: each clock gate's and leaf's mean on the extracted wires, and the clock's mean
+# Gated and free branches: each clock gate's and tree buffer's means on the extracted wires, and the clock's
 set unit_aims [dict create]
 set unit_extracted [dict create]
 foreach port $balanced_clocks {
   set units [clock_units $port]
-  dict set unit_aims $port [pins_mean_arrival [lindex $units end 2]]
+  dict set unit_aims $port [pins_mean_arrivals [lindex $units end 3]]
   dict set unit_extracted $port [unit_means $units]
 }
 estimate_parasitics -placement
 set estimated [clock_figures]
 set unit_offsets [dict create]
 foreach port $balanced_clocks {
-  dict for { name mean } [unit_means [clock_units $port]] {
-    dict set unit_offsets $port $name [expr { [dict get $unit_extracted $port $name] - $mean }]
+  dict for { name means } [unit_means [clock_units $port]] {
+    dict set unit_offsets $port $name [lmap routed [dict get $unit_extracted $port $name] placed $means {
+      expr { $routed - $placed }
+    }]
   }
 }
 
@@ -101,9 +103,9 @@ global_route -start_incremental
 # Gated and free branches balanced again on the extracted wires, before the insertion delay moves them together
 foreach port $balanced_clocks {
   lassign [balance_clock_units $port $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
-    {estimate_parasitics -placement} [dict get $unit_aims $port] [dict get $unit_offsets $port]] sized delayed aim
-  utl::info FLW 962 [format "%s: %d gates and leaves sized, %d gates delayed, against a mean of %.1f ps" $port $sized \
-    $delayed $aim]
+    {estimate_parasitics -placement} [dict get $unit_aims $port] [dict get $unit_offsets $port]] sized delayed aims
+  utl::info FLW 962 [format "%s: %d gates and buffers sized, %d gates delayed, against means of %.1f / %.1f ps at SS / FF" \
+    $port $sized $delayed {*}$aims]
 }
 
 # Insertion delay of each balanced clock on its aims

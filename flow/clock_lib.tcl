@@ -719,10 +719,11 @@ proc check_insertion { port errors tolerance stop } {
 
 # Gated and free branches balanced
 # The tree builder balances the branches behind clock gates against the free ones in whole buffer stages, about
-# 30 ps at SS, so a gate's registers can come 15 to 20 ps early or late. Each gate, then each leaf buffer, takes the
-# size that brings the mean late arrival of the registers below it nearest the clock's mean, within a slew limit at
-# those registers; a gate still early at its smallest size gets a delay buffer ahead of it. A delay buffer alone
-# would move a branch by 27 to 35 ps at SS, more than the errors, so sizes set the picoseconds.
+# 30 ps at SS, so a gate's registers can come 15 to 20 ps early or late, and the branches below a gate can part
+# by as much. Each gate, then each buffer from the top down, takes the size that brings the mean late arrival of
+# the registers below it nearest the clock's mean at SS and FF together, within a slew limit at those registers; a
+# gate still early at its smallest size gets a delay buffer ahead of it. A delay buffer alone would move a branch
+# by 27 to 35 ps at SS, more than the errors, so sizes set the picoseconds.
 
 proc is_clock_gate { inst } {
   return [regexp {^ICG} [[$inst getMaster] getName]]
@@ -733,17 +734,15 @@ proc clock_cell_sizes { inst } {
   set name [[$inst getMaster] getName]
   if { [regexp {^ICG} $name] } {
     set stems { ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC }
-    set flavors { L SL }
   } elseif { [regexp {^BUF} $name] } {
     set stems { BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24 }
-    set flavors { L }
   } else {
     return {}
   }
   set db [ord::get_db]
   set sizes {}
   foreach stem $stems {
-    foreach flavor $flavors {
+    foreach flavor { L SL } {
       set size ${stem}_ASAP7_75t_$flavor
       if { [$db findMaster $size] eq "NULL" } { continue }
       set barred 0
@@ -756,58 +755,67 @@ proc clock_cell_sizes { inst } {
   return $sizes
 }
 
-# Units of a clock's tree from its port: {gate instance {register clock pins}} for each clock gate, the pins at
-# any depth below it, {leaf instance {pins}} for each buffer that drives register clock pins, and last
-# {clock port {pins}} with every register clock pin
+# Units of a clock's tree from its port, {kind instance depth {register clock pins}}: a gate for each clock gate,
+# with the pins at any depth below it, a buffer for each buffer, with the pins below it, and last a clock unit
+# for the port with every register clock pin
 proc clock_units { port } {
   set all {}
   set gates [dict create]
-  set leaves [dict create]
-  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] ""]]
+  set buffers [dict create]
+  set depths [dict create]
+  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] "" {}]]
   while { [llength $queue] } {
     set queue [lassign $queue entry]
-    lassign $entry net gate
-    set driver [driver_iterm $net]
+    lassign $entry net gate above
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } { continue }
       set inst [$iterm getInst]
       if { [is_macro $inst] } { continue }
       if { [is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
         dict set gates $inst {}
-        lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
+        dict set depths $inst [llength $above]
+        lappend queue [list [[$inst findITerm GCLK] getNet] $inst $above]
       } elseif { [is_buffer_or_inverter $inst] } {
-        lappend queue [list [[output_iterm $inst] getNet] $gate]
+        dict set buffers $inst {}
+        dict set depths $inst [llength $above]
+        lappend queue [list [[output_iterm $inst] getNet] $gate [concat $above [list $inst]]]
       } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
         set pin [sta_pin $iterm]
         lappend all $pin
         if { $gate ne "" } { dict lappend gates $gate $pin }
-        if { $driver ne "NULL" && [is_buffer_or_inverter [$driver getInst]] } {
-          dict lappend leaves [$driver getInst] $pin
-        }
+        foreach buffer $above { dict lappend buffers $buffer $pin }
       }
     }
   }
   set units {}
-  dict for { inst pins } $gates {
-    if { [llength $pins] } { lappend units [list gate $inst $pins] }
+  foreach { kind found } [list gate $gates buffer $buffers] {
+    dict for { inst pins } $found {
+      if { [llength $pins] } { lappend units [list $kind $inst [dict get $depths $inst] $pins] }
+    }
   }
-  dict for { inst pins } $leaves { lappend units [list leaf $inst $pins] }
-  lappend units [list clock $port $all]
+  lappend units [list clock $port 0 $all]
   return $units
 }
 
-proc pins_mean_arrival { pins } {
+# Mean late arrival of pins at SS, and at FF on eight of them and one in 25 more, spread over the list: {slow fast}
+# (ps)
+proc pins_mean_arrivals { pins } {
   set sum 0.0
   foreach pin $pins { set sum [expr { $sum + [get_property $pin arrival_max_rise] }] }
-  return [expr { $sum / [llength $pins] }]
+  set step [expr { max(1, [llength $pins] / (8 + [llength $pins] / 25)) }]
+  set fast {}
+  for { set index 0 } { $index < [llength $pins] } { incr index $step } {
+    lappend fast [late_arrival [lindex $pins $index] fast]
+  }
+  return [list [expr { $sum / [llength $pins] }] [expr { [tcl::mathop::+ {*}$fast] / [llength $fast] }]]
 }
 
-# Mean late arrival of each unit's registers: {instance-name ps}
+# Means of each unit: {instance-name {slow fast}}
 proc unit_means { units } {
   set means [dict create]
   foreach unit $units {
-    lassign $unit kind inst pins
-    if { $kind ne "clock" } { dict set means [$inst getName] [pins_mean_arrival $pins] }
+    lassign $unit kind inst depth pins
+    if { $kind ne "clock" } { dict set means [$inst getName] [pins_mean_arrivals $pins] }
   }
   return $means
 }
@@ -825,21 +833,28 @@ proc clock_input_capacitance { size } {
   return [get_property $pin capacitance]
 }
 
-# The size of a unit's cell nearest the aim whose slew at its pins stays within the limit, or no worse than it was:
-# {error size}. A size whose clock input differs from the present one's by more than a third of a femtofarad is
-# left out: it would move every branch beside it on the same net.
-proc size_clock_unit { inst pins target slew_limit parasitics } {
+# Errors of a unit's means from its targets {slow fast}: {slow fast cost}, the cost their sum in magnitude
+proc unit_errors { pins targets } {
+  lassign [pins_mean_arrivals $pins] slow fast
+  set errors [list [expr { $slow - [lindex $targets 0] }] [expr { $fast - [lindex $targets 1] }]]
+  return [concat $errors [expr { abs([lindex $errors 0]) + abs([lindex $errors 1]) }]]
+}
+
+# The size of a unit's cell with the least cost whose slew at its pins stays within the limit, or no worse than it
+# was: {errors size}. A size whose clock input differs from the present one's by more than a third of a femtofarad
+# is left out: it would move every branch beside it on the same net.
+proc size_clock_unit { inst pins targets slew_limit parasitics } {
   set db [ord::get_db]
   set start [[$inst getMaster] getName]
   set start_capacitance [clock_input_capacitance $start]
   set limit [expr { max($slew_limit, [pins_worst_slew $pins]) }]
-  set best [list [expr { [pins_mean_arrival $pins] - $target }] $start]
+  set best [list [unit_errors $pins $targets] $start]
   foreach size [clock_cell_sizes $inst] {
     if { $size eq $start || abs([clock_input_capacitance $size] - $start_capacitance) > 0.35 } { continue }
     $inst swapMaster [$db findMaster $size]
     {*}$parasitics
-    set error [expr { [pins_mean_arrival $pins] - $target }]
-    if { abs($error) < abs([lindex $best 0]) && [pins_worst_slew $pins] <= $limit } { set best [list $error $size] }
+    set errors [unit_errors $pins $targets]
+    if { [lindex $errors 2] < [lindex $best 0 2] && [pins_worst_slew $pins] <= $limit } { set best [list $errors $size] }
   }
   $inst swapMaster [$db findMaster [lindex $best 1]]
   {*}$parasitics
@@ -874,32 +889,34 @@ proc remove_gate_delay { gate parasitics } {
   {*}$parasitics
 }
 
-# Gates first, then leaves twice, since a leaf's new size moves its neighbours a little; each against the clock's
-# mean at the start, or against the aim given. offsets {instance-name ps} are what the parasitics in use read each
-# unit short of the extracted wires. Returns {sized delayed aim}: the cells that took another size, the gates
-# that took a delay buffer, and the aim (ps).
-proc balance_clock_units { port tolerance slew_limit parasitics { aim "" } { offsets {} } } {
+# Gates first, then buffers from the top down, then the buffers once more, since a new size moves the branches
+# beside it a little; each against the clock's means {slow fast} at the start, or against the aims given.
+# offsets {instance-name {slow fast}} are what the parasitics in use read each unit short of the extracted wires.
+# Returns {sized delayed aims}: the cells that took another size, the gates that took a delay buffer, and the
+# aims (ps).
+proc balance_clock_units { port tolerance slew_limit parasitics { aims "" } { offsets {} } } {
   set units [clock_units $port]
-  if { $aim eq "" } { set aim [pins_mean_arrival [lindex $units end 2]] }
+  if { $aims eq "" } { set aims [pins_mean_arrivals [lindex $units end 3]] }
+  set ordered [lsort -integer -index 2 [lrange $units 0 end-1]]
   set starts [dict create]
   set delayed 0
-  foreach kind { gate leaf leaf } {
-    foreach unit $units {
-      lassign $unit unit_kind inst pins
-      if { $unit_kind ne $kind } { continue }
+  foreach kind { gate buffer buffer } {
+    foreach unit $ordered {
+      lassign $unit unit_kind inst depth pins
+      if { $unit_kind ne $kind || ![llength [clock_cell_sizes $inst]] } { continue }
       set name [$inst getName]
-      set offset [expr { [dict exists $offsets $name] ? [dict get $offsets $name] : 0.0 }]
-      set target [expr { $aim - $offset }]
-      set before [expr { [pins_mean_arrival $pins] - $target }]
-      if { abs($before) <= $tolerance } { continue }
+      set offset [expr { [dict exists $offsets $name] ? [dict get $offsets $name] : {0.0 0.0} }]
+      set targets [lmap aim $aims shift $offset { expr { $aim - $shift } }]
+      set before [unit_errors $pins $targets]
+      if { max(abs([lindex $before 0]), abs([lindex $before 1])) <= $tolerance } { continue }
       if { ![dict exists $starts $name] } { dict set starts $name [[$inst getMaster] getName] }
-      lassign [size_clock_unit $inst $pins $target $slew_limit $parasitics] error size
+      lassign [size_clock_unit $inst $pins $targets $slew_limit $parasitics] errors size
       # A gate still early at its smallest size: a delay buffer ahead, sized again, stays if it comes nearer.
-      if { $kind eq "gate" && $error < -$tolerance && [gate_delay_buffer $inst] eq "NULL" } {
+      if { $kind eq "gate" && [lindex $errors 0] < -$tolerance && [gate_delay_buffer $inst] eq "NULL" } {
         add_gate_delay $inst $parasitics
-        lassign [size_clock_unit $inst $pins $target $slew_limit $parasitics] delayed_error delayed_size
-        if { abs($delayed_error) < abs($error) } {
-          lassign [list $delayed_error $delayed_size] error size
+        lassign [size_clock_unit $inst $pins $targets $slew_limit $parasitics] delayed_errors delayed_size
+        if { [lindex $delayed_errors 2] < [lindex $errors 2] } {
+          lassign [list $delayed_errors $delayed_size] errors size
           incr delayed
         } else {
           remove_gate_delay $inst $parasitics
@@ -907,13 +924,13 @@ proc balance_clock_units { port tolerance slew_limit parasitics { aim "" } { off
           {*}$parasitics
         }
       }
-      utl::info FLW 960 [format "%s %s: %d registers %+.1f ps from the aim, now %+.1f ps, %s" $kind $name \
-        [llength $pins] $before $error $size]
+      utl::info FLW 960 [format "%s %s: %d registers %+.1f / %+.1f ps from the aims at SS / FF, now %+.1f / %+.1f ps, %s" \
+        $kind $name [llength $pins] [lindex $before 0] [lindex $before 1] [lindex $errors 0] [lindex $errors 1] $size]
     }
   }
   set sized 0
   dict for { name start } $starts {
     if { [[[[ord::get_db_block] findInst $name] getMaster] getName] ne $start } { incr sized }
   }
-  return [list $sized $delayed $aim]
+  return [list $sized $delayed $aims]
 }

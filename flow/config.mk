@@ -75,9 +75,9 @@ export MOONBOW_CLOCK_SKEW_LIMIT = 80
 # Clock pin slew at SS above which a register moves to a nearer leaf: sign-off's 60 ps at TT reads about 1.15 times
 # more at SS here, so 65 ps at SS keeps about 3 ps of margin at TT
 export MOONBOW_CLOCK_PIN_SLEW = 65
-# Gated and free branches: a clock gate or leaf buffer whose registers' mean lies further than this from the clock's
-# mean is sized again, up to a clock slew at its registers 5 ps inside the limit above; an SRAM's own clock gate
-# is held to the same slew at the SRAM pin
+# Gated and free branches: a clock gate or tree buffer whose registers' mean lies further than this from the clock's
+# mean at SS or FF is sized again, up to a clock slew at its registers 5 ps inside the limit above; an SRAM's own
+# clock gate is held to the same slew at the SRAM pin
 export MOONBOW_CLOCK_BALANCE_TOLERANCE = 3
 export MOONBOW_CLOCK_BALANCE_SLEW = 60
 

@@ -6,13 +6,13 @@ estimate_parasitics -placement
 report_tree "from the tree builder"
 
 # Gated and free branches
-# Each clock gate and leaf buffer of the balanced clocks is sized for the mean of its registers nearest the clock's
-# mean (clock_lib.tcl); the insertion delay below then moves the whole tree onto its aims.
+# Each clock gate and tree buffer of the balanced clocks is sized for the mean of its registers nearest the clock's
+# mean at SS and FF (clock_lib.tcl); the insertion delay below then moves the whole tree onto its aims.
 foreach clock { clk_core clk_fab } {
   lassign [balance_clock_units $clock $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
-    {estimate_parasitics -placement}] sized delayed aim
-  utl::info FLW 961 [format "%s: %d gates and leaves sized, %d gates delayed, against a mean of %.1f ps" $clock $sized \
-    $delayed $aim]
+    {estimate_parasitics -placement}] sized delayed aims
+  utl::info FLW 961 [format "%s: %d gates and buffers sized, %d gates delayed, against means of %.1f / %.1f ps at SS / FF" \
+    $clock $sized $delayed {*}$aims]
 }
 report_tree "with the branches balanced"
 
