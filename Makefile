@@ -8,6 +8,10 @@ BUILD     ?= $(ROOT)/build
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# The same layout at the requirements' clocks, 1.0 ns and 2.0 ns: its own configuration and design description
+SIGNOFF_1G_CONFIG := signoff/$(DESIGN)_1g.toml
+DESIGN_1G := $(BUILD)/design_1g.json
+
 .PHONY: help
 help:
 	@echo "Tests: make test | bench | mutants | gate-mutants | unit | sim TEST=name | own-checks | own-check-cases"
@@ -40,10 +44,16 @@ test:
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
 	  "unit benches=$(MAKE) --no-print-directory unit" \
 	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
-	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early"
+	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
+	  "bench at the requirements' clocks=$(MAKE) --no-print-directory design-1g && signoff run $(SIGNOFF_1G_CONFIG) --only lock,design,bench --out build/signoff_ci_1g"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+.PHONY: design-1g
+design-1g:
+	mkdir -p $(BUILD)
+	python3 $(ROOT)/scripts/design_periods.py design.json $(DESIGN_1G) 1.0
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
@@ -389,13 +399,6 @@ idle-power:
 # The whole sign-off from a clean flow folder: the layout from scratch, release 1.3's layout rebuilt at its commit
 # for the [frozen] and footprint checks, sign-off at the grade's clocks and at the requirements' clocks, the own
 # checks with their bad cases, the footprint and the equivalence of the final netlist with the RTL
-SIGNOFF_1G_CONFIG := signoff/$(DESIGN)_1g.toml
-DESIGN_1G := $(BUILD)/design_1g.json
-.PHONY: design-1g
-design-1g:
-	mkdir -p $(BUILD)
-	python3 $(ROOT)/scripts/design_periods.py design.json $(DESIGN_1G) 1.0
-
 OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
 SIGNOFF_ARGS ?=
 signoff:
