@@ -15,7 +15,9 @@ once written (F1 to F14). The plan for release 1.3 (a metal-only change on
 release 1.2's layout: eight status counters that saturate, and ``ID`` version
 2) was reviewed before work began (G1 to G7), and its changed sections (status
 counters, the register table and the metal-only procedure with its scripts)
-once written (H1 to H7). Each finding below was shown with a failing case, and
+once written (H1 to H7). The plan for release 1.4 (a 1.2 GHz speed grade of
+release 1.3 at its footprint, with release 1.3's top-level bench locked) was
+reviewed before work began (K1 to K7). Each finding below was shown with a failing case, and
 the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
 not run yet.
@@ -565,3 +567,67 @@ not run yet.
      - A metal-only change renames no cell; a spare buffer for hold needs the
        hold-buffer check extended first. Release 1.3 needs none.
      - the specification, "Spare cells"; no spare buffer is used
+   * - K1
+     - At a 0.833 ns period the bench's half period is 416.5 ps, which its
+       1 ps time precision rounds, so the clock runs at 0.834 ns and the
+       workload measures 26,143 cycles against 26,112 within 2.
+     - high
+     - clk_core 0.832 ns and clk_fab 1.664 ns, whose half periods are whole
+       picoseconds; the workload's count shown on the RTL before any layout.
+     - sign-off's bench check at 0.832 ns on release 1.3's RTL
+       (``occasion_cycles`` 26,112, run r21) and on every landing since
+   * - K2
+     - About 54 mW of release 1.3's 99.2 mW scales with the clock, so VSS
+       (2.73%) comes near 3.0% at 1.2 GHz, and the M8 and M9 straps cannot
+       widen: they are the deck's widest, and the M9 straps are the supply
+       pins that ``[frozen]`` and the hand-off LEF hold.
+     - high
+     - IR is a budget from the first layout. A clock gate for every SRAM and
+       the register file's read side cuts the current at its cause; M5
+       straps at a third of the core's pitch over every macro and M7 straps
+       under every M9 pair lower the resistance; M8, M9 and the bumps stay.
+     - sign-off's IR check: 2.98% on VSS on release 1.3's RTL (r21), 2.10%
+       with the straps on the same netlist, and the release run's figure
+   * - K3
+     - The plan let every latency grow, but the requirements fix two, and a
+       narrower digit in the Kalman multiplier would take write-back to
+       about 35 cycles while its assertion follows the module's parameter.
+     - high
+     - Both latencies stay in cycles (27 and 2), the multiplier keeps its
+       4-bit digit and sums in carry-save form, and the assertions name the
+       literal 32 and 2.
+     - the Kalman unit's assertions in every bench run, which fail on a
+       schedule made 33 and 3 cycles late (r22)
+   * - K4
+     - If the grade missed, release 1.3's commit could not be the signed-off
+       release, since it fails the lock, and an own timing run at 1.0 ns
+       would copy a sign-off check.
+     - high
+     - A second configuration (``signoff/moonbow_slr_1g.toml``) signs off the
+       same layout at 1.0 ns and 2.0 ns, with its own design description, the
+       locked limits and the ``[frozen]`` table; no own timing run.
+     - ``make signoff`` runs both configurations; the release run
+   * - K5
+     - The SDC bounded every crossing at 1000 ps, one clk_core period at
+       1.0 GHz; at 0.832 ns the RE FIFO's read pointer can step in every
+       cycle, so a skew up to 1000 ps into clk_smp breaks its Gray code.
+     - medium
+     - Every crossing bound is one clk_core period, from the same variable as
+       the clock. The ring handshake data, which 10 ns had bounded by
+       accident, got a bound of their own.
+     - sign-off's timing, crossings and exceptions checks at both periods
+   * - K6
+     - The outline is fixed, so retiming raises the utilization, and the own
+       window of 50% to 54% left about 10% of growth.
+     - medium
+     - A budget of 12% more standard-cell area than the grade's first
+       synthesis (6,590 um2), so a window of 50% to 55%, with its reason in
+       the specification and the checks.
+     - the floorplan's stop and the own utilization check: 54.1% (r22)
+   * - K7
+     - The locked activity package names five instances, and splitting a
+       gated group or renaming one breaks the monitors.
+     - medium
+     - The five keep their names and function, and every gate enable keeps
+       its synchronized reset term at the gate, the new SRAM gates too.
+     - the activity runs of the extra bench (13 of 13 on every landing)
