@@ -63,7 +63,8 @@ RTL changes
 
 The Kalman unit's write-back stays 27 cycles after the context read and its
 resolution 2 cycles after ``pred``. Its assertions now name the literal 32
-and 2. The specification's "Main budgets" lists every unit latency that
+and 2, and were seen to fail on a copy whose schedule wrote back at 33 cycles
+and resolved at 3. The specification's "Main budgets" lists every unit latency that
 moved; none is seen at a port beyond the time of a result record.
 
 Placement
