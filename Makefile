@@ -401,13 +401,17 @@ idle-power:
 # checks with their bad cases, the footprint and the equivalence of the final netlist with the RTL
 OWN_LAYOUT = DEF=$(FINAL_LAYOUT).def SPEF=$(EXTRACTED_SPEF)
 SIGNOFF_ARGS ?=
+# Release 1.3's rebuild runs beside the flow, and the two configurations' runs beside each other.
 signoff:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory release-1.3
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory release-1.3 > $(BUILD)/release_1_3.make.log 2>&1 & rebuild=$$!; \
+	  $(MAKE) --no-print-directory eco; status=$$?; \
+	  wait $$rebuild || { tail -20 $(BUILD)/release_1_3.make.log; status=1; }; exit $$status
 	$(MAKE) --no-print-directory extracted-spef design-1g
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	  signoff run $(SIGNOFF_1G_CONFIG) --out build/signoff_1g $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_1G_CONFIG) --out build/signoff_1g $(SIGNOFF_ARGS) > $(BUILD)/signoff_1g.log 2>&1 & second=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	  wait $$second || status=1; grep -v "^  *pass" $(BUILD)/signoff_1g.log; \
 	  $(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(FINAL_CHAINS) || status=1; \
 	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \
 	  $(MAKE) --no-print-directory footprint-check || status=1; \
