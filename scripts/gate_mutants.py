@@ -50,10 +50,10 @@ def build(folder, rtl, bench, threads):
 
 
 # passed, log; a run passes with exit 0, BENCH PASS as its last line and no BENCH FAIL
-def run(folder, plusargs, timeout):
+def run(folder, plusargs, timeout, period_ns):
     name = re.sub(r"[^A-Za-z0-9]+", "_", plusargs).strip("_")
     log = os.path.join(folder, f"{name}.log")
-    command = [os.path.join("obj", "V" + TOP)] + plusargs.split() + ["+activity", "+period_ns=1.0"]
+    command = [os.path.join("obj", "V" + TOP)] + plusargs.split() + ["+activity", f"+period_ns={period_ns}"]
     with open(log, "w") as out:
         try:
             status = subprocess.call(command, cwd=folder, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
@@ -79,6 +79,8 @@ def main():
     design = json.load(open(os.path.join(tree, "design.json")))
     rtl = design["files"]
     bench = design["bench"]["files"]
+    # clk_core's period, as sign-off's bench runs it
+    period_ns = design["clocks"][0]["period_ns"]
     files = rtl + bench + ACTIVITY_FILES
     patches = sorted(glob.glob(os.path.join(options.cases, "*.patch")))
     if not patches:
@@ -104,7 +106,7 @@ def main():
         print(f"FAIL unpatched copy does not build ({log})")
         return 1
     for plusargs in all_runs:
-        passed, log = run(folder, plusargs, options.timeout)
+        passed, log = run(folder, plusargs, options.timeout, period_ns)
         print(f"{'PASS' if passed else 'FAIL'}  unpatched {plusargs}  ({log})")
         failed |= not passed
 
@@ -122,7 +124,7 @@ def main():
             failed = True
             continue
         for plusargs in runs:
-            passed, log = run(folder, plusargs, options.timeout)
+            passed, log = run(folder, plusargs, options.timeout, period_ns)
             lines = [line.rstrip() for line in open(log, errors="replace")]
             said = [line for line in lines if re.search(expect, line)]
             if passed:
