@@ -875,9 +875,10 @@ Floorplan
 ---------
 
 The outline, the core rows and every signal pin are the block's footprint,
-which the chip has planned around. They are release 1.1's, and the floorplan
-reads them from ``flow/footprint.def`` (die area, rows and pins only, written
-from release 1.1's final layout by ``scripts/footprint_def.py``). The die is
+which the chip has planned around. They are release 1.1's, which releases
+1.2 and 1.3 kept, and the floorplan reads them from ``flow/footprint.def``
+(die area, rows and pins only, written from release 1.3's final layout by
+``scripts/footprint_def.py``). The die is
 392.85 x 90.72 um and the core 390.8 x 86.4 um, a 4.5:1 strip. The core is
 no longer sized from the synthesized area, so the utilization is what the
 netlist gives in it: cells (flops counted as their scan twins) and macros over
@@ -915,8 +916,18 @@ so the macros are staggered along the two long edges by data flow:
      - clock and reset pins
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps,
-and M8 and M9 straps that bring power to the block pins on M9, whose shapes
-the power grid makes; the footprint holds only the signal pins.
+M7 straps, and M8 and M9 straps that bring power to the block pins on M9,
+whose shapes the power grid makes; the footprint holds only the signal pins.
+M8 and M9 are the deck's widest straps and the M9 straps are the block's
+supply pins, so they stay as release 1.1 made them. The speed grade draws
+more current at 1.2 GHz, and release 1.3's netlist there read 2.98% of
+static drop on VSS, worst at the RE FIFO's register file in the south-west
+corner, whose own supply pins met the core's M5 straps at only two points a
+net. The grid therefore has M5 straps at a third of the core's pitch
+(1.8 um) over every macro, joined to the core's M6 straps, and an M7 strap
+pair under every M9 pair instead of every second one. Together with the SRAM
+clock gates (see "Clock gating and SRAM enables"), which cut the current at
+its cause, the drop fell to 1.13% on VDD and 1.39% on VSS (run r23).
 
 .. figure:: layout.png
    :width: 100%
