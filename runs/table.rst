@@ -228,3 +228,13 @@ a record beside this file.
      - n/a
      - 7,147 (floorplan)
      - 44,332 (synthesis)
+   * - `r23 <r23-grade-full-pass.rst>`_
+     - the grade's first full pass to the final layout; sign-off at 0.832
+       and 1.0 ns, own checks
+     - +38.6 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 8,074
+     - 59,855
