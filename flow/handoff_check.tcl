@@ -6,10 +6,12 @@ set clock_ports [need_env HANDOFF_CLOCKS]
 set corners [need_env HANDOFF_CORNERS]
 set modes [need_env HANDOFF_MODES]
 
-# Each mode holds some test inputs by case analysis, so its models give them no arcs. In functional mode the reset
-# inputs have no hold check, since their hold paths are false.
+# Each mode holds some test inputs by case analysis, so its models give them no arcs. In the functional modes the
+# reset inputs have no hold check, since their hold paths are false.
 set held_ports [dict create func {^(scan_en|scan_mode|scan_in\[\d+\])$} shift {^(scan_en|scan_mode)$}]
 set reset_ports [dict create func {^rst_\w+_n$} shift {^$}]
+dict set held_ports func_1g [dict get $held_ports func]
+dict set reset_ports func_1g [dict get $reset_ports func]
 
 foreach lef [need_files HANDOFF_LEF_FILES] { read_lef $lef }
 set def [need_file HANDOFF_DEF]

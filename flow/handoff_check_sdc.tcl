@@ -12,6 +12,8 @@ set reference_file [need_file HANDOFF_REFERENCE_FACTS]
 set tolerance [need_env HANDOFF_SDC_TOLERANCE]
 set groups [need_env HANDOFF_PORT_GROUPS]
 set facts_file [need_env HANDOFF_FACTS]
+# clk_core's period that a functional mode's SDC must give (ps), clk_fab's twice it; empty in shift
+set core_period [expr { [info exists ::env(HANDOFF_CORE_PERIOD)] ? $::env(HANDOFF_CORE_PERIOD) : "" }]
 
 foreach lib [need_files HANDOFF_LIB_FILES] { read_liberty $lib }
 read_verilog [need_file HANDOFF_NETLIST]
@@ -99,6 +101,22 @@ verdict "plain SDC" [expr { !$helper && [dict size $handoff_check::counts] }] \
   "[file tail $sdc]: [join [lmap {command count} $handoff_check::counts { string cat "$count $command" }] {, }]; no source, variable or environment; helper loaded: [expr { $helper ? "yes" : "no" }]"
 verdict "objects found" [expr { ![llength $handoff_check::unmatched] && ![llength $handoff_check::empty] }] \
   "patterns that match nothing: [few $handoff_check::unmatched]; constraints with an empty argument: [few $handoff_check::empty]"
+
+# A functional mode's clocks at its periods: the grade's, or the requirements' where its sessions handed the SDC
+# another clk_core period
+if { $core_period ne "" } {
+  set periods {}
+  set wrong {}
+  foreach { clock factor } { clk_core 1 clk_fab 2 } {
+    set found [get_clocks -quiet $clock]
+    set period [expr { [llength $found] ? [get_property [lindex $found 0] period] : "none" }]
+    lappend periods "$clock $period"
+    if { ![string is double -strict $period] || abs($period - $factor * $core_period) > 0.01 } {
+      lappend wrong "$clock $period, not [expr { $factor * $core_period }]"
+    }
+  }
+  verdict "clock periods" [expr { ![llength $wrong] }] "[join $periods {, }] ps; wrong: [few $wrong]"
+}
 
 # Timed as sign-off times, SPEF again
 foreach clock [all_clocks] { if { ![$clock is_virtual] } { set_propagated_clock $clock } }

@@ -12,8 +12,12 @@ HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 4
 
 # Sign-off's report.json of the same layout: the netlist's read-back must give its worst setup and hold within
-# HANDOFF_SIGNOFF_TOLERANCE ps. Left empty, that comparison stands in the summary as unchecked.
+# HANDOFF_SIGNOFF_TOLERANCE ps. Left empty, that comparison stands in the summary as unchecked. The modes at the
+# requirements' clocks compare with sign-off at those clocks (build/signoff_1g/report.json), under the name of the
+# sign-off mode that each stands for.
 HANDOFF_SIGNOFF_REPORT    ?=
+HANDOFF_SIGNOFF_1G_REPORT ?=
+HANDOFF_SIGNOFF_1G_MODES  := func_1g=func
 HANDOFF_SIGNOFF_TOLERANCE ?= 2
 # Corners whose figures the report may lack: they then stand in the summary as unchecked, not passed
 HANDOFF_SIGNOFF_OPTIONAL  ?= typical
@@ -28,10 +32,19 @@ HANDOFF_MODEL_TOLERANCE_SHARE ?= 0.1
 HANDOFF_SDC_TOLERANCE ?= 2
 
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift
 HANDOFF_SIGNOFF_CORNERS := slow=SS typical=TT fast=FF
-HANDOFF_SDC_func  := $(FUNC_SDC)
-HANDOFF_SDC_shift := $(SHIFT_SDC)
+
+# Modes: the grade's functional mode, the same SDC at the requirements' clocks, and shift. Each session of func_1g
+# hands the functional SDC its clk_core period, and clk_fab follows at twice it. The stand-alone SDC of a functional
+# mode must give clk_core the mode's period: the grade's from design.json, or the one handed over.
+HANDOFF_MODES   := func func_1g shift
+HANDOFF_SDC_func    := $(FUNC_SDC)
+HANDOFF_SDC_func_1g := $(FUNC_SDC)
+HANDOFF_SDC_shift   := $(SHIFT_SDC)
+HANDOFF_CORE_PERIOD_func    := $(shell python3 -c 'import json; print(round(1000 * next(clock["period_ns"] \
+  for clock in json.load(open("$(ROOT)/design.json"))["clocks"] if clock["port"] == "clk_core")))')
+HANDOFF_CORE_PERIOD_func_1g := 1000
+HANDOFF_VARS_func_1g := MOONBOW_CORE_PERIOD=$(HANDOFF_CORE_PERIOD_func_1g)
 HANDOFF_PORT_GROUPS := re=^re_ fab=^fab_ ring=^ring_ scan=^scan_ resets=^rst_
 
 # Liberty as sign-off times the block: run-time copies of the sequential libraries, whose clock gates pass the clock
@@ -46,6 +59,13 @@ HANDOFF_SOURCE_LIBS := $(SYNTH_LIB_FILES) $(subst _SS_,_TT_,$(SYNTH_LIB_FILES)) 
 rparen := )
 HANDOFF_CORNER_LIBS = case $$corner in $(foreach corner,slow typical fast,$(corner)$(rparen) libs="$(HANDOFF_LIBS_$(corner))";;) \
   *$(rparen) libs="";; esac
+# Shell: the mode in $$mode, its SDC, the variables of its sessions and clk_core's period that its stand-alone SDC
+# must give (none in shift)
+HANDOFF_MODE_SETUP = case $$mode in $(foreach mode,$(HANDOFF_MODES),$(mode)$(rparen) sdc=$(HANDOFF_SDC_$(mode)); \
+  vars="$(HANDOFF_VARS_$(mode))"; core="$(HANDOFF_CORE_PERIOD_$(mode))";;) *$(rparen) sdc=""; vars=""; core="";; esac
+# A session of a mode: its variables set, and no period taken from the caller's environment. An empty variable
+# is never set, since the SDC would then read an empty period.
+HANDOFF_MODE_ENV = env -u MOONBOW_CORE_PERIOD
 HANDOFF_LEFS := $(SYNTH_LEF_FILES) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 HANDOFF_CLOCKS := clk_core clk_fab clk_smp clk_ring
 HANDOFF_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -76,8 +96,9 @@ handoff: handoff-check
 handoff-inputs:
 	@for file in $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).def $(HANDOFF_SOURCE).gds $(HANDOFF_CHAINS) $(FUNC_SDC) \
 	  $(SHIFT_SDC) $(HANDOFF_RCX_RULES) $(SET_RC_TCL) $(HANDOFF_LAYER_MAP) $(HANDOFF_LEFS) $(HANDOFF_SOURCE_LIBS) \
-	  $(HANDOFF_SIGNOFF_REPORT); do \
+	  $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_SIGNOFF_1G_REPORT); do \
 	  test -s $$file || { echo "FAIL missing input: $$file"; exit 1; }; done
+	@test -n "$(HANDOFF_CORE_PERIOD_func)" || { echo "FAIL no clk_core period in design.json"; exit 1; }
 	@command -v sta > /dev/null || { echo "FAIL missing tool: sta"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -rf $(HANDOFF_DIR)/$(DESIGN)* $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_LOGS)
@@ -109,10 +130,9 @@ handoff-models: handoff-spef
 
 handoff-write-models:
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF_CORNER_LIBS); \
-	  sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
+	  $(HANDOFF_CORNER_LIBS); $(HANDOFF_MODE_SETUP); \
 	  log=$(HANDOFF_LOGS)/model_$${mode}_$$corner.log; \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LIB_FILES="$$libs" HANDOFF_SDC=$$sdc \
+	  $(HANDOFF_MODE_ENV) $$vars $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LIB_FILES="$$libs" HANDOFF_SDC=$$sdc \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef $(HANDOFF_LAYOUT_RUN) $(ROOT)/flow/handoff_corner.tcl \
 	    > $$log 2>&1 || { grep -E "^FAIL" $$log || tail -20 $$log; echo "FAIL hand-off step (log $$log)"; exit 1; }; \
 	  test -s $(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.lib || { echo "FAIL no model $${mode} $$corner (log $$log)"; exit 1; }; \
@@ -121,7 +141,7 @@ handoff-write-models:
 
 # Stand-alone SDC per mode: the project's SDC evaluated on the netlist with the SPEF of every corner in one OpenSTA
 # session a mode, written out as plain SDC with the helper's reference registers spelled out
-HANDOFF_SDC_RUN = $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_SOURCE_SDC=$$1 HANDOFF_OUT_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$0.sdc \
+HANDOFF_SDC_RUN = $(HANDOFF_MODE_ENV) $$2 $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_SOURCE_SDC=$$1 HANDOFF_OUT_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$0.sdc \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_MACROS="$(SRAM_NAMES)" HANDOFF_PORT_GROUPS="$(HANDOFF_PORT_GROUPS)" \
   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIB_FILES_$(corner)="$(HANDOFF_LIBS_$(corner))") \
   $(HANDOFF_STA_RUN) $(ROOT)/flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_write_$$0.log 2>&1
@@ -129,8 +149,8 @@ handoff-sdc: handoff-models
 	@$(HANDOFF_MAKE) handoff-write-sdc
 
 handoff-write-sdc:
-	@for mode in $(HANDOFF_MODES); do sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
-	  printf '%s\0' $$mode $$sdc; done | xargs -0 -n 2 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_SDC_RUN)'; status=$$?; \
+	@for mode in $(HANDOFF_MODES); do $(HANDOFF_MODE_SETUP); \
+	  printf '%s\0' $$mode $$sdc "$$vars"; done | xargs -0 -n 3 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_SDC_RUN)'; status=$$?; \
 	for mode in $(HANDOFF_MODES); do log=$(HANDOFF_LOGS)/sdc_write_$$mode.log; \
 	  grep -E "^(FAIL|Constraints of|Stand-alone SDC|\S+: |  early:late)" $$log || tail -5 $$log; \
 	  test -s $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc || { echo "FAIL no stand-alone SDC of $$mode (log $$log)"; status=1; }; \
@@ -143,16 +163,15 @@ handoff-files: handoff-sdc
 
 # Netlist and SPEF read back in OpenSTA with the project's SDC and the helper, as sign-off times the layout, one
 # session a mode and corner, at most HANDOFF_THREADS at once
-HANDOFF_NETLIST_RUN = $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+HANDOFF_NETLIST_RUN = $(HANDOFF_MODE_ENV) $$4 $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$1.spef HANDOFF_SDC=$$2 \
   HANDOFF_LIB_FILES="$$3" HANDOFF_MACROS="$(SRAM_NAMES)" HANDOFF_FACTS=$(HANDOFF_LOGS)/netlist_$$0_$$1.tsv \
   $(HANDOFF_STA_RUN) $(ROOT)/flow/handoff_check_netlist.tcl > $(HANDOFF_LOGS)/netlist_$$0_$$1.log 2>&1
 handoff-netlist:
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
-	  $(HANDOFF_CORNER_LIBS); \
-	  printf '%s\0' $$mode $$corner $$sdc "$$libs"; done; done \
-	  | xargs -0 -n 4 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_NETLIST_RUN)'; status=$$?; \
+	  $(HANDOFF_MODE_SETUP); $(HANDOFF_CORNER_LIBS); \
+	  printf '%s\0' $$mode $$corner $$sdc "$$libs" "$$vars"; done; done \
+	  | xargs -0 -n 5 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_NETLIST_RUN)'; status=$$?; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_LOGS)/netlist_$${mode}_$$corner.log; \
 	  grep -E "^(PASS|FAIL|Netlist|Reference)|^  \S" $$log || tail -5 $$log; \
@@ -160,19 +179,21 @@ handoff-netlist:
 	done; done; exit $$status
 
 # The stand-alone SDC read back in OpenSTA without the helper, one session a mode and corner: plain SDC, every object
-# found, and each port group's worst setup and hold slack within HANDOFF_SDC_TOLERANCE of the netlist's read-back
-HANDOFF_SDC_CHECK_RUN = $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+# found, a functional mode's clocks at its periods, and each port group's worst setup and hold slack within
+# HANDOFF_SDC_TOLERANCE of the netlist's read-back
+HANDOFF_SDC_CHECK_RUN = $(HANDOFF_MODE_ENV) $$3 $(HANDOFF_ENV) HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 \
+  HANDOFF_CORE_PERIOD=$$4 HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$1.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$0.sdc HANDOFF_LIB_FILES="$$2" \
   HANDOFF_REFERENCE_FACTS=$(HANDOFF_LOGS)/netlist_$$0_$$1.tsv HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
   HANDOFF_PORT_GROUPS="$(HANDOFF_PORT_GROUPS)" HANDOFF_FACTS=$(HANDOFF_LOGS)/sdc_$$0_$$1.tsv \
   $(HANDOFF_STA_RUN) $(ROOT)/flow/handoff_check_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$0_$$1.log 2>&1
 handoff-sdc-check:
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_CORNER_LIBS); printf '%s\0' $$mode $$corner "$$libs"; done; done \
-	  | xargs -0 -n 3 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_SDC_CHECK_RUN)'; status=$$?; \
+	  $(HANDOFF_MODE_SETUP); $(HANDOFF_CORNER_LIBS); printf '%s\0' $$mode $$corner "$$libs" "$$vars" "$$core"; done; done \
+	  | xargs -0 -n 5 -P $(HANDOFF_THREADS) sh -c '$(HANDOFF_SDC_CHECK_RUN)'; status=$$?; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; echo "  $$mode $$corner:"; \
-	  grep -E "^(FAIL|PASS (plain|objects|worst|setup by|hold by)|port group|Reference)|^\w+ (in|out) (setup|hold) " $$log \
+	  grep -E "^(FAIL|PASS (plain|objects|clock periods|worst|setup by|hold by)|port group|Reference)|^\w+ (in|out) (setup|hold) " $$log \
 	    | sed 's/^/    /' || tail -5 $$log; \
 	  grep -q "^HANDOFF SDC PASSED" $$log || { echo "FAIL stand-alone SDC $$mode $$corner (log $$log)"; status=1; }; \
 	done; done; exit $$status
@@ -192,11 +213,10 @@ handoff-hold-report:
 # Port budgets from each model in a one-instance top, one session a mode and corner
 handoff-timing:
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  sdc=$(HANDOFF_SDC_func); [ $$mode = shift ] && sdc=$(HANDOFF_SDC_shift); \
-	  $(HANDOFF_CORNER_LIBS); \
+	  $(HANDOFF_MODE_SETUP); $(HANDOFF_CORNER_LIBS); \
 	  log=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log; \
-	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIB_FILES="$$libs" \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/$$(basename $$sdc) HANDOFF_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.lib \
+	  $(HANDOFF_MODE_ENV) $$vars $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIB_FILES="$$libs" \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc HANDOFF_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.lib \
 	    HANDOFF_BLOCK_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_BLOCK_FACTS=$(HANDOFF_LOGS)/sdc_$${mode}_$$corner.tsv \
 	    HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) HANDOFF_MODEL_TOLERANCE_SHARE=$(HANDOFF_MODEL_TOLERANCE_SHARE) \
 	    HANDOFF_FACTS=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.tsv \
@@ -253,7 +273,9 @@ handoff-summary:
 	  --revision $$(git -C $(ROOT) rev-parse --short HEAD) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --signoff-corners $(HANDOFF_SIGNOFF_CORNERS) --signoff-tolerance $(HANDOFF_SIGNOFF_TOLERANCE) \
 	  --signoff-optional $(HANDOFF_SIGNOFF_OPTIONAL) --sdc-tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  $(if $(HANDOFF_SIGNOFF_REPORT),--signoff-report $(HANDOFF_SIGNOFF_REPORT)) --checks $(HANDOFF_LOGS)/checks.log
+	  $(if $(HANDOFF_SIGNOFF_REPORT),--signoff-report $(HANDOFF_SIGNOFF_REPORT)) \
+	  $(if $(HANDOFF_SIGNOFF_1G_REPORT),--signoff-1g-report $(HANDOFF_SIGNOFF_1G_REPORT)) \
+	  --signoff-1g-modes $(HANDOFF_SIGNOFF_1G_MODES) --checks $(HANDOFF_LOGS)/checks.log
 
 # Bad cases: each damages a copy of the hand-off in HANDOFF_DIR in one way, and its read-back must fail. HANDOFF_CASE
 # picks the cases whose name holds it.

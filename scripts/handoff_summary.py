@@ -24,7 +24,8 @@ VIEWS = [
      [("views", "openroad: size, pins, supplies and obstructions against the DEF"),
       ("gds", "python: size, pins and obstructions against the GDS")]),
     ("{design}_*_*.lib", "the layout tool's write_timing_model, a session a mode and corner with that corner's "
-                         "Liberty only, from the project's SDC without set_driving_cell",
+                         "Liberty only, from the project's SDC without set_driving_cell (func_1g: the functional SDC "
+                         "with clk_core at 1.0 ns)",
      [("views", "openroad: pins and arcs against the DEF's ports"),
       ("budgets", "openroad: the stand-alone SDC's port budgets in a one-instance top, slack against the netlist's")]),
     ("{design}_*.spef", "openroad extract_parasitics, as sign-off extracts (the rules' one RC model at every corner)",
@@ -39,6 +40,7 @@ VIEWS = [
     ("{design}.pin_order.txt", "scripts/pin_order.py from the DEF",
      [("gds", "python: each pin's centre on its GDS pin shape")]),
     ("{design}_func.sdc", SDC_VIEW, SDC_READERS),
+    ("{design}_func_1g.sdc", SDC_VIEW + ", at the requirements' clocks (clk_core 1.0 ns, clk_fab 2.0 ns)", SDC_READERS),
     ("{design}_shift.sdc", SDC_VIEW, SDC_READERS),
     ("{design}.hold.rpt", "scripts/hold_report.py from the read-backs", [("hold", "its own verdicts")]),
 ]
@@ -51,8 +53,9 @@ UNCHECKED = [
     ("SDC against sign-off", "sign-off's report gives the worst slack over all outputs only: the input port groups "
                              "are compared with the project's SDC in the same OpenSTA session set-up, not with "
                              "sign-off"),
-    ("Liberty, func", "the reset inputs and scan_out are bounded by set_max_delay -ignore_clock_latency, which a "
-                      "timing model cannot hold: their arcs are not compared with the netlist"),
+    ("Liberty, func and func_1g", "the reset inputs and scan_out are bounded by set_max_delay "
+                                  "-ignore_clock_latency, which a timing model cannot hold: their arcs are not "
+                                  "compared with the netlist"),
     ("Liberty", "pulse-width and period arcs of the clock pins are read but not compared with the netlist"),
     ("GDS", "shapes inside the outline (DRC, LVS, antennas) are sign-off's; the hand-off checks extents, pins and "
             "labels only"),
@@ -85,6 +88,15 @@ def step_verdicts(path):
     return verdicts
 
 
+def slack_report(path):
+    """Figures of a sign-off report, and the texts of its slack items by name"""
+    with open(path) as handle:
+        content = json.load(handle)
+    items = {item.get("name"): item.get("text", "")
+             for item in content.get("checks", {}).get("slack", {}).get("items", [])}
+    return content.get("figures", {}), items
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -103,6 +115,10 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--signoff-corners", nargs="+", required=True, metavar="CORNER=SIGNOFF_CORNER")
     parser.add_argument("--signoff-report", help="sign-off's report.json of the same layout")
+    parser.add_argument("--signoff-1g-report",
+                        help="sign-off's report.json of the same layout at the requirements' clocks")
+    parser.add_argument("--signoff-1g-modes", nargs="*", default=[], metavar="MODE=SIGNOFF_MODE",
+                        help="modes at the requirements' clocks, each with the mode of that report it stands for")
     parser.add_argument("--signoff-optional", nargs="*", default=[], metavar="CORNER",
                         help="corners whose figures the report may lack: then unchecked")
     parser.add_argument("--signoff-tolerance", type=float, required=True, help="ps")
@@ -119,36 +135,48 @@ def main():
     def say(text=""):
         lines.append(text)
 
-    # Netlist and SPEF in OpenSTA against sign-off
-    report = None
-    items = {}
-    unchecked = []
-    if arguments.signoff_report:
-        with open(arguments.signoff_report) as handle:
-            content = json.load(handle)
-        report = content.get("figures", {})
-        for item in content.get("checks", {}).get("slack", {}).get("items", []):
-            items[item.get("name")] = item.get("text", "")
-    say("Netlist and SPEF read back in OpenSTA: worst slack, ps" +
-        (f" (sign-off: {arguments.signoff_report}, within {arguments.signoff_tolerance:g} ps)" if report is not None else ""))
-    say(f"  {'mode':<6} {'corner':<7} {'setup':>9} {'sign-off':>9} {'hold':>9} {'sign-off':>9}  verdict")
+    # Sign-off's report for each mode, with the name of its mode there: the grade's, or the one at the requirements'
+    # clocks for a mode that stands for one of its modes
+    stands_for = dict(entry.split("=", 1) for entry in arguments.signoff_1g_modes)
+    reports = {}
+    sources = {}
     for mode in arguments.modes:
+        path = arguments.signoff_1g_report if mode in stands_for else arguments.signoff_report
+        if path:
+            if path not in reports:
+                reports[path] = slack_report(path)
+            sources[mode] = (path, stands_for.get(mode, mode))
+    missing_report = {mode: "no sign-off report at the requirements' clocks given" if mode in stands_for
+                      else "no sign-off report given" for mode in arguments.modes if mode not in sources}
+
+    # Netlist and SPEF in OpenSTA against sign-off
+    unchecked = []
+    compared = []
+    for path in reports:
+        modes = [mode if there == mode else f"{mode} as {there}" for mode, (source, there) in sources.items() if source == path]
+        compared.append(f"{path} for {', '.join(modes)}")
+    say("Netlist and SPEF read back in OpenSTA: worst slack, ps" +
+        (f" (sign-off: {'; '.join(compared)}; within {arguments.signoff_tolerance:g} ps)" if sources else ""))
+    say(f"  {'mode':<7} {'corner':<7} {'setup':>9} {'sign-off':>9} {'hold':>9} {'sign-off':>9}  verdict")
+    for mode in arguments.modes:
+        report_path, there = sources.get(mode, (None, None))
+        report = reports[report_path][0] if report_path else None
         for corner in arguments.corners:
             path = os.path.join(logs, f"netlist_{mode}_{corner}.tsv")
             worst = {fields[1]: float(fields[2]) for fields in facts(path) if fields[0] == "worst"}
             if set(worst) != {"setup", "hold"}:
                 fail(f"{path}: no worst setup and hold")
-            row = f"  {mode:<6} {corner:<7} {worst['setup']:>9.2f}"
+            row = f"  {mode:<7} {corner:<7} {worst['setup']:>9.2f}"
             verdict = "-"
-            keys = {check: f"{check}_slack_{mode}_{names[corner]}_ns" for check in ("setup", "hold")}
+            keys = {check: f"{check}_slack_{there}_{names[corner]}_ns" for check in ("setup", "hold")}
             if report is not None and corner in arguments.signoff_optional and not all(key in report for key in keys.values()):
                 row += f" {'-':>9} {worst['hold']:>9.2f} {'-':>9}  unchecked: the report has no {names[corner]} figures"
-                unchecked.append(f"netlist {mode} at {corner}: {arguments.signoff_report} has no {names[corner]} figures")
+                unchecked.append(f"netlist {mode} at {corner}: {report_path} has no {names[corner]} figures")
             elif report is not None:
                 theirs = {}
                 for check, key in keys.items():
                     if key not in report:
-                        fail(f"{arguments.signoff_report} has no figure {key}")
+                        fail(f"{report_path} has no figure {key}")
                     theirs[check] = 1000 * report[key]
                 off = max(abs(worst[check] - theirs[check]) for check in theirs)
                 verdict = f"{'PASS' if off <= arguments.signoff_tolerance else 'FAIL'} {off:.2f} ps apart"
@@ -156,14 +184,14 @@ def main():
                     failures.append(f"netlist {mode} {corner} against sign-off")
                 row += f" {theirs['setup']:>9.2f} {worst['hold']:>9.2f} {theirs['hold']:>9.2f}  {verdict}"
             else:
-                row += f" {'-':>9} {worst['hold']:>9.2f} {'-':>9}  unchecked: no sign-off report given"
+                row += f" {'-':>9} {worst['hold']:>9.2f} {'-':>9}  unchecked: {missing_report[mode]}"
             say(row)
     say()
 
     # Stand-alone SDC: port groups against the project's SDC with the helper, outputs against sign-off
     say(f"Stand-alone SDC read back in OpenSTA without the helper: worst slack per port group, ps (project: its SDC "
         f"with the helper, within {arguments.sdc_tolerance:g} ps)")
-    say(f"  {'mode':<6} {'corner':<7} {'group':<7} {'ports':<4} {'check':<6} {'count':>5} {'hand-off':>9} "
+    say(f"  {'mode':<7} {'corner':<7} {'group':<7} {'ports':<4} {'check':<6} {'count':>5} {'hand-off':>9} "
         f"{'project':>9} {'apart':>6}  worst port")
     outputs_seen = {}
     for mode in arguments.modes:
@@ -175,7 +203,7 @@ def main():
                     ours_text = f"{float(ours):.2f}" if ours else "-"
                     project_text = f"{float(project):.2f}" if project else "-"
                     apart = f"{float(ours) - float(project):.2f}" if ours and project else "-"
-                    say(f"  {mode:<6} {corner:<7} {group:<7} {kind:<4} {check:<6} {count:>5} {ours_text:>9} "
+                    say(f"  {mode:<7} {corner:<7} {group:<7} {kind:<4} {check:<6} {count:>5} {ours_text:>9} "
                         f"{project_text:>9} {apart:>6}  {port}")
                 elif fields[0] == "port" and fields[1] == "out":
                     check, slack = fields[2], float(fields[4])
@@ -183,16 +211,21 @@ def main():
                     if key not in outputs_seen or slack < outputs_seen[key][0]:
                         outputs_seen[key] = (slack, fields[3])
     say()
-    if report is not None:
+    if sources:
         say(f"Stand-alone SDC against sign-off: worst slack over all outputs, ps (within {arguments.signoff_tolerance:g} ps)")
-        say(f"  {'mode':<6} {'corner':<7} {'check':<6} {'hand-off':>9} {'sign-off':>9}  verdict")
+        say(f"  {'mode':<7} {'corner':<7} {'check':<6} {'hand-off':>9} {'sign-off':>9}  verdict")
         for mode in arguments.modes:
+            if mode not in sources:
+                say(f"  {mode:<7} unchecked: {missing_report[mode]}")
+                continue
+            report_path, there = sources[mode]
+            items = reports[report_path][1]
             for corner in arguments.corners:
                 for check in ("setup", "hold"):
-                    name = f"output_{check}/{mode}/{names[corner]}"
+                    name = f"output_{check}/{there}/{names[corner]}"
                     text = items.get(name)
                     ours = outputs_seen.get((mode, corner, check))
-                    label = f"  {mode:<6} {corner:<7} {check:<6}"
+                    label = f"  {mode:<7} {corner:<7} {check:<6}"
                     if text is None and corner in arguments.signoff_optional:
                         say(f"{label} {'-':>9} {'-':>9}  unchecked: the report has no {name}")
                         unchecked.append(f"stand-alone SDC {mode} at {corner}: the report has no {name}")
@@ -212,7 +245,7 @@ def main():
 
     # Port budgets from the models, and the clock-to-output from each corner to the next faster one
     say("Port budgets from the Liberty models in a one-instance top: worst slack, ps (block: the netlist's)")
-    say(f"  {'mode':<6} {'corner':<7} {'clock':<10} {'ports':<4} {'check':<6} {'count':>5} {'slack':>9} {'block':>9} "
+    say(f"  {'mode':<7} {'corner':<7} {'clock':<10} {'ports':<4} {'check':<6} {'count':>5} {'slack':>9} {'block':>9} "
         f"{'optimism':>9}  worst port")
     outputs = {}
     for mode in arguments.modes:
@@ -222,7 +255,7 @@ def main():
                 if fields[0] == "group":
                     clock, kind, check, count, slack, port, block, optimism = fields[1:9]
                     block = f"{float(block):.2f}" if block else "-"
-                    say(f"  {mode:<6} {corner:<7} {clock:<10} {kind:<4} {check:<6} {count:>5} {float(slack):>9.2f} "
+                    say(f"  {mode:<7} {corner:<7} {clock:<10} {kind:<4} {check:<6} {count:>5} {float(slack):>9.2f} "
                         f"{block:>9} {float(optimism):>9.2f}  {port}")
                 elif fields[0] == "port" and fields[1] == "out" and fields[2] == "setup":
                     outputs.setdefault(mode, {}).setdefault(corner, {})[fields[3]] = float(fields[5])
@@ -248,7 +281,7 @@ def main():
             for source, label in (("sdc", "hand-off"), ("netlist", "helper")):
                 for fields in facts(os.path.join(logs, f"{source}_{mode}_{corner}.tsv")):
                     if fields[0] == "reference":
-                        say(f"  {mode:<6} {corner:<7} {fields[1]:<10} {label:<8} {float(fields[3]):>8.2f} "
+                        say(f"  {mode:<7} {corner:<7} {fields[1]:<10} {label:<8} {float(fields[3]):>8.2f} "
                             f"{float(fields[4]):>8.2f}  {fields[2]}")
     say()
 
@@ -275,9 +308,12 @@ def main():
     manifest.append("#")
     manifest.append("# unchecked, with the reason:")
     manifest.extend(f"#   {what}: {reason}" for what, reason in UNCHECKED)
-    if report is None:
-        manifest.append("#   netlist, SPEF and stand-alone SDC against sign-off: no sign-off report was given "
-                        "(HANDOFF_SIGNOFF_REPORT)")
+    for modes, what, variable in (([mode for mode in missing_report if mode not in stands_for], "", "HANDOFF_SIGNOFF_REPORT"),
+                                  ([mode for mode in missing_report if mode in stands_for], " at the requirements' clocks",
+                                   "HANDOFF_SIGNOFF_1G_REPORT")):
+        if modes:
+            manifest.append(f"#   netlist, SPEF and stand-alone SDC of {', '.join(modes)} against sign-off{what}: no "
+                            f"sign-off report{what} was given ({variable})")
     manifest.extend(f"#   {entry}" for entry in unchecked)
     manifest.append("#")
     problems = [f"step {step}" for step, verdict in verdicts.items() if verdict != "PASS"] + failures
