@@ -383,18 +383,36 @@ final-equivalence:
 	  > $(FINAL_EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail -20 $(FINAL_EQUIVALENCE_DIR)/netlist.log; exit 1)
 	$(call run_equivalence,$(FINAL_EQUIVALENCE_DIR))
 
-# Idle power of release 1.2's layout and of release 1.3's, with sign-off's power check on the bench's idle run and the
-# same configuration, each with its own sources
+# Idle power of release 1.3's layout, rebuilt at its commit, and of this tree's final layout, with sign-off's power
+# check on the bench's idle run, each with its own RTL and synthesized netlist. Each runs at the clocks of its design
+# description, whose clk_core period the functional SDC is handed: release 1.3 at the requirements' 1.0 ns, this tree
+# at the grade's. Then the workload power of release 1.3 (run r20) and of this tree's sign-off at both clocks.
 IDLE_CONFIG := signoff/moonbow_slr_idle.toml
+RELEASE_1_3_TREE        := $(RELEASE_1_3_DIR)/build/release_1_3
+RELEASE_1_3_SYNTH       := $(RELEASE_1_3_TREE)/build/flow/synth/$(DESIGN).v
+RELEASE_1_3_DESIGN_JSON := $(BUILD)/release_1_3.design.json
+rooted = $(patsubst $(ROOT)/%,%,$(1))
+# Shell: clk_core's period in a design description, in ps
+core_period_ps = $$(python3 -c 'import json; print(round(1000 * next(clock["period_ns"] \
+  for clock in json.load(open("$(1)"))["clocks"] if clock["port"] == "clk_core")))')
+
 .PHONY: idle-power
-idle-power:
-	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_2 -D layout=$(patsubst $(ROOT)/%,%,$(METAL_BASE)) \
-	  > $(BUILD)/idle_power_1_2.log 2>&1; status=$$?; tail -1 $(BUILD)/idle_power_1_2.log; test $$status -eq 0
-	signoff run $(IDLE_CONFIG) --only power --out build/idle_power -D layout=$(patsubst $(ROOT)/%,%,$(FINAL_LAYOUT)) \
-	  -D design=$(patsubst $(ROOT)/%,%,$(RELEASE_1_3_DESIGN_JSON)) -D synth=$(patsubst $(ROOT)/%,%,$(TREE_1_3_SYNTH)) \
+idle-power: release-1.3 $(FINAL_LAYOUT).def
+	python3 $(ROOT)/eco/design_json.py $(RELEASE_1_3_TREE) $(RELEASE_1_3_DESIGN_JSON)
+	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_1_3 -D layout=$(call rooted,$(RELEASE_1_3_FINAL)) \
+	  -D design=$(call rooted,$(RELEASE_1_3_DESIGN_JSON)) -D synth=$(call rooted,$(RELEASE_1_3_SYNTH)) \
+	  -D core_period=$(call core_period_ps,$(RELEASE_1_3_DESIGN_JSON)) \
+	  > $(BUILD)/idle_power_1_3.log 2>&1; status=$$?; tail -1 $(BUILD)/idle_power_1_3.log; test $$status -eq 0
+	signoff run $(IDLE_CONFIG) --only power --out build/idle_power -D layout=$(call rooted,$(FINAL_LAYOUT)) \
+	  -D core_period=$(call core_period_ps,design.json) \
 	  > $(BUILD)/idle_power.log 2>&1; status=$$?; tail -1 $(BUILD)/idle_power.log; test $$status -eq 0
-	python3 $(ROOT)/scripts/idle_power.py "release 1.2" build/idle_power_1_2/report.json "release 1.3" \
-	  build/idle_power/report.json 45.0 > $(BUILD)/idle_power.txt; status=$$?; cat $(BUILD)/idle_power.txt; exit $$status
+	python3 $(ROOT)/scripts/idle_power.py --stated-sram 45.0 \
+	  --layout "release 1.3" build/idle_power_1_3/report.json $(call rooted,$(RELEASE_1_3_DESIGN_JSON)) \
+	  --layout "this tree" build/idle_power/report.json design.json \
+	  --workload-recorded "release 1.3" 99.18 1.0 "run r20 (runs/r20-release.rst)" \
+	  --workload-report "this tree, grade" build/signoff/$(DESIGN)/report.json \
+	  --workload-report "this tree, 1.0 ns" build/signoff_1g/report.json \
+	  > $(BUILD)/idle_power.txt; status=$$?; cat $(BUILD)/idle_power.txt; exit $$status
 
 # The whole sign-off from a clean flow folder: the layout from scratch, release 1.3's layout rebuilt at its commit
 # for the [frozen] and footprint checks, sign-off at the grade's clocks and at the requirements' clocks, the own

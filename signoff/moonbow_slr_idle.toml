@@ -1,5 +1,7 @@
-# Idle power of a layout: sign-off's power check on the bench's idle run, the same for release 1.0's layout and
-# release 1.1's (make idle-power). The design description names the RTL of the layout and a bench that has the run.
+# Idle power of a layout: sign-off's power check on the bench's idle run, the same for release 1.3's layout and this
+# tree's (make idle-power). The design description names the RTL of the layout and a bench that has the run, and
+# the clocks at which it runs; the functional SDC takes clk_core's period from core_period (ps), so that sign-off
+# times the layout at the clocks of the run.
 include = "signoff/moonbow_slr.limits.toml"
 name = "moonbow_slr-idle"
 design = "$design"
@@ -11,6 +13,7 @@ related_clocks = [["clk_core", "clk_fab"]]
 design = "design.json"
 layout = "build/flow/results/asap7/moonbow_slr/eco/6_final"
 synth = "build/flow/synth/moonbow_slr.v"
+core_period = "832"
 
 [files]
 synth = "$synth"
@@ -20,6 +23,7 @@ gds = "$layout.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/moonbow_slr_func.sdc"]
+vars = { MOONBOW_CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
