@@ -1,11 +1,12 @@
-# scan-chains -- chain 3 cut after the flop in position 100, which now drives scan_out[3]
+# scan-chains -- chain 3 cut after its first flop from position 100 on, which now drives scan_out[3]
 # expect: FAIL chain lengths from the netlist
 set block [ord::get_db_block]
 set chain_file [open $::env(CHECK_CHAINS)]
 set chain ""
 while { [gets $chain_file line] >= 0 } {
   regexp {^chain (\d+) } $line -> chain
-  if { $chain eq "3" && [regexp {^100 (\S+) flop } $line -> name] } { break }
+  # a lockup latch can stand at any position, so the cut takes the next flop
+  if { $chain eq "3" && [regexp {^(\d+) (\S+) flop } $line -> position name] && $position >= 100 } { break }
 }
 close $chain_file
 set flop [$block findInst [string map {[ \\[ ] \\]} $name]]
