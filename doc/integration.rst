@@ -4,36 +4,44 @@ Moonbow-SLR integration notes
 These notes are for the chip team that places ``moonbow_slr`` between the OFDM
 demodulator and the L1 subsystem. Port behaviour is in the interface
 specification. This page covers the views, the pins, the clocks, the resets,
-test and power, with the figures of release 1.3 (release run r20). Release
-1.3 is a metal-only change on release 1.2's layout, which kept release 1.1's
-outline, pins and pin order exactly and held the mean insertion of clk_core
-and clk_fab on release 1.1's figures.
+test and power, with the figures of release 1.4 (release run r24). Release
+1.4 is the block's speed grade: clk_core at 0.832 ns (1.202 GHz) and clk_fab
+at 1.664 ns, from one PLL as before, with release 1.3's function at every
+port and release 1.3's outline, pins and pin order. The same layout is signed
+off at 1.0 ns and 2.0 ns as well, so it also drops into a chip that keeps the
+requirements' clocks.
 
-Release 1.3 for the chip
+Release 1.4 for the chip
 ------------------------
 
-* ``ID`` reads 0x4D02_0008 (version 2, was 1).
-* The eight drop and error counters saturate at 0xFFFF until a core reset,
-  and ``OCC_DONE`` keeps wrapping; software that follows ``OCC_DONE`` by
-  differences must read it at least every 0.4 s (interface specification,
-  "Registers").
-* Masks: M2 to M6 and V1 to V5 changed, ten masks in all. M1, M7, V6 and
-  every layer of the cells (V0 and below) and of the grid above M7 are
-  unchanged, from the hand-off GDS of both releases compared layer by layer
-  with each layer's shapes merged (``make metal-layers``, run r20).
-* Every cell keeps its master and place, so the clock trees are release
-  1.2's: the insertion delays below did not move, beyond the coupling of the
-  new wires to their neighbours (under 0.1 ps at the registers' means).
-* The outline, LEF pins and pin order equal release 1.2's (hand-off
-  read-back, run r20). The LEF has the same pins, shapes and obstructions as
-  release 1.2's; only the order of its pin blocks changed.
-* Port timing is release 1.2's but for one figure: the worst shift-mode
-  input hold at FF, at ``fab_ctx_req_data[83]``, is +4.6 ps against +5.1 ps.
-  Sign-off counts the input delay from the register nearest the mean clock
-  arrival, and the new wires' coupling moved that choice from lane 1's
-  ``result_q[23]`` (132.0 ps) to lane 6's ``acc_q[26]`` (131.5 ps); no wire
-  of that path changed. The chip should take the new Liberty views, which
-  carry it.
+* Clocks: clk_core 0.832 ns and clk_fab 1.664 ns, still edge-aligned 1:2;
+  clk_smp, clk_ring and the 100 MHz scan clock are unchanged. The layout is
+  signed off at 1.0 ns and 2.0 ns too (``signoff/moonbow_slr_1g.toml``), and
+  the hand-off has Liberty and a stand-alone SDC for both clock sets.
+* Function and registers are release 1.3's: ``ID`` reads 0x4D02_0008 and the
+  eight drop and error counters saturate.
+* Latencies: throughput in cycles is unchanged (26,112 clk_core cycles an
+  occasion at 8 lanes, 21.72 us at 0.832 ns). Ambiguity resolution still
+  takes 2 cycles and write-back 27 cycles of the 32 allowed. Some internal
+  latencies moved by one or a few cycles (specification, "Main budgets");
+  the time of a result record is free in the interface, and it moves by no
+  more than those few cycles.
+* Port timing: the budgets keep their values in nanoseconds, so the fabric
+  ports keep 1.0 ns of input and 0.9 ns of output delay, now of 1.664 ns
+  (see "Port timing").
+* Insertion delay: the mean arrival at the registers stays within 10 ps of
+  release 1.1's, which the chip's tree is balanced to (clk_core +3.3 ps at SS
+  and +6.2 ps at FF, clk_fab -1.2 and -2.2 ps; see "Clocks").
+* Power at TT on the workload is 69.0 mW at 0.832 ns and 65.7 mW at 1.0 ns,
+  against 99.2 mW in release 1.3 at 1.0 ns: every SRAM is now clocked only in
+  the cycles of its accesses. Static IR inside the block is 1.13% on VDD and
+  1.39% on VSS, from the same proposed bump array (see "Power").
+* The layout is new from scratch, so every mask changes, and the spare cells
+  are placed again (1.5% of the cell area in islands, all free).
+
+Release 1.3 was a metal-only change on release 1.2's layout (release run
+r20): ``ID`` version 2 and saturating counters, with M2 to M6 and V1 to V5
+remade.
 
 Hand-off views
 --------------
@@ -196,6 +204,12 @@ their change is given.
      - 286.1 / 73.4
      - 158.2 (+3.2)
      - 181.2 / 50.7
+   * - clk_core
+     - 1.4 (r24)
+     - 258.2 (+3.3)
+     - 265.4 / 43.9
+     - 161.2 (+6.2)
+     - 171.9 / 42.0
    * - clk_fab
      - 1.1 (r13)
      - 271.9
@@ -208,6 +222,12 @@ their change is given.
      - 282.9 / 50.8
      - 169.8 (-0.2)
      - 176.4 / 33.8
+   * - clk_fab
+     - 1.4 (r24)
+     - 270.7 (-1.2)
+     - 276.1 / 39.1
+     - 167.8 (-2.2)
+     - 173.2 / 25.1
    * - clk_smp
      - 1.1 (r13)
      - 148.3
@@ -220,6 +240,12 @@ their change is given.
      - 146.7 / 10.9
      - 91.7 (-5.3)
      - 94.9 / 7.2
+   * - clk_smp
+     - 1.4 (r24)
+     - 150.8 (+2.5)
+     - 156.0 / 12.8
+     - 95.5 (-1.5)
+     - 100.1 / 11.2
    * - clk_ring
      - 1.1 (r13)
      - 203.4
@@ -232,6 +258,12 @@ their change is given.
      - 224.0 / 18.1
      - 133.0 (+9.2)
      - 136.9 / 13.6
+   * - clk_ring
+     - 1.4 (r24)
+     - 172.6 (-30.8)
+     - 182.1 / 20.0
+     - 105.2 (-18.6)
+     - 111.4 / 14.4
 
 The skew counts every sink, SRAM clock pins included. The SRAM clock pins of
 clk_core and clk_fab are clocked 26 to 44 ps ahead of the registers' mean
@@ -247,7 +279,9 @@ hand-off read-back of run r14), and clk_smp moved earlier, which shrinks only
 the RE inputs' setup (over 4 ns). In shift mode the scan inputs have only a few
 picoseconds of hold at FF, and clk_ring moved by 9.2 ps at FF, so the chip
 must time the scan and ring ports again with release 1.2's views rather
-than take the LEF as a drop-in there.
+than take the LEF as a drop-in there. In release 1.4 clk_ring's tree is
+31 ps shorter at SS and 19 ps at FF than release 1.1's, and clk_smp's within
+3 ps; the chip must time the ring and scan ports with release 1.4's views.
 
 Port timing
 -----------
@@ -273,8 +307,8 @@ budget. Minimum delays are 0 ns.
    * - ``fab_*``
      - func
      - clk_fab
-     - 1.0 of 2.0
-     - 0.9 of 2.0
+     - 1.0 of 1.664 (of 2.0 at 1.0 GHz)
+     - 0.9 of 1.664 (of 2.0 at 1.0 GHz)
    * - ``ring_*``
      - func
      - clk_ring
@@ -352,13 +386,16 @@ Power
 
 Power and ground enter on M9 block pins. The static IR drop within the block
 is at most 3% per rail, counting every SRAM at 3 mW when active, with the
-supplies fed at a proposed bump array of 45 points per rail: 2.21% on VDD and
-2.73% on VSS (runs r17 and r20). The chip's drop above the M9 pins adds to this, so
-the chip's budget must keep the block's 3% apart from its own share. Power on
-the workload at TT is 99.2 mW, of which 85.0 mW is the SRAMs (45 mW from the
-3 mW each that the specification states, and 40 mW from the SRAM views'
-internal power and leakage); both parts rest on typical-only SRAM views and
-are estimates.
+supplies fed at a proposed bump array of 45 points per rail: 1.13% on VDD and
+1.39% on VSS at 0.832 ns (1.10% and 1.35% at 1.0 ns; release 1.3 had 2.21%
+and 2.73% at 1.0 ns), worst at the RE FIFO's register file in the south-west
+corner (run r24). The chip's drop above the M9 pins adds to this, so the
+chip's budget must keep the block's 3% apart from its own share. Power on the
+workload at TT is 69.0 mW at 0.832 ns and 65.7 mW at 1.0 ns (release 1.3:
+99.2 mW at 1.0 ns), of which 51.6 mW is the SRAMs (45 mW from the 3 mW each
+that the specification states, and the rest from the SRAM views' internal
+power, now paid only in the cycles of an access); both parts rest on
+typical-only SRAM views and are estimates. Idle, the block draws 49.8 mW at 0.832 ns against release 1.3's 87.0 mW at 1.0 ns; without the SRAMs 2.55 mW against 2.07 mW, the rise being the clock network at the faster clock (``make idle-power``, run r24).
 
 Changes after tape-out
 ----------------------
@@ -372,8 +409,10 @@ and M2 rails, the straps on M5 to M9 and the vias between them, and it must
 keep every shape. V7 to M9 carry nothing but the grid. Release 1.3 is such a
 change on release 1.2's layout.
 
-A metal-only change is made by its own stage on the released layout
-(``eco/metal_eco.mk``), in these steps:
+A metal-only change is made by its own stage on the released layout. Release
+1.3's stage is ``eco/metal_eco.mk`` at release 1.3's commit, which the tree
+no longer carries since it folded the change in; a later change would take it
+from there. It runs in these steps:
 
 1. The tree rebuilds the released layout (``make eco``), and the stage checks
    that its DEF equals the released one byte for byte.

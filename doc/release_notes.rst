@@ -6,8 +6,61 @@ It takes the SL-PRS resource elements of one positioning occasion on two
 antennas, correlates them against up to 128 delay hypotheses in eight lanes,
 finds the first path and its phase, and updates a per-peer Kalman filter
 that resolves the carrier-cycle ambiguity and fuses the phase with the
-round-trip delay. It is one flat ASAP7 block at 1.0 GHz, a 392.85 x 90.72 um
-strip with about 49,700 placed cells and 15 SRAM macros.
+round-trip delay. It is one flat ASAP7 block, a 392.85 x 90.72 um strip with
+about 54,800 placed cells and 15 SRAM macros, at 1.0 GHz and, from release
+1.4, in a speed grade at 1.2 GHz.
+
+Release 1.4
+-----------
+
+Release 1.4 is a speed grade of release 1.3 (release run r24): clk_core at
+0.832 ns (1.202 GHz) and clk_fab at 1.664 ns (601 MHz), still from one PLL
+and edge-aligned 1:2, in release 1.3's place on the chip. The same layout is
+signed off at 1.0 ns and 2.0 ns too.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The next modem needs a faster grade of the block. Release 1.3 had 28 ps of
+setup at 1.0 ns, and its RTL at 0.832 ns missed by 94 ps after placement
+(run r21), in the correlator lanes' complex multiplier, the first-path
+detector's power and interpolation steps, the CORDIC, the Kalman unit's
+multiplier and sums, and the descrambler's estimate. Each path was retimed
+in its own unit: carry-save multiply-accumulate in the lanes, split phase
+and step adders, carry-save power, a non-restoring divide and a CORDIC fold
+stage in the detector, a carry-save digit-serial multiplier and prefix
+adders in the Kalman unit, and the estimate in two stages in the
+descrambler. Throughput in cycles holds, and so do the two latencies that
+the requirements fix (ambiguity resolution in 2 cycles, write-back in 27 of
+32). Other unit latencies moved by a few cycles.
+
+Every SRAM now has a clock gate of its own, open only in the cycles of its
+accesses, and the register file's read side one open while the FIFO holds a
+word. At 1.2 GHz release 1.3's netlist read 2.98% of static drop on VSS, and
+the gates cut the block's power on the workload from 111 mW to 69 mW at the
+same clock. The grid gained M5 straps over every SRAM and M7 straps under
+every M9 pair; M8, M9 and the bumps are unchanged.
+
+The clock trees balance each clock gate's branch against the free ones by
+sizing the gate and the buffers above it, so clk_core's registers now lie
+12.9 ps apart at SS (53.9 ps in release 1.3), with the mean insertion still
+within 10 ps of release 1.1's.
+
+What stays
+~~~~~~~~~~
+
+The function and registers at every port, the outline, rows, pins and pin
+order (release 1.3's, held by sign-off's ``[frozen]`` check), the port
+budgets in nanoseconds, the mean insertion of clk_core and clk_fab, and
+release 1.3's top-level bench, which is locked for this release.
+
+Results
+~~~~~~~
+
+Release run r24: SIGNOFF PASS at 0.832 ns and 1.664 ns and at 1.0 ns and 2.0 ns, both modes, every own check passed, the final netlist equivalent to the RTL, hand-off passed. With the release bars both configurations fail the mutant check (23 of 30 by the design's own runs, against 26), because six mutants change only power; the verification page gives them. Setup +38.6 ps at SS, hold +5.0 ps at FF, static IR 1.39%, 69.0 mW on the workload.
+
+Release 1.3's commit still rebuilds its layout, but its own sign-off run now
+fails the lock item, because that commit's tree holds release 1.2's bench.
 
 Release 1.3
 -----------

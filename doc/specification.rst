@@ -932,7 +932,7 @@ its cause, the drop fell to 1.13% on VDD and 1.39% on VSS (run r23).
 .. figure:: layout.png
    :width: 100%
 
-   The final layout of run r17: SRAM macros labeled by function, standard
+   The final layout of run r24: SRAM macros labeled by function, standard
    cells colored by unit (logic cells take the unit of their nearest named
    registers), routing left out. Drawn by ``scripts/draw_layout.py``
    (``make pictures``) from the final DEF.
@@ -1117,7 +1117,7 @@ every chain.
 .. figure:: clock_trees.png
    :width: 100%
 
-   The clk_core (blue) and clk_fab (red) trees of run r17 over the
+   The clk_core (blue) and clk_fab (red) trees of run r24 over the
    floorplan, as lines from each driver to its loads, darker nearer the
    port. Drawn by ``scripts/draw_layout.py`` (``make pictures``) from the
    final DEF. clk_core's register tree fans out from its root near the

@@ -474,6 +474,44 @@ from release 1.1's rebuilt layout, and the hand-off's footprint read-back
 holds the LEF pins and the pin order to it; the ``lef_pin_moved`` hand-off
 case fails that read-back.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's top-level bench as it stands: the lock holds
+its six files, and sign-off's lock check compares them with the tree on
+every run. The bench reads clk_core's period from ``+period_ns`` (0.832 ns,
+from ``design.json``; 1.0 ns under the second configuration) and derives
+clk_fab's. It checks occasion spacing and latency differences, so the
+retiming's extra stages pass it while throughput holds. On release 1.3's RTL
+at 0.832 ns, before any change, the workload printed ``FIGURE
+occasion_cycles 26112`` and every run passed (run r21).
+
+The retiming changed no unit bench: the correlator, detector, Kalman and
+descrambler benches pass unchanged, and the RE FIFO's bench only ties the
+new ``scan_en`` port low. The Kalman unit's two assertions now name the
+literal 2 and 32, and were seen to fail on a copy whose schedule resolved at
+3 cycles and wrote back at 33. The correlator's digit recoding was checked
+for every 14-bit estimate by a short script outside the bench; the bench
+never drives -8192.
+
+Coverage stays at 100% of lines and branches from the design's own runs.
+Mutants, with the activity runs: 29 of 30 and 18 of 20 caught. By the
+design's own runs, which bind at a release, 23 of 30, under the bar of 26.
+Six of the seven survivors there change only when a clock gate opens: the
+reset term of four SRAM clock gates inverted (the 256x64, 256x32 and
+128x64 wrappers and the register file's read side), the work gate's enable
+stuck at 1, and ``!core_rst_n`` stuck at 1 in the snapshot request. An SRAM
+gate's reset term has no register behind it, so an inverted one only clocks
+the macro in idle cycles, which no port shows and the locked bench may not
+look for inside the design. The activity runs catch all six, and ``make
+gate-mutants`` inverts the reset terms of the 256x64 and register-file gates
+and sees the idle run fail. Assertions of the gating rule in the wrappers
+were tried and caught nothing, since the mutants run on the RTL as synthesis
+reads it, without assertions. The seventh survivor is ``fraction_setup``,
+as in every release. Two control mutants survive too, both in the detector's
+new logic: bit 5 of the read-step counter stuck at 0 and one prefix term of
+the threshold compare stuck at 1.
+
 Not checked
 -----------
 
@@ -500,7 +538,5 @@ Not checked
 * Saturation of the seven counters other than ``RE_DROPPED`` in a top-level
   run. No run of the bench's length fills them; the ring node's unit bench
   covers them.
-* The metal-only stage's endpoint and plan comparisons on patterns alone.
-  They try each ring address once, with one random state of the registers, so
-  the stage proves the final netlist equivalent to the patched RTL before it
-  times the layout, and that proof decides.
+* Power-only effects of the clock gates in the design's own runs (see
+  "Release 1.4"); the activity runs judge them.

@@ -238,3 +238,13 @@ a record beside this file.
      - 0
      - 8,074
      - 59,855
+   * - `r24 <r24-release.rst>`_
+     - release 1.4 run from clean clones: sign-off passes at both clock
+       sets; the release bars fail on mutants
+     - +38.6 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 8,074
+     - 59,855
