@@ -1,5 +1,5 @@
 # Moonbow-SLR sign-off at the speed grade's clocks: clk_core 0.832 ns and clk_fab 1.664 ns
-include = ["signoff/moonbow_slr.limits.toml", "signoff/moonbow_slr_common.toml"]
+include = ["signoff/moonbow_slr.limits.toml", "signoff/moonbow_slr_shared.toml", "signoff/outline_strip.toml"]
 design = "design.json"
 
 [[mode]]

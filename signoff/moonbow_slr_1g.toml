@@ -1,6 +1,6 @@
 # Moonbow-SLR sign-off of the same layout at the requirements' clocks: clk_core 1.0 ns and clk_fab 2.0 ns. The
 # design description is design.json with those periods (make design-1g), so that the bench runs at 1.0 ns.
-include = ["signoff/moonbow_slr.limits.toml", "signoff/moonbow_slr_common.toml"]
+include = ["signoff/moonbow_slr.limits.toml", "signoff/moonbow_slr_shared.toml", "signoff/outline_strip.toml"]
 name = "moonbow_slr-1g"
 design = "build/design_1g.json"
 

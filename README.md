@@ -65,9 +65,11 @@ Sign-off has two configurations of the same layout:
 `signoff/moonbow_slr.toml` at the grade's clocks, with a goal of
 `period_ns` at most 0.832, and `signoff/moonbow_slr_1g.toml` at 1.0 ns and
 2.0 ns (name `moonbow_slr-1g`, design description from `make design-1g`).
-Both include the locked limits and share `signoff/moonbow_slr_common.toml`,
-whose `[frozen]` table holds ports, pins, pin order and outline against
-release 1.3's layout, rebuilt at its commit by `make release-1.3`.
+Both include the locked limits, the settings that every outline shares
+(`signoff/moonbow_slr_shared.toml`) and the strip's own
+(`signoff/outline_strip.toml`), whose `[frozen]` table holds ports, pins, pin
+order and outline against release 1.3's layout, rebuilt at its commit by
+`make release-1.3`.
 
 The release run r24 took clean clones with an empty HOME. `make signoff` (32 min 32 s) gave SIGNOFF PASS in both configurations and passed its own checks, footprint check and equivalence. `--release` failed on mutants alone in both (19 min 25 s and 19 min 2 s). `make handoff` passed (11 min 54 s), with the LEF pins and the pin order equal to the footprint's. `.ci/run` on the run's commit failed one step (a bad case whose damage found a lockup latch where it expected a flop), which the next commit fixed; `.ci/run` on that commit passed, 8 of 8, in 21 min 58 s under the load of the run. Its final DEF equals byte for byte that of run r23.
 
