@@ -6,6 +6,11 @@ LANES     ?= 8
 NUM_CORES ?= 8
 BUILD     ?= $(ROOT)/build
 
+# Outline: the strip of release 1.4 (default) or the corner slot (OUTLINE=corner). Each is built in a folder of
+# its own, from synthesis on.
+OUTLINE ?= strip
+OUTLINE_BUILD := $(if $(filter strip,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # The same layout at the requirements' clocks, 1.0 ns and 2.0 ns: its own configuration and design description
@@ -45,7 +50,11 @@ test:
 	  "unit benches=$(MAKE) --no-print-directory unit" \
 	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
 	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
-	  "bench at the requirements' clocks=$(MAKE) --no-print-directory design-1g && signoff run $(SIGNOFF_1G_CONFIG) --only lock,design,bench --out build/signoff_ci_1g"
+	  "bench at the requirements' clocks=$(MAKE) --no-print-directory design-1g && signoff run $(SIGNOFF_1G_CONFIG) --only lock,design,bench --out build/signoff_ci_1g" \
+	  "corner footprint as its script writes it=$(MAKE) --no-print-directory corner-footprint-check" \
+	  "corner outline through placement with checks and equivalence=$(MAKE) --no-print-directory OUTLINE=corner flow-ci" \
+	  "corner pin sides reject a moved pin=$(MAKE) --no-print-directory OUTLINE=corner check-cases CASES=$(ROOT)/tests/cases/floorplan_pin_side.tcl" \
+	  "early sign-off on the corner's placed design=signoff run $(SIGNOFF_CORNER_CONFIG) --early $(BUILD)/corner/flow/$(DESIGN).placed.def --out build/signoff_early_corner"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -87,7 +96,7 @@ sim:
 # Flow: synthesis, floorplan, placement and their checks
 # ============================================================================
 
-FLOW_BUILD := $(BUILD)/flow
+FLOW_BUILD := $(OUTLINE_BUILD)/flow
 FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -97,7 +106,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 FUNC_SDC  := $(ROOT)/constraints/moonbow_slr_func.sdc
 SHIFT_SDC := $(ROOT)/constraints/moonbow_slr_shift.sdc
-FLOW_HOOKS := $(addprefix $(ROOT)/flow/,config.mk footprint.def floorplan.tcl macro_place.tcl pin_place.tcl pdn.tcl scan_lib.tcl \
+FLOW_HOOKS := $(addprefix $(ROOT)/flow/,config.mk outline_$(OUTLINE).mk $(if $(filter strip,$(OUTLINE)),footprint.def,footprint_$(OUTLINE).def) floorplan.tcl macro_place.tcl pin_place.tcl pdn.tcl scan_lib.tcl \
   scan_replace.tcl scan_stitch.tcl post_global_place.tcl spare_cells.tcl report_clocks.tcl read_constraints.tcl)
 
 # Slow-corner Liberty for synthesis: LVT ahead of SLVT, macros last (the first file sets the units)
@@ -132,7 +141,7 @@ EQUIVALENCE_NETLIST := $(FLOW_BUILD)/$(DESIGN).placed_functional.v
 FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-  WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) MOONBOW_ROOT=$(ROOT) \
+  WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) MOONBOW_ROOT=$(ROOT) MOONBOW_OUTLINE=$(OUTLINE) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_TOOL_VARS)
 
 export DESIGN_NAME := $(DESIGN)
@@ -174,7 +183,7 @@ $(PLACED_DEF): $(PLACED_ODB) $(ROOT)/flow/write_placed.tcl
 
 # Checks on the placed design: constraints, legality and supplies, then the floorplan and scan targets
 CHECK_DIR := $(FLOW_BUILD)/checks
-CHECK_ENV = MOONBOW_ROOT=$(ROOT) CHECK_LIB_FILES="$(SYNTH_LIB_FILES)" PLACED_ODB=$(PLACED_ODB) CHECK_DIR=$(CHECK_DIR)
+CHECK_ENV = MOONBOW_ROOT=$(ROOT) MOONBOW_OUTLINE=$(OUTLINE) CHECK_LIB_FILES="$(SYNTH_LIB_FILES)" PLACED_ODB=$(PLACED_ODB) CHECK_DIR=$(CHECK_DIR)
 CHECK_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: check-flow check-floorplan check-cases
@@ -360,7 +369,22 @@ $(EXTRACTED_SPEF): $(FINAL_LAYOUT).def $(ROOT)/flow/handoff_spef.tcl
 FOOTPRINT := $(ROOT)/flow/footprint.def
 FOOTPRINT_NAME := release 1.3's final layout (run r20)
 
-.PHONY: footprint footprint-check
+# The corner's footprint is written from the top module's ports by a script of its own (make corner-footprint), and
+# corner-footprint-check shows that the committed one is what the script writes.
+CORNER_FOOTPRINT := $(ROOT)/flow/footprint_corner.def
+OUTLINE_FOOTPRINT := $(if $(filter strip,$(OUTLINE)),$(FOOTPRINT),$(ROOT)/flow/footprint_$(OUTLINE).def)
+
+.PHONY: footprint footprint-check corner-footprint corner-footprint-check
+corner-footprint:
+	python3 $(ROOT)/scripts/corner_footprint.py --rtl $(ROOT)/rtl/moonbow_slr.sv --out $(CORNER_FOOTPRINT)
+
+corner-footprint-check:
+	@mkdir -p $(BUILD)
+	@python3 $(ROOT)/scripts/corner_footprint.py --rtl $(ROOT)/rtl/moonbow_slr.sv --out $(BUILD)/corner_footprint_check.def
+	@cmp $(CORNER_FOOTPRINT) $(BUILD)/corner_footprint_check.def \
+	  && echo "PASS corner footprint: flow/footprint_corner.def equals what scripts/corner_footprint.py writes" \
+	  || { echo "FAIL corner footprint: flow/footprint_corner.def differs from what scripts/corner_footprint.py writes"; exit 1; }
+
 footprint: release-1.3
 	python3 $(ROOT)/scripts/footprint_def.py --def $(RELEASE_1_3_FINAL).def --out $(FOOTPRINT) --from-name "$(FOOTPRINT_NAME)"
 
@@ -371,7 +395,7 @@ footprint-check: release-1.3
 	  || { echo "FAIL footprint: flow/footprint.def differs from the one written from release 1.3's layout"; exit 1; }
 
 # Equivalence of the final netlist with the RTL, in functional mode as for the placed design
-FINAL_EQUIVALENCE_DIR := $(shell realpath -m $(BUILD))/final_equivalence
+FINAL_EQUIVALENCE_DIR := $(shell realpath -m $(OUTLINE_BUILD))/final_equivalence
 .PHONY: final-equivalence
 final-equivalence:
 	rm -rf $(FINAL_EQUIVALENCE_DIR)
@@ -434,6 +458,27 @@ signoff:
 	  $(MAKE) --no-print-directory own-check-cases-routed $(OWN_LAYOUT) || status=1; \
 	  $(MAKE) --no-print-directory footprint-check || status=1; \
 	  $(MAKE) --no-print-directory final-equivalence || status=1; exit $$status
+
+# The corner outline from a clean flow folder: its layout from scratch, sign-off at the grade's clocks and at the
+# requirements' clocks side by side, the own checks, its footprint check and the equivalence of the final netlist
+SIGNOFF_CORNER_CONFIG    := signoff/$(DESIGN)_corner.toml
+SIGNOFF_CORNER_1G_CONFIG := signoff/$(DESIGN)_corner_1g.toml
+.PHONY: signoff-corner own-checks-final
+signoff-corner:
+	rm -rf $(BUILD)/corner/flow
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory OUTLINE=corner eco
+	$(MAKE) --no-print-directory OUTLINE=corner extracted-spef design-1g
+	signoff run $(SIGNOFF_CORNER_1G_CONFIG) --out build/signoff_corner_1g $(SIGNOFF_ARGS) > $(BUILD)/signoff_corner_1g.log 2>&1 & \
+	  second=$$!; signoff run $(SIGNOFF_CORNER_CONFIG) --out build/signoff_corner $(SIGNOFF_ARGS); status=$$?; \
+	  wait $$second || status=1; grep -v "^  *pass" $(BUILD)/signoff_corner_1g.log; \
+	  $(MAKE) --no-print-directory OUTLINE=corner own-checks-final || status=1; \
+	  $(MAKE) --no-print-directory corner-footprint-check || status=1; \
+	  $(MAKE) --no-print-directory OUTLINE=corner final-equivalence || status=1; exit $$status
+
+# The own checks on the final layout of the outline
+own-checks-final:
+	$(MAKE) --no-print-directory own-checks $(OWN_LAYOUT) NETLIST=$(FINAL_LAYOUT).v CHAINS=$(FINAL_CHAINS)
 
 # ============================================================================
 # End of the flow section

@@ -109,15 +109,28 @@ foreach macro $macros {
   lassign [box_um [$macro getBBox]] x0 y0 x1 y1
   if { abs($y1 - $core_y1) <= 0.01 } { set north_macro_x0 [expr { min($north_macro_x0, $x0) }] }
 }
+# Each rule gives the edge and the span along it (x on the north and south edges, y on the west and east)
 set middle [expr { ($die_x0 + $die_x1) / 2 }]
-set rules [list \
-  {^re_}                         south [expr { $die_x0 }]   $middle \
-  {^fab_}                        north $north_macro_x0      $die_x1 \
-  {^ring_in_}                    west  {}                   {} \
-  {^scan_in}                     west  {}                   {} \
-  {^ring_out_}                   east  {}                   {} \
-  {^scan_out}                    east  {}                   {} \
-  {^(clk_|rst_|scan_en|scan_mode)} north [expr { $middle - 0.25 * $core_width }] [expr { $middle + 0.25 * $core_width }]]
+set middle_y [expr { ($die_y0 + $die_y1) / 2 }]
+if { $::env(MOONBOW_OUTLINE) eq "corner" } {
+  set rules [list \
+    {^(re_|clk_smp$|rst_smp_n$)}       west  {}         {} \
+    {^scan_in}                         west  {}         {} \
+    {^fab_}                            north {}         {} \
+    {^(clk_core|clk_fab|rst_core_n|rst_fab_n|scan_en|scan_mode)$} north {} {} \
+    {^(ring_in_|clk_ring$|rst_ring_n$)} south $die_x0   $middle \
+    {^ring_out_}                       east  $die_y0    $middle_y \
+    {^scan_out}                        east  {}         {}]
+} else {
+  set rules [list \
+    {^re_}                         south [expr { $die_x0 }]   $middle \
+    {^fab_}                        north $north_macro_x0      $die_x1 \
+    {^ring_in_}                    west  {}                   {} \
+    {^scan_in}                     west  {}                   {} \
+    {^ring_out_}                   east  {}                   {} \
+    {^scan_out}                    east  {}                   {} \
+    {^(clk_|rst_|scan_en|scan_mode)} north [expr { $middle - 0.25 * $core_width }] [expr { $middle + 0.25 * $core_width }]]
+}
 set wrong {}
 set checked 0
 foreach bterm [$block getBTerms] {
@@ -131,7 +144,10 @@ foreach bterm [$block getBTerms] {
   foreach { pattern edge from to } $rules {
     if { ![regexp $pattern $name] } { continue }
     set matched 1
-    if { $side ne $edge || ($from ne "" && ($x < $from || $x > $to)) } { lappend wrong "$name on $side at [format %.1f $x]" }
+    set along [expr { $side in { north south } ? $x : $y }]
+    if { $side ne $edge || ($from ne "" && ($along < $from || $along > $to)) } {
+      lappend wrong "$name on $side at [format %.1f $along]"
+    }
     break
   }
   if { !$matched } { lappend wrong "$name has no rule" }

@@ -21,7 +21,7 @@ set lead $::env(MOONBOW_SRAM_CLOCK_LEAD)
 set tolerance $::env(MOONBOW_SRAM_CLOCK_TOLERANCE)
 set skew_limit $::env(MOONBOW_CLOCK_SKEW_LIMIT)
 set insertion_aims $::env(MOONBOW_INSERTION_AIMS)
-set balanced_clocks [dict keys $insertion_aims]
+set balanced_clocks $::env(MOONBOW_BALANCED_CLOCKS)
 
 # SRAM clock pins of the balanced clocks: {instance clock-pin port}
 set sram_pins {}

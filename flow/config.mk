@@ -22,9 +22,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: outline, rows and pins from the footprint, and the utilization window of the specification, whose top
-# is the speed grade's budget for retiming
-export MOONBOW_FOOTPRINT          = $(MOONBOW_ROOT)/flow/footprint.def
+# Outline: the strip of releases 1.0 to 1.4, or the corner slot of the next modem. Its settings file gives the
+# footprint (outline, rows and pins) and what the scripts take from the outline.
+export MOONBOW_OUTLINE ?= strip
+include $(MOONBOW_ROOT)/flow/outline_$(MOONBOW_OUTLINE).mk
+
+# Floorplan: the utilization window of the specification, whose top is the speed grade's budget for retiming
 export MOONBOW_UTILIZATION_WINDOW = 0.50 0.55
 export PRE_FLOORPLAN_TCL    = $(MOONBOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(MOONBOW_ROOT)/flow/scan_replace.tcl
@@ -81,9 +84,9 @@ export MOONBOW_CLOCK_PIN_SLEW = 65
 export MOONBOW_CLOCK_BALANCE_TOLERANCE = 3
 export MOONBOW_CLOCK_BALANCE_SLEW = 60
 
-# Mean late arrival at the registers (ps) that the chip balances its tree against, at SS and FF: release 1.1's
-# figures in the integration notes ("Clocks")
-export MOONBOW_INSERTION_AIMS = clk_core {slow 254.9 fast 155.0} clk_fab {slow 271.9 fast 170.0}
+# Clocks whose trees are balanced and whose SRAM clock pins are set ahead of their registers. The outline's settings
+# give the mean arrivals, if any, that the chip balances its tree against.
+export MOONBOW_BALANCED_CLOCKS = clk_core clk_fab
 export MOONBOW_INSERTION_TOLERANCE = 10
 
 # Port delays follow the built tree, so the constraints are read again before repair (cts_finish.tcl).

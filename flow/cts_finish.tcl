@@ -37,7 +37,7 @@ set lead $::env(MOONBOW_SRAM_CLOCK_LEAD)
 set tolerance $::env(MOONBOW_SRAM_CLOCK_TOLERANCE)
 set skew_limit $::env(MOONBOW_CLOCK_SKEW_LIMIT)
 set sram_results {}
-set balanced_clocks { clk_core clk_fab }
+set balanced_clocks $::env(MOONBOW_BALANCED_CLOCKS)
 set db [ord::get_db]
 set driver_master [$db findMaster BUFx8_ASAP7_75t_L]
 

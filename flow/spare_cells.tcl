@@ -169,8 +169,8 @@ foreach unit $units {
 # SRAM keep-outs (macro box and MACRO_ROWS_HALO). The SRAM clock spine of each macro row runs through the row's
 # SRAM clock pins, which sit at the macros' top corners on their pin sides, and its drivers, delay buffers and
 # group buffers stand beside them: islands stay 5 um from the line through those pins. The clock pins sit at the
-# north edge near the middle, and the tree roots and trunks run from there to the middle of the strip: islands
-# stay 20 um clear of the pins' span from the north edge down to the strip's middle line.
+# north edge, and the tree roots and trunks run from there to the middle of the core: islands stay 20 um clear of
+# the span of the north edge's clock pins from that edge down to the core's middle line.
 lassign $::env(MOONBOW_MACRO_HALO) halo_x halo_y
 set reach_x [ord::microns_to_dbu [expr { $halo_x + $island_reach }]]
 set reach_y [ord::microns_to_dbu [expr { $halo_y + $island_reach }]]
@@ -200,9 +200,11 @@ dict for { row pins } $rows {
   }
 }
 set clock_xs {}
+set die_top [[$block getDieArea] yMax]
 foreach bterm [$block getBTerms] {
   if { ![regexp {^clk_} [$bterm getName]] } { continue }
   lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+  if { $die_top - $pin_y > [ord::microns_to_dbu 1.0] } { continue }
   lappend clock_xs $pin_x
 }
 set reach [ord::microns_to_dbu $clock_margin]

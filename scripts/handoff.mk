@@ -7,7 +7,7 @@
 HANDOFF_SOURCE  ?= $(FINAL_LAYOUT)
 HANDOFF_SOURCE_DIR = $(patsubst %/,%,$(dir $(HANDOFF_SOURCE)))
 HANDOFF_CHAINS  ?= $(if $(filter $(ECO_RESULTS)/6_final,$(HANDOFF_SOURCE)),$(ORFS_RESULTS),$(HANDOFF_SOURCE_DIR))/$(DESIGN).scan_chains.txt
-HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_DIR     ?= $(OUTLINE_BUILD)/handoff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 4
 
@@ -251,7 +251,7 @@ handoff-views:
 
 # LEF pins and pin order against the footprint that the chip planned around
 handoff-footprint:
-	@python3 $(ROOT)/scripts/footprint_views.py --footprint $(FOOTPRINT) --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	@python3 $(ROOT)/scripts/footprint_views.py --footprint $(OUTLINE_FOOTPRINT) --lef $(HANDOFF_DIR)/$(DESIGN).lef \
 	  --pin-order $(HANDOFF_DIR)/$(DESIGN).pin_order.txt --pin-order-script $(ROOT)/scripts/pin_order.py
 
 # Read-backs: every one runs, and the summary writes the manifest with their verdicts and fails if any failed.

@@ -11,11 +11,20 @@ set limits {
 set corner $::env(CHECK_CORNER)
 set figures [dict create]
 
-# Mean arrival at the registers that the chip balances its tree against (release 1.1, integration notes "Clocks"),
-# and how far a layout may move it (specification, "Insertion delay")
-set insertion_aims {
-  clk_core {SS 254.9 FF 155.0}
-  clk_fab  {SS 271.9 FF 170.0}
+# Mean arrival at the registers that the chip balances its tree against, and how far a layout may move it
+# (specification, "Insertion delay"): release 1.1's figures in the strip (integration notes, "Clocks"), none in the
+# corner slot, whose chip tree is balanced to the block
+set outline [expr { [info exists ::env(MOONBOW_OUTLINE)] ? $::env(MOONBOW_OUTLINE) : "strip" }]
+if { $outline eq "strip" } {
+  set insertion_aims {
+    clk_core {SS 254.9 FF 155.0}
+    clk_fab  {SS 271.9 FF 170.0}
+  }
+  set spread_limits {}
+} else {
+  set insertion_aims {}
+  # Register spread of clk_core at SS (specification, "Skew budget")
+  set spread_limits { clk_core {SS 20.0} }
 }
 set insertion_tolerance 10.0
 
@@ -79,6 +88,12 @@ foreach clock [all_clocks] {
     verdict "$name mean insertion" [expr { abs($mean - $aim) <= $insertion_tolerance }] \
       [format "%.1f ps mean at the registers at %s, %+.1f ps from release 1.1's %.1f (at most %.0f apart)" $mean $corner \
         [expr { $mean - $aim }] $aim $insertion_tolerance]
+  }
+  if { [dict exists $spread_limits $name $corner] && [dict exists $figures $name registers] } {
+    set spread_max [dict get $spread_limits $name $corner]
+    set spread [lindex [dict get $figures $name registers] 3]
+    verdict "$name register spread" [expr { $spread <= $spread_max }] \
+      [format "%.1f ps from the earliest to the latest register at %s (at most %.0f)" $spread $corner $spread_max]
   }
   if { !$limited } { continue }
   verdict "$name insertion" [expr { [lindex [dict get $figures $name "all sinks"] 1] <= $insertion_max }] \

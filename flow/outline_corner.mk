@@ -1,0 +1,8 @@
+# The corner slot at the south-west corner of the L1 subsystem, 266.76 x 133.38 um: RE input on the west edge, the
+# fabric port and the core and fabric clocks on the north edge, the ring in on the south and out on the east
+
+export MOONBOW_FOOTPRINT = $(MOONBOW_ROOT)/flow/footprint_corner.def
+
+# The chip's tree for this slot is balanced to the block's own insertion delay, so the trees keep what the tree
+# builder gives them
+export MOONBOW_INSERTION_AIMS =

@@ -1,0 +1,8 @@
+# The strip between the demodulator and the L1 subsystem, 392.85 x 90.72 um: outline, rows and pins of release
+# 1.3's footprint, macro rows on the long edges
+
+export MOONBOW_FOOTPRINT = $(MOONBOW_ROOT)/flow/footprint.def
+
+# Mean late arrival at the registers (ps) that the chip balances its tree against, at SS and FF: release 1.1's
+# figures in the integration notes ("Clocks")
+export MOONBOW_INSERTION_AIMS = clk_core {slow 254.9 fast 155.0} clk_fab {slow 271.9 fast 170.0}
