@@ -39,10 +39,12 @@ foreach inst [$block getInsts] {
 
 # What the edits move: each clock's mean and latest register arrival, and each SRAM pin's arrival and launch mean
 proc clock_figures {} {
-  global insertion_aims sram_pins
+  global insertion_aims balanced_clocks sram_pins
   set figures [dict create]
   dict for { port aims } $insertion_aims {
     foreach { scene aim } $aims { dict set figures mean $port $scene [late_mean_arrival $port $scene] }
+  }
+  foreach port $balanced_clocks {
     dict set figures latest $port [latest_arrival $port slow]
   }
   foreach entry $sram_pins {
