@@ -347,7 +347,7 @@ PICTURES := $(addprefix $(FLOW_BUILD)/$(DESIGN).,layout.png layout_small.png clo
 pictures: $(PICTURES)
 $(PICTURES) &: $(FINAL_LAYOUT).def $(ROOT)/scripts/draw_layout.py
 	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(FINAL_LAYOUT).def --lef $(PICTURE_LEFS) \
-	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.4, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
+	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.5, $(OUTLINE) outline, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
 	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
 # Parasitics of the final DEF extracted as sign-off extracts them, for the own checks. The layout tool's own
@@ -363,6 +363,16 @@ $(EXTRACTED_SPEF): $(FINAL_LAYOUT).def $(ROOT)/flow/handoff_spef.tcl
 	  $(VIEW_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/handoff_spef.tcl > $(EXTRACTED_DIR)/spef.log 2>&1 \
 	  || (tail -5 $(EXTRACTED_DIR)/spef.log; exit 1)
 	@test -s $(EXTRACTED_SPEF) || (echo "FAIL no SPEF in $(EXTRACTED_DIR)"; exit 1)
+
+# Routed wire length of the estimate read, the estimate broadcast, the fabric port and its SRAMs' pins in the final layout
+NET_LENGTHS := $(FLOW_BUILD)/$(DESIGN).net_lengths.txt
+.PHONY: net-lengths
+net-lengths: $(FINAL_LAYOUT).def $(ROOT)/flow/net_lengths.tcl
+	mkdir -p $(FLOW_BUILD)
+	LENGTH_LEF_FILES="$(PICTURE_LEFS)" LENGTH_DEF=$(FINAL_LAYOUT).def LENGTH_DIR=$(FLOW_BUILD) $(VIEW_EXE) -exit -no_init $(ROOT)/flow/net_lengths.tcl \
+	  > $(NET_LENGTHS).log 2>&1 || (tail -5 $(NET_LENGTHS).log; exit 1)
+	@grep -E "^[a-z].* nets +[0-9.]+ um " $(NET_LENGTHS).log | tee $(NET_LENGTHS)
+	@test $$(wc -l < $(NET_LENGTHS)) -eq 4 || (echo "FAIL net-lengths: four groups expected"; exit 1)
 
 # Footprint: die area, rows and signal pins of release 1.3's layout, which the floorplan reads. footprint writes it
 # again from that layout (make release-1.3 builds it), and footprint-check shows that it still equals the committed one.
