@@ -325,6 +325,32 @@ passes and both mutants are killed. On this tree's release 1.0 RTL it fails
 as it must, since the unpatched copy fails all four runs and the work-gate
 patch does not apply.
 
+Macro pin probe
+---------------
+
+``make mutant-pin-probe`` judges the four SRAM gate mutants that survive
+the design's own runs at a release (sign-off's 20, 24, 25 and 26, see
+"Release 1.4") by what reaches the macros. ``tb/macro_pin_probe.sv`` binds
+a monitor into every gated SRAM wrapper, and ``scripts/mutant_pin_probe.py``
+runs all twelve runs of the design's bench on an unpatched copy and on a
+copy for each patch. Per macro and per cycle of its clock source it compares
+whether the macro clock rose and the macro's ce, we, address and write data
+at that edge. A cycle that differs must have ce and the gate's
+``clock_enable`` low in both runs; enables and reset pins must be equal in
+every cycle, and every patched run must pass.
+
+The patches mutate one wrapper each as sign-off does: the reset term of
+``u_est_buffer.g_bank[0].g_part[0].u_ram`` alone (20), of the register
+file's read gate (24), of ``u_param_ram`` (25) and of the profile SRAM
+(26). ``sram_gate_reset_term_inverted`` mutates all ten 256x64 instances.
+In every run each of them differs in many cycles, during and after each
+reset (the gate no longer opens in reset, and opens in idle cycles after
+it), and in none while the macro is enabled. The bad case
+``pin_probe/sram_gate_stuck_0`` holds the 256x64 gates shut; the probe
+finds differing cycles while enabled in every run, and the target requires
+it to. A copy that does not patch or build, an unpatched run that fails, or
+a trace that is missing or not understood fails the target.
+
 Sign-off results
 ----------------
 

@@ -9,3 +9,18 @@ MUTANT_DIR  ?= $(BUILD)/gate_mutants
 gate-mutants:
 	@python3 $(ROOT)/scripts/gate_mutants.py --tree $(MUTANT_TREE) --cases $(ROOT)/tests/cases/mutants \
 	  --out $(MUTANT_DIR) --threads 4
+
+# Macro pin probe: reset-term mutants of the SRAM gates (sign-off's 20, 24, 25, 26 and all ten 256x64) change pins
+# only while the macro is idle; the bad case must be caught
+PIN_PROBE_DIR ?= $(BUILD)/pin_probe
+PIN_PROBE_CASES := $(ROOT)/tests/cases/mutants
+
+.PHONY: mutant-pin-probe
+mutant-pin-probe:
+	@python3 $(ROOT)/scripts/mutant_pin_probe.py --tree $(MUTANT_TREE) --out $(PIN_PROBE_DIR) --threads 4 \
+	  --case $(PIN_PROBE_CASES)/pin_probe/est_bank_gate_reset_term_inverted.patch \
+	  --case $(PIN_PROBE_CASES)/register_file_gate_reset_term_inverted.patch \
+	  --case $(PIN_PROBE_CASES)/pin_probe/param_ram_gate_reset_term_inverted.patch \
+	  --case $(PIN_PROBE_CASES)/pin_probe/profile_ram_gate_reset_term_inverted.patch \
+	  --case $(PIN_PROBE_CASES)/sram_gate_reset_term_inverted.patch \
+	  --bad $(PIN_PROBE_CASES)/pin_probe/sram_gate_stuck_0.patch
