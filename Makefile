@@ -14,7 +14,7 @@ DESIGN_1G := $(BUILD)/design_1g.json
 
 .PHONY: help
 help:
-	@echo "Tests: make test | bench | mutants | gate-mutants | unit | sim TEST=name | own-checks | own-check-cases"
+	@echo "Tests: make test | bench | mutants | gate-mutants | first-path-bench | unit | sim TEST=name | own-checks | own-check-cases"
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"

@@ -9,3 +9,12 @@ MUTANT_DIR  ?= $(BUILD)/gate_mutants
 gate-mutants:
 	@python3 $(ROOT)/scripts/gate_mutants.py --tree $(MUTANT_TREE) --cases $(ROOT)/tests/cases/mutants \
 	  --out $(MUTANT_DIR) --threads 4
+
+# First-path bench: the extra bench moonbow_first_path_tb on the RTL and on each patch of tests/cases/mutants/first_path,
+# which must pass or fail as the patch's expect line says
+FIRST_PATH_DIR ?= $(BUILD)/first_path_bench
+
+.PHONY: first-path-bench
+first-path-bench:
+	@python3 $(ROOT)/scripts/first_path_bench.py --root $(ROOT) --cases $(ROOT)/tests/cases/mutants/first_path \
+	  --out $(FIRST_PATH_DIR) --threads 4
