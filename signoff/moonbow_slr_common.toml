@@ -100,6 +100,13 @@ top = "moonbow_slr_tb"
 files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_activity_pkg.sv", "tb/moonbow_slr_tb.sv", "tb/moonbow_activity_monitors.sv"]
 plusargs = ["+test=workload +activity", "+test=reset_core +activity", "+test=reset_fab +activity", "+test=reset_smp +activity", "+test=reset_ring +activity", "+test=backpressure +activity", "+test=hyps +activity", "+test=pairing +activity", "+test=context +activity", "+test=registers +activity", "+test=random +seed=1 +activity", "+test=random +seed=2 +activity", "+test=idle +activity"]
 
+# First-path threshold bench: occasions whose first path lies one above the threshold or on it, at taps below and
+# above 31, checked record by record against the reference model; it counts for coverage and mutants
+[[extra_bench]]
+top = "moonbow_first_path_tb"
+files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_first_path_tb.sv"]
+plusargs = ["+test=threshold", "+test=late_tap"]
+
 # Coverage
 [[coverage.exclude]]
 module = "first_path"
