@@ -512,6 +512,44 @@ as in every release. Two control mutants survive too, both in the detector's
 new logic: bit 5 of the read-step counter stuck at 0 and one prefix term of
 the threshold compare stuck at 1.
 
+First-path threshold bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/moonbow_first_path_tb.sv`` (top ``moonbow_first_path_tb``) is a second
+extra bench of the sign-off configuration. It drives only the block's ports:
+the ring for the configuration and the descriptors, the context port to load
+each peer, the RE input and the result stream. Each occasion has a weaker
+path and a later, stronger one, and the bench picks ``CORR_CONFIG.factor``
+from the reference model's profile so that the weaker path's combined power
+W lies one above the threshold T or exactly on it. Every record is compared
+with the model's, field by field. ``+test=threshold`` sends three occasions
+at H = 8 (W = T + 1 at taps 2 and 0, W = T at tap 2, where the path moves to
+tap 5), and ``+test=late_tap`` two at H = 48 (W = T + 1 at tap 37, W = T at
+tap 33). Each run takes under a second in Verilator.
+
+``make first-path-bench`` builds the bench on the RTL and on each patch of
+``tests/cases/mutants/first_path`` and requires what the patch's expect line
+says:
+
+* ``first_path_above_carry_stuck1`` (sign-off's mutant 100 of the control
+  draw) sticks the level-0 carry term of bits 5:4 of the compare behind
+  ``above`` at 1, so a power above T by less than what reaches bit 6 is not
+  taken. Both runs fail, for example ``BENCH FAIL one above at tap 2: result
+  record differs``, with the path reported at tap 5 (delay 1280, expected
+  512). In sign-off's mutants check, ``test=threshold`` catches it, and the
+  control draw reaches 19 of 20.
+* ``first_path_step_bit5_stuck0`` (mutant 93) clears bit 5 of the decremented
+  ``step_q`` where the NEAR state takes it. No input reaches it: SCAN is
+  entered only as ``step_q`` reaches 0, and nothing loads ``step_q`` in SCAN
+  or NEAR, so the bit is 0 either way. Both runs pass, as its expect line
+  requires. An induction proof of ``step_q == 0`` outside DIVIDE, SCALE and
+  INTERPOLATE holds at depth 1 (run by hand with SymbiYosys on a copy of the
+  detector with that assertion added); sign-off's own proof does not finish
+  on the whole block, so the mutant stays a survivor.
+
+At ``--release`` only the design's own runs count, so both mutants still
+survive there.
+
 Not checked
 -----------
 
