@@ -24,3 +24,12 @@ mutant-pin-probe:
 	  --case $(PIN_PROBE_CASES)/pin_probe/profile_ram_gate_reset_term_inverted.patch \
 	  --case $(PIN_PROBE_CASES)/sram_gate_reset_term_inverted.patch \
 	  --bad $(PIN_PROBE_CASES)/pin_probe/sram_gate_stuck_0.patch
+
+# First-path bench: the extra bench moonbow_first_path_tb on the RTL and on each patch of tests/cases/mutants/first_path,
+# which must pass or fail as the patch's expect line says
+FIRST_PATH_DIR ?= $(BUILD)/first_path_bench
+
+.PHONY: first-path-bench
+first-path-bench:
+	@python3 $(ROOT)/scripts/first_path_bench.py --root $(ROOT) --cases $(ROOT)/tests/cases/mutants/first_path \
+	  --out $(FIRST_PATH_DIR) --threads 4
