@@ -19,7 +19,7 @@ DESIGN_1G := $(BUILD)/design_1g.json
 
 .PHONY: help
 help:
-	@echo "Tests: make test | bench | mutants | gate-mutants | mutant-pin-probe | first-path-bench | unit | sim TEST=name | own-checks | own-check-cases"
+	@echo "Tests: make test | bench | mutants | gate-mutants | mutant-pin-probe | first-path-bench | first-path-proof | unit | sim TEST=name | own-checks | own-check-cases"
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
@@ -45,6 +45,8 @@ test:
 	@python3 scripts/run_steps.py \
 	  "sign-off bench, coverage and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci" \
 	  "idle-gate mutants caught by the activity runs=$(MAKE) --no-print-directory gate-mutants" \
+	  "first-path bench catches its mutant=$(MAKE) --no-print-directory first-path-bench" \
+	  "first-path step counter proof=$(MAKE) --no-print-directory first-path-proof" \
 	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
 	  "unit benches=$(MAKE) --no-print-directory unit" \
