@@ -568,13 +568,94 @@ says:
   ``step_q`` where the NEAR state takes it. No input reaches it: SCAN is
   entered only as ``step_q`` reaches 0, and nothing loads ``step_q`` in SCAN
   or NEAR, so the bit is 0 either way. Both runs pass, as its expect line
-  requires. An induction proof of ``step_q == 0`` outside DIVIDE, SCALE and
-  INTERPOLATE holds at depth 1 (run by hand with SymbiYosys on a copy of the
-  detector with that assertion added); sign-off's own proof does not finish
-  on the whole block, so the mutant stays a survivor.
+  requires. ``make first-path-proof`` (in CI) proves ``step_q == 0`` outside
+  DIVIDE, SCALE and INTERPOLATE by k-induction on a copy of the detector,
+  with the register values after reset, the CORDIC's outputs free and the
+  clock gates as latches (``tests/cases/formal``). Its bad case leaves
+  INTERPOLATE out, where ``step_q`` does count, and is not proved. Sign-off's
+  own proof of the mutant stops at its 20 s limit on the whole block, so the
+  mutant stays a survivor.
 
 At ``--release`` only the design's own runs count, so both mutants still
 survive there.
+
+Mutants at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/moonbow_slr.toml --release`` without a layout (8 min
+21 s; ``--only`` cannot be combined with ``--release``) was read for its
+mutant check alone. It fails ``all`` with 23 of 30 (76.7%, bar 85%, "0
+others proved equivalent") and passes ``control`` with 18 of 20 (90%, bar
+70%), where mutant 92 is "set aside by rule, without proof, and redrawn" as
+one that changes only a RAM's idle pins. The survivors' lines of
+``mutants.csv``:
+
+.. code-block:: text
+
+   0,all,survived,,"rtl/first_path.sv:479: 'state_q == INTERPOLATE' stuck at 1, in the logic of u_first_path.fraction_setup"
+   14,all,survived,,"rtl/ring_node.sv:316: '!core_rst_n' stuck at 1, in the logic of u_ring_node.status_changed"
+   19,all,survived,,rtl/clock_gate.sv:9: u_first_path.u_work_gate.enable stuck at 1 at pin ENA of u_first_path.u_work_gate.u_icg
+   20,all,survived,,"rtl/sram_256x64.sv:18: '!rst_n' inverted, in the logic of u_est_buffer.g_bank[0].g_part[0].u_ram.gate_enable"
+   24,all,survived,,"rtl/regfile_64x64.sv:20: u_re_fifo.u_storage.rst_n inverted in '!rst_n', in the logic of u_re_fifo.u_storage.gate_enable"
+   25,all,survived,,"rtl/sram_128x64.sv:18: '!rst_n' inverted, in the logic of u_peer_context.u_param_ram.gate_enable"
+   26,all,survived,,"rtl/sram_256x32.sv:18: u_est_buffer.g_bank[0].g_part[0].u_ram.rst_n inverted in '!rst_n', in the logic of u_delay_profile.u_ram.gate_enable"
+   93,control,survived,,"rtl/first_path.sv:615: bit 5 of the value after 'step_q <= step_q - 6'd1;' stuck at 0 in 'if (reads_done) begin', in the logic of u_first_path.step_q (Yosys's $mux, pin A, bit 5 of 6)"
+   100,control,survived,,"rtl/first_path.sv:79: 'group_generate[position] | (group_propagate[position] & group_generate[low])' stuck at 1, in the logic of u_first_path.above"
+
+Every survivor's proof runs as ``prlimit --cpu=20`` and leaves an empty log;
+``patience`` does not raise that limit. Mutants 20, 24, 25 and 26 change
+only a macro's clock pin through its wrapper's gate, and the macro pin probe
+above shows, over all twelve runs and on every instance behind each mutated
+wrapper, that the pins differ only in cycles where the macro is not enabled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 12 18
+
+   * - Mutant (wrapper, instances)
+     - Instance-cycles compared
+     - Differing
+     - While enabled
+     - In reset windows (of cycles there)
+   * - 20 (``sram_256x64``, bank [0][0] of 10)
+     - 19,313,876
+     - 1,918,691
+     - 0
+     - 12,140 (117,864)
+   * - 24 (``regfile_64x64``, read and write side)
+     - 2,593,157
+     - 1,680,955
+     - 0
+     - 13,086 (16,472)
+   * - 25 (``sram_128x64``)
+     - 2,145,985
+     - 2,037,495
+     - 0
+     - 12,877 (12,880)
+   * - 26 (``sram_256x32``)
+     - 2,145,985
+     - 2,125,621
+     - 0
+     - 12,804 (12,880)
+   * - all ten ``sram_256x64`` instances
+     - 19,313,876
+     - 18,064,247
+     - 0
+     - 115,574 (117,864)
+
+A reset window is any reset low and the 64 cycles after it; the four reset
+runs have 3 to 8 of them each, the other runs one. Sign-off's help sets
+aside a mutant that changes only a RAM's pins while the RAM is idle, and
+this run did not set these four aside. The check is therefore open at the
+release bars under the row ``moonbow_slr:mutants:all`` of
+``signoff/pending``, whose reason starts with ``tool:``. The activity runs
+of the extra bench and ``make gate-mutants`` stand in as the own check: they
+catch all six mutants that act only when a clock gate opens (20, 24, 25, 26,
+19 and 14). ``fraction_setup`` (0), 14 and 19 stay listed with their
+reasons: 0 below, 14 and 19 because no port shows a clock edge in an idle
+cycle, which the locked bench may not look for inside the design. Without
+``--release`` the row's check passes, and sign-off prints a note for the
+row instead of a failure.
 
 Not checked
 -----------
