@@ -17,7 +17,10 @@ release 1.2's layout: eight status counters that saturate, and ``ID`` version
 counters, the register table and the metal-only procedure with its scripts)
 once written (H1 to H7). The plan for release 1.4 (a 1.2 GHz speed grade of
 release 1.3 at its footprint, with release 1.3's top-level bench locked) was
-reviewed before work began (K1 to K7). Each finding below was shown with a failing case, and
+reviewed before work began (K1 to K7), and so was the plan for release 1.5
+(release 1.4's design laid out a second time in a 2:1 corner outline) with
+the work on release 1.4's mutant survivors at the release bars (L1 to L5).
+Each finding below was shown with a failing case, and
 the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
 not run yet.
@@ -631,3 +634,55 @@ not run yet.
      - The five keep their names and function, and every gate enable keeps
        its synchronized reset term at the gate, the new SRAM gates too.
      - the activity runs of the extra bench (13 of 13 on every landing)
+   * - L1
+     - The sign-off settings that every outline needs sat in one file with
+       the strip's ``[frozen]`` table, layout path and bump array. Included
+       files cannot override one another, so the corner would either fail
+       ``frozen`` on every moved pin and feed IR at points off its die, or
+       lose the macro models, crossings, scan settings and activity bench.
+     - high
+     - The file is split before any layout work: ``moonbow_slr_shared.toml``
+       for every configuration, ``outline_strip.toml`` for the strip and
+       ``outline_corner.toml`` (own layout path and bump array, no
+       ``[frozen]``) for the corner.
+     - sign-off of all four configurations in the release run (r28); the
+       strip's final DEF after the split equal to release 1.4's (r26)
+   * - L2
+     - The plan let an RTL or shared-script change move the strip, yet
+       asked for its final DEF to equal r24's byte for byte, while the
+       floorplan, macro and spare scripts assumed the strip.
+     - high
+     - Byte equality holds while nothing that the strip's build runs has
+       changed; otherwise the change is named, the strip signed off again
+       at both clock sets with ``[frozen]`` at 0 changes, and that DEF
+       becomes the reference. The shared scripts take the outline from
+       ``flow/outline_*.mk`` with the strip's values unchanged.
+     - the strip rebuilt at 8 threads with the shared scripts: DEF equal to
+       release 1.4's commit rebuilt alike (r26, r28)
+   * - L3
+     - The mutant probe compared one macro's pins in the one run that a
+       survivor's ``.cmd`` file repeats, which resets no domain after
+       start-up, while ``sram_256x64`` has ten instances on two clocks; the
+       part during and after reset would pass by absence.
+     - medium
+     - The probe compares every instance behind each mutated wrapper over
+       all twelve runs, the four reset runs among them, and keeps a bad
+       case that it must catch.
+     - ``make mutant-pin-probe`` (r25): 0 differing cycles while enabled,
+       thousands in reset windows, the bad case caught
+   * - L4
+     - The corner was signed off at the grade's clocks only, so it had no
+       signed-off clock set if the grade missed.
+     - medium
+     - ``moonbow_slr-corner-1g`` signs off the same layout at 1.0 and
+       2.0 ns.
+     - ``make signoff-corner`` runs both configurations (r27, r28)
+   * - L5
+     - The plan held write-back to 27 cycles "as the locked bench checks",
+       but the bench checks no latency, so a longer write-back would pass.
+     - medium
+     - The targets are within 2 and within 32 clk_core cycles, checked by
+       the Kalman unit's assertions in every RTL bench run, and the
+       measured write-back latency is reported.
+     - the Kalman unit's assertions in every bench run; 27 cycles measured
+       (the RTL is release 1.4's)

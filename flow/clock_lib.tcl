@@ -861,25 +861,32 @@ proc size_clock_unit { inst pins targets slew_limit parasitics } {
   return $best
 }
 
+# The clock input of a clock gate or tree buffer
+proc clock_input { inst } {
+  if { [is_clock_gate $inst] } { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
+}
+
 proc gate_delay_buffer { gate } {
-  set upstream [driver_iterm [[$gate findITerm CLK] getNet]]
-  if { $upstream eq "NULL" || ![string match *_gate_delay* [[$upstream getInst] getName]] } { return NULL }
+  set upstream [driver_iterm [[clock_input $gate] getNet]]
+  if { $upstream eq "NULL" || ![regexp {_(gate|branch)_delay} [[$upstream getInst] getName]] } { return NULL }
   return [$upstream getInst]
 }
 
 proc add_gate_delay { gate parasitics } {
   lassign [$gate getLocation] x y
   set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-  insert_buffer -load_pins [sta_pin [$gate findITerm CLK]] -buffer_cell BUFx2_ASAP7_75t_L \
+  set kind [expr { [is_clock_gate $gate] ? "gate" : "branch" }]
+  insert_buffer -load_pins [sta_pin [clock_input $gate]] -buffer_cell BUFx2_ASAP7_75t_L \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${name}_gate_delay -net_name ${name}_gate_delayed
+    -buffer_name ${name}_${kind}_delay -net_name ${name}_${kind}_delayed
   {*}$parasitics
 }
 
 proc remove_gate_delay { gate parasitics } {
   set buffer [gate_delay_buffer $gate]
   if { $buffer eq "NULL" } { return }
-  set input [$gate findITerm CLK]
+  set input [clock_input $gate]
   set delayed [$input getNet]
   set feed [[$buffer findITerm A] getNet]
   $input disconnect
@@ -911,8 +918,10 @@ proc balance_clock_units { port tolerance slew_limit parasitics { aims "" } { of
       if { max(abs([lindex $before 0]), abs([lindex $before 1])) <= $tolerance } { continue }
       if { ![dict exists $starts $name] } { dict set starts $name [[$inst getMaster] getName] }
       lassign [size_clock_unit $inst $pins $targets $slew_limit $parasitics] errors size
-      # A gate still early at its smallest size: a delay buffer ahead, sized again, stays if it comes nearer.
-      if { $kind eq "gate" && [lindex $errors 0] < -$tolerance && [gate_delay_buffer $inst] eq "NULL" } {
+      # A gate still early at its smallest size: a delay buffer ahead, sized again, stays if it comes nearer. Where
+      # the outline holds the register spread to a limit (MOONBOW_CLOCK_BRANCH_DELAY), a tree buffer may take one too.
+      set may_delay [expr { $kind eq "gate" || $::env(MOONBOW_CLOCK_BRANCH_DELAY) }]
+      if { $may_delay && [lindex $errors 0] < -$tolerance && [gate_delay_buffer $inst] eq "NULL" } {
         add_gate_delay $inst $parasitics
         lassign [size_clock_unit $inst $pins $targets $slew_limit $parasitics] delayed_errors delayed_size
         if { [lindex $delayed_errors 2] < [lindex $errors 2] } {

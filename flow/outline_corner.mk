@@ -6,3 +6,8 @@ export MOONBOW_FOOTPRINT = $(MOONBOW_ROOT)/flow/footprint_corner.def
 # The chip's tree for this slot is balanced to the block's own insertion delay, so the trees keep what the tree
 # builder gives them
 export MOONBOW_INSERTION_AIMS =
+
+# The clk_core register spread is held to 20 ps at SS (specification, "Skew budget"). Tree buffers that the
+# balancing finds early at their smallest size take a delay buffer ahead, as clock gates do: the tree builder left
+# leaves of the ring node and the reset synchronizers about 20 ps ahead of the clock's mean.
+export MOONBOW_CLOCK_BRANCH_DELAY = 1

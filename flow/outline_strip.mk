@@ -6,3 +6,6 @@ export MOONBOW_FOOTPRINT = $(MOONBOW_ROOT)/flow/footprint.def
 # Mean late arrival at the registers (ps) that the chip balances its tree against, at SS and FF: release 1.1's
 # figures in the integration notes ("Clocks")
 export MOONBOW_INSERTION_AIMS = clk_core {slow 254.9 fast 155.0} clk_fab {slow 271.9 fast 170.0}
+
+# Only clock gates take a delay buffer ahead when the balancing finds them early
+export MOONBOW_CLOCK_BRANCH_DELAY = 0
