@@ -94,6 +94,24 @@ sim:
 	  || (tail -20 $(SIM_DIR)/build.log; exit 1)
 	$(SIM_DIR)/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) $(if $(ACTIVITY),+activity) +period_ns=$(PERIOD_NS)
 
+# Write-back latency of the Kalman unit, measured in the workload and context runs of the top-level bench with a
+# bound monitor (tb/writeback_latency.sv); the specification allows 32 cycles from the context read
+WRITEBACK_DIR = $(BUILD)/writeback_latency
+.PHONY: writeback-latency
+writeback-latency:
+	mkdir -p $(WRITEBACK_DIR)
+	verilator --binary --timing --assert -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module moonbow_slr_tb \
+	  -Mdir $(WRITEBACK_DIR) $(RTL_FILES) $(BENCH_FILES) tb/writeback_latency.sv > $(WRITEBACK_DIR)/build.log 2>&1 \
+	  || (tail -20 $(WRITEBACK_DIR)/build.log; exit 1)
+	@status=0; for test in workload context; do \
+	  $(WRITEBACK_DIR)/Vmoonbow_slr_tb +test=$$test +seed=1 +period_ns=$(PERIOD_NS) > $(WRITEBACK_DIR)/$$test.log 2>&1 || status=1; \
+	  updates=$$(sed -n 's/^FIGURE writeback_updates //p' $(WRITEBACK_DIR)/$$test.log); \
+	  longest=$$(sed -n 's/^FIGURE writeback_cycles_max //p' $(WRITEBACK_DIR)/$$test.log); \
+	  shortest=$$(sed -n 's/^FIGURE writeback_cycles_min //p' $(WRITEBACK_DIR)/$$test.log); \
+	  echo "$$test: $$updates updates, write-back $$shortest to $$longest cycles after the context read"; \
+	  if [ -z "$$updates" ] || [ "$$updates" -eq 0 ] || [ "$$longest" -gt 32 ]; then status=1; fi; \
+	done; test $$status -eq 0 && echo "PASS write-back within 32 cycles" || { echo "FAIL write-back latency"; exit 1; }
+
 # ============================================================================
 # Flow: synthesis, floorplan, placement and their checks
 # ============================================================================
@@ -449,6 +467,25 @@ idle-power: release-1.3 $(FINAL_LAYOUT).def
 	  --workload-report "this tree, grade" build/signoff/$(DESIGN)/report.json \
 	  --workload-report "this tree, 1.0 ns" build/signoff_1g/report.json \
 	  > $(BUILD)/idle_power.txt; status=$$?; cat $(BUILD)/idle_power.txt; exit $$status
+
+# Idle power of the strip's and the corner's final layouts, both at the grade's clocks with sign-off's power check
+# on the bench's idle run, then the workload power of both from their sign-off reports
+CORNER_LAYOUT := build/corner/flow/results/asap7/$(DESIGN)/eco/6_final
+.PHONY: idle-power-corner
+idle-power-corner:
+	@test -s $(CORNER_LAYOUT).def -a -s $(ECO_RESULTS)/6_final.def || { echo "FAIL idle-power-corner: build both layouts first"; exit 1; }
+	signoff run $(IDLE_CONFIG) --only power --out build/idle_power_strip -D core_period=$(call core_period_ps,design.json) \
+	  > $(BUILD)/idle_power_strip.log 2>&1 & strip=$$!; \
+	  signoff run $(IDLE_CONFIG) --only power --out build/idle_power_corner -D layout=$(CORNER_LAYOUT) \
+	  -D synth=build/corner/flow/synth/$(DESIGN).v -D core_period=$(call core_period_ps,design.json) \
+	  > $(BUILD)/idle_power_corner.log 2>&1; status=$$?; wait $$strip || status=1; \
+	  tail -1 $(BUILD)/idle_power_strip.log; tail -1 $(BUILD)/idle_power_corner.log; test $$status -eq 0
+	python3 $(ROOT)/scripts/idle_power.py --stated-sram 45.0 \
+	  --layout "strip" build/idle_power_strip/report.json design.json \
+	  --layout "corner" build/idle_power_corner/report.json design.json \
+	  --workload-report "strip, grade" build/signoff/$(DESIGN)/report.json \
+	  --workload-report "corner, grade" build/signoff_corner/report.json \
+	  > $(BUILD)/idle_power_corner.txt; status=$$?; cat $(BUILD)/idle_power_corner.txt; exit $$status
 
 # The whole sign-off from a clean flow folder: the layout from scratch, release 1.3's layout rebuilt at its commit
 # for the [frozen] and footprint checks, sign-off at the grade's clocks and at the requirements' clocks, the own
