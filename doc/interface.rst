@@ -169,6 +169,15 @@ transfer.
      - scan
      - chain outputs; 0 in functional mode before chains are stitched
 
+The pins of each outline are placed by edge in the integration notes. Chain
+k runs west to east through the k-th of 16 bands of equal flop count,
+counted from the south, so ``scan_in[k]`` lies on the west edge and
+``scan_out[k]`` on the east edge at that band's height in both outlines. In
+the corner outline this keeps every chain's port wires short and leaves the
+north edge to the fabric port; the chip's test routing reaches the scan pins
+from the demodulator's side and the ring's side. ``scan_en`` and
+``scan_mode`` sit beside the clock pins on the north edge.
+
 RE input
 --------
 

@@ -937,6 +937,100 @@ its cause, the drop fell to 1.13% on VDD and 1.39% on VSS (run r23).
    registers), routing left out. Drawn by ``scripts/draw_layout.py``
    (``make pictures``) from the final DEF.
 
+Corner outline
+~~~~~~~~~~~~~~
+
+Release 1.5 lays the same netlist out a second time for the next modem, whose
+top level offers a slot at the south-west corner of the L1 subsystem: the
+demodulator lies to the west, the L1 subsystem to the north, and the register
+ring passes along the south and east. The die is 266.76 x 133.38 um
+(35,580 um2, 2.00:1) and the core 264.708 x 129.06 um. The same cells and
+macros give 53.4% at the floorplan, inside the grade's window of 50 to 55%,
+and 56.4% at the end. The footprint (``flow/footprint_corner.def``) is
+written from the top module's ports by ``scripts/corner_footprint.py``, and
+``flow/outline_corner.mk`` holds what the scripts take from the outline.
+
+.. list-table:: Pins by edge, corner outline
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Edge
+     - Pins
+     - Order along the edge, on M4 (west, east) or M5 (north, south)
+   * - west
+     - 84
+     - from y 4 um: ``rst_smp_n``, ``clk_smp``, ``re_valid``, ``re_ready``,
+       ``re_index[0..15]``, ``re_data[0..47]``, 0.576 um apart; the 16
+       ``scan_in`` spread over the whole edge
+   * - north
+     - 407
+     - from x 96 um: ``scan_mode``, ``scan_en``, ``rst_fab_n``,
+       ``rst_core_n``, ``clk_fab``, ``clk_core``; from x 110 um the context
+       port (request controls, peer, word, request data, response controls,
+       response data); from x 221 um the result stream (``tvalid``,
+       ``tready``, ``tlast``, ``tdata[0..127]``)
+   * - south, west half
+     - 53
+     - from x 30 um: ``rst_ring_n``, ``clk_ring``, ``ring_in_*`` (valid,
+       write, ack, address, data)
+   * - east
+     - 67
+     - ``ring_out_*`` from y 6 um, in the south half; the 16 ``scan_out``
+       spread over the whole edge
+
+The chains are stitched in 16 bands of equal flop count from south to
+north, and chain k runs west to east through band k. The scan inputs on the
+west edge and the outputs on the east edge therefore sit at their bands'
+heights, so no chain needs a long wire to its ports, and the chip's test
+routing reaches them from the demodulator's side and the ring's side, where
+no fabric bus competes for the edge. ``scan_en`` and ``scan_mode`` sit with
+the clock pins, from where their buffer trees reach the whole core.
+
+The macro rows follow the data flow from the west edge to the north edge.
+Along the south edge from the west corner stand the FIFO's register file
+under the RE pins, the eight estimate SRAMs in four mirrored pairs with pin
+channels, and the profile SRAM (x 1 to 199.5 um). Along the north edge from
+the east corner stand the two result-queue SRAMs, the two peer-state SRAMs
+and the parameter SRAM (x 108 to 265.7 um), under the fabric pins. The
+placer puts the descrambler and the eight lanes in the western band above
+the estimate SRAMs, the ring node in the middle, the Kalman unit and the
+context unit below the peer-state SRAMs, and the first-path detector in the
+east, between the profile SRAM and the result queue. The clock pins at
+x 96 to 108 um lie just west of the north row, above the lanes that hold
+most registers.
+
+The table compares routed lengths in the two outlines (``make net-lengths``
+on run r24's strip and run r27's corner layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Nets
+     - Strip, total and longest (um)
+     - Corner, total and longest (um)
+   * - estimate read, 448 SRAM outputs
+     - 20,575, 121.7
+     - 21,342, 107.2
+   * - estimate broadcast, group registers to the lanes
+     - 5,607 (178 nets), 120.0
+     - 4,791 (204 nets), 240.9
+   * - fabric port, 401 nets
+     - 7,738, 58.9
+     - 6,498, 50.1
+   * - pins of the peer-state, parameter and result SRAMs
+     - 46,029 (1,368 nets), 179.2
+     - 41,349 (1,288 nets), 142.2
+
+The broadcast is shorter in all, because the lanes sit in one band 90 um
+wide above the estimates instead of along the strip, but one group register
+reaches across that band to a lane at its far side (240.9 um). The fabric
+paths are shorter, since the north row lies under the fabric pins and the
+peer context sits directly below it. The grid is the strip's (M5, M6, M7,
+M8 and M9 straps at the same widths and pitches, M5 over every macro), and
+static IR reads 1.13% on VDD and 1.39% on VSS from the bump proposal in the
+integration notes.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -1005,6 +1099,11 @@ ports again with release 1.2's views, as the integration notes say. To keep
 that move small the flow aims every mean at the figure itself, not at the
 edge of the tolerance. clk_smp and clk_ring have no chain and no aim, and the
 integration notes give their figures for both releases.
+
+The corner outline has no aims. The chip's tree for its slot is new and is
+balanced to the block's own mean insertion, which the integration notes give
+for it, so its trees keep what the tree builder and the balancing give them
+and no chain is inserted.
 
 SRAM clock leads
 ^^^^^^^^^^^^^^^^
@@ -1107,6 +1206,16 @@ At FF the cell delays shrink to about 0.6 of their SS values and the wires
 less: clk_core's registers spread over 40.4 ps, its SRAM leads are 14.1 to
 27.8 ps and all sinks lie within 50.7 ps; clk_fab's are 16.6 ps, 27 ps and
 33.8 ps.
+
+The corner outline holds clk_core's register spread to 20 ps at SS. In its
+first full pass (run r26) the spread was 27.8 ps: a few leaves of the ring
+node's handshakes, the reset synchronizers and the FIFO pointers stood up to
+21 ps ahead of the clock's mean, at the smallest size that keeps their input
+capacitance. In that outline a tree buffer that the balancing still finds
+early at its smallest size takes a delay buffer ahead of it, as a clock gate
+does (``MOONBOW_CLOCK_BRANCH_DELAY``), and the spread is 16.5 ps at SS and
+17.3 ps at FF (run r27). The strip keeps the earlier rule, so its layout is
+unchanged.
 
 In scan shift one test clock drives all four clock ports, and the trees'
 mean insertions differ by up to 130 ps at SS (clk_smp 141 ps, clk_fab
