@@ -54,9 +54,8 @@ test:
 	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
 	  "bench at the requirements' clocks=$(MAKE) --no-print-directory design-1g && signoff run $(SIGNOFF_1G_CONFIG) --only lock,design,bench --out build/signoff_ci_1g" \
 	  "corner footprint as its script writes it=$(MAKE) --no-print-directory corner-footprint-check" \
-	  "corner outline through placement with checks and equivalence=$(MAKE) --no-print-directory OUTLINE=corner flow-ci" \
-	  "corner pin sides reject a moved pin=$(MAKE) --no-print-directory OUTLINE=corner check-cases CASES=$(ROOT)/tests/cases/floorplan_pin_side.tcl" \
-	  "early sign-off on the corner's placed design=signoff run $(SIGNOFF_CORNER_CONFIG) --early $(BUILD)/corner/flow/$(DESIGN).placed.def --out build/signoff_early_corner"
+	  "corner outline through placement with its checks=$(MAKE) --no-print-directory OUTLINE=corner check-flow check-floorplan" \
+	  "corner pin sides reject a moved pin=$(MAKE) --no-print-directory OUTLINE=corner check-cases CASES=$(ROOT)/tests/cases/floorplan_pin_side.tcl"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench

@@ -52,8 +52,14 @@ if { $stage eq "floorplan" } {
   verdict "utilization" [expr { $utilization >= $utilization_low && $utilization <= $utilization_high }] \
     [format "%.1f%% of %.1f x %.1f um (window %.0f to %.0f)" [expr { 100 * $utilization }] $core_width \
       [expr { $core_y1 - $core_y0 }] [expr { 100 * $utilization_low }] [expr { 100 * $utilization_high }]]
-  set ratio [expr { $core_width / ($core_y1 - $core_y0) }]
-  verdict "aspect ratio" [expr { abs($ratio - 4.5) <= 0.1 }] [format "%.2f (target 4.5)" $ratio]
+  # The strip's 4.5:1 is the core's; the corner's 2:1 within 2% is the die's (specification, "Corner outline")
+  if { $::env(MOONBOW_OUTLINE) eq "corner" } {
+    set ratio [expr { ($die_x1 - $die_x0) / ($die_y1 - $die_y0) }]
+    verdict "aspect ratio" [expr { abs($ratio - 2.0) <= 0.04 }] [format "%.3f of the die (target 2.0 within 2%%)" $ratio]
+  } else {
+    set ratio [expr { $core_width / ($core_y1 - $core_y0) }]
+    verdict "aspect ratio" [expr { abs($ratio - 4.5) <= 0.1 }] [format "%.2f (target 4.5)" $ratio]
+  }
 }
 
 # Keep-outs: no row and no cell within the keep-out of a macro
@@ -76,7 +82,8 @@ verdict "macro keep-outs" [expr { ![llength $intruders] }] "[llength $intruders]
 set problems {}
 foreach macro $macros {
   lassign [box_um [$macro getBBox]] x0 y0 x1 y1
-  if { abs($y0 - $core_y0) > 0.01 && abs($y1 - $core_y1) > 0.01 } { lappend problems "[$macro getName] off the long edges" }
+  # within a track of the edge: the macro grid can keep a north macro up to 48 nm inside the core
+  if { abs($y0 - $core_y0) > 0.05 && abs($y1 - $core_y1) > 0.05 } { lappend problems "[$macro getName] off the long edges" }
   if { [$macro getOrient] in { R0 MX } } {
     set channel [list [expr { $x0 - $channel_min }] $y0 $x0 $y1]
   } else {

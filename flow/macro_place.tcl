@@ -28,8 +28,17 @@ proc find_macros_of { master_name path_pattern } {
 proc macro_width { inst } { return [ord::dbu_to_microns [[$inst getMaster] getWidth]] }
 proc macro_height { inst } { return [ord::dbu_to_microns [[$inst getMaster] getHeight]] }
 
+# place_macro snaps the location to the macro's pin grid, which can put a macro flush with the north core edge a few
+# nanometres beyond it (the corner outline's core top, 131.22 um, is off that grid): such a macro steps down a
+# track (48 nm) at a time
 proc put_macro { inst x y orientation } {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set core_top [[[ord::get_db_block] getCoreArea] yMax]
+  for { set step 0 } { $step < 4 } { incr step } {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x [expr { $y - 0.048 * $step }]] -orientation $orientation
+    if { [[$inst getBBox] yMax] <= $core_top } { break }
+  }
+  if { [[$inst getBBox] yMax] > $core_top } { utl::error FLW 904 "[$inst getName] reaches beyond the north core edge" }
   $inst setPlacementStatus FIRM
 }
 

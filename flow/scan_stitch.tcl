@@ -223,7 +223,9 @@ foreach band $bands {
 close $chain_file
 
 # scan_en tree: leaf buffers over groups of neighbouring SE pins, driven by one buffer per band. Buffers that
-# placement already put on the net are taken out first.
+# placement already put on the net are taken out first. The placer's timing repair can hand an SE pin scan_en
+# through an odd number of inverters, which would hold that flop in shift in functional mode: such a pin joins the
+# new tree like the others, with a warning. Any other pin that reads scan_en inverted stops the flow.
 set scan_en_net [inner_net_of_input [$block findBTerm scan_en]]
 set sinks {}
 set old_buffers {}
@@ -237,6 +239,9 @@ while { [llength $nets] } {
     if { [is_buffer_or_inverter $inst] } {
       lappend old_buffers $inst
       lappend nets [list [[output_iterm $inst] getNet] [expr { $inverted ^ [regexp {INV} [[$inst getMaster] getName]] }]]
+    } elseif { $inverted && [[$iterm getMTerm] getName] eq "SE" } {
+      utl::warn FLW 935 "[$inst getName] ([[$inst getMaster] getName]) had scan_en inverted at SE from placement's repair"
+      lappend sinks $iterm
     } elseif { $inverted } {
       utl::error FLW 933 "[$inst getName] ([[$inst getMaster] getName]) reads scan_en inverted"
     } else {

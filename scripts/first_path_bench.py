@@ -18,7 +18,7 @@ import time
 import tomllib
 
 TOP = "moonbow_first_path_tb"
-SETTINGS = "signoff/moonbow_slr_common.toml"
+SETTINGS = "signoff/moonbow_slr_shared.toml"
 
 
 def header(path, key):
