@@ -21,9 +21,22 @@ mutant check took 500 s; ``--only`` cannot be combined with ``--release``):
 Every survivor's proof command is ``prlimit --cpu=20 --core=0`` around the
 equivalence engine, and each of the nine proof logs (0, 14, 19, 20, 24, 25,
 26, 93, 100) is empty. The configuration sets ``patience = 4``, which
-multiplies every tool's time-out, and the proofs' CPU limit stayed at 20 s. The survivors' lines of ``mutants.csv`` are in
-the verification plan ("Mutants at the release bars"). Sign-off mutates one
-net of the flattened netlist, so mutant 20 hits one estimate bank
+multiplies every tool's time-out, and the proofs' CPU limit stayed at 20 s. The survivors'
+lines of ``mutants.csv``:
+
+.. code-block:: text
+
+   0,all,survived,,"rtl/first_path.sv:479: 'state_q == INTERPOLATE' stuck at 1, in the logic of u_first_path.fraction_setup"
+   14,all,survived,,"rtl/ring_node.sv:316: '!core_rst_n' stuck at 1, in the logic of u_ring_node.status_changed"
+   19,all,survived,,rtl/clock_gate.sv:9: u_first_path.u_work_gate.enable stuck at 1 at pin ENA of u_first_path.u_work_gate.u_icg
+   20,all,survived,,"rtl/sram_256x64.sv:18: '!rst_n' inverted, in the logic of u_est_buffer.g_bank[0].g_part[0].u_ram.gate_enable"
+   24,all,survived,,"rtl/regfile_64x64.sv:20: u_re_fifo.u_storage.rst_n inverted in '!rst_n', in the logic of u_re_fifo.u_storage.gate_enable"
+   25,all,survived,,"rtl/sram_128x64.sv:18: '!rst_n' inverted, in the logic of u_peer_context.u_param_ram.gate_enable"
+   26,all,survived,,"rtl/sram_256x32.sv:18: u_est_buffer.g_bank[0].g_part[0].u_ram.rst_n inverted in '!rst_n', in the logic of u_delay_profile.u_ram.gate_enable"
+   93,control,survived,,"rtl/first_path.sv:615: bit 5 of the value after 'step_q <= step_q - 6'd1;' stuck at 0 in 'if (reads_done) begin', in the logic of u_first_path.step_q (Yosys's $mux, pin A, bit 5 of 6)"
+   100,control,survived,,"rtl/first_path.sv:79: 'group_generate[position] | (group_propagate[position] & group_generate[low])' stuck at 1, in the logic of u_first_path.above"
+
+Sign-off mutates one net of the flattened netlist, so mutant 20 hits one estimate bank
 (``g_bank[0].g_part[0]``), not all ten 256x64 instances, and mutant 26 names
 the shared core reset net by the estimate bank's alias while the cell it
 changes feeds the profile SRAM's gate.
