@@ -54,7 +54,7 @@ test:
 	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
 	  "bench at the requirements' clocks=$(MAKE) --no-print-directory design-1g && signoff run $(SIGNOFF_1G_CONFIG) --only lock,design,bench --out build/signoff_ci_1g" \
 	  "corner footprint as its script writes it=$(MAKE) --no-print-directory corner-footprint-check" \
-	  "corner outline through placement with its checks=$(MAKE) --no-print-directory OUTLINE=corner check-flow check-floorplan" \
+	  "corner outline through placement with checks and equivalence=$(MAKE) --no-print-directory OUTLINE=corner flow-ci" \
 	  "corner pin sides reject a moved pin=$(MAKE) --no-print-directory OUTLINE=corner check-cases CASES=$(ROOT)/tests/cases/floorplan_pin_side.tcl"
 
 bench:
@@ -468,7 +468,7 @@ idle-power: release-1.3 $(FINAL_LAYOUT).def
 	  > $(BUILD)/idle_power.txt; status=$$?; cat $(BUILD)/idle_power.txt; exit $$status
 
 # Idle power of the strip's and the corner's final layouts, both at the grade's clocks with sign-off's power check
-# on the bench's idle run, then the workload power of both from their sign-off reports
+# on the bench's idle run, then the workload power of the corner from its sign-off report and the strip's recorded
 CORNER_LAYOUT := build/corner/flow/results/asap7/$(DESIGN)/eco/6_final
 .PHONY: idle-power-corner
 idle-power-corner:
@@ -482,7 +482,7 @@ idle-power-corner:
 	python3 $(ROOT)/scripts/idle_power.py --stated-sram 45.0 \
 	  --layout "strip" build/idle_power_strip/report.json design.json \
 	  --layout "corner" build/idle_power_corner/report.json design.json \
-	  --workload-report "strip, grade" build/signoff/$(DESIGN)/report.json \
+	  --workload-recorded "strip, grade" 69.00 0.832 "run r24 (runs/r24-release.rst)" \
 	  --workload-report "corner, grade" build/signoff_corner/report.json \
 	  > $(BUILD)/idle_power_corner.txt; status=$$?; cat $(BUILD)/idle_power_corner.txt; exit $$status
 

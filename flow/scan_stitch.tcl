@@ -223,13 +223,25 @@ foreach band $bands {
 close $chain_file
 
 # scan_en tree: leaf buffers over groups of neighbouring SE pins, driven by one buffer per band. Buffers that
-# placement already put on the net are taken out first. The placer's timing repair can hand an SE pin scan_en
-# through an odd number of inverters, which would hold that flop in shift in functional mode: such a pin joins the
-# new tree like the others, with a warning. Any other pin that reads scan_en inverted stops the flow.
-set scan_en_net [inner_net_of_input [$block findBTerm scan_en]]
+# placement already put on the net are taken out first. The placer's timing repair can make the port's own buffer
+# an inverter, with the inversion undone further down: the port's cell then becomes a buffer, and the tree below
+# is counted from the inverted net it had.
+set scan_en_bterm [$block findBTerm scan_en]
+set scan_en_net [inner_net_of_input $scan_en_bterm]
+set port_inverted 0
+if { $scan_en_net ne [$scan_en_bterm getNet] } {
+  set port_cell [[lindex [$scan_en_net getITerms] 0] getInst]
+  foreach iterm [$scan_en_net getITerms] {
+    if { [$iterm isOutputSignal] } { set port_cell [$iterm getInst] }
+  }
+  if { [regexp {INV} [[$port_cell getMaster] getName]] } {
+    set port_inverted 1
+    utl::warn FLW 935 "scan_en's port cell [$port_cell getName] ([[$port_cell getMaster] getName]) inverts: made a buffer"
+  }
+}
 set sinks {}
 set old_buffers {}
-set nets [list [list $scan_en_net 0]]
+set nets [list [list $scan_en_net $port_inverted]]
 while { [llength $nets] } {
   set nets [lassign $nets entry]
   lassign $entry net inverted
@@ -239,9 +251,6 @@ while { [llength $nets] } {
     if { [is_buffer_or_inverter $inst] } {
       lappend old_buffers $inst
       lappend nets [list [[output_iterm $inst] getNet] [expr { $inverted ^ [regexp {INV} [[$inst getMaster] getName]] }]]
-    } elseif { $inverted && [[$iterm getMTerm] getName] eq "SE" } {
-      utl::warn FLW 935 "[$inst getName] ([[$inst getMaster] getName]) had scan_en inverted at SE from placement's repair"
-      lappend sinks $iterm
     } elseif { $inverted } {
       utl::error FLW 933 "[$inst getName] ([[$inst getMaster] getName]) reads scan_en inverted"
     } else {
@@ -249,6 +258,7 @@ while { [llength $nets] } {
     }
   }
 }
+if { $port_inverted } { $port_cell swapMaster [$db findMaster BUFx4_ASAP7_75t_L] }
 foreach buffer $old_buffers {
   set net [[output_iterm $buffer] getNet]
   odb::dbInst_destroy $buffer
