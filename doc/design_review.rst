@@ -645,8 +645,9 @@ not run yet.
        for every configuration, ``outline_strip.toml`` for the strip and
        ``outline_corner.toml`` (own layout path and bump array, no
        ``[frozen]``) for the corner.
-     - sign-off of all four configurations in the release run (r28); the
-       strip's final DEF after the split equal to release 1.4's (r26)
+     - sign-off of the corner configurations (r27) and of the strip's in the
+       release run (r28); the strip's final DEF after the split equal to
+       release 1.4's (r26, r28)
    * - L2
      - The plan let an RTL or shared-script change move the strip, yet
        asked for its final DEF to equal r24's byte for byte, while the
@@ -676,7 +677,8 @@ not run yet.
      - medium
      - ``moonbow_slr-corner-1g`` signs off the same layout at 1.0 and
        2.0 ns.
-     - ``make signoff-corner`` runs both configurations (r27, r28)
+     - ``make signoff-corner`` runs both configurations; both passed on r27's
+       layout
    * - L5
      - The plan held write-back to 27 cycles "as the locked bench checks",
        but the bench checks no latency, so a longer write-back would pass.

@@ -43,6 +43,157 @@ Release 1.3 was a metal-only change on release 1.2's layout (release run
 r20): ``ID`` version 2 and saturating counters, with M2 to M6 and V1 to V5
 remade.
 
+Release 1.5 for the chip: the corner slot
+-----------------------------------------
+
+Release 1.5 is release 1.4's design laid out a second time for the next
+modem's slot at the south-west corner of the L1 subsystem. It is not released
+yet: the figures below are run r27's layout, which signed off, and the
+current scripts build a layout that has not (run r28), so the views to take
+are those of the release once it is made. Function, registers, clocks, latencies and the port budgets are
+release 1.4's, and the strip's layout stays as released. The corner layout
+is signed off at the grade's clocks (``signoff/moonbow_slr_corner.toml``,
+name ``moonbow_slr-corner``) and at 1.0 ns and 2.0 ns
+(``signoff/moonbow_slr_corner_1g.toml``, ``moonbow_slr-corner-1g``), and
+``make OUTLINE=corner handoff`` writes its views with the same read-backs as
+the strip's.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 266.76 x 133.38 um (35,580 um2, 2.00:1), the core 264.708 x
+129.06 um, with the 15 SRAMs in a south row from the west corner and a north
+row from the east corner. Signals use M2 to M7 and the supplies enter on M9,
+as in the strip. The pins come from ``flow/footprint_corner.def``; North and
+south edges run west to east, west and east edges south to north, and the
+pin order table in the hand-off gives each position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Edge
+     - Pins
+     - Order along the edge
+   * - west
+     - 84
+     - from y 4.0 um, 0.576 um apart: ``rst_smp_n``, ``clk_smp``,
+       ``re_valid``, ``re_ready``, ``re_index[0..15]``, ``re_data[0..47]``
+       (to y 42 um); ``scan_in[0..15]`` spread from y 4 to 127 um, one at
+       each chain band's height, on M4
+   * - north
+     - 407
+     - from x 96.0 um, 1.152 um apart: ``scan_mode``, ``scan_en``,
+       ``rst_fab_n``, ``rst_core_n``, ``clk_fab``, ``clk_core``; from
+       x 110.0 um, 0.384 um apart, the context port (request controls,
+       peer, word, request data, response controls, response data); from
+       x 221.0 um, 0.336 um apart, the result stream (``tvalid``,
+       ``tready``, ``tlast``, ``tdata[0..127]``), on M5
+   * - south
+     - 53
+     - the west half, from x 30.0 um, 0.576 um apart: ``rst_ring_n``,
+       ``clk_ring``, ``ring_in_*`` (valid, write, ack, address, data), on M5
+   * - east
+     - 67
+     - the south half, from y 6.0 um, 0.768 um apart: ``ring_out_*`` (valid,
+       write, ack, address, data, to y 44.4 um); ``scan_out[0..15]`` spread
+       from y 4 to 127 um like the scan inputs, on M4
+
+Clocks
+~~~~~~
+
+The chip's tree for this slot is balanced to the block's own insertion, so
+the corner has no aim tied to release 1.1. Late arrival at the registers
+with the 5% derate, on sign-off's extraction (own clock-tree check, run r27):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Mean at SS (ps)
+     - Latest / skew at SS
+     - Mean at FF (ps)
+     - Latest / skew at FF
+   * - clk_core
+     - 252.7
+     - 258.5 / 42.5
+     - 156.8
+     - 167.5 / 41.1
+   * - clk_fab
+     - 235.0
+     - 242.7 / 40.8
+     - 145.1
+     - 153.1 / 28.2
+   * - clk_smp
+     - 150.8
+     - 152.8 / 9.4
+     - 95.5
+     - 98.1 / 6.9
+   * - clk_ring
+     - 261.8
+     - 265.6 / 22.8
+     - 157.0
+     - 161.1 / 17.3
+
+The skew counts every sink, SRAM pins included. clk_core's registers lie
+within 16.5 ps at SS and 17.3 ps at FF. clk_fab's registers arrive 17.7 ps
+before clk_core's at SS; every path between the two clocks is timed with
+both trees as built, so the chip must feed them edge-aligned at the ports
+and take the two means above as the block's insertion.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets are release 1.4's (see "Port timing" below). The stand-alone
+SDC read back on the netlist and SPEF gives these worst slacks per port
+group in functional mode at the grade's clocks (``make OUTLINE=corner
+handoff``, run r27):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Group
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - ``re_*`` in / out
+     - 4,188.5 / 4,298.0
+     - 63.2 / 185.7
+     - 4,365.0 / 4,434.3
+     - 13.6 / 96.5
+   * - ``fab_*`` in / out
+     - 77.0 / 361.4
+     - 27.6 / 96.2
+     - 301.9 / 446.2
+     - 7.6 / 46.6
+   * - ``ring_*`` in / out
+     - 4,363.5 / 4,799.3
+     - 28.2 / 122.6
+     - 4,743.2 / 4,982.7
+     - 27.6 / 56.3
+
+The worst fabric input is ``fab_res_tready`` into the result queue at SS
+(77.0 ps), and at FF hold ``fab_ctx_req_data[30]`` (7.6 ps).
+
+Power and IR
+~~~~~~~~~~~~
+
+The grid is the strip's, and the static drop is fed at a proposed bump
+array of 45 points per rail: one bump per rail every 51.2 um in three
+staggered rows at y 22, 66 and 110 um, VDD at x 20.2 + 51.2k um in the
+first and third rows and 45.8 + 51.2k um in the second, VSS 22.4 um east of
+VDD in the first and third rows and 28.8 um west in the second (15 bumps a
+rail, the strip's density), with three feed points along the M9 strap under
+each bump (``signoff/outline_corner.toml``). The drop is 1.13% on VDD and
+1.39% on VSS at 0.832 ns (1.10% and 1.35% at 1.0 ns), worst at the RE FIFO's
+register file in the south-west corner, as in the strip. Power on the
+workload at TT is 68.6 mW at 0.832 ns and 65.3 mW at 1.0 ns (strip 69.0 and
+65.7 mW); idle power was not measured for the corner. These figures rest on
+typical-only SRAM views and are estimates.
+
 Hand-off views
 --------------
 

@@ -8,7 +8,60 @@ finds the first path and its phase, and updates a per-peer Kalman filter
 that resolves the carrier-cycle ambiguity and fuses the phase with the
 round-trip delay. It is one flat ASAP7 block, a 392.85 x 90.72 um strip with
 about 54,800 placed cells and 15 SRAM macros, at 1.0 GHz and, from release
-1.4, in a speed grade at 1.2 GHz.
+1.4, in a speed grade at 1.2 GHz. From release 1.5 the same design has a
+second layout, a 266.76 x 133.38 um corner outline.
+
+Release 1.5
+-----------
+
+Release 1.5 lays release 1.4's design out a second time, for the next
+modem's slot at the south-west corner of the L1 subsystem. It is not
+released yet: the corner has no signed-off layout at the current commit
+(runs r27 and r28).
+The RTL, function, clocks, latencies and locked top-level bench are release
+1.4's; no RTL changed. The strip's layout stays as released and rebuilds
+byte for byte.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The next modem has no strip between the demodulator and the L1 subsystem.
+The corner outline is 2:1 under the same area goal, with the RE input on the
+west edge, the fabric port and the core and fabric clocks on the north edge,
+the ring in on the south edge's west half and out on the east edge's south
+half. The scan inputs and outputs sit on the west and east edges at the
+heights of their chains' bands. The macro rows of the strip fit it: the
+estimate SRAMs along the south edge next to the RE FIFO, the peer-state,
+parameter and result-queue SRAMs along the north edge under the fabric
+pins. The lanes stand in one band above the estimate SRAMs.
+
+The shared scripts take the outline from the variant's settings
+(``flow/outline_strip.mk``, ``flow/outline_corner.mk``), and the sign-off
+settings are split into a shared part and one part per outline. The corner's
+chip tree is balanced to the block, so its clock trees have no insertion aim,
+and its tree buffers may take a delay buffer ahead, which held clk_core's
+register spread to 16.5 ps at SS against 20 ps.
+
+The mutant check at the release bars is open under a ``tool:`` row of
+``signoff/pending`` in every configuration: the four SRAM gate survivors
+change only an idle macro's clock pin, which sign-off's help sets aside but
+its run did not, and the other survivors' proofs stop at its 20 s CPU limit.
+A second extra bench catches control mutant 100, and a proof shows that
+control mutant 93 changes nothing.
+
+Status
+~~~~~~
+
+Run r27's corner layout gave SIGNOFF PASS in both corner configurations, at
+0.832 ns (``moonbow_slr-corner``, setup +30.5 ps at SS) and at 1.0 ns
+(``moonbow_slr-corner-1g``), with hold +5.0 ps at FF in both modes, static
+IR 1.13% on VDD and 1.39% on VSS and 68.6 mW on the workload at TT (69.0 mW
+in the strip); its own checks, equivalence and hand-off passed. That layout
+stood its north macros 12 nm beyond the core edge. The layout built by the
+scripts that mend it stops in the ECO's clock round, on SRAM clock pins up to
+22 ps late (run r28), so release 1.5 waits for that. The strip's two
+configurations gave SIGNOFF PASS again in the release run, with its final
+DEF equal to release 1.4's.
 
 Release 1.4
 -----------

@@ -950,33 +950,12 @@ and 56.4% at the end. The footprint (``flow/footprint_corner.def``) is
 written from the top module's ports by ``scripts/corner_footprint.py``, and
 ``flow/outline_corner.mk`` holds what the scripts take from the outline.
 
-.. list-table:: Pins by edge, corner outline
-   :header-rows: 1
-   :widths: 18 10 72
-
-   * - Edge
-     - Pins
-     - Order along the edge, on M4 (west, east) or M5 (north, south)
-   * - west
-     - 84
-     - from y 4 um: ``rst_smp_n``, ``clk_smp``, ``re_valid``, ``re_ready``,
-       ``re_index[0..15]``, ``re_data[0..47]``, 0.576 um apart; the 16
-       ``scan_in`` spread over the whole edge
-   * - north
-     - 407
-     - from x 96 um: ``scan_mode``, ``scan_en``, ``rst_fab_n``,
-       ``rst_core_n``, ``clk_fab``, ``clk_core``; from x 110 um the context
-       port (request controls, peer, word, request data, response controls,
-       response data); from x 221 um the result stream (``tvalid``,
-       ``tready``, ``tlast``, ``tdata[0..127]``)
-   * - south, west half
-     - 53
-     - from x 30 um: ``rst_ring_n``, ``clk_ring``, ``ring_in_*`` (valid,
-       write, ack, address, data)
-   * - east
-     - 67
-     - ``ring_out_*`` from y 6 um, in the south half; the 16 ``scan_out``
-       spread over the whole edge
+The integration notes give the pins by edge. The RE input, clk_smp and
+rst_smp_n are on the west edge beside the FIFO's register file, the fabric
+port with the core and fabric clocks and resets on the north edge over the
+north macro row, the ring input with clk_ring and rst_ring_n on the south
+edge's west half, and the ring output on the east edge's south half. Each
+bus keeps its bit order along its edge.
 
 The chains are stitched in 16 bands of equal flop count from south to
 north, and chain k runs west to east through band k. The scan inputs on the

@@ -657,6 +657,29 @@ cycle, which the locked bench may not look for inside the design. Without
 ``--release`` the row's check passes, and sign-off prints a note for the
 row instead of a failure.
 
+Release 1.5
+-----------
+
+Release 1.5 changes no RTL and no bench. The corner outline's two
+configurations include the same shared settings, so they run the same
+design bench, both extra benches, coverage and mutants as the strip's, on
+the corner's own synthesized, routed and final netlists. In run r27 both
+passed the bench at their clocks (``occasion_cycles`` 26,112, so 208,896
+lane-cycles an occasion), 100% of lines and branches, and 29 of 30 and 19
+of 20 mutants with the extra benches (23 of 30 and 18 of 20 by the design's
+own runs, under the ``tool:`` row above at the release bars).
+
+The Kalman unit's assertions on the literal 2 and 32 ran in every RTL bench
+run. ``make writeback-latency`` measures the write-back with a monitor bound
+into the Kalman unit: 27 cycles after the context read for all 4 updates of
+``workload`` and all 20 of ``context``. Its own verdict (32 cycles at most,
+and at least one update) was not seen to fail on a bad input; the
+assertion is the check.
+
+CI runs the corner through placement with its checks and equivalence, its
+early sign-off, the corner footprint's check against its script and the
+pin-side check's bad case in the corner's rules.
+
 Not checked
 -----------
 

@@ -140,10 +140,10 @@ location to its pin grid (48 nm), and the corner's core top, 131.22 um, is
 off that grid, so each north macro stood 12 nm above the core edge, inside
 the die. Sign-off's macro and placement checks had passed it. The north
 macros now step down a track until they fit. With that placement the
-timing-driven global placement rebuffered ``scan_en`` through inverters and
-left several SE pins inverted, which the stitch's own check stopped on; the
-stitch now rebuilds the tree for those pins too (tools/README.rst). Both
-changes move the corner's layout, so the release run r28 built it again and
-its figures replace these in the documents. The strip does not take either
+timing-driven global placement made ``scan_en``'s port buffer an inverter,
+and the stitch's own parity check stopped on the SE pins behind it. How
+that was first mended wrongly and then right is in run r28. Both changes
+move the corner's layout, so the release run r28 built it again and its
+figures replace these in the documents. The strip does not take either
 path. The same CI run also found the first-path bench reading its entry from
 the settings file's old name.

@@ -248,3 +248,44 @@ a record beside this file.
      - 0
      - 8,074
      - 59,855
+   * - `r25 <r25-mutants-at-release-bars.rst>`_
+     - release 1.4's sources, sign-off with the release bars (mutants
+       read) and the macro pin probe; no layout
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r26 <r26-corner-first-pass.rst>`_
+     - the corner outline's first placement and full pass; sign-off at
+       0.832 and 1.0 ns, own checks (register spread missed)
+     - +36.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 8,036
+     - 54,339 cells (sign-off's count, without taps and macros)
+   * - `r27 <r27-corner-register-spread.rst>`_
+     - the corner with early tree buffers delayed; sign-off passes at both
+       clock sets, own checks 7 of 7, hand-off
+     - +30.5 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 8,048
+     - 59,847
+   * - `r28 <r28-release-attempt.rst>`_
+     - release run of release 1.5: the strip signed off again; the corner's
+       sign-off failed on the scan enable, and after the stitch's fix its
+       clock round stopped
+     - strip +38.6 (sign-off); corner not timed
+     - 0
+     - strip +5.0 (sign-off)
+     - 0
+     - 0
+     - 8,074 (strip)
+     - 59,855 (strip)

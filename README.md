@@ -11,9 +11,11 @@ grade: clk_core at 1.202 GHz (0.832 ns) and clk_fab at 601 MHz, signed off
 at 1.0 GHz and 500 MHz as well. Release 1.5 lays the same design out a second
 time, in a 2:1 corner outline for the next modem.
 
-![Final layout of the corner outline by unit, SRAMs labeled (release 1.5, run r28; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
+![Final layout of the corner outline by unit, SRAMs labeled (run r27; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
 
-The block is signed off at release 1.5 in both outlines. In release run r28, from a clean clone with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`), with `[frozen]` at 0 changes against release 1.3's footprint. `make signoff-corner` built the corner outline from scratch and gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), both modes at SS, TT and FF. The own checks passed and the final netlists are EQUIVALENT to the RTL in both outlines. With the release bars (`--release`) every configuration leaves one check open, mutants, under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending` (see "Release 1.5"); that is the only row there.
+The block is signed off at release 1.4 in the strip. In release run r28, from a clean clone with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`, 30 passed) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`, 30 passed), with `[frozen]` at 0 changes against release 1.3's footprint, the own checks 7 of 7 and the final netlist EQUIVALENT. With the release bars (`--release`) the mutant check stays open under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the only row there (see "Release 1.5").
+
+Release 1.5, the corner outline, is not released. Its layout of run r27 gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), passed the own checks, equivalence and hand-off, but stood its north macros 12 nm beyond the core edge. The scripts that mend that build a layout whose clock round stops on SRAM clock pins up to 22 ps late (run r28); `make OUTLINE=corner eco` therefore stops there, and the corner has no signed-off layout at this commit (see "Release 1.5").
 
 ## Targets and results
 
@@ -45,28 +47,29 @@ clk_fab at 1.664 ns; port budgets keep their values in nanoseconds.
 The strip's figures are release 1.4's (run r24); release run r28 rebuilt the
 same final DEF and signed it off again.
 
-The corner outline (release 1.5) has the same targets but its footprint's,
-with the clk_core register spread held to 20 ps at SS and the mean insertion
-reported for the chip's new tree:
+The corner outline has the same targets but its footprint's, with the
+clk_core register spread held to 20 ps at SS and the mean insertion reported
+for the chip's new tree. The figures are run r27's layout, which the current
+scripts no longer build (see "Release 1.5"):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | as the strip | grade: func SS +30.5 ps worst (clk_core), TT +224.3, FF +301.9; at 1.0 ns: SS +198.5, TT +377.5, FF +400.6; shift SS +4,372 ps; TNS 0 | r28 sign-off |
-| Hold | SS and FF, both modes | func SS +11.4 ps, FF +5.0 ps; shift SS +11.4 ps, FF +5.0 ps (both configurations) | r28 sign-off |
-| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r28 own checks |
-| Hold buffers | under 10% of cell area, per clock | 4.79% in all: clk_core 2.94%, clk_fab 0.31%, clk_ring 0.69%; SRAM inputs on clk_core 0.43%, clk_fab 0.20%, clk_smp 0.22% | r28 own checks |
-| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 42.5 ps at SS and 41.1 ps at FF over all sinks, latest 258.5 and 167.5 ps; clk_fab 40.8 and 28.2 ps, latest 242.7 and 153.1 ps | r28 own checks |
-| Register spread | clk_core at most 20 ps at SS | 16.5 ps at SS, 17.3 ps at FF | r28 own checks |
-| Mean insertion, reported | for the chip's tree of the slot | clk_core 252.7 / 156.8 ps at SS / FF, clk_fab 235.0 / 145.1 ps | r28 own checks |
-| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.4% at the floorplan (56.5% final); hand-off LEF pins (611) and pin order equal to `flow/footprint_corner.def` | r28 sign-off, own checks, hand-off |
-| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles (assertions on 2 and 32; `make writeback-latency`) | r28 sign-off (bench) |
-| Vt mix | SLVT at most 35% | 3.0% (1,619 of 53,535) | r28 own checks |
-| Scan | 16 chains within 10% | 535 to 536 flops, all 16 shifted in simulation | r28 own checks |
-| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed corner bump array (estimate; 1.10% and 1.35% at 1.0 GHz) | r28 sign-off |
-| Spare cells | about 1.5%, all free | 1.62% in 55 islands | r28 flow |
-| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r28 sign-off |
-| Power | against the strip | 68.6 mW at TT on the workload at 0.832 ns (strip 69.0), 65.3 mW at 1.0 ns (65.7); idle: see "Release 1.5" (estimates) | r28 sign-off, idle power |
-| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 23 of 30 by the design's own runs, under the `tool:` row | r28 sign-off |
+| Setup | as the strip | grade: func SS +30.5 ps worst (clk_core), TT +224.3, FF +301.9; at 1.0 ns: SS +198.5, TT +377.5, FF +400.6; shift SS +4,372 ps; TNS 0 | r27 sign-off |
+| Hold | SS and FF, both modes | func SS +11.4 ps, FF +5.0 ps; shift SS +11.4 ps, FF +5.0 ps (both configurations) | r27 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r27 own checks |
+| Hold buffers | under 10% of cell area, per clock | 4.79% in all: clk_core 2.94%, clk_fab 0.31%, clk_ring 0.69%; SRAM inputs on clk_core 0.43%, clk_fab 0.20%, clk_smp 0.22% | r27 own checks |
+| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 42.5 ps at SS and 41.1 ps at FF over all sinks, latest 258.5 and 167.5 ps; clk_fab 40.8 and 28.2 ps, latest 242.7 and 153.1 ps | r27 own checks |
+| Register spread | clk_core at most 20 ps at SS | 16.5 ps at SS, 17.3 ps at FF | r27 own checks |
+| Mean insertion, reported | for the chip's tree of the slot | clk_core 252.7 / 156.8 ps at SS / FF, clk_fab 235.0 / 145.1 ps | r27 own checks |
+| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.4% at the floorplan (56.5% final); hand-off LEF pins (611) and pin order equal to `flow/footprint_corner.def` | r27 sign-off, own checks, hand-off |
+| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles (assertions on 2 and 32; `make writeback-latency`) | r27 sign-off (bench) |
+| Vt mix | SLVT at most 35% | 3.0% (1,619 of 53,535) | r27 own checks |
+| Scan | 16 chains within 10% | 535 to 536 flops, all 16 shifted in simulation | r27 own checks |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed corner bump array (estimate; 1.10% and 1.35% at 1.0 GHz) | r27 sign-off |
+| Spare cells | about 1.5%, all free | 1.62% in 55 islands | r27 flow |
+| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r27 sign-off |
+| Power | against the strip | 68.6 mW at TT on the workload at 0.832 ns (strip 69.0), 65.3 mW at 1.0 ns (65.7); idle not measured (estimates) | r27 sign-off |
+| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 23 of 30 by the design's own runs, under the `tool:` row | r27 sign-off |
 
 The SRAM macros have typical-only timing views, so every figure that rests
 on their paths carries the 10% derate and is an estimate, as are the power
@@ -76,22 +79,37 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.5
 
-Release 1.5 is the commit whose message says so. It lays release 1.4's
-design, with no RTL change, out a second time for the next modem's slot at
-the south-west corner of the L1 subsystem: a 2:1 outline of 266.76 x
-133.38 um with the RE input on the west edge, the fabric port and the core
-and fabric clocks on the north edge, the ring in on the south edge's west
-half and out on the east edge's south half (pins by edge and the bump
-proposal in the integration notes). The shared flow scripts take the
-outline from `flow/outline_strip.mk` or `flow/outline_corner.mk`
-(`make OUTLINE=corner ...`), and the strip's layout rebuilds byte for byte
-(sha256 `5020a884...` in releases 1.4 and 1.5). The corner has two sign-off
-configurations, `signoff/moonbow_slr_corner.toml` (`moonbow_slr-corner`, the
-grade's clocks, goal `period_ns` at most 0.832) and
-`signoff/moonbow_slr_corner_1g.toml` (`moonbow_slr-corner-1g`, 1.0 and
-2.0 ns), which include the locked limits, the shared settings and the
-corner's own layout path and bump array, with no `[frozen]` table. Runs r26
-and r27 placed, routed and closed it; r28 is the release run.
+Release 1.5 lays release 1.4's design, with no RTL change, out a second
+time for the next modem's slot at the south-west corner of the L1
+subsystem: a 2:1 outline of 266.76 x 133.38 um with the RE input on the west
+edge, the fabric port and the core and fabric clocks on the north edge, the
+ring in on the south edge's west half and out on the east edge's south half
+(pins by edge and the bump proposal in the integration notes). The shared
+flow scripts take the outline from `flow/outline_strip.mk` or
+`flow/outline_corner.mk` (`make OUTLINE=corner ...`), and the strip's layout
+rebuilds byte for byte (sha256 `5020a884...` in release 1.4 and after every
+change here). The corner has two sign-off configurations,
+`signoff/moonbow_slr_corner.toml` (`moonbow_slr-corner`, the grade's clocks,
+goal `period_ns` at most 0.832) and `signoff/moonbow_slr_corner_1g.toml`
+(`moonbow_slr-corner-1g`, 1.0 and 2.0 ns), which include the locked limits,
+the shared settings and the corner's own layout path and bump array, with
+no `[frozen]` table.
+
+Where it stands: run r26 placed and routed the corner and met every target
+but the register spread (27.8 ps); run r27 held the spread to 16.5 ps and
+passed sign-off in both corner configurations, the own checks, equivalence
+and the hand-off. CI then found r27's north macros 12 nm beyond the core
+edge. Mending that moved the placement, which showed a flaw in the scan
+stitch (an inverting port cell on `scan_en`); the release run r28's corner
+sign-off failed on it and the stitch is mended (the placed netlist is
+EQUIVALENT again). The corner flow of r28 then stopped in the clock round:
+the register trees came out 18 ps (clk_core) and 49 ps (clk_fab) shorter
+than r27's, and the SRAM tree to the south-west estimate banks could not
+lead them. Holding the register trees to r27's means with the strip's
+insertion chain was tried and the clock round still stopped (the profile
+SRAM's pin 12 ps off its aim), so that change was not kept. The corner is not
+released: its clock round is the next work, then `make signoff-corner`, its
+`--release` runs and its hand-off at one commit.
 
 With `--release`, every configuration leaves one check open: mutants, where
 the design's own runs catch 23 of 30 against a bar of 26 and the row
@@ -108,7 +126,7 @@ the block's ports, and `make first-path-proof` shows that mutant 93 changes
 nothing; at a release only the design's own runs count, so both stay
 survivors there.
 
-RELEASE_RUN_PARAGRAPH
+The release run r28 (commit a1d0542, clean clone, empty HOME): `.ci/run` 13 of 13 passed in 23 min 30 s under the run's load; `make signoff` (strip) 42 min 11 s, SIGNOFF PASS in both strip configurations, own checks 7 of 7, footprint equal, EQUIVALENT; `make signoff-corner` 36 min 37 s, SIGNOFF FAIL in both corner configurations (the scan enable, above). `make handoff` (strip) passed 8 of 8 afterwards on the same clone. A second clone at eeea7c4 rebuilt the strip to the same DEF, passed `.ci/run` 13 of 13, and stopped in the corner's clock round.
 
 ## Release 1.4
 
