@@ -282,7 +282,7 @@ CTS_ODB    := $(ORFS_RESULTS)/4_cts.odb
 GRT_ODB    := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_ODB := $(ORFS_RESULTS)/5_route.odb
 FINAL_GDS  := $(ORFS_RESULTS)/6_final.gds
-LAYOUT_HOOKS := $(addprefix $(ROOT)/flow/,config.mk clock_lib.tcl cts.tcl cts_finish.tcl)
+LAYOUT_HOOKS := $(addprefix $(ROOT)/flow/,config.mk outline_$(OUTLINE).mk clock_lib.tcl cts.tcl cts_finish.tcl)
 
 .PHONY: cts grt route final eco signoff
 cts: $(CTS_ODB)
@@ -348,6 +348,13 @@ $(ECO_GDS): $(FINAL_GDS) $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_eco.tcl $(FUNC_
 # Release 1.3's layout, rebuilt at its commit
 include $(ROOT)/eco/release_1_3.mk
 
+# SRAM clock branches of a saved stage (default the clock tree), on placement estimates
+SRAM_TREE_ODB ?= $(CTS_ODB)
+.PHONY: sram-tree-report
+sram-tree-report:
+	$(ORFS_LAYOUT) MOONBOW_REPORT_ODB=$(abspath $(SRAM_TREE_ODB)) run RUN_SCRIPT=$(ROOT)/flow/sram_tree_report.tcl \
+	  RUN_LOG_NAME_STEM=sram_tree_$(notdir $(basename $(SRAM_TREE_ODB)))
+
 # Picture of the routed design, after the ECO
 ROUTED_PICTURE := $(FLOW_BUILD)/$(DESIGN).routed.png
 .PHONY: routed-picture
@@ -382,6 +389,13 @@ $(EXTRACTED_SPEF): $(FINAL_LAYOUT).def $(ROOT)/flow/handoff_spef.tcl
 	  $(VIEW_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/handoff_spef.tcl > $(EXTRACTED_DIR)/spef.log 2>&1 \
 	  || (tail -5 $(EXTRACTED_DIR)/spef.log; exit 1)
 	@test -s $(EXTRACTED_SPEF) || (echo "FAIL no SPEF in $(EXTRACTED_DIR)"; exit 1)
+
+# How far the register trees can move earlier before the clock round stops on an SRAM pin, on the final layout
+.PHONY: sram-clock-margin
+sram-clock-margin: $(EXTRACTED_SPEF)
+	$(ORFS_LAYOUT) MOONBOW_REPORT_ODB=$(abspath $(FINAL_LAYOUT)).odb MOONBOW_REPORT_SPEF=$(abspath $(EXTRACTED_SPEF)) \
+	  run RUN_SCRIPT=$(ROOT)/flow/sram_clock_margin.tcl RUN_LOG_NAME_STEM=sram_clock_margin
+	@grep -A24 '^SRAM clock margins' $(ORFS_LOGS)/sram_clock_margin.log
 
 # Routed wire length of the estimate read, the estimate broadcast, the fabric port and its SRAMs' pins in the final layout
 NET_LENGTHS := $(FLOW_BUILD)/$(DESIGN).net_lengths.txt

@@ -135,7 +135,7 @@ foreach entry $sram_pins {
   set arrival [expr { $arrival + $pin_offset }]
   utl::info FLW 953 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f (launch mean %.1f)" \
     $label $delays [[$driver getMaster] getName] $arrival $aim $launch_mean]
-  lappend results [list $label $arrival $aim]
+  lappend results [list $label $arrival $aim $launch_mean [branch_delay_count $driver $name]]
 }
 check_sram_clocks $results $tolerance 1
 
@@ -188,3 +188,4 @@ foreach scene $scenes {
 report_tree "after the clock round"
 report_sram_clocks "after the clock round"
 report_slack_by_clock "after the clock round"
+report_sram_tree "after the clock round"

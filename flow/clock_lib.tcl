@@ -277,6 +277,49 @@ proc report_sram_clocks { title } {
   }
 }
 
+# Each SRAM clock pin's branch from the port: the cells up to it with their arrivals at SS (ps), and the Manhattan
+# wire length from the port through them (um)
+proc report_sram_tree { title } {
+  puts "SRAM clock branches, $title:"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_macro $inst] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } { continue }
+      set stages {}
+      lassign [$iterm getAvgXY] ok last_x last_y
+      set length 0
+      set net [$iterm getNet]
+      for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+        set bterms [$net getBTerms]
+        if { [llength $bterms] } {
+          lassign [[lindex $bterms 0] getFirstPinLocation] ok x y
+          set length [expr { $length + abs($x - $last_x) + abs($y - $last_y) }]
+          lappend stages [[lindex $bterms 0] getName]
+          break
+        }
+        set driver [driver_iterm $net]
+        if { $driver eq "NULL" } { break }
+        set cell [$driver getInst]
+        lassign [$cell getLocation] x y
+        set length [expr { $length + abs($x - $last_x) + abs($y - $last_y) }]
+        set last_x $x
+        set last_y $y
+        set arrival [rise_arrival [sta_pin $driver] slow]
+        lappend stages [format "%s %s %s" [$cell getName] [regsub {_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] {}] \
+          [expr { $arrival eq "" ? "-" : [format %.1f $arrival] }]]
+        set input [$cell findITerm CLK]
+        if { $input eq "NULL" } { set input [$cell findITerm A] }
+        if { $input eq "NULL" } { break }
+        set net [$input getNet]
+      }
+      set arrival [late_arrival [sta_pin $iterm] slow]
+      puts [format "  %s/%s: %.1f ps, %.1f um from the port" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr { $arrival eq "" ? 0.0 : $arrival }] [ord::dbu_to_microns $length]]
+      foreach stage [lreverse $stages] { puts "    $stage" }
+    }
+  }
+}
+
 # SRAM tree of a clock: a root buffer beside the first buffer on the port's net, a spine to one buffer for each
 # group of drivers within the given span along x (a group of one hangs on the spine), and the drivers
 proc sram_tree { port_net name drivers span } {
@@ -335,6 +378,143 @@ proc sram_tree { port_net name drivers span } {
     incr index
   }
   utl::info FLW 950 "$name: root on [$port_net getName], $index groups for [llength $drivers] SRAM clock pins"
+}
+
+# A point (dbu) moved out of any macro and its keep-out, to the nearest free edge: {x y}
+proc clear_of_macros { x y } {
+  lassign $::env(MOONBOW_MACRO_HALO) halo_x halo_y
+  set halo_x [ord::microns_to_dbu $halo_x]
+  set halo_y [ord::microns_to_dbu $halo_y]
+  lassign [box_dbu [[ord::get_db_block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_macro $inst] } { continue }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $halo_x }]
+    set x1 [expr { [$box xMax] + $halo_x }]
+    set y0 [expr { [$box yMin] - $halo_y }]
+    set y1 [expr { [$box yMax] + $halo_y }]
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } { continue }
+    set moves {}
+    if { $x0 > $core_x0 } { lappend moves [list [expr { $x - $x0 }] $x0 $y] }
+    if { $x1 < $core_x1 } { lappend moves [list [expr { $x1 - $x }] $x1 $y] }
+    if { $y0 > $core_y0 } { lappend moves [list [expr { $y - $y0 }] $x $y0] }
+    if { $y1 < $core_y1 } { lappend moves [list [expr { $y1 - $y }] $x $y1] }
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc box_dbu { box } {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# SRAM tree of a clock for macros on both long edges: the drivers are split into the south and north rows at the
+# core's mid-height, and each row is grouped along x within the given span, so no group takes both rows. A root
+# buffer beside the port's first buffer drives one trunk to each group's buffer (a group within 20 um: to its
+# drivers).
+# A trunk runs upright from the root to the group's row, then along it, with a repeater at every spacing (um) of
+# its length, placed evenly on that path and clear of the macros.
+proc sram_tree_by_row { port_net name drivers span spacing { compact 20.0 } } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set first ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] } { set first [$iterm getInst] }
+  }
+  set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] ${name}_root]
+  set spine [odb::dbNet_create $block ${name}_spine]
+  if { $first eq "" } {
+    lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] ok root_x root_y
+  } else {
+    lassign [$first getLocation] root_x root_y
+  }
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $spine
+
+  # Rows, then groups along each row
+  lassign [box_dbu [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+  set middle [expr { ($core_y0 + $core_y1) / 2 }]
+  set groups {}
+  foreach row { south north } {
+    set members [lmap driver $drivers {
+      set south [expr { [lindex [$driver getLocation] 1] < $middle }]
+      if { $south == ($row eq "south") } { set driver } else { continue }
+    }]
+    set sorted [lsort -command { apply { { a b } { expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] } } } } $members]
+    set group {}
+    foreach driver $sorted {
+      set driver_x [lindex [$driver getLocation] 0]
+      if { [llength $group] && [ord::dbu_to_microns [expr { $driver_x - [lindex [[lindex $group 0] getLocation] 0] }]] > $span } {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $driver
+    }
+    if { [llength $group] } { lappend groups $group }
+  }
+
+  set index 0
+  set repeaters 0
+  foreach group $groups {
+    # The group's end of its trunk. A group whose drivers lie within a few microns of each other (the two
+    # result-queue SRAMs) hangs on the trunk itself, since a group buffer there only adds a stage.
+    set sum_x 0
+    set sum_y 0
+    set xs {}
+    foreach driver $group {
+      lassign [$driver getLocation] driver_x driver_y
+      incr sum_x $driver_x
+      incr sum_y $driver_y
+      lappend xs $driver_x
+    }
+    set end_x [expr { $sum_x / [llength $group] }]
+    set end_y [expr { $sum_y / [llength $group] }]
+    set extent [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]]
+    if { $extent <= $compact } {
+      set ends [lmap driver $group { $driver findITerm A }]
+    } else {
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${name}_group_$index]
+      set group_net [odb::dbNet_create $block ${name}_group_${index}_clock]
+      $buffer setLocation $end_x $end_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $group_net
+      foreach driver $group { [$driver findITerm A] connect $group_net }
+      set ends [list [$buffer findITerm A]]
+    }
+
+    # Repeaters on the trunk: upright from the root, then along the row
+    set upright [expr { abs($end_y - $root_y) }]
+    set along [expr { abs($end_x - $root_x) }]
+    set length [ord::dbu_to_microns [expr { $upright + $along }]]
+    set stages [expr { max(int(ceil($length / $spacing)) - 1, 0) }]
+    set net $spine
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set step [expr { ($upright + $along) * $stage / ($stages + 1) }]
+      if { $step <= $upright } {
+        set x $root_x
+        set y [expr { $root_y + ($end_y > $root_y ? $step : -$step) }]
+      } else {
+        set x [expr { $root_x + ($end_x > $root_x ? $step - $upright : $upright - $step) }]
+        set y $end_y
+      }
+      lassign [clear_of_macros $x $y] x y
+      set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_trunk_${index}_$stage]
+      set trunk_net [odb::dbNet_create $block ${name}_trunk_${index}_$stage]
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $trunk_net
+      set net $trunk_net
+      incr repeaters
+    }
+    foreach end $ends { $end connect $net }
+    utl::info FLW 952 [format "%s: trunk %d, %.1f um to %d SRAM clock pins, %d repeaters" $name $index $length \
+      [llength $group] $stages]
+    incr index
+  }
+  utl::info FLW 950 "$name: root on [$port_net getName], $index trunks by row for [llength $drivers] SRAM clock pins, $repeaters repeaters"
 }
 
 # Delay buffers ahead of an SRAM clock driver, then the driver's size nearest the aim. The count that brings the pin
@@ -491,17 +671,36 @@ proc tune_sram_clocks { clocks lead skew_limit tolerance parasitics } {
       set label [$inst getName]/[[$clock_pin getMTerm] getName]
       utl::info FLW 951 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f (launch mean %.1f)" \
         $label $delays [[$driver getMaster] getName] $arrival $target [lindex $aim 1]]
-      lappend result [list $label $arrival $target]
+      lappend result [list $label $arrival $target [lindex $aim 1] [branch_delay_count $driver $name]]
     }
   }
   return $result
 }
 
-# The SRAM lead check: a pin off its aim by more than the tolerance stops the flow where stop is 1
+# Delay buffers in an SRAM clock branch, ahead of its driver
+proc branch_delay_count { driver name } {
+  set count 0
+  set upstream [driver_iterm [[$driver findITerm A] getNet]]
+  while { $upstream ne "NULL" && [string match ${name}_clock_delay* [[$upstream getInst] getName]] } {
+    incr count
+    set upstream [driver_iterm [[[$upstream getInst] findITerm A] getNet]]
+  }
+  return $count
+}
+
+# The SRAM lead check: a pin off its aim by more than the tolerance stops the flow where stop is 1. A pin that comes
+# late with no delay buffer left is on its fastest branch, and it stands if it still leads the mean of its launching
+# registers by the lead floor (specification, "Skew budget"): {pin arrival aim launch-mean delay-buffers} each.
 proc check_sram_clocks { results tolerance stop } {
   foreach entry $results {
-    lassign $entry label arrival target
+    lassign $entry label arrival target launch delays
     if { abs($arrival - $target) <= $tolerance } { continue }
+    set floor $::env(MOONBOW_SRAM_CLOCK_LEAD_FLOOR)
+    if { $arrival > $target && $delays eq "0" && $launch - $arrival >= $floor } {
+      utl::warn FLW 948 [format "%s on its fastest branch, %.1f ps late on its aim: lead %.1f ps, floor %.0f" \
+        $label [expr { $arrival - $target }] [expr { $launch - $arrival }] $floor]
+      continue
+    }
     set message [format "%s clocked %.1f ps off its aim (tolerance %.0f)" $label [expr { $arrival - $target }] $tolerance]
     if { $stop } { utl::error FLW 947 $message }
     utl::warn FLW 947 $message

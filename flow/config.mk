@@ -74,6 +74,9 @@ export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASA
   -root_buf BUFx24_ASAP7_75t_L -max_skew 50 -max_slew 70
 export MOONBOW_SRAM_CLOCK_LEAD = 35
 export MOONBOW_SRAM_CLOCK_TOLERANCE = 10
+# A pin that stays late on its fastest branch stands while it leads its launching registers by this much: the share
+# of the lead that the 5% OCV takes at FF (specification, "Skew budget")
+export MOONBOW_SRAM_CLOCK_LEAD_FLOOR = 15
 export MOONBOW_CLOCK_SKEW_LIMIT = 80
 # Clock pin slew at SS above which a register moves to a nearer leaf: sign-off's 60 ps at TT reads about 1.15 times
 # more at SS here, so 65 ps at SS keeps about 3 ps of margin at TT

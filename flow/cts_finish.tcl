@@ -81,9 +81,14 @@ foreach entry $::sram_clock_pins {
   lappend branches [list $inst $clock_pin $root_port $driver $name]
 }
 
-# Spines
+# Spines or trunks, as the outline's settings say
+set grouping $::env(MOONBOW_SRAM_TREE)
 dict for { root_port drivers } $drivers_by_port {
-  sram_tree [dict get $root_nets $root_port] ${root_port}_sram $drivers 80.0
+  if { $grouping eq "by_row" } {
+    sram_tree_by_row [dict get $root_nets $root_port] ${root_port}_sram $drivers 80.0 $::env(MOONBOW_SRAM_TRUNK_SPACING)
+  } else {
+    sram_tree [dict get $root_nets $root_port] ${root_port}_sram $drivers 80.0
+  }
 }
 estimate_parasitics -placement
 
@@ -100,10 +105,10 @@ foreach branch $branches {
   lassign [tune_branch $driver $clock_pin $target $tolerance $name {estimate_parasitics -placement}] delays arrival
 
   # A pin at the far end of its group can come late through the group's buffer, with no delay buffer to take
-  # out: it moves to the spine.
+  # out: it moves to the spine. Trunks by row have no spine that reaches the groups.
   set spine [$block findNet ${root_port}_sram_spine]
   set input [$driver findITerm A]
-  if { $arrival > $target + $tolerance && $spine ne "NULL" && [[$input getNet] getName] ne [$spine getName] } {
+  if { $grouping ne "by_row" && $arrival > $target + $tolerance && $spine ne "NULL" && [[$input getNet] getName] ne [$spine getName] } {
     $input disconnect
     $input connect $spine
     estimate_parasitics -placement
@@ -112,7 +117,9 @@ foreach branch $branches {
   }
   utl::info FLW 942 [format "%s: %d delay buffers, %s driver, %.1f ps against an aim of %.1f (%d launching registers, mean %.1f)" \
     $pin_label $delays [[$driver getMaster] getName] $arrival $target $launching $mean]
-  if { $root_port in $balanced_clocks } { lappend sram_results [list $pin_label $arrival $target] }
+  if { $root_port in $balanced_clocks } {
+    lappend sram_results [list $pin_label $arrival $target $mean [branch_delay_count $driver $name]]
+  }
 }
 
 # On placement estimates the spine's long wires read about 30 ps slower than they route, so a miss here only warns;

@@ -21,5 +21,7 @@ foreach { clock aims } $::env(MOONBOW_INSERTION_AIMS) {
 set results [tune_sram_clocks { clk_core clk_fab } $::env(MOONBOW_SRAM_CLOCK_LEAD) $::env(MOONBOW_CLOCK_SKEW_LIMIT) \
   $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) { estimate_parasitics -global_routing }]
 check_sram_clocks $results $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) 0
+report_tree "on the first global route"
+report_sram_tree "on the first global route"
 detailed_placement
 report_sram_clocks "after setting them again"

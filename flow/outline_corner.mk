@@ -11,3 +11,8 @@ export MOONBOW_INSERTION_AIMS =
 # balancing finds early at their smallest size take a delay buffer ahead, as clock gates do: the tree builder left
 # leaves of the ring node and the reset synchronizers about 20 ps ahead of the clock's mean.
 export MOONBOW_CLOCK_BRANCH_DELAY = 1
+
+# SRAM clock trees: the macro rows lie 90 um apart, so the groups are formed by row, each fed by a trunk of its own
+# with a BUFx12f repeater every 100 um (specification, "Corner outline")
+export MOONBOW_SRAM_TREE = by_row
+export MOONBOW_SRAM_TRUNK_SPACING = 100

@@ -9,3 +9,6 @@ export MOONBOW_INSERTION_AIMS = clk_core {slow 254.9 fast 155.0} clk_fab {slow 2
 
 # Only clock gates take a delay buffer ahead when the balancing finds them early
 export MOONBOW_CLOCK_BRANCH_DELAY = 0
+
+# SRAM clock trees: groups along x from one spine (both macro rows lie within 45 um of mid-height)
+export MOONBOW_SRAM_TREE = along_x
