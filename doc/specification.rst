@@ -1031,6 +1031,29 @@ the gate, and the driver stands beside the gate and drives the gate's clock
 pin instead. The SRAM tree adds a single input to the port's net, so it
 leaves the register tree's balance as it is.
 
+In the corner outline the two macro rows lie about 90 um apart, and a group
+formed along x alone took SRAMs of both rows, with its buffer in the middle
+of the die (run r28). There the SRAM drivers are first split into the south
+and north rows at the core's mid-height and then grouped along x within
+80 um, which gives three clk_core groups (the FIFO and bank 0, bank 1 and
+the profile SRAM, the peer-state and parameter SRAMs) and one clk_fab group
+(the result queue). The root drives a trunk of its own to each group,
+upright from the root to the row and then along it, with a BUFx12f repeater
+at every 100 um of its length, placed evenly on that path and moved clear of
+the macros. A group whose drivers lie within 20 um of each other hangs on
+its trunk without a group buffer, which saves a stage. ``MOONBOW_SRAM_TREE``
+in the outline's settings selects the grouping, and the strip keeps its
+spine.
+
+The spacing follows from the repeater and the wire. At SS a BUFx12f has an
+input capacitance of 2.26 fF, about 0.45 kohm of drive resistance (its delay
+rises by 0.45 ps per fF between 23 and 92 fF) and about 19 ps of intrinsic
+delay with its own input load, and M5 has 19.3 ohm and 0.172 fF per um. A
+repeated line's delay per um is (t0 + Rd Cin) / s + Rd c + r Cin + r c s / 2,
+which is least at s = sqrt(2 (t0 + Rd Cin) / (r c)), about 107 um, and at
+100 um it is within 1% of that (0.48 ps per um). The corner's trunks are 34
+to 152 um long, so each long trunk gets one repeater.
+
 Gated and free branches
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1144,6 +1167,19 @@ that spread above the mean exceeds 80 ps - T - L (35 ps), the lead shrinks
 below L and hold repair on the SRAM inputs pays for the rest. The table
 gives the figures of the release 1.2 layout at SS, where every delay is
 largest (own clock-tree check on sign-off's extraction, run r17).
+
+The SRAM tree itself gives a second bound. A pin with no delay buffer left
+and its fastest driver and gate is on its fastest branch, and it cannot come
+earlier than that, however the registers move. In both outlines such a pin
+stands when it leads the mean of its launching registers by at least 15 ps,
+the share of any lead that the OCV derate takes at FF (above). Down to that
+floor the lead still saves some hold delay on the SRAM inputs, and below it
+the SRAM is clocked no earlier than its registers at FF, so each input would
+carry the full hold delay and more. Only a pin that is more than T from its
+aim and either has a delay buffer left or leads by less than the floor stops
+the flow. A shortfall of D ps against the aim costs about D ps of extra
+hold delay on that SRAM's inputs at FF, on the SRAM-input lines of the
+hold-buffer budget of its clock.
 
 .. list-table:: Skew at SS, release 1.2
    :header-rows: 1
