@@ -603,7 +603,12 @@ one that changes only a RAM's idle pins. The survivors' lines of
    100,control,survived,,"rtl/first_path.sv:79: 'group_generate[position] | (group_propagate[position] & group_generate[low])' stuck at 1, in the logic of u_first_path.above"
 
 Every survivor's proof runs as ``prlimit --cpu=20`` and leaves an empty log;
-``patience`` does not raise that limit. Mutants 20, 24, 25 and 26 change
+``patience`` does not raise that limit. Sign-off's help states this limit
+itself: on a large design its set-aside analysis may not finish, and a
+mutant still undecided after about a minute stays a survivor. The row
+``moonbow_slr:mutants:all`` in ``signoff/pending`` therefore records a
+documented limit of the command at this design's size, with the 20 s CPU
+limit and the empty proof logs as what was seen, and not a wrong verdict. Mutants 20, 24, 25 and 26 change
 only a macro's clock pin through its wrapper's gate, and the macro pin probe
 above shows, over all twelve runs and on every instance behind each mutated
 wrapper, that the pins differ only in cycles where the macro is not enabled:
