@@ -501,7 +501,7 @@ proc sram_tree_by_row { port_net name drivers span spacing { compact 20.0 } } {
       }
       lassign [clear_of_macros $x $y] x y
       set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_trunk_${index}_$stage]
-      set trunk_net [odb::dbNet_create $block ${name}_trunk_${index}_$stage]
+      set trunk_net [odb::dbNet_create $block ${name}_trunk_${index}_${stage}_clock]
       $repeater setLocation $x $y
       $repeater setPlacementStatus PLACED
       [$repeater findITerm A] connect $net
