@@ -18,6 +18,15 @@ foreach { clock aims } $::env(MOONBOW_INSERTION_AIMS) {
   lassign [tune_insertion $clock $aims {slow 0.0 fast 0.0} {estimate_parasitics -global_routing}] stages errors
   check_insertion $clock $errors $::env(MOONBOW_INSERTION_TOLERANCE) 0
 }
+# Gated and free branches balanced again on the global routes, where the corner's register spread is judged
+if { $::env(MOONBOW_BALANCE_ON_GLOBAL_ROUTE) } {
+  foreach clock $::env(MOONBOW_BALANCED_CLOCKS) {
+    lassign [balance_clock_units $clock $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
+      {estimate_parasitics -global_routing}] sized delayed aims
+    utl::info FLW 963 [format "%s: %d gates and buffers sized, %d delayed on the global route, against means of %.1f / %.1f ps at SS / FF" \
+      $clock $sized $delayed {*}$aims]
+  }
+}
 set results [tune_sram_clocks { clk_core clk_fab } $::env(MOONBOW_SRAM_CLOCK_LEAD) $::env(MOONBOW_CLOCK_SKEW_LIMIT) \
   $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) { estimate_parasitics -global_routing }]
 check_sram_clocks $results $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) 0

@@ -16,3 +16,7 @@ export MOONBOW_CLOCK_BRANCH_DELAY = 1
 # with a BUFx12f repeater every 100 um (specification, "Corner outline")
 export MOONBOW_SRAM_TREE = by_row
 export MOONBOW_SRAM_TRUNK_SPACING = 100
+
+# The register spread is judged on the first global route, so the gated and free branches are balanced there too,
+# on its wires, before the SRAM clock pins are set again
+export MOONBOW_BALANCE_ON_GLOBAL_ROUTE = 1

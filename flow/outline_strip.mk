@@ -12,3 +12,6 @@ export MOONBOW_CLOCK_BRANCH_DELAY = 0
 
 # SRAM clock trees: groups along x from one spine (both macro rows lie within 45 um of mid-height)
 export MOONBOW_SRAM_TREE = along_x
+
+# The gated and free branches are balanced after the tree and in the routed clock round only
+export MOONBOW_BALANCE_ON_GLOBAL_ROUTE = 0
