@@ -19,7 +19,8 @@ once written (H1 to H7). The plan for release 1.4 (a 1.2 GHz speed grade of
 release 1.3 at its footprint, with release 1.3's top-level bench locked) was
 reviewed before work began (K1 to K7), and so was the plan for release 1.5
 (release 1.4's design laid out a second time in a 2:1 corner outline) with
-the work on release 1.4's mutant survivors at the release bars (L1 to L5).
+the work on release 1.4's mutant survivors at the release bars (L1 to L5),
+and what landed of it was reviewed again (L6 and L7).
 Each finding below was shown with a failing case, and
 the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
@@ -688,3 +689,27 @@ not run yet.
        measured write-back latency is reported.
      - the Kalman unit's assertions in every bench run; 27 cycles measured
        (the RTL is release 1.4's)
+   * - L6
+     - The ``tool:`` row for the mutant check named the set-aside analysis
+       that sign-off's run did not make, and its 20 s proofs, but not that
+       sign-off's own help says this analysis may not finish on a large
+       design and that a mutant still undecided after about a minute is a
+       survivor, so the row read as a wrong verdict.
+     - low
+     - The row and the verification plan quote that limit of the command
+       and set it beside what was seen (a 20 s CPU limit, empty proof
+       logs). The probe's and ``make gate-mutants``' figures stay as they
+       are.
+     - ``signoff/pending`` and the verification plan ("Mutants at the
+       release bars"); the release run's ``--release`` verdicts
+   * - L7
+     - The routed clock round of the corner hinged on one placement: the
+       register trees of run r28 came 18 ps earlier than r27's and the
+       round stopped on an estimate SRAM 22.4 ps late, with no delay buffer
+       left.
+     - high
+     - The corner's SRAM trees are grouped by row with repeated trunks, a
+       pin on its fastest branch stands down to a 15 ps lead, and the run
+       record gives, for both outlines, how far the register trees can move
+       before the round stops.
+     - ``make sram-clock-margin`` on both final layouts (run r29)

@@ -1041,7 +1041,10 @@ the profile SRAM, the peer-state and parameter SRAMs) and one clk_fab group
 upright from the root to the row and then along it, with a BUFx12f repeater
 at every 100 um of its length, placed evenly on that path and moved clear of
 the macros. A group whose drivers lie within 20 um of each other hangs on
-its trunk without a group buffer, which saves a stage. ``MOONBOW_SRAM_TREE``
+its trunk without a group buffer, which saves a stage. The drivers stand at
+the SRAMs' own clock gates, so the north group of clk_core (whose gates the
+placer put within 20 um of each other) and the result queue hang on their
+trunks in this way. ``MOONBOW_SRAM_TREE``
 in the outline's settings selects the grouping, and the strip keeps its
 spine.
 
@@ -1126,7 +1129,9 @@ driver then set the pin, and the gate's size trims the last picoseconds.
 
 The pins are set three times. On placement estimates the spine's long wires
 read about 30 ps slower than they route, so the tree step only warns on a
-miss. The first global route sets them again on its own wires, and detailed
+miss. In the corner the gated and free branches are balanced once more on the
+first global route before its pins are set, because the register spread is
+judged there (``MOONBOW_BALANCE_ON_GLOBAL_ROUTE``). The first global route sets them again on its own wires, and detailed
 routing then moves them by up to 25 ps once more. The routed stage sets the
 insertion delay and the pins a last time on parasitics extracted from the
 routed DEF as sign-off extracts them, and stops the flow when a pin ends more

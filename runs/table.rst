@@ -289,3 +289,14 @@ a record beside this file.
      - 0
      - 8,074 (strip)
      - 59,855 (strip)
+   * - `r29 <r29-corner-sram-trees.rst>`_
+     - the corner's SRAM trees by row with repeated trunks: the routed clock
+       round passes; trial sign-off of both corner configurations passed all
+       but ``record`` (r27's rows)
+     - +36.5 (sign-off, trial layout)
+     - 0
+     - +5.2 (sign-off, trial layout)
+     - 0
+     - 0
+     - 8,009
+     - 59,529
