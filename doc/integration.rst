@@ -47,10 +47,8 @@ Release 1.5 for the chip: the corner slot
 -----------------------------------------
 
 Release 1.5 is release 1.4's design laid out a second time for the next
-modem's slot at the south-west corner of the L1 subsystem. It is not released
-yet: the figures below are run r27's layout, which signed off, and the
-current scripts build a layout that has not (run r28), so the views to take
-are those of the release once it is made. Function, registers, clocks, latencies and the port budgets are
+modem's slot at the south-west corner of the L1 subsystem. The figures below
+are those of its release run r30. Function, registers, clocks, latencies and the port budgets are
 release 1.4's, and the strip's layout stays as released. The corner layout
 is signed off at the grade's clocks (``signoff/moonbow_slr_corner.toml``,
 name ``moonbow_slr-corner``) and at 1.0 ns and 2.0 ns
@@ -104,7 +102,7 @@ Clocks
 
 The chip's tree for this slot is balanced to the block's own insertion, so
 the corner has no aim tied to release 1.1. Late arrival at the registers
-with the 5% derate, on sign-off's extraction (own clock-tree check, run r27):
+with the 5% derate, on sign-off's extraction (own clock-tree check, run r30):
 
 .. list-table::
    :header-rows: 1
@@ -116,28 +114,28 @@ with the 5% derate, on sign-off's extraction (own clock-tree check, run r27):
      - Mean at FF (ps)
      - Latest / skew at FF
    * - clk_core
-     - 252.7
-     - 258.5 / 42.5
-     - 156.8
-     - 167.5 / 41.1
+     - 247.5
+     - 253.4 / 41.7
+     - 153.6
+     - 160.9 / 38.8
    * - clk_fab
-     - 235.0
-     - 242.7 / 40.8
-     - 145.1
-     - 153.1 / 28.2
+     - 194.7
+     - 202.5 / 44.0
+     - 120.3
+     - 127.8 / 30.6
    * - clk_smp
-     - 150.8
-     - 152.8 / 9.4
-     - 95.5
-     - 98.1 / 6.9
+     - 129.8
+     - 134.5 / 6.3
+     - 79.5
+     - 85.3 / 7.1
    * - clk_ring
-     - 261.8
-     - 265.6 / 22.8
-     - 157.0
-     - 161.1 / 17.3
+     - 257.4
+     - 263.2 / 12.6
+     - 157.9
+     - 162.4 / 10.8
 
 The skew counts every sink, SRAM pins included. clk_core's registers lie
-within 16.5 ps at SS and 17.3 ps at FF. clk_fab's registers arrive 17.7 ps
+within 13.8 ps at SS and 15.9 ps at FF. clk_fab's registers arrive 52.8 ps
 before clk_core's at SS; every path between the two clocks is timed with
 both trees as built, so the chip must feed them edge-aligned at the ports
 and take the two means above as the block's insertion.
@@ -148,7 +146,7 @@ Port timing
 The budgets are release 1.4's (see "Port timing" below). The stand-alone
 SDC read back on the netlist and SPEF gives these worst slacks per port
 group in functional mode at the grade's clocks (``make OUTLINE=corner
-handoff``, run r27):
+handoff``, run r30):
 
 .. list-table::
    :header-rows: 1
@@ -160,23 +158,23 @@ handoff``, run r27):
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - ``re_*`` in / out
-     - 4,188.5 / 4,298.0
-     - 63.2 / 185.7
-     - 4,365.0 / 4,434.3
-     - 13.6 / 96.5
+     - 4,172.5 / 4,273.4
+     - 101.2 / 210.2
+     - 4,360.1 / 4,420.7
+     - 20.5 / 109.4
    * - ``fab_*`` in / out
-     - 77.0 / 361.4
-     - 27.6 / 96.2
-     - 301.9 / 446.2
-     - 7.6 / 46.6
+     - 56.9 / 405.6
+     - 35.0 / 114.2
+     - 290.2 / 450.8
+     - 10.3 / 53.5
    * - ``ring_*`` in / out
-     - 4,363.5 / 4,799.3
-     - 28.2 / 122.6
-     - 4,743.2 / 4,982.7
-     - 27.6 / 56.3
+     - 4,424.5 / 4,829.0
+     - 25.6 / 120.4
+     - 4,769.1 / 4,993.6
+     - 22.4 / 57.1
 
 The worst fabric input is ``fab_res_tready`` into the result queue at SS
-(77.0 ps), and at FF hold ``fab_ctx_req_data[30]`` (7.6 ps).
+(56.9 ps), and at FF hold ``fab_ctx_req_data[76]`` (10.3 ps).
 
 Power and IR
 ~~~~~~~~~~~~
@@ -190,9 +188,9 @@ rail, the strip's density), with three feed points along the M9 strap under
 each bump (``signoff/outline_corner.toml``). The drop is 1.13% on VDD and
 1.39% on VSS at 0.832 ns (1.10% and 1.35% at 1.0 ns), worst at the RE FIFO's
 register file in the south-west corner, as in the strip. Power on the
-workload at TT is 68.6 mW at 0.832 ns and 65.3 mW at 1.0 ns (strip 69.0 and
-65.7 mW); idle power was not measured for the corner. These figures rest on
-typical-only SRAM views and are estimates.
+workload at TT is 69.0 mW at 0.832 ns and 65.6 mW at 1.0 ns (strip 69.0 and
+65.7 mW); idle, 49.74 mW against the strip's 49.81 mW, with 0.10 mW less in the clock network (``make idle-power-corner``). These figures rest on typical-only SRAM views
+and are estimates (run r30).
 
 Hand-off views
 --------------

@@ -15,10 +15,8 @@ Release 1.5
 -----------
 
 Release 1.5 lays release 1.4's design out a second time, for the next
-modem's slot at the south-west corner of the L1 subsystem. It is not
-released yet: the corner has no signed-off layout at the current commit
-(runs r27 and r28).
-The RTL, function, clocks, latencies and locked top-level bench are release
+modem's slot at the south-west corner of the L1 subsystem (release run
+r30). The RTL, function, clocks, latencies and locked top-level bench are release
 1.4's; no RTL changed. The strip's layout stays as released and rebuilds
 byte for byte.
 
@@ -39,29 +37,41 @@ The shared scripts take the outline from the variant's settings
 (``flow/outline_strip.mk``, ``flow/outline_corner.mk``), and the sign-off
 settings are split into a shared part and one part per outline. The corner's
 chip tree is balanced to the block, so its clock trees have no insertion aim,
-and its tree buffers may take a delay buffer ahead, which held clk_core's
-register spread to 16.5 ps at SS against 20 ps.
+and its tree buffers may take a delay buffer ahead. Its clock branches are
+balanced once more on the first global route, where the register spread is
+judged, which holds clk_core's registers to 13.8 ps at SS against 20 ps.
+
+The corner's SRAM clock trees are grouped by macro row, each group fed by a
+trunk of its own from the clock port with a repeater every 100 um. The
+strip's grouping along x put SRAMs of both rows in one group with its
+buffer in the middle of the corner's die, and the routed clock round then
+stopped on SRAM pins up to 22 ps late (run r28). In both outlines a pin on
+its fastest branch now stands while it still leads its registers by 15 ps
+(specification, "Skew budget"). The strip keeps its own tree and its layout.
 
 The mutant check at the release bars is open under a ``tool:`` row of
 ``signoff/pending`` in every configuration: the four SRAM gate survivors
 change only an idle macro's clock pin, which sign-off's help sets aside but
 its run did not, and the other survivors' proofs stop at its 20 s CPU limit.
+Sign-off's help states that on a large design this analysis may not finish,
+so the row records a documented limit of the command at this size.
 A second extra bench catches control mutant 100, and a proof shows that
 control mutant 93 changes nothing.
 
 Status
 ~~~~~~
 
-Run r27's corner layout gave SIGNOFF PASS in both corner configurations, at
-0.832 ns (``moonbow_slr-corner``, setup +30.5 ps at SS) and at 1.0 ns
-(``moonbow_slr-corner-1g``), with hold +5.0 ps at FF in both modes, static
-IR 1.13% on VDD and 1.39% on VSS and 68.6 mW on the workload at TT (69.0 mW
-in the strip); its own checks, equivalence and hand-off passed. That layout
-stood its north macros 12 nm beyond the core edge. The layout built by the
-scripts that mend it stops in the ECO's clock round, on SRAM clock pins up to
-22 ps late (run r28), so release 1.5 waits for that. The strip's two
-configurations gave SIGNOFF PASS again in the release run, with its final
-DEF equal to release 1.4's.
+Release run r30 built both outlines from clean clones of one commit. The
+corner gave SIGNOFF PASS in both configurations, at 0.832 ns
+(``moonbow_slr-corner``, setup +49.7 ps at SS) and at 1.0 ns
+(``moonbow_slr-corner-1g``, +217.7 ps), with hold +5.1 ps at FF in both
+modes, static IR 1.13% on VDD and 1.39% on VSS (estimates) and 69.0 mW on the
+workload at TT, as in the strip. Its own checks passed 7 of 7, its final
+netlist is EQUIVALENT to the RTL and its hand-off views were read back
+(integration notes). The strip gave SIGNOFF PASS again in both
+configurations with its final DEF equal to release 1.4's. At the release
+bars the mutant check stays open under the ``tool:`` row above, and
+nothing else.
 
 Release 1.4
 -----------

@@ -945,8 +945,7 @@ top level offers a slot at the south-west corner of the L1 subsystem: the
 demodulator lies to the west, the L1 subsystem to the north, and the register
 ring passes along the south and east. The die is 266.76 x 133.38 um
 (35,580 um2, 2.00:1) and the core 264.708 x 129.06 um. The same cells and
-macros give 53.4% at the floorplan, inside the grade's window of 50 to 55%,
-and 56.4% at the end. The footprint (``flow/footprint_corner.def``) is
+macros give 53.4% at the floorplan, inside the grade's window of 50 to 55%. The footprint (``flow/footprint_corner.def``) is
 written from the top module's ports by ``scripts/corner_footprint.py``, and
 ``flow/outline_corner.mk`` holds what the scripts take from the outline.
 
@@ -979,7 +978,7 @@ x 96 to 108 um lie just west of the north row, above the lanes that hold
 most registers.
 
 The table compares routed lengths in the two outlines (``make net-lengths``
-on run r24's strip and run r27's corner layout):
+on run r24's strip and the release run r30's corner layout):
 
 .. list-table::
    :header-rows: 1
@@ -990,20 +989,21 @@ on run r24's strip and run r27's corner layout):
      - Corner, total and longest (um)
    * - estimate read, 448 SRAM outputs
      - 20,575, 121.7
-     - 21,342, 107.2
+     - 21,044, 113.1
    * - estimate broadcast, group registers to the lanes
      - 5,607 (178 nets), 120.0
-     - 4,791 (204 nets), 240.9
+     - 7,671 (223 nets), 245.7
    * - fabric port, 401 nets
      - 7,738, 58.9
-     - 6,498, 50.1
+     - 6,620, 54.9
    * - pins of the peer-state, parameter and result SRAMs
      - 46,029 (1,368 nets), 179.2
-     - 41,349 (1,288 nets), 142.2
+     - 43,771 (1,338 nets), 144.1
 
-The broadcast is shorter in all, because the lanes sit in one band 90 um
-wide above the estimates instead of along the strip, but one group register
-reaches across that band to a lane at its far side (240.9 um). The fabric
+The broadcast is longer here than in run r27's corner layout (4,791 um in
+204 nets): the repair of this placement split it into 223 nets. One group
+register reaches across the lanes' band to a lane at its far side
+(245.7 um). The fabric
 paths are shorter, since the north row lies under the fabric pins and the
 peer context sits directly below it. The grid is the strip's (M5, M6, M7,
 M8 and M9 straps at the same widths and pitches, M5 over every macro), and
@@ -1056,6 +1056,16 @@ repeated line's delay per um is (t0 + Rd Cin) / s + Rd c + r Cin + r c s / 2,
 which is least at s = sqrt(2 (t0 + Rd Cin) / (r c)), about 107 um, and at
 100 um it is within 1% of that (0.48 ps per um). The corner's trunks are 34
 to 152 um long, so each long trunk gets one repeater.
+
+.. figure:: corner_clock_trees.png
+   :width: 100%
+
+   The clk_core (blue) and clk_fab (red) trees of the corner's release
+   layout (run r30), drawn like the strip's figure below. The two clk_core
+   trunks to the south row run straight down from the root by the clock
+   pins, one turning west to the FIFO and bank 0 and one east to bank 1 and
+   the profile SRAM; the clk_fab trunk runs east along the north row to the
+   result queue.
 
 Gated and free branches
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1234,7 +1244,9 @@ node's handshakes, the reset synchronizers and the FIFO pointers stood up to
 capacitance. In that outline a tree buffer that the balancing still finds
 early at its smallest size takes a delay buffer ahead of it, as a clock gate
 does (``MOONBOW_CLOCK_BRANCH_DELAY``), and the spread is 16.5 ps at SS and
-17.3 ps at FF (run r27). The strip keeps the earlier rule, so its layout is
+17.3 ps at FF (run r27). Balanced once more on the first global route, its
+registers spread over 17.0 ps there and 13.8 ps at SS and 15.9 ps at FF on
+the final layout (run r30). The strip keeps the earlier rule, so its layout is
 unchanged.
 
 In scan shift one test clock drives all four clock ports, and the trees'

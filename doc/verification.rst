@@ -668,8 +668,8 @@ Release 1.5
 Release 1.5 changes no RTL and no bench. The corner outline's two
 configurations include the same shared settings, so they run the same
 design bench, both extra benches, coverage and mutants as the strip's, on
-the corner's own synthesized, routed and final netlists. In run r27 both
-passed the bench at their clocks (``occasion_cycles`` 26,112, so 208,896
+the corner's own synthesized, routed and final netlists. In the release run
+r30 both passed the bench at their clocks (``occasion_cycles`` 26,112, so 208,896
 lane-cycles an occasion), 100% of lines and branches, and 29 of 30 and 19
 of 20 mutants with the extra benches (23 of 30 and 18 of 20 by the design's
 own runs, under the ``tool:`` row above at the release bars).

@@ -65,8 +65,9 @@ extracted wires after the clock round:
      one BUFx2 delay buffer, BUFx4 driver, ICGx8DC
 
 Its fastest arrival, with the delay buffer out and the fastest driver and
-gate (``make sram-clock-margin``), is 179.7 ps against its aim of
-212.7 ps, so the trunk straight from the root leaves 33 ps in hand there.
+gate (``make sram-clock-margin`` on the release layout), is 179.0 ps against
+its aim of 212.9 ps, so the trunk straight from the root leaves 34 ps in
+hand there.
 
 The first global route judged the register spread too: clk_core's registers
 spread over 26.9 ps at SS on the global-route wires, against 20 ps, because
@@ -190,15 +191,14 @@ limit binds long before the round does.
      - FIFO read clock (fastest 204.9)
      - 37.8 (clk_core), 92.2 (clk_fab)
      - 27.8 (clk_core), 82.2 (clk_fab)
-   * - corner, tree by row
-     - result queue (fastest 147.6)
-     - 42.3 (clk_core), 33.4 (clk_fab)
-     - 32.3 (clk_core), 23.4 (clk_fab)
+   * - corner, tree by row (release layout)
+     - result queue (fastest 147.0); FIFO read clock (190.2) on clk_core
+     - 43.0 (clk_core), 33.0 (clk_fab)
+     - 33.0 (clk_core), 23.0 (clk_fab)
 
-The corner figures are those of the layout without the balancing on the
-global route, which has the same SRAM tree; r30 gives them for the release
-layout. r28's register trees moved 18 ps from r27's, inside every margin
-above.
+r28's register trees moved 18 ps from r27's, inside every margin above.
+Before this change the corner had no margin at all: the routed round stopped
+at that move.
 
 Trials
 ------

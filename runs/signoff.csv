@@ -39,35 +39,35 @@ moonbow_slr-corner,bench_lanes,8
 moonbow_slr-corner,bench_occasion_cycles,26112
 moonbow_slr-corner,bench_steady_from_ns,30645
 moonbow_slr-corner,bench_steady_to_ns,95821
-moonbow_slr-corner,cell_area_um2,8048.36
+moonbow_slr-corner,cell_area_um2,8006.01
 moonbow_slr-corner,core_area_um2,34163.2
 moonbow_slr-corner,die_area_um2,35580.4
-moonbow_slr-corner,excepted_endpoints,836
+moonbow_slr-corner,excepted_endpoints,840
 moonbow_slr-corner,exceptions,19
-moonbow_slr-corner,hold_slack_ns,0.005013
+moonbow_slr-corner,hold_slack_ns,0.005059
 moonbow_slr-corner,max_delays_ns,5.332
 moonbow_slr-corner,occasion_lane_cycles,208896
 moonbow_slr-corner,period_ns,0.832
-moonbow_slr-corner,power_mw,68.6024
-moonbow_slr-corner,setup_slack_ns,0.030488
+moonbow_slr-corner,power_mw,68.9585
+moonbow_slr-corner,setup_slack_ns,0.049678
 moonbow_slr-corner,synth_cells,44317
-moonbow_slr-corner,timed_endpoints,38033
-moonbow_slr-corner,wire_length_um,416414
+moonbow_slr-corner,timed_endpoints,38037
+moonbow_slr-corner,wire_length_um,419101
 moonbow_slr-corner-1g,bench_lanes,8
 moonbow_slr-corner-1g,bench_occasion_cycles,26112
 moonbow_slr-corner-1g,bench_steady_from_ns,35117
 moonbow_slr-corner-1g,bench_steady_to_ns,113453
-moonbow_slr-corner-1g,cell_area_um2,8048.36
+moonbow_slr-corner-1g,cell_area_um2,8006.01
 moonbow_slr-corner-1g,core_area_um2,34163.2
 moonbow_slr-corner-1g,die_area_um2,35580.4
-moonbow_slr-corner-1g,excepted_endpoints,836
+moonbow_slr-corner-1g,excepted_endpoints,840
 moonbow_slr-corner-1g,exceptions,19
-moonbow_slr-corner-1g,hold_slack_ns,0.005013
+moonbow_slr-corner-1g,hold_slack_ns,0.005059
 moonbow_slr-corner-1g,max_delays_ns,5.5
 moonbow_slr-corner-1g,occasion_lane_cycles,208896
 moonbow_slr-corner-1g,period_ns,1
-moonbow_slr-corner-1g,power_mw,65.3452
-moonbow_slr-corner-1g,setup_slack_ns,0.198488
+moonbow_slr-corner-1g,power_mw,65.6471
+moonbow_slr-corner-1g,setup_slack_ns,0.217678
 moonbow_slr-corner-1g,synth_cells,44317
-moonbow_slr-corner-1g,timed_endpoints,38033
-moonbow_slr-corner-1g,wire_length_um,416414
+moonbow_slr-corner-1g,timed_endpoints,38037
+moonbow_slr-corner-1g,wire_length_um,419101

@@ -300,3 +300,13 @@ a record beside this file.
      - 0
      - 8,009
      - 59,529
+   * - `r30 <r30-release.rst>`_
+     - release run of release 1.5: SIGNOFF PASS in both corner and both
+       strip configurations, own checks, equivalence and both hand-offs
+     - corner +49.7, strip +38.6 (sign-off)
+     - 0
+     - corner +5.1, strip +5.0 (sign-off)
+     - 0
+     - 0
+     - 8,006 (corner)
+     - 59,543 (corner)

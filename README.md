@@ -11,11 +11,11 @@ grade: clk_core at 1.202 GHz (0.832 ns) and clk_fab at 601 MHz, signed off
 at 1.0 GHz and 500 MHz as well. Release 1.5 lays the same design out a second
 time, in a 2:1 corner outline for the next modem.
 
-![Final layout of the corner outline by unit, SRAMs labeled (run r27; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
+![Final layout of the corner outline by unit, SRAMs labeled (release run r30; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
 
-The block is signed off at release 1.4 in the strip. In release run r28, from a clean clone with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`, 30 passed) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`, 30 passed), with `[frozen]` at 0 changes against release 1.3's footprint, the own checks 7 of 7 and the final netlist EQUIVALENT. With the release bars (`--release`) the mutant check stays open under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the only row there (see "Release 1.5").
+The block is signed off in both outlines. In release run r30, from clean clones of one commit with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`), 29 passed each, with `[frozen]` at 0 changes against release 1.3's footprint, the own checks 7 of 7 and the final netlist EQUIVALENT. `make signoff-corner` built the corner outline from scratch and gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), 28 passed each, with the own checks 7 of 7, its footprint equal to its script's and the final netlist EQUIVALENT. With the release bars (`--release`) the mutant check stays open under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the only row there (see "Release 1.5").
 
-Release 1.5, the corner outline, is not released. Its layout of run r27 gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), passed the own checks, equivalence and hand-off, but stood its north macros 12 nm beyond the core edge. The scripts that mend that build a layout whose clock round stops on SRAM clock pins up to 22 ps late (run r28); `make OUTLINE=corner eco` therefore stops there, and the corner has no signed-off layout at this commit (see "Release 1.5").
+Release 1.5 is the corner outline of the same design, released in run r30. Its SRAM clock trees are grouped by macro row with repeated trunks (run r29), which the corner's shape needs; the strip keeps its own.
 
 ## Targets and results
 
@@ -44,32 +44,32 @@ clk_fab at 1.664 ns; port budgets keep their values in nanoseconds.
 | Power | | 69.0 mW at TT on the workload at 0.832 ns (65.7 mW at 1.0 ns; release 1.3: 99.2 mW at 1.0 ns): SRAMs 51.6 mW (45.0 stated at 3 mW each), combinational 9.7, sequential 4.5, clock 3.2 mW (estimate); idle, 49.8 mW against release 1.3's 87.0 mW, the logic without SRAMs 2.55 mW against 2.07 mW | r24 sign-off, idle power |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 caught with the extra benches (18 of 20 in r24, before the first-path bench); 23 of 30 by the design's own runs, open at the release bars under the `tool:` row (see "Release 1.5") | r24, r28 sign-off |
 
-The strip's figures are release 1.4's (run r24); release run r28 rebuilt the
+The strip's figures are release 1.4's (run r24); release runs r28 and r30 rebuilt the
 same final DEF and signed it off again.
 
 The corner outline has the same targets but its footprint's, with the
 clk_core register spread held to 20 ps at SS and the mean insertion reported
-for the chip's new tree. The figures are run r27's layout, which the current
-scripts no longer build (see "Release 1.5"):
+for the chip's new tree. The figures are release run r30's:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | as the strip | grade: func SS +30.5 ps worst (clk_core), TT +224.3, FF +301.9; at 1.0 ns: SS +198.5, TT +377.5, FF +400.6; shift SS +4,372 ps; TNS 0 | r27 sign-off |
-| Hold | SS and FF, both modes | func SS +11.4 ps, FF +5.0 ps; shift SS +11.4 ps, FF +5.0 ps (both configurations) | r27 sign-off |
-| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r27 own checks |
-| Hold buffers | under 10% of cell area, per clock | 4.79% in all: clk_core 2.94%, clk_fab 0.31%, clk_ring 0.69%; SRAM inputs on clk_core 0.43%, clk_fab 0.20%, clk_smp 0.22% | r27 own checks |
-| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 42.5 ps at SS and 41.1 ps at FF over all sinks, latest 258.5 and 167.5 ps; clk_fab 40.8 and 28.2 ps, latest 242.7 and 153.1 ps | r27 own checks |
-| Register spread | clk_core at most 20 ps at SS | 16.5 ps at SS, 17.3 ps at FF | r27 own checks |
-| Mean insertion, reported | for the chip's tree of the slot | clk_core 252.7 / 156.8 ps at SS / FF, clk_fab 235.0 / 145.1 ps | r27 own checks |
-| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.4% at the floorplan (56.5% final); hand-off LEF pins (611) and pin order equal to `flow/footprint_corner.def` | r27 sign-off, own checks, hand-off |
-| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles (assertions on 2 and 32; `make writeback-latency`) | r27 sign-off (bench) |
-| Vt mix | SLVT at most 35% | 3.0% (1,619 of 53,535) | r27 own checks |
-| Scan | 16 chains within 10% | 535 to 536 flops, all 16 shifted in simulation | r27 own checks |
-| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed corner bump array (estimate; 1.10% and 1.35% at 1.0 GHz) | r27 sign-off |
-| Spare cells | about 1.5%, all free | 1.62% in 55 islands | r27 flow |
-| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r27 sign-off |
-| Power | against the strip | 68.6 mW at TT on the workload at 0.832 ns (strip 69.0), 65.3 mW at 1.0 ns (65.7); idle not measured (estimates) | r27 sign-off |
-| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 23 of 30 by the design's own runs, under the `tool:` row | r27 sign-off |
+| Setup | as the strip | grade: func SS +49.7 ps worst (clk_core), TT +210.6, FF +290.4; at 1.0 ns: SS +217.7, TT +387.6, FF +408.9; shift SS +4,436 ps; TNS 0 | r30 sign-off |
+| Hold | SS and FF, both modes | func SS +17.7 ps, FF +5.1 ps; shift SS +10.5 ps, FF +5.1 ps (both configurations) | r30 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r30 own checks |
+| Hold buffers | under 10% of cell area, per clock | 4.47% in all: clk_core 2.63%, clk_fab 0.28%, clk_ring 0.78%; SRAM inputs on clk_core 0.40%, clk_fab 0.11%, clk_smp 0.24% | r30 own checks |
+| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 41.7 ps at SS and 38.8 ps at FF over all sinks, latest 253.4 and 160.9 ps; clk_fab 44.0 and 30.6 ps, latest 202.5 and 127.8 ps | r30 own checks |
+| Register spread | clk_core at most 20 ps at SS | 13.8 ps at SS, 15.9 ps at FF (17.0 ps at SS on the first global route) | r30 own checks, r29 |
+| SRAM clock pins | within 10 ps of their aims (specification, "Skew budget") | every pin within 3 ps at the routed round; leads of 32.5 to 35.7 ps (clk_core) and 31.6 to 36.1 ps (clk_fab) at SS; the round stops only if the register trees come 33 ps (clk_core) or 23 ps (clk_fab) earlier, 43 and 33 ps with the lead floor | r30 own checks, r29 |
+| Mean insertion, reported | for the chip's tree of the slot | clk_core 247.5 / 153.6 ps at SS / FF, clk_fab 194.7 / 120.3 ps | r30 own checks |
+| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.4% at the floorplan; hand-off LEF pins and pin order equal to `flow/footprint_corner.def` | r30 sign-off, own checks, hand-off |
+| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles (assertions on 2 and 32; `make writeback-latency`) | r30 sign-off (bench) |
+| Vt mix | SLVT at most 35% | 5.3% (2,836 of 53,228) | r30 own checks |
+| Scan | 16 chains within 10% | 535 to 536 flops, all 16 shifted in simulation | r30 own checks |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed corner bump array (estimate; 1.10% and 1.35% at 1.0 GHz) | r30 sign-off |
+| Spare cells | about 1.5%, all free | 1.62% in 55 islands (935 cells) | r30 flow |
+| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r30 sign-off |
+| Power | against the strip | 68.96 mW at TT on the workload at 0.832 ns (strip 69.0), 65.6 mW at 1.0 ns (65.7); idle 49.74 mW against the strip's 49.81 mW, the clock network 0.10 mW less (estimates) | r30 sign-off, idle power |
+| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 23 of 30 by the design's own runs, under the `tool:` row | r30 sign-off |
 
 The SRAM macros have typical-only timing views, so every figure that rests
 on their paths carries the 10% derate and is an estimate, as are the power
@@ -95,38 +95,51 @@ goal `period_ns` at most 0.832) and `signoff/moonbow_slr_corner_1g.toml`
 the shared settings and the corner's own layout path and bump array, with
 no `[frozen]` table.
 
-Where it stands: run r26 placed and routed the corner and met every target
-but the register spread (27.8 ps); run r27 held the spread to 16.5 ps and
-passed sign-off in both corner configurations, the own checks, equivalence
-and the hand-off. CI then found r27's north macros 12 nm beyond the core
-edge. Mending that moved the placement, which showed a flaw in the scan
-stitch (an inverting port cell on `scan_en`); the release run r28's corner
-sign-off failed on it and the stitch is mended (the placed netlist is
-EQUIVALENT again). The corner flow of r28 then stopped in the clock round:
-the register trees came out 18 ps (clk_core) and 49 ps (clk_fab) shorter
-than r27's, and the SRAM tree to the south-west estimate banks could not
-lead them. Holding the register trees to r27's means with the strip's
-insertion chain was tried and the clock round still stopped (the profile
-SRAM's pin 12 ps off its aim), so that change was not kept. The corner is not
-released: its clock round is the next work, then `make signoff-corner`, its
-`--release` runs and its hand-off at one commit.
+The corner's SRAM clock trees are built for its shape. In the strip both
+macro rows lie within 45 um of mid-height, and one spine from the clock port
+with groups along x serves them. In the corner the rows lie 90 um apart, a
+group along x took SRAMs of both rows with its buffer in the middle of the
+die, and the late pins were moved onto a spine across the whole die. The
+routed clock round then stopped on estimate SRAMs up to 22 ps late (run
+r28). The corner now groups the SRAMs by row and feeds each group by a trunk
+of its own from the root, with a repeater every 100 um (the spacing derived
+in the specification), and balances the clock branches again on the first
+global route, where the register spread is judged (17.0 ps at SS there). A
+pin on its fastest branch stands while it still leads its registers by
+15 ps, in both outlines. Run r29 has the before-and-after figures and how
+far the register trees can move before the round stops: 33 ps earlier on
+clk_core and 23 ps on clk_fab in the corner, 28 and 82 ps in the strip,
+10 ps more with the lead floor. `make sram-tree-report` and
+`make sram-clock-margin` print them.
+
+Release run r30 (commit 2783191, clean clones, empty HOME): `.ci/run` 13 of
+13 passed in 40 min 54 s under the run's load; `make signoff` (strip)
+72 min 39 s, SIGNOFF PASS in both strip configurations, own checks 7 of 7,
+footprint equal, EQUIVALENT; `make signoff-corner SIGNOFF_ARGS=--record`
+98 min 19 s, SIGNOFF PASS in both corner configurations, own checks 7 of 7,
+corner footprint equal, EQUIVALENT; the corner's configurations with
+`--release` 57 and 55 min side by side, SIGNOFF FAIL on mutants alone (23 of 30, the `tool:` row); `make handoff` (strip) and
+`make OUTLINE=corner handoff` passed 8 of 8 each, with the LEF pins and pin order equal to each footprint. The strip's clone had no
+locked limits beside it, so its runs left `lock` not applicable; the lock
+check alone passed in the same clone afterwards (run r30).
 
 With `--release`, every configuration leaves one check open: mutants, where
 the design's own runs catch 23 of 30 against a bar of 26 and the row
 `moonbow_slr:mutants:all` of `signoff/pending`, whose reason starts with
-`tool:`, stands. Four survivors (20, 24, 25, 26) invert the reset term of an
-SRAM wrapper's clock gate; `make mutant-pin-probe` shows over all twelve
-runs, on every instance behind each wrapper, that they change the macro's
-pins only in cycles where it is not enabled, which sign-off's help sets
-aside but its run did not (run r25). The proofs of the others stop at
-sign-off's 20 s CPU limit, which `patience` does not raise. The activity
-runs of the extra bench and `make gate-mutants` stand in as the own check.
-Control mutant 100 is now caught by a second extra bench that drives only
-the block's ports, and `make first-path-proof` shows that mutant 93 changes
-nothing; at a release only the design's own runs count, so both stay
-survivors there.
-
-The release run r28 (commit a1d0542, clean clone, empty HOME): `.ci/run` 13 of 13 passed in 23 min 30 s under the run's load; `make signoff` (strip) 42 min 11 s, SIGNOFF PASS in both strip configurations, own checks 7 of 7, footprint equal, EQUIVALENT; `make signoff-corner` 36 min 37 s, SIGNOFF FAIL in both corner configurations (the scan enable, above). `make handoff` (strip) passed 8 of 8 afterwards on the same clone. A second clone at eeea7c4 rebuilt the strip to the same DEF, passed `.ci/run` 13 of 13, and stopped in the corner's clock round.
+`tool:`, stands. Sign-off's own help says that on a large design its
+set-aside analysis may not finish and that a mutant still undecided after
+about a minute stays a survivor; here every survivor's proof ran under a
+20 s CPU limit and left an empty log, so the row records that documented
+limit of the command at this design's size. Four survivors (20, 24, 25, 26)
+invert the reset term of an SRAM wrapper's clock gate; `make
+mutant-pin-probe` shows over all twelve runs, on every instance behind each
+wrapper, that they change the macro's pins only in cycles where it is not
+enabled, which the help sets aside once its analysis finishes (run r25).
+The activity runs of the extra bench and `make gate-mutants` stand in as
+the own check. Control mutant 100 is caught by a second extra bench that
+drives only the block's ports, and `make first-path-proof` shows that
+mutant 93 changes nothing; at a release only the design's own runs count,
+so both stay survivors there.
 
 ## Release 1.4
 
