@@ -775,6 +775,98 @@ so they are part of the function:
   pointers' registers) and during the read side's reset. Its write clock is
   ungated, since clk_smp runs at an eighth of clk_core's rate.
 
+Upper clock gates
+^^^^^^^^^^^^^^^^^
+
+The leaf gates stop the registers behind them, but the tree above them runs
+on. On release 1.5's idle run the tree above the gates, the gates' clock pins
+and the registers on the free tree drew 2.2 mW of the logic's 2.5 mW (run
+r31). A unit that is idle for long stretches therefore has an upper gate,
+``u_upper_gate``, that clocks all of the unit's leaf gates and the
+registers of the unit that used to run free. Its output is ``unit_clk``,
+and the flow puts it at the top of the clock tree (see "Clock trees"), so the
+unit's whole branch stops while it is idle.
+
+.. list-table:: Upper gates
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Clock
+     - Registers left on the free clock
+   * - correlator with its lanes
+     - clk_core
+     - ``profile_busy_q``, set by the detector's release pulse
+   * - descrambler
+     - clk_core
+     - the two bank flags, cleared by the correlator's release pulse
+   * - first-path detector with its CORDIC
+     - clk_core
+     - ``pending_q``, set by the correlator's done pulse, and ``det_valid``,
+       cleared by the Kalman unit's ready
+   * - Kalman unit
+     - clk_core
+     - none
+   * - peer context, core side
+     - clk_core
+     - the Kalman port's read capture (``kalman_read_q``, ``inflight_q``,
+       ``inflight_peer_q``, ``select_q``), taken in the cycle of
+       ``ctx_rd_valid``
+   * - result queue, fabric side
+     - clk_fab
+     - none on clk_fab; the core side's holding register and its toggle stay
+       on the free clk_core
+
+The context unit's fabric side and the result queue's core side have no
+upper gate. There the request slot and the holding register must stay free,
+and what a gate could stop is less than 0.01 mW (run r31's figures, split by
+register).
+
+The enable is a register, ``upper_busy_q``, on the free clock. An ICG passes
+an edge when its enable is high just before it, so the register must be set
+one cycle before any leaf gate beneath it opens and any register beneath it
+changes. Its next value is therefore the OR of three kinds of term:
+
+* every register that says the unit holds work: a stage's valid flag, a
+  counter away from rest, a state other than idle, a pending flag;
+* every event from another unit that a free register of the unit takes,
+  such as a done pulse, whose leaf gates can open in the next cycle;
+* every level input from another unit that starts work, held until taken
+  (``occ_valid`` into the correlator, ``in_valid`` from the RE FIFO into the
+  descrambler, ``det_valid`` into the Kalman unit, a fabric request's toggle
+  into the context unit's core side, the held record into the result
+  queue's fabric side). Where the unit used it in the same cycle, it now
+  takes it only while ``upper_busy_q`` is high: the correlator's step
+  generator takes ``occ_valid & upper_busy_q``, the descrambler's
+  ``in_ready`` and the Kalman unit's ``det_ready`` are low until the gate is
+  open, and the context unit and the result queue see the request and the
+  record a cycle later. Work that reaches an idle unit thus starts one cycle
+  of that unit's clock later than in release 1.5. At the ports, a fabric
+  load answers and the first record of an idle queue leaves one clk_fab
+  cycle later. A busy unit takes its work as before, so the occasion time,
+  the throughput and the two fixed latencies are unchanged.
+
+The first-path detector needs no such wait, because its only start is the
+done pulse, which its busy term already holds.
+
+While ``upper_busy_next`` is low in a cycle, every register of the unit is
+at rest and no input that it reads has arrived, and the rest state is a
+fixed point of the unit's next-state logic. Nothing beneath the gate then
+needs the next edge. Each unit asserts that every leaf enable is high only
+while ``upper_busy_q`` is. As the leaf gates, the upper gate is open during
+its domain's internal reset (``| !rst_n`` at the gate) and in scan shift
+(``scan_en`` on its test enable), and ``upper_busy_q`` is high in the first
+cycle after the reset ends. The idle rule above covers the upper gates too.
+
+A leaf gate whose enable follows a port handshake in the same cycle cannot be
+predicted a cycle ahead, so it stays on the free tree. The context unit's
+request slot gate (``u_slot_gate``, open on ``fab_ctx_req_valid &
+fab_ctx_req_ready``) is one: while idle the port is ready, and under an
+upper gate with a registered busy term word 0 of a request that arrives then,
+or in the first cycle after ``rst_fab_n``, would be acknowledged while the
+slot registers kept their old values. The SRAM wrappers' gates hang on the
+SRAM trees and stay on the free clock as well.
+
 Crossings
 ~~~~~~~~~
 
@@ -1067,6 +1159,28 @@ to 152 um long, so each long trunk gets one repeater.
    the profile SRAM; the clk_fab trunk runs east along the north row to the
    result queue.
 
+Upper gates at the top
+^^^^^^^^^^^^^^^^^^^^^
+
+An upper gate saves the most where its unit's branch starts at the top of the
+tree, since every buffer below it then stops while the unit is idle. Before
+the tree is built, the flow moves each upper gate (found by its name,
+``u_upper_gate``) to the centre of its clock's registers, with its enable
+cell and the register of its busy term beside it. The tree builder then
+hangs the gate like any other sink, a buffer or two below its root, and
+balances the free branches against the unit's deeper branch. Right after
+the tree, the gate's clock pin moves up to the output of the tree builder's
+root buffer, and a tree buffer left driving nothing is taken out, so no stage
+is spent twice above the unit's branch. The balancing below then treats the
+upper gate as a unit of its own, with every register beneath it and below its
+leaf gates too, before the leaf gates, and sizes or delays it like any clock
+gate.
+
+The enable path starts at ``upper_busy_q``, clocked at the tree's full
+insertion delay, and ends at the gate's latch, clocked near the root. It
+therefore has the clock's insertion difference less than a period, about
+600 ps at 0.832 ns, which a register beside the gate meets with ease.
+
 Gated and free branches
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1302,7 +1416,10 @@ The x1 gates serve most edits, and the x2 and x4 cells drive a net with more
 loads or a longer wire. The XOR and the AOI and OAI gates build a multiplexer
 or a compare in one or two cells. No cell of the island is on the flow's
 dont-use list. SDFH is kept from synthesis and repair only, and is placed on
-purpose by the scan swap and here.
+purpose by the scan swap and here. Beside these cells each island has one
+spare clock gate for each clock of its flops, an ICGx1 as the design's own
+gates use (0.26 um2), so an island of flops on two clocks has two. The
+budget below counts the 17 cells, and the spare clock gates come on top of it.
 
 We spend 1.5% of the standard-cell area that global placement gives, which
 makes 46 islands. A unit whose share rounds to none still gets one island, so
@@ -1353,66 +1470,101 @@ Every input of a spare gate, and D, SI and SE of each spare flop, hangs on the
 island's TIELOx1, and every output is left open. Gates, tie cells and tie nets
 are dont_touch, so repair neither sizes nor removes them. The resizer notes
 that it cannot split the 51 tie nets and leaves them as they are (RSZ-9918, a
-warning). The spare flops are not dont_touch, because the tree builder stops
-on a dont_touch sink (ODB-0370).
+warning). The spare flops and the spare clock gates are not dont_touch,
+because the tree builder stops on a dont_touch sink (ODB-0370).
 
-Each spare flop's clock pin is connected to its clock's port net before the
-tree is built, so the tree builder balances it like any register. An ECO then
+Each spare flop's clock pin hangs on the spare clock gate of its clock in its
+island. The gate carries the island's prefix. Its CLK is connected to its
+clock's port net before the tree is built, and its GCLK drives the clock pins
+of the island's spare flops of that clock and nothing else, so the tree
+builder balances the gate and its flops like any gated group. An ECO then
 needs no clock wire, which would be the longest and most delicate net of a
-metal-only change, and the flop is clocked within the tree's skew. The first
-flop of an island takes the clock of most registers in its cluster, and the
-second the clock of the next most where that clocks a tenth of them or more,
-else the first again. Units of mixed clocks thus get flops of each. In the run
-below 91 spare flops are on clk_core, 5 on clk_fab, 5 on clk_ring and 1 on
-clk_smp.
+metal-only change, and the flop is clocked within the tree's skew. The gate's
+ENA hangs on the island's tie net, so the gate is closed while its flops are
+unused. Its SE hangs on the nearest leaf net of the scan-enable tree, as the
+stitch hangs every SE pin, so the gate is open in scan shift like every other
+clock gate. The first flop of an island takes the clock of most registers in
+its cluster, and the second the clock of the next most where that clocks a
+tenth of them or more, else the first again. Units of mixed clocks thus get
+flops of each, and the two flops of an island on one clock share its gate. In
+the run below 91 spare flops are on clk_core, 5 on clk_fab, 5 on clk_ring and
+1 on clk_smp. The balancing of gated and free branches under "Clock trees"
+sizes a spare clock gate as it sizes every clock gate, among the LVT sizes
+only, so the islands stay LVT.
+
+While the spares are unused, the layout tool's timer and sign-off's both take
+a spare clock gate's output as constant where scan_en is held low, so the
+spare flops are not clocked in functional mode. Sign-off's timer takes it as
+constant in shift too, with SE high and ENA tied low, and counts the spare
+flops' clock pins as tied in both modes. The flow's timing set-up check runs
+with scan_en free, where the gates pass the clock to the spare flops.
 
 When an ECO uses a spare flop, its clock is already in place. The ECO first
 lifts the dont_touch of the island's tie net, which otherwise refuses the
 change. The flop's SE then moves from the tie net to the nearest scan_en leaf
-net, and its D to the new logic. Its SI and QN are spliced into the nearest
-chain beside a neighbour of the same clock, as release 1.1's ECO did for its
-new flop. SI takes the net that the neighbour's QN drives, the cell after the
+net, and its D to the new logic. The ENA of the flop's spare clock gate moves
+from the tie net to the new register's load enable, so the gate opens in the
+cycles in which the register loads. A register that loads in every cycle takes
+a high level there, such as the output of a spare inverter on the tie net.
+Both flops of an island on one clock sit behind the same gate, so a second
+register on that gate must load under the same enable, or the ECO takes a flop
+of another island. The flop's SI and QN are spliced into the nearest chain
+beside a neighbour of the same clock, as release 1.1's ECO did for its new
+flop. SI takes the net that the neighbour's QN drives, the cell after the
 neighbour takes the spare's QN, and the chain file gets the new line with its
 positions and length counted again. The neighbour is never a chain's last
 flop, so a new register cannot end a chain and break the chain-end rule under
-"Test". The ECO also renames the flop after the
-register that it becomes, since the functional ECO and sign-off's register
-checks know registers by their RTL names. A spare gate keeps its name, and
-the ECO lifts its dont_touch before it takes the gate's inputs off the tie
-net. A used gate is therefore told from a free one by its connections: a
-spare is free while every input is on its island's tie net and its output
-drives nothing. Release 1.3 uses 19 spare gates in this way.
-A metal-only change renames no cell either, because its layout must keep
-every cell as it was. The hold-buffer check counts hold buffers by name, so a
-spare buffer used for hold in a metal-only change would not be counted; such
-a change must first extend the check. Release 1.3 needs none.
+"Test". The ECO also renames the flop after the register that it becomes,
+since the functional ECO and sign-off's register checks know registers by
+their RTL names. A spare gate keeps its name, and the ECO lifts its dont_touch
+before it takes the gate's inputs off the tie net. A used gate is therefore
+told from a free one by its connections: a spare gate is free while every
+input is on its island's tie net and its output drives nothing. A spare flop
+is free while its D, SI and SE are on its island's tie net, its QN drives
+nothing and the ENA of its spare clock gate is on the tie net. A spare clock
+gate is free while its ENA is on the tie net, since its CLK, SE and GCLK are
+connected from the start. Release 1.3 uses 19 spare gates in this way. A
+metal-only change renames no cell either, because its layout must keep every
+cell as it was. The hold-buffer check counts hold buffers by name, so a spare
+buffer used for hold in a metal-only change would not be counted; such a
+change must first extend the check. Release 1.3 needs none.
 
-The spare flops hang on the ungated clocks and are clocked in every cycle,
-also while the block is idle. The idle rule under "Clock gating and SRAM
-enables" is about the design's clock gates and SRAM enables, which the spares
-do not have, but their clocking costs idle power. On the bench's idle run the
-logic of release 1.2 draws 2.072 mW against release 1.1's 1.910 mW: 0.128 mW
-more in the registers and 0.055 mW more in the clock network, which the 102
-always-clocked spare flops (about 1.2 uW each at 1 GHz) account for. That is
-0.2% of the block's idle power with the SRAMs' stated power, and we accept it
-so that a spare flop needs no clock wire in a metal-only change. A spare flop
-with its clock pin tied off would cost nothing while unused, but would need
-the longest wire of such a change (sign-off's power check at TT, ``make
-idle-power``, run r17; the SRAM figures are estimates).
+In release 1.2 the spare flops hung on the ungated clocks and were clocked in
+every cycle, also while the block was idle. On the bench's idle run the logic
+of release 1.2 drew 2.072 mW against release 1.1's 1.910 mW: 0.128 mW more in
+the registers and 0.055 mW more in the clock network, which the 102
+always-clocked spare flops (about 1.2 uW each at 1 GHz) account for
+(sign-off's power check at TT, ``make idle-power``, run r17; the SRAM figures
+are estimates). The spare clock gates stop that clocking. A spare clock gate's
+ENA is tied low, so in functional mode the gate is closed in every cycle and
+its flops are not clocked, and the idle rule under "Clock gating and SRAM
+enables" holds for the spare clock gates as for the design's own. The clock
+still reaches each gate's CLK pin, as it reaches every clock gate, so the
+gates draw some clock power of their own while the block is idle. A metal-only
+change that uses a spare flop still needs no clock wire, since only the gate's
+ENA moves, to the new register's load enable.
 
 Every spare instance carries the prefix ``spare_``. By rule the spare flops
-stand on no chain, so the chain checks (the chain and scan-enable checks of
-the placed design and the chain membership of the own scan-chain check), the
-shift simulation's chain lengths and the hand-off's chain read-back leave out
-the ``spare_`` prefix and nothing else. A ``spare_`` flop found on a chain
-fails the chain checks, as a bad case of the placed design's checks shows. The
-hold-buffer budget counts against the standard-cell area without the spares,
-the stricter of the two, and the reports give each clock's share with the
-spares as well. A bad case of the own hold-buffer check, whose delay cells
-pass only with the spares counted in, must fail it.
+stand on no chain, so the chain checks (the chain check of the placed design
+and the chain membership of the own scan-chain check), the shift simulation's
+chain lengths and the hand-off's chain read-back leave out the ``spare_``
+prefix and nothing else. A ``spare_`` flop found on a chain fails the chain
+checks, as a bad case of the placed design's checks shows. The scan-enable
+check of the placed design leaves out the spare flops, whose SE is tied low,
+but not the spare clock gates, whose SE must hang on scan_en. A check of its
+own holds every spare flop's clock pin to a spare clock gate of its island. It
+holds each spare clock gate's ENA to its island's tie net, its SE to scan_en,
+its CLK to the tree of its clock with no other gate above it and its GCLK to
+its island's spare flops alone, with one gate per clock and island. A bad case
+that moves one gate's ENA to a logic net must fail it. The hold-buffer budget
+counts against the standard-cell area without the spares, the stricter of the
+two, and the reports give each clock's share with the spares as well. A bad
+case of the own hold-buffer check, whose delay cells pass only with the spares
+counted in, must fail it.
 
 The table gives the units of the release layout (run r17), whose placement
-step writes it to its reports.
+step writes it to its reports. Release 1.2's islands had no spare clock
+gates, so its cells are those of the recipe alone.
 
 .. list-table:: Spare cells by unit, release 1.2 (run r17)
    :header-rows: 1

@@ -315,15 +315,50 @@ build fails the target. The patches apply to the release 1.1 RTL.
   ``status_hold_stable`` stops the run first, because the hold register then
   loads while a snapshot crosses.
 * ``work_gate_stuck`` ties the enable of ``u_first_path.u_work_gate`` to 1.
-  ``idle`` catches it in its idle window, and ``context`` and
-  ``backpressure`` in their first hold window with
+  ``context`` and ``backpressure`` catch it in their first hold window with
   ``BENCH FAIL work gate moonbow_slr_tb.dut.u_first_path.u_work_gate clocked
-  while a result waits for the Kalman unit``.
+  while a result waits for the Kalman unit``. Since release 1.6 the
+  detector's upper gate is closed in the idle window, so ``idle`` no longer
+  sees this mutant and is no longer among its runs.
+* ``correlator_upper_gate_stuck``, ``descrambler_upper_gate_stuck``,
+  ``first_path_upper_gate_stuck``, ``kalman_upper_gate_stuck``,
+  ``peer_context_upper_gate_stuck`` and ``result_queue_upper_gate_stuck``
+  tie the enable of the unit's upper gate to 1, and ``idle`` catches each
+  with ``BENCH FAIL clock gate ...u_upper_gate open while the block is
+  idle``.
 
 With ``MUTANT_TREE`` set to the copy with the release 1.1 RTL, the target
 passes and both mutants are killed. On this tree's release 1.0 RTL it fails
 as it must, since the unpatched copy fails all four runs and the work-gate
 patch does not apply.
+
+Upper gates
+-----------
+
+Each unit with an upper gate asserts that every leaf enable is high only
+while its ``upper_busy_q`` is (specification, "Upper clock gates"), in every
+RTL run. ``make upper-gate-check`` runs ``workload``, ``context``,
+``reset_core``, ``reset_fab`` and ``idle`` with ``tb/upper_gate_check.sv``
+bound into every ICG cell, as the activity monitors are. The monitor finds
+the upper gates by name (``u_upper_gate``, and ``u_fab_upper_gate`` for a
+unit's second clock) and takes the other gates under the unit's path as
+their leaves. At every edge of an upper gate's free clock it fails the run
+if a leaf's enable was high just before an edge at which the upper gate was
+closed. A leaf that gets an edge of its own while its upper gate gives none,
+such as an SRAM wrapper's gate on the free clock or a gate of the unit's
+other clock, is counted apart and not judged. The result queue's upper gate
+clocks registers alone, and its wrapper gates are counted apart. A run that
+finds no upper gate, or no leaf beneath any upper gate, fails too. The
+monitor makes the runs about three times slower.
+
+Its bad case, ``tests/cases/upper_gate/slot_gate_under_upper.patch``, puts
+the context unit's request slot gate and response gate under a clk_fab upper
+gate with a registered busy term. ``make upper-gate-check-case`` applies it
+to a copy and passes only if ``context`` and ``reset_fab`` fail with
+``BENCH FAIL leaf gate ...u_peer_context.u_slot_gate enabled while its upper
+gate ...u_peer_context.u_fab_upper_gate is closed``, on a request taken while
+the port is idle. The bench's own comparison also sees that case a few
+nanoseconds later.
 
 Macro pin probe
 ---------------

@@ -211,6 +211,58 @@ proc reaches_port { net name } {
   }
   return 0
 }
+
+# Spare cells: the island of a spare instance (its name less the cell part), the clock port that reaches a pin
+# through buffers and inverters alone, the cell that drives a clock pin past buffers, and the clock pins below a net
+proc spare_island { name } {
+  return [regsub {_(tielo|[a-z0-9]+_[0-9]+)$} $name {}]
+}
+
+proc free_clock_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] } { return [[lindex $bterms 0] getName] }
+    set driver [clock_driver_iterm $net]
+    if { $driver eq "NULL" || ![is_buffer_or_inverter [$driver getInst]] } { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc clock_driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_driver { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver [clock_driver_iterm $net]
+    if { $driver eq "NULL" } { return NULL }
+    set inst [$driver getInst]
+    if { ![is_buffer_or_inverter $inst] } { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc clock_loads { net } {
+  set loads {}
+  if { $net eq "NULL" } { return $loads }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    if { [is_buffer_or_inverter [$iterm getInst]] } {
+      lappend loads {*}[clock_loads [[output_iterm [$iterm getInst]] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 if { $stage eq "placed" } {
   set lengths {}
   set problems {}
@@ -298,14 +350,68 @@ if { $stage eq "placed" } {
       dict set scan_en_loads $iterm 1
     }
   }
-  # Spare flops keep SE tied low until an ECO uses them, so the spare_ prefix is left out here too.
+  # Spare flops keep SE tied low until an ECO uses them, so they are left out here. Spare clock gates are not:
+  # their SE opens them in shift.
   set loose 0
   foreach inst [$block getInsts] {
     if { ![is_scan_flop $inst] && ![regexp {^ICGx} [[$inst getMaster] getName]] } { continue }
-    if { [is_spare $inst] } { continue }
+    if { [is_spare $inst] && [is_scan_flop $inst] } { continue }
     if { ![dict exists $scan_en_loads [$inst findITerm SE]] } { incr loose }
   }
   verdict "scan enable" [expr { $loose == 0 }] "$loose SE pins not driven from scan_en"
+
+  # Spare clock gates: one per clock and island, CLK on the clock's free tree, ENA on the island's tie net, SE on
+  # scan_en, GCLK to the island's spare flops of that clock and nothing else
+  set problems {}
+  set gates_by_clock [dict create]
+  set gated_flops 0
+  set island_clocks [dict create]
+  foreach inst [$block getInsts] {
+    if { ![is_spare $inst] || ![regexp {^ICGx} [[$inst getMaster] getName]] } { continue }
+    set name [$inst getName]
+    set island [spare_island $name]
+    set tie [$block findInst ${island}_tielo]
+    set tie_net [expr { $tie eq "NULL" ? "NULL" : [[$tie findITerm L] getNet] }]
+    set enable_net [[$inst findITerm ENA] getNet]
+    if { $tie_net eq "NULL" || $enable_net eq "NULL" || [$enable_net getId] != [$tie_net getId] } {
+      lappend problems "$name ENA off its island's tie net"
+    }
+    if { ![dict exists $scan_en_loads [$inst findITerm SE]] } { lappend problems "$name SE not on scan_en" }
+    if { [$inst isDoNotTouch] } { lappend problems "$name dont_touch" }
+    set clock [free_clock_root [$inst findITerm CLK]]
+    if { ![regexp {^clk_} $clock] } {
+      lappend problems "$name CLK on no free clock tree"
+    } elseif { [dict exists $island_clocks $island $clock] } {
+      lappend problems "$name second gate of $island on $clock"
+    }
+    dict set island_clocks $island $clock 1
+    set loads [clock_loads [[$inst findITerm GCLK] getNet]]
+    if { ![llength $loads] } { lappend problems "$name drives no flop" }
+    foreach load $loads {
+      set load_inst [$load getInst]
+      if { ![is_spare $load_inst] || ![is_scan_flop $load_inst] || [[$load getMTerm] getName] ne "CLK" ||
+           [spare_island [$load_inst getName]] ne $island } {
+        lappend problems "$name drives [$load_inst getName]/[[$load getMTerm] getName]"
+      } else {
+        incr gated_flops
+      }
+    }
+    dict incr gates_by_clock $clock
+  }
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if { ![is_spare $inst] || ![is_scan_flop $inst] } { continue }
+    incr spare_flops
+    set driver [clock_driver [$inst findITerm CLK]]
+    if { $driver eq "NULL" || ![is_spare $driver] || ![regexp {^ICGx} [[$driver getMaster] getName]] ||
+         [spare_island [$driver getName]] ne [spare_island [$inst getName]] } {
+      lappend problems "[$inst getName] CLK not on a spare gate of its island"
+    }
+  }
+  set clock_text [join [lmap { clock count } $gates_by_clock { format "%s %d" $clock $count }] ", "]
+  verdict "spare gates" [expr { ![llength $problems] && [dict size $gates_by_clock] }] \
+    "[tcl::mathop::+ 0 {*}[dict values $gates_by_clock]] spare gates ($clock_text) for $gated_flops of\
+ $spare_flops spare flops [lrange $problems 0 2]"
 }
 
 if { $failures } {

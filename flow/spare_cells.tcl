@@ -10,7 +10,8 @@ global x_of y_of area_of unit_area
 
 # One island
 # Every instance carries the prefix spare_, by which the chain checks and the shift simulation leave the spare
-# flops out. The flops are the design's own scan flop; SDF* is barred only from synthesis and repair.
+# flops out. The flops are the design's own scan flop; SDF* is barred only from synthesis and repair. Beside the
+# recipe each island has one clock gate for each clock of its flops (build_island).
 set recipe {
   INVx1_ASAP7_75t_L   2
   INVx4_ASAP7_75t_L   1
@@ -26,6 +27,7 @@ set recipe {
   SDFHx1_ASAP7_75t_L  2
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 
 # Budget and spacing (um)
 set share $::env(MOONBOW_SPARE_SHARE)
@@ -142,6 +144,7 @@ set units [lsort -command { apply { { a b } {
 # Islands by unit
 # The budget gives the number of islands, shared out in proportion to the units' cell area (largest remainders
 # first). A unit whose share rounds to none still gets one, so every unit and clock domain has spares at hand.
+# The budget counts the recipe and the tie cell; the spare clock gates come on top.
 set island_area [master_area $tie_master]
 set island_cells 1
 foreach { master_name count } $recipe {
@@ -303,18 +306,77 @@ proc clusters { ids count } {
   return [list $groups $centers]
 }
 
+# Leaf nets of the scan-enable tree, {x y net} by the place of each leaf's buffer
+# The stitch hangs every SE pin on a leaf buffer over its neighbours, so a spare gate takes the nearest leaf. The
+# port's net stands in where the tree has no buffer.
+proc scan_enable_leaves { block } {
+  set port_net [[$block findBTerm scan_en] getNet]
+  set leaves {}
+  set nets [list $port_net]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    set sinks 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+      if { ![$iterm isInputSignal] } { continue }
+      if { [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        lappend nets [[output_iterm [$iterm getInst]] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    if { !$sinks || $driver eq "NULL" } { continue }
+    set box [$driver getBBox]
+    lappend leaves [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $net]
+  }
+  if { ![llength $leaves] } { lappend leaves [list 0 0 $port_net] }
+  return $leaves
+}
+
+proc nearest_leaf { leaves x y } {
+  set best [lindex $leaves 0]
+  foreach leaf $leaves {
+    if { hypot([lindex $leaf 0] - $x, [lindex $leaf 1] - $y) < hypot([lindex $best 0] - $x, [lindex $best 1] - $y) } {
+      set best $leaf
+    }
+  }
+  return [lindex $best 2]
+}
+
 # The island's cells in three short rows around its point, the tie cell first; the detailed placer legalizes
-# them. Gates, tie cell and tie net are dont_touch. The flops are not, since the tree builder stops on a
-# dont_touch sink (ODB-0370).
-proc build_island { prefix x y clock_nets recipe tie_master } {
+# them. Gates, tie cell and tie net are dont_touch. The flops and their clock gates are not, since the tree
+# builder stops on a dont_touch sink (ODB-0370).
+# One spare clock gate for each clock of the island's flops: CLK on the clock's port net, ENA on the tie net, so
+# the gate is shut while the spares are unused, SE on scan_en, so it is open in shift, and GCLK to the island's
+# flops of that clock. Returns the island's cell count and its gate count.
+proc build_island { prefix x y clock_nets scan_en_net recipe tie_master gate_master } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo]
   set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
   [$tie findITerm L] connect $tie_net
   $tie setDoNotTouch 1
-  set cells [list $tie]
-  set flops 0
+
+  # Spare clock gates
+  set gates {}
+  set gated_nets [dict create]
+  foreach clock_net $clock_nets {
+    if { [dict exists $gated_nets [$clock_net getName]] } { continue }
+    set index [llength $gates]
+    set gate [odb::dbInst_create $block $gate_master ${prefix}_icgx1_$index]
+    set gated_net [odb::dbNet_create $block ${prefix}_gclk_$index]
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm ENA] connect $tie_net
+    [$gate findITerm SE] connect $scan_en_net
+    [$gate findITerm GCLK] connect $gated_net
+    dict set gated_nets [$clock_net getName] $gated_net
+    lappend gates $gate
+  }
+
+  # Recipe cells
+  set logic {}
+  set flops {}
   foreach { master_name count } $recipe {
     set master [$db findMaster $master_name]
     set kind [string tolower [regsub {_ASAP7_75t_.*$} $master_name {}]]
@@ -323,17 +385,24 @@ proc build_island { prefix x y clock_nets recipe tie_master } {
       foreach iterm [$inst getITerms] {
         if { ![$iterm isInputSignal] } { continue }
         if { [[$iterm getMTerm] getName] eq "CLK" } {
-          $iterm connect [lindex $clock_nets [expr { min($flops, [llength $clock_nets] - 1) }]]
+          set clock_net [lindex $clock_nets [expr { min([llength $flops], [llength $clock_nets] - 1) }]]
+          $iterm connect [dict get $gated_nets [$clock_net getName]]
         } else {
           $iterm connect $tie_net
         }
       }
-      if { [is_flop $inst] } { incr flops } else { $inst setDoNotTouch 1 }
-      lappend cells $inst
+      if { [is_flop $inst] } {
+        lappend flops $inst
+      } else {
+        $inst setDoNotTouch 1
+        lappend logic $inst
+      }
     }
   }
   $tie_net setDoNotTouch 1
 
+  # Rows, the gates beside the flops
+  set cells [concat [list $tie] $logic $gates $flops]
   set width 0
   foreach inst $cells { incr width [[$inst getMaster] getWidth] }
   set row_width [expr { $width / 3 }]
@@ -349,15 +418,19 @@ proc build_island { prefix x y clock_nets recipe tie_master } {
     $inst setPlacementStatus PLACED
     incr cursor [[$inst getMaster] getWidth]
   }
-  return [llength $cells]
+  return [list [llength $cells] [llength $gates]]
 }
 
 # Islands
+set scan_en_leaves [scan_enable_leaves $block]
+set gate_area [master_area $gate_master]
 set chosen {}
 set report {}
 set total_islands 0
 set total_cells 0
+set total_gates 0
 set flops_by_clock [dict create]
+set gates_by_clock [dict create]
 foreach unit $units {
   lassign [clusters $members($unit) $islands($unit)] groups centers
   set unit_clocks [dict create]
@@ -365,6 +438,7 @@ foreach unit $units {
     if { [info exists clock_of($id)] } { dict incr unit_clocks $clock_of($id) }
   }
   set cells 0
+  set gates 0
   set clocks_used [dict create]
   set index 0
   foreach group $groups center $centers {
@@ -393,28 +467,38 @@ foreach unit $units {
       lappend clocks [lindex $ranked 0]
     }
     set clock_nets [lmap clock $clocks { [$block findBTerm $clock] getNet }]
-    incr cells [build_island spare_[unit_label $unit]_$index {*}$point $clock_nets $recipe $tie_master]
+    set scan_en_net [nearest_leaf $scan_en_leaves {*}$point]
+    lassign [build_island spare_[unit_label $unit]_$index {*}$point $clock_nets $scan_en_net $recipe $tie_master \
+      $gate_master] island_cells_built island_gates
+    incr cells $island_cells_built
+    incr gates $island_gates
     foreach clock $clocks { dict incr clocks_used $clock }
+    foreach clock [lsort -unique $clocks] { dict incr gates_by_clock $clock }
     incr index
   }
   dict for { clock count } $clocks_used { dict incr flops_by_clock $clock $count }
   set clock_text [join [lmap { clock count } $clocks_used { format "%s %d" $clock $count }] ", "]
-  lappend report [format "%-22s %9.1f %6.1f%% %7d %6d %9.2f  %s" [unit_label $unit] $unit_area($unit) \
-    [expr { 100.0 * $unit_area($unit) / $units_area }] $index $cells [expr { $index * $island_area }] $clock_text]
+  lappend report [format "%-22s %9.1f %6.1f%% %7d %6d %5d %9.2f  %s" [unit_label $unit] $unit_area($unit) \
+    [expr { 100.0 * $unit_area($unit) / $units_area }] $index $cells $gates \
+    [expr { $index * $island_area + $gates * $gate_area }] $clock_text]
   incr total_islands $index
   incr total_cells $cells
+  incr total_gates $gates
 }
 global_connect
 
 # Table by unit
-set spare_area [expr { $total_islands * $island_area }]
+set spare_area [expr { $total_islands * $island_area + $total_gates * $gate_area }]
 set lines [list \
-  [format "Spare cells by unit: %d islands of %d cells (%.2f um2 each), %.1f%% of the standard-cell area aimed at" \
-    $total_islands $island_cells $island_area [expr { 100.0 * $share }]] \
-  [format "%-22s %9s %7s %7s %6s %9s  %s" unit "area um2" share islands cells "spare um2" "spare flops by clock"]]
+  [format "Spare cells by unit: %d islands of %d cells (%.2f um2 each), %.1f%% of the standard-cell area aimed at,\
+ and one clock gate (%.2f um2) per clock and island" $total_islands $island_cells $island_area [expr { 100.0 * $share }] \
+    $gate_area] \
+  [format "%-22s %9s %7s %7s %6s %5s %9s  %s" unit "area um2" share islands cells gates "spare um2" "spare flops by clock"]]
 lappend lines {*}$report
-lappend lines [format "%-22s %9.1f %6.1f%% %7d %6d %9.2f  %s" total $units_area 100.0 $total_islands $total_cells \
-  $spare_area [join [lmap { clock count } $flops_by_clock { format "%s %d" $clock $count }] ", "]]
+lappend lines [format "%-22s %9.1f %6.1f%% %7d %6d %5d %9.2f  %s" total $units_area 100.0 $total_islands $total_cells \
+  $total_gates $spare_area [join [lmap { clock count } $flops_by_clock { format "%s %d" $clock $count }] ", "]]
+lappend lines [format "Spare clock gates by clock: %s; ENA tied low, SE on scan_en" \
+  [join [lmap { clock count } $gates_by_clock { format "%s %d" $clock $count }] ", "]]
 lappend lines [format "Spares: %.2f um2, %.2f%% of the %.1f um2 standard-cell area before them (%.2f%% with them);\
  %.1f um2 of cells belong to no unit" $spare_area [expr { 100.0 * $spare_area / $std_area }] $std_area \
   [expr { 100.0 * $spare_area / ($std_area + $spare_area) }] [expr { $std_area - $units_area }]]

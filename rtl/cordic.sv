@@ -13,7 +13,8 @@ module cordic (
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
   output logic        out_valid,
-  output logic [15:0] out_phase
+  output logic [15:0] out_phase,
+  output logic        busy
 );
 
   localparam int STAGES = 16;
@@ -66,6 +67,9 @@ module cordic (
       valid_q <= {valid_q[STAGES-2:0], in_valid};
     end
   end
+
+  // Stages in flight
+  assign busy = |valid_q;
 
   // Fold into the right half plane
   // The vector grows by the CORDIC gain of 1.65 at most, so |x| and |y| stay

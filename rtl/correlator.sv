@@ -56,6 +56,10 @@ module correlator #(
   localparam logic [7:0] LANE_COUNT = 8'(LANES);
   localparam int GROUP_LANES = 4;
 
+  // Unit clock, behind the upper gate at the end of the module
+  logic upper_busy_q;
+  logic unit_clk;
+
   // Pass state
   logic       reading_q;
   logic [9:0] position_q;
@@ -110,7 +114,7 @@ module correlator #(
 
   assign param_window = !reading_q || (position_q >= PARAM_POSITION);
   assign param_busy = (param_count_q != 4'd0) || param_run_1_q || param_run_2_q;
-  assign param_begin = !prepared_q && !param_busy && param_window && (!next_occasion || (occ_valid && !port_started_q));
+  assign param_begin = !prepared_q && !param_busy && param_window && (!next_occasion || (occ_valid && upper_busy_q && !port_started_q));
   assign commit = param_begin && next_occasion;
   assign param_run = param_count_q != 4'd0;
   assign param_shift = param_run_2_q;
@@ -118,7 +122,7 @@ module correlator #(
   logic commit_clk;
 
   clock_gate u_commit_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (commit | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (commit_clk)
@@ -142,7 +146,7 @@ module correlator #(
   logic [10:0] param_step_low_sum;
 
   clock_gate u_param_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (param_begin | param_busy | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (param_clk)
@@ -173,7 +177,7 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       param_count_q <= 4'd0;
       param_high_load_q <= 1'b0;
@@ -254,7 +258,7 @@ module correlator #(
   assign continue_pass = read_last && prepared_q && (write_count_q == 4'd0);
   assign start_pass = continue_pass || (!reading_q && prepared_q && !final_pending_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
       position_q <= 10'd0;
@@ -272,7 +276,7 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       pass_bank_q <= 1'b0;
       pass_hyps_q <= 8'd0;
@@ -300,7 +304,7 @@ module correlator #(
   assign est_rd_addr = position_q;
 
   // Bank release after the last read of an occasion
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       bank_release_pulse <= 1'b0;
       bank_release_id <= 1'b0;
@@ -325,7 +329,7 @@ module correlator #(
   logic antenna_1_q;
   logic antenna_2_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
@@ -345,7 +349,7 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     antenna_1_q <= pass_antenna_q;
     antenna_2_q <= antenna_1_q;
   end
@@ -405,7 +409,7 @@ module correlator #(
     logic group_clk;
 
     clock_gate u_group_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (valid_2_q | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
@@ -417,7 +421,7 @@ module correlator #(
       group_round_half[group] <= round_half;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         group_phase_start[group] <= 1'b0;
         group_pass_load[group] <= 1'b0;
@@ -447,7 +451,7 @@ module correlator #(
   assign remaining_hyps = pass_hyps_q - pass_base_q;
   assign final_load = (last_4_q || acc_pending_q) && (write_count_q == 4'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       final_pending_q <= 1'b0;
       acc_pending_q <= 1'b0;
@@ -466,7 +470,7 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_last) begin
       final_count_q <= (remaining_hyps > LANE_COUNT) ? 4'(LANES) : remaining_hyps[3:0];
       final_addr_q <= {pass_base_q[6:0], pass_antenna_q};
@@ -494,13 +498,12 @@ module correlator #(
   assign write_wait = (write_count_q != 4'd0) && write_first_q && profile_busy_q && !wait_noted_q;
   assign done_event = writing && write_last_q && (write_count_q == 4'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_count_q <= 4'd0;
       write_first_q <= 1'b0;
       write_last_q <= 1'b0;
       wait_noted_q <= 1'b0;
-      profile_busy_q <= 1'b0;
       head_valid_q <= 1'b0;
       head_done_q <= 1'b0;
       done_stage_q <= 1'b0;
@@ -522,12 +525,6 @@ module correlator #(
         wait_noted_q <= 1'b1;
       end
 
-      if (done_stage_q) begin
-        profile_busy_q <= 1'b1;
-      end else if (prof_release_pulse) begin
-        profile_busy_q <= 1'b0;
-      end
-
       head_valid_q <= writing;
       head_done_q <= done_event;
       done_stage_q <= head_done_q;
@@ -536,7 +533,19 @@ module correlator #(
     end
   end
 
+  // The detector's release pulse can come while the unit is idle, so the
+  // profile's hold flag stays on the free clock.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      profile_busy_q <= 1'b0;
+    end else if (done_stage_q) begin
+      profile_busy_q <= 1'b1;
+    end else if (prof_release_pulse) begin
+      profile_busy_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (final_load) begin
       write_addr_q <= final_addr_q;
       write_shift_q <= final_shift_q;
@@ -564,7 +573,7 @@ module correlator #(
     localparam int GROUP = (lane < GROUP_LANES) ? 0 : 1;
 
     corr_lane u_lane (
-      .clk            (clk),
+      .clk            (unit_clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .param_shift    (param_shift),
@@ -609,7 +618,7 @@ module correlator #(
   end
 
   clock_gate u_head_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (writing | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
@@ -642,7 +651,7 @@ module correlator #(
   logic write_data_clk;
 
   clock_gate u_write_data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (head_valid_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
@@ -653,7 +662,7 @@ module correlator #(
     prof_wr_data <= {head_rounded[1], head_rounded[0]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       prof_wr_en <= 1'b0;
     end else begin
@@ -668,7 +677,7 @@ module correlator #(
   assign occ_ready = port_started_q && (!report_full_q || done_stage_q);
   assign handshake = occ_valid && occ_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       port_started_q <= 1'b0;
       report_full_q <= 1'b0;
@@ -697,7 +706,7 @@ module correlator #(
   logic [31:0] report_turnaround_q;
 
   clock_gate u_report_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (handshake | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (report_clk)
@@ -713,7 +722,7 @@ module correlator #(
   end
 
   clock_gate u_profile_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (done_stage_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (profile_clk)
@@ -729,6 +738,34 @@ module correlator #(
   end
 
   // A pass is 816 reads in a row
+  // Upper clock gate
+  // The unit is busy while any pass, step, write or report stage holds work,
+  // and in the cycle after an occasion is offered, which the step generator
+  // takes only once the gate is open.
+  logic upper_busy_next;
+
+  assign upper_busy_next = occ_valid | reading_q | prepared_q | param_busy | param_high_load_q
+    | valid_1_q | valid_2_q | first_1_q | last_1_q | last_2_q | last_3_q | last_4_q
+    | (|group_phase_start) | (|group_pass_load) | (|group_phase_valid) | (|group_acc_valid) | (|group_acc_first)
+    | final_pending_q | acc_pending_q | (write_count_q != 4'd0) | head_valid_q | head_done_q | done_stage_q
+    | prof_done_pulse | prof_wr_en | ev_profile_wait | bank_release_pulse | port_started_q | report_full_q;
+
+  always_ff @(posedge clk) begin
+    upper_busy_q <= upper_busy_next | !rst_n;
+  end
+
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (upper_busy_q | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    commit | param_begin | param_busy | valid_2_q | writing | head_valid_q | handshake | done_stage_q
+    | param_shift | (|group_phase_start) | (|group_pass_load) | (|group_phase_valid) | (|group_acc_valid)
+    | final_load |-> upper_busy_q);
+
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reading_q && !read_last |=> reading_q && (position_q == $past(position_q) + 10'd1));
 

@@ -187,13 +187,32 @@ module kalman_unwrap (
     return a ^ b ^ {generated[30:0], carry};
   endfunction
 
+  // Upper clock gate
+  logic upper_busy_q;
+  logic upper_busy_next;
+  logic unit_clk;
+
+  // Unit state or an arriving detection
+  assign upper_busy_next = (state_q != IDLE) | ev_occ_done | det_valid;
+
+  always_ff @(posedge clk) begin
+    upper_busy_q <= upper_busy_next | !rst_n;
+  end
+
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (upper_busy_q | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   assign running = state_q == RUN;
   assign det_take = det_valid && det_ready;
   assign context_take = ctx_data_valid && state_q == DATA;
   assign result_take = res_valid && res_ready;
 
   // Control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       step_q <= 5'd0;
@@ -202,7 +221,7 @@ module kalman_unwrap (
       ev_occ_done <= result_take;
       case (state_q)
         IDLE: begin
-          if (det_valid) begin
+          if (det_take) begin
             state_q <= det_found ? READ : RESULT;
           end
         end
@@ -235,7 +254,8 @@ module kalman_unwrap (
     end
   end
 
-  assign det_ready = state_q == IDLE;
+  // The detector completes its handshake on det_valid & det_ready, so det_ready waits for the upper gate.
+  assign det_ready = (state_q == IDLE) && upper_busy_q;
   assign ctx_rd_valid = state_q == READ;
   assign ctx_rd_peer = peer_q;
   assign ctx_wr_valid = state_q == WRITE;
@@ -243,7 +263,7 @@ module kalman_unwrap (
 
   // Detection capture
   clock_gate u_det_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (det_take | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (det_clk)
@@ -268,7 +288,7 @@ module kalman_unwrap (
 
   // Context capture
   clock_gate u_context_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (context_take | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (context_clk)
@@ -333,7 +353,7 @@ module kalman_unwrap (
   assign digit_sum = {1'b0, tree_sum4[3:0]} + {1'b0, tree_carry4[3:0]};
 
   clock_gate u_operand_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (context_take | (running && (step_q == STEP_DRIFT_LOAD || step_q == STEP_INNOV)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
@@ -350,7 +370,7 @@ module kalman_unwrap (
   end
 
   clock_gate u_multiplier_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (context_take | running | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (multiplier_clk)
@@ -393,7 +413,7 @@ module kalman_unwrap (
   assign phase_offset = {phase_q[31:16] - offset_operand, phase_q[15:0]};
 
   clock_gate u_range_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((running && step_q == STEP_RANGE) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (range_clk)
@@ -406,7 +426,7 @@ module kalman_unwrap (
   // Phase: context, drift offset, prediction, gain offset, then update
   // The offsets take off ahead the extra multiplier * 2^32 of the product.
   clock_gate u_phase_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_PREDICT || step_q == STEP_RESOLVE || step_q == STEP_PHASE)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
@@ -426,7 +446,7 @@ module kalman_unwrap (
 
   // Ambiguity resolution, first cycle
   clock_gate u_diff_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((running && step_q == STEP_DIFF) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (diff_clk)
@@ -448,7 +468,7 @@ module kalman_unwrap (
   // meas - pred is m - pred rounded into half a cycle either side; a tie
   // rounds up, so 0x8000 reads as +2^15.
   clock_gate u_resolve_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((running && step_q == STEP_RESOLVE) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (resolve_clk)
@@ -464,7 +484,7 @@ module kalman_unwrap (
   assign innov = {{15{innov_q[16]}}, innov_q};
   assign reseed = !init_q || far_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       reseed_q <= 1'b0;
     end else if (running && step_q == STEP_INNOV) begin
@@ -474,7 +494,7 @@ module kalman_unwrap (
 
   // Rate: context, kb offset, then update
   clock_gate u_rate_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_RATE)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rate_clk)
@@ -533,5 +553,6 @@ module kalman_unwrap (
   resolve_in_two_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(running && step_q == STEP_PREDICT, 2) |->
     (running && step_q == STEP_RESOLVE) || $past(running && step_q == STEP_RESOLVE, 1));
   innovation_within_half_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) running && step_q == STEP_INNOV |-> $signed(innov) > -32'sd32768 && $signed(innov) <= 32'sd32768);
+  leaves_below_upper_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) det_take || context_take || running |-> upper_busy_q);
 
 endmodule
