@@ -938,10 +938,12 @@ proc clock_cell_sizes { inst } {
   } else {
     return {}
   }
+  # The spare cells stay LVT, as the rest of their island
+  set flavors [expr { [string match spare_* [$inst getName]] ? { L } : { L SL } }]
   set db [ord::get_db]
   set sizes {}
   foreach stem $stems {
-    foreach flavor { L SL } {
+    foreach flavor $flavors {
       set size ${stem}_ASAP7_75t_$flavor
       if { [$db findMaster $size] eq "NULL" } { continue }
       set barred 0
@@ -955,33 +957,35 @@ proc clock_cell_sizes { inst } {
 }
 
 # Units of a clock's tree from its port, {kind instance depth {register clock pins}}: a gate for each clock gate,
-# with the pins at any depth below it, a buffer for each buffer, with the pins below it, and last a clock unit
-# for the port with every register clock pin
+# with the pins at any depth below it, also below the gates under it, a buffer for each buffer, with the pins below
+# it, and last a clock unit for the port with every register clock pin. The depth counts the gates and buffers
+# above, so an upper gate comes before the leaf gates beneath it and is balanced as a unit with all their registers.
 proc clock_units { port } {
   set all {}
   set gates [dict create]
   set buffers [dict create]
   set depths [dict create]
-  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] "" {}]]
+  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] {} {}]]
   while { [llength $queue] } {
     set queue [lassign $queue entry]
-    lassign $entry net gate above
+    lassign $entry net gates_above above
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } { continue }
       set inst [$iterm getInst]
       if { [is_macro $inst] } { continue }
+      set depth [expr { [llength $gates_above] + [llength $above] }]
       if { [is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
         dict set gates $inst {}
-        dict set depths $inst [llength $above]
-        lappend queue [list [[$inst findITerm GCLK] getNet] $inst $above]
+        dict set depths $inst $depth
+        lappend queue [list [[$inst findITerm GCLK] getNet] [concat $gates_above [list $inst]] $above]
       } elseif { [is_buffer_or_inverter $inst] } {
         dict set buffers $inst {}
-        dict set depths $inst [llength $above]
-        lappend queue [list [[output_iterm $inst] getNet] $gate [concat $above [list $inst]]]
+        dict set depths $inst $depth
+        lappend queue [list [[output_iterm $inst] getNet] $gates_above [concat $above [list $inst]]]
       } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
         set pin [sta_pin $iterm]
         lappend all $pin
-        if { $gate ne "" } { dict lappend gates $gate $pin }
+        foreach gate $gates_above { dict lappend gates $gate $pin }
         foreach buffer $above { dict lappend buffers $buffer $pin }
       }
     }

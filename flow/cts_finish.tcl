@@ -5,6 +5,45 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 report_tree "from the tree builder"
 
+# Upper clock gates at the top
+# The tree builder hangs an upper gate like any other sink, one or two buffers below its root. Each upper gate moves
+# up to the root buffer's output, and a tree buffer left driving nothing is taken out, so that the unit's whole
+# branch starts at the top of the tree and no stage is spent twice above it.
+set upper_gates [lmap inst [$block getInsts] {
+  if { ![string match *u_upper_gate.u_icg [$inst getName]] } { continue }
+  set inst
+}]
+foreach gate $upper_gates {
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  set net $feed
+  while { [set driver [driver_iterm $net]] ne "NULL" && [is_buffer_or_inverter [$driver getInst]] } {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set root ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]] } { set root [$iterm getInst] }
+  }
+  if { $root eq "" } { utl::error FLW 967 "[$gate getName]: no root buffer of the tree builder on [$net getName]" }
+  set top [[output_iterm $root] getNet]
+  if { $feed eq $top } { continue }
+  $clock_pin disconnect
+  $clock_pin connect $top
+  set removed 0
+  set net $feed
+  while { [llength [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]] == 0 } {
+    set buffer [[driver_iterm $net] getInst]
+    set up [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $up
+  }
+  utl::info FLW 968 "[$gate getName]: clock pin moved to [$top getName], $removed tree buffers taken out"
+}
+estimate_parasitics -placement
+report_tree "with the upper gates at the top"
+
 # Gated and free branches
 # Each clock gate and tree buffer of the balanced clocks is sized for the mean of its registers nearest the clock's
 # mean at SS and FF (clock_lib.tcl); the insertion delay below then moves the whole tree onto its aims.

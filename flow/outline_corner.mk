@@ -3,9 +3,9 @@
 
 export MOONBOW_FOOTPRINT = $(MOONBOW_ROOT)/flow/footprint_corner.def
 
-# The chip's tree for this slot is balanced to the block's own insertion delay, so the trees keep what the tree
-# builder gives them
-export MOONBOW_INSERTION_AIMS =
+# Mean late arrival at the registers (ps) that the chip's tree for this slot is balanced against, at SS and FF:
+# release 1.5's figures in the integration notes (run r30)
+export MOONBOW_INSERTION_AIMS = clk_core {slow 247.5 fast 153.6} clk_fab {slow 194.7 fast 120.3}
 
 # The clk_core register spread is held to 20 ps at SS (specification, "Skew budget"). Tree buffers that the
 # balancing finds early at their smallest size take a delay buffer ahead, as clock gates do: the tree builder left

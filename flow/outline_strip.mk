@@ -7,11 +7,12 @@ export MOONBOW_FOOTPRINT = $(MOONBOW_ROOT)/flow/footprint.def
 # figures in the integration notes ("Clocks")
 export MOONBOW_INSERTION_AIMS = clk_core {slow 254.9 fast 155.0} clk_fab {slow 271.9 fast 170.0}
 
-# Only clock gates take a delay buffer ahead when the balancing finds them early
-export MOONBOW_CLOCK_BRANCH_DELAY = 0
+# The clk_core register spread is held to 20 ps at SS, as in the corner: tree buffers that the balancing finds early
+# at their smallest size take a delay buffer ahead, as clock gates do (specification, "Skew budget")
+export MOONBOW_CLOCK_BRANCH_DELAY = 1
 
 # SRAM clock trees: groups along x from one spine (both macro rows lie within 45 um of mid-height)
 export MOONBOW_SRAM_TREE = along_x
 
-# The gated and free branches are balanced after the tree and in the routed clock round only
-export MOONBOW_BALANCE_ON_GLOBAL_ROUTE = 0
+# The register spread is judged on the first global route, so the gated and free branches are balanced there too
+export MOONBOW_BALANCE_ON_GLOBAL_ROUTE = 1
