@@ -19,11 +19,11 @@ DESIGN_1G := $(BUILD)/design_1g.json
 
 .PHONY: help
 help:
-	@echo "Tests: make test | bench | mutants | gate-mutants | mutant-pin-probe | first-path-bench | first-path-proof | unit | sim TEST=name | own-checks | own-check-cases"
+	@echo "Tests: make test | bench | mutants | gate-mutants | upper-gate-check | upper-gate-check-case | mutant-pin-probe | first-path-bench | first-path-proof | unit | sim TEST=name | own-checks | own-check-cases"
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
-	@echo "       make final-equivalence | idle-power | footprint | footprint-check"
+	@echo "       make final-equivalence | idle-power | idle-power-corner | clock-power | power-estimate | footprint | footprint-check"
 	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl-tree"
 	@echo "       make release-1.3"
 
@@ -45,6 +45,8 @@ test:
 	@python3 scripts/run_steps.py \
 	  "sign-off bench, coverage and mutants=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci" \
 	  "idle-gate mutants caught by the activity runs=$(MAKE) --no-print-directory gate-mutants" \
+	  "leaf gates open only under their upper gates=$(MAKE) --no-print-directory upper-gate-check" \
+	  "upper-gate check catches the slot gate under an upper gate=$(MAKE) --no-print-directory upper-gate-check-case" \
 	  "first-path bench catches its mutant=$(MAKE) --no-print-directory first-path-bench" \
 	  "first-path step counter proof=$(MAKE) --no-print-directory first-path-proof" \
 	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
@@ -238,6 +240,7 @@ check-cases: $(PLACED_DEF)
 	      > $(CHECK_DIR)/cases/$$name.log 2>&1; status=$$?; \
 	  fi; \
 	  if [ $$status -eq 0 ]; then echo "$$name: passed, but must fail"; exit 1; fi; \
+	  grep -q "^FAIL" $(CHECK_DIR)/cases/$$name.log || { echo "$$name: stopped before any verdict"; tail -3 $(CHECK_DIR)/cases/$$name.log; exit 1; }; \
 	  echo "$$name: fails as it must"; grep "^FAIL" $(CHECK_DIR)/cases/$$name.log | sed 's/^/    /'; \
 	done
 
@@ -499,6 +502,69 @@ idle-power-corner:
 	  --workload-recorded "strip, grade" 69.00 0.832 "run r24 (runs/r24-release.rst)" \
 	  --workload-report "corner, grade" build/signoff_corner/report.json \
 	  > $(BUILD)/idle_power_corner.txt; status=$$?; cat $(BUILD)/idle_power_corner.txt; exit $$status
+
+# Power of the clock networks by class and unit: the strip's and the corner's final layouts, each with sign-off's
+# idle run (make idle-power-corner) and its workload run (the grade's sign-off), then the script's bad cases. Other
+# layouts and runs can be given, as run r31 gave release 1.5's.
+CLOCK_POWER_DIR ?= $(BUILD)/clock_power
+CLOCK_POWER_STRIP_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_POWER_CORNER_ODB ?= $(CORNER_LAYOUT).odb
+CLOCK_POWER_STRIP_IDLE ?= build/idle_power_strip
+CLOCK_POWER_STRIP_WORKLOAD ?= build/signoff/$(DESIGN)
+CLOCK_POWER_CORNER_IDLE ?= build/idle_power_corner
+CLOCK_POWER_CORNER_WORKLOAD ?= build/signoff_corner
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(CLOCK_POWER_DIR)
+	@for layout in strip:$(CLOCK_POWER_STRIP_ODB) corner:$(CLOCK_POWER_CORNER_ODB); do \
+	  name=$${layout%%:*}; \
+	  CLOCK_NETWORK_ODB=$${layout#*:} CLOCK_NETWORK_OUT=$(CLOCK_POWER_DIR)/$${name}_network.tsv \
+	    $(PNR_EXE) -exit -no_init -threads 4 $(ROOT)/flow/clock_network.tcl > $(CLOCK_POWER_DIR)/$${name}_network.log 2>&1; \
+	  status=$$?; tail -1 $(CLOCK_POWER_DIR)/$${name}_network.log; \
+	  grep -q '^CLOCK NETWORK WRITTEN' $(CLOCK_POWER_DIR)/$${name}_network.log && test $$status -eq 0 || exit 1; \
+	done
+	python3 $(ROOT)/scripts/clock_power.py --out $(CLOCK_POWER_DIR) \
+	  --run "strip idle" $(CLOCK_POWER_DIR)/strip_network.tsv $(CLOCK_POWER_STRIP_IDLE) \
+	  --run "strip workload" $(CLOCK_POWER_DIR)/strip_network.tsv $(CLOCK_POWER_STRIP_WORKLOAD) \
+	  --run "corner idle" $(CLOCK_POWER_DIR)/corner_network.tsv $(CLOCK_POWER_CORNER_IDLE) \
+	  --run "corner workload" $(CLOCK_POWER_DIR)/corner_network.tsv $(CLOCK_POWER_CORNER_WORKLOAD) \
+	  --shares "strip workload" --shares "corner workload" \
+	  > $(CLOCK_POWER_DIR)/clock_power.txt; status=$$?; tail -1 $(CLOCK_POWER_DIR)/clock_power.txt; exit $$status
+	PNR_EXE=$(PNR_EXE) bash $(ROOT)/tests/cases/clock_power/run_bad_cases.sh $(CLOCK_POWER_STRIP_IDLE) \
+	  $(CLOCK_POWER_DIR)/strip_network.tsv $(CLOCK_POWER_STRIP_ODB) $(CLOCK_POWER_DIR)/bad_cases
+
+# Idle logic power at TT of a saved stage, for comparing two layouts of one stage: the clock tree or global route
+# (default) on estimated wires, or a final layout with POWER_ESTIMATE_SPEF, e.g.
+# make power-estimate POWER_ESTIMATE_ODB=build/flow/results/asap7/moonbow_slr/base/4_cts.odb
+POWER_ESTIMATE_ODB       ?= $(GRT_ODB)
+POWER_ESTIMATE_SPEF      ?=
+POWER_ESTIMATE_PERIOD_NS ?= $(PERIOD_NS)
+POWER_ESTIMATE_OUT       ?= $(FLOW_BUILD)/power_estimate/$(notdir $(basename $(POWER_ESTIMATE_ODB))).tsv
+POWER_ESTIMATE_LOG        = $(basename $(POWER_ESTIMATE_OUT)).log
+.PHONY: power-estimate
+power-estimate:
+	@test -s $(POWER_ESTIMATE_ODB) || { echo "FAIL power-estimate: no database $(POWER_ESTIMATE_ODB)"; exit 1; }
+	@mkdir -p $(dir $(POWER_ESTIMATE_OUT))
+	@POWER_ESTIMATE_ODB=$(abspath $(POWER_ESTIMATE_ODB)) POWER_ESTIMATE_SPEF=$(if $(POWER_ESTIMATE_SPEF),$(abspath $(POWER_ESTIMATE_SPEF))) \
+	  POWER_ESTIMATE_PERIOD_NS=$(POWER_ESTIMATE_PERIOD_NS) POWER_ESTIMATE_OUT=$(abspath $(POWER_ESTIMATE_OUT)) MOONBOW_ROOT=$(ROOT) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/power_estimate.tcl > $(POWER_ESTIMATE_LOG) 2>&1; \
+	  status=$$?; grep -E "^(FAIL|Parasitics|Activity|Note)" $(POWER_ESTIMATE_LOG); sed -n '/^Idle power/,$$p' $(POWER_ESTIMATE_LOG); exit $$status
+
+# Upper clock gates: the top-level bench with tb/upper_gate_check.sv bound into every ICG cell, which fails a run in
+# which a leaf gate is enabled on an edge at which its upper gate is closed, or which finds no upper gate. The bad
+# case puts the request slot's gate under an upper gate with a registered busy term and must fail its runs.
+UPPER_GATE_DIR      ?= $(BUILD)/upper_gate_check
+UPPER_GATE_CASE_DIR ?= $(BUILD)/upper_gate_check_case
+UPPER_GATE_RUNS     := +test=workload, +test=context, +test=reset_core, +test=reset_fab, +test=idle
+
+.PHONY: upper-gate-check upper-gate-check-case
+upper-gate-check:
+	@python3 $(ROOT)/scripts/upper_gate_check.py --tree $(ROOT) --out $(UPPER_GATE_DIR) --threads 4 \
+	  --runs "$(UPPER_GATE_RUNS)"
+
+upper-gate-check-case:
+	@python3 $(ROOT)/scripts/upper_gate_check.py --tree $(ROOT) --out $(UPPER_GATE_CASE_DIR) --threads 4 \
+	  --case $(ROOT)/tests/cases/upper_gate/slot_gate_under_upper.patch
 
 # The whole sign-off from a clean flow folder: the layout from scratch, release 1.3's layout rebuilt at its commit
 # for the [frozen] and footprint checks, sign-off at the grade's clocks and at the requirements' clocks, the own

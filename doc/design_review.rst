@@ -20,7 +20,10 @@ release 1.3 at its footprint, with release 1.3's top-level bench locked) was
 reviewed before work began (K1 to K7), and so was the plan for release 1.5
 (release 1.4's design laid out a second time in a 2:1 corner outline) with
 the work on release 1.4's mutant survivors at the release bars (L1 to L5),
-and what landed of it was reviewed again (L6 and L7).
+and what landed of it was reviewed again (L6 and L7). The plan for release
+1.6 (the logic's power recovered in both outlines, idle first) was reviewed
+before work began (P1 to P5), together with what landed of release 1.5
+(V1 to V3).
 Each finding below was shown with a failing case, and
 the specification carries its fix. The last column
 names the test, assertion or run that covers it, and says so where that has
@@ -713,3 +716,88 @@ not run yet.
        record gives, for both outlines, how far the register trees can move
        before the round stops.
      - ``make sram-clock-margin`` on both final layouts (run r29)
+   * - P1
+     - The corner had no insertion aims, and its means moved by 18 ps on
+       clk_core and 49 ps on clk_fab between r27 and r28 with no RTL change.
+       An upper gate adds a stage to nearly every register, and in the strip,
+       whose clk_core mean was already 3.3 ps late, a gate that adds more
+       delay than the chain can absorb stops the routed round.
+     - high
+     - The corner takes release 1.5's means (r30) as its insertion aims. An
+       upper gate's clock pin moves up to the tree builder's root buffer, so
+       its branch spends no stage twice, and an upper gate stays only where
+       a placed trial meets the aims at SS and FF.
+     - the placed and globally routed trials (run r32); the mean insertion in
+       the own checks of the release run (not run yet)
+   * - P2
+     - The context request slot's gate opens on ``valid & ready`` in the same
+       cycle, with ``fab_ctx_req_ready`` high while idle. Under an upper gate
+       with a registered busy term, word 0 of a request that arrives while
+       idle, or in the first cycle after ``rst_fab_n``, is acknowledged while
+       the slot registers keep their old values.
+     - high
+     - A leaf gate whose enable follows a port handshake in the same cycle
+       stays on the free tree. The slot gate and the result queue's hold
+       gate do.
+     - ``make upper-gate-check`` (a leaf enabled while its upper gate is
+       closed fails a run) and its bad case
+       ``tests/cases/upper_gate/slot_gate_under_upper.patch``, caught in the
+       context and reset_fab runs
+   * - P3
+     - The strip kept no branch delays and no balancing on the first global
+       route, with which the corner's first pass spread 27.8 ps. Upper gates
+       deepen the gated branches, and the tree library credited a register
+       only to its innermost gate, so an upper gate was never sized or
+       delayed as a unit.
+     - medium
+     - The strip takes the corner's branch delays and its balancing on the
+       first global route. The tree library credits a register to every gate
+       above it and balances an upper gate before its leaf gates.
+     - the register spread at global route in run r32; the release run's own
+       checks (not run yet)
+   * - P4
+     - A spare gate built as an island cell is dont_touch with both enables on
+       the tie net. The tree builder stops on the dont_touch sink, and at the
+       first metal-only change that uses a spare flop only the flop's scan
+       enable moves, so the gate stays closed in shift and its chain does not
+       shift. Tying the functional enable high instead breaks the idle rule.
+     - medium
+     - One spare gate per clock and island, not dont_touch, its test enable
+       on ``scan_en`` from the start and only its functional enable on the tie
+       net. A metal-only change reties that enable to the new register's load
+       enable.
+     - the placed-stage spare-gate check and its bad case
+       ``floorplan_spare_gate_enable``; the shift simulation of all chains
+       and the idle rule in the release run (not run yet)
+   * - P5
+     - The corner's idle target of 1.24 mW was more than half of r30's
+       2.471 mW.
+     - low
+     - 1.23 mW.
+     - ``make idle-power-corner`` in the release run (not run yet)
+   * - V1
+     - In release run r30 the strip's clone had no locked copy beside it, so
+       ``lock`` was not applicable in the strip's two sign-off runs and was
+       run alone afterwards.
+     - medium
+     - Each clone of the release run lies where the locked copy is beside
+       it, so that ``lock`` runs in every configuration.
+     - the release run (not run yet)
+   * - V2
+     - ``make handoff``, run as the README says, left the sign-off comparison
+       unchecked, because its report path was empty unless given by hand. In
+       r30 it was first given a wrong path.
+     - low
+     - The path defaults to the sign-off report of the outline's
+       configuration where that report exists; where none exists the summary
+       keeps its plain "unchecked" line.
+     - ``make handoff`` and ``make OUTLINE=corner handoff`` in the release
+       run (not run yet)
+   * - V3
+     - r30 left two differences untraced: SLVT at 5.3% in the corner against
+       3.0% in r27, and the corner's SRAM-input hold buffers at 0.40%
+       against 0.88% in the strip.
+     - low
+     - Both are traced in this release's run record, since the rebuild
+       touches both.
+     - the release run's record (not run yet)

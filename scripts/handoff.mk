@@ -12,11 +12,16 @@ HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 4
 
 # Sign-off's report.json of the same layout: the netlist's read-back must give its worst setup and hold within
-# HANDOFF_SIGNOFF_TOLERANCE ps. Left empty, that comparison stands in the summary as unchecked. The modes at the
-# requirements' clocks compare with sign-off at those clocks (build/signoff_1g/report.json), under the name of the
+# HANDOFF_SIGNOFF_TOLERANCE ps. By default the reports of the outline's two configurations, where they exist
+# (make signoff or make signoff-corner writes them); where none exists, that comparison stands in the summary as
+# unchecked. The modes at the requirements' clocks compare with sign-off at those clocks, under the name of the
 # sign-off mode that each stands for.
-HANDOFF_SIGNOFF_REPORT    ?=
-HANDOFF_SIGNOFF_1G_REPORT ?=
+HANDOFF_SIGNOFF_DEFAULT_strip     := build/signoff/$(DESIGN)/report.json
+HANDOFF_SIGNOFF_1G_DEFAULT_strip  := build/signoff_1g/report.json
+HANDOFF_SIGNOFF_DEFAULT_corner    := build/signoff_corner/report.json
+HANDOFF_SIGNOFF_1G_DEFAULT_corner := build/signoff_corner_1g/report.json
+HANDOFF_SIGNOFF_REPORT    ?= $(wildcard $(HANDOFF_SIGNOFF_DEFAULT_$(OUTLINE)))
+HANDOFF_SIGNOFF_1G_REPORT ?= $(wildcard $(HANDOFF_SIGNOFF_1G_DEFAULT_$(OUTLINE)))
 HANDOFF_SIGNOFF_1G_MODES  := func_1g=func
 HANDOFF_SIGNOFF_TOLERANCE ?= 2
 # Corners whose figures the report may lack: they then stand in the summary as unchecked, not passed
