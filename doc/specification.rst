@@ -59,6 +59,15 @@ within 32 cycles of the context read) and every other target of release 1.3
 hold. The same layout is signed off at 1.0 ns and 2.0 ns as well. The unit
 latencies that changed are listed under "Main budgets".
 
+Release 1.6 recovers the logic's power in both outlines with the same
+function, clocks, footprints, pins and pin order. Six units get an upper
+clock gate above their leaf gates, and their free registers move behind it
+(see "Upper clock gates"); the spare flops hang on spare clock gates (see
+"Spare cells"). Work that reaches an idle unit starts one cycle of that
+unit's clock later; the occasion time, the throughput and the two fixed
+latencies are unchanged. The release is in progress: its layouts are not yet
+signed off.
+
 Data flow
 ---------
 

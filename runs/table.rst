@@ -310,3 +310,24 @@ a record beside this file.
      - 0
      - 8,006 (corner)
      - 59,543 (corner)
+   * - `r31 <r31-power-breakdown.rst>`_
+     - power of release 1.5's final layouts by clock class and unit, idle and
+       workload (sign-off's power runs of r30); no layout built
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r32 <r32-upper-gate-trials.rst>`_
+     - clock tree with the upper gates, both outlines: clk_core's mean misses
+       its aim by 17 ps (strip) and 34 ps (corner) with six gates, within
+       10 ps with the correlator's alone; not routed
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - not taken
+     - not taken

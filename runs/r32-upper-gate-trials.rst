@@ -1,0 +1,101 @@
+r32: upper gates in the clock tree, placed trials
+=================================================
+
+The six upper gates of release 1.6 (specification, "Upper clock gates") and
+the spare clock gates were judged at the clock-tree step of both outlines,
+from the same synthesis and placement in each outline, at 4 threads. Each
+trial changed one thing in how the upper gates enter the tree. The figures
+are the flow's own at the tree step, on placement estimates at SS and FF:
+the mean late arrival of clk_core's registers against its aim (release 1.1's
+254.9 / 155.0 ps in the strip, release 1.5's 247.5 / 153.6 ps in the corner),
+and the idle logic power at TT from ``make power-estimate`` on the tree's
+database. At the same step release 1.5's trees read +1.9 / +5.3 ps (strip)
+and +1.0 / +0.3 ps (corner) against these aims, and 2.614 mW (strip) and
+2.493 mW (corner) of idle logic power. The tree step reads the idle power
+0.9% (corner) to 2.6% (strip) above sign-off's figure of the final layout
+(estimate checked against release 1.5's layouts, where it gives sign-off's
+idle figures within 0.001 mW on sign-off's parasitics). The SRAM power rests
+on typical-only views and is an estimate.
+
+.. list-table:: Trials at the tree step, clk_core mean off its aim (SS / FF, ps) and idle logic power (mW)
+   :header-rows: 1
+   :widths: 8 44 16 16 8 8
+
+   * - Trial
+     - Upper gates and how they enter the tree
+     - Strip
+     - Corner
+     - Strip mW
+     - Corner mW
+   * - T1
+     - correlator only, at the centre of the registers, where the tree
+       builder hangs it
+     - +19.1 / +13.7
+     - +24.8 / +15.1
+     -
+     -
+   * - T2
+     - correlator only, its clock pin then moved up to the root buffer
+     - +4.1 / +5.0
+     - +7.5 / +4.9
+     - 1.774
+     - 1.868
+   * - T3
+     - all six, moved up to the root buffer
+     - +17.1 / +16.3
+     - +34.4 / +34.1
+     - 1.704
+     - 1.432
+   * - T3b
+     - as T3, each gate taking over the loads of its tree's root buffer
+     - +16.9 / +17.0
+     - +34.4 / +34.1
+     -
+     -
+   * - T4a
+     - as T3, on the port's own net ahead of the root buffer
+     - tree 100 ps later, stopped
+     - tree 100 ps later, stopped
+     -
+     -
+   * - T4b
+     - as T3, the free part of the tree built again without the upper
+       gates
+     - +27.3 / +29.0
+     - not finished
+     -
+     -
+
+In T1 the tree builder hung the correlator's gate like any sink, below a
+BUFx16f that drove it alone, and then made every other branch wait for the
+gate's deeper branch (clk_core's register tree ran 25 ps later than release
+1.5's on the first global route, and clk_fab's 16 ps later in the corner).
+Moving the gate's clock pin up to the output of the tree builder's root
+buffer (T2) takes that stage out, and the means come back within 10 ps of
+their aims in both outlines. With all six gates (T3) the tree builder pads
+the free branches and the other gates' branches to the deepest of them, and
+moving the gates up afterwards cannot take that padding out: the gates then
+sit early and the balancing delays them back to the padded mean. The idle
+estimate falls to 1.70 mW (strip) and 1.43 mW (corner), but 178 and 160
+buffers of the tree above the gates still run free, most of them padding.
+Neither an upper gate taking over its root buffer's loads (T3b) nor the gates
+on the port's own net (T4a, where the port's driver then drives the long
+wires to the gates) helps, and building the free part again (T4b) leaves the
+correlator's branch, itself padded, as the latest at +20 ps.
+
+The correlator's upper gate thus meets the insertion aims in both outlines
+and stops 0.84 mW (strip) and 0.63 mW (corner) of idle power at this step.
+With all six gates the idle estimate comes nearest the targets (1.27 and
+1.23 mW), but the means miss their aims by 17 to 34 ps, which no later step
+wins back: the routed clock round can only add insertion delay. No trial was
+routed, and no layout of them was signed off.
+
+Open after these trials
+-----------------------
+
+* A tree in which every upper gate's branch is built on its own from the top,
+  so that no branch is padded to another's, then balanced.
+* The free part of the tree, with the 56 spare clock gates spread over every
+  island, the RE FIFO's synchronizers and the ring node's crossings: what of
+  its 1.1 to 1.3 mW the remaining leaf gates could stop.
+* The workload figure, which needs a routed layout.

@@ -15,6 +15,8 @@ time, in a 2:1 corner outline for the next modem.
 
 The block is signed off in both outlines. In release run r30, from clean clones of one commit with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`), 29 passed each, with `[frozen]` at 0 changes against release 1.3's footprint, the own checks 7 of 7 and the final netlist EQUIVALENT. `make signoff-corner` built the corner outline from scratch and gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), 28 passed each, with the own checks 7 of 7, its footprint equal to its script's and the final netlist EQUIVALENT. With the release bars (`--release`) the mutant check stays open under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the only row there (see "Release 1.5").
 
+Those figures are releases 1.4 and 1.5's, whose commits ("Release 1.4", fa80a69, and "Release 1.5", 65956b0) still build them. The tree holds the work towards release 1.6, which recovers the logic's power with upper clock gates and spare clock gates (see "Release 1.6, in progress"); its layouts are not yet built to the end or signed off, and the strip's byte-for-byte rebuild has ended with it.
+
 Release 1.5 is the corner outline of the same design, released in run r30. Its SRAM clock trees are grouped by macro row with repeated trunks (run r29), which the corner's shape needs; the strip keeps its own.
 
 ## Targets and results
@@ -76,6 +78,43 @@ on their paths carries the 10% derate and is an estimate, as are the power
 and IR figures. Runs are described in [runs/](runs/table.rst), the
 verification plan and its results in [doc/verification.rst](doc/verification.rst),
 and the hand-off views in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.6, in progress
+
+Release 1.6 recovers the power of the logic in both outlines, idle first:
+at most half of the idle logic power (1.27 mW in the strip, 1.23 mW in the
+corner) and 95% of the workload logic power, with every other target of
+releases 1.4 and 1.5. Run r31 measured where release 1.5's logic power goes
+(`make clock-power`): of the 2.5 mW that the logic draws while idle, 2.2 mW
+is in the clock tree above the gates, the gates' clock pins and the
+registers on the free tree; standard-cell leakage is 0.11 mW.
+
+What the tree holds so far:
+
+* Upper clock gates in six units (correlator and lanes, descrambler,
+  first-path detector and CORDIC, Kalman unit, context unit's core side,
+  result queue's fabric side), each on a registered busy term, with the
+  units' free registers behind them (specification, "Upper clock gates").
+  The twelve runs of the locked bench, coverage and mutants pass under
+  sign-off, and the unit benches pass. `make upper-gate-check` shows no
+  leaf gate enabled under a closed upper gate; its bad case (the context
+  unit's request slot under an upper gate) fails as it must.
+* A spare clock gate per clock and island, closed until a metal-only change
+  uses its flops, with a placed-stage check and its bad case.
+* Clock-tree scripts that move each upper gate to the top of its tree and
+  balance it as a unit; the strip takes the corner's branch delays and
+  balancing on the first global route, and the corner takes release 1.5's
+  means as its insertion aims. `make power-estimate` estimates the idle
+  logic power on a tree or global-route database.
+
+Open: at the tree step (run r32) the six upper gates bring the idle
+estimate to 1.70 mW (strip) and 1.43 mW (corner), against release 1.5's
+2.61 and 2.49 mW at that step, but the tree builder pads the free branches
+to the gated ones and clk_core's mean insertion then misses its aim by
+17 ps (strip) and 34 ps (corner). With the correlator's gate alone the means
+stay within 10 ps of their aims and the estimate is 1.77 and 1.87 mW. No
+layout of release 1.6 is routed or signed off yet, and the workload figure
+needs one.
 
 ## Release 1.5
 
@@ -193,7 +232,8 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs the bench, coverage and mutants under sign-off at the grade's
-clocks, the idle-gate mutants (`make gate-mutants`), the first-path bench
+clocks, the idle-gate mutants (`make gate-mutants`), the upper-gate check
+and its bad case, the first-path bench
 on the RTL and its two mutants (`make first-path-bench`), the proof that
 mutant 93 changes nothing (`make first-path-proof`), the flow through
 placement with its own checks and the equivalence proof of the placed
@@ -215,6 +255,10 @@ copy), `make idle-power` (release 1.3's layout against this tree's),
 `make release-1.3` (release 1.3's layout at its commit), `make
 mutant-pin-probe` (the SRAM gate mutants' macro pins over all twelve runs),
 `make writeback-latency`, `make net-lengths`, `make idle-power-corner`,
+`make clock-power` (the power of the clock networks by class and unit, from
+sign-off's idle and workload runs), `make power-estimate` (idle logic power
+of a tree or global-route database), `make upper-gate-check` and
+`make upper-gate-check-case`,
 `make signoff-corner` (the corner outline from scratch, both of its
 configurations, its own checks and equivalence; any flow or check target
 takes `OUTLINE=corner`), and `make signoff`,
