@@ -65,6 +65,27 @@ on typical-only views and is an estimate.
      - not finished
      -
      -
+   * - T4c
+     - as T4b, and each upper gate's tree built again on its own first
+     - correlator's branch +18 late on the mean, stopped
+     - first-path detector's +13 late, stopped
+     -
+     -
+   * - T5
+     - four gates (correlator, descrambler, Kalman unit, context unit),
+       moved up as in T3; the first-path detector's and the result queue's
+       gates taken out of a copy of the RTL
+     - +18.5 / +15.5
+     - not finished
+     -
+     -
+   * - T6
+     - all six, off the tree while it is built, then hung on the root
+       buffer's output and each gate's tree built on its own
+     - free part 197 ps, gated branches up to 385 ps (rise, SS), stopped
+     - free part 209 ps, gated branches up to 345 ps, stopped
+     -
+     -
 
 In T1 the tree builder hung the correlator's gate like any sink, below a
 BUFx16f that drove it alone, and then made every other branch wait for the
@@ -81,7 +102,14 @@ buffers of the tree above the gates still run free, most of them padding.
 Neither an upper gate taking over its root buffer's loads (T3b) nor the gates
 on the port's own net (T4a, where the port's driver then drives the long
 wires to the gates) helps, and building the free part again (T4b) leaves the
-correlator's branch, itself padded, as the latest at +20 ps.
+correlator's branch, itself padded, as the latest at +20 ps. Building each
+gate's tree again on its own (T4c) does not take that out either. With four
+gates (T5) the strip's mean still misses by 18.5 ps, so the miss is not the
+first-path detector's or the result queue's alone. Built without the upper
+gates, the free part of the tree is fast (197 ps in the strip, against
+237 ps for release 1.5's whole tree at this step), but trees built on their
+own below the gates (T6) come out far deeper than in the joint build, up to
+385 ps.
 
 The correlator's upper gate thus meets the insertion aims in both outlines
 and stops 0.84 mW (strip) and 0.63 mW (corner) of idle power at this step.
@@ -93,8 +121,9 @@ routed, and no layout of them was signed off.
 Open after these trials
 -----------------------
 
-* A tree in which every upper gate's branch is built on its own from the top,
-  so that no branch is padded to another's, then balanced.
+* A tree in which the upper gates' branches come out no deeper than in the
+  joint build and the free part is not padded to them: the free part's
+  natural 197 to 209 ps leaves room for one more stage within the aims.
 * The free part of the tree, with the 56 spare clock gates spread over every
   island, the RE FIFO's synchronizers and the ring node's crossings: what of
   its 1.1 to 1.3 mW the remaining leaf gates could stop.
