@@ -624,7 +624,12 @@ A change that needs a new flop would take the nearest free spare flop of the
 same clock: its clock pin is already a sink of that clock's tree, its scan
 enable joins the nearest ``scan_en`` leaf net, and it is spliced into the
 nearest chain after a flop of the same clock that is not the chain's last,
-with the chain file written again. The chains must then stay within 10% of
+with the chain file written again. From release 1.6 the spare flops of an
+island sit behind a spare clock gate of their clock, whose functional enable
+is tied low until then: the change also moves that enable from the island's
+tie net to the new register's load enable (or to a high level from a spare
+inverter for a register that loads in every cycle). The gate's test enable
+is on ``scan_en`` from the start, so the chain shifts. The chains must then stay within 10% of
 each other, with shift hold met at FF on every chain. Release 1.3 needs no
 spare flop.
 

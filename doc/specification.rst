@@ -1238,10 +1238,14 @@ that move small the flow aims every mean at the figure itself, not at the
 edge of the tolerance. clk_smp and clk_ring have no chain and no aim, and the
 integration notes give their figures for both releases.
 
-The corner outline has no aims. The chip's tree for its slot is new and is
-balanced to the block's own mean insertion, which the integration notes give
-for it, so its trees keep what the tree builder and the balancing give them
-and no chain is inserted.
+In release 1.5 the corner outline had no aims: the chip's tree for its slot
+was new and was balanced to the block's own mean insertion, which the
+integration notes give. That tree is now built, so from release 1.6 the
+corner holds its means within 10 ps of release 1.5's (run r30: clk_core
+247.5 ps at SS and 153.6 ps at FF, clk_fab 194.7 and 120.3 ps), with a chain
+as the strip's where its trees come out early. Between runs r27 and r28 the
+corner's means had moved by 18 ps (clk_core) and 49 ps (clk_fab) with no RTL
+change, which nothing would have held.
 
 SRAM clock leads
 ^^^^^^^^^^^^^^^^
@@ -1262,7 +1266,8 @@ driver then set the pin, and the gate's size trims the last picoseconds.
 
 The pins are set three times. On placement estimates the spine's long wires
 read about 30 ps slower than they route, so the tree step only warns on a
-miss. In the corner the gated and free branches are balanced once more on the
+miss. In both outlines (the strip from release 1.6 on) the gated and free
+branches are balanced once more on the
 first global route before its pins are set, because the register spread is
 judged there (``MOONBOW_BALANCE_ON_GLOBAL_ROUTE``). The first global route sets them again on its own wires, and detailed
 routing then moves them by up to 25 ps once more. The routed stage sets the
@@ -1369,8 +1374,11 @@ early at its smallest size takes a delay buffer ahead of it, as a clock gate
 does (``MOONBOW_CLOCK_BRANCH_DELAY``), and the spread is 16.5 ps at SS and
 17.3 ps at FF (run r27). Balanced once more on the first global route, its
 registers spread over 17.0 ps there and 13.8 ps at SS and 15.9 ps at FF on
-the final layout (run r30). The strip keeps the earlier rule, so its layout is
-unchanged.
+the final layout (run r30). Up to release 1.5 the strip kept the earlier
+rule, so its layout stayed unchanged. From release 1.6 its byte-for-byte
+rebuild has ended, the upper gates deepen its gated branches, and the strip
+takes the corner's branch delays and balancing on the first global route
+too, with the same 20 ps limit on clk_core's register spread at SS.
 
 In scan shift one test clock drives all four clock ports, and the trees'
 mean insertions differ by up to 130 ps at SS (clk_smp 141 ps, clk_fab
