@@ -1505,9 +1505,11 @@ its cluster, and the second the clock of the next most where that clocks a
 tenth of them or more, else the first again. Units of mixed clocks thus get
 flops of each, and the two flops of an island on one clock share its gate. In
 the run below 91 spare flops are on clk_core, 5 on clk_fab, 5 on clk_ring and
-1 on clk_smp. The balancing of gated and free branches under "Clock trees"
-sizes a spare clock gate as it sizes every clock gate, among the LVT sizes
-only, so the islands stay LVT.
+1 on clk_smp. The tree builder balances the spare gates and flops as sinks.
+The balancing of gated and free branches under "Clock trees" leaves the
+unused spare flops out, since they are not clocked in functional mode, and
+it would size a spare clock gate among the LVT sizes only, so the islands
+stay LVT.
 
 While the spares are unused, the layout tool's timer and sign-off's both take
 a spare clock gate's output as constant where scan_en is held low, so the

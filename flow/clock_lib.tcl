@@ -960,6 +960,7 @@ proc clock_cell_sizes { inst } {
 # with the pins at any depth below it, also below the gates under it, a buffer for each buffer, with the pins below
 # it, and last a clock unit for the port with every register clock pin. The depth counts the gates and buffers
 # above, so an upper gate comes before the leaf gates beneath it and is balanced as a unit with all their registers.
+# Unused spare flops stand behind closed spare gates and are not clocked in functional mode, so they are left out.
 proc clock_units { port } {
   set all {}
   set gates [dict create]
@@ -982,7 +983,7 @@ proc clock_units { port } {
         dict set buffers $inst {}
         dict set depths $inst $depth
         lappend queue [list [[output_iterm $inst] getNet] $gates_above [concat $above [list $inst]]]
-      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]] } {
         set pin [sta_pin $iterm]
         lappend all $pin
         foreach gate $gates_above { dict lappend gates $gate $pin }
