@@ -114,9 +114,92 @@ own below the gates (T6) come out far deeper than in the joint build, up to
 The correlator's upper gate thus meets the insertion aims in both outlines
 and stops 0.84 mW (strip) and 0.63 mW (corner) of idle power at this step.
 With all six gates the idle estimate comes nearest the targets (1.27 and
-1.23 mW), but the means miss their aims by 17 to 34 ps, which no later step
-wins back: the routed clock round can only add insertion delay. No trial was
-routed, and no layout of them was signed off.
+1.23 mW), but the means miss their aims by 17 to 34 ps, and the later steps
+do not bring them within 10 ps (routed, +13.2 and +33.4 ps, below): the
+routed clock round can only add insertion delay. The tree-step trials were
+not routed; T3 was then taken through routing as below.
+
+Six gates routed and measured (T3R)
+-----------------------------------
+
+To measure the power of a routed layout, T3 was taken through routing and the
+flow's rounds in both outlines, with the insertion tolerance of the routed
+clock round raised to 40 ps for this trial only, so that the round goes on
+past the miss. The round first stopped on an empty arrival: behind their
+closed spare gates the spare flops are not clocked in functional mode, and
+the tree library now leaves unused spare flops out of the balanced units.
+Sign-off's power check then ran on each final layout (the idle run with the
+idle configuration, the workload with the outline's own configuration), at
+TT and 0.832 ns, and ``make clock-power`` split the figures. None of these
+layouts was signed off.
+
+.. list-table:: Routed six-gate trial against release 1.5 (logic power: total less all SRAM power, mW)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Strip r24
+     - Strip T3R
+     - Corner r30
+     - Corner T3R
+   * - idle logic power (target 1.27 / 1.23)
+     - 2.548
+     - 1.572
+     - 2.471
+     - 1.431
+   * - workload logic power (target about 16.5)
+     - 17.43
+     - 17.84
+     - 17.39
+     - 17.46
+   * - clk_core mean off its aim, routed round (SS / FF, ps)
+     - +3.3 / +6.1
+     - +13.2 / +14.2
+     - 0 (its own aim)
+     - +33.4 / +33.6
+   * - clk_fab mean off its aim
+     - -2.5 / -3.2
+     - -0.7 / +0.5
+     - 0
+     - +37.7 / +29.1
+   * - clk_core register spread at SS, routed round (ps)
+     - 12.9
+     - 19.5
+     - 13.8
+     - 17.4
+   * - worst setup / hold, flow's own timing after the rounds (ps)
+     - +38.6 / +5.0 (sign-off)
+     - +25.6 / +6.5
+     - +49.7 / +5.1 (sign-off)
+     - +51.8 / +5.8
+
+Idle power falls by 38% (strip) and 42% (corner), short of half. What is
+left, in the strip's idle run:
+
+.. code-block:: text
+
+   shared tree above the gates     0.42 mW
+   tree serving the spare gates    0.26 mW   (31 buffers to the 64 spare gates, spread over every island)
+   SRAM trees                      0.26 mW
+   RE FIFO, reset synchronizers,
+   ring node, lockups              0.27 mW   (free registers and the tree to them)
+   free registers elsewhere, gates,
+   leakage                         0.36 mW
+
+The spare gates cost more than the spare flops did: once the working
+registers beside an island sit behind upper gates, the free tree runs 31
+buffers to the islands alone. The workload gets worse, not better. The
+correlator's upper gate is open 90% of the workload, and the tree as built
+has 609 buffers against release 1.5's 466 (the padding of T3 and the deeper
+gated branches), so the tree below the gates draws 2.18 mW against 1.09 mW
+and the tree as a whole 0.6 mW more. Registers draw 0.3 mW less.
+
+``make clock-power`` on these runs fails its own check: its clock class sums
+read 0.031 mW (strip) and 0.029 mW (corner) more than sign-off's clock group,
+and its combinational sums as much less. Sign-off counts some cells of the
+new clock network, most likely the spare gates with their constant enable,
+in its combinational group. The split above is given with that difference;
+the mapping is not yet found.
 
 Open after these trials
 -----------------------
@@ -127,4 +210,8 @@ Open after these trials
 * The free part of the tree, with the 56 spare clock gates spread over every
   island, the RE FIFO's synchronizers and the ring node's crossings: what of
   its 1.1 to 1.3 mW the remaining leaf gates could stop.
-* The workload figure, which needs a routed layout.
+* The spare gates: hung below their unit's upper gate where the unit has
+  one, with the metal-only rule that such a spare takes only a register that
+  loads while its unit is busy, they would stop about 0.25 mW of idle power.
+* A leaner tree below the upper gates for the workload, where the tree now
+  draws 0.6 mW more than release 1.5's.

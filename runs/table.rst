@@ -322,12 +322,14 @@ a record beside this file.
      - n/a
    * - `r32 <r32-upper-gate-trials.rst>`_
      - clock tree with the upper gates, both outlines: clk_core's mean misses
-       its aim by 17 ps (strip) and 34 ps (corner) with six gates, within
-       10 ps with the correlator's alone; not routed
-     - not timed
-     - not timed
-     - not timed
-     - n/a
-     - n/a
+       its aim by 17 ps (strip) and 34 ps (corner) at the tree step with six
+       gates, within 10 ps with the correlator's alone; six gates routed with
+       the insertion tolerance raised: idle logic 1.57 / 1.43 mW, workload
+       17.84 / 17.46 mW; not signed off
+     - strip +25.6, corner +51.8 (flow, routed trial)
+     - 0 (flow)
+     - strip +6.5, corner +5.8 (flow, routed trial)
+     - not recorded
+     - not checked
      - not taken
      - not taken

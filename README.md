@@ -107,14 +107,18 @@ What the tree holds so far:
   means as its insertion aims. `make power-estimate` estimates the idle
   logic power on a tree or global-route database.
 
-Open: at the tree step (run r32) the six upper gates bring the idle
-estimate to 1.70 mW (strip) and 1.43 mW (corner), against release 1.5's
-2.61 and 2.49 mW at that step, but the tree builder pads the free branches
-to the gated ones and clk_core's mean insertion then misses its aim by
-17 ps (strip) and 34 ps (corner). With the correlator's gate alone the means
-stay within 10 ps of their aims and the estimate is 1.77 and 1.87 mW. No
-layout of release 1.6 is routed or signed off yet, and the workload figure
-needs one.
+Open (run r32): the tree builder pads the free branches to the gated ones,
+so with the six upper gates clk_core's mean insertion misses its aim, by
+17 ps (strip) and 34 ps (corner) at the tree step and by 13.2 and 33.4 ps
+in a routed trial with the tolerance raised for the trial. With the
+correlator's gate alone the means stay within 10 ps at the tree step. The
+routed trial, measured with sign-off's power check but not signed off,
+draws 1.57 mW (strip) and 1.43 mW (corner) of idle logic power, against
+release 1.5's 2.55 and 2.47 mW and the targets of 1.27 and 1.23 mW, and
+17.84 and 17.46 mW on the workload, more than release 1.5's 17.43 and
+17.39 mW, because the gated trees have more buffers. The tree to the spare
+gates (0.26 mW idle) and the tree's construction below the upper gates are
+the next work; no layout of release 1.6 is signed off yet.
 
 ## Release 1.5
 
