@@ -697,6 +697,17 @@ cycle, which the locked bench may not look for inside the design. Without
 ``--release`` the row's check passes, and sign-off prints a note for the
 row instead of a failure.
 
+The release 1.6 RTL changes the draw. In CI at commit f3294d8 sign-off's
+mutant check passed with 28 of 30 (93.3%) and 19 of 20 (95%) with the extra
+benches, and the design's own runs catch 22 of 30 and 18 of 20. Of the
+eight that the own runs miss, six are the clock-gate mutants above, caught by
+the activity runs (14, 19, 20, 24, 25, 26), and two survive every run:
+``fraction_setup`` (0) and a new one, 28, which inverts a term of the Kalman
+unit's prefix carry (``rtl/kalman_unwrap.sv:183``, in the logic of
+``u_kalman_unwrap.digits_q``). It is listed here as a miss: no run was seen
+to reach a carry that the inverted term changes, and a better test is still
+to be written. The control draw's step-counter mutant is now number 94.
+
 Release 1.5
 -----------
 
