@@ -523,7 +523,14 @@ checks and the shift simulation leave them out, and the hold-buffer budget and
 the SLVT share count the standard cells without them. Bad cases show a spare
 flop put on a chain failing the placed design's chain check, and delay cells
 that meet the budget only with the spares counted in failing the hold-buffer
-check.
+check. Since release 1.6 the placed design's ``spare gates`` verdict holds
+every spare flop to a spare clock gate of its island, and each spare gate's
+functional enable to the island's tie net and its test enable to
+``scan_en``; its bad case ``floorplan_spare_gate_enable`` moves one gate's
+enable to a logic net and fails it (``FAIL spare gates ... ENA off its
+island's tie net``). Every bad case of the placed checks must now fail on a
+verdict line: ``floorplan_threshold_mix`` used to stop on a dont_touch spare
+before any verdict, and now leaves the dont_touch cells as they are.
 
 The flow's own stops were each seen to stop once on a bad input (run r15):
 the floorplan's utilization window with a window of 53% to 54% (FLW-0903 at
