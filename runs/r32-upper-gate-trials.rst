@@ -210,8 +210,13 @@ Open after these trials
 * The free part of the tree, with the 56 spare clock gates spread over every
   island, the RE FIFO's synchronizers and the ring node's crossings: what of
   its 1.1 to 1.3 mW the remaining leaf gates could stop.
-* The spare gates: hung below their unit's upper gate where the unit has
-  one, with the metal-only rule that such a spare takes only a register that
-  loads while its unit is busy, they would stop about 0.25 mW of idle power.
+* The spare gates. In a trial at the tree step (T7, a copy of the spare-cell
+  script only, not in the tree) each island's spare gate hung below its
+  unit's upper gate where the unit has one. The idle estimate fell to
+  1.371 mW (strip) and 1.338 mW (corner), against T3's 1.704 and 1.432 mW at
+  that step, but clk_core's mean missed its aim by 36.9 ps and 37.6 ps, since
+  the islands deepen the gated branches further. It would also bind a
+  metal-only change: such a spare could take only a register that loads
+  while its unit is busy. Neither is decided.
 * A leaner tree below the upper gates for the workload, where the tree now
   draws 0.6 mW more than release 1.5's.
