@@ -13,8 +13,7 @@ module cordic (
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
   output logic        out_valid,
-  output logic [15:0] out_phase,
-  output logic        busy
+  output logic [15:0] out_phase
 );
 
   localparam int STAGES = 16;
@@ -67,9 +66,6 @@ module cordic (
       valid_q <= {valid_q[STAGES-2:0], in_valid};
     end
   end
-
-  // Stages in flight
-  assign busy = |valid_q;
 
   // Fold into the right half plane
   // The vector grows by the CORDIC gain of 1.65 at most, so |x| and |y| stay

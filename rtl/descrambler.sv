@@ -73,36 +73,12 @@ module descrambler (
   logic [1:0]  symbol_q;
   logic [7:0]  group_q;
   logic [9:0]  desc_wait_q;
-  logic        estimate_pending_q;
 
   logic        input_valid_q;
   logic [63:0] input_data_q;
   logic [30:0] seed_q;
   logic [30:0] x1_q;
   logic [30:0] x2_q;
-
-  // Upper clock gate
-  logic upper_busy_q;
-  logic upper_busy_next;
-  logic unit_clk;
-  logic event_pending;
-
-  assign event_pending = ev_occ_no_desc | ev_occ_tag_mismatch | ev_occ_truncated | ev_occ_reset | ev_desc_dropped | ev_re_dropped;
-
-  // Unit state, an arriving RE or a bank release
-  assign upper_busy_next = in_valid | input_valid_q | filling_q | (state_q != RUN) | estimate_pending_q | est_wr_en |
-                           last_pending_q | complete_q | occ_valid_q | event_pending | bank_release_pulse;
-
-  always_ff @(posedge clk) begin
-    upper_busy_q <= upper_busy_next | !rst_n;
-  end
-
-  clock_gate u_upper_gate (
-    .clk         (clk),
-    .enable      (upper_busy_q | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (unit_clk)
-  );
 
   // Input register
   logic input_take;
@@ -111,13 +87,11 @@ module descrambler (
   logic input_clk;
 
   assign input_take = in_valid & in_ready;
+  assign in_ready = !input_valid_q | input_consume;
   assign input_gate_enable = input_take | !rst_n;
 
-  // The FIFO completes a transfer on in_valid & in_ready, so in_ready waits for the upper gate.
-  assign in_ready = (!input_valid_q | input_consume) & upper_busy_q;
-
   clock_gate u_input_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (input_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
@@ -192,7 +166,7 @@ module descrambler (
   assign smp_abort = !smp_rst_n && occasion_open;
 
   // Control state
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= RUN;
     end else if (!smp_rst_n) begin
@@ -208,7 +182,7 @@ module descrambler (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid_q <= 1'b0;
     end else if (!smp_rst_n) begin
@@ -218,7 +192,7 @@ module descrambler (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       filling_q <= 1'b0;
     end else if (pair_match) begin
@@ -228,7 +202,7 @@ module descrambler (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_bank_q <= 1'b0;
     end else if (pair_match) begin
@@ -237,7 +211,7 @@ module descrambler (
   end
 
   // Expected symbol and group of four positions
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbol_q <= 2'd0;
       group_q <= 8'd0;
@@ -252,12 +226,10 @@ module descrambler (
     end
   end
 
-  // Descriptor wait
-  // Reloaded as each wait ends, so it is at rest whenever the unit is idle.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_wait_q <= DESC_WAIT;
-    end else if (desc_pop || pair_older || pair_none || !pairing) begin
+    end else if (desc_pop || !pairing) begin
       desc_wait_q <= DESC_WAIT;
     end else if (!desc_valid && desc_wait_q != 10'd0) begin
       desc_wait_q <= desc_wait_q - 10'd1;
@@ -268,7 +240,7 @@ module descrambler (
   // That write comes two cycles after its RE, behind the two estimate
   // stages, so complete_q waits a cycle for it. No occasion can pair in the
   // cycle between, since a processed RE leaves the state at RUN.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_pending_q <= 1'b0;
       complete_q <= 1'b0;
@@ -278,7 +250,7 @@ module descrambler (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       occ_valid_q <= 1'b0;
     end else if (complete_q) begin
@@ -288,7 +260,6 @@ module descrambler (
     end
   end
 
-  // The correlator's release can arrive while the unit is idle, so the bank flags stay on the free clock.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -311,7 +282,7 @@ module descrambler (
   assign occasion_gate_enable = pair_match | !rst_n;
 
   clock_gate u_occasion_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (occasion_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (occasion_clk)
@@ -351,7 +322,7 @@ module descrambler (
   assign gold_gate_enable = gold_load | re_process | !rst_n;
 
   clock_gate u_gold_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (gold_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gold_clk)
@@ -371,6 +342,7 @@ module descrambler (
   // the QPSK bits of the RE
   logic       estimate_gate_enable;
   logic       estimate_clk;
+  logic       estimate_pending_q;
   logic       estimate_bank_q;
   logic [9:0] estimate_position_q;
   logic       estimate_even_q;
@@ -379,7 +351,7 @@ module descrambler (
   assign estimate_gate_enable = re_process | !rst_n;
 
   clock_gate u_estimate_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (estimate_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
@@ -392,7 +364,7 @@ module descrambler (
     estimate_odd_q <= x1_q[1] ^ x2_q[1];
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       estimate_pending_q <= 1'b0;
     end else begin
@@ -438,7 +410,7 @@ module descrambler (
   assign write_gate_enable = estimate_pending_q | !rst_n;
 
   clock_gate u_write_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (write_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -450,7 +422,7 @@ module descrambler (
     est_wr_data <= estimate;
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_wr_en <= 1'b0;
     end else begin
@@ -459,7 +431,7 @@ module descrambler (
   end
 
   // Events
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_occ_no_desc <= 1'b0;
       ev_occ_tag_mismatch <= 1'b0;
@@ -499,9 +471,5 @@ module descrambler (
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({ev_occ_no_desc, ev_occ_tag_mismatch, ev_occ_truncated, ev_occ_reset, ev_desc_dropped, ev_re_dropped}));
-
-  // Leaf gates open only below the upper gate
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    input_take | pair_match | gold_load | re_process | estimate_pending_q |-> upper_busy_q);
 
 endmodule

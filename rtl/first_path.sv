@@ -100,8 +100,6 @@ module first_path (
 
   assign start = (state_q == IDLE) && pending_q && !det_valid;
 
-  // Pending profile
-  // The done pulse can come while the unit is idle, so this flag stays on the free clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
@@ -112,28 +110,11 @@ module first_path (
     end
   end
 
-  // Upper clock gate
-  // Its busy term is formed after the sequence, where all its terms are declared.
-  logic upper_busy_q;
-  logic upper_busy_next;
-  logic unit_clk;
-
-  always_ff @(posedge clk) begin
-    upper_busy_q <= upper_busy_next | !rst_n;
-  end
-
-  clock_gate u_upper_gate (
-    .clk         (clk),
-    .enable      (upper_busy_q | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (unit_clk)
-  );
-
   // Descriptor of the detection
   logic descriptor_clk;
 
   clock_gate u_descriptor_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clk)
@@ -154,7 +135,7 @@ module first_path (
   logic work_clk;
 
   clock_gate u_work_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (((state_q != IDLE) & (state_q != REPORT)) | start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
@@ -197,7 +178,7 @@ module first_path (
     issue_tag.after = read_next_q[7:1] != peak_hyp_q;
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       prof_rd_en <= 1'b0;
       read_valid_q <= 6'd0;
@@ -239,28 +220,28 @@ module first_path (
   logic [31:0]        power_q;
 
   clock_gate u_entry_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (read_valid_q[2] | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
 
   clock_gate u_square_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (read_valid_q[3] | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (square_clk)
   );
 
   clock_gate u_merge_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (read_valid_q[4] | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
 
   clock_gate u_power_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (read_valid_q[5] | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
@@ -368,7 +349,7 @@ module first_path (
   end
 
   // SCALE as a flag of its own, which selects the addend without a decode
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       scaling_q <= 1'b0;
     end else begin
@@ -421,7 +402,7 @@ module first_path (
   logic        above;
   logic        scan_setup;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid_q <= 1'b0;
     end else begin
@@ -447,7 +428,7 @@ module first_path (
   assign above = !at_least(40'(threshold), 40'(pair_power_q));
   assign scan_setup = (state_q == SCALE) && (step_q == 6'd1);
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       found_q <= 1'b0;
     end else if (scan_setup) begin
@@ -548,23 +529,21 @@ module first_path (
   logic [15:0] phase;
   logic        phase_count_q;
   logic        phases_done_q;
-  logic        cordic_busy;
 
   assign cordic_valid = read_valid_q[3] && (read_tag_q[3].kind == READ_NEAR) && !read_tag_q[3].after;
 
   cordic u_cordic (
-    .clk       (unit_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (cordic_valid),
     .in_i      (entry_word_q[15:0]),
     .in_q      (entry_word_q[31:16]),
     .out_valid (phase_valid),
-    .out_phase (phase),
-    .busy      (cordic_busy)
+    .out_phase (phase)
   );
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_count_q <= 1'b0;
       phases_done_q <= 1'b0;
@@ -584,7 +563,7 @@ module first_path (
   assign finish = (state_q == INTERPOLATE) && (step_q == 6'd0) && phases_done_q;
   assign missed = (state_q == SCAN) && reads_done && !found_q;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       step_q <= 6'd0;
@@ -665,12 +644,6 @@ module first_path (
     end
   end
 
-  // Busy term of the upper gate
-  // The done pulse is in it because pending_q takes it on the free clock, and the start follows in the next cycle.
-  assign upper_busy_next = (state_q != IDLE) | pending_q | det_valid | prof_done_pulse |
-                           prof_rd_en | (read_valid_q != 6'd0) | pair_valid_q | cordic_busy |
-                           (read_left_q != 9'd0) | (step_q != 6'd0) | scaling_q | prof_release_pulse;
-
   // Detection
   logic [7:0]  fraction;
   logic [15:0] delay;
@@ -678,7 +651,6 @@ module first_path (
   assign fraction = fraction_clamp_q ? (numerator_zero_q ? 8'd0 : 8'd128) : {1'b0, quotient_q};
   assign delay = {1'b0, peak_hyp_q, 8'd0} + (numerator_negative_q ? -16'(fraction) : 16'(fraction));
 
-  // The Kalman unit clears it with its ready, so it stays on the free clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
@@ -723,9 +695,5 @@ module first_path (
   // The SCALE flag follows the state
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     scaling_q == (state_q == SCALE));
-
-  // Leaf gates open only under the upper gate
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (start | ((state_q != IDLE) & (state_q != REPORT)) | (read_valid_q[5:2] != 4'd0) | cordic_valid | cordic_busy) |-> upper_busy_q);
 
 endmodule

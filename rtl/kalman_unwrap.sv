@@ -187,32 +187,13 @@ module kalman_unwrap (
     return a ^ b ^ {generated[30:0], carry};
   endfunction
 
-  // Upper clock gate
-  logic upper_busy_q;
-  logic upper_busy_next;
-  logic unit_clk;
-
-  // Unit state or an arriving detection
-  assign upper_busy_next = (state_q != IDLE) | ev_occ_done | det_valid;
-
-  always_ff @(posedge clk) begin
-    upper_busy_q <= upper_busy_next | !rst_n;
-  end
-
-  clock_gate u_upper_gate (
-    .clk         (clk),
-    .enable      (upper_busy_q | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (unit_clk)
-  );
-
   assign running = state_q == RUN;
   assign det_take = det_valid && det_ready;
   assign context_take = ctx_data_valid && state_q == DATA;
   assign result_take = res_valid && res_ready;
 
   // Control
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       step_q <= 5'd0;
@@ -221,7 +202,7 @@ module kalman_unwrap (
       ev_occ_done <= result_take;
       case (state_q)
         IDLE: begin
-          if (det_take) begin
+          if (det_valid) begin
             state_q <= det_found ? READ : RESULT;
           end
         end
@@ -254,8 +235,7 @@ module kalman_unwrap (
     end
   end
 
-  // The detector completes its handshake on det_valid & det_ready, so det_ready waits for the upper gate.
-  assign det_ready = (state_q == IDLE) && upper_busy_q;
+  assign det_ready = state_q == IDLE;
   assign ctx_rd_valid = state_q == READ;
   assign ctx_rd_peer = peer_q;
   assign ctx_wr_valid = state_q == WRITE;
@@ -263,7 +243,7 @@ module kalman_unwrap (
 
   // Detection capture
   clock_gate u_det_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (det_take | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (det_clk)
@@ -288,7 +268,7 @@ module kalman_unwrap (
 
   // Context capture
   clock_gate u_context_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (context_take | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (context_clk)
@@ -353,7 +333,7 @@ module kalman_unwrap (
   assign digit_sum = {1'b0, tree_sum4[3:0]} + {1'b0, tree_carry4[3:0]};
 
   clock_gate u_operand_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (context_take | (running && (step_q == STEP_DRIFT_LOAD || step_q == STEP_INNOV)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
@@ -370,7 +350,7 @@ module kalman_unwrap (
   end
 
   clock_gate u_multiplier_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (context_take | running | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (multiplier_clk)
@@ -413,7 +393,7 @@ module kalman_unwrap (
   assign phase_offset = {phase_q[31:16] - offset_operand, phase_q[15:0]};
 
   clock_gate u_range_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      ((running && step_q == STEP_RANGE) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (range_clk)
@@ -426,7 +406,7 @@ module kalman_unwrap (
   // Phase: context, drift offset, prediction, gain offset, then update
   // The offsets take off ahead the extra multiplier * 2^32 of the product.
   clock_gate u_phase_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_PREDICT || step_q == STEP_RESOLVE || step_q == STEP_PHASE)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
@@ -446,7 +426,7 @@ module kalman_unwrap (
 
   // Ambiguity resolution, first cycle
   clock_gate u_diff_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      ((running && step_q == STEP_DIFF) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (diff_clk)
@@ -468,7 +448,7 @@ module kalman_unwrap (
   // meas - pred is m - pred rounded into half a cycle either side; a tie
   // rounds up, so 0x8000 reads as +2^15.
   clock_gate u_resolve_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      ((running && step_q == STEP_RESOLVE) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (resolve_clk)
@@ -484,7 +464,7 @@ module kalman_unwrap (
   assign innov = {{15{innov_q[16]}}, innov_q};
   assign reseed = !init_q || far_q;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reseed_q <= 1'b0;
     end else if (running && step_q == STEP_INNOV) begin
@@ -494,7 +474,7 @@ module kalman_unwrap (
 
   // Rate: context, kb offset, then update
   clock_gate u_rate_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (context_take | (running && (step_q == STEP_RANGE || step_q == STEP_RATE)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rate_clk)
@@ -553,6 +533,5 @@ module kalman_unwrap (
   resolve_in_two_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(running && step_q == STEP_PREDICT, 2) |->
     (running && step_q == STEP_RESOLVE) || $past(running && step_q == STEP_RESOLVE, 1));
   innovation_within_half_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) running && step_q == STEP_INNOV |-> $signed(innov) > -32'sd32768 && $signed(innov) <= 32'sd32768);
-  leaves_below_upper_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) det_take || context_take || running |-> upper_busy_q);
 
 endmodule

@@ -77,11 +77,6 @@ module peer_context (
   logic         state_high_clk;
   logic         param_clk;
 
-  // Upper clock gate (clk_core)
-  logic         upper_busy_q;
-  logic         upper_busy_next;
-  logic         unit_clk;
-
   // Kalman side
   logic         inflight_q;
   logic [6:0]   inflight_peer_q;
@@ -91,7 +86,6 @@ module peer_context (
   logic         peer_locked;
 
   // Request decode
-  logic         request_waiting;
   logic         request_new;
   logic         fabric_turn;
   logic         continues;
@@ -123,8 +117,6 @@ module peer_context (
   logic         param_clock_enable;
 
   // Request slot (clk_fab)
-  // The slot and the request toggle stay on the free clock, since a request
-  // is taken in the same cycle as its valid.
   assign fab_ctx_req_ready = fab_core_rst_n & (request_toggle_q == response_toggle_q);
   assign request_take = fab_ctx_req_valid & fab_ctx_req_ready;
 
@@ -191,8 +183,6 @@ module peer_context (
 
   // Kalman port
   // A read waits for a locked peer and for any write-back in the same cycle.
-  // The port's registers stay on the free clock, since a read is taken in
-  // the same cycle as ctx_rd_valid.
   assign peer_locked = access_active_q && access_peer_q == ctx_rd_peer;
   assign ctx_rd_ready = !ctx_wr_valid && !peer_locked;
   assign kalman_read = ctx_rd_valid && ctx_rd_ready;
@@ -226,29 +216,10 @@ module peer_context (
   assign ctx_state = state_rdata;
   assign ctx_param = param_rdata;
 
-  // Upper clock gate (clk_core)
-  // A pending response keeps the gate open, so that back-to-back requests
-  // keep their rate. The crossing reset covers the core reset.
-  assign upper_busy_next = request_waiting | fetch_pending_q | error_q | response_ready | rsp_valid_q;
-
-  always_ff @(posedge clk_core) begin
-    upper_busy_q <= upper_busy_next | !core_fab_rst_n;
-  end
-
-  clock_gate u_upper_gate (
-    .clk         (clk_core),
-    .enable      (upper_busy_q | !core_fab_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (unit_clk)
-  );
-
   // Request decode (clk_core)
   // The fabric takes the SRAMs only in cycles that the Kalman port leaves
   // free, and never while the core side of the crossing is held in reset.
-  // A request that arrives while the upper gate is closed is seen one cycle
-  // later, once the gate is open.
-  assign request_waiting = fab_open_q && request_toggle_q != answer_toggle_q;
-  assign request_new = request_waiting && upper_busy_q;
+  assign request_new = fab_open_q && request_toggle_q != answer_toggle_q;
   assign fabric_turn = core_fab_rst_n && request_new && !fetch_pending_q && !kalman_read && !ctx_wr_valid;
   assign continues = access_active_q && slot_peer_q == access_peer_q && slot_write_q == access_write_q && slot_word_q == access_word_q;
   assign peer_inflight = inflight_q && inflight_peer_q == slot_peer_q;
@@ -264,7 +235,7 @@ module peer_context (
   assign fabric_sram = commit || fetch;
 
   // Access state and answer (clk_core)
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk_core) begin
     if (!core_fab_rst_n) begin
       core_open_q <= 1'b0;
       answer_toggle_q <= 1'b0;
@@ -314,7 +285,7 @@ module peer_context (
 
   // Staging and store buffer
   clock_gate u_state_low_gate (
-    .clk         (unit_clk),
+    .clk         (clk_core),
     .enable      (stage_low | fetch_pending_q | !core_fab_rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_low_clk)
@@ -325,7 +296,7 @@ module peer_context (
   end
 
   clock_gate u_state_high_gate (
-    .clk         (unit_clk),
+    .clk         (clk_core),
     .enable      (stage_high | fetch_pending_q | !core_fab_rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_high_clk)
@@ -336,7 +307,7 @@ module peer_context (
   end
 
   clock_gate u_param_gate (
-    .clk         (unit_clk),
+    .clk         (clk_core),
     .enable      (fetch_pending_q | !core_fab_rst_n),
     .test_enable (scan_en),
     .gated_clk   (param_clk)
@@ -416,6 +387,5 @@ module peer_context (
   access_not_in_flight: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || core_fab_rst_n !== 1'b1) (stage_low || fetch) |-> !(inflight_q && inflight_peer_q == slot_peer_q));
   one_sram_user: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || core_fab_rst_n !== 1'b1) $onehot0({ctx_wr_valid, kalman_read, fabric_sram}));
   answer_for_request: assert property (@(posedge clk_core) disable iff (core_fab_rst_n !== 1'b1) answer |-> request_new);
-  staging_in_busy_cycle: assert property (@(posedge clk_core) disable iff (core_fab_rst_n !== 1'b1) (stage_low || stage_high || fetch_pending_q) |-> upper_busy_q);
 
 endmodule

@@ -42,14 +42,7 @@ module result_queue (
   logic         ram_ce;
   logic [7:0]   ram_addr;
 
-  // Upper clock gate (clk_fab)
-  logic         upper_busy_q;
-  logic         upper_busy_next;
-  logic         unit_clk;
-
   // Holding register (clk_core)
-  // The holding register and its toggle stay on the free clock, since a
-  // record is taken in the same cycle as res_valid.
   assign hold_full = hold_toggle_q != write_toggle_q;
   assign res_ready = core_fab_rst_n & !hold_full;
   assign hold_take = res_valid & res_ready;
@@ -77,31 +70,14 @@ module result_queue (
     end
   end
 
-  // Upper clock gate (clk_fab)
-  // The crossing reset covers the fab reset.
-  assign upper_busy_next = hold_full | (stored_q != 9'd0) | out_valid_q;
-
-  always_ff @(posedge clk_fab) begin
-    upper_busy_q <= upper_busy_next | !fab_core_rst_n;
-  end
-
-  clock_gate u_upper_gate (
-    .clk         (clk_fab),
-    .enable      (upper_busy_q | !fab_core_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (unit_clk)
-  );
-
   // Queue (clk_fab)
   // A read for the output goes first, and the record waits. Both open flags
   // keep a side that is being reset from passing a stale toggle as a record.
-  // The held record is masked by the busy register, so a record that reaches
-  // an idle queue is written one cycle later.
   assign full = stored_q[8];
   assign read = (stored_q != 9'd0) & (!out_valid_q | fab_res_tready);
-  assign write = core_open_q & fab_open_q & hold_full & upper_busy_q & !full & !read;
+  assign write = core_open_q & fab_open_q & hold_full & !full & !read;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk_fab) begin
     if (!fab_core_rst_n) begin
       fab_open_q <= 1'b0;
       write_toggle_q <= 1'b0;
@@ -113,7 +89,7 @@ module result_queue (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin
       write_pointer_q <= 8'd0;
       read_pointer_q <= 8'd0;
@@ -170,6 +146,5 @@ module result_queue (
 
   stored_in_range: assert property (@(posedge clk_fab) disable iff (fab_rst_n !== 1'b1) stored_q <= 9'd256);
   record_held_until_taken: assert property (@(posedge clk_fab) disable iff (fab_rst_n !== 1'b1) fab_res_tvalid && !fab_res_tready |=> fab_res_tvalid && $stable(fab_res_tdata));
-  queue_in_busy_cycle: assert property (@(posedge clk_fab) disable iff (fab_core_rst_n !== 1'b1) (ram_ce || out_valid_q) |-> upper_busy_q);
 
 endmodule

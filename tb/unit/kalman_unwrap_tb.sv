@@ -331,12 +331,8 @@ module kalman_unwrap_tb;
     det_phase0 = phase0;
     det_phase1 = phase1;
     det_antenna = antenna;
-    // Offered at a falling edge and held until taken; an idle unit takes it
-    // one cycle later, once its upper clock gate is open
+    // Offered at a falling edge while the unit is idle, so taken at the next rising edge
     det_valid = 1'b1;
-    while (!det_ready) begin
-      @(negedge clk);
-    end
     @(negedge clk);
     det_valid = 1'b0;
     det_found = 1'b0;
@@ -357,9 +353,8 @@ module kalman_unwrap_tb;
 
     peer = 7'd5;
     for (int i = 0; i < OCCASIONS; i++) begin
-      // Wait until the last record is taken, which leaves the unit idle, so
-      // that the model's memory is final.
-      while (expected_record.size() != 0) begin
+      // Wait until the unit is idle, so that the model's memory is final.
+      while (!det_ready || expected_record.size() != 0) begin
         @(negedge clk);
       end
       repeat ($urandom_range(0, 3)) @(negedge clk);
