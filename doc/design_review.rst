@@ -726,7 +726,8 @@ not run yet.
      - The corner takes release 1.5's means (r30) as its insertion aims. An
        upper gate's clock pin moves up to the tree builder's root buffer, so
        its branch spends no stage twice, and an upper gate stays only where
-       a placed trial meets the aims at SS and FF.
+       a placed trial meets the aims at SS and FF. The correlator's alone
+       did; the other five were left out.
      - the placed and globally routed trials (run r32); the mean insertion in
        the own checks of the release run (not run yet)
    * - P2
@@ -737,8 +738,7 @@ not run yet.
        the slot registers keep their old values.
      - high
      - A leaf gate whose enable follows a port handshake in the same cycle
-       stays on the free tree. The slot gate and the result queue's hold
-       gate do.
+       stays on the free tree. The slot gate does.
      - ``make upper-gate-check`` (a leaf enabled while its upper gate is
        closed fails a run) and its bad case
        ``tests/cases/upper_gate/slot_gate_under_upper.patch``, caught in the

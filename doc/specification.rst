@@ -60,13 +60,12 @@ hold. The same layout is signed off at 1.0 ns and 2.0 ns as well. The unit
 latencies that changed are listed under "Main budgets".
 
 Release 1.6 recovers the logic's power in both outlines with the same
-function, clocks, footprints, pins and pin order. Six units get an upper
-clock gate above their leaf gates, and their free registers move behind it
-(see "Upper clock gates"); the spare flops hang on spare clock gates (see
-"Spare cells"). Work that reaches an idle unit starts one cycle of that
-unit's clock later; the occasion time, the throughput and the two fixed
-latencies are unchanged. The release is in progress: its layouts are not yet
-signed off.
+function, clocks, footprints, pins and pin order. The correlator gets an
+upper clock gate above its leaf gates and those of its lanes, and its free
+registers move behind it (see "Upper clock gates"); the spare flops hang on
+spare clock gates (see "Spare cells"). Work that reaches an idle correlator
+starts one cycle later; the occasion time, the throughput and the two fixed
+latencies are unchanged.
 
 Data flow
 ---------
@@ -790,85 +789,50 @@ Upper clock gates
 The leaf gates stop the registers behind them, but the tree above them runs
 on. On release 1.5's idle run the tree above the gates, the gates' clock pins
 and the registers on the free tree drew 2.2 mW of the logic's 2.5 mW (run
-r31). A unit that is idle for long stretches therefore has an upper gate,
-``u_upper_gate``, that clocks all of the unit's leaf gates and the
-registers of the unit that used to run free. Its output is ``unit_clk``,
-and the flow puts it at the top of the clock tree (see "Clock trees"), so the
-unit's whole branch stops while it is idle.
+r31). The correlator with its lanes holds 46% of clk_core's registers, so it
+has an upper gate, ``u_upper_gate``, that clocks all of its leaf gates and
+the registers that used to run free. Its output is ``unit_clk``, and the flow
+puts it at the top of the clock tree (see "Clock trees"), so the correlator's
+whole branch stops while it is idle. ``profile_busy_q`` stays on the free
+clock, because the detector's release pulse sets it while the correlator may
+be idle.
 
-.. list-table:: Upper gates
-   :header-rows: 1
-   :widths: 20 12 68
-
-   * - Unit
-     - Clock
-     - Registers left on the free clock
-   * - correlator with its lanes
-     - clk_core
-     - ``profile_busy_q``, set by the detector's release pulse
-   * - descrambler
-     - clk_core
-     - the two bank flags, cleared by the correlator's release pulse
-   * - first-path detector with its CORDIC
-     - clk_core
-     - ``pending_q``, set by the correlator's done pulse, and ``det_valid``,
-       cleared by the Kalman unit's ready
-   * - Kalman unit
-     - clk_core
-     - none
-   * - peer context, core side
-     - clk_core
-     - the Kalman port's read capture (``kalman_read_q``, ``inflight_q``,
-       ``inflight_peer_q``, ``select_q``), taken in the cycle of
-       ``ctx_rd_valid``
-   * - result queue, fabric side
-     - clk_fab
-     - none on clk_fab; the core side's holding register and its toggle stay
-       on the free clk_core
-
-The context unit's fabric side and the result queue's core side have no
-upper gate. There the request slot and the holding register must stay free,
-and what a gate could stop is less than 0.01 mW (run r31's figures, split by
-register).
+Upper gates were tried in five more units (the descrambler, the first-path
+detector with its CORDIC, the Kalman unit, the context unit's core side and
+the result queue's fabric side) and left out. With them, clk_core's mean
+insertion came 13 ps (strip) and 33 ps (corner) later than its aim on the
+routed layouts (run r32), because the descrambler's and the detector's gated
+branches are as deep as the correlator's and the free part of the tree is
+then built as deep as they are. The correlator's gate alone keeps both
+outlines within 10 ps of their aims.
 
 The enable is a register, ``upper_busy_q``, on the free clock. An ICG passes
 an edge when its enable is high just before it, so the register must be set
 one cycle before any leaf gate beneath it opens and any register beneath it
 changes. Its next value is therefore the OR of three kinds of term:
 
-* every register that says the unit holds work: a stage's valid flag, a
-  counter away from rest, a state other than idle, a pending flag;
-* every event from another unit that a free register of the unit takes,
-  such as a done pulse, whose leaf gates can open in the next cycle;
-* every level input from another unit that starts work, held until taken
-  (``occ_valid`` into the correlator, ``in_valid`` from the RE FIFO into the
-  descrambler, ``det_valid`` into the Kalman unit, a fabric request's toggle
-  into the context unit's core side, the held record into the result
-  queue's fabric side). Where the unit used it in the same cycle, it now
-  takes it only while ``upper_busy_q`` is high: the correlator's step
-  generator takes ``occ_valid & upper_busy_q``, the descrambler's
-  ``in_ready`` and the Kalman unit's ``det_ready`` are low until the gate is
-  open, and the context unit and the result queue see the request and the
-  record a cycle later. Work that reaches an idle unit thus starts one cycle
-  of that unit's clock later than in release 1.5. At the ports, a fabric
-  load answers and the first record of an idle queue leaves one clk_fab
-  cycle later. A busy unit takes its work as before, so the occasion time,
-  the throughput and the two fixed latencies are unchanged.
+* every register that says the correlator holds work: a stage's valid flag,
+  a pass counter away from rest, the step generator away from idle;
+* every pulse that the correlator sends out (the profile's done and write
+  strobes, the bank release, the wait event), so that the registers that
+  drive a pulse are clocked again to end it;
+* ``occ_valid``, the descrambler's offer of a full bank, held until taken.
+  The step generator now takes ``occ_valid & upper_busy_q``, so an occasion
+  that reaches an idle correlator starts one cycle later than in release
+  1.5. A busy correlator takes the next occasion as before, so the occasion
+  time, the throughput and the two fixed latencies are unchanged.
 
-The first-path detector needs no such wait, because its only start is the
-done pulse, which its busy term already holds.
-
-While ``upper_busy_next`` is low in a cycle, every register of the unit is
-at rest and no input that it reads has arrived, and the rest state is a
-fixed point of the unit's next-state logic. Nothing beneath the gate then
-needs the next edge. Each unit asserts that every leaf enable is high only
-while ``upper_busy_q`` is. As the leaf gates, the upper gate is open during
-its domain's internal reset (``| !rst_n`` at the gate) and in scan shift
+While ``upper_busy_next`` is low in a cycle, every register beneath the gate
+is at rest and no input that it reads has arrived, and the rest state is a
+fixed point of the next-state logic. Nothing beneath the gate then needs the
+next edge. The correlator asserts that every leaf enable is high only while
+``upper_busy_q`` is. As the leaf gates, the upper gate is open during its
+domain's internal reset (``| !rst_n`` at the gate) and in scan shift
 (``scan_en`` on its test enable), and ``upper_busy_q`` is high in the first
-cycle after the reset ends. The idle rule above covers the upper gates too.
+cycle after the reset ends. The idle rule above covers the upper gate too.
 
 A leaf gate whose enable follows a port handshake in the same cycle cannot be
-predicted a cycle ahead, so it stays on the free tree. The context unit's
+predicted a cycle ahead, so it must stay on the free tree. The context unit's
 request slot gate (``u_slot_gate``, open on ``fab_ctx_req_valid &
 fab_ctx_req_ready``) is one: while idle the port is ready, and under an
 upper gate with a registered busy term word 0 of a request that arrives then,
@@ -1173,7 +1137,7 @@ Upper gates at the top
 
 An upper gate saves the most where its unit's branch starts at the top of the
 tree, since every buffer below it then stops while the unit is idle. Before
-the tree is built, the flow moves each upper gate (found by its name,
+the tree is built, the flow moves the upper gate (found by its name,
 ``u_upper_gate``) to the centre of its clock's registers, with its enable
 cell and the register of its busy term beside it. The tree builder then
 hangs the gate like any other sink, a buffer or two below its root, and
@@ -1376,7 +1340,7 @@ does (``MOONBOW_CLOCK_BRANCH_DELAY``), and the spread is 16.5 ps at SS and
 registers spread over 17.0 ps there and 13.8 ps at SS and 15.9 ps at FF on
 the final layout (run r30). Up to release 1.5 the strip kept the earlier
 rule, so its layout stayed unchanged. From release 1.6 its byte-for-byte
-rebuild has ended, the upper gates deepen its gated branches, and the strip
+rebuild has ended, the upper gate deepens the correlator's branch, and the strip
 takes the corner's branch delays and balancing on the first global route
 too, with the same 20 ps limit on clk_core's register spread at SS.
 

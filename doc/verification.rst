@@ -317,14 +317,11 @@ build fails the target. The patches apply to the release 1.1 RTL.
 * ``work_gate_stuck`` ties the enable of ``u_first_path.u_work_gate`` to 1.
   ``context`` and ``backpressure`` catch it in their first hold window with
   ``BENCH FAIL work gate moonbow_slr_tb.dut.u_first_path.u_work_gate clocked
-  while a result waits for the Kalman unit``. Since release 1.6 the
-  detector's upper gate is closed in the idle window, so ``idle`` no longer
-  sees this mutant and is no longer among its runs.
-* ``correlator_upper_gate_stuck``, ``descrambler_upper_gate_stuck``,
-  ``first_path_upper_gate_stuck``, ``kalman_upper_gate_stuck``,
-  ``peer_context_upper_gate_stuck`` and ``result_queue_upper_gate_stuck``
-  tie the enable of the unit's upper gate to 1, and ``idle`` catches each
-  with ``BENCH FAIL clock gate ...u_upper_gate open while the block is
+  while a result waits for the Kalman unit``, and ``idle`` with ``BENCH
+  FAIL clock gate ...u_work_gate open while the block is idle``.
+* ``correlator_upper_gate_stuck`` ties the enable of the correlator's upper
+  gate to 1, and ``idle`` catches it with ``BENCH FAIL clock gate
+  moonbow_slr_tb.dut.u_correlator.u_upper_gate open while the block is
   idle``.
 
 With ``MUTANT_TREE`` set to the copy with the release 1.1 RTL, the target
@@ -335,8 +332,8 @@ patch does not apply.
 Upper gates
 -----------
 
-Each unit with an upper gate asserts that every leaf enable is high only
-while its ``upper_busy_q`` is (specification, "Upper clock gates"), in every
+The correlator asserts that every leaf enable of its own and of its lanes is
+high only while its ``upper_busy_q`` is (specification, "Upper clock gates"), in every
 RTL run. ``make upper-gate-check`` runs ``workload``, ``context``,
 ``reset_core``, ``reset_fab`` and ``idle`` with ``tb/upper_gate_check.sv``
 bound into every ICG cell, as the activity monitors are. The monitor finds
@@ -346,8 +343,7 @@ their leaves. At every edge of an upper gate's free clock it fails the run
 if a leaf's enable was high just before an edge at which the upper gate was
 closed. A leaf that gets an edge of its own while its upper gate gives none,
 such as an SRAM wrapper's gate on the free clock or a gate of the unit's
-other clock, is counted apart and not judged. The result queue's upper gate
-clocks registers alone, and its wrapper gates are counted apart. A run that
+other clock, is counted apart and not judged. A run that
 finds no upper gate, or no leaf beneath any upper gate, fails too. The
 monitor makes the runs about three times slower.
 
@@ -704,16 +700,18 @@ cycle, which the locked bench may not look for inside the design. Without
 ``--release`` the row's check passes, and sign-off prints a note for the
 row instead of a failure.
 
-The release 1.6 RTL changes the draw. In CI at commit f3294d8 sign-off's
-mutant check passed with 28 of 30 (93.3%) and 19 of 20 (95%) with the extra
-benches, and the design's own runs catch 22 of 30 and 18 of 20. Of the
-eight that the own runs miss, six are the clock-gate mutants above, caught by
-the activity runs (14, 19, 20, 24, 25, 26), and two survive every run:
-``fraction_setup`` (0) and a new one, 28, which inverts a term of the Kalman
-unit's prefix carry (``rtl/kalman_unwrap.sv:183``, in the logic of
-``u_kalman_unwrap.digits_q``). It is listed here as a miss: no run was seen
-to reach a carry that the inverted term changes, and a better test is still
-to be written. The control draw's step-counter mutant is now number 94.
+The release 1.6 RTL, with the correlator's upper gate alone, changes the
+draw. Sign-off's mutant check on it (``--only lock,design,bench,coverage,mutants``
+on the tree of commit e04e3ce) passed with 29 of 30 (96.7%) and 19 of 20
+(95%) with the extra benches, and the design's own runs catch 23 of 30 and
+18 of 20. In ``all`` the survivor is ``fraction_setup`` (0) as before. In
+``control`` mutant 94 is set aside by the help's rule and redrawn, and a new
+one, 92, survives every run: ``read_valid_q[6] && read_tag_q[6].odd`` stuck
+at 1 in the logic of ``u_first_path.pair_power_q`` (``rtl/first_path.sv:416``).
+It is listed here as a miss: no run was seen to tell the stuck condition
+apart, and a better test is still to be written. An earlier draw of the
+six-gate RTL (run r32) had a survivor in the Kalman unit's prefix carry
+(28); that RTL is no longer in the tree.
 
 Release 1.5
 -----------

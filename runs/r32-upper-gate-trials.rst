@@ -201,22 +201,96 @@ new clock network, most likely the spare gates with their constant enable,
 in its combinational group. The split above is given with that difference;
 the mapping is not yet found.
 
-Open after these trials
------------------------
+Where the six-gate tree loses its picoseconds
+---------------------------------------------
 
-* A tree in which the upper gates' branches come out no deeper than in the
-  joint build and the free part is not padded to them: the free part's
-  natural 197 to 209 ps leaves room for one more stage within the aims.
-* The free part of the tree, with the 56 spare clock gates spread over every
-  island, the RE FIFO's synchronizers and the ring node's crossings: what of
-  its 1.1 to 1.3 mW the remaining leaf gates could stop.
-* The spare gates. In a trial at the tree step (T7, a copy of the spare-cell
-  script only, not in the tree) each island's spare gate hung below its
-  unit's upper gate where the unit has one. The idle estimate fell to
-  1.371 mW (strip) and 1.338 mW (corner), against T3's 1.704 and 1.432 mW at
-  that step, but clk_core's mean missed its aim by 36.9 ps and 37.6 ps, since
-  the islands deepen the gated branches further. It would also bind a
-  metal-only change: such a spare could take only a register that loads
-  while its unit is busy. Neither is decided.
-* A leaner tree below the upper gates for the workload, where the tree now
-  draws 0.6 mW more than release 1.5's.
+To find the cause, the tree step of T3 was repeated on the strip's placement
+with a probe script at 4 threads, which reports the mean late arrival at SS
+of each unit's registers against clk_core's aim and the stages above its
+latest register. The tree builder's own tree already stands +22 ps off the
+aim on the mean (release 1.5's stood at +2), and every unit lies within
++20 to +30 ps: the builder balances the free registers against the deepest
+gated branches, and the gated branches against each other. A correlator
+register under a lane gate has seven stages (root buffer, upper gate, the
+gate's own root buffer, two buffers, lane gate, the lane gate's root buffer
+and a leaf buffer), against six in release 1.5's tree.
+
+.. list-table:: Probe of the six-gate tree, strip, mean late arrival at SS off clk_core's aim (ps)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Step
+     - correlator
+     - descrambler
+     - first-path
+     - Kalman
+     - free units
+   * - tree builder (T3)
+     - +22.1
+     - +22.5
+     - +19.9
+     - +23.7
+     - +24 to +30
+   * - gates moved up to the root buffer (T3)
+     - +23.0
+     - +26.1
+     - +9.8
+     - -6.0
+     - +34 to +43
+   * - and the root buffer below each upper gate taken out
+     - +12.1
+     - +15.0
+     - +9.8
+     - -4.6
+     - +34 to +43
+   * - and the free part built again, gates on its root
+     - +34.9
+     - +27.9
+     - +28.0
+     - +16.6
+     - -25 to -31
+   * - and the gates on a driver of their own at the port
+     - +21.0
+     - +21.3
+     - +12.6
+     - -2.4
+     - -34 to -38
+
+Moving the gates up loads the root net with five long wires, and the free
+units get 10 ps later. Without the root buffer that the builder puts below
+each upper gate, the correlator's branch gains 11 ps, but it stays at
++12 ps, and the descrambler's at +15 ps. A free part built again comes out
+natural (about -30 ps), yet the gated branches hung on its root or on a
+driver of their own are then 12 to 35 ps late. Whatever the order, the
+correlator's and the descrambler's branches stay at least 12 ps late, and the
+balancing can only delay the early ones to them. Slower edges in the tree
+(an aim of 90 or 120 ps in place of 70 ps at the registers) made every
+branch later, by +34 and +44 ps on the mean.
+
+Decision
+--------
+
+The upper gates that keep their tree within the aims are the correlator's
+alone (T2: +4.1 ps in the strip and +7.5 ps in the corner at SS). The five
+other upper gates are left out of the RTL, which returns to release 1.5's in
+those units, and release 1.6 is built with the correlator's gate and the
+spare gates. Its idle estimate at the tree step was 1.774 mW (strip) and
+1.868 mW (corner), so the idle targets (1.27 and 1.23 mW) are missed after
+three attempts at the cause: six gates at the top (T3, routed as T3R), the
+spare gates below the units' gates (T7), and the trees rebuilt around the
+gates above. What limits each is the insertion aim, which no tree with more
+than the correlator's gate met.
+
+Not done
+--------
+
+* The probe's steps were judged at the tree step of the strip alone, on
+  placement estimates; none was routed or tried in the corner.
+* The spare gates stay on the free tree. T7 (each island's spare gate below
+  its unit's upper gate, a copy of the spare-cell script only) gave
+  1.371 mW (strip) and 1.338 mW (corner) of idle estimate, but missed
+  clk_core's aim by 36.9 and 37.6 ps, and it would let a metal-only change
+  use a spare only for a register that loads while its unit is busy.
+* The free part of the tree, the RE FIFO's synchronizers and the ring
+  node's crossings, and a leaner tree below the gates for the workload, are
+  not reworked.
