@@ -54,11 +54,28 @@ puts [format "  %-9s %-10s %6s %8s %8s %8s %8s" clock sinks count earliest lates
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set groups [dict create registers {} "SRAM pins" {}]
+  # A spare flop behind its closed spare gate has no clock edge in the functional mode and is left out, counted.
+  # Any other register without a finite arrival fails.
+  set unclocked_spares 0
+  set unclocked {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if { ![string is double -strict $arrival] } { continue }
+    if { ![string is double -strict $arrival] || !(abs($arrival) < 1e20) } {
+      if { [string match spare_* [get_full_name $pin]] } {
+        incr unclocked_spares
+      } else {
+        lappend unclocked [get_full_name $pin]
+      }
+      continue
+    }
     set group [expr { [get_property [get_cells -of_objects $pin] is_memory] ? "SRAM pins" : "registers" }]
     dict lappend groups $group $arrival
+  }
+  if { $unclocked_spares } {
+    puts "  $name: $unclocked_spares spare flops left out, unclocked behind their closed spare gates"
+  }
+  if { [llength $unclocked] } {
+    verdict "$name arrival" 0 "[llength $unclocked] clock pins without a clock arrival, such as [lindex $unclocked 0]"
   }
   dict set groups "all sinks" [concat [dict get $groups registers] [dict get $groups "SRAM pins"]]
   if { ![llength [dict get $groups "all sinks"]] } {
