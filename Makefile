@@ -550,6 +550,16 @@ power-estimate:
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/power_estimate.tcl > $(POWER_ESTIMATE_LOG) 2>&1; \
 	  status=$$?; grep -E "^(FAIL|Parasitics|Activity|Note)" $(POWER_ESTIMATE_LOG); sed -n '/^Idle power/,$$p' $(POWER_ESTIMATE_LOG); exit $$status
 
+# SLVT share and hold buffers at each saved stage of the outline's layout, e.g. make OUTLINE=corner stage-counts
+STAGE_ODBS ?= $(addprefix $(ORFS_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb) \
+  $(addprefix $(ECO_RESULTS)/,5_4_clock.odb 6_final.odb)
+.PHONY: stage-counts
+stage-counts:
+	@for odb in $(STAGE_ODBS); do \
+	  out=$$(STAGE_ODB=$$odb $(PNR_EXE) -exit -no_init -threads 2 $(ROOT)/flow/stage_counts.tcl 2>&1); \
+	  echo "$$out" | grep -E "^(STAGE|FAIL)"; \
+	  echo "$$out" | grep -q "^STAGE" || { echo "FAIL stage-counts: no figures from $$odb"; exit 1; }; done
+
 # Upper clock gates: the top-level bench with tb/upper_gate_check.sv bound into every ICG cell, which fails a run in
 # which a leaf gate is enabled on an edge at which its upper gate is closed, or which finds no upper gate. The bad
 # case puts the request slot's gate under an upper gate with a registered busy term and must fail its runs.
