@@ -333,3 +333,14 @@ a record beside this file.
      - not checked
      - not taken
      - not taken
+   * - `r33 <r33-release-1-6-attempt.rst>`_
+     - release run of release 1.6 at e04e3ce: strip signed off at both clock
+       sets (``--release``: mutants alone), idle logic 1.770 mW, workload
+       17.61 mW; corner stopped in its routed clock round (clk_fab +12.4 ps)
+     - strip +50.4 (sign-off)
+     - 0 (sign-off)
+     - strip +4.3 (sign-off, shift)
+     - not recorded
+     - strip 0 judged (sign-off)
+     - strip 8,068
+     - strip 53,477 (standard cells without taps, fillers and spares)

@@ -15,7 +15,7 @@ time, in a 2:1 corner outline for the next modem.
 
 The block is signed off in both outlines. In release run r30, from clean clones of one commit with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`), 29 passed each, with `[frozen]` at 0 changes against release 1.3's footprint, the own checks 7 of 7 and the final netlist EQUIVALENT. `make signoff-corner` built the corner outline from scratch and gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), 28 passed each, with the own checks 7 of 7, its footprint equal to its script's and the final netlist EQUIVALENT. With the release bars (`--release`) the mutant check stays open under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the only row there (see "Release 1.5").
 
-Those figures are releases 1.4 and 1.5's, whose commits ("Release 1.4", fa80a69, and "Release 1.5", 65956b0) still build them. The tree holds the work towards release 1.6, which recovers the logic's power with upper clock gates and spare clock gates (see "Release 1.6, in progress"); its layouts are not yet built to the end or signed off, and the strip's byte-for-byte rebuild has ended with it.
+Those figures are releases 1.4 and 1.5's, whose commits ("Release 1.4", fa80a69, and "Release 1.5", 65956b0) still build them. The tree holds the work towards release 1.6, which recovers the logic's power with upper clock gates and spare clock gates (see "Release 1.6, in progress"); in release run r33 the strip's layout of it was signed off at both clock sets and the corner's stopped in its routed clock round, so release 1.6 is not released, and the strip's byte-for-byte rebuild has ended with it.
 
 Release 1.5 is the corner outline of the same design, released in run r30. Its SRAM clock trees are grouped by macro row with repeated trunks (run r29), which the corner's shape needs; the strip keeps its own.
 
@@ -89,36 +89,32 @@ releases 1.4 and 1.5. Run r31 measured where release 1.5's logic power goes
 is in the clock tree above the gates, the gates' clock pins and the
 registers on the free tree; standard-cell leakage is 0.11 mW.
 
-What the tree holds so far:
+What the tree holds (release run r33 at commit e04e3ce):
 
-* Upper clock gates in six units (correlator and lanes, descrambler,
-  first-path detector and CORDIC, Kalman unit, context unit's core side,
-  result queue's fabric side), each on a registered busy term, with the
-  units' free registers behind them (specification, "Upper clock gates").
-  The twelve runs of the locked bench, coverage and mutants pass under
-  sign-off, and the unit benches pass. `make upper-gate-check` shows no
-  leaf gate enabled under a closed upper gate; its bad case (the context
-  unit's request slot under an upper gate) fails as it must.
+* An upper clock gate on the correlator and its lanes, on a registered busy
+  term, with its free registers behind it (specification, "Upper clock
+  gates"). Upper gates in five more units were tried and left out, because
+  with them clk_core's mean insertion missed its aim by 13 ps (strip) and
+  33 ps (corner) on routed trials (run r32).
 * A spare clock gate per clock and island, closed until a metal-only change
   uses its flops, with a placed-stage check and its bad case.
-* Clock-tree scripts that move each upper gate to the top of its tree and
-  balance it as a unit; the strip takes the corner's branch delays and
-  balancing on the first global route, and the corner takes release 1.5's
-  means as its insertion aims. `make power-estimate` estimates the idle
-  logic power on a tree or global-route database.
+* The strip is signed off at both clock sets (SIGNOFF PASS moonbow_slr and
+  moonbow_slr-1g, 29 passed each, run r33); with `--release` only the
+  `tool:` row on mutants fails. Its hand-off passed. clk_core's mean is
+  +5.0 / +6.7 ps from its aim at SS / FF.
+* Strip power at TT and 0.832 ns, total less all SRAM power (run r33,
+  estimates on typical-only SRAM views): idle 1.770 mW against release
+  1.4's 2.548 mW (target 1.27), workload 17.61 mW against 17.43 mW (target
+  about 16.5). The idle saving is the correlator's branch and registers;
+  the workload rises because the correlator's gate is open 90% of the
+  workload and its branch adds a stage.
 
-Open (run r32): the tree builder pads the free branches to the gated ones,
-so with the six upper gates clk_core's mean insertion misses its aim, by
-17 ps (strip) and 34 ps (corner) at the tree step and by 13.2 and 33.4 ps
-in a routed trial with the tolerance raised for the trial. With the
-correlator's gate alone the means stay within 10 ps at the tree step. The
-routed trial, measured with sign-off's power check but not signed off,
-draws 1.57 mW (strip) and 1.43 mW (corner) of idle logic power, against
-release 1.5's 2.55 and 2.47 mW and the targets of 1.27 and 1.23 mW, and
-17.84 and 17.46 mW on the workload, more than release 1.5's 17.43 and
-17.39 mW, because the gated trees have more buffers. The tree to the spare
-gates (0.26 mW idle) and the tree's construction below the upper gates are
-the next work; no layout of release 1.6 is signed off yet.
+Open: the corner is not signed off. Its routed clock round stopped with
+clk_fab's mean 12.4 ps late at SS (run r33); the spare gates on clk_fab are
+the likely cause. The strip's clk_core register spread is 20.9 ps at SS
+against the 20 ps limit. Both power targets are missed in the strip after
+three attempts (run r32). The trace of the corner's SLVT share (V3) waits
+for a corner layout.
 
 ## Release 1.5
 
