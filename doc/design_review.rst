@@ -728,8 +728,10 @@ not run yet.
        its branch spends no stage twice, and an upper gate stays only where
        a placed trial meets the aims at SS and FF. The correlator's alone
        did; the other five were left out.
-     - the placed and globally routed trials (run r32); the mean insertion in
-       the own checks of the release run (not run yet)
+     - the placed and globally routed trials (run r32); the release run r33:
+       the strip's means +5.0 / +6.7 ps (own check), the corner's routed
+       clock round clk_core +4.0 ps and clk_fab +12.4 ps at SS, a miss that
+       stopped the corner
    * - P2
      - The context request slot's gate opens on ``valid & ready`` in the same
        cycle, with ``fab_ctx_req_ready`` high while idle. Under an upper gate
@@ -753,8 +755,8 @@ not run yet.
      - The strip takes the corner's branch delays and its balancing on the
        first global route. The tree library credits a register to every gate
        above it and balances an upper gate before its leaf gates.
-     - the register spread at global route in run r32; the release run's own
-       checks (not run yet)
+     - the register spread at global route in run r32; the release run r33:
+       the strip's clk_core register spread 20.9 ps at SS, a miss of 0.9 ps
    * - P4
      - A spare gate built as an island cell is dont_touch with both enables on
        the tie net. The tree builder stops on the dont_touch sink, and at the
@@ -782,7 +784,8 @@ not run yet.
      - medium
      - Each clone of the release run lies where the locked copy is beside
        it, so that ``lock`` runs in every configuration.
-     - the release run (not run yet)
+     - the release run r33: ``lock`` compared in both strip configurations
+       (3 of 3, 2 of 2); the corner's sign-off did not run
    * - V2
      - ``make handoff``, run as the README says, left the sign-off comparison
        unchecked, because its report path was empty unless given by hand. In
@@ -791,8 +794,8 @@ not run yet.
      - The path defaults to the sign-off report of the outline's
        configuration where that report exists; where none exists the summary
        keeps its plain "unchecked" line.
-     - ``make handoff`` and ``make OUTLINE=corner handoff`` in the release
-       run (not run yet)
+     - ``make handoff`` in the release run r33 compared with both strip
+       reports without a path given; the corner's hand-off did not run
    * - V3
      - r30 left two differences untraced: SLVT at 5.3% in the corner against
        3.0% in r27, and the corner's SRAM-input hold buffers at 0.40%
