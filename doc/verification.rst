@@ -504,15 +504,24 @@ or on a layout given by ``DEF``, ``NETLIST``, ``CHAINS`` and ``SPEF``:
 * hold-buffer area per clock against 10% of standard-cell area, SRAM inputs
   on their own line, and the SLVT share of instances;
 * the starting utilization;
-* insertion delay and skew per clock at SS and FF, and the mean insertion of
-  clk_core and clk_fab against release 1.1's figures, within 10 ps;
+* insertion delay and skew per clock at SS and FF, the clk_core register
+  spread at SS within 20 ps, and the mean insertion of clk_core and clk_fab
+  within 10 ps of release 1.1's figures in the strip and of release 1.5's in
+  the corner;
 * shift-mode hold at FF per chain.
 
 ``make own-check-cases`` shows each of these failing on a bad input from
 ``tests/cases/checks``. The mean insertion fails on
 ``clock_tree_insertion_moved``, which puts two buffers under clk_core's port
-(+34.4 ps at SS, +23.6 ps at FF). Flat timing across a hierarchy does not
-apply, since the block is one flat level.
+(+34.4 ps at SS, +23.6 ps at FF). A register without a clock arrival fails
+the clock-tree check, except a spare flop behind its closed spare gate, which
+is left out and counted. ``clock_tree_register_unclocked`` moves one clk_core
+register behind a spare gate and fails it (``FAIL clk_core arrival``), and
+``clock_tree_register_spread`` puts three buffers ahead of one register's
+clock pin and fails the spread (``FAIL clk_core register spread``, 66.8 ps at
+SS). Both were first run on the strip of run r33, whose spread of 20.9 ps
+already failed the new verdict without damage. Flat timing across a hierarchy
+does not apply, since the block is one flat level.
 
 The spare cells (prefix ``spare_``) stand on no chain by rule, so the chain
 checks and the shift simulation leave them out, and the hold-buffer budget and

@@ -12,20 +12,24 @@ set corner $::env(CHECK_CORNER)
 set figures [dict create]
 
 # Mean arrival at the registers that the chip balances its tree against, and how far a layout may move it
-# (specification, "Insertion delay"): release 1.1's figures in the strip (integration notes, "Clocks"), none in the
-# corner slot, whose chip tree is balanced to the block
+# (specification, "Insertion delay"): release 1.1's figures in the strip (integration notes, "Clocks"), release
+# 1.5's in the corner slot, whose chip tree is now balanced to them. The clk_core register spread is held to
+# 20 ps at SS in both outlines (specification, "Skew budget").
 set outline [expr { [info exists ::env(MOONBOW_OUTLINE)] ? $::env(MOONBOW_OUTLINE) : "strip" }]
 if { $outline eq "strip" } {
   set insertion_aims {
     clk_core {SS 254.9 FF 155.0}
     clk_fab  {SS 271.9 FF 170.0}
   }
-  set spread_limits {}
+  set aims_release 1.1
 } else {
-  set insertion_aims {}
-  # Register spread of clk_core at SS (specification, "Skew budget")
-  set spread_limits { clk_core {SS 20.0} }
+  set insertion_aims {
+    clk_core {SS 247.5 FF 153.6}
+    clk_fab  {SS 194.7 FF 120.3}
+  }
+  set aims_release 1.5
 }
+set spread_limits { clk_core {SS 20.0} }
 set insertion_tolerance 10.0
 
 read_layout
@@ -103,8 +107,8 @@ foreach clock [all_clocks] {
     set aim [dict get $insertion_aims $name $corner]
     set mean [lindex [dict get $figures $name registers] 2]
     verdict "$name mean insertion" [expr { abs($mean - $aim) <= $insertion_tolerance }] \
-      [format "%.1f ps mean at the registers at %s, %+.1f ps from release 1.1's %.1f (at most %.0f apart)" $mean $corner \
-        [expr { $mean - $aim }] $aim $insertion_tolerance]
+      [format "%.1f ps mean at the registers at %s, %+.1f ps from release %s's %.1f (at most %.0f apart)" $mean $corner \
+        [expr { $mean - $aim }] $aims_release $aim $insertion_tolerance]
   }
   if { [dict exists $spread_limits $name $corner] && [dict exists $figures $name registers] } {
     set spread_max [dict get $spread_limits $name $corner]
