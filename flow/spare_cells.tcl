@@ -35,6 +35,7 @@ set island_reach 1.5
 set spine_margin 5.0
 set clock_margin 20.0
 set island_spacing 6.0
+set flop_reach 20.0
 set fanout_max 32
 
 proc unit_of_name { name } {
@@ -452,7 +453,10 @@ foreach unit $units {
     lappend chosen $point
 
     # Flops: the first on the clock of most of the cluster's registers (else the unit's), the second on the
-    # clock of the next most where that clocks a tenth of them
+    # clock of the next most where that clocks a tenth of them and a register of that clock stands within
+    # 20 um of the island. A spare flop far from every register of its clock would serve no change, and the tree builder
+    # would reach out to its gate: a reset controller island 137 um from any clk_fab register cost the tree a
+    # level (run r34).
     set votes [dict create]
     foreach id $group {
       if { [info exists clock_of($id)] && $clock_of($id) ne "" } { dict incr votes $clock_of($id) }
@@ -461,11 +465,18 @@ foreach unit $units {
     if { ![dict size $votes] } { set votes [dict create clk_core 1] }
     set ranked [lsort -integer -decreasing -stride 2 -index 1 [concat $votes]]
     set clocks [list [lindex $ranked 0]]
+    set second [lindex $ranked 0]
     if { [llength $ranked] > 2 && [lindex $ranked 3] >= 0.1 * [tcl::mathop::+ {*}[dict values $votes]] } {
-      lappend clocks [lindex $ranked 2]
-    } else {
-      lappend clocks [lindex $ranked 0]
+      lassign $point point_x point_y
+      foreach id [array names clock_of] {
+        if { $clock_of($id) eq [lindex $ranked 2] &&
+             abs($x_of($id) - $point_x) + abs($y_of($id) - $point_y) <= [ord::microns_to_dbu $flop_reach] } {
+          set second [lindex $ranked 2]
+          break
+        }
+      }
     }
+    lappend clocks $second
     set clock_nets [lmap clock $clocks { [$block findBTerm $clock] getNet }]
     set scan_en_net [nearest_leaf $scan_en_leaves {*}$point]
     lassign [build_island spare_[unit_label $unit]_$index {*}$point $clock_nets $scan_en_net $recipe $tie_master \
