@@ -1171,6 +1171,19 @@ on the same net stay where they are. A gate still early at its smallest size
 may take a delay buffer ahead of it. The insertion delay below then moves
 the whole tree onto its aims.
 
+The routed stage judges these sizes by the placement estimate, with the
+difference to the extraction held as an offset, but a gate that changes size
+or threshold moves its registers further on routed wires than the estimate
+says. In run r33 the Kalman unit's context gate came out of that stage 6 ps
+late at SS, and the strip's clk_core register spread was 20.9 ps against its
+20 ps limit. So after the routed stage has routed its edits and extracted
+them, every gate and tree buffer still beyond 3 ps takes its best size once
+more, judged on the extracted wires, which a change of size leaves in place.
+No delay buffer is added in this trim, since its new net would have no
+extracted wires. The trim moves the registers that launch into the SRAMs, so
+the SRAM clock pins are then set again on offsets taken afresh, and only the
+nets of the cells that change or move are routed again.
+
 Insertion delay
 ^^^^^^^^^^^^^^^
 
@@ -1182,8 +1195,12 @@ the tree builder's own result moves by 25 ps or more from one netlist or
 placement to the next. A chain of delay buffers between each balanced clock's
 port and its register tree therefore brings the registers' mean onto those
 figures: whole BUFx12f stages first, then the sizes of the last two stages,
-for the least error over SS and FF together. The SRAM tree taps the port's
-net ahead of the chain.
+for the least error over SS and FF together. The SRAM tree taps the port's net
+ahead of the chain. A tree that comes out late with no chain left has one more
+step: the root buffer of its register tree takes the size with the least
+error. The port's net carries that root and the SRAM tree's root behind the
+port's BUFx2 driver, so a root with a smaller input brings every register
+earlier although it drives the top of the tree more slowly.
 
 The tolerance on each mean follows from the ports. A move of a clock's mean
 insertion reaches the chip as the same move of every port on that clock: an
@@ -1466,14 +1483,19 @@ unused. Its SE hangs on the nearest leaf net of the scan-enable tree, as the
 stitch hangs every SE pin, so the gate is open in scan shift like every other
 clock gate. The first flop of an island takes the clock of most registers in
 its cluster, and the second the clock of the next most where that clocks a
-tenth of them or more, else the first again. Units of mixed clocks thus get
-flops of each, and the two flops of an island on one clock share its gate. In
-the run below 91 spare flops are on clk_core, 5 on clk_fab, 5 on clk_ring and
-1 on clk_smp. The tree builder balances the spare gates and flops as sinks.
-The balancing of gated and free branches under "Clock trees" leaves the
-unused spare flops out, since they are not clocked in functional mode, and
-it would size a spare clock gate among the LVT sizes only, so the islands
-stay LVT.
+tenth of them or more and a register of that clock stands within 20 um of the
+island, else the first again. A spare flop far from every register of its
+clock would serve no change, and the tree builder reaches out to every sink:
+in run r33 the reset controller's island held a clk_fab flop 70 um (corner)
+and 137 um (strip) from the nearest clk_fab register, and the corner's clk_fab
+tree came out of the builder a level deeper than release 1.5's. Units of mixed
+clocks thus get flops of each, and the two flops of an island on one clock
+share its gate. In release 1.6 (run r34) 100 spare flops are on clk_core, 4 on
+clk_fab, 5 on clk_ring and 1 on clk_smp in both outlines. The tree builder
+balances the spare gates and flops as sinks. The balancing of gated and free
+branches under "Clock trees" leaves the unused spare flops out, since they are
+not clocked in functional mode, and it would size a spare clock gate among the
+LVT sizes only, so the islands stay LVT.
 
 While the spares are unused, the layout tool's timer and sign-off's both take
 a spare clock gate's output as constant where scan_en is held low, so the

@@ -119,73 +119,121 @@ dict for { port aims } $insertion_aims {
 }
 
 # SRAM clock pins on their aims, from the registers as they now stand
-set results {}
-foreach entry $sram_pins {
-  lassign $entry inst iterm port
-  set label [$inst getName]/[[$iterm getMTerm] getName]
-  set launches [launch_arrivals $inst $port slow]
-  set launch_mean [expr { [tcl::mathop::+ {*}$launches] / [llength $launches] + [offset launch $label] }]
-  set latest [expr { [latest_arrival $port slow] + [offset latest $port] }]
-  set aim [expr { max($launch_mean - $lead, $latest - ($skew_limit - $tolerance)) }]
-  set pin_offset [offset pin $label]
-  set driver [sram_branch_driver $iterm]
-  set name [regsub {_clock_buffer$} [$driver getName] {}]
-  lassign [tune_branch $driver $iterm [expr { $aim - $pin_offset }] $tolerance $name {estimate_parasitics -placement}] \
-    delays arrival
-  set arrival [expr { $arrival + $pin_offset }]
-  utl::info FLW 953 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f (launch mean %.1f)" \
-    $label $delays [[$driver getMaster] getName] $arrival $aim $launch_mean]
-  lappend results [list $label $arrival $aim $launch_mean [branch_delay_count $driver $name]]
+proc set_sram_pins {} {
+  global sram_pins lead tolerance skew_limit
+  set results {}
+  foreach entry $sram_pins {
+    lassign $entry inst iterm port
+    set label [$inst getName]/[[$iterm getMTerm] getName]
+    set launches [launch_arrivals $inst $port slow]
+    set launch_mean [expr { [tcl::mathop::+ {*}$launches] / [llength $launches] + [offset launch $label] }]
+    set latest [expr { [latest_arrival $port slow] + [offset latest $port] }]
+    set aim [expr { max($launch_mean - $lead, $latest - ($skew_limit - $tolerance)) }]
+    set pin_offset [offset pin $label]
+    set driver [sram_branch_driver $iterm]
+    set name [regsub {_clock_buffer$} [$driver getName] {}]
+    lassign [tune_branch $driver $iterm [expr { $aim - $pin_offset }] $tolerance $name {estimate_parasitics -placement}] \
+      delays arrival
+    set arrival [expr { $arrival + $pin_offset }]
+    utl::info FLW 953 [format "%s: %+d delay buffers, %s driver, %.1f ps against an aim of %.1f (launch mean %.1f)" \
+      $label $delays [[$driver getMaster] getName] $arrival $aim $launch_mean]
+    lappend results [list $label $arrival $aim $launch_mean [branch_delay_count $driver $name]]
+  }
+  check_sram_clocks $results $tolerance 1
 }
-check_sram_clocks $results $tolerance 1
+set_sram_pins
 
 # Cells that the round did not add or resize keep their places, the clock trees among them: only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } { continue }
-  if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } { continue }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_route -end_incremental
-
-# Every net on a new, resized or moved cell is routed again, and every clock leaf that a pin left or joined.
-set touched [dict create]
-foreach net $rehung { dict set touched [$net getName] $net }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
+# cells move. Every net on a new, resized or moved cell is routed again, and every clock leaf that a pin left or
+# joined. Then the layout tool's extraction, for the report and the trim below.
+proc route_round { before rehung title } {
+  global target scenes
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } { continue }
+    if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_route -end_incremental
+
+  set touched [dict create]
+  foreach net $rehung { dict set touched [$net getName] $net }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+  }
+  utl::info FLW 954 "$title: [dict size $touched] nets routed again"
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_clock_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $target.spef
+  foreach scene $scenes {
+    read_spef -corner $scene $target.spef
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
-}
-utl::info FLW 954 "clock round: [dict size $touched] nets routed again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_clock_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+route_round $before $rehung "clock round"
+report_tree "after the clock round"
+
+# Gated and free branches trimmed on the round's own extraction
+# The round judges its edits by placement estimates with the extracted offsets, but a gate that changes size or
+# threshold moves its registers further on routed wires than the estimate says: in run r33 the Kalman context
+# gate came out 6 ps late at SS, and the clk_core register spread 20.9 ps. Each gate and tree buffer still beyond
+# the tolerance takes its best size once more, judged on the extracted wires, which a change of size leaves in
+# place, and with no delay buffer, which would bring a net without wires. The trim moves the registers that
+# launch into the SRAMs, so the SRAM clock pins are set again on new offsets, and only the nets of the cells that
+# change or move are routed again.
+set before [cell_places]
+remove_fillers
+global_route -start_incremental
+set trimmed 0
+foreach port $balanced_clocks {
+  lassign [balance_clock_units $port $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) {} \
+    "" {} 0] sized delayed aims
+  utl::info FLW 976 [format "%s: %d gates and buffers sized again on the extracted wires, against means of %.1f / %.1f ps at SS / FF" \
+    $port $sized {*}$aims]
+  incr trimmed $sized
+}
+if { $trimmed } {
+  set extracted [clock_figures]
+  estimate_parasitics -placement
+  set estimated [clock_figures]
+  set_sram_pins
+  route_round $before {} "trim"
+} else {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+}
 orfs_write_db $target.odb
 write_def $target.def
-
-# The layout tool's extraction, for its report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $target.spef
-foreach scene $scenes {
-  read_spef -corner $scene $target.spef
-}
-report_tree "after the clock round"
-report_sram_clocks "after the clock round"
-report_slack_by_clock "after the clock round"
-report_sram_tree "after the clock round"
+report_tree "after the trim"
+report_sram_clocks "after the trim"
+report_slack_by_clock "after the trim"
+report_sram_tree "after the trim"

@@ -861,6 +861,30 @@ proc size_insertion_chain { port aims offsets parasitics } {
   return [list $best [lmap buffer $chain { [$buffer getMaster] getName }]]
 }
 
+proc size_tree_root { port aims offsets parasitics } {
+  set db [ord::get_db]
+  lassign [insertion_chain $port] chain net
+  set root ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [is_buffer_or_inverter $inst] && ![string match *_sram_root [$inst getName]] } {
+      set root $inst
+    }
+  }
+  if { $root eq "" } { return }
+  set start [[$root getMaster] getName]
+  set best [list [worst_error [insertion_errors $port $aims $offsets]] $start]
+  foreach size [clock_cell_sizes $root] {
+    $root swapMaster [$db findMaster $size]
+    {*}$parasitics
+    set try [worst_error [insertion_errors $port $aims $offsets]]
+    if { $try < [lindex $best 0] } { set best [list $try $size] }
+  }
+  $root swapMaster [$db findMaster [lindex $best 1]]
+  {*}$parasitics
+  utl::info FLW 977 [format "%s: tree root %s sized from %s to %s" $port [$root getName] $start [lindex $best 1]]
+}
+
 proc tune_insertion { port aims offsets parasitics } {
   set db [ord::get_db]
   set errors [insertion_errors $port $aims $offsets]
@@ -897,6 +921,14 @@ proc tune_insertion { port aims offsets parasitics } {
       }
       {*}$parasitics
     }
+  }
+
+  # A tree late with no chain left: the root of the register tree takes the size with the least error. The port's
+  # net carries it and the SRAM tree's root behind the port's weak driver, so a root with a smaller input can
+  # bring every register earlier although it drives its net more slowly.
+  set errors [insertion_errors $port $aims $offsets]
+  if { ![llength [lindex [insertion_chain $port] 0]] && [dict get $errors $first_scene] > 0 } {
+    size_tree_root $port $aims $offsets $parasitics
   }
   set chain [lindex [insertion_chain $port] 0]
   set errors [insertion_errors $port $aims $offsets]
@@ -1105,7 +1137,7 @@ proc remove_gate_delay { gate parasitics } {
 # offsets {instance-name {slow fast}} are what the parasitics in use read each unit short of the extracted wires.
 # Returns {sized delayed aims}: the cells that took another size, the gates that took a delay buffer, and the
 # aims (ps).
-proc balance_clock_units { port tolerance slew_limit parasitics { aims "" } { offsets {} } } {
+proc balance_clock_units { port tolerance slew_limit parasitics { aims "" } { offsets {} } { delays 1 } } {
   set units [clock_units $port]
   if { $aims eq "" } { set aims [pins_mean_arrivals [lindex $units end 3]] }
   set ordered [lsort -integer -index 2 [lrange $units 0 end-1]]
@@ -1124,7 +1156,7 @@ proc balance_clock_units { port tolerance slew_limit parasitics { aims "" } { of
       lassign [size_clock_unit $inst $pins $targets $slew_limit $parasitics] errors size
       # A gate still early at its smallest size: a delay buffer ahead, sized again, stays if it comes nearer. Where
       # the outline holds the register spread to a limit (MOONBOW_CLOCK_BRANCH_DELAY), a tree buffer may take one too.
-      set may_delay [expr { $kind eq "gate" || $::env(MOONBOW_CLOCK_BRANCH_DELAY) }]
+      set may_delay [expr { $delays && ($kind eq "gate" || $::env(MOONBOW_CLOCK_BRANCH_DELAY)) }]
       if { $may_delay && [lindex $errors 0] < -$tolerance && [gate_delay_buffer $inst] eq "NULL" } {
         add_gate_delay $inst $parasitics
         lassign [size_clock_unit $inst $pins $targets $slew_limit $parasitics] delayed_errors delayed_size
