@@ -376,7 +376,7 @@ PICTURES := $(addprefix $(FLOW_BUILD)/$(DESIGN).,layout.png layout_small.png clo
 pictures: $(PICTURES)
 $(PICTURES) &: $(FINAL_LAYOUT).def $(ROOT)/scripts/draw_layout.py
 	$(PYTHON_EXE) $(ROOT)/scripts/draw_layout.py --def $(FINAL_LAYOUT).def --lef $(PICTURE_LEFS) \
-	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.5, $(OUTLINE) outline, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
+	  --out $(FLOW_BUILD)/$(DESIGN) --title "$(DESIGN) release 1.6, $(OUTLINE) outline, routed" > $(FLOW_BUILD)/$(DESIGN).pictures.txt
 	@cat $(FLOW_BUILD)/$(DESIGN).pictures.txt
 
 # Parasitics of the final DEF extracted as sign-off extracts them, for the own checks. The layout tool's own

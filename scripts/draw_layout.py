@@ -28,6 +28,9 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CLOCK_BUFFER = re.compile(r"(_clock_buffer|clk_fab_delay\d*|_root_buffer)$")
 TREE_MASTER = re.compile(r"^(BUF|INV|ICG)")
 CLOCK_GATE = re.compile(r"^ICG")
+# The gate over a unit's registers, found by name
+UPPER_GATE = re.compile(r"u_upper_gate[./]u_icg$")
+UPPER_GATE_COLOR = 0xd500f9
 INFERENCE_FANOUT_MAX = 32
 
 PICTURE_WIDTH = 2400
@@ -389,6 +392,8 @@ class Tree:
         self.sinks = []
         self.other_loads = []
         self.nets = set()
+        self.upper_gates = []
+        self.below_upper = defaultdict(list)
 
     def flyline_length(self):
         return sum(start.distance(end) for start, end, _ in self.edges)
@@ -401,9 +406,9 @@ def trace_tree(design, clock):
     if point is None:
         fail(f"PIN {clock} is not placed")
     tree = Tree(clock, point)
-    pending = [(net, point, 0)]
+    pending = [(net, point, 0, None)]
     while pending:
-        net, start, level = pending.pop()
+        net, start, level, upper = pending.pop()
         if net in tree.nets:
             fail(f"{clock}: net {net} reached twice")
         tree.nets.add(net)
@@ -422,12 +427,18 @@ def trace_tree(design, clock):
             passes = pin in master.clock_pins if CLOCK_GATE.match(master.name) else True
             if is_tree_cell and passes and not master.block:
                 (tree.gates if CLOCK_GATE.match(master.name) else tree.buffers).append((instance, level + 1))
+                below = upper
+                if UPPER_GATE.search(instance):
+                    tree.upper_gates.append((instance, level + 1))
+                    below = instance
                 for output in master.outputs:
                     out_net = design.instance_nets[instance].get(output)
                     if out_net:
-                        pending.append((out_net, end, level + 1))
+                        pending.append((out_net, end, level + 1, below))
             elif pin in master.clock_pins:
                 tree.sinks.append((instance, level, master.block))
+                if upper:
+                    tree.below_upper[upper].append(master.block)
             else:
                 tree.other_loads.append((instance, pin))
     if not tree.sinks:
@@ -446,6 +457,10 @@ def tree_summary(tree):
     lines.append(f"  clock gates: {len(tree.gates)}"
                  + (" (" + ", ".join(f"L{level} {count}" for level, count in sorted(gate_levels.items())) + ")"
                     if tree.gates else ""))
+    for instance, level in tree.upper_gates:
+        below = tree.below_upper[instance]
+        lines.append(f"  upper gate {instance} on {tree.clock}, L{level}: {len(below)} sinks below it "
+                     f"({len(below) - sum(below)} registers, {sum(below)} SRAM clock pins)")
     macros = sum(1 for _, _, block in tree.sinks if block)
     sink_levels = Counter(level for _, level, _ in tree.sinks)
     lines.append(f"  sinks: {len(tree.sinks)} ({len(tree.sinks) - macros} registers, {macros} SRAM clock pins); "
@@ -679,15 +694,15 @@ def unit_name(unit, short=False):
     return unit[2:].replace("_", " ")
 
 
-def draw_unit_names(canvas, design, units, text_height):
-    """Each unit's name on its densest spot, clear of the macros and of each other."""
+def draw_unit_names(canvas, design, units, text_height, marks=()):
+    """Each unit's name on its densest spot, clear of the macros, the marks and of each other; returns their boxes."""
     step = 6.0
     bins = defaultdict(Counter)
     for component in design.components.values():
         if component.unit and component.kind in ("named", "logic"):
             center = component.center()
             bins[component.unit][(int(center.x // step), int(center.y // step))] += 1
-    taken = [component.box for component in design.components.values() if component.kind == "macro"]
+    taken = [component.box for component in design.components.values() if component.kind == "macro"] + list(marks)
     spots = []
     for unit in sorted(units, key=lambda unit: -sum(bins[unit].values())):
         if sum(bins[unit].values()) < 100:
@@ -711,6 +726,58 @@ def draw_unit_names(canvas, design, units, text_height):
     for unit, label, box in spots:
         backdrops.insert(box)
         canvas.text(names, label, box.center().x, box.center().y, text_height, "center")
+    return [box for _, _, box in spots]
+
+
+def upper_gates_of(design):
+    return sorted(name for name in design.components if UPPER_GATE.search(name))
+
+
+def diamond(center, size):
+    return db.DPolygon([db.DPoint(center.x, center.y - size), db.DPoint(center.x + size, center.y),
+                        db.DPoint(center.x, center.y + size), db.DPoint(center.x - size, center.y)])
+
+
+def ring_box(design, name, radius):
+    center = design.components[name].center()
+    return db.DBox(center, center).enlarged(radius, radius)
+
+
+def draw_upper_gates(canvas, design, names, radius, text_height, avoid=()):
+    """A ring and a large diamond on each upper clock gate, labelled beside the ring, clear of avoid if it can."""
+    if not names:
+        return
+    marks = canvas.layer(UPPER_GATE_COLOR, 0x000000, line=2)
+    backdrops = canvas.layer(0xffffff, UPPER_GATE_COLOR, line=2)
+    labels = canvas.layer(0x111111)
+    taken = [component.box for component in design.components.values() if component.kind == "macro"] + list(avoid)
+    for name in names:
+        component = design.components[name]
+        center = component.center()
+        ring = db.DPolygon.ellipse(ring_box(design, name, radius), 48)
+        ring.insert_hole(list(db.DPolygon.ellipse(ring_box(design, name, radius * 0.72), 48).each_point_hull()))
+        marks.insert(ring)
+        marks.insert(diamond(center, radius * 0.45))
+
+        # Label beside the ring where it is clear, shortened to "upper gate" if it must, else where it hides least
+        half_height = text_height * 0.9
+        gap = canvas.pixels(4)
+        up = radius + gap + half_height
+        options = []
+        for label in ["upper gate" + (f", {unit_name(component.unit)}" if component.unit else ""), "upper gate"]:
+            width = text_width(label, text_height) + text_height * 0.8
+            for dx, dy in ((radius + gap, 0), (-radius - gap - width, 0), (-width / 2, up), (-width / 2, -up),
+                           (-radius, up), (-radius, -up), (radius - width, up), (radius - width, -up)):
+                box = db.DBox(center.x + dx, center.y + dy - half_height, center.x + dx + width,
+                              center.y + dy + half_height)
+                if design.die.contains(box.p1) and design.die.contains(box.p2):
+                    options.append((sum((box & other).area() for other in taken if box.overlaps(other)), label, box))
+        clear = [option for option in options if option[0] == 0]
+        _, label, box = (clear or sorted(options, key=lambda option: option[0])
+                         or [(0, "upper gate", ring_box(design, name, radius))])[0]
+        taken.append(box)
+        backdrops.insert(box)
+        canvas.text(labels, label, box.center().x, box.center().y, text_height, "center")
 
 
 def draw_layout(design, path, width, title):
@@ -732,6 +799,9 @@ def draw_layout(design, path, width, title):
     legend.entry((0x7a7a7a,), "clock tree")
     legend.entry((0xc4c4c4,), "repair, port and scan buffers, other")
     legend.entry((mix(0x888888, 0.7), 0x555555), "SRAM macro, tinted by unit")
+    upper_gates = upper_gates_of(design)
+    if upper_gates:
+        legend.entry((UPPER_GATE_COLOR,), "upper clock gate (ring)")
     legend.text("unit swatches: registers (by name) | logic (to the unit of its nearest registers, by connectivity)",
                 0.9)
     canvas = Canvas(design.die, width, legend.height())
@@ -760,7 +830,10 @@ def draw_layout(design, path, width, title):
     draw_macros(canvas, design, lambda unit: mix(unit_color(unit) if unit else 0x888888, 0.7),
                 lambda unit: mix(unit_color(unit) if unit else 0x888888, 0.2, 0x000000), 0x111111,
                 canvas.pixels(text_px * 2.2))
-    draw_unit_names(canvas, design, units, canvas.pixels(14 if width > 1500 else 8))
+    radius = canvas.pixels(16 if width > 1500 else 9)
+    names = draw_unit_names(canvas, design, units, canvas.pixels(14 if width > 1500 else 8),
+                            [ring_box(design, name, radius) for name in upper_gates])
+    draw_upper_gates(canvas, design, upper_gates, radius, canvas.pixels(13 if width > 1500 else 8), names)
     draw_outline(canvas, design)
     draw_axes(canvas, design.die, text_height)
     legend.draw(canvas, design.die.left, design.die.bottom - canvas.pixels(Canvas.MARGIN[3]))
@@ -782,7 +855,10 @@ def draw_clock_trees(design, trees, path, width, title):
         for line in lines[1:]:
             legend.text(line.strip(), indent=2.1)
     legend.newline()
-    legend.text("square: buffer or inverter; diamond: clock gate; dot: register or SRAM clock pin; triangle: port. "
+    upper_gates = upper_gates_of(design)
+    legend.text("square: buffer or inverter; diamond: clock gate; "
+                + ("ring: upper clock gate; " if upper_gates else "")
+                + "dot: register or SRAM clock pin; triangle: port. "
                 "Lines from driver to load, darker and thicker nearer the port", 0.9)
     canvas = Canvas(design.die, width, legend.height())
     text_height = canvas.pixels(text_px)
@@ -817,12 +893,11 @@ def draw_clock_trees(design, trees, path, width, title):
         gates = canvas.layer(0xffffff, dark, line=2)
         size = canvas.pixels(5.5)
         for instance, _ in tree.gates:
-            center = design.components[instance].center()
-            gates.insert(db.DPolygon([db.DPoint(center.x, center.y - size), db.DPoint(center.x + size, center.y),
-                                      db.DPoint(center.x, center.y + size), db.DPoint(center.x - size, center.y)]))
+            gates.insert(diamond(design.components[instance].center(), size))
         size = canvas.pixels(7)
         canvas.layer(dark).insert(db.DPolygon([db.DPoint(tree.port.x - size, tree.port.y + size * 1.4),
                                                db.DPoint(tree.port.x + size, tree.port.y + size * 1.4), tree.port]))
+    draw_upper_gates(canvas, design, upper_gates, canvas.pixels(16), text_height)
 
     legend.draw(canvas, design.die.left, design.die.bottom - canvas.pixels(Canvas.MARGIN[3]))
     canvas.save(path)
@@ -867,6 +942,10 @@ def main():
     # Summary
     for tree in trees:
         print(tree_summary(tree))
+    in_trees = {instance for tree in trees for instance, _ in tree.upper_gates}
+    for name in upper_gates_of(design):
+        if name not in in_trees:
+            print(f"upper gate {name}: in none of the trees of {', '.join(arguments.clocks)}")
     print_units(design)
 
     # Pictures
