@@ -344,3 +344,16 @@ a record beside this file.
      - strip 0 judged (sign-off)
      - strip 8,068
      - strip 53,477 (standard cells without taps, fillers and spares)
+   * - `r34 <r34-clock-tree-trials.rst>`_
+     - clock tree trials from r33's databases and floorplan: the reset
+       controller's far clk_fab spare flop found as the corner's extra
+       clk_fab level, a late tree's root sized at the routed round (strip
+       clk_core +2.7 ps, corner clk_fab +0.5 ps), the round's trim on its
+       own extraction (strip spread 14.8 ps at SS on the final trial layout)
+     - strip +35.8 (flow, clock round)
+     - 0 (flow)
+     - strip -2.5 before the hold rounds (flow)
+     - not recorded
+     - not checked
+     - not taken
+     - not taken
