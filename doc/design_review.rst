@@ -728,10 +728,11 @@ not run yet.
        its branch spends no stage twice, and an upper gate stays only where
        a placed trial meets the aims at SS and FF. The correlator's alone
        did; the other five were left out.
-     - the placed and globally routed trials (run r32); the release run r33:
-       the strip's means +5.0 / +6.7 ps (own check), the corner's routed
-       clock round clk_core +4.0 ps and clk_fab +12.4 ps at SS, a miss that
-       stopped the corner
+     - the placed and globally routed trials (run r32); the release run r33,
+       whose corner stopped on clk_fab +12.4 ps at SS; the trials of run r34
+       (a far spare flop, and the root of a late tree sized); the release run
+       r35: means within 4.6 ps of their aims in both outlines at SS and FF
+       (own check)
    * - P2
      - The context request slot's gate opens on ``valid & ready`` in the same
        cycle, with ``fab_ctx_req_ready`` high while idle. Under an upper gate
@@ -756,7 +757,9 @@ not run yet.
        first global route. The tree library credits a register to every gate
        above it and balances an upper gate before its leaf gates.
      - the register spread at global route in run r32; the release run r33:
-       the strip's clk_core register spread 20.9 ps at SS, a miss of 0.9 ps
+       the strip's clk_core register spread 20.9 ps at SS, a miss of 0.9 ps;
+       with the routed round's trim (run r34) the release run r35: 14.5 ps
+       (strip) and 17.2 ps (corner) at SS, judged in both outlines
    * - P4
      - A spare gate built as an island cell is dont_touch with both enables on
        the tie net. The tree builder stops on the dont_touch sink, and at the
@@ -769,14 +772,16 @@ not run yet.
        net. A metal-only change reties that enable to the new register's load
        enable.
      - the placed-stage spare-gate check and its bad case
-       ``floorplan_spare_gate_enable``; the shift simulation of all chains
-       and the idle rule in the release run (not run yet)
+       ``floorplan_spare_gate_enable``; the shift simulation of all 16 chains
+       and sign-off's bench with the activity monitors (the idle rule) on
+       both final layouts of run r35
    * - P5
      - The corner's idle target of 1.24 mW was more than half of r30's
        2.471 mW.
      - low
      - 1.23 mW.
-     - ``make idle-power-corner`` in the release run (not run yet)
+     - ``make idle-power-corner`` in the release run r35: 1.664 mW in the
+       corner, a miss listed with the strip's 1.768 mW
    * - V1
      - In release run r30 the strip's clone had no locked copy beside it, so
        ``lock`` was not applicable in the strip's two sign-off runs and was
@@ -785,7 +790,7 @@ not run yet.
      - Each clone of the release run lies where the locked copy is beside
        it, so that ``lock`` runs in every configuration.
      - the release run r33: ``lock`` compared in both strip configurations
-       (3 of 3, 2 of 2); the corner's sign-off did not run
+       (3 of 3, 2 of 2); the release run r35: compared in all four
    * - V2
      - ``make handoff``, run as the README says, left the sign-off comparison
        unchecked, because its report path was empty unless given by hand. In
@@ -795,7 +800,7 @@ not run yet.
        configuration where that report exists; where none exists the summary
        keeps its plain "unchecked" line.
      - ``make handoff`` in the release run r33 compared with both strip
-       reports without a path given; the corner's hand-off did not run
+       reports without a path given; the hand-offs of run r35 did not run
    * - V3
      - r30 left two differences untraced: SLVT at 5.3% in the corner against
        3.0% in r27, and the corner's SRAM-input hold buffers at 0.40%
@@ -803,4 +808,5 @@ not run yet.
      - low
      - Both are traced in this release's run record, since the rebuild
        touches both.
-     - the release run's record (not run yet)
+     - ``make stage-counts`` on the layouts of runs r33 and r35, in their
+       records

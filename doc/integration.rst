@@ -43,6 +43,36 @@ Release 1.3 was a metal-only change on release 1.2's layout (release run
 r20): ``ID`` version 2 and saturating counters, with M2 to M6 and V1 to V5
 remade.
 
+Release 1.6 for the chip: power recovery, in progress
+-----------------------------------------------------
+
+Release 1.6 is not yet released. It changes no port, pin, pin order,
+function, latency or clock, and both outlines are laid out again from
+scratch. The figures below are those of run r35, whose layouts are signed
+off at both clock sets; the hand-off views of these layouts have not yet
+been written and read back.
+
+* Insertion delay, late arrival at the registers with the derate (own
+  clock-tree check): strip clk_core 252.0 / 156.3 ps at SS / FF (-2.9 / +1.3
+  from release 1.1's figures), clk_fab 272.3 / 169.6 ps (+0.4 / -0.4);
+  corner clk_core 246.7 / 153.7 ps (-0.8 / +0.1 from release 1.5's), clk_fab
+  190.1 / 119.0 ps (-4.6 / -1.3). The chip's trees balanced to releases 1.4
+  and 1.5 therefore stay as they are.
+* Static IR at 0.832 ns: 1.13% on VDD and 1.39% on VSS in the corner, as in
+  release 1.5, and 1.12% and 1.39% in the strip.
+* Power at TT and 0.832 ns (estimates on typical-only SRAM views): on the
+  workload 69.23 mW in the strip and 68.75 mW in the corner (releases 1.4
+  and 1.5: 69.0 and 68.96 mW); idle, the logic without the SRAMs draws
+  1.768 mW (strip) and 1.664 mW (corner) against 2.548 and 2.471 mW.
+* Clock gating: the correlator and its lanes hang on an upper clock gate, so
+  their clock branch stops while the correlator has no work (specification,
+  "Upper clock gates").
+* Spare flops sit behind a spare clock gate of their clock in each island,
+  closed until a metal-only change uses one. Such a change also moves that
+  gate's functional enable from the island's tie net to the new register's
+  load enable (see "Changes after tape-out"). Islands hold 100 spare flops
+  on clk_core, 4 on clk_fab, 5 on clk_ring and 1 on clk_smp.
+
 Release 1.5 for the chip: the corner slot
 -----------------------------------------
 

@@ -997,10 +997,11 @@ its cause, the drop fell to 1.13% on VDD and 1.39% on VSS (run r23).
 .. figure:: layout.png
    :width: 100%
 
-   The final layout of run r24: SRAM macros labeled by function, standard
-   cells colored by unit (logic cells take the unit of their nearest named
-   registers), routing left out. Drawn by ``scripts/draw_layout.py``
-   (``make pictures``) from the final DEF.
+   The final layout of the strip in run r35: SRAM macros labeled by
+   function, standard cells colored by unit (logic cells take the unit of
+   their nearest named registers), the correlator's upper clock gate ringed,
+   routing left out. Drawn by ``scripts/draw_layout.py`` (``make pictures``)
+   from the final DEF.
 
 Corner outline
 ~~~~~~~~~~~~~~
@@ -1125,8 +1126,9 @@ to 152 um long, so each long trunk gets one repeater.
 .. figure:: corner_clock_trees.png
    :width: 100%
 
-   The clk_core (blue) and clk_fab (red) trees of the corner's release
-   layout (run r30), drawn like the strip's figure below. The two clk_core
+   The clk_core (blue) and clk_fab (red) trees of the corner's layout in
+   run r35, drawn like the strip's figure below, with the correlator's
+   upper gate ringed near the lanes' middle. The two clk_core
    trunks to the south row run straight down from the root by the clock
    pins, one turning west to the FIFO and bank 0 and one east to bank 1 and
    the profile SRAM; the clk_fab trunk runs east along the north row to the
@@ -1370,8 +1372,8 @@ every chain.
 .. figure:: clock_trees.png
    :width: 100%
 
-   The clk_core (blue) and clk_fab (red) trees of run r24 over the
-   floorplan, as lines from each driver to its loads, darker nearer the
+   The clk_core (blue) and clk_fab (red) trees of the strip in run r35 over
+   the floorplan, the correlator's upper gate ringed, as lines from each driver to its loads, darker nearer the
    port. Drawn by ``scripts/draw_layout.py`` (``make pictures``) from the
    final DEF. clk_core's register tree fans out from its root near the
    middle of the strip, and its SRAM tree runs from the port to one buffer
