@@ -800,7 +800,8 @@ not run yet.
        configuration where that report exists; where none exists the summary
        keeps its plain "unchecked" line.
      - ``make handoff`` in the release run r33 compared with both strip
-       reports without a path given; the hand-offs of run r35 did not run
+       reports without a path given; in run r35 the corner's hand-off compared
+       with both corner reports without a path given
    * - V3
      - r30 left two differences untraced: SLVT at 5.3% in the corner against
        3.0% in r27, and the corner's SRAM-input hold buffers at 0.40%

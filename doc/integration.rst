@@ -49,8 +49,9 @@ Release 1.6 for the chip: power recovery, in progress
 Release 1.6 is not yet released. It changes no port, pin, pin order,
 function, latency or clock, and both outlines are laid out again from
 scratch. The figures below are those of run r35, whose layouts are signed
-off at both clock sets; the hand-off views of these layouts have not yet
-been written and read back.
+off at both clock sets. The corner's hand-off views were written and read
+back in r35; the strip's stand-alone SDC missed its read-back tolerance of
+2 ps by up to 0.4 ps, so the strip's views are not yet handed off.
 
 * Insertion delay, late arrival at the registers with the derate (own
   clock-tree check): strip clk_core 252.0 / 156.3 ps at SS / FF (-2.9 / +1.3

@@ -357,3 +357,16 @@ a record beside this file.
      - not checked
      - not taken
      - not taken
+   * - `r35 <r35-release-1-6-second-attempt.rst>`_
+     - release run of release 1.6 at 57ff037: SIGNOFF PASS in all four
+       configurations, own checks 7 of 7 and EQUIVALENT in both outlines;
+       clk_core spread 14.5 (strip) and 17.2 ps (corner); idle logic 1.768 /
+       1.664 mW, workload 17.66 / 17.18 mW; ``--release`` runs and CI not run
+       after an out-of-memory stop
+     - strip +26.8, corner +36.3 (sign-off)
+     - 0 (sign-off)
+     - strip +5.2, corner +5.3 (sign-off)
+     - not recorded
+     - 0 (sign-off, both)
+     - strip 8,039, corner 8,016
+     - strip 54,393, corner 54,137 (placed, sign-off)

@@ -15,7 +15,7 @@ time, in a 2:1 corner outline for the next modem.
 
 The block is signed off in both outlines. In release run r30, from clean clones of one commit with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`), 29 passed each, with `[frozen]` at 0 changes against release 1.3's footprint, the own checks 7 of 7 and the final netlist EQUIVALENT. `make signoff-corner` built the corner outline from scratch and gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), 28 passed each, with the own checks 7 of 7, its footprint equal to its script's and the final netlist EQUIVALENT. With the release bars (`--release`) the mutant check stays open under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the only row there (see "Release 1.5").
 
-Those figures are releases 1.4 and 1.5's, whose commits ("Release 1.4", fa80a69, and "Release 1.5", 65956b0) still build them. The tree holds the work towards release 1.6, which recovers the logic's power with upper clock gates and spare clock gates (see "Release 1.6, in progress"); in release run r33 the strip's layout of it was signed off at both clock sets and the corner's stopped in its routed clock round, so release 1.6 is not released, and the strip's byte-for-byte rebuild has ended with it.
+Those figures are releases 1.4 and 1.5's, whose commits ("Release 1.4", fa80a69, and "Release 1.5", 65956b0) still build them. The tree holds release 1.6, which recovers the logic's power with an upper clock gate and spare clock gates (see "Release 1.6, in progress"). In release run r35 both outlines of it were built from scratch and gave SIGNOFF PASS at both clock sets, with the own checks 7 of 7 and the final netlists EQUIVALENT; its `--release` runs are still to be run, the strip's hand-off missed its SDC read-back by 0.4 ps, and both power targets are missed, so release 1.6 is not released. The strip's byte-for-byte rebuild has ended with it.
 
 Release 1.5 is the corner outline of the same design, released in run r30. Its SRAM clock trees are grouped by macro row with repeated trunks (run r29), which the corner's shape needs; the strip keeps its own.
 
@@ -89,7 +89,7 @@ releases 1.4 and 1.5. Run r31 measured where release 1.5's logic power goes
 is in the clock tree above the gates, the gates' clock pins and the
 registers on the free tree; standard-cell leakage is 0.11 mW.
 
-What the tree holds (release run r33 at commit e04e3ce):
+What the tree holds (release run r35 at commit 57ff037):
 
 * An upper clock gate on the correlator and its lanes, on a registered busy
   term, with its free registers behind it (specification, "Upper clock
@@ -97,24 +97,46 @@ What the tree holds (release run r33 at commit e04e3ce):
   with them clk_core's mean insertion missed its aim by 13 ps (strip) and
   33 ps (corner) on routed trials (run r32).
 * A spare clock gate per clock and island, closed until a metal-only change
-  uses its flops, with a placed-stage check and its bad case.
-* The strip is signed off at both clock sets (SIGNOFF PASS moonbow_slr and
-  moonbow_slr-1g, 29 passed each, run r33); with `--release` only the
-  `tool:` row on mutants fails. Its hand-off passed. clk_core's mean is
-  +5.0 / +6.7 ps from its aim at SS / FF.
-* Strip power at TT and 0.832 ns, total less all SRAM power (run r33,
-  estimates on typical-only SRAM views): idle 1.770 mW against release
-  1.4's 2.548 mW (target 1.27), workload 17.61 mW against 17.43 mW (target
-  about 16.5). The idle saving is the correlator's branch and registers;
-  the workload rises because the correlator's gate is open 90% of the
-  workload and its branch adds a stage.
+  uses its flops. An island's second spare flop takes the second clock only
+  where a register of that clock stands within 20 um: the reset
+  controller's far clk_fab spare had cost the corner's clk_fab tree a level
+  and stopped run r33 (run r34).
+* Clock trees: a tree late with no insertion chain left sizes its root, and
+  the routed clock round trims the branches once more on its own
+  extraction, then sets the SRAM clock pins again (run r34).
+* Both outlines signed off at both clock sets (run r35): SIGNOFF PASS
+  moonbow_slr, moonbow_slr-1g, moonbow_slr-corner and moonbow_slr-corner-1g,
+  `lock` compared in each, own checks 7 of 7, footprints equal, final
+  netlists EQUIVALENT. Strip: setup +26.8 ps at SS (+194.8 ps at 1.0 ns),
+  hold +5.2 ps at FF in both modes, IR 1.12% / 1.39% (VDD / VSS). Corner:
+  setup +36.3 ps at SS (+204.3 ps at 1.0 ns), hold +5.3 ps at FF in both
+  modes, IR 1.13% / 1.39%.
+* Clock trees on the final layouts (own check, SS): clk_core's register
+  spread 14.5 ps (strip) and 17.2 ps (corner) against 20 ps; every mean
+  within 4.6 ps of its aim (strip: release 1.1's, corner: release 1.5's).
 
-Open: the corner is not signed off. Its routed clock round stopped with
-clk_fab's mean 12.4 ps late at SS (run r33); the spare gates on clk_fab are
-the likely cause. The strip's clk_core register spread is 20.9 ps at SS
-against the 20 ps limit. Both power targets are missed in the strip after
-three attempts (run r32). The trace of the corner's SLVT share (V3) waits
-for a corner layout.
+Power at TT and 0.832 ns, total less all SRAM power (run r35, estimates on
+typical-only SRAM views), against each outline's last release:
+
+| Figure | strip r24 (1.4) | strip r35 | corner r30 (1.5) | corner r35 | Target |
+|---|---|---|---|---|---|
+| idle logic power (mW) | 2.548 | 1.768 | 2.471 | 1.664 | 1.27 strip, 1.23 corner |
+| idle clock network | 1.811 | 1.305 | 1.714 | 1.220 | |
+| idle registers | 0.667 | 0.355 | 0.672 | 0.353 | |
+| idle combinational | 0.070 | 0.108 | 0.084 | 0.091 | |
+| workload logic power (mW) | 17.43 | 17.66 | 17.39 | 17.18 | about 16.5 |
+
+The idle saving (31% and 33%) is the correlator's clock branch and its
+registers, now behind the upper gate. The workload barely moves (+1.3% in
+the strip, -1.2% in the corner), because the correlator's gate is open about
+90% of the workload.
+
+Open: the `--release` runs of the four configurations and the strip's
+hand-off. Run r35 could not run the former after its strip sign-off runs ran
+out of memory with four sign-off runs at once; the corner's hand-off passed,
+and the strip's stand-alone SDC missed its read-back tolerance of 2 ps by up
+to 0.4 ps on every port of three sessions. Both
+power targets are missed in both outlines after three attempts (run r32).
 
 ## Release 1.5
 
