@@ -1,5 +1,5 @@
 r34: clock tree trials for the corner's clk_fab and the clk_core spread
-=====================================================================
+=======================================================================
 
 Run r33 left two clock misses. The corner stopped in its routed clock round
 with clk_fab's mean 12.4 ps late at SS, and the strip's clk_core register
