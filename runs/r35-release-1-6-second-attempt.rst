@@ -40,8 +40,11 @@ The run's later steps did not all run, because memory ran out (below).
      - corner: 8 passed, 0 failed, HANDOFF PASSED, compared with both
        corner reports without a path given; strip: 7 passed, 1 failed,
        HANDOFF FAILED on the stand-alone SDC's read-back (below)
+   * - ``.ci/run`` in a third clone, started again beside the hand-offs
+     - 41 min
+     - 15 passed, 0 failed, exit 0
    * - the four configurations with ``--release``, ``make idle-power``
-       (strip against release 1.3), ``.ci/run``
+       (strip against release 1.3)
      - stopped or not started
      - not run in r35 (below)
 
@@ -55,9 +58,9 @@ timing step, need more than the machine's 47 GB. The kernel log reads
 ``Out of memory: Killed process 30598 (python3) ... anon-rss:6987960kB``.
 The strip's layout and every step after the sign-off runs were complete,
 so only its two sign-off runs were started again, alone. The ``--release``
-runs and ``.ci/run`` were stopped, and the idle-power comparison ran after
-the strip's sign-off; they are left for a run that keeps at most two
-sign-off runs at a time.
+runs were stopped and are left for a run that keeps at most two sign-off
+runs at a time; the idle-power comparison ran after the strip's sign-off,
+and ``.ci/run`` was started again beside the hand-offs.
 
 Clock trees
 -----------
@@ -298,9 +301,9 @@ same scripts. The other seven steps of the strip's hand-off passed.
 Not run or not met
 ------------------
 
-* The four configurations with ``--release``, the strip's ``make
-  idle-power`` against release 1.3 and ``.ci/run`` from the release clone:
-  stopped or not started after the out-of-memory stop above. Run r33 saw
+* The four configurations with ``--release`` and the strip's ``make
+  idle-power`` against release 1.3: stopped or not started after the
+  out-of-memory stop above. Run r33 saw
   the strip's two ``--release`` runs fail on mutants alone (the ``tool:``
   row); that was not repeated on these layouts.
 * Both power targets, idle and workload, in both outlines (above).
