@@ -19,7 +19,7 @@ DESIGN_1G := $(BUILD)/design_1g.json
 
 .PHONY: help
 help:
-	@echo "Tests: make test | bench | mutants | gate-mutants | upper-gate-check | upper-gate-check-case | mutant-pin-probe | first-path-bench | first-path-proof | unit | sim TEST=name | own-checks | own-check-cases"
+	@echo "Tests: make test | bench | mutants | gate-mutants | upper-gate-check | upper-gate-check-case | mutant-pin-probe | first-path-bench | first-path-proof | track-bench | unit | sim TEST=name | own-checks | own-check-cases"
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
@@ -48,6 +48,7 @@ test:
 	  "leaf gates open only under their upper gates=$(MAKE) --no-print-directory upper-gate-check" \
 	  "upper-gate check catches the slot gate under an upper gate=$(MAKE) --no-print-directory upper-gate-check-case" \
 	  "first-path bench catches its mutant=$(MAKE) --no-print-directory first-path-bench" \
+	  "sidelobes and antenna track=$(MAKE) --no-print-directory track-bench" \
 	  "first-path step counter proof=$(MAKE) --no-print-directory first-path-proof" \
 	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
@@ -94,6 +95,30 @@ sim:
 	  -Mdir $(SIM_DIR) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_FILES) > $(SIM_DIR)/build.log 2>&1 \
 	  || (tail -20 $(SIM_DIR)/build.log; exit 1)
 	$(SIM_DIR)/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) $(if $(ACTIVITY),+activity) +period_ns=$(PERIOD_NS)
+
+# Track bench: tb/moonbow_track_tb.sv on the RTL, driving only the block's ports. The sidelobe runs put one path
+# between taps, where the first path must be a main-lobe tap with both antennas' phases; the track runs give one peer
+# 14 occasions whose stronger antenna swaps, and its filter must follow the first occasion's stronger antenna.
+TRACK_DIR = $(BUILD)/track_bench
+TRACK_FILES = models/fakeram_256x64.sv models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeram7_128x64.sv \
+  models/fakeregfile_64x64.sv models/ICGx1_ASAP7_75t_L.sv tb/moonbow_model_pkg.sv tb/moonbow_track_tb.sv
+TRACK_RUNS = sidelobe sidelobe_noise track track_apart track_antenna1
+.PHONY: track-bench
+track-bench:
+	@mkdir -p $(TRACK_DIR)
+	@verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module moonbow_track_tb \
+	  -Mdir $(TRACK_DIR) $(RTL_FILES) $(TRACK_FILES) > $(TRACK_DIR)/build.log 2>&1 \
+	  || { tail -20 $(TRACK_DIR)/build.log; echo "FAIL track bench: the bench does not build"; exit 1; }
+	@status=0; for test in $(TRACK_RUNS); do \
+	  $(TRACK_DIR)/Vmoonbow_track_tb +test=$$test +period_ns=$(PERIOD_NS) > $(TRACK_DIR)/$$test.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(grep BENCH $(TRACK_DIR)/$$test.log | tail -1)" = "BENCH PASS" ] \
+	    && ! grep -q "BENCH FAIL" $(TRACK_DIR)/$$test.log; then \
+	    echo "PASS  $$test  ($(TRACK_DIR)/$$test.log)"; \
+	  else \
+	    echo "FAIL  $$test: $$(grep -c 'BENCH FAIL' $(TRACK_DIR)/$$test.log) failing lines, first: $$(grep -m1 'BENCH FAIL' $(TRACK_DIR)/$$test.log)  ($(TRACK_DIR)/$$test.log)"; \
+	    status=1; \
+	  fi; \
+	done; test $$status -eq 0 && echo "TRACK BENCH PASSED" || { echo "TRACK BENCH FAILED"; exit 1; }
 
 # Write-back latency of the Kalman unit, measured in the workload and context runs of the top-level bench with a
 # bound monitor (tb/writeback_latency.sv); the specification allows 32 cycles from the context read

@@ -554,6 +554,8 @@ module moonbow_first_path_tb;
     logic [31:0] range_phase;
     longint total;
     longint threshold;
+    longint next_power;
+    longint after_power;
     int factor;
     int attempt;
     detection_t detection;
@@ -586,7 +588,6 @@ module moonbow_first_path_tb;
       state[95:64] = descriptor.rx_time - 32'(5000 + random_next() % 20000);
       state[224] = 1'b1;
     end
-    context_load(peer, state, parameters);
 
     // channel and factor
     channel = plan.channel;
@@ -606,14 +607,21 @@ module moonbow_first_path_tb;
       return;
     end
     detection = model.occasion.detect(plan.hypotheses, 8'(factor));
-    $display("[%0.0f ns] occasion %0d %s: H %0d, shift %0d, factor %0d, S %0d, T %0d, W(%0d) %0d, first path %0d",
+    next_power = (plan.first + 1 < plan.hypotheses) ? tap_power[plan.first + 1] : 0;
+    after_power = (plan.first + 2 < plan.hypotheses) ? tap_power[plan.first + 2] : 0;
+    $display("[%0.0f ns] occasion %0d %s: H %0d, shift %0d, factor %0d, S %0d, T %0d, W(%0d) %0d, next %0d %0d, first path %0d",
              $realtime, occasions_done, plan.name, plan.hypotheses, plan.shift, factor, total, threshold, plan.first,
-             tap_power[plan.first], detection.found ? int'(detection.h0) : -1);
+             tap_power[plan.first], next_power, after_power, detection.found ? int'(detection.h0) : -1);
     for (int hypothesis = 0; hypothesis < plan.first; hypothesis++) begin
       if (tap_power[hypothesis] > threshold) begin
         report_error($sformatf("%s: stimulus has W(%0d) %0d above T %0d before the planned tap", plan.name,
                                hypothesis, tap_power[hypothesis], threshold));
       end
+    end
+    // the planned tap passes the sidelobe test, so the threshold alone decides it
+    if (4 * tap_power[plan.first] < next_power || 4 * tap_power[plan.first] < after_power) begin
+      report_error($sformatf("%s: W(%0d) %0d is under a quarter of the next taps' %0d or %0d", plan.name,
+                             plan.first, tap_power[plan.first], next_power, after_power));
     end
     if (plan.relation == ABOVE && (!detection.found || int'(detection.h0) != plan.first)) begin
       report_error($sformatf("%s: the model finds no first path at tap %0d", plan.name, plan.first));
@@ -621,6 +629,12 @@ module moonbow_first_path_tb;
     if (plan.relation == LEVEL && (!detection.found || int'(detection.h0) <= plan.first)) begin
       report_error($sformatf("%s: the model finds no later path past tap %0d", plan.name, plan.first));
     end
+
+    // a running peer follows the stronger antenna, so that the record tests the detector alone
+    if (running && detection.found) begin
+      state[225] = detection.antenna;
+    end
+    context_load(peer, state, parameters);
     wanted = model.update_occasion(descriptor, detection);
 
     // configuration, descriptor, occasion

@@ -26,8 +26,8 @@ package moonbow_model_pkg;
     logic [15:0] delay;
     logic [15:0] phase0;
     logic [15:0] phase1;
+    // antenna with the larger P(h0, a)
     logic antenna;
-    logic [15:0] m;
   } detection_t;
 
   // ID register: 0x4D, version 2, lane count 8
@@ -227,14 +227,17 @@ package moonbow_model_pkg;
 
   // Kalman update of one peer; returns the new state
   function automatic logic [255:0] kalman_update(input logic [255:0] state, input logic [63:0] params,
-                                                 input descriptor_t desc, input logic [15:0] m,
-                                                 input logic [15:0] delay, output logic reseeded);
+                                                 input descriptor_t desc, input detection_t detection,
+                                                 output logic reseeded);
     logic [31:0] phase;
     logic [31:0] rate;
     logic [31:0] last_time;
     logic [15:0] updates;
     logic [15:0] slips;
     logic init;
+    logic antenna;
+    logic track;
+    logic [15:0] m;
     logic [15:0] alpha;
     logic [15:0] kb;
     logic [15:0] scale;
@@ -263,10 +266,15 @@ package moonbow_model_pkg;
     updates = state[175:160];
     slips = state[191:176];
     init = state[224];
+    antenna = state[225];
     alpha = params[15:0];
     kb = params[31:16];
     scale = params[47:32];
     slip_limit = params[55:48];
+
+    // measured phase of the tracked antenna
+    track = init ? antenna : detection.antenna;
+    m = track ? detection.phase1 : detection.phase0;
 
     // prediction
     dt = desc.rx_time - last_time;
@@ -311,12 +319,13 @@ package moonbow_model_pkg;
     next_state[63:32] = new_rate;
     next_state[95:64] = desc.rx_time;
     next_state[127:96] = rtt;
-    next_state[143:128] = delay;
+    next_state[143:128] = detection.delay;
     next_state[159:144] = m;
     next_state[175:160] = updates + 16'd1;
     next_state[191:176] = new_slips;
     next_state[223:192] = new_innov;
     next_state[224] = 1'b1;
+    next_state[225] = track;
     return next_state;
   endfunction
 
@@ -329,7 +338,8 @@ package moonbow_model_pkg;
     if (detection.found) begin
       record[11] = 1'b1;
       record[12] = reseeded;
-      record[13] = detection.antenna;
+      // antenna that gave m
+      record[13] = new_state[225];
       record[31:16] = detection.delay;
       record[63:32] = new_state[31:0];
       record[95:64] = new_state[63:32];
@@ -417,6 +427,8 @@ package moonbow_model_pkg;
       longint threshold;
       longint w_minus;
       longint w_plus;
+      longint w_next;
+      longint w_after;
       longint numerator;
       longint denominator;
       longint magnitude;
@@ -432,9 +444,12 @@ package moonbow_model_pkg;
       end
       floor_value = total / longint'(hyps);
       threshold = (floor_value * longint'(factor)) >> 4;
+      // first tap above the threshold and at least a quarter of each of the next two
       h0 = -1;
       for (int h = 0; h < hyps; h++) begin
-        if (power[h] > threshold) begin
+        w_next = (h + 1 < hyps) ? power[h + 1] : 0;
+        w_after = (h + 2 < hyps) ? power[h + 2] : 0;
+        if (power[h] > threshold && 4 * power[h] >= w_next && 4 * power[h] >= w_after) begin
           h0 = h;
           break;
         end
@@ -466,7 +481,6 @@ package moonbow_model_pkg;
       p0 = entry_power(2 * h0);
       p1 = entry_power(2 * h0 + 1);
       detection.antenna = p1 > p0;
-      detection.m = detection.antenna ? detection.phase1 : detection.phase0;
       return detection;
     endfunction
   endclass
@@ -753,7 +767,7 @@ package moonbow_model_pkg;
         next_state = start_state;
         return result_record(desc, detection, 1'b0, start_state);
       end
-      next_state = kalman_update(start_state, start_params, desc, detection.m, detection.delay, reseeded);
+      next_state = kalman_update(start_state, start_params, desc, detection, reseeded);
       return result_record(desc, detection, reseeded, next_state);
     endfunction
 

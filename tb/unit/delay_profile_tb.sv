@@ -279,6 +279,8 @@ module delay_profile_tb #(
     longint power [256];
     longint sum;
     longint threshold;
+    longint w_next;
+    longint w_after;
     int     peak;
     sum = 0;
     for (int entry = 0; entry < 2 * occ.hyps; entry++) begin
@@ -289,9 +291,12 @@ module delay_profile_tb #(
       sum += w[h];
     end
     threshold = ((sum / longint'(occ.hyps)) * occ.factor) >> 4;
+    // first tap above the threshold and at least a quarter of each of the next two, W(h) = 0 from H on
     peak = -1;
     for (int h = occ.hyps - 1; h >= 0; h--) begin
-      if (w[h] > threshold) begin
+      w_next = (h + 1 < occ.hyps) ? w[h + 1] : 0;
+      w_after = (h + 2 < occ.hyps) ? w[h + 2] : 0;
+      if (w[h] > threshold && 4 * w[h] >= w_next && 4 * w[h] >= w_after) begin
         peak = h;
       end
     end

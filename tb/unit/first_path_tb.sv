@@ -155,6 +155,10 @@ module first_path_tb;
   int entry_i [256];
   int entry_q [256];
 
+  // taps above the threshold passed over by the quarter test, and first paths at a quarter exactly
+  int passed_over = 0;
+  int quarter_edges = 0;
+
   function automatic detection_t detect_ref(input int hyps, input int factor);
     detection_t result;
     longint w [128];
@@ -163,6 +167,8 @@ module first_path_tb;
     longint sum;
     longint floor_value;
     longint threshold;
+    longint w_next;
+    longint w_after;
     int     peak;
     sum = 0;
     for (int h = 0; h < hyps; h++) begin
@@ -173,10 +179,19 @@ module first_path_tb;
     end
     floor_value = sum / longint'(hyps);
     threshold = (floor_value * factor) >> 4;
+    // first tap above the threshold and at least a quarter of each of the next two, W(h) = 0 from H on
     peak = -1;
     for (int h = 0; h < hyps; h++) begin
-      if (peak < 0 && w[h] > threshold) begin
+      w_next = (h + 1 < hyps) ? w[h + 1] : 0;
+      w_after = (h + 2 < hyps) ? w[h + 2] : 0;
+      if (peak < 0 && w[h] > threshold && 4 * w[h] >= w_next && 4 * w[h] >= w_after) begin
         peak = h;
+        if (4 * w[h] == w_next || 4 * w[h] == w_after) begin
+          quarter_edges++;
+        end
+      end
+      if (peak < 0 && w[h] > threshold) begin
+        passed_over++;
       end
     end
     result = '{default: 0};
@@ -250,13 +265,13 @@ module first_path_tb;
         end
       end
       1: begin
-        // Rising edge: the next tap is stronger, so the fraction clamps
+        // Rising edge: the next tap is stronger but less than four times, so the fraction clamps
         entry_i[2 * peak] = 6000;
         entry_q[2 * peak] = 0;
         if (peak < hyps - 1) begin
-          entry_i[2 * peak + 2] = 20000;
-          entry_q[2 * peak + 2] = -20000;
-          entry_i[2 * peak + 3] = 20000;
+          entry_i[2 * peak + 2] = 9000;
+          entry_q[2 * peak + 2] = -4000;
+          entry_i[2 * peak + 3] = 3000;
         end
       end
       2: begin
@@ -294,6 +309,93 @@ module first_path_tb;
           entry_q[2 * peak + 2] = -3000;
           entry_i[2 * peak + 3] = 100;
           entry_q[2 * peak + 3] = 200;
+        end
+      end
+      5: begin
+        // Sidelobe: the tap before is above the threshold but under a quarter of the next
+        entry_i[2 * peak] = 8000;
+        entry_q[2 * peak] = 7000;
+        entry_i[2 * peak + 1] = -6000;
+        entry_q[2 * peak + 1] = 5000;
+        if (peak > 0) begin
+          entry_i[2 * peak - 2] = -2500;
+          entry_q[2 * peak - 2] = 1500;
+          entry_i[2 * peak - 1] = 2000;
+          entry_q[2 * peak - 1] = 2000;
+        end
+        if (peak > 1) begin
+          entry_i[2 * peak - 4] = 900;
+          entry_q[2 * peak - 4] = -1200;
+        end
+      end
+      6: begin
+        // Quarter edge at the next tap: 4 W(h) = W(h + 1), taken; the tap before fails on W(h + 1)
+        entry_i[2 * peak] = 3000;
+        entry_q[2 * peak] = 4000;
+        entry_i[2 * peak + 1] = 0;
+        entry_q[2 * peak + 1] = 0;
+        if (peak < hyps - 1) begin
+          entry_i[2 * peak + 2] = 6000;
+          entry_q[2 * peak + 2] = -8000;
+          entry_i[2 * peak + 3] = 0;
+          entry_q[2 * peak + 3] = 0;
+        end
+        if (peak > 0) begin
+          entry_i[2 * peak - 2] = 1500;
+          entry_q[2 * peak - 2] = 2000;
+          entry_i[2 * peak - 1] = 0;
+          entry_q[2 * peak - 1] = -1;
+        end
+      end
+      7: begin
+        // Quarter edge two taps on: 4 W(h) = W(h + 2), taken; the tap before meets W(h) at a
+        // quarter and fails on W(h + 1) by one
+        entry_i[2 * peak] = 0;
+        entry_q[2 * peak] = 0;
+        entry_i[2 * peak + 1] = -4000;
+        entry_q[2 * peak + 1] = 3000;
+        if (peak < hyps - 1) begin
+          entry_i[2 * peak + 2] = 5000;
+          entry_q[2 * peak + 2] = 1;
+          entry_i[2 * peak + 3] = 0;
+          entry_q[2 * peak + 3] = 0;
+        end
+        if (peak < hyps - 2) begin
+          entry_i[2 * peak + 4] = 0;
+          entry_q[2 * peak + 4] = 0;
+          entry_i[2 * peak + 5] = -8000;
+          entry_q[2 * peak + 5] = -6000;
+        end
+        if (peak > 0) begin
+          entry_i[2 * peak - 2] = 1500;
+          entry_q[2 * peak - 2] = 2000;
+          entry_i[2 * peak - 1] = 0;
+          entry_q[2 * peak - 1] = 0;
+        end
+      end
+      8: begin
+        // Just under the quarter twice: 4 W(h) = W(h + 1) - 1 and 4 W(h + 1) = W(h + 2) - 1
+        entry_i[2 * peak] = 3000;
+        entry_q[2 * peak] = 4000;
+        entry_i[2 * peak + 1] = 0;
+        entry_q[2 * peak + 1] = 0;
+        if (peak < hyps - 1) begin
+          entry_i[2 * peak + 2] = 10000;
+          entry_q[2 * peak + 2] = 1;
+          entry_i[2 * peak + 3] = 0;
+          entry_q[2 * peak + 3] = 0;
+        end
+        if (peak < hyps - 2) begin
+          entry_i[2 * peak + 4] = 0;
+          entry_q[2 * peak + 4] = 20000;
+          entry_i[2 * peak + 5] = 2;
+          entry_q[2 * peak + 5] = 1;
+        end
+        if (peak < hyps - 3) begin
+          entry_i[2 * peak + 6] = 0;
+          entry_q[2 * peak + 6] = 0;
+          entry_i[2 * peak + 7] = 0;
+          entry_q[2 * peak + 7] = 0;
         end
       end
       default: begin
@@ -504,7 +606,7 @@ module first_path_tb;
     run(128, 64, tag++, 0);
 
     // Detections of every shape, the tap at both ends and inside
-    for (int shape = 0; shape < 5; shape++) begin
+    for (int shape = 0; shape < 9; shape++) begin
       make_profile(128, shape, 0);
       run(128, 64, tag++, 0);
       make_profile(128, shape, 127);
@@ -515,6 +617,17 @@ module first_path_tb;
       run(37, 40, tag++, 3);
       make_profile(2, shape, int'($urandom_range(1)));
       run(2, 20, tag++, 0);
+    end
+
+    // W(h) is 0 from H on: taps H and H + 1 of a longer profile stay full scale in the memory
+    for (int last = 1; last <= 2; last++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        entry_i[entry] = 32767;
+        entry_q[entry] = -32768;
+      end
+      run(128, 64, tag++, 0);
+      make_profile(40, 0, 40 - last);
+      run(40, 64, tag++, 0);
     end
 
     // One hypothesis, factor 0, and noise only with a high factor
@@ -531,7 +644,7 @@ module first_path_tb;
     for (int n = 0; n < 40; n++) begin
       int hyps;
       hyps = 1 + int'($urandom_range(127));
-      make_profile(hyps, int'($urandom_range(5)), int'($urandom_range(hyps - 1)));
+      make_profile(hyps, int'($urandom_range(9)), int'($urandom_range(hyps - 1)));
       run(hyps, int'($urandom_range(255)), tag++, int'($urandom_range(1)) * 5);
     end
 
@@ -587,6 +700,12 @@ module first_path_tb;
     end
 
     $display("CORDIC vectors checked: %0d, detections checked: %0d", sweep_checked, detections);
+    $display("taps above the threshold passed over by the quarter test: %0d, first paths at a quarter exactly: %0d",
+             passed_over, quarter_edges);
+    if (passed_over < 10 || quarter_edges < 6) begin
+      $display("ERROR: thin coverage of the quarter test");
+      errors++;
+    end
     $display("worst cycles from done to release: %0d, to detection: %0d", worst_release, worst_result);
     $display("work gate open for at most %0d cycles per detection, %0d cycles waiting in REPORT with det_ready low",
              worst_detect, waiting_cycles);

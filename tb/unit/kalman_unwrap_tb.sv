@@ -57,6 +57,8 @@ module kalman_unwrap_tb;
   int           updates = 0;
   int           negative_innovations = 0;
   int           wrapped_times = 0;
+  int           kept_antennas = 0;
+  int           fresh_antennas = 0;
 
   always #0.5 clk = !clk;
 
@@ -114,10 +116,14 @@ module kalman_unwrap_tb;
     input  logic [31:0]  tx_time,
     input  logic [31:0]  turnaround,
     input  logic [15:0]  delay,
-    input  logic [15:0]  m,
+    input  logic [15:0]  phase0,
+    input  logic [15:0]  phase1,
+    input  logic         stronger,
     output logic [255:0] state_new,
-    output logic         reseeded
+    output logic         reseeded,
+    output logic         track
   );
+    logic [15:0] m;
     logic [31:0] pred;
     logic [31:0] diff;
     logic [31:0] meas;
@@ -135,6 +141,9 @@ module kalman_unwrap_tb;
     logic signed [127:0] product;
 
     init = state[224];
+    // the stored antenna once initialized, else the stronger one
+    track = init ? state[225] : stronger;
+    m = track ? phase1 : phase0;
     pred = predict(state, rx_time);
     diff = pred - {16'd0, m};
     meas = ((diff + 32'h0000_8000) & 32'hFFFF_0000) + {16'd0, m};
@@ -161,7 +170,7 @@ module kalman_unwrap_tb;
       reseeded = 1'b0;
     end
 
-    state_new = {31'd0, 1'b1, innov, slips_new, state[175:160] + 16'd1, m, delay, rtt, rx_time, rate_new, phase_new};
+    state_new = {30'd0, track, 1'b1, innov, slips_new, state[175:160] + 16'd1, m, delay, rtt, rx_time, rate_new, phase_new};
   endfunction
 
   function automatic logic [31:0] random_word();
@@ -247,6 +256,7 @@ module kalman_unwrap_tb;
     logic [15:0]  delay;
     logic [255:0] state_new;
     logic         reseeded;
+    logic         track;
     int           shift;
     int           offset;
 
@@ -296,14 +306,19 @@ module kalman_unwrap_tb;
       phase0 = m;
       phase1 = m;
     end
-    m = antenna ? phase1 : phase0;
     if (kind == 0) begin
       expected_record.push_back({117'd0, 4'(tag), 7'(peer)});
       expected_read.push_back(1'b0);
     end else begin
-      update(state, param, rx_time, tx_time, turnaround, delay, m, state_new, reseeded);
+      update(state, param, rx_time, tx_time, turnaround, delay, phase0, phase1, antenna, state_new, reseeded, track);
       expected_state.push_back(state_new);
-      expected_record.push_back({phase1, phase0, state_new[63:32], state_new[31:0], delay, 2'd0, antenna, reseeded, 1'b1, tag, peer});
+      expected_record.push_back({phase1, phase0, state_new[63:32], state_new[31:0], delay, 2'd0, track, reseeded, 1'b1, tag, peer});
+      if (state[224] && state[225] != antenna) begin
+        kept_antennas++;
+      end
+      if (!state[224] && state[225] != antenna) begin
+        fresh_antennas++;
+      end
       expected_read.push_back(1'b1);
       if (reseeded) begin
         reseeds++;
@@ -382,14 +397,17 @@ module kalman_unwrap_tb;
       $display("ERROR: %0d occasion events for %0d records", events, records);
       errors++;
     end
-    if (reseeds < 50 || slips < 20 || updates < 200 || negative_innovations < 50 || wrapped_times < 50) begin
-      $display("ERROR: thin coverage: %0d re-seeds, %0d slips, %0d updates, %0d negative innovations, %0d wrapped times",
-               reseeds, slips, updates, negative_innovations, wrapped_times);
+    if (reseeds < 50 || slips < 20 || updates < 200 || negative_innovations < 50 || wrapped_times < 50 ||
+        kept_antennas < 50 || fresh_antennas < 20) begin
+      $display("ERROR: thin coverage: %0d re-seeds, %0d slips, %0d updates, %0d negative innovations, %0d wrapped times, %0d stored antennas other than the stronger, %0d fresh filters with such a stored antenna",
+               reseeds, slips, updates, negative_innovations, wrapped_times, kept_antennas, fresh_antennas);
       errors++;
     end
 
     $display("%0d records, %0d reads, %0d write-backs, %0d re-seeds (%0d slips), %0d updates (%0d negative innovations), %0d wrapped times",
              records, reads, writes, reseeds, slips, updates, negative_innovations, wrapped_times);
+    $display("%0d updates followed a stored antenna other than the stronger, %0d fresh filters took the stronger over the stored one",
+             kept_antennas, fresh_antennas);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
