@@ -19,7 +19,7 @@ DESIGN_1G := $(BUILD)/design_1g.json
 
 .PHONY: help
 help:
-	@echo "Tests: make test | bench | mutants | gate-mutants | upper-gate-check | upper-gate-check-case | mutant-pin-probe | first-path-bench | first-path-proof | unit | sim TEST=name | own-checks | own-check-cases"
+	@echo "Tests: make test | bench | mutants | gate-mutants | upper-gate-check | upper-gate-check-case | mutant-pin-probe | first-path-bench | first-path-proof | unit | sim TEST=name | reset-isolation | own-checks | own-check-cases"
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
@@ -52,6 +52,7 @@ test:
 	  "flow through placement with checks and equivalence=$(MAKE) --no-print-directory flow-ci" \
 	  "bad cases fail their checks=$(MAKE) --no-print-directory check-cases" \
 	  "unit benches=$(MAKE) --no-print-directory unit" \
+	  "ports close before their crossing resets=$(MAKE) --no-print-directory reset-isolation" \
 	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
 	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
 	  "bench at the requirements' clocks=$(MAKE) --no-print-directory design-1g && signoff run $(SIGNOFF_1G_CONFIG) --only lock,design,bench --out build/signoff_ci_1g" \
@@ -94,6 +95,35 @@ sim:
 	  -Mdir $(SIM_DIR) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_FILES) > $(SIM_DIR)/build.log 2>&1 \
 	  || (tail -20 $(SIM_DIR)/build.log; exit 1)
 	$(SIM_DIR)/Vmoonbow_slr_tb +test=$(TEST) +seed=$(SEED) $(if $(ACTIVITY),+activity) +period_ns=$(PERIOD_NS)
+
+# Reset isolation: single-domain resets of fab, smp and core against the open ports (tb/moonbow_reset_tb.sv, with
+# tb/re_fifo_read_check.sv bound into the RE FIFO); no port takes a transfer while the logic behind it, on either side
+# of a crossing, is in reset, and a request taken is carried out. Each test is one run; a run passes on BENCH PASS
+# with exit 0 and no error or failed assertion.
+RESET_ISOLATION_DIR = $(BUILD)/reset_isolation
+RESET_ISOLATION_TESTS := fab_load fab_ignored smp_sweep core_sweep
+RESET_ISOLATION_FILES = $(MODELS) tb/re_fifo_read_check.sv tb/moonbow_reset_tb.sv
+.PHONY: reset-isolation
+reset-isolation:
+	@mkdir -p $(RESET_ISOLATION_DIR)
+	@rm -f $(RESET_ISOLATION_DIR)/Vmoonbow_reset_tb
+	@verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module moonbow_reset_tb \
+	  -Mdir $(RESET_ISOLATION_DIR) $(RTL_FILES) $(RESET_ISOLATION_FILES) > $(RESET_ISOLATION_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RESET_ISOLATION_DIR)/build.log; echo "FAIL reset-isolation: the bench does not build"; exit 1; }
+	@failed=""; for test in $(RESET_ISOLATION_TESTS); do \
+	  log=$(RESET_ISOLATION_DIR)/$$test.log; start=$$(date +%s); \
+	  timeout 600 $(RESET_ISOLATION_DIR)/Vmoonbow_reset_tb +test=$$test +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL\|%Error\|%Fatal" $$log; then \
+	    echo "PASS $$test ($$seconds s)"; \
+	  else \
+	    echo "FAIL $$test ($$seconds s, exit $$status, $$log)"; \
+	    { grep -m 1 "BENCH FAIL" $$log; grep -m 1 "Assertion failed" $$log; } | sed 's/^/    /'; \
+	    grep -q "BENCH FAIL\|Assertion failed" $$log || tail -3 $$log | sed 's/^/    /'; \
+	    failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "PASS reset-isolation"; else echo "FAIL reset-isolation:$$failed"; exit 1; fi
 
 # Write-back latency of the Kalman unit, measured in the workload and context runs of the top-level bench with a
 # bound monitor (tb/writeback_latency.sv); the specification allows 32 cycles from the context read
