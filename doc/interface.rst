@@ -230,7 +230,7 @@ responses are pending.
      - Response: state bits 255:128.
    * - read, word 2, same peer, after word 1
      - Response: parameters in bits 63:0, 0 above; the peer is unlocked.
-   * - any other request (word 3, a word out of order, a word of the other
+   * - any other request (word 3, a word 1 or 2 out of order, of the other
        direction or of another peer in the middle of an access)
      - Ignored and counted in ``CTX_ERRORS``; the access in progress goes on.
        Response: data 0.
@@ -306,7 +306,8 @@ the core domain within 1 us.
 Registers
 ---------
 
-All registers are 32 bits wide. The status counters are 16-bit counters in the
+All registers are 32 bits wide. Bits outside the listed fields read 0, and
+writes to them are ignored. The status counters are 16-bit counters in the
 core domain. ``OCC_DONE`` wraps from 0xFFFF to 0, after 0.44 s at the fastest
 occasion rate, so software that takes its differences reads it at least every
 0.4 s. The other eight saturate: at 0xFFFF they stop and hold until a core
@@ -338,7 +339,8 @@ the reset.
      - ``CONTROL``
      - RW
      - 0x0000_0001
-     - 0 enable: 1 pairs and processes occasions, 0 drops REs
+     - 0 enable: 1 pairs and processes occasions, 0 drops REs; occasions
+       already received are still processed
    * - 0x02
      - ``CORR_CONFIG``
      - RW
@@ -386,7 +388,8 @@ the reset.
      - ``DESC_POST``
      - WO
      -
-     - a write queues 0x08 to 0x0C as one descriptor (refused when full)
+     - a write queues 0x08 to 0x0C as one descriptor (refused when full);
+       reads 0
    * - 0x10
      - ``QUEUE_LEVEL``
      - RO
@@ -396,7 +399,8 @@ the reset.
      - ``OCC_DONE``
      - RO
      - 0
-     - occasions that produced a result
+     - occasions that produced a result, each counted as its record enters
+       the result queue
    * - 0x12
      - ``OCC_NO_DESC``
      - RO
