@@ -179,10 +179,13 @@ expected next (symbol, position) and checks each RE against it.
    * - any other RE inside an occasion
      - The occasion is discarded and counted in ``OCC_TRUNCATED``. REs are
        then dropped until the next start.
-   * - any RE outside an occasion, or while ``CONTROL.enable`` is 0
+   * - any RE outside an occasion, or any RE (a start too) while
+       ``CONTROL.enable`` is 0
      - Dropped and counted in ``RE_DROPPED``. The REs that follow a
-       discarded occasion's last accepted RE count here too; the RE that
-       truncates an occasion counts only in ``OCC_TRUNCATED``.
+       discarded occasion's last accepted RE count here too. The RE that
+       truncates an occasion counts only in ``OCC_TRUNCATED``, and the start
+       of an occasion discarded in pairing only in ``OCC_NO_DESC`` or
+       ``OCC_TAG_MISMATCH``.
 
 Descriptor pairing
 ~~~~~~~~~~~~~~~~~~
@@ -218,6 +221,9 @@ The core domain holds the head descriptor in a staging register. When the
 register is empty at an occasion start, the descrambler waits up to 1,023
 cycles (the delivery bound of a posted descriptor) before it counts the
 occasion in ``OCC_NO_DESC``.
+
+An occasion's start waits for a free bank before it is paired, so at an smp
+reset the descriptor of a start that still waits for a bank stays queued.
 
 While ``CONTROL.enable`` is 0 an occasion in progress keeps its state and its
 REs are dropped, so the first RE after re-enabling that is not the expected
@@ -533,7 +539,7 @@ a peer's context over the fabric before the peer's first occasion.
        (u8, whole cycles)
    * - 63:56
      - reserved
-     - not used
+     - not used; stored as loaded and returned by a store
 
 Update
 ~~~~~~
@@ -889,6 +895,9 @@ of its domain and neighbours, and at least 100 ns for any pin. The
 internal reset begins within about 60 ns of the pin falling: about six
 cycles of the domain's own clock and three of each neighbour's (measured in
 the unit bench: core 29.5 ns, fab 13 ns, smp 46 ns, ring 57 ns).
+
+Resets of several domains may overlap, and each then has the effects given
+for it alone.
 
 Functional flops use synchronous resets, since ASAP7 has no scan flop with an
 asynchronous reset. Every clock gate's enable includes its domain's internal
