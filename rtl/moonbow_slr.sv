@@ -61,6 +61,9 @@ module moonbow_slr #(
   logic smp_core_rst_n;
   logic fab_core_rst_n;
   logic ring_core_rst_n;
+  logic core_closing;
+  logic fab_closing;
+  logic smp_closing;
 
   reset_ctrl u_reset_ctrl (
     .clk_core        (clk_core),
@@ -84,7 +87,10 @@ module moonbow_slr #(
     .core_ring_rst_n (core_ring_rst_n),
     .smp_core_rst_n  (smp_core_rst_n),
     .fab_core_rst_n  (fab_core_rst_n),
-    .ring_core_rst_n (ring_core_rst_n)
+    .ring_core_rst_n (ring_core_rst_n),
+    .core_closing    (core_closing),
+    .fab_closing     (fab_closing),
+    .smp_closing     (smp_closing)
   );
 
   // RE FIFO
@@ -93,18 +99,20 @@ module moonbow_slr #(
   logic [63:0] fifo_data;
 
   re_fifo u_re_fifo (
-    .clk_smp   (clk_smp),
-    .wr_rst_n  (smp_core_rst_n),
-    .re_valid  (re_valid),
-    .re_ready  (re_ready),
-    .re_data   (re_data),
-    .re_index  (re_index),
-    .clk_core  (clk_core),
-    .rd_rst_n  (core_smp_rst_n),
-    .scan_en   (scan_en),
-    .out_valid (fifo_valid),
-    .out_ready (fifo_ready),
-    .out_data  (fifo_data)
+    .clk_smp    (clk_smp),
+    .wr_rst_n   (smp_core_rst_n),
+    .wr_closing (smp_closing),
+    .re_valid   (re_valid),
+    .re_ready   (re_ready),
+    .re_data    (re_data),
+    .re_index   (re_index),
+    .clk_core   (clk_core),
+    .rd_rst_n   (core_smp_rst_n),
+    .rd_closing (core_closing),
+    .scan_en    (scan_en),
+    .out_valid  (fifo_valid),
+    .out_ready  (fifo_ready),
+    .out_data   (fifo_data)
   );
 
   // Ring node
@@ -417,6 +425,7 @@ module moonbow_slr #(
     .rst_n             (core_rst_n),
     .core_fab_rst_n    (core_fab_rst_n),
     .fab_core_rst_n    (fab_core_rst_n),
+    .fab_closing       (fab_closing),
     .scan_en           (scan_en),
     .ctx_rd_valid      (ctx_rd_valid),
     .ctx_rd_ready      (ctx_rd_ready),

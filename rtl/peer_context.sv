@@ -11,6 +11,7 @@ module peer_context (
   input  logic         rst_n,
   input  logic         core_fab_rst_n,
   input  logic         fab_core_rst_n,
+  input  logic         fab_closing,
   input  logic         scan_en,
 
   input  logic         ctx_rd_valid,
@@ -117,7 +118,9 @@ module peer_context (
   logic         param_clock_enable;
 
   // Request slot (clk_fab)
-  assign fab_ctx_req_ready = fab_core_rst_n & (request_toggle_q == response_toggle_q);
+  // The slot closes while fab is busy, before core resets its side. A word
+  // taken up to then reaches core at least two cycles before that reset.
+  assign fab_ctx_req_ready = fab_core_rst_n & !fab_closing & (request_toggle_q == response_toggle_q);
   assign request_take = fab_ctx_req_valid & fab_ctx_req_ready;
 
   clock_gate u_slot_gate (

@@ -6,6 +6,7 @@
 module re_fifo (
   input  logic        clk_smp,
   input  logic        wr_rst_n,
+  input  logic        wr_closing,
   input  logic        re_valid,
   output logic        re_ready,
   input  logic [47:0] re_data,
@@ -13,6 +14,7 @@ module re_fifo (
 
   input  logic        clk_core,
   input  logic        rd_rst_n,
+  input  logic        rd_closing,
   input  logic        scan_en,
   output logic        out_valid,
   input  logic        out_ready,
@@ -33,7 +35,8 @@ module re_fifo (
   logic [6:0] write_gray_next;
   logic       full_next;
 
-  assign re_ready = ready_q & wr_rst_n;
+  // The port closes while smp is busy, before core resets the read side.
+  assign re_ready = ready_q & wr_rst_n & !wr_closing;
   assign push = re_valid & re_ready;
   assign write_binary_next = write_binary_q + 7'(push);
   assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
@@ -79,7 +82,8 @@ module re_fifo (
   logic [6:0] read_binary_next;
 
   assign empty = read_gray_q == write_gray_core;
-  assign issue = !empty && (!out_valid || out_ready);
+  // No read while core is busy, since smp then resets the write pointer.
+  assign issue = !empty && (!out_valid || out_ready) && !rd_closing;
   assign read_binary_next = read_binary_q + 7'(issue);
 
   always_ff @(posedge clk_core) begin

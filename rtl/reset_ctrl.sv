@@ -1,6 +1,7 @@
 // The reset controller synchronizes each domain's reset pin in its own clock
 // and runs the isolation handshake with the domain's neighbours: the domain
-// raises busy, each neighbour holds its side of the crossing in reset and
+// raises busy, which closes its own ports and stops its sides of the
+// crossings, each neighbour holds its side of the crossing in reset and
 // reports closed, and only then does the domain's internal reset start.
 // After release, busy falls with the internal reset and the neighbours reopen
 // once they see it low.
@@ -24,7 +25,10 @@ module reset_ctrl (
   output logic core_ring_rst_n,
   output logic smp_core_rst_n,
   output logic fab_core_rst_n,
-  output logic ring_core_rst_n
+  output logic ring_core_rst_n,
+  output logic core_closing,
+  output logic fab_closing,
+  output logic smp_closing
 );
 
   logic core_busy;
@@ -134,6 +138,14 @@ module reset_ctrl (
   assign fab_rst_n = scan_mode | !fab_active;
   assign smp_rst_n = scan_mode | !smp_active;
   assign ring_rst_n = scan_mode | !ring_active;
+
+  // A domain's sides of its crossings stop while it is busy, before any
+  // neighbour resets its own side. The ring's handshakes need no stop: a
+  // one-sided reset only lowers a request or an acknowledge, and neither side
+  // acts on a falling level.
+  assign core_closing = !scan_mode & core_busy;
+  assign fab_closing = !scan_mode & fab_busy;
+  assign smp_closing = !scan_mode & smp_busy;
 
   assign core_smp_rst_n = scan_mode | !(core_active | smp_busy_core);
   assign core_fab_rst_n = scan_mode | !(core_active | fab_busy_core);

@@ -61,6 +61,7 @@ module peer_context_tb;
     .rst_n             (rst_n),
     .core_fab_rst_n    (core_fab_rst_n),
     .fab_core_rst_n    (fab_core_rst_n),
+    .fab_closing       (1'b0),
     .scan_en           (1'b0),
     .ctx_rd_valid      (ctx_rd_valid),
     .ctx_rd_ready      (ctx_rd_ready),

@@ -31,6 +31,9 @@ module reset_ctrl_tb;
   logic smp_core_rst_n;
   logic fab_core_rst_n;
   logic ring_core_rst_n;
+  logic core_closing;
+  logic fab_closing;
+  logic smp_closing;
 
   reset_ctrl dut (
     .clk_core        (clk_core),
@@ -51,7 +54,10 @@ module reset_ctrl_tb;
     .core_ring_rst_n (core_ring_rst_n),
     .smp_core_rst_n  (smp_core_rst_n),
     .fab_core_rst_n  (fab_core_rst_n),
-    .ring_core_rst_n (ring_core_rst_n)
+    .ring_core_rst_n (ring_core_rst_n),
+    .core_closing    (core_closing),
+    .fab_closing     (fab_closing),
+    .smp_closing     (smp_closing)
   );
 
   int errors = 0;
@@ -134,6 +140,50 @@ module reset_ctrl_tb;
   always @(posedge clk_smp) begin
     if (checking && !smp_rst_n && smp_core_rst_n) begin
       fail("smp crossing side open during smp reset");
+    end
+  end
+
+  // A domain's sides stop before a neighbour resets its own side
+  always @(negedge core_smp_rst_n) begin
+    if (checking && core_rst_n && !smp_closing) begin
+      fail("core reset its side toward smp before smp stopped");
+    end
+  end
+
+  always @(negedge core_fab_rst_n) begin
+    if (checking && core_rst_n && !fab_closing) begin
+      fail("core reset its side toward fab before fab stopped");
+    end
+  end
+
+  always @(negedge smp_core_rst_n) begin
+    if (checking && smp_rst_n && !core_closing) begin
+      fail("smp reset its side toward core before core stopped");
+    end
+  end
+
+  always @(negedge fab_core_rst_n) begin
+    if (checking && fab_rst_n && !core_closing) begin
+      fail("fab reset its side toward core before core stopped");
+    end
+  end
+
+  // and stay stopped through their own reset
+  always @(posedge clk_core) begin
+    if (checking && !scan_mode && !core_rst_n && !core_closing) begin
+      fail("core crossing sides running during core reset");
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    if (checking && !scan_mode && !fab_rst_n && !fab_closing) begin
+      fail("fab crossing sides running during fab reset");
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    if (checking && !scan_mode && !smp_rst_n && !smp_closing) begin
+      fail("smp crossing sides running during smp reset");
     end
   end
 
