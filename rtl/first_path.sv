@@ -2,10 +2,11 @@
 //
 // A detection reads the profile twice: once to sum the powers for the noise
 // floor, and once to find the earliest hypothesis whose combined power
-// exceeds the threshold. The floor divide and the threshold product run
-// bit-serially between the two reads. The entries at the found tap and its
-// successor are then read again for the CORDIC and the parabola, the profile
-// is released, and the fraction is divided out while the CORDIC finishes.
+// exceeds the threshold and is no sidelobe of a later tap. The floor divide
+// and the threshold product run bit-serially between the two reads. The
+// entries at the found tap and its successor are then read again for the
+// CORDIC and the parabola, the profile is released, and the fraction is
+// divided out while the CORDIC finishes.
 module first_path (
   input  logic        clk,
   input  logic        rst_n,
@@ -389,6 +390,10 @@ module first_path (
   // Scan for the first tap above the threshold
   // The pair power is registered before it is compared, and so is the
   // choice of the antenna with the larger power, P(h, 1) > P(h, 0).
+  // A tap above the threshold is taken only once the next two are known and
+  // neither exceeds four times its power, so a sidelobe before a stronger
+  // path is passed over. Two empty steps after the last pair settle the
+  // last two taps against W(h) = 0 beyond H.
   logic [31:0] power_even_q;
   logic [40:0] pair_sum;
   logic [32:0] pair_power_q;
@@ -401,6 +406,17 @@ module first_path (
   logic        pair_after;
   logic        above;
   logic        scan_setup;
+  logic [1:0]  flush_left_q;
+  logic        scan_flush;
+  logic        scan_step;
+  logic [32:0] scan_power;
+  logic [32:0] next_power_q;
+  logic [32:0] candidate_power_q;
+  logic        next_above_q;
+  logic        next_larger_q;
+  logic        candidate_q;
+  logic        candidate_larger_q;
+  logic        confirm;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,8 +440,12 @@ module first_path (
   end
 
   assign pair_scan = pair_valid_q && (pair_kind_q == READ_SCAN) && !found_q;
+  assign scan_flush = (state_q == SCAN) && (read_left_q == 9'd0) && read_drained && !found_q && (flush_left_q != 2'd0);
+  assign scan_step = pair_scan || scan_flush;
+  assign scan_power = scan_flush ? 33'd0 : pair_power_q;
   assign pair_after = pair_valid_q && (pair_kind_q == READ_NEAR) && pair_after_q;
-  assign above = !at_least(40'(threshold), 40'(pair_power_q));
+  assign above = !at_least(40'(threshold), 40'(scan_power));
+  assign confirm = scan_step && candidate_q && at_least(40'({candidate_power_q, 2'b00}), 40'(scan_power));
   assign scan_setup = (state_q == SCALE) && (step_q == 6'd1);
 
   always_ff @(posedge clk) begin
@@ -433,7 +453,7 @@ module first_path (
       found_q <= 1'b0;
     end else if (scan_setup) begin
       found_q <= 1'b0;
-    end else if (pair_scan && above) begin
+    end else if (confirm) begin
       found_q <= 1'b1;
     end
   end
@@ -441,11 +461,23 @@ module first_path (
   always_ff @(posedge work_clk) begin
     if (scan_setup) begin
       scan_hyp_q <= 7'd0;
-    end else if (pair_scan) begin
+      flush_left_q <= 2'd2;
+      next_above_q <= 1'b0;
+      candidate_q <= 1'b0;
+    end else if (scan_step) begin
       scan_hyp_q <= scan_hyp_q + 7'd1;
-      if (above) begin
-        peak_hyp_q <= scan_hyp_q;
-        antenna_q <= pair_odd_larger_q;
+      if (scan_flush) begin
+        flush_left_q <= flush_left_q - 2'd1;
+      end
+      next_power_q <= scan_power;
+      next_above_q <= above;
+      next_larger_q <= pair_odd_larger_q;
+      candidate_power_q <= next_power_q;
+      candidate_q <= next_above_q && at_least(40'({next_power_q, 2'b00}), 40'(scan_power));
+      candidate_larger_q <= next_larger_q;
+      if (confirm) begin
+        peak_hyp_q <= scan_hyp_q - 7'd2;
+        antenna_q <= candidate_larger_q;
       end
     end
   end
@@ -496,10 +528,10 @@ module first_path (
     if (scan_setup) begin
       w_before_q <= 33'd0;
       w_after_q <= 35'd0;
-    end else if (pair_scan && above) begin
-      w_peak_q <= 34'(pair_power_q);
-    end else if (pair_scan) begin
-      w_before_q <= pair_power_q;
+    end else if (confirm) begin
+      w_peak_q <= 34'(candidate_power_q);
+    end else if (scan_step) begin
+      w_before_q <= candidate_power_q;
     end else if (pair_after) begin
       w_after_q <= 35'(pair_power_q);
     end else if (peak_setup) begin
@@ -561,7 +593,7 @@ module first_path (
   logic missed;
 
   assign finish = (state_q == INTERPOLATE) && (step_q == 6'd0) && phases_done_q;
-  assign missed = (state_q == SCAN) && reads_done && !found_q;
+  assign missed = (state_q == SCAN) && reads_done && !found_q && (flush_left_q == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -606,7 +638,7 @@ module first_path (
           if (reads_done && found_q) begin
             state_q <= NEAR;
             read_left_q <= (({1'b0, peak_hyp_q} + 8'd1) < hyps_q) ? 9'd4 : 9'd2;
-          end else if (reads_done) begin
+          end else if (reads_done && (flush_left_q == 2'd0)) begin
             prof_release_pulse <= 1'b1;
             state_q <= REPORT;
           end
