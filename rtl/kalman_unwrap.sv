@@ -1,9 +1,10 @@
 // Kalman unwrapper: one steady-state filter step per detection with a path.
 // We read the peer's state and parameters, predict the phase with a shared
 // digit-serial multiplier (33 x 4 bits a cycle), resolve the cycle ambiguity
-// against the measured phase, either re-seed from the round-trip range or
-// apply the fixed gains, and write the state back 27 cycles after the read.
-// The result record then waits on res_valid until the queue takes it.
+// against the phase of the antenna that the peer's filter follows, either
+// re-seed from the round-trip range or apply the fixed gains, and write the
+// state back 27 cycles after the read. The result record then waits on
+// res_valid until the queue takes it.
 module kalman_unwrap (
   input  logic         clk,
   input  logic         rst_n,
@@ -81,6 +82,8 @@ module kalman_unwrap (
   logic [15:0] phase0_q;
   logic [15:0] phase1_q;
   logic        antenna_q;
+  logic        track_antenna;
+  logic        track_q;
   logic [15:0] measured_q;
   logic [31:0] rtt_sum;
   logic [31:0] rtt_carry;
@@ -263,7 +266,6 @@ module kalman_unwrap (
     phase0_q <= det_phase0;
     phase1_q <= det_phase1;
     antenna_q <= det_antenna;
-    measured_q <= det_antenna ? det_phase1 : det_phase0;
   end
 
   // Context capture
@@ -274,11 +276,17 @@ module kalman_unwrap (
     .gated_clk   (context_clk)
   );
 
+  // A filter follows one antenna: the stronger one at the update that
+  // initializes it, kept in the state from then on.
+  assign track_antenna = ctx_state[224] ? ctx_state[225] : antenna_q;
+
   always_ff @(posedge context_clk) begin
     last_time_q <= ctx_state[95:64];
     updates_q <= ctx_state[175:160];
     slips_q <= ctx_state[191:176];
     init_q <= ctx_state[224];
+    track_q <= track_antenna;
+    measured_q <= track_antenna ? phase1_q : phase0_q;
     alpha_q <= ctx_param[15:0];
     kb_q <= ctx_param[31:16];
     slip_limit_q <= ctx_param[55:48];
@@ -504,14 +512,15 @@ module kalman_unwrap (
   assign ctx_wr_state[191:176] = slips_q + {15'd0, reseed_q & init_q};
   assign ctx_wr_state[223:192] = operand_q[31:0];
   assign ctx_wr_state[224] = 1'b1;
-  assign ctx_wr_state[255:225] = 31'd0;
+  assign ctx_wr_state[225] = track_q;
+  assign ctx_wr_state[255:226] = 30'd0;
 
   // Result record
   assign res_data[6:0] = peer_q;
   assign res_data[10:7] = tag_q;
   assign res_data[11] = found_q;
   assign res_data[12] = found_q & reseed_q;
-  assign res_data[13] = found_q & antenna_q;
+  assign res_data[13] = found_q & track_q;
   assign res_data[15:14] = 2'd0;
   assign res_data[31:16] = found_q ? delay_q : 16'd0;
   assign res_data[63:32] = found_q ? phase_q : 32'd0;
