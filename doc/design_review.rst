@@ -109,18 +109,26 @@ not run yet.
        core registers. ``rst_core_n`` dropped ``re_ready`` at any point of
        the clk_smp period.
      - high
-     - Assertion is synchronized as well as release. A domain's internal
-       reset starts only after each running neighbour has synchronized the
-       request and closed its side.
-     - unit bench ``reset_ctrl_tb``; bench reset runs
+     - Assertion is synchronized as well as release. A domain closes its
+       ports and stops its sides of the crossings as it raises ``busy``, and
+       its internal reset starts only after each running neighbour has
+       synchronized the request and closed its side.
+     - unit bench ``reset_ctrl_tb``; bench reset runs; ``make
+       reset-isolation``
    * - S3
      - With the steering phase started at position 0, a path at 10.5 taps
        gave phases about half a cycle apart at taps 10 and 11, which the
-       Kalman unit took for half a cycle of motion.
+       Kalman unit took for half a cycle of motion. The same step comes from
+       a sidelobe one to two taps before a path, which lies above the
+       threshold at H = 128 with the opposite sign, and from a measured
+       phase that changes antenna with the stronger one.
      - high
      - The steering phase is referred to the band centre (position 407.5).
+       The detector passes over a tap when one of the next two exceeds four
+       times its power, and each peer's filter follows one antenna.
      - bench run ``test=hyps`` (a path at 10.6 taps, found at taps 10 and 11,
-       judged against the channel's phase and not against the model)
+       judged against the channel's phase and not against the model);
+       ``make track-bench``
    * - S4
      - ``rst_fab_n`` during a context load left the peer locked, so the
        next occasion of that peer waited for ever; a repeated load could

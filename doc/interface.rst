@@ -183,9 +183,9 @@ RE input
 
 An RE is taken when ``re_valid`` and ``re_ready`` are both 1. The order of
 REs in an occasion, the pairing with descriptors and the counters are in the
-specification. ``re_ready`` is 0 from the cycle in which smp's internal
-reset begins, from the cycle in which smp closes its side for a core reset,
-and while the FIFO is full. An RE taken between a reset pin falling and that
+specification. ``re_ready`` is 0 from the cycle in which smp starts its own
+reset (step 1 in the specification, "Resets"), from the cycle in which smp
+closes its side for a core reset, and while the FIFO is full. An RE taken between a reset pin falling and that
 cycle belongs to an occasion that the reset discards.
 
 Result stream
@@ -204,7 +204,10 @@ request gets exactly one response, in request order. Requests and responses
 are independent channels. The block works on one request at a time, at
 about one request every two clk_fab cycles, and at most two responses wait;
 ``fab_ctx_req_ready`` is 0 while a request is being worked on or two
-responses are pending.
+responses are pending. It is also 0 from the cycle in which fab starts its
+own reset, and from the cycle in which fab closes its side for a core reset.
+A request taken before then is carried out, a load's word 2 written or an
+ignored request counted, though its response can be lost with the reset.
 
 .. list-table:: Requests
    :header-rows: 1

@@ -411,9 +411,24 @@ For each hypothesis h < H, with (I, Q) of antenna a from entry 2h + a:
    F      = floor(S / H)                   (noise floor, u33)
    T      = (F * factor) >> 4              (u37; factor = CORR_CONFIG.factor, u8, 4 fractional bits)
 
-The first path is the smallest h0 with W(h0) > T. If there is none, the
+The first path is the smallest h0 with W(h0) > T whose power is at least a
+quarter of each of the next two taps' powers, 4 W(h0) >= W(h0 + 1) and
+4 W(h0) >= W(h0 + 2), taking W(h) = 0 for h >= H. If there is none, the
 occasion's result has ``path_found`` 0, all other result fields but peer and
 tag are 0, and the peer's context is neither read nor written.
+
+The second condition passes over sidelobes. One path's correlation over the
+816 positions is a Dirichlet kernel. Its sampled taps fall away from the
+path on both sides, and beyond the two taps of the main lobe they alternate
+in sign. At
+H = 128 and the default factor, T lies about 15 dB below the peak of a path
+on a whole tap, while the sampled first sidelobe, one to two taps before the
+path, is only 13 to 14 dB below it. A first or second sidelobe is less than
+a quarter of a tap one or two after it, so it fails the test. The earlier of
+the two main-lobe taps passes unless the path lies more than two thirds of a
+tap after it, and then the later one is taken. For example, a path at 45.375
+taps gives W(44) at about 1/13 of W(45), so h0 is 45 rather than the
+sidelobe at 44, whose phase is half a cycle off.
 
 The fractional position comes from a parabola through the combined powers
 around h0. With Wm = W(h0 - 1) (0 when h0 = 0) and Wp = W(h0 + 1) (0 when
@@ -423,22 +438,26 @@ h0 = H - 1):
 
    N = Wp - Wm                   (s34)
    D = 2*W(h0) - Wm - Wp         (s35)
-   if D <= 0 or |N| >= D:  frac = 128 * sign(N)      (sign(0) = 0)
-   else:                   frac = sign(N) * floor(128 * |N| / D)
+   if D <= 0 or abs(N) >= D:  frac = 128 * sign(N)   (sign(0) = 0)
+   else:                      frac = sign(N) * floor(128 * abs(N) / D)
    delay = 256*h0 + frac         (s16, 1/256 hypothesis)
 
 The phase of each antenna at h0 comes from the CORDIC below, applied to that
-antenna's (I, Q). The antenna with the larger P(h0, a) (antenna 0 on a tie)
-gives the measured phase ``m`` for the Kalman unit.
+antenna's (I, Q). The detection also names its stronger antenna, the one
+with the larger P(h0, a) (antenna 0 on a tie). The Kalman unit takes the
+measured phase ``m`` from the antenna that the peer's filter follows (see
+"Update").
 
 An entry's power is ready 6 cycles after its read: the entry is registered,
 each square is reduced to a sum and a carry word, the two pairs are merged,
 and the power is summed, one stage each. The floor, scan and neighbour reads
-each drain through this pipeline. The clamp uses the equivalent test
+each drain through this pipeline. A tap of the scan is confirmed when the
+pair two taps later is in, and two empty steps after the last pair settle
+the last two taps. The clamp uses the equivalent test
 max(Wm, Wp) >= W(h0). After the release, the parabola takes 9 cycles: the
-flags and 2*W(h0) - Wm, then |N| and D, then 7 non-restoring divide steps.
-At H = 128 a detection takes at most 603 cycles from the profile's done to
-its result, and releases the profile after 593.
+flags and 2*W(h0) - Wm, then abs(N) and D, then 7 non-restoring divide steps.
+At H = 128 a detection takes at most 605 cycles from the profile's done to
+its result, and releases the profile after 594.
 
 CORDIC
 ~~~~~~
@@ -513,7 +532,10 @@ a peer's context over the fabric before the peer's first occasion.
    * - 224
      - ``init``
      - the filter holds a valid phase
-   * - 255:225
+   * - 225
+     - ``antenna``
+     - antenna whose phase the filter follows
+   * - 255:226
      - reserved
      - written as 0 by an update; kept as loaded otherwise
 
@@ -544,11 +566,14 @@ a peer's context over the fabric before the peer's first occasion.
 Update
 ~~~~~~
 
-For an occasion of peer p with a found path, measured phase m (u16), delay,
-and the descriptor's ``rx_time``, ``tx_time`` and ``turnaround``:
+For an occasion of peer p with a found path, the detection's phases, stronger
+antenna and delay, and the descriptor's ``rx_time``, ``tx_time`` and
+``turnaround``:
 
 .. code-block:: text
 
+   track = init ? antenna : stronger antenna of the detection
+   m     = phase of antenna track at h0                        (u16)
    dt    = rx_time - last_time                                 (u32)
    pred  = phase + (rate * dt)[47:16]                          (rate s32 times dt u32, s65 product)
    diff  = pred - m                                            (m zero-extended)
@@ -568,8 +593,15 @@ and the descriptor's ``rx_time``, ``tx_time`` and ``turnaround``:
        phase' = pred + (innov' * alpha)[47:16]                 (s32 times u16, s49 product)
        rate'  = rate + (innov' * kb)[39:8]
        slips' = slips
-   init' = 1, last_time' = rx_time, rtt' = rtt, delay' = delay, meas' = m,
-   updates' = updates + 1, reserved bits' = 0
+   init' = 1, antenna' = track, last_time' = rx_time, rtt' = rtt, delay' = delay,
+   meas' = m, updates' = updates + 1, reserved bits' = 0
+
+A filter follows one antenna, because the two antennas see a path with a
+fixed phase difference (arrival angle and RF chains), which a change of
+antenna would feed to the filter as motion. The update that initializes a
+filter takes the stronger antenna and stores it, and every later update,
+re-seeds included, takes m from the stored antenna. Loading a state with
+``init`` 0 lets the next occasion choose again.
 
 All sums and differences are mod 2^32. The ambiguity resolution (``diff``
 to ``meas``) takes exactly two clk_core cycles once ``pred`` is known. The
@@ -854,17 +886,25 @@ enters through a two-stage synchronizer (``sync_bits``) or as data held
 stable under a synchronized qualifier. There are four kinds:
 
 * RE FIFO: Gray write and read pointers, each synchronized into the other
-  clock;
+  clock, so that the far side sees at most one bit change at a time. A reset
+  of one side moves its pointer to 0 in one step, so each side stops using
+  the other's pointer before the other side is reset (see "Resets");
 * ring to core: the configuration bundle and the descriptor, each moved by a
   four-phase request and acknowledge handshake whose data stay stable from
   request to acknowledge;
 * core to ring: the status snapshot, by the same handshake, started only
-  after a status counter changes (see "Ring node");
+  after a status counter changes (see "Ring node"). A reset of one side of a
+  handshake only lowers its request or acknowledge, and neither side acts on
+  a falling level, so the handshakes need no stop;
 * resets and the isolation handshakes of the reset controller (below).
 
 Paths between clk_core and clk_fab need no synchronizer. A core register
 that the fabric side reads changes only on a core edge that is not a fabric
-edge, or is read with a qualifier that says so.
+edge, or is read with a qualifier that says so. Both sides of the context slot
+and the result queue's fab side read the other side's toggle only with its
+open flag, which is cleared on the same edge as the toggle. The result
+queue's core side compares the toggles without one, since a reset of the fab
+side can only make the holding register look full.
 
 Resets
 ------
@@ -877,7 +917,10 @@ still running can upset its registers at any edge.
 
 Resetting a domain X while its neighbours run goes in three steps:
 
-1. X's synchronizer sees the request and X raises ``busy``.
+1. X's synchronizer sees the request and X raises ``busy``. From the same
+   cycle X's ports take nothing (smp: ``re_ready`` 0, fab:
+   ``fab_ctx_req_ready`` 0) and X's sides of its crossings stop acting on
+   the other side's pointer (core: the RE FIFO's read side reads nothing).
 2. Each neighbour Y synchronizes ``busy``, closes its ports and handshakes
    toward X and holds its own side of every crossing with X in reset. Y then
    reports "closed", which X synchronizes.
@@ -887,8 +930,12 @@ Resetting a domain X while its neighbours run goes in three steps:
    and each neighbour reopens two of its own cycles after that.
 
 So no port accepts a transfer while the logic behind it, on either side of a
-crossing, is in reset, and no flop of a running domain sees another domain's
-reset except through a synchronizer. The neighbours are core for smp, fab and
+crossing, is in reset, no side of a crossing acts on a pointer that the
+other side resets, and no flop of a running domain sees another domain's
+reset except through a synchronizer. A context request taken before fab
+raises ``busy`` reaches core at least two clk_core cycles before core
+resets its side, and a word 1 or 2 or an ignored request is carried out
+within two cycles, so the load is written or the error counted. The neighbours are core for smp, fab and
 ring, and smp, fab and ring for core. Clocks must run while a reset is
 asserted, and a pin must stay low for at least 8 cycles of the slowest clock
 of its domain and neighbours, and at least 100 ns for any pin. The
@@ -915,7 +962,8 @@ every clock gate.
    * - core
      - The whole datapath, the core side of every crossing, and the status
        counters are cleared; occasions in flight are lost without a count.
-       The smp side closes (``re_ready`` low) and empties the FIFO, the ring
+       The core side reads no RE from the FIFO once core is busy. The smp
+       side closes (``re_ready`` low) and empties the FIFO, the ring
        side aborts a descriptor transfer in flight (the descriptor stays
        queued) and resends the configuration after reopening, and the fabric
        side drops any partial context access and its pending responses
@@ -931,12 +979,12 @@ every clock gate.
        lost. A record offered during the reset waits and is sent after it.
        The datapath runs on.
    * - smp
-     - The FIFO's write side and ``re_ready`` are cleared, and the core side
-       empties the FIFO. An occasion being filled, or whose first RE waits
+     - ``re_ready`` falls as smp raises ``busy``, the core side then empties
+       the FIFO, and the FIFO's write side is cleared. An occasion being filled, or whose first RE waits
        for a bank or a descriptor, is discarded and counted in
        ``OCC_RESET``. A descriptor it had taken is dropped with it; one not
-       yet paired stays queued. REs taken before smp's internal reset began
-       belong to the discarded occasion.
+       yet paired stays queued. REs taken before smp raised ``busy`` belong
+       to the discarded occasion.
    * - ring
      - Configuration registers return to their defaults, the descriptor
        queue and the status shadow are cleared, and ``ring_out_valid`` is 0
@@ -1144,7 +1192,7 @@ to 152 um long, so each long trunk gets one repeater.
    result queue.
 
 Upper gates at the top
-^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^
 
 An upper gate saves the most where its unit's branch starts at the top of the
 tree, since every buffer below it then stops while the unit is idle. Before
