@@ -510,10 +510,11 @@ module moonbow_reset_tb;
     if (total == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+      // a nonzero exit
+      $stop;
     end
-    $display("BENCH FAIL %0d errors", total);
-    // a nonzero exit
-    $stop;
   endtask
 
   task automatic read_counter(logic [7:0] offset, output int value);
