@@ -183,9 +183,9 @@ RE input
 
 An RE is taken when ``re_valid`` and ``re_ready`` are both 1. The order of
 REs in an occasion, the pairing with descriptors and the counters are in the
-specification. ``re_ready`` is 0 from the cycle in which smp's internal
-reset begins, from the cycle in which smp closes its side for a core reset,
-and while the FIFO is full. An RE taken between a reset pin falling and that
+specification. ``re_ready`` is 0 from the cycle in which smp starts its own
+reset (step 1 in the specification, "Resets"), from the cycle in which smp
+closes its side for a core reset, and while the FIFO is full. An RE taken between a reset pin falling and that
 cycle belongs to an occasion that the reset discards.
 
 Result stream
@@ -204,7 +204,10 @@ request gets exactly one response, in request order. Requests and responses
 are independent channels. The block works on one request at a time, at
 about one request every two clk_fab cycles, and at most two responses wait;
 ``fab_ctx_req_ready`` is 0 while a request is being worked on or two
-responses are pending.
+responses are pending. It is also 0 from the cycle in which fab starts its
+own reset, and from the cycle in which fab closes its side for a core reset.
+A request taken before then is carried out, a load's word 2 written or an
+ignored request counted, though its response can be lost with the reset.
 
 .. list-table:: Requests
    :header-rows: 1
@@ -230,7 +233,7 @@ responses are pending.
      - Response: state bits 255:128.
    * - read, word 2, same peer, after word 1
      - Response: parameters in bits 63:0, 0 above; the peer is unlocked.
-   * - any other request (word 3, a word out of order, a word of the other
+   * - any other request (word 3, a word 1 or 2 out of order, of the other
        direction or of another peer in the middle of an access)
      - Ignored and counted in ``CTX_ERRORS``; the access in progress goes on.
        Response: data 0.
@@ -306,7 +309,8 @@ the core domain within 1 us.
 Registers
 ---------
 
-All registers are 32 bits wide. The status counters are 16-bit counters in the
+All registers are 32 bits wide. Bits outside the listed fields read 0, and
+writes to them are ignored. The status counters are 16-bit counters in the
 core domain. ``OCC_DONE`` wraps from 0xFFFF to 0, after 0.44 s at the fastest
 occasion rate, so software that takes its differences reads it at least every
 0.4 s. The other eight saturate: at 0xFFFF they stop and hold until a core
@@ -338,7 +342,8 @@ the reset.
      - ``CONTROL``
      - RW
      - 0x0000_0001
-     - 0 enable: 1 pairs and processes occasions, 0 drops REs
+     - 0 enable: 1 pairs and processes occasions, 0 drops REs; occasions
+       already received are still processed
    * - 0x02
      - ``CORR_CONFIG``
      - RW
@@ -386,7 +391,8 @@ the reset.
      - ``DESC_POST``
      - WO
      -
-     - a write queues 0x08 to 0x0C as one descriptor (refused when full)
+     - a write queues 0x08 to 0x0C as one descriptor (refused when full);
+       reads 0
    * - 0x10
      - ``QUEUE_LEVEL``
      - RO
@@ -396,7 +402,8 @@ the reset.
      - ``OCC_DONE``
      - RO
      - 0
-     - occasions that produced a result
+     - occasions that produced a result, each counted as its record enters
+       the result queue
    * - 0x12
      - ``OCC_NO_DESC``
      - RO
