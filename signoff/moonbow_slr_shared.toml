@@ -93,11 +93,24 @@ top = "moonbow_first_path_tb"
 files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_first_path_tb.sv"]
 plusargs = ["+test=threshold", "+test=late_tap"]
 
+# Sidelobe and antenna-track bench: paths between taps whose first sidelobe lies above the threshold, and a peer
+# whose stronger antenna alternates, each held to the reference model and to the channel's own delay and phase
+[[extra_bench]]
+top = "moonbow_track_tb"
+files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_track_tb.sv"]
+plusargs = ["+test=sidelobe", "+test=sidelobe_noise", "+test=track", "+test=track_apart", "+test=track_antenna1"]
+
+# Reset isolation bench: fab, smp and core resets alone against the open ports, with the RE FIFO's read check bound
+[[extra_bench]]
+top = "moonbow_reset_tb"
+files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/re_fifo_read_check.sv", "tb/moonbow_reset_tb.sv"]
+plusargs = ["+test=fab_load", "+test=fab_ignored", "+test=smp_sweep", "+test=core_sweep"]
+
 # Coverage
 [[coverage.exclude]]
 module = "first_path"
 text = ["numerator_zero_q ? 8'd0 : 8'd128"]
-reason = "a zero numerator never comes with a clamped fraction: W(h0-1) is at or below the threshold and W(h0) above it, so with W(h0+1) = W(h0-1) the denominator is 2 (W(h0) - W(h0-1)) > 0"
+reason = "a zero numerator never comes with a clamped fraction: that needs W(h0-1) = W(h0+1) >= W(h0) > T, and h0-1 would then pass the quarter test against h0 and h0+1 and be the first path itself"
 
 [[coverage.exclude]]
 module = "kalman_unwrap"
