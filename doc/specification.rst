@@ -794,8 +794,8 @@ so they are part of the function:
 * The first-path detector's working registers, the group behind
   ``u_work_gate``, are clocked only while a detection runs, from the cycle in
   which it starts until its result is ready, and outside the core's internal
-  reset in no other cycle. That is at most 816 cycles per detection (4H + 89
-  cycles for H hypotheses, 601 at H = 128). The result fields are loaded in
+  reset in no other cycle. That is at most 816 cycles per detection (4H + 92
+  cycles for H hypotheses, 604 at H = 128). The result fields are loaded in
   the cycle in which the detection finishes and sit behind the same gate. A
   result that waits for the Kalman unit, while a fabric context access holds
   a peer lock or the result queue is full, waits there with the gate closed.
@@ -1803,7 +1803,7 @@ Main budgets
        0.832 ns (26.1 us at 1.0 ns)
    * - detector within the first pass
      - 2H reads for the floor, up to 2H + 2 for the scan, a divide and the
-       CORDIC: 603 of 816 cycles at H = 128
+       CORDIC: 605 of 816 cycles at H = 128
    * - Kalman write-back
      - within 32 clk_core cycles of the context read (27 in the RTL)
    * - ambiguity resolution
@@ -1812,8 +1812,8 @@ Main budgets
      - LANES writes per pass, one per cycle, in cycles 6 to 13 of the next
        pass
 
-The speed grade's retiming changed these unit latencies, all in clk_core
-cycles. None of them is seen at a port beyond the time of a result record,
+The speed grade's retiming and the detector's sidelobe test changed these
+unit latencies, all in clk_core cycles. None of them is seen at a port beyond the time of a result record,
 which the interface leaves free.
 
 .. list-table::
@@ -1822,7 +1822,7 @@ which the interface leaves free.
 
    * - Latency
      - Release 1.3
-     - Release 1.4
+     - Now
    * - descrambler: RE taken to its estimate write (``est_wr_en``)
      - 1
      - 2
@@ -1855,10 +1855,10 @@ which the interface leaves free.
      - 9
    * - detector: profile done to the result at H = 128
      - 598
-     - 603
+     - 605
    * - detector: work gate open per detection, at most
      - 4H + 84
-     - 4H + 89
+     - 4H + 92
    * - Kalman unit: context read to write-back
      - 27
      - 27

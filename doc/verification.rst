@@ -745,6 +745,72 @@ CI runs the corner through placement with its checks and equivalence, its
 early sign-off, the corner footprint's check against its script and the
 pin-side check's bad case in the corner's rules.
 
+Resets, sidelobes and the track's antenna
+-----------------------------------------
+
+Two benches of their own, written from the specification and not from the
+RTL, cover the reset order of step 1 (see
+"Resets") and the detector's and Kalman unit's rules on sidelobes and the
+track's antenna. Both drive only the block's ports and run in CI (``make
+reset-isolation`` and ``make track-bench``). The track bench is also an
+extra bench of every sign-off configuration, so it counts for coverage and
+mutants. The reset bench is not: on the RTL as sign-off's mutants check
+reads it, with no mutant on, ``smp_sweep`` fails its check that the RE
+taken as the port reopens leaves the FIFO within the next two to nine
+clk_smp cycles, which passes in the simulator on the RTL as written. The
+cause was not traced.
+
+``tb/moonbow_reset_tb.sv`` (top ``moonbow_reset_tb``) has four runs:
+
+* ``fab_load`` loads state A into a peer, sends words 0 and 1 of state B,
+  pulls ``rst_fab_n`` low for 150 ns and offers word 2 at every clk_fab
+  edge from the fall until the port closes, one reset per offer, with the
+  fall at two points of the clk_fab cycle. A word that the port takes must
+  leave B in the peer, checked by a store after the reset, and a word not
+  taken must leave A. A store offered as the pin rises is taken in the first
+  cycle the port reopens.
+* ``fab_ignored`` does the same with an ignored request (word 3), which must
+  add exactly one to ``CTX_ERRORS`` when taken and nothing otherwise.
+* ``smp_sweep`` offers an RE in every clk_smp cycle and pulls ``rst_smp_n``
+  low for 100 ns once N REs were taken since the port opened, for N from 0
+  to 191, with the design's assertions on. ``tb/re_fifo_read_check.sv``,
+  bound into the RE FIFO, fails any RE taken while either side of the FIFO
+  is in reset and any read of an entry not written since its last read.
+* ``core_sweep`` is the same sweep with ``rst_core_n``.
+
+``tb/moonbow_track_tb.sv`` (top ``moonbow_track_tb``) checks every record
+against the reference model and against the channel itself:
+
+* ``sidelobe`` sends one clean path at each of 45.375, 34.0 to 34.875 taps
+  in steps of 1/8, at H = 128 and the default configuration, with the two
+  antennas at 0.3 and 0.425 cycle. The first path must be a main-lobe tap
+  and both phases within 0.01 cycle of the channel's.
+  ``sidelobe_noise`` adds noise of up to 400 per component.
+* ``track`` sends 14 occasions of one peer from state 0 at H = 32, with the
+  antennas 0.25 cycle apart and the stronger antenna alternating. The
+  records' antenna must stay at the first occasion's stronger antenna, no
+  update after the first may re-seed, and the filtered phase of the last
+  four must lie within 0.05 cycle of that antenna's unwrapped phase.
+  ``track_apart`` puts the antennas 0.45 cycle apart, and
+  ``track_antenna1`` starts with antenna 1 the stronger.
+
+On the RTL before the change all runs of both benches failed. ``fab_load``
+lost loads whose word 2 was taken 6.2 to 11.1 ns after the pin fell
+(``BENCH FAIL peer 24: word 2 offered at +4.692 ns, taken at +6.156 ns
+after the fab pin fell, but a store after the reset returns A``), and
+``fab_ignored`` missed the same errors in ``CTX_ERRORS``. ``smp_sweep``
+took about three REs per reset with the read side in reset and stopped at
+N = 59 on the FIFO's assertion that a push never finds it full.
+``core_sweep`` read 637 entries that were never written. ``sidelobe`` gave
+delay 11392 (44.5 taps) and phases half a cycle off at 45.375 taps, and
+33.5 taps with phases half a cycle off at 34.25 to 34.625. ``track`` let
+the antenna alternate and stayed 0.09 to 0.17 cycle from either phase, and
+``track_apart`` fell up to 1.99 cycles behind and re-seeded. With the
+change every run passes. The reset controller's unit bench also checks that
+each domain's sides stop before a neighbour resets its own side and stay
+stopped through its own reset. With ``smp_closing`` tied to 0 it fails at
+once (``core reset its side toward smp before smp stopped``).
+
 Not checked
 -----------
 

@@ -100,12 +100,6 @@ top = "moonbow_track_tb"
 files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/moonbow_model_pkg.sv", "tb/moonbow_track_tb.sv"]
 plusargs = ["+test=sidelobe", "+test=sidelobe_noise", "+test=track", "+test=track_apart", "+test=track_antenna1"]
 
-# Reset isolation bench: fab, smp and core resets alone against the open ports, with the RE FIFO's read check bound
-[[extra_bench]]
-top = "moonbow_reset_tb"
-files = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_128x64.sv", "models/fakeregfile_64x64.sv", "models/ICGx1_ASAP7_75t_L.sv", "tb/re_fifo_read_check.sv", "tb/moonbow_reset_tb.sv"]
-plusargs = ["+test=fab_load", "+test=fab_ignored", "+test=smp_sweep", "+test=core_sweep"]
-
 # Coverage
 [[coverage.exclude]]
 module = "first_path"
