@@ -709,18 +709,31 @@ cycle, which the locked bench may not look for inside the design. Without
 ``--release`` the row's check passes, and sign-off prints a note for the
 row instead of a failure.
 
-The release 1.6 RTL, with the correlator's upper gate alone, changes the
-draw. Sign-off's mutant check on it (``--only lock,design,bench,coverage,mutants``
-on the tree of commit e04e3ce) passed with 29 of 30 (96.7%) and 19 of 20
-(95%) with the extra benches, and the design's own runs catch 23 of 30 and
-18 of 20. In ``all`` the survivor is ``fraction_setup`` (0) as before. In
-``control`` mutant 94 is set aside by the help's rule and redrawn, and a new
-one, 92, survives every run: ``read_valid_q[6] && read_tag_q[6].odd`` stuck
-at 1 in the logic of ``u_first_path.pair_power_q`` (``rtl/first_path.sv:416``).
-It is listed here as a miss: no run was seen to tell the stuck condition
-apart, and a better test is still to be written. An earlier draw of the
-six-gate RTL (run r32) had a survivor in the Kalman unit's prefix carry
-(28); that RTL is no longer in the tree.
+The RTL with the detector's sidelobe test and the track's antenna changes
+the draw again. Sign-off's mutant check on it (``--only
+lock,design,bench,coverage,mutants`` on the tree of commit 7c772b2) passed
+with 29 of 30 (96.7%) and 19 of 20 (95%, one more proved equivalent) with
+the extra benches, and the design's own runs catch 22 of 30 and 18 of 20.
+Of the eight in ``all`` that the design's own runs miss, six act only when a
+clock gate opens (14, 19, 20, 24, 25 and 26, as above), 28
+(``u_first_path.candidate_power_q[9]`` stuck at 1) is caught by the
+first-path bench's ``test=threshold``, and 0 survives every run. Both
+survivors, 0 in ``all`` and 92 in ``control``, are equivalent by reasoning,
+which no proof has confirmed:
+
+* 0, ``state_q == INTERPOLATE`` stuck at 1 in ``fraction_setup``
+  (``rtl/first_path.sv:511``), also loads ``w_after_q`` and ``w_peak_q`` when
+  ``step_q`` passes 8 in DIVIDE and in SCALE's first cycle. ``scan_setup``
+  clears ``w_after_q`` at the end of SCALE, and ``w_peak_q`` is loaded again
+  when a tap is confirmed, before either is read. Without a path, neither is
+  read.
+* 92, ``read_valid_q[6] && read_tag_q[6].odd`` stuck at 1 in the logic of
+  ``u_first_path.pair_power_q`` (``rtl/first_path.sv:432``), loads
+  ``pair_power_q`` at every edge of the work clock instead of at an odd
+  entry's. Every reader of ``pair_power_q`` (the scan, the threshold and
+  quarter compares, and ``w_after_q``) reads it only while ``pair_valid_q``
+  is 1, which is the cycle right after an odd entry's edge, when both
+  designs hold the same value.
 
 Release 1.5
 -----------
