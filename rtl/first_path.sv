@@ -462,7 +462,9 @@ module first_path (
     if (scan_setup) begin
       scan_hyp_q <= 7'd0;
       flush_left_q <= 2'd2;
+      next_power_q <= 33'd0;
       next_above_q <= 1'b0;
+      candidate_power_q <= 33'd0;
       candidate_q <= 1'b0;
     end else if (scan_step) begin
       scan_hyp_q <= scan_hyp_q + 7'd1;

@@ -619,6 +619,16 @@ module first_path_tb;
       run(2, 20, tag++, 0);
     end
 
+    // W(-1) is 0 for a tap found at 0, also after a detection that stopped early with a strong tap two on
+    make_profile(128, 0, 10);
+    entry_i[24] = entry_i[20];
+    entry_q[24] = entry_q[20];
+    entry_i[25] = entry_i[21];
+    entry_q[25] = entry_q[21];
+    run(128, 64, tag++, 0);
+    make_profile(128, 0, 0);
+    run(128, 64, tag++, 0);
+
     // W(h) is 0 from H on: taps H and H + 1 of a longer profile stay full scale in the memory
     for (int last = 1; last <= 2; last++) begin
       for (int entry = 0; entry < 256; entry++) begin
