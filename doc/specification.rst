@@ -1259,7 +1259,14 @@ ahead of the chain. A tree that comes out late with no chain left has one more
 step: the root buffer of its register tree takes the size with the least
 error. The port's net carries that root and the SRAM tree's root behind the
 port's BUFx2 driver, so a root with a smaller input brings every register
-earlier although it drives the top of the tree more slowly.
+earlier although it drives the top of the tree more slowly. If the routed
+clock round still finds the mean late beyond the tolerance after that, its
+gates and buffers are sized from the top down toward the aims instead of the
+clock's own mean, by sizes alone and within the same slew limit. Every
+branch then aims at one figure, so the tree stays balanced. The tree builder
+can give a tree one more level for a small change of the netlist (run r36:
+path depth 6 to 8 against 5 to 7, about 12 ps later), and this step takes
+such a level's delay back.
 
 The tolerance on each mean follows from the ports. A move of a clock's mean
 insertion reaches the chip as the same move of every port on that clock: an

@@ -115,6 +115,18 @@ dict for { port aims } $insertion_aims {
   set offsets [dict create]
   foreach { scene aim } $aims { dict set offsets $scene [offset mean $port $scene] }
   lassign [tune_insertion $port $aims $offsets {estimate_parasitics -placement}] stages errors
+
+  # A tree still late beyond the tolerance with no chain left, once its root is sized, has its gates and buffers
+  # sized from the top down toward the aims instead of its own mean, sizes only. Each unit's registers then come
+  # earlier by what its size gains, and the branches stay balanced, since all aim at the same figure.
+  if { $stages == 0 && [dict get $errors slow] > 0 && [worst_error $errors] > $::env(MOONBOW_INSERTION_TOLERANCE) } {
+    lassign [balance_clock_units $port $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
+      {estimate_parasitics -placement} [list [dict get $aims slow] [dict get $aims fast]] [dict get $unit_offsets $port] 0] \
+      sized delayed
+    set errors [insertion_errors $port $aims $offsets]
+    utl::info FLW 978 [format "%s: late tree, %d gates and buffers sized toward the aims, mean now off by slow %+.1f ps, fast %+.1f ps" \
+      $port $sized [dict get $errors slow] [dict get $errors fast]]
+  }
   check_insertion $port $errors $::env(MOONBOW_INSERTION_TOLERANCE) 1
 }
 
