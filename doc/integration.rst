@@ -550,17 +550,18 @@ the chip drives all four clock ports from its 100 MHz test clock and holds
 ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds every internal reset
 inactive and ``scan_en`` opens every clock gate.
 
-There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 535 or 536
-scan flops each (0.2% apart) in both outlines (run r35). Every scan flop
-(``SDFHx1``) inverts the shifted bit, since ASAP7's scan flop has only an
-inverted output, so a chain of n flops inverts its data when n is odd (the
-chain file marks each). A lockup latch (``DLLx1``) sits where a chain passes
-from one clock tree to another and keeps its input's polarity; run r19's
-layout has 23. The reset synchronizers' flops are not in the chains. The
-chain order comes with the netlist. Shift-mode hold at FF is met on every
-chain, with +5.2 ps on the worst in the strip and +5.3 ps in the corner
-(run r35). The 110 spare flops (``spare_*``), 100 on clk_core, 4 on clk_fab,
-5 on clk_ring and 1 on clk_smp in both outlines (run r34), are on no chain.
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 540 or 541
+scan flops each (0.2% apart), 8,644 scan flops in all, in both outlines (run
+r36). Every scan flop (``SDFHx1``) inverts the shifted bit, since ASAP7's
+scan flop has only an inverted output, so a chain of n flops inverts its data
+when n is odd (the chain file marks each). A lockup latch (``DLLx1``) sits
+where a chain passes from one clock tree to another and keeps its input's
+polarity: 27 in the strip and 18 in the corner (run r36). The reset
+synchronizers' flops are not in the chains. The chain order comes with the
+netlist. Shift-mode hold at FF is met on every chain, with +5.6 ps on the
+worst in the strip and +5.9 ps in the corner (run r36). The 112
+spare flops (``spare_*``), 102 on clk_core, 4 on clk_fab, 5 on clk_ring and 1
+on clk_smp in 56 islands of both outlines (run r36), are on no chain.
 An ECO that uses one splices it into a chain and writes the chain file
 again.
 

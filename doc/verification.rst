@@ -711,8 +711,9 @@ row instead of a failure.
 
 The RTL with the detector's sidelobe test and the track's antenna changes
 the draw again. Sign-off's mutant check on it (``--only
-lock,design,bench,coverage,mutants`` on the tree of commit 7c772b2) passed
-with 29 of 30 (96.7%) and 19 of 20 (95%, one more proved equivalent) with
+lock,design,bench,coverage,mutants`` on the tree of commit 7c772b2, and the
+whole sign-off of release run r36 at commit 0458f24) passed with 29 of 30
+(96.7%) and 19 of 20 (95%, one more proved equivalent) with
 the extra benches, and the design's own runs catch 22 of 30 and 18 of 20.
 Of the eight in ``all`` that the design's own runs miss, six act only when a
 clock gate opens (14, 19, 20, 24, 25 and 26, as above), 28
@@ -722,7 +723,7 @@ survivors, 0 in ``all`` and 92 in ``control``, are equivalent by reasoning,
 which no proof has confirmed:
 
 * 0, ``state_q == INTERPOLATE`` stuck at 1 in ``fraction_setup``
-  (``rtl/first_path.sv:511``), also loads ``w_after_q`` and ``w_peak_q`` when
+  (``rtl/first_path.sv:513``), also loads ``w_after_q`` and ``w_peak_q`` when
   ``step_q`` passes 8 in DIVIDE and in SCALE's first cycle. ``scan_setup``
   clears ``w_after_q`` at the end of SCALE, and ``w_peak_q`` is loaded again
   when a tap is confirmed, before either is read. Without a path, neither is
