@@ -370,3 +370,16 @@ a record beside this file.
      - 0 (sign-off, both)
      - strip 8,039, corner 8,016
      - strip 54,393, corner 54,137 (placed, sign-off)
+   * - `r36 <r36-resets-sidelobes-track.rst>`_
+     - release run of the reset, sidelobe and antenna mends at 0458f24:
+       SIGNOFF PASS in all four configurations, own checks 7 of 7 and
+       EQUIVALENT in both outlines; a first attempt stopped on a gate-level
+       miss (the scan's power registers not cleared), a second on the
+       strip's clk_core tree 12 ps late (one more level), each mended
+     - strip +44.2, corner +51.4 (sign-off)
+     - 0 (sign-off)
+     - strip +5.4, corner +5.75 (sign-off)
+     - not recorded
+     - 0 (sign-off, both)
+     - strip 8,256, corner 8,210
+     - strip 56,319, corner 55,799 (placed, sign-off)

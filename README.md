@@ -5,79 +5,125 @@ It takes the SL-PRS resource elements of two antennas from the OFDM
 demodulator, correlates the channel estimates against up to 128 delay
 hypotheses in eight lanes, finds the first path and its phase, and updates a
 per-peer Kalman filter that resolves the carrier-cycle ambiguity and fuses the
-phase with the round-trip delay. It is one flat ASAP7 block with about 54,800
+phase with the round-trip delay. It is one flat ASAP7 block with about 56,300
 placed cells and 15 SRAM macros on a 4.5:1 strip. Release 1.4 is its speed
 grade: clk_core at 1.202 GHz (0.832 ns) and clk_fab at 601 MHz, signed off
 at 1.0 GHz and 500 MHz as well. Release 1.5 lays the same design out a second
 time, in a 2:1 corner outline for the next modem.
 
-![Final layout of the corner outline by unit, SRAMs labeled (release run r30; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
+![Final layout of the corner outline by unit, SRAMs labeled (release run r36; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
 
-The block is signed off in both outlines. In release run r30, from clean clones of one commit with an empty HOME, `make signoff` rebuilt the strip from scratch (its final DEF equal byte for byte to release 1.4's) and gave SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`), 29 passed each, with `[frozen]` at 0 changes against release 1.3's footprint, the own checks 7 of 7 and the final netlist EQUIVALENT. `make signoff-corner` built the corner outline from scratch and gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), 28 passed each, with the own checks 7 of 7, its footprint equal to its script's and the final netlist EQUIVALENT. With the release bars (`--release`) the mutant check stays open under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the only row there (see "Release 1.5").
+The tree holds release 1.6, which recovers the logic's power with an upper
+clock gate and spare clock gates (see "Release 1.6, in progress"), with
+three RTL mends: each domain's ports and crossing sides stop while its reset
+starts, the first-path detector passes over sidelobes, and each peer's
+filter follows one antenna (see "Resets, sidelobes and the track's
+antenna"). Both outlines of this tree are signed off. In release run r36,
+from clean clones of commit 0458f24 with an empty HOME, `make signoff`
+built the strip from scratch and gave SIGNOFF PASS at the grade's clocks
+(`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns
+(`signoff/moonbow_slr_1g.toml`), 29 passed each, with `[frozen]` at 0
+changes against release 1.3's footprint, the own checks 7 of 7 and the final
+netlist EQUIVALENT. The corner outline, built from scratch as `make
+signoff-corner` builds it, gave SIGNOFF PASS in `moonbow_slr-corner`
+(0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), 28 passed each, with the
+own checks 7 of 7, its footprint equal to its script's and the final netlist
+EQUIVALENT. With the release bars (`--release`) the mutant check stays open
+under the `tool:` row `moonbow_slr:mutants:all` of `signoff/pending`, the
+only row there (see "Release 1.5"). Release 1.6 is not released: both power
+targets are missed after three attempts.
 
-Those figures are releases 1.4 and 1.5's, whose commits ("Release 1.4", fa80a69, and "Release 1.5", 65956b0) still build them. The tree holds release 1.6, which recovers the logic's power with an upper clock gate and spare clock gates (see "Release 1.6, in progress"). In release run r35 both outlines of it were built from scratch and gave SIGNOFF PASS at both clock sets, with the own checks 7 of 7 and the final netlists EQUIVALENT; its `--release` runs are still to be run, the strip's hand-off missed its SDC read-back by 0.4 ps, and both power targets are missed, so release 1.6 is not released. The strip's byte-for-byte rebuild has ended with it.
-
-Release 1.5 is the corner outline of the same design, released in run r30. Its SRAM clock trees are grouped by macro row with repeated trunks (run r29), which the corner's shape needs; the strip keeps its own.
+Releases 1.4 and 1.5 still build from their commits ("Release 1.4", fa80a69,
+and "Release 1.5", 65956b0). The strip's byte-for-byte rebuild ended with
+release 1.6. The corner's SRAM clock trees are grouped by macro row with
+repeated trunks (run r29), which its shape needs; the strip keeps its own.
 
 ## Targets and results
 
 The grade's targets are the requirements' with clk_core at 0.832 ns and
-clk_fab at 1.664 ns; port budgets keep their values in nanoseconds.
+clk_fab at 1.664 ns; port budgets keep their values in nanoseconds. The
+figures are release run r36's, on the tree's final layouts.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, strip | Run |
 |---|---|---|---|
-| Setup | clk_core 0.832 ns (grade) and 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | grade: func SS +38.6 ps worst (clk_core), TT +214.8, FF +290.1; at 1.0 ns: SS +206.6, TT +338.5, FF +374.1; shift SS +4,114 ps; TNS 0 | r24 sign-off |
-| Hold | SS and FF, both modes | func SS +19.5 ps, FF +5.0 ps; shift SS +19.5 ps, FF +5.0 ps (both configurations) | r24 sign-off |
-| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r24 own checks |
-| Hold buffers | under 10% of cell area, per clock | 5.40% in all: clk_core 2.93%, clk_fab 0.43%, clk_ring 0.50%; SRAM inputs on clk_core 0.88%, clk_fab 0.31%, clk_smp 0.34% (of the cell area without spares; 5.32% with them) | r24 own checks |
-| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 43.9 ps at SS and 42.0 ps at FF over all sinks (registers 12.9 and 18.5, SRAM pins 5.6 and 37.0), latest sink 265.4 and 171.9 ps; clk_fab 39.1 and 25.1 ps, latest 276.1 and 173.2 ps | r24 own checks |
-| Register spread | clk_core back to release 1.0's 32.9 ps at SS or better | 12.9 ps at SS, 18.5 ps at FF (53.9 and 40.4 in release 1.3) | r24 own checks |
-| Insertion held for the chip | mean within 10 ps of release 1.1's (specification) | clk_core 258.2 / 161.2 ps at SS / FF (+3.3 / +6.2), clk_fab 270.7 / 167.8 ps (-1.2 / -2.2) | r24 own checks |
-| Footprint | release 1.3's outline, pins and pin order | 0 changes in ports, pins, pin order and outline against release 1.3's layout rebuilt at its commit; hand-off LEF pins (611) and pin order equal to the footprint | r24 sign-off, hand-off |
-| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896; an occasion takes 21.72 us at 0.832 ns (26.11 us in release 1.3) | r24 sign-off (bench workload) |
-| Fixed latencies | resolution within 2 clk_core cycles of `pred`, write-back within 32 of the context read | 2 and 27 cycles, as in release 1.3 (assertions on the literal 2 and 32 in every run) | r24 sign-off (bench) |
-| Size | about 50,000 placed instances, 15 SRAMs | 59,855 placed with taps and macros (54,775 cells, 918 of them spares); 44,317 synthesized | r24 sign-off |
-| Outline | 4.5:1; starting utilization 52%, the grade's budget 55%; die at most 35,700 um2 | die 392.85 x 90.72 um (35,639 um2), core 390.8 x 86.4 um, 54.1% at the floorplan (56.7% final) | r24 sign-off, own checks |
-| Vt mix | SLVT at most 35% of instances | 2.9% (1,585 of 53,857, spares aside) | r24 own checks |
-| Scan | 16 chains within 10% | 535 to 536 flops (0.2% apart), all 16 shifted in simulation | r24 own checks |
-| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed bump array (estimate; 1.10% and 1.35% at 1.0 GHz) | r24 sign-off |
-| Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r24 sign-off |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r24 sign-off |
-| Power | | 69.0 mW at TT on the workload at 0.832 ns (65.7 mW at 1.0 ns; release 1.3: 99.2 mW at 1.0 ns): SRAMs 51.6 mW (45.0 stated at 3 mW each), combinational 9.7, sequential 4.5, clock 3.2 mW (estimate); idle, 49.8 mW against release 1.3's 87.0 mW, the logic without SRAMs 2.55 mW against 2.07 mW | r24 sign-off, idle power |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 caught with the extra benches (18 of 20 in r24, before the first-path bench); 23 of 30 by the design's own runs, open at the release bars under the `tool:` row (see "Release 1.5") | r24, r28 sign-off |
-
-The strip's figures are release 1.4's (run r24); release runs r28 and r30 rebuilt the
-same final DEF and signed it off again.
+| Setup | clk_core 0.832 ns (grade) and 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | grade: func SS +44.2 ps worst (clk_core), TT +233.6, FF +299.7; at 1.0 ns: SS +212.2, TT +347.4, FF +383.7; shift SS +4,151 ps; TNS 0 | r36 sign-off |
+| Hold | SS and FF, both modes | func SS +21.3 ps, FF +5.6 ps; shift SS +21.3 ps, FF +5.4 ps (both configurations) | r36 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +5.6 ps over 16 chains | r36 own checks |
+| Hold buffers | under 10% of cell area, per clock | 5.29% in all: clk_core 2.94%, clk_fab 0.42%, clk_ring 0.49%; SRAM inputs on clk_core 0.82%, clk_fab 0.27%, clk_smp 0.33% (of the cell area without spares; 5.20% with them) | r36 own checks |
+| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 43.6 ps at SS and 40.9 ps at FF over all sinks (registers 13.7 and 15.0, SRAM pins 6.6 and 22.3), latest sink 262.5 and 168.2 ps; clk_fab 28.6 and 17.5 ps, latest 274.7 and 172.5 ps | r36 own checks |
+| Register spread | clk_core at most 20 ps at SS | 13.7 ps at SS, 15.0 ps at FF | r36 own checks |
+| Insertion held for the chip | mean within 10 ps of release 1.1's (specification) | clk_core 254.3 / 160.2 ps at SS / FF (-0.6 / +5.2), clk_fab 271.6 / 169.2 ps (-0.3 / -0.8) | r36 own checks |
+| Footprint | release 1.3's outline, pins and pin order | 0 changes in ports, pins, pin order and outline against release 1.3's layout rebuilt at its commit | r36 sign-off |
+| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896; an occasion takes 21.72 us at 0.832 ns | r36 sign-off (bench workload) |
+| Fixed latencies | resolution within 2 clk_core cycles of `pred`, write-back within 32 of the context read | 2 and 27 cycles (assertions on the literal 2 and 32 in every run; `make writeback-latency` on the tree) | r36 sign-off (bench) |
+| Size | about 50,000 placed instances, 15 SRAMs | 56,319 placed cells (1,018 of them spares), 45,835 synthesized | r36 sign-off |
+| Outline | 4.5:1; starting utilization 52%, the grade's budget 55%; die at most 35,700 um2 | die 392.85 x 90.72 um (35,639 um2), core 390.8 x 86.4 um, 54.4% at the floorplan (57.7% final) | r36 sign-off, own checks |
+| Vt mix | SLVT at most 35% of instances | 1.5% (817 of 55,301, spares aside) | r36 own checks |
+| Scan | 16 chains within 10% | 540 to 541 flops (0.2% apart), all 16 shifted in simulation | r36 own checks |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed bump array (estimate; 1.10% and 1.35% at 1.0 ns) | r36 sign-off |
+| Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r36 sign-off |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r36 sign-off |
+| Power | | 69.4 mW at TT on the workload at 0.832 ns (66.0 mW at 1.0 ns): SRAMs 51.6 mW, combinational 10.0, sequential 4.3, clock 3.6 mW (estimate) | r36 sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 22 of 30 and 18 of 20 by the design's own runs, open at the release bars under the `tool:` row (see "Release 1.5") | r36 sign-off |
 
 The corner outline has the same targets but its footprint's, with the
-clk_core register spread held to 20 ps at SS and the mean insertion reported
-for the chip's new tree. The figures are release run r30's:
+clk_core register spread held to 20 ps at SS and the mean insertion held
+within 10 ps of release 1.5's for the chip's tree of the slot:
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, corner | Run |
 |---|---|---|---|
-| Setup | as the strip | grade: func SS +49.7 ps worst (clk_core), TT +210.6, FF +290.4; at 1.0 ns: SS +217.7, TT +387.6, FF +408.9; shift SS +4,436 ps; TNS 0 | r30 sign-off |
-| Hold | SS and FF, both modes | func SS +17.7 ps, FF +5.1 ps; shift SS +10.5 ps, FF +5.1 ps (both configurations) | r30 sign-off |
-| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r30 own checks |
-| Hold buffers | under 10% of cell area, per clock | 4.47% in all: clk_core 2.63%, clk_fab 0.28%, clk_ring 0.78%; SRAM inputs on clk_core 0.40%, clk_fab 0.11%, clk_smp 0.24% | r30 own checks |
-| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 41.7 ps at SS and 38.8 ps at FF over all sinks, latest 253.4 and 160.9 ps; clk_fab 44.0 and 30.6 ps, latest 202.5 and 127.8 ps | r30 own checks |
-| Register spread | clk_core at most 20 ps at SS | 13.8 ps at SS, 15.9 ps at FF (17.0 ps at SS on the first global route) | r30 own checks, r29 |
-| SRAM clock pins | within 10 ps of their aims (specification, "Skew budget") | every pin within 3 ps at the routed round; leads of 32.5 to 35.7 ps (clk_core) and 31.6 to 36.1 ps (clk_fab) at SS; the round stops only if the register trees come 33 ps (clk_core) or 23 ps (clk_fab) earlier, 43 and 33 ps with the lead floor | r30 own checks, r29 |
-| Mean insertion, reported | for the chip's tree of the slot | clk_core 247.5 / 153.6 ps at SS / FF, clk_fab 194.7 / 120.3 ps | r30 own checks |
-| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.4% at the floorplan; hand-off LEF pins and pin order equal to `flow/footprint_corner.def` | r30 sign-off, own checks, hand-off |
-| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles (assertions on 2 and 32; `make writeback-latency`) | r30 sign-off (bench) |
-| Vt mix | SLVT at most 35% | 5.3% (2,836 of 53,228) | r30 own checks |
-| Scan | 16 chains within 10% | 535 to 536 flops, all 16 shifted in simulation | r30 own checks |
-| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed corner bump array (estimate; 1.10% and 1.35% at 1.0 GHz) | r30 sign-off |
-| Spare cells | about 1.5%, all free | 1.62% in 55 islands (935 cells) | r30 flow |
-| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r30 sign-off |
-| Power | against the strip | 68.96 mW at TT on the workload at 0.832 ns (strip 69.0), 65.6 mW at 1.0 ns (65.7); idle 49.74 mW against the strip's 49.81 mW, the clock network 0.10 mW less (estimates) | r30 sign-off, idle power |
-| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 23 of 30 by the design's own runs, under the `tool:` row | r30 sign-off |
+| Setup | as the strip | grade: func SS +51.4 ps worst (clk_core), TT +259.6, FF +314.8; at 1.0 ns: SS +219.4, TT +376.9, FF +398.8; shift SS +4,361 ps; TNS 0 | r36 sign-off |
+| Hold | SS and FF, both modes | func SS +20.7 ps, FF +5.9 ps; shift SS +20.2 ps, FF +5.75 ps (both configurations) | r36 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +5.9 ps over 16 chains | r36 own checks |
+| Hold buffers | under 10% of cell area, per clock | 4.60% in all: clk_core 2.81%, clk_fab 0.28%, clk_ring 0.71%; SRAM inputs on clk_core 0.40%, clk_fab 0.01%, clk_smp 0.31% | r36 own checks |
+| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 43.3 ps at SS and 41.3 ps at FF over all sinks, latest 259.4 and 166.8 ps; clk_fab 39.6 and 29.4 ps, latest 193.7 and 122.3 ps | r36 own checks |
+| Register spread | clk_core at most 20 ps at SS | 15.2 ps at SS, 14.7 ps at FF | r36 own checks |
+| Mean insertion | within 10 ps of release 1.5's | clk_core 253.6 / 158.0 ps at SS / FF (+6.1 / +4.4), clk_fab 189.4 / 118.2 ps (-5.3 / -2.1) | r36 own checks |
+| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.8% at the floorplan; footprint equal to what its script writes (`flow/footprint_corner.def`) | r36 sign-off, own checks |
+| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles | r36 sign-off (bench) |
+| Vt mix | SLVT at most 35% | 1.1% (578 of 54,781) | r36 own checks |
+| Scan | 16 chains within 10% | 540 to 541 flops, all 16 shifted in simulation | r36 own checks |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.40% from the proposed corner bump array (estimate; 1.10% and 1.36% at 1.0 ns) | r36 sign-off |
+| Spare cells | about 1.5%, all free | 1.85% of the cell area before them, 1,018 cells in 56 islands with 112 spare flops | r36 flow |
+| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r36 sign-off |
+| Power | against the strip | 69.25 mW at TT on the workload at 0.832 ns (strip 69.42), 65.9 mW at 1.0 ns (estimate) | r36 sign-off |
+| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 22 of 30 by the design's own runs, under the `tool:` row | r36 sign-off |
 
 The SRAM macros have typical-only timing views, so every figure that rests
 on their paths carries the 10% derate and is an estimate, as are the power
 and IR figures. Runs are described in [runs/](runs/table.rst), the
 verification plan and its results in [doc/verification.rst](doc/verification.rst),
 and the hand-off views in [doc/integration.rst](doc/integration.rst).
+
+## Resets, sidelobes and the track's antenna
+
+Three faults of release 1.6's RTL are mended in one change, laid out in
+both outlines (run r36):
+
+* A reset of one domain reset the neighbour's side of a crossing while the
+  domain's own port and crossing side still ran: a fab reset could take a
+  load's last word and lose it, an smp reset let the RE FIFO push after core
+  had reset its read pointer, and a core reset let the read side read
+  entries never written. Now a domain's ports close and its crossing sides
+  stop as it raises `busy`, before any neighbour resets its side
+  (specification, "Resets"). `make reset-isolation` sweeps each reset over
+  the port's traffic.
+* The first-path detector took the first sidelobe of a path between taps,
+  which lies above the threshold at H = 128 with the opposite sign, so the
+  phase came out half a cycle off. A tap is now taken only when neither of
+  the next two exceeds four times its power (specification, "First-path
+  detector").
+* The filter's measured phase came from whichever antenna was stronger in
+  each occasion, so a change of antenna fed the antennas' phase difference
+  to the filter as motion. Each peer's filter now follows the antenna chosen
+  at its first update, kept in state bit 225 (specification, "Update").
+  `make track-bench` runs both cases from the channel.
+
+The reference model, the first-path bench and the unit benches follow the
+corrected rules; the top-level bench is unchanged and locked. The larger
+netlist gave the strip's clk_core tree one more level, 12 ps late, which
+the routed clock round now takes back by sizing a late tree's gates and
+buffers toward the insertion aims (run r36).
 
 ## Release 1.6, in progress
 
@@ -89,7 +135,7 @@ releases 1.4 and 1.5. Run r31 measured where release 1.5's logic power goes
 is in the clock tree above the gates, the gates' clock pins and the
 registers on the free tree; standard-cell leakage is 0.11 mW.
 
-What the tree holds (release run r35 at commit 57ff037):
+What release 1.6 added to release 1.5 (release run r35 at commit 57ff037):
 
 * An upper clock gate on the correlator and its lanes, on a registered busy
   term, with its free registers behind it (specification, "Upper clock
