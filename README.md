@@ -306,7 +306,8 @@ on the RTL and its two mutants (`make first-path-bench`), the proof that
 mutant 93 changes nothing (`make first-path-proof`), the flow through
 placement with its own checks and the equivalence proof of the placed
 netlist against the RTL, the bad inputs that each own check must reject, the
-unit benches, the early sign-off of the placed design, the bench at 1.0 ns
+unit benches, the reset isolation bench (`make reset-isolation`), the
+sidelobe and antenna-track bench (`make track-bench`), the early sign-off of the placed design, the bench at 1.0 ns
 under the second configuration, and the corner outline's footprint, its flow
 through placement with its checks and the pin-side check's bad case in its
 rules. It closes with a pass/fail count.
@@ -334,6 +335,13 @@ which builds the layout from scratch and release 1.3's beside it, runs the
 whole sign-off in both configurations and the own checks on the result,
 shows that the own checks that need a routed layout reject their bad cases,
 checks the footprint and proves the final netlist equal to the RTL.
+
+The ECO scripts stay in `eco/` although the tree's layout needs none of
+them, and CI runs none of them. `make functional-eco` puts release 1.1's RTL
+(commit a9cfc22) into release 1.0's routed layout (commit e66db1c), which is
+how release 1.1 was made, and `make release-1.3` rebuilds release 1.3's
+layout with its metal-only change at commit 4115774; `make signoff` runs
+only the latter, whose layout is the start of the `[frozen]` check.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also needs Verilator,
