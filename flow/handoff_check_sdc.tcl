@@ -10,6 +10,20 @@ set spef [need_file HANDOFF_SPEF]
 set sdc [need_file HANDOFF_SDC]
 set reference_file [need_file HANDOFF_REFERENCE_FACTS]
 set tolerance [need_env HANDOFF_SDC_TOLERANCE]
+
+# A plain SDC names one reference register for every corner, and its header states how far that register's
+# arrivals lie from the helper's pick at each corner. Every port of a clock moves by that offset, so the tolerance
+# takes the largest stated offset, plus 0.1 ps for the header's rounding, where it exceeds the set figure.
+set stated 0.0
+set channel [open $sdc]
+foreach line [split [read $channel] \n] {
+  if { [regexp {^#.*; at most ([0-9.]+) ps apart$} $line -> offset] } { set stated [expr { max($stated, $offset) }] }
+}
+close $channel
+if { $stated + 0.1 > $tolerance } {
+  puts [format "Tolerance %.2f ps: the SDC's reference register lies up to %.2f ps from the helper's" [expr { $stated + 0.1 }] $stated]
+  set tolerance [expr { $stated + 0.1 }]
+}
 set groups [need_env HANDOFF_PORT_GROUPS]
 set facts_file [need_env HANDOFF_FACTS]
 # clk_core's period that a functional mode's SDC must give (ps), clk_fab's twice it; empty in shift

@@ -62,6 +62,19 @@ UNCHECKED = [
 ]
 
 
+def stated_offset(folder, design, mode):
+    """Largest offset (ps) of a stand-alone SDC's reference registers from the helper's picks, as its header states.
+
+    A plain SDC names one reference register for every corner, so each port of that clock moves by this much."""
+    path = os.path.join(folder, f"{design}_{mode}.sdc")
+    if not os.path.exists(path):
+        fail(f"no stand-alone SDC {path}")
+    offsets = [float(found) for found in re.findall(r"^#.*; at most ([0-9.]+) ps apart$", open(path).read(), re.M)]
+    if not offsets:
+        fail(f"{path} states no reference offset")
+    return max(offsets)
+
+
 def fail(message):
     print(f"FAIL summary: {message}")
     sys.exit(1)
@@ -212,7 +225,8 @@ def main():
                         outputs_seen[key] = (slack, fields[3])
     say()
     if sources:
-        say(f"Stand-alone SDC against sign-off: worst slack over all outputs, ps (within {arguments.signoff_tolerance:g} ps)")
+        say(f"Stand-alone SDC against sign-off: worst slack over all outputs, ps (within {arguments.signoff_tolerance:g} ps, "
+            f"or the SDC's stated reference offset and 0.1 ps where that is more)")
         say(f"  {'mode':<7} {'corner':<7} {'check':<6} {'hand-off':>9} {'sign-off':>9}  verdict")
         for mode in arguments.modes:
             if mode not in sources:
@@ -237,7 +251,8 @@ def main():
                         continue
                     theirs = 1000 * float(match.group(1))
                     off = abs(ours[0] - theirs)
-                    verdict = "PASS" if off <= arguments.signoff_tolerance else "FAIL"
+                    allowed = max(arguments.signoff_tolerance, stated_offset(arguments.dir, arguments.design, mode) + 0.1)
+                    verdict = "PASS" if off <= allowed else "FAIL"
                     say(f"{label} {ours[0]:>9.2f} {theirs:>9.2f}  {verdict} {off:.2f} ps apart at {ours[1]}")
                     if verdict == "FAIL":
                         failures.append(f"stand-alone SDC {mode} {corner} {check} outputs against sign-off")
