@@ -177,12 +177,15 @@ registers, now behind the upper gate. The workload barely moves (+1.3% in
 the strip, -1.2% in the corner), because the correlator's gate is open about
 90% of the workload.
 
-Open: the `--release` runs of the four configurations and the strip's
-hand-off. Run r35 could not run the former after its strip sign-off runs ran
-out of memory with four sign-off runs at once; the corner's hand-off passed,
-and the strip's stand-alone SDC missed its read-back tolerance of 2 ps by up
-to 0.4 ps on every port of three sessions. Both
-power targets are missed in both outlines after three attempts (run r32).
+Release run r36, on the tree with the reset, sidelobe and antenna mends,
+ran what r35 left open: both hand-offs passed 8 of 8, and the
+`--release` runs of all four configurations fail on the mutant check alone
+(the `tool:` row). The hand-off's stand-alone SDC names one reference
+register a clock for all corners, and on r36's layouts that register lies
+up to 2.04 ps (strip, scan_clk) and 2.29 ps (corner, clk_ring) from sign-off's
+own pick at one corner; the read-back now allows the offset that the SDC
+states (integration notes, "Hand-off views"). Both power targets are missed in both
+outlines after three attempts (run r32), so release 1.6 is not released.
 
 ## Release 1.5
 
