@@ -73,7 +73,9 @@ and read back in r36 (8 of 8 checks each).
   and 1.40% in the corner.
 * Power at TT and 0.832 ns on the workload (estimates on typical-only SRAM
   views): 69.42 mW in the strip and 69.25 mW in the corner (releases 1.4 and
-  1.5: 69.0 and 68.96 mW). IDLE_POWER
+  1.5: 69.0 and 68.96 mW). Idle, the logic without the SRAMs draws
+  2.059 mW (strip) and 1.922 mW (corner) against releases 1.4 and 1.5's
+  2.548 and 2.471 mW (``make idle-power-corner``).
 * Clock gating: the correlator and its lanes hang on an upper clock gate, so
   their clock branch stops while the correlator has no work (specification,
   "Upper clock gates").

@@ -207,8 +207,9 @@ After the sign-off runs
      - SIGNOFF FAIL on ``mutants`` alone (22 of 30 by the design's own runs,
        the ``tool:`` row); every other check passed, ``record`` included
    * - ``--release``, moonbow_slr-corner and moonbow_slr-corner-1g
-     - CORNER_RELEASE_TIME
-     - CORNER_RELEASE_VERDICT
+     - 24 min each, side by side
+     - SIGNOFF FAIL on ``mutants`` alone (22 of 30 by the design's own runs,
+       the ``tool:`` row); every other check passed
 
 Memory ran out once more: with the strip's ``--release`` pair, the corner's
 first ``--release`` pair, both hand-offs and ``.ci/run`` going, the kernel
@@ -231,4 +232,45 @@ every clk_fab register input. With 24 a register it came to 814.18 um2 of
 8,156.82 um2 (9.98%) on the larger netlist and passed the hold-buffer check;
 it now takes 32 and fails at 12.71%.
 
-IDLE_SECTION
+Power
+-----
+
+``make idle-power-corner`` on both final layouts (the extra bench's idle
+interval of 12.5 us) and sign-off's workload run, at TT and 0.832 ns, the
+total less all SRAM power (estimates on typical-only SRAM views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure (mW)
+     - strip r35
+     - strip r36
+     - corner r35
+     - corner r36
+   * - idle logic power
+     - 1.768
+     - 2.059
+     - 1.664
+     - 1.922
+   * - idle clock network
+     - 1.305
+     - 1.618
+     - 1.220
+     - 1.484
+   * - idle registers
+     - 0.355
+     - 0.351
+     - 0.353
+     - 0.351
+   * - workload logic power
+     - 17.66
+     - 17.85
+     - 17.18
+     - 17.68
+
+The idle clock network rose by 0.31 mW in the strip and 0.26 mW in the
+corner, whose layout did not take the late-tree sizing, while the registers
+stayed put. The cause was not traced in this run; the breakdown by unit
+(``make clock-power``) was not run. Both power targets (1.27 and 1.23 mW
+idle, about 16.5 mW on the workload) stay missed.

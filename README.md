@@ -161,19 +161,21 @@ What release 1.6 added to release 1.5 (release run r35 at commit 57ff037):
   spread 14.5 ps (strip) and 17.2 ps (corner) against 20 ps; every mean
   within 4.6 ps of its aim (strip: release 1.1's, corner: release 1.5's).
 
-Power at TT and 0.832 ns, total less all SRAM power (run r35, estimates on
+Power at TT and 0.832 ns, total less all SRAM power (runs r35 and r36, estimates on
 typical-only SRAM views), against each outline's last release:
 
-| Figure | strip r24 (1.4) | strip r35 | corner r30 (1.5) | corner r35 | Target |
-|---|---|---|---|---|---|
-| idle logic power (mW) | 2.548 | 1.768 | 2.471 | 1.664 | 1.27 strip, 1.23 corner |
-| idle clock network | 1.811 | 1.305 | 1.714 | 1.220 | |
-| idle registers | 0.667 | 0.355 | 0.672 | 0.353 | |
-| idle combinational | 0.070 | 0.108 | 0.084 | 0.091 | |
-| workload logic power (mW) | 17.43 | 17.66 | 17.39 | 17.18 | about 16.5 |
+| Figure | strip r24 (1.4) | strip r35 | strip r36 | corner r30 (1.5) | corner r35 | corner r36 | Target |
+|---|---|---|---|---|---|---|---|
+| idle logic power (mW) | 2.548 | 1.768 | 2.059 | 2.471 | 1.664 | 1.922 | 1.27 strip, 1.23 corner |
+| idle clock network | 1.811 | 1.305 | 1.618 | 1.714 | 1.220 | 1.484 | |
+| idle registers | 0.667 | 0.355 | 0.351 | 0.672 | 0.353 | 0.351 | |
+| idle combinational | 0.070 | 0.108 | 0.090 | 0.084 | 0.091 | 0.087 | |
+| workload logic power (mW) | 17.43 | 17.66 | 17.85 | 17.39 | 17.18 | 17.68 | about 16.5 |
 
-The idle saving (31% and 33%) is the correlator's clock branch and its
-registers, now behind the upper gate. The workload barely moves (+1.3% in
+The idle saving of r35 (31% and 33%) is the correlator's clock branch and
+its registers, now behind the upper gate. On r36's layouts of the mended RTL
+the idle clock network is 0.31 mW (strip) and 0.26 mW (corner) above r35's,
+a rise whose cause was not traced (run r36). The workload barely moves (+1.3% in
 the strip, -1.2% in the corner), because the correlator's gate is open about
 90% of the workload.
 
