@@ -55,6 +55,7 @@ test:
 	  "unit benches=$(MAKE) --no-print-directory unit" \
 	  "ports close before their crossing resets=$(MAKE) --no-print-directory reset-isolation" \
 	  "own checks reject their bad cases=$(MAKE) --no-print-directory own-check-cases" \
+	  "power check rejects its bad cases=$(MAKE) --no-print-directory power-held-cases" \
 	  "early sign-off on the placed design=signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early" \
 	  "bench at the requirements' clocks=$(MAKE) --no-print-directory design-1g && signoff run $(SIGNOFF_1G_CONFIG) --only lock,design,bench --out build/signoff_ci_1g" \
 	  "corner footprint as its script writes it=$(MAKE) --no-print-directory corner-footprint-check" \
@@ -557,6 +558,28 @@ idle-power-corner:
 	  --workload-recorded "strip, grade" 69.00 0.832 "run r24 (runs/r24-release.rst)" \
 	  --workload-report "corner, grade" build/signoff_corner/report.json \
 	  > $(BUILD)/idle_power_corner.txt; status=$$?; cat $(BUILD)/idle_power_corner.txt; exit $$status
+	$(MAKE) --no-print-directory power-held
+
+# Logic power of both outlines, the total less all SRAM power, held to the figures that release 1.6 states (run r35)
+# until its targets are met: idle from make idle-power-corner, the workload from both outlines' sign-off at the grade
+power_held = python3 $(ROOT)/scripts/power_hold.py --held "strip idle" $(1)/idle_power_strip/report.json 1.768 \
+  --held "corner idle" $(1)/idle_power_corner/report.json 1.664 \
+  --held "strip workload" $(1)/signoff/$(DESIGN)/report.json 17.66 \
+  --held "corner workload" $(1)/signoff_corner/report.json 17.18
+.PHONY: power-held power-held-cases
+power-held:
+	$(call power_held,build)
+
+# Each case folder holds sign-off reports as the build holds them, and the text that the check must fail with
+power-held-cases:
+	@cases="$(wildcard $(ROOT)/tests/cases/power_hold/*/)"; test -n "$$cases" || { echo "FAIL power-held-cases: no case"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$$(basename $$case); expect=$$(cat $$case/expect); \
+	  output=$$($(call power_held,$${case%/})); status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$name: the power check passed, but must fail"; exit 1; fi; \
+	  echo "$$output" | grep -qF -- "$$expect" || { echo "$$output" | tail -3; echo "$$name: failed, but not with '$$expect'"; exit 1; }; \
+	  echo "$$name: fails as it must: $$(echo "$$output" | grep '^FAIL')"; \
+	done
 
 # Power of the clock networks by class and unit: the strip's and the corner's final layouts, each with sign-off's
 # idle run (make idle-power-corner) and its workload run (the grade's sign-off), then the script's bad cases. Other
