@@ -202,6 +202,10 @@ def measure(label, network, folder, stated):
             add(sums, ("class", entry["clock"], kind, entry["unit"]), row)
             add(sums, ("class", kind), row)
             class_group = "clock" if kind in TREE_CLASSES else "sequential" if kind in REGISTER_CLASSES else "macro"
+            # A spare gate's enables are both low in functional mode, so the timer sees no clock at its output and
+            # sign-off counts it as combinational
+            if kind == "gate" and name.startswith("spare_"):
+                class_group = "combinational"
         elif macro:
             class_group = "macro"
         elif PHYSICAL.match(row["cell"]):
