@@ -1264,9 +1264,8 @@ clock round still finds the mean late beyond the tolerance after that, its
 gates and buffers are sized from the top down toward the aims instead of the
 clock's own mean, by sizes alone and within the same slew limit. Every
 branch then aims at one figure, so the tree stays balanced. The tree builder
-can give a tree one more level for a small change of the netlist (run r36:
-path depth 6 to 8 against 5 to 7, about 12 ps later), and this step takes
-such a level's delay back.
+can give a tree one more level for a small change of the netlist, and this
+step takes such a level's delay back.
 
 The tolerance on each mean follows from the ports. A move of a clock's mean
 insertion reaches the chip as the same move of every port on that clock: an

@@ -97,33 +97,20 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Resets, sidelobes and the track's antenna
 
-Three faults of release 1.6's RTL are mended in one change, laid out in
-both outlines (run r36):
+A reset of one clock domain runs in steps (specification, "Resets"). The
+domain raises `busy`, which closes its own ports and stops its sides of the
+crossings. Each neighbour then holds its side of the crossing in reset, and
+only then does the domain's internal reset start. `make reset-isolation`
+sweeps each reset over the port's traffic and offers an access in the first
+cycle after the reset ends.
 
-* A reset of one domain reset the neighbour's side of a crossing while the
-  domain's own port and crossing side still ran: a fab reset could take a
-  load's last word and lose it, an smp reset let the RE FIFO push after core
-  had reset its read pointer, and a core reset let the read side read
-  entries never written. Now a domain's ports close and its crossing sides
-  stop as it raises `busy`, before any neighbour resets its side
-  (specification, "Resets"). `make reset-isolation` sweeps each reset over
-  the port's traffic.
-* The first-path detector took the first sidelobe of a path between taps,
-  which lies above the threshold at H = 128 with the opposite sign, so the
-  phase came out half a cycle off. A tap is now taken only when neither of
-  the next two exceeds four times its power (specification, "First-path
-  detector").
-* The filter's measured phase came from whichever antenna was stronger in
-  each occasion, so a change of antenna fed the antennas' phase difference
-  to the filter as motion. Each peer's filter now follows the antenna chosen
-  at its first update, kept in state bit 225 (specification, "Update").
-  `make track-bench` runs both cases from the channel.
-
-The reference model, the first-path bench and the unit benches follow the
-corrected rules; the top-level bench is unchanged and locked. The larger
-netlist gave the strip's clk_core tree one more level, 12 ps late, which
-the routed clock round now takes back by sizing a late tree's gates and
-buffers toward the insertion aims (run r36).
+The first-path detector takes the earliest tap above the threshold whose
+power is at least a quarter of that of each of the next two taps
+(specification, "First-path detector"), so the first sidelobe of a path that
+lies between taps is passed over. Each peer's filter follows the antenna
+chosen at the update that initializes it, which state bit 225 keeps
+(specification, "Update"). `make track-bench` runs both cases from the
+channel.
 
 ## Release 1.6, in progress
 
