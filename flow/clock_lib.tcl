@@ -956,6 +956,47 @@ proc check_insertion { port errors tolerance stop } {
 # gate still early at its smallest size gets a delay buffer ahead of it. A delay buffer alone would move a branch
 # by 27 to 35 ps at SS, more than the errors, so sizes set the picoseconds.
 
+# Power of the clock trees' buffers at the session's scene (W) with every clock toggling through its gates: those
+# from each clock port down to the clock gates and registers, which run while the gates are closed, and those behind
+# a gate; and the count of the first
+proc tree_buffer_power { } {
+  set block [ord::get_db_block]
+  set scene [sta::cmd_scene]
+  set free 0.0
+  set gated 0.0
+  set count 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if { $port eq "NULL" || [$port getNet] eq "NULL" } { continue }
+      set nets [list [list [$port getNet] free]]
+      while { [llength $nets] } {
+        set nets [lassign $nets item]
+        lassign $item net domain
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if { ![$iterm isInputSignal] } { continue }
+          if { [is_clock_gate $inst] } {
+            set gated_net [[$inst findITerm GCLK] getNet]
+            if { $gated_net ne "NULL" } { lappend nets [list $gated_net gated] }
+            continue
+          }
+          if { ![is_buffer_or_inverter $inst] } { continue }
+          set watts [lindex [sta::instance_power [sta::db_to_sta_inst $inst] $scene] 3]
+          if { $domain eq "free" } {
+            set free [expr { $free + $watts }]
+            incr count
+          } else {
+            set gated [expr { $gated + $watts }]
+          }
+          lappend nets [list [[output_iterm $inst] getNet] $domain]
+        }
+      }
+    }
+  }
+  return [list $free $gated $count]
+}
+
 proc is_clock_gate { inst } {
   return [regexp {^ICG} [[$inst getMaster] getName]]
 }

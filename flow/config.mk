@@ -70,8 +70,14 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MOONBOW_ROOT)/flow/report_clocks.tc
 # "Skew budget"). Sign-off holds clock pins to 60 ps of slew at the typical corner.
 export PRE_CTS_TCL  = $(MOONBOW_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(MOONBOW_ROOT)/flow/cts_finish.tcl
-export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+# Leaf cluster settings of the tree builds that cts.tcl compares before the flow's own build takes one of them
+export MOONBOW_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -max_skew 50 -max_slew 70
+export MOONBOW_CTS_CLUSTERS = {} {-sink_clustering_max_diameter 60} {-sink_clustering_max_diameter 40} \
+  {-sink_clustering_max_diameter 25} \
+  $(foreach size,48 32 24 16,{-sink_clustering_size $(size)} $(foreach span,60 40 25,\
+  {-sink_clustering_size $(size) -sink_clustering_max_diameter $(span)}))
+export CTS_ARGS     = $(MOONBOW_CTS_ARGS)
 export MOONBOW_SRAM_CLOCK_LEAD = 35
 export MOONBOW_SRAM_CLOCK_TOLERANCE = 10
 # A pin that stays late on its fastest branch stands while it leads its launching registers by this much: the share

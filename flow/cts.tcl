@@ -80,3 +80,50 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock nets, $gated of them by their clock gates"
+
+# Tree builds
+# The tree builder's free part, the stages above the clock gates that run while the block is idle, is no smooth
+# function of its input: over leaf clusters of 16 to 64 sinks and spans of 25 to 60 um one placement gave 45 to 129
+# free buffers on clk_core with no trend, and one register moved by 0.2 um turned 441 buffers into 382. So each leaf
+# cluster setting of the outline's list is built first in a session of its own on this placement (tree_trial.tcl),
+# and the flow's own build takes the setting whose free stages draw the least power among those whose mean arrivals
+# at the balanced clocks' registers are no later than the aims, since the later steps only add delay. Without such a
+# setting it takes the least late one.
+if { ![info exists ::env(MOONBOW_TREE_TRIAL)] } {
+  set trial_dir $::env(LOG_DIR)/tree_builds
+  file delete -force $trial_dir
+  file mkdir $trial_dir
+  set settings $::env(MOONBOW_CTS_CLUSTERS)
+  set builds {}
+  for { set first 0 } { $first < [llength $settings] } { incr first 4 } {
+    set runs {}
+    for { set index $first } { $index < min($first + 4, [llength $settings]) } { incr index } {
+      set ::env(MOONBOW_TREE_TRIAL) [lindex $settings $index]
+      set ::env(MOONBOW_TREE_TRIAL_OUT) $trial_dir/$index.txt
+      lappend runs [list $index [open "|$::env(OPENROAD_CMD) $::env(MOONBOW_ROOT)/flow/tree_trial.tcl >& $trial_dir/$index.log" w]]
+    }
+    unset ::env(MOONBOW_TREE_TRIAL) ::env(MOONBOW_TREE_TRIAL_OUT)
+    foreach run $runs {
+      lassign $run index channel
+      if { [catch { close $channel }] || ![file exists $trial_dir/$index.txt] } {
+        utl::error FLW 982 "tree build {[lindex $settings $index]} failed, see $trial_dir/$index.log"
+      }
+      set file [open $trial_dir/$index.txt]
+      lassign [split [string trimright [read $file] \n] \t] watts gated buffers late
+      close $file
+      lappend builds [list [lindex $settings $index] $watts $buffers $late $gated]
+      utl::info FLW 980 [format "tree build {%s}: %d free stages, %.1f uW, %.1f uW behind the gates, latest mean %+.1f ps from its aim" \
+        [lindex $settings $index] $buffers [expr { 1e6 * $watts }] [expr { 1e6 * $gated }] $late]
+    }
+  }
+  set on_time [lmap build $builds { if { [lindex $build 3] > 0.0 } { continue }; set build }]
+  if { [llength $on_time] } {
+    set chosen [lindex [lsort -index 1 -real $on_time] 0]
+  } else {
+    set chosen [lindex [lsort -index 3 -real $builds] 0]
+  }
+  lassign $chosen setting watts buffers late
+  set ::env(CTS_ARGS) [concat $::env(MOONBOW_CTS_ARGS) $setting]
+  utl::info FLW 981 [format "tree build {%s} taken: %d free stages, %.1f uW, latest mean %+.1f ps from its aim" \
+    $setting $buffers [expr { 1e6 * $watts }] $late]
+}
