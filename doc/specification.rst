@@ -1154,6 +1154,22 @@ the gate, and the driver stands beside the gate and drives the gate's clock
 pin instead. The SRAM tree adds a single input to the port's net, so it
 leaves the register tree's balance as it is.
 
+The tree builder's free part, the stages above the clock gates that run
+while the block is idle, does not follow its input smoothly. On one
+placement of the strip, leaf clusters of 16 to 64 sinks and spans of 25 to
+60 um gave 45 to 129 free buffers on clk_core with no trend, and one register
+moved by 0.2 um turned 441 buffers into 382. A small change of the netlist
+can thus add a fifth to the idle logic power. The tree step therefore builds
+the trees first in sessions of their own, once with the builder's own leaf
+clusters and once for each setting of at most 48, 32, 24 or 16 sinks and a
+span of 60, 40 or 25 um or none (``MOONBOW_CTS_CLUSTERS``). Each build is
+judged on the placement estimate at SS by the power of its free buffers and
+by the mean arrival at the registers of clk_core and clk_fab. The flow's own
+build then takes the setting whose free buffers draw the least power among
+those whose means are no later than the aims at SS and FF, since the later
+steps add 3 to 11 ps and can only add delay (below). Where no setting is on
+time, the least late one is taken.
+
 In the corner outline the two macro rows lie about 90 um apart, and a group
 formed along x alone took SRAMs of both rows, with its buffer in the middle
 of the die (run r28). There the SRAM drivers are first split into the south
