@@ -537,6 +537,17 @@ island's tie net``). Every bad case of the placed checks must now fail on a
 verdict line: ``floorplan_threshold_mix`` used to stop on a dont_touch spare
 before any verdict, and now leaves the dont_touch cells as they are.
 
+The logic power of both outlines, the total less all SRAM power, is held to
+the figures that release 1.6 states until its targets are met (run r35: idle
+1.768 mW in the strip and 1.664 mW in the corner, workload 17.66 and
+17.18 mW). ``make idle-power-corner`` ends with ``make power-held``, which
+reads sign-off's idle runs of both outlines and their workload runs at the
+grade, and compares each figure to the digits in which it is stated. It
+fails on run r36's reports and passes on r35's layouts rebuilt at their
+commit. ``make power-held-cases`` runs its three bad cases in
+``tests/cases/power_hold``: r36's figures, a report whose power check did not
+pass, and a missing report.
+
 The flow's own stops were each seen to stop once on a bad input (run r15):
 the floorplan's utilization window with a window of 53% to 54% (FLW-0903 at
 51.9%), the routed stage's insertion check with clk_core's aims lowered by

@@ -299,7 +299,8 @@ mutant 93 changes nothing (`make first-path-proof`), the flow through
 placement with its own checks and the equivalence proof of the placed
 netlist against the RTL, the bad inputs that each own check must reject, the
 unit benches, the reset isolation bench (`make reset-isolation`), the
-sidelobe and antenna-track bench (`make track-bench`), the early sign-off of the placed design, the bench at 1.0 ns
+sidelobe and antenna-track bench (`make track-bench`), the power check's bad
+cases (`make power-held-cases`), the early sign-off of the placed design, the bench at 1.0 ns
 under the second configuration, and the corner outline's footprint, its flow
 through placement with its checks and the pin-side check's bad case in its
 rules. It closes with a pass/fail count.
@@ -315,7 +316,9 @@ footprint; `make handoff-cases` shows each read-back failing on a damaged
 copy), `make idle-power` (release 1.3's layout against this tree's),
 `make release-1.3` (release 1.3's layout at its commit), `make
 mutant-pin-probe` (the SRAM gate mutants' macro pins over all twelve runs),
-`make writeback-latency`, `make net-lengths`, `make idle-power-corner`,
+`make writeback-latency`, `make net-lengths`, `make idle-power-corner`
+(idle power of both outlines, then `make power-held`, which holds both
+outlines' idle and workload logic power to release 1.6's stated figures),
 `make clock-power` (the power of the clock networks by class and unit, from
 sign-off's idle and workload runs), `make power-estimate` (idle logic power
 of a tree or global-route database), `make upper-gate-check` and
