@@ -232,6 +232,15 @@ foreach port $balanced_clocks {
   utl::info FLW 976 [format "%s: %d gates and buffers sized again on the extracted wires, against means of %.1f / %.1f ps at SS / FF" \
     $port $sized {*}$aims]
   incr trimmed $sized
+
+  # A gate that drives its registers directly moves them in steps of 4 to 9 ps between the sizes that the trim
+  # allows, and its smallest such size can still leave them early: in run r37 the strip's lane 7 parameter gate
+  # stayed 6.3 ps early, and the clk_core register spread came to 21.1 ps at sign-off. Such a gate, still early
+  # beyond the tolerance, takes a buffer between its output and its registers, which stops with the gate while
+  # its unit is idle. The buffer's new net has no extracted wires, so the round's report after routing is the
+  # judge.
+  incr trimmed [buffer_early_gates $port $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
+    $aims {}]
 }
 if { $trimmed } {
   set extracted [clock_figures]

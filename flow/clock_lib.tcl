@@ -1160,6 +1160,38 @@ proc add_gate_delay { gate parasitics } {
   {*}$parasitics
 }
 
+# Gates that drive their registers directly and whose registers' mean at SS still stands earlier than the target by
+# more than the tolerance: each takes a buffer between its output and its registers, and the buffer and then the
+# gate take their best sizes. Returns the count.
+proc buffer_early_gates { port tolerance slew_limit targets parasitics } {
+  set added 0
+  foreach unit [clock_units $port] {
+    lassign $unit kind inst depth pins
+    if { $kind ne "gate" || [string match spare_* [$inst getName]] } { continue }
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set iterm
+    }]
+    if { [llength $loads] != [llength $pins] } { continue }
+    lassign [unit_errors $pins $targets] slow_error fast_error
+    if { $slow_error >= -$tolerance } { continue }
+    lassign [$inst getLocation] x y
+    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_gated_buffer -net_name ${name}_gated
+    {*}$parasitics
+    set buffer [[driver_iterm [[lindex $loads 0] getNet]] getInst]
+    if { ![is_buffer_or_inverter $buffer] } { utl::error FLW 984 "[$inst getName]: no buffer below it after the insertion" }
+    lassign [size_clock_unit $buffer $pins $targets $slew_limit $parasitics] errors size
+    lassign [size_clock_unit $inst $pins $targets $slew_limit $parasitics] errors gate_size
+    utl::info FLW 983 [format "%s: %d registers %+.1f / %+.1f ps from the aims at SS / FF, now %+.1f / %+.1f ps with a %s below a %s" \
+      [$inst getName] [llength $pins] $slow_error $fast_error [lindex $errors 0] [lindex $errors 1] $size $gate_size]
+    incr added
+  }
+  return $added
+}
+
 proc remove_gate_delay { gate parasitics } {
   set buffer [gate_delay_buffer $gate]
   if { $buffer eq "NULL" } { return }
