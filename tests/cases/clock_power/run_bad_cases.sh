@@ -7,6 +7,9 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 run=$1 network=$2 odb=$3 work=$4
+# The copies below link to the run from folders of their own, so the paths must not be relative
+run=$(cd "$run" && pwd) || { echo "FAIL clock power bad cases: no run folder $1"; exit 1; }
+network=$(realpath "$network") odb=$(realpath "$odb")
 passed=0 failed=0
 rm -rf "$work" && mkdir -p "$work"
 
