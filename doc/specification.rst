@@ -1255,7 +1255,12 @@ late at SS, and the strip's clk_core register spread was 20.9 ps against its
 them, every gate and tree buffer still beyond 3 ps takes its best size once
 more, judged on the extracted wires, which a change of size leaves in place.
 No delay buffer is added in this trim, since its new net would have no
-extracted wires. The trim moves the registers that launch into the SRAMs, so
+extracted wires. A gate that drives its registers directly moves them by 4
+to 9 ps from one allowed size to the next, and its smallest allowed size can
+leave them early by more than the register spread can take. Such a gate, still early
+beyond the tolerance after the trim, takes a buffer between its output and
+its registers, and the buffer and then the gate take their best sizes. The
+buffer stops with the gate, so it costs no idle power. The trim moves the registers that launch into the SRAMs, so
 the SRAM clock pins are then set again on offsets taken afresh, and only the
 nets of the cells that change or move are routed again.
 
