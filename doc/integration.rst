@@ -48,9 +48,9 @@ Release 1.6 for the chip: in progress
 
 Release 1.6 is not yet released. It keeps every port, pin, pin order, clock
 and latency of releases 1.4 and 1.5, and both outlines are laid out again
-from scratch. The figures below are those of run r36, whose layouts are
+from scratch. The figures below are those of run r37, whose layouts are
 signed off at both clock sets, and both outlines' hand-off views were written
-and read back in r36 (8 of 8 checks each).
+and read back in r37 (8 of 8 checks each).
 
 * Peer state: bit 225 of the state record is now ``antenna``, the antenna
   whose phase the peer's filter follows. Software that loads a state with
@@ -64,17 +64,17 @@ and read back in r36 (8 of 8 checks each).
   starts its reset, a few cycles earlier than before; a context request
   taken before then is carried out (interface, "Context port").
 * Insertion delay, late arrival at the registers with the derate (own
-  clock-tree check): strip clk_core 254.3 / 160.2 ps at SS / FF (-0.6 / +5.2
-  from release 1.1's figures), clk_fab 271.6 / 169.2 ps (-0.3 / -0.8);
-  corner clk_core 253.6 / 158.0 ps (+6.1 / +4.4 from release 1.5's), clk_fab
-  189.4 / 118.2 ps (-5.3 / -2.1). The chip's trees balanced to releases 1.4
+  clock-tree check): strip clk_core 251.0 / 157.0 ps at SS / FF (-3.9 / +2.0
+  from release 1.1's figures), clk_fab 273.6 / 168.0 ps (+1.7 / -2.0);
+  corner clk_core 251.3 / 156.6 ps (+3.8 / +3.0 from release 1.5's), clk_fab
+  196.9 / 123.3 ps (+2.2 / +3.0). The chip's trees balanced to releases 1.4
   and 1.5 therefore stay as they are.
 * Static IR at 0.832 ns: 1.13% on VDD and 1.39% on VSS in the strip, 1.13%
   and 1.40% in the corner.
 * Power at TT and 0.832 ns on the workload (estimates on typical-only SRAM
-  views): 69.42 mW in the strip and 69.25 mW in the corner (releases 1.4 and
+  views): 69.24 mW in the strip and 69.12 mW in the corner (releases 1.4 and
   1.5: 69.0 and 68.96 mW). Idle, the logic without the SRAMs draws
-  2.059 mW (strip) and 1.922 mW (corner) against releases 1.4 and 1.5's
+  1.760 mW (strip) and 1.723 mW (corner) against releases 1.4 and 1.5's
   2.548 and 2.471 mW (``make idle-power-corner``).
 * Clock gating: the correlator and its lanes hang on an upper clock gate, so
   their clock branch stops while the correlator has no work (specification,
@@ -313,10 +313,9 @@ and clock, for ``-max`` and ``-min`` delays alike), so the hand-off names the
 register whose early and late arrivals lie nearest those of each corner's own
 pick. Port slacks can differ from sign-off's by that gap, which the SDC's
 header states for each clock and the read-back holds to the tolerance above.
-In run r36 the gap was at most 1.3 ps for every clock but two: scan_clk in
-the strip's shift SDC (2.04 ps at SS) and clk_ring in the corner outline's
-functional SDCs (2.29 ps at FF), so ports on those clocks read up to that
-much apart from sign-off. A chip that needs them closer must time those
+In run r37 the gap was at most 1.7 ps for every clock but one: scan_clk in
+the strip's shift SDC (2.58 ps), so ports on that clock read up to that much
+apart from sign-off. A chip that needs them closer must time those
 ports with each timing corner's own reference register from the summary.
 
 Figures that rest on SRAM paths are estimates, because the SRAM views are
@@ -569,16 +568,16 @@ inactive and ``scan_en`` opens every clock gate.
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 540 or 541
 scan flops each (0.2% apart), 8,644 scan flops in all, in both outlines (run
-r36). Every scan flop (``SDFHx1``) inverts the shifted bit, since ASAP7's
+r37). Every scan flop (``SDFHx1``) inverts the shifted bit, since ASAP7's
 scan flop has only an inverted output, so a chain of n flops inverts its data
 when n is odd (the chain file marks each). A lockup latch (``DLLx1``) sits
 where a chain passes from one clock tree to another and keeps its input's
-polarity: 27 in the strip and 18 in the corner (run r36). The reset
+polarity: 27 in the strip and 18 in the corner (run r37). The reset
 synchronizers' flops are not in the chains. The chain order comes with the
-netlist. Shift-mode hold at FF is met on every chain, with +5.6 ps on the
-worst in the strip and +5.9 ps in the corner (run r36). The 112
+netlist. Shift-mode hold at FF is met on every chain, with +5.1 ps on the
+worst in the strip and +5.3 ps in the corner (run r37). The 112
 spare flops (``spare_*``), 102 on clk_core, 4 on clk_fab, 5 on clk_ring and 1
-on clk_smp in 56 islands of both outlines (run r36), are on no chain.
+on clk_smp in 56 islands of both outlines (run r37), are on no chain.
 An ECO that uses one splices it into a chain and writes the chain file
 again.
 

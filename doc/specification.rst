@@ -1054,7 +1054,7 @@ its cause, the drop fell to 1.13% on VDD and 1.39% on VSS (run r23).
 .. figure:: layout.png
    :width: 100%
 
-   The final layout of the strip in run r35: SRAM macros labeled by
+   The final layout of the strip in run r37: SRAM macros labeled by
    function, standard cells colored by unit (logic cells take the unit of
    their nearest named registers), the correlator's upper clock gate ringed,
    routing left out. Drawn by ``scripts/draw_layout.py`` (``make pictures``)
@@ -1200,7 +1200,7 @@ to 152 um long, so each long trunk gets one repeater.
    :width: 100%
 
    The clk_core (blue) and clk_fab (red) trees of the corner's layout in
-   run r35, drawn like the strip's figure below, with the correlator's
+   run r37, drawn like the strip's figure below, with the correlator's
    upper gate ringed near the lanes' middle. The two clk_core
    trunks to the south row run straight down from the root by the clock
    pins, one turning west to the FIFO and bank 0 and one east to bank 1 and
@@ -1456,7 +1456,7 @@ every chain.
 .. figure:: clock_trees.png
    :width: 100%
 
-   The clk_core (blue) and clk_fab (red) trees of the strip in run r35 over
+   The clk_core (blue) and clk_fab (red) trees of the strip in run r37 over
    the floorplan, the correlator's upper gate ringed, as lines from each driver to its loads, darker nearer the
    port. Drawn by ``scripts/draw_layout.py`` (``make pictures``) from the
    final DEF. clk_core's register tree fans out from its root near the

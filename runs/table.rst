@@ -383,3 +383,17 @@ a record beside this file.
      - 0 (sign-off, both)
      - strip 8,256, corner 8,210
      - strip 56,319, corner 55,799 (placed, sign-off)
+   * - `r37 <r37-tree-builds.rst>`_
+     - the power rise of r36 traced to the tree builder's free part; tree
+       step builds 20 leaf cluster settings and takes the leanest on time;
+       release run at 484610b: SIGNOFF PASS in all four configurations, own
+       checks 7 of 7 and EQUIVALENT in both outlines (a first attempt failed
+       the strip's register spread, 21.1 ps, mended in the routed round);
+       idle logic 1.760 / 1.723 mW, workload 17.67 / 17.55 mW
+     - strip +39.0, corner +30.3 (sign-off)
+     - 0 (sign-off)
+     - strip +3.0, corner +3.4 (sign-off)
+     - not recorded
+     - 0 (sign-off, both)
+     - strip 8,257, corner 8,247
+     - strip 56,571, corner 56,482 (placed, sign-off)
