@@ -120,6 +120,9 @@ module peer_context (
   // Request slot (clk_fab)
   // The slot closes while fab is busy, before core resets its side. A word
   // taken up to then reaches core at least two cycles before that reset.
+  // It also closes while core is busy, and fab resets its side only after
+  // core's reset has begun, so a word taken then is carried out or dropped
+  // by core alone.
   assign fab_ctx_req_ready = fab_core_rst_n & !fab_closing & (request_toggle_q == response_toggle_q);
   assign request_take = fab_ctx_req_valid & fab_ctx_req_ready;
 

@@ -3,8 +3,10 @@
 // raises busy, which closes its own ports and stops its sides of the
 // crossings, each neighbour holds its side of the crossing in reset and
 // reports closed, and only then does the domain's internal reset start.
-// After release, busy falls with the internal reset and the neighbours reopen
-// once they see it low.
+// Toward a core reset, fab closes its ports and reports closed, but holds
+// its side of the fabric crossing in reset only from the start of core's
+// internal reset. After release, busy falls with the internal reset and the
+// neighbours reopen once they see it low.
 module reset_ctrl (
   input  logic clk_core,
   input  logic clk_fab,
@@ -101,6 +103,7 @@ module reset_ctrl (
   // Neighbour sides of the crossings with core
   logic core_busy_smp;
   logic core_busy_fab;
+  logic core_active_fab;
   logic core_busy_ring;
 
   sync_bits u_core_busy_smp_sync (
@@ -109,10 +112,12 @@ module reset_ctrl (
     .q   (core_busy_smp)
   );
 
-  sync_bits u_core_busy_fab_sync (
+  // Active and busy fall on one fab edge, so fab's side leaves reset as its
+  // port reopens.
+  sync_bits #(.WIDTH(2)) u_core_busy_fab_sync (
     .clk (clk_fab),
-    .d   (core_busy),
-    .q   (core_busy_fab)
+    .d   ({core_active, core_busy}),
+    .q   ({core_active_fab, core_busy_fab})
   );
 
   sync_bits u_core_busy_ring_sync (
@@ -142,16 +147,19 @@ module reset_ctrl (
   // A domain's sides of its crossings stop while it is busy, before any
   // neighbour resets its own side. The ring's handshakes need no stop: a
   // one-sided reset only lowers a request or an acknowledge, and neither side
-  // acts on a falling level.
+  // acts on a falling level. Core's side toward fab runs on while core is
+  // busy, since it carries out a context request already taken. Fab closes
+  // its port when it sees core busy, and resets its side only once core's
+  // internal reset has begun.
   assign core_closing = !scan_mode & core_busy;
-  assign fab_closing = !scan_mode & fab_busy;
+  assign fab_closing = !scan_mode & (fab_busy | core_busy_fab);
   assign smp_closing = !scan_mode & smp_busy;
 
   assign core_smp_rst_n = scan_mode | !(core_active | smp_busy_core);
   assign core_fab_rst_n = scan_mode | !(core_active | fab_busy_core);
   assign core_ring_rst_n = scan_mode | !(core_active | ring_busy_core);
   assign smp_core_rst_n = scan_mode | !(smp_active | core_busy_smp);
-  assign fab_core_rst_n = scan_mode | !(fab_active | core_busy_fab);
+  assign fab_core_rst_n = scan_mode | !(fab_active | core_active_fab);
   assign ring_core_rst_n = scan_mode | !(ring_active | core_busy_ring);
 
 endmodule

@@ -8,6 +8,7 @@ module peer_context_tb;
   logic         rst_n = 1'b0;
   logic         core_fab_rst_n = 1'b0;
   logic         fab_core_rst_n = 1'b0;
+  logic         fab_closing = 1'b0;
 
   logic         ctx_rd_valid = 1'b0;
   logic         ctx_rd_ready;
@@ -61,7 +62,7 @@ module peer_context_tb;
     .rst_n             (rst_n),
     .core_fab_rst_n    (core_fab_rst_n),
     .fab_core_rst_n    (fab_core_rst_n),
-    .fab_closing       (1'b0),
+    .fab_closing       (fab_closing),
     .scan_en           (1'b0),
     .ctx_rd_valid      (ctx_rd_valid),
     .ctx_rd_ready      (ctx_rd_ready),
@@ -124,6 +125,10 @@ module peer_context_tb;
     end
     if (!fab_core_rst_n && (fab_ctx_req_ready || fab_ctx_rsp_valid)) begin
       $display("ERROR: fabric port open during reset");
+      errors <= errors + 1;
+    end
+    if (fab_closing && fab_ctx_req_ready) begin
+      $display("ERROR: fabric port takes requests while closing");
       errors <= errors + 1;
     end
   end
@@ -227,18 +232,25 @@ module peer_context_tb;
     core_fab_rst_n = 1'b1;
   endtask
 
-  task automatic reset_core();
+  // Core reset: fab closes its port when it sees core busy, core's side runs
+  // on until core's internal reset, and fab resets its side after that. Fab
+  // reopens its port as its side leaves reset.
+  task automatic reset_core(input int closed_cycles = 5);
     @(negedge clk_fab);
-    fab_core_rst_n = 1'b0;
-    repeat (3) @(negedge clk_core);
+    fab_closing = 1'b1;
+    repeat (closed_cycles) @(negedge clk_core);
     rst_n = 1'b0;
     core_fab_rst_n = 1'b0;
+    @(negedge clk_fab);
+    @(negedge clk_fab);
+    fab_core_rst_n = 1'b0;
     repeat (16) @(negedge clk_core);
     rst_n = 1'b1;
     core_fab_rst_n = 1'b1;
     @(negedge clk_fab);
     @(negedge clk_fab);
     fab_core_rst_n = 1'b1;
+    fab_closing = 1'b0;
   endtask
 
   task automatic check(input bit condition, input string message);
@@ -414,6 +426,85 @@ module peer_context_tb;
     expected_errors += 1;
     fab_store(7'd50);
     wait_responses();
+
+    // Core reset with a store's word 0 waiting for a write-back, which lands
+    // before or after core's reset starts: the word is carried out or dropped
+    // by core alone, its response may be lost, and the port works after it
+    for (int delay = 4; delay <= 16; delay++) begin
+      int responses_before;
+      logic [127:0] updated;
+      responses_before = responses;
+      updated = random_word();
+      fork
+        begin
+          kalman_busy = 1'b1;
+          @(negedge clk_core);
+          ctx_rd_valid = 1'b1;
+          ctx_rd_peer = 7'd60;
+          @(negedge clk_core);
+          ctx_rd_valid = 1'b0;
+          repeat (delay) @(negedge clk_core);
+          #0.1;
+          if (rst_n) begin
+            ctx_wr_valid = 1'b1;
+            ctx_wr_state = {updated, updated};
+            @(negedge clk_core);
+            ctx_wr_valid = 1'b0;
+            state_mem[60] = {updated, updated};
+            kalman_updates++;
+          end
+          kalman_busy = 1'b0;
+        end
+        begin
+          repeat (4) @(negedge clk_core);
+          fab_request(1'b0, 7'd60, 2'd0, random_word(), updated);
+          reset_core(6);
+        end
+      join
+      // A response not given before fab's side reset is lost
+      if (responses == responses_before && expected_response.size() != 0) begin
+        void'(expected_response.pop_back());
+      end
+      fab_store(7'd60);
+      wait_responses();
+    end
+
+    // Core reset with a word 2 of a load waiting while the Kalman unit holds
+    // the SRAMs: the load is written
+    for (int delay = 0; delay <= 6; delay++) begin
+      int responses_before;
+      state = {random_word(), random_word()};
+      param = {$urandom(), $urandom()};
+      fab_request(1'b1, 7'd61, 2'd0, state[127:0], 128'd1);
+      fab_request(1'b1, 7'd61, 2'd1, state[255:128], 128'd1);
+      wait_responses();
+      responses_before = responses;
+      fork
+        begin
+          @(negedge clk_core);
+          ctx_rd_valid = 1'b1;
+          ctx_rd_peer = 7'd62;
+          @(negedge clk_core);
+          ctx_rd_valid = 1'b0;
+          repeat (delay) @(negedge clk_core);
+          ctx_wr_valid = 1'b1;
+          ctx_wr_state = state_mem[62];
+          @(negedge clk_core);
+          ctx_wr_valid = 1'b0;
+        end
+        begin
+          fab_request(1'b1, 7'd61, 2'd2, {64'd0, param}, 128'd3);
+          reset_core(6);
+        end
+      join
+      if (responses == responses_before && expected_response.size() != 0) begin
+        void'(expected_response.pop_back());
+      end
+      state_mem[61] = state;
+      param_mem[61] = param;
+      fab_store(7'd61);
+      wait_responses();
+    end
 
     // Concurrent traffic
     random_traffic(300);

@@ -68,9 +68,10 @@ module reset_ctrl_tb;
     errors++;
   endtask
 
-  // Neighbours close before a domain's reset starts
+  // Neighbours close before a domain's reset starts. Fab closes its port
+  // toward core, and its side of the crossing runs on until core's reset.
   always @(negedge core_rst_n) begin
-    if (checking && (smp_core_rst_n || fab_core_rst_n || ring_core_rst_n)) begin
+    if (checking && (smp_core_rst_n || !fab_closing || ring_core_rst_n)) begin
       fail("core reset started before smp, fab and ring closed");
     end
   end
@@ -103,6 +104,12 @@ module reset_ctrl_tb;
   always @(posedge fab_core_rst_n) begin
     if (checking && !core_rst_n) begin
       fail("fab reopened while core is in reset");
+    end
+  end
+
+  always @(negedge fab_closing) begin
+    if (checking && !core_rst_n) begin
+      fail("fab port reopened while core is in reset");
     end
   end
 
@@ -162,9 +169,19 @@ module reset_ctrl_tb;
     end
   end
 
+  // Core's side toward fab carries out a request taken before fab closed,
+  // so it stops only with its own reset.
   always @(negedge fab_core_rst_n) begin
-    if (checking && fab_rst_n && !core_closing) begin
+    if (checking && fab_rst_n && (!core_closing || core_fab_rst_n)) begin
       fail("fab reset its side toward core before core stopped");
+    end
+  end
+
+  // A port is closed while the logic behind it is in reset, and the fab
+  // side leaves reset no later than the port reopens
+  always @(posedge clk_fab) begin
+    if (checking && !scan_mode && !fab_closing && (!fab_core_rst_n || !core_rst_n)) begin
+      fail("fab port open while fab's side toward core or core is in reset");
     end
   end
 
