@@ -205,7 +205,7 @@ are independent channels. The block works on one request at a time, at
 about one request every two clk_fab cycles, and at most two responses wait;
 ``fab_ctx_req_ready`` is 0 while a request is being worked on or two
 responses are pending. It is also 0 from the cycle in which fab starts its
-own reset, and from the cycle in which fab closes its side for a core reset.
+own reset, and from the cycle in which fab closes its port for a core reset.
 A request taken before then is carried out, a load's word 2 written or an
 ignored request counted, though its response can be lost with the reset.
 

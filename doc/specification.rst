@@ -903,8 +903,9 @@ that the fabric side reads changes only on a core edge that is not a fabric
 edge, or is read with a qualifier that says so. Both sides of the context slot
 and the result queue's fab side read the other side's toggle only with its
 open flag, which is cleared on the same edge as the toggle. The result
-queue's core side compares the toggles without one, since a reset of the fab
-side can only make the holding register look full.
+queue's core side compares the toggles without one, since the fab side enters
+its reset only while the core side is in reset, and both sides leave it with
+their toggles at 0.
 
 Resets
 ------
@@ -923,7 +924,12 @@ Resetting a domain X while its neighbours run goes in three steps:
    the other side's pointer (core: the RE FIFO's read side reads nothing).
 2. Each neighbour Y synchronizes ``busy``, closes its ports and handshakes
    toward X and holds its own side of every crossing with X in reset. Y then
-   reports "closed", which X synchronizes.
+   reports "closed", which X synchronizes. Toward a core reset, fab holds its
+   side of the fabric crossings (context and result queue) out of reset
+   until it sees, through a synchronizer beside the one for ``busy``, that
+   core's internal reset has begun, since core's side carries out a context
+   request taken before fab closed its port. Both signals fall on the same
+   fab edge, so fab's side leaves its reset as the port reopens.
 3. When every neighbour has closed, X's internal reset starts. It lasts
    while the pin stays low. After release, X's internal reset ends two
    X cycles after the synchronizer sees the pin high; ``busy`` falls with it,
@@ -948,10 +954,10 @@ for it alone.
 
 Functional flops use synchronous resets, since ASAP7 has no scan flop with an
 asynchronous reset. Every clock gate's enable includes its domain's internal
-reset (and, for crossing logic, the neighbour's ``busy``), so a synchronous
-reset reaches registers behind a closed gate. In scan shift ``scan_mode``
-holds every internal reset and isolation inactive, and ``scan_en`` opens
-every clock gate.
+reset (and, for crossing logic, the reset of its side of the crossing), so
+a synchronous reset reaches registers behind a closed gate. In scan shift
+``scan_mode`` holds every internal reset and isolation inactive, and
+``scan_en`` opens every clock gate.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -966,11 +972,12 @@ every clock gate.
        side closes (``re_ready`` low) and empties the FIFO, the ring
        side aborts a descriptor transfer in flight (the descriptor stays
        queued) and resends the configuration after reopening, and the fabric
-       side drops any partial context access and its pending responses
-       (``fab_ctx_req_ready`` and ``fab_ctx_rsp_valid`` low). The ring side
+       side closes its context port (``fab_ctx_req_ready`` low) and, once
+       core's internal reset has begun, drops any partial context access and
+       its pending responses (``fab_ctx_rsp_valid`` low). The ring side
        clears the status shadow, which reads 0 until the snapshot after
-       reopening. Records already in the result queue still leave on
-       ``fab_res_``.
+       reopening. Records already in the result queue, and those that reach
+       it before core's internal reset begins, still leave on ``fab_res_``.
    * - fab
      - The result queue, both fabric ports and the core side of the fabric
        interface are cleared: queued records are lost, a partial context load
