@@ -895,7 +895,10 @@ stable under a synchronized qualifier. There are four kinds:
 * core to ring: the status snapshot, by the same handshake, started only
   after a status counter changes (see "Ring node"). A reset of one side of a
   handshake only lowers its request or acknowledge, and neither side acts on
-  a falling level, so the handshakes need no stop;
+  a falling level, so the handshakes need no stop. The snapshot's hold
+  register loads only at a snapshot's start and in core's own reset, so a
+  request that the ring side still sees through its synchronizer after
+  core's side has lowered it for a ring reset takes held data;
 * resets and the isolation handshakes of the reset controller (below).
 
 Paths between clk_core and clk_fab need no synchronizer. A core register
@@ -955,7 +958,9 @@ for it alone.
 Functional flops use synchronous resets, since ASAP7 has no scan flop with an
 asynchronous reset. Every clock gate's enable includes its domain's internal
 reset (and, for crossing logic, the reset of its side of the crossing), so
-a synchronous reset reaches registers behind a closed gate. In scan shift
+a synchronous reset reaches registers behind a closed gate. The status
+snapshot's hold register, which has no reset, is the one exception: its gate
+takes core's internal reset only. In scan shift
 ``scan_mode`` holds every internal reset and isolation inactive, and
 ``scan_en`` opens every clock gate.
 

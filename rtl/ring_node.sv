@@ -326,9 +326,11 @@ module ring_node #(
     end
   end
 
+  // The hold register loads in core's own reset but not in a ring reset,
+  // where the ring side may still take a request that core has lowered.
   clock_gate u_status_hold_gate (
     .clk         (clk_core),
-    .enable      (status_start | !core_ring_rst_n),
+    .enable      (status_start | !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (status_hold_clk)
   );
