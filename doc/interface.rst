@@ -185,8 +185,11 @@ An RE is taken when ``re_valid`` and ``re_ready`` are both 1. The order of
 REs in an occasion, the pairing with descriptors and the counters are in the
 specification. ``re_ready`` is 0 from the cycle in which smp starts its own
 reset (step 1 in the specification, "Resets"), from the cycle in which smp
-closes its side for a core reset, and while the FIFO is full. An RE taken between a reset pin falling and that
-cycle belongs to an occasion that the reset discards.
+closes its side for a core reset, and while the FIFO is full. An RE taken
+between ``rst_core_n`` falling and that cycle belongs to an occasion that the
+reset discards. At an smp reset, an occasion whose last RE is taken before
+that cycle is complete and gives its record, and later REs belong to the
+occasion that the reset discards.
 
 Result stream
 -------------

@@ -995,8 +995,9 @@ takes core's internal reset only. In scan shift
        the FIFO, and the FIFO's write side is cleared. An occasion being filled, or whose first RE waits
        for a bank or a descriptor, is discarded and counted in
        ``OCC_RESET``. A descriptor it had taken is dropped with it; one not
-       yet paired stays queued. REs taken before smp raised ``busy`` belong
-       to the discarded occasion.
+       yet paired stays queued. An occasion whose last RE was taken before
+       smp raised ``busy`` is complete and gives its record, and REs taken
+       after it belong to the discarded occasion.
    * - ring
      - Configuration registers return to their defaults, the descriptor
        queue and the status shadow are cleared, and ``ring_out_valid`` is 0
