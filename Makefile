@@ -127,8 +127,8 @@ track-bench:
 # of a crossing, is in reset, and a request taken is carried out. Each test is one run; a run passes on BENCH PASS
 # with exit 0 and no error or failed assertion.
 RESET_ISOLATION_DIR = $(BUILD)/reset_isolation
-RESET_ISOLATION_TESTS := fab_load fab_ignored smp_sweep core_sweep
-RESET_ISOLATION_FILES = $(MODELS) tb/re_fifo_read_check.sv tb/moonbow_reset_tb.sv
+RESET_ISOLATION_TESTS := fab_load fab_ignored smp_sweep core_sweep core_store_wait
+RESET_ISOLATION_FILES = $(MODELS) tb/moonbow_model_pkg.sv tb/re_fifo_read_check.sv tb/moonbow_reset_tb.sv
 .PHONY: reset-isolation
 reset-isolation:
 	@mkdir -p $(RESET_ISOLATION_DIR)

@@ -776,7 +776,8 @@ Resets, sidelobes and the track's antenna
 Two benches of their own, written from the specification and not from the
 RTL, cover the reset order of step 1 (see
 "Resets") and the detector's and Kalman unit's rules on sidelobes and the
-track's antenna. Both drive only the block's ports and run in CI (``make
+track's antenna. Both drive only the block's ports (``core_store_wait``
+also watches the Kalman port inside it) and run in CI (``make
 reset-isolation`` and ``make track-bench``). The track bench is also an
 extra bench of every sign-off configuration, so it counts for coverage and
 mutants. The reset bench is not: on the RTL as sign-off's mutants check
@@ -785,7 +786,7 @@ taken as the port reopens leaves the FIFO within the next two to nine
 clk_smp cycles, which passes in the simulator on the RTL as written. The
 cause was not traced.
 
-``tb/moonbow_reset_tb.sv`` (top ``moonbow_reset_tb``) has four runs:
+``tb/moonbow_reset_tb.sv`` (top ``moonbow_reset_tb``) has five runs:
 
 * ``fab_load`` loads state A into a peer, sends words 0 and 1 of state B,
   pulls ``rst_fab_n`` low for 150 ns and offers word 2 at every clk_fab
@@ -802,6 +803,19 @@ cause was not traced.
   bound into the RE FIFO, fails any RE taken while either side of the FIFO
   is in reset and any read of an entry not written since its last read.
 * ``core_sweep`` is the same sweep with ``rst_core_n``.
+* ``core_store_wait`` loads a peer, posts its descriptor with H = LANES and
+  sends a clean single-path occasion. Just after the Kalman unit's context
+  read of the peer, seen by a probe on the Kalman port, it offers a store's
+  word 0, which is taken and waits for the write-back, and pulls
+  ``rst_core_n`` low for 100 to 280 ns, 0.1 ns after a clk_core edge, from
+  12 cycles before the write-back to 6 after, one occasion and reset per
+  point. A first occasion with no reset measures the write-back's distance
+  from the read and checks that the waiting store returns the update. The
+  waiting store's response may be lost; one that is offered must follow the
+  write-back and be word 0 of the update, and no other response may appear.
+  ``fab_ctx_req_ready`` must be 0 while either side of the context crossing
+  is in reset, and a store offered as the pin rises must be taken and return
+  the update, which the SRAMs keep through the reset.
 
 ``tb/moonbow_track_tb.sv`` (top ``moonbow_track_tb``) checks every record
 against the reference model and against the channel itself:

@@ -1,16 +1,30 @@
 // Reset isolation bench of moonbow_slr: single-domain resets against open ports
-module moonbow_reset_tb;
+module moonbow_reset_tb #(
+  parameter int LANES = 8
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   import re_fifo_read_check_pkg::*;
+  import moonbow_model_pkg::SYMBOL_RES;
+  import moonbow_model_pkg::comb_offset;
+  import moonbow_model_pkg::make_index;
+  import moonbow_model_pkg::gold_bits;
+  import moonbow_model_pkg::symbol_c_init;
 
   // registers
   localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_DESC_PEER = 8'h08;
+  localparam logic [7:0] ADDR_DESC_SEED = 8'h09;
+  localparam logic [7:0] ADDR_DESC_RX_TIME = 8'h0A;
+  localparam logic [7:0] ADDR_DESC_TX_TIME = 8'h0B;
+  localparam logic [7:0] ADDR_DESC_TURNAROUND = 8'h0C;
+  localparam logic [7:0] ADDR_DESC_POST = 8'h0D;
   localparam logic [7:0] ADDR_RE_DROPPED = 8'h18;
   localparam logic [7:0] ADDR_CTX_ERRORS = 8'h19;
   localparam logic [7:0] RING_WINDOW = 8'h5C;
-  localparam logic [31:0] ID_VALUE = 32'h4D02_0008;
+  localparam logic [31:0] ID_VALUE = {16'h4D02, 16'(LANES)};
+  localparam logic [19:0] HYP_STEP_DEFAULT = 20'h00505;
 
   // clocks and bench timing
   localparam real SMP_PERIOD = 8.138;
@@ -21,6 +35,9 @@ module moonbow_reset_tb;
   localparam real REOPEN_NS = 400.0;
   localparam real STATUS_AGE_NS = 98.0;
   localparam real TIMEOUT_NS = 5000.0;
+  // a posted descriptor reaches clk_core; an occasion reaches the Kalman unit
+  localparam real CROSSING_NS = 1000.0;
+  localparam real OCCASION_NS = 30000.0;
 
   // pin low times
   localparam real FAB_RESET_NS = 150.0;
@@ -79,7 +96,9 @@ module moonbow_reset_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  moonbow_slr dut (
+  moonbow_slr #(
+    .LANES(LANES)
+  ) dut (
     .clk_core(clk_core),
     .clk_fab(clk_fab),
     .clk_smp(clk_smp),
@@ -255,6 +274,27 @@ module moonbow_reset_tb;
     end
   endtask
 
+  task automatic ring_write(logic [7:0] offset, logic [31:0] data);
+    @(posedge clk_ring);
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b1;
+    ring_in_ack = 1'b0;
+    ring_in_addr = {RING_WINDOW, offset};
+    ring_in_data = data;
+    @(posedge clk_ring);
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    #(RING_PERIOD - DRIVE_DELAY - SAMPLE_LEAD);
+    if (ring_out_valid !== 1'b1 || ring_out_ack !== 1'b1 || ring_out_write !== 1'b1 ||
+        ring_out_addr !== {RING_WINDOW, offset}) begin
+      report_error($sformatf("ring write of %h not acknowledged", offset));
+    end
+  endtask
+
   initial begin : ring_idle
     ring_in_valid = 1'b0;
     ring_in_write = 1'b0;
@@ -426,8 +466,11 @@ module moonbow_reset_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // RE source: stray REs (outside an occasion), one in every cycle or one held
+  // RE source: the REs of occasions in order, and stray REs (outside an
+  // occasion), one in every cycle or one held
 
+  // {re_index, re_data}
+  logic [63:0] re_items[$];
   logic re_stream = 1'b0;
   logic re_single = 1'b0;
   logic re_fire = 1'b0;
@@ -456,7 +499,10 @@ module moonbow_reset_tb;
       if (re_fire) begin
         re_valid = 1'b0;
       end
-      if (!re_valid && (re_stream || re_single)) begin
+      if (!re_valid && re_items.size() > 0) begin
+        {re_index, re_data} = re_items.pop_front();
+        re_valid = 1'b1;
+      end else if (!re_valid && (re_stream || re_single)) begin
         re_count++;
         // symbol 1, a position other than 0
         re_index = {4'd0, 2'd1, 10'(1 + re_count % 800)};
@@ -780,6 +826,296 @@ module moonbow_reset_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // core reset against a store waiting for a Kalman write-back
+
+  // the Kalman port inside the block, seen just before each clk_core edge
+  int kalman_reads = 0;
+  real kalman_read_at = NEVER;
+  int kalman_read_peer = -1;
+  real write_back_at = NEVER;
+  logic [255:0] write_back_state;
+
+  initial begin : kalman_probe
+    forever begin
+      @(posedge clk_core);
+      #(core_period - SAMPLE_LEAD);
+      if (dut.ctx_rd_valid === 1'b1 && dut.ctx_rd_ready === 1'b1) begin
+        kalman_reads++;
+        kalman_read_at = $realtime + SAMPLE_LEAD;
+        kalman_read_peer = int'(dut.ctx_rd_peer);
+      end
+      if (dut.ctx_wr_valid === 1'b1) begin
+        write_back_at = $realtime + SAMPLE_LEAD;
+        write_back_state = dut.ctx_wr_state;
+      end
+    end
+  end
+
+  // the context port takes nothing while either side of the crossing is in reset
+  logic store_watch = 1'b0;
+
+  initial begin : store_port_monitor
+    forever begin
+      @(posedge clk_fab);
+      #(fab_period - SAMPLE_LEAD);
+      if (store_watch && fab_ctx_req_ready === 1'b1 &&
+          (dut.core_fab_rst_n !== 1'b1 || dut.fab_core_rst_n !== 1'b1)) begin
+        report_error("fab_ctx_req_ready high while a side of the context crossing is in reset");
+      end
+    end
+  end
+
+  logic [3:0] occasion_tag = 4'd0;
+
+  // descriptor of peer with H = LANES, then the REs of a clean single path at
+  // tap 2, from CROSSING_NS after the post
+  task automatic post_occasion(int peer);
+    logic [30:0] seed;
+    logic [31:0] rx_time;
+    logic [31:0] turnaround;
+    logic [407:0] bits;
+    real amplitude;
+    real phase[2];
+    real angle;
+    real channel_i;
+    real channel_q;
+    real x;
+    real y;
+    int position;
+    int values[4];
+    seed = 31'(random_next());
+    rx_time = random_next();
+    turnaround = 32'(1000 + random_next() % 50000);
+    ring_write(ADDR_DESC_PEER, {8'd0, 8'(LANES), 4'd0, occasion_tag, 1'b0, 7'(peer)});
+    ring_write(ADDR_DESC_SEED, {1'b0, seed});
+    ring_write(ADDR_DESC_RX_TIME, rx_time);
+    ring_write(ADDR_DESC_TX_TIME, rx_time - turnaround - 32'(2000 + random_next() % 4000));
+    ring_write(ADDR_DESC_TURNAROUND, turnaround);
+    ring_write(ADDR_DESC_POST, 32'd1);
+    #(CROSSING_NS);
+    amplitude = 500.0 + real'(random_next() % 400);
+    phase[0] = 6.2831853 * real'(random_next() % 1000) / 1000.0;
+    phase[1] = 6.2831853 * real'(random_next() % 1000) / 1000.0;
+    for (int symbol = 0; symbol < 4; symbol++) begin
+      bits = gold_bits(symbol_c_init(seed, symbol));
+      for (int m = 0; m < SYMBOL_RES; m++) begin
+        position = 4 * m + comb_offset(symbol);
+        x = bits[2 * m] ? -1.0 : 1.0;
+        y = bits[2 * m + 1] ? -1.0 : 1.0;
+        // RE = H (x + jy) / 2
+        for (int antenna = 0; antenna < 2; antenna++) begin
+          angle = phase[antenna] - 2.0 * 3.14159265358979 * (real'(position) - 407.5) * 2.0 *
+                  real'(HYP_STEP_DEFAULT) / 1048576.0;
+          channel_i = amplitude * $cos(angle);
+          channel_q = amplitude * $sin(angle);
+          values[2 * antenna] = int'((channel_i * x - channel_q * y) / 2.0);
+          values[2 * antenna + 1] = int'((channel_i * y + channel_q * x) / 2.0);
+        end
+        re_items.push_back({make_index(position, symbol, occasion_tag), values[3][11:0], values[2][11:0],
+                            values[1][11:0], values[0][11:0]});
+      end
+    end
+    occasion_tag++;
+  endtask
+
+  // peer loaded with a fresh record, its occasion sent, until the Kalman unit reads it
+  task automatic occasion_to_read(int peer, output logic [255:0] state, output logic [63:0] params,
+                                  output logic seen);
+    int reads;
+    real limit;
+    state = {random_word(), random_word()};
+    params = {random_next(), random_next()};
+    ctx_load(peer, state, params);
+    reads = kalman_reads;
+    post_occasion(peer);
+    limit = $realtime + OCCASION_NS;
+    seen = 1'b0;
+    while (!seen && $realtime < limit) begin
+      @(posedge clk_core);
+      seen = kalman_reads != reads;
+    end
+    if (!seen) begin
+      report_error($sformatf("no Kalman context read of peer %0d", peer));
+    end else if (kalman_read_peer != peer) begin
+      report_error($sformatf("Kalman context read of peer %0d, expected %0d", kalman_read_peer, peer));
+    end
+  endtask
+
+  // write-back this many clk_core cycles after the context read
+  int write_back_cycles;
+
+  // with no reset: the store waits for the write-back and returns the update
+  task automatic core_store_measure(int peer);
+    logic [255:0] state;
+    logic [63:0] params;
+    logic seen;
+    logic taken;
+    real taken_at;
+    real read_at;
+    int first;
+    logic [127:0] stored[$];
+    occasion_to_read(peer, state, params, seen);
+    read_at = kalman_read_at;
+    first = ctx_responses.size();
+    @(posedge clk_fab);
+    #(DRIVE_DELAY);
+    ctx_offer(1'b0, peer, 0, '0, $realtime + TIMEOUT_NS, taken, taken_at);
+    if (!taken) begin
+      report_error("store word 0 not taken during the update");
+    end
+    ctx_collect(first, 1, stored);
+    if (write_back_at == NEVER || write_back_at < read_at) begin
+      report_error("no write-back after the context read");
+      write_back_cycles = 27;
+      return;
+    end
+    write_back_cycles = int'((write_back_at - read_at) / core_period);
+    if (ctx_response_times[first] < write_back_at) begin
+      report_error("response to a store of a peer in flight offered before the write-back");
+    end
+    ctx_send(1'b0, peer, 1, '0);
+    ctx_send(1'b0, peer, 2, '0);
+    ctx_collect(first, 3, stored);
+    if (record_name(stored, state, params, write_back_state, params) != "B") begin
+      report_error($sformatf("store during the update of peer %0d returns %s, expected the update", peer,
+                             record_name(stored, state, params, write_back_state, params)));
+    end
+    $display("[%0.3f ns] peer %0d: write-back %0d cycles after the context read; store word 0 taken %0.3f ns after the read, answered %0.3f ns after the write-back",
+             $realtime, peer, write_back_cycles, taken_at - read_at, ctx_response_times[first] - write_back_at);
+  endtask
+
+  // the store word 0 offered just after the context read, the core pin falling
+  // offset cycles and a fraction from the write-back
+  task automatic core_store_point(int peer, int offset, real fraction, real hold);
+    logic [255:0] state;
+    logic [63:0] params;
+    logic seen;
+    logic taken;
+    logic fresh_taken;
+    logic written;
+    real taken_at;
+    real fresh_at;
+    real read_at;
+    real predicted;
+    real fall;
+    int first;
+    int count;
+    real limit;
+    logic [127:0] stored[$];
+    logic [127:0] answer;
+    string outcome;
+    string found;
+    string returned;
+    occasion_to_read(peer, state, params, seen);
+    if (!seen) begin
+      return;
+    end
+    read_at = kalman_read_at;
+    predicted = read_at + real'(write_back_cycles) * core_period;
+    fall = predicted + real'(offset) * core_period + fraction;
+    first = ctx_responses.size();
+    store_watch = 1'b1;
+    fork
+      begin
+        @(posedge clk_fab);
+        #(DRIVE_DELAY);
+        ctx_offer(1'b0, peer, 0, '0, fall, taken, taken_at);
+      end
+      begin
+        #(fall - $realtime);
+        $display("[%0.3f ns] peer %0d: core pin falls %0d cycles and %0.3f ns from the write-back, low %0.0f ns",
+                 $realtime, peer, offset, fraction, hold);
+        core_fall = $realtime;
+        core_rise = NEVER;
+        rst_core_n = 1'b0;
+        #(hold);
+        core_rise = $realtime;
+        rst_core_n = 1'b1;
+      end
+    join
+    outcome = "not taken";
+    if (taken) begin
+      outcome = $sformatf("taken %0.3f ns after the read", taken_at - read_at);
+    end else begin
+      report_error($sformatf("store word 0 of peer %0d not taken before the core pin fell", peer));
+    end
+    written = write_back_at != NEVER && write_back_at > read_at;
+    if (written && (write_back_at - predicted > 0.01 || predicted - write_back_at > 0.01)) begin
+      report_error($sformatf("write-back %0.3f ns after the context read, expected %0.3f ns", write_back_at - read_at,
+                             predicted - read_at));
+    end
+
+    // a fresh store of the peer, offered from the rise
+    ctx_offer(1'b0, peer, 0, '0, $realtime + TIMEOUT_NS, fresh_taken, fresh_at);
+    if (!fresh_taken) begin
+      report_error($sformatf("store word 0 of peer %0d not taken after the core reset", peer));
+    end
+    ctx_send(1'b0, peer, 1, '0);
+    ctx_send(1'b0, peer, 2, '0);
+    limit = $realtime + TIMEOUT_NS;
+    while (ctx_responses.size() < first + 3 && $realtime < limit) begin
+      @(posedge clk_fab);
+    end
+    repeat (20) @(posedge clk_fab);
+    store_watch = 1'b0;
+
+    // the waiting store's response, whole or lost, then the fresh store's three
+    count = ctx_responses.size() - first;
+    if (count == 4 && taken) begin
+      answer = ctx_responses[first];
+      outcome = $sformatf("%s, answered %0.3f ns after the write-back", outcome, ctx_response_times[first] -
+                          write_back_at);
+      if (written && ctx_response_times[first] < write_back_at) begin
+        report_error($sformatf("response %h to the waiting store offered before the write-back", answer));
+      end
+      if (written && answer !== write_back_state[127:0]) begin
+        report_error($sformatf("response %h to the waiting store, expected word 0 of the update %h", answer,
+                               write_back_state[127:0]));
+      end
+      if (!written && answer !== state[127:0]) begin
+        report_error($sformatf("response %h to the waiting store, expected word 0 of the loaded record %h", answer,
+                               state[127:0]));
+      end
+    end else if (count == 3) begin
+      outcome = {outcome, ", no response"};
+    end else begin
+      report_error($sformatf("%0d responses to the store word 0 (%s) before the core reset and the three after it",
+                             count, outcome));
+    end
+    stored = {};
+    for (int i = 0; i < 3 && count >= 3; i++) begin
+      stored.push_back(ctx_responses[first + count - 3 + i]);
+    end
+    found = record_name(stored, state, params, write_back_state, params);
+    if (written && found != "B") begin
+      report_error($sformatf("store after the core reset returns %s, expected the update", found));
+    end
+    if (!written && found != "A") begin
+      report_error($sformatf("store after the core reset returns %s, expected the loaded record", found));
+    end
+    returned = found;
+    if (found == "A") begin
+      returned = "the loaded record";
+    end else if (found == "B") begin
+      returned = "the update";
+    end
+    $display("[%0.3f ns] peer %0d, fall %0d cycles from the write-back: store word 0 %s; write-back %s; store after the rise taken %0.3f ns later, returns %s",
+             $realtime, peer, offset, outcome, written ? "done" : "lost", fresh_at - core_rise, returned);
+    #(REOPEN_NS);
+  endtask
+
+  // the fall from 12 cycles before the write-back to 6 after, 0.1 ns past a clk_core edge
+  task automatic test_core_store();
+    int point;
+    core_store_measure(7);
+    point = 0;
+    for (int offset = -12; offset <= 6; offset++) begin
+      core_store_point((37 * point + 11) % 128, offset, 0.1, 100.0 + 10.0 * real'(point));
+      point++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
 
   initial begin : main
     real watchdog_ns;
@@ -806,6 +1142,7 @@ module moonbow_reset_tb;
       "fab_ignored": test_fab(1'b1);
       "smp_sweep": test_smp();
       "core_sweep": test_core();
+      "core_store_wait": test_core_store();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
