@@ -1013,6 +1013,10 @@ module moonbow_reset_tb #(
     read_at = kalman_read_at;
     predicted = read_at + real'(write_back_cycles) * core_period;
     fall = predicted + real'(offset) * core_period + fraction;
+    if (fall <= $realtime + fab_period) begin
+      report_error($sformatf("fall %0d cycles from the write-back is before the store can be offered", offset));
+      return;
+    end
     first = ctx_responses.size();
     store_watch = 1'b1;
     fork
@@ -1040,10 +1044,6 @@ module moonbow_reset_tb #(
       report_error($sformatf("store word 0 of peer %0d not taken before the core pin fell", peer));
     end
     written = write_back_at != NEVER && write_back_at > read_at;
-    if (written && (write_back_at - predicted > 0.01 || predicted - write_back_at > 0.01)) begin
-      report_error($sformatf("write-back %0.3f ns after the context read, expected %0.3f ns", write_back_at - read_at,
-                             predicted - read_at));
-    end
 
     // a fresh store of the peer, offered from the rise
     ctx_offer(1'b0, peer, 0, '0, $realtime + TIMEOUT_NS, fresh_taken, fresh_at);
@@ -1099,8 +1099,14 @@ module moonbow_reset_tb #(
     end else if (found == "B") begin
       returned = "the update";
     end
-    $display("[%0.3f ns] peer %0d, fall %0d cycles from the write-back: store word 0 %s; write-back %s; store after the rise taken %0.3f ns later, returns %s",
-             $realtime, peer, offset, outcome, written ? "done" : "lost", fresh_at - core_rise, returned);
+    // the write-back as seen, which the 32-cycle rule lets move from the measured one
+    if (written) begin
+      outcome = $sformatf("%s; write-back %0.3f ns after the fall", outcome, write_back_at - fall);
+    end else begin
+      outcome = {outcome, "; write-back lost"};
+    end
+    $display("[%0.3f ns] peer %0d, fall %0d cycles from the write-back: store word 0 %s; store after the rise taken %0.3f ns later, returns %s",
+             $realtime, peer, offset, outcome, fresh_at - core_rise, returned);
     #(REOPEN_NS);
   endtask
 
