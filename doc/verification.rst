@@ -850,6 +850,17 @@ each domain's sides stop before a neighbour resets its own side and stay
 stopped through its own reset. With ``smp_closing`` tied to 0 it fails at
 once (``core reset its side toward smp before smp stopped``).
 
+``core_store_wait`` failed on the RTL before fab's side of the fabric
+crossings waited for core's internal reset: at the fall 7 cycles before the
+write-back (8 at the requirements' clocks and with 6 lanes) the context
+unit's assertion ``answer_for_request`` stopped the run, because core
+answered the waiting word 0 after fab had cleared its side. With the change
+the waiting store is answered at every point, 4.2 to 5.0 ns after the
+write-back, at 0.832 ns and 1.0 ns and with 6 and 8 lanes. The context
+unit's unit bench sweeps the same reset over a word 0 waiting for a
+write-back (13 points) and over a word 2 held back behind the Kalman unit
+(7 points).
+
 Not checked
 -----------
 
@@ -857,6 +868,15 @@ Not checked
   only bounds it.
 * The 2-cycle ambiguity resolution and the 32-cycle write-back are RTL
   assertions, not bench checks.
+* In ``core_store_wait`` only the context unit's assertion sees the fault.
+  Run on past it, the bench's own checks pass on the faulty RTL, since the
+  core reset clears the wrong answer before it shows at the ports. Its runs
+  never reach a write-back lost with the reset (core's internal reset begins
+  about 30 ns after the fall, after the write-back even at 12 cycles before
+  it) and, on the present RTL, never a lost response. A load's word 0 that
+  waits for a write-back and a request held back behind the Kalman unit are
+  covered by the context unit's unit bench only. The fall is swept over
+  clk_core cycles, not over the phases of clk_smp and clk_ring.
 * Scan mode in the RTL bench; the chains are tested by the own shift
   simulation on the scan-inserted netlist.
 * The parameter SRAM count for a reset that drops a store's word 0 or a
