@@ -23,7 +23,7 @@ help:
 	@echo "Views: make handoff | handoff-cases"
 	@echo "Flow:  make synth | floorplan | place | flow-ci | check-flow | check-floorplan | check-cases | equivalence | layout-picture"
 	@echo "       make cts | grt | route | final | eco | routed-picture | pictures | signoff"
-	@echo "       make final-equivalence | idle-power | idle-power-corner | clock-power | power-estimate | footprint | footprint-check"
+	@echo "       make final-equivalence | idle-power | idle-power-corner | clock-power | gate-open-shares | power-estimate | footprint | footprint-check"
 	@echo "ECO:   make eco-base | functional-eco | functional-eco-final | eco-equivalence | release-1.1 | release-1.0-rtl-tree"
 	@echo "       make release-1.3"
 
@@ -610,6 +610,16 @@ clock-power:
 	  > $(CLOCK_POWER_DIR)/clock_power.txt; status=$$?; tail -1 $(CLOCK_POWER_DIR)/clock_power.txt; exit $$status
 	PNR_EXE=$(PNR_EXE) bash $(ROOT)/tests/cases/clock_power/run_bad_cases.sh $(CLOCK_POWER_STRIP_IDLE) \
 	  $(CLOCK_POWER_DIR)/strip_network.tsv $(CLOCK_POWER_STRIP_ODB) $(CLOCK_POWER_DIR)/bad_cases
+
+# Open share of each clock gate on the workload, which the tree step weighs the stages behind the gates by, written
+# into flow/gate_open_shares.tsv from make clock-power's workload runs; GATE_SHARES_SOURCE names the layouts' run
+GATE_SHARES_SOURCE ?= workload runs of the strip and corner layouts
+.PHONY: gate-open-shares
+gate-open-shares:
+	python3 $(ROOT)/scripts/gate_open_shares.py --clock-power $(CLOCK_POWER_DIR)/clock_power.json \
+	  --run "strip workload" $(CLOCK_POWER_STRIP_WORKLOAD)/activity/activity.tcl \
+	  --run "corner workload" $(CLOCK_POWER_CORNER_WORKLOAD)/activity/activity.tcl \
+	  --source "$(GATE_SHARES_SOURCE)" --out $(ROOT)/flow/gate_open_shares.tsv
 
 # Idle logic power at TT of a saved stage, for comparing two layouts of one stage: the clock tree or global route
 # (default) on estimated wires, or a final layout with POWER_ESTIMATE_SPEF, e.g.

@@ -116,10 +116,11 @@ dict for { port aims } $insertion_aims {
   foreach { scene aim } $aims { dict set offsets $scene [offset mean $port $scene] }
   lassign [tune_insertion $port $aims $offsets {estimate_parasitics -placement}] stages errors
 
-  # A tree still late beyond the tolerance with no chain left, once its root is sized, has its gates and buffers
-  # sized from the top down toward the aims instead of its own mean, sizes only. Each unit's registers then come
-  # earlier by what its size gains, and the branches stay balanced, since all aim at the same figure.
-  if { $stages == 0 && [dict get $errors slow] > 0 && [worst_error $errors] > $::env(MOONBOW_INSERTION_TOLERANCE) } {
+  # A tree still late beyond the tolerance, with no chain left once its root is sized, or with a chain whose last
+  # buffer overshoots at one corner while the chain a buffer shorter stays early at the other, has its gates and
+  # buffers sized from the top down toward the aims instead of its own mean, sizes only. Each unit's registers
+  # then come earlier by what its size gains, and the branches stay balanced, since all aim at the same figure.
+  if { [dict get $errors slow] > 0 && [worst_error $errors] > $::env(MOONBOW_INSERTION_TOLERANCE) } {
     lassign [balance_clock_units $port $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
       {estimate_parasitics -placement} [list [dict get $aims slow] [dict get $aims fast]] [dict get $unit_offsets $port] 0] \
       sized delayed
@@ -234,11 +235,10 @@ foreach port $balanced_clocks {
   incr trimmed $sized
 
   # A gate that drives its registers directly moves them in steps of 4 to 9 ps between the sizes that the trim
-  # allows, and its smallest such size can still leave them early: in run r37 the strip's lane 7 parameter gate
-  # stayed 6.3 ps early, and the clk_core register spread came to 21.1 ps at sign-off. Such a gate, still early
-  # beyond the tolerance, takes a buffer between its output and its registers, which stops with the gate while
-  # its unit is idle. The buffer's new net has no extracted wires, so the round's report after routing is the
-  # judge.
+  # allows, and its smallest such size can still leave them early enough to widen the register spread. Such a
+  # gate, still early beyond the tolerance, takes a buffer between its output and its registers, which stops with
+  # the gate while its unit is idle. The buffer's new net has no extracted wires, so the round's report after
+  # routing is the judge.
   incr trimmed [buffer_early_gates $port $::env(MOONBOW_CLOCK_BALANCE_TOLERANCE) $::env(MOONBOW_CLOCK_BALANCE_SLEW) \
     $aims {}]
 }

@@ -710,7 +710,8 @@ proc check_sram_clocks { results tolerance stop } {
 # Clock pins far from their leaf
 # The tree builder can cluster a register with a leaf whose other sinks lie tens of microns away, and its clock
 # slew then breaks sign-off's limit (60 ps at TT, about 1.15 times less than at SS here). Each register clock pin
-# whose slew exceeds the limit at the slow scene moves to the nearest leaf net below the same clock gate or port.
+# whose slew exceeds the limit at the slow scene moves to the nearest leaf net below the same clock gate or port, a
+# net that clocks registers: an SRAM branch, which ends at an SRAM's clock gate, runs well ahead of them.
 # Returns the nets that changed.
 proc clock_node_net { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
@@ -731,7 +732,7 @@ proc leaf_nets_below { node } {
       if { ![$iterm isInputSignal] } { continue }
       if { [is_buffer_or_inverter [$iterm getInst]] } {
         lappend nets [[output_iterm [$iterm getInst]] getNet]
-      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate [$iterm getInst]] } {
         set leaf 1
       }
     }
@@ -959,26 +960,55 @@ proc check_insertion { port errors tolerance stop } {
 # Power of the clock trees' buffers at the session's scene (W) with every clock toggling through its gates: those
 # from each clock port down to the clock gates and registers, which run while the gates are closed, and those behind
 # a gate; and the count of the first
-proc tree_buffer_power { } {
+# Open share of each clock gate on the workload, from a table of gate, clock and share
+proc read_gate_shares { path } {
+  set shares [dict create]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if { $line eq "" || [string match #* $line] || [string match gate\t* $line] } { continue }
+    lassign [split $line \t] gate clock share
+    if { ![string is double -strict $share] } { utl::error FLW 985 "$path: no share in the line '$line'" }
+    dict set shares $gate $share
+  }
+  close $file
+  return $shares
+}
+
+# Power of the tree buffers at the current scene: {free gated count weighted unknown}. Free buffers run while the
+# block is idle. Buffers behind a gate are summed plainly and weighted by the open share of the innermost gate above
+# them, which gives their part of the workload. A spare gate is closed until a metal-only change uses it, wherever
+# its island lies; any other gate that the table lacks counts as open.
+proc tree_buffer_power { { shares {} } } {
   set block [ord::get_db_block]
   set scene [sta::cmd_scene]
   set free 0.0
   set gated 0.0
+  set weighted 0.0
   set count 0
+  set unknown {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       set port [$block findBTerm [get_full_name $source]]
       if { $port eq "NULL" || [$port getNet] eq "NULL" } { continue }
-      set nets [list [list [$port getNet] free]]
+      set nets [list [list [$port getNet] free 1.0]]
       while { [llength $nets] } {
         set nets [lassign $nets item]
-        lassign $item net domain
+        lassign $item net domain share
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
           if { ![$iterm isInputSignal] } { continue }
           if { [is_clock_gate $inst] } {
             set gated_net [[$inst findITerm GCLK] getNet]
-            if { $gated_net ne "NULL" } { lappend nets [list $gated_net gated] }
+            set name [string map {\\ {}} [$inst getName]]
+            if { [dict exists $shares $name] } {
+              set gate_share [dict get $shares $name]
+            } elseif { [string match spare_* $name] } {
+              set gate_share 0.0
+            } else {
+              set gate_share 1.0
+              lappend unknown $name
+            }
+            if { $gated_net ne "NULL" } { lappend nets [list $gated_net gated $gate_share] }
             continue
           }
           if { ![is_buffer_or_inverter $inst] } { continue }
@@ -988,13 +1018,14 @@ proc tree_buffer_power { } {
             incr count
           } else {
             set gated [expr { $gated + $watts }]
+            set weighted [expr { $weighted + $share * $watts }]
           }
-          lappend nets [list [[output_iterm $inst] getNet] $domain]
+          lappend nets [list [[output_iterm $inst] getNet] $domain $share]
         }
       }
     }
   }
-  return [list $free $gated $count]
+  return [list $free $gated $count $weighted [lsort -unique $unknown]]
 }
 
 proc is_clock_gate { inst } {

@@ -70,15 +70,19 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MOONBOW_ROOT)/flow/report_clocks.tc
 # "Skew budget"). Sign-off holds clock pins to 60 ps of slew at the typical corner.
 export PRE_CTS_TCL  = $(MOONBOW_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(MOONBOW_ROOT)/flow/cts_finish.tcl
-# Leaf cluster settings of the tree builds that cts.tcl compares before the flow's own build takes one of them
+# Leaf cluster settings of the tree builds that cts.tcl compares before the flow's own build takes one of them, and
+# the gates' open shares on the workload that weigh the stages behind them (written by make gate-open-shares)
+export MOONBOW_GATE_SHARES = $(MOONBOW_ROOT)/flow/gate_open_shares.tsv
 export MOONBOW_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -max_skew 50 -max_slew 70
 export MOONBOW_CTS_CLUSTERS = {} {-sink_clustering_max_diameter 60} {-sink_clustering_max_diameter 40} \
   {-sink_clustering_max_diameter 25} \
-  $(foreach size,48 32 24 16,{-sink_clustering_size $(size)} $(foreach span,60 40 25,\
+  $(foreach size,48 40 32 24 20 16 12,{-sink_clustering_size $(size)} $(foreach span,60 40 25,\
   {-sink_clustering_size $(size) -sink_clustering_max_diameter $(span)}))
 export CTS_ARGS     = $(MOONBOW_CTS_ARGS)
 export MOONBOW_SRAM_CLOCK_LEAD = 35
+# SRAM drivers within this span (um) share a group buffer of the SRAM tree
+export MOONBOW_SRAM_GROUP_SPAN = 80
 export MOONBOW_SRAM_CLOCK_TOLERANCE = 10
 # A pin that stays late on its fastest branch stands while it leads its launching registers by this much: the share
 # of the lead that the 5% OCV takes at FF (specification, "Skew budget")

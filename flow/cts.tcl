@@ -47,6 +47,37 @@ foreach gate [$block getInsts] {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[$enable_driver getMaster] getName] [$busy getName]]
   incr moved
 }
+
+# SRAM clock gates
+# The placer puts an SRAM's own clock gate among the logic of its enable, which can lie far along the die. The gated
+# clock then reaches the macro late on a long wire that no tree stage drives. A gate farther from the SRAM's clock
+# pin than the outline's reach is placed beside the pin, clear of the macro, where the distance lies on the enable,
+# a data path with a whole cycle.
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![regexp {clk$} [[$iterm getMTerm] getName]] || [llength [$net getITerms]] != 2 } { continue }
+    foreach candidate [$net getITerms] {
+      set gate [$candidate getInst]
+      if { ![$candidate isOutputSignal] || ![is_clock_gate $gate] } { continue }
+      set box [$iterm getBBox]
+      set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      lassign [$gate getLocation] old_x old_y
+      if { [ord::dbu_to_microns [expr { abs($pin_x - $old_x) + abs($pin_y - $old_y) }]] <= $::env(MOONBOW_SRAM_GATE_REACH) } {
+        continue
+      }
+      lassign [clear_of_macros $pin_x $pin_y] x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      utl::info FLW 987 [format "%s: clock gate %s moved %.1f um to its clock pin" \
+        [$inst getName]/[[$iterm getMTerm] getName] [$gate getName] \
+        [ord::dbu_to_microns [expr { abs($x - $old_x) + abs($y - $old_y) }]]]
+      incr moved
+    }
+  }
+}
 if { $moved } { detailed_placement }
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of their registers. Their
@@ -81,12 +112,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock nets, $gated of them by their clock gates"
 
+# Spare clock gates
+# A spare gate stays shut until a metal-only change uses its flops, yet the tree builder would reach each island
+# with buffers of its own, and these run free while the block is idle. The gates' clock pins come off here, and
+# cts_finish.tcl hangs each on the nearest net of its clock's free tree: {gate clock-net}.
+set ::spare_gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match spare_* [$inst getName]] || ![is_clock_gate $inst] } { continue }
+  set clock_pin [$inst findITerm CLK]
+  if { [$clock_pin getNet] eq "NULL" } { continue }
+  lappend ::spare_gate_pins [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+utl::info FLW 988 "[llength $::spare_gate_pins] spare clock gates taken off the clock nets"
+
 # Tree builds
-# The tree builder's free part, the stages above the clock gates that run while the block is idle, is no smooth
-# function of its input: over leaf clusters of 16 to 64 sinks and spans of 25 to 60 um one placement gave 45 to 129
-# free buffers on clk_core with no trend, and one register moved by 0.2 um turned 441 buffers into 382. So each leaf
-# cluster setting of the outline's list is built first in a session of its own on this placement (tree_trial.tcl),
-# and the flow's own build takes the setting whose free stages draw the least power among those whose mean arrivals
+# The tree builder's free part, the stages above the clock gates that run while the block is idle, does not follow
+# its input smoothly: a small move of one register or another leaf cluster setting can change it by half. So each
+# leaf cluster setting of the list is built first in a session of its own on this placement (tree_trial.tcl) and
+# judged at SS by the tree's power on the two runs that the power figures are held to: the free stages while idle,
+# and on the workload the free stages and those behind the gates, each weighted by its gate's open share
+# (gate_open_shares.tsv). The flow's own build takes the setting with the least sum among those whose mean arrivals
 # at the balanced clocks' registers are no later than the aims, since the later steps only add delay. Without such a
 # setting it takes the least late one.
 if { ![info exists ::env(MOONBOW_TREE_TRIAL)] } {
@@ -109,11 +155,16 @@ if { ![info exists ::env(MOONBOW_TREE_TRIAL)] } {
         utl::error FLW 982 "tree build {[lindex $settings $index]} failed, see $trial_dir/$index.log"
       }
       set file [open $trial_dir/$index.txt]
-      lassign [split [string trimright [read $file] \n] \t] watts gated buffers late
+      lassign [split [string trimright [read $file] \n] \t] watts gated buffers late weighted unknown
       close $file
-      lappend builds [list [lindex $settings $index] $watts $buffers $late $gated]
-      utl::info FLW 980 [format "tree build {%s}: %d free stages, %.1f uW, %.1f uW behind the gates, latest mean %+.1f ps from its aim" \
-        [lindex $settings $index] $buffers [expr { 1e6 * $watts }] [expr { 1e6 * $gated }] $late]
+      if { $unknown } {
+        utl::warn FLW 986 "tree build {[lindex $settings $index]}: $unknown clock gates have no open share and count as open"
+      }
+      set cost [expr { 2.0 * $watts + $weighted }]
+      lappend builds [list [lindex $settings $index] $cost $buffers $late $watts $weighted]
+      utl::info FLW 980 [format "tree build {%s}: %d free stages, %.1f uW, %.1f uW behind the gates, %.1f uW of them on the workload, idle and workload %.1f uW, latest mean %+.1f ps from its aim" \
+        [lindex $settings $index] $buffers [expr { 1e6 * $watts }] [expr { 1e6 * $gated }] [expr { 1e6 * $weighted }] \
+        [expr { 1e6 * $cost }] $late]
     }
   }
   set on_time [lmap build $builds { if { [lindex $build 3] > 0.0 } { continue }; set build }]
@@ -122,8 +173,8 @@ if { ![info exists ::env(MOONBOW_TREE_TRIAL)] } {
   } else {
     set chosen [lindex [lsort -index 3 -real $builds] 0]
   }
-  lassign $chosen setting watts buffers late
+  lassign $chosen setting cost buffers late watts weighted
   set ::env(CTS_ARGS) [concat $::env(MOONBOW_CTS_ARGS) $setting]
-  utl::info FLW 981 [format "tree build {%s} taken: %d free stages, %.1f uW, latest mean %+.1f ps from its aim" \
-    $setting $buffers [expr { 1e6 * $watts }] $late]
+  utl::info FLW 981 [format "tree build {%s} taken: %d free stages, %.1f uW, %.1f uW behind the gates on the workload, latest mean %+.1f ps from its aim" \
+    $setting $buffers [expr { 1e6 * $watts }] [expr { 1e6 * $weighted }] $late]
 }

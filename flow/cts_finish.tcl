@@ -41,6 +41,23 @@ foreach gate $upper_gates {
   }
   utl::info FLW 968 "[$gate getName]: clock pin moved to [$top getName], $removed tree buffers taken out"
 }
+# Spare clock gates on the nearest net of their clock's free tree below its root, at any level: the free leaves are
+# few where an upper gate takes most registers, and many islands on one leaf would stretch its wire
+foreach entry $::spare_gate_pins {
+  lassign $entry gate_name net_name
+  set gate [$block findInst $gate_name]
+  set port_net [$block findNet $net_name]
+  lassign [$gate getLocation] x y
+  set nearest [list "" $port_net]
+  foreach candidate [buffer_tree_nets $port_net slow] {
+    set net [lindex $candidate 0]
+    if { $net eq $port_net } { continue }
+    set distance [distance_to_net $net $x $y]
+    if { [lindex $nearest 0] eq "" || $distance < [lindex $nearest 0] } { set nearest [list $distance $net] }
+  }
+  [$gate findITerm CLK] connect [lindex $nearest 1]
+}
+utl::info FLW 989 "[llength $::spare_gate_pins] spare clock gates hung on the nearest nets of their clocks' free trees"
 estimate_parasitics -placement
 report_tree "with the upper gates at the top"
 
@@ -124,9 +141,9 @@ foreach entry $::sram_clock_pins {
 set grouping $::env(MOONBOW_SRAM_TREE)
 dict for { root_port drivers } $drivers_by_port {
   if { $grouping eq "by_row" } {
-    sram_tree_by_row [dict get $root_nets $root_port] ${root_port}_sram $drivers 80.0 $::env(MOONBOW_SRAM_TRUNK_SPACING)
+    sram_tree_by_row [dict get $root_nets $root_port] ${root_port}_sram $drivers $::env(MOONBOW_SRAM_GROUP_SPAN) $::env(MOONBOW_SRAM_TRUNK_SPACING)
   } else {
-    sram_tree [dict get $root_nets $root_port] ${root_port}_sram $drivers 80.0
+    sram_tree [dict get $root_nets $root_port] ${root_port}_sram $drivers $::env(MOONBOW_SRAM_GROUP_SPAN)
   }
 }
 estimate_parasitics -placement

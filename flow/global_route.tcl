@@ -32,5 +32,14 @@ set results [tune_sram_clocks { clk_core clk_fab } $::env(MOONBOW_SRAM_CLOCK_LEA
 check_sram_clocks $results $::env(MOONBOW_SRAM_CLOCK_TOLERANCE) 0
 report_tree "on the first global route"
 report_sram_tree "on the first global route"
+
+# Power recovery
+# Cells on paths with slack to spare take smaller sizes, or another threshold voltage where that draws less, on the
+# first global route's wires. The repair on the flow's own global route that follows takes back any miss, as the
+# routed repair does for the routes.
+estimate_parasitics -global_routing
+report_cells "before power recovery"
+repair_timing -recover_power 100 -verbose
+report_cells "after power recovery"
 detailed_placement
 report_sram_clocks "after setting them again"

@@ -15,6 +15,9 @@ export MOONBOW_CLOCK_BRANCH_DELAY = 1
 # SRAM clock trees: the macro rows lie 90 um apart, so the groups are formed by row, each fed by a trunk of its own
 # with a BUFx12f repeater every 100 um (specification, "Corner outline")
 export MOONBOW_SRAM_TREE = by_row
+# An SRAM's own clock gate within the group span (um) of its SRAM's clock pin stays where the placer put it, since
+# the trunks by row that reach the gates run free while the block is idle; one farther out moves beside the pin
+export MOONBOW_SRAM_GATE_REACH = 80
 export MOONBOW_SRAM_TRUNK_SPACING = 100
 
 # The register spread is judged on the first global route, so the gated and free branches are balanced there too,

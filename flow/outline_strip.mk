@@ -13,6 +13,8 @@ export MOONBOW_CLOCK_BRANCH_DELAY = 1
 
 # SRAM clock trees: groups along x from one spine (both macro rows lie within 45 um of mid-height)
 export MOONBOW_SRAM_TREE = along_x
+# Every SRAM's own clock gate stands beside the SRAM's clock pin (cts.tcl), where its driver lies along the spine
+export MOONBOW_SRAM_GATE_REACH = 0
 
 # The register spread is judged on the first global route, so the gated and free branches are balanced there too
 export MOONBOW_BALANCE_ON_GLOBAL_ROUTE = 1
