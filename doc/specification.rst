@@ -65,7 +65,10 @@ upper clock gate above its leaf gates and those of its lanes, and its free
 registers move behind it (see "Upper clock gates"); the spare flops hang on
 spare clock gates (see "Spare cells"). Work that reaches an idle correlator
 starts one cycle later; the occasion time, the throughput and the two fixed
-latencies are unchanged.
+latencies are unchanged. On the first global route the flow recovers power
+from the paths that have setup slack to spare: their cells take smaller
+sizes or another threshold voltage where that draws less, and the repair
+that follows on the global and detailed routes takes back any miss.
 
 Data flow
 ---------
@@ -1168,19 +1171,21 @@ pin instead. The SRAM tree adds a single input to the port's net, so it
 leaves the register tree's balance as it is.
 
 The tree builder's free part, the stages above the clock gates that run
-while the block is idle, does not follow its input smoothly. On one
-placement of the strip, leaf clusters of 16 to 64 sinks and spans of 25 to
-60 um gave 45 to 129 free buffers on clk_core with no trend, and one register
-moved by 0.2 um turned 441 buffers into 382. A small change of the netlist
-can thus add a fifth to the idle logic power. The tree step therefore builds
-the trees first in sessions of their own, once with the builder's own leaf
-clusters and once for each setting of at most 48, 32, 24 or 16 sinks and a
-span of 60, 40 or 25 um or none (``MOONBOW_CTS_CLUSTERS``). Each build is
-judged on the placement estimate at SS by the power of its free buffers and
-by the mean arrival at the registers of clk_core and clk_fab. The flow's own
-build then takes the setting whose free buffers draw the least power among
-those whose means are no later than the aims at SS and FF, since the later
-steps add 3 to 11 ps and can only add delay (below). Where no setting is on
+while the block is idle, does not follow its input smoothly: a small move of
+one register, or another leaf cluster setting, can change its buffer count
+by half, and with it a fifth of the idle logic power. The tree step
+therefore builds the trees first in sessions of their own, once with the
+builder's own leaf clusters and once for each setting of at most 48, 40, 32,
+24, 20, 16 or 12 sinks and a span of 60, 40 or 25 um or none
+(``MOONBOW_CTS_CLUSTERS``). Each build is judged on the placement estimate
+at SS by the mean arrival at the registers of clk_core and clk_fab, and by
+its buffers' power on the two runs that the power figures are held to: the
+free buffers while idle, and on the workload the free buffers and those
+behind the gates, each weighted by its gate's open share on the workload
+(``flow/gate_open_shares.tsv``, written from a workload run by ``make
+gate-open-shares``). The flow's own build then takes the setting with the
+least sum of the two among those whose means are no later than the aims at
+SS and FF, since the later steps add delay (below). Where no setting is on
 time, the least late one is taken.
 
 In the corner outline the two macro rows lie about 90 um apart, and a group
@@ -1340,7 +1345,16 @@ the skew within 80 ps. The aim of each pin is the later of the two. Both follow 
 tree builder placed them, and no figure is fitted to one netlist.
 
 Where an SRAM has a clock gate of its own, the aim is still the SRAM pin's,
-the gate's delay included. The gate first takes the fastest size that keeps
+the gate's delay included. The placer puts the gate among the logic of its
+enable, which can lie far along the die, and the gated clock would then
+reach the macro on a long wire that no stage drives, too late for the lead.
+So before the tree step the gate is placed beside the SRAM's clock pin,
+clear of the macro, where the distance lies on the enable, a data path with
+a whole cycle. In the strip every SRAM gate moves, and its driver then lies
+along the spine. In the corner only a gate farther than the group span
+(80 um) moves, because the trunks by row that reach the gates run free while
+the block is idle, and at the pins they grow longer
+(``MOONBOW_SRAM_GATE_REACH``). The gate first takes the fastest size that keeps
 the clock slew at the SRAM pin within 60 ps at SS, the delay buffers and the
 driver then set the pin, and the gate's size trims the last picoseconds.
 
@@ -1571,12 +1585,15 @@ warning). The spare flops and the spare clock gates are not dont_touch,
 because the tree builder stops on a dont_touch sink (ODB-0370).
 
 Each spare flop's clock pin hangs on the spare clock gate of its clock in its
-island. The gate carries the island's prefix. Its CLK is connected to its
-clock's port net before the tree is built, and its GCLK drives the clock pins
-of the island's spare flops of that clock and nothing else, so the tree
-builder balances the gate and its flops like any gated group. An ECO then
-needs no clock wire, which would be the longest and most delicate net of a
-metal-only change, and the flop is clocked within the tree's skew. The gate's
+island. The gate carries the island's prefix. Its GCLK drives the clock
+pins of the island's spare flops of that clock and nothing else. The tree is
+built with the spare gates' CLK pins off, and each then hangs on the nearest
+net of its clock's free tree, at any level below the root, since the free
+leaves are few where an upper gate takes most registers. The tree builder would
+otherwise reach the islands, spread over the die, with buffers of their own
+that serve no register and run free while the block is idle. An ECO needs no
+clock wire, which would be the longest and most delicate net of a metal-only
+change, and the flop is clocked about as its neighbours are. The gate's
 ENA hangs on the island's tie net, so the gate is closed while its flops are
 unused. Its SE hangs on the nearest leaf net of the scan-enable tree, as the
 stitch hangs every SE pin, so the gate is open in scan shift like every other
@@ -1590,8 +1607,7 @@ and 137 um (strip) from the nearest clk_fab register, and the corner's clk_fab
 tree came out of the builder a level deeper than release 1.5's. Units of mixed
 clocks thus get flops of each, and the two flops of an island on one clock
 share its gate. In release 1.6 (run r34) 100 spare flops are on clk_core, 4 on
-clk_fab, 5 on clk_ring and 1 on clk_smp in both outlines. The tree builder
-balances the spare gates and flops as sinks. The balancing of gated and free
+clk_fab, 5 on clk_ring and 1 on clk_smp in both outlines. The balancing of gated and free
 branches under "Clock trees" leaves the unused spare flops out, since they are
 not clocked in functional mode, and it would size a spare clock gate among the
 LVT sizes only, so the islands stay LVT.
@@ -1644,7 +1660,7 @@ ENA is tied low, so in functional mode the gate is closed in every cycle and
 its flops are not clocked, and the idle rule under "Clock gating and SRAM
 enables" holds for the spare clock gates as for the design's own. The clock
 still reaches each gate's CLK pin, as it reaches every clock gate, so the
-gates draw some clock power of their own while the block is idle. A metal-only
+gates' clock pins draw some power while the block is idle. A metal-only
 change that uses a spare flop still needs no clock wire, since only the gate's
 ENA moves, to the new register's load enable.
 
