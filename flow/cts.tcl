@@ -115,7 +115,7 @@ utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the cl
 # Spare clock gates
 # A spare gate stays shut until a metal-only change uses its flops, yet the tree builder would reach each island
 # with buffers of its own, and these run free while the block is idle. The gates' clock pins come off here, and
-# cts_finish.tcl hangs each on the nearest net of its clock's free tree: {gate clock-net}.
+# cts_finish.tcl hangs each near its island on its clock's tree: {gate clock-net}.
 set ::spare_gate_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match spare_* [$inst getName]] || ![is_clock_gate $inst] } { continue }

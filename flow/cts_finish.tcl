@@ -41,23 +41,74 @@ foreach gate $upper_gates {
   }
   utl::info FLW 968 "[$gate getName]: clock pin moved to [$top getName], $removed tree buffers taken out"
 }
-# Spare clock gates on the nearest net of their clock's free tree below its root, at any level: the free leaves are
-# few where an upper gate takes most registers, and many islands on one leaf would stretch its wire
+
+# Spare clock gates
+# Each hangs on the nearest net of its clock's tree that clocks registers of its island's unit with no clock gate
+# above them but an upper gate, so that its flops would be clocked as the unit's own ungated registers are, and the
+# added wire stays short. The correlator's registers all stand below its upper gate, and a lane's island counts the
+# correlator's as its own. Where no such net lies within
+# the widest leaf cluster span of the tree builds (60 um), the nearest net on the free tree that clocks registers of
+# any unit serves, since a long added wire would slow its leaf's clock edges.
+proc register_unit_label { name } {
+  set name [string map {\\ {}} $name]
+  if { [regexp {^u_correlator\.g_lane\[(\d+)\]\.} $name -> lane] } { return lane$lane }
+  if { [regexp {^u_([a-z_]+)\.} $name -> unit] } { return $unit }
+  return ""
+}
+
+# Nets below a clock port through buffers and upper gates that clock registers: {net free {unit-label ...}}
+proc ungated_register_nets { port_net } {
+  set found {}
+  set nets [list [list $port_net 1]]
+  while { [llength $nets] } {
+    set nets [lassign $nets item]
+    lassign $item net free
+    set labels [dict create]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      if { [is_buffer_or_inverter $inst] } {
+        lappend nets [list [[output_iterm $inst] getNet] $free]
+      } elseif { [string match *u_upper_gate.u_icg [$inst getName]] } {
+        lappend nets [list [[$inst findITerm GCLK] getNet] 0]
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst] && ![string match spare_* [$inst getName]] } {
+        dict set labels [register_unit_label [$inst getName]] 1
+      }
+    }
+    if { [dict size $labels] } { lappend found [list $net $free [dict keys $labels]] }
+  }
+  return $found
+}
+
+set register_nets [dict create]
+set reach [ord::microns_to_dbu 60.0]
+set far 0
 foreach entry $::spare_gate_pins {
   lassign $entry gate_name net_name
   set gate [$block findInst $gate_name]
   set port_net [$block findNet $net_name]
+  if { ![dict exists $register_nets $net_name] } { dict set register_nets $net_name [ungated_register_nets $port_net] }
+  regexp {^spare_(.+)_\d+_icgx1_\d+$} $gate_name -> island_unit
+  set units [list $island_unit]
+  if { [string match lane* $island_unit] } { lappend units correlator }
   lassign [$gate getLocation] x y
-  set nearest [list "" $port_net]
-  foreach candidate [buffer_tree_nets $port_net slow] {
-    set net [lindex $candidate 0]
-    if { $net eq $port_net } { continue }
+  set own [list "" $port_net]
+  set free [list "" $port_net]
+  foreach candidate [dict get $register_nets $net_name] {
+    lassign $candidate net on_free labels
     set distance [distance_to_net $net $x $y]
-    if { [lindex $nearest 0] eq "" || $distance < [lindex $nearest 0] } { set nearest [list $distance $net] }
+    if { $on_free && ([lindex $free 0] eq "" || $distance < [lindex $free 0]) } { set free [list $distance $net] }
+    set ours [llength [lmap unit $units { if { $unit in $labels } { set unit } else { continue } }]]
+    if { $ours && ([lindex $own 0] eq "" || $distance < [lindex $own 0]) } { set own [list $distance $net] }
   }
-  [$gate findITerm CLK] connect [lindex $nearest 1]
+  set chosen $own
+  if { [lindex $own 0] eq "" || ([lindex $own 0] > $reach && [lindex $free 0] ne "") } {
+    set chosen $free
+    incr far
+  }
+  [$gate findITerm CLK] connect [lindex $chosen 1]
 }
-utl::info FLW 989 "[llength $::spare_gate_pins] spare clock gates hung on the nearest nets of their clocks' free trees"
+utl::info FLW 989 "[llength $::spare_gate_pins] spare clock gates hung on nets that clock registers, $far of them on the free tree beyond their units' reach"
 estimate_parasitics -placement
 report_tree "with the upper gates at the top"
 
