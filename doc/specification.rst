@@ -1588,8 +1588,10 @@ Each spare flop's clock pin hangs on the spare clock gate of its clock in its
 island. The gate carries the island's prefix. Its GCLK drives the clock
 pins of the island's spare flops of that clock and nothing else. The tree is
 built with the spare gates' CLK pins off, and each then hangs on the nearest
-net of its clock's free tree, at any level below the root, since the free
-leaves are few where an upper gate takes most registers. The tree builder would
+net of its clock's tree that clocks registers of its own unit below no gate
+but an upper gate (a lane's island counts the correlator's). Where no such
+net lies within 60 um, the widest leaf cluster span of the tree builds, the
+nearest net of the free tree that clocks registers serves. The tree builder would
 otherwise reach the islands, spread over the die, with buffers of their own
 that serve no register and run free while the block is idle. An ECO needs no
 clock wire, which would be the longest and most delicate net of a metal-only
