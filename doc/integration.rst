@@ -48,9 +48,9 @@ Release 1.6 for the chip: in progress
 
 Release 1.6 is not yet released. It keeps every port, pin, pin order, clock
 and latency of releases 1.4 and 1.5, and both outlines are laid out again
-from scratch. The figures below are those of run r37, whose layouts are
+from scratch. The figures below are those of run r38, whose layouts are
 signed off at both clock sets, and both outlines' hand-off views were written
-and read back in r37 (8 of 8 checks each).
+and read back in r38.
 
 * Peer state: bit 225 of the state record is now ``antenna``, the antenna
   whose phase the peer's filter follows. Software that loads a state with
@@ -62,20 +62,28 @@ and read back in r37 (8 of 8 checks each).
   longer reports its sidelobe (specification, "First-path detector").
 * Resets: ``re_ready`` and ``fab_ctx_req_ready`` fall as their own domain
   starts its reset, a few cycles earlier than before; a context request
-  taken before then is carried out (interface, "Context port").
+  taken before then is carried out (interface, "Context port"). At a core
+  reset ``fab_ctx_req_ready`` falls when fab sees core busy, while a
+  response already offered on ``fab_ctx_rsp_valid`` stays up until fab's
+  side of the crossing enters its reset behind core's own, about 38 ns
+  after ``rst_core_n`` falls at worst with clk_core at 1 ns and clk_fab at
+  2 ns.
 * Insertion delay, late arrival at the registers with the derate (own
-  clock-tree check): strip clk_core 251.0 / 157.0 ps at SS / FF (-3.9 / +2.0
-  from release 1.1's figures), clk_fab 273.6 / 168.0 ps (+1.7 / -2.0);
-  corner clk_core 251.3 / 156.6 ps (+3.8 / +3.0 from release 1.5's), clk_fab
-  196.9 / 123.3 ps (+2.2 / +3.0). The chip's trees balanced to releases 1.4
-  and 1.5 therefore stay as they are.
-* Static IR at 0.832 ns: 1.13% on VDD and 1.39% on VSS in the strip, 1.13%
-  and 1.40% in the corner.
+  clock-tree check): strip clk_core 261.0 / 165.7 ps at SS / FF (+6.1 /
+  +10.7 from release 1.1's figures), clk_fab 273.0 / 166.9 ps (+1.1 / -3.1);
+  corner clk_core 251.8 / 156.5 ps (+4.3 / +2.9 from release 1.5's), clk_fab
+  208.2 / 130.1 ps (+13.5 / +9.8). The strip's clk_core at FF and the
+  corner's clk_fab at SS are beyond the 10 ps that the chip's trees balanced
+  to releases 1.4 and 1.5 allow, and stay open (``signoff/pending``).
+* Static IR at 0.832 ns: 1.25% on VDD and 1.51% on VSS in the strip, 1.13%
+  and 1.39% in the corner.
 * Power at TT and 0.832 ns on the workload (estimates on typical-only SRAM
-  views): 69.24 mW in the strip and 69.12 mW in the corner (releases 1.4 and
+  views): 68.37 mW in the strip and 68.27 mW in the corner (releases 1.4 and
   1.5: 69.0 and 68.96 mW). Idle, the logic without the SRAMs draws
-  1.760 mW (strip) and 1.723 mW (corner) against releases 1.4 and 1.5's
+  1.637 mW (strip) and 1.641 mW (corner) against releases 1.4 and 1.5's
   2.548 and 2.471 mW (``make idle-power-corner``).
+* Setup at SS is +2.5 ps (strip) and +8.3 ps (corner) at 0.832 ns, since the
+  flow now gives slack to spare to power.
 * Clock gating: the correlator and its lanes hang on an upper clock gate, so
   their clock branch stops while the correlator has no work (specification,
   "Upper clock gates").
@@ -313,10 +321,10 @@ and clock, for ``-max`` and ``-min`` delays alike), so the hand-off names the
 register whose early and late arrivals lie nearest those of each corner's own
 pick. Port slacks can differ from sign-off's by that gap, which the SDC's
 header states for each clock and the read-back holds to the tolerance above.
-In run r37 the gap was at most 1.7 ps for every clock but one: scan_clk in
-the strip's shift SDC (2.58 ps), so ports on that clock read up to that much
-apart from sign-off. A chip that needs them closer must time those
-ports with each timing corner's own reference register from the summary.
+In run r38 the gap was at most 1.14 ps in the strip and 1.53 ps in the
+corner, so ports read up to that much apart from sign-off. A chip that
+needs them closer must time those ports with each timing corner's own
+reference register from the summary.
 
 Figures that rest on SRAM paths are estimates, because the SRAM views are
 typical only and carry a 10% derate at every corner. This holds for the SRAM
@@ -567,15 +575,15 @@ the chip drives all four clock ports from its 100 MHz test clock and holds
 inactive and ``scan_en`` opens every clock gate.
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 540 or 541
-scan flops each (0.2% apart), 8,644 scan flops in all, in both outlines (run
-r37). Every scan flop (``SDFHx1``) inverts the shifted bit, since ASAP7's
+scan flops each (0.2% apart), 8,646 scan flops in all, in both outlines (run
+r38). Every scan flop (``SDFHx1``) inverts the shifted bit, since ASAP7's
 scan flop has only an inverted output, so a chain of n flops inverts its data
 when n is odd (the chain file marks each). A lockup latch (``DLLx1``) sits
 where a chain passes from one clock tree to another and keeps its input's
-polarity: 27 in the strip and 18 in the corner (run r37). The reset
+polarity: 26 in the strip and 17 in the corner (run r38). The reset
 synchronizers' flops are not in the chains. The chain order comes with the
 netlist. Shift-mode hold at FF is met on every chain, with +5.1 ps on the
-worst in the strip and +5.3 ps in the corner (run r37). The 112
+worst in the strip and +5.2 ps in the corner (run r38). The 112
 spare flops (``spare_*``), 102 on clk_core, 4 on clk_fab, 5 on clk_ring and 1
 on clk_smp in 56 islands of both outlines (run r37), are on no chain.
 An ECO that uses one splices it into a chain and writes the chain file

@@ -1070,7 +1070,7 @@ its cause, the drop fell to 1.13% on VDD and 1.39% on VSS (run r23).
 .. figure:: layout.png
    :width: 100%
 
-   The final layout of the strip in run r37: SRAM macros labeled by
+   The final layout of the strip in run r38: SRAM macros labeled by
    function, standard cells colored by unit (logic cells take the unit of
    their nearest named registers), the correlator's upper clock gate ringed,
    routing left out. Drawn by ``scripts/draw_layout.py`` (``make pictures``)
@@ -1177,8 +1177,10 @@ by half, and with it a fifth of the idle logic power. The tree step
 therefore builds the trees first in sessions of their own, once with the
 builder's own leaf clusters and once for each setting of at most 48, 40, 32,
 24, 20, 16 or 12 sinks and a span of 60, 40 or 25 um or none
-(``MOONBOW_CTS_CLUSTERS``). Each build is judged on the placement estimate
-at SS by the mean arrival at the registers of clk_core and clk_fab, and by
+(``MOONBOW_CTS_CLUSTERS``). A build late at SS has its root sized, as the
+first global route sizes it. Each build is then judged on the placement
+estimate at SS by the mean arrival at the registers of clk_core and
+clk_fab, and by
 its buffers' power on the two runs that the power figures are held to: the
 free buffers while idle, and on the workload the free buffers and those
 behind the gates, each weighted by its gate's open share on the workload
@@ -1218,7 +1220,7 @@ to 152 um long, so each long trunk gets one repeater.
    :width: 100%
 
    The clk_core (blue) and clk_fab (red) trees of the corner's layout in
-   run r37, drawn like the strip's figure below, with the correlator's
+   run r38, drawn like the strip's figure below, with the correlator's
    upper gate ringed near the lanes' middle. The two clk_core
    trunks to the south row run straight down from the root by the clock
    pins, one turning west to the FIFO and bank 0 and one east to bank 1 and
@@ -1483,7 +1485,7 @@ every chain.
 .. figure:: clock_trees.png
    :width: 100%
 
-   The clk_core (blue) and clk_fab (red) trees of the strip in run r37 over
+   The clk_core (blue) and clk_fab (red) trees of the strip in run r38 over
    the floorplan, the correlator's upper gate ringed, as lines from each driver to its loads, darker nearer the
    port. Drawn by ``scripts/draw_layout.py`` (``make pictures``) from the
    final DEF. clk_core's register tree fans out from its root near the
