@@ -397,3 +397,17 @@ a record beside this file.
      - 0 (sign-off, both)
      - strip 8,257, corner 8,247
      - strip 56,571, corner 56,482 (placed, sign-off)
+   * - `r38 <r38-power-figures-core-reset.rst>`_
+     - the core reset's context crossing mended; spare gates off the tree,
+       tree builds judged on the idle and workload runs, power recovery on
+       the global route, SRAM gates beside their pins (layouts t1 to t6
+       stopped or missed); release run at 3e2833b: SIGNOFF PASS in all four
+       configurations, EQUIVALENT, own checks 6 of 7 in each outline (clock
+       means and the corner's spread); all four stated power figures kept
+     - strip +2.5, corner +8.3 (sign-off)
+     - 0 (sign-off)
+     - strip +3.2, corner +3.4 (sign-off)
+     - not recorded
+     - 0 (sign-off, both)
+     - strip 8,037, corner 8,027
+     - strip 56,285, corner 56,318 (placed, sign-off)

@@ -11,29 +11,33 @@ grade: clk_core at 1.202 GHz (0.832 ns) and clk_fab at 601 MHz, signed off
 at 1.0 GHz and 500 MHz as well. Release 1.5 lays the same design out a second
 time, in a 2:1 corner outline for the next modem.
 
-![Final layout of the corner outline by unit, SRAMs labeled (release run r37; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
+![Final layout of the corner outline by unit, SRAMs labeled (release run r38; drawn by make OUTLINE=corner pictures)](doc/corner_layout_small.png)
 
 The tree holds release 1.6, which recovers the logic's power with an upper
-clock gate and spare clock gates (see "Release 1.6, in progress"), with
-three RTL mends: each domain's ports and crossing sides stop while its reset
-starts, the first-path detector passes over sidelobes, and each peer's
-filter follows one antenna (see "Resets, sidelobes and the track's
-antenna"). Both outlines of this tree are signed off. In release run r37,
-from clean clones of commit 484610b with an empty HOME, `make signoff`
-built the strip from scratch and gave SIGNOFF PASS at the grade's clocks
-(`signoff/moonbow_slr.toml`) and at 1.0 ns and 2.0 ns
-(`signoff/moonbow_slr_1g.toml`), 29 passed each, with `[frozen]` at 0
-changes against release 1.3's footprint, the own checks 7 of 7 and the final
-netlist EQUIVALENT. The corner outline, built from scratch as `make
-signoff-corner` builds it, gave SIGNOFF PASS in `moonbow_slr-corner`
-(0.832 ns) and `moonbow_slr-corner-1g` (1.0 ns), 28 passed each, with the
-own checks 7 of 7, its footprint equal to its script's and the final netlist
-EQUIVALENT. With the release bars
-(`--release`) the mutant check stays open under the `tool:` row
-`moonbow_slr:mutants:all` of `signoff/pending` (see "Release 1.5"). Release
-1.6 is not released: both power targets are missed after three attempts,
-and three of the four power figures that it states are not yet kept (rows
-`release_1_6_power` and `power_held`).
+clock gate, spare clock gates and the flow's power recovery (see "Release
+1.6, in progress"), with four RTL mends: each domain's ports and crossing
+sides stop while its reset starts, fab holds its side of the fabric
+crossings until core's own reset has begun, the first-path detector passes
+over sidelobes, and each peer's filter follows one antenna (see "Resets,
+sidelobes and the track's antenna"). Both outlines of this tree are signed
+off. In release run r38, from clean clones of commit 3e2833b at 7 threads,
+the strip was built from scratch as `make signoff` builds it and gave
+SIGNOFF PASS at the grade's clocks (`signoff/moonbow_slr.toml`) and at
+1.0 ns and 2.0 ns (`signoff/moonbow_slr_1g.toml`), 29 passed each, with
+`[frozen]` at 0 changes against release 1.3's footprint and the final
+netlist EQUIVALENT. The corner outline, built as `make signoff-corner`
+builds it, gave SIGNOFF PASS in `moonbow_slr-corner` (0.832 ns) and
+`moonbow_slr-corner-1g` (1.0 ns), with its footprint equal to its script's
+and the final netlist EQUIVALENT. The own checks passed 6 of 7 in each
+outline: the clock-tree check fails on the strip's clk_core mean at FF
+(+10.7 ps from its aim, 10 allowed) and on the corner's clk_fab mean at SS
+(+13.5 ps) and clk_core register spread (23.0 ps, 20 allowed), rows
+`clock_tree_strip` and `clock_tree_corner` of `signoff/pending`. With the
+release bars (`--release`) the mutant check stays open under the `tool:`
+row `moonbow_slr:mutants:all` (see "Release 1.5"). All four power figures
+that release 1.6 states are kept again, but its power targets are missed
+after three attempts (row `release_1_6_power`), so release 1.6 is not
+released.
 
 Releases 1.4 and 1.5 still build from their commits ("Release 1.4", fa80a69,
 and "Release 1.5", 65956b0). The strip's byte-for-byte rebuild ended with
@@ -44,29 +48,29 @@ repeated trunks (run r29), which its shape needs; the strip keeps its own.
 
 The grade's targets are the requirements' with clk_core at 0.832 ns and
 clk_fab at 1.664 ns; port budgets keep their values in nanoseconds. The
-figures are release run r37's, on the tree's final layouts.
+figures are release run r38's, on the tree's final layouts.
 
 | Target | Specification | Measured, strip | Run |
 |---|---|---|---|
-| Setup | clk_core 0.832 ns (grade) and 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | grade: func SS +39.0 ps worst (clk_core), TT +238.7, FF +293.7; at 1.0 ns: SS +207.0, TT +340.1, FF +377.7; shift SS +4,173 ps; TNS 0 | r37 sign-off |
-| Hold | SS and FF, both modes | func SS +18.0 ps, FF +5.1 ps; shift SS +18.0 ps, FF +3.0 ps (both configurations) | r37 sign-off |
-| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r37 own checks |
-| Hold buffers | under 10% of cell area, per clock | 5.34% in all: clk_core 2.99%, clk_fab 0.43%, clk_ring 0.56%; SRAM inputs on clk_core 0.72%, clk_fab 0.30%, clk_smp 0.34% (of the cell area without spares; 5.25% with them) | r37 own checks |
-| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 45.6 ps at SS and 42.3 ps at FF over all sinks (registers 17.1 and 22.5, SRAM pins 5.3 and 14.0), latest sink 260.9 and 170.0 ps; clk_fab 30.3 and 17.7 ps, latest 277.4 and 171.5 ps | r37 own checks |
-| Register spread | clk_core at most 20 ps at SS | 17.1 ps at SS, 22.5 ps at FF | r37 own checks |
-| Insertion held for the chip | mean within 10 ps of release 1.1's (specification) | clk_core 251.0 / 157.0 ps at SS / FF (-3.9 / +2.0), clk_fab 273.6 / 168.0 ps (+1.7 / -2.0) | r37 own checks |
-| Footprint | release 1.3's outline, pins and pin order | 0 changes in ports, pins, pin order and outline against release 1.3's layout rebuilt at its commit | r37 sign-off |
-| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896; an occasion takes 21.72 us at 0.832 ns | r37 sign-off (bench workload) |
-| Fixed latencies | resolution within 2 clk_core cycles of `pred`, write-back within 32 of the context read | 2 and 27 cycles (assertions on the literal 2 and 32 in every run; `make writeback-latency` on the tree) | r37 sign-off (bench) |
-| Size | about 50,000 placed instances, 15 SRAMs | 56,571 placed cells (1,018 of them spares), 45,835 synthesized | r37 sign-off |
-| Outline | 4.5:1; starting utilization 52%, the grade's budget 55%; die at most 35,700 um2 | die 392.85 x 90.72 um (35,639 um2), core 390.8 x 86.4 um, 54.4% at the floorplan (57.7% final) | r37 sign-off, own checks |
-| Vt mix | SLVT at most 35% of instances | 2.1% (1,190 of 55,553, spares aside) | r37 own checks |
-| Scan | 16 chains within 10% | 540 to 541 flops (0.2% apart), all 16 shifted in simulation | r37 own checks |
-| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed bump array (estimate; 1.10% and 1.35% at 1.0 ns) | r37 sign-off |
-| Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r37 sign-off |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r37 sign-off |
-| Power | | 69.24 mW at TT on the workload at 0.832 ns (65.9 mW at 1.0 ns): SRAMs 51.6 mW, combinational 9.95, sequential 4.33, clock 3.38 mW (estimate) | r37 sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 22 of 30 and 18 of 20 by the design's own runs, open at the release bars under the `tool:` row (see "Release 1.5") | r37 sign-off; own runs at `--release`: r36 |
+| Setup | clk_core 0.832 ns (grade) and 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | grade: func SS +2.5 ps worst (clk_core), TT +184.9, FF +276.6; at 1.0 ns: SS +170.5, TT +334.5, FF +367.9; shift SS +4,371 ps; TNS 0 | r38 sign-off |
+| Hold | SS and FF, both modes | func SS +15.1 ps, FF +5.1 ps; shift SS +8.6 ps, FF +3.2 ps | r38 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +5.1 ps over 16 chains | r38 own checks |
+| Hold buffers | under 10% of cell area, per clock | 5.49% in all: clk_core 2.87%, clk_fab 0.37%, clk_ring 0.45%; SRAM inputs on clk_core 1.04%, clk_fab 0.44%, clk_smp 0.31% (of the cell area without spares; 5.39% with them) | r38 own checks |
+| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 45.1 ps at SS and 47.2 ps at FF over all sinks (registers 18.5 and 29.6, SRAM pins 10.2 and 11.0), latest sink 270.7 and 180.0 ps; clk_fab 33.6 and 18.4 ps, latest 278.0 and 171.1 ps | r38 own checks |
+| Register spread | clk_core at most 20 ps at SS | 18.5 ps at SS, 29.6 ps at FF | r38 own checks |
+| Insertion held for the chip | mean within 10 ps of release 1.1's (specification) | clk_core 261.0 / 165.7 ps at SS / FF (+6.1 / **+10.7, missed**), clk_fab 273.0 / 166.9 ps (+1.1 / -3.1) | r38 own checks |
+| Footprint | release 1.3's outline, pins and pin order | 0 changes in ports, pins, pin order and outline against release 1.3's layout rebuilt at its commit | r38 sign-off |
+| Throughput | occasion cycles x lanes at most 208,896 | 26,112 x 8 = 208,896; an occasion takes 21.72 us at 0.832 ns | r38 sign-off (bench workload) |
+| Fixed latencies | resolution within 2 clk_core cycles of `pred`, write-back within 32 of the context read | 2 and 27 cycles (assertions on the literal 2 and 32 in every run; `make writeback-latency` on the tree) | r38 sign-off (bench) |
+| Size | about 50,000 placed instances, 15 SRAMs | 56,285 placed cells (1,019 of them spares), 45,734 synthesized | r38 sign-off |
+| Outline | 4.5:1; starting utilization 52%, the grade's budget 55%; die at most 35,700 um2 | die 392.85 x 90.72 um (35,639 um2), core 390.8 x 86.4 um, 54.4% at the floorplan (57.1% final) | r38 sign-off, own checks |
+| Vt mix | SLVT at most 35% of instances | 1.8% (1,007 of 55,266, spares aside) | r38 own checks |
+| Scan | 16 chains within 10% | 540 to 541 flops (0.2% apart), all 16 shifted in simulation | r38 own checks |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.25%, VSS 1.51% from the proposed bump array (estimate; 1.10% and 1.35% at 1.0 ns) | r38 sign-off |
+| Layers | M1 to M7, power on M8 and M9 | signals M2 to M7, supplies to M9 | r38 sign-off |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean (SRAMs as LEF black boxes) | r38 sign-off |
+| Power | | 68.37 mW at TT on the workload at 0.832 ns (65.15 mW at 1.0 ns): SRAMs 51.6 mW, combinational 9.23, sequential 4.34, clock 3.23 mW (estimate) | r38 sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; the design's own runs at the release bars stay open under the `tool:` row (see "Release 1.5") | r38 sign-off; own runs at `--release`: r36 |
 
 The corner outline has the same targets but its footprint's, with the
 clk_core register spread held to 20 ps at SS and the mean insertion held
@@ -74,22 +78,22 @@ within 10 ps of release 1.5's for the chip's tree of the slot:
 
 | Target | Specification | Measured, corner | Run |
 |---|---|---|---|
-| Setup | as the strip | grade: func SS +30.3 ps worst (clk_core), TT +250.3, FF +323.0; at 1.0 ns: SS +198.3, TT +383.4, FF +407.0; shift SS +4,370 ps; TNS 0 | r37 sign-off |
-| Hold | SS and FF, both modes | func SS +16.7 ps, FF +4.9 ps; shift SS +6.2 ps, FF +3.4 ps (both configurations) | r37 sign-off |
-| Shift hold per chain | met at FF on every chain | worst +5.3 ps over 16 chains | r37 own checks |
-| Hold buffers | under 10% of cell area, per clock | 5.03% in all: clk_core 3.34%, clk_fab 0.26%, clk_ring 0.64%; SRAM inputs on clk_core 0.41%, clk_fab 0.03%, clk_smp 0.27% | r37 own checks |
-| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 46.4 ps at SS and 43.4 ps at FF over all sinks, latest 259.6 and 166.8 ps; clk_fab 38.0 and 31.3 ps, latest 200.5 and 128.6 ps | r37 own checks |
-| Register spread | clk_core at most 20 ps at SS | 14.5 ps at SS, 17.0 ps at FF | r37 own checks |
-| Mean insertion | within 10 ps of release 1.5's | clk_core 251.3 / 156.6 ps at SS / FF (+3.8 / +3.0), clk_fab 196.9 / 123.3 ps (+2.2 / +3.0) | r37 own checks |
-| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.8% at the floorplan; footprint equal to what its script writes (`flow/footprint_corner.def`) | r37 sign-off, own checks |
-| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles | r37 sign-off (bench) |
-| Vt mix | SLVT at most 35% | 3.1% (1,695 of 55,464) | r37 own checks |
-| Scan | 16 chains within 10% | 540 to 541 flops, all 16 shifted in simulation | r37 own checks |
-| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.40% from the proposed corner bump array (estimate; 1.10% and 1.36% at 1.0 ns) | r37 sign-off |
-| Spare cells | about 1.5%, all free | 1,018 cells in 56 islands with 112 spare flops, all free | r37 flow |
-| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r37 sign-off |
-| Power | against the strip | 69.12 mW at TT on the workload at 0.832 ns (strip 69.24), 65.8 mW at 1.0 ns (estimate) | r37 sign-off |
-| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; 22 of 30 by the design's own runs (r36 `--release`), under the `tool:` row | r37 sign-off |
+| Setup | as the strip | grade: func SS +8.3 ps worst (clk_core), TT +223.4, FF +326.2; at 1.0 ns: SS +176.3, TT +391.4, FF +410.2; shift SS +4,401 ps; TNS 0 | r38 sign-off |
+| Hold | SS and FF, both modes | func SS +18.1 ps, FF +5.2 ps; shift SS +8.4 ps, FF +3.4 ps | r38 sign-off |
+| Shift hold per chain | met at FF on every chain | worst +5.2 ps over 16 chains | r38 own checks |
+| Hold buffers | under 10% of cell area, per clock | 5.63% in all: clk_core 3.06%, clk_fab 0.27%, clk_ring 0.66%; SRAM inputs on clk_core 1.37%, clk_fab 0.05%, clk_smp 0.21%; clk_fab output ports 0.01% | r38 own checks |
+| Clock trees | clk_core and clk_fab: skew 80 ps, insertion 350 ps | clk_core skew 51.8 ps at SS and 43.8 ps at FF over all sinks, latest 267.4 and 166.5 ps; clk_fab 37.9 and 29.7 ps, latest 214.1 and 135.1 ps | r38 own checks |
+| Register spread | clk_core at most 20 ps at SS | **23.0 ps at SS, missed**; 18.9 ps at FF | r38 own checks |
+| Mean insertion | within 10 ps of release 1.5's | clk_core 251.8 / 156.5 ps at SS / FF (+4.3 / +2.9), clk_fab 208.2 / 130.1 ps (**+13.5, missed** / +9.8) | r38 own checks |
+| Outline and pins | 2:1 within 2%, die at most 35,700 um2; pins by edge | die 266.76 x 133.38 um (2.00:1, 35,580 um2); 53.8% at the floorplan; footprint equal to what its script writes (`flow/footprint_corner.def`) | r38 sign-off, own checks |
+| Throughput, latencies | as the strip | 26,112 x 8 = 208,896; resolution 2 and write-back 27 cycles | r38 sign-off (bench) |
+| Vt mix | SLVT at most 35% | 2.2% (1,213 of 55,300) | r38 own checks |
+| Scan | 16 chains within 10% | 540 to 541 flops, all 16 shifted in simulation | r38 own checks |
+| Static IR | 3% per rail, 3 mW per SRAM | VDD 1.13%, VSS 1.39% from the proposed corner bump array (estimate; 1.10% and 1.35% at 1.0 ns) | r38 sign-off |
+| Spare cells | about 1.5%, all free | 1,018 cells in 56 islands with 112 spare flops, all free | r38 flow |
+| DRC, LVS, layers | as the strip | 0 violations, LVS clean; signals M2 to M7, supplies to M9 | r38 sign-off |
+| Power | against the strip | 68.27 mW at TT on the workload at 0.832 ns (strip 68.37), 65.07 mW at 1.0 ns (estimate) | r38 sign-off |
+| Coverage, mutants | as the strip | 100% and 100%; 29 of 30 and 19 of 20 with the extra benches; the design's own runs at the release bars under the `tool:` row | r38 sign-off |
 
 The SRAM macros have typical-only timing views, so every figure that rests
 on their paths carries the 10% derate and is an estimate, as are the power
@@ -102,9 +106,13 @@ and the hand-off views in [doc/integration.rst](doc/integration.rst).
 A reset of one clock domain runs in steps (specification, "Resets"). The
 domain raises `busy`, which closes its own ports and stops its sides of the
 crossings. Each neighbour then holds its side of the crossing in reset, and
-only then does the domain's internal reset start. `make reset-isolation`
-sweeps each reset over the port's traffic and offers an access in the first
-cycle after the reset ends.
+only then does the domain's internal reset start. Toward a core reset, fab
+closes its context port when it sees core busy but holds its side of the
+fabric crossings out of reset until core's own reset has begun, so that a
+request already taken is carried out. `make reset-isolation` sweeps each
+reset over the port's traffic, a core reset over a store that waits for its
+peer's write-back, and offers an access in the first cycle after the reset
+ends.
 
 The first-path detector takes the earliest tap above the threshold whose
 power is at least a quarter of that of each of the next two taps
@@ -139,46 +147,54 @@ What release 1.6 adds to release 1.5:
 * Clock trees: a tree late with no insertion chain left sizes its root, and
   the routed clock round trims the branches once more on its own
   extraction, then sets the SRAM clock pins again (run r34).
-* The tree step builds the trees from 20 leaf cluster settings in sessions
-  of their own and takes the one whose stages above the clock gates draw
-  the least power with the means no later than the aims, since the tree
-  builder's free part follows its input so little that the mended RTL had
-  given clk_core 100 free buffers where r35 had 55 (specification, "Clock
-  trees"; run r37). The routed clock round gives a gate that drives its
-  registers directly and stays early a buffer below it.
+* The tree step builds the trees from 32 leaf cluster settings in sessions
+  of their own and takes the one whose buffers draw the least power on the
+  idle and workload runs together, the stages behind the gates weighted by
+  their gates' open shares on the workload, among those whose means are no
+  later than the aims (specification, "Clock trees"). The routed clock
+  round gives a gate that drives its registers directly and stays early a
+  buffer below it.
+* Spare clock gates hang on the tree after it is built, each on a net that
+  clocks registers of its own unit, so that the tree builder spends no
+  free-running buffers on the islands (specification, "Spare cells").
+* Power recovery on the first global route: cells on paths with setup
+  slack to spare take smaller sizes or another threshold voltage. The
+  worst setup slack at SS is now a few picoseconds in both outlines.
+* SRAM clock gates far from their SRAM move beside its clock pin (every one
+  in the strip), so the SRAM pins keep their lead (specification, "SRAM
+  clock leads").
 
 Power at TT and 0.832 ns, total less all SRAM power (estimates on
 typical-only SRAM views), against each outline's last release and
 release 1.6's stated figures (run r35):
 
-| Figure | strip r24 (1.4) | strip r35 | strip r37 | corner r30 (1.5) | corner r35 | corner r37 | Target |
+| Figure | strip r24 (1.4) | strip r35 | strip r38 | corner r30 (1.5) | corner r35 | corner r38 | Target |
 |---|---|---|---|---|---|---|---|
-| idle logic power (mW) | 2.548 | 1.768 | 1.760 | 2.471 | 1.664 | 1.723 | 1.27 strip, 1.23 corner |
-| idle clock network | 1.811 | 1.305 | 1.315 | 1.714 | 1.220 | 1.271 | |
-| idle registers | 0.667 | 0.355 | 0.352 | 0.672 | 0.353 | 0.351 | |
-| idle combinational | 0.070 | 0.108 | 0.093 | 0.084 | 0.091 | 0.100 | |
-| workload logic power (mW) | 17.43 | 17.66 | 17.67 | 17.39 | 17.18 | 17.55 | about 16.5 |
+| idle logic power (mW) | 2.548 | 1.768 | 1.637 | 2.471 | 1.664 | 1.641 | 1.27 strip, 1.23 corner |
+| idle clock network | 1.811 | 1.305 | 1.211 | 1.714 | 1.220 | 1.212 | |
+| idle registers | 0.667 | 0.355 | 0.354 | 0.672 | 0.353 | 0.355 | |
+| idle combinational | 0.070 | 0.108 | 0.072 | 0.084 | 0.091 | 0.073 | |
+| workload logic power (mW) | 17.43 | 17.66 | 16.80 | 17.39 | 17.18 | 16.70 | about 16.5 |
 
 `make idle-power-corner` ends with `make power-held`, which holds both
-outlines to the r35 figures until the targets are met. On r37's layouts the
-strip's idle power is within its figure, and three figures stay above
-theirs (row `power_held` of `signoff/pending`): the strip's workload by
-0.01 mW, the corner's idle by 0.06 mW and its workload by 0.37 mW. The
-mended RTL's own logic adds to the workload (+0.03 mW combinational in the
-strip, +0.17 mW in the corner), and in the corner the best build on time
-still has a free part a little above r35's draw of the tree builder. The
-correlator's gate is open about 90% of the workload, and its lanes' gates
-nearly all of it.
+outlines to the r35 figures until the targets are met. On r38's layouts all
+four are kept: idle 1.637 and 1.641 mW against 1.768 and 1.664, workload
+16.80 and 16.70 mW against 17.66 and 17.18. The idle targets stay far off,
+and the workload's are within 0.3 mW; both are missed after three attempts
+(run r32, row `release_1_6_power`), so release 1.6 is not released.
 
-Release run r37, from clean clones of commit 484610b, signed both outlines
-off again at both clock sets and ran both hand-offs (8 of 8 checks each).
-The `--release` runs were not run again; in r36 all four failed on the
-mutant check alone (the `tool:` row). The hand-off's stand-alone SDC names one reference
-register a clock for all corners, and its read-back allows the offset that
-the SDC states, at most 2.58 ps in r37 (integration notes, "Hand-off
-views"). Both power targets are missed in both outlines after three
-attempts (run r32, row `release_1_6_power`), so release 1.6 is not
-released.
+Release run r38, from clean clones of commit 3e2833b, signed both outlines
+off again at both clock sets and ran both hand-offs (8 of 8 checks each). The
+`--release` runs were not run again; in r36 all four failed on the mutant
+check alone (the `tool:` row). The hand-off's stand-alone SDC names one
+reference register a clock for all corners, and its read-back allows the
+offset that the SDC states (integration notes, "Hand-off views"). The own
+clock-tree check fails in both outlines (rows `clock_tree_strip` and
+`clock_tree_corner`): the routed clock round predicts the insertion chain's
+and the trimmed gates' effect on its own estimate, and on the final
+extraction the strip's clk_core mean at FF came out 10.7 ps from its aim and
+the corner's clk_fab mean at SS 13.5 ps, with the corner's register spread
+at 23.0 ps (run r38).
 
 ## Release 1.5
 
